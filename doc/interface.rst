@@ -1,0 +1,276 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and stream formats of dwtm
+.. ===========================================================================
+
+=====================
+dwtm Interface
+=====================
+
+1. Overview
+===========
+
+``dwtm`` receives one component tile at a time on the input stream, runs five
+levels of the irreversible 9/7 wavelet transform on it, and returns the
+level-1 detail subbands on the level-1 stream, the subbands of levels 2 to 5
+on the levels 2 to 5 stream, and one distortion scale per level-1 codeblock on
+the scale stream. Every stream is AXI4-Stream with TVALID and TREADY. A
+transfer takes place on a rising edge of ``clk`` at which both are high. The
+arithmetic is defined in the specification (section 2) and by the reference
+model, which is bit-exact with the RTL.
+
+All ports are synchronous to ``clk``, except ``rst_n``. Every input is
+registered at the port and every output comes from a register.
+
+2. Ports
+========
+
+The ports of ``dwtm`` are listed below.
+
+=====================  =====  ======  ==========================================
+Port                   Dir    Width   Function
+=====================  =====  ======  ==========================================
+``clk``                in     1       Clock, 680 ps in functional mode
+``rst_n``              in     1       Asynchronous reset, active low
+``scan_en``            in     1       Scan shift enable, low in functional mode
+``scan_in``            in     16      Scan chain inputs
+``scan_out``           out    16      Scan chain outputs
+``in_tdata``           in     64      Four samples, or one register write
+``in_tuser``           in     1       1 marks a configuration beat
+``in_tlast``           in     1       Line end, not used by the block
+``in_tvalid``          in     1       Input beat valid
+``in_tready``          out    1       Input beat accepted
+``l1_tdata``           out    64      Four level-1 coefficients
+``l1_tuser``           out    16      Subband and position
+``l1_tlast``           out    1       Last beat of a subband row
+``l1_tvalid``          out    1       Level-1 beat valid
+``l1_tready``          in     1       Level-1 beat accepted
+``lx_tdata``           out    32      Two coefficients of levels 2 to 5
+``lx_tuser``           out    16      Level, subband and position
+``lx_tlast``           out    1       Last beat of a subband row
+``lx_tvalid``          out    1       Levels 2 to 5 beat valid
+``lx_tready``          in     1       Levels 2 to 5 beat accepted
+``cbs_tdata``          out    32      One codeblock scale and its position
+``cbs_tlast``          out    1       Last scale of the tile
+``cbs_tvalid``         out    1       Scale valid
+``cbs_tready``         in     1       Scale accepted
+=====================  =====  ======  ==========================================
+
+The scan ports exist in the RTL so that the layout and the RTL have the same
+ports. ``scan_out`` is driven low in the RTL. Scan flip-flops and chains are
+inserted in the layout flow.
+
+3. Input stream
+===============
+
+3.1 Data beats
+--------------
+
+A data beat (``in_tuser`` = 0) carries four horizontally adjacent samples of
+one line. Lines are sent top to bottom and each line left to right, as
+``BEATS`` beats per line and ``HEIGHT`` lines per tile. The block counts beats
+and lines itself, so ``in_tlast`` has no effect on the transform. A tile ends
+with its last beat, and the next data beat starts a new tile.
+
+The sample fields of a data beat are given below. Bits 10 to 15 of each field
+are ignored.
+
+===============  ===========================================================
+Bits             Content
+===============  ===========================================================
+``[9:0]``        Sample at column 4b (b is the beat index within the line)
+``[25:16]``      Sample at column 4b + 1
+``[41:32]``      Sample at column 4b + 2
+``[57:48]``      Sample at column 4b + 3
+===============  ===========================================================
+
+With ``FORMAT`` = 0 a sample is unsigned and the block subtracts 512 (DC
+level shift). With ``FORMAT`` = 1 it is two's complement. The transform
+always sees signed 10-bit values.
+
+3.2 Configuration beats
+-----------------------
+
+A configuration beat (``in_tuser`` = 1) writes one 32-bit register. Its data
+is ``in_tdata[31:0]`` and its address ``in_tdata[39:32]``. The remaining bits
+are ignored, and so is a write to an address that is not in the register map.
+
+A register write goes to a pending register set. The pending set is copied to
+the active set when the first data beat of a tile is accepted, so a write
+takes effect at the next tile that starts after it. A configuration beat may
+arrive at any time, in the middle of a tile too, and never changes the tile in
+progress. Several writes to one address before a tile starts leave the last
+value.
+
+3.3 Acceptance
+--------------
+
+``in_tready`` is low while the block is in reset, for one cycle after the
+last beat of every line with an odd number of beats, while any output stream
+holds the engines, and from the last beat of a tile until the block has
+emitted every output of that tile. Configuration beats are accepted whenever
+``in_tready`` is high, between tiles too.
+
+4. Register map
+===============
+
+The registers are write-only. Values are taken as shown when the pending set
+is copied to the active set. Reset returns both sets to the defaults.
+
+=========  ==============  ========  =========  =====================================
+Address    Name            Bits      Default    Meaning
+=========  ==============  ========  =========  =====================================
+0x00       ``BEATS``       [9:0]     128        Beats per line; below 16 taken as
+                                                16, above 512 as 512
+0x01       ``HEIGHT``      [11:0]    128        Lines per tile; 0 taken as 1
+0x02       ``FORMAT``      [0]       0          1 = signed samples
+0x03       ``EPSILON``     [15:0]    256        Masking epsilon in contrast units;
+                                                0 taken as 1
+0x04       ``MAG_SHIFT``   [3:0]     5          Right shift of the coefficient
+                                                magnitude ahead of the table
+0x08       ``LOGW_HL1``    [15:0]    0          log2 of the HL1 weight, Q4.11
+0x09       ``LOGW_LH1``    [15:0]    0          log2 of the LH1 weight, Q4.11
+0x0A       ``LOGW_HH1``    [15:0]    0          log2 of the HH1 weight, Q4.11
+0x20+k     ``PWL[k]``      [31:0]    see text   Segment k of the contrast table,
+                                                slope in [31:16], base in [15:0]
+=========  ==============  ========  =========  =====================================
+
+The tile width is 4 x ``BEATS`` samples, so every width is a whole number of
+beats, from 64 to 2048. The default of segment k is base 2048 k and slope
+2048, which maps the shifted magnitude linearly.
+
+5. Level-1 stream
+=================
+
+A level-1 beat carries four coefficients of one row of one level-1 detail
+subband, in signed 16-bit form with two fractional bits. Coefficient i of the
+beat is ``l1_tdata[16i+15:16i]`` and lies at column 4 ``l1_tuser[7:0]`` + i of
+the subband. A subband row of N coefficients takes ceil(N/4) beats, and the
+unused coefficients of its last beat are zero.
+
+The fields of ``l1_tuser`` are given below.
+
+===========  =================================================================
+Bits         Content
+===========  =================================================================
+``[15:14]``  Subband: 1 HL1, 2 LH1, 3 HH1
+``[13:8]``   Row within the subband, modulo 64
+``[7:0]``    Beat index within the subband row
+===========  =================================================================
+
+``l1_tlast`` marks the last beat of each subband row. Within one subband,
+beats leave in raster order. The order between subbands is free. LL1 stays
+inside the block.
+
+6. Levels 2 to 5 stream
+=======================
+
+A beat carries two coefficients of one row of one subband of levels 2 to 5,
+coefficient i in ``lx_tdata[16i+15:16i]`` at column 2 ``lx_tuser[7:0]`` + i.
+The unused coefficient of the last beat of an odd-length row is zero.
+
+The fields of ``lx_tuser`` are given below.
+
+===========  =================================================================
+Bits         Content
+===========  =================================================================
+``[15:13]``  Level, 2 to 5
+``[12:11]``  Subband: 0 LL (level 5 only), 1 HL, 2 LH, 3 HH
+``[10:8]``   Row within the subband, modulo 8
+``[7:0]``    Beat index within the subband row
+===========  =================================================================
+
+``lx_tlast`` marks the last beat of each subband row. Within one subband,
+beats leave in raster order. The order between subbands and levels is free.
+
+7. Scale stream
+===============
+
+Each beat carries the distortion scale of one 32 x 32 codeblock of a level-1
+detail subband. Codeblocks are aligned to the subband's top left corner, so
+those at the right and bottom edges can be smaller.
+
+===========  =================================================================
+Bits         Content
+===========  =================================================================
+``[15:0]``   Scale, signed Q4.11
+``[20:16]``  Codeblock column
+``[27:21]``  Codeblock row, modulo 128
+``[29:28]``  Subband: 1 HL1, 2 LH1, 3 HH1
+``[31:30]``  Level minus 1, always 0
+===========  =================================================================
+
+Within one subband, scales leave in raster order of codeblocks, and a
+codeblock row leaves once the subband row that completes it has been
+processed. The last codeblock row of a subband leaves at the bottom of its
+tile. ``cbs_tlast`` marks the last scale of the tile.
+
+8. Flow control
+===============
+
+A low TREADY on any output holds every engine through a registered stall, so
+that no output data is lost and the input's ``in_tready`` falls. A held
+engine keeps its state and resumes where it stopped. While every TREADY stays
+high and the input offers a beat in every cycle, the block accepts one beat
+per cycle within each line (section 10).
+
+Where requests meet on one resource, the outcome is as follows.
+
+=====================================  ========================================
+Case                                   Outcome
+=====================================  ========================================
+Configuration beat during a tile       Accepted; takes effect at the next tile
+Two writes to one register             The later one holds
+TREADY low on any output               Every engine holds; ``in_tready`` falls
+                                       within two cycles; no data is lost
+TREADY low on two outputs at once      As for one; each stream resumes when
+                                       its own TREADY rises
+Data beat offered between tiles        Held until the previous tile has left
+                                       the block, then starts the next tile
+``BEATS`` outside 16 to 512            Clamped to the range
+``EPSILON`` = 0                        Taken as 1
+A scale outside Q4.11                  Saturated to -32768 or 32767
+Reset in the middle of a transfer      See section 9
+=====================================  ========================================
+
+9. Reset
+========
+
+``rst_n`` may fall at any time. At the first rising edge of ``clk`` after it
+falls, ``in_tready`` and every TVALID are cleared. A transfer may still
+complete at that edge, because the neighbour sampled the handshake of the
+cycle before. An input beat taken at that edge is discarded. No transfer
+completes at any later edge while ``rst_n`` is low. Clearing the handshakes
+on a clock edge keeps them inside the timing that the neighbours rely on. The
+control logic behind them is reset one cycle later.
+
+While ``rst_n`` is low, every engine's clock gate is open, every control
+register returns to its reset value and both register sets return to their
+defaults. The tile in progress is abandoned, and its outputs that have not
+left are lost. Datapath registers and memories are not cleared, and no
+output depends on their content after reset.
+
+``rst_n`` must stay low for at least 8 cycles of ``clk``. Its release is
+synchronized through two stages. ``in_tready`` rises no later than 6 cycles
+after ``rst_n`` rises, and the first beat then offered starts a new tile.
+
+10. Timing of the streams
+=========================
+
+The figures below hold while every TREADY is high and the input offers a beat
+in every cycle. W is the tile width and H its height.
+
+=====================================  ========================================
+Figure                                 Value
+=====================================  ========================================
+Beats accepted within a line           One per cycle, no idle cycle
+Idle cycles at a line end              At most 16 (one for an odd ``BEATS``)
+Line latency                           At most 27 cycles (definition below)
+Inter-tile gap                         Given in the specification
+=====================================  ========================================
+
+Line i of a tile, for 4 <= i <= H-1, produces one level-1 row. An even line
+produces HL1 row (i-4)/2, and an odd line produces LH1 and HH1 rows (i-5)/2.
+Its latency is the number of cycles from the edge that accepts its last beat
+to the edge that transfers the last beat of the rows it produces. The last
+two rows of each level-1 subband are produced after the last line, as the
+drain of the tile, and their timing is given in the specification.
