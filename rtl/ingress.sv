@@ -1,0 +1,329 @@
+// ===========================================================================
+// ingress.sv : input port, beat queue, line and tile control
+// ===========================================================================
+
+module ingress (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        port_clear,
+  input  logic        run_next,
+  input  logic        block_idle,
+
+  input  logic [63:0] in_tdata,
+  input  logic        in_tuser,
+  input  logic        in_tvalid,
+  output logic        in_tready,
+
+  input  logic [9:0]  cfg_beats,
+  input  logic [11:0] cfg_height,
+  input  logic        cfg_signed,
+  output logic        config_write,
+  output logic [7:0]  config_addr,
+  output logic [31:0] config_data,
+  output logic        config_load,
+
+  output logic        tile_start,
+  output logic        tile_active,
+
+  output logic        beat_valid,
+  output logic [39:0] beat_samples,
+  output logic [8:0]  beat_index,
+  output logic [11:0] beat_line
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // Settling time before block_idle is trusted after tile_start
+  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  logic        rst_local;
+  logic        run;
+
+  logic        port_valid;
+  logic        port_user;
+  logic        port_first;
+  logic [63:0] port_data;
+  logic [39:0] port_samples;
+  logic        port_beat;
+
+  logic        feed_open;
+  logic [8:0]  feed_beat;
+  logic [11:0] feed_line;
+  logic        feed_line_end;
+  logic        feed_tile_end;
+  logic        tile_fed;
+  logic        tile_fed_next;
+
+  logic        accept;
+  logic        accept_data;
+  logic        room;
+  logic        line_stop;
+
+  logic [39:0] queue_samples [QUEUE_DEPTH];
+  logic        queue_first [QUEUE_DEPTH];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
+  logic        queue_empty;
+  logic        push;
+  logic        pop;
+
+  logic        head_valid;
+  logic        head_first;
+  logic [39:0] head_samples;
+
+  logic        out_valid;
+  logic        out_lone_last;
+  logic [39:0] out_samples;
+  logic [8:0]  next_beat;
+  logic [11:0] next_line;
+  logic [8:0]  load_beat;
+  logic [11:0] load_line;
+  logic        load_line_end;
+
+  logic        consume;
+  logic        bubble_now;
+  logic        force_bubble;
+  logic        slot_free;
+  logic        start_ok;
+  logic        load;
+
+  logic [2:0]  settle_count;
+  logic        armed;
+  logic        retire;
+
+  logic [8:0]  last_beat;
+  logic [11:0] last_line;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+    run       <= run_next;
+  end
+
+  // Registered, so they lag cfg_* by one cycle at a tile's start, when the
+  // first beats are compared and no line of 16 or more beats can end
+  always_ff @(posedge clk) begin
+    last_beat <= 9'(cfg_beats - 10'd1);
+    last_line <= cfg_height - 12'd1;
+  end
+
+  // ===========================================================================
+  // Input port
+  // ===========================================================================
+
+  assign accept      = in_tvalid && in_tready;
+  assign accept_data = accept && !in_tuser;
+
+  always_ff @(posedge clk) begin
+    if (port_clear || rst_local) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_user  <= in_tuser;
+      port_data  <= in_tdata;
+      port_first <= !in_tuser && !feed_open;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_port_sample
+    assign port_samples[10*i +: 10] = port_data[16*i +: 10];
+  end
+
+  assign port_beat = port_valid && !port_user;
+
+  // Configuration beats
+  assign config_write = port_valid && port_user;
+  assign config_addr  = port_data[39:32];
+  assign config_data  = port_data[31:0];
+
+  // The first data beat of a tile copies the pending set
+  assign config_load = port_beat && port_first;
+
+  // ===========================================================================
+  // Acceptance counters
+  // ===========================================================================
+
+  assign feed_line_end = feed_beat == last_beat;
+  assign feed_tile_end = feed_line_end && feed_line == last_line;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      feed_open <= 1'b0;
+      feed_beat <= '0;
+      feed_line <= '0;
+    end else if (accept_data) begin
+      feed_open <= !feed_tile_end;
+      if (feed_tile_end) begin
+        feed_beat <= '0;
+        feed_line <= '0;
+      end else if (feed_line_end) begin
+        feed_beat <= '0;
+        feed_line <= feed_line + 12'd1;
+      end else begin
+        feed_beat <= feed_beat + 9'd1;
+      end
+    end
+  end
+
+  assign tile_fed_next = (tile_fed && !retire) || (accept_data && feed_tile_end);
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      tile_fed <= 1'b0;
+    end else begin
+      tile_fed <= tile_fed_next;
+    end
+  end
+
+  // ===========================================================================
+  // Ready
+  // ===========================================================================
+
+  // Room for every beat that can still arrive before a low ready takes
+  // effect, with one entry to spare
+  assign room      = (queue_count_next + 3'(accept)) <= 3'(QUEUE_DEPTH - 2);
+  assign line_stop = accept_data && feed_line_end && cfg_beats[0];
+
+  always_ff @(posedge clk) begin
+    if (port_clear || rst || rst_local) begin
+      in_tready <= 1'b0;
+    end else begin
+      in_tready <= run_next && room && !line_stop && !tile_fed_next;
+    end
+  end
+
+  // ===========================================================================
+  // Beat queue
+  // ===========================================================================
+
+  assign queue_empty  = queue_count == '0;
+  assign head_valid   = queue_empty ? port_beat : 1'b1;
+  assign head_first   = queue_empty ? port_first : queue_first[queue_read];
+  assign head_samples = queue_empty ? port_samples : queue_samples[queue_read];
+
+  assign pop  = load && !queue_empty;
+  assign push = port_beat && !(load && queue_empty);
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (push && !pop) begin
+      queue_count_next = queue_count + 3'd1;
+    end else if (pop && !push) begin
+      queue_count_next = queue_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_samples[queue_write] <= port_samples;
+      queue_first[queue_write]   <= port_first;
+    end
+  end
+
+  // ===========================================================================
+  // Output slot to the vertical engine
+  // ===========================================================================
+
+  // The engines take the slot at every edge on which their clocks run.
+  // After the last beat of a line with an odd BEATS one empty slot is
+  // forced, so that the lone column's write-back keeps the two-cycle
+  // spacing of the line SRAMs.
+  assign consume    = run && tile_active;
+  assign bubble_now = out_valid && out_lone_last && consume;
+  assign slot_free  = force_bubble ? consume : ((!out_valid || consume) && !bubble_now);
+  assign start_ok   = !tile_active && run_next;
+  assign load       = slot_free && head_valid && (head_first ? start_ok : tile_active);
+
+  assign load_beat     = head_first ? '0 : next_beat;
+  assign load_line     = head_first ? '0 : next_line;
+  assign load_line_end = load_beat == last_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      out_valid    <= 1'b0;
+      force_bubble <= 1'b0;
+      next_beat    <= '0;
+      next_line    <= '0;
+    end else begin
+      force_bubble <= bubble_now || (force_bubble && !consume);
+      if (bubble_now) begin
+        out_valid <= 1'b0;
+      end else if (slot_free) begin
+        out_valid <= load;
+      end
+      if (load) begin
+        next_beat <= load_line_end ? '0 : load_beat + 9'd1;
+        next_line <= load_line_end ? load_line + 12'd1 : load_line;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_samples   <= head_samples;
+      beat_index    <= load_beat;
+      beat_line     <= load_line;
+      out_lone_last <= load_line_end && cfg_beats[0];
+    end
+  end
+
+  assign beat_valid = out_valid;
+
+  // DC level shift, after the register so that a tile's first beat sees
+  // the FORMAT loaded with it
+  for (genvar i = 0; i < 4; i++) begin : g_shift
+    assign beat_samples[10*i + 9]      = out_samples[10*i + 9] ^ !cfg_signed;
+    assign beat_samples[10*i +: 9]     = out_samples[10*i +: 9];
+  end
+
+  // ===========================================================================
+  // Tile control
+  // ===========================================================================
+
+  assign armed  = settle_count == SETTLE_CYCLES;
+  assign retire = tile_active && tile_fed && armed && block_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      tile_start   <= 1'b0;
+      tile_active  <= 1'b0;
+      settle_count <= '0;
+    end else begin
+      tile_start <= load && head_first;
+      if (load && head_first) begin
+        tile_active  <= 1'b1;
+        settle_count <= '0;
+      end else begin
+        if (retire) begin
+          tile_active <= 1'b0;
+        end
+        if (tile_active && run && !armed) begin
+          settle_count <= settle_count + 3'd1;
+        end
+      end
+    end
+  end
+
+endmodule

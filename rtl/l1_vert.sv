@@ -1,0 +1,466 @@
+// ===========================================================================
+// l1_vert.sv : level-1 vertical lifting engine, four lanes
+// ===========================================================================
+
+module l1_vert (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        run_next,
+  input  logic        scan_en,
+  input  logic        tile_start,
+  input  logic        tile_active,
+
+  input  logic [9:0]  cfg_beats,
+  input  logic [11:0] cfg_height,
+
+  input  logic        beat_valid,
+  input  logic [39:0] beat_samples,
+  input  logic [8:0]  beat_index,
+  input  logic [11:0] beat_line,
+
+  output logic        row_valid,
+  output logic        row_high,
+  output logic        row_first,
+  output logic        row_second,
+  output logic        row_last,
+  output logic [63:0] row_data
+);
+
+  // Per-column pass controls, carried with each slot down the pipeline
+  typedef struct packed {
+    logic       valid;
+    logic [8:0] beat;
+    logic       write;
+    logic [7:0] word;
+    logic       first;
+    logic       second;
+    logic       last;
+    logic       a_base_x;
+    logic       a_tap_f2;
+    logic       b_base_f2;
+    logic       c_base_f1;
+    logic       b_tap_zero;
+    logic       b_mirror;
+    logic       q_mirror;
+    logic       write_f1_p;
+    logic       write_f2_x;
+    logic       c_tap_zero;
+    logic       d_base_s1;
+    logic       write_q_qn;
+    logic       write_q_s1;
+    logic       d_mirror;
+    logic       write_f1_d2;
+    logic       write_t_tn;
+    logic       write_u_s1;
+    logic       write_u_un;
+    logic       out_low;
+    logic       out_high;
+    logic       out_copy;
+  } slot_t;
+
+  // ===========================================================================
+  // Clock gate
+  // ===========================================================================
+
+  logic rst_local;
+  logic run;
+  logic busy;
+  logic gate_enable;
+  logic gclk;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+    run       <= run_next;
+  end
+
+  assign gate_enable = (run && (tile_active || busy)) || rst_local;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
+  // ===========================================================================
+  // Tile constants
+  // ===========================================================================
+
+  logic [8:0]  last_beat;
+  logic [11:0] last_line;
+  logic        beats_odd;
+  logic        height_odd;
+  logic        height_one;
+  logic        height_two;
+  logic        height_three;
+  logic        height_four;
+
+  // Registered on the free-running clock. They are one cycle late only in
+  // the tile_start cycle, whose slot is the first beat and compares false
+  // either way.
+  always_ff @(posedge clk) begin
+    last_beat <= 9'(cfg_beats - 10'd1);
+    last_line <= cfg_height - 12'd1;
+  end
+
+  assign beats_odd    = cfg_beats[0];
+  assign height_odd   = cfg_height[0];
+  assign height_one   = cfg_height == 12'd1;
+  assign height_two   = cfg_height == 12'd2;
+  assign height_three = cfg_height == 12'd3;
+  assign height_four  = cfg_height == 12'd4;
+
+  // ===========================================================================
+  // Drain passes
+  // ===========================================================================
+
+  // After the last line the remaining rows leave one per pass, without
+  // input. An even height runs passes 0 to 3, an odd height passes 0 to 3
+  // with the roles of even and odd swapped, and heights 2 and 3 skip the
+  // pass that would produce nothing.
+  logic       drain_run;
+  logic       drain_hold;
+  logic [1:0] drain_pass;
+  logic [8:0] drain_beat;
+  logic       input_last;
+
+  assign input_last = beat_valid && !drain_run && beat_line == last_line && beat_index == last_beat;
+
+  always_ff @(posedge gclk) begin
+    if (rst_local || tile_start) begin
+      drain_run  <= 1'b0;
+      drain_hold <= 1'b0;
+      drain_pass <= '0;
+      drain_beat <= '0;
+    end else if (input_last) begin
+      drain_run  <= !height_one;
+      drain_hold <= beats_odd;
+      drain_pass <= height_three ? 2'd1 : 2'd0;
+      drain_beat <= '0;
+    end else if (drain_run) begin
+      if (drain_hold) begin
+        drain_hold <= 1'b0;
+      end else if (drain_beat == last_beat) begin
+        drain_beat <= '0;
+        drain_hold <= beats_odd;
+        drain_run  <= drain_pass != 2'd3;
+        drain_pass <= (height_two && drain_pass == 2'd0) ? 2'd2 : drain_pass + 2'd1;
+      end else begin
+        drain_beat <= drain_beat + 9'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Slot decode
+  // ===========================================================================
+
+  slot_t slot_v0;
+
+  logic       lone_pending;
+  logic [7:0] lone_word;
+  logic       slot_valid;
+  logic [8:0] slot_beat;
+  logic       phantom;
+
+  logic line_zero;
+  logic line_odd;
+  logic line_two;
+  logic line_four;
+  logic line_last;
+  logic line_above_four;
+
+  logic kind_zero;
+  logic kind_odd;
+  logic kind_two;
+  logic kind_even;
+  logic kind_drain_even;
+  logic kind_drain_odd;
+  logic kind_drain_second;
+  logic kind_drain_last;
+
+  assign slot_valid = drain_run ? !drain_hold : beat_valid;
+  assign slot_beat  = drain_run ? drain_beat : beat_index;
+
+  // The empty slot after a lone last column carries that column's write
+  assign phantom = !slot_valid && lone_pending;
+
+  assign line_zero       = beat_line == 12'd0;
+  assign line_odd        = beat_line[0];
+  assign line_two        = beat_line == 12'd2;
+  assign line_four       = beat_line == 12'd4;
+  assign line_last       = beat_line == last_line;
+  assign line_above_four = beat_line > 12'd4;
+
+  // Input lines
+  assign kind_zero = !drain_run && line_zero;
+  assign kind_odd  = !drain_run && line_odd;
+  assign kind_two  = !drain_run && line_two;
+  assign kind_even = !drain_run && !line_odd && !line_zero && !line_two;
+
+  // Drain passes
+  assign kind_drain_even   = drain_run && !height_odd && drain_pass == 2'd0;
+  assign kind_drain_odd    = drain_run && (height_odd ? !drain_pass[0] : drain_pass[0]);
+  assign kind_drain_second = drain_run && (height_odd ? drain_pass == 2'd1 : drain_pass == 2'd2);
+  assign kind_drain_last   = drain_run && height_odd && drain_pass == 2'd3;
+
+  always_comb begin
+    slot_v0 = '0;
+    slot_v0.valid  = slot_valid;
+    slot_v0.beat   = slot_beat;
+    slot_v0.write  = (slot_valid && slot_beat[0]) || phantom;
+    slot_v0.word   = slot_valid ? slot_beat[8:1] : lone_word;
+    slot_v0.first  = slot_beat == 9'd0;
+    slot_v0.second = slot_beat == 9'd1;
+    slot_v0.last   = slot_beat == last_beat;
+
+    slot_v0.a_base_x    = kind_odd;
+    slot_v0.a_tap_f2    = kind_odd || kind_drain_even;
+    slot_v0.b_base_f2   = kind_two || (kind_drain_even && height_two);
+    slot_v0.c_base_f1   = kind_drain_last;
+    slot_v0.b_tap_zero  = kind_drain_second || kind_drain_last;
+    slot_v0.b_mirror    = kind_two || (kind_drain_even && height_two);
+    slot_v0.q_mirror    = (kind_two && height_three) || (kind_even && line_last);
+    slot_v0.write_f1_p  = kind_odd;
+    slot_v0.write_f2_x  = kind_zero || kind_two || kind_even;
+    slot_v0.c_tap_zero  = kind_drain_last;
+    slot_v0.d_base_s1   = kind_drain_last;
+    slot_v0.write_q_qn  = kind_two || kind_even;
+    slot_v0.write_q_s1  = kind_drain_even;
+    slot_v0.d_mirror    = (kind_even && line_four) || (kind_drain_even && height_four)
+                          || (kind_drain_second && (height_two || height_three))
+                          || kind_drain_last;
+    slot_v0.write_f1_d2 = kind_even || kind_drain_even || kind_drain_second;
+    slot_v0.write_t_tn  = kind_two || kind_even || kind_drain_even;
+    slot_v0.write_u_s1  = kind_two || (kind_drain_even && height_two);
+    slot_v0.write_u_un  = kind_even || (kind_drain_even && !height_two);
+
+    slot_v0.out_low  = kind_even || (kind_drain_even && !height_two) || kind_drain_second
+                       || kind_drain_last;
+    slot_v0.out_high = (kind_odd && line_above_four) || kind_drain_odd;
+    slot_v0.out_copy = kind_zero && height_one;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      lone_pending <= 1'b0;
+    end else begin
+      lone_pending <= slot_valid && slot_v0.last && beats_odd;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (slot_valid) begin
+      lone_word <= slot_beat[8:1];
+    end
+  end
+
+  // ===========================================================================
+  // Control pipeline
+  // ===========================================================================
+
+  slot_t slot_p1;
+  slot_t slot_p2;
+  slot_t slot_p3;
+  slot_t slot_unpack;
+  slot_t slot_s1;
+  slot_t slot_s2;
+  slot_t slot_s3;
+  slot_t slot_s4;
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      slot_p1     <= '0;
+      slot_p2     <= '0;
+      slot_p3     <= '0;
+      slot_unpack <= '0;
+      slot_s1     <= '0;
+      slot_s2     <= '0;
+      slot_s3     <= '0;
+      slot_s4     <= '0;
+    end else begin
+      slot_p1     <= slot_v0;
+      slot_p2     <= slot_p1;
+      slot_p3     <= slot_p2;
+      slot_unpack <= slot_p3;
+      slot_s1     <= slot_unpack;
+      slot_s2     <= slot_s1;
+      slot_s3     <= slot_s2;
+      slot_s4     <= slot_s3;
+    end
+  end
+
+  // ===========================================================================
+  // Line SRAM access
+  // ===========================================================================
+
+  // A word is read when the first column of its pair enters and written
+  // when its second column leaves stage 4. A write that meets a read waits
+  // one cycle in the write buffer. Reads and writes are each at least two
+  // cycles apart, so the buffer is always free again one cycle later.
+  logic       read_request;
+  logic       write_request;
+  logic       issue_read;
+  logic       issue_pending;
+  logic       issue_write;
+  logic       pending_load;
+  logic       pending_valid;
+  logic [7:0] pending_addr;
+  logic       sram_ce;
+  logic       sram_we;
+  logic [7:0] sram_addr;
+  logic       read_pending;
+
+  assign read_request  = slot_v0.valid && !slot_v0.beat[0];
+  assign write_request = slot_s4.write;
+  assign issue_read    = read_request;
+  assign issue_pending = !read_request && pending_valid;
+  assign issue_write   = !read_request && !pending_valid && write_request;
+  assign pending_load  = write_request && (read_request || pending_valid);
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      sram_ce       <= 1'b0;
+      sram_we       <= 1'b0;
+      pending_valid <= 1'b0;
+      read_pending  <= 1'b0;
+    end else begin
+      sram_ce       <= issue_read || issue_pending || issue_write;
+      sram_we       <= issue_pending || issue_write;
+      pending_valid <= pending_load || (pending_valid && read_request);
+      read_pending  <= sram_ce && !sram_we;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (issue_read) begin
+      sram_addr <= slot_v0.beat[8:1];
+    end else if (issue_pending) begin
+      sram_addr <= pending_addr;
+    end else if (issue_write) begin
+      sram_addr <= slot_s4.word;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pending_load) begin
+      pending_addr <= slot_s4.word;
+    end
+  end
+
+  // ===========================================================================
+  // Lanes
+  // ===========================================================================
+
+  logic [127:0]       lane_rdata [4];
+  logic [127:0]       lane_wdata [4];
+  logic signed [15:0] lane_value [4];
+
+  sram_256x128 u_l1_line0 (
+    .clk   (gclk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (lane_wdata[0]),
+    .rdata (lane_rdata[0])
+  );
+
+  sram_256x128 u_l1_line1 (
+    .clk   (gclk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (lane_wdata[1]),
+    .rdata (lane_rdata[1])
+  );
+
+  sram_256x128 u_l1_line2 (
+    .clk   (gclk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (lane_wdata[2]),
+    .rdata (lane_rdata[2])
+  );
+
+  sram_256x128 u_l1_line3 (
+    .clk   (gclk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (lane_wdata[3]),
+    .rdata (lane_rdata[3])
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    l1_vert_lane u_lane (
+      .clk           (gclk),
+      .sample        (beat_samples[10*lane +: 10]),
+      .sram_rdata    (lane_rdata[lane]),
+      .read_capture  (read_pending),
+      .column_odd    (slot_p3.beat[0]),
+      .a_base_x      (slot_p3.a_base_x),
+      .a_tap_f2      (slot_p3.a_tap_f2),
+      .b_base_f2     (slot_p3.b_base_f2),
+      .c_base_f1     (slot_p3.c_base_f1),
+      .b_tap_zero    (slot_unpack.b_tap_zero),
+      .b_mirror      (slot_unpack.b_mirror),
+      .q_mirror      (slot_unpack.q_mirror),
+      .write_f1_p    (slot_unpack.write_f1_p),
+      .write_f2_x    (slot_unpack.write_f2_x),
+      .c_tap_zero    (slot_s1.c_tap_zero),
+      .d_base_s1     (slot_s1.d_base_s1),
+      .write_q_qn    (slot_s1.write_q_qn),
+      .write_q_s1    (slot_s1.write_q_s1),
+      .d_mirror      (slot_s2.d_mirror),
+      .write_f1_d2   (slot_s2.write_f1_d2),
+      .write_t_tn    (slot_s2.write_t_tn),
+      .write_u_s1    (slot_s2.write_u_s1),
+      .write_u_un    (slot_s3.write_u_un),
+      .out_high      (slot_s3.out_high),
+      .out_copy      (slot_s3.out_copy),
+      .stash_load    (slot_s4.valid && !slot_s4.beat[0]),
+      .write_load    (issue_write),
+      .pending_load  (pending_load),
+      .pending_issue (issue_pending),
+      .sram_wdata    (lane_wdata[lane]),
+      .row_value     (lane_value[lane])
+    );
+
+    assign row_data[16*lane +: 16] = lane_value[lane];
+  end
+
+  // ===========================================================================
+  // Row output
+  // ===========================================================================
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= slot_s4.valid && (slot_s4.out_low || slot_s4.out_high || slot_s4.out_copy);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    row_high   <= slot_s4.out_high;
+    row_first  <= slot_s4.first;
+    row_second <= slot_s4.second;
+    row_last   <= slot_s4.last;
+  end
+
+  // ===========================================================================
+  // Busy
+  // ===========================================================================
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= drain_run || pending_valid || row_valid || slot_p1.valid || slot_p1.write
+              || slot_p2.valid || slot_p3.valid || slot_unpack.valid || slot_s1.valid
+              || slot_s2.valid || slot_s3.valid || slot_s4.valid || slot_s4.write;
+    end
+  end
+
+endmodule
