@@ -10,20 +10,19 @@ module lift_half #(
   output logic signed [15:0] sum
 );
 
-  localparam logic signed [16:0] COEF_Q14 = 17'(COEF);
+  localparam logic signed [34:0] COEF_Q14 = 35'(COEF);
 
-  logic signed [32:0] product;
-  logic signed [18:0] rounded;
-  logic signed [19:0] total;
+  logic signed [34:0] scaled_sum;
+  logic signed [20:0] total;
 
-  // Product, rounded half up to two fractional bits
-  assign product = 33'(tap) * 33'(COEF_Q14);
-  assign rounded = 19'((product + 33'sd8192) >>> 14);
+  // base + R(COEF * tap) equals one sum shifted once, because base is an
+  // integer at the output scale; a single adder tree then serves both.
+  assign scaled_sum = (35'(base) <<< 14) + 35'(tap) * COEF_Q14 + 35'sd8192;
+  assign total = 21'(scaled_sum >>> 14);
 
-  // Sum, saturated to 16 bits
-  assign total = 20'(base) + 20'(rounded);
-  assign sum = (total > 20'sd32767)  ? 16'sh7fff :
-               (total < -20'sd32768) ? 16'sh8000 :
+  // Saturation to 16 bits
+  assign sum = (total > 21'sd32767)  ? 16'sh7fff :
+               (total < -21'sd32768) ? 16'sh8000 :
                                        total[15:0];
 
 endmodule
