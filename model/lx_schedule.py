@@ -1,0 +1,646 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# lx_schedule.py : cycle model of the levels 2 to 5 engine
+# ===========================================================================
+
+import argparse
+import heapq
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dwtm_model as model  # noqa: E402
+
+# ===========================================================================
+# Latencies, in cycles of the gated clock
+# ===========================================================================
+
+# Main lane, counted from the cycle that issues column c of a job
+READ_ACCESS  = 1     # state, LL row buffer and queue reads
+WRITE_ACCESS = 9     # state write of a word, counted from its odd column
+VERT_OUT     = 11    # vertical low and high samples at the row pipes
+HORZ_LATENCY = 13    # row pipe, sample in to coefficient out
+HIGH_OFFSET  = 2     # high-row coefficients reach the packers two cycles later
+SAME_LEVEL   = 10    # a level's next job reads no column before it is written
+
+# Level-2 input
+QUEUE_START  = 5     # main pass issue of column 0 after pair 0 of a queued row
+PAIR_DELAY   = 12    # lane-2 delay line, in pairs
+LANE2_READ   = 2     # lane-2 read of pair p at T + p + PAIR_DELAY + LANE2_READ
+LANE2_WRITE  = 7     # lane-2 write of pair p at T + p + PAIR_DELAY + LANE2_WRITE
+
+# Memory map
+QUEUE_BASE   = 192
+QUEUE_WORDS  = 64
+LEVEL5_BASE  = 128
+LL_WORDS     = 256
+MAX_SLOTS    = 4
+LL_FIFO      = 2
+MERGE_DEPTH  = 8
+EGRESS_DEPTH = 16
+
+# Pass kinds
+LOAD, PASS_P, PASS_PD1, EVEN, EVENLAST, COPY, FLUSH_A, FLUSH_B, FLUSH_1, FLUSH_2 = range(10)
+KIND_NAME = ("load", "P", "P+d1", "even", "even-last", "copy", "Fa", "Fb", "F1", "F2")
+INPUT_KINDS = (LOAD, PASS_P, PASS_PD1, EVEN, EVENLAST, COPY)
+WRITE_KINDS = (LOAD, PASS_P, PASS_PD1, EVEN, EVENLAST, FLUSH_A, FLUSH_1)
+
+
+class ScheduleError(Exception):
+    pass
+
+
+# ===========================================================================
+# Column passes
+# ===========================================================================
+
+def column_passes(rows):
+    # (kind, m, input row) for every pass over a column of the given height
+    if rows == 1:
+        return [(COPY, 2, 0)]
+    passes = []
+    for r in range(rows):
+        last = r == rows - 1
+        if r == 0:
+            passes.append((LOAD, 0, r))
+        elif r % 2:
+            passes.append((PASS_PD1 if last else PASS_P, 0, r))
+        else:
+            passes.append((EVENLAST if last else EVEN, r // 2, r))
+    if rows % 2 == 0:
+        passes.append((FLUSH_A, rows // 2, None))
+        passes.append((FLUSH_B, rows // 2 + 1, None))
+    else:
+        passes.append((FLUSH_1, (rows + 1) // 2, None))
+        passes.append((FLUSH_2, (rows + 3) // 2, None))
+    return passes
+
+
+def pass_outputs(kind, m):
+    # (low, high) rows produced by a pass, as vertical row m - 2
+    if kind == COPY:
+        return True, False
+    if kind in (LOAD, PASS_P, PASS_PD1):
+        return False, False
+    if kind == FLUSH_2:
+        return True, False
+    return m >= 2, m >= 2
+
+
+# ===========================================================================
+# Arithmetic of the passes (checked against the reference model)
+# ===========================================================================
+
+def h(a, b, k):
+    return model.half_step(a, b, k)
+
+
+def column_pass(kind, m, x, state):
+    # One main-lane pass over one column, stage by stage as in the RTL
+    a, q, t, u = state
+    top2 = m == 1
+    top4 = m == 2
+    p = h(x, a, model.ALPHA)
+    if kind == PASS_PD1:
+        d1 = h(p, a, model.ALPHA)
+    elif kind == FLUSH_A:
+        d1 = a
+    else:
+        d1 = h(a, x, model.ALPHA)
+    qmid = h(q, d1, model.BETA)
+    qn = h(x, d1, model.BETA)
+    if kind in (FLUSH_B, FLUSH_1):
+        s1 = q
+    elif top2:
+        s1 = h(qmid, d1, model.BETA)
+    else:
+        s1 = qmid
+    qx = h(qn, d1, model.BETA)
+    d2 = t if kind == FLUSH_2 else h(t, s1, model.GAMMA)
+    tn = h(d1, s1, model.GAMMA)
+    umid = h(u, d2, model.DELTA)
+    un = h(s1, d2, model.DELTA)
+    s2 = h(umid, d2, model.DELTA) if top4 else umid
+
+    new = list(state)
+    if kind == LOAD:
+        new = [x, x, t, u]
+    elif kind == PASS_P:
+        new[0] = p
+    elif kind == PASS_PD1:
+        new[0] = d1
+    elif kind in (EVEN, EVENLAST):
+        new = [x, qx if kind == EVENLAST else qn, tn, s1 if top2 else un]
+    elif kind == FLUSH_A:
+        new = [a, s1, tn, s1 if top2 else un]
+    elif kind == FLUSH_1:
+        new = [a, q, d2, un]
+
+    low = x if kind == COPY else model.scale(s2, model.INV_K)
+    high = model.scale(d2, model.K)
+    return tuple(new), low, high
+
+
+def column_by_passes(values):
+    rows = len(values)
+    state = (0, 0, 0, 0)
+    low = []
+    high = []
+    for kind, m, r in column_passes(rows):
+        x = values[r] if r is not None else 0
+        state, lo, hi = column_pass(kind, m, x, state)
+        out_low, out_high = pass_outputs(kind, m)
+        if out_low:
+            low.append(lo)
+        if out_high:
+            high.append(hi)
+    return low, high
+
+
+def row_by_stream(values):
+    # Row pipe: four windowed steps, one sample a cycle, mirror at both ends
+    n = len(values)
+    seq = list(values)
+    for parity, k in ((1, model.ALPHA), (0, model.BETA), (1, model.GAMMA), (0, model.DELTA)):
+        out = []
+        for i in range(n):
+            first = i == 0
+            last = i == n - 1
+            if i % 2 != parity or (first and last):
+                out.append(seq[i])
+                continue
+            left = seq[i + 1] if first else seq[i - 1]
+            right = seq[i - 1] if last else seq[i + 1]
+            out.append(h(h(seq[i], left, k), right, k))
+        seq = out
+    if n == 1:
+        return [seq[0]], []
+    low = [model.scale(v, model.INV_K) for v in seq[0::2]]
+    high = [model.scale(v, model.K) for v in seq[1::2]]
+    return low, high
+
+
+def check_arithmetic(trials=300, seed=1):
+    rng = random.Random(seed)
+    for trial in range(trials):
+        n = 1 + trial % 40
+        span = rng.choice((8, 2048, 32767))
+        values = [rng.randint(-span, span) for _ in range(n)]
+        want = model.lift_1d(values)
+        got = column_by_passes(values)
+        if (list(got[0]), list(got[1])) != want:
+            raise ScheduleError(f"column passes differ from the reference at N={n}")
+        got = row_by_stream(values)
+        if (list(got[0]), list(got[1])) != want:
+            raise ScheduleError(f"row pipe differs from the reference at N={n}")
+    return trials
+
+
+# ===========================================================================
+# Tile geometry
+# ===========================================================================
+
+class Geometry:
+    def __init__(self, beats, height):
+        self.beats = beats
+        self.height = height
+        self.width = {2: 2 * beats, 3: beats}
+        self.width[4] = (self.width[3] + 1) // 2
+        self.width[5] = (self.width[4] + 1) // 2
+        self.rows = {2: (height + 1) // 2}
+        for level in (3, 4, 5):
+            self.rows[level] = (self.rows[level - 1] + 1) // 2
+        self.slot_words = (beats + 1) // 2
+        self.slots = min(MAX_SLOTS, LL_WORDS // self.slot_words)
+
+    def cycles(self, level):
+        width = self.width[level]
+        return width + (width & 1)
+
+
+def ll1_arrivals(beats, height, line_idle=0, level1_latency=20):
+    # Start cycle of every LL1 row. Line i takes BEATS cycles, one more for an
+    # odd BEATS, plus the line-end idle. Rows left for the drain keep the
+    # strict two-row spacing of 2*BEATS cycles.
+    line = beats + (beats & 1) + line_idle
+    rows = (height + 1) // 2
+    starts = []
+    for r in range(rows):
+        source = 2 * r + 4
+        if source <= height - 1:
+            start = source * line + level1_latency
+        else:
+            start = height * line + level1_latency
+        if starts:
+            start = max(start, starts[-1] + 2 * beats)
+        starts.append(start)
+    return starts
+
+
+# ===========================================================================
+# Engine model
+# ===========================================================================
+
+class Engine:
+    def __init__(self, beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False):
+        self.g = Geometry(beats, height)
+        self.pair_delay = pair_delay
+        self.hold_rule = hold_rule
+        self.verbose = verbose
+        self.events = []
+        self.sequence = 0
+        self.port_use = {}
+        self.queue_reads = set()
+        self.content = {}
+
+        g = self.g
+        self.passes = {level: column_passes(g.rows[level]) for level in range(2, 6)}
+        self.next_pass = {level: 0 for level in range(2, 6)}
+        self.level_wait = {level: 0 for level in range(2, 6)}
+
+        # LL rows of levels 2 to 4 in the row buffer
+        self.rows_done = {level: 0 for level in (2, 3, 4)}
+        self.writing = {level: False for level in (2, 3, 4)}
+        self.written = {level: 0 for level in (2, 3, 4)}
+        self.slot_fifo = {level: [] for level in (2, 3, 4)}
+        self.slot_free = [True] * g.slots
+        self.ll_fifo = []
+
+        # Main lane and reservation
+        self.main_free_at = 0
+        self.hold_until = None
+        self.jobs = []
+
+        # Egress
+        self.merge = []
+        self.merge_peak = 0
+        self.fifo_count = 0
+        self.fifo_peak = 0
+        self.beats_out = {}
+        self.last_push = 0
+
+    # -----------------------------------------------------------------------
+    # Events
+    # -----------------------------------------------------------------------
+
+    def at(self, cycle, kind, *payload):
+        heapq.heappush(self.events, (cycle, self.sequence, kind, payload))
+        self.sequence += 1
+
+    def access(self, cycle, sram, address, write, tag, expect=None):
+        self.at(cycle, "access", sram, address, write, tag, expect)
+
+    def do_access(self, cycle, sram, address, write, tag, expect):
+        key = (sram, cycle)
+        if key in self.port_use:
+            raise ScheduleError(f"cycle {cycle}: {sram} used twice ({self.port_use[key]} and {tag})")
+        self.port_use[key] = tag
+        if write:
+            self.content[(sram, address)] = tag
+        elif expect is not None:
+            found = self.content.get((sram, address))
+            if found != expect:
+                raise ScheduleError(
+                    f"cycle {cycle}: {sram}[{address}] holds {found}, read expects {expect}")
+
+    # -----------------------------------------------------------------------
+    # Level-2 input
+    # -----------------------------------------------------------------------
+
+    def ll1_row(self, row, start):
+        g = self.g
+        level = 2
+        kind, m, r = self.passes[2][self.next_pass[2]]
+        assert r == row
+        index = self.next_pass[2]
+        self.next_pass[2] += 1
+        beats = g.beats
+
+        # Reservation of the main lane for the next queued row
+        if row % 2 == 0:
+            self.hold_until = start + 4 * beats if row + 2 <= g.rows[2] - 1 else None
+
+        if kind in (LOAD, PASS_P, PASS_PD1):
+            for p in range(beats):
+                sram = "line0" if p % 2 == 0 else "line1"
+                read = start + p + self.pair_delay + LANE2_READ
+                write = start + p + self.pair_delay + LANE2_WRITE
+                expect = None if kind == LOAD else ("state", 2, index - 1)
+                self.access(read, sram, p // 2, False, ("state", 2, index), expect)
+                self.access(write, sram, p // 2, True, ("state", 2, index))
+            last_pair = start + beats - 1
+            self.level_wait[2] = last_pair + self.pair_delay + LANE2_WRITE + 2 + 1
+            return
+
+        # Queued row: words of four pairs into the queue, main pass at T + 5.
+        # A word is written two cycles after its last pair, one later if the
+        # main lane reads the queue in that cycle.
+        for k in range((beats + 3) // 4):
+            last_pair = min(4 * k + 3, beats - 1)
+            self.at(start + last_pair + 2, "queue write", QUEUE_BASE + k % QUEUE_WORDS, ("queue", row, k))
+        job_start = start + QUEUE_START
+        if self.main_free_at > job_start:
+            raise ScheduleError(
+                f"cycle {job_start}: main lane busy until {self.main_free_at} for queued LL1 row {row}")
+        self.start_job(job_start, level, index, forced=True)
+
+    # -----------------------------------------------------------------------
+    # Jobs
+    # -----------------------------------------------------------------------
+
+    def job_ready(self, level, t_s):
+        # Mirrors the scheduler's candidate test, for a job issuing column 0 at t_s
+        g = self.g
+        index = self.next_pass[level]
+        if index >= len(self.passes[level]):
+            return False
+        kind, m, r = self.passes[level][index]
+        if level == 2:
+            if r is not None:
+                return False
+            if self.next_pass[2] < g.rows[2]:
+                return False
+        if t_s < self.level_wait[level]:
+            return False
+        if t_s % 2:
+            return False
+        n = g.cycles(level)
+        if self.hold_rule and self.hold_until is not None:
+            left = self.hold_until - t_s
+            limit = left - 4 if level in (4, 5) else left + QUEUE_START
+            if n > limit:
+                return False
+        low, _ = pass_outputs(kind, m)
+        if kind in INPUT_KINDS and level >= 3:
+            source = level - 1
+            if self.rows_done[source] <= r:
+                # A queued level-2 pass may pause, so LL2 rows are read whole
+                if level == 3 or not self.writing[source] or self.rows_done[source] != r:
+                    return False
+                width = g.width[level]
+                if self.written[source] < min(width, (width + 1) // 2 + 4):
+                    return False
+        elif low and level < 5 and True not in self.slot_free:
+            return False
+        return True
+
+    def start_job(self, t_s, level, index, forced=False):
+        g = self.g
+        kind, m, r = self.passes[level][index]
+        if not forced:
+            self.next_pass[level] += 1
+        n = g.cycles(level) if level >= 3 else 2 * g.beats
+        width = g.width[level]
+        low, high = pass_outputs(kind, m)
+        out_row = 0 if kind == COPY else m - 2
+        number = index
+
+        # Row buffer slots
+        read_slot = None
+        write_slot = None
+        if kind in INPUT_KINDS and level >= 3:
+            read_slot = self.slot_fifo[level - 1].pop(0)
+            if low and level < 5:
+                write_slot = read_slot
+            else:
+                self.slot_free[read_slot] = True
+        elif low and level < 5:
+            if True not in self.slot_free:
+                raise ScheduleError(f"cycle {t_s}: no free LL slot for level {level} row {out_row}")
+            write_slot = self.slot_free.index(True)
+            self.slot_free[write_slot] = False
+        if write_slot is not None:
+            self.slot_fifo[level].append(write_slot)
+
+        self.main_free_at = t_s + n
+        # Level-2 jobs may start in either phase, so the next one waits for
+        # the last write-back instead of relying on the phase pattern.
+        if level == 2:
+            self.level_wait[level] = t_s + n + SAME_LEVEL
+        else:
+            self.level_wait[level] = t_s + max(n, SAME_LEVEL)
+        self.jobs.append((t_s, level, KIND_NAME[kind], r, n))
+        if self.verbose:
+            print(f"{t_s:8d} L{level} {KIND_NAME[kind]:9s} row {r} n {n} slot {read_slot}/{write_slot}")
+
+        for c in range(n):
+            issue = t_s + c
+            # Column state
+            if kind != COPY:
+                if level == 2:
+                    sram = "line0" if (c // 2) % 2 == 0 else "line1"
+                    address = c // 4
+                else:
+                    sram = "line2" if level == 3 else "line3"
+                    address = c // 2 + (LEVEL5_BASE if level == 5 else 0)
+                tag = ("state", level, number)
+                if c % 2 == 0:
+                    expect = None if kind == LOAD else ("state", level, number - 1)
+                    self.access(issue + READ_ACCESS, sram, address, False, tag, expect)
+                elif kind in WRITE_KINDS:
+                    self.access(issue + WRITE_ACCESS, sram, address, True, tag)
+            # Input samples
+            if kind in INPUT_KINDS:
+                if level == 2 and c % 8 == 0:
+                    self.queue_reads.add(issue + READ_ACCESS)
+                    self.access(issue + READ_ACCESS, "line3", QUEUE_BASE + (c // 8) % QUEUE_WORDS,
+                                False, ("queue read", r, c // 8), ("queue", r, c // 8))
+                elif level >= 3 and c % 2 == 0:
+                    self.access(issue + READ_ACCESS, "llbuf", read_slot * g.slot_words + c // 2,
+                                False, ("ll read", level, r), ("ll", level - 1, r, c // 2))
+            # Coefficients
+            if c < width:
+                out = issue + VERT_OUT + HORZ_LATENCY
+                last = c >= width - 2
+                if low:
+                    if c % 2 == 0 and level < 5:
+                        self.at(out, "ll", level, out_row, c // 2, write_slot, c // 2 == (width + 1) // 2 - 1)
+                    else:
+                        band = "HL" if c % 2 else "LL"
+                        self.at(out, "coef", level, band, out_row, c // 2, last)
+                if high:
+                    band = "HH" if c % 2 else "LH"
+                    self.at(out + HIGH_OFFSET, "coef", level, band, out_row, c // 2, last)
+
+    # -----------------------------------------------------------------------
+    # Row buffer writes and egress
+    # -----------------------------------------------------------------------
+
+    def ll_value(self, cycle, level, row, k, slot, last):
+        if k % 2 == 0 and not last:
+            return
+        self.ll_fifo.append((cycle + 1, level, row, k // 2, slot, k // 2 == 0, last, 1 if k % 2 == 0 else 2))
+        if len(self.ll_fifo) > LL_FIFO:
+            raise ScheduleError(f"cycle {cycle}: LL write FIFO over {LL_FIFO} words")
+
+    def ll_issue(self, cycle):
+        # Writes issue in odd cycles and access in even ones, reads the reverse
+        if cycle % 2 == 0 or not self.ll_fifo or self.ll_fifo[0][0] > cycle:
+            return
+        _, level, row, word, slot, first, last, count = self.ll_fifo.pop(0)
+        self.access(cycle + 1, "llbuf", slot * self.g.slot_words + word, True, ("ll", level, row, word))
+        self.at(cycle + 2, "ll written", level, first, last, count)
+
+    def coefficient(self, cycle, level, band, row, k, last):
+        key = (level, band)
+        if k % 2 == 0 and not last:
+            return
+        self.merge.append(cycle + 1)
+        self.beats_out[key] = self.beats_out.get(key, 0) + 1
+
+    def egress(self, cycle):
+        if self.fifo_count:
+            self.fifo_count -= 1
+        if self.merge and self.merge[0] <= cycle:
+            self.merge.pop(0)
+            self.fifo_count += 1
+            self.last_push = cycle + 1
+        self.merge_peak = max(self.merge_peak, len(self.merge))
+        self.fifo_peak = max(self.fifo_peak, self.fifo_count)
+        if len(self.merge) > MERGE_DEPTH:
+            raise ScheduleError(f"cycle {cycle}: merge queue over {MERGE_DEPTH}")
+
+    # -----------------------------------------------------------------------
+    # Run
+    # -----------------------------------------------------------------------
+
+    def run(self, arrivals):
+        g = self.g
+        pending = list(enumerate(arrivals))
+        cycle = 0
+        limit = arrivals[-1] + 64 * g.beats * 20 + 10000
+        while cycle < limit:
+            while self.events and self.events[0][0] <= cycle:
+                when, _, kind, payload = heapq.heappop(self.events)
+                if when < cycle:
+                    raise ScheduleError(f"event {kind} at {when} processed late")
+                if kind == "access":
+                    self.do_access(when, *payload)
+                elif kind == "queue write":
+                    address, tag = payload
+                    if when in self.queue_reads:
+                        self.at(when + 1, "queue write", address, tag)
+                    else:
+                        self.do_access(when, "line3", address, True, tag, None)
+                elif kind == "ll":
+                    self.ll_value(when, *payload)
+                elif kind == "ll written":
+                    level, first, last, count = payload
+                    if first:
+                        self.writing[level] = True
+                        self.written[level] = 0
+                    self.written[level] += count
+                    if last:
+                        self.writing[level] = False
+                        self.rows_done[level] += 1
+                elif kind == "coef":
+                    self.coefficient(when, *payload)
+            if pending and pending[0][1] == cycle:
+                row, start = pending.pop(0)
+                self.ll1_row(row, start)
+            self.ll_issue(cycle)
+            self.egress(cycle)
+
+            # Scheduler: a job decided now issues column 0 next cycle
+            t_s = cycle + 1
+            if self.main_free_at <= t_s:
+                for level in (5, 4, 3, 2):
+                    if self.job_ready(level, t_s):
+                        self.start_job(t_s, level, self.next_pass[level])
+                        break
+
+            done = all(self.next_pass[level] >= len(self.passes[level]) for level in range(2, 6))
+            if done and not self.events and not self.merge and not self.ll_fifo and not self.fifo_count:
+                return cycle
+            cycle += 1
+        raise ScheduleError(f"no progress: passes left {self.next_pass}")
+
+    def check_counts(self):
+        g = self.g
+        width = 2 * g.beats
+        height = (g.height + 1) // 2
+        for level in range(2, 6):
+            width, height = (width + 1) // 2, (height + 1) // 2
+            w_in = g.width[level]
+            h_in = g.rows[level]
+            for band in ("LL", "HL", "LH", "HH") if level == 5 else ("HL", "LH", "HH"):
+                columns = (w_in + 1) // 2 if band in ("LL", "LH") else w_in // 2
+                rows = (h_in + 1) // 2 if band in ("LL", "HL") else h_in // 2
+                want = rows * ((columns + 1) // 2) if columns else 0
+                got = self.beats_out.get((level, band), 0)
+                if got != want:
+                    raise ScheduleError(f"level {level} {band}: {got} beats, expected {want}")
+        return True
+
+
+def simulate(beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False):
+    engine = Engine(beats, height, pair_delay=pair_delay, hold_rule=hold_rule, verbose=verbose)
+    arrivals = ll1_arrivals(beats, height)
+    end = engine.run(arrivals)
+    engine.check_counts()
+    last_pair = arrivals[-1] + beats - 1
+    return {
+        "beats": beats,
+        "height": height,
+        "slots": engine.g.slots,
+        "drain": engine.last_push - last_pair,
+        "merge_peak": engine.merge_peak,
+        "fifo_peak": engine.fifo_peak,
+        "end": end,
+        "jobs": engine.jobs,
+    }
+
+
+# ===========================================================================
+# Command line
+# ===========================================================================
+
+WIDTHS = (64, 68, 128, 512, 1024, 2044, 2048)
+HEIGHTS = tuple(range(1, 18)) + (128,)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Cycle model of the levels 2 to 5 engine. Drain is counted from the last "
+                    "LL1 pair to the last beat pushed into the egress FIFO, and merge and fifo "
+                    "are the occupancy peaks of the beat merge queue and the egress FIFO.")
+    parser.add_argument("--widths", type=int, nargs="*", default=list(WIDTHS))
+    parser.add_argument("--heights", type=int, nargs="*", default=list(HEIGHTS))
+    parser.add_argument("--sweep", action="store_true",
+                        help="every width from 64 to 2048 in steps of 4 at the given heights")
+    parser.add_argument("--pair-delay", type=int, default=PAIR_DELAY)
+    parser.add_argument("--no-hold", action="store_true", help="drop the main-lane reservation")
+    parser.add_argument("--jobs", action="store_true", help="print every main-lane job")
+    args = parser.parse_args()
+
+    trials = check_arithmetic()
+    print(f"arithmetic: {trials} columns and rows match the reference model")
+
+    widths = list(range(64, 2049, 4)) if args.sweep else args.widths
+    failures = 0
+    print(f"{'width':>6} {'height':>6} {'slots':>5} {'drain':>7} {'merge':>5} {'fifo':>4}")
+    for width in widths:
+        worst = None
+        for height in args.heights:
+            try:
+                result = simulate(width // 4, height, args.pair_delay, not args.no_hold, args.jobs)
+            except ScheduleError as error:
+                failures += 1
+                print(f"{width:6d} {height:6d} FAIL {error}")
+                continue
+            if not args.sweep:
+                print(f"{width:6d} {height:6d} {result['slots']:5d} {result['drain']:7d} "
+                      f"{result['merge_peak']:5d} {result['fifo_peak']:4d}")
+            elif worst is None or result["drain"] > worst["drain"]:
+                worst = result
+        if args.sweep and worst:
+            print(f"{width:6d} {worst['height']:6d} {worst['slots']:5d} {worst['drain']:7d} "
+                  f"{worst['merge_peak']:5d} {worst['fifo_peak']:4d}")
+    print(f"{failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
