@@ -1,0 +1,501 @@
+// ===========================================================================
+// dwtm.sv : wavelet transform and masking block, top level
+// ===========================================================================
+
+module dwtm #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out,
+
+  input  logic [63:0] in_tdata,
+  input  logic        in_tuser,
+  input  logic        in_tlast,
+  input  logic        in_tvalid,
+  output logic        in_tready,
+
+  output logic [63:0] l1_tdata,
+  output logic [15:0] l1_tuser,
+  output logic        l1_tlast,
+  output logic        l1_tvalid,
+  input  logic        l1_tready,
+
+  output logic [31:0] lx_tdata,
+  output logic [15:0] lx_tuser,
+  output logic        lx_tlast,
+  output logic        lx_tvalid,
+  input  logic        lx_tready,
+
+  output logic [31:0] cbs_tdata,
+  output logic        cbs_tlast,
+  output logic        cbs_tvalid,
+  input  logic        cbs_tready
+);
+
+  // ===========================================================================
+  // Sizing check
+  // ===========================================================================
+
+  // Only four lanes are built; two lanes are accepted by the requirements
+  // but the lane-pair SRAM mapping is not written yet.
+  if (LANES != 4) begin : g_lanes_check
+    $error("dwtm: LANES = %0d is not built; use 4", LANES);
+  end
+
+  // ===========================================================================
+  // Reset
+  // ===========================================================================
+
+  logic rst_sync_n;
+  logic port_clear;
+  logic rst;
+
+  reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  // Handshakes clear at the first edge after rst_n falls, the control
+  // registers one edge later, so that no port changes between clock edges.
+  assign port_clear = !rst_sync_n;
+
+  always_ff @(posedge clk) begin
+    rst <= port_clear;
+  end
+
+  // Scan is inserted in the layout
+  assign scan_out = '0;
+
+  // ===========================================================================
+  // Stall and idle
+  // ===========================================================================
+
+  logic l1_space;
+  logic lx_space;
+  logic cbs_space;
+  logic l1_empty;
+  logic lx_empty;
+  logic cbs_empty;
+  logic l1_done;
+  logic lx_done;
+  logic mask_done;
+  logic run_next;
+  logic block_idle;
+
+  assign run_next = l1_space & lx_space & cbs_space;
+  assign block_idle = l1_done & lx_done & mask_done & l1_empty & lx_empty & cbs_empty;
+
+  // ===========================================================================
+  // Ingress and configuration
+  // ===========================================================================
+
+  logic          config_write;
+  logic [7:0]    config_addr;
+  logic [31:0]   config_data;
+  logic          config_load;
+  logic          tile_start;
+  logic          tile_active;
+  logic          beat_valid;
+  logic [39:0]   beat_samples;
+  logic [8:0]    beat_index;
+  logic [11:0]   beat_line;
+
+  logic [9:0]    cfg_beats;
+  logic [11:0]   cfg_height;
+  logic          cfg_signed;
+  logic [15:0]   cfg_epsilon;
+  logic [3:0]    cfg_mag_shift;
+  logic [15:0]   cfg_logw_hl;
+  logic [15:0]   cfg_logw_lh;
+  logic [15:0]   cfg_logw_hh;
+  logic [1023:0] cfg_pwl;
+
+  ingress u_ingress (
+    .clk          (clk),
+    .rst          (rst),
+    .port_clear   (port_clear),
+    .run_next     (run_next),
+    .block_idle   (block_idle),
+    .in_tdata     (in_tdata),
+    .in_tuser     (in_tuser),
+    .in_tvalid    (in_tvalid),
+    .in_tready    (in_tready),
+    .cfg_beats    (cfg_beats),
+    .cfg_height   (cfg_height),
+    .cfg_signed   (cfg_signed),
+    .config_write (config_write),
+    .config_addr  (config_addr),
+    .config_data  (config_data),
+    .config_load  (config_load),
+    .tile_start   (tile_start),
+    .tile_active  (tile_active),
+    .beat_valid   (beat_valid),
+    .beat_samples (beat_samples),
+    .beat_index   (beat_index),
+    .beat_line    (beat_line)
+  );
+
+  config_regs u_config (
+    .clk           (clk),
+    .rst           (rst),
+    .write_valid   (config_write),
+    .write_addr    (config_addr),
+    .write_data    (config_data),
+    .load          (config_load),
+    .cfg_beats     (cfg_beats),
+    .cfg_height    (cfg_height),
+    .cfg_signed    (cfg_signed),
+    .cfg_epsilon   (cfg_epsilon),
+    .cfg_mag_shift (cfg_mag_shift),
+    .cfg_logw_hl   (cfg_logw_hl),
+    .cfg_logw_lh   (cfg_logw_lh),
+    .cfg_logw_hh   (cfg_logw_hh),
+    .cfg_pwl       (cfg_pwl)
+  );
+
+  // ===========================================================================
+  // Level-1 engines
+  // ===========================================================================
+
+  logic        row_valid;
+  logic        row_high;
+  logic        row_first;
+  logic        row_second;
+  logic        row_last;
+  logic [63:0] row_data;
+
+  logic        ll1_valid;
+  logic [31:0] ll1_data;
+  logic        ll1_row_last;
+
+  logic        d1_valid;
+  logic [1:0]  d1_band;
+  logic [63:0] d1_data;
+  logic [10:0] d1_row;
+  logic [7:0]  d1_beat;
+  logic        d1_row_last;
+
+  l1_vert u_l1_vert (
+    .clk          (clk),
+    .rst          (rst),
+    .run_next     (run_next),
+    .scan_en      (scan_en),
+    .tile_start   (tile_start),
+    .tile_active  (tile_active),
+    .cfg_beats    (cfg_beats),
+    .cfg_height   (cfg_height),
+    .beat_valid   (beat_valid),
+    .beat_samples (beat_samples),
+    .beat_index   (beat_index),
+    .beat_line    (beat_line),
+    .row_valid    (row_valid),
+    .row_high     (row_high),
+    .row_first    (row_first),
+    .row_second   (row_second),
+    .row_last     (row_last),
+    .row_data     (row_data)
+  );
+
+  l1_horz u_l1_horz (
+    .clk          (clk),
+    .rst          (rst),
+    .run_next     (run_next),
+    .scan_en      (scan_en),
+    .tile_start   (tile_start),
+    .tile_active  (tile_active),
+    .row_valid    (row_valid),
+    .row_high     (row_high),
+    .row_first    (row_first),
+    .row_second   (row_second),
+    .row_last     (row_last),
+    .row_data     (row_data),
+    .ll1_valid    (ll1_valid),
+    .ll1_data     (ll1_data),
+    .ll1_row_last (ll1_row_last),
+    .d1_valid     (d1_valid),
+    .d1_band      (d1_band),
+    .d1_data      (d1_data),
+    .d1_row       (d1_row),
+    .d1_beat      (d1_beat),
+    .d1_row_last  (d1_row_last)
+  );
+
+  egress_l1 u_egress_l1 (
+    .clk         (clk),
+    .rst         (rst),
+    .port_clear  (port_clear),
+    .run_next    (run_next),
+    .tile_start  (tile_start),
+    .cfg_height  (cfg_height),
+    .d1_valid    (d1_valid),
+    .d1_band     (d1_band),
+    .d1_data     (d1_data),
+    .d1_row      (d1_row),
+    .d1_beat     (d1_beat),
+    .d1_row_last (d1_row_last),
+    .l1_tdata    (l1_tdata),
+    .l1_tuser    (l1_tuser),
+    .l1_tlast    (l1_tlast),
+    .l1_tvalid   (l1_tvalid),
+    .l1_tready   (l1_tready),
+    .l1_space    (l1_space),
+    .l1_empty    (l1_empty),
+    .l1_done     (l1_done)
+  );
+
+  // ===========================================================================
+  // Shared engine, levels 2 to 5
+  // ===========================================================================
+
+  logic        lx_busy;
+  logic        lx_phase;
+  logic [1:0]  ll1_route;
+  logic        job_start;
+  logic [1:0]  job_level;
+  logic [3:0]  job_kind;
+  logic        job_top2;
+  logic        job_top4;
+  logic        job_out_low;
+  logic        job_out_high;
+  logic [2:0]  job_row;
+  logic [10:0] job_width;
+  logic [1:0]  job_read_slot;
+  logic [1:0]  job_write_slot;
+
+  logic        ll_written;
+  logic [1:0]  ll_written_level;
+  logic        ll_written_first;
+  logic        ll_written_last;
+  logic        ll_written_pair;
+  logic        lx_pause;
+  logic        vert_idle;
+  logic        horz_idle;
+
+  logic        v_low_valid;
+  logic        v_high_valid;
+  logic [15:0] v_low;
+  logic [15:0] v_high;
+  logic        v_first;
+  logic        v_last;
+  logic        v_odd;
+  logic [8:0]  v_index;
+  logic        v_band_last;
+  logic [1:0]  v_level;
+  logic [2:0]  v_row;
+  logic [1:0]  v_slot;
+
+  logic        ll_valid;
+  logic [15:0] ll_value;
+  logic [8:0]  ll_index;
+  logic        ll_last;
+  logic [1:0]  ll_level;
+  logic [1:0]  ll_slot;
+
+  logic        lx_beat_valid;
+  logic [31:0] lx_beat_data;
+  logic [15:0] lx_beat_user;
+  logic        lx_beat_last;
+
+  lx_sched u_lx_sched (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_next         (run_next),
+    .tile_start       (tile_start),
+    .tile_active      (tile_active),
+    .cfg_beats        (cfg_beats),
+    .cfg_height       (cfg_height),
+    .ll1_valid        (ll1_valid),
+    .ll1_row_last     (ll1_row_last),
+    .ll_written       (ll_written),
+    .ll_written_level (ll_written_level),
+    .ll_written_first (ll_written_first),
+    .ll_written_last  (ll_written_last),
+    .ll_written_pair  (ll_written_pair),
+    .lx_pause         (lx_pause),
+    .vert_idle        (vert_idle),
+    .horz_idle        (horz_idle),
+    .lx_busy          (lx_busy),
+    .lx_phase         (lx_phase),
+    .lx_done          (lx_done),
+    .ll1_route        (ll1_route),
+    .job_start        (job_start),
+    .job_level        (job_level),
+    .job_kind         (job_kind),
+    .job_top2         (job_top2),
+    .job_top4         (job_top4),
+    .job_out_low      (job_out_low),
+    .job_out_high     (job_out_high),
+    .job_row          (job_row),
+    .job_width        (job_width),
+    .job_read_slot    (job_read_slot),
+    .job_write_slot   (job_write_slot)
+  );
+
+  lx_vert u_lx_vert (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_next         (run_next),
+    .tile_active      (tile_active),
+    .lx_busy          (lx_busy),
+    .lx_phase         (lx_phase),
+    .cfg_beats        (cfg_beats),
+    .ll1_valid        (ll1_valid),
+    .ll1_data         (ll1_data),
+    .ll1_row_last     (ll1_row_last),
+    .ll1_route        (ll1_route),
+    .job_start        (job_start),
+    .job_level        (job_level),
+    .job_kind         (job_kind),
+    .job_top2         (job_top2),
+    .job_top4         (job_top4),
+    .job_out_low      (job_out_low),
+    .job_out_high     (job_out_high),
+    .job_row          (job_row),
+    .job_width        (job_width),
+    .job_read_slot    (job_read_slot),
+    .job_write_slot   (job_write_slot),
+    .ll_valid         (ll_valid),
+    .ll_value         (ll_value),
+    .ll_index         (ll_index),
+    .ll_last          (ll_last),
+    .ll_level         (ll_level),
+    .ll_slot          (ll_slot),
+    .v_low_valid      (v_low_valid),
+    .v_high_valid     (v_high_valid),
+    .v_low            (v_low),
+    .v_high           (v_high),
+    .v_first          (v_first),
+    .v_last           (v_last),
+    .v_odd            (v_odd),
+    .v_index          (v_index),
+    .v_band_last      (v_band_last),
+    .v_level          (v_level),
+    .v_row            (v_row),
+    .v_slot           (v_slot),
+    .ll_written       (ll_written),
+    .ll_written_level (ll_written_level),
+    .ll_written_first (ll_written_first),
+    .ll_written_last  (ll_written_last),
+    .ll_written_pair  (ll_written_pair),
+    .lx_pause         (lx_pause),
+    .vert_idle        (vert_idle)
+  );
+
+  lx_horz u_lx_horz (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .run_next     (run_next),
+    .tile_active  (tile_active),
+    .lx_busy      (lx_busy),
+    .v_low_valid  (v_low_valid),
+    .v_high_valid (v_high_valid),
+    .v_low        (v_low),
+    .v_high       (v_high),
+    .v_first      (v_first),
+    .v_last       (v_last),
+    .v_odd        (v_odd),
+    .v_index      (v_index),
+    .v_band_last  (v_band_last),
+    .v_level      (v_level),
+    .v_row        (v_row),
+    .v_slot       (v_slot),
+    .ll_valid     (ll_valid),
+    .ll_value     (ll_value),
+    .ll_index     (ll_index),
+    .ll_last      (ll_last),
+    .ll_level     (ll_level),
+    .ll_slot      (ll_slot),
+    .beat_valid   (lx_beat_valid),
+    .beat_data    (lx_beat_data),
+    .beat_user    (lx_beat_user),
+    .beat_last    (lx_beat_last),
+    .horz_idle    (horz_idle)
+  );
+
+  egress_lx u_egress_lx (
+    .clk        (clk),
+    .rst        (rst),
+    .port_clear (port_clear),
+    .run_next   (run_next),
+    .beat_valid (lx_beat_valid),
+    .beat_data  (lx_beat_data),
+    .beat_user  (lx_beat_user),
+    .beat_last  (lx_beat_last),
+    .lx_tdata   (lx_tdata),
+    .lx_tuser   (lx_tuser),
+    .lx_tlast   (lx_tlast),
+    .lx_tvalid  (lx_tvalid),
+    .lx_tready  (lx_tready),
+    .lx_space   (lx_space),
+    .lx_empty   (lx_empty)
+  );
+
+  // ===========================================================================
+  // Masking
+  // ===========================================================================
+
+  logic        mask_valid;
+  logic [1:0]  mask_band;
+  logic [6:0]  mask_cb_row;
+  logic [4:0]  mask_cb_col;
+  logic [15:0] mask_scale;
+  logic        mask_last;
+
+  mask u_mask (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .run_next      (run_next),
+    .tile_start    (tile_start),
+    .tile_active   (tile_active),
+    .cfg_beats     (cfg_beats),
+    .cfg_height    (cfg_height),
+    .cfg_epsilon   (cfg_epsilon),
+    .cfg_mag_shift (cfg_mag_shift),
+    .cfg_logw_hl   (cfg_logw_hl),
+    .cfg_logw_lh   (cfg_logw_lh),
+    .cfg_logw_hh   (cfg_logw_hh),
+    .cfg_pwl       (cfg_pwl),
+    .d1_valid      (d1_valid),
+    .d1_band       (d1_band),
+    .d1_data       (d1_data),
+    .d1_row        (d1_row),
+    .d1_beat       (d1_beat),
+    .d1_row_last   (d1_row_last),
+    .mask_valid    (mask_valid),
+    .mask_band     (mask_band),
+    .mask_cb_row   (mask_cb_row),
+    .mask_cb_col   (mask_cb_col),
+    .mask_scale    (mask_scale),
+    .mask_last     (mask_last),
+    .mask_done     (mask_done)
+  );
+
+  egress_cbs u_egress_cbs (
+    .clk         (clk),
+    .rst         (rst),
+    .port_clear  (port_clear),
+    .run_next    (run_next),
+    .mask_valid  (mask_valid),
+    .mask_band   (mask_band),
+    .mask_cb_row (mask_cb_row),
+    .mask_cb_col (mask_cb_col),
+    .mask_scale  (mask_scale),
+    .mask_last   (mask_last),
+    .cbs_tdata   (cbs_tdata),
+    .cbs_tlast   (cbs_tlast),
+    .cbs_tvalid  (cbs_tvalid),
+    .cbs_tready  (cbs_tready),
+    .cbs_space   (cbs_space),
+    .cbs_empty   (cbs_empty)
+  );
+
+endmodule
