@@ -207,11 +207,13 @@ tile. ``cbs_tlast`` marks the last scale of the tile.
 8. Flow control
 ===============
 
-A low TREADY on any output holds every engine through a registered stall, so
-that no output data is lost and the input's ``in_tready`` falls. A held
-engine keeps its state and resumes where it stopped. While every TREADY stays
-high and the input offers a beat in every cycle, the block accepts one beat
-per cycle within each line (section 10).
+Each output stream has a FIFO in front of its port. While its TREADY is low
+the FIFO fills, and once fewer than four entries are free every engine holds
+through a registered stall. ``in_tready`` is low in every cycle in which the
+engines will hold, so no input beat waits inside the block and no output
+data is lost. A held engine keeps its state and resumes where it stopped.
+While every TREADY stays high and the input offers a beat in every cycle,
+the block accepts one beat per cycle within each line (section 10).
 
 Where requests meet on one resource, the outcome is as follows.
 
@@ -220,8 +222,9 @@ Case                                   Outcome
 =====================================  ========================================
 Configuration beat during a tile       Accepted; takes effect at the next tile
 Two writes to one register             The later one holds
-TREADY low on any output               Every engine holds; ``in_tready`` falls
-                                       within two cycles; no data is lost
+TREADY low on any output               That stream's FIFO fills, then every
+                                       engine holds and ``in_tready`` falls; no
+                                       data is lost
 TREADY low on two outputs at once      As for one; each stream resumes when
                                        its own TREADY rises
 Data beat offered between tiles        Held until the previous tile has left

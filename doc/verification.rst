@@ -1,0 +1,183 @@
+.. ===========================================================================
+.. verification.rst : top-level testbench, runs and figures of dwtm
+.. ===========================================================================
+
+=====================
+dwtm Verification
+=====================
+
+1. Testbench
+============
+
+The top-level testbench ``dwtm_tb`` drives the ports of ``dwtm`` and checks
+every beat that leaves the block against the reference model. It sees the
+design through its ports alone. For each run, the vector generator writes the
+input beats (register writes and the samples of one or more tiles) and the
+beats that the model expects on each stream, grouped by subband. The bench
+holds one queue of expected beats for each subband: three for the level-1
+stream, sixteen for levels 2 to 5 and three for the scale stream.
+
+The input beats are offered in order, one in every cycle, or with random
+cycles without a new beat where the run asks for gaps. A beat that has been
+offered stays offered, unchanged, until it is taken. Each output's TREADY is
+held high, or drawn at random for each stream with occasional low bursts of
+up to 63 cycles. The bench changes its outputs on the falling edge of
+``clk`` and samples the block on the rising edge.
+
+Each transferred output beat is compared, TDATA, TUSER and TLAST, with the
+head of the queue of its subband, which is taken from ``l1_tuser[15:14]``,
+``lx_tuser[15:11]`` or ``cbs_tdata[29:28]``. The beats of one subband must
+therefore leave in raster order, while subbands may interleave freely. A run
+ends when every input beat has been taken and every queue is empty. The
+bench then waits 256 more cycles, in which no beat may leave, and prints
+``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Every run starts with ``rst_n`` low for 8 cycles, the specification's minimum.
+It falls before the first rising edge of ``clk`` and rises 8 periods later,
+so that both changes lie between edges. A reset in the middle of a run, of
+the same length, falls 0.3 of a period after a rising edge. From the fall on,
+the bench holds every TREADY high and offers an input beat, so that any
+transfer after the first edge is seen. A tile that has begun before a reset
+is closed: the beats it sent before the reset are checked, and its remaining
+expected beats are dropped. The first input beat after a reset is offered in
+the first cycle after ``rst_n`` rises.
+
+A watchdog ends the run with ``BENCH FAIL`` when no transfer takes place on
+any port for 20,000 cycles, or when the run exceeds the cycle limit of its
+case. A run also stops after its twentieth error.
+
+2. Runs
+=======
+
+The runs are listed below. Sizes are width x height in samples, and the rules
+are sections of *dwtm Interface*. Runs without stalls or gaps also hold the
+timing figures of section 10 to their limits (section 3).
+
+==========================  ==============================================  ========================================  ===========
+Run                         Drives                                          Checks                                    Rules
+==========================  ==============================================  ========================================  ===========
+``workload``                512 x 128 on the register defaults, input       Every beat, the register defaults,        4, 10
+                            offered in every cycle, every TREADY high,      the figures of section 4
+                            then the first beat of a second tile
+``narrow``                  64 x 255                                        Line ends at the narrowest width, an      5, 7, 10
+                                                                            odd height, row fields past 64,
+                                                                            four codeblock rows
+``wide``                    2044 x 20 (511 beats a line), 2048 x 8          Odd ``BEATS``, the widest line, odd       3.3, 10
+                            checkerboard of 0 and 1023, 68 x 37             widths at deeper levels
+``wide``, seed 6            As ``wide``, with no new input beat in 30%      Odd numbers of idle cycles within and     3.3, 8
+                            of cycles                                       between lines at odd ``BEATS``
+``b2b``                     2048 x 34, then 512 x 40. The second tile's     Every beat and scale of both tiles,       3.2, 4, 8
+                            width, height, table, weights, shift and        the tile in progress keeps its
+                            epsilon are written in the middle of the        registers, the later of two writes
+                            first, ``EPSILON`` twice, with two unmapped     holds, the inter-tile gap
+                            addresses and with ``in_tdata[63:40]`` set
+``heights``                 18 tiles of heights 1 to 17 and ``HEIGHT`` =    One-row levels, empty subbands, the       3.1, 4, 8
+                            0, widths 64 to 128 with ``BEATS`` = 5 and      clamps of ``BEATS`` and ``HEIGHT``,
+                            ``BEATS`` with bit 10 set; all 0, all 1023      ignored sample bits and ``in_tlast``
+                            and checkerboards; set bits 10 to 15 in
+                            samples, random ``in_tlast``
+``backpressure``, seed 1    256 x 48 and 128 x 33, TREADY low in 40% of     No beat lost or changed while held        8
+                            cycles, no new input beat in 25%
+``backpressure``, seed 2    As seed 1, TREADY low in 75% of cycles          As seed 1                                 8
+``reset``                   A reset in the middle of a tile, with beats     No transfer during reset,                 9, 3.2, 4
+                            moving on every port and random TREADY, a       ``in_tready`` within 6 cycles of the
+                            tile on the register defaults, a reset in       release, both register sets back to
+                            the drain of the next tile, a last tile         their defaults, a complete tile after
+                                                                            each reset
+``epsilon``                 ``EPSILON`` 1 with a steep table, a shift of    Scale saturation at both ends of          4, 8
+                            0 and ``LOGW_HH1`` = -32768, ``EPSILON``        Q4.11, ``EPSILON`` = 0 taken as 1
+                            65535 with ``LOGW_HL1`` = 32767, and
+                            ``EPSILON`` written as 0x30000
+``signed``                  ``FORMAT`` = 1 with random samples, the         Both sample formats, ``FORMAT`` read      3.1, 4
+                            signed extremes -512 and 511, then              from bit 0 only
+                            ``FORMAT`` written as 2
+``randstart``               A random start state, then 128 x 24 on the      Reset from any state, the defaults        9
+                            defaults, no new input beat in 10% of cycles
+==========================  ==============================================  ========================================  ===========
+
+3. Checks
+=========
+
+The checks of the bench are listed below. A failed check prints one line
+that starts with ``ERROR`` and gives the cycle.
+
+==========================================================  ===================  =========
+Check                                                       Runs                 Rule
+==========================================================  ===================  =========
+Every output beat equals the model's: TDATA, TUSER, TLAST   All                  5, 6, 7
+Beats of one subband leave in raster order                  All                  5, 6, 7
+``cbs_tlast`` is set on the last scale of each tile only    All                  7
+No beat leaves beyond those expected, of no subband, or     All                  5, 6, 7
+after the last one; every expected beat leaves
+TVALID stays high and TDATA, TUSER and TLAST stay           All                  8
+unchanged while TREADY is low
+No input beat is taken from a tile's last data beat until   All                  3.3
+the edge that transfers the tile's last output
+From the second rising edge after ``rst_n`` falls until it  All                  9
+rises, ``in_tready`` and every TVALID are low
+``in_tready`` is high by the seventh rising edge after      All                  9
+``rst_n`` rises
+No idle cycle within a line                                 Without stall, gaps  10
+At most 16 idle cycles at each line end within a tile       Without stall, gaps  10
+A line's latency is at most 27 cycles                       Without stall, gaps  10
+==========================================================  ===================  =========
+
+An input beat taken at the first edge after ``rst_n`` falls is counted as
+lost, and an output beat transferred at that edge is checked like any other.
+
+4. Figures
+==========
+
+Every figure is measured at the ports and counted in rising edges of ``clk``.
+A latency from one edge to another is the difference of their numbers. The
+workload prints the figures below as ``FIGURE`` lines, and every run prints
+``FIGURE cycles`` with its length. The other runs print the same measures,
+the largest over their tiles, on a line of their own.
+
+======================  ======================================================
+Figure                  Definition
+======================  ======================================================
+``in_idle_in_lines``    Sum over the lines of the tile of the edges from the
+                        one that accepts a line's first beat to the one that
+                        accepts its last beat, both included, less
+                        ``BEATS`` (W / ``LANES``)
+``line_end_idle_max``   Largest number, over the line ends within a tile, of
+                        edges between a line's last beat and the next line's
+                        first beat at which a beat was offered and not taken
+``l1_latency_max``      Largest latency, over lines 4 to H-1, from the edge
+                        that accepts the line's last beat to the edge that
+                        transfers the last beat of the rows it produces (HL1
+                        row (i-4)/2 for an even line i, LH1 and HH1 rows
+                        (i-5)/2 for an odd one). The bench finds the end of
+                        each row by counting ``l1_tlast`` in each subband
+``drain_cycles``        From the edge that accepts a tile's last input beat to
+                        the edge that transfers the tile's last output beat
+                        on any stream
+``tile_gap_cycles``     From the edge that accepts a tile's last data beat to
+                        the edge that accepts the next tile's first data beat,
+                        with input offered in every cycle and no register
+                        write between the two
+======================  ======================================================
+
+The specification's limits on the first three are checked in every run
+without stalls or gaps. The drain and the inter-tile gap are printed only,
+because no bound for them is given yet.
+
+5. Not checked
+==============
+
+The bench does not check the following.
+
+* The cycle in which ``in_tready`` falls under a low TREADY. It depends on
+  the fill of the output FIFOs, so the bench checks only that no beat is
+  lost or changed.
+* The timing of the levels 2 to 5 stream and of the scale stream, beyond
+  their order and the end of each tile.
+* Line latency, line-end idle cycles, drain and gap under stalls or input
+  gaps, for which no figure is specified.
+* Tiles higher than 255 lines, and widths other than 64, 68, 80, 96, 128, 256,
+  512, 2044 and 2048.
+* A reset shorter than the specification's minimum, and two resets closer
+  together than one tile.
+* The scan ports and ``scan_en`` high, which the scan shift simulation
+  covers, and clock gating, which is not visible at the ports.
