@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the dwtm plan
+.. ===========================================================================
+
+=======================
+dwtm Design Review
+=======================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second review of the same plan added
+four cases (SR-1 to SR-4). Each finding below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+A finding marked open is a deviation from the requirements that stays listed
+in the README until it is accepted or removed.
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+DR-1    At 2048 wide, levels 2 to 5 need    Serious   A second 256x32 macro holds the     Shared-engine cycle model at
+        139,264 bits of column state and              LL row buffer. Open: 16 macros      2048 wide; README open items
+        queues against 131,072 in four                against the 15 required
+        256x128 macros
+DR-2    A configuration beat during a       Serious   One tile is in the block at a       Bench run ``tiles`` (2048 then
+        2048-wide tile sets 512 for the               time, so every unit finishes a      512 wide, new table and
+        next; the drain rows and last                 tile with its own register set;     weights); scale count in every
+        scales of the first would take                the last codeblock row leaves at    run
+        the new width                                 the tile's bottom edge
+DR-3    Clock gates closed at power-on      Serious   Every clock gate is open while      Four-state reset simulation;
+        keep the engines' control                     reset is asserted; the first row    bench runs ``reset`` and
+        registers out of reset; codeblock             of a codeblock row loads its        ``random_start``
+        accumulators keep old sums                    accumulator
+DR-4    A handshake completes in the        Serious   Handshake registers clear at the    Bench run ``reset``
+        edges after ``rst_n`` falls                   first edge after ``rst_n`` falls
+                                                      (see SR-4), and no later
+                                                      transfer completes in reset
+DR-5    A one-row input lifted as a         Serious   A one-row input is copied to the    Reference model; bench run
+        signal changes 571 of 1,024                   low band with no high row, at       ``heights`` (1 to 17)
+        values and emits a spurious                   every level
+        high row
+DR-6    ``LANES`` = 3 cannot be built       Serious   ``LANES`` is 2 or 4. Only 4 is      Elaboration check in the top
+                                                      built so far; 2 is open             level
+DR-7    Four 256x128 macros on their side   Serious   Replaced by SR-3: four upright      Floorplan check
+        need 336 um on a 185 um edge                  macros side by side
+DR-8    The last line of a tile             Serious   Latency is defined per line's       Bench figures
+        completes four rows, which no                 produced row; the drain and the     ``l1_latency_max``,
+        design can emit in 27 cycles                  inter-tile gap are figures of       ``drain_cycles``,
+                                                      their own. Open: a reading of       ``tile_gap_cycles``
+                                                      the latency requirement
+DR-9    SRAM input hold at FF: about        Serious   SRAM clock pins about 25 ps early   Hold at FF after the clock
+        1,600 inputs short by 9 to 26 ps              as a tree target; a strip of free   tree; slice script site map
+                                                      sites between slices and pins
+DR-10   At 512 wide the even row's last     Serious   Eight-pair delay on the odd-row     Shared-engine cycle model
+        write-backs meet the odd row's                path                                (port use per cycle)
+        P pass on the same SRAMs
+DR-11   At 64 wide, levels 3 to 5 in        Serious   Second lane runs the P-only rows    Cycle model at 64 and 128
+        series need 15.5 to 17.5 idle                 of levels 3 to 5; LL3 and LL4       wide; bench run ``narrow``
+        cycles a line end and LL4 can be              double-buffered up to 1024 wide
+        overwritten before level 5
+DR-12   ``in_tready`` misses 340 ps with    Margin    Port registers within 30 ps of      Sign-off clocks and port
+        230 to 340 ps of insertion                    the mean arrival                    budgets after the tree
+DR-13   At 2044 wide a line's first reads   Margin    One-word write buffer per lane      Bench run ``odd_width``;
+        meet the last line's pending                                                      level-1 cycle model
+        writes
+DR-14   EPSILON below 9 puts the scale      Margin    Saturate to Q4.11; the legal        Bench run ``epsilon``
+        below -16                                     range is stated
+======  ==================================  ========  ==================================  ==============================
+
+The cases of the second review are listed below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+SR-1    Codeblocks of levels 2 to 5 get     Serious   Open. Masking every subband needs   README open items
+        no scale: at 2048 wide 92 of 188              8-bit contrast values, 188
+        codeblock columns are missing                 accumulators and a queue from the
+                                                      shared engine; not built yet
+SR-2    At 68 wide with lines back to       Serious   ``in_tready`` is low for one        Level-1 cycle model at 68
+        back, each lane needs 18 SRAM                 cycle after every line with an      wide; bench run ``odd_width``
+        accesses in 17 cycles                         odd number of beats
+SR-3    Shared-engine macros turned by      Serious   Only R0, R180, MX and MY are        Floorplan check
+        90 degrees cannot be made in a                used; the four macros stand
+        FinFET process                                upright side by side
+SR-4    An asynchronous clear of the        Serious   Handshakes clear on the first       Bench run ``reset``
+        handshakes can reach a running                clock edge after ``rst_n`` falls;
+        neighbour just before its edge                the logic behind them resets one
+                                                      cycle later
+======  ==================================  ========  ==================================  ==============================

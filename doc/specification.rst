@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. specification.rst : dwtm block specification
+.. ===========================================================================
+
+======================
+dwtm Specification
+======================
+
+1. Design
+=========
+
+``dwtm`` is the wavelet transform and visual masking stage of the JPEG 2000
+encoder of an 8K broadcast camera. It is one flat block on ASAP7 with one
+clock, ``clk``, at 680 ps, timed at the SS corner (0.63 V, 100 C) with 5% OCV
+for setup and at the FF corner for hold.
+
+The block takes one component tile at a time, 64 to 2048 samples wide in
+whole input beats of four samples and 1 to 4095 lines high. It runs five
+levels of the JPEG 2000 irreversible 9/7 transform line by line. The level-1
+engines run at the input rate of four samples a cycle, and one shared engine
+at two samples a cycle runs levels 2 to 5. The masking unit turns the three
+level-1 detail subbands into one distortion scale per 32 x 32 codeblock.
+
+The sizing parameter ``LANES`` is the number of samples a cycle through the
+level-1 engines and the masking unit. The shared engine runs ``LANES/2``. Only
+2 and 4 can be built, because a four-sample beat does not split into three
+lanes. The block is built at 4.
+
+The ports, registers and stream formats are given in *dwtm Interface*. The
+arithmetic is given in *dwtm Arithmetic*, the level-1 schedule in *dwtm
+Level-1 Engines*, the levels 2 to 5 schedule in *dwtm Shared Engine*, and the
+masking unit in *dwtm Masking Unit*. The floorplan, power grid, clock tree
+and constraints are given in *dwtm Floorplan and Constraints*.
+
+2. Units
+========
+
+The units below are the top-level instances of the RTL. Each engine has its
+own clock gate.
+
+=========================  =====================================  ================  ==========================================
+Unit                       Instances                              Rate              Content
+=========================  =====================================  ================  ==========================================
+Ingress and configuration  ``u_ingress``, ``u_config``            4 samples/cycle   Input port, DC shift, line and tile
+                                                                                    counters, pending and active registers
+Level-1 vertical engine    ``u_l1_vert``                          4 columns/cycle   One lane per line SRAM, split-step
+                                                                                    lifting, one output row per line
+Level-1 horizontal engine  ``u_l1_horz``                          4 samples/cycle   Cross-lane lifting, LL1 to the shared
+                                                                                    engine, details to the level-1 stream
+Shared engine              ``u_lx_sched``, ``u_lx_vert``,         2 samples/cycle   Levels 2 to 5, level scheduler and
+                           ``u_lx_horz``                                            memory map
+Masking unit               ``u_mask``                             4 coeffs/cycle    Contrast table, 3x3 sum, codeblock
+                                                                                    sums, log2 and scale
+Egress                     ``u_egress_l1``, ``u_egress_lx``,      1 beat/cycle      Stream FIFOs, tags, port registers
+                           ``u_egress_cbs``
+=========================  =====================================  ================  ==========================================
+
+3. Memories
+===========
+
+The block holds 16 single-port SRAM macros, each behind a wrapper. The
+requirements allow 15. The sixteenth holds the LL row buffer of the shared
+engine, because levels 2 to 5 need 139,264 bits of column state and queues at
+2048 wide against 131,072 bits in four 256x128 macros. This deviation is
+open.
+
+==============================  =========  ===============================================  ===========
+Instances                       Macro      Content                                          Bits used
+==============================  =========  ===============================================  ===========
+``u_l1_line0`` - ``u_l1_line3``  256x128   Level-1 columns, one lane each, two a word       131,072
+``u_lx_line0``, ``u_lx_line1``   256x128   Level-2 columns, even and odd column pairs       65,536
+``u_lx_line2``                   256x128   Level-3 columns                                  32,768
+``u_lx_line3``                   256x128   Level-4 and level-5 columns, LL1 row queue       32,768
+``u_lx_llbuf``                   256x32    LL row buffer                                    8,192
+``u_mask_row0`` - ``u_mask_row5``  256x64  Two rows of contrast values per subband          98,304
+``u_mask_cb``                    256x32    Codeblock accumulators, 96 used                  3,072
+==============================  =========  ===============================================  ===========
+
+The macro views are typical-only, so every timing and power figure that rests
+on them is an estimate and carries a 10% derate.
+
+4. Clocks, resets and modes
+===========================
+
+The clock ``clk`` has two modes. In ``func`` it runs at 680 ps with 20 ps of
+setup and 8 ps of hold uncertainty. In ``shift`` it runs at 5.0 ns with
+``scan_en`` high, and the 16 scan chains shift. Every mode is timed at every
+corner.
+
+Each engine has its own clock gate, an ICG behind the ``clock_gate`` wrapper.
+Its enable is a registered run flag that every output FIFO can lower, taken
+with the tile's busy state, so that an engine is stopped while it is idle or
+held by an output. ``scan_en`` drives the gates' test enable so that every
+register shifts. Every gate is open while reset is asserted.
+
+``rst_n`` is asynchronous. Its synchronizer asserts at once and releases
+through two stages. The port handshake registers clear at the first edge
+after ``rst_n`` falls, and the control registers one cycle later. Datapath
+registers and memories have no reset. The minimum reset length is 8 cycles:
+one edge to clear the handshakes, one for the control reset to follow, and
+the reset register stage inside each unit, with margin for the gate latches.
+
+5. Deviations from the requirements
+===================================
+
+The deviations below are open until the requirement owner accepts them or the
+design removes them.
+
+=====  =========================================================================
+Item   Deviation
+=====  =========================================================================
+DR-1   16 SRAM macros against the 15 required (section 3)
+DR-8   The 27-cycle latency holds for every line's produced row. The last two
+       rows of each level-1 subband leave after the last line, as the drain,
+       and the next tile waits for the drain
+SR-1   Only the level-1 detail subbands are masked; levels 2 to 5 have no scale
+DR-6   ``LANES`` = 2 is accepted by the requirements but is not built
+=====  =========================================================================
