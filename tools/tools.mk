@@ -1,0 +1,34 @@
+# ===========================================================================
+# tools.mk : synthesis and layout tools of the dwtm flow
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Threads
+# ---------------------------------------------------------------------------
+
+# Runs are pinned to their own cores, since the machine is shared.
+export NUM_CORES   ?= 8
+PNR_CPUS           ?= 0-7
+PIN                 = taskset -c $(PNR_CPUS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_THREADS   = $(NUM_CORES)
+export SYNTH_EFFORT   ?= medium
+export SLVT_LEAK_PRICE ?= 0.08
+
+SYNTH_SCRIPT       = tools/synth.tcl
+SYNTH_RUN          = $(PIN) gatesyn $(SYNTH_SCRIPT)
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+
+PNR_RUN            = $(PIN) laypnr -exit
+export PNR_HOOK     = tools/hooks/pnr.tcl
+
+# The tree builder's own options: without a bound it spends skew on timing,
+# which moves the port registers away from the mean arrival.
+export CTS_ARGS    ?= -max_skew 30
