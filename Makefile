@@ -1,0 +1,159 @@
+# ===========================================================================
+# Makefile : dwtm build, layout flow and checks
+# ===========================================================================
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.DELETE_ON_ERROR:
+
+SYNTH_DIR      ?= build/synth
+FLOW_DIR       ?= build/flow
+SIGNOFF_CONFIG ?= signoff/dwtm.toml
+
+RTL_PACKAGES   := $(wildcard rtl/*_pkg.sv)
+export RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+export NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+.PHONY: help synth floorplan pdn scan slice place cts route gds check check-route early picture flow clean-flow FORCE
+help:
+	@echo "layout: make synth | floorplan | pdn | scan | slice | place | cts | route | gds"
+	@echo "checks: make check | check-route | early | picture | flow (all of these)"
+
+# ===========================================================================
+# Layout flow
+# ===========================================================================
+
+# A stage reruns when the content of its inputs changes, not their time:
+# its signature file is rewritten only when the hashes of its files and the
+# values of its settings differ from the last run.
+sign = @mkdir -p $(dir $@); \
+       { sha256sum $(1); echo '$(foreach v,$(2),$(v)=$($(v)))'; } > $@.new; \
+       if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Stage run: script, input database, output name
+pnr  = @mkdir -p $(FLOW_DIR); echo "[$(3)] $(1)"; \
+       INPUT_DB=$(2) OUTPUT=$(FLOW_DIR)/$(3) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 \
+       || { tail -40 $(FLOW_DIR)/$(3).log; exit 1; }
+
+SETUP_FILES     = flow/setup.tcl $(SDC_FILE) constraints/common.sdc $(PNR_HOOK)
+SETUP_VARS      = SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS NUM_CORES PNR_HOOK
+
+# Synthesis
+SYNTH_VARS      = DONT_USE_CELLS SYNTH_EFFORT SLVT_LEAK_PRICE RTL_FILES
+$(SYNTH_DIR)/synth.sig: FORCE
+	$(call sign,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) constraints/common.sdc,$(SYNTH_VARS))
+$(NETLIST): $(SYNTH_DIR)/synth.sig
+	@echo "[synth] $(RTL_FILES)"
+	DESIGN_TOP=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FILE) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/vt_share.py --max-pct $(SLVT_MAX_PCT) $@ | tee $(SYNTH_DIR)/vt_share.txt
+synth: $(NETLIST)
+
+# Floorplan, pins and taps
+FLOORPLAN_VARS  = CORE_UTILIZATION CORE_MARGIN NOTCH_WIDTH_PCT NOTCH_HEIGHT_PCT PLACE_SITE MACRO_HALO \
+                  INGRESS_WIDTH L1_LANE_WIDTH L1_HORZ_WIDTH LX_CHANNEL_WIDTH MASK_CHANNEL_WIDTH CLOCK_PIN_X PIN_PITCH \
+                  TAP_CELL_NAME TAP_DISTANCE
+$(FLOW_DIR)/floorplan.sig: $(NETLIST) FORCE
+	$(call sign,$(NETLIST) $(SETUP_FILES) flow/floorplan.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(SETUP_VARS) $(FLOORPLAN_VARS))
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sig
+	$(call pnr,floorplan,,1_floorplan)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# Power grid
+PDN_VARS        = PDN_STRAP_PITCH
+$(FLOW_DIR)/pdn.sig: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call sign,$(FLOW_DIR)/1_floorplan.odb $(SETUP_FILES) flow/pdn.tcl,$(SETUP_VARS) $(PDN_VARS))
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.sig
+	$(call pnr,pdn,$(FLOW_DIR)/1_floorplan.odb,2_pdn)
+pdn: $(FLOW_DIR)/2_pdn.odb
+
+# Scan flops
+SCAN_VARS       = SCAN_CHAINS
+$(FLOW_DIR)/scan.sig: $(FLOW_DIR)/2_pdn.odb FORCE
+	$(call sign,$(FLOW_DIR)/2_pdn.odb $(SETUP_FILES) flow/scan_insert.tcl,$(SETUP_VARS) $(SCAN_VARS))
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/scan.sig
+	$(call pnr,scan_insert,$(FLOW_DIR)/2_pdn.odb,3_scan)
+scan: $(FLOW_DIR)/3_scan.odb
+
+# Bit slices of the level-1 engines
+SLICE_VARS      = SLICE_HOLD_STRIP SLICE_FILL L1_LANE_WIDTH
+$(FLOW_DIR)/slice.sig: $(FLOW_DIR)/3_scan.odb FORCE
+	$(call sign,$(FLOW_DIR)/3_scan.odb $(SETUP_FILES) flow/slice_dump.tcl flow/slice_apply.tcl scripts/slice_place.py,$(SETUP_VARS) $(SLICE_VARS))
+$(FLOW_DIR)/4_slice.odb: $(FLOW_DIR)/slice.sig
+	$(call pnr,slice_dump,$(FLOW_DIR)/3_scan.odb,4_slice_dump)
+	python3 scripts/slice_place.py --dump $(FLOW_DIR)/4_slice_dump.txt --hold-strip $(SLICE_HOLD_STRIP) \
+	  --fill $(SLICE_FILL) --lane-width $(L1_LANE_WIDTH) --tcl $(FLOW_DIR)/4_slice_place.tcl --sites $(FLOW_DIR)/slice_sites.csv \
+	  | tee $(FLOW_DIR)/4_slice_place.log
+	$(call pnr,slice_apply,$(FLOW_DIR)/3_scan.odb,4_slice)
+slice: $(FLOW_DIR)/4_slice.odb
+
+# Global placement, scan stitching and detailed placement
+PLACE_VARS      = PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(FLOW_DIR)/global.sig: $(FLOW_DIR)/4_slice.odb FORCE
+	$(call sign,$(FLOW_DIR)/4_slice.odb $(SETUP_FILES) flow/global_place.tcl flow/scan_stitch.tcl,$(SETUP_VARS) $(PLACE_VARS))
+$(FLOW_DIR)/5_global.odb: $(FLOW_DIR)/global.sig
+	$(call pnr,global_place,$(FLOW_DIR)/4_slice.odb,5_global)
+$(FLOW_DIR)/detail.sig: $(FLOW_DIR)/5_global.odb FORCE
+	$(call sign,$(FLOW_DIR)/5_global.odb $(SETUP_FILES) flow/detail_place.tcl,$(SETUP_VARS))
+$(FLOW_DIR)/6_detail.odb: $(FLOW_DIR)/detail.sig
+	$(call pnr,detail_place,$(FLOW_DIR)/5_global.odb,6_detail)
+place: $(FLOW_DIR)/6_detail.odb
+
+# Clock tree and repair
+CTS_VARS        = CTS_ARGS HOLD_SLACK_MARGIN SRAM_CLOCK_LEAD
+$(FLOW_DIR)/cts.sig: $(FLOW_DIR)/6_detail.odb FORCE
+	$(call sign,$(FLOW_DIR)/6_detail.odb $(SETUP_FILES) flow/cts.tcl,$(SETUP_VARS) $(CTS_VARS))
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.sig
+	$(call pnr,cts,$(FLOW_DIR)/6_detail.odb,7_cts)
+cts: $(FLOW_DIR)/7_cts.odb
+
+# Routing
+ROUTE_VARS      = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS HOLD_SLACK_MARGIN
+$(FLOW_DIR)/route.sig: $(FLOW_DIR)/7_cts.odb FORCE
+	$(call sign,$(FLOW_DIR)/7_cts.odb $(SETUP_FILES) flow/route.tcl,$(SETUP_VARS) $(ROUTE_VARS))
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/route.sig
+	$(call pnr,route,$(FLOW_DIR)/7_cts.odb,8_route)
+route: $(FLOW_DIR)/8_route.odb
+
+# Layout stream: the routed DEF with the cells' own layouts
+$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/8_route.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(FLOW_DIR)/8_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --out $@
+gds: $(FLOW_DIR)/9_final.gds
+
+# ===========================================================================
+# Layout checks and pictures
+# ===========================================================================
+
+CHECK_ARGS      = --lef $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/$(DESIGN_NAME).limits.toml \
+                  --utilization $(CORE_UTILIZATION) --notch $(NOTCH_WIDTH_PCT) $(NOTCH_HEIGHT_PCT) \
+                  --core-margin $(CORE_MARGIN) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS) \
+                  --max-routing-layer $(MAX_ROUTING_LAYER) --slvt-max-pct $(SLVT_MAX_PCT)
+check: $(FLOW_DIR)/6_detail.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail.def --sites $(FLOW_DIR)/slice_sites.csv \
+	  $(CHECK_ARGS) | tee $(FLOW_DIR)/check_floorplan.txt
+
+check-route: $(FLOW_DIR)/8_route.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/8_route.def --sites $(FLOW_DIR)/slice_sites.csv \
+	  $(CHECK_ARGS) | tee $(FLOW_DIR)/check_route.txt
+
+early: $(FLOW_DIR)/6_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail.def
+
+picture: $(FLOW_DIR)/6_detail.odb
+	python3 scripts/picture.py --def $(FLOW_DIR)/6_detail.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --png $(FLOW_DIR)/layout.png
+
+flow: route gds check check-route early picture
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# ===========================================================================
+# Tests
+# ===========================================================================

@@ -1,0 +1,320 @@
+.. ===========================================================================
+.. floorplan.rst : floorplan, power grid, clock tree and constraints
+.. ===========================================================================
+
+===============================
+dwtm Floorplan and Constraints
+===============================
+
+1. Outline
+==========
+
+``dwtm`` is an L-shaped block. Its bounding box is twice as wide as it is
+tall, and the block coder's notch is cut from the north-east corner, 45% of
+the width by 50% of the height. The notch has no rows, a placement blockage
+and a routing blockage on every layer from M1 to M9. The core stands 1.08 um
+(four rows) inside the outline on every edge, the notch's included.
+
+The outline is sized from the synthesized netlist. With cell area
+:math:`A_c`, counted with the scan twin of every flop, and macro area
+:math:`A_m`, the L's core must hold both at the target utilization
+:math:`U` of 64%:
+
+.. math::
+
+   (W - 2m)(y_n - 2m) + (x_n - 2m)(H - y_n) \ge (A_c + A_m) / U
+
+with :math:`W = 2H`, the notch corner at :math:`x_n = W - 0.45 W` and
+:math:`y_n = H - 0.5 H`, and the margin :math:`m`. The height starts at the
+smallest value that meets this and grows by one row (0.27 um) until every
+macro of section 2 fits the L without overlap. The notch's sides are snapped
+to the site and row grid, so its share of the height can differ from 50% by
+up to half a row.
+
+The outline of the first full-size netlist is given below.
+
+========================================  ==================
+Figure                                    Value
+========================================  ==================
+Bounding box                              354.78 x 177.39 um
+Notch (width x height)                    159.68 x 88.83 um
+Notch corner                              (195.10, 88.56) um
+L core area                               47,605 um2
+Cell area, flops as scan flops            14,246 um2
+Macro area (16 macros)                    16,151 um2
+Utilization at the floorplan              63.9%
+========================================  ==================
+
+2. Macros
+=========
+
+The regions of the L follow the data flow. Every macro stands upright,
+because a FinFET SRAM cannot be turned: only R0, R180, MX and MY are used,
+and the floorplan script stops on any other orientation. A fakeram macro has
+all its signal pins on one long edge, the west edge in R0 and MX and the east
+edge in MY and R180, so every macro's orientation is chosen by the side that
+its logic lies on.
+
+The level-1 line SRAMs stand along the south edge of the south-west region
+in two back-to-back pairs. Lane 0 lies west of ``u_l1_line0`` and lane 3
+east of ``u_l1_line3``. Lanes 1 and 2 share the middle channel, with the
+horizontal engine between them, so that every cross-lane step of that engine
+stays within about 50 um of the lanes it joins.
+
+The shared engine's four 256x128 macros stand upright side by side along the
+north edge of the north-west region, as two back-to-back pairs with a 12 um
+channel between them (about 79 x 84 um with the channel). ``u_lx_line1`` and
+``u_lx_line2`` face that channel, ``u_lx_line0`` faces the ingress and
+configuration logic to the west, and ``u_lx_line3`` faces the LL row buffer
+``u_lx_llbuf``, whose pins face back into the same channel. The shared
+engine's logic and its egress lie between the block and the notch wall.
+
+The masking unit's macros stand along the south and east edges of the east
+arm. Contrast rows 0 and 1 are stacked on the east edge, rows 2 to 5 stand
+in back-to-back pairs, and the codeblock accumulators ``u_mask_cb`` stand at
+the west end of the arm next to the scale egress. Every channel between two
+macros has the pin edges of both.
+
+The macro places of the first full-size netlist are given below (lower-left
+corner in um).
+
+==========================  ================  ======  ========  ========  ==========
+Instance                    Macro             Orient  x         y         Pins face
+==========================  ================  ======  ========  ========  ==========
+``u_l1_line0``              fakeram_256x128   MX      41.094    1.080     west
+``u_l1_line1``              fakeram_256x128   R180    57.888    1.080     east
+``u_l1_line2``              fakeram_256x128   MX      138.618   1.080     west
+``u_l1_line3``              fakeram_256x128   R180    155.412   1.080     east
+``u_lx_line0``              fakeram_256x128   MX      70.794    91.800    west
+``u_lx_line1``              fakeram_256x128   R180    87.588    91.800    east
+``u_lx_line2``              fakeram_256x128   MX      116.316   91.800    west
+``u_lx_line3``              fakeram_256x128   R180    133.110   91.800    east
+``u_lx_llbuf``              fakeram7_256x32   R0      161.838   133.920   west
+``u_mask_row0``             fakeram_256x64    MX      336.960   1.080     west
+``u_mask_row1``             fakeram_256x64    R0      336.960   43.200    west
+``u_mask_row2``             fakeram_256x64    MX      245.808   1.080     west
+``u_mask_row3``             fakeram_256x64    R180    262.602   1.080     east
+``u_mask_row4``             fakeram_256x64    MX      291.384   1.080     west
+``u_mask_row5``             fakeram_256x64    R180    308.178   1.080     east
+``u_mask_cb``               fakeram7_256x32   R180    225.396   1.080     east
+==========================  ================  ======  ========  ========  ==========
+
+The macros' M4 pins must lie on M4 tracks (48 nm pitch, the first track at
+12 nm), or the router finds no access to them. The pins sit 60 nm above a
+multiple of 48 nm in the macro's own frame, so an R0 or MY macro fits only
+every eighth row (2.16 um), and an MX or R180 macro only the rows halfway
+between. For each macro the orientation of the wanted side that needs the
+smaller step from the wanted row is taken. Each macro is 309.6 sites wide,
+so its corner is moved to the next site. Two macros back to back stand at
+least 30 nm apart, since their M4 obstructions need 24 nm of spacing.
+
+Each macro has a keep-out of 1.08 um on every side, where the rows are cut.
+
+3. Pins
+=======
+
+The pins are placed by interface on the edges that the specification gives,
+in bit order, on the tracks of M4 (vertical edges) and M5 (horizontal
+edges). The router counts the notch as an obstruction, so the pins on the
+notch floor and wall stand 0.1 um back from it to keep their end-of-line
+spacing.
+
+The pin edges are given below.
+
+===========================================  ===========  =====  ======================
+Ports                                        Edge         Layer  Span (um)
+===========================================  ===========  =====  ======================
+``in_*`` (68)                                West         M4     y 4.3 to 173.0
+``l1_*`` (83)                                Notch floor  M5     x 198.0 to 350.7
+``lx_*`` (51)                                Notch wall   M4     y 91.4 to 173.5
+``clk``, ``rst_n``, ``scan_en``              South        M5     x 125.0 to 126.9
+``cbs_*`` (35)                               South        M5     x 189.3 to 222.0
+``scan_in[k]``, ``scan_out[k]``              South        M5     near (k + 0.5) W / 16
+===========================================  ===========  =====  ======================
+
+The south edge takes pins only where no macro stands on it. ``clk`` is the
+root of the clock tree, 126 um from the west corner, which lies in the middle
+channel of the level-1 lanes and near the middle of the L's registers. Scan pair k lies under the stripe of flops that chain k
+serves.
+
+4. Bit-sliced registers
+=======================
+
+The pipeline registers of the level-1 engines and the line-SRAM data
+registers are placed by a script and fixed before global placement. The
+data registers are found through their nets: the register that drives each
+``wd_in`` pin and those that load each ``rd_out`` pin, through buffers,
+inverters and one hold multiplexer. Each is placed level with its own pin, in
+the first column beside the SRAM. The other registers are found by name and
+placed in further columns, word after word and each word's bits upwards. The
+names are those of *dwtm Level-1 Engines* (section 8), as the synthesized
+netlist writes them.
+
+==========================  ========================================================
+Block                       Registers
+==========================  ========================================================
+Lane L, beside its SRAM     ``u_l1_vert.g_lane[L].*``, data registers first
+Middle channel              ``u_l1_horz.g_lane[L].*``, lanes 0 to 3 west to east
+==========================  ========================================================
+
+The slice geometry is given below.
+
+==========================================  =========  =========================
+Setting                                     Value      Reason
+==========================================  =========  =========================
+Free strip between SRAM pins and slices     3.24 um    Hold buffers of the SRAM
+                                                       inputs
+Register share of a slice block's area      50%        Logic of the lifting
+                                                       steps between columns
+Lane channel beside each SRAM               24 um      Four columns and the strip
+Middle channel, beyond lanes 1 and 2        16 um      Horizontal engine block
+==========================================  =========  =========================
+
+The free strip holds a soft placement blockage, so that global placement
+leaves it empty and the repair after the clock tree can use it. The fakeram
+inputs need 50 ps of hold at every corner, 55 ps with the 10% derate, plus
+8 ps of uncertainty. Without the early SRAM clock of section 7 that took
+about five buffers an input, which is 128 x 5 BUFx2 of 0.073 um2, or 47 um2.
+The strip leaves 2.16 um of rows beside the macro's 1.08 um keep-out, 164 um2
+over the data pins of each SRAM.
+
+5. Power grid
+=============
+
+The grid runs from M1 rails to M9 straps. M8 and M9 carry power alone, and
+the M9 straps are the block's supply pins, which the SoC feeds. The fakeram
+supply pins are M4 rails across each macro, which M5 straps over the macro
+join to the core grid's M6 straps. Those run on over the macros.
+
+The layers of the grid are given below.
+
+=======  ============  ========  =========  ======================================
+Layer    Width (um)    Pitch     Direction  Use
+=======  ============  ========  =========  ======================================
+M1, M2   0.018         row       H          Cell rails
+M5       0.120         10.8      V          Core straps
+M5       0.120         2.16      V          Macro straps over each SRAM
+M6       0.288         10.8      H          Core straps, on over the macros
+M7       0.544         21.6      V          Core straps
+M8       1.600         21.6      H          Power only
+M9       1.600         21.6      V          Power only, block pins
+=======  ============  ========  =========  ======================================
+
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8
+to M9 one of 0.114 um, because the default arrays break the rule deck's via
+spacing. A macro grid that also drew M6 cut the core's M7 straps at its halo,
+and the stubs that joined them again broke the V6 cut spacing, so the macro
+grids draw M5 alone.
+
+The SRAMs' power estimates of the specification add up to 19 mW (eight
+256x128 at 1.5 mW, six 256x64 at 1.0 mW and two 256x32 at 0.5 mW). The
+static drop against the specification's 3% is judged by sign-off on the
+routed layout.
+
+6. Scan
+=======
+
+The flops are swapped for their scan twins after the floorplan, so that the
+outline is sized with them: DFFHQNx1 to x3 become SDFHx1 to x3 of the same
+threshold, with the same name and nets, and SE joins ``scan_en``. The
+reset synchronizer's two flops have an asynchronous clear and no scan twin,
+so they stay out of the chains, and no chain can end on a synchronizer's
+first stage.
+
+After a first global placement the 16 chains are stitched by place. Chain k
+takes the k-th sixteenth of the flops from the west, climbs the west half of
+its stripe and comes down the east half, so that it starts and ends near its
+pins on the south edge. ``scan_out`` is tied low in the RTL, so each port
+leaves its tie net for the last flop of its chain, and the tie cells that
+drove only scan outputs are removed. SDFH has only a QN output, so the data
+is inverted at every flop of a chain. The first full-size netlist has 21,219
+scan flops in chains of 1,326 and 1,327.
+
+7. Clock tree
+=============
+
+The tree starts at the ``clk`` pin on the south edge. Every engine has its
+own clock gate, and its registers and SRAMs hang on the gate's branch. The
+tree's skew is bounded to 30 ps, so that the port registers stay within the
+30 ps of the mean arrival that the port budgets count from. Clock wires are
+estimated on M5, where the tree is routed (19 ohm/um against the platform's
+mean of 51 ohm/um).
+
+The SRAM clock pins are taken off the clock nets while the tree is built,
+because the tree builder would give the SRAMs a tree of their own. Each then
+hangs from the register tree of its engine through a buffer of its own,
+which is fed from the input of the leaf buffer nearest the SRAM or from one
+level higher, and sized from BUFx2 to BUFx12f so that the SRAM clock leads
+the registers of that leaf by about 25 ps. On the first full-size netlist
+the leads are 21.7 to 31.2 ps at the slow corner.
+
+That lead is the tree's share of the SRAM input hold. At the fast corner a
+register at the pins gives 37 to 54 ps of clock-to-output against the 63 ps
+that the input needs, so 9 to 26 ps are missing. The lead costs the SRAM
+read paths the same 25 ps of setup. They have over 300 ps to spare at the
+slow corner, since the read data registers take nothing but the SRAM output
+through their hold multiplexer.
+
+8. Constraints
+==============
+
+The constraints are in picoseconds and femtofarads. ``func.sdc`` and
+``shift.sdc`` create the clock of their mode and share ``common.sdc``, which
+holds the port environment, the derates and the reset exception.
+
+The clock of each mode is given below.
+
+=======  ===========  ==================  ========================  ==============
+Mode     Period (ps)  Uncertainty (ps)    ``scan_en``               Corners
+=======  ===========  ==================  ========================  ==============
+func     680          20 setup, 8 hold    0 by case analysis        SS, FF
+shift    5000         20 setup, 8 hold    1 by case analysis        SS, FF
+=======  ===========  ==================  ========================  ==============
+
+The port budgets are counted from the mean clock arrival at the registers
+(``at_mean_arrival clk``), with a BUFx4 driver on every input and a 5 fF load
+on every output. The ``-min`` delays are 0. The budgets are given below.
+
+====================  ===============================  ===========  ===========
+Interface             Ports                            func (ps)    shift (ps)
+====================  ===============================  ===========  ===========
+Input stream          ``in_*``                         340          1000
+Level-1 stream        ``l1_*``                         240          1000
+Levels 2 to 5 stream  ``lx_*``                         240          1000
+Scale stream          ``cbs_*``                        305          1000
+Scan                  ``scan_en``, ``scan_in``,        240          1000
+                      ``scan_out``
+====================  ===============================  ===========  ===========
+
+Cells and nets carry 5% early and late derates. The fakeram macros have a
+typical view only, so their arcs carry 10%, and their setup and hold checks
+grow by 10% too. The exceptions are given below, each with its reason, which
+the constraint files repeat.
+
+=============================================  ===============================================
+Exception                                      Reason
+=============================================  ===============================================
+``set_case_analysis 0 scan_en`` (func)         Scan shift is off in the functional mode
+``set_case_analysis 1 scan_en`` (shift)        Scan shift is on, which also opens every
+                                               clock gate
+``set_max_delay 680 -ignore_clock_latency``    ``rst_n`` is asynchronous; its wire to the
+from ``rst_n``                                 synchronizer and the port clear logic is
+                                               bounded to one period
+``set_false_path -hold`` from ``rst_n``        ``rst_n`` may fall at any time
+=============================================  ===============================================
+
+The layout flow reads ``func.sdc`` with ``scan_en`` left free, so that one run
+also repairs hold on the shift paths, and reads it again after the clock
+tree, when the port budgets move to the tree's mean arrival.
+
+9. Checks
+=========
+
+``scripts/check_floorplan.py`` holds the placed DEF and the flow's settings
+to the targets of this document: the outline and its notch, the utilization
+over the L within 4 points of 64%, every macro upright, inside the L, apart
+from the others and with 2 um free before its pin edge, the keep-outs and the
+notch blockages, the pin edges, the 16 chains traced through the nets, the
+signal layers against the specification's top layer, the SLVT share against
+25%, and every sliced register at its scripted site. It exits non-zero on
+any miss.
