@@ -62,7 +62,7 @@ The only row (H <= 2)      Queue       Main-lane copy pass
 =========================  ==========  =========================================
 
 A queued row is written four pairs to a word into the LL1 queue in line 3 and
-read by its main-lane pass at one value a cycle, so the pass spans four input
+read by its main-lane pass at one value a cycle, so the pass spans two input
 lines. With pair 0 in cycle T and no gaps, queue word k is written in cycle
 T + 4k + 5 and read in cycle T + 8k + 6. A word is written in the cycle after
 its last pair. It waits in a two-entry queue when the pass reads line 3 in
@@ -71,10 +71,14 @@ The queue holds at most W/4 values, 64 words at 2048 wide.
 
 LL1 may have gaps inside a row, because the level-1 engine passes gaps in the
 input on to LL1. A queued pass that reaches a queue word not yet written
-pauses for four cycles and tries again. Pauses of four cycles keep its line 0
-and line 1 accesses in their pattern, and the scheduler holds its counters
-while the pass pauses. A row with gaps also arrives later than one without,
-so the spacing to the next rows only grows.
+pauses for two cycles and tries again, and the scheduler holds its counters
+while the pass pauses. After a pause of two cycles the reads of lines 0 and 1
+fall in the cycles that the write-backs still in flight leave free. A pause
+of one cycle would put a line 0 read on a line 0 write. The pass then ends at
+most one cycle later than the gaps of its row delay the next row (section 5),
+and the lane-2 delay below covers that cycle. Pauses of four cycles can
+overshoot by three cycles, and the next lane-2 row then meets the last
+write-backs of the pass in the cycle model.
 
 Lane 2 reads each pair through a delay of 12 pairs. Pair p is read in cycle
 T + p + 14 and written back in cycle T + p + 19. A write that meets a lane-2
@@ -82,10 +86,11 @@ read of the same SRAM, which only happens with gaps, waits one cycle. Lane 2
 uses lines 0 and 1 in every cycle of its row, so the delay must cover the
 write-back of the last words of the queued row before it. The main-lane write
 of a word comes nine cycles after its read, which puts the last write of a
-queued row 13 cycles after pair 0 of the next row. A delay of eight or eleven
-pairs therefore fails in the cycle model (section 6), and 12 is the shortest
-that passes. At the other end the row after next starts 4 x ``BEATS`` cycles
-after the queued row, which leaves lane 2 a margin of ``BEATS`` - 12 cycles.
+queued row 13 cycles after pair 0 of the next row, or 14 after a pause that
+overshoots the gaps by one cycle. A delay of eight or eleven pairs therefore
+fails in the cycle model (section 6), and 12 is the shortest that passes. At
+the other end the row after next starts 4 x ``BEATS`` cycles after the queued
+row, which leaves lane 2 a margin of ``BEATS`` - 12 cycles.
 
 2.2 Column passes
 -----------------
@@ -197,10 +202,16 @@ W is the job's row width and n its number of columns, W rounded up to even.
 The hold is loaded with 4 x ``BEATS`` - 1 at pair 0 of every even LL1 row that
 has a queued row two rows later, and counts down to 0. It keeps the main lane
 free for that row's pass, and keeps levels 4 and 5 out of line 3 when the LL1
-queue starts to fill. A level-4 or level-5 job may start on a row that is
-still being written. It reads one value a cycle against a writer that adds one
-value every two cycles and never pauses, so it never overtakes the writer.
-Level 3 waits for whole LL2 rows, because a queued level-2 pass may pause.
+queue starts to fill. Pair 0 of the odd row between loads it again with
+2 x ``BEATS`` - 1. Gaps in the even row delay the odd row and stretch the
+queued pass, so without the second load the hold would run out while the
+pass still occupies the main lane. Levels 3 to 5 would then fall behind until
+a queued LL1 row finds no free slot.
+
+A level-4 or level-5 job may start on a row that is still being written. It
+reads one value a cycle against a writer that adds one value every two cycles
+and never pauses, so it never overtakes the writer. Level 3 waits for whole
+LL2 rows, because a queued level-2 pass may pause.
 
 2.6 Latencies
 -------------
@@ -361,12 +372,19 @@ Item                                       Requirement
 Pairs of a row                             In order, gaps allowed
 Start of consecutive LL1 rows              At least 2 x ``BEATS`` cycles apart,
                                            drain rows included
+Start of the row after a row with gaps     At least ``BEATS`` + 1 cycles after
+                                           the last pair of that row,
+                                           ``BEATS`` + 2 for an odd ``BEATS``
 =========================================  ======================================
 
-The level-1 engine meets both, and its drain passes alternate low and high
-rows. Line-end idle cycles and gaps only delay rows and are always safe. A
-queued row that comes early meets a busy main lane, and an assertion in
-``u_lx_sched`` reports it.
+The level-1 engine meets all three. An odd input line lies between two LL1
+rows, and so does the forced empty slot after each line when ``BEATS`` is
+odd. Its drain passes alternate low and high rows. Line-end idle cycles only
+delay rows and are always safe. The third rule is needed because the
+queued pass of a row with gaps pauses, and the lane-2 row after it must not
+start before the pass has written back its last words. A queued row that
+comes early meets a busy main lane, and an assertion in ``u_lx_sched``
+reports it.
 
 6. Cycle model figures
 ======================
@@ -381,6 +399,13 @@ finds the main lane free and a free slot, and that every subband gets its
 number of beats. It also checks the arithmetic of the column passes and of
 the row pipe against the reference model on 300 random columns and rows. It
 exits non-zero on any failure.
+
+With ``--gaps`` the model stretches every LL1 row by random gaps instead. A
+pair comes one cycle later with the given probability, repeated, and one pair
+in a hundred comes up to 40 cycles later. Each row starts at the closest
+spacing of section 5 after the row before, with a random idle of 1 to 16
+cycles in half of the rows. The queued passes pause as in the RTL, and the
+checks are the same.
 
 The figures below were produced by ``python3 model/lx_schedule.py`` for
 heights 1 to 17 and 128. Drain is the number of cycles from the last LL1 pair
@@ -406,6 +431,21 @@ at 5 of its 8 beats. The model fails as it should on broken schedules:
 126 tiles, and ``--no-hold`` reports a busy main lane for LL1 row 6 at 64 wide
 from height 13.
 
+With ``--gaps 5 20 40`` at widths 64, 68, 128, 512 and 2048 and heights 1 to
+17, 128 and 1900, the model runs four random stretchings of every tile at
+each gap percentage, and all 1,140 tiles pass. The gapped runs below, at
+widths 64, 68 and 128 and heights 128 and 1900 with ``--runs 3``, show that
+the rules of section 2 are needed.
+
+=====================  ============  ===================================
+Option                 Failed tiles  First failure reported
+=====================  ============  ===================================
+None                   0 of 54
+``--pause 4``          28 of 54      Two accesses to line 0 or line 1
+``--pair-delay 11``    26 of 54      Two accesses to line 0 or line 1
+``--no-reload``        46 of 54      No free slot for a queued LL1 row
+=====================  ============  ===================================
+
 7. Verification
 ===============
 
@@ -422,7 +462,9 @@ the rows. Assertions check the single-port use of every SRAM, the LL1 queue
 writer, the lane-2 write deferral, the row buffer writer and the merge queue.
 
 The cases cover widths 64, 68, 128, 512 and 2048 at heights 1 to 9, 17 and 32,
-and 1024 x 9, 2044 x 5, 2044 x 17, 256 x 33 and 68 x 40, 60 cases. They run
+and 1024 x 9, 2044 x 5, 2044 x 17, 256 x 33 and 68 x 40. Six more cases,
+68 x 1900 and 64 x 600 at 5, 20 and 40 percent, take their LL1 timing from
+the gapped rows of the cycle model (section 6), 66 cases in all. They run
 once with a reset before every tile and once back to back after a single
 reset, so that each tile follows one of another width and height. A last
 step runs seven cases at the strict timing and compares the start cycle and

@@ -27,6 +27,7 @@ SAME_LEVEL   = 10    # a level's next job reads no column before it is written
 
 # Level-2 input
 QUEUE_START  = 5     # main pass issue of column 0 after pair 0 of a queued row
+QUEUE_PAUSE  = 2     # a queued pass that finds its queue word missing waits this long
 PAIR_DELAY   = 12    # lane-2 delay line, in pairs
 LANE2_READ   = 2     # lane-2 read of pair p at T + p + PAIR_DELAY + LANE2_READ
 LANE2_WRITE  = 7     # lane-2 write of pair p at T + p + PAIR_DELAY + LANE2_WRITE
@@ -239,20 +240,50 @@ def ll1_arrivals(beats, height, line_idle=0, level1_latency=20):
     return starts
 
 
+def ll1_gapped(beats, height, rng, gaps):
+    # Cycle of every pair of every LL1 row with gaps, at the closest spacing
+    # that dwtm Levels 2 to 5 Engine, section 5, allows, plus a random idle
+    # between rows in half of the cases. A pair waits one more cycle with
+    # probability gaps, and one pair in a hundred waits up to 40 cycles.
+    rows = []
+    for _ in range((height + 1) // 2):
+        if not rows:
+            start = ll1_arrivals(beats, height)[0]
+        else:
+            previous = rows[-1]
+            stretched = previous[-1] - previous[0] != beats - 1
+            start = max(previous[0] + 2 * beats,
+                        previous[-1] + 1 + beats + (beats & 1 and stretched))
+            if rng.random() < 0.5:
+                start += rng.randint(1, 16)
+        times = [start]
+        for _ in range(beats - 1):
+            cycle = times[-1] + 1
+            if rng.random() < 0.01:
+                cycle += rng.randint(1, 40)
+            while rng.random() < gaps:
+                cycle += 1
+            times.append(cycle)
+        rows.append(times)
+    return rows
+
+
 # ===========================================================================
 # Engine model
 # ===========================================================================
 
 class Engine:
-    def __init__(self, beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False):
+    def __init__(self, beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False,
+                 queue_pause=QUEUE_PAUSE, hold_reload=True):
         self.g = Geometry(beats, height)
         self.pair_delay = pair_delay
         self.hold_rule = hold_rule
+        self.queue_pause = queue_pause
+        self.hold_reload = hold_reload
         self.verbose = verbose
         self.events = []
         self.sequence = 0
         self.port_use = {}
-        self.queue_reads = set()
         self.content = {}
 
         g = self.g
@@ -309,7 +340,7 @@ class Engine:
     # Level-2 input
     # -----------------------------------------------------------------------
 
-    def ll1_row(self, row, start):
+    def ll1_row(self, row, times):
         g = self.g
         level = 2
         kind, m, r = self.passes[2][self.next_pass[2]]
@@ -317,34 +348,77 @@ class Engine:
         index = self.next_pass[2]
         self.next_pass[2] += 1
         beats = g.beats
+        start = times[0]
 
-        # Reservation of the main lane for the next queued row
-        if row % 2 == 0:
+        # Reservation of the main lane for the next queued row, renewed at the
+        # odd row between, which a stretched even row delays
+        if self.hold_rule and row % 2 == 0:
             self.hold_until = start + 4 * beats if row + 2 <= g.rows[2] - 1 else None
+        elif self.hold_rule and self.hold_reload:
+            self.hold_until = start + 2 * beats if row + 1 <= g.rows[2] - 1 else None
 
         if kind in (LOAD, PASS_P, PASS_PD1):
+            reads = set()
             for p in range(beats):
                 sram = "line0" if p % 2 == 0 else "line1"
-                read = start + p + self.pair_delay + LANE2_READ
-                write = start + p + self.pair_delay + LANE2_WRITE
+                read = times[p] + self.pair_delay + LANE2_READ
+                reads.add((sram, read))
                 expect = None if kind == LOAD else ("state", 2, index - 1)
                 self.access(read, sram, p // 2, False, ("state", 2, index), expect)
+            for p in range(beats):
+                sram = "line0" if p % 2 == 0 else "line1"
+                write = times[p] + self.pair_delay + LANE2_WRITE
+                if (sram, write) in reads:
+                    write += 1
                 self.access(write, sram, p // 2, True, ("state", 2, index))
-            last_pair = start + beats - 1
-            self.level_wait[2] = last_pair + self.pair_delay + LANE2_WRITE + 2 + 1
+            self.level_wait[2] = times[-1] + self.pair_delay + LANE2_WRITE + 2 + 1
             return
 
-        # Queued row: words of four pairs into the queue, main pass at T + 5.
-        # A word is written two cycles after its last pair, one later if the
-        # main lane reads the queue in that cycle.
-        for k in range((beats + 3) // 4):
-            last_pair = min(4 * k + 3, beats - 1)
-            self.at(start + last_pair + 2, "queue write", QUEUE_BASE + k % QUEUE_WORDS, ("queue", row, k))
         job_start = start + QUEUE_START
         if self.main_free_at > job_start:
             raise ScheduleError(
                 f"cycle {job_start}: main lane busy until {self.main_free_at} for queued LL1 row {row}")
-        self.start_job(job_start, level, index, forced=True)
+        issues = self.queued_pass(row, times)
+        self.start_job(job_start, level, index, forced=True, issues=issues)
+
+    def queued_pass(self, row, times):
+        # Issue cycle of every column of a queued pass, with the queue writes.
+        # A word is requested in the cycle after its last pair and waits while
+        # the main lane reads line 3. A column that begins a word not yet
+        # written pauses the pass for the pause length, then tries again.
+        g = self.g
+        n = 2 * g.beats
+        words = (g.beats + 3) // 4
+        ready = [times[min(4 * k + 3, g.beats - 1)] + 1 for k in range(words)]
+        pending = []
+        arrived = 0
+        written = 0
+        column = 0
+        pause = 0
+        issues = []
+        cycle = times[0] + 1
+        while column < n or pending or arrived < words:
+            while arrived < words and ready[arrived] == cycle:
+                pending.append(arrived)
+                arrived += 1
+            queue_read = False
+            if column < n and cycle >= times[0] + QUEUE_START:
+                if pause:
+                    pause -= 1
+                elif column % 8 == 0 and written <= column // 8:
+                    pause = self.queue_pause - 1
+                else:
+                    issues.append(cycle)
+                    queue_read = column % 8 == 0
+                    column += 1
+            if pending and not queue_read:
+                k = pending.pop(0)
+                self.access(cycle + 1, "line3", QUEUE_BASE + k % QUEUE_WORDS, True, ("queue", row, k))
+                written += 1
+            if len(pending) > 2:
+                raise ScheduleError(f"cycle {cycle}: LL1 queue write overflow in row {row}")
+            cycle += 1
+        return issues
 
     # -----------------------------------------------------------------------
     # Jobs
@@ -386,12 +460,14 @@ class Engine:
             return False
         return True
 
-    def start_job(self, t_s, level, index, forced=False):
+    def start_job(self, t_s, level, index, forced=False, issues=None):
         g = self.g
         kind, m, r = self.passes[level][index]
         if not forced:
             self.next_pass[level] += 1
         n = g.cycles(level) if level >= 3 else 2 * g.beats
+        if issues is None:
+            issues = [t_s + c for c in range(n)]
         width = g.width[level]
         low, high = pass_outputs(kind, m)
         out_row = 0 if kind == COPY else m - 2
@@ -414,11 +490,11 @@ class Engine:
         if write_slot is not None:
             self.slot_fifo[level].append(write_slot)
 
-        self.main_free_at = t_s + n
+        self.main_free_at = issues[-1] + 1
         # Level-2 jobs may start in either phase, so the next one waits for
         # the last write-back instead of relying on the phase pattern.
         if level == 2:
-            self.level_wait[level] = t_s + n + SAME_LEVEL
+            self.level_wait[level] = issues[-1] + 1 + SAME_LEVEL
         else:
             self.level_wait[level] = t_s + max(n, SAME_LEVEL)
         self.jobs.append((t_s, level, KIND_NAME[kind], r, n))
@@ -426,7 +502,7 @@ class Engine:
             print(f"{t_s:8d} L{level} {KIND_NAME[kind]:9s} row {r} n {n} slot {read_slot}/{write_slot}")
 
         for c in range(n):
-            issue = t_s + c
+            issue = issues[c]
             # Column state
             if kind != COPY:
                 if level == 2:
@@ -444,7 +520,6 @@ class Engine:
             # Input samples
             if kind in INPUT_KINDS:
                 if level == 2 and c % 8 == 0:
-                    self.queue_reads.add(issue + READ_ACCESS)
                     self.access(issue + READ_ACCESS, "line3", QUEUE_BASE + (c // 8) % QUEUE_WORDS,
                                 False, ("queue read", r, c // 8), ("queue", r, c // 8))
                 elif level >= 3 and c % 2 == 0:
@@ -507,10 +582,11 @@ class Engine:
     # -----------------------------------------------------------------------
 
     def run(self, arrivals):
+        # arrivals holds the cycle of every pair of every LL1 row
         g = self.g
         pending = list(enumerate(arrivals))
         cycle = 0
-        limit = arrivals[-1] + 64 * g.beats * 20 + 10000
+        limit = arrivals[-1][-1] + 64 * g.beats * 20 + 10000
         while cycle < limit:
             while self.events and self.events[0][0] <= cycle:
                 when, _, kind, payload = heapq.heappop(self.events)
@@ -518,12 +594,6 @@ class Engine:
                     raise ScheduleError(f"event {kind} at {when} processed late")
                 if kind == "access":
                     self.do_access(when, *payload)
-                elif kind == "queue write":
-                    address, tag = payload
-                    if when in self.queue_reads:
-                        self.at(when + 1, "queue write", address, tag)
-                    else:
-                        self.do_access(when, "line3", address, True, tag, None)
                 elif kind == "ll":
                     self.ll_value(when, *payload)
                 elif kind == "ll written":
@@ -537,9 +607,9 @@ class Engine:
                         self.rows_done[level] += 1
                 elif kind == "coef":
                     self.coefficient(when, *payload)
-            if pending and pending[0][1] == cycle:
-                row, start = pending.pop(0)
-                self.ll1_row(row, start)
+            if pending and pending[0][1][0] == cycle:
+                row, times = pending.pop(0)
+                self.ll1_row(row, times)
             self.ll_issue(cycle)
             self.egress(cycle)
 
@@ -575,12 +645,17 @@ class Engine:
         return True
 
 
-def simulate(beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False):
-    engine = Engine(beats, height, pair_delay=pair_delay, hold_rule=hold_rule, verbose=verbose)
-    arrivals = ll1_arrivals(beats, height)
+def simulate(beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False, gaps=0.0,
+             seed=1, queue_pause=QUEUE_PAUSE, hold_reload=True):
+    engine = Engine(beats, height, pair_delay=pair_delay, hold_rule=hold_rule, verbose=verbose,
+                    queue_pause=queue_pause, hold_reload=hold_reload)
+    if gaps:
+        arrivals = ll1_gapped(beats, height, random.Random(seed), gaps)
+    else:
+        arrivals = [[start + p for p in range(beats)] for start in ll1_arrivals(beats, height)]
     end = engine.run(arrivals)
     engine.check_counts()
-    last_pair = arrivals[-1] + beats - 1
+    last_pair = arrivals[-1][-1]
     return {
         "beats": beats,
         "height": height,
@@ -605,13 +680,22 @@ def main():
     parser = argparse.ArgumentParser(
         description="Cycle model of the levels 2 to 5 engine. Drain is counted from the last "
                     "LL1 pair to the last beat pushed into the egress FIFO, and merge and fifo "
-                    "are the occupancy peaks of the beat merge queue and the egress FIFO.")
+                    "are the occupancy peaks of the beat merge queue and the egress FIFO. "
+                    "With --gaps every tile runs with LL1 rows stretched by input gaps, and "
+                    "the worst of its runs is printed.")
     parser.add_argument("--widths", type=int, nargs="*", default=list(WIDTHS))
     parser.add_argument("--heights", type=int, nargs="*", default=list(HEIGHTS))
     parser.add_argument("--sweep", action="store_true",
                         help="every width from 64 to 2048 in steps of 4 at the given heights")
+    parser.add_argument("--gaps", type=int, nargs="*", default=[],
+                        help="input gap percentages, each run on every tile")
+    parser.add_argument("--runs", type=int, default=4, help="random runs per tile and gap percentage")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pair-delay", type=int, default=PAIR_DELAY)
+    parser.add_argument("--pause", type=int, default=QUEUE_PAUSE, help="pause of a queued pass")
     parser.add_argument("--no-hold", action="store_true", help="drop the main-lane reservation")
+    parser.add_argument("--no-reload", action="store_true",
+                        help="do not renew the reservation at odd LL1 rows")
     parser.add_argument("--jobs", action="store_true", help="print every main-lane job")
     args = parser.parse_args()
 
@@ -619,26 +703,40 @@ def main():
     print(f"arithmetic: {trials} columns and rows match the reference model")
 
     widths = list(range(64, 2049, 4)) if args.sweep else args.widths
+    settings = [(0, 0)] if not args.gaps else [(g, run) for g in args.gaps for run in range(args.runs)]
     failures = 0
-    print(f"{'width':>6} {'height':>6} {'slots':>5} {'drain':>7} {'merge':>5} {'fifo':>4}")
+    tiles = 0
+    print(f"{'width':>6} {'height':>6} {'gaps':>4} {'slots':>5} {'drain':>7} {'merge':>5} {'fifo':>4}")
     for width in widths:
         worst = None
         for height in args.heights:
-            try:
-                result = simulate(width // 4, height, args.pair_delay, not args.no_hold, args.jobs)
-            except ScheduleError as error:
-                failures += 1
-                print(f"{width:6d} {height:6d} FAIL {error}")
-                continue
-            if not args.sweep:
-                print(f"{width:6d} {height:6d} {result['slots']:5d} {result['drain']:7d} "
-                      f"{result['merge_peak']:5d} {result['fifo_peak']:4d}")
-            elif worst is None or result["drain"] > worst["drain"]:
-                worst = result
+            for gaps in sorted(set(g for g, _ in settings)):
+                tile_worst = None
+                for run in (r for g, r in settings if g == gaps):
+                    tiles += 1
+                    seed = args.seed + 1000 * run + 7 * height + width
+                    try:
+                        result = simulate(width // 4, height, args.pair_delay, not args.no_hold,
+                                          args.jobs, gaps / 100, seed, args.pause, not args.no_reload)
+                    except ScheduleError as error:
+                        failures += 1
+                        where = f"run {run}: " if gaps else ""
+                        print(f"{width:6d} {height:6d} {gaps:4d} FAIL {where}{error}")
+                        continue
+                    if tile_worst is None or result["drain"] > tile_worst["drain"]:
+                        tile_worst = result
+                if tile_worst is None:
+                    continue
+                if not args.sweep:
+                    print(f"{width:6d} {height:6d} {gaps:4d} {tile_worst['slots']:5d} "
+                          f"{tile_worst['drain']:7d} {tile_worst['merge_peak']:5d} "
+                          f"{tile_worst['fifo_peak']:4d}")
+                elif worst is None or tile_worst["drain"] > worst["drain"]:
+                    worst = tile_worst
         if args.sweep and worst:
-            print(f"{width:6d} {worst['height']:6d} {worst['slots']:5d} {worst['drain']:7d} "
+            print(f"{width:6d} {worst['height']:6d} {'':4s} {worst['slots']:5d} {worst['drain']:7d} "
                   f"{worst['merge_peak']:5d} {worst['fifo_peak']:4d}")
-    print(f"{failures} failed")
+    print(f"{tiles} tiles, {failures} failed")
     return 1 if failures else 0
 
 

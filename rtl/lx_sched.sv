@@ -157,6 +157,7 @@ module lx_sched (
   logic [10:0] level_threshold [4];
   logic [2:0]  slot_count;
   logic [11:0] hold_load;
+  logic [11:0] hold_reload;
 
   always_ff @(posedge gclk) begin
     level_width[0] <= {cfg_beats, 1'b0};
@@ -178,7 +179,8 @@ module lx_sched (
     slot_count <= (cfg_beats <= 10'd128) ? 3'd4 :
                   (cfg_beats <= 10'd170) ? 3'd3 :
                   (cfg_beats <= 10'd256) ? 3'd2 : 3'd1;
-    hold_load  <= {cfg_beats, 2'b00} - 12'd1;
+    hold_load   <= {cfg_beats, 2'b00} - 12'd1;
+    hold_reload <= {1'b0, cfg_beats, 1'b0} - 12'd1;
   end
 
   // =========================================================================
@@ -245,10 +247,16 @@ module lx_sched (
       end
 
       // The next queued row comes four line times after this even row at the
-      // earliest, and the main lane must be free for it by then.
+      // earliest, and the main lane must be free for it by then. The odd row
+      // between renews the hold, because gaps stretch the even row and its
+      // paused pass but never bring the next queued row closer than two line
+      // times after the odd row.
       if (row_first && !ll1_row[0]) begin
         hold_active <= (ll1_row + 12'd2 <= level_rows[0] - 12'd1);
         hold_count  <= hold_load;
+      end else if (row_first) begin
+        hold_active <= (ll1_row + 12'd1 <= level_rows[0] - 12'd1);
+        hold_count  <= hold_reload;
       end else if (hold_count != '0) begin
         hold_count <= hold_count - 12'd1;
       end

@@ -463,7 +463,7 @@ module lx_vert (
   logic [10:0] job_cycles;
   logic        job_input;
   logic        queue_wait;
-  logic [1:0]  pause_count;
+  logic        pause_hold;
   ctrl_t       issue_ctrl;
 
   assign issue_active = job_start || issue_busy;
@@ -472,26 +472,24 @@ module lx_vert (
   assign job_input    = (job_kind <= KIND_COPY);
 
   // A queued row with gaps may leave the pass ahead of the queue. The pass
-  // then pauses for four cycles at a time, which keeps its line 0 and
-  // line 1 accesses in their phase pattern.
+  // then pauses for two cycles at a time. A pause of one cycle would move
+  // its next line 0 read onto a line 0 write still in flight, and a pause of
+  // four would hold the pass up to three cycles longer than the gap that
+  // caused it, which the next lane-2 row does not allow for.
   assign queue_wait = issue_active && job_input && (job_level == 2'd0) &&
                       (issue_column[2:0] == 3'd0) && (queue_written <= {1'b0, issue_column[9:3]});
-  assign lx_pause    = (pause_count != '0) || queue_wait;
+  assign lx_pause    = pause_hold || queue_wait;
   assign issue_valid = issue_active && !lx_pause;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
       issue_busy  <= 1'b0;
       issue_count <= '0;
-      pause_count <= '0;
+      pause_hold  <= 1'b0;
     end else begin
       issue_busy  <= issue_active && !(issue_valid && (issue_column + 11'd1 >= job_cycles));
       issue_count <= issue_valid ? issue_column + 11'd1 : issue_column;
-      if (pause_count != '0) begin
-        pause_count <= pause_count - 2'd1;
-      end else if (queue_wait) begin
-        pause_count <= 2'd3;
-      end
+      pause_hold  <= queue_wait && !pause_hold;
     end
   end
 
