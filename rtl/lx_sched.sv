@@ -294,13 +294,15 @@ module lx_sched (
   // LL rows in the row buffer
   // =========================================================================
 
-  logic [11:0] rows_done [3];
-  logic        writing   [3];
-  logic [10:0] written   [3];
+  // Indexed by a two-bit level, so every array has four entries and no
+  // index can fall outside it; the fourth is never written.
+  logic [11:0] rows_done [4];
+  logic        writing   [4];
+  logic [10:0] written   [4];
 
   always_ff @(posedge gclk) begin
     if (rst_local || start_seen) begin
-      for (int l = 0; l < 3; l++) begin
+      for (int l = 0; l < 4; l++) begin
         rows_done[l] <= '0;
         writing[l]   <= 1'b0;
         written[l]   <= '0;
@@ -328,9 +330,9 @@ module lx_sched (
   logic [3:0] slot_valid;
   logic       slot_available;
   logic [1:0] slot_free;
-  logic [1:0] slot_queue [3][4];
-  logic [1:0] queue_head [3];
-  logic [1:0] queue_tail [3];
+  logic [1:0] slot_queue [4][4];
+  logic [1:0] queue_head [4];
+  logic [1:0] queue_tail [4];
 
   assign slot_valid = (slot_count == 3'd4) ? 4'b1111 :
                       (slot_count == 3'd3) ? 4'b0111 :
@@ -443,7 +445,7 @@ module lx_sched (
         pass_row[l]    <= '0;
         pass_stage[l]  <= '0;
       end
-      for (int l = 0; l < 3; l++) begin
+      for (int l = 0; l < 4; l++) begin
         queue_head[l] <= '0;
         queue_tail[l] <= '0;
       end
