@@ -27,6 +27,12 @@ The vertical engine uses ``l1_vert_lane`` (one instance per lane) and
 ``l1_lift_mirror``. Both engines lift with ``lift_half`` and scale with
 ``lift_scale``, one half-step per pipeline stage. The arithmetic is the one
 of *dwtm Arithmetic*, and the path is bit-exact with the reference model.
+No level-1 half-step, mirror or scaling comes near the 16-bit limits
+(*dwtm Arithmetic*, section 7), so every level-1 instance is built with
+``SATURATE`` = 0 and has no clamp. Selects are made a stage ahead of the
+half-step that uses them, so that a half-step stage holds no choice of
+operand, apart from the two mirror taps of the horizontal engine
+(section 4) and the final choice of a mirror unit (section 3.2).
 
 Every input line produces at most one level-1 row, as stated in *dwtm
 Specification*. An even line i >= 4 produces vertical low row (i-4)/2, which
@@ -41,8 +47,12 @@ most four values a cycle.
 --------------
 
 ``in_tready``, the port registers and every later register are clocked by
-``clk``. A configuration beat is written to the pending set in the cycle after
-it is accepted. A data beat enters a four-entry queue, or goes straight to the
+``clk``. The port registers take ``in_tdata`` and ``in_tuser`` in every
+cycle and are read only under the registered valid, so that ``in_tvalid``
+drives no more than the valid register, the acceptance counters and
+``in_tready``. Both outcomes of the handshake are formed from registers, and
+the accepted beat chooses between them last. A configuration beat is written
+to the pending set in the cycle after it is accepted. A data beat enters a four-entry queue, or goes straight to the
 output slot when the queue is empty, so that a beat reaches the vertical
 engine one edge after it was accepted.
 
@@ -118,7 +128,17 @@ rows leave in drain passes of one row each, which read the fields back and
 take no input. The pass kinds are listed below. A mirror half-step adds
 2 R(k b) in one stage (``l1_lift_mirror``). It equals two half-steps on the
 same neighbour, because no level-1 column value reaches the saturation limits
-between the two.
+between the two. The doubled form is one adder tree,
+(2^14 a + 2 p + 2^14 p[13]) >> 14 with p = k b, which equals a + 2 R(k b)
+for every tap. Rounding 2 p
+once instead would differ for half of the taps. The unit builds the single
+and the doubled sum side by side and chooses at the output.
+
+In the drain passes that take no new d1 (second even pass and the last pass
+of an odd height) the unpack stage zeroes both alpha operands, so that d1 is
+zero and the beta half-step returns its base. In the last pass of an odd
+height it also zeroes the beta base, so that the gamma half-step returns F1
+as d2, and stage 3 takes the delta base from the Q field.
 
 ==========================  =====================================================  =========
 Pass                        Work                                                   Output
@@ -150,13 +170,19 @@ Edge   Register
 2      SRAM inputs (read of the word at the first column of a pair)
 3      SRAM access
 4      ``read_word``
-5      Unpack, operands selected
+5      Unpack, operands selected or zeroed
 6      Stage 1, alpha
 7      Stage 2, beta (s1 and the next Q)
 8      Stage 3, gamma (d2 and the next T)
-9      Stage 4, delta (s2 and the next U), write-back word formed
-10     Stage 5, scaling, vertical output row
+9      Stage 4, delta (s2 and the next U), write-back word formed, high row
+       scaled and chosen against the copy of a one-line tile
+10     Stage 5, low row scaled and chosen against the stage-4 value
 =====  ====================================================================
+
+The results of stages 1 to 3 are each held in two registers. One feeds the
+main unit of the next stage (``stage1_r1``, ``stage2_s1``, ``stage3_d2``) and
+the other (``*_next``) feeds the unit that forms the next field and the
+write-back, so that no register drives more than one or two multipliers.
 
 3.4 Line SRAM schedule
 ----------------------

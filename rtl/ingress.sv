@@ -56,8 +56,11 @@ module ingress (
 
   logic        accept;
   logic        accept_data;
-  logic        room;
-  logic        line_stop;
+  logic        room_idle;
+  logic        room_accept;
+  logic        ready_idle;
+  logic        ready_data;
+  logic        ready_user;
 
   logic [39:0] queue_samples [QUEUE_DEPTH];
   logic        queue_first [QUEUE_DEPTH];
@@ -123,12 +126,13 @@ module ingress (
     end
   end
 
+  // The port registers take the bus in every cycle and are read only
+  // under port_valid, so that in_tvalid reaches no more than the
+  // handshake and the acceptance counters
   always_ff @(posedge clk) begin
-    if (accept) begin
-      port_user  <= in_tuser;
-      port_data  <= in_tdata;
-      port_first <= !in_tuser && !feed_open;
-    end
+    port_user  <= in_tuser;
+    port_data  <= in_tdata;
+    port_first <= !in_tuser && !feed_open;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_port_sample
@@ -186,15 +190,25 @@ module ingress (
   // ===========================================================================
 
   // Room for every beat that can still arrive before a low ready takes
-  // effect, with one entry to spare
-  assign room      = (queue_count_next + 3'(accept)) <= 3'(QUEUE_DEPTH - 2);
-  assign line_stop = accept_data && feed_line_end && cfg_beats[0];
+  // effect, with one entry to spare. The outcomes of the handshake are
+  // formed from registers, so that in_tvalid and in_tuser only steer the
+  // last choice.
+  assign room_idle   = queue_count_next <= 3'(QUEUE_DEPTH - 2);
+  assign room_accept = queue_count_next <= 3'(QUEUE_DEPTH - 3);
+  assign ready_idle  = run_next && room_idle && !(tile_fed && !retire);
+  assign ready_data  = run_next && room_accept && !(tile_fed && !retire)
+                       && !(feed_line_end && cfg_beats[0]) && !feed_tile_end;
+  assign ready_user  = run_next && room_accept && !(tile_fed && !retire);
 
   always_ff @(posedge clk) begin
     if (port_clear || rst || rst_local) begin
       in_tready <= 1'b0;
+    end else if (!accept) begin
+      in_tready <= ready_idle;
+    end else if (in_tuser) begin
+      in_tready <= ready_user;
     end else begin
-      in_tready <= run_next && room && !line_stop && !tile_fed_next;
+      in_tready <= ready_data;
     end
   end
 

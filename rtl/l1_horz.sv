@@ -177,14 +177,17 @@ module l1_horz
     assign h0[lane] = row_data[16*lane +: 16];
   end
 
+  // No level-1 row half-step or scaling reaches the 16-bit limits (dwtm
+  // Arithmetic, section 7), so every unit below leaves its clamp out
+
   // Step 1, alpha. Lanes of stage 1: r0, partial d1[4j+1], r2, partial d1[4j-1]
-  lift_half #(.COEF(ALPHA)) u_alpha_low_a (
+  lift_half #(.COEF(ALPHA), .SATURATE(1'b0)) u_alpha_low_a (
     .base (p0[3]),
     .tap  (p0[2]),
     .sum  (n1[3])
   );
 
-  lift_half #(.COEF(ALPHA)) u_alpha_high_a (
+  lift_half #(.COEF(ALPHA), .SATURATE(1'b0)) u_alpha_high_a (
     .base (h0[1]),
     .tap  (h0[0]),
     .sum  (n1[1])
@@ -195,13 +198,13 @@ module l1_horz
   assign tap1_next = flags_h0.flush ? p0[2] : h0[0];
 
   // Stage 2 lanes: r0, d1[4j+1], r2, d1[4j-1]
-  lift_half #(.COEF(ALPHA)) u_alpha_low_b (
+  lift_half #(.COEF(ALPHA), .SATURATE(1'b0)) u_alpha_low_b (
     .base (h1[3]),
     .tap  (tap1),
     .sum  (n2[3])
   );
 
-  lift_half #(.COEF(ALPHA)) u_alpha_high_b (
+  lift_half #(.COEF(ALPHA), .SATURATE(1'b0)) u_alpha_high_b (
     .base (h1[1]),
     .tap  (h1[2]),
     .sum  (n2[1])
@@ -213,13 +216,13 @@ module l1_horz
   // Step 2, beta. Stage 3 lanes: partial s1[4j], d1[4j+1], partial s1[4j-2], d1[4j-1]
   assign tap2_high = flags_h2.first ? h2[1] : h2[3];
 
-  lift_half #(.COEF(BETA)) u_beta_high_a (
+  lift_half #(.COEF(BETA), .SATURATE(1'b0)) u_beta_high_a (
     .base (h2[0]),
     .tap  (tap2_high),
     .sum  (n3[0])
   );
 
-  lift_half #(.COEF(BETA)) u_beta_low_a (
+  lift_half #(.COEF(BETA), .SATURATE(1'b0)) u_beta_low_a (
     .base (p2[2]),
     .tap  (p2[1]),
     .sum  (n3[2])
@@ -229,13 +232,13 @@ module l1_horz
   assign n3[3] = h2[3];
 
   // Stage 4 lanes: s1[4j], d1[4j+1], s1[4j-2], d1[4j-1]
-  lift_half #(.COEF(BETA)) u_beta_high_b (
+  lift_half #(.COEF(BETA), .SATURATE(1'b0)) u_beta_high_b (
     .base (h3[0]),
     .tap  (h3[1]),
     .sum  (n4[0])
   );
 
-  lift_half #(.COEF(BETA)) u_beta_low_b (
+  lift_half #(.COEF(BETA), .SATURATE(1'b0)) u_beta_low_b (
     .base (h3[2]),
     .tap  (h3[3]),
     .sum  (n4[2])
@@ -245,13 +248,13 @@ module l1_horz
   assign n4[3] = h3[3];
 
   // Step 3, gamma. Stage 5 lanes: s1[4j], partial d2[4j-3], s1[4j-2], partial d2[4j-1]
-  lift_half #(.COEF(GAMMA)) u_gamma_low_a (
+  lift_half #(.COEF(GAMMA), .SATURATE(1'b0)) u_gamma_low_a (
     .base (p4[1]),
     .tap  (p4[0]),
     .sum  (n5[1])
   );
 
-  lift_half #(.COEF(GAMMA)) u_gamma_high_a (
+  lift_half #(.COEF(GAMMA), .SATURATE(1'b0)) u_gamma_high_a (
     .base (h4[3]),
     .tap  (h4[2]),
     .sum  (n5[3])
@@ -262,13 +265,13 @@ module l1_horz
   assign tap5_next = flags_h4.flush ? h4[2] : h4[0];
 
   // Stage 6 lanes: s1[4j], d2[4j-3], s1[4j-2], d2[4j-1]
-  lift_half #(.COEF(GAMMA)) u_gamma_low_b (
+  lift_half #(.COEF(GAMMA), .SATURATE(1'b0)) u_gamma_low_b (
     .base (h5[1]),
     .tap  (h5[2]),
     .sum  (n6[1])
   );
 
-  lift_half #(.COEF(GAMMA)) u_gamma_high_b (
+  lift_half #(.COEF(GAMMA), .SATURATE(1'b0)) u_gamma_high_b (
     .base (h5[3]),
     .tap  (tap5),
     .sum  (n6[3])
@@ -280,13 +283,13 @@ module l1_horz
   // Step 4, delta. Stage 7 lanes: partial s2[4j-4], d2[4j-3], partial s2[4j-2], d2[4j-1]
   assign tap7_low = flags_h6.second ? h6[1] : p6[3];
 
-  lift_half #(.COEF(DELTA)) u_delta_low_a (
+  lift_half #(.COEF(DELTA), .SATURATE(1'b0)) u_delta_low_a (
     .base (p6[0]),
     .tap  (tap7_low),
     .sum  (n7[0])
   );
 
-  lift_half #(.COEF(DELTA)) u_delta_high_a (
+  lift_half #(.COEF(DELTA), .SATURATE(1'b0)) u_delta_high_a (
     .base (h6[2]),
     .tap  (h6[1]),
     .sum  (n7[2])
@@ -296,13 +299,13 @@ module l1_horz
   assign n7[3] = h6[3];
 
   // Stage 8 lanes: s2[4j-4], d2[4j-3], s2[4j-2], d2[4j-1]
-  lift_half #(.COEF(DELTA)) u_delta_low_b (
+  lift_half #(.COEF(DELTA), .SATURATE(1'b0)) u_delta_low_b (
     .base (h7[0]),
     .tap  (h7[1]),
     .sum  (n8[0])
   );
 
-  lift_half #(.COEF(DELTA)) u_delta_high_b (
+  lift_half #(.COEF(DELTA), .SATURATE(1'b0)) u_delta_high_b (
     .base (h7[2]),
     .tap  (h7[3]),
     .sum  (n8[2])
@@ -312,22 +315,22 @@ module l1_horz
   assign n8[3] = h7[3];
 
   // Scaling. Stage 9 lanes: low 2j-2, high 2j-2, low 2j-1, high 2j-1
-  lift_scale #(.COEF(INV_K)) u_scale_low0 (
+  lift_scale #(.COEF(INV_K), .SATURATE(1'b0)) u_scale_low0 (
     .value  (h8[0]),
     .scaled (n9[0])
   );
 
-  lift_scale #(.COEF(K)) u_scale_high0 (
+  lift_scale #(.COEF(K), .SATURATE(1'b0)) u_scale_high0 (
     .value  (h8[1]),
     .scaled (n9[1])
   );
 
-  lift_scale #(.COEF(INV_K)) u_scale_low1 (
+  lift_scale #(.COEF(INV_K), .SATURATE(1'b0)) u_scale_low1 (
     .value  (h8[2]),
     .scaled (n9[2])
   );
 
-  lift_scale #(.COEF(K)) u_scale_high1 (
+  lift_scale #(.COEF(K), .SATURATE(1'b0)) u_scale_high1 (
     .value  (h8[3]),
     .scaled (n9[3])
   );

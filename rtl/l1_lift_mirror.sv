@@ -4,7 +4,8 @@
 
 // With mirror set the result is base + 2 R(COEF * tap), which equals two
 // half-steps on the same neighbour because the level-1 column values never
-// saturate between them.
+// saturate between them (dwtm Arithmetic, section 7). For the same reason
+// the result is not clamped.
 module l1_lift_mirror #(
   parameter int COEF = 0
 ) (
@@ -14,22 +15,23 @@ module l1_lift_mirror #(
   output logic signed [15:0] sum
 );
 
-  localparam logic signed [16:0] COEF_Q14 = 17'(COEF);
+  localparam logic signed [34:0] COEF_Q14 = 35'(COEF);
+  localparam logic [13:0]        COEF_LOW = 14'(COEF);
 
-  logic signed [32:0] product;
-  logic signed [18:0] rounded;
-  logic signed [19:0] addend;
-  logic signed [19:0] total;
+  logic [13:0]        low_product;
+  logic signed [34:0] single_sum;
+  logic signed [34:0] double_sum;
 
-  // Product, rounded half up to two fractional bits
-  assign product = 33'(tap) * 33'(COEF_Q14);
-  assign rounded = 19'((product + 33'sd8192) >>> 14);
-  assign addend  = mirror ? (20'(rounded) <<< 1) : 20'(rounded);
+  // Bit 13 of COEF * tap, from the low bits alone
+  assign low_product = tap[13:0] * COEF_LOW;
 
-  // Sum, saturated to 16 bits
-  assign total = 20'(base) + addend;
-  assign sum = (total > 20'sd32767)  ? 16'sh7fff :
-               (total < -20'sd32768) ? 16'sh8000 :
-                                       total[15:0];
+  // Both forms are one adder tree each, so the mirror costs only the
+  // final choice. 2 R(p) equals (2 p + 2^14 p[13]) >> 14 exactly, whereas
+  // rounding 2 p once would differ from two roundings for half the taps.
+  assign single_sum = (35'(base) <<< 14) + 35'(tap) * COEF_Q14 + 35'sd8192;
+  assign double_sum = (35'(base) <<< 14) + 35'(tap) * (COEF_Q14 <<< 1)
+                      + (35'(low_product[13]) <<< 14);
+
+  assign sum = mirror ? double_sum[29:14] : single_sum[29:14];
 
 endmodule

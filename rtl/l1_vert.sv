@@ -39,13 +39,13 @@ module l1_vert (
     logic       a_tap_f2;
     logic       b_base_f2;
     logic       c_base_f1;
-    logic       b_tap_zero;
+    logic       a_zero;
+    logic       b_zero;
     logic       b_mirror;
     logic       q_mirror;
     logic       write_f1_p;
     logic       write_f2_x;
-    logic       c_tap_zero;
-    logic       d_base_s1;
+    logic       d_base_q;
     logic       write_q_qn;
     logic       write_q_s1;
     logic       d_mirror;
@@ -56,6 +56,7 @@ module l1_vert (
     logic       out_low;
     logic       out_high;
     logic       out_copy;
+    logic       pick_low;
   } slot_t;
 
   // ===========================================================================
@@ -218,13 +219,13 @@ module l1_vert (
     slot_v0.a_tap_f2    = kind_odd || kind_drain_even;
     slot_v0.b_base_f2   = kind_two || (kind_drain_even && height_two);
     slot_v0.c_base_f1   = kind_drain_last;
-    slot_v0.b_tap_zero  = kind_drain_second || kind_drain_last;
+    slot_v0.a_zero      = kind_drain_second || kind_drain_last;
+    slot_v0.b_zero      = kind_drain_last;
     slot_v0.b_mirror    = kind_two || (kind_drain_even && height_two);
     slot_v0.q_mirror    = (kind_two && height_three) || (kind_even && line_last);
     slot_v0.write_f1_p  = kind_odd;
     slot_v0.write_f2_x  = kind_zero || kind_two || kind_even;
-    slot_v0.c_tap_zero  = kind_drain_last;
-    slot_v0.d_base_s1   = kind_drain_last;
+    slot_v0.d_base_q    = kind_drain_last;
     slot_v0.write_q_qn  = kind_two || kind_even;
     slot_v0.write_q_s1  = kind_drain_even;
     slot_v0.d_mirror    = (kind_even && line_four) || (kind_drain_even && height_four)
@@ -239,6 +240,7 @@ module l1_vert (
                        || kind_drain_last;
     slot_v0.out_high = (kind_odd && line_above_four) || kind_drain_odd;
     slot_v0.out_copy = kind_zero && height_one;
+    slot_v0.pick_low = !slot_v0.out_high && !slot_v0.out_copy;
   end
 
   always_ff @(posedge gclk) begin
@@ -403,22 +405,22 @@ module l1_vert (
       .a_tap_f2      (slot_p3.a_tap_f2),
       .b_base_f2     (slot_p3.b_base_f2),
       .c_base_f1     (slot_p3.c_base_f1),
-      .b_tap_zero    (slot_unpack.b_tap_zero),
+      .a_zero        (slot_p3.a_zero),
+      .b_zero        (slot_p3.b_zero),
       .b_mirror      (slot_unpack.b_mirror),
       .q_mirror      (slot_unpack.q_mirror),
       .write_f1_p    (slot_unpack.write_f1_p),
       .write_f2_x    (slot_unpack.write_f2_x),
-      .c_tap_zero    (slot_s1.c_tap_zero),
-      .d_base_s1     (slot_s1.d_base_s1),
+      .d_base_q      (slot_s1.d_base_q),
       .write_q_qn    (slot_s1.write_q_qn),
       .write_q_s1    (slot_s1.write_q_s1),
       .d_mirror      (slot_s2.d_mirror),
       .write_f1_d2   (slot_s2.write_f1_d2),
       .write_t_tn    (slot_s2.write_t_tn),
       .write_u_s1    (slot_s2.write_u_s1),
+      .pick_copy     (slot_s2.out_copy),
       .write_u_un    (slot_s3.write_u_un),
-      .out_high      (slot_s3.out_high),
-      .out_copy      (slot_s3.out_copy),
+      .pick_low      (slot_s3.pick_low),
       .stash_load    (slot_s4.valid && !slot_s4.beat[0]),
       .write_load    (issue_write),
       .pending_load  (pending_load),

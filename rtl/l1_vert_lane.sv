@@ -17,17 +17,17 @@ module l1_vert_lane
   input  logic                a_tap_f2,
   input  logic                b_base_f2,
   input  logic                c_base_f1,
+  input  logic                a_zero,
+  input  logic                b_zero,
 
   // Stage 2 controls, one stage early
-  input  logic                b_tap_zero,
   input  logic                b_mirror,
   input  logic                q_mirror,
   input  logic                write_f1_p,
   input  logic                write_f2_x,
 
   // Stage 3 controls, one stage early
-  input  logic                c_tap_zero,
-  input  logic                d_base_s1,
+  input  logic                d_base_q,
   input  logic                write_q_qn,
   input  logic                write_q_s1,
 
@@ -37,10 +37,12 @@ module l1_vert_lane
   input  logic                write_t_tn,
   input  logic                write_u_s1,
 
+  // Stage 4 output choice, two stages early
+  input  logic                pick_copy,
+
   // Write-back and output controls, one stage early
   input  logic                write_u_un,
-  input  logic                out_high,
-  input  logic                out_copy,
+  input  logic                pick_low,
 
   // Write-back, in the stage-4 cycle
   input  logic                stash_load,
@@ -105,10 +107,21 @@ module l1_vert_lane
   logic [9:0]         unpack_x;
   logic [63:0]        unpack_old;
 
+  // A zeroed operand pair makes d1 zero, and a zeroed b base makes s1
+  // zero, which replaces a zero-tap choice in the half-step stages
   always_ff @(posedge clk) begin
-    unpack_a_base <= a_base_x ? field_x : field_f1;
-    unpack_a_tap  <= a_tap_f2 ? field_f2 : field_x;
-    unpack_b_base <= b_base_f2 ? field_f2 : field_q;
+    if (a_zero) begin
+      unpack_a_base <= '0;
+      unpack_a_tap  <= '0;
+    end else begin
+      unpack_a_base <= a_base_x ? field_x : field_f1;
+      unpack_a_tap  <= a_tap_f2 ? field_f2 : field_x;
+    end
+    if (b_zero) begin
+      unpack_b_base <= '0;
+    end else begin
+      unpack_b_base <= b_base_f2 ? field_f2 : field_q;
+    end
     unpack_c_base <= c_base_f1 ? field_f1 : field_t;
     unpack_x      <= sample_p3;
     unpack_old    <= column;
@@ -119,40 +132,36 @@ module l1_vert_lane
   // ===========================================================================
 
   // Each lane registers its own copy so that no control net spans the lanes
-  logic stage2_b_tap_zero;
   logic stage2_b_mirror;
   logic stage2_q_mirror;
   logic stage2_write_f1_p;
   logic stage2_write_f2_x;
-  logic stage3_c_tap_zero;
-  logic stage3_d_base_s1;
+  logic stage3_d_base_q;
   logic stage3_write_q_qn;
   logic stage3_write_q_s1;
   logic stage4_d_mirror;
   logic stage4_write_f1_d2;
   logic stage4_write_t_tn;
   logic stage4_write_u_s1;
+  logic stage4_pick_copy;
   logic stage5_write_u_un;
-  logic stage5_out_high;
-  logic stage5_out_copy;
+  logic stage5_pick_low;
 
   always_ff @(posedge clk) begin
-    stage2_b_tap_zero  <= b_tap_zero;
     stage2_b_mirror    <= b_mirror;
     stage2_q_mirror    <= q_mirror;
     stage2_write_f1_p  <= write_f1_p;
     stage2_write_f2_x  <= write_f2_x;
-    stage3_c_tap_zero  <= c_tap_zero;
-    stage3_d_base_s1   <= d_base_s1;
+    stage3_d_base_q    <= d_base_q;
     stage3_write_q_qn  <= write_q_qn;
     stage3_write_q_s1  <= write_q_s1;
     stage4_d_mirror    <= d_mirror;
     stage4_write_f1_d2 <= write_f1_d2;
     stage4_write_t_tn  <= write_t_tn;
     stage4_write_u_s1  <= write_u_s1;
+    stage4_pick_copy   <= pick_copy;
     stage5_write_u_un  <= write_u_un;
-    stage5_out_high    <= out_high;
-    stage5_out_copy    <= out_copy;
+    stage5_pick_low    <= pick_low;
   end
 
   // ===========================================================================
@@ -161,24 +170,31 @@ module l1_vert_lane
 
   logic signed [15:0] alpha_sum;
 
-  lift_half #(.COEF(ALPHA)) u_alpha (
+  // No level-1 half-step or scaling reaches the 16-bit limits (dwtm
+  // Arithmetic, section 7), so the clamps are left out of this lane
+  lift_half #(.COEF(ALPHA), .SATURATE(1'b0)) u_alpha (
     .base (unpack_a_base),
     .tap  (unpack_a_tap),
     .sum  (alpha_sum)
   );
 
   logic signed [15:0] stage1_r1;
+  logic signed [15:0] stage1_r1_next;
   logic signed [15:0] stage1_b_base;
   logic signed [15:0] stage1_c_base;
   logic [9:0]         stage1_x;
   logic [63:0]        stage1_old;
 
+  // Each stage result is held twice: one copy feeds the main unit of the
+  // next stage and the other the next-field unit and the write-back, so
+  // that no register drives more than one or two multipliers.
   always_ff @(posedge clk) begin
-    stage1_r1     <= alpha_sum;
-    stage1_b_base <= unpack_b_base;
-    stage1_c_base <= unpack_c_base;
-    stage1_x      <= unpack_x;
-    stage1_old    <= unpack_old;
+    stage1_r1      <= alpha_sum;
+    stage1_r1_next <= alpha_sum;
+    stage1_b_base  <= unpack_b_base;
+    stage1_c_base  <= unpack_c_base;
+    stage1_x       <= unpack_x;
+    stage1_old     <= unpack_old;
   end
 
   // ===========================================================================
@@ -186,28 +202,27 @@ module l1_vert_lane
   // ===========================================================================
 
   logic signed [15:0] stage1_xq;
-  logic signed [15:0] beta_tap;
   logic signed [15:0] beta_sum;
   logic signed [15:0] beta_next;
 
   assign stage1_xq = {{4{stage1_x[9]}}, stage1_x, 2'b00};
-  assign beta_tap  = stage2_b_tap_zero ? 16'sd0 : stage1_r1;
 
   l1_lift_mirror #(.COEF(BETA)) u_beta (
     .base   (stage1_b_base),
-    .tap    (beta_tap),
+    .tap    (stage1_r1),
     .mirror (stage2_b_mirror),
     .sum    (beta_sum)
   );
 
   l1_lift_mirror #(.COEF(BETA)) u_beta_next (
     .base   (stage1_xq),
-    .tap    (stage1_r1),
+    .tap    (stage1_r1_next),
     .mirror (stage2_q_mirror),
     .sum    (beta_next)
   );
 
   logic signed [15:0] stage2_s1;
+  logic signed [15:0] stage2_s1_next;
   logic signed [15:0] stage2_qn;
   logic signed [15:0] stage2_r1;
   logic signed [15:0] stage2_c_base;
@@ -219,41 +234,40 @@ module l1_vert_lane
   logic [12:0]        stage2_u;
 
   always_ff @(posedge clk) begin
-    stage2_s1     <= beta_sum;
-    stage2_qn     <= beta_next;
-    stage2_r1     <= stage1_r1;
-    stage2_c_base <= stage1_c_base;
-    stage2_f1     <= stage2_write_f1_p ? stage1_r1[13:0] : stage1_old[63:50];
-    stage2_f2     <= stage2_write_f2_x ? stage1_x : stage1_old[49:40];
-    stage2_high   <= stage1_old[63:50];
-    stage2_q      <= stage1_old[39:27];
-    stage2_t      <= stage1_old[26:13];
-    stage2_u      <= stage1_old[12:0];
+    stage2_s1      <= beta_sum;
+    stage2_s1_next <= beta_sum;
+    stage2_qn      <= beta_next;
+    stage2_r1      <= stage1_r1_next;
+    stage2_c_base  <= stage1_c_base;
+    stage2_f1      <= stage2_write_f1_p ? stage1_r1_next[13:0] : stage1_old[63:50];
+    stage2_f2      <= stage2_write_f2_x ? stage1_x : stage1_old[49:40];
+    stage2_high    <= stage1_old[63:50];
+    stage2_q       <= stage1_old[39:27];
+    stage2_t       <= stage1_old[26:13];
+    stage2_u       <= stage1_old[12:0];
   end
 
   // ===========================================================================
   // Stage 3 : gamma
   // ===========================================================================
 
-  logic signed [15:0] gamma_tap;
   logic signed [15:0] gamma_sum;
   logic signed [15:0] gamma_next;
 
-  assign gamma_tap = stage3_c_tap_zero ? 16'sd0 : stage2_s1;
-
-  lift_half #(.COEF(GAMMA)) u_gamma (
+  lift_half #(.COEF(GAMMA), .SATURATE(1'b0)) u_gamma (
     .base (stage2_c_base),
-    .tap  (gamma_tap),
+    .tap  (stage2_s1),
     .sum  (gamma_sum)
   );
 
-  lift_half #(.COEF(GAMMA)) u_gamma_next (
+  lift_half #(.COEF(GAMMA), .SATURATE(1'b0)) u_gamma_next (
     .base (stage2_r1),
-    .tap  (stage2_s1),
+    .tap  (stage2_s1_next),
     .sum  (gamma_next)
   );
 
   logic signed [15:0] stage3_d2;
+  logic signed [15:0] stage3_d2_next;
   logic signed [15:0] stage3_tn;
   logic signed [15:0] stage3_s1;
   logic signed [15:0] stage3_d_base;
@@ -265,19 +279,20 @@ module l1_vert_lane
   logic [12:0]        stage3_u;
 
   always_ff @(posedge clk) begin
-    stage3_d2     <= gamma_sum;
-    stage3_tn     <= gamma_next;
-    stage3_s1     <= stage2_s1;
-    stage3_d_base <= stage3_d_base_s1 ? stage2_s1 : 16'(signed'(stage2_u));
-    stage3_f1     <= stage2_f1;
-    stage3_f2     <= stage2_f2;
-    stage3_high   <= stage2_high;
-    stage3_t      <= stage2_t;
-    stage3_u      <= stage2_u;
+    stage3_d2      <= gamma_sum;
+    stage3_d2_next <= gamma_sum;
+    stage3_tn      <= gamma_next;
+    stage3_s1      <= stage2_s1_next;
+    stage3_d_base  <= stage3_d_base_q ? 16'(signed'(stage2_q)) : 16'(signed'(stage2_u));
+    stage3_f1      <= stage2_f1;
+    stage3_f2      <= stage2_f2;
+    stage3_high    <= stage2_high;
+    stage3_t       <= stage2_t;
+    stage3_u       <= stage2_u;
     if (stage3_write_q_qn) begin
       stage3_q <= stage2_qn[12:0];
     end else if (stage3_write_q_s1) begin
-      stage3_q <= stage2_s1[12:0];
+      stage3_q <= stage2_s1_next[12:0];
     end else begin
       stage3_q <= stage2_q;
     end
@@ -297,9 +312,9 @@ module l1_vert_lane
     .sum    (delta_sum)
   );
 
-  lift_half #(.COEF(DELTA)) u_delta_next (
+  lift_half #(.COEF(DELTA), .SATURATE(1'b0)) u_delta_next (
     .base (stage3_s1),
-    .tap  (stage3_d2),
+    .tap  (stage3_d2_next),
     .sum  (delta_next)
   );
 
@@ -307,7 +322,7 @@ module l1_vert_lane
   logic signed [15:0] stage4_un;
   logic [13:0]        stage4_f1;
   logic [9:0]         stage4_f2;
-  logic signed [15:0] stage4_high;
+  logic signed [15:0] stage4_other;
   logic [12:0]        stage4_q;
   logic [13:0]        stage4_t;
   logic [12:0]        stage4_u;
@@ -315,20 +330,20 @@ module l1_vert_lane
   // The deferred high row is scaled a stage early, off the stage-5 path
   logic signed [15:0] high_scaled;
 
-  lift_scale #(.COEF(K)) u_scale_high (
+  lift_scale #(.COEF(K), .SATURATE(1'b0)) u_scale_high (
     .value  (16'(signed'(stage3_high))),
     .scaled (high_scaled)
   );
 
   always_ff @(posedge clk) begin
-    stage4_s2   <= delta_sum;
-    stage4_un   <= delta_next;
-    stage4_f1   <= stage4_write_f1_d2 ? stage3_d2[13:0] : stage3_f1;
-    stage4_f2   <= stage3_f2;
-    stage4_high <= high_scaled;
-    stage4_q    <= stage3_q;
-    stage4_t    <= stage4_write_t_tn ? stage3_tn[13:0] : stage3_t;
-    stage4_u    <= stage4_write_u_s1 ? stage3_s1[12:0] : stage3_u;
+    stage4_s2    <= delta_sum;
+    stage4_un    <= delta_next;
+    stage4_f1    <= stage4_write_f1_d2 ? stage3_d2_next[13:0] : stage3_f1;
+    stage4_f2    <= stage3_f2;
+    stage4_other <= stage4_pick_copy ? {{4{stage3_f2[9]}}, stage3_f2, 2'b00} : high_scaled;
+    stage4_q     <= stage3_q;
+    stage4_t     <= stage4_write_t_tn ? stage3_tn[13:0] : stage3_t;
+    stage4_u     <= stage4_write_u_s1 ? stage3_s1[12:0] : stage3_u;
   end
 
   // ===========================================================================
@@ -337,20 +352,15 @@ module l1_vert_lane
 
   logic signed [15:0] low_scaled;
 
-  lift_scale #(.COEF(INV_K)) u_scale_low (
+  lift_scale #(.COEF(INV_K), .SATURATE(1'b0)) u_scale_low (
     .value  (stage4_s2),
     .scaled (low_scaled)
   );
 
-  // A one-line tile copies the line unscaled, the sample sits in F2
+  // The high row and the unscaled copy of a one-line tile (the sample
+  // sits in F2) are chosen in stage 4, off the scaling path
   always_ff @(posedge clk) begin
-    if (stage5_out_copy) begin
-      row_value <= {{4{stage4_f2[9]}}, stage4_f2, 2'b00};
-    end else if (stage5_out_high) begin
-      row_value <= stage4_high;
-    end else begin
-      row_value <= low_scaled;
-    end
+    row_value <= stage5_pick_low ? low_scaled : stage4_other;
   end
 
   // ===========================================================================

@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module lift_half #(
-  parameter int COEF = 0
+  parameter int COEF     = 0,
+  parameter bit SATURATE = 1'b1
 ) (
   input  logic signed [15:0] base,
   input  logic signed [15:0] tap,
@@ -20,9 +21,14 @@ module lift_half #(
   assign scaled_sum = (35'(base) <<< 14) + 35'(tap) * COEF_Q14 + 35'sd8192;
   assign total = 21'(scaled_sum >>> 14);
 
-  // Saturation to 16 bits
-  assign sum = (total > 21'sd32767)  ? 16'sh7fff :
-               (total < -21'sd32768) ? 16'sh8000 :
-                                       total[15:0];
+  // Saturation to 16 bits. Without it the sum wraps, which a caller may
+  // choose only where a bound analysis shows that it never leaves the range.
+  if (SATURATE) begin : g_saturate
+    assign sum = (total > 21'sd32767)  ? 16'sh7fff :
+                 (total < -21'sd32768) ? 16'sh8000 :
+                                         total[15:0];
+  end else begin : g_wrap
+    assign sum = total[15:0];
+  end
 
 endmodule

@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module lift_scale #(
-  parameter int COEF = 0
+  parameter int COEF     = 0,
+  parameter bit SATURATE = 1'b1
 ) (
   input  logic signed [15:0] value,
   output logic signed [15:0] scaled
@@ -16,8 +17,14 @@ module lift_scale #(
 
   assign product = 33'(value) * 33'(COEF_Q14);
   assign rounded = 19'((product + 33'sd8192) >>> 14);
-  assign scaled = (rounded > 19'sd32767)  ? 16'sh7fff :
-                  (rounded < -19'sd32768) ? 16'sh8000 :
-                                            rounded[15:0];
+
+  // Saturation to 16 bits, left out only where the result is known to fit
+  if (SATURATE) begin : g_saturate
+    assign scaled = (rounded > 19'sd32767)  ? 16'sh7fff :
+                    (rounded < -19'sd32768) ? 16'sh8000 :
+                                              rounded[15:0];
+  end else begin : g_wrap
+    assign scaled = rounded[15:0];
+  end
 
 endmodule
