@@ -95,12 +95,15 @@ row, which leaves lane 2 a margin of ``BEATS`` - 12 cycles.
 2.2 Column passes
 -----------------
 
-Every pass of the main lane goes through the same eight stages, one half-step
-each, and selects its operands by kind. The names follow the lifting steps of
-the dwtm specification (d1, s1, d2, s2). A pass at vertical row 2m produces
-low row m - 2 and high row m - 2. At m = 1 (top edge) s1 takes a second beta
-half-step with the mirrored d1, and at m = 2 s2 takes a second delta
-half-step with the mirrored d2.
+Every pass of the main lane goes through the same eight stages and selects
+its operands by kind. Stage 0 only selects the operands of stage 1, and each
+of stages 1 to 6 is a bare half-step. A kind that bypasses a half-step gives
+it a zero tap, because h(a, 0, k) = a exactly, and every tap that depends on
+the kind is prepared in a register of the stage before. The names follow the
+lifting steps of the dwtm specification (d1, s1, d2, s2). A pass at vertical
+row 2m produces low row m - 2 and high row m - 2. At m = 1 (top edge) s1
+takes a second beta half-step with the mirrored d1, and at m = 2 s2 takes a
+second delta half-step with the mirrored d2.
 
 =============  =====================  ==================================  ===========
 Kind           When                   New state                           Output
@@ -120,17 +123,33 @@ F2             After F1               none                                low
 The stages and their half-steps are listed below.
 
 =======  ===============================================  ==========================
-Stage    Half-steps                                       Bypass
+Stage    Half-steps                                       Bypass by zero operands
 =======  ===============================================  ==========================
-0        P = h(x, A, alpha)
-1        d1 = h(A, x, alpha), or h(P, A, alpha) in P+d1   d1 = A in Fa
-2        h(Q, d1, beta), h(x, d1, beta)
-3        second beta of the top edge and of even-last     s1 = Q in Fb and F1
-4        d2 = h(T, s1, gamma), T' = h(d1, s1, gamma)      d2 = T in F2
-5        h(U, d2, delta), U' = h(s1, d2, delta)
-6        second delta of the top edge
+0        none, operand selection
+1        d1 = h(A, x), or P = h(x, A) in P and P+d1       d1 = h(A, 0) in Fa,
+                                                          d1 = 0 in Fb, F1 and F2
+2        h(Q, d1), h(x, d1), d1 = h(P, A) in P+d1         h(Q, 0) = Q in Fb and F1
+3        s1 = h(h(Q, d1), d1), h(h(x, d1), d1)            Tap zero below the top
+                                                          edge
+4        d2 = h(T, s1), T' = h(d1, s1)                    Q taken as 0 in F2, so
+                                                          d2 = h(T, 0)
+5        h(U, d2), U' = h(s1, d2)
+6        second delta half-step of the top edge           Tap zero below the top
+                                                          edge
 7        scaling by 1/K and K                             copy keeps x
 =======  ===============================================  ==========================
+
+Every half-step computes its two overflow flags as the signs of two sums of
+their own, with the bounds folded into the rounding constant, so that the
+clamp to 16 bits is decided in parallel with the final addition. The result
+is the same as sat16. Results that feed two multipliers (d1 after stage 1,
+s1 after stage 3 and d2 after stage 4) are held in two registers.
+
+Lane 2 works in the same way. Its first alpha half-step takes a zero tap in
+a load row, and its second one a zero tap except in the last odd row, so that
+the new ``A`` is always the result of the second half-step. The tap of the
+first one is picked from the two read registers by select registers loaded
+one stage early.
 
 2.3 Memory map
 --------------
@@ -233,12 +252,18 @@ High-row coefficient c at packing     c + 26
 ----------
 
 Each row pipe lifts one sample a cycle with the whole-sample mirror at both
-ends of the row. The low pipe gives LL (to the row buffer, or LL5 to the
-stream) and HL, the high pipe LH and HH. Each subband has its own packer,
-which joins two coefficients into a beat, or ends a row of odd length with
-one. The high pipe reaches its packers two cycles after the low pipe, which
-spreads the level-5 beats over alternate cycles. A merge queue of eight beats
-takes up to two beats a cycle and gives one a cycle to ``u_egress_lx``.
+ends of the row. A lifting step takes three cycles, each a bare half-step.
+The lower half-step is taken as the sample arrives, with the left
+neighbour kept from the sample before, and the upper one when the right
+neighbour arrives. The third one takes the right neighbour a second time for
+the first sample of a row and the left neighbour a second time for the last
+one. Samples that are not lifted by a step get zero taps. The low pipe gives
+LL (to the row buffer, or LL5 to the stream) and HL, the high pipe LH and
+HH. Each subband has its own packer, which joins two coefficients into a
+beat, or ends a row of odd length with one. The high pipe reaches its
+packers two cycles after the low pipe, which spreads the level-5 beats over
+alternate cycles. A merge queue of eight beats takes up to two beats a cycle
+and gives one a cycle to ``u_egress_lx``.
 
 A low ``lx_tready`` fills the egress FIFO. Its ``lx_space`` then stops
 ``run_next`` for the whole block, and the engine, its SRAMs and the LL1

@@ -23,6 +23,7 @@ module lx_hpipe #(
 
   logic                 step_valid [5];
   logic signed [15:0]   step_value [5];
+  logic signed [15:0]   step_tap   [5];
   logic                 step_first [5];
   logic                 step_last  [5];
   logic                 step_odd   [5];
@@ -30,6 +31,7 @@ module lx_hpipe #(
 
   assign step_valid[0] = in_valid;
   assign step_value[0] = in_value;
+  assign step_tap[0]   = in_value;
   assign step_first[0] = in_first;
   assign step_last[0]  = in_last;
   assign step_odd[0]   = in_odd;
@@ -52,12 +54,14 @@ module lx_hpipe #(
       .rst       (rst),
       .in_valid  (step_valid[s]),
       .in_value  (step_value[s]),
+      .in_tap    (step_tap[s]),
       .in_first  (step_first[s]),
       .in_last   (step_last[s]),
       .in_odd    (step_odd[s]),
       .in_tag    (step_tag[s]),
       .out_valid (step_valid[s+1]),
       .out_value (step_value[s+1]),
+      .out_tap   (step_tap[s+1]),
       .out_first (step_first[s+1]),
       .out_last  (step_last[s+1]),
       .out_odd   (step_odd[s+1]),
@@ -78,8 +82,9 @@ module lx_hpipe #(
     .scaled (low_scaled)
   );
 
+  // The high scaling takes the second copy of the step result
   lift_scale #(.COEF(K)) u_high (
-    .value  (step_value[4]),
+    .value  (step_tap[4]),
     .scaled (high_scaled)
   );
 

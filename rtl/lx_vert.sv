@@ -102,9 +102,9 @@ module lx_vert (
     logic       out_high;
     logic       copy;
     logic       top4;
+    logic       q_zero;
     logic [1:0] d1_sel;
     logic [1:0] s1_sel;
-    logic       d2_sel;
     logic [1:0] a_sel;
     logic [2:0] q_sel;
     logic [1:0] t_sel;
@@ -115,6 +115,34 @@ module lx_vert (
     logic [1:0] x_source;
     logic [2:0] x_lane;
   } ctrl_t;
+
+  // =========================================================================
+  // Half-step
+  // =========================================================================
+
+  // h(base, tap, k) = sat16(base + R(k tap)). The two overflow flags are
+  // signs of sums of their own, with the bound folded into the rounding
+  // constant, so that they come out of the adder trees together with the
+  // sum instead of after it.
+  localparam logic signed [34:0] ROUND = 35'sd8192;
+  localparam logic signed [34:0] LIMIT = 35'sd536870912;
+
+  function automatic logic signed [15:0] half_step(input logic signed [15:0] base,
+                                                   input logic signed [15:0] tap,
+                                                   input int                 coef);
+    logic signed [34:0] total;
+    logic signed [34:0] above;
+    logic signed [34:0] below;
+    total = (35'(base) <<< 14) + 35'(tap) * 35'(coef) + ROUND;
+    above = (35'(base) <<< 14) + 35'(tap) * 35'(coef) + (ROUND - LIMIT);
+    below = (35'(base) <<< 14) + 35'(tap) * 35'(coef) + (ROUND + LIMIT);
+    if (!above[34]) begin
+      return 16'sh7fff;
+    end else if (below[34]) begin
+      return 16'sh8000;
+    end
+    return total[29:14];
+  endfunction
 
   // =========================================================================
   // Clock gate and reset
@@ -313,18 +341,31 @@ module lx_vert (
   assign lane2_read_sram    = delay_index[PAIR_DELAY-1][0];
   assign lane2_read_address = delay_index[PAIR_DELAY-1][8:1];
 
-  // Alpha stage: P = x + R(alpha A) for both columns
+  // Alpha stage: P = x + R(alpha A) for both columns. A load row takes a
+  // zero tap and keeps x. The tap is picked from the two read registers by
+  // select registers of its own, one pair for each column, which are loaded
+  // one stage early.
   localparam int LANE2_AT = DELAY_LENGTH - 1;
 
   logic [127:0]       line0_rdata_q;
   logic [127:0]       line1_rdata_q;
   logic [127:0]       lane2_word;
   state_t             lane2_state [2];
+  logic               lane2_pick0 [2];
+  logic               lane2_pick1 [2];
+  logic signed [15:0] lane2_tap [2];
   logic signed [15:0] lane2_x [2];
   logic signed [15:0] lane2_p [2];
   logic signed [15:0] lane2_d1 [2];
 
   assign lane2_word = delay_index[LANE2_AT][0] ? line1_rdata_q : line0_rdata_q;
+
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 2; j++) begin
+      lane2_pick0[j] <= !delay_index[LANE2_AT-1][0] && (delay_route[LANE2_AT-1] != ROUTE_LOAD);
+      lane2_pick1[j] <= delay_index[LANE2_AT-1][0] && (delay_route[LANE2_AT-1] != ROUTE_LOAD);
+    end
+  end
 
   logic               lane2_a_valid;
   logic [1:0]         lane2_a_route;
@@ -332,22 +373,17 @@ module lx_vert (
   state_t             lane2_a_state [2];
   logic signed [15:0] lane2_a_x [2];
   logic signed [15:0] lane2_a_p [2];
+  logic signed [15:0] lane2_a_tap [2];
 
   for (genvar j = 0; j < 2; j++) begin : g_lane2
     assign lane2_state[j] = lane2_word[64*j +: 64];
     assign lane2_x[j] = delay_pair[LANE2_AT][16*j +: 16];
+    assign lane2_tap[j] = ({16{lane2_pick0[j]}} & line0_rdata_q[64*j +: 16]) |
+                          ({16{lane2_pick1[j]}} & line1_rdata_q[64*j +: 16]);
 
-    lift_half #(.COEF(ALPHA)) u_alpha_p (
-      .base (lane2_x[j]),
-      .tap  (lane2_state[j].a),
-      .sum  (lane2_p[j])
-    );
+    assign lane2_p[j] = half_step(lane2_x[j], lane2_tap[j], ALPHA);
 
-    lift_half #(.COEF(ALPHA)) u_alpha_d1 (
-      .base (lane2_a_p[j]),
-      .tap  (lane2_a_state[j].a),
-      .sum  (lane2_d1[j])
-    );
+    assign lane2_d1[j] = half_step(lane2_a_p[j], lane2_a_tap[j], ALPHA);
   end
 
   always_ff @(posedge gclk) begin
@@ -365,10 +401,12 @@ module lx_vert (
       lane2_a_state[j] <= lane2_state[j];
       lane2_a_x[j]     <= lane2_x[j];
       lane2_a_p[j]     <= lane2_p[j];
+      lane2_a_tap[j]   <= (delay_route[LANE2_AT] == ROUTE_PD1) ? lane2_state[j].a : '0;
     end
   end
 
-  // Second alpha stage (last odd row only) and the new column state
+  // Second alpha stage, with a zero tap except on the last odd row, and the
+  // new column state
   logic         lane2_w_valid;
   logic         lane2_w_sram;
   logic [7:0]   lane2_w_address;
@@ -378,20 +416,10 @@ module lx_vert (
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       lane2_new[j] = lane2_a_state[j];
-      case (lane2_a_route)
-        ROUTE_LOAD: begin
-          lane2_new[j].a = lane2_a_x[j];
-          lane2_new[j].q = lane2_a_x[j];
-        end
-        ROUTE_P: begin
-          lane2_new[j].a = lane2_a_p[j];
-        end
-        ROUTE_PD1: begin
-          lane2_new[j].a = lane2_d1[j];
-        end
-        default: begin
-        end
-      endcase
+      lane2_new[j].a = lane2_d1[j];
+      if (lane2_a_route == ROUTE_LOAD) begin
+        lane2_new[j].q = lane2_a_x[j];
+      end
     end
   end
 
@@ -516,8 +544,9 @@ module lx_vert (
         issue_ctrl.write = 1'b1;
       end
       KIND_P: begin
-        issue_ctrl.a_sel = 2'd2;
-        issue_ctrl.write = 1'b1;
+        issue_ctrl.d1_sel = 2'd1;
+        issue_ctrl.a_sel  = 2'd2;
+        issue_ctrl.write  = 1'b1;
       end
       KIND_PD1: begin
         issue_ctrl.d1_sel = 2'd1;
@@ -544,16 +573,19 @@ module lx_vert (
         issue_ctrl.write  = 1'b1;
       end
       KIND_FB: begin
+        issue_ctrl.d1_sel = 2'd3;
         issue_ctrl.s1_sel = 2'd2;
       end
       KIND_F1: begin
+        issue_ctrl.d1_sel = 2'd3;
         issue_ctrl.s1_sel = 2'd2;
         issue_ctrl.t_sel  = 2'd2;
         issue_ctrl.u_sel  = 2'd1;
         issue_ctrl.write  = 1'b1;
       end
       KIND_F2: begin
-        issue_ctrl.d2_sel = 1'b1;
+        issue_ctrl.d1_sel = 2'd3;
+        issue_ctrl.q_zero = 1'b1;
       end
       default: begin
       end
@@ -644,11 +676,13 @@ module lx_vert (
   logic [2:0]   line_requests [4];
 
   always_comb begin
+    // Write data follows the main write-back while a line is not written,
+    // which keeps the hold select off the path from the delta half-step.
     for (int n = 0; n < 4; n++) begin
       line_ce[n]    = 1'b0;
       line_we[n]    = 1'b0;
       line_addr[n]  = line_addr_q[n];
-      line_wdata[n] = line_wdata_q[n];
+      line_wdata[n] = wb_data;
       line_requests[n] = '0;
       if (main_state_read && (issue_ctrl.sram == 2'(n))) begin
         line_ce[n]   = 1'b1;
@@ -828,13 +862,15 @@ module lx_vert (
   );
 
   // =========================================================================
-  // Main lane: stage 0, operands and P
+  // Main lane: stage 0, operands
   // =========================================================================
 
+  // Every half-step of stages 1 to 6 is bare. A kind that bypasses a
+  // half-step gives it a zero tap, since h(a, 0, k) = a exactly, and the
+  // operands of stage 1 are selected here, in a stage of its own.
   logic [127:0]       fetch_word;
   state_t             fetch_state;
   logic signed [15:0] fetch_x;
-  logic signed [15:0] stage0_p;
 
   always_comb begin
     case (fetch_ctrl[2].sram)
@@ -844,6 +880,9 @@ module lx_vert (
       default: fetch_word = line3_rdata_q;
     endcase
     fetch_state = fetch_ctrl[2].odd ? fetch_word[127:64] : fetch_word[63:0];
+    if (fetch_ctrl[2].q_zero) begin
+      fetch_state.q = '0;
+    end
     case (fetch_ctrl[2].x_source)
       2'd1:    fetch_x = line3_rdata_q[16*fetch_ctrl[2].x_lane +: 16];
       2'd2:    fetch_x = llbuf_rdata_q[16*fetch_ctrl[2].x_lane[0] +: 16];
@@ -851,16 +890,11 @@ module lx_vert (
     endcase
   end
 
-  lift_half #(.COEF(ALPHA)) u_alpha_p (
-    .base (fetch_x),
-    .tap  (fetch_state.a),
-    .sum  (stage0_p)
-  );
-
   ctrl_t              s0_ctrl;
   state_t             s0_state;
   logic signed [15:0] s0_x;
-  logic signed [15:0] s0_p;
+  logic signed [15:0] s0_base;
+  logic signed [15:0] s0_tap;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
@@ -870,34 +904,44 @@ module lx_vert (
     end
   end
 
+  // Stage 1 operands: d1 = h(A, x), P = h(x, A), d1 = A in Fa, zero in the
+  // flushes that take s1 from Q
   always_ff @(posedge gclk) begin
     s0_state <= fetch_state;
     s0_x     <= fetch_x;
-    s0_p     <= stage0_p;
+    case (fetch_ctrl[2].d1_sel)
+      2'd1: begin
+        s0_base <= fetch_x;
+        s0_tap  <= fetch_state.a;
+      end
+      2'd2: begin
+        s0_base <= fetch_state.a;
+        s0_tap  <= '0;
+      end
+      2'd3: begin
+        s0_base <= '0;
+        s0_tap  <= '0;
+      end
+      default: begin
+        s0_base <= fetch_state.a;
+        s0_tap  <= fetch_x;
+      end
+    endcase
   end
 
   // =========================================================================
-  // Stage 1: d1
+  // Stage 1: d1, or P
   // =========================================================================
 
-  logic signed [15:0] stage1_base;
-  logic signed [15:0] stage1_tap;
   logic signed [15:0] stage1_sum;
 
-  assign stage1_base = (s0_ctrl.d1_sel == 2'd1) ? s0_p : s0_state.a;
-  assign stage1_tap  = (s0_ctrl.d1_sel == 2'd1) ? s0_state.a : s0_x;
-
-  lift_half #(.COEF(ALPHA)) u_alpha_d1 (
-    .base (stage1_base),
-    .tap  (stage1_tap),
-    .sum  (stage1_sum)
-  );
+  assign stage1_sum = half_step(s0_base, s0_tap, ALPHA);
 
   ctrl_t              s1_ctrl;
   state_t             s1_state;
   logic signed [15:0] s1_x;
-  logic signed [15:0] s1_p;
   logic signed [15:0] s1_d1;
+  logic signed [15:0] s1_d1_tap;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
@@ -907,37 +951,34 @@ module lx_vert (
     end
   end
 
+  // d1 is held twice, so that each beta half-step has its own register
   always_ff @(posedge gclk) begin
-    s1_state <= s0_state;
-    s1_x     <= s0_x;
-    s1_p     <= s0_p;
-    s1_d1    <= (s0_ctrl.d1_sel == 2'd2) ? s0_state.a : stage1_sum;
+    s1_state  <= s0_state;
+    s1_x      <= s0_x;
+    s1_d1     <= stage1_sum;
+    s1_d1_tap <= stage1_sum;
   end
 
   // =========================================================================
-  // Stage 2: first beta half-steps
+  // Stage 2: first beta half-steps, d1 of P+d1
   // =========================================================================
 
   logic signed [15:0] stage2_qmid;
   logic signed [15:0] stage2_qn;
+  logic signed [15:0] stage2_pd1;
 
-  lift_half #(.COEF(BETA)) u_beta_qmid (
-    .base (s1_state.q),
-    .tap  (s1_d1),
-    .sum  (stage2_qmid)
-  );
+  assign stage2_qmid = half_step(s1_state.q, s1_d1, BETA);
 
-  lift_half #(.COEF(BETA)) u_beta_qn (
-    .base (s1_x),
-    .tap  (s1_d1),
-    .sum  (stage2_qn)
-  );
+  assign stage2_qn = half_step(s1_x, s1_d1_tap, BETA);
+
+  assign stage2_pd1 = half_step(s1_d1, s1_state.a, ALPHA);
 
   ctrl_t              s2_ctrl;
   state_t             s2_state;
   logic signed [15:0] s2_x;
-  logic signed [15:0] s2_p;
   logic signed [15:0] s2_d1;
+  logic signed [15:0] s2_d1_top;
+  logic signed [15:0] s2_pd1;
   logic signed [15:0] s2_qmid;
   logic signed [15:0] s2_qn;
 
@@ -950,12 +991,13 @@ module lx_vert (
   end
 
   always_ff @(posedge gclk) begin
-    s2_state <= s1_state;
-    s2_x     <= s1_x;
-    s2_p     <= s1_p;
-    s2_d1    <= s1_d1;
-    s2_qmid  <= stage2_qmid;
-    s2_qn    <= stage2_qn;
+    s2_state  <= s1_state;
+    s2_x      <= s1_x;
+    s2_d1     <= s1_d1;
+    s2_d1_top <= (s1_ctrl.s1_sel == 2'd1) ? s1_d1_tap : '0;
+    s2_pd1    <= stage2_pd1;
+    s2_qmid   <= stage2_qmid;
+    s2_qn     <= stage2_qn;
   end
 
   // =========================================================================
@@ -964,27 +1006,20 @@ module lx_vert (
 
   // s1 takes a second half-step with the mirrored d1 at the top edge, and
   // the bottom of an odd height completes s1 of the last row from Q.
-  logic signed [15:0] stage3_top;
+  logic signed [15:0] stage3_s1;
   logic signed [15:0] stage3_qx;
 
-  lift_half #(.COEF(BETA)) u_beta_top (
-    .base (s2_qmid),
-    .tap  (s2_d1),
-    .sum  (stage3_top)
-  );
+  assign stage3_s1 = half_step(s2_qmid, s2_d1_top, BETA);
 
-  lift_half #(.COEF(BETA)) u_beta_qx (
-    .base (s2_qn),
-    .tap  (s2_d1),
-    .sum  (stage3_qx)
-  );
+  assign stage3_qx = half_step(s2_qn, s2_d1, BETA);
 
   ctrl_t              s3_ctrl;
   state_t             s3_state;
   logic signed [15:0] s3_x;
-  logic signed [15:0] s3_p;
   logic signed [15:0] s3_d1;
+  logic signed [15:0] s3_pd1;
   logic signed [15:0] s3_s1;
+  logic signed [15:0] s3_s1_tap;
   logic signed [15:0] s3_qn;
   logic signed [15:0] s3_qx;
 
@@ -997,17 +1032,14 @@ module lx_vert (
   end
 
   always_ff @(posedge gclk) begin
-    s3_state <= s2_state;
-    s3_x     <= s2_x;
-    s3_p     <= s2_p;
-    s3_d1    <= s2_d1;
-    s3_qn    <= s2_qn;
-    s3_qx    <= stage3_qx;
-    case (s2_ctrl.s1_sel)
-      2'd1:    s3_s1 <= stage3_top;
-      2'd2:    s3_s1 <= s2_state.q;
-      default: s3_s1 <= s2_qmid;
-    endcase
+    s3_state  <= s2_state;
+    s3_x      <= s2_x;
+    s3_d1     <= s2_d1;
+    s3_pd1    <= s2_pd1;
+    s3_qn     <= s2_qn;
+    s3_qx     <= stage3_qx;
+    s3_s1     <= stage3_s1;
+    s3_s1_tap <= stage3_s1;
   end
 
   // =========================================================================
@@ -1017,27 +1049,21 @@ module lx_vert (
   logic signed [15:0] stage4_d2;
   logic signed [15:0] stage4_tn;
 
-  lift_half #(.COEF(GAMMA)) u_gamma_d2 (
-    .base (s3_state.t),
-    .tap  (s3_s1),
-    .sum  (stage4_d2)
-  );
+  assign stage4_d2 = half_step(s3_state.t, s3_s1, GAMMA);
 
-  lift_half #(.COEF(GAMMA)) u_gamma_tn (
-    .base (s3_d1),
-    .tap  (s3_s1),
-    .sum  (stage4_tn)
-  );
+  assign stage4_tn = half_step(s3_d1, s3_s1_tap, GAMMA);
 
   ctrl_t              s4_ctrl;
   state_t             s4_state;
   logic signed [15:0] s4_x;
-  logic signed [15:0] s4_p;
   logic signed [15:0] s4_d1;
+  logic signed [15:0] s4_pd1;
   logic signed [15:0] s4_s1;
+  logic signed [15:0] s4_u_other;
   logic signed [15:0] s4_qn;
   logic signed [15:0] s4_qx;
   logic signed [15:0] s4_d2;
+  logic signed [15:0] s4_d2_tap;
   logic signed [15:0] s4_tn;
 
   always_ff @(posedge gclk) begin
@@ -1049,15 +1075,17 @@ module lx_vert (
   end
 
   always_ff @(posedge gclk) begin
-    s4_state <= s3_state;
-    s4_x     <= s3_x;
-    s4_p     <= s3_p;
-    s4_d1    <= s3_d1;
-    s4_s1    <= s3_s1;
-    s4_qn    <= s3_qn;
-    s4_qx    <= s3_qx;
-    s4_d2    <= s3_ctrl.d2_sel ? s3_state.t : stage4_d2;
-    s4_tn    <= stage4_tn;
+    s4_state   <= s3_state;
+    s4_x       <= s3_x;
+    s4_d1      <= s3_d1;
+    s4_pd1     <= s3_pd1;
+    s4_s1      <= s3_s1;
+    s4_u_other <= (s3_ctrl.u_sel == 2'd2) ? s3_s1 : s3_state.u;
+    s4_qn      <= s3_qn;
+    s4_qx      <= s3_qx;
+    s4_d2      <= stage4_d2;
+    s4_d2_tap  <= stage4_d2;
+    s4_tn      <= stage4_tn;
   end
 
   // =========================================================================
@@ -1068,24 +1096,16 @@ module lx_vert (
   logic signed [15:0] stage5_un;
   state_t             stage5_new;
 
-  lift_half #(.COEF(DELTA)) u_delta_umid (
-    .base (s4_state.u),
-    .tap  (s4_d2),
-    .sum  (stage5_umid)
-  );
+  assign stage5_umid = half_step(s4_state.u, s4_d2, DELTA);
 
-  lift_half #(.COEF(DELTA)) u_delta_un (
-    .base (s4_s1),
-    .tap  (s4_d2),
-    .sum  (stage5_un)
-  );
+  assign stage5_un = half_step(s4_s1, s4_d2_tap, DELTA);
 
   always_comb begin
     stage5_new = s4_state;
     case (s4_ctrl.a_sel)
       2'd1:    stage5_new.a = s4_x;
-      2'd2:    stage5_new.a = s4_p;
-      2'd3:    stage5_new.a = s4_d1;
+      2'd2:    stage5_new.a = s4_d1;
+      2'd3:    stage5_new.a = s4_pd1;
       default: stage5_new.a = s4_state.a;
     endcase
     case (s4_ctrl.q_sel)
@@ -1100,11 +1120,7 @@ module lx_vert (
       2'd2:    stage5_new.t = s4_d2;
       default: stage5_new.t = s4_state.t;
     endcase
-    case (s4_ctrl.u_sel)
-      2'd1:    stage5_new.u = stage5_un;
-      2'd2:    stage5_new.u = s4_s1;
-      default: stage5_new.u = s4_state.u;
-    endcase
+    stage5_new.u = (s4_ctrl.u_sel == 2'd1) ? stage5_un : s4_u_other;
   end
 
   // The even column waits one cycle for its partner, then both go out as
@@ -1125,6 +1141,7 @@ module lx_vert (
   ctrl_t              s5_ctrl;
   logic signed [15:0] s5_x;
   logic signed [15:0] s5_d2;
+  logic signed [15:0] s5_d2_top;
   logic signed [15:0] s5_umid;
 
   always_ff @(posedge gclk) begin
@@ -1136,22 +1153,19 @@ module lx_vert (
   end
 
   always_ff @(posedge gclk) begin
-    s5_x    <= s4_x;
-    s5_d2   <= s4_d2;
-    s5_umid <= stage5_umid;
+    s5_x      <= s4_x;
+    s5_d2     <= s4_d2;
+    s5_d2_top <= s4_ctrl.top4 ? s4_d2_tap : '0;
+    s5_umid   <= stage5_umid;
   end
 
   // =========================================================================
   // Stage 6: s2, with the second delta half-step of the top edge
   // =========================================================================
 
-  logic signed [15:0] stage6_top;
+  logic signed [15:0] stage6_s2;
 
-  lift_half #(.COEF(DELTA)) u_delta_top (
-    .base (s5_umid),
-    .tap  (s5_d2),
-    .sum  (stage6_top)
-  );
+  assign stage6_s2 = half_step(s5_umid, s5_d2_top, DELTA);
 
   ctrl_t              s6_ctrl;
   logic signed [15:0] s6_x;
@@ -1169,7 +1183,7 @@ module lx_vert (
   always_ff @(posedge gclk) begin
     s6_x  <= s5_x;
     s6_d2 <= s5_d2;
-    s6_s2 <= s5_ctrl.top4 ? stage6_top : s5_umid;
+    s6_s2 <= stage6_s2;
   end
 
   // =========================================================================
