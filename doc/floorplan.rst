@@ -235,10 +235,23 @@ scan flops in chains of 1,326 and 1,327.
 
 The tree starts at the ``clk`` pin on the south edge. Every engine has its
 own clock gate, and its registers and SRAMs hang on the gate's branch. The
-tree's skew is bounded to 30 ps, so that the port registers stay within the
-30 ps of the mean arrival that the port budgets count from. Clock wires are
-estimated on M5, where the tree is routed (19 ohm/um against the platform's
-mean of 51 ohm/um).
+tree's skew is bounded to 15 ps, so that the port registers stay within the
+30 ps of the mean arrival that the port budgets count from, and so that the
+registers of one lane, which the tree splits behind the engine's gate, lose
+little to each other. Clock wires are estimated on M5, where the tree is
+routed (19 ohm/um against the platform's mean of 51 ohm/um).
+
+The tree of the first full-size netlist is given below.
+
+==================================  ====================
+Figure                              Value
+==================================  ====================
+Insertion delay                     306 to 315 ps
+Skew by the tree builder            8.5 ps
+Clock buffers                       967
+Levels from ``clk`` to a register   7 to 8
+Largest slew at a register          37.4 ps
+==================================  ====================
 
 The SRAM clock pins are taken off the clock nets while the tree is built,
 because the tree builder would give the SRAMs a tree of their own. Each then
@@ -246,7 +259,7 @@ hangs from the register tree of its engine through a buffer of its own,
 which is fed from the input of the leaf buffer nearest the SRAM or from one
 level higher, and sized from BUFx2 to BUFx12f so that the SRAM clock leads
 the registers of that leaf by about 25 ps. On the first full-size netlist
-the leads are 21.7 to 31.2 ps at the slow corner.
+the leads are 18.3 to 28.4 ps at the slow corner.
 
 That lead is the tree's share of the SRAM input hold. At the fast corner a
 register at the pins gives 37 to 54 ps of clock-to-output against the 63 ps

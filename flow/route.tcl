@@ -5,7 +5,11 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+# At 0.25 on every layer about 100 gcell edges in the slice blocks and at
+# the macro corners overflowed by a track that was in fact free. The router
+# needs the reserve for pin access on M2 and M3 only.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ---------------------------------------------------------------------------

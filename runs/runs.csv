@@ -9,3 +9,11 @@ R7,2026-12-25,dwtm RTL (86284 cells),back-to-back macros 30 nm apart,routed,-57.
 R8,2026-12-25,dwtm RTL (86284 cells),trial on R7: repair price of area 10,placed,-17.6,-0.8,,,,,,,,,,repair_price.rst
 R9,2026-12-25,dwtm RTL (86284 cells),repair price of area 10 in every stage,routed,-17.1,-0.7,-40.8,-6.5,9.2,99,0,15694,66.9,101069,12.9,full_size_flow.rst
 R10,2026-12-25,dwtm RTL (86284 cells),SRAM clock stubs from BUFx2 to BUFx12f,routed,-17.1,-0.7,-49.1,-15.0,8.6,101,0,15694,66.9,101069,12.9,full_size_flow.rst
+R11,2026-12-25,dwtm RTL (86284 cells),R10 again in its own folder (the same results),routed,-17.1,-0.7,-49.1,-15.0,8.6,101,0,15694,66.9,101069,12.9,clock_tree.rst
+R12,2026-12-25,dwtm RTL (86284 cells),tree skew bound 15 ps in place of 30,routed,-17.1,-0.7,-37.8,-6.8,9.3,79,0,15694,66.9,101069,12.9,clock_tree.rst
+R13,2026-12-25,dwtm RTL (86284 cells),trial on R12: sliced RVT registers within 20 ps of a miss to LVT after the tree,routed,-17.1,-0.7,-34.8,-6.4,5.8,94,0,15694,66.9,101069,12.9,clock_tree.rst
+R14,2026-12-25,dwtm RTL (86284 cells),trial on R13: global-route reserve 0.15 on M4 to M7,routed,-17.1,-0.7,-38.0,-10.5,6.1,21,0,15694,66.9,101069,12.9,clock_tree.rst
+R15,2026-12-25,dwtm RTL (86284 cells),trial on R13: global-route reserve 0.10 on M4 to M7,routed,-17.1,-0.7,-32.1,-6.6,6.5,1,0,15694,66.9,101069,12.9,clock_tree.rst
+R16,2026-12-25,dwtm RTL (86284 cells),trial on R15: 100 congestion rounds,routed,-17.1,-0.7,-32.1,-6.6,6.5,1,0,15694,66.9,101069,12.9,clock_tree.rst
+R17,2026-12-25,dwtm RTL (86284 cells),trial on R15: global-route reserve 0.20 on M2 and M3,routed,-17.1,-0.7,-44.2,-16.6,5.6,3,0,15694,66.9,101069,12.9,clock_tree.rst
+R18,2026-12-25,dwtm RTL (86284 cells),R15 without the LVT registers (kept),routed,-17.1,-0.7,-39.4,-7.4,9.2,1,0,15694,66.9,101069,12.9,clock_tree.rst
