@@ -50,14 +50,12 @@ module stream_fifo #(
     end
   end
 
-  // Pointers and flags
+  // Pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr  <= '0;
       count     <= '0;
-      space     <= 1'b1;
-      empty     <= 1'b1;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
@@ -66,10 +64,13 @@ module stream_fifo #(
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       count <= count_next;
-      space <= (COUNT_BITS'(DEPTH) - count_next) >= COUNT_BITS'(MARGIN);
-      empty <= (count_next == '0) && !(out_valid && !out_ready) && !pop;
     end
   end
+
+  // Flags from the registered state, so that TREADY reaches only the
+  // pointers and the port stage and never the stall that fans out
+  assign space = (COUNT_BITS'(DEPTH) - count) >= COUNT_BITS'(MARGIN);
+  assign empty = (count == '0) && !out_valid;
 
   // Port stage
   always_ff @(posedge clk) begin
