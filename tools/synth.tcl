@@ -13,8 +13,8 @@ set_thread_count $::env(SYNTH_THREADS)
 # Libraries
 # ---------------------------------------------------------------------------
 
-# RVT comes first and sets the units. The fakeram views go last.
-foreach vt {RVT LVT SLVT} {
+# LVT comes first: it sets the units and gives the flops and clock buffers. The fakeram views go last.
+foreach vt {LVT RVT SLVT} {
   read_liberty [list \
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
