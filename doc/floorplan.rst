@@ -182,23 +182,36 @@ over the data pins of each SRAM.
 =============
 
 The grid runs from M1 rails to M9 straps. M8 and M9 carry power alone, and
-the M9 straps are the block's supply pins, which the SoC feeds. The fakeram
-supply pins are M4 rails across each macro, which M5 straps over the macro
-join to the core grid's M6 straps. Those run on over the macros.
+every M9 strap is a supply pin of the block along its whole length, where the
+SoC feeds it. The fakeram supply pins are M4 rails across each macro, which
+M5 straps over the macro join to the core grid's M6 straps. Those run on over
+the macros.
 
-The layers of the grid are given below.
+Nearly all of the current is drawn by the logic. The workload takes about
+170 mW, of which the SRAMs' power estimates of the specification are 19 mW
+(eight 256x128 at 1.5 mW, six 256x64 at 1.0 mW and two 256x32 at 0.5 mW),
+so the cells draw about 7 uA per um2 of logic. Every layer hands its current
+to the layer above within half that layer's pitch, and each pitch holds one
+VDD and one VSS strap. The layers of the grid are given below.
 
 =======  ============  ========  =========  ======================================
 Layer    Width (um)    Pitch     Direction  Use
 =======  ============  ========  =========  ======================================
 M1, M2   0.018         row       H          Cell rails
-M5       0.120         10.8      V          Core straps
+M5       0.120         5.4       V          Core straps
 M5       0.120         2.16      V          Macro straps over each SRAM
-M6       0.288         10.8      H          Core straps, on over the macros
-M7       0.544         21.6      V          Core straps
-M8       1.600         21.6      H          Power only
-M9       1.600         21.6      V          Power only, block pins
+M6       0.288         5.4       H          Core straps, on over the macros
+M7       0.544         10.8      V          Core straps
+M8       1.600         10.8      H          Power only
+M9       1.600         10.8      V          Power only, block pins
 =======  ============  ========  =========  ======================================
+
+The M5 pitch matters most. Below M6 the current passes the M2 rails, one
+stack of vias from M2 to M5 at each crossing, and the M5 to M6 vias, which
+have two cuts on a 0.120 um strap. Halving the M5 pitch halves the current of
+each of them, and on one placed netlist took the worst drop from 12.8 to
+8.5 mV, where straps of 0.216 or 0.312 um at 10.8 um left 11.5 and 11.4 mV.
+The M5 straps take about 6% of the M5 tracks.
 
 The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8
 to M9 one of 0.114 um, because the default arrays break the rule deck's via
@@ -206,10 +219,22 @@ spacing. A macro grid that also drew M6 cut the core's M7 straps at its halo,
 and the stubs that joined them again broke the V6 cut spacing, so the macro
 grids draw M5 alone.
 
-The SRAMs' power estimates of the specification add up to 19 mW (eight
-256x128 at 1.5 mW, six 256x64 at 1.0 mW and two 256x32 at 0.5 mW). The
-static drop against the specification's 3% is judged by sign-off on the
-routed layout.
+The static drop is judged by sign-off on the routed layout, with ideal
+supplies at the M9 pins, against the specification's 3%. The SoC's own grid
+adds to it, so the block aims at 2%. The drop of the routed layout is given
+below.
+
+=======  ==========  =========  ==========  =========================================
+Rail     Worst (mV)  Worst (%)  Mean (mV)   Place (um)
+=======  ==========  =========  ==========  =========================================
+VDD      9.1         1.30       2.0         Clock buffer at (76.3, 74.3)
+VSS      16.5        2.35       2.0         Row below ``u_lx_line3`` at (134.3, 90.7)
+=======  ==========  =========  ==========  =========================================
+
+The VSS figure comes from the rail on the lower edge of the keep-out below the
+shared engine's SRAMs. The macro grids cut the core's M5 straps at the
+keep-out, so that rail has no via to M5 and carries its current sideways to
+the next strap beyond the macro.
 
 6. Scan
 =======
@@ -226,7 +251,8 @@ takes the k-th sixteenth of the flops from the west, climbs the west half of
 its stripe and comes down the east half, so that it starts and ends near its
 pins on the south edge. ``scan_out`` is tied low in the RTL, so each port
 leaves its tie net for the last flop of its chain, and the tie cells that
-drove only scan outputs are removed. SDFH has only a QN output, so the data
+drove only scan outputs are removed. Every port, the scan outputs included,
+is then given one buffer, which is kept through every later repair. SDFH has only a QN output, so the data
 is inverted at every flop of a chain. The first full-size netlist has 21,219
 scan flops in chains of 1,326 and 1,327.
 

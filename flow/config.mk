@@ -67,7 +67,7 @@ export TAP_DISTANCE           = 25
 # Power grid
 # ---------------------------------------------------------------------------
 
-export PDN_STRAP_PITCH        = 21.6
+export PDN_STRAP_PITCH        = 10.8
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -99,3 +99,12 @@ export FILL_CELLS             = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_
 
 export HOLD_SLACK_MARGIN      = 10
 export SRAM_CLOCK_LEAD        = 25
+
+# ---------------------------------------------------------------------------
+# Timing ECO on the routed layout
+# ---------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN       = 5
+export ECO_SLVT_MAX_PCT       = 24
+export ECO_PATHS              = 1000
+export ECO_ROUNDS             = 10
