@@ -81,8 +81,12 @@ module stream_fifo #(
     end
   end
 
+  // The port data is reset too, so that TLAST and TUSER are never unknown
+  // at the ports after reset, valid or not
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (port_clear || rst) begin
+      out_data <= '0;
+    end else if (pop) begin
       out_data <= store[read_ptr];
     end
   end
