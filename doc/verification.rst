@@ -63,7 +63,8 @@ Run                         Drives                                          Chec
                                                                             odd height, row fields past 64,
                                                                             four codeblock rows
 ``wide``                    2044 x 20 (511 beats a line), 2048 x 8          Odd ``BEATS``, the widest line, odd       3.3, 10
-                            checkerboard of 0 and 1023, 68 x 37             widths at deeper levels
+                            checkerboard of 0 and 1023, 68 x 37,            widths at deeper levels, one row
+                            1028 x 61 (257 beats a line)                    buffer slot with eight LL3 rows
 ``wide``, seed 6            As ``wide``, with no new input beat in 30%      Odd numbers of idle cycles within and     3.3, 8
                             of cycles                                       between lines at odd ``BEATS``
 ``b2b``                     2048 x 34, then 512 x 40. The second tile's     Every beat and scale of both tiles,       3.2, 4, 8
@@ -75,15 +76,18 @@ Run                         Drives                                          Chec
                             0, widths 64 to 128 with ``BEATS`` = 5 and      clamps of ``BEATS`` and ``HEIGHT``,
                             ``BEATS`` with bit 10 set; all 0, all 1023      ignored sample bits and ``in_tlast``
                             and checkerboards; set bits 10 to 15 in
-                            samples, random ``in_tlast``
-``backpressure``, seed 1    256 x 48 and 128 x 33, TREADY low in 40% of     No beat lost or changed while held        8
-                            cycles, no new input beat in 25%
+                            samples, random ``in_tlast``; 2048 x 2 with
+                            ``BEATS`` = 700
+``backpressure``, seed 1    256 x 48, 128 x 33, 600 x 24 and 800 x 20,      No beat lost or changed while held,       8
+                            TREADY low in 40% of cycles, no new input       four, three and two row buffer slots
+                            beat in 25%
 ``backpressure``, seed 2    As seed 1, TREADY low in 75% of cycles          As seed 1                                 8
 ``reset``                   A reset in the middle of a tile, with beats     No transfer during reset,                 9, 3.2, 4
                             moving on every port and random TREADY, a       ``in_tready`` within 6 cycles of the
                             tile on the register defaults, a reset in       release, both register sets back to
-                            the drain of the next tile, a last tile         their defaults, a complete tile after
-                                                                            each reset
+                            the drain of the next tile, a tile, three       their defaults, a complete tile after
+                            resets in 64 x 24 tiles while rows of levels    each reset, no state of a cut row
+                            2 to 5 pass the row pipes, a last tile          left in the row pipes
 ``epsilon``                 ``EPSILON`` 1 with a steep table, a shift of    Scale saturation at both ends of          4, 8
                             0 and ``LOGW_HH1`` = -32768, ``EPSILON``        Q4.11, ``EPSILON`` = 0 taken as 1
                             65535 with ``LOGW_HL1`` = 32767, and
@@ -91,8 +95,9 @@ Run                         Drives                                          Chec
 ``signed``                  ``FORMAT`` = 1 with random samples, the         Both sample formats, ``FORMAT`` read      3.1, 4
                             signed extremes -512 and 511, then              from bit 0 only
                             ``FORMAT`` written as 2
-``randstart``               A random start state, then 128 x 24 on the      Reset from any state, the defaults        9
-                            defaults, no new input beat in 10% of cycles
+``randstart``               A random start state, then 128 x 24 on the      Reset from any state, the defaults,       9, 8
+                            defaults and eight tiles of 64 to 96 x 20, no   input gaps at the narrowest widths
+                            new input beat in 10% of cycles
 ==========================  ==============================================  ========================================  ===========
 
 3. Checks
@@ -176,8 +181,92 @@ The bench does not check the following.
 * Line latency, line-end idle cycles, drain and gap under stalls or input
   gaps, for which no figure is specified.
 * Tiles higher than 255 lines, and widths other than 64, 68, 80, 96, 128, 256,
-  512, 2044 and 2048.
+  512, 600, 800, 1028, 2044 and 2048.
+* Input gaps in more than 30% of cycles. The case ``sparse`` holds a 64 x 20
+  and a 2048 x 20 tile for such runs by hand.
 * A reset shorter than the specification's minimum, and two resets closer
   together than one tile.
 * The scan ports and ``scan_en`` high, which the scan shift simulation
   covers, and clock gating, which is not visible at the ports.
+
+6. Four-state reset simulation
+==============================
+
+The reset bench ``dwtm_reset_tb`` runs the RTL in the four-state simulator
+with every register and memory unknown at the start. Its inputs are known
+from time 0. It holds ``rst_n`` low for 8 cycles, the specification's
+minimum, with both changes between clock edges, and then offers two register
+writes and a 64 x 8 tile while every TREADY is high. From the first rising
+edge after the release it samples the control outputs below at every rising
+edge, until 100 cycles after the tile's last scale, at most 1,500 cycles.
+
+==================================================  ==========================
+Outputs                                             Must be
+==================================================  ==========================
+``in_tready``                                       0 or 1
+``l1_tvalid``, ``lx_tvalid``, ``cbs_tvalid``        0 or 1
+``l1_tlast``, ``lx_tlast``, ``cbs_tlast``           0 or 1
+==================================================  ==========================
+
+The run fails on the first unknown or high-impedance value, and also when
+the tile does not enter completely or leaves no beat on the level-1 stream,
+no beat on the levels 2 to 5 stream or no last scale. Each unknown output is
+reported with the cycle in which it was first seen. The run is started from
+the repository root with the command below, and its log is written to
+``build/verif/fourstate``. A missing simulator, a crash or a run without a
+verdict fails as well.
+
+.. code-block:: sh
+
+   tools/fourstate.sh                      # or: make -f tools/fourstate.mk fourstate
+   tools/fourstate.sh --rtl DIR --out DIR  # another copy of the RTL
+
+The run takes under a second. It does not check TDATA, TUSER or
+``scan_out``, the values that leave the block (the testbench checks those),
+a reset in the middle of a tile, or the outputs while ``rst_n`` is low. It
+runs the RTL only, so the netlist is left to the gate-level runs of
+sign-off, which start from random states. The simulator's reading of an unknown condition
+in an ``if`` can hide an unknown, so a pass shows that no control output is
+unknown under the simulator's rules, not under every possible start state.
+
+7. Scan shift simulation
+========================
+
+The scan shift simulation checks the 16 scan chains of the routed layout.
+``scripts/scan_shift.py`` writes a Verilog netlist of the routed DEF
+(``build/flow/8_route.def`` by default) with ``scripts/scan_netlist.tcl`` in
+OpenROAD. It models the kit's cells from the functions in their Liberty
+files, read by Yosys, gives every clock gate size the clock gate model of
+``tb/models``, and builds the netlist with the bench ``dwtm_scan_tb`` in
+Verilator. The SRAM macros use their models from ``tb/models``.
+
+The bench starts from a random state, holds ``scan_en`` high and
+``rst_n`` high, and clocks at 5.0 ns, the shift mode's period. For as many
+cycles as the longest chain has flip-flops plus 512, it drives a
+pseudo-random bit sequence into each ``scan_in[i]``, a different one for
+each chain, and prints ``scan_out`` after every edge. The chain lengths are
+taken from the flow's chain report (``build/flow/5_global_chains.txt``).
+Each scan flip-flop has only an inverted output, so a chain of odd length
+returns the complement of its input. For chain i of L flip-flops, the bit on
+``scan_out[i]`` after edge t must therefore equal the bit driven before edge
+t - L + 1, or its complement, with one polarity for the whole chain. A chain
+that fails is reported with the number of differing bits and, where one is
+found, the other chain and length whose pattern came back instead.
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift.py                          # the flow's routed DEF
+   python3 scripts/scan_shift.py --netlist FILE --out DIR # a given netlist
+
+A run takes 6 to 8 minutes on 4 threads, almost all of it in the Verilator
+build. The build is kept, and a run on an unchanged netlist takes about 11
+seconds. The script
+prints ``SCAN SHIFT PASS`` and exits with 0 only when every chain returns its
+pattern. A missing DEF, netlist or chain report, a cell without a model, a
+failed build or a shift that ends early fails the run.
+
+The simulation has no delays, so hold time on the shift paths and the
+``scan_en`` tree are left to the timing checks. It does not check capture
+(``scan_en`` low for a cycle between shifts), the order of flip-flops within
+a chain, the flip-flops outside the chains (the reset synchronizer, whose
+flip-flops have an asynchronous clear), or fault coverage.

@@ -22,9 +22,9 @@ OP_RESET  = 1
 OP_RESUME = 2
 
 # Depths of the testbench's case memories
-INPUT_DEPTH = 32768
-L1_DEPTH    = 32768
-LX_DEPTH    = 32768
+INPUT_DEPTH = 65536
+L1_DEPTH    = 65536
+LX_DEPTH    = 65536
 CBS_DEPTH   = 2048
 TILE_DEPTH  = 64
 
@@ -271,6 +271,10 @@ def case_wide():
     case.tile(checker_tile(8, 2048, 0, 1023))
     case.configure(random_config(case.rng, 17, 37))
     case.tile(scene_tile(case.rng, 37, 68))
+
+    # The narrowest width with a single row buffer slot, and eight LL3 rows
+    case.configure(random_config(case.rng, 257, 61))
+    case.tile(noise_tile(case.rng, 61, 1028))
     return case
 
 
@@ -319,6 +323,11 @@ def case_heights():
     # HEIGHT 0 is taken as 1
     case.write(model.REG_HEIGHT, 0x7000)
     case.tile(noise_tile(case.rng, 1, 64))
+
+    # BEATS above 512 is taken as 512
+    case.write(model.REG_BEATS, 700)
+    case.write(model.REG_HEIGHT, 2)
+    case.tile(noise_tile(case.rng, 2, 2048))
     return case
 
 
@@ -328,6 +337,12 @@ def case_backpressure():
     case.tile(noise_tile(case.rng, 48, 256))
     case.configure(random_config(case.rng, 32, 33))
     case.tile(scene_tile(case.rng, 33, 128))
+
+    # Three and two row buffer slots
+    case.configure(random_config(case.rng, 150, 24))
+    case.tile(noise_tile(case.rng, 24, 600))
+    case.configure(random_config(case.rng, 200, 20))
+    case.tile(scene_tile(case.rng, 20, 800))
     return case
 
 
@@ -355,6 +370,15 @@ def case_reset():
     case.resume_marker()
     case.configure(random_config(case.rng, 16, 18))
     case.tile(noise_tile(case.rng, 18, 64))
+
+    # Resets while rows of levels 2 to 5 pass the row pipes, then a whole tile
+    for line, delay in ((20, 0), (22, 9), (23, 40)):
+        case.configure(random_config(case.rng, 16, 24))
+        case.tile(noise_tile(case.rng, 24, 64),
+                  inserts={line * 16: [lambda c, d=delay: c.reset_marker(d, 8)]})
+        case.resume_marker()
+    case.configure(random_config(case.rng, 16, 24))
+    case.tile(noise_tile(case.rng, 24, 64))
     return case
 
 
@@ -387,11 +411,26 @@ def case_randstart():
     case.write(model.REG_BEATS, 32)
     case.write(model.REG_HEIGHT, 24)
     case.tile(noise_tile(case.rng, 24, 128))
+
+    # Narrow tiles, where input gaps stretch the queued LL1 rows the most
+    for beats in (16, 20, 16, 24, 16, 17, 16, 20):
+        case.configure(random_config(case.rng, beats, 20))
+        case.tile(noise_tile(case.rng, 20, 4 * beats))
+    return case
+
+
+def case_sparse():
+    # Input gaps on the narrowest and the widest line, for runs with +gaps
+    case = Case("sparse", 111)
+    case.configure(random_config(case.rng, 16, 20))
+    case.tile(noise_tile(case.rng, 20, 64))
+    case.configure(random_config(case.rng, 512, 20))
+    case.tile(noise_tile(case.rng, 20, 2048))
     return case
 
 
 CASES = [case_workload, case_narrow, case_wide, case_b2b, case_heights, case_backpressure,
-         case_reset, case_epsilon, case_signed, case_randstart]
+         case_reset, case_epsilon, case_signed, case_randstart, case_sparse]
 
 
 def main():

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import hashlib
 import os
 import pathlib
 import random
@@ -146,8 +147,19 @@ def build(netlist, out, threads):
                "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-LATCH", "--x-initial", "unique",
                "-j", str(threads), "--top-module", "dwtm_scan_tb",
                "-Mdir", str(out / "obj"), "-o", "dwtm_scan_tb"] + sources
+    binary = out / "obj" / "dwtm_scan_tb"
+
+    # The build takes minutes, so an unchanged one is kept
+    digest = hashlib.sha256(" ".join(command).encode())
+    for source in sources:
+        digest.update(pathlib.Path(source).read_bytes())
+    stamp = out / "obj" / "sources.sha256"
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+        return binary
+    stamp.unlink(missing_ok=True)
     run(command, out / "build.log")
-    return out / "obj" / "dwtm_scan_tb"
+    stamp.write_text(digest.hexdigest())
+    return binary
 
 
 def simulate(binary, pattern, cycles, out, seed):
