@@ -175,8 +175,9 @@ bits).
 8.1 Contrast
 ------------
 
-The level-1 detail subbands HL1, LH1 and HH1 are masked. Each coefficient c
-is mapped to a 16-bit contrast value v through the table ``PWL[k]`` (slope in
+Every output subband is masked: HL, LH and HH of levels 1 to 5, and LL5. LL1
+to LL4 are not output subbands and are not masked. Each coefficient c is
+mapped to an 8-bit contrast value v through the table ``PWL[k]`` (slope in
 bits 31 to 16, base in bits 15 to 0, both unsigned), as follows.
 
 ======  ===========================================================
@@ -185,8 +186,11 @@ Step    Definition
 1       m = min(abs(c), 32767)
 2       x = min(m >> ``MAG_SHIFT``, 1023)
 3       k = x >> 5, f = x & 31
-4       v = min(65535, base_k + ((slope_k f) >> 5))
+4       v = min(65535, base_k + ((slope_k f) >> 5)) >> 8
 ======  ===========================================================
+
+The table keeps its 16-bit format, and only the upper byte of the clamped
+value is used, so v lies within 0 to 255.
 
 8.2 Neighbourhood and codeblock sums
 ------------------------------------
@@ -195,8 +199,9 @@ S(r, c) is the sum of v over the 3 x 3 neighbourhood of (r, c) in the same
 subband. At the subband's edges the same whole-sample mirror as in section 4
 is used (index -1 is index 1, index N is index N-2), and along an axis of one
 sample every neighbour is the sample itself. Codeblocks are 32 x 32, aligned
-to the subband's top left corner, and partial at the right and bottom edges.
-SUM is the sum of S over a codeblock and n the number of coefficients in it.
+to the top left corner of their subband, and partial at the right and bottom
+edges. SUM is the sum of S over a codeblock and n the number of coefficients
+in it. The rules are the same in every subband of every level.
 
 8.3 Logarithm
 -------------
@@ -214,15 +219,13 @@ The distortion scale of a codeblock is given below::
 
     scale = clamp(LOGW + L(EPS n) - L(SUM + EPS n), -32768, 32767)
 
-in signed Q4.11, where LOGW is the band's ``LOGW_HL1``, ``LOGW_LH1`` or
-``LOGW_HH1`` register read as a signed value and EPS is the ``EPSILON``
-register (0 is taken as 1). This equals log2 of the weight minus
+in signed Q4.11, where LOGW is the weight register of the codeblock's subband
+(dwtm Interface, section 4) read as a signed value and EPS is the
+``EPSILON`` register (0 is taken as 1). This equals log2 of the weight minus
 log2(1 + mean / EPS) with mean = SUM / n, and needs no division. L is
 monotonic, so the scale never exceeds LOGW.
 
-The largest SUM is 9 x 65535 n. With LOGW >= 0 the scale stays within Q4.11
-for every EPSILON of 9 or more, for any content and any codeblock size (the
-lowest value is exactly -32768, at EPSILON = 9). The legal range of
-``EPSILON`` is therefore 9 to 65535. Below 9 the scale of a codeblock of high
-contrast falls below -16.0 and is saturated to -32768. A negative LOGW moves
-the same limit up.
+The largest SUM is 9 x 255 n = 2295 n. With LOGW >= 0 and EPSILON = 1 the
+lowest scale is L(n) - L(2296 n), which lies within -22901 to -22825 for
+every codeblock size, so every value of ``EPSILON`` from 1 to 65535 is legal.
+Only a LOGW below -9867 can bring a scale down to the saturation at -32768.

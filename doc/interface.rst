@@ -12,8 +12,8 @@ dwtm Interface
 ``dwtm`` receives one component tile at a time on the input stream, runs five
 levels of the irreversible 9/7 wavelet transform on it, and returns the
 level-1 detail subbands on the level-1 stream, the subbands of levels 2 to 5
-on the levels 2 to 5 stream, and one distortion scale per level-1 codeblock on
-the scale stream. Every stream is AXI4-Stream with TVALID and TREADY. A
+on the levels 2 to 5 stream, and one distortion scale per codeblock of every
+output subband on the scale stream. Every stream is AXI4-Stream with TVALID and TREADY. A
 transfer takes place on a rising edge of ``clk`` at which both are high. The
 arithmetic is defined in the specification (section 2) and by the reference
 model, which is bit-exact with the RTL.
@@ -127,9 +127,8 @@ Address    Name            Bits      Default    Meaning
                                                 0 taken as 1
 0x04       ``MAG_SHIFT``   [3:0]     5          Right shift of the coefficient
                                                 magnitude ahead of the table
-0x08       ``LOGW_HL1``    [15:0]    0          log2 of the HL1 weight, Q4.11
-0x09       ``LOGW_LH1``    [15:0]    0          log2 of the LH1 weight, Q4.11
-0x0A       ``LOGW_HH1``    [15:0]    0          log2 of the HH1 weight, Q4.11
+0x08-0x17  ``LOGW_<sb>``   [15:0]    0          log2 of the weight of output
+                                                subband sb, signed Q4.11
 0x20+k     ``PWL[k]``      [31:0]    see text   Segment k of the contrast table,
                                                 slope in [31:16], base in [15:0]
 =========  ==============  ========  =========  =====================================
@@ -137,6 +136,21 @@ Address    Name            Bits      Default    Meaning
 The tile width is 4 x ``BEATS`` samples, so every width is a whole number of
 beats, from 64 to 2048. The default of segment k is base 2048 k and slope
 2048, which maps the shifted magnitude linearly.
+
+Each output subband has its own weight register. The HL, LH and HH subbands
+of level L are at address 0x08 + 3 (L - 1) + b - 1, with b = 1 for HL, 2 for
+LH and 3 for HH, and LL5 is at 0x17. The addresses are listed below.
+
+=========  =========================  =========================================
+Level      Addresses                  Registers
+=========  =========================  =========================================
+1          0x08, 0x09, 0x0A           ``LOGW_HL1``, ``LOGW_LH1``, ``LOGW_HH1``
+2          0x0B, 0x0C, 0x0D           ``LOGW_HL2``, ``LOGW_LH2``, ``LOGW_HH2``
+3          0x0E, 0x0F, 0x10           ``LOGW_HL3``, ``LOGW_LH3``, ``LOGW_HH3``
+4          0x11, 0x12, 0x13           ``LOGW_HL4``, ``LOGW_LH4``, ``LOGW_HH4``
+5          0x14, 0x15, 0x16, 0x17     ``LOGW_HL5``, ``LOGW_LH5``, ``LOGW_HH5``,
+                                      ``LOGW_LL5``
+=========  =========================  =========================================
 
 5. Level-1 stream
 =================
@@ -185,24 +199,28 @@ beats leave in raster order. The order between subbands and levels is free.
 7. Scale stream
 ===============
 
-Each beat carries the distortion scale of one 32 x 32 codeblock of a level-1
-detail subband. Codeblocks are aligned to the subband's top left corner, so
-those at the right and bottom edges can be smaller.
+Each beat carries the distortion scale of one 32 x 32 codeblock of an output
+subband: HL, LH or HH of levels 1 to 5, or LL5. Codeblocks are aligned to the
+subband's top left corner, so those at the right and bottom edges can be
+smaller. A tile of W x H samples has ceil(H_s / 32) x ceil(W_s / 32) scales
+for each output subband of W_s x H_s coefficients, and none for an empty
+subband (LH and HH when H = 1).
 
 ===========  =================================================================
 Bits         Content
 ===========  =================================================================
 ``[15:0]``   Scale, signed Q4.11
 ``[20:16]``  Codeblock column
-``[27:21]``  Codeblock row, modulo 128
-``[29:28]``  Subband: 1 HL1, 2 LH1, 3 HH1
-``[31:30]``  Level minus 1, always 0
+``[26:21]``  Codeblock row
+``[28:27]``  Subband: 0 LL (level 5 only), 1 HL, 2 LH, 3 HH
+``[31:29]``  Level, 1 to 5
 ===========  =================================================================
 
 Within one subband, scales leave in raster order of codeblocks, and a
 codeblock row leaves once the subband row that completes it has been
-processed. The last codeblock row of a subband leaves at the bottom of its
-tile. ``cbs_tlast`` marks the last scale of the tile.
+processed. The last codeblock row of a subband leaves after the subband's
+last row. The order between subbands is free. ``cbs_tlast`` marks the last
+scale of the tile.
 
 8. Flow control
 ===============

@@ -25,13 +25,17 @@ BAND_CODE    = {"LL": 0, "HL": 1, "LH": 2, "HH": 3}
 DETAIL_BANDS = ("HL", "LH", "HH")
 CODEBLOCK    = 32
 
+# Output subbands in weight register order, (level, band)
+OUTPUT_BANDS = tuple((level, band) for level in range(1, LEVELS + 1) for band in DETAIL_BANDS) \
+    + ((LEVELS, "LL"),)
+
 # Register addresses
 REG_BEATS     = 0x00
 REG_HEIGHT    = 0x01
 REG_FORMAT    = 0x02
 REG_EPSILON   = 0x03
 REG_MAG_SHIFT = 0x04
-REG_LOGW      = {"HL": 0x08, "LH": 0x09, "HH": 0x0A}
+REG_LOGW      = {key: 0x08 + i for i, key in enumerate(OUTPUT_BANDS)}
 REG_PWL       = 0x20
 
 # log2 fraction table, T[i] = round(2048 * log2(1 + i/64)) half up
@@ -46,6 +50,23 @@ def to_signed16(value):
     return ((value & 0xFFFF) ^ 0x8000) - 0x8000
 
 
+def band_index(level, band):
+    return OUTPUT_BANDS.index((level, band))
+
+
+def logw_tuple(logw):
+    # A dict keyed by (level, band) or a 16-tuple in register order
+    if isinstance(logw, dict):
+        unknown = set(logw) - set(OUTPUT_BANDS)
+        if unknown:
+            raise ValueError(f"no weight register for {sorted(unknown)}")
+        return tuple(logw.get(key, 0) for key in OUTPUT_BANDS)
+    logw = tuple(logw)
+    if len(logw) != len(OUTPUT_BANDS):
+        raise ValueError(f"logw needs {len(OUTPUT_BANDS)} weights, got {len(logw)}")
+    return logw
+
+
 # ===========================================================================
 # Configuration
 # ===========================================================================
@@ -57,7 +78,7 @@ class Config:
     signed: bool = False
     epsilon: int = 256
     mag_shift: int = 5
-    logw: tuple = (0, 0, 0)
+    logw: tuple = (0,) * 16
     pwl: list = field(default_factory=default_pwl)
 
     def effective(self):
@@ -72,7 +93,7 @@ class Config:
             signed=bool(int(self.signed) & 1),
             epsilon=epsilon,
             mag_shift=self.mag_shift & 0xF,
-            logw=tuple(to_signed16(w) for w in self.logw),
+            logw=tuple(to_signed16(w) for w in logw_tuple(self.logw)),
             pwl=[(slope & 0xFFFF, base & 0xFFFF) for slope, base in self.pwl],
         )
 
@@ -88,8 +109,8 @@ class Config:
             (REG_EPSILON, self.epsilon & 0xFFFFFFFF),
             (REG_MAG_SHIFT, self.mag_shift & 0xFFFFFFFF),
         ]
-        for band, weight in zip(DETAIL_BANDS, self.logw):
-            writes.append((REG_LOGW[band], weight & 0xFFFF))
+        for key, weight in zip(OUTPUT_BANDS, logw_tuple(self.logw)):
+            writes.append((REG_LOGW[key], weight & 0xFFFF))
         for k, (slope, base) in enumerate(self.pwl):
             writes.append((REG_PWL + k, ((slope & 0xFFFF) << 16) | (base & 0xFFFF)))
         return writes
@@ -205,7 +226,7 @@ def contrast(c, cfg):
     k = x >> 5
     f = x & 31
     slope, base = cfg.pwl[k]
-    return min(65535, base + ((slope * f) >> 5))
+    return min(65535, base + ((slope * f) >> 5)) >> 8
 
 
 def contrast_array(coefficients, cfg):
@@ -216,7 +237,7 @@ def contrast_array(coefficients, cfg):
     x = np.minimum(magnitude >> cfg.mag_shift, 1023)
     k = x >> 5
     f = x & 31
-    return np.minimum(65535, bases[k] + ((slopes[k] * f) >> 5))
+    return np.minimum(65535, bases[k] + ((slopes[k] * f) >> 5)) >> 8
 
 
 def neighbourhood_sum(v):
@@ -248,13 +269,14 @@ def codeblock_scale(total, count, logw, epsilon):
     return max(-32768, min(32767, value))
 
 
-def codeblock_scales(coefficients, band, cfg):
+def codeblock_scales(coefficients, key, cfg):
+    # key is the output subband, (level, band)
     cfg = cfg.effective()
     coefficients = np.asarray(coefficients, dtype=np.int64)
     if coefficients.size == 0:
         return []
     sums = neighbourhood_sum(contrast_array(coefficients, cfg))
-    logw = cfg.logw[DETAIL_BANDS.index(band)]
+    logw = cfg.logw[band_index(*key)]
     rows, cols = sums.shape
     scales = []
     for r0 in range(0, rows, CODEBLOCK):
@@ -293,8 +315,8 @@ def transform(tile, cfg, trace=None):
         ll, hl, lh, hh = dwt_level(ll, trace if level == 1 else None)
         for band, data in (("LL", ll), ("HL", hl), ("LH", lh), ("HH", hh)):
             subbands[(level, band)] = data.tolist()
-            if level == 1 and band != "LL":
-                scales[band] = codeblock_scales(data, band, cfg)
+            if (level, band) in OUTPUT_BANDS:
+                scales[(level, band)] = codeblock_scales(data, (level, band), cfg)
     return Result(width=width, height=height, subbands=subbands, scales=scales)
 
 
@@ -353,15 +375,19 @@ def lx_beats(result, cfg=None):
     return streams
 
 
+def cbs_word(level, band, cb_row, cb_col, value):
+    return ((level << 29) | (BAND_CODE[band] << 27) | ((cb_row & 63) << 21) | ((cb_col & 31) << 16)
+            | (value & 0xFFFF))
+
+
 def cbs_beats(result, cfg=None):
     streams = {}
-    for band in DETAIL_BANDS:
+    for level, band in OUTPUT_BANDS:
         words = []
-        for r, line in enumerate(result.scales[band]):
+        for r, line in enumerate(result.scales[(level, band)]):
             for c, value in enumerate(line):
-                words.append((BAND_CODE[band] << 28) | ((r & 127) << 21) | ((c & 31) << 16)
-                             | (value & 0xFFFF))
-        streams[band] = words
+                words.append(cbs_word(level, band, r, c, value))
+        streams[(level, band)] = words
     return streams
 
 

@@ -67,7 +67,10 @@ def test_one_sample():
     streams = m.l1_beats(result, cfg)
     assert len(streams["HL"]) == 8
     assert streams["LH"] == [] and streams["HH"] == []
-    assert m.cbs_beats(result, cfg)["LH"] == []
+    cbs = m.cbs_beats(result, cfg)
+    assert all(cbs[(level, band)] == [] for level in range(1, 6) for band in ("LH", "HH"))
+    assert all(len(cbs[(level, band)]) == 1 for level in range(1, 6) for band in ("HL",))
+    assert len(cbs[(5, "LL")]) == 1
 
 
 def test_constant_tile():
@@ -148,7 +151,8 @@ def test_odd_widths():
 
 def test_streams():
     rng = random.Random(5)
-    cfg = m.Config(beats=17, height=7, logw=(100, -200, 300))
+    cfg = m.Config(beats=17, height=7, logw={(1, "HL"): 100, (1, "LH"): -200, (1, "HH"): 300,
+                                            (3, "HH"): 7, (5, "LL"): -1})
     tile = [[rng.randrange(1024) for _ in range(68)] for _ in range(7)]
     result = m.transform(tile, cfg)
 
@@ -187,36 +191,87 @@ def test_streams():
     writes = dict((tdata >> 32, tdata & 0xFFFFFFFF) for _, tdata, _ in m.config_beats(cfg))
     assert writes[0x00] == 17 and writes[0x01] == 7 and writes[0x0A] == 300
     assert writes[0x09] == 0xFF38 and writes[0x3F] == (2048 << 16) | (2048 * 31)
+    assert writes[0x08 + 3 * 2 + 2] == 7 and writes[0x17] == 0xFFFF and writes[0x16] == 0
+    assert sorted(a for a in writes if 0x08 <= a < 0x20) == list(range(0x08, 0x18))
+    assert m.Config(logw=tuple(range(16))).writes() == m.Config(
+        logw={key: i for i, key in enumerate(m.OUTPUT_BANDS)}).writes()
 
     cbs = m.cbs_beats(result, cfg)
-    assert len(cbs["HL"]) == 2 and len(cbs["HH"]) == 2
-    assert (cbs["HH"][1] >> 16) == (3 << 12) | 1
-    assert m.to_signed16(cbs["HH"][1]) == result.scales["HH"][0][1]
+    assert sorted(cbs) == sorted(m.OUTPUT_BANDS)
+    assert len(cbs[(1, "HL")]) == 2 and len(cbs[(1, "HH")]) == 2
+    assert (cbs[(1, "HH")][1] >> 16) == (1 << 13) | (3 << 11) | 1
+    assert m.to_signed16(cbs[(1, "HH")][1]) == result.scales[(1, "HH")][0][1]
+    # Level 3 input is 17 x 2: HH3 is 8 x 1, one codeblock
+    assert cbs[(3, "HH")] == [m.cbs_word(3, "HH", 0, 0, result.scales[(3, "HH")][0][0])]
+    assert cbs[(3, "HH")][0] >> 16 == (3 << 13) | (3 << 11)
+    assert (cbs[(5, "LL")][0] >> 27) == 5 << 2
+    for (level, band), words in cbs.items():
+        columns, rows = m.subband_size(68, 7, level, band)
+        assert len(words) == ((rows + 31) // 32) * ((columns + 31) // 32), (level, band)
+
+
+def test_scales_all_levels():
+    # Every output subband is masked with its own weight and the same formula
+    rng = random.Random(11)
+    weights = tuple(rng.randrange(-3000, 3000) for _ in range(16))
+    cfg = m.Config(beats=20, height=70, epsilon=37, mag_shift=2, logw=weights,
+                   pwl=[(rng.randrange(65536), rng.randrange(65536)) for _ in range(32)])
+    tile = [[rng.randrange(1024) for _ in range(80)] for _ in range(70)]
+    result = m.transform(tile, cfg)
+    for i, key in enumerate(m.OUTPUT_BANDS):
+        data = result.subbands[key]
+        rows, columns = len(data), len(data[0]) if data else 0
+        assert m.subband_size(80, 70, *key) == (columns, rows), key
+        v = [[m.contrast(c, cfg) for c in row] for row in data]
+        assert all(0 <= x <= 255 for row in v for x in row)
+
+        def at(r, c):
+            r = abs(r) if r < rows else 2 * (rows - 1) - r
+            c = abs(c) if c < columns else 2 * (columns - 1) - c
+            return v[min(r, rows - 1)][min(c, columns - 1)]
+
+        expected = []
+        for r0 in range(0, rows, 32):
+            line = []
+            for c0 in range(0, columns, 32):
+                total = 0
+                count = 0
+                for r in range(r0, min(r0 + 32, rows)):
+                    for c in range(c0, min(c0 + 32, columns)):
+                        count += 1
+                        total += sum(at(r + dr, c + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1))
+                line.append(m.codeblock_scale(total, count, weights[i], 37))
+            expected.append(line)
+        assert result.scales[key] == expected, key
+    assert (2, "LL") not in result.scales and (5, "LL") in result.scales
 
 
 def test_register_clamps():
-    cfg = m.Config(beats=5, height=0, epsilon=0, logw=(0xFFFF, 0, 0)).effective()
+    cfg = m.Config(beats=5, height=0, epsilon=0, logw=(0xFFFF,) + (0,) * 15).effective()
     assert (cfg.beats, cfg.height, cfg.epsilon, cfg.logw[0]) == (16, 1, 1, -1)
     assert m.Config(beats=600, height=4095).effective().beats == 512
     assert m.Config(beats=600, height=4095).effective().height == 4095
 
 
 def test_scale_range():
+    # Largest contrast everywhere: SUM = 9 * 255 * n
     saturated = m.Config(beats=16, height=64, epsilon=1, pwl=[(0, 65535)] * 32)
     result = m.transform([[512] * 64 for _ in range(64)], saturated)
-    assert all(s == -32768 for band in m.DETAIL_BANDS for row in result.scales[band] for s in row)
+    lowest = m.log2q(1024) - m.log2q(2296 * 1024)
+    assert result.scales[(1, "HL")][0][0] == lowest
+    assert -23000 < lowest < -22500
     assert m.transform([[512] * 64] * 64, m.Config(beats=16, height=64, epsilon=0,
                                                    pwl=[(0, 65535)] * 32)).scales == result.scales
 
     widest = m.Config(beats=16, height=64, epsilon=65535, pwl=[(0, 65535)] * 32)
     result = m.transform([[512] * 64 for _ in range(64)], widest)
-    assert result.scales["HL"][0][0] == m.log2q(65535 * 1024) - m.log2q(10 * 65535 * 1024)
-    assert -8192 < result.scales["HL"][0][0] < -4096
+    assert result.scales[(1, "HL")][0][0] == m.log2q(65535 * 1024) - m.log2q(67830 * 1024)
+    assert -200 < result.scales[(1, "HL")][0][0] < 0
 
-    # Smallest epsilon whose scale stays inside Q4.11 for any content
-    for n in (1, 2, 32, 1000, 1024):
-        assert m.log2q(9 * n) - m.log2q(9 * 65535 * n + 9 * n) >= -32768
-    assert m.log2q(8 * 527) - m.log2q(9 * 65535 * 527 + 8 * 527) < -32768
+    # With LOGW >= 0 no epsilon and no codeblock size saturates
+    for n in range(1, 1025):
+        assert m.log2q(n) - m.log2q(2296 * n) > -24000
+    assert m.codeblock_scale(9 * 255 * 1024, 1024, -32768, 1) == -32768
 
     assert m.codeblock_scale(0, 1024, 32767, 1) == 32767
     assert m.codeblock_scale(1, 1, -32768, 1) == -32768
@@ -225,11 +280,17 @@ def test_scale_range():
 def test_masking():
     cfg = m.Config(mag_shift=0, pwl=[(1000 * k, 100 * k) for k in range(32)])
     assert m.contrast(0, cfg) == 0
-    assert m.contrast(-40, cfg) == 100 + (1000 * 8 >> 5)
-    assert m.contrast(-32768, cfg) == 3100 + (31000 * 31 >> 5)
-    assert m.contrast(5000, m.Config(pwl=[(65535, 65535)] * 32)) == 65535
+    assert m.contrast(-40, cfg) == (100 + (1000 * 8 >> 5)) >> 8
+    assert m.contrast(-32768, cfg) == (3100 + (31000 * 31 >> 5)) >> 8
+    assert m.contrast(5000, m.Config(pwl=[(65535, 65535)] * 32)) == 255
     assert m.contrast(-32768, m.Config(mag_shift=15, pwl=[(2048, 0)] * 32)) == 0
-    assert m.contrast(-32767, m.Config(mag_shift=14, pwl=[(2048, 0)] * 32)) == 64
+    assert m.contrast(-32767, m.Config(mag_shift=14, pwl=[(2048, 0)] * 32)) == 0
+    assert m.contrast(-32767, m.Config(mag_shift=0)) == 255
+    assert m.contrast(300, m.Config(mag_shift=0, pwl=[(0, 511)] * 32)) == 1
+    assert m.contrast(300, m.Config(mag_shift=0, pwl=[(0, 512)] * 32)) == 2
+    coefficients = list(range(-33000, 33000, 37))
+    cfg = m.Config(mag_shift=3, pwl=[(1000 * k + 77, 2000 * k) for k in range(32)])
+    assert m.contrast_array(coefficients, cfg).tolist() == [m.contrast(c, cfg) for c in coefficients]
     assert m.log2q(1) == 0
     assert m.log2q(3) == 2048 + m.T[32]
     assert m.log2q(2 ** 20 + 2 ** 14) == 2048 * 20 + m.T[1]
@@ -246,6 +307,7 @@ TESTS = [
     test_float_agreement,
     test_odd_widths,
     test_streams,
+    test_scales_all_levels,
     test_register_clamps,
     test_scale_range,
     test_masking,
