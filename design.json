@@ -22,7 +22,9 @@
     "rtl/lx_vert.sv",
     "rtl/mask.sv",
     "rtl/mask_contrast.sv",
+    "rtl/mask_geometry.sv",
     "rtl/mask_log2.sv",
+    "rtl/mask_lx_pack.sv",
     "rtl/mask_queue.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x128.sv",

@@ -9,19 +9,23 @@ dwtm Masking Unit
 1. Function
 ===========
 
-The masking unit ``u_mask`` turns the three level-1 detail subbands HL1, LH1
-and HH1 into one distortion scale per 32 x 32 codeblock. It takes the level-1
-beats from the horizontal engine, four coefficients at a time, maps each
-magnitude through the piecewise-linear contrast table, sums the contrast
-values over the 3 x 3 neighbourhood within the subband, adds the sums per
-codeblock and converts each codeblock sum into a scale. The scale egress
-``u_egress_cbs`` packs the scales into the scale stream. The arithmetic
-follows section 2 of the specification and is bit-exact with the reference
-model.
+The masking unit ``u_mask`` turns every output subband into one distortion
+scale per 32 x 32 codeblock: HL, LH and HH of levels 1 to 5, and LL5. It maps
+each coefficient magnitude through the piecewise-linear contrast table to an
+8-bit contrast value, sums the contrast values over the 3 x 3 neighbourhood
+within the subband, adds the sums per codeblock and converts each codeblock
+sum into a scale. The scale egress ``u_egress_cbs`` packs the scales into the
+scale stream. The arithmetic follows dwtm Arithmetic, section 8, and is
+bit-exact with the reference model.
 
-The unit runs on its own gated clock. It keeps two contrast rows of every
-subband in six SRAMs and the codeblock sums of one codeblock row of every
-subband in a seventh.
+The unit has two inputs. The level-1 beats come from the level-1 horizontal
+engine, four coefficients at a time. The beats of levels 2 to 5 are taken
+where they enter ``u_egress_lx``, two coefficients at a time, with the
+egress's own push strobe. Both inputs are packed into words of eight contrast
+values of one subband row, and one datapath processes the words of all
+sixteen subbands. The unit keeps two contrast rows of every subband in six
+SRAMs and the codeblock sums of one codeblock row of every subband in a
+seventh. It runs on its own gated clock and never holds either source.
 
 2. Ports
 ========
@@ -45,9 +49,7 @@ Port                   Dir    Width   Function
 ``cfg_height``         in     12      Lines per tile
 ``cfg_epsilon``        in     16      EPSILON, 0 taken as 1
 ``cfg_mag_shift``      in     4       MAG_SHIFT
-``cfg_logw_hl``        in     16      LOGW_HL1, signed Q4.11
-``cfg_logw_lh``        in     16      LOGW_LH1, signed Q4.11
-``cfg_logw_hh``        in     16      LOGW_HH1, signed Q4.11
+``cfg_logw``           in     256     Weights, subband i at [16i+15:16i]
 ``cfg_pwl``            in     1024    Contrast table, entry k at [32k+31:32k]
 ``d1_valid``           in     1       Level-1 beat valid
 ``d1_band``            in     2       Subband: 1 HL1, 2 LH1, 3 HH1
@@ -55,18 +57,28 @@ Port                   Dir    Width   Function
 ``d1_row``             in     11      Row within the subband
 ``d1_beat``            in     8       Beat within the row
 ``d1_row_last``        in     1       Last beat of the row
+``lx_push``            in     1       Levels 2 to 5 beat pushed into the egress
+``lx_data``            in     32      Two coefficients
+``lx_user``            in     16      Level, subband, row modulo 8, beat
+``lx_last``            in     1       Last beat of a subband row
 ``mask_valid``         out    1       Scale valid, held while the clock is held
-``mask_band``          out    2       Subband of the scale
-``mask_cb_row``        out    7       Codeblock row
+``mask_level``         out    3       Level of the scale, 1 to 5
+``mask_band``          out    2       Subband: 0 LL5, 1 HL, 2 LH, 3 HH
+``mask_cb_row``        out    6       Codeblock row
 ``mask_cb_col``        out    5       Codeblock column
 ``mask_scale``         out    16      Scale, signed Q4.11
 ``mask_last``          out    1       Last scale of the tile
 ``mask_done``          out    1       Every scale of the tile pushed
 =====================  =====  ======  ==========================================
 
-Two beats of one subband must never arrive in consecutive cycles of the gated
-clock. ``mask_done`` is 1 after reset, falls at ``tile_start`` and rises at
-the edge that pushes the last scale of the tile.
+The subband index i is 3 (L - 1) + b - 1 for HL (b = 1), LH (b = 2) and HH
+(b = 3) of level L, and 15 for LL5, the order of the weight registers.
+``lx_push`` is the push strobe of ``u_egress_lx`` (``beat_valid`` of the row
+pipes and the egress's run register), so a beat held by a stall is taken
+once. The unit counts the rows of each subband of levels 2 to 5 itself.
+``mask_done`` is 1 after reset, falls at ``tile_start`` and rises at the
+edge that pushes the last scale of the tile, after every subband with rows
+has sent its last scale.
 
 2.2 Scale egress
 ----------------
@@ -82,8 +94,9 @@ Port                   Dir    Width   Function
 ``port_clear``         in     1       Clears ``cbs_tvalid``
 ``run_next``           in     1       Run for the next cycle
 ``mask_valid``         in     1       Scale from ``u_mask``
+``mask_level``         in     3       Level
 ``mask_band``          in     2       Subband
-``mask_cb_row``        in     7       Codeblock row
+``mask_cb_row``        in     6       Codeblock row
 ``mask_cb_col``        in     5       Codeblock column
 ``mask_scale``         in     16      Scale
 ``mask_last``          in     1       Last scale of the tile
@@ -98,8 +111,8 @@ Port                   Dir    Width   Function
 The egress pushes a scale in every cycle in which ``mask_valid`` and its own
 register of ``run_next`` are both high. ``u_mask`` holds ``mask_valid`` through
 cycles with ``run`` low, so each scale is pushed exactly once. The FIFO holds
-eight entries. ``cbs_tdata`` carries ``{2'b00, band, cb_row, cb_col, scale}``
-as the interface description gives it.
+eight entries. ``cbs_tdata`` carries ``{level, band, cb_row, cb_col, scale}``
+as dwtm Interface, section 7, gives it.
 
 3. Datapath
 ===========
@@ -107,106 +120,161 @@ as the interface description gives it.
 3.1 Contrast
 ------------
 
-Each of the four lanes computes the contrast value of one coefficient in five
-stages. The product of the 16-bit slope and the 5-bit fraction is formed from
-three partial products of two fraction bits each. The base enters the sum as
+The level-1 input has four contrast lanes and the levels 2 to 5 input two.
+Each lane computes the contrast value of one coefficient in six stages. The
+product of the 16-bit slope and the 5-bit fraction is formed from three
+partial products of two fraction bits each. The base enters the sum as
 base x 32, so that the five bits below the final shift carry nothing and the
-sum equals base + ((slope x f) >> 5) before the clamp to 65535. In the last
-beat of a row with an odd ``BEATS``, lanes 2 and 3 lie past the row end and
-their contrast is forced to zero, also in the stored rows.
+sum equals base + ((slope x f) >> 5) before the clamp to 65535. The upper
+byte of the clamped value is the contrast value.
 
-3.2 Neighbourhood sum
+A lane that lies past the end of its row is forced to zero, also in the
+stored rows. This is lanes 2 and 3 of the last level-1 beat of a row when
+``BEATS`` is odd, and the second coefficient of the last beat of a levels 2
+to 5 row of odd length.
+
+3.2 Word packing
+----------------
+
+A word holds eight contrast values of one subband row, at columns 8w to
+8w + 7 for word w, with column 8w + k in bits 8k + 7 to 8k. Two level-1 beats
+or four levels 2 to 5 beats make a word. Each subband has its own packing
+register, so beats of different subbands may interleave freely. A word leaves
+with the beat that completes it or with the last beat of its row, whose
+upper lanes are zero. A word carries its subband, row, word index and a flag
+for the last word of the row. The level-1 row comes with the beat. The row of
+a subband of levels 2 to 5 comes from the unit's own row counter of that
+subband, which counts ``lx_last`` and is cleared at ``tile_start``.
+
+The level-1 and the levels 2 to 5 packing can each deliver one word per
+cycle into the word queue, an eight-entry queue that takes two words a cycle.
+The words of one subband stay in order.
+
+3.3 Issue and row SRAMs
+-----------------------
+
+The issue stage takes one word a cycle from the word queue, or a drain word
+(section 3.5) when the queue is empty. A word issued in cycle t reads the two
+stored rows of its subband at its word address at the SRAM edge that ends
+cycle t + 1, and writes its own row over the older one at the edge that ends
+cycle t + 2. The two rows of a subband lie in the two SRAMs of one pair
+(section 4), and every word reads both of them, so a word whose pair is
+written at its read edge waits one cycle. Words of one subband
+therefore issue at least two cycles apart, and the next word of a subband
+always finds the previous word's write completed. A drain word reads and does
+not write.
+
+3.4 Neighbourhood sum
 ---------------------
 
-The sum S of row r - 1 is formed when row r arrives, from the two stored rows
-at the same beat position and the new row. The vertical sum of every column is
-formed first. The operands for the cases at the subband's top and bottom edges
-are given below, where older is row r - 2, newer is row r - 1 and current is
-row r.
+The sum S of row r - 1 is formed when row r is processed, from the two
+stored rows at the same word position and the new row. The vertical sum of
+each column is formed first. The operands for the cases at the subband's top
+and bottom edges are given below, where older is row r - 2, newer is row
+r - 1 and current is row r.
 
 ===============================  ============================================
 Case                             Vertical sum
 ===============================  ============================================
-Level-1 row r >= 2               older + newer + current
-Level-1 row 1                    current + newer + current
+Row r >= 2                       older + newer + current
+Row 1                            current + newer + current
 Drain pass, two rows or more     older + newer + older
 Drain pass, one row              newer + newer + newer
-Level-1 row 0                    None, the row is only stored
+Row 0                            None, the row is only stored
 ===============================  ============================================
 
 The horizontal part is not formed per coefficient. For one row of a codeblock
 with columns c0 to c1 and vertical sums V, the sum of S over the row is
 3 (V[c0] + ... + V[c1]) + V[c0 - 1] - V[c0] + V[c1 + 1] - V[c1], with
-V[-1] = V[1] and V[N] = V[N - 2] at the subband's edges. The unit accumulates
-this per subband in a segment register. A segment closes at the first beat of
-the next codeblock column, which brings V[c1 + 1], or at the last beat of the
-row. When the last codeblock column of a row holds a single beat (68 and 132
-samples wide, for example), both columns close in the same beat.
+V[-1] = V[1] and V[N] = V[N - 2] at the subband's edges. The unit keeps, for
+each subband, the vertical sum of the last column of its previous word and
+the open segment sum. A segment closes at the first word of the next
+codeblock column, which brings V[c1 + 1], or at the last word of the row.
+When the last word of a row holds a single column, V[N - 2] is the kept
+column of the previous word. When the last word of a row also starts a new
+codeblock column (a row of 33 columns, for example), both columns close in
+that word.
 
-3.3 Drain pass
+3.5 Drain pass
 --------------
 
-After the last row of a subband, a drain pass reads the two stored rows once
-more and forms the sums of the bottom row. A drain beat takes a cycle in which
-the input stage holds no level-1 beat. Drain beats of one subband may follow
-each other in consecutive cycles because they only read. A drain pass starts
-two cycles after the subband's last level-1 beat at the earliest, so its
-reads never meet that beat's write. One drain pass runs at a time, HL1 before
-LH1 before HH1 when several wait.
+After the last row of a subband has been queued, a drain pass reads the two
+stored rows once more and forms the sums of the bottom row. Its words issue
+in cycles in which the word queue is empty, so the subband's last word has
+issued before them. One drain pass runs at a time, the lowest subband index
+first when several wait.
 
-3.4 Pipeline
+3.6 Pipeline
 ------------
 
-The stages of a beat are listed below, counted in cycles of the gated clock
-after the beat is registered at the input.
+The stages of a word are listed below, counted in cycles of the gated clock
+from its issue.
 
 =======  ====================================================================
 Cycle    Operation
 =======  ====================================================================
-1        Magnitude, drain beat inserted in an empty slot
-2        Shift by ``MAG_SHIFT`` and clamp to 1023
-3        Segment select in the contrast table
-4 to 6   Partial products, partial sums, contrast and clamp
-6        Read command to the two row SRAMs of the subband
-7        Row SRAM read, write command for the older row
-8        Row SRAM write, read data registered
-9 to 11  Operand select and vertical sum
-12 to 15 Pair sums, edge terms, three times the column total
-16       Segment sum accumulated, codeblock events formed
-17       Events enter the event queue
+0        Issue, read commands to the subband's two row SRAMs
+1        Row SRAM read, write command for the older row
+2        Row SRAM write, read data registered
+3        Operand select
+4        Vertical sum of the eight columns
+5        Edge terms, pair sums
+6 to 9   Column total, three times the total, segment of the word
+10       Segment sum accumulated, codeblock events formed
+11       Events enter the event queue
 =======  ====================================================================
+
+A beat reaches the word queue nine cycles after it is on the unit's input.
 
 4. Memories
 ===========
 
-The unit uses seven SRAMs, all on its gated clock. Their use is given below.
+The unit uses seven SRAMs, all on its gated clock. A row SRAM word holds the
+eight contrast values of one row word. Subband s keeps its rows of even
+index in the first SRAM of its pair and its odd rows in the second, at word
+address base + w. The map is given below.
 
-===============  ==============  ==============================================
-Instance         Macro           Content
-===============  ==============  ==============================================
-``u_mask_row0``  sram_256x64     HL1 rows of even index
-``u_mask_row1``  sram_256x64     HL1 rows of odd index
-``u_mask_row2``  sram_256x64     LH1 rows of even index
-``u_mask_row3``  sram_256x64     LH1 rows of odd index
-``u_mask_row4``  sram_256x64     HH1 rows of even index
-``u_mask_row5``  sram_256x64     HH1 rows of odd index
-``u_mask_cb``    sram_256x32     Codeblock sums, word {band - 1, column}
-===============  ==============  ==============================================
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+Instance           0 to 127     128 to 191   192 to 223   224 to 239   240 to 247   248 to 255
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+``u_mask_row0``    HL1 even     HL2 even     HL3 even     HL4 even     HL5 even     LL5 even
+``u_mask_row1``    HL1 odd      HL2 odd      HL3 odd      HL4 odd      HL5 odd      LL5 odd
+``u_mask_row2``    LH1 even     LH2 even     LH3 even     LH4 even     LH5 even     Unused
+``u_mask_row3``    LH1 odd      LH2 odd      LH3 odd      LH4 odd      LH5 odd      Unused
+``u_mask_row4``    HH1 even     HH2 even     HH3 even     HH4 even     HH5 even     Unused
+``u_mask_row5``    HH1 odd      HH2 odd      HH3 odd      HH4 odd      HH5 odd      Unused
+=================  ===========  ===========  ===========  ===========  ===========  ===========
 
-A row SRAM word holds the four 16-bit contrast values of one beat, and the
-beat index is the address, so one SRAM holds a row of up to 1024 values. A
-level-1 beat of row r reads both SRAMs of its subband and writes row r over
-row r - 2 in the next cycle. Because two beats of one subband are at least two
-cycles apart, no SRAM sees two accesses in one cycle. The codeblock SRAM uses
-96 of its 256 words. Every SRAM input comes from a register and every SRAM
-output is registered before use.
+Each region holds the longest row of its subband at 2048 wide (1024, 512,
+256, 128 and 64 values), so the rows use 1,504 of the 1,536 words. Every
+base is a multiple of its region's length, so the address is formed as
+base | w.
+
+The codeblock SRAM ``u_mask_cb`` holds one accumulator per codeblock column of
+every subband, at base + column. It uses 188 of its 256 words, as listed
+below.
+
+=====================  ================  ========================
+Subbands               Words each        Bases
+=====================  ================  ========================
+HL1, LH1, HH1          32                0, 32, 64
+HL2, LH2, HH2          16                96, 112, 128
+HL3, LH3, HH3          8                 144, 152, 160
+HL4, LH4, HH4          4                 168, 172, 176
+HL5, LH5, HH5, LL5     2                 180, 182, 184, 186
+=====================  ================  ========================
+
+Every SRAM input comes from a register and every SRAM output is registered
+before use.
 
 5. Codeblock sums
 =================
 
 Each closed segment becomes an event in an eight-entry queue, which takes up
-to two events per cycle. An event leaves the queue in every other cycle of
-the gated clock. The accumulator access of an event depends on the row of the
+to two events per cycle. An event carries its subband, codeblock column and
+row, its number of coefficients n, a flag for the last scale of the subband
+and the segment sum. An event leaves the queue in every other cycle of the
+gated clock. The accumulator access of an event depends on the row of the
 codeblock that it closes, as listed below.
 
 ==========================  =================================================
@@ -224,42 +292,74 @@ or between tiles. A read takes place at the SRAM edge after the event leaves
 and a write three edges later, so reads and writes fall on alternate edges.
 An event that reads the word written by the event of the previous slot waits
 one slot. Scales of one subband therefore leave in raster order, and the last
-codeblock row of a subband leaves with the drain pass at the bottom of the
-tile.
+codeblock row of a subband leaves with its drain pass.
 
 6. Scale
 ========
 
-The scale stage computes EPS x n from EPS x 32 or EPS x the width of the last
-codeblock column, both formed once per tile, and the codeblock height. It
-then adds EPS x n to the codeblock sum in two halves, takes the fixed-point
-logarithm of both values and forms LOGW + L(EPS x n) - L(SUM + EPS x n),
-saturated to Q4.11. The logarithm takes three stages (leading one, six bits
-below it, table). The stage takes eleven cycles from the departure of an
-event to ``mask_valid``.
+The scale stage forms EPS x n from n in four groups of bits, adds EPS x n to
+the codeblock sum in two halves, takes the fixed-point logarithm of both
+values and forms LOGW + L(EPS x n) - L(SUM + EPS x n), saturated to Q4.11,
+with the weight of the event's subband. The logarithm takes three stages
+(leading one, six bits below it, table). The stage takes eleven cycles from
+the departure of an event to ``mask_valid``.
 
 A scale is the last of the tile when it is the last scale of its subband and
 every other subband has either finished or has no rows. ``mask_last`` marks
 it.
 
-7. Clock, hold and reset
+7. Queue depths
+===============
+
+The word queue and the event queue cannot hold their sources, so each has an
+assertion that fails on overflow. The depths were checked with the cycle
+model ``model/mask_schedule.py``. It takes the level-1 beats at the timing of
+the level-1 cycle model and the levels 2 to 5 beats at the egress push timing
+of the shared engine's cycle model, with the levels 2 to 5 timing shifted by
+-64 to +64 cycles against level 1 and both phases of the event slot. It runs
+the issue rule, the row SRAM accesses, the drain passes and the event queue
+as in the RTL. In every cycle it checks that each row SRAM is accessed at
+most once, that every read finds the rows that it expects, and that no queue
+overflows, and at the end that every subband has issued all its words and
+sent its last scale. It exits non-zero on any failure.
+
+The peaks below were produced by ``python3 model/mask_schedule.py`` at
+heights 1 to 9, 16, 17, 64, 65 and 128.
+
+========  =====================  =====================
+Width     Word queue, peak       Event queue, peak
+========  =====================  =====================
+64        3                      4
+68        6                      6
+512       4                      3
+2048      4                      3
+========  =====================  =====================
+
+Both queues hold eight entries. The largest peaks come at 68 wide, where the
+level-1 rows end in a lone beat and the rows of levels 4 and 5 are one or two
+words long. With ``--op-depth 5`` the model reports the overflow of the word
+queue at 68 wide.
+
+8. Clock, hold and reset
 ========================
 
 ``u_mask`` has one clock gate, enabled by (run & (``tile_active`` | busy)) |
 rst, where run and rst are the unit's registers of ``run_next`` and ``rst`` and
-busy is a registered flag that is high while any stage, the queue or a drain
-pass holds work. A held cycle is invisible to every register and SRAM of the
-unit. A ``tile_start`` pulse in a cycle with run low is kept in a register of
-the free clock until the next gated edge. Reset clears the valid flags, the
-queue, the drain state and the scale count, and sets ``mask_done``. The
-contrast SRAMs, the accumulators and the datapath registers are not cleared.
+busy is a registered flag that is high while any stage, queue or drain pass
+holds work. A held cycle is invisible to every register and SRAM of the unit.
+A ``tile_start`` pulse in a cycle with run low is kept in a register of the
+free clock until the next gated edge. The subband sizes are formed from
+``cfg_beats`` and ``cfg_height`` within eight gated cycles of ``tile_start``.
+Reset clears the valid flags, the queues, the drain state and the scale
+count, and sets ``mask_done``. The contrast SRAMs, the accumulators, the
+packing registers and the datapath registers are not cleared.
 
-8. Verification
+9. Verification
 ===============
 
-The unit testbench feeds level-1 beats taken from the reference model, with
-random gaps, random holds of ``run_next`` and a random ``cbs_tready``, and
-checks every scale, ``cbs_tlast`` and ``mask_done`` against the model. The
+The unit testbench drives both inputs with beats from the reference model,
+with random holds of ``run_next`` and a random ``cbs_tready``, and checks every
+scale of every subband, ``cbs_tlast`` and ``mask_done`` against the model. The
 tiles of one run follow each other without reset, and one tile is abandoned
 by a reset in the middle and followed by a checked tile. The cases are listed
 below.
@@ -272,10 +372,14 @@ Height              1, 2, 3, 7, 64, 65 and 128, each with every width
 EPSILON             1, 256 and 65535
 Contrast table      Default, random (reaches the 65535 clamp) and piecewise
 MAG_SHIFT           0, 2, 5, 9 and 15
-Weights             Random, non-zero, signed
+Weights             Random, signed, one per subband
 Subbands            Transformed tiles, and synthetic extreme coefficients
-Beat spacing        Back to back, 5 % and 30 % gaps
+Realistic timing    Beats at the cycles of the two engines' cycle models
+Random timing       Level-1 beats of random subbands with 0 to 30 % gaps,
+                    levels 2 to 5 beats in 30 to 60 % of the cycles, each
+                    subband drawn in proportion to its beats left
 ==================  ===========================================================
 
 The testbench runs with ``tb/unit/mask/run.sh``, which writes the cases and
-the simulator's build under ``build/mask``.
+the simulator's build under ``build/mask``. It prints the peak occupancy of
+both queues.

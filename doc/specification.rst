@@ -18,8 +18,8 @@ The block takes one component tile at a time, 64 to 2048 samples wide in
 whole input beats of four samples and 1 to 4095 lines high. It runs five
 levels of the JPEG 2000 irreversible 9/7 transform line by line. The level-1
 engines run at the input rate of four samples a cycle, and one shared engine
-at two samples a cycle runs levels 2 to 5. The masking unit turns the three
-level-1 detail subbands into one distortion scale per 32 x 32 codeblock.
+at two samples a cycle runs levels 2 to 5. The masking unit turns every
+output subband into one distortion scale per 32 x 32 codeblock.
 
 The sizing parameter ``LANES`` is the number of samples a cycle through the
 level-1 engines and the masking unit. The shared engine runs ``LANES/2``. Only
@@ -72,8 +72,8 @@ Instances                       Macro      Content                              
 ``u_lx_line2``                   256x128   Level-3 columns                                  32,768
 ``u_lx_line3``                   256x128   Level-4 and level-5 columns, LL1 row queue       32,768
 ``u_lx_llbuf``                   256x32    LL row buffer                                    8,192
-``u_mask_row0`` - ``u_mask_row5``  256x64  Two rows of contrast values per subband          98,304
-``u_mask_cb``                    256x32    Codeblock accumulators, 96 used                  3,072
+``u_mask_row0`` - ``u_mask_row5``  256x64  Two rows of contrast values per subband          96,256
+``u_mask_cb``                    256x32    Codeblock accumulators, 188 used                 6,016
 ==============================  =========  ===============================================  ===========
 
 The macro views are typical-only, so every timing and power figure that rests
@@ -113,6 +113,5 @@ DR-1   16 SRAM macros against the 15 required (section 3)
 DR-8   The 27-cycle latency holds for every line's produced row. The last two
        rows of each level-1 subband leave after the last line, as the drain,
        and the next tile waits for the drain
-SR-1   Only the level-1 detail subbands are masked; levels 2 to 5 have no scale
 DR-6   ``LANES`` = 2 is accepted by the requirements but is not built
 =====  =========================================================================

@@ -16,9 +16,7 @@ module config_regs (
   output logic          cfg_signed,
   output logic [15:0]   cfg_epsilon,
   output logic [3:0]    cfg_mag_shift,
-  output logic [15:0]   cfg_logw_hl,
-  output logic [15:0]   cfg_logw_lh,
-  output logic [15:0]   cfg_logw_hh,
+  output logic [255:0]  cfg_logw,
   output logic [1023:0] cfg_pwl
 );
 
@@ -31,9 +29,7 @@ module config_regs (
   localparam logic [7:0] ADDR_FORMAT    = 8'h02;
   localparam logic [7:0] ADDR_EPSILON   = 8'h03;
   localparam logic [7:0] ADDR_MAG_SHIFT = 8'h04;
-  localparam logic [7:0] ADDR_LOGW_HL   = 8'h08;
-  localparam logic [7:0] ADDR_LOGW_LH   = 8'h09;
-  localparam logic [7:0] ADDR_LOGW_HH   = 8'h0a;
+  localparam logic [7:0] ADDR_LOGW      = 8'h08;
   localparam logic [2:0] ADDR_PWL_TOP   = 3'b001;
 
   localparam logic [9:0]  DEFAULT_BEATS     = 10'd128;
@@ -49,9 +45,7 @@ module config_regs (
   logic        pending_signed;
   logic [15:0] pending_epsilon;
   logic [3:0]  pending_mag_shift;
-  logic [15:0] pending_logw_hl;
-  logic [15:0] pending_logw_lh;
-  logic [15:0] pending_logw_hh;
+  logic [15:0] pending_logw [16];
   logic [31:0] pending_pwl [32];
 
   logic [9:0]  clamped_beats;
@@ -73,9 +67,6 @@ module config_regs (
       pending_signed    <= 1'b0;
       pending_epsilon   <= DEFAULT_EPSILON;
       pending_mag_shift <= DEFAULT_MAG_SHIFT;
-      pending_logw_hl   <= '0;
-      pending_logw_lh   <= '0;
-      pending_logw_hh   <= '0;
     end else if (write_valid) begin
       case (write_addr)
         ADDR_BEATS:     pending_beats     <= write_data[9:0];
@@ -83,11 +74,19 @@ module config_regs (
         ADDR_FORMAT:    pending_signed    <= write_data[0];
         ADDR_EPSILON:   pending_epsilon   <= write_data[15:0];
         ADDR_MAG_SHIFT: pending_mag_shift <= write_data[3:0];
-        ADDR_LOGW_HL:   pending_logw_hl   <= write_data[15:0];
-        ADDR_LOGW_LH:   pending_logw_lh   <= write_data[15:0];
-        ADDR_LOGW_HH:   pending_logw_hh   <= write_data[15:0];
         default:        ;
       endcase
+    end
+  end
+
+  // One weight per output subband, 0x08 to 0x17
+  for (genvar k = 0; k < 16; k++) begin : g_pending_logw
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        pending_logw[k] <= '0;
+      end else if (write_valid && write_addr == ADDR_LOGW + 8'(k)) begin
+        pending_logw[k] <= write_data[15:0];
+      end
     end
   end
 
@@ -128,18 +127,22 @@ module config_regs (
       cfg_signed    <= 1'b0;
       cfg_epsilon   <= DEFAULT_EPSILON;
       cfg_mag_shift <= DEFAULT_MAG_SHIFT;
-      cfg_logw_hl   <= '0;
-      cfg_logw_lh   <= '0;
-      cfg_logw_hh   <= '0;
     end else if (load) begin
       cfg_beats     <= clamped_beats;
       cfg_height    <= clamped_height;
       cfg_signed    <= pending_signed;
       cfg_epsilon   <= clamped_epsilon;
       cfg_mag_shift <= pending_mag_shift;
-      cfg_logw_hl   <= pending_logw_hl;
-      cfg_logw_lh   <= pending_logw_lh;
-      cfg_logw_hh   <= pending_logw_hh;
+    end
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : g_active_logw
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        cfg_logw[16*k +: 16] <= '0;
+      end else if (load) begin
+        cfg_logw[16*k +: 16] <= pending_logw[k];
+      end
     end
   end
 

@@ -110,9 +110,7 @@ module dwtm #(
   logic          cfg_signed;
   logic [15:0]   cfg_epsilon;
   logic [3:0]    cfg_mag_shift;
-  logic [15:0]   cfg_logw_hl;
-  logic [15:0]   cfg_logw_lh;
-  logic [15:0]   cfg_logw_hh;
+  logic [255:0]  cfg_logw;
   logic [1023:0] cfg_pwl;
 
   ingress u_ingress (
@@ -152,9 +150,7 @@ module dwtm #(
     .cfg_signed    (cfg_signed),
     .cfg_epsilon   (cfg_epsilon),
     .cfg_mag_shift (cfg_mag_shift),
-    .cfg_logw_hl   (cfg_logw_hl),
-    .cfg_logw_lh   (cfg_logw_lh),
-    .cfg_logw_hh   (cfg_logw_hh),
+    .cfg_logw      (cfg_logw),
     .cfg_pwl       (cfg_pwl)
   );
 
@@ -300,6 +296,7 @@ module dwtm #(
   logic [31:0] lx_beat_data;
   logic [15:0] lx_beat_user;
   logic        lx_beat_last;
+  logic        lx_beat_push;
 
   lx_sched u_lx_sched (
     .clk              (clk),
@@ -435,7 +432,8 @@ module dwtm #(
     .lx_tvalid  (lx_tvalid),
     .lx_tready  (lx_tready),
     .lx_space   (lx_space),
-    .lx_empty   (lx_empty)
+    .lx_empty   (lx_empty),
+    .beat_push  (lx_beat_push)
   );
 
   // ===========================================================================
@@ -443,12 +441,15 @@ module dwtm #(
   // ===========================================================================
 
   logic        mask_valid;
+  logic [2:0]  mask_level;
   logic [1:0]  mask_band;
-  logic [6:0]  mask_cb_row;
+  logic [5:0]  mask_cb_row;
   logic [4:0]  mask_cb_col;
   logic [15:0] mask_scale;
   logic        mask_last;
 
+  // The levels 2 to 5 beats are taken where they enter u_egress_lx, with the
+  // egress's own push strobe, so that each beat counts exactly once.
   mask u_mask (
     .clk           (clk),
     .rst           (rst),
@@ -460,9 +461,7 @@ module dwtm #(
     .cfg_height    (cfg_height),
     .cfg_epsilon   (cfg_epsilon),
     .cfg_mag_shift (cfg_mag_shift),
-    .cfg_logw_hl   (cfg_logw_hl),
-    .cfg_logw_lh   (cfg_logw_lh),
-    .cfg_logw_hh   (cfg_logw_hh),
+    .cfg_logw      (cfg_logw),
     .cfg_pwl       (cfg_pwl),
     .d1_valid      (d1_valid),
     .d1_band       (d1_band),
@@ -470,7 +469,12 @@ module dwtm #(
     .d1_row        (d1_row),
     .d1_beat       (d1_beat),
     .d1_row_last   (d1_row_last),
+    .lx_push       (lx_beat_push),
+    .lx_data       (lx_beat_data),
+    .lx_user       (lx_beat_user),
+    .lx_last       (lx_beat_last),
     .mask_valid    (mask_valid),
+    .mask_level    (mask_level),
     .mask_band     (mask_band),
     .mask_cb_row   (mask_cb_row),
     .mask_cb_col   (mask_cb_col),
@@ -485,6 +489,7 @@ module dwtm #(
     .port_clear  (port_clear),
     .run_next    (run_next),
     .mask_valid  (mask_valid),
+    .mask_level  (mask_level),
     .mask_band   (mask_band),
     .mask_cb_row (mask_cb_row),
     .mask_cb_col (mask_cb_col),

@@ -8,8 +8,9 @@ module egress_cbs (
   input  logic        port_clear,
   input  logic        run_next,
   input  logic        mask_valid,
+  input  logic [2:0]  mask_level,
   input  logic [1:0]  mask_band,
-  input  logic [6:0]  mask_cb_row,
+  input  logic [5:0]  mask_cb_row,
   input  logic [4:0]  mask_cb_col,
   input  logic [15:0] mask_scale,
   input  logic        mask_last,
@@ -34,7 +35,7 @@ module egress_cbs (
   // The masking unit holds its scale while run is low, so only a cycle with
   // run high may push it.
   assign push = mask_valid && run;
-  assign push_data = {mask_last, 2'b00, mask_band, mask_cb_row, mask_cb_col, mask_scale};
+  assign push_data = {mask_last, mask_level, mask_band, mask_cb_row, mask_cb_col, mask_scale};
 
   stream_fifo #(
     .WIDTH  (33),

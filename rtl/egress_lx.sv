@@ -17,7 +17,8 @@ module egress_lx (
   output logic        lx_tvalid,
   input  logic        lx_tready,
   output logic        lx_space,
-  output logic        lx_empty
+  output logic        lx_empty,
+  output logic        beat_push
 );
 
   logic        run;
@@ -33,6 +34,7 @@ module egress_lx (
   // The row pipes hold their beat while run is low, so only a cycle with
   // run high may push it.
   assign push = beat_valid && run;
+  assign beat_push = push;
   assign push_data = {beat_last, beat_user, beat_data};
 
   stream_fifo #(

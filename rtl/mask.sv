@@ -1,5 +1,5 @@
 // ===========================================================================
-// mask.sv : level-1 masking, contrast sums to codeblock scales
+// mask.sv : masking of every output subband, codeblock scales
 // ===========================================================================
 
 module mask (
@@ -13,9 +13,7 @@ module mask (
   input  logic [11:0]   cfg_height,
   input  logic [15:0]   cfg_epsilon,
   input  logic [3:0]    cfg_mag_shift,
-  input  logic [15:0]   cfg_logw_hl,
-  input  logic [15:0]   cfg_logw_lh,
-  input  logic [15:0]   cfg_logw_hh,
+  input  logic [255:0]  cfg_logw,
   input  logic [1023:0] cfg_pwl,
   input  logic          d1_valid,
   input  logic [1:0]    d1_band,
@@ -23,50 +21,111 @@ module mask (
   input  logic [10:0]   d1_row,
   input  logic [7:0]    d1_beat,
   input  logic          d1_row_last,
+  input  logic          lx_push,
+  input  logic [31:0]   lx_data,
+  input  logic [15:0]   lx_user,
+  input  logic          lx_last,
   output logic          mask_valid,
+  output logic [2:0]    mask_level,
   output logic [1:0]    mask_band,
-  output logic [6:0]    mask_cb_row,
+  output logic [5:0]    mask_cb_row,
   output logic [4:0]    mask_cb_col,
   output logic [15:0]   mask_scale,
   output logic          mask_last,
   output logic          mask_done
 );
 
+  localparam int OP_DEPTH    = 8;
+  localparam int EVENT_DEPTH = 8;
+
   typedef struct packed {
     logic        drain;
-    logic [1:0]  band;
-    logic [7:0]  beat;
-    logic        first;
-    logic        beat_zero;
+    logic [3:0]  index;
+    logic [11:0] row;
+    logic [6:0]  word;
     logic        last;
-    logic        trim;
+    logic [63:0] data;
+  } op_t;
+
+  typedef struct packed {
+    logic        drain;
+    logic [3:0]  index;
+    logic [1:0]  pair;
+    logic [6:0]  word;
+    logic        first;
+    logic        word_zero;
+    logic        last;
+    logic [3:0]  lanes;
     logic        emit;
     logic        parity;
     logic        top;
     logic        bottom;
     logic        single;
     logic [10:0] row_out;
-  } beat_t;
+  } stage_t;
 
   typedef struct packed {
-    logic [1:0]  band;
+    logic [3:0]  index;
     logic [4:0]  column;
     logic [5:0]  cb_row;
     logic        first_row;
     logic        last_row;
-    logic [5:0]  height;
-    logic        last_column;
+    logic [10:0] count;
     logic        band_end;
-    logic [24:0] sum;
+    logic [16:0] sum;
   } event_t;
 
   typedef struct packed {
-    logic [1:0]  band;
+    logic [3:0]  index;
     logic [4:0]  column;
     logic [5:0]  cb_row;
-    logic        last_row;
     logic        band_end;
   } tag_t;
+
+  // Row SRAM pair of a subband: HL rows in 0 and 1, LH in 2 and 3, HH in 4
+  // and 5. LL5 shares the HL pair, in the words above HL5.
+  function automatic logic [1:0] pair_of(input logic [3:0] index);
+    if (index == 4'd15) begin
+      return 2'd0;
+    end
+    return 2'(index % 3);
+  endfunction
+
+  // First word of a subband's rows in its two row SRAMs. Every base is a
+  // multiple of the subband's largest row length, so base | word = base + word.
+  function automatic logic [7:0] row_base(input logic [3:0] index);
+    case (index)
+      4'd0, 4'd1, 4'd2    : return 8'd0;
+      4'd3, 4'd4, 4'd5    : return 8'd128;
+      4'd6, 4'd7, 4'd8    : return 8'd192;
+      4'd9, 4'd10, 4'd11  : return 8'd224;
+      4'd12, 4'd13, 4'd14 : return 8'd240;
+      default             : return 8'd248;
+    endcase
+  endfunction
+
+  // First accumulator word of a subband, one word per codeblock column. Each
+  // base is a multiple of the subband's largest column count, as above.
+  function automatic logic [7:0] cb_base(input logic [3:0] index);
+    case (index)
+      4'd0    : return 8'd0;
+      4'd1    : return 8'd32;
+      4'd2    : return 8'd64;
+      4'd3    : return 8'd96;
+      4'd4    : return 8'd112;
+      4'd5    : return 8'd128;
+      4'd6    : return 8'd144;
+      4'd7    : return 8'd152;
+      4'd8    : return 8'd160;
+      4'd9    : return 8'd168;
+      4'd10   : return 8'd172;
+      4'd11   : return 8'd176;
+      4'd12   : return 8'd180;
+      4'd13   : return 8'd182;
+      4'd14   : return 8'd184;
+      default : return 8'd186;
+    endcase
+  endfunction
 
   // =========================================================================
   // Clock gate and reset
@@ -113,128 +172,54 @@ module mask (
   // Tile geometry
   // =========================================================================
 
-  // Settles within six gated cycles of tile_start, long before the first
+  // Settles within eight gated cycles of tile_start, long before the first
   // level-1 beat.
-  logic [9:0]  beats;
-  logic [11:0] height;
-  logic [7:0]  last_beat;
-  logic        beats_odd;
+  logic [11:0] rows       [16];
+  logic [11:0] last_row   [16];
+  logic [6:0]  last_word  [16];
+  logic [3:0]  last_lanes [16];
+  logic [5:0]  last_width [16];
+  logic        odd_width  [16];
+  logic [15:0] bands_empty;
   logic [3:0]  mag_shift;
-  logic [11:0] rows_hl;
-  logic [11:0] rows_lh;
-  logic [11:0] last_row_hl;
-  logic [11:0] last_row_lh;
-  logic [2:0]  bands_empty;
-  logic [4:0]  half_width;
   logic [15:0] epsilon;
-  logic [17:0] eps_low;
-  logic [17:0] eps_mid;
-  logic [15:0] eps_high;
-  logic [19:0] eps_low_mid;
-  logic [15:0] eps_high_q;
-  logic [21:0] eps_full;
-  logic [21:0] eps_last;
+
+  mask_geometry u_geometry (
+    .clk        (gclk),
+    .cfg_beats  (cfg_beats),
+    .cfg_height (cfg_height),
+    .rows       (rows),
+    .last_row   (last_row),
+    .last_word  (last_word),
+    .last_lanes (last_lanes),
+    .last_width (last_width),
+    .odd_width  (odd_width),
+    .empty      (bands_empty)
+  );
 
   always_ff @(posedge gclk) begin
-    beats       <= cfg_beats;
-    height      <= cfg_height;
-    last_beat   <= 8'((beats - 10'd1) >> 1);
-    beats_odd   <= beats[0];
-    mag_shift   <= cfg_mag_shift;
-    rows_hl     <= 12'((13'(height) + 13'd1) >> 1);
-    rows_lh     <= {1'b0, height[11:1]};
-    last_row_hl <= rows_hl - 12'd1;
-    last_row_lh <= rows_lh - 12'd1;
-    bands_empty <= {{2{rows_lh == '0}}, 1'b0};
-    half_width  <= {1'b0, 4'(beats[3:0] - 4'd1)} + 5'd1;
-    epsilon     <= (cfg_epsilon == '0) ? 16'd1 : cfg_epsilon;
-  end
-
-  // EPS * 32 and EPS * width of the last codeblock column (2 * half_width)
-  always_ff @(posedge gclk) begin
-    eps_low     <= 18'(epsilon) * 18'(half_width[1:0]);
-    eps_mid     <= 18'(epsilon) * 18'(half_width[3:2]);
-    eps_high    <= half_width[4] ? epsilon : 16'd0;
-    eps_low_mid <= 20'(eps_low) + {eps_mid, 2'b00};
-    eps_high_q  <= eps_high;
-    eps_last    <= {1'b0, 20'(eps_low_mid) + {eps_high_q, 4'b0}, 1'b0};
-    eps_full    <= {1'b0, epsilon, 5'b0};
+    mag_shift <= cfg_mag_shift;
+    epsilon   <= (cfg_epsilon == '0) ? 16'd1 : cfg_epsilon;
   end
 
   // =========================================================================
-  // Drain passes
+  // Level-1 contrast and packing
   // =========================================================================
 
-  // After the last row of a band, one pass reads the two stored rows to form
-  // the bottom row's sums. Its beats take the cycles without a level-1 beat.
-  logic [2:0]  drain_pending;
-  logic [2:0]  drain_pending_next;
-  logic        drain_active;
-  logic [1:0]  drain_band;
-  logic [7:0]  drain_beat;
-  logic [11:0] drain_rows;
-  logic        drain_start;
-  logic [1:0]  drain_pick;
-  logic        drain_inject;
-  logic        drain_trigger;
+  typedef struct packed {
+    logic [1:0]  index;
+    logic [11:0] row;
+    logic [6:0]  word;
+    logic        half;
+    logic        last;
+    logic        trim;
+  } l1_tag_t;
 
   logic        s1_valid;
-  logic [1:0]  s1_band;
-  logic [10:0] s1_row;
-  logic [7:0]  s1_beat;
-  logic        s1_last;
   logic [63:0] s1_data;
-  logic [11:0] s1_last_row;
-
-  assign s1_last_row = (s1_band == 2'd1) ? last_row_hl : last_row_lh;
-  assign drain_trigger = s1_valid && s1_last && ({1'b0, s1_row} == s1_last_row);
-  assign drain_start = !drain_active && (drain_pending != '0);
-  assign drain_inject = drain_active && !s1_valid;
-  assign drain_rows = (drain_band == 2'd1) ? rows_hl : rows_lh;
-
-  always_comb begin
-    if (drain_pending[0]) begin
-      drain_pick = 2'd1;
-    end else if (drain_pending[1]) begin
-      drain_pick = 2'd2;
-    end else begin
-      drain_pick = 2'd3;
-    end
-    drain_pending_next = drain_pending;
-    if (drain_trigger) begin
-      drain_pending_next[s1_band - 2'd1] = 1'b1;
-    end
-    if (drain_start) begin
-      drain_pending_next[drain_pick - 2'd1] = 1'b0;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst_local || start_seen) begin
-      drain_pending <= '0;
-      drain_active  <= 1'b0;
-    end else begin
-      drain_pending <= drain_pending_next;
-      if (drain_start) begin
-        drain_active <= 1'b1;
-      end else if (drain_inject && (drain_beat == last_beat)) begin
-        drain_active <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (drain_start) begin
-      drain_band <= drain_pick;
-      drain_beat <= '0;
-    end else if (drain_inject) begin
-      drain_beat <= drain_beat + 8'd1;
-    end
-  end
-
-  // =========================================================================
-  // Input stage
-  // =========================================================================
+  logic        l1_valid [2:7];
+  l1_tag_t     l1_tag   [1:7];
+  logic [15:0] contrast [4];
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
@@ -245,77 +230,14 @@ module mask (
   end
 
   always_ff @(posedge gclk) begin
-    s1_band <= d1_band;
-    s1_row  <= d1_row;
-    s1_beat <= d1_beat;
-    s1_last <= d1_row_last;
-    s1_data <= d1_data;
+    l1_tag[1].index <= d1_band - 2'd1;
+    l1_tag[1].row   <= {1'b0, d1_row};
+    l1_tag[1].word  <= d1_beat[7:1];
+    l1_tag[1].half  <= d1_beat[0];
+    l1_tag[1].last  <= d1_row_last;
+    l1_tag[1].trim  <= d1_row_last && cfg_beats[0];
+    s1_data         <= d1_data;
   end
-
-  // A drain beat takes a cycle without a level-1 beat in the input stage. It
-  // carries the band's row count as its row, so that row - 1 is the output
-  // row and the SRAM parity works as for a level-1 row.
-  logic        pick_drain;
-  logic [1:0]  pick_band;
-  logic [11:0] pick_row;
-  logic [7:0]  pick_beat;
-  logic        pick_last;
-
-  always_comb begin
-    pick_drain = !s1_valid;
-    pick_band  = s1_valid ? s1_band : drain_band;
-    pick_row   = s1_valid ? {1'b0, s1_row} : drain_rows;
-    pick_beat  = s1_valid ? s1_beat : drain_beat;
-    pick_last  = s1_valid ? s1_last : (drain_beat == last_beat);
-  end
-
-  // =========================================================================
-  // Beat pipeline control
-  // =========================================================================
-
-  logic [16:2] stage_valid;
-  beat_t       stage [2:16];
-  beat_t       s2_next;
-
-  always_comb begin
-    s2_next.drain     = pick_drain;
-    s2_next.band      = pick_band;
-    s2_next.beat      = pick_beat;
-    s2_next.first     = (pick_beat[2:0] == 3'd0);
-    s2_next.beat_zero = (pick_beat == '0);
-    s2_next.last      = pick_last;
-    s2_next.trim      = pick_last && beats_odd;
-    s2_next.emit      = pick_drain || (pick_row != '0);
-    s2_next.parity    = pick_row[0];
-    s2_next.top       = !pick_drain && (pick_row == 12'd1);
-    s2_next.bottom    = pick_drain && (pick_row != 12'd1);
-    s2_next.single    = pick_drain && (pick_row == 12'd1);
-    s2_next.row_out   = 11'(pick_row - 12'd1);
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[15:2], s1_valid || drain_inject};
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    stage[2] <= s2_next;
-    for (int i = 3; i <= 16; i++) begin
-      stage[i] <= stage[i - 1];
-    end
-  end
-
-  // =========================================================================
-  // Contrast map
-  // =========================================================================
-
-  logic [15:0] contrast [4];
-  logic [63:0] current;
-  logic [63:0] current_s8;
-  logic [63:0] current_s9;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     mask_contrast u_contrast (
@@ -327,40 +249,299 @@ module mask (
     );
   end
 
-  // Lanes past the row end hold zero, also in the stored rows
-  assign current = {stage[7].trim ? 16'd0 : contrast[3],
-                    stage[7].trim ? 16'd0 : contrast[2],
-                    contrast[1],
-                    contrast[0]};
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      for (int i = 2; i <= 7; i++) begin
+        l1_valid[i] <= 1'b0;
+      end
+    end else begin
+      l1_valid[2] <= s1_valid;
+      for (int i = 3; i <= 7; i++) begin
+        l1_valid[i] <= l1_valid[i - 1];
+      end
+    end
+  end
 
   always_ff @(posedge gclk) begin
-    current_s8 <= current;
-    current_s9 <= current_s8;
+    for (int i = 2; i <= 7; i++) begin
+      l1_tag[i] <= l1_tag[i - 1];
+    end
+  end
+
+  // Two beats make a word. Lanes past the row end hold zero, also in the
+  // stored rows.
+  logic [31:0] quad;
+  logic [31:0] l1_held [3];
+  logic        l1_emit;
+  logic        l1_op_valid;
+  op_t         l1_op;
+  logic        l1_op_final;
+
+  assign quad = {l1_tag[7].trim ? 16'd0 : {contrast[3][15:8], contrast[2][15:8]},
+                 contrast[1][15:8], contrast[0][15:8]};
+  assign l1_emit = l1_valid[7] && (l1_tag[7].half || l1_tag[7].last);
+
+  always_ff @(posedge gclk) begin
+    if (l1_valid[7] && !l1_emit) begin
+      l1_held[l1_tag[7].index] <= quad;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      l1_op_valid <= 1'b0;
+    end else begin
+      l1_op_valid <= l1_emit;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    l1_op.drain <= 1'b0;
+    l1_op.index <= {2'b00, l1_tag[7].index};
+    l1_op.row   <= l1_tag[7].row;
+    l1_op.word  <= l1_tag[7].word;
+    l1_op.last  <= l1_tag[7].last;
+    l1_op.data  <= l1_tag[7].half ? {quad, l1_held[l1_tag[7].index]} : {32'd0, quad};
+    l1_op_final <= l1_tag[7].last && (l1_tag[7].row == last_row[{2'b00, l1_tag[7].index}]);
+  end
+
+  // =========================================================================
+  // Levels 2 to 5 contrast and packing
+  // =========================================================================
+
+  logic        lx_op_valid;
+  logic [3:0]  lx_op_index;
+  logic [11:0] lx_op_row;
+  logic [6:0]  lx_op_word;
+  logic        lx_op_last;
+  logic [63:0] lx_op_data;
+  op_t         lx_op;
+  logic        lx_op_final;
+  logic        lx_busy;
+
+  mask_lx_pack u_lx_pack (
+    .clk        (gclk),
+    .rst        (rst_local),
+    .start      (start_seen),
+    .beat_push  (lx_push),
+    .beat_data  (lx_data),
+    .beat_user  (lx_user),
+    .beat_last  (lx_last),
+    .mag_shift  (mag_shift),
+    .pwl        (cfg_pwl),
+    .odd_width  (odd_width),
+    .last_row   (last_row),
+    .op_valid   (lx_op_valid),
+    .op_index   (lx_op_index),
+    .op_row     (lx_op_row),
+    .op_word    (lx_op_word),
+    .op_last    (lx_op_last),
+    .op_final   (lx_op_final),
+    .op_data    (lx_op_data),
+    .busy       (lx_busy)
+  );
+
+  assign lx_op = '{drain: 1'b0, index: lx_op_index, row: lx_op_row, word: lx_op_word,
+                   last: lx_op_last, data: lx_op_data};
+
+  // =========================================================================
+  // Word queue
+  // =========================================================================
+
+  op_t  head;
+  logic op_empty;
+  logic pop;
+
+  mask_queue #(
+    .WIDTH ($bits(op_t)),
+    .DEPTH (OP_DEPTH)
+  ) u_op_queue (
+    .clk         (gclk),
+    .rst         (rst_local),
+    .push_first  (l1_op_valid),
+    .first_data  (l1_op),
+    .push_second (lx_op_valid),
+    .second_data (lx_op),
+    .pop         (pop),
+    .head        (head),
+    .empty       (op_empty)
+  );
+
+  // =========================================================================
+  // Drain passes
+  // =========================================================================
+
+  // After the last row of a subband, one pass reads the two stored rows to
+  // form the bottom row's sums. Its words take the cycles in which the word
+  // queue is empty, so the subband's last word has issued before them.
+  logic [15:0] drain_pending;
+  logic [15:0] drain_pending_next;
+  logic        drain_active;
+  logic [3:0]  drain_index;
+  logic [6:0]  drain_word;
+  logic        drain_start;
+  logic [3:0]  drain_pick;
+  logic        drain_issue;
+  op_t         drain_op;
+
+  assign drain_start = !drain_active && (drain_pending != '0);
+
+  always_comb begin
+    drain_pick = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (drain_pending[i]) begin
+        drain_pick = 4'(i);
+      end
+    end
+    drain_pending_next = drain_pending;
+    if (l1_op_valid && l1_op_final) begin
+      drain_pending_next[l1_op.index] = 1'b1;
+    end
+    if (lx_op_valid && lx_op_final) begin
+      drain_pending_next[lx_op.index] = 1'b1;
+    end
+    if (drain_start) begin
+      drain_pending_next[drain_pick] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_local || start_seen) begin
+      drain_pending <= '0;
+      drain_active  <= 1'b0;
+    end else begin
+      drain_pending <= drain_pending_next;
+      if (drain_start) begin
+        drain_active <= 1'b1;
+      end else if (drain_issue && drain_op.last) begin
+        drain_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (drain_start) begin
+      drain_index <= drain_pick;
+      drain_word  <= '0;
+    end else if (drain_issue) begin
+      drain_word <= drain_word + 7'd1;
+    end
+  end
+
+  // A drain word carries the subband's row count as its row, so that row - 1
+  // is the output row and the SRAM parity works as for a stored row.
+  assign drain_op = '{drain: 1'b1, index: drain_index, row: rows[drain_index], word: drain_word,
+                      last: (drain_word == last_word[drain_index]), data: 64'd0};
+
+  // =========================================================================
+  // Issue
+  // =========================================================================
+
+  // Every word reads both row SRAMs of its pair at the edge after its issue
+  // cycle and writes its own row over the older one at the next edge. A word
+  // that would read the pair written at that edge waits one cycle.
+  op_t        candidate;
+  logic       candidate_valid;
+  logic [1:0] candidate_pair;
+  logic       hazard;
+  logic       issue;
+  logic       write_recent;
+  logic [1:0] write_pair;
+  stage_t     issued;
+
+  assign candidate       = op_empty ? drain_op : head;
+  assign candidate_valid = !op_empty || drain_active;
+  assign candidate_pair  = pair_of(candidate.index);
+  assign hazard          = write_recent && (write_pair == candidate_pair);
+  assign issue           = candidate_valid && !hazard;
+  assign pop             = issue && !op_empty;
+  assign drain_issue     = issue && op_empty;
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      write_recent <= 1'b0;
+    end else begin
+      write_recent <= issue && !candidate.drain;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    write_pair <= candidate_pair;
+  end
+
+  always_comb begin
+    issued.drain     = candidate.drain;
+    issued.index     = candidate.index;
+    issued.pair      = candidate_pair;
+    issued.word      = candidate.word;
+    issued.first     = (candidate.word[1:0] == 2'd0);
+    issued.word_zero = (candidate.word == '0);
+    issued.last      = candidate.last;
+    issued.lanes     = last_lanes[candidate.index];
+    issued.emit      = candidate.drain || (candidate.row != '0);
+    issued.parity    = candidate.row[0];
+    issued.top       = !candidate.drain && (candidate.row == 12'd1);
+    issued.bottom    = candidate.drain && (candidate.row != 12'd1);
+    issued.single    = candidate.drain && (candidate.row == 12'd1);
+    issued.row_out   = 11'(candidate.row - 12'd1);
+  end
+
+  // =========================================================================
+  // Stage pipeline
+  // =========================================================================
+
+  logic        stage_valid [1:10];
+  stage_t      stage       [1:10];
+  logic [63:0] current     [1:3];
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      for (int i = 1; i <= 10; i++) begin
+        stage_valid[i] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= issue;
+      for (int i = 2; i <= 10; i++) begin
+        stage_valid[i] <= stage_valid[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage[1]   <= issued;
+    current[1] <= candidate.data;
+    for (int i = 2; i <= 10; i++) begin
+      stage[i] <= stage[i - 1];
+    end
+    current[2] <= current[1];
+    current[3] <= current[2];
   end
 
   // =========================================================================
   // Contrast row SRAMs
   // =========================================================================
 
-  // Band b keeps rows of even index in u_mask_row{2b-2} and odd rows in
-  // u_mask_row{2b-1}. A beat reads both at its position, then writes the
-  // new row over the older one in the next cycle. The next beat of the band
-  // is two or more cycles later, so the ports never collide.
+  // Subband s keeps rows of even index in u_mask_row{2p} and odd rows in
+  // u_mask_row{2p+1}, p being its pair, at row_base(s) + word.
   logic [5:0]  row_read;
   logic [5:0]  row_write;
   logic [5:0]  row_ce;
   logic [5:0]  row_we;
+  logic [7:0]  read_addr;
+  logic [7:0]  write_addr;
   logic [7:0]  row_addr [6];
   logic [63:0] row_wdata;
   logic [63:0] row_rdata [6];
   logic [63:0] row_captured [6];
 
+  assign read_addr  = row_base(candidate.index) | 8'(candidate.word);
+  assign write_addr = row_base(stage[1].index) | 8'(stage[1].word);
+
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      row_read[i]  = stage_valid[6] && stage[6].emit
-                  && (2'(i >> 1) == stage[6].band - 2'd1);
-      row_write[i] = stage_valid[7] && !stage[7].drain
-                  && (3'(i) == {stage[7].band - 2'd1, stage[7].parity});
+      row_read[i]  = issue && (2'(i >> 1) == candidate_pair);
+      row_write[i] = stage_valid[1] && !stage[1].drain
+                  && (3'(i) == {stage[1].pair, stage[1].parity});
     end
   end
 
@@ -376,14 +557,15 @@ module mask (
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 6; i++) begin
-      row_addr[i] <= row_write[i] ? stage[7].beat : stage[6].beat;
+      row_addr[i] <= row_write[i] ? write_addr : read_addr;
     end
-    row_wdata <= current;
+    row_wdata <= current[1];
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_local) begin
-      assert ((row_read & row_write) == '0);
+      assert ((row_read & row_write) == '0)
+        else $error("mask: row SRAM read and write in one cycle");
     end
   end
 
@@ -452,10 +634,10 @@ module mask (
   // =========================================================================
 
   // Operands per case, older = row r-2, newer = row r-1, current = row r:
-  //   level-1 row r >= 2     older + newer + current
-  //   level-1 row 1          current + newer + current
-  //   drain, two rows or more older + newer + older
-  //   drain, one row         newer + newer + newer
+  //   row r >= 2                older + newer + current
+  //   row 1                     current + newer + current
+  //   drain, two rows or more   older + newer + older
+  //   drain, one row            newer + newer + newer
   logic [63:0] pair_even;
   logic [63:0] pair_odd;
   logic [63:0] older;
@@ -465,17 +647,15 @@ module mask (
   logic [63:0] term_a;
   logic [63:0] term_b;
   logic [63:0] term_c;
-  logic [16:0] pair [4];
-  logic [63:0] term_c_s11;
-  logic [17:0] column [4];
+  logic [9:0]  column [8];
 
   always_comb begin
-    case (stage[9].band)
-      2'd1 : begin
+    case (stage[3].pair)
+      2'd0 : begin
         pair_even = row_captured[0];
         pair_odd  = row_captured[1];
       end
-      2'd2 : begin
+      2'd1 : begin
         pair_even = row_captured[2];
         pair_odd  = row_captured[3];
       end
@@ -484,21 +664,21 @@ module mask (
         pair_odd  = row_captured[5];
       end
     endcase
-    older     = stage[9].parity ? pair_odd : pair_even;
-    newer     = stage[9].parity ? pair_even : pair_odd;
-    if (stage[9].single) begin
+    older = stage[3].parity ? pair_odd : pair_even;
+    newer = stage[3].parity ? pair_even : pair_odd;
+    if (stage[3].single) begin
       operand_a = newer;
-    end else if (stage[9].top) begin
-      operand_a = current_s9;
+    end else if (stage[3].top) begin
+      operand_a = current[3];
     end else begin
       operand_a = older;
     end
-    if (stage[9].single) begin
+    if (stage[3].single) begin
       operand_c = newer;
-    end else if (stage[9].bottom) begin
+    end else if (stage[3].bottom) begin
       operand_c = older;
     end else begin
-      operand_c = current_s9;
+      operand_c = current[3];
     end
   end
 
@@ -509,15 +689,9 @@ module mask (
   end
 
   always_ff @(posedge gclk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      pair[lane] <= 17'(term_a[16 * lane +: 16]) + 17'(term_b[16 * lane +: 16]);
-    end
-    term_c_s11 <= term_c;
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      column[lane] <= 18'(pair[lane]) + 18'(term_c_s11[16 * lane +: 16]);
+    for (int lane = 0; lane < 8; lane++) begin
+      column[lane] <= 10'(term_a[8 * lane +: 8]) + 10'(term_b[8 * lane +: 8])
+                    + 10'(term_c[8 * lane +: 8]);
     end
   end
 
@@ -528,120 +702,119 @@ module mask (
   // The sum of S over columns c0..c1 of one row is
   //   3 * (column sums c0..c1) + col[c0-1] - col[c0] + col[c1+1] - col[c1]
   // with col[-1] = col[1] and col[N] = col[N-2]. A segment closes when the
-  // first beat of the next one brings col[c1+1], or at the row end.
-  logic [17:0]        previous_column [3];
-  logic [17:0]        previous;
-  logic               first_beat;
-  logic signed [18:0] left_term;
-  logic signed [18:0] right_term;
-  logic signed [18:0] close_term;
-  logic [18:0]        pair_low;
-  logic [18:0]        pair_high;
-  logic signed [18:0] left_s13;
-  logic signed [18:0] right_s13;
-  logic signed [18:0] close_s13;
-  logic [19:0]        total_s14;
-  logic signed [19:0] edges_s14;
-  logic signed [18:0] close_s14;
-  logic [21:0]        triple_s15;
-  logic signed [19:0] edges_s15;
-  logic signed [18:0] close_s15;
-  logic [25:0]        segment_s16;
-  logic signed [18:0] close_s16;
+  // first word of the next one brings col[c1+1], or at the row end.
+  logic [9:0]         previous_column [16];
+  logic [9:0]         previous;
+  logic signed [11:0] left_term;
+  logic signed [11:0] right_term;
+  logic signed [11:0] close_term;
+  logic signed [11:0] edge_difference [8];
+  logic [10:0]        pair_sum [4];
+  logic signed [11:0] left_s6;
+  logic signed [11:0] right_s6;
+  logic signed [11:0] close_s6;
+  logic [11:0]        quad_low_s7;
+  logic [11:0]        quad_high_s7;
+  logic signed [12:0] edges_s7;
+  logic signed [11:0] close_s7;
+  logic [12:0]        total_s8;
+  logic signed [12:0] edges_s8;
+  logic signed [11:0] close_s8;
+  logic [14:0]        triple_s9;
+  logic signed [12:0] edges_s9;
+  logic signed [11:0] close_s9;
+  logic [16:0]        segment_s10;
+  logic signed [11:0] close_s10;
 
+  assign previous = previous_column[stage[5].index];
+
+  // edge_difference[k] = col[k-1] - col[k], the right edge term of a row
+  // that ends in lane k
   always_comb begin
-    case (stage[12].band)
-      2'd1    : previous = previous_column[0];
-      2'd2    : previous = previous_column[1];
-      default : previous = previous_column[2];
-    endcase
+    edge_difference[0] = stage[5].word_zero ? 12'sd0 : 12'(previous) - 12'(column[0]);
+    for (int k = 1; k < 8; k++) begin
+      edge_difference[k] = 12'(column[k - 1]) - 12'(column[k]);
+    end
   end
-  assign first_beat = stage[12].first;
 
   always_comb begin
     left_term = '0;
-    if (stage[12].beat_zero) begin
-      left_term = 19'(column[1]) - 19'(column[0]);
-    end else if (first_beat) begin
-      left_term = 19'(previous) - 19'(column[0]);
+    if (stage[5].word_zero) begin
+      left_term = (stage[5].last && (stage[5].lanes == 4'd1)) ? 12'sd0
+                : 12'(column[1]) - 12'(column[0]);
+    end else if (stage[5].first) begin
+      left_term = 12'(previous) - 12'(column[0]);
     end
     right_term = '0;
-    if (stage[12].last && stage[12].trim) begin
-      right_term = 19'(column[0]) - 19'(column[1]);
-    end else if (stage[12].last) begin
-      right_term = 19'(column[2]) - 19'(column[3]);
+    if (stage[5].last) begin
+      right_term = edge_difference[3'(stage[5].lanes - 4'd1)];
     end
-    close_term = 19'(column[0]) - 19'(previous);
+    close_term = 12'(column[0]) - 12'(previous);
   end
 
   always_ff @(posedge gclk) begin
-    pair_low  <= 19'(column[0]) + 19'(column[1]);
-    pair_high <= 19'(column[2]) + 19'(column[3]);
-    left_s13  <= left_term;
-    right_s13 <= right_term;
-    close_s13 <= close_term;
-    if (stage_valid[12] && stage[12].emit) begin
-      previous_column[stage[12].band - 2'd1] <= column[3];
+    for (int k = 0; k < 4; k++) begin
+      pair_sum[k] <= 11'(column[2 * k]) + 11'(column[2 * k + 1]);
+    end
+    left_s6  <= left_term;
+    right_s6 <= right_term;
+    close_s6 <= close_term;
+    if (stage_valid[5] && stage[5].emit) begin
+      previous_column[stage[5].index] <= column[7];
     end
   end
 
   // Three times the column total plus the edge terms, one adder a stage
   always_ff @(posedge gclk) begin
-    total_s14  <= 20'(pair_low) + 20'(pair_high);
-    edges_s14  <= 20'(left_s13) + 20'(right_s13);
-    close_s14  <= close_s13;
-    triple_s15 <= {1'b0, total_s14, 1'b0} + 22'(total_s14);
-    edges_s15  <= edges_s14;
-    close_s15  <= close_s14;
-    segment_s16 <= 26'(triple_s15) + 26'(edges_s15);
-    close_s16   <= close_s15;
+    quad_low_s7  <= 12'(pair_sum[0]) + 12'(pair_sum[1]);
+    quad_high_s7 <= 12'(pair_sum[2]) + 12'(pair_sum[3]);
+    edges_s7     <= 13'(left_s6) + 13'(right_s6);
+    close_s7     <= close_s6;
+    total_s8     <= 13'(quad_low_s7) + 13'(quad_high_s7);
+    edges_s8     <= edges_s7;
+    close_s8     <= close_s7;
+    triple_s9    <= {1'b0, total_s8, 1'b0} + 15'(total_s8);
+    edges_s9     <= edges_s8;
+    close_s9     <= close_s8;
+    segment_s10  <= 17'(triple_s9) + 17'(edges_s9);
+    close_s10    <= close_s9;
   end
 
-  logic [25:0] segment_sum [3];
-  logic [25:0] segment_open;
-  logic [25:0] segment_base;
-  logic [25:0] segment_next;
-  logic        open_first;
+  logic [16:0] segment_sum [16];
+  logic [16:0] segment_open;
+  logic [16:0] segment_next;
+  logic [5:0]  block_height;
   event_t      close_event;
   event_t      end_event;
   logic        close_push;
   logic        end_push;
 
-  assign open_first = stage[16].first;
-  always_comb begin
-    case (stage[16].band)
-      2'd1    : segment_open = segment_sum[0];
-      2'd2    : segment_open = segment_sum[1];
-      default : segment_open = segment_sum[2];
-    endcase
-  end
+  assign segment_open = segment_sum[stage[10].index];
+  assign segment_next = (stage[10].first ? 17'd0 : segment_open) + segment_s10;
+  assign block_height = 6'(stage[10].row_out[4:0]) + 6'd1;
 
-  assign segment_base = open_first ? '0 : segment_open;
-  assign segment_next = segment_base + segment_s16;
-
-  assign close_push = stage_valid[16] && stage[16].emit && open_first && !stage[16].beat_zero;
-  assign end_push = stage_valid[16] && stage[16].emit && stage[16].last;
+  assign close_push = stage_valid[10] && stage[10].emit && stage[10].first && !stage[10].word_zero;
+  assign end_push   = stage_valid[10] && stage[10].emit && stage[10].last;
 
   always_comb begin
-    close_event.band        = stage[16].band;
-    close_event.column      = 5'(stage[16].beat[7:3] - 5'd1);
-    close_event.cb_row      = stage[16].row_out[10:5];
-    close_event.first_row   = (stage[16].row_out[4:0] == 5'd0);
-    close_event.last_row    = stage[16].drain || (stage[16].row_out[4:0] == 5'd31);
-    close_event.height      = 6'(stage[16].row_out[4:0]) + 6'd1;
-    close_event.last_column = 1'b0;
-    close_event.band_end       = 1'b0;
-    close_event.sum         = 25'(segment_open + 26'(close_s16));
-    end_event               = close_event;
-    end_event.column        = stage[16].beat[7:3];
-    end_event.last_column   = 1'b1;
-    end_event.band_end         = stage[16].drain;
-    end_event.sum           = 25'(segment_next);
+    close_event.index     = stage[10].index;
+    close_event.column    = 5'(stage[10].word[6:2] - 5'd1);
+    close_event.cb_row    = stage[10].row_out[10:5];
+    close_event.first_row = (stage[10].row_out[4:0] == 5'd0);
+    close_event.last_row  = stage[10].drain || (stage[10].row_out[4:0] == 5'd31);
+    close_event.count     = {block_height, 5'd0};
+    close_event.band_end  = 1'b0;
+    close_event.sum       = 17'(segment_open + 17'(close_s10));
+    end_event             = close_event;
+    end_event.column      = stage[10].word[6:2];
+    end_event.count       = 11'(last_width[stage[10].index]) * 11'(block_height);
+    end_event.band_end    = stage[10].drain;
+    end_event.sum         = segment_next;
   end
 
   always_ff @(posedge gclk) begin
-    if (stage_valid[16] && stage[16].emit) begin
-      segment_sum[stage[16].band - 2'd1] <= segment_next;
+    if (stage_valid[10] && stage[10].emit) begin
+      segment_sum[stage[10].index] <= segment_next;
     end
   end
 
@@ -649,21 +822,21 @@ module mask (
   // Codeblock events
   // =========================================================================
 
-  event_t     head;
-  logic       queue_empty;
+  event_t     event_head;
+  logic       event_empty;
   event_t     close_event_q;
   event_t     end_event_q;
   logic       close_push_q;
   logic       end_push_q;
   logic       slot;
-  logic       pop;
+  logic       event_pop;
   logic       head_reads;
-  logic [6:0] head_addr;
-  logic       hazard;
+  logic [7:0] head_addr;
+  logic       cb_hazard;
   logic       recent_write;
-  logic [6:0] recent_addr;
+  logic [7:0] recent_addr;
 
-  // Registered ahead of the queue, whose eight entries load from these
+  // Registered ahead of the queue, whose entries load from these
   always_ff @(posedge gclk) begin
     if (rst_local) begin
       close_push_q <= 1'b0;
@@ -681,17 +854,17 @@ module mask (
 
   mask_queue #(
     .WIDTH ($bits(event_t)),
-    .DEPTH (8)
-  ) u_queue (
+    .DEPTH (EVENT_DEPTH)
+  ) u_event_queue (
     .clk         (gclk),
     .rst         (rst_local),
     .push_first  (close_push_q),
     .first_data  (close_event_q),
     .push_second (end_push_q),
     .second_data (end_event_q),
-    .pop         (pop),
-    .head        (head),
-    .empty       (queue_empty)
+    .pop         (event_pop),
+    .head        (event_head),
+    .empty       (event_empty)
   );
 
   // =========================================================================
@@ -702,10 +875,10 @@ module mask (
   // edge after its slot and its write three edges later, so reads fall on
   // odd edges and writes on even ones. An event that reads the word written
   // by the event of the previous slot waits one slot.
-  assign head_reads = !head.first_row;
-  assign head_addr = {head.band - 2'd1, head.column};
-  assign hazard = recent_write && head_reads && (recent_addr == head_addr);
-  assign pop = slot && !queue_empty && !hazard;
+  assign head_reads = !event_head.first_row;
+  assign head_addr  = cb_base(event_head.index) | 8'(event_head.column);
+  assign cb_hazard  = recent_write && head_reads && (recent_addr == head_addr);
+  assign event_pop  = slot && !event_empty && !cb_hazard;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
@@ -714,7 +887,7 @@ module mask (
     end else begin
       slot <= !slot;
       if (slot) begin
-        recent_write <= pop && !head.last_row;
+        recent_write <= event_pop && !event_head.last_row;
       end
     end
   end
@@ -725,17 +898,15 @@ module mask (
     end
   end
 
-  logic [3:1]  event_valid;
+  logic        event_valid [1:3];
   event_t      event_stage [1:3];
-  logic [21:0] eps_width;
-  logic [23:0] eps_part_low;
-  logic [23:0] eps_part_mid;
-  logic [23:0] eps_part_high;
-  logic [25:0] eps_low_mid_s3;
-  logic [23:0] eps_high_s3;
+  logic [7:0]  event_addr  [1:3];
+  logic [18:0] eps_part [4];
+  logic [21:0] eps_low_s3;
+  logic [21:0] eps_high_s3;
   logic [31:0] cb_rdata;
   logic [31:0] cb_captured;
-  logic [29:0] block_sum;
+  logic [21:0] block_sum;
   logic        write_back;
   logic        cb_ce;
   logic        cb_we;
@@ -744,32 +915,38 @@ module mask (
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      event_valid <= '0;
+      for (int i = 1; i <= 3; i++) begin
+        event_valid[i] <= 1'b0;
+      end
     end else begin
-      event_valid <= {event_valid[2:1], pop};
+      event_valid[1] <= event_pop;
+      event_valid[2] <= event_valid[1];
+      event_valid[3] <= event_valid[2];
     end
   end
 
   always_ff @(posedge gclk) begin
-    event_stage[1] <= head;
-    event_stage[2] <= event_stage[1];
-    event_stage[3] <= event_stage[2];
+    event_stage[1] <= event_head;
+    event_addr[1]  <= head_addr;
+    for (int i = 2; i <= 3; i++) begin
+      event_stage[i] <= event_stage[i - 1];
+      event_addr[i]  <= event_addr[i - 1];
+    end
   end
 
-  // EPS * n = EPS * width * height, height in three pairs of bits
-  assign eps_width = event_stage[1].last_column ? eps_last : eps_full;
-
+  // EPS * n, n in four groups of bits
   always_ff @(posedge gclk) begin
-    eps_part_low   <= 24'(eps_width) * 24'(event_stage[1].height[1:0]);
-    eps_part_mid   <= 24'(eps_width) * 24'(event_stage[1].height[3:2]);
-    eps_part_high  <= 24'(eps_width) * 24'(event_stage[1].height[5:4]);
-    eps_low_mid_s3 <= 26'(eps_part_low) + {eps_part_mid, 2'b00};
-    eps_high_s3    <= eps_part_high;
+    eps_part[0] <= 19'(epsilon) * 19'(event_stage[1].count[2:0]);
+    eps_part[1] <= 19'(epsilon) * 19'(event_stage[1].count[5:3]);
+    eps_part[2] <= 19'(epsilon) * 19'(event_stage[1].count[8:6]);
+    eps_part[3] <= 19'(epsilon) * 19'(event_stage[1].count[10:9]);
+    eps_low_s3  <= 22'(eps_part[0]) + {eps_part[1], 3'b000};
+    eps_high_s3 <= 22'(eps_part[2]) + {eps_part[3], 3'b000};
   end
 
   // The first row of a codeblock row loads the accumulator
-  assign block_sum = (event_stage[3].first_row ? 30'd0 : cb_captured[29:0])
-                   + 30'(event_stage[3].sum);
+  assign block_sum = (event_stage[3].first_row ? 22'd0 : cb_captured[21:0])
+                   + 22'(event_stage[3].sum);
   assign write_back = event_valid[3] && !event_stage[3].last_row;
 
   always_ff @(posedge gclk) begin
@@ -777,20 +954,20 @@ module mask (
       cb_ce <= 1'b0;
       cb_we <= 1'b0;
     end else begin
-      cb_ce <= (pop && head_reads) || write_back;
+      cb_ce <= (event_pop && head_reads) || write_back;
       cb_we <= write_back;
     end
   end
 
   always_ff @(posedge gclk) begin
-    cb_addr  <= write_back ? {1'b0, event_stage[3].band - 2'd1, event_stage[3].column}
-                           : {1'b0, head_addr};
+    cb_addr  <= write_back ? event_addr[3] : head_addr;
     cb_wdata <= 32'(block_sum);
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_local) begin
-      assert (!(pop && head_reads && write_back));
+      assert (!(event_pop && head_reads && write_back))
+        else $error("mask: accumulator read and write in one cycle");
     end
   end
 
@@ -811,13 +988,13 @@ module mask (
   // Scale
   // =========================================================================
 
-  logic [10:4] scale_valid;
+  logic        scale_valid [4:10];
   tag_t        tag [4:10];
-  logic [29:0] sum_s4;
+  logic [21:0] sum_s4;
   logic [27:0] eps_count_s4;
   logic [15:0] total_low_s5;
   logic        carry_s5;
-  logic [13:0] sum_high_s5;
+  logic [11:0] sum_high_s5;
   logic [11:0] eps_high_s5;
   logic [27:0] eps_count_s5;
   logic [31:0] total_s6;
@@ -829,34 +1006,38 @@ module mask (
   logic [15:0] log_total_s10;
   logic [17:0] difference;
   logic [15:0] scale;
-  logic [2:0]  bands_done;
-  logic [2:0]  band_bit;
+  logic [15:0] bands_done;
+  logic [15:0] band_bit;
   logic        tile_last;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      scale_valid <= '0;
+      for (int i = 4; i <= 10; i++) begin
+        scale_valid[i] <= 1'b0;
+      end
     end else begin
-      scale_valid <= {scale_valid[9:4], event_valid[3] && event_stage[3].last_row};
+      scale_valid[4] <= event_valid[3] && event_stage[3].last_row;
+      for (int i = 5; i <= 10; i++) begin
+        scale_valid[i] <= scale_valid[i - 1];
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    tag[4].band     <= event_stage[3].band;
+    tag[4].index    <= event_stage[3].index;
     tag[4].column   <= event_stage[3].column;
     tag[4].cb_row   <= event_stage[3].cb_row;
-    tag[4].last_row <= event_stage[3].last_row;
     tag[4].band_end <= event_stage[3].band_end;
     for (int i = 5; i <= 10; i++) begin
       tag[i] <= tag[i - 1];
     end
     sum_s4       <= block_sum;
-    eps_count_s4 <= 28'(eps_low_mid_s3) + {eps_high_s3, 4'b0};
+    eps_count_s4 <= 28'(eps_low_s3) + {eps_high_s3, 6'b0};
     {carry_s5, total_low_s5} <= 17'(sum_s4[15:0]) + 17'(eps_count_s4[15:0]);
-    sum_high_s5  <= sum_s4[29:16];
+    sum_high_s5  <= 12'(sum_s4[21:16]);
     eps_high_s5  <= eps_count_s4[27:16];
     eps_count_s5 <= eps_count_s4;
-    total_s6     <= {2'b00, 14'(sum_high_s5 + 14'(eps_high_s5) + 14'(carry_s5)), total_low_s5};
+    total_s6     <= {4'b0000, 12'(sum_high_s5 + eps_high_s5 + 12'(carry_s5)), total_low_s5};
     eps_count_s6 <= 32'(eps_count_s5);
   end
 
@@ -873,17 +1054,11 @@ module mask (
   );
 
   // LOGW + L(EPS * n) - L(SUM + EPS * n), saturated to Q4.11
-  always_comb begin
-    case (tag[9].band)
-      2'd1    : logw = cfg_logw_hl;
-      2'd2    : logw = cfg_logw_lh;
-      default : logw = cfg_logw_hh;
-    endcase
-  end
+  assign logw = cfg_logw[16 * tag[9].index +: 16];
 
   always_ff @(posedge gclk) begin
-    weighted_s10   <= 18'(signed'(logw)) + 18'(log_eps);
-    log_total_s10  <= log_total;
+    weighted_s10  <= 18'(signed'(logw)) + 18'(log_eps);
+    log_total_s10 <= log_total;
   end
 
   assign difference = weighted_s10 - 18'(log_total_s10);
@@ -902,10 +1077,10 @@ module mask (
   // Output and done
   // =========================================================================
 
-  // The last scale of the tile is the final scale of the band that finishes
-  // last, which is known once the other bands are done or empty.
-  assign band_bit = 3'b001 << (tag[10].band - 2'd1);
-  assign tile_last = tag[10].band_end && ((bands_done | bands_empty | band_bit) == 3'b111);
+  // The last scale of the tile is the final scale of the subband that
+  // finishes last, which is known once every other one is done or empty.
+  assign band_bit  = 16'd1 << tag[10].index;
+  assign tile_last = tag[10].band_end && ((bands_done | bands_empty | band_bit) == 16'hffff);
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
@@ -916,8 +1091,14 @@ module mask (
   end
 
   always_ff @(posedge gclk) begin
-    mask_band   <= tag[10].band;
-    mask_cb_row <= {1'b0, tag[10].cb_row};
+    if (tag[10].index == 4'd15) begin
+      mask_level <= 3'd5;
+      mask_band  <= 2'd0;
+    end else begin
+      mask_level <= 3'(tag[10].index / 3) + 3'd1;
+      mask_band  <= 2'(tag[10].index % 3) + 2'd1;
+    end
+    mask_cb_row <= tag[10].cb_row;
     mask_cb_col <= tag[10].column;
     mask_scale  <= scale;
     mask_last   <= tile_last;
@@ -950,15 +1131,21 @@ module mask (
     end
   end
 
-  assign busy = s1_valid
-             || (stage_valid != '0)
-             || close_push_q
-             || end_push_q
-             || !queue_empty
-             || (event_valid != '0)
-             || (scale_valid != '0)
-             || mask_valid
-             || drain_active
-             || (drain_pending != '0);
+  always_comb begin
+    busy = s1_valid || l1_op_valid || lx_busy || !op_empty || drain_active
+        || (drain_pending != '0) || close_push_q || end_push_q || !event_empty || mask_valid;
+    for (int i = 2; i <= 7; i++) begin
+      busy = busy || l1_valid[i];
+    end
+    for (int i = 1; i <= 10; i++) begin
+      busy = busy || stage_valid[i];
+    end
+    for (int i = 1; i <= 3; i++) begin
+      busy = busy || event_valid[i];
+    end
+    for (int i = 4; i <= 10; i++) begin
+      busy = busy || scale_valid[i];
+    end
+  end
 
 endmodule

@@ -1,0 +1,173 @@
+// ===========================================================================
+// mask_lx_pack.sv : levels 2 to 5 contrast, packed eight a word
+// ===========================================================================
+
+module mask_lx_pack (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          start,
+  input  logic          beat_push,
+  input  logic [31:0]   beat_data,
+  input  logic [15:0]   beat_user,
+  input  logic          beat_last,
+  input  logic [3:0]    mag_shift,
+  input  logic [1023:0] pwl,
+  input  logic          odd_width [16],
+  input  logic [11:0]   last_row  [16],
+  output logic          op_valid,
+  output logic [3:0]    op_index,
+  output logic [11:0]   op_row,
+  output logic [6:0]    op_word,
+  output logic          op_last,
+  output logic          op_final,
+  output logic [63:0]   op_data,
+  output logic          busy
+);
+
+  typedef struct packed {
+    logic [3:0]  index;
+    logic [11:0] row;
+    logic [5:0]  word;
+    logic [1:0]  position;
+    logic        last;
+  } tag_t;
+
+  // =========================================================================
+  // Input stage and row counters
+  // =========================================================================
+
+  // Subband index 3 (HL2) to 14 (HH5), 15 for LL5
+  logic [3:0]  in_index;
+  logic [11:0] row_count [3:15];
+  logic        valid [1:7];
+  tag_t        tag   [1:7];
+  logic [31:0] data_s1;
+
+  assign in_index = (beat_user[12:11] == 2'd0) ? 4'd15
+                  : 4'(3 * (int'(beat_user[15:13]) - 1) + int'(beat_user[12:11]) - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      for (int i = 3; i <= 15; i++) begin
+        row_count[i] <= '0;
+      end
+    end else if (beat_push && beat_last) begin
+      row_count[in_index] <= row_count[in_index] + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid[1] <= 1'b0;
+    end else begin
+      valid[1] <= beat_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag[1].index    <= in_index;
+    tag[1].row      <= row_count[in_index];
+    tag[1].word     <= beat_user[7:2];
+    tag[1].position <= beat_user[1:0];
+    tag[1].last     <= beat_last;
+    data_s1         <= beat_data;
+  end
+
+  // =========================================================================
+  // Contrast
+  // =========================================================================
+
+  logic [15:0] contrast [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    mask_contrast u_contrast (
+      .clk         (clk),
+      .coefficient (data_s1[16 * lane +: 16]),
+      .mag_shift   (mag_shift),
+      .pwl         (pwl),
+      .contrast    (contrast[lane])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 2; i <= 7; i++) begin
+        valid[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 2; i <= 7; i++) begin
+        valid[i] <= valid[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 2; i <= 7; i++) begin
+      tag[i] <= tag[i - 1];
+    end
+  end
+
+  // =========================================================================
+  // Word packing
+  // =========================================================================
+
+  // The second coefficient of the last beat of an odd-length row lies past
+  // the row end. Its contrast is forced to zero, also in the stored rows.
+  logic [15:0] pair;
+  logic [15:0] held [3:15][3];
+  logic [63:0] word_data;
+  logic        emit;
+
+  assign pair = {(tag[7].last && odd_width[tag[7].index]) ? 8'd0 : contrast[1][15:8],
+                 contrast[0][15:8]};
+  assign emit = valid[7] && (tag[7].last || (tag[7].position == 2'd3));
+
+  always_comb begin
+    word_data = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (2'(p) == tag[7].position) begin
+        word_data[16 * p +: 16] = pair;
+      end else if (2'(p) < tag[7].position) begin
+        word_data[16 * p +: 16] = held[tag[7].index][p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid[7] && !emit) begin
+      held[tag[7].index][tag[7].position] <= pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_index <= tag[7].index;
+    op_row   <= tag[7].row;
+    op_word  <= {1'b0, tag[7].word};
+    op_last  <= tag[7].last;
+    op_final <= tag[7].last && (tag[7].row == last_row[tag[7].index]);
+    op_data  <= word_data;
+  end
+
+  always_comb begin
+    busy = op_valid;
+    for (int i = 1; i <= 7; i++) begin
+      busy = busy || valid[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && beat_push) begin
+      assert ((beat_user[15:13] >= 3'd2) && (beat_user[15:13] <= 3'd5));
+      assert ((beat_user[12:11] != 2'd0) || (beat_user[15:13] == 3'd5));
+    end
+  end
+
+endmodule
