@@ -14,6 +14,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import dwtm_model as model  # noqa: E402
+import mask_schedule  # noqa: E402
 
 WIDTHS = (64, 68, 512, 2048)
 HEIGHTS = (1, 2, 3, 7, 64, 65, 128)
@@ -61,39 +62,101 @@ def busy_tile(rng, width, height):
 
 # Synthetic subbands stress the magnitude clamp, which a 10-bit tile rarely reaches
 def extreme_subbands(rng, width, height):
-    columns = width // 2
-    shapes = {"HL": ((height + 1) // 2, columns), "LH": (height // 2, columns),
-              "HH": (height // 2, columns)}
     bands = {}
-    for band, (rows, cols) in shapes.items():
+    for key in model.OUTPUT_BANDS:
+        cols, rows = model.subband_size(width, height, *key)
         values = [[rng.choice((-32768, 32767, -1, 0, rng.randrange(-32768, 32768)))
                    for _ in range(cols)] for _ in range(rows)]
-        bands[band] = np.array(values, dtype=np.int64).reshape(rows, cols)
+        bands[key] = np.array(values, dtype=np.int64).reshape(rows, cols)
     return bands
+
+
+def tile_subbands(cfg, tile, width, height):
+    result = model.transform(tile.tolist(), cfg)
+    bands = {key: np.array(result.subbands[key], dtype=np.int64).reshape(
+        model.subband_size(width, height, *key)[::-1]) for key in model.OUTPUT_BANDS}
+    for key in model.OUTPUT_BANDS:
+        assert model.codeblock_scales(bands[key], key, cfg) == result.scales[key]
+    return bands
+
+
+def l1_stream(bands, beats):
+    # (index, row, beat, last, tdata) per level-1 subband, raster order
+    streams = {}
+    for index, band in enumerate(model.DETAIL_BANDS):
+        data = bands[(1, band)]
+        entries = []
+        for r in range(data.shape[0]):
+            for b, tdata, tlast in model._row_beats(list(data[r]), 4):
+                entries.append((index, r, b, tlast, tdata))
+        streams[index] = entries
+    return streams
+
+
+def lx_stream(bands):
+    # (tuser, tlast, tdata) per subband of levels 2 to 5, raster order
+    streams = {}
+    for key in model.OUTPUT_BANDS[3:]:
+        level, band = key
+        data = bands[key]
+        entries = []
+        for r in range(data.shape[0]):
+            for b, tdata, tlast in model._row_beats(list(data[r]), 2):
+                tuser = (level << 13) | (model.BAND_CODE[band] << 11) | ((r & 7) << 8) | b
+                entries.append((tuser, tlast, tdata))
+        streams[model.band_index(*key)] = entries
+    return streams
+
+
+def scheduled(beats, height, l1, lx):
+    # Beats at the cycles of the level-1 and levels 2 to 5 cycle models
+    l1_out = []
+    taken = {}
+    for cycle, index, row, beat, last in mask_schedule.l1_beats(beats, height):
+        entry = l1[index][taken.get(index, 0)]
+        taken[index] = taken.get(index, 0) + 1
+        assert entry[1:4] == (row, beat, last)
+        l1_out.append((cycle,) + entry)
+    lx_out = []
+    taken = {}
+    for cycle, index, row, beat, last in mask_schedule.lx_beats(beats, height):
+        entry = lx[index][taken.get(index, 0)]
+        taken[index] = taken.get(index, 0) + 1
+        assert (entry[0] & 0xFF, entry[1]) == (beat, last)
+        lx_out.append((cycle,) + entry)
+    assert sum(len(v) for v in l1.values()) == len(l1_out)
+    assert sum(len(v) for v in lx.values()) == len(lx_out)
+    return l1_out, lx_out
 
 
 def write_case(path, cfg, bands, timing):
     effective = cfg.effective()
-    scales = {band: model.codeblock_scales(bands[band], band, cfg) for band in model.DETAIL_BANDS}
+    scales = {key: model.codeblock_scales(bands[key], key, cfg) for key in model.OUTPUT_BANDS}
     words = model.cbs_beats(model.Result(0, 0, {}, scales))
+    l1 = l1_stream(bands, effective.beats)
+    lx = lx_stream(bands)
+    if timing["realistic"]:
+        l1_entries, lx_entries = scheduled(effective.beats, effective.height, l1, lx)
+    else:
+        l1_entries = [(-1,) + e for index in sorted(l1) for e in l1[index]]
+        lx_entries = [(-1,) + e for index in sorted(lx) for e in lx[index]]
     with open(path, "w") as out:
-        out.write("%d %d %d %d %d %d %d %d %d %d %d\n" % (
+        out.write("%d %d %d %d %d %d %d %d %d %d\n" % (
             effective.beats, effective.height, cfg.epsilon, effective.mag_shift,
-            cfg.logw[0] & 0xFFFF, cfg.logw[1] & 0xFFFF, cfg.logw[2] & 0xFFFF,
-            timing["idle"], timing["stall"], timing["ready"], timing["reset_after"]))
+            timing["idle"], timing["stall"], timing["ready"], timing["reset_after"],
+            int(timing["realistic"]), timing["lx_rate"]))
+        out.write(" ".join("%04x" % (w & 0xFFFF) for w in effective.logw) + "\n")
         for slope, base in effective.pwl:
             out.write("%08x\n" % ((slope << 16) | base))
-        for band in model.DETAIL_BANDS:
-            data = np.asarray(bands[band], dtype=np.int64)
-            rows = data.shape[0] if data.size else 0
-            per_row = (effective.beats + 1) // 2
-            out.write("%d %d\n" % (rows, per_row))
-            for r in range(rows):
-                for _, tdata, _ in model._row_beats(list(data[r]), 4):
-                    out.write("%016x\n" % tdata)
-        for band in model.DETAIL_BANDS:
-            out.write("%d\n" % len(words[band]))
-            for word in words[band]:
+        out.write("%d\n" % len(l1_entries))
+        for cycle, index, row, beat, last, tdata in l1_entries:
+            out.write("%d %d %d %d %d %016x\n" % (cycle, index + 1, row, beat, last, tdata))
+        out.write("%d\n" % len(lx_entries))
+        for cycle, tuser, tlast, tdata in lx_entries:
+            out.write("%d %04x %d %08x\n" % (cycle, tuser, tlast, tdata))
+        for key in model.OUTPUT_BANDS:
+            out.write("%d\n" % len(words[key]))
+            for word in words[key]:
                 out.write("%08x\n" % word)
     return sum(len(w) for w in words.values())
 
@@ -107,10 +170,14 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.outdir, exist_ok=True)
 
+    # Realistic timing follows the engines' cycle models in gated cycles.
+    # Random timing sends level-1 beats of random subbands and levels 2 to 5
+    # beats at lx_rate percent of the cycles.
     timings = (
-        {"idle": 0, "stall": 0, "ready": 100, "reset_after": 0},
-        {"idle": 30, "stall": 5, "ready": 70, "reset_after": 0},
-        {"idle": 5, "stall": 15, "ready": 40, "reset_after": 0},
+        {"idle": 0, "stall": 0, "ready": 100, "reset_after": 0, "realistic": 1, "lx_rate": 0},
+        {"idle": 30, "stall": 5, "ready": 70, "reset_after": 0, "realistic": 0, "lx_rate": 30},
+        {"idle": 0, "stall": 15, "ready": 40, "reset_after": 0, "realistic": 1, "lx_rate": 0},
+        {"idle": 5, "stall": 3, "ready": 90, "reset_after": 0, "realistic": 0, "lx_rate": 60},
     )
     cases = []
     index = 0
@@ -121,7 +188,7 @@ def main():
             cfg = model.Config(beats=width // 4, height=height)
             cfg.epsilon = EPSILONS[index % 3]
             cfg.mag_shift = rng.choice((0, 2, 5, 5, 9, 15))
-            cfg.logw = tuple(rng.randrange(-20000, 20000) for _ in range(3))
+            cfg.logw = tuple(rng.randrange(-20000, 20000) for _ in range(16))
             table = index % 3
             if table == 1:
                 cfg.pwl = steep_pwl(rng)
@@ -132,12 +199,8 @@ def main():
                 bands = extreme_subbands(rng, width, height)
             else:
                 tile = smooth_tile(rng, width, height) if kind == 0 else busy_tile(rng, width, height)
-                result = model.transform(tile.tolist(), cfg)
-                bands = {b: np.array(result.subbands[(1, b)], dtype=np.int64).reshape(
-                    model.subband_size(width, height, 1, b)[::-1]) for b in model.DETAIL_BANDS}
-                expected = model.codeblock_scales(bands["HL"], "HL", cfg)
-                assert expected == result.scales["HL"]
-            timing = dict(timings[index % len(timings)])
+                bands = tile_subbands(cfg, tile, width, height)
+            timing = dict(timings[(index + index // 4) % len(timings)])
             name = os.path.join(args.outdir, "case%02d_w%d_h%d.txt" % (index, width, height))
             count = write_case(name, cfg, bands, timing)
             cases.append(name)
@@ -146,16 +209,18 @@ def main():
             index += 1
 
     # A tile abandoned by a reset, then a full tile with the same geometry
-    cfg = model.Config(beats=128, height=64, epsilon=256, logw=(100, -200, 300))
+    cfg = model.Config(beats=128, height=64, epsilon=256, logw=tuple(range(-800, 800, 100)))
     cfg.pwl = knee_pwl(rng)
     bands = extreme_subbands(rng, 512, 64)
-    timing = {"idle": 10, "stall": 5, "ready": 80, "reset_after": 3000}
+    timing = {"idle": 10, "stall": 5, "ready": 80, "reset_after": 3000, "realistic": 0,
+              "lx_rate": 40}
     middle = len(cases) // 2
     name = os.path.join(args.outdir, "case%02d_reset.txt" % index)
     write_case(name, cfg, bands, timing)
     cases.insert(middle, name)
     index += 1
-    timing = {"idle": 10, "stall": 5, "ready": 80, "reset_after": 0}
+    timing = {"idle": 10, "stall": 5, "ready": 80, "reset_after": 0, "realistic": 0,
+              "lx_rate": 40}
     name = os.path.join(args.outdir, "case%02d_after_reset.txt" % index)
     write_case(name, cfg, extreme_subbands(rng, 512, 64), timing)
     cases.insert(middle + 1, name)

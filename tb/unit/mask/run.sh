@@ -29,6 +29,8 @@ verilator --binary --timing -j 4 --assert \
   "$RTL/mask_contrast.sv" \
   "$RTL/mask_log2.sv" \
   "$RTL/mask_queue.sv" \
+  "$RTL/mask_geometry.sv" \
+  "$RTL/mask_lx_pack.sv" \
   "$RTL/mask.sv" \
   "$RTL/egress_cbs.sv" \
   "$HERE/tb_mask.sv"

@@ -21,9 +21,7 @@ module tb_mask;
   logic [11:0]   cfg_height;
   logic [15:0]   cfg_epsilon;
   logic [3:0]    cfg_mag_shift;
-  logic [15:0]   cfg_logw_hl;
-  logic [15:0]   cfg_logw_lh;
-  logic [15:0]   cfg_logw_hh;
+  logic [255:0]  cfg_logw;
   logic [1023:0] cfg_pwl;
   logic          d1_valid;
   logic [1:0]    d1_band;
@@ -31,9 +29,14 @@ module tb_mask;
   logic [10:0]   d1_row;
   logic [7:0]    d1_beat;
   logic          d1_row_last;
+  logic          lx_push;
+  logic [31:0]   lx_data;
+  logic [15:0]   lx_user;
+  logic          lx_last;
   logic          mask_valid;
+  logic [2:0]    mask_level;
   logic [1:0]    mask_band;
-  logic [6:0]    mask_cb_row;
+  logic [5:0]    mask_cb_row;
   logic [4:0]    mask_cb_col;
   logic [15:0]   mask_scale;
   logic          mask_last;
@@ -56,9 +59,7 @@ module tb_mask;
     .cfg_height    (cfg_height),
     .cfg_epsilon   (cfg_epsilon),
     .cfg_mag_shift (cfg_mag_shift),
-    .cfg_logw_hl   (cfg_logw_hl),
-    .cfg_logw_lh   (cfg_logw_lh),
-    .cfg_logw_hh   (cfg_logw_hh),
+    .cfg_logw      (cfg_logw),
     .cfg_pwl       (cfg_pwl),
     .d1_valid      (d1_valid),
     .d1_band       (d1_band),
@@ -66,7 +67,12 @@ module tb_mask;
     .d1_row        (d1_row),
     .d1_beat       (d1_beat),
     .d1_row_last   (d1_row_last),
+    .lx_push       (lx_push),
+    .lx_data       (lx_data),
+    .lx_user       (lx_user),
+    .lx_last       (lx_last),
     .mask_valid    (mask_valid),
+    .mask_level    (mask_level),
     .mask_band     (mask_band),
     .mask_cb_row   (mask_cb_row),
     .mask_cb_col   (mask_cb_col),
@@ -81,6 +87,7 @@ module tb_mask;
     .port_clear  (port_clear),
     .run_next    (run_next),
     .mask_valid  (mask_valid),
+    .mask_level  (mask_level),
     .mask_band   (mask_band),
     .mask_cb_row (mask_cb_row),
     .mask_cb_col (mask_cb_col),
@@ -98,62 +105,104 @@ module tb_mask;
   // Case data
   // =========================================================================
 
+  typedef struct {
+    int          cycle;
+    int          band;
+    int          row;
+    int          beat;
+    logic        last;
+    logic [63:0] data;
+  } l1_entry_t;
+
+  typedef struct {
+    int          cycle;
+    logic [15:0] user;
+    logic        last;
+    logic [31:0] data;
+  } lx_entry_t;
+
   int          beats;
   int          height;
   int          idle_pct;
   int          stall_pct;
   int          ready_pct;
   int          reset_after;
-  int          band_rows [4];
-  int          row_beats;
-  logic [63:0] band_data [4][$];
-  logic [31:0] expected [4][$];
-  int          taken [4];
+  int          realistic;
+  int          lx_rate;
+  l1_entry_t   l1_list [$];
+  lx_entry_t   lx_list [$];
+  logic [31:0] expected [16][$];
+  int          taken [16];
   int          expected_total;
   int          errors;
   int          checked;
   int          tiles;
+
+  function automatic int index_of(input logic [31:0] word);
+    int level;
+    int band;
+    level = int'(word[31:29]);
+    band  = int'(word[28:27]);
+    if ((level == 5) && (band == 0)) begin
+      return 15;
+    end
+    if ((level < 1) || (level > 5) || (band == 0)) begin
+      return -1;
+    end
+    return 3 * (level - 1) + band - 1;
+  endfunction
 
   task automatic load_case(input string path);
     int fd;
     int code;
     int count;
     logic [63:0] word;
-    int values [11];
+    int values [10];
+    l1_entry_t l1_entry;
+    lx_entry_t lx_entry;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $fatal(1, "cannot open %s", path);
     end
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 10; i++) begin
       code = $fscanf(fd, "%d", values[i]);
     end
     beats       = values[0];
     height      = values[1];
-    idle_pct    = values[7];
-    stall_pct   = values[8];
-    ready_pct   = values[9];
-    reset_after = values[10];
+    idle_pct    = values[4];
+    stall_pct   = values[5];
+    ready_pct   = values[6];
+    reset_after = values[7];
+    realistic   = values[8];
+    lx_rate     = values[9];
     cfg_beats     <= 10'(values[0]);
     cfg_height    <= 12'(values[1]);
     cfg_epsilon   <= 16'(values[2]);
     cfg_mag_shift <= 4'(values[3]);
-    cfg_logw_hl   <= 16'(values[4]);
-    cfg_logw_lh   <= 16'(values[5]);
-    cfg_logw_hh   <= 16'(values[6]);
+    for (int k = 0; k < 16; k++) begin
+      code = $fscanf(fd, "%h", word);
+      cfg_logw[16 * k +: 16] <= word[15:0];
+    end
     for (int k = 0; k < 32; k++) begin
       code = $fscanf(fd, "%h", word);
       cfg_pwl[32 * k +: 32] <= word[31:0];
     end
-    expected_total = 0;
-    for (int b = 1; b <= 3; b++) begin
-      band_data[b].delete();
-      code = $fscanf(fd, "%d %d", band_rows[b], row_beats);
-      for (int i = 0; i < band_rows[b] * row_beats; i++) begin
-        code = $fscanf(fd, "%h", word);
-        band_data[b].push_back(word);
-      end
+    l1_list.delete();
+    code = $fscanf(fd, "%d", count);
+    for (int i = 0; i < count; i++) begin
+      code = $fscanf(fd, "%d %d %d %d %d %h", l1_entry.cycle, l1_entry.band, l1_entry.row,
+                     l1_entry.beat, l1_entry.last, l1_entry.data);
+      l1_list.push_back(l1_entry);
     end
-    for (int b = 1; b <= 3; b++) begin
+    lx_list.delete();
+    code = $fscanf(fd, "%d", count);
+    for (int i = 0; i < count; i++) begin
+      code = $fscanf(fd, "%d %h %d %h", lx_entry.cycle, lx_entry.user, lx_entry.last,
+                     lx_entry.data);
+      lx_list.push_back(lx_entry);
+    end
+    expected_total = 0;
+    for (int b = 0; b < 16; b++) begin
       expected[b].delete();
       code = $fscanf(fd, "%d", count);
       for (int i = 0; i < count; i++) begin
@@ -202,57 +251,151 @@ module tb_mask;
   end
 
   // =========================================================================
-  // Level-1 beat source
+  // Beat sources
   // =========================================================================
 
-  // Behaves as a gated engine: it advances only in cycles with run high and
-  // a tile active, and never sends two beats of one band back to back.
-  int   next_row [4];
-  int   next_beat [4];
+  // Both behave as gated engines: they advance only in cycles with run high
+  // and a tile active. With realistic timing, each entry leaves in the gated
+  // cycle that the cycle models give it. With random timing, the level-1
+  // source never sends two beats of one subband back to back and the levels
+  // 2 to 5 source picks a subband in proportion to its beats left.
+  int   gated_cycle;
+  int   l1_next;
+  int   lx_next;
+  int   l1_band_next [1:3];
+  int   l1_band_end  [1:3];
+  int   lx_band_left [3:15];
+  int   lx_band_pos  [3:15];
   int   last_band;
   int   warmup;
+  int   l1_sent;
+  int   lx_sent;
   int   beats_sent;
-  int   beats_total;
   logic source_enable;
 
   assign source_enable = run_tb && tile_active;
+  assign beats_sent = l1_sent + lx_sent;
+
+  function automatic int lx_index(input logic [15:0] user);
+    if (user[12:11] == 2'd0) begin
+      return 15;
+    end
+    return 3 * (int'(user[15:13]) - 1) + int'(user[12:11]) - 1;
+  endfunction
+
+  // Random timing takes the lists as one subband after the other
+  task automatic prepare_sources();
+    for (int b = 1; b <= 3; b++) begin
+      l1_band_next[b] = l1_list.size();
+      l1_band_end[b]  = 0;
+    end
+    foreach (l1_list[i]) begin
+      if (i < l1_band_next[l1_list[i].band]) begin
+        l1_band_next[l1_list[i].band] = i;
+      end
+      l1_band_end[l1_list[i].band] = i + 1;
+    end
+    for (int b = 3; b <= 15; b++) begin
+      lx_band_pos[b]  = lx_list.size();
+      lx_band_left[b] = 0;
+    end
+    foreach (lx_list[i]) begin
+      if (i < lx_band_pos[lx_index(lx_list[i].user)]) begin
+        lx_band_pos[lx_index(lx_list[i].user)] = i;
+      end
+      lx_band_left[lx_index(lx_list[i].user)]++;
+    end
+    gated_cycle = 0;
+    l1_next     = 0;
+    lx_next     = 0;
+    l1_sent     = 0;
+    lx_sent     = 0;
+    last_band   = 0;
+  endtask
 
   always @(posedge clk) begin
     int choices [$];
     int band;
+    int pick;
+    int total;
     if (rst) begin
       d1_valid  <= 1'b0;
+      lx_push   <= 1'b0;
       last_band <= 0;
     end else if (source_enable) begin
-      choices.delete();
-      for (int b = 1; b <= 3; b++) begin
-        if ((b != last_band) && (next_row[b] < band_rows[b])) begin
-          choices.push_back(b);
-        end
-      end
+      gated_cycle <= gated_cycle + 1;
       if (warmup > 0) begin
         warmup <= warmup - 1;
       end
-      if ((warmup == 0) && (choices.size() > 0) && ($urandom_range(99) >= idle_pct)) begin
-        band = choices[$urandom_range(choices.size() - 1)];
-        d1_valid    <= 1'b1;
-        d1_band     <= 2'(band);
-        d1_row      <= 11'(next_row[band]);
-        d1_beat     <= 8'(next_beat[band]);
-        d1_row_last <= (next_beat[band] == row_beats - 1);
-        d1_data     <= band_data[band][next_row[band] * row_beats + next_beat[band]];
-        if (next_beat[band] == row_beats - 1) begin
-          next_beat[band] <= 0;
-          next_row[band]  <= next_row[band] + 1;
-        end else begin
-          next_beat[band] <= next_beat[band] + 1;
+
+      // Level-1 beats
+      pick = -1;
+      if (realistic != 0) begin
+        if ((l1_next < l1_list.size()) && (l1_list[l1_next].cycle <= gated_cycle)) begin
+          pick = l1_next;
+          l1_next <= l1_next + 1;
         end
-        last_band  <= band;
-        beats_sent <= beats_sent + 1;
+      end else if ((warmup == 0) && ($urandom_range(99) >= idle_pct)) begin
+        choices.delete();
+        for (int b = 1; b <= 3; b++) begin
+          if ((b != last_band) && (l1_band_next[b] < l1_band_end[b])) begin
+            choices.push_back(b);
+          end
+        end
+        if (choices.size() > 0) begin
+          band = choices[$urandom_range(choices.size() - 1)];
+          pick = l1_band_next[band];
+          l1_band_next[band] <= pick + 1;
+        end
+      end
+      if (pick >= 0) begin
+        d1_valid    <= 1'b1;
+        d1_band     <= 2'(l1_list[pick].band);
+        d1_row      <= 11'(l1_list[pick].row);
+        d1_beat     <= 8'(l1_list[pick].beat);
+        d1_row_last <= l1_list[pick].last;
+        d1_data     <= l1_list[pick].data;
+        last_band   <= l1_list[pick].band;
+        l1_sent     <= l1_sent + 1;
       end else begin
         d1_valid  <= 1'b0;
         d1_data   <= 'x;
         last_band <= 0;
+      end
+
+      // Levels 2 to 5 beats
+      pick = -1;
+      if (realistic != 0) begin
+        if ((lx_next < lx_list.size()) && (lx_list[lx_next].cycle <= gated_cycle)) begin
+          pick = lx_next;
+          lx_next <= lx_next + 1;
+        end
+      end else if ((warmup == 0) && ($urandom_range(99) < lx_rate)) begin
+        total = 0;
+        for (int b = 3; b <= 15; b++) begin
+          total += lx_band_left[b];
+        end
+        if (total > 0) begin
+          total = $urandom_range(total - 1);
+          for (int b = 3; b <= 15; b++) begin
+            if ((pick < 0) && (total < lx_band_left[b])) begin
+              pick = lx_band_pos[b];
+              lx_band_pos[b]  <= lx_band_pos[b] + 1;
+              lx_band_left[b] <= lx_band_left[b] - 1;
+            end
+            total -= lx_band_left[b];
+          end
+        end
+      end
+      if (pick >= 0) begin
+        lx_push <= 1'b1;
+        lx_user <= lx_list[pick].user;
+        lx_last <= lx_list[pick].last;
+        lx_data <= lx_list[pick].data;
+        lx_sent <= lx_sent + 1;
+      end else begin
+        lx_push <= 1'b0;
+        lx_data <= 'x;
       end
     end
   end
@@ -263,7 +406,8 @@ module tb_mask;
 
   int   received;
   int   pushed;
-  int   queue_peak;
+  int   op_peak;
+  int   event_peak;
   logic reset_seen;
 
   // Control outputs stay known from the end of the first reset on
@@ -279,8 +423,8 @@ module tb_mask;
     int band;
     if (tile_active && !rst && (reset_after == 0)) begin
       if (cbs_tvalid && cbs_tready) begin
-        band = int'(cbs_tdata[29:28]);
-        if ((band < 1) || (taken[band] >= expected[band].size())) begin
+        band = index_of(cbs_tdata);
+        if ((band < 0) || (taken[band] >= expected[band].size())) begin
           $display("ERROR tile %0d: unexpected scale %08x", tiles, cbs_tdata);
           errors++;
         end else begin
@@ -308,8 +452,11 @@ module tb_mask;
         errors++;
       end
     end
-    if (!rst && (tiles > 0 || tile_active) && (int'(u_mask.u_queue.count) > queue_peak)) begin
-      queue_peak <= int'(u_mask.u_queue.count);
+    if (!rst && tile_active && (int'(u_mask.u_op_queue.count) > op_peak)) begin
+      op_peak <= int'(u_mask.u_op_queue.count);
+    end
+    if (!rst && tile_active && (int'(u_mask.u_event_queue.count) > event_peak)) begin
+      event_peak <= int'(u_mask.u_event_queue.count);
     end
   end
 
@@ -335,20 +482,16 @@ module tb_mask;
 
   task automatic run_tile(input string path);
     int timeout;
+    int total;
     load_case(path);
-    for (int b = 1; b <= 3; b++) begin
-      next_row[b]  <= 0;
-      next_beat[b] <= 0;
-      taken[b]     <= 0;
+    prepare_sources();
+    for (int b = 0; b < 16; b++) begin
+      taken[b] <= 0;
     end
-    beats_total = 0;
-    for (int b = 1; b <= 3; b++) begin
-      beats_total += band_rows[b] * row_beats;
-    end
-    received   <= 0;
-    pushed     <= 0;
-    beats_sent <= 0;
-    warmup     <= 6 + $urandom_range(20);
+    total    = l1_list.size() + lx_list.size();
+    received <= 0;
+    pushed   <= 0;
+    warmup   <= 6 + $urandom_range(20);
     tile_start  <= 1'b1;
     tile_active <= 1'b1;
     @(negedge clk);
@@ -363,21 +506,21 @@ module tb_mask;
       tiles++;
       return;
     end
-    while (!((beats_sent == beats_total) && (received == expected_total) && mask_done
+    while (!((beats_sent == total) && (received == expected_total) && mask_done
              && cbs_empty && !cbs_tvalid)) begin
       @(negedge clk);
       timeout++;
-      if (timeout > 200 * (beats_total + 200)) begin
+      if (timeout > 200 * (total + 200)) begin
         $display("ERROR tile %0d: time-out, %0d of %0d beats, %0d of %0d scales", tiles,
-                 beats_sent, beats_total, received, expected_total);
+                 beats_sent, total, received, expected_total);
         errors++;
         break;
       end
     end
     tile_active <= 1'b0;
     repeat ($urandom_range(1, 6)) @(negedge clk);
-    $display("tile %0d: %s %0d x %0d, %0d scales checked in %0d cycles", tiles, path,
-             4 * beats, height, received, timeout);
+    $display("tile %0d: %s %0d x %0d, %0d scales checked in %0d cycles%s", tiles, path,
+             4 * beats, height, received, timeout, (realistic != 0) ? ", realistic timing" : "");
     tiles++;
   endtask
 
@@ -389,7 +532,10 @@ module tb_mask;
     errors      = 0;
     checked     = 0;
     tiles       = 0;
-    queue_peak  = 0;
+    op_peak     = 0;
+    event_peak  = 0;
+    realistic   = 0;
+    lx_rate     = 0;
     reset_seen  = 1'b0;
     stall_pct   = 0;
     ready_pct   = 100;
@@ -400,9 +546,6 @@ module tb_mask;
     tile_active = 1'b0;
     rst         = 1'b1;
     port_clear  = 1'b1;
-    for (int b = 1; b <= 3; b++) begin
-      band_rows[b] = 0;
-    end
     if (!$value$plusargs("cases=%s", list)) begin
       $fatal(1, "no +cases=LIST");
     end
@@ -419,7 +562,7 @@ module tb_mask;
       end
     end
     $fclose(fd);
-    $display("queue_peak %0d", queue_peak);
+    $display("peak occupancy: word queue %0d, event queue %0d", op_peak, event_peak);
     if ((errors == 0) && (checked > 0)) begin
       $display("PASS %0d tiles, %0d scales checked", tiles, checked);
       $finish;
