@@ -159,10 +159,10 @@ stored rows of its subband at its word address at the SRAM edge that ends
 cycle t + 1, and writes its own row over the older one at the edge that ends
 cycle t + 2. The two rows of a subband lie in the two SRAMs of one pair
 (section 4), and every word reads both of them, so a word whose pair is
-written at its read edge waits one cycle. Words of one subband
-therefore issue at least two cycles apart, and the next word of a subband
-always finds the previous word's write completed. A drain word reads and does
-not write.
+written at its read edge waits one cycle. A word that follows a writing word
+of its own subband therefore issues at least two cycles after it and finds
+its write completed. A drain word reads and does not write, so the drain
+words of a subband may issue in consecutive cycles.
 
 3.4 Neighbourhood sum
 ---------------------

@@ -41,6 +41,7 @@ module mask (
   typedef struct packed {
     logic        drain;
     logic [3:0]  index;
+    logic [1:0]  pair;
     logic [11:0] row;
     logic [6:0]  word;
     logic        last;
@@ -298,6 +299,7 @@ module mask (
   always_ff @(posedge gclk) begin
     l1_op.drain <= 1'b0;
     l1_op.index <= {2'b00, l1_tag[7].index};
+    l1_op.pair  <= l1_tag[7].index;
     l1_op.row   <= l1_tag[7].row;
     l1_op.word  <= l1_tag[7].word;
     l1_op.last  <= l1_tag[7].last;
@@ -341,8 +343,8 @@ module mask (
     .busy       (lx_busy)
   );
 
-  assign lx_op = '{drain: 1'b0, index: lx_op_index, row: lx_op_row, word: lx_op_word,
-                   last: lx_op_last, data: lx_op_data};
+  assign lx_op = '{drain: 1'b0, index: lx_op_index, pair: pair_of(lx_op_index), row: lx_op_row,
+                   word: lx_op_word, last: lx_op_last, data: lx_op_data};
 
   // =========================================================================
   // Word queue
@@ -430,7 +432,8 @@ module mask (
 
   // A drain word carries the subband's row count as its row, so that row - 1
   // is the output row and the SRAM parity works as for a stored row.
-  assign drain_op = '{drain: 1'b1, index: drain_index, row: rows[drain_index], word: drain_word,
+  assign drain_op = '{drain: 1'b1, index: drain_index, pair: pair_of(drain_index),
+                      row: rows[drain_index], word: drain_word,
                       last: (drain_word == last_word[drain_index]), data: 64'd0};
 
   // =========================================================================
@@ -451,7 +454,7 @@ module mask (
 
   assign candidate       = op_empty ? drain_op : head;
   assign candidate_valid = !op_empty || drain_active;
-  assign candidate_pair  = pair_of(candidate.index);
+  assign candidate_pair  = candidate.pair;
   assign hazard          = write_recent && (write_pair == candidate_pair);
   assign issue           = candidate_valid && !hazard;
   assign pop             = issue && !op_empty;
@@ -783,15 +786,30 @@ module mask (
   logic [16:0] segment_sum [16];
   logic [16:0] segment_open;
   logic [16:0] segment_next;
+  logic [5:0]  width_s9;
+  logic [5:0]  height_s9;
   logic [5:0]  block_height;
+  logic        forward;
+  logic [10:0] end_count;
   event_t      close_event;
   event_t      end_event;
   logic        close_push;
   logic        end_push;
 
-  assign segment_open = segment_sum[stage[10].index];
+  // The open segment and the size of the row's last codeblock are read
+  // ahead of stage 10. Drain words of one subband issue back to back, so the
+  // segment of a word still in stage 10 is forwarded.
+  assign forward = stage_valid[10] && stage[10].emit && (stage[10].index == stage[9].index);
+
+  always_ff @(posedge gclk) begin
+    width_s9     <= last_width[stage[8].index];
+    height_s9    <= 6'(stage[8].row_out[4:0]) + 6'd1;
+    segment_open <= forward ? segment_next : segment_sum[stage[9].index];
+    block_height <= height_s9;
+    end_count    <= 11'(width_s9) * 11'(height_s9);
+  end
+
   assign segment_next = (stage[10].first ? 17'd0 : segment_open) + segment_s10;
-  assign block_height = 6'(stage[10].row_out[4:0]) + 6'd1;
 
   assign close_push = stage_valid[10] && stage[10].emit && stage[10].first && !stage[10].word_zero;
   assign end_push   = stage_valid[10] && stage[10].emit && stage[10].last;
@@ -807,7 +825,7 @@ module mask (
     close_event.sum       = 17'(segment_open + 17'(close_s10));
     end_event             = close_event;
     end_event.column      = stage[10].word[6:2];
-    end_event.count       = 11'(last_width[stage[10].index]) * 11'(block_height);
+    end_event.count       = end_count;
     end_event.band_end    = stage[10].drain;
     end_event.sum         = segment_next;
   end

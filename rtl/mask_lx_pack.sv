@@ -36,25 +36,17 @@ module mask_lx_pack (
   // Input stage and row counters
   // =========================================================================
 
-  // Subband index 3 (HL2) to 14 (HH5), 15 for LL5
-  logic [3:0]  in_index;
-  logic [11:0] row_count [3:15];
+  // The beat is registered as it comes, and its row is read from the
+  // subband's counter in the next cycle, so that no port path reaches the
+  // counters.
   logic        valid [1:7];
-  tag_t        tag   [1:7];
+  tag_t        tag_s1;
+  tag_t        tag   [2:7];
+  logic [15:0] user_s1;
+  logic        last_s1;
   logic [31:0] data_s1;
-
-  assign in_index = (beat_user[12:11] == 2'd0) ? 4'd15
-                  : 4'(3 * (int'(beat_user[15:13]) - 1) + int'(beat_user[12:11]) - 1);
-
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      for (int i = 3; i <= 15; i++) begin
-        row_count[i] <= '0;
-      end
-    end else if (beat_push && beat_last) begin
-      row_count[in_index] <= row_count[in_index] + 12'd1;
-    end
-  end
+  logic [3:0]  index_s1;
+  logic [11:0] row_count [3:15];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,12 +57,31 @@ module mask_lx_pack (
   end
 
   always_ff @(posedge clk) begin
-    tag[1].index    <= in_index;
-    tag[1].row      <= row_count[in_index];
-    tag[1].word     <= beat_user[7:2];
-    tag[1].position <= beat_user[1:0];
-    tag[1].last     <= beat_last;
-    data_s1         <= beat_data;
+    user_s1 <= beat_user;
+    last_s1 <= beat_last;
+    data_s1 <= beat_data;
+  end
+
+  // Subband index 3 (HL2) to 14 (HH5), 15 for LL5
+  assign index_s1 = (user_s1[12:11] == 2'd0) ? 4'd15
+                  : 4'(3 * (int'(user_s1[15:13]) - 1) + int'(user_s1[12:11]) - 1);
+
+  always_comb begin
+    tag_s1.index    = index_s1;
+    tag_s1.row      = row_count[index_s1];
+    tag_s1.word     = user_s1[7:2];
+    tag_s1.position = user_s1[1:0];
+    tag_s1.last     = last_s1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      for (int i = 3; i <= 15; i++) begin
+        row_count[i] <= '0;
+      end
+    end else if (valid[1] && last_s1) begin
+      row_count[index_s1] <= row_count[index_s1] + 12'd1;
+    end
   end
 
   // =========================================================================
@@ -102,7 +113,8 @@ module mask_lx_pack (
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 2; i <= 7; i++) begin
+    tag[2] <= tag_s1;
+    for (int i = 3; i <= 7; i++) begin
       tag[i] <= tag[i - 1];
     end
   end
@@ -164,9 +176,9 @@ module mask_lx_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && beat_push) begin
-      assert ((beat_user[15:13] >= 3'd2) && (beat_user[15:13] <= 3'd5));
-      assert ((beat_user[12:11] != 2'd0) || (beat_user[15:13] == 3'd5));
+    if (!rst && valid[1]) begin
+      assert ((user_s1[15:13] >= 3'd2) && (user_s1[15:13] <= 3'd5));
+      assert ((user_s1[12:11] != 2'd0) || (user_s1[15:13] == 3'd5));
     end
   end
 
