@@ -272,8 +272,8 @@ before use.
 
 Each closed segment becomes an event in an eight-entry queue, which takes up
 to two events per cycle. An event carries its subband, codeblock column and
-row, its number of coefficients n, a flag for the last scale of the subband
-and the segment sum. An event leaves the queue in every other cycle of the
+row, its accumulator address, its number of coefficients n, a flag for the
+last scale of the subband and the segment sum. An event leaves the queue in every other cycle of the
 gated clock. The accumulator access of an event depends on the row of the
 codeblock that it closes, as listed below.
 

@@ -68,6 +68,7 @@ module mask (
   typedef struct packed {
     logic [3:0]  index;
     logic [4:0]  column;
+    logic [7:0]  address;
     logic [5:0]  cb_row;
     logic        first_row;
     logic        last_row;
@@ -272,7 +273,7 @@ module mask (
   // Two beats make a word. Lanes past the row end hold zero, also in the
   // stored rows.
   logic [31:0] quad;
-  logic [31:0] l1_held [3];
+  logic [31:0] l1_held [4];
   logic        l1_emit;
   logic        l1_op_valid;
   op_t         l1_op;
@@ -817,6 +818,7 @@ module mask (
   always_comb begin
     close_event.index     = stage[10].index;
     close_event.column    = 5'(stage[10].word[6:2] - 5'd1);
+    close_event.address   = cb_base(stage[10].index) | 8'(close_event.column);
     close_event.cb_row    = stage[10].row_out[10:5];
     close_event.first_row = (stage[10].row_out[4:0] == 5'd0);
     close_event.last_row  = stage[10].drain || (stage[10].row_out[4:0] == 5'd31);
@@ -825,6 +827,7 @@ module mask (
     close_event.sum       = 17'(segment_open + 17'(close_s10));
     end_event             = close_event;
     end_event.column      = stage[10].word[6:2];
+    end_event.address     = cb_base(stage[10].index) | 8'(end_event.column);
     end_event.count       = end_count;
     end_event.band_end    = stage[10].drain;
     end_event.sum         = segment_next;
@@ -894,7 +897,7 @@ module mask (
   // odd edges and writes on even ones. An event that reads the word written
   // by the event of the previous slot waits one slot.
   assign head_reads = !event_head.first_row;
-  assign head_addr  = cb_base(event_head.index) | 8'(event_head.column);
+  assign head_addr  = event_head.address;
   assign cb_hazard  = recent_write && head_reads && (recent_addr == head_addr);
   assign event_pop  = slot && !event_empty && !cb_hazard;
 

@@ -15,10 +15,15 @@ module mask_geometry (
   output logic [15:0] empty
 );
 
-  // Subband index i: HL, LH, HH of level i / 3 + 1, and 15 for LL5
-  logic [11:0] level_width  [1:5];
-  logic [11:0] level_height [1:5];
-  logic [10:0] width        [16];
+  // Each level has two widths and two heights, one for the low half (which
+  // takes the odd sample) and one for the high half. Subband index i is HL,
+  // LH, HH of level i / 3 + 1, and 15 for LL5.
+  logic [11:0] level_width    [1:5];
+  logic [11:0] level_height   [1:5];
+  logic [11:0] half_rows      [1:5][2];
+  logic [11:0] half_last_row  [1:5][2];
+  logic [6:0]  half_last_word [1:5][2];
+  logic [5:0]  half_last_cb   [1:5][2];
 
   // Input of each level
   always_ff @(posedge clk) begin
@@ -30,28 +35,38 @@ module mask_geometry (
     end
   end
 
-  // Subband sizes, low bands take the odd sample
+  // Halves: index 1 is the low half
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      int level;
-      logic low_column;
-      logic low_row;
-      level      = (i == 15) ? 5 : (i / 3) + 1;
-      low_column = (i == 15) || (i % 3 == 1);
-      low_row    = (i == 15) || (i % 3 == 0);
-      width[i] <= 11'((13'(level_width[level]) + 13'(low_column)) >> 1);
-      rows[i]  <= 12'((13'(level_height[level]) + 13'(low_row)) >> 1);
+    for (int level = 1; level <= 5; level++) begin
+      for (int low = 0; low < 2; low++) begin
+        logic [11:0] width;
+        logic [11:0] height;
+        width  = 12'((13'(level_width[level]) + 13'(low)) >> 1);
+        height = 12'((13'(level_height[level]) + 13'(low)) >> 1);
+        half_rows[level][low]      <= height;
+        half_last_row[level][low]  <= height - 12'd1;
+        half_last_word[level][low] <= 7'((width - 12'd1) >> 3);
+        half_last_cb[level][low]   <= {1'b0, 5'(width - 12'd1)} + 6'd1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Subbands: HL is row low and column high, LH row high and column low
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
-      last_row[i]   <= rows[i] - 12'd1;
-      last_word[i]  <= 7'((width[i] - 11'd1) >> 3);
-      last_lanes[i] <= {1'b0, 3'(width[i] - 11'd1)} + 4'd1;
-      last_width[i] <= {1'b0, 5'(width[i] - 11'd1)} + 6'd1;
-      odd_width[i]  <= width[i][0];
-      empty[i]      <= (rows[i] == '0);
+      int level;
+      int low_column;
+      int low_row;
+      level      = (i == 15) ? 5 : (i / 3) + 1;
+      low_column = ((i == 15) || (i % 3 == 1)) ? 1 : 0;
+      low_row    = ((i == 15) || (i % 3 == 0)) ? 1 : 0;
+      rows[i]       = half_rows[level][low_row];
+      last_row[i]   = half_last_row[level][low_row];
+      last_word[i]  = half_last_word[level][low_column];
+      last_width[i] = half_last_cb[level][low_column];
+      last_lanes[i] = {last_width[i][2:0] == 3'd0, last_width[i][2:0]};
+      odd_width[i]  = last_width[i][0];
+      empty[i]      = (rows[i] == '0);
     end
   end
 

@@ -46,7 +46,7 @@ module mask_lx_pack (
   logic        last_s1;
   logic [31:0] data_s1;
   logic [3:0]  index_s1;
-  logic [11:0] row_count [3:15];
+  logic [11:0] row_count [16];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,15 +56,14 @@ module mask_lx_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    user_s1 <= beat_user;
-    last_s1 <= beat_last;
-    data_s1 <= beat_data;
-  end
-
   // Subband index 3 (HL2) to 14 (HH5), 15 for LL5
-  assign index_s1 = (user_s1[12:11] == 2'd0) ? 4'd15
-                  : 4'(3 * (int'(user_s1[15:13]) - 1) + int'(user_s1[12:11]) - 1);
+  always_ff @(posedge clk) begin
+    user_s1  <= beat_user;
+    last_s1  <= beat_last;
+    data_s1  <= beat_data;
+    index_s1 <= (beat_user[12:11] == 2'd0) ? 4'd15
+              : 4'(3 * (int'(beat_user[15:13]) - 1) + int'(beat_user[12:11]) - 1);
+  end
 
   always_comb begin
     tag_s1.index    = index_s1;
@@ -76,7 +75,7 @@ module mask_lx_pack (
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      for (int i = 3; i <= 15; i++) begin
+      for (int i = 0; i < 16; i++) begin
         row_count[i] <= '0;
       end
     end else if (valid[1] && last_s1) begin
@@ -126,7 +125,7 @@ module mask_lx_pack (
   // The second coefficient of the last beat of an odd-length row lies past
   // the row end. Its contrast is forced to zero, also in the stored rows.
   logic [15:0] pair;
-  logic [15:0] held [3:15][3];
+  logic [15:0] held [16][3];
   logic [63:0] word_data;
   logic        emit;
 
