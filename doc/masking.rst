@@ -147,7 +147,8 @@ a subband of levels 2 to 5 comes from the unit's own row counter of that
 subband, which counts ``lx_last`` and is cleared at ``tile_start``.
 
 The level-1 and the levels 2 to 5 packing can each deliver one word per
-cycle into the word queue, an eight-entry queue that takes two words a cycle.
+cycle into the word queue, a sixteen-entry queue that takes two words a
+cycle.
 The words of one subband stay in order.
 
 3.3 Issue and row SRAMs
@@ -270,7 +271,7 @@ before use.
 5. Codeblock sums
 =================
 
-Each closed segment becomes an event in an eight-entry queue, which takes up
+Each closed segment becomes an event in a sixteen-entry queue, which takes up
 to two events per cycle. An event carries its subband, codeblock column and
 row, its accumulator address, its number of coefficients n, a flag for the
 last scale of the subband and the segment sum. An event leaves the queue in every other cycle of the
@@ -324,21 +325,27 @@ overflows, and at the end that every subband has issued all its words and
 sent its last scale. It exits non-zero on any failure.
 
 The peaks below were produced by ``python3 model/mask_schedule.py`` at
-heights 1 to 9, 16, 17, 64, 65 and 128.
+heights 1 to 9, 16, 17, 64, 65, 128, 257 and 1000.
 
 ========  =====================  =====================
 Width     Word queue, peak       Event queue, peak
 ========  =====================  =====================
-64        3                      4
-68        6                      6
+64        5                      4
+68        9                      7
 512       4                      3
 2048      4                      3
 ========  =====================  =====================
 
-Both queues hold eight entries. The largest peaks come at 68 wide, where the
-level-1 rows end in a lone beat and the rows of levels 4 and 5 are one or two
-words long. With ``--op-depth 5`` the model reports the overflow of the word
-queue at 68 wide.
+The largest peaks come at narrow widths with an odd ``BEATS`` and tall tiles.
+There a level-2 row ends in a word of one beat right after a full word, the
+three level-2 subbands and the level-5 subbands of one row pass complete
+their words within a few cycles, and the level-1 rows of LH1 and HH1 add a
+word every other cycle, so words arrive at up to 1.5 a cycle for about ten
+cycles. A wider run over the widths 64, 68, 72, 76, 84, 100, 132, 260 and 516
+at heights up to 4095 gave the same peaks of 9 and 7. Both queues hold
+sixteen entries. With ``--op-depth 8`` the model reports the overflow of the
+word queue at 68 wide and 257 high, and the unit testbench with an
+eight-entry word queue stops on its overflow assertion at 68 x 4095.
 
 8. Clock, hold and reset
 ========================
@@ -368,7 +375,8 @@ below.
 Parameter           Values
 ==================  ===========================================================
 Width               64, 68, 512 and 2048
-Height              1, 2, 3, 7, 64, 65 and 128, each with every width
+Height              1, 2, 3, 7, 64, 65 and 128, each with every width, and
+                    4095 at 64 and 68 wide
 EPSILON             1, 256 and 65535
 Contrast table      Default, random (reaches the 65535 clamp) and piecewise
 MAG_SHIFT           0, 2, 5, 9 and 15

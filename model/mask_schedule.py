@@ -4,8 +4,8 @@
 # ===========================================================================
 
 import argparse
+import multiprocessing
 import os
-import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -21,11 +21,11 @@ TO_QUEUE    = 9      # beat on its input in cycle c, word at the queue head from
 READ_EDGE   = 1      # row SRAM reads at the end of issue cycle + 1
 WRITE_EDGE  = 2      # row SRAM write at the end of issue cycle + 2
 TO_EVENTS   = 12     # events at the event queue head from issue cycle + 12
-OP_DEPTH    = 8
-EVENT_DEPTH = 8
+OP_DEPTH    = 16
+EVENT_DEPTH = 16
 
 WIDTHS  = (64, 68, 512, 2048)
-HEIGHTS = (1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 64, 65, 128)
+HEIGHTS = (1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 64, 65, 128, 257, 1000)
 
 L1_INDEX = {"HL": 0, "LH": 1, "HH": 2}
 LX_CODE  = {"HL": 1, "LH": 2, "HH": 3}
@@ -266,8 +266,23 @@ def simulate(beats, height, lx_offset=0, slot_phase=0):
     return peaks, cycle
 
 
-def main():
+def sweep(job):
+    # Peaks of one tile size at one offset, both slot phases
+    width, height, offset, depths = job
     global OP_DEPTH, EVENT_DEPTH
+    OP_DEPTH, EVENT_DEPTH = depths
+    peaks = {"op": 0, "event": 0}
+    try:
+        for phase in (0, 1):
+            result, _ = simulate(width // 4, height, offset, phase)
+            for key in peaks:
+                peaks[key] = max(peaks[key], result[key])
+    except ScheduleError as error:
+        return width, height, None, f"offset {offset}: {error}"
+    return width, height, peaks, None
+
+
+def main():
     parser = argparse.ArgumentParser(
         description="Cycle model of the masking unit at the level-1 and levels 2 to 5 output "
                     "timing of their cycle models. Reports the peak occupancy of the word "
@@ -276,33 +291,39 @@ def main():
     parser.add_argument("--heights", type=int, nargs="*", default=list(HEIGHTS))
     parser.add_argument("--offsets", type=int, nargs="*", default=[-64, -17, 0, 1, 23, 64],
                         help="shifts of the levels 2 to 5 timing against level 1, in cycles")
-    parser.add_argument("--op-depth", type=int, default=8)
-    parser.add_argument("--event-depth", type=int, default=8)
+    parser.add_argument("--op-depth", type=int, default=OP_DEPTH)
+    parser.add_argument("--event-depth", type=int, default=EVENT_DEPTH)
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     args = parser.parse_args()
 
-    OP_DEPTH = args.op_depth
-    EVENT_DEPTH = args.event_depth
+    depths = (args.op_depth, args.event_depth)
+    jobs = [(w, h, o, depths) for w in args.widths for h in args.heights for o in args.offsets]
+    # Largest tiles first, so that the pool ends together
+    jobs.sort(key=lambda job: -job[0] * job[1])
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(sweep, jobs, chunksize=1)
+    by_size = {}
+    for width, height, peaks, error in results:
+        merged = by_size.setdefault((width, height), [{"op": 0, "event": 0}, None])
+        if error:
+            merged[1] = error
+            continue
+        for key in peaks:
+            merged[0][key] = max(merged[0][key], peaks[key])
+
     failures = 0
     worst = {"op": 0, "event": 0}
     print(f"{'width':>6} {'height':>6} {'words':>5} {'events':>6}")
-    for width in args.widths:
-        for height in args.heights:
-            peaks = {"op": 0, "event": 0}
-            try:
-                for offset in args.offsets:
-                    for phase in (0, 1):
-                        result, _ = simulate(width // 4, height, offset, phase)
-                        for key in peaks:
-                            peaks[key] = max(peaks[key], result[key])
-            except ScheduleError as error:
-                failures += 1
-                print(f"{width:6d} {height:6d} FAIL {error}")
-                continue
-            print(f"{width:6d} {height:6d} {peaks['op']:5d} {peaks['event']:6d}")
-            for key in worst:
-                worst[key] = max(worst[key], peaks[key])
-    print(f"peak word queue {worst['op']} of {OP_DEPTH}, peak event queue {worst['event']} "
-          f"of {EVENT_DEPTH}")
+    for (width, height), (peaks, error) in sorted(by_size.items()):
+        if error:
+            failures += 1
+            print(f"{width:6d} {height:6d} FAIL {error}")
+            continue
+        print(f"{width:6d} {height:6d} {peaks['op']:5d} {peaks['event']:6d}")
+        for key in worst:
+            worst[key] = max(worst[key], peaks[key])
+    print(f"peak word queue {worst['op']} of {args.op_depth}, peak event queue {worst['event']} "
+          f"of {args.event_depth}")
     print(f"{failures} failed")
     return 1 if failures else 0
 

@@ -35,8 +35,8 @@ module mask (
   output logic          mask_done
 );
 
-  localparam int OP_DEPTH    = 8;
-  localparam int EVENT_DEPTH = 8;
+  localparam int OP_DEPTH    = 16;
+  localparam int EVENT_DEPTH = 16;
 
   typedef struct packed {
     logic        drain;

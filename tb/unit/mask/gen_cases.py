@@ -208,6 +208,23 @@ def main():
                                                      cfg.mag_shift, count))
             index += 1
 
+    # The tallest tiles reach 12-bit row numbers and codeblock row 63
+    if not args.quick:
+        for width, realistic in ((64, 1), (68, 1), (68, 0)):
+            cfg = model.Config(beats=width // 4, height=4095, epsilon=EPSILONS[index % 3],
+                               mag_shift=5, logw=tuple(rng.randrange(-20000, 20000)
+                                                       for _ in range(16)))
+            cfg.pwl = knee_pwl(rng)
+            bands = tile_subbands(cfg, busy_tile(rng, width, 4095), width, 4095)
+            timing = {"idle": 5, "stall": 5, "ready": 80, "reset_after": 0,
+                      "realistic": realistic, "lx_rate": 50}
+            name = os.path.join(args.outdir, "case%02d_w%d_h4095.txt" % (index, width))
+            count = write_case(name, cfg, bands, timing)
+            cases.append(name)
+            print("%s eps %d shift %d scales %d" % (os.path.basename(name), cfg.epsilon,
+                                                     cfg.mag_shift, count))
+            index += 1
+
     # A tile abandoned by a reset, then a full tile with the same geometry
     cfg = model.Config(beats=128, height=64, epsilon=256, logw=tuple(range(-800, 800, 100)))
     cfg.pwl = knee_pwl(rng)

@@ -408,6 +408,8 @@ module tb_mask;
   int   pushed;
   int   op_peak;
   int   event_peak;
+  int   tile_op_peak;
+  int   tile_event_peak;
   logic reset_seen;
 
   // Control outputs stay known from the end of the first reset on
@@ -452,11 +454,11 @@ module tb_mask;
         errors++;
       end
     end
-    if (!rst && tile_active && (int'(u_mask.u_op_queue.count) > op_peak)) begin
-      op_peak <= int'(u_mask.u_op_queue.count);
+    if (!rst && tile_active && (int'(u_mask.u_op_queue.count) > tile_op_peak)) begin
+      tile_op_peak <= int'(u_mask.u_op_queue.count);
     end
-    if (!rst && tile_active && (int'(u_mask.u_event_queue.count) > event_peak)) begin
-      event_peak <= int'(u_mask.u_event_queue.count);
+    if (!rst && tile_active && (int'(u_mask.u_event_queue.count) > tile_event_peak)) begin
+      tile_event_peak <= int'(u_mask.u_event_queue.count);
     end
   end
 
@@ -491,6 +493,8 @@ module tb_mask;
     total    = l1_list.size() + lx_list.size();
     received <= 0;
     pushed   <= 0;
+    tile_op_peak    <= 0;
+    tile_event_peak <= 0;
     warmup   <= 6 + $urandom_range(20);
     tile_start  <= 1'b1;
     tile_active <= 1'b1;
@@ -519,8 +523,11 @@ module tb_mask;
     end
     tile_active <= 1'b0;
     repeat ($urandom_range(1, 6)) @(negedge clk);
-    $display("tile %0d: %s %0d x %0d, %0d scales checked in %0d cycles%s", tiles, path,
-             4 * beats, height, received, timeout, (realistic != 0) ? ", realistic timing" : "");
+    $display("tile %0d: %s %0d x %0d, %0d scales checked in %0d cycles, queue peaks %0d %0d%s",
+             tiles, path, 4 * beats, height, received, timeout, tile_op_peak, tile_event_peak,
+             (realistic != 0) ? ", realistic timing" : "");
+    op_peak    = (tile_op_peak > op_peak) ? tile_op_peak : op_peak;
+    event_peak = (tile_event_peak > event_peak) ? tile_event_peak : event_peak;
     tiles++;
   endtask
 
