@@ -13,8 +13,8 @@ dwtm Interface
 levels of the irreversible 9/7 wavelet transform on it, and returns the
 level-1 detail subbands on the level-1 stream, the subbands of levels 2 to 5
 on the levels 2 to 5 stream, and one distortion scale per codeblock of every
-output subband on the scale stream. Every stream is AXI4-Stream with TVALID and TREADY. A
-transfer takes place on a rising edge of ``clk`` at which both are high. The
+output subband on the scale stream. Every stream is AXI4-Stream with TVALID
+and TREADY. A transfer takes place on a rising edge of ``clk`` at which both are high. The
 arithmetic is defined in the specification (section 2) and by the reference
 model, which is bit-exact with the RTL.
 
@@ -202,9 +202,9 @@ beats leave in raster order. The order between subbands and levels is free.
 Each beat carries the distortion scale of one 32 x 32 codeblock of an output
 subband: HL, LH or HH of levels 1 to 5, or LL5. Codeblocks are aligned to the
 subband's top left corner, so those at the right and bottom edges can be
-smaller. A tile of W x H samples has ceil(H_s / 32) x ceil(W_s / 32) scales
-for each output subband of W_s x H_s coefficients, and none for an empty
-subband (LH and HH when H = 1).
+smaller. An output subband of W_s x H_s coefficients has
+ceil(W_s / 32) x ceil(H_s / 32) scales, and an empty subband (LH and HH when
+H = 1) has none.
 
 ===========  =================================================================
 Bits         Content
