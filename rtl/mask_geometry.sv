@@ -1,0 +1,73 @@
+// ===========================================================================
+// mask_geometry.sv : per-subband sizes of the tile for masking
+// ===========================================================================
+
+module mask_geometry (
+  input  logic        clk,
+  input  logic [9:0]  cfg_beats,
+  input  logic [11:0] cfg_height,
+  output logic [11:0] rows       [16],
+  output logic [11:0] last_row   [16],
+  output logic [6:0]  last_word  [16],
+  output logic [3:0]  last_lanes [16],
+  output logic [5:0]  last_width [16],
+  output logic        odd_width  [16],
+  output logic [15:0] empty
+);
+
+  // Each level has two widths and two heights, one for the low half (which
+  // takes the odd sample) and one for the high half. Subband index i is HL,
+  // LH, HH of level i / 3 + 1, and 15 for LL5.
+  logic [11:0] level_width    [1:5];
+  logic [11:0] level_height   [1:5];
+  logic [11:0] half_rows      [1:5][2];
+  logic [11:0] half_last_row  [1:5][2];
+  logic [6:0]  half_last_word [1:5][2];
+  logic [5:0]  half_last_cb   [1:5][2];
+
+  // Input of each level
+  always_ff @(posedge clk) begin
+    level_width[1]  <= {cfg_beats, 2'b00};
+    level_height[1] <= cfg_height;
+    for (int level = 2; level <= 5; level++) begin
+      level_width[level]  <= 12'((13'(level_width[level - 1]) + 13'd1) >> 1);
+      level_height[level] <= 12'((13'(level_height[level - 1]) + 13'd1) >> 1);
+    end
+  end
+
+  // Halves: index 1 is the low half
+  always_ff @(posedge clk) begin
+    for (int level = 1; level <= 5; level++) begin
+      for (int low = 0; low < 2; low++) begin
+        logic [11:0] width;
+        logic [11:0] height;
+        width  = 12'((13'(level_width[level]) + 13'(low)) >> 1);
+        height = 12'((13'(level_height[level]) + 13'(low)) >> 1);
+        half_rows[level][low]      <= height;
+        half_last_row[level][low]  <= height - 12'd1;
+        half_last_word[level][low] <= 7'((width - 12'd1) >> 3);
+        half_last_cb[level][low]   <= {1'b0, 5'(width - 12'd1)} + 6'd1;
+      end
+    end
+  end
+
+  // Subbands: HL is row low and column high, LH row high and column low
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      int level;
+      int low_column;
+      int low_row;
+      level      = (i == 15) ? 5 : (i / 3) + 1;
+      low_column = ((i == 15) || (i % 3 == 1)) ? 1 : 0;
+      low_row    = ((i == 15) || (i % 3 == 0)) ? 1 : 0;
+      rows[i]       = half_rows[level][low_row];
+      last_row[i]   = half_last_row[level][low_row];
+      last_word[i]  = half_last_word[level][low_column];
+      last_width[i] = half_last_cb[level][low_column];
+      last_lanes[i] = {last_width[i][2:0] == 3'd0, last_width[i][2:0]};
+      odd_width[i]  = last_width[i][0];
+      empty[i]      = (rows[i] == '0);
+    end
+  end
+
+endmodule
