@@ -25,7 +25,7 @@ OP_RESUME = 2
 INPUT_DEPTH = 65536
 L1_DEPTH    = 65536
 LX_DEPTH    = 65536
-CBS_DEPTH   = 2048
+CBS_DEPTH   = 8192
 TILE_DEPTH  = 64
 
 BANDS    = model.DETAIL_BANDS
@@ -48,9 +48,9 @@ def apply_write(cfg, address, data):
         return replace(cfg, epsilon=data & 0xFFFF)
     if address == model.REG_MAG_SHIFT:
         return replace(cfg, mag_shift=data & 0xF)
-    for index, band in enumerate(BANDS):
-        if address == model.REG_LOGW[band]:
-            logw = list(cfg.logw)
+    for index, key in enumerate(model.OUTPUT_BANDS):
+        if address == model.REG_LOGW[key]:
+            logw = list(model.logw_tuple(cfg.logw))
             logw[index] = data & 0xFFFF
             return replace(cfg, logw=tuple(logw))
     if model.REG_PWL <= address < model.REG_PWL + 32:
@@ -74,7 +74,7 @@ def random_config(rng, beats, height, **fields):
         signed=False,
         epsilon=int(rng.integers(1, 0x10000)),
         mag_shift=int(rng.integers(0, 16)),
-        logw=tuple(int(rng.integers(-0x8000, 0x8000)) for _ in BANDS),
+        logw=tuple(int(rng.integers(-0x8000, 0x8000)) for _ in model.OUTPUT_BANDS),
         pwl=random_table(rng),
     )
     return replace(cfg, **fields)
@@ -198,7 +198,7 @@ class Case:
 
         l1 = self.expected("l1", BANDS)
         lx = self.expected("lx", LX_BANDS)
-        cbs = self.expected("cbs", BANDS)
+        cbs = self.expected("cbs", model.OUTPUT_BANDS)
         l1_count = sum(len(v) for v in l1.values())
         lx_count = sum(len(v) for v in lx.values())
         cbs_count = sum(len(v) for v in cbs.values())
@@ -224,7 +224,7 @@ class Case:
                  for key in LX_BANDS for tile, (tdata, tuser, tlast) in lx[key]]
         write_hex(folder / "lx.hex", lines)
 
-        lines = [f"{tile:03x}{tdata:08x}" for band in BANDS for tile, tdata in cbs[band]]
+        lines = [f"{tile:03x}{tdata:08x}" for key in model.OUTPUT_BANDS for tile, tdata in cbs[key]]
         write_hex(folder / "cbs.hex", lines)
 
         data_beats = sum(1 for op, tuser, _, _ in self.entries if op == OP_BEAT and tuser == 0)
@@ -233,7 +233,7 @@ class Case:
                   data_beats, 0]
         counts += [len(l1[band]) for band in BANDS]
         counts += [len(lx[key]) for key in LX_BANDS]
-        counts += [len(cbs[band]) for band in BANDS]
+        counts += [len(cbs[key]) for key in model.OUTPUT_BANDS]
         write_hex(folder / "counts.hex", [f"{value:08x}" for value in counts])
         return folder
 
@@ -260,6 +260,10 @@ def case_narrow():
     case = Case("narrow", 102)
     case.configure(random_config(case.rng, 16, 255))
     case.tile(scene_tile(case.rng, 255, 64))
+
+    # A tall 68-wide tile fills the masking unit's queues closest to their depth
+    case.configure(random_config(case.rng, 17, 1900))
+    case.tile(noise_tile(case.rng, 1900, 68))
     return case
 
 
@@ -385,10 +389,10 @@ def case_reset():
 def case_epsilon():
     case = Case("epsilon", 108)
     case.configure(random_config(case.rng, 32, 40, epsilon=1, mag_shift=0,
-                                 logw=(0, -0x4000, -0x8000),
+                                 logw=(0, -0x4000, -0x8000) + (0,) * 13,
                                  pwl=random_table(case.rng, steep=True)))
     case.tile(noise_tile(case.rng, 40, 128))
-    case.configure(random_config(case.rng, 32, 36, epsilon=0xFFFF, logw=(0x7FFF, 0, -1)))
+    case.configure(random_config(case.rng, 32, 36, epsilon=0xFFFF, logw=(0x7FFF, 0, -1) + (0,) * 13))
     case.tile(scene_tile(case.rng, 36, 128))
     case.configure(random_config(case.rng, 16, 20, epsilon=0x30000))
     case.tile(noise_tile(case.rng, 20, 64))
