@@ -59,20 +59,23 @@ DR-8    The last line of a tile             Serious   Latency is defined per lin
 DR-9    SRAM input hold at FF: about        Serious   SRAM clock pins about 25 ps early   Hold at FF after the clock
         1,600 inputs short by 9 to 26 ps              as a tree target; a strip of free   tree; slice script site map
                                                       sites between slices and pins
-DR-10   At 512 wide the even row's last     Serious   Eight-pair delay on the odd-row     Shared-engine cycle model
-        write-backs meet the odd row's                path                                (port use per cycle)
-        P pass on the same SRAMs
-DR-11   At 64 wide, levels 3 to 5 in        Serious   Second lane runs the P-only rows    Cycle model at 64 and 128
-        series need 15.5 to 17.5 idle                 of levels 3 to 5; LL3 and LL4       wide; bench run ``narrow``
-        cycles a line end and LL4 can be              double-buffered up to 1024 wide
-        overwritten before level 5
+DR-10   At 512 wide the even row's last     Serious   Delay on the odd-row path. With     Shared-engine cycle model
+        write-backs meet the odd row's                the real latencies the model        (port use per cycle, with and
+        P pass on the same SRAMs                      needs twelve pairs: eight and       without input gaps)
+                                                      eleven still collide
+DR-11   At 64 wide, levels 3 to 5 in        Serious   The LL row buffer holds one to      Cycle model at every width
+        series need 15.5 to 17.5 idle                 four rows by width, a level writes  from 64 to 2048; bench run
+        cycles a line end and LL4 can be              its LL output behind its own read   ``narrow``
+        overwritten before level 5                    pointer, and the model shows the
+                                                      P-only rows fit the main lane
 DR-12   ``in_tready`` misses 340 ps with    Margin    Port registers within 30 ps of      Sign-off clocks and port
         230 to 340 ps of insertion                    the mean arrival                    budgets after the tree
 DR-13   At 2044 wide a line's first reads   Margin    One-word write buffer per lane      Bench run ``odd_width``;
         meet the last line's pending                                                      level-1 cycle model
         writes
-DR-14   EPSILON below 9 puts the scale      Margin    Saturate to Q4.11; the legal        Bench run ``epsilon``
-        below -16                                     range is stated
+DR-14   EPSILON below 9 puts the scale      Margin    Saturate to Q4.11. With 8-bit       Bench run ``epsilon``
+        below -16                                     contrast values (SR-1) every
+                                                      EPSILON from 1 is legal
 ======  ==================================  ========  ==================================  ==============================
 
 The cases of the second review are listed below.
@@ -80,10 +83,11 @@ The cases of the second review are listed below.
 ======  ==================================  ========  ==================================  ==============================
 ID      Failing case                        Severity  Fix or reason                       Covered by
 ======  ==================================  ========  ==================================  ==============================
-SR-1    Codeblocks of levels 2 to 5 get     Serious   Open. Masking every subband needs   README open items
-        no scale: at 2048 wide 92 of 188              8-bit contrast values, 188
-        codeblock columns are missing                 accumulators and a queue from the
-                                                      shared engine; not built yet
+SR-1    Codeblocks of levels 2 to 5 get     Serious   Every output subband is masked:     Bench checks every scale of
+        no scale: at 2048 wide 92 of 188              8-bit contrast values, 188          all 16 subbands; masking
+        codeblock columns are missing                 accumulators, the shared engine's   cycle model of the queues at
+                                                      beats taken at its egress; no       64, 68, 512 and 2048 wide
+                                                      macro added
 SR-2    At 68 wide with lines back to       Serious   ``in_tready`` is low for one        Level-1 cycle model at 68
         back, each lane needs 18 SRAM                 cycle after every line with an      wide; bench run ``odd_width``
         accesses in 17 cycles                         odd number of beats

@@ -64,17 +64,17 @@ engine, because levels 2 to 5 need 139,264 bits of column state and queues at
 2048 wide against 131,072 bits in four 256x128 macros. This deviation is
 open.
 
-==============================  =========  ===============================================  ===========
-Instances                       Macro      Content                                          Bits used
-==============================  =========  ===============================================  ===========
-``u_l1_line0`` - ``u_l1_line3``  256x128   Level-1 columns, one lane each, two a word       131,072
-``u_lx_line0``, ``u_lx_line1``   256x128   Level-2 columns, even and odd column pairs       65,536
-``u_lx_line2``                   256x128   Level-3 columns                                  32,768
-``u_lx_line3``                   256x128   Level-4 and level-5 columns, LL1 row queue       32,768
-``u_lx_llbuf``                   256x32    LL row buffer                                    8,192
-``u_mask_row0`` - ``u_mask_row5``  256x64  Two rows of contrast values per subband          96,256
-``u_mask_cb``                    256x32    Codeblock accumulators, 188 used                 6,016
-==============================  =========  ===============================================  ===========
+====================================  =======  ==============================================  =========
+Instances                             Macro    Content                                         Bits used
+====================================  =======  ==============================================  =========
+``u_l1_line0`` to ``u_l1_line3``      256x128  Level-1 columns, one lane each, two a word      131,072
+``u_lx_line0``, ``u_lx_line1``        256x128  Level-2 columns, even and odd column pairs      65,536
+``u_lx_line2``                        256x128  Level-3 columns                                 32,768
+``u_lx_line3``                        256x128  Level-4 and level-5 columns, LL1 row queue      32,768
+``u_lx_llbuf``                        256x32   LL row buffer                                   8,192
+``u_mask_row0`` to ``u_mask_row5``    256x64   Two rows of 8-bit contrast values per subband   96,256
+``u_mask_cb``                         256x32   Codeblock accumulators, 188 used                6,016
+====================================  =======  ==============================================  =========
 
 The macro views are typical-only, so every timing and power figure that rests
 on them is an estimate and carries a 10% derate.
