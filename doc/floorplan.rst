@@ -357,3 +357,50 @@ notch blockages, the pin edges, the 16 chains traced through the nets, the
 signal layers against the specification's top layer, the SLVT share against
 25%, and every sliced register at its scripted site. It exits non-zero on
 any miss.
+
+10. Timing ECO
+==============
+
+The routed layout is timed once more on extracted wires, and the last setup
+misses at the slow corner are closed by changing cells in place. Each round
+takes the worst path to every endpoint with less than 5 ps of slack, worst
+first, and moves each cell on it one threshold flavour faster, from RVT to
+LVT or from LVT to SLVT. The flavours of a cell share its footprint and
+pins, so the placement and the wires stay as they are. Registers, buffers
+and inverters stop at LVT, because their SLVT cells are not used. The clock
+tree, its clock gates included, is never changed.
+
+A cell is changed only where its outputs have at least 10 ps of hold slack
+(the repair's hold margin). Hold is timed again after every round, and each
+changed cell on a path that has less hold slack than the layout began with
+goes back to its own cell for good.
+
+Where the swaps leave a miss, cells on the failing paths are sized up
+within their function and flavour. A larger cell is kept only where its
+growth fits into the free sites beside it in its row, and only if the slack
+at its outputs improves without costing the drivers of its inputs any.
+Registers keep their size. The resized cells are legalized with every other
+cell locked, their nets are routed again, and the fill is placed anew.
+
+The SLVT share is held to 24% of the cells, one point inside the
+specification's 25%, and counted as for the netlist, without taps, fill and
+decaps. The stage fails when the share is over that bound or when hold
+misses at the end. The GDS and the routed layout's checks are made from the
+ECO's DEF.
+
+The settings are given below.
+
+========================  =========  ==========================================
+Setting                   Value      Use
+========================  =========  ==========================================
+``ECO_SETUP_MARGIN``      5 ps       Setup slack that ends the rounds
+``ECO_SLVT_MAX_PCT``      24%        Bound on the SLVT share
+``ECO_PATHS``             1000       Failing endpoints taken in each round
+``ECO_ROUNDS``            10         Rounds of swaps, and of sizing
+``HOLD_SLACK_MARGIN``     10 ps      Hold slack that a changed cell must have
+========================  =========  ==========================================
+
+On the first full-size layout the stage took the setup TNS from -5.63 to
+-2.05 ns and the failing endpoints from 699 to 202. The worst miss moved
+only from -28.9 to -28.7 ps, because its path runs through 24 cells that are
+SLVT already, between LVT registers.

@@ -18,3 +18,5 @@ R16,2026-12-25,dwtm RTL (86284 cells),trial on R15: 100 congestion rounds,routed
 R17,2026-12-25,dwtm RTL (86284 cells),trial on R15: global-route reserve 0.20 on M2 and M3,routed,-17.1,-0.7,-44.2,-16.6,5.6,3,0,15694,66.9,101069,12.9,clock_tree.rst
 R18,2026-12-25,dwtm RTL (86284 cells),R15 without the LVT registers (kept),routed,-17.1,-0.7,-39.4,-7.4,9.2,1,0,15694,66.9,101069,12.9,clock_tree.rst
 R19,2026-12-25,dwtm RTL (86284 cells),power grid every 5.4 um on M5 and M6 and 10.8 um on M7 to M9 with port buffers kept from repair,routed,-39.2,-2.6,-28.9,-4.3,4.2,9,0,15114,65.7,93448,11.7,power_grid.rst
+R20,2026-12-25,dwtm RTL (89922 cells),full flow with the committed power grid and port buffers from the low-threshold-first netlist,routed,-36.6,-6.8,-28.9,-5.6,6.2,15 (12),0,16516,67.5,105546,14.1,eco.rst
+R21,2026-12-25,dwtm RTL (89922 cells),ECO on R20: threshold swaps and sizing on extracted wires,eco,-36.6,-6.8,-28.7,-2.1,6.2,15 (12),0,16520,67.6,105546,15.0,eco.rst

@@ -1,0 +1,515 @@
+# ===========================================================================
+# eco.tcl : threshold swaps and sizing against the last setup misses
+# ===========================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# ---------------------------------------------------------------------------
+# Extracted wires
+# ---------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT)_routed.spef
+read_spef -corner slow $::env(OUTPUT)_routed.spef
+read_spef -corner fast $::env(OUTPUT)_routed.spef
+
+# ---------------------------------------------------------------------------
+# Cells and their variants
+# ---------------------------------------------------------------------------
+
+proc usable {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc faster_master {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master_name -> stem flavour]} {
+    return ""
+  }
+  set name $stem[dict get {R L L SL} $flavour]
+  if {![usable $name]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+# Drive strengths of each function and flavour, such as AO21 at x1 and x2
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(.+)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $name -> function drive flavour] && [usable $name]} {
+      dict lappend families $function/$flavour [list $drive $name]
+    }
+  }
+}
+
+proc larger_masters {master_name} {
+  global families
+  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master_name -> function drive flavour]} {
+    return {}
+  }
+  set found {}
+  foreach entry [lsort -integer -index 0 [dict get $families $function/$flavour]] {
+    if {[lindex $entry 0] > $drive} {
+      lappend found [[ord::get_db] findMaster [lindex $entry 1]]
+    }
+  }
+  return $found
+}
+
+# Counted as the threshold mix of a netlist is counted: every standard cell
+# but taps, fill and decaps.
+proc flavour_counts {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  return $counts
+}
+
+proc slvt_share {counts} {
+  set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+  expr {100.0 * [dict get $counts SL] / $total}
+}
+
+# ---------------------------------------------------------------------------
+# Paths and slack
+# ---------------------------------------------------------------------------
+
+# Instances on the data part of a path, from its endpoint back to the
+# register or port that launches it. A clock gate at the end of a gating
+# check is one of them, and the swaps pass it by, since it is part of the
+# clock tree.
+proc path_instances {path_end} {
+  set start [get_full_name [$path_end startpoint]]
+  set found {}
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      set name [get_full_name $cell]
+      if {[lsearch -exact $found $name] < 0} {
+        lappend found $name
+      }
+    }
+    if {[get_full_name $pin] eq $start} {
+      break
+    }
+  }
+  return $found
+}
+
+proc output_pins {inst_name} {
+  set found {}
+  foreach pin [get_pins -of_objects [sta::find_instance $inst_name]] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc least_slack {pins property} {
+  set least 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+# Drivers of a cell's inputs, whose other loads a larger input pin slows down
+proc driver_pins {inst_name} {
+  set found {}
+  foreach pin [get_pins -of_objects [sta::find_instance $inst_name]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net] {
+      if {[get_property $driver direction] eq "output"} {
+        lappend found $driver
+      }
+    }
+  }
+  return $found
+}
+
+proc timing_figures {} {
+  list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min -scene fast]
+}
+
+proc failing_paths {} {
+  find_timing_paths -path_delay max -sort_by_slack \
+    -group_path_count $::env(ECO_PATHS) -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)
+}
+
+# A changed cell on a path below the hold floor goes back to its original
+# master and place for good. Returns the cells put back.
+proc restore_hold {changed_var frozen_var floor} {
+  upvar $changed_var changed $frozen_var frozen
+  set block [ord::get_db_block]
+  set restored {}
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack \
+                      -group_path_count 10000 -endpoint_path_count 10 -slack_max $floor] {
+    foreach name [path_instances $path_end] {
+      if {![dict exists $changed $name] || [dict exists $frozen $name]} {
+        continue
+      }
+      lassign [dict get $changed $name] master x y
+      set inst [$block findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      dict set frozen $name 1
+      lappend restored $name
+    }
+  }
+  return $restored
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set slvt_limit   $::env(ECO_SLVT_MAX_PCT)
+
+set before [timing_figures]
+set before_counts [flavour_counts]
+
+# Hold may not end below where it began, nor below the repair's margin
+set hold_floor [expr {min([lindex $before 2], $hold_margin)}]
+
+set total_cells [expr {[dict get $before_counts R] + [dict get $before_counts L] + [dict get $before_counts SL]}]
+set slvt_room   [expr {int(floor($slvt_limit * $total_cells / 100.0)) - [dict get $before_counts SL]}]
+
+# Original master and place of every changed cell, and the cells that broke
+# hold, which are never changed again
+set changed [dict create]
+set frozen  [dict create]
+
+# ---------------------------------------------------------------------------
+# Threshold swaps
+# ---------------------------------------------------------------------------
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set path_ends [failing_paths]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+
+  # Worst paths first, one flavour step a cell in each round
+  set touched [dict create]
+  foreach path_end $path_ends {
+    foreach name [path_instances $path_end] {
+      if {[dict exists $touched $name] || [dict exists $frozen $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set master [faster_master [[$inst getMaster] getName]]
+      if {$master eq ""} {
+        continue
+      }
+      set flavour [lindex [regexp -inline {_(L|SL)$} [$master getName]] 1]
+      if {$flavour eq "SL" && $slvt_room <= 0} {
+        continue
+      }
+      if {[least_slack [output_pins $name] slack_min] < $hold_margin} {
+        continue
+      }
+      if {![dict exists $changed $name]} {
+        dict set changed $name [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      }
+      $inst swapMaster $master
+      dict set touched $name $flavour
+      if {$flavour eq "SL"} {
+        incr slvt_room -1
+      }
+    }
+  }
+  if {[dict size $touched] == 0} {
+    break
+  }
+
+  set restored [restore_hold changed frozen $hold_floor]
+  puts [format "eco: swap round %2d  %5d cells  %3d restored  WNS %7.1f ps  TNS %9.1f ps  hold %5.1f ps" \
+    $round [dict size $touched] [llength $restored] {*}[timing_figures]]
+}
+set swapped [timing_figures]
+
+# ---------------------------------------------------------------------------
+# Sizing where the swaps fall short
+# ---------------------------------------------------------------------------
+
+# A larger cell of the same function and flavour is kept only where its
+# growth fits into the free sites beside it in its row, and only if the
+# setup slack at its outputs improves without costing the drivers of its
+# inputs any. Registers keep their size, since their clock pins load the
+# tree and a larger launch register was slower on the worst path.
+set sized [dict create]
+set sizing_needed [expr {[sta::worst_slack -max] < $setup_margin}]
+
+if {$sizing_needed} {
+  remove_fillers
+
+  # Reserve and clock layers of the routing stage
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+
+  # Row segments and the cells in each, by the segment's lower edge
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set row_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+
+  # Free width to the left and right of a cell, within its row segment
+  proc free_space {inst} {
+    global segments row_cells
+    set box  [$inst getBBox]
+    set x0   [$box xMin]
+    set x1   [$box xMax]
+    set left  $x0
+    set right $x1
+    foreach segment [dict get $segments [$box yMin]] {
+      if {[lindex $segment 0] <= $x0 && $x1 <= [lindex $segment 1]} {
+        lassign $segment left right
+      }
+    }
+    foreach entry [dict get $row_cells [$box yMin]] {
+      lassign $entry other0 other1 other
+      if {$other eq $inst} {
+        continue
+      }
+      if {$other1 <= $x0 && $other1 > $left} {
+        set left $other1
+      }
+      if {$other0 >= $x1 && $other0 < $right} {
+        set right $other0
+      }
+    }
+    list [expr {$x0 - $left}] [expr {$right - $x1}]
+  }
+
+  proc move_in_row {inst x} {
+    global row_cells
+    set box [$inst getBBox]
+    set y   [$box yMin]
+    set entries {}
+    foreach entry [dict get $row_cells $y] {
+      if {[lindex $entry 2] ne $inst} {
+        lappend entries $entry
+      }
+    }
+    $inst setLocation $x [lindex [$inst getLocation] 1]
+    set box [$inst getBBox]
+    lappend entries [list [$box xMin] [$box xMax] $inst]
+    dict set row_cells $y $entries
+  }
+
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set path_ends [failing_paths]
+    if {[llength $path_ends] == 0} {
+      break
+    }
+    set touched [dict create]
+    foreach path_end $path_ends {
+      foreach name [path_instances $path_end] {
+        if {[dict exists $touched $name] || [dict exists $frozen $name]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL"} {
+          continue
+        }
+        set old_master [$inst getMaster]
+        set candidates [larger_masters [$old_master getName]]
+        if {[llength $candidates] == 0 || [least_slack [output_pins $name] slack_min] < $hold_margin} {
+          continue
+        }
+        lassign [free_space $inst] free_left free_right
+        lassign [$inst getLocation] x y
+        set outputs [output_pins $name]
+        set drivers [driver_pins $name]
+        set best ""
+        set best_slack [expr {[least_slack $outputs slack_max] + 0.5}]
+        set driver_slack [least_slack $drivers slack_max]
+        foreach master $candidates {
+          set growth [expr {[$master getWidth] - [$old_master getWidth]}]
+          if {$growth > $free_left + $free_right} {
+            break
+          }
+          if {[$inst isFixed] && $growth > $free_right} {
+            break
+          }
+          $inst swapMaster $master
+          set slack [least_slack $outputs slack_max]
+          if {$slack > $best_slack && [least_slack $drivers slack_max] >= $driver_slack - 0.1} {
+            set best $master
+            set best_slack $slack
+          }
+        }
+        $inst swapMaster $old_master
+        if {$best eq ""} {
+          continue
+        }
+        if {![dict exists $changed $name]} {
+          dict set changed $name [list [$old_master getName] $x $y]
+        }
+        set growth [expr {[$best getWidth] - [$old_master getWidth]}]
+        $inst swapMaster $best
+        move_in_row $inst [expr {$x - max(0, $growth - $free_right)}]
+        dict set touched $name [$best getName]
+        dict set sized $name $inst
+      }
+    }
+    if {[dict size $touched] == 0} {
+      break
+    }
+
+    set restored [restore_hold changed frozen $hold_floor]
+    foreach name $restored {
+      set inst [$block findInst $name]
+      move_in_row $inst [lindex [$inst getLocation] 0]
+      dict unset sized $name
+    }
+    puts [format "eco: size round %2d  %5d cells  %3d restored  WNS %7.1f ps  TNS %9.1f ps  hold %5.1f ps" \
+      $round [dict size $touched] [llength $restored] {*}[timing_figures]]
+  }
+
+  # Legalize the resized cells alone: every other placed cell is locked
+  set moving [dict create]
+  foreach inst [dict values $sized] {
+    dict set moving $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Reroute the nets of every cell whose size stands
+  set rerouted 0
+  foreach inst [dict values $sized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(OUTPUT)_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "eco: $rerouted nets rerouted"
+
+  # New wires, read into each corner of its own
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OUTPUT).spef
+  read_spef -corner slow $::env(OUTPUT).spef
+  read_spef -corner fast $::env(OUTPUT).spef
+} else {
+  file copy -force $::env(OUTPUT)_routed.spef $::env(OUTPUT).spef
+}
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+set after [timing_figures]
+set after_counts [flavour_counts]
+set share_before [slvt_share $before_counts]
+set share_after  [slvt_share $after_counts]
+
+# Changes that stand at the end, by kind
+set to_lvt 0
+set to_slvt 0
+set resized 0
+dict for {name entry} $changed {
+  set now [[[$block findInst $name] getMaster] getName]
+  set was [lindex $entry 0]
+  if {$now eq $was} {
+    continue
+  }
+  if {[dict exists $sized $name]} {
+    incr resized
+  } elseif {[string match *_SL $now]} {
+    incr to_slvt
+  } else {
+    incr to_lvt
+  }
+}
+
+puts "eco: figure                 routed    swapped      final"
+puts [format "eco: setup WNS (ps)     %9.1f  %9.1f  %9.1f" [lindex $before 0] [lindex $swapped 0] [lindex $after 0]]
+puts [format "eco: setup TNS (ns)     %9.3f  %9.3f  %9.3f" \
+  [expr {[lindex $before 1] / 1000.0}] [expr {[lindex $swapped 1] / 1000.0}] [expr {[lindex $after 1] / 1000.0}]]
+puts [format "eco: hold WNS (ps)      %9.1f  %9.1f  %9.1f" [lindex $before 2] [lindex $swapped 2] [lindex $after 2]]
+puts [format "eco: SLVT share (%%)     %9.2f             %9.2f" $share_before $share_after]
+puts "eco: cells now LVT $to_lvt, now SLVT $to_slvt, resized $resized"
+puts "eco: sizing [expr {$sizing_needed ? {was} : {was not}}] needed"
+puts "eco: flavours RVT [dict get $after_counts R], LVT [dict get $after_counts L], SLVT [dict get $after_counts SL]"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {$share_after > $slvt_limit} {
+  puts "eco: SLVT share [format %.2f $share_after]% is over $slvt_limit%"
+  exit 1
+}
+# The rerouted wires can move hold by a few tenths of a picosecond, so the
+# result is held to the check itself, or to a miss that was there before.
+set hold_limit [expr {min([lindex $before 2], 0.0)}]
+if {[lindex $after 2] < $hold_limit} {
+  puts "eco: hold slack [format %.1f [lindex $after 2]] ps is below [format %.1f $hold_limit] ps"
+  exit 1
+}
+
+write_db  $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
