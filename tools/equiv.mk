@@ -1,0 +1,39 @@
+# ===========================================================================
+# equiv.mk : eqcheck proof of the routed netlist
+# ===========================================================================
+
+EQUIV_DIR      ?= build/equiv
+EQUIV_DB       ?= $(FLOW_DIR)/9_eco.odb
+EQUIV_NETLIST   = $(EQUIV_DIR)/$(DESIGN_NAME)_routed
+EQUIV_CPUS     ?= 8-11
+EQUIV_THREADS  ?= 4
+EQUIV_WALL_S   ?= 1800
+
+EQUIV_RUN       = SYNTH_SCRIPT=$(SYNTH_SCRIPT) taskset -c $(EQUIV_CPUS) tools/equiv.sh \
+                  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --flow-netlist $(NETLIST)
+
+.PHONY: equiv equiv-netlist equiv-fault
+
+# ---------------------------------------------------------------------------
+# Routed netlist
+# ---------------------------------------------------------------------------
+
+# Written by the router from the flow's last database, after the timing ECO.
+# That database is not a prerequisite, so that a proof never starts the
+# flow, and make ci runs the flow first.
+equiv-netlist:
+	@mkdir -p $(EQUIV_DIR)
+	@test -f $(EQUIV_DB) || { echo "EQUIV FAIL: no routed database $(EQUIV_DB) (make flow)"; exit 1; }
+	@echo "[equiv] netlist of $(EQUIV_DB)"
+	@INPUT_DB=$(EQUIV_DB) OUTPUT=$(EQUIV_NETLIST) $(PNR_RUN) tools/equiv_netlist.tcl \
+	  > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Proof, and the same proof on a copy with one gate changed
+# ---------------------------------------------------------------------------
+
+equiv: equiv-netlist
+	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST)_proof.v --out $(EQUIV_DIR)/proof
+
+equiv-fault: equiv-netlist
+	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST)_proof.v --out $(EQUIV_DIR)/fault --fault
