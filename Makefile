@@ -17,9 +17,9 @@ RTL_PACKAGES   := $(wildcard rtl/*_pkg.sv)
 export RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 export NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: help synth floorplan pdn scan slice place cts route gds check check-route early picture flow clean-flow FORCE
+.PHONY: help synth floorplan pdn scan slice place cts route eco gds check check-route early picture flow clean-flow FORCE
 help:
-	@echo "layout: make synth | floorplan | pdn | scan | slice | place | cts | route | gds"
+	@echo "layout: make synth | floorplan | pdn | scan | slice | place | cts | route | eco | gds"
 	@echo "checks: make check | check-route | early | picture | flow (all of these)"
 
 # ===========================================================================
@@ -120,11 +120,21 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/route.sig
 	$(call pnr,route,$(FLOW_DIR)/7_cts.odb,8_route)
 route: $(FLOW_DIR)/8_route.odb
 
-# Layout stream: the routed DEF with the cells' own layouts
-$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/8_route.odb scripts/gds_merge.py
-	python3 scripts/gds_merge.py --def $(FLOW_DIR)/8_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# Threshold swaps against the last setup misses, on extracted wires
+ECO_VARS        = ECO_SETUP_MARGIN ECO_SLVT_MAX_PCT ECO_PATHS ECO_ROUNDS HOLD_SLACK_MARGIN
+$(FLOW_DIR)/eco.sig: $(FLOW_DIR)/8_route.odb FORCE
+	$(call sign,$(FLOW_DIR)/8_route.odb $(SETUP_FILES) flow/eco.tcl,$(SETUP_VARS) $(ECO_VARS))
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/eco.sig
+	$(call pnr,eco,$(FLOW_DIR)/8_route.odb,9_eco)
+	@grep '^eco: ' $(FLOW_DIR)/9_eco.log
+	python3 scripts/vt_share.py --max-pct $(ECO_SLVT_MAX_PCT) $(FLOW_DIR)/9_eco.def | tee $(FLOW_DIR)/9_eco_vt_share.txt
+eco: $(FLOW_DIR)/9_eco.odb
+
+# Layout stream: the final DEF with the cells' own layouts
+$(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/9_eco.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(FLOW_DIR)/9_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --out $@
-gds: $(FLOW_DIR)/9_final.gds
+gds: $(FLOW_DIR)/10_final.gds
 
 # ===========================================================================
 # Layout checks and pictures
@@ -138,8 +148,8 @@ check: $(FLOW_DIR)/6_detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail.def --sites $(FLOW_DIR)/slice_sites.csv \
 	  $(CHECK_ARGS) | tee $(FLOW_DIR)/check_floorplan.txt
 
-check-route: $(FLOW_DIR)/8_route.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/8_route.def --sites $(FLOW_DIR)/slice_sites.csv \
+check-route: $(FLOW_DIR)/9_eco.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/9_eco.def --sites $(FLOW_DIR)/slice_sites.csv \
 	  $(CHECK_ARGS) | tee $(FLOW_DIR)/check_route.txt
 
 early: $(FLOW_DIR)/6_detail.odb
@@ -149,7 +159,7 @@ picture: $(FLOW_DIR)/6_detail.odb
 	python3 scripts/picture.py --def $(FLOW_DIR)/6_detail.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --png $(FLOW_DIR)/layout.png
 
-flow: route gds check check-route early picture
+flow: route eco gds check check-route early picture
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -157,3 +167,47 @@ clean-flow:
 # ===========================================================================
 # Tests
 # ===========================================================================
+
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+CI_DIR         ?= build/ci
+
+.PHONY: test test-model test-schedule test-function signoff-layout ci
+
+# Quick checks: the model, the cycle models and the RTL's own sign-off
+test: test-model test-schedule test-function
+
+test-model:
+	python3 model/test_model.py
+	python3 model/intervals.py
+
+test-schedule:
+	python3 model/l1_schedule.py
+	python3 model/lx_schedule.py
+
+test-function:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
+
+# The routed layout, judged against signoff/pending: a listed miss is OPEN,
+# an unlisted one fails.
+signoff-layout:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack -j 4 \
+	  --out $(CI_DIR)/layout
+
+# Continuous integration, with the time of each part. It stops at the
+# first part that fails.
+CI_PARTS        = test flow signoff-layout equiv
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/times.txt
+	@passed=0; \
+	for part in $(CI_PARTS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$part; status=$$?; \
+	  echo "[ci] $$part: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_DIR)/times.txt; \
+	  if [ $$status -ne 0 ]; then echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
