@@ -100,7 +100,33 @@ registers and memories have no reset. The minimum reset length is 8 cycles:
 one edge to clear the handshakes, one for the control reset to follow, and
 the reset register stage inside each unit, with margin for the gate latches.
 
-5. Deviations from the requirements
+5. Size and outline
+===================
+
+The block is built at ``LANES`` = 4. Synthesis gives 108,856 cells, 26,562
+of them registers, against the planned size of about 80,000. The difference
+is the masking of every subband (about 4,800 registers of queues and
+per-subband state) and the shared engine's scheduler and row pipes, which
+the plan's estimate did not hold. Function was neither padded nor cut, so
+the planned size is corrected here to about 110,000 synthesized cells and
+about 126,000 placed cells with scan, clock tree, port buffers and repair.
+
+The L outline is frozen at the sizes below. The floorplan is sized from the
+synthesized cell area, with every flop counted as its scan twin, at 64%
+utilization over the L's core.
+
+=====================================  ======================================
+Figure                                 Value
+=====================================  ======================================
+Bounding box                           375.30 x 187.65 um (2:1)
+Notch (north-east)                     168.89 x 94.0 um (45% x 50%)
+Core area of the L                     53,343 um2
+Macro area                             16,152 um2 (16 macros)
+Utilization at the floorplan           64% (synthesized cells and macros)
+Utilization of the routed layout       67.5% (with taps, tree and repair)
+=====================================  ======================================
+
+6. Deviations from the requirements
 ===================================
 
 The deviations below are open until the requirement owner accepts them or the

@@ -43,8 +43,10 @@ def run(command, log, **options):
 
 
 def flow_settings():
+    # A calling make's flags (a dry run, say) must not reach this one
+    env = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "flow/config.mk", "-f", "-", "show"],
-                            input=SETTINGS, capture_output=True, text=True, cwd=ROOT)
+                            input=SETTINGS, capture_output=True, text=True, cwd=ROOT, env=env)
     if result.returncode != 0:
         raise Failure(f"cannot read flow/config.mk: {result.stderr.strip()}")
     settings = {}
@@ -215,7 +217,7 @@ def compare(bits, words, lengths, chains, cycles):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift of a routed layout in Verilator.")
-    parser.add_argument("--def", dest="def_file", default="build/flow/8_route.def",
+    parser.add_argument("--def", dest="def_file", default="build/flow/9_eco.def",
                         help="routed DEF (default: the flow's last stage)")
     parser.add_argument("--netlist", help="Verilog netlist to use instead of one written from the DEF")
     parser.add_argument("--chains", default="build/flow/5_global_chains.txt", help="chain report of the flow")
