@@ -121,7 +121,7 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/route.sig
 route: $(FLOW_DIR)/8_route.odb
 
 # Threshold swaps against the last setup misses, on extracted wires
-ECO_VARS        = ECO_SETUP_MARGIN ECO_SLVT_MAX_PCT ECO_PATHS ECO_ROUNDS HOLD_SLACK_MARGIN
+ECO_VARS        = ECO_SETUP_MARGIN ECO_SLVT_MAX_PCT ECO_PATHS ECO_ROUNDS ECO_ALLOW_CELLS HOLD_SLACK_MARGIN
 $(FLOW_DIR)/eco.sig: $(FLOW_DIR)/8_route.odb FORCE
 	$(call sign,$(FLOW_DIR)/8_route.odb $(SETUP_FILES) flow/eco.tcl,$(SETUP_VARS) $(ECO_VARS))
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/eco.sig
@@ -172,7 +172,7 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 CI_DIR         ?= build/ci
 
-.PHONY: test test-model test-schedule test-function signoff-layout ci
+.PHONY: test test-model test-schedule test-function signoff-layout ci signoff
 
 # Quick checks: the model, the cycle models and the RTL's own sign-off
 test: test-model test-schedule test-function
@@ -211,3 +211,13 @@ ci:
 	  passed=$$((passed + 1)); \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
+
+# Whole sign-off: the flow to GDS with its ECO, the sign-off command, and
+# the project's own checks (the floorplan checks run inside the flow). Every
+# part runs, and the target fails if any of them failed.
+signoff: flow
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_NAME) || status=1; \
+	tools/fourstate.sh --out $(FOURSTATE_DIR) || status=1; \
+	python3 scripts/scan_shift.py --out build/verif/scan || status=1; \
+	exit $$status

@@ -108,3 +108,4 @@ export ECO_SETUP_MARGIN       = 5
 export ECO_SLVT_MAX_PCT       = 24
 export ECO_PATHS              = 1000
 export ECO_ROUNDS             = 10
+export ECO_ALLOW_CELLS        = SDF*_ASAP7_75t_SL

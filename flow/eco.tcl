@@ -19,7 +19,14 @@ read_spef -corner fast $::env(OUTPUT)_routed.spef
 # Cells and their variants
 # ---------------------------------------------------------------------------
 
+# The ECO may also take the SLVT twins of scan flops on a failing path. The
+# flow bars them elsewhere so that SLVT serves only late logic.
 proc usable {name} {
+  foreach pattern $::env(ECO_ALLOW_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
       return 0
