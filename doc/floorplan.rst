@@ -366,9 +366,11 @@ misses at the slow corner are closed by changing cells in place. Each round
 takes the worst path to every endpoint with less than 5 ps of slack, worst
 first, and moves each cell on it one threshold flavour faster, from RVT to
 LVT or from LVT to SLVT. The flavours of a cell share its footprint and
-pins, so the placement and the wires stay as they are. Registers, buffers
-and inverters stop at LVT, because their SLVT cells are not used. The clock
-tree, its clock gates included, is never changed.
+pins, so the placement and the wires stay as they are. Buffers and
+inverters stop at LVT, because their SLVT cells are not used. Registers on
+a failing path may take their SLVT scan-flop twins, which the rest of the
+flow bars (``ECO_ALLOW_CELLS``). The clock tree, its clock gates included,
+is never changed.
 
 A cell is changed only where its outputs have at least 10 ps of hold slack
 (the repair's hold margin). Hold is timed again after every round, and each
@@ -398,9 +400,13 @@ Setting                   Value      Use
 ``ECO_PATHS``             1000       Failing endpoints taken in each round
 ``ECO_ROUNDS``            10         Rounds of swaps, and of sizing
 ``HOLD_SLACK_MARGIN``     10 ps      Hold slack that a changed cell must have
+``ECO_ALLOW_CELLS``       SDF*_SL    Cells that the ECO may take in spite of
+                                     the flow's bar
 ========================  =========  ==========================================
 
 On the first full-size layout the stage took the setup TNS from -5.63 to
 -2.05 ns and the failing endpoints from 699 to 202. The worst miss moved
 only from -28.9 to -28.7 ps, because its path runs through 24 cells that are
-SLVT already, between LVT registers.
+SLVT already, between LVT registers. On the final layout (runs R22 and R23)
+the SLVT registers on the failing paths took sign-off's setup slack from
+-19.4 ps on 47 endpoints to +1.6 ps, with the SLVT share at 11.2%.

@@ -26,7 +26,7 @@ up to 63 cycles. The bench changes its outputs on the falling edge of
 
 Each transferred output beat is compared, TDATA, TUSER and TLAST, with the
 head of the queue of its subband, which is taken from ``l1_tuser[15:14]``,
-``lx_tuser[15:11]`` or ``cbs_tdata[29:28]``. The beats of one subband must
+``lx_tuser[15:11]`` or ``cbs_tdata[31:27]``. The beats of one subband must
 therefore leave in raster order, while subbands may interleave freely. A run
 ends when every input beat has been taken and every queue is empty. The
 bench then waits 256 more cycles, in which no beat may leave, and prints
@@ -59,9 +59,10 @@ Run                         Drives                                          Chec
 ``workload``                512 x 128 on the register defaults, input       Every beat, the register defaults,        4, 10
                             offered in every cycle, every TREADY high,      the figures of section 4
                             then the first beat of a second tile
-``narrow``                  64 x 255                                        Line ends at the narrowest width, an      5, 7, 10
+``narrow``                  64 x 255, then 68 x 1900                        Line ends at the narrowest width, an      5, 7, 10
                                                                             odd height, row fields past 64,
-                                                                            four codeblock rows
+                                                                            four codeblock rows, the masking
+                                                                            queues near their deepest fill
 ``wide``                    2044 x 20 (511 beats a line), 2048 x 8          Odd ``BEATS``, the widest line, odd       3.3, 10
                             checkerboard of 0 and 1023, 68 x 37,            widths at deeper levels, one row
                             1028 x 61 (257 beats a line)                    buffer slot with eight LL3 rows

@@ -20,3 +20,5 @@ R18,2026-12-25,dwtm RTL (86284 cells),R15 without the LVT registers (kept),route
 R19,2026-12-25,dwtm RTL (86284 cells),power grid every 5.4 um on M5 and M6 and 10.8 um on M7 to M9 with port buffers kept from repair,routed,-39.2,-2.6,-28.9,-4.3,4.2,9,0,15114,65.7,93448,11.7,power_grid.rst
 R20,2026-12-25,dwtm RTL (89922 cells),full flow with the committed power grid and port buffers from the low-threshold-first netlist,routed,-36.6,-6.8,-28.9,-5.6,6.2,15 (12),0,16516,67.5,105546,14.1,eco.rst
 R21,2026-12-25,dwtm RTL (89922 cells),ECO on R20: threshold swaps and sizing on extracted wires,eco,-36.6,-6.8,-28.7,-2.1,6.2,15 (12),0,16520,67.6,105546,15.0,eco.rst
+R22,2026-12-25,dwtm RTL (108856 cells),every subband masked and FIFO flags from registers; full flow with the ECO,eco,-43.9,-23.1,-29.7,-0.80,4.6,23,0,19828,67.5,125885,10.6,final_signoff.rst
+R23,2026-12-25,dwtm RTL (108856 cells),ECO on the R22 route may take SLVT scan flops on failing paths,eco,-43.9,-23.1,-29.7,-0.10,4.6,23,0,19826,67.4,125885,11.2,final_signoff.rst
