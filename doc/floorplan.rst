@@ -294,6 +294,57 @@ read paths the same 25 ps of setup. They have over 300 ps to spare at the
 slow corner, since the read data registers take nothing but the SRAM output
 through their hold multiplexer.
 
+7.1 Measured tree
+-----------------
+
+The routed tree is measured by ``scripts/clock_report.py``. It times the
+final DEF in OpenROAD with the flow's libraries and ``func.sdc``, with
+propagated clocks and with the wires extracted by the platform's rules, or
+read from a given SPEF. The arrival at a clock pin is taken midway between
+the early and late arrival of the rising edge, derates included. Registers
+and SRAM clock pins are counted apart, and their skew is the spread of those
+arrivals. The checks are made at the slow corner, and the fast corner is
+reported alongside.
+
+The checks are given below.
+
+=================  ==============================================  ============
+Check              Measure                                         Bound
+=================  ==============================================  ============
+SRAM lead          Mean arrival of the registers that drive or     10 to 40 ps
+                   capture the SRAM's pins, minus the SRAM's
+                   arrival
+Port registers     Arrival of each register one stage from a       Within 30 ps
+                   port, minus the mean arrival of all registers
+Clock wires        Clock nets without extracted wires              None
+=================  ==============================================  ============
+
+The port registers are found through the timing graph, forward from each
+input to the first registers and back from each output to the last. ``clk``,
+``rst_n`` and ``scan_en`` have none, and the inputs that the logic never
+reads (``in_tlast`` and the upper six bits of lanes 2 and 3) are listed
+apart. Insertion delay and skew are reported without a bound. Clock slew is
+not checked, because the constraints set no slew limit on the clock path.
+The script exits non-zero and ends in ``CLOCK REPORT FAIL`` on a missed
+bound, a missing file, a failed timing run or a line of its output that it
+cannot read.
+
+The figures of the final layout at the slow corner, on wires extracted by
+OpenROAD, are given below. On the router's own SPEF every arrival is about
+6 ps later, and the leads differ by up to 3 ps.
+
+==================================  ====================
+Figure                              Value
+==================================  ====================
+Register arrival                    273.6 to 298.1 ps
+Register mean arrival               286.9 ps
+Register skew                       24.5 ps
+SRAM arrival                        264.9 to 278.8 ps
+SRAM lead on their registers        11.8 to 28.3 ps
+Port registers from the mean        -9.7 to +10.3 ps
+Register skew at the fast corner    17.2 ps
+==================================  ====================
+
 8. Constraints
 ==============
 
