@@ -213,11 +213,13 @@ ci:
 	echo "ci: $$passed passed, 0 failed"
 
 # Whole sign-off: the flow to GDS with its ECO, the sign-off command, and
-# the project's own checks (the floorplan checks run inside the flow). Every
-# part runs, and the target fails if any of them failed.
+# the project's own checks (the floorplan checks run inside the flow, the
+# reset, scan and clock checks here). Every part runs, and the target fails
+# if any of them failed.
 signoff: flow
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_NAME) || status=1; \
 	tools/fourstate.sh --out $(FOURSTATE_DIR) || status=1; \
 	python3 scripts/scan_shift.py --out build/verif/scan || status=1; \
+	python3 scripts/clock_report.py --def $(FLOW_DIR)/9_eco.def || status=1; \
 	exit $$status
