@@ -30,3 +30,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL carries only the scan ports, with scan_out tied low"
+
+# ---------------------------------------------------------------------------
+# Built files
+# ---------------------------------------------------------------------------
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "build/synth/dwtm.v"
+def   = "$flow/9_eco.def"
+gds   = "$flow/10_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Reset and unused inputs
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and reaches only the two-stage reset synchronizer"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_tlast"]
+reason = "the block counts beats and lines from BEATS and HEIGHT, so the input stream's line end is not needed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_tdata[42]", "in_tdata[43]", "in_tdata[44]", "in_tdata[45]", "in_tdata[46]", "in_tdata[47]",
+          "in_tdata[58]", "in_tdata[59]", "in_tdata[60]", "in_tdata[61]", "in_tdata[62]", "in_tdata[63]"]
+reason = "bits 10 to 15 of the two upper sample fields carry nothing in a data beat and lie outside the address and data of a configuration beat"
