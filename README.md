@@ -6,8 +6,8 @@ samples at four samples a cycle, runs five levels of the irreversible 9/7
 lifting transform line by line, and returns the level-1 subbands, the
 subbands of levels 2 to 5, and one distortion scale per codeblock of every
 subband, on three AXI4-Stream outputs. It is one flat ASAP7 block with 16
-SRAM macros, clocked at 680 ps. The specification is in `doc/`, starting
-with `doc/specification.rst` and `doc/interface.rst`.
+SRAM macros, clocked at 680 ps. It is specified in *dwtm Specification*
+and *dwtm Interface*, in `doc/`.
 
 ![Placed layout of runs R22 and R23](runs/layout.png)
 
@@ -49,13 +49,13 @@ The design is **signed off**: the whole sign-off run on the layout of run
 R23 ends `SIGNOFF PASS dwtm: 28 passed`, with an empty open-item list, and
 the project's own scripts pass on the same layout (floorplan and scan
 check, equivalence proof of the last netlist, scan shift through all 16
-chains, clock report, four-state reset simulation). Excerpts are in
-`runs/final_signoff.rst`, the figures in `runs/signoff.csv`, and every run
-in `runs/runs.csv`. The setup and hold margins are thin (1.6 and 4.0 ps).
+chains, clock report, four-state reset simulation). Excerpts are in the run
+record *Runs R22 and R23: Whole Sign-Off*, the figures in `runs/signoff.csv`,
+and every run in `runs/runs.csv`. The setup and hold margins are thin (1.6 and 4.0 ps).
 
 The deviations from the requirements that stay open until the requirement
-owner accepts them are listed in the specification (section 6) and the
-design review table (`doc/design_review.rst`):
+owner accepts them are listed in *dwtm Specification*, section 6, and in
+*dwtm Design Review*, section 2:
 
 - DR-1: 16 SRAM macros against the 15 required. The sixteenth (256x32)
   holds the shared engine's LL row buffer.
@@ -65,7 +65,7 @@ design review table (`doc/design_review.rst`):
 - DR-6: `LANES` = 2, which the requirements accept, is not built; the RTL
   stops at elaboration for any value but 4.
 - The size is about 110,000 synthesized cells against the planned 80,000
-  (specification, section 5).
+  (*dwtm Specification*, section 5).
 
 RTL freeze is declared at commit 453726a, the last change to `rtl/`. From then on an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -80,13 +80,13 @@ needs a reason from a report, a review finding or a failing test.
 | `tb/`, `tests/cases/` | Top-level, reset and scan testbenches, unit testbenches, generated vectors |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `scripts/` | Layout flow (Tcl) and its Python scripts |
-| `tools/` | Tool-specific scripts and settings; see `tools/README.rst` |
+| `tools/` | Tool-specific scripts and settings, described in *dwtm Flow Tools* |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table (`runs.csv`), run records, sign-off figures, pictures |
 
 ## Building and testing
 
-The project needs the tools listed in `tools/README.rst`, the ASAP7
+The project needs the tools listed in *dwtm Flow Tools* (`tools/`), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Python 3 with
 NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 `signoff run signoff/dwtm.toml` is a sign-off.
