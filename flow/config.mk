@@ -47,10 +47,19 @@ export SLVT_MAX_PCT           = 25
 # Floorplan
 # ---------------------------------------------------------------------------
 
-export CORE_UTILIZATION       = 64
+# Frozen outline: the box, the notch in its north-east corner and the
+# margin between die and core
+export DIE_WIDTH              = 375.30
+export DIE_HEIGHT             = 187.65
+export NOTCH_WIDTH            = 168.912
+export NOTCH_HEIGHT           = 93.960
 export CORE_MARGIN            = 1.08
+
+# Targets held by the floorplan check
+export CORE_UTILIZATION       = 64
 export NOTCH_WIDTH_PCT        = 45
 export NOTCH_HEIGHT_PCT       = 50
+
 export PLACE_SITE             = asap7sc7p5t
 export MACRO_HALO             = 1.08
 export INGRESS_WIDTH          = 16

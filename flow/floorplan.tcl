@@ -16,10 +16,6 @@ set row_h   [expr {double([$site getHeight]) / $dbu}]
 set margin  $::env(CORE_MARGIN)
 set halo    $::env(MACRO_HALO)
 
-proc snap {value step} {
-  expr {round($value / $step) * $step}
-}
-
 proc find_macro {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,33 +53,27 @@ foreach inst [$block getInsts] {
 # Outline and macros
 # ---------------------------------------------------------------------------
 
-# The box is twice as wide as tall and the block coder's notch is cut from
-# its north-east corner. The height starts where the L's core holds cells
-# and macros at the target utilization, and grows by rows until every macro
-# fits the L by the macro places below.
-set notch_w_share [expr {$::env(NOTCH_WIDTH_PCT) / 100.0}]
-set notch_h_share [expr {$::env(NOTCH_HEIGHT_PCT) / 100.0}]
-set target_area   [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# From RTL freeze the outline is fixed: the box, the block coder's notch
+# in its north-east corner and the core margin are settings. Their
+# derivation from the target utilization is kept in the floorplan section
+# of the specification.
+set width    $::env(DIE_WIDTH)
+set height   $::env(DIE_HEIGHT)
+set notch_w  $::env(NOTCH_WIDTH)
+set notch_h  $::env(NOTCH_HEIGHT)
+set notch_x  [expr {$width - $notch_w}]
+set notch_y  [expr {$height - $notch_h}]
+set l_area   [expr {($width - 2 * $margin) * ($notch_y - 2 * $margin) + ($notch_x - 2 * $margin) * $notch_h}]
 
-proc outline {height} {
-  global margin site_w row_h notch_w_share notch_h_share
-  global width notch_w notch_h notch_x notch_y l_area
-  set width    [expr {2 * $height}]
-  set notch_w  [snap [expr {$notch_w_share * $width}] $site_w]
-  set notch_h  [snap [expr {$notch_h_share * $height}] $row_h]
-  set notch_x  [expr {$width - $notch_w}]
-  set notch_y  [expr {$height - $notch_h}]
-  set l_area   [expr {($width - 2 * $margin) * ($notch_y - 2 * $margin) + ($notch_x - 2 * $margin) * $notch_h}]
-  set die  [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
-  set core [list $margin $margin \
-                 [expr {$width - $margin}] $margin \
-                 [expr {$width - $margin}] [expr {$notch_y - $margin}] \
-                 [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
-                 [expr {$notch_x - $margin}] [expr {$height - $margin}] \
-                 $margin [expr {$height - $margin}]]
-  initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
-  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-}
+set die  [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
+set core [list $margin $margin \
+               [expr {$width - $margin}] $margin \
+               [expr {$width - $margin}] [expr {$notch_y - $margin}] \
+               [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
+               [expr {$notch_x - $margin}] [expr {$height - $margin}] \
+               $margin [expr {$height - $margin}]]
+initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Every macro stands upright, since a FinFET SRAM cannot be turned: its pins
 # face west in R0 and MX and east in MY and R180. A macro is 309.6 sites
@@ -214,16 +204,9 @@ proc macros_fit {} {
   return 1
 }
 
-set height [snap [expr {sqrt($target_area / (2 * (1 - $notch_w_share * $notch_h_share)))}] $row_h]
-while 1 {
-  outline $height
-  if {$l_area >= $target_area} {
-    place_macros
-    if {[macros_fit]} {
-      break
-    }
-  }
-  set height [expr {$height + $row_h}]
+place_macros
+if {![macros_fit]} {
+  error "the macros do not fit the frozen outline"
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -20,6 +20,9 @@ PIN_EDGES = [
     (r"^(cbs_|clk$|rst_n$|scan_)", "south"),
 ]
 
+# Outline frozen at RTL freeze: box width and height, notch width and height
+FROZEN_OUTLINE = (375.30, 187.65, 168.912, 93.960)
+
 MIN_PIN_CLEARANCE = 2.0   # um of free room in front of a macro's pin edge
 NOTCH_PIN_GAP = 0.15      # um that a pin may stand back from the notch
 SNAP = 0.005              # um
@@ -201,7 +204,8 @@ def main():
 
     # Outline
     shape = l_shape(design["die"])
-    if shape is None:
+    is_l = shape is not None
+    if not is_l:
         report("outline", False, f"die is not an L with a north-east notch: {design['die']}")
         shape = (max(x for x, _ in design["die"]), max(y for _, y in design["die"]), 0, 0)
     else:
@@ -213,6 +217,12 @@ def main():
         report("outline", good, f"{width:.2f} x {height:.2f} um (ratio {ratio:.3f}), "
                                 f"notch {notch_w:.1f}% x {notch_h:.1f}%")
     width, height, notch_x, notch_y = shape
+
+    # The frozen outline
+    outline = (width, height, width - notch_x, height - notch_y)
+    good = is_l and all(abs(a - b) <= SNAP for a, b in zip(outline, FROZEN_OUTLINE))
+    report("frozen outline", good, "box {:.3f} x {:.3f} um, notch {:.3f} x {:.3f} um".format(*outline)
+           + ("" if good else ", frozen at {:.3f} x {:.3f} um, notch {:.3f} x {:.3f} um".format(*FROZEN_OUTLINE)))
 
     # Utilization over the L's core
     margin = args.core_margin
