@@ -15,32 +15,38 @@ the width by 50% of the height. The notch has no rows, a placement blockage
 and a routing blockage on every layer from M1 to M9. The core stands 1.08 um
 (four rows) inside the outline on every edge, the notch's included.
 
-The outline is sized from the synthesized netlist. With cell area
-:math:`A_c`, counted with the scan twin of every flop, and macro area
-:math:`A_m`, the L's core must hold both at the target utilization
-:math:`U` of 64%:
+The outline was sized from the synthesized netlist and frozen at RTL
+freeze. With cell area :math:`A_c`, counted with the scan twin of every
+flop, and macro area :math:`A_m`, the L's core must hold both at the target
+utilization :math:`U` of 64%:
 
 .. math::
 
    (W - 2m)(y_n - 2m) + (x_n - 2m)(H - y_n) \ge (A_c + A_m) / U
 
 with :math:`W = 2H`, the notch corner at :math:`x_n = W - 0.45 W` and
-:math:`y_n = H - 0.5 H`, and the margin :math:`m`. The height starts at the
-smallest value that meets this and grows by one row (0.27 um) until every
-macro of section 2 fits the L without overlap. The notch's sides are snapped
-to the site and row grid, so its share of the height can differ from 50% by
-up to half a row.
+:math:`y_n = H - 0.5 H`, and the margin :math:`m`. The height started at the
+smallest value that meets this and grew by one row (0.27 um) until every
+macro of section 2 fitted the L without overlap. The notch's sides are
+snapped to the site and row grid (0.054 um and 0.27 um), so its share of the
+height differs from 50% by up to half a row.
 
-The outline of the first full-size netlist is given below.
+For the netlist at RTL freeze this gave the outline below. From then on the
+floorplan takes the box, the notch and the core margin as fixed settings
+(``DIE_WIDTH``, ``DIE_HEIGHT``, ``NOTCH_WIDTH``, ``NOTCH_HEIGHT`` and
+``CORE_MARGIN``), and the floorplan check fails when a layout's outline
+differs from it. The utilization over the L is a result of the layout and is
+reported by the same check.
 
 ========================================  ==================
 Figure                                    Value
 ========================================  ==================
-Bounding box                              354.78 x 177.39 um
-Notch (width x height)                    159.68 x 88.83 um
-Notch corner                              (195.10, 88.56) um
-L core area                               47,605 um2
-Cell area, flops as scan flops            14,246 um2
+Bounding box                              375.30 x 187.65 um
+Die area of the bounding box              70,425.0 um2
+Notch (width x height)                    168.912 x 93.960 um
+Notch corner                              (206.388, 93.690) um
+L core area                               53,343 um2
+Cell area, flops as scan flops            17,912 um2
 Macro area (16 macros)                    16,151 um2
 Utilization at the floorplan              63.9%
 ========================================  ==================

@@ -111,19 +111,20 @@ the plan's estimate did not hold. Function was neither padded nor cut, so
 the planned size is corrected here to about 110,000 synthesized cells and
 about 126,000 placed cells with scan, clock tree, port buffers and repair.
 
-The L outline is frozen at the sizes below. The floorplan is sized from the
+The L outline is frozen at the sizes below. It was sized from the
 synthesized cell area, with every flop counted as its scan twin, at 64%
-utilization over the L's core.
+utilization over the L's core, as derived in *dwtm Floorplan and
+Constraints*, section 1. The floorplan now takes these sizes as settings.
 
 =====================================  ======================================
 Figure                                 Value
 =====================================  ======================================
 Bounding box                           375.30 x 187.65 um (2:1)
-Notch (north-east)                     168.89 x 94.0 um (45% x 50%)
+Notch (north-east)                     168.912 x 93.960 um (45% x 50.1%)
 Core area of the L                     53,343 um2
 Macro area                             16,152 um2 (16 macros)
 Utilization at the floorplan           64% (synthesized cells and macros)
-Utilization of the routed layout       67.5% (with taps, tree and repair)
+Utilization of the routed layout       67.4% (with taps, tree and repair)
 =====================================  ======================================
 
 6. Deviations from the requirements
