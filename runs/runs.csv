@@ -1,24 +1,24 @@
-run,date,netlist,change,stage,placed_wns_ps,placed_tns_ns,routed_wns_ps,routed_tns_ns,routed_hold_ps,gr_overflow_edges,router_drc,cell_area_um2,utilization_pct,cells,slvt_pct,record
-R1,2026-12-25,dwtm RTL (86284 cells),first full-size placement; horizontal engine sliced beside the vertical lanes,placed,-82.5,-31.6,,,,,,,,,,slice_blocks.rst
-R2,2026-12-25,dwtm RTL (86284 cells),trial: no register sliced,placed,-58.0,-17.2,,,,,,,,,,slice_blocks.rst
-R3,2026-12-25,dwtm RTL (86284 cells),trial: vertical lanes sliced only,placed,-52.9,-20.4,,,,,,,,,,slice_blocks.rst
-R4,2026-12-25,dwtm RTL (86284 cells),horizontal engine in its own block in the middle channel,placed,-52.6,-11.0,,,,,,,,,,slice_blocks.rst
-R5,2026-12-25,dwtm RTL (86284 cells),horizontal block centred in the channel,routed,-59.0,-27.6,-37.8,-21.3,1.3,102,2,15225,65.9,98118,8.0,slice_blocks.rst
-R6,2026-12-25,dwtm RTL (86284 cells),one-bit lane registers sliced too,routed,-36.4,-3.2,-30.4,-13.5,1.6,115,2,15434,66.3,99449,10.4,slice_blocks.rst
-R7,2026-12-25,dwtm RTL (86284 cells),back-to-back macros 30 nm apart,routed,-57.7,-29.7,-39.0,-19.8,4.0,141,0,15272,66.0,98293,8.6,repair_price.rst
-R8,2026-12-25,dwtm RTL (86284 cells),trial on R7: repair price of area 10,placed,-17.6,-0.8,,,,,,,,,,repair_price.rst
-R9,2026-12-25,dwtm RTL (86284 cells),repair price of area 10 in every stage,routed,-17.1,-0.7,-40.8,-6.5,9.2,99,0,15694,66.9,101069,12.9,full_size_flow.rst
-R10,2026-12-25,dwtm RTL (86284 cells),SRAM clock stubs from BUFx2 to BUFx12f,routed,-17.1,-0.7,-49.1,-15.0,8.6,101,0,15694,66.9,101069,12.9,full_size_flow.rst
-R11,2026-12-25,dwtm RTL (86284 cells),R10 again in its own folder (the same results),routed,-17.1,-0.7,-49.1,-15.0,8.6,101,0,15694,66.9,101069,12.9,clock_tree.rst
-R12,2026-12-25,dwtm RTL (86284 cells),tree skew bound 15 ps in place of 30,routed,-17.1,-0.7,-37.8,-6.8,9.3,79,0,15694,66.9,101069,12.9,clock_tree.rst
-R13,2026-12-25,dwtm RTL (86284 cells),trial on R12: sliced RVT registers within 20 ps of a miss to LVT after the tree,routed,-17.1,-0.7,-34.8,-6.4,5.8,94,0,15694,66.9,101069,12.9,clock_tree.rst
-R14,2026-12-25,dwtm RTL (86284 cells),trial on R13: global-route reserve 0.15 on M4 to M7,routed,-17.1,-0.7,-38.0,-10.5,6.1,21,0,15694,66.9,101069,12.9,clock_tree.rst
-R15,2026-12-25,dwtm RTL (86284 cells),trial on R13: global-route reserve 0.10 on M4 to M7,routed,-17.1,-0.7,-32.1,-6.6,6.5,1,0,15694,66.9,101069,12.9,clock_tree.rst
-R16,2026-12-25,dwtm RTL (86284 cells),trial on R15: 100 congestion rounds,routed,-17.1,-0.7,-32.1,-6.6,6.5,1,0,15694,66.9,101069,12.9,clock_tree.rst
-R17,2026-12-25,dwtm RTL (86284 cells),trial on R15: global-route reserve 0.20 on M2 and M3,routed,-17.1,-0.7,-44.2,-16.6,5.6,3,0,15694,66.9,101069,12.9,clock_tree.rst
-R18,2026-12-25,dwtm RTL (86284 cells),R15 without the LVT registers (kept),routed,-17.1,-0.7,-39.4,-7.4,9.2,1,0,15694,66.9,101069,12.9,clock_tree.rst
-R19,2026-12-25,dwtm RTL (86284 cells),power grid every 5.4 um on M5 and M6 and 10.8 um on M7 to M9 with port buffers kept from repair,routed,-39.2,-2.6,-28.9,-4.3,4.2,9,0,15114,65.7,93448,11.7,power_grid.rst
-R20,2026-12-25,dwtm RTL (89922 cells),full flow with the committed power grid and port buffers from the low-threshold-first netlist,routed,-36.6,-6.8,-28.9,-5.6,6.2,15 (12),0,16516,67.5,105546,14.1,eco.rst
-R21,2026-12-25,dwtm RTL (89922 cells),ECO on R20: threshold swaps and sizing on extracted wires,eco,-36.6,-6.8,-28.7,-2.1,6.2,15 (12),0,16520,67.6,105546,15.0,eco.rst
-R22,2026-12-25,dwtm RTL (108856 cells),every subband masked and FIFO flags from registers; full flow with the ECO,eco,-43.9,-23.1,-29.7,-0.80,4.6,23,0,19828,67.5,125885,10.6,final_signoff.rst
-R23,2026-12-25,dwtm RTL (108856 cells),ECO on the R22 route may take SLVT scan flops on failing paths,eco,-43.9,-23.1,-29.7,-0.10,4.6,23,0,19826,67.4,125885,11.2,final_signoff.rst
+run,date,netlist,change,stage,placed_wns_ps,placed_tns_ns,routed_wns_ps,routed_tns_ns,routed_hold_ps,eco_wns_ps,eco_tns_ns,eco_hold_ps,signoff_setup_ps,signoff_hold_ps,gr_overflow_edges,router_drc,cell_area_um2,utilization_pct,cells,slvt_pct,record
+R1,2026-12-25,dwtm RTL (86284 cells),first full-size placement; horizontal engine sliced beside the vertical lanes,placed,-82.5,-31.6,,,,,,,,,,,,,,,slice_blocks.rst
+R2,2026-12-25,dwtm RTL (86284 cells),trial: no register sliced,placed,-58.0,-17.2,,,,,,,,,,,,,,,slice_blocks.rst
+R3,2026-12-25,dwtm RTL (86284 cells),trial: vertical lanes sliced only,placed,-52.9,-20.4,,,,,,,,,,,,,,,slice_blocks.rst
+R4,2026-12-25,dwtm RTL (86284 cells),horizontal engine in its own block in the middle channel,placed,-52.6,-11.0,,,,,,,,,,,,,,,slice_blocks.rst
+R5,2026-12-25,dwtm RTL (86284 cells),horizontal block centred in the channel,routed,-59.0,-27.6,-37.8,-21.3,1.3,,,,,,102,2,15225,65.9,98118,8.0,slice_blocks.rst
+R6,2026-12-25,dwtm RTL (86284 cells),one-bit lane registers sliced too,routed,-36.4,-3.2,-30.4,-13.5,1.6,,,,,,115,2,15434,66.3,99449,10.4,slice_blocks.rst
+R7,2026-12-25,dwtm RTL (86284 cells),back-to-back macros 30 nm apart,routed,-57.7,-29.7,-39.0,-19.8,4.0,,,,,,141,0,15272,66.0,98293,8.6,repair_price.rst
+R8,2026-12-25,dwtm RTL (86284 cells),trial on R7: repair price of area 10,placed,-17.6,-0.8,,,,,,,,,,,,,,,repair_price.rst
+R9,2026-12-25,dwtm RTL (86284 cells),repair price of area 10 in every stage,routed,-17.1,-0.7,-40.8,-6.5,9.2,,,,,,99,0,15694,66.9,101069,12.9,full_size_flow.rst
+R10,2026-12-25,dwtm RTL (86284 cells),SRAM clock stubs from BUFx2 to BUFx12f,routed,-17.1,-0.7,-49.1,-15.0,8.6,,,,,,101,0,15694,66.9,101069,12.9,full_size_flow.rst
+R11,2026-12-25,dwtm RTL (86284 cells),R10 again in its own folder (the same results),routed,-17.1,-0.7,-49.1,-15.0,8.6,,,,,,101,0,15694,66.9,101069,12.9,clock_tree.rst
+R12,2026-12-25,dwtm RTL (86284 cells),tree skew bound 15 ps in place of 30,routed,-17.1,-0.7,-37.8,-6.8,9.3,,,,,,79,0,15694,66.9,101069,12.9,clock_tree.rst
+R13,2026-12-25,dwtm RTL (86284 cells),trial on R12: sliced RVT registers within 20 ps of a miss to LVT after the tree,routed,-17.1,-0.7,-34.8,-6.4,5.8,,,,,,94,0,15694,66.9,101069,12.9,clock_tree.rst
+R14,2026-12-25,dwtm RTL (86284 cells),trial on R13: global-route reserve 0.15 on M4 to M7,routed,-17.1,-0.7,-38.0,-10.5,6.1,,,,,,21,0,15694,66.9,101069,12.9,clock_tree.rst
+R15,2026-12-25,dwtm RTL (86284 cells),trial on R13: global-route reserve 0.10 on M4 to M7,routed,-17.1,-0.7,-32.1,-6.6,6.5,,,,,,1,0,15694,66.9,101069,12.9,clock_tree.rst
+R16,2026-12-25,dwtm RTL (86284 cells),trial on R15: 100 congestion rounds,routed,-17.1,-0.7,-32.1,-6.6,6.5,,,,,,1,0,15694,66.9,101069,12.9,clock_tree.rst
+R17,2026-12-25,dwtm RTL (86284 cells),trial on R15: global-route reserve 0.20 on M2 and M3,routed,-17.1,-0.7,-44.2,-16.6,5.6,,,,,,3,0,15694,66.9,101069,12.9,clock_tree.rst
+R18,2026-12-25,dwtm RTL (86284 cells),R15 without the LVT registers (kept),routed,-17.1,-0.7,-39.4,-7.4,9.2,,,,,,1,0,15694,66.9,101069,12.9,clock_tree.rst
+R19,2026-12-25,dwtm RTL (86284 cells),power grid every 5.4 um on M5 and M6 and 10.8 um on M7 to M9 with port buffers kept from repair,routed,-39.2,-2.6,-28.9,-4.3,4.2,,,,,,9,0,15114,65.7,93448,11.7,power_grid.rst
+R20,2026-12-25,dwtm RTL (89922 cells),full flow with the committed power grid and port buffers from the low-threshold-first netlist,routed,-36.6,-6.8,-28.9,-5.6,6.2,,,,-23.4,6.0,15 (12),0,16516,67.5,105546,14.1,eco.rst
+R21,2026-12-25,dwtm RTL (89922 cells),ECO on R20: threshold swaps and sizing on extracted wires,eco,-36.6,-6.8,-28.9,-5.6,6.2,-28.7,-2.05,6.2,-23.7,5.9,15 (12),0,16520,67.6,105546,15.0,eco.rst
+R22,2026-12-25,dwtm RTL (108856 cells),every subband masked and FIFO flags from registers; full flow with the ECO,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.80,4.6,-19.4,4.0,23,0,19828,67.5,125885,10.6,final_signoff.rst
+R23,2026-12-25,dwtm RTL (108856 cells),ECO on the R22 route may take SLVT scan flops on failing paths,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.10,4.6,1.6,4.0,23,0,19826,67.4,125885,11.2,final_signoff.rst
