@@ -165,6 +165,102 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+HANDOFF_DIR    ?= build/handoff
+VIEW_CORNERS    = ss ff
+VIEW_MODES      = func shift
+MODEL_MODE      = func
+LIB_FILES_ss    = $(SLOW_LIB_FILES)
+LIB_FILES_ff    = $(FAST_LIB_FILES)
+
+# Largest difference, in ps, between a model and the flat block at a port.
+# A Liberty pin can't hold the resistance of the port's net inside the
+# block, which makes up to 3.4 ps at scan_in[2] (14 fF of wire) in run R24,
+# and every other port agrees within 1.1 ps. A driving cell on clk moves the
+# arcs by about 10 ps at SS, and a view of the other corner by some 200 ps.
+VIEW_TOLERANCE  = 4
+
+NETLISTS        = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.v _lvs.v)
+PARASITICS      = $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(c).spef)
+HANDOFF_FILES   = $(NETLISTS) $(PARASITICS)
+MODELS          = $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(c).lib)
+SDC_VIEWS       = $(foreach m,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(m).sdc)
+HANDOFF_LEF     = $(if $(wildcard scripts/write_lef.py),$(HANDOFF_DIR)/$(DESIGN_NAME).lef)
+
+.PHONY: handoff check-views update-views
+
+# Signatures made by pattern rules stay, or each run would start afresh
+.PRECIOUS: $(HANDOFF_DIR)/model_%.sig $(HANDOFF_DIR)/sdc_%.sig
+
+# View run: script, input database, output name, settings
+view = @mkdir -p $(HANDOFF_DIR); echo "[$(3)] $(1)"; \
+       $(4) INPUT_DB=$(2) OUTPUT=$(HANDOFF_DIR)/$(3) $(PNR_RUN) flow/$(1).tcl > $(HANDOFF_DIR)/$(3).log 2>&1 \
+       || { tail -40 $(HANDOFF_DIR)/$(3).log; exit 1; }
+
+# Netlists of the signed-off database
+$(HANDOFF_DIR)/handoff.sig: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call sign,$(FLOW_DIR)/9_eco.odb flow/handoff.tcl,SLOW_LIB_FILES)
+$(NETLISTS) &: $(HANDOFF_DIR)/handoff.sig
+	$(call view,handoff,$(FLOW_DIR)/9_eco.odb,$(DESIGN_NAME))
+
+# Parasitics, extracted from the final DEF as sign-off extracts them
+$(HANDOFF_DIR)/extract.sig: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call sign,$(FLOW_DIR)/9_eco.def flow/extract.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,SLOW_LIB_FILES)
+$(PARASITICS) &: $(HANDOFF_DIR)/extract.sig
+	@mkdir -p $(HANDOFF_DIR); echo "[$(DESIGN_NAME)_spef] extract"
+	INPUT_DEF=$(FLOW_DIR)/9_eco.def OUTPUT=$(HANDOFF_DIR)/$(DESIGN_NAME) $(EXTRACT_RUN) flow/extract.tcl \
+	  > $(HANDOFF_DIR)/extract.log 2>&1 || { tail -40 $(HANDOFF_DIR)/extract.log; exit 1; }
+
+# Timing models, one corner a session
+MODEL_INPUTS    = $(FLOW_DIR)/9_eco.odb flow/timing_model.tcl constraints/views.sdc constraints/$(MODEL_MODE).sdc \
+                  constraints/common.sdc /opt/signoff/sdc.tcl
+$(HANDOFF_DIR)/model_%.sig: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef FORCE
+	$(call sign,$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef $(MODEL_INPUTS),LIB_FILES_$* MODEL_MODE)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/model_%.sig
+	$(call view,timing_model,$(FLOW_DIR)/9_eco.odb,$(DESIGN_NAME)_$*, \
+	  CORNER_LIB_FILES='$(LIB_FILES_$*)' SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef \
+	  VIEWS_SDC=constraints/views.sdc VIEWS_MODE=$(MODEL_MODE))
+	@grep '^views: ' $(HANDOFF_DIR)/$(DESIGN_NAME)_$*.log
+
+# Constraints of each mode, resolved on the routed block
+$(HANDOFF_DIR)/sdc_%.sig: $(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef FORCE
+	$(call sign,$(FLOW_DIR)/9_eco.odb $(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef constraints/$*.sdc constraints/common.sdc \
+	  /opt/signoff/sdc.tcl flow/handoff_sdc.tcl,SLOW_LIB_FILES)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/sdc_%.sig
+	$(call view,handoff_sdc,$(FLOW_DIR)/9_eco.odb,$(DESIGN_NAME)_$*,VIEWS_MODE=$* SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef)
+
+# Abstract of the routed block
+$(HANDOFF_DIR)/lef.sig: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call sign,$(FLOW_DIR)/9_eco.def scripts/write_lef.py scripts/check_floorplan.py $(TECH_LEF),)
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/lef.sig
+	python3 scripts/write_lef.py --def $(FLOW_DIR)/9_eco.def --tech-lef $(TECH_LEF) --out $@
+
+# The stream that sign-off checks
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/10_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_FILES) $(MODELS) $(SDC_VIEWS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_LEF)
+	@$(if $(HANDOFF_LEF),,echo "handoff: scripts/write_lef.py is missing, so $(DESIGN_NAME).lef is not built")
+
+# Each model against the flat block, at its corner
+check-views: $(HANDOFF_FILES) $(MODELS)
+	@( status=0; \
+	$(foreach c,$(VIEW_CORNERS),python3 scripts/compare_liberty.py --tool "$(PNR_RUN)" \
+	  --script flow/timing_model_check.tcl --corner $(c) --model $(HANDOFF_DIR)/$(DESIGN_NAME)_$(c).lib \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$(c).spef \
+	  --libs $(LIB_FILES_$(c)) --sdc constraints/views.sdc --mode $(MODEL_MODE) --design $(DESIGN_NAME) \
+	  --work $(HANDOFF_DIR)/check_views --tolerance $(VIEW_TOLERANCE) || status=1;) \
+	exit $$status ) | tee $(HANDOFF_DIR)/check_views.txt
+
+# Committed copies of the views, renewed by hand from the last hand-off
+update-views: $(MODELS) $(HANDOFF_LEF)
+	@mkdir -p views
+	cp $(MODELS) $(HANDOFF_LEF) views/
+
+# ===========================================================================
 # Tests
 # ===========================================================================
 
