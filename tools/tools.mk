@@ -27,6 +27,11 @@ SYNTH_RUN          = $(PIN) gatesyn $(SYNTH_SCRIPT)
 # ---------------------------------------------------------------------------
 
 PNR_RUN            = $(PIN) laypnr -exit
+
+# The hand-off parasitics are extracted by openroad from the final DEF, as
+# sign-off extracts them. laypnr's own extraction of the same layout gave
+# 9.4% more wire capacitance and 4.3 ps less setup slack than sign-off's.
+EXTRACT_RUN        = $(PIN) openroad -no_init -no_splash -exit
 export PNR_HOOK     = tools/hooks/pnr.tcl
 
 # The tree builder's own options: without a bound it spends skew on timing,
