@@ -17,7 +17,7 @@ RTL_PACKAGES   := $(wildcard rtl/*_pkg.sv)
 export RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 export NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: help synth floorplan pdn scan slice place cts route eco gds check check-route early picture flow clean-flow FORCE
+.PHONY: help synth floorplan pdn scan slice place cts route eco gds check check-route early picture picture-placed flow clean-flow FORCE
 help:
 	@echo "layout: make synth | floorplan | pdn | scan | slice | place | cts | route | eco | gds"
 	@echo "checks: make check | check-route | early | picture | flow (all of these)"
@@ -155,9 +155,13 @@ check-route: $(FLOW_DIR)/9_eco.odb
 early: $(FLOW_DIR)/6_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail.def
 
-picture: $(FLOW_DIR)/6_detail.odb
+# The routed layout as a small map, and the placed one as the viewer draws it
+picture: $(FLOW_DIR)/9_eco.odb
+	python3 scripts/layout_map.py --def $(FLOW_DIR)/9_eco.def --lef $(ADDITIONAL_LEFS) --png $(FLOW_DIR)/layout.png
+
+picture-placed: $(FLOW_DIR)/6_detail.odb
 	python3 scripts/picture.py --def $(FLOW_DIR)/6_detail.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --png $(FLOW_DIR)/layout.png
+	  --png $(FLOW_DIR)/placed_layout.png
 
 flow: route eco gds check check-route early picture
 
@@ -268,7 +272,7 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 CI_DIR         ?= build/ci
 
-.PHONY: test test-model test-schedule test-function signoff-layout ci signoff
+.PHONY: test test-model test-schedule test-function signoff-layout ci signoff release endpoints
 
 # Quick checks: the model, the cycle models and the RTL's own sign-off
 test: test-model test-schedule test-function
@@ -308,14 +312,38 @@ ci:
 	done; \
 	echo "ci: $$passed passed, 0 failed"
 
-# Whole sign-off: the flow to GDS with its ECO, the sign-off command, and
-# the project's own checks (the floorplan checks run inside the flow, the
-# reset, scan and clock checks here). Every part runs, and the target fails
-# if any of them failed.
-signoff: flow
+# Whole sign-off: the flow to GDS with its ECO, the hand-off views, the
+# sign-off command, and the project's own checks (the floorplan checks run
+# inside the flow, the reset, scan, clock, abstract and model checks here).
+# Every part runs, and the target fails if any of them failed.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_DIR     = build/signoff/$(DESIGN_NAME)
+signoff: flow handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_NAME) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_DIR) || status=1; \
 	tools/fourstate.sh --out $(FOURSTATE_DIR) || status=1; \
 	python3 scripts/scan_shift.py --out build/verif/scan || status=1; \
 	python3 scripts/clock_report.py --def $(FLOW_DIR)/9_eco.def || status=1; \
+	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(FLOW_DIR)/9_eco.def || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory endpoints || status=1; \
 	exit $$status
+
+# Release: the whole sign-off with the release bars, where nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# The worst setup endpoints at SS and hold endpoints at FF on sign-off's
+# parasitics, for the run records
+ENDPOINT_COUNT ?= 20
+endpoints:
+	@for check in max:SS:SLOW min:FF:FAST; do \
+	  IFS=: read -r path corner libs <<< "$$check"; \
+	  lib_var=$${libs}_LIB_FILES; \
+	  ENDPOINT_LIBS="$$(printenv $$lib_var)" ENDPOINT_DB=$(FLOW_DIR)/9_eco.odb \
+	  ENDPOINT_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef ENDPOINT_SDC=$(SDC_FILE) ENDPOINT_CHECK=$$path \
+	  ENDPOINT_COUNT=$(ENDPOINT_COUNT) ENDPOINT_OUT=$(SIGNOFF_DIR)/endpoints_$$corner.tsv \
+	  $(PNR_RUN) scripts/endpoint_report.tcl > $(SIGNOFF_DIR)/endpoints_$$corner.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_DIR)/endpoints_$$corner.log; exit 1; }; \
+	  tail -1 $(SIGNOFF_DIR)/endpoints_$$corner.log; \
+	done

@@ -44,6 +44,22 @@ def   = "$flow/9_eco.def"
 gds   = "$flow/10_final.gds"
 
 # ---------------------------------------------------------------------------
+# Committed hand-off views, equal to the ones rebuilt from the layout
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/dwtm.lef"
+built     = "build/handoff/dwtm.lef"
+
+[[rebuilt]]
+committed = "views/dwtm_ss.lib"
+built     = "build/handoff/dwtm_ss.lib"
+
+[[rebuilt]]
+committed = "views/dwtm_ff.lib"
+built     = "build/handoff/dwtm_ff.lib"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
