@@ -134,7 +134,10 @@ Address    Name            Bits      Default    Meaning
 =========  ==============  ========  =========  =====================================
 
 The tile width is 4 x ``BEATS`` samples, so every width is a whole number of
-beats, from 64 to 2048. The default of segment k is base 2048 k and slope
+beats, from 64 to 2048. The tile height is ``HEIGHT`` lines, from 1 to
+4095 at every width, so 4095 is the largest legal height. Only bits 11 to 0
+are kept, so a write of 4096 gives 0, which is taken as 1. The default of
+segment k is base 2048 k and slope
 2048, which maps the shifted magnitude linearly.
 
 Each output subband has its own weight register. The HL, LH and HH subbands

@@ -59,10 +59,12 @@ Run                         Drives                                          Chec
 ``workload``                512 x 128 on the register defaults, input       Every beat, the register defaults,        4, 10
                             offered in every cycle, every TREADY high,      the figures of section 4
                             then the first beat of a second tile
-``narrow``                  64 x 255, then 68 x 1900                        Line ends at the narrowest width, an      5, 7, 10
+``narrow``                  64 x 255, 68 x 1900, then 64 x 4095             Line ends at the narrowest width, an      4, 5, 7, 10
                                                                             odd height, row fields past 64,
                                                                             four codeblock rows, the masking
-                                                                            queues near their deepest fill
+                                                                            queues near their deepest fill, the
+                                                                            largest ``HEIGHT`` with 2048 HL1
+                                                                            rows and 64 codeblock rows
 ``wide``                    2044 x 20 (511 beats a line), 2048 x 8          Odd ``BEATS``, the widest line, odd       3.3, 10
                             checkerboard of 0 and 1023, 68 x 37,            widths at deeper levels, one row
                             1028 x 61 (257 beats a line)                    buffer slot with eight LL3 rows
@@ -181,8 +183,9 @@ The bench does not check the following.
   their order and the end of each tile.
 * Line latency, line-end idle cycles, drain and gap under stalls or input
   gaps, for which no figure is specified.
-* Tiles higher than 255 lines, and widths other than 64, 68, 80, 96, 128, 256,
-  512, 600, 800, 1028, 2044 and 2048.
+* Tiles higher than 128 lines at widths above 68, and widths other than 64,
+  68, 80, 96, 128, 256, 512, 600, 800, 1028, 2044 and 2048. The tallest tiles
+  are 64 x 4095, the largest ``HEIGHT``, and 68 x 1900.
 * Input gaps in more than 30% of cycles. The case ``sparse`` holds a 64 x 20
   and a 2048 x 20 tile for such runs by hand.
 * A reset shorter than the specification's minimum, and two resets closer
@@ -190,7 +193,54 @@ The bench does not check the following.
 * The scan ports and ``scan_en`` high, which the scan shift simulation
   covers, and clock gating, which is not visible at the ports.
 
-6. Four-state reset simulation
+6. Surviving mutants
+====================
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic,
+of which the testbench must catch 26 and 14. The draw depends only on the
+text of the RTL, so its numbers hold while the RTL is unchanged. Four mutants
+survive every run, and the sign-off's proof ends undecided on each of them
+within its time limit. None of them changes an output in any cycle under any
+input, for the reasons below, so no run can catch them and no test is
+claimed for them. In a scratch copy of the sign-off's mutant build, every
+output port was printed in every cycle of the 12 runs, valid or not, with
+each of the four mutants and without one, and no cycle differed. That
+comparison is not part of the testbench. The four are listed below with the
+reason for each.
+
+======  ===============  ====  ==============================  ==================================================
+Number  Module           Line  Change                          Answer
+======  ===============  ====  ==============================  ==================================================
+14      ``sram_256x32``  14    ``we_in`` of the LL row buffer  A read also writes the last written word to the
+                               macro (``u_lx_llbuf``) stuck    address read, and still returns the old word. Only
+                               at 1                            the main lane reads the row buffer, at levels 3 to
+                                                               5, and a job reads each word of its input row
+                                                               once. The next access to that word is the write
+                                                               of the job's own LL output or of a new row, so the
+                                                               overwritten word is never read. A monitor of the
+                                                               macro in the scratch build found no word read
+                                                               twice without a write between in any run.
+20      ``lift_scale``   23    Bit 14 of ``rounded`` stuck at  ``rounded`` > 32767 holds exactly when its sign
+                               1 in ``rounded > 32767`` of     bit is 0 and one of bits 17 to 15 is 1, so bit 14
+                               ``u_lx_vert.u_scale_high``      never changes the comparison. The result takes
+                                                               ``rounded[15:0]`` without the mutant.
+93      ``l1_horz``      548   ``flags_h4.valid`` stuck at 1   ``busy`` stays high once a tile has started, so
+                               in the logic of ``busy``        the clock gate of ``u_l1_horz`` also opens between
+                                                               tiles while run is high. Every valid flag is low
+                                                               then and stays low. The registers that still load
+                                                               (pipeline stages, mirror taps, and the data of
+                                                               ``d1``, LL1 and the spill registers) are read only
+                                                               under a valid flag and are loaded again whenever
+                                                               it is set.
+97      ``l1_horz``      479   ``rst_local`` taken as 0 in     ``d1_data`` also loads while ``rst_local`` is
+                               the logic of ``d1_data``        high. ``d1_valid`` is cleared at the same edges,
+                                                               the level-1 FIFO and the masking unit take
+                                                               ``d1_data`` only with ``d1_valid``, and the first
+                                                               edge after reset gives ``d1_data`` the same value
+                                                               as without the mutant.
+======  ===============  ====  ==============================  ==================================================
+
+7. Four-state reset simulation
 ==============================
 
 The reset bench ``dwtm_reset_tb`` runs the RTL in the four-state simulator
@@ -230,7 +280,7 @@ sign-off, which start from random states. The simulator's reading of an unknown 
 in an ``if`` can hide an unknown, so a pass shows that no control output is
 unknown under the simulator's rules, not under every possible start state.
 
-7. Scan shift simulation
+8. Scan shift simulation
 ========================
 
 The scan shift simulation checks the 16 scan chains of the routed layout.

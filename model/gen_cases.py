@@ -22,8 +22,8 @@ OP_RESET  = 1
 OP_RESUME = 2
 
 # Depths of the testbench's case memories
-INPUT_DEPTH = 65536
-L1_DEPTH    = 65536
+INPUT_DEPTH = 131072
+L1_DEPTH    = 131072
 LX_DEPTH    = 65536
 CBS_DEPTH   = 8192
 TILE_DEPTH  = 64
@@ -264,6 +264,10 @@ def case_narrow():
     # A tall 68-wide tile fills the masking unit's queues closest to their depth
     case.configure(random_config(case.rng, 17, 1900))
     case.tile(noise_tile(case.rng, 1900, 68))
+
+    # The largest HEIGHT, 2048 rows of HL1 and 64 codeblock rows
+    case.configure(random_config(case.rng, 16, 4095))
+    case.tile(noise_tile(case.rng, 4095, 64))
     return case
 
 
