@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 set check  $::env(ENDPOINT_CHECK)
 set count  $::env(ENDPOINT_COUNT)
 set report [open $::env(ENDPOINT_OUT) w]
-puts $report [join {slack_ps unit startpoint endpoint start_kind cells data_ps wire_ps launch_ps capture_ps} \t]
+puts $report [join {slack_ps unit startpoint endpoint start_kind cells data_ps wire_ps launch_ps capture_ps crpr_ps} \t]
 
 # ---------------------------------------------------------------------------
 # Worst path to each of the worst endpoints
@@ -48,12 +48,15 @@ foreach end $ends {
   set data_end ""
   set kind flop
   set state clock
+  set crpr 0.0
   foreach line [split $text \n] {
     if {[regexp {clock network delay \(propagated\)\s*$} $line]} {
       lappend latencies [lindex $line 0]
       if {$state eq "clock"} {
         set state data
       }
+    } elseif {[regexp {^\s*([-\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism} $line -> credit]} {
+      set crpr $credit
     } elseif {[regexp {data arrival time} $line]} {
       set state done
     } elseif {$state ne "done" && [regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+input external delay} $line -> delay time]} {
@@ -89,7 +92,7 @@ foreach end $ends {
   set data [expr {$data_end eq "" ? 0.0 : $data_end - $data_start}]
   lappend rows [list [format %.1f $slack] $unit $start $stop $kind $cells [format %.1f $data] \
     [format %.1f $wire] [format %.1f [lindex $latencies 0]] \
-    [format %.1f [lindex $latencies 1]]]
+    [format %.1f [lindex $latencies 1]] [format %.1f $crpr]]
 }
 foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
   puts $report [join $row \t]
