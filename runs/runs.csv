@@ -22,3 +22,4 @@ R20,2026-12-25,dwtm RTL (89922 cells),full flow with the committed power grid an
 R21,2026-12-25,dwtm RTL (89922 cells),ECO on R20: threshold swaps and sizing on extracted wires,eco,-36.6,-6.8,-28.9,-5.6,6.2,-28.7,-2.05,6.2,-23.7,5.9,15 (12),0,16520,67.6,105546,15.0,eco.rst
 R22,2026-12-25,dwtm RTL (108856 cells),every subband masked and FIFO flags from registers; full flow with the ECO,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.80,4.6,-19.4,4.0,23,0,19828,67.5,125885,10.6,final_signoff.rst
 R23,2026-12-25,dwtm RTL (108856 cells),ECO on the R22 route may take SLVT scan flops on failing paths,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.10,4.6,1.6,4.0,23,0,19826,67.4,125885,11.2,final_signoff.rst
+R24,2026-12-26,dwtm RTL (108856 cells),clean rebuild at the frozen outline from a fresh checkout: make signoff,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.10,4.6,1.6,4.0,23,0,19826,67.4,125885,11.2,clean_rebuild.rst
