@@ -2,9 +2,9 @@
 .. clean_rebuild.rst : run R24, make signoff from a fresh checkout
 .. ===========================================================================
 
-===========================================
+============================================
 Run R24: Clean Rebuild on the Frozen Outline
-===========================================
+============================================
 
 1. Run
 ======
