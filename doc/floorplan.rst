@@ -125,16 +125,17 @@ edges). The router counts the notch as an obstruction, so the pins on the
 notch floor and wall stand 0.1 um back from it to keep their end-of-line
 spacing.
 
-The pin edges are given below.
+The pin edges of the frozen outline (run R24) are given below. The pin
+centres of every port are listed in *dwtm Integration Notes*, section 2.
 
 ===========================================  ===========  =====  ======================
 Ports                                        Edge         Layer  Span (um)
 ===========================================  ===========  =====  ======================
-``in_*`` (68)                                West         M4     y 4.3 to 173.0
-``l1_*`` (83)                                Notch floor  M5     x 198.0 to 350.7
-``lx_*`` (51)                                Notch wall   M4     y 91.4 to 173.5
+``in_*`` (68)                                West         M4     y 4.4 to 183.2
+``l1_*`` (83)                                Notch floor  M5     x 209.4 to 371.2
+``lx_*`` (51)                                Notch wall   M4     y 96.5 to 183.7
 ``clk``, ``rst_n``, ``scan_en``              South        M5     x 125.0 to 126.9
-``cbs_*`` (35)                               South        M5     x 189.3 to 222.0
+``cbs_*`` (35)                               South        M5     x 209.5 to 242.1
 ``scan_in[k]``, ``scan_out[k]``              South        M5     near (k + 0.5) W / 16
 ===========================================  ===========  =====  ======================
 
