@@ -30,8 +30,9 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 # Reset rst_n
 # ---------------------------------------------------------------------------
 
-# rst_n is asynchronous: its wire to the synchronizer and the port clear
-# logic is bounded to one period without clock latency, so that an assertion
-# acts at the next edge, and it has no hold check because it may fall at any time.
+# rst_n is asynchronous: its wire to the synchronizer is bounded to one
+# period without clock latency, and it has no hold check because it may fall
+# at any time. The timer does not follow the synchronizer's clear on to the
+# port registers, so the assertion window of the interface is not checked here.
 set_max_delay 680 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -106,3 +106,41 @@ SR-4    An asynchronous clear of the        Serious   Handshakes clear on the fi
         neighbour just before its edge                the logic behind them resets one    from the second edge after
                                                       cycle later                         ``rst_n`` falls
 ======  ==================================  ========  ==================================  ==============================
+
+3. Findings on the implementation
+=================================
+
+A review of the implementation, after the whole sign-off run of run R23,
+worked the records, the run table, the reset path and the documents through
+against the requirements. Its findings are listed below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+R3-1    Surviving mutants are said to be    Minor     Each survivor of the sign-off's     *dwtm Verification*, section
+        argued, but no document lists                 draw (14, 20, 93, 97) is listed     6; sign-off mutants check
+        them                                          with module, line and change, and   (28 of 30 and 18 of 20
+                                                      why it changes no output. No test   caught)
+                                                      can catch them, so none is claimed
+R3-2    The review table names bench runs   Minor     The table names the bench's real    Bench run ``narrow``
+        that do not exist, and the "not               runs and checks. The largest        (64 x 4095); *dwtm
+        checked" list says tiles above                ``HEIGHT``, 4095, is stated in the  Interface*, section 4;
+        255 lines are not checked while               interface and run at 64 wide        *dwtm Verification*,
+        ``narrow`` runs 68 x 1900                                                         section 5
+R3-3    The run table gives the R23 routed  Minor     Columns for the ECO's own WNS,      ``runs/runs.csv``; *Run R24:
+        WNS as -29.7 ps against +1.6 ps               TNS and hold and for sign-off       Clean Rebuild on the Frozen
+        in the README, having no column               setup and hold, filled where a      Outline*
+        for the ECO or the sign-off                   record gives them
+R3-4    ``rst_n`` falling inside an         Serious   The output data registers take      *dwtm Interface*, section 9;
+        edge's setup window clears a                  the control reset instead of the    bench run ``reset``; four-
+        TVALID one edge after part of its             port clear, so a divided clear      state reset simulation;
+        data, so a running receiver takes             never zeroes part of a valid beat.  release run
+        a beat with zeroed fields                     The assertion window, the
+                                                      resolution time and the MTBF are
+                                                      stated; a fall outside the window
+                                                      stays a known weakness
+R3-5    The README shows the placed         Minor     The README shows the routed layout  ``make picture``
+        layout of R22 and R23, not the                of the signed-off run, with the
+        signed-off routed one                         notch, the macros' pin edges and
+                                                      the pins by edge
+======  ==================================  ========  ==================================  ==============================

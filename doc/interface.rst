@@ -259,13 +259,16 @@ Reset in the middle of a transfer      See section 9
 9. Reset
 ========
 
-``rst_n`` may fall at any time. At the first rising edge of ``clk`` after it
-falls, ``in_tready`` and every TVALID are cleared. A transfer may still
-complete at that edge, because the neighbour sampled the handshake of the
-cycle before. An input beat taken at that edge is discarded. No transfer
-completes at any later edge while ``rst_n`` is low. Clearing the handshakes
-on a clock edge keeps them inside the timing that the neighbours rely on. The
-control logic behind them is reset one cycle later.
+``rst_n`` may fall at any time. When it falls within the window of section
+9.1, ``in_tready`` and every TVALID are cleared at the first rising edge of
+``clk`` after it falls. A transfer may still complete at that edge, because
+the neighbour sampled the handshake of the cycle before. An input beat taken
+at that edge is discarded. An output beat that has not been taken by that
+edge is withdrawn, so its TVALID falls without a transfer, and the receiver
+must treat the beat as never sent. No transfer completes at any later edge
+while ``rst_n`` is low. Clearing the handshakes on a clock edge keeps them
+inside the timing that the neighbours rely on. The control logic behind them
+is reset one cycle later.
 
 While ``rst_n`` is low, every engine's clock gate is open, every control
 register returns to its reset value and both register sets return to their
@@ -276,6 +279,142 @@ output depends on their content after reset.
 ``rst_n`` must stay low for at least 8 cycles of ``clk``. Its release is
 synchronized through two stages. ``in_tready`` rises no later than 6 cycles
 after ``rst_n`` rises, and the first beat then offered starts a new tile.
+
+9.1 Assertion window
+--------------------
+
+The flip-flops of the synchronizer are cleared as soon as ``rst_n`` falls,
+and its output clears the registers below, which take it as data at a clock
+edge like any other input. Each of them takes the clear at the first edge
+whose setup its own path from ``rst_n`` meets, and these paths differ in
+length.
+
+The registers that take the clear as data are listed below.
+
+==================================  ====  =============================================
+Register                            Bits  Drives
+==================================  ====  =============================================
+``u_ingress.in_tready``             1     ``in_tready``
+``u_ingress.port_valid``            1     Acceptance of the beat taken at the edge
+``u_egress_l1.u_fifo.out_valid``    1     ``l1_tvalid``
+``u_egress_lx.u_fifo.out_valid``    1     ``lx_tvalid``
+``u_egress_cbs.u_fifo.out_valid``   1     ``cbs_tvalid``
+``rst``                             1     Control reset, one edge later
+==================================  ====  =============================================
+
+The data registers of the output streams (``out_data`` of each egress FIFO)
+take the control reset ``rst`` and not the port clear, so they are cleared
+one or two edges after their TVALID, while TVALID is low.
+
+``in_tready`` and every TVALID are cleared at one edge when ``rst_n`` falls
+between 60 ps and 490 ps after a rising edge at the ``clk`` pin. The window
+was derived on the routed layout of run R23, with the sign-off derates and
+clock uncertainty at every corner, when the data registers still took the
+port clear and were counted in it. Without them the paths that set the
+window are fewer, so the window is at least as wide; it was not derived
+again on the release layout. A fall in it is a synchronous assertion, for example from
+a reset controller clocked by ``clk``. Only the cases of section 9.2 that
+have no effect at the ports can then arise. The block's constraints do not
+check the window, so the chip's timing must place the fall in it.
+
+9.2 Assertion outside the window
+--------------------------------
+
+A fall outside the window, between 190 ps before and 60 ps after a rising
+edge at the ``clk`` pin, can reach some of these registers before an edge
+and the rest after it. Each register then takes the clear at one of two
+consecutive edges, called edge 1 and edge 2 below, and a register whose setup
+or hold the fall just misses can go metastable (section 9.3). Each port
+follows its own registers, so different ports can be cleared at different
+edges.
+
+The outcome at the ports when some registers take the clear at edge 2 and
+the rest at edge 1 is given below.
+
+=======================================  ============================================
+Taken at edge 2                          Outcome at the ports
+=======================================  ============================================
+None                                     As at the start of this section
+Every register of one port               That port behaves as at the start of this
+                                         section, one edge later. One more transfer
+                                         can complete on it at edge 2. An output
+                                         beat transferred there is whole and in
+                                         order, and an input beat is discarded
+``u_ingress.in_tready``                  ``in_tready`` can stay high until edge 2,
+                                         and a beat taken at edge 2 is discarded
+``u_ingress.port_valid``                 None. The beat taken at edge 1 is
+                                         discarded by the control reset instead
+The TVALID register of an output         TVALID stays or goes high for one more
+                                         cycle with the beat that the FIFO gives
+                                         it, whole, since the data registers take
+                                         no part of the clear. A receiver whose
+                                         TREADY is high at edge 2 takes that beat
+``rst``                                  None. The control reset follows one edge
+                                         later, while the ports are held clear
+=======================================  ============================================
+
+Whatever the division, an input beat taken at edge 1 or edge 2 is discarded,
+an output beat transferred at edge 2 is whole and in order, and no transfer
+completes on any port after edge 2 while ``rst_n`` is low. The data
+registers of the outputs took the port clear as well until they were moved
+to the control reset. A TVALID register taken at edge 2 ahead of some of its
+data registers could then complete a transfer with zeroed fields, and in
+the routed layout of run R23 the windows in which a TVALID register and its
+data registers took the clear overlapped by up to 57 ps (scale stream, SS
+corner, nominal delays).
+
+9.3 Resolution time and MTBF
+----------------------------
+
+A handshake register that goes metastable at edge 1 must settle before the
+neighbour samples its port at edge 2. The time it has for this, beyond its
+normal clock-to-output delay, is the output setup slack of its port in the
+sign-off timing of run R23. That slack allows for the register's
+clock-to-output delay, the path to the pin, the port's output budget
+(*dwtm Integration Notes*, section 2) and the clock uncertainty.
+
+The resolution time of each port at each corner is given below, with the
+port's output budget and the delay from the register's clock pin to the
+port at TT.
+
+==============  ======  ============  ======  ======  ======
+Port            Budget  Clock to pin  TT      SS      FF
+==============  ======  ============  ======  ======  ======
+``in_tready``   340 ps  132 ps        185 ps  128 ps  216 ps
+``l1_tvalid``   240 ps  213 ps        205 ps  117 ps  255 ps
+``lx_tvalid``   240 ps  193 ps        227 ps  139 ps  277 ps
+``cbs_tvalid``  305 ps  145 ps        218 ps  151 ps  253 ps
+==============  ======  ============  ======  ======  ======
+
+A failure is counted whenever one of these four ports has not settled at
+edge 2. With :math:`t_i` the resolution time of port :math:`i`,
+:math:`T` = 680 ps and :math:`R` the rate at which ``rst_n`` falls at a
+random time,
+
+.. math::
+
+   \mathrm{MTBF} = \frac{1}{R \sum_i (T_0 / T) \, e^{-t_i / \tau}}
+
+The cell library gives neither the settling time constant :math:`\tau` nor
+the window :math:`T_0` of its flip-flops, so both are assumed. :math:`\tau`
+is taken as 5 ps at TT and 7 ps at SS, :math:`T_0` as 20 ps, and :math:`R`
+as one assertion per second.
+
+The resulting MTBF is given below, and in the last column with
+:math:`\tau` doubled.
+
+======  ============  =====================  ========================
+Corner  :math:`\tau`  MTBF                   MTBF at 2\ :math:`\tau`
+======  ============  =====================  ========================
+TT      5 ps          :math:`10^{10}` years  95 years
+SS      7 ps          15 years               1 day
+======  ============  =====================  ========================
+
+The MTBF falls in proportion to :math:`R` and :math:`T_0`, and it depends
+most on :math:`\tau`. At SS ``l1_tvalid``, with the shortest resolution
+time, gives four fifths of the failures. The data registers of the outputs
+are not counted, because they take the control reset and not the clear. ``port_valid`` and ``rst`` are not counted either,
+because the control reset that follows discards whatever they pass on.
 
 10. Timing of the streams
 =========================

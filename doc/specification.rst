@@ -95,7 +95,9 @@ register shifts. Every gate is open while reset is asserted.
 
 ``rst_n`` is asynchronous. Its synchronizer asserts at once and releases
 through two stages. The port handshake registers clear at the first edge
-after ``rst_n`` falls, and the control registers one cycle later. Datapath
+after ``rst_n`` falls, when it falls within the assertion window of *dwtm
+Interface*, section 9.1, and the control registers one cycle later. The
+output data registers take the control reset only. Datapath
 registers and memories have no reset. The minimum reset length is 8 cycles:
 one edge to clear the handshakes, one for the control reset to follow, and
 the reset register stage inside each unit, with margin for the gate latches.

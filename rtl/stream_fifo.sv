@@ -82,9 +82,11 @@ module stream_fifo #(
   end
 
   // The port data is reset too, so that TLAST and TUSER are never unknown
-  // at the ports after reset, valid or not
+  // at the ports after reset, valid or not. It takes the control reset and
+  // not the asynchronous port clear, so that a clear that lands on two
+  // different edges never zeroes part of a beat while TVALID is still high.
   always_ff @(posedge clk) begin
-    if (port_clear || rst) begin
+    if (rst) begin
       out_data <= '0;
     end else if (pop) begin
       out_data <= store[read_ptr];
