@@ -193,7 +193,7 @@ MODELS          = $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(c)
 SDC_VIEWS       = $(foreach m,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(m).sdc)
 HANDOFF_LEF     = $(if $(wildcard scripts/write_lef.py),$(HANDOFF_DIR)/$(DESIGN_NAME).lef)
 
-.PHONY: handoff check-views update-views
+.PHONY: handoff check-views compare-views update-views
 
 # Signatures made by pattern rules stay, or each run would start afresh
 .PRECIOUS: $(HANDOFF_DIR)/model_%.sig $(HANDOFF_DIR)/sdc_%.sig
@@ -249,8 +249,12 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/10_final.gds
 handoff: $(HANDOFF_FILES) $(MODELS) $(SDC_VIEWS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_LEF)
 	@$(if $(HANDOFF_LEF),,echo "handoff: scripts/write_lef.py is missing, so $(DESIGN_NAME).lef is not built")
 
-# Each model against the flat block, at its corner
+# Each model against the flat block, at its corner. compare-views runs the
+# comparison on the views as they are, without making them.
 check-views: $(HANDOFF_FILES) $(MODELS)
+	@$(MAKE) --no-print-directory compare-views
+
+compare-views:
 	@( status=0; \
 	$(foreach c,$(VIEW_CORNERS),python3 scripts/compare_liberty.py --tool "$(PNR_RUN)" \
 	  --script flow/timing_model_check.tcl --corner $(c) --model $(HANDOFF_DIR)/$(DESIGN_NAME)_$(c).lib \

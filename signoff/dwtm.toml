@@ -2,7 +2,7 @@
 # dwtm.toml : sign-off configuration of dwtm
 # ===========================================================================
 
-include = "signoff/dwtm.limits.toml"
+include = ["signoff/dwtm.limits.toml", "signoff/dwtm.faults.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------------------
