@@ -181,9 +181,9 @@ LIB_FILES_ff    = $(FAST_LIB_FILES)
 
 # Largest difference, in ps, between a model and the flat block at a port.
 # A Liberty pin can't hold the resistance of the port's net inside the
-# block, which makes up to 3.4 ps at scan_in[2] (14 fF of wire) in run R24,
-# and every other port agrees within 1.1 ps. A driving cell on clk moves the
-# arcs by about 10 ps at SS, and a view of the other corner by some 200 ps.
+# block, which made up to 3.4 ps at scan_in[2] (14 fF of wire) in run R24.
+# A driving cell on clk moves the arcs by about 10 ps at SS, and a view of
+# the other corner by some 200 ps.
 VIEW_TOLERANCE  = 4
 
 NETLISTS        = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.v _lvs.v)

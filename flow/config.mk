@@ -117,4 +117,7 @@ export ECO_SETUP_MARGIN       = 5
 export ECO_SLVT_MAX_PCT       = 24
 export ECO_PATHS              = 1000
 export ECO_ROUNDS             = 10
-export ECO_ALLOW_CELLS        = SDF*_ASAP7_75t_SL
+
+# Cells barred from the flow that the ECO may take on a failing path: the
+# SLVT scan flops, buffers and inverters
+export ECO_ALLOW_CELLS        = SDF*_ASAP7_75t_SL BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
