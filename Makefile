@@ -338,16 +338,16 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # The worst setup endpoints at SS and hold endpoints at FF on sign-off's
-# parasitics, for the run records
+# parasitics and with sign-off's timer, for the run records
 ENDPOINT_COUNT ?= 20
 endpoints:
 	@for check in max:SS:SLOW min:FF:FAST; do \
 	  IFS=: read -r path corner libs <<< "$$check"; \
 	  lib_var=$${libs}_LIB_FILES; \
-	  ENDPOINT_LIBS="$$(printenv $$lib_var)" ENDPOINT_DB=$(FLOW_DIR)/9_eco.odb \
+	  ENDPOINT_LIBS="$$(printenv $$lib_var)" ENDPOINT_DEF=$(FLOW_DIR)/9_eco.def \
 	  ENDPOINT_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef ENDPOINT_SDC=$(SDC_FILE) ENDPOINT_CHECK=$$path \
 	  ENDPOINT_COUNT=$(ENDPOINT_COUNT) ENDPOINT_OUT=$(SIGNOFF_DIR)/endpoints_$$corner.tsv \
-	  $(PNR_RUN) scripts/endpoint_report.tcl > $(SIGNOFF_DIR)/endpoints_$$corner.log 2>&1 \
+	  $(STA_RUN) scripts/endpoint_report.tcl > $(SIGNOFF_DIR)/endpoints_$$corner.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_DIR)/endpoints_$$corner.log; exit 1; }; \
 	  tail -1 $(SIGNOFF_DIR)/endpoints_$$corner.log; \
 	done

@@ -11,7 +11,11 @@ set_thread_count $::env(NUM_CORES)
 foreach lib $::env(ENDPOINT_LIBS) {
   read_liberty $lib
 }
-read_db $::env(ENDPOINT_DB)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(ENDPOINT_DEF)
 read_spef $::env(ENDPOINT_SPEF)
 # Port budgets count from the built tree, as at sign-off
 set ::clock_tree_built 1
@@ -27,19 +31,35 @@ puts $report [join {slack_ps unit startpoint endpoint start_kind cells data_ps w
 # Worst path to each of the worst endpoints
 # ---------------------------------------------------------------------------
 
-# The path is read from the full report, since the clock arrivals and the
-# wire delays at input pins are only printed there.
+# The endpoints come from the report's end format, and each path from the
+# full report, since the clock arrivals and the wire delays at input pins
+# are only printed there.
+sta::redirect_string_begin
+report_checks -path_delay $check -group_path_count $count -endpoint_path_count 1 -format end -digits 4
+set listing [sta::redirect_string_end]
+
 set rows {}
-set ends [find_timing_paths -path_delay $check -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+set ends {}
+foreach line [split $listing \n] {
+  if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\((MET|VIOLATED)\)} $line -> pin slack]} {
+    lappend ends [list $pin $slack]
+  }
+}
+if {$ends eq ""} {
+  error "endpoint report: no $check endpoint read from the report"
+}
 foreach end $ends {
-  set slack [get_property $end slack]
-  set start [get_full_name [get_property $end startpoint]]
-  set stop  [get_full_name [get_property $end endpoint]]
+  lassign $end stop slack
 
   sta::redirect_string_begin
-  report_checks -path_delay $check -to [get_property $end endpoint] \
+  set name [string map {[ \\[ ] \\]} $stop]
+  set object [expr {[string first / $stop] >= 0 ? [get_pins $name] : [get_ports $name]}]
+  report_checks -path_delay $check -to $object \
     -format full -fields {input_pins} -digits 4
   set text [sta::redirect_string_end]
+  if {![regexp -line {^Startpoint: (\S+)} $text -> start]} {
+    error "endpoint report: no path to $stop"
+  }
 
   set latencies {}
   set cells 0
@@ -75,7 +95,7 @@ foreach end $ends {
           set kind sram
         }
       }
-      if {[get_property [get_pins $pin] direction] eq "input"} {
+      if {[get_property [get_pins [string map {[ \\[ ] \\]} $pin]] direction] eq "input"} {
         set wire [expr {$wire + $delay}]
       } else {
         incr cells
