@@ -32,6 +32,11 @@ PNR_RUN            = $(PIN) laypnr -exit
 # sign-off extracts them. laypnr's own extraction of the same layout gave
 # 9.4% more wire capacitance and 4.3 ps less setup slack than sign-off's.
 EXTRACT_RUN        = $(PIN) openroad -no_init -no_splash -exit
+
+# The worst-endpoint report times the final DEF with openroad, the timer of
+# sign-off: on the release layout laypnr's timer read two level-1 endpoints
+# about 4 ps worse than sign-off with the same Liberty and parasitics.
+STA_RUN            = $(PIN) openroad -no_init -no_splash -exit
 export PNR_HOOK     = tools/hooks/pnr.tcl
 
 # The tree builder's own options: without a bound it spends skew on timing,
