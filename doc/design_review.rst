@@ -118,7 +118,7 @@ against the requirements. Its findings are listed below.
 ID      Failing case                        Severity  Fix or reason                       Covered by
 ======  ==================================  ========  ==================================  ==============================
 R3-1    Surviving mutants are said to be    Minor     Each survivor of the sign-off's     *dwtm Verification*, section
-        argued, but no document lists                 draw (14, 20, 93, 97) is listed     6; sign-off mutants check
+        argued, but no document lists                 draw (14, 20, 93, 94) is listed     6; sign-off mutants check
         them                                          with module, line and change, and   (28 of 30 and 18 of 20
                                                       why it changes no output. No test   caught)
                                                       can catch them, so none is claimed

@@ -14,9 +14,9 @@ by ``clk`` at 680 ps in the functional mode (``func``) and at 5.0 ns in the
 scan shift mode (``shift``), and is timed at SS (0.63 V, 100 C) for setup
 and at FF for hold. Its function and ports are given in *dwtm Specification*
 and *dwtm Interface*. Unless another run is named, every figure below comes
-from run R24, the clean rebuild of the routed layout after the timing ECO
-that passed the whole sign-off run (*Run R24: Clean Rebuild on the Frozen
-Outline*). Its layout is the same as that of run R24.
+from run R25, the release run, whose routed layout after the timing ECO
+passed the whole sign-off run with the release bars (*Run R25: Release
+1.0*).
 
 The block is an L. Its bounding box is 375.30 x 187.65 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -46,7 +46,7 @@ Notch box                           (206.388, 93.690) to (375.300, 187.650) um
 Core margin                         1.08 um (four rows) on every edge, the
                                     notch's included
 Core of the L                       53,343 um2
-Placed cells                        125,885 (run R24)
+Placed cells                        125,052 (run R25)
 Macros                              16 SRAMs, 16,152 um2
 ==================================  ==============================================
 
@@ -76,7 +76,7 @@ The signal pins lie on M4 and M5 tracks of 0.048 um pitch, the first at
 The pins are grouped by interface on the edges below, in bit order along
 each edge. Every signal pin is a 0.024 x 0.480 um rectangle that reaches
 0.48 um into the block from its edge, or from 0.1 um back on the notch's two
-edges. The positions are pin centres in the routed layout of run R24, and
+edges. The positions are pin centres in the routed layout of run R25, and
 the pitch is the step between neighbouring pins of a bus, which varies by
 one track.
 
@@ -145,26 +145,26 @@ as the block's registers, by the mean insertion delay below after the edge
 at the ``clk`` pin. The chip's clock tree must treat ``clk`` as a sink with
 that delay inside it.
 
-The arrivals measured by the clock report on run R24, midway between the
+The arrivals measured by the clock report on run R25, midway between the
 early and late arrival with the derates included, are given below. The clock
 report extracts the routed wires itself. Sign-off's extraction gives a clock
-latency of 294.9 ps at the slow corner and a skew of 26.0 ps.
+latency of 297.2 ps at the slow corner and a skew of 35.9 ps.
 
 =======================================  ===============  ===============
 Figure                                   SS               FF
 =======================================  ===============  ===============
-Register arrival (insertion delay)       273.6 to 298.1   160.8 to 178.1
+Register arrival (insertion delay)       276.6 to 312.3   159.5 to 182.2
                                          ps               ps
-Mean register arrival                    286.9 ps         167.7 ps
-Register skew                            24.5 ps          17.2 ps
-SRAM clock arrival                       264.9 to 278.8   151.3 to 165.1
+Mean register arrival                    289.9 ps         166.2 ps
+Register skew                            35.6 ps          22.8 ps
+SRAM clock arrival                       264.6 to 287.3   152.5 to 166.6
                                          ps               ps
-SRAM lead on their registers             11.8 to 28.3 ps  3.5 to 18.1 ps
-Port registers from the mean             -9.7 to +10.3    not reported
+SRAM lead on their registers             11.2 to 24.2 ps  3.1 to 14.9 ps
+Port registers from the mean             -9.3 to +14.7    not reported
                                          ps
 =======================================  ===============  ===============
 
-The port registers lie within 10.3 ps of the mean (the bound is 30 ps), so
+The port registers lie within 14.7 ps of the mean (the bound is 30 ps), so
 one reference serves every port. The block was closed with 20 ps of setup
 and 8 ps of hold uncertainty on ``clk``, which the chip's jitter and its
 skew to the neighbours must not exceed.
@@ -238,7 +238,7 @@ sections 9.2 and 9.3).
 The block has 16 scan chains. In ``shift`` mode ``scan_en`` is high, which
 also opens every clock gate, and ``clk`` runs at 5.0 ns (200 MHz). In
 ``func`` ``scan_en`` must be held low. Every flop is a scan flop (SDFH),
-26,564 in all, except the two flops of the reset synchronizer, which have an
+26,559 in all, except the two flops of the reset synchronizer, which have an
 asynchronous clear and no scan twin.
 
 Chain k serves the k-th sixteenth of the flops from the west, and its pins
@@ -247,31 +247,31 @@ so the data is inverted at every flop. A chain of even length returns the
 bits on ``scan_out`` as they were shifted in, and a chain of odd length
 returns their complement, which the test patterns must allow for.
 
-The chains of run R24 are given below.
+The chains of run R25 are given below.
 
 =====  ==========  =================  ==================  =========
 Chain  Length      ``scan_in`` x      ``scan_out`` x      Returns
                    (um)               (um)
 =====  ==========  =================  ==================  =========
-0      1660        11.724             12.684              Direct
+0      1659        11.724             12.684              Inverted
 1      1660        34.764             35.724              Direct
 2      1660        77.004             77.964              Direct
-3      1661        81.804             82.764              Inverted
+3      1660        81.804             82.764              Direct
 4      1660        104.844            105.804             Direct
 5      1660        128.844            129.804             Direct
 6      1660        135.564            136.524             Direct
-7      1661        175.884            176.844             Inverted
+7      1660        175.884            176.844             Direct
 8      1660        198.924            199.884             Direct
 9      1660        207.564            208.524             Direct
 10     1660        243.084            256.524             Direct
-11     1661        263.244            264.204             Inverted
+11     1660        263.244            264.204             Direct
 12     1660        302.604            303.564             Direct
 13     1660        308.364            309.324             Direct
 14     1660        347.724            348.684             Direct
-15     1661        354.444            355.404             Inverted
+15     1660        354.444            355.404             Direct
 =====  ==========  =================  ==================  =========
 
-In run R24 the shift mode had +3575.5 ps of setup slack at SS and +4.0 ps of
+In run R25 the shift mode had +3571.6 ps of setup slack at SS and +2.9 ps of
 hold slack at FF, and the scan shift simulation shifted a pattern through
 every chain and got it back with the polarity given in the table. The simulation has no delays and does not
 check capture. No test patterns have been generated, so fault coverage is
@@ -314,7 +314,7 @@ M8       1.600        10.8        H          Power only
 M9       1.600        10.8        V          Power only, supply pins
 =======  ===========  ==========  =========  =========================================
 
-The static drop of run R24 was solved by sign-off with ideal supplies on the
+The static drop of run R25 was solved by sign-off with ideal supplies on the
 34 M9 pin shapes of each rail. The specification gives the block 3%, and the
 block aims at 2%, since the chip's grid adds to it. The figures are given
 below.
@@ -322,11 +322,11 @@ below.
 =======  ===========  ===========  ================================
 Rail     Worst (mV)   Worst (%)    Place (um)
 =======  ===========  ===========  ================================
-VDD      8.98         1.28         Clock buffer at (136.944, 36.990)
-VSS      9.95         1.42         Cell at (116.883, 185.220)
+VDD      8.4          1.20         Clock buffer at (39.420, 38.610)
+VSS      12.4         1.77         Clock buffer at (117.882, 142.560)
 =======  ===========  ===========  ================================
 
-The power of run R24 in the workload (one 512 x 128 tile on the register
+The power of run R25 in the workload (one 512 x 128 tile on the register
 defaults, ``func`` at 680 ps, typical corner) is given below. It is an
 estimate. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM part rests on their typical-only
@@ -335,11 +335,11 @@ views and the specification's assumptions (section 8).
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-Clock tree                             21.2
-Registers                              57.1
-Combinational logic                    24.6
+Clock tree                             22.5
+Registers                              57.2
+Combinational logic                    24.7
 SRAM macros (estimate)                 84.9
-Total                                  187.8
+Total                                  189.2
 =====================================  ==========
 
 The SRAM part is the sum of two estimates. The macros' Liberty views give
@@ -390,7 +390,7 @@ ones.
 
 Each model covers the setup and hold of every input against ``clk`` and the
 clock-to-output of every output. It holds no internal path, so the block's
-closure (setup +1.6 ps at SS and hold +4.0 ps at FF in run R24) cannot be
+closure (setup +1.1 ps at SS and hold +2.9 ps at FF in run R25) cannot be
 seen in it. The shift mode is not modelled, and is timed only flat, from
 ``dwtm_shift.sdc``.
 
@@ -401,15 +401,15 @@ below.
 =================================  ===============  ===============
 Boundary figure, model minus flat  SS (ps)          FF (ps)
 =================================  ===============  ===============
-Input setup                        -2.47            -3.41
-Input hold                         +2.89            +3.04
-Clock to output, late              -0.72            -0.61
-Clock to output, early             -0.60            -0.26
+Input setup                        -1.32            -1.25
+Input hold                         +1.08            +1.00
+Clock to output, late              -0.90            -0.52
+Clock to output, early             -0.54            -0.28
 =================================  ===============  ===============
 
-The largest differences are at ``scan_in[2]``, whose 14 fF of wire inside
-the block the model lumps into the pin. Every other port agrees within
-1.1 ps. The check fails above 4 ps, and fails on a model with 20 ps added
+The figures are those of run R25. The largest differences are at
+``in_tuser`` (input setup) and ``scan_in[2]`` (input hold), whose wire
+inside the block the model lumps into the pin. The check fails above 4 ps, and fails on a model with 20 ps added
 to the clock-to-output of ``lx_tdata``. The clock-to-output arcs are
 written without the 5% derate of the block's constraints, which the chip's
 constraints must apply, while the setup and hold arcs include it.
@@ -419,8 +419,8 @@ constraints must apply, while the setup and hold arcs include it.
 
 For flat timing, ``dwtm.v`` is read with the SPEF of the corner and the
 constraints of the mode. The kit has one set of extraction rules, so both
-SPEF files carry the same wires (148.97 pF of wire capacitance at every
-corner in run R24), and the corners differ in their cell libraries only.
+SPEF files carry the same wires (149.32 pF of wire capacitance at every
+corner in run R25), and the corners differ in their cell libraries only.
 The SPEF files are extracted from the final DEF with the platform's rules,
 as the sign-off run extracts them, and equal its parasitics.
 
@@ -492,10 +492,10 @@ DR-6   ``LANES`` is 2 or 4, since a four-sample beat does not split into three
 DR-8   The last line of a tile completes four rows, which no design can emit
        in 27 cycles, so latency is read per line's produced row. The 27-cycle
        latency holds for every line's produced row (25 cycles in the
-       workload of run R24). The last two rows of each level-1 subband leave
+       workload of run R25). The last two rows of each level-1 subband leave
        after the last line, as the drain, and the next tile waits for the
        drain. The drain and the inter-tile gap are figures of their own
-       (2,033 and 2,035 cycles in the workload of run R24), for which no
+       (2,033 and 2,035 cycles in the workload of run R25), for which no
        bound is given yet.
 =====  =========================================================================
 
@@ -565,7 +565,7 @@ the command below, with the make variables expanded.
      --slvt-max-pct 25
 
 It prints one PASS or FAIL line for each check and exits non-zero on any
-miss. The site check reads as below on run R24, where all 14 checks
+miss. The site check reads as below on run R25, where all 14 checks
 passed.
 
 .. code-block:: text
@@ -600,5 +600,5 @@ Command                              Result
 ===================================  ====================================================
 
 Only ``SIGNOFF PASS`` from ``signoff run signoff/dwtm.toml`` is a sign-off.
-The whole sign-off run of run R24 took 62 minutes, and ``make signoff`` 83
+The whole sign-off run of run R25 took 69 minutes, and ``make release`` 105
 minutes from a clean checkout.

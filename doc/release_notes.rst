@@ -14,15 +14,26 @@ visual masking block of the 8K camera encoder, as one flat ASAP7 hard block
 with 16 SRAM macros, clocked at 680 ps. Its placement, pins, clock, reset,
 scan, power and views are described in *dwtm Integration Notes*.
 
-.. release-run
-   Slot: the run name of the release sign-off.
+The release is commit fcac2af, signed off by run R25 (*Run R25: Release
+1.0*): ``make release`` and then ``make handoff`` in a fresh clone with an
+empty ``build``. The sign-off command ended ``SIGNOFF PASS dwtm: 31
+passed`` with the release bars, where nothing may be open, and
+``signoff/pending`` is empty. The project's own checks passed on the same
+layout, and the faults check saw each of their eleven planted faults caught.
 
-.. release-run
-   Slot: the commit of the release.
+The main figures of run R25 are given below.
 
-.. release-run
-   Slot: the figures of the release run (setup and hold slack, static drop,
-   workload power, comparison of the timing models with flat timing).
+======================================  ======================================
+Figure                                  Run R25
+======================================  ======================================
+Setup slack, ``func``, SS               +1.1 ps
+Hold slack, FF                          +2.9 ps
+Static drop, VDD / VSS                  1.20% / 1.77% (3% each)
+Workload power                          189.2 mW, 84.9 mW of it SRAM estimates
+Models against flat timing              within 1.32 ps at every port
+Die area                                70,425.0 um2 (375.30 x 187.65 um)
+Placed cells                            125,052, 10.8% SLVT
+======================================  ======================================
 
 2. Views
 ========
@@ -61,20 +72,22 @@ DR-8   The 27-cycle latency holds for every line's produced row. The last
 
 The known weaknesses are listed below.
 
-* The margins are thin. In run R23 setup was met by 1.6 ps at SS and hold
-  by 4.0 ps at FF.
-* The SRAM views are typical-only and carry a 10% derate, so the paths
-  through them, the workload power (187.8 mW in run R23, 84.9 mW of it from
-  the SRAMs) and the static drop are estimates.
-* The GDS holds the SRAMs as LEF abstracts, which DRC and LVS took as black
-  boxes.
+* The margins are thin. In run R25 setup was met by 1.1 ps at SS and hold
+  by 2.9 ps at FF, and the flow's own timer reads two level-1 endpoints
+  about 12 ps worse than sign-off's timer does.
+* A fall of ``rst_n`` outside the assertion window of *dwtm Interface*,
+  section 9.1, can clear the ports one edge apart or leave a handshake
+  register metastable. The MTBF rests on an assumed settling constant.
+  An output beat transferred at the second edge is whole, since the output
+  data registers take only the control reset.
 * An input beat taken at the first edge after ``rst_n`` falls is discarded,
   although the neighbour counts it as sent.
+* The SRAM views are typical-only and carry a 10% derate, so the paths
+  through them, the workload power and the static drop are estimates.
+* The GDS holds the SRAMs as LEF abstracts, which DRC and LVS took as black
+  boxes.
 * The L shape of the LEF is read only with a technology LEF that defines
   the ``OVERLAP`` layer, which the kit's has commented out.
-* The two SDC files still source the sign-off command's port-budget
-  procedures (``at_mean_arrival``), which a reader outside the project must
-  provide.
 * Scan capture was not simulated, and no test patterns or fault coverage
   exist.
 
@@ -82,9 +95,9 @@ The known weaknesses are listed below.
 ==========
 
 The shift mode was timed by the sign-off run, but the clock report measures
-only ``func``. The kit has no antenna rules, so the sign-off run of R23 made
-no antenna check. It has no LVS deck either, so LVS traced the metal and
-vias to the cells' pins and extracted no device. DRC ran on 145 of the
-die's 722 windows, and its 104,472 markers in 17 rules that stock blocks
-also break were not judged. The check of the committed views against the
-rebuilt ones had no view to compare in that run.
+only ``func``. The kit has no antenna rules, so the sign-off run made no
+antenna check. It has no LVS deck either, so LVS traced the metal and vias
+to the cells' pins and extracted no device. DRC ran on 145 of the die's 722
+windows, and its 103,387 markers in 15 rules that stock blocks also break
+were not judged. The assertion window of the reset was derived on run R23,
+before the output data registers left the port clear, and not derived again.

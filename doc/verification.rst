@@ -197,16 +197,18 @@ The bench does not check the following.
 ====================
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic,
-of which the testbench must catch 26 and 14. The draw depends only on the
-text of the RTL, so its numbers hold while the RTL is unchanged. Four mutants
-survive every run, and the sign-off's proof ends undecided on each of them
-within its time limit. None of them changes an output in any cycle under any
-input, for the reasons below, so no run can catch them and no test is
-claimed for them. In a scratch copy of the sign-off's mutant build, every
-output port was printed in every cycle of the 12 runs, valid or not, with
-each of the four mutants and without one, and no cycle differed. That
-comparison is not part of the testbench. The four are listed below with the
-reason for each.
+of which the testbench must catch 26 and 14. The draw depends on the text of
+the RTL, so its numbers hold while the RTL is unchanged. The numbers below
+are those of the release run, R25. In runs R23 and R24, before the output
+data registers left the port clear, the same four mutants were drawn, with
+the last one numbered 97. Four mutants survive every run, and the sign-off's
+proof ends undecided on each of them within its time limit. None of them
+changes an output in any cycle under any input, for the reasons below, so no
+run can catch them and no test is claimed for them. In a scratch copy of the
+sign-off's mutant build of run R23, every output port was printed in every
+cycle of the 12 runs, valid or not, with each of the four mutants and
+without one, and no cycle differed. That comparison is not part of the
+testbench. The four are listed below with the reason for each.
 
 ======  ===============  ====  ==============================  ==================================================
 Number  Module           Line  Change                          Answer
@@ -232,7 +234,7 @@ Number  Module           Line  Change                          Answer
                                                                ``d1``, LL1 and the spill registers) are read only
                                                                under a valid flag and are loaded again whenever
                                                                it is set.
-97      ``l1_horz``      479   ``rst_local`` taken as 0 in     ``d1_data`` also loads while ``rst_local`` is
+94      ``l1_horz``      479   ``rst_local`` taken as 0 in     ``d1_data`` also loads while ``rst_local`` is
                                the logic of ``d1_data``        high. ``d1_valid`` is cleared at the same edges,
                                                                the level-1 FIFO and the masking unit take
                                                                ``d1_data`` only with ``d1_valid``, and the first

@@ -23,3 +23,4 @@ R21,2026-12-25,dwtm RTL (89922 cells),ECO on R20: threshold swaps and sizing on 
 R22,2026-12-25,dwtm RTL (108856 cells),every subband masked and FIFO flags from registers; full flow with the ECO,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.80,4.6,-19.4,4.0,23,0,19828,67.5,125885,10.6,final_signoff.rst
 R23,2026-12-25,dwtm RTL (108856 cells),ECO on the R22 route may take SLVT scan flops on failing paths,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.10,4.6,1.6,4.0,23,0,19826,67.4,125885,11.2,final_signoff.rst
 R24,2026-12-26,dwtm RTL (108856 cells),clean rebuild at the frozen outline from a fresh checkout: make signoff,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.10,4.6,1.6,4.0,23,0,19826,67.4,125885,11.2,clean_rebuild.rst
+R25,2026-12-26,dwtm RTL (109553 cells),release 1.0: output data registers off the port clear; ECO may take SLVT buffers and inverters; make release from a fresh checkout,eco,-19.5,-0.15,-38.2,-12.4,3.1,-7.1,-0.04,3.3,1.1,2.9,33,0,19803,67.4,125052,10.8,release.rst

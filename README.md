@@ -7,82 +7,133 @@ lifting transform line by line, and returns the level-1 subbands, the
 subbands of levels 2 to 5, and one distortion scale per codeblock of every
 subband, on three AXI4-Stream outputs. It is one flat ASAP7 block with 16
 SRAM macros, clocked at 680 ps. It is specified in *dwtm Specification*
-and *dwtm Interface*, in `doc/`.
+and *dwtm Interface*, in `doc/`, and handed to chip integration as
+described in *dwtm Integration Notes*.
 
-![Placed layout of runs R22 and R23](runs/layout.png)
+**Release 1.0** is commit fcac2af, signed off by run R25.
 
-The picture shows the placed layout of runs R22 and R23: the L outline with the
-block coder's notch in the north-east, the level-1 line SRAMs and bit slices
-along the south-west, the shared engine's SRAMs in the north-west and the
-masking SRAMs along the east arm.
+![Routed layout of run R25](runs/layout.png)
+
+The picture shows the routed layout of run R25: the wire density of the
+signal layers in grey, the block coder's notch in the north-east (purple),
+the SRAMs in green with their pin edge in blue, and the pins as bars out of
+their edges: the input stream on the west edge (cyan), the level-1 stream
+on the notch floor (orange), the levels 2 to 5 stream on the notch wall
+(yellow), and the scales, clock, reset and scan on the south edge (pink).
 
 ## Targets and results
 
-The figures come from run R23 (recorded at commit 29055fd): the whole sign-off run
-of `signoff run signoff/dwtm.toml` on the routed layout after the timing
-ECO, and the project's own scripts. The SRAM views are typical-only, so
-every timing and power figure that involves them is an estimate.
+The figures come from run R25 at commit fcac2af: `make release` from a
+fresh clone with an empty `build/`, that is the flow to GDS with its ECO,
+the hand-off views, `signoff run signoff/dwtm.toml --release` and the
+project's own checks (*Run R25: Release 1.0*). The SRAM views are
+typical-only, so every timing and power figure that involves them is an
+estimate.
 
-| Target | Specification | Measured (R23) | Status |
+| Target | Specification | Measured (R25) | Status |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +1.6 ps | met |
-| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +4.0 ps | met |
-| Scan shift mode, 16 chains | 200 MHz | setup +614 ps at SS; 16 chains shift | met |
-| SLVT share | at most 25% of cells | 11.2% | met |
-| Static IR drop per rail | at most 3% | VDD 1.28%, VSS 1.42% | met (SRAM power estimated) |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +1.1 ps | met |
+| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +2.9 ps | met |
+| Scan shift mode, 16 chains | 200 MHz | setup +3.6 ns at SS; 16 chains shift | met |
+| SLVT share | at most 25% of cells | 10.8% | met |
+| Static IR drop per rail | at most 3% | VDD 1.20%, VSS 1.77% | met (SRAM power estimated) |
 | Signal layers | M1 to M7 | no signal above M7 | met |
-| Outline | L, 2:1 box, notch 45% x 50% | 375.30 x 187.65 um, notch 45.0% x 50.1% | met |
+| Outline | L, 2:1 box, notch 45% x 50%, frozen at RTL freeze | 375.30 x 187.65 um (70,425.0 um2), notch 168.912 x 93.960 um | met |
 | Utilization | 64% at RTL freeze | 64% at the floorplan, 67.4% routed over the L | met |
-| Port budgets and skew at port registers | limits file | port registers within 10.3 ps of the mean | met |
+| Port budgets and skew at port registers | limits file | port registers within 14.7 ps of the mean | met |
 | Within-line throughput (workload) | 0 idle cycles | 0 | met |
 | Line-end idle cycles | at most 16 | 0 (1 at an odd number of beats) | met |
 | Line latency | at most 27 cycles | 25 (26 at odd widths) | met |
-| Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked | met |
+| Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | met |
 | Bit slices at their scripted sites | every sliced register | 5,500 of 5,500 | met |
+| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones | met |
 | SRAM macros | 15 | 16 | open (DR-1) |
-| Size | about 80,000 cells | 108,856 synthesized, 125,885 placed | corrected in the specification |
-| Power in the workload | none | 187.8 mW | estimate |
+| Size | about 80,000 cells | 109,553 synthesized, 125,052 placed | corrected in the specification |
+| Power in the workload | none | 189.2 mW | estimate |
 
 ## Status
 
-The design is **signed off**: the whole sign-off run on the layout of run
-R23 ends `SIGNOFF PASS dwtm: 28 passed`, with an empty open-item list, and
-the project's own scripts pass on the same layout (floorplan and scan
-check, equivalence proof of the last netlist, scan shift through all 16
-chains, clock report, four-state reset simulation). Excerpts are in the run
-record *Runs R22 and R23: Whole Sign-Off*, the figures in `runs/signoff.csv`,
-and every run in `runs/runs.csv`. The setup and hold margins are thin (1.6 and 4.0 ps).
+Release 1.0 is **signed off**: run R25 ends `SIGNOFF PASS dwtm: 31 passed` with the release
+bars, where nothing may be open, and `signoff/pending` is empty. The
+project's own checks pass on the same layout: the floorplan and scan check
+with the frozen outline and the slice sites, the scan shift through all 16
+chains, the clock report, the four-state reset simulation, the LEF check
+and the comparison of both timing models with flat timing. The faults
+check plants one fault for each of these checks and sees all eleven
+caught. The equivalence proof of the last netlist runs in CI. Every run is
+in `runs/runs.csv`, and the sign-off figures are in `runs/signoff.csv`.
 
-The deviations from the requirements that stay open until the requirement
-owner accepts them are listed in *dwtm Specification*, section 6, and in
-*dwtm Design Review*, section 2:
+Run R24 (commit c0c1d68) was the first clean rebuild on the frozen outline
+and gave the same layout as R23. The review of the implementation (*dwtm
+Design Review*, section 3) then found that an asynchronous fall of `rst_n`
+could let a receiver take a beat with zeroed fields (R3-4). The output data
+registers now take the control reset only; this is the one RTL change since
+RTL freeze (commit 453726a), and the layout was closed again for it.
+
+The deviations that stay open until the requirement owner accepts them are
+listed in *dwtm Specification*, section 6:
 
 - DR-1: 16 SRAM macros against the 15 required. The sixteenth (256x32)
   holds the shared engine's LL row buffer.
+- DR-6: `LANES` = 2, which the requirements accept, is not built; the RTL
+  stops at elaboration for any value but 4.
 - DR-8: the 27-cycle latency holds for every line's produced row; the last
   two rows of each level-1 subband leave after the last line, as the
   drain, and the next tile waits for the drain.
-- DR-6: `LANES` = 2, which the requirements accept, is not built; the RTL
-  stops at elaboration for any value but 4.
 - The size is about 110,000 synthesized cells against the planned 80,000
   (*dwtm Specification*, section 5).
 
-RTL freeze is declared at commit 453726a, the last change to `rtl/`. From then on an RTL change
-needs a reason from a report, a review finding or a failing test.
+The known weaknesses are these:
+
+- The timing margins are thin: +1.1 ps of setup at SS and +2.9 ps of hold
+  at FF. Sign-off's figures are the measure; the flow's own extraction
+  reads setup about 8 ps worse.
+- A fall of `rst_n` that is not synchronous to `clk` can clear the port
+  registers one edge apart, so a running neighbour sees one more transfer,
+  or leave a handshake register metastable. The MTBF rests on an assumed
+  settling constant, since the cell library gives none. The hazard cannot
+  arise when `rst_n` falls in the window of *dwtm Interface*, section 9.1,
+  for example from a reset controller clocked by `clk`.
+- The SRAM views are typical-only with a 10% derate, and the GDS holds the
+  SRAMs as abstracts, which DRC and LVS take as black boxes.
+- The LEF's L shape is read only with a technology LEF that defines an
+  `OVERLAP` layer, which the kit's has commented out.
+- Four mutants survive the sign-off's draw; each is shown in *dwtm
+  Verification*, section 6, to change no output.
+
+## Hand-off views
+
+`make handoff` builds every view into `build/handoff/` from the database
+that sign-off judged; `make signoff` and `make release` build them first, so
+that sign-off proves the committed copies in `views/` equal to the rebuilt
+ones.
+
+| File | Content | Committed |
+|---|---|---|
+| `dwtm.gds` | The signed-off layout stream | no |
+| `dwtm.lef` | Abstract: the L as an `OVERLAP` polygon, M1 to M7 obstructions over the L, pins on their edges, supply pins on M8 and M9 | `views/dwtm.lef` |
+| `dwtm_ss.lib`, `dwtm_ff.lib` | Timing models of `func` at SS and FF, one corner a session | `views/` |
+| `dwtm.v`, `dwtm_lvs.v` | Final netlist, and with physical-only cells and supplies for LVS | no |
+| `dwtm_ss.spef`, `dwtm_ff.spef` | Parasitics at each corner, as sign-off extracts them | no |
+| `dwtm_func.sdc`, `dwtm_shift.sdc` | Each mode's constraints, resolved on the routed block | no |
+
+The slice script, `scripts/slice_place.py`, and how to run it alone are
+described in *dwtm Integration Notes*, section 10.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
-| `doc/` | Specification (datasheet sections), interface, design review |
+| `doc/` | Specification (datasheet sections), interface, design review, integration and release notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-exact reference model, bound analysis, cycle models, vector generator |
-| `tb/`, `tests/cases/` | Top-level, reset and scan testbenches, unit testbenches, generated vectors |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/`, `scripts/` | Layout flow (Tcl) and its Python scripts |
+| `tb/`, `tests/` | Top-level, reset and scan testbenches, unit testbenches, generated vectors, planted faults |
+| `constraints/` | SDC by mode (`func`, `shift`), and for the timing views |
+| `flow/`, `scripts/` | Layout flow and hand-off views (Tcl) and their Python scripts and checks |
 | `tools/` | Tool-specific scripts and settings, described in *dwtm Flow Tools* |
-| `signoff/` | Sign-off configuration, locked limits, open items |
-| `runs/` | Run table (`runs.csv`), run records, sign-off figures, pictures |
+| `signoff/` | Sign-off configuration, locked limits, planted faults, open items |
+| `views/` | Committed LEF and timing models of the release |
+| `runs/` | Run table (`runs.csv`), run records, sign-off figures, layout picture |
 
 ## Building and testing
 
@@ -97,6 +148,8 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 | `make flow` | Synthesis to routed layout, timing ECO, GDS, floorplan checks, early sign-off, picture |
 | `make equiv` | Equivalence proof of the last netlist of the flow against the RTL |
 | `make ci` | All of the above as continuous integration runs them (`.ci/run`) |
-| `make signoff` | The flow, a whole sign-off run, the four-state reset and scan shift simulations |
+| `make handoff` | The hand-off views in `build/handoff/` |
+| `make signoff` | The flow, the views, a whole sign-off run and the project's own checks |
+| `make release` | `make signoff` with the release bars |
 
 The test command is `make ci`. Build output goes to `build/`.
