@@ -173,8 +173,8 @@ The SRAM clock pins are clocked early on purpose. Each SRAM has a clock
 buffer of its own, fed from its engine's tree and sized so that the SRAM is
 clocked about ``SRAM_CLOCK_LEAD`` = 25 ps ahead of the registers at its
 pins, because the SRAM inputs need more hold at the fast corner than a
-register gives them. The measured leads at the slow corner lie between 11.8
-and 28.3 ps, inside the report's bound of 10 to 40 ps. The lead costs the
+register gives them. The measured leads at the slow corner lie between 11.2
+and 24.2 ps, inside the report's bound of 10 to 40 ps. The lead costs the
 SRAM read paths the same time in setup. It is internal to the block, but
 must be set anew for any SRAM view that replaces the present ones (section
 8).
@@ -464,7 +464,7 @@ Setup at SS and hold at FF of the      The SRAM arcs and checks, derated by 10%
 paths to and from every SRAM
 SRAM clock lead (section 3)            Sized against the SRAM input hold of the typical
                                        view (50 ps, 55 ps with the derate)
-Workload power (section 6)             84.9 of the 187.8 mW are SRAM estimates
+Workload power (section 6)             84.9 of the 189.2 mW are SRAM estimates
 Static IR drop (section 6)             Solved from that power
 GDS, DRC and LVS                       SRAMs as LEF abstracts
 =====================================  ===================================================
@@ -542,7 +542,7 @@ Option                Setting               Value     Meaning
 The script prints one line for each lane and the horizontal engine, and
 exits with 1 and a ``slice: FAIL`` line when a name pattern matches no
 register, a lane has no data register, or a lane or the middle channel is
-too narrow. In run R24 it placed 5,500 registers: in each lane 256 data and
+too narrow. In run R25 it placed 5,500 registers: in each lane 256 data and
 943 pipeline registers in four columns, 17.7 um from the pin edge, and the
 horizontal engine in 11.7 um of the 28.6 um between lanes 1 and 2. Run alone
 on the dump of run R23, it wrote both files again byte for byte.
