@@ -458,8 +458,9 @@ Setting                   Value      Use
 ``ECO_PATHS``             1000       Failing endpoints taken in each round
 ``ECO_ROUNDS``            10         Rounds of swaps, and of sizing
 ``HOLD_SLACK_MARGIN``     10 ps      Hold slack that a changed cell must have
-``ECO_ALLOW_CELLS``       SDF*_SL    Cells that the ECO may take in spite of
-                                     the flow's bar
+``ECO_ALLOW_CELLS``       SDF*_SL,   Cells that the ECO may take in spite of
+                          BUF*_SL,   the flow's bar
+                          INV*_SL
 ========================  =========  ==========================================
 
 On the first full-size layout the stage took the setup TNS from -5.63 to
@@ -467,4 +468,8 @@ On the first full-size layout the stage took the setup TNS from -5.63 to
 only from -28.9 to -28.7 ps, because its path runs through 24 cells that are
 SLVT already, between LVT registers. On the final layout (runs R22 and R23)
 the SLVT registers on the failing paths took sign-off's setup slack from
--19.4 ps on 47 endpoints to +1.6 ps, with the SLVT share at 11.2%.
+-19.4 ps on 47 endpoints to +1.6 ps, with the SLVT share at 11.2%. On the
+release layout (run R25) three endpoints still missed by up to 5.8 ps
+through an LVT inverter and a rebuffer on otherwise SLVT paths, and the
+SLVT buffers and inverters allowed as well took the slack to +1.1 ps, with
+the SLVT share at 10.8%.

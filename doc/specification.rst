@@ -105,8 +105,8 @@ the reset register stage inside each unit, with margin for the gate latches.
 5. Size and outline
 ===================
 
-The block is built at ``LANES`` = 4. Synthesis gives 108,856 cells, 26,562
-of them registers, against the planned size of about 80,000. The difference
+The block is built at ``LANES`` = 4. Synthesis gives 109,553 cells, 26,561
+of them registers (run R25), against the planned size of about 80,000. The difference
 is the masking of every subband (about 4,800 registers of queues and
 per-subband state) and the shared engine's scheduler and row pipes, which
 the plan's estimate did not hold. Function was neither padded nor cut, so
