@@ -42,6 +42,12 @@ LL_FIFO      = 2
 MERGE_DEPTH  = 8
 EGRESS_DEPTH = 16
 
+# Shared space in lines 0 to 3, in 16-bit values
+LINE_SRAMS    = 4
+LINE_WORDS    = 256
+WORD_VALUES   = 8
+COLUMN_VALUES = 4
+
 # Pass kinds
 LOAD, PASS_P, PASS_PD1, EVEN, EVENLAST, COPY, FLUSH_A, FLUSH_B, FLUSH_1, FLUSH_2 = range(10)
 KIND_NAME = ("load", "P", "P+d1", "even", "even-last", "copy", "Fa", "Fb", "F1", "F2")
@@ -274,7 +280,7 @@ def ll1_gapped(beats, height, rng, gaps):
 
 class Engine:
     def __init__(self, beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False,
-                 queue_pause=QUEUE_PAUSE, hold_reload=True):
+                 queue_pause=QUEUE_PAUSE, hold_reload=True, occupancy=False):
         self.g = Geometry(beats, height)
         self.pair_delay = pair_delay
         self.hold_rule = hold_rule
@@ -312,6 +318,20 @@ class Engine:
         self.beats_out = {}
         self.last_push = 0
 
+        # Queue and row buffer occupancy
+        self.occupancy = occupancy
+        self.queue_values = 0
+        self.buffer_values = 0
+        self.queue_leaving = 0
+        self.buffer_leaving = 0
+        self.queue_peak = 0
+        self.buffer_peak = 0
+        self.sum_peak = (0, None, 0, 0)
+        columns = sum(g.width[level] for level in range(2, 6))
+        self.free_values = LINE_SRAMS * LINE_WORDS * WORD_VALUES - COLUMN_VALUES * columns
+        self.queued_row = None
+        self.first_over = {}
+
     # -----------------------------------------------------------------------
     # Events
     # -----------------------------------------------------------------------
@@ -335,6 +355,46 @@ class Engine:
             if found != expect:
                 raise ScheduleError(
                     f"cycle {cycle}: {sram}[{address}] holds {found}, read expects {expect}")
+        if self.occupancy:
+            self.count_values(sram, write, tag, expect)
+
+    # -----------------------------------------------------------------------
+    # Queue and row buffer occupancy
+    # -----------------------------------------------------------------------
+
+    def count_values(self, sram, write, tag, expect):
+        # A value counts from the cycle of its write up to and including the
+        # cycle of its read, so the reads of a cycle are taken off after it.
+        g = self.g
+        if sram == "line3" and tag[0] in ("queue", "queue read"):
+            values = min(WORD_VALUES, 2 * g.beats - WORD_VALUES * tag[2])
+            if write:
+                self.queue_values += values
+            else:
+                self.queue_leaving += values
+        elif sram == "llbuf":
+            _, level, row, word = tag if write else expect
+            values = min(2, g.width[level + 1] - 2 * word)
+            if write:
+                self.buffer_values += values
+            else:
+                self.buffer_leaving += values
+
+    def track(self, cycle):
+        queue = self.queue_values
+        buffer = self.buffer_values
+        total = queue + buffer
+        self.queue_peak = max(self.queue_peak, queue)
+        self.buffer_peak = max(self.buffer_peak, buffer)
+        if total > self.sum_peak[0]:
+            self.sum_peak = (total, cycle, queue, buffer)
+        if total > self.free_values and self.queued_row is not None:
+            row, start = self.queued_row
+            self.first_over.setdefault(row, cycle - start)
+        self.queue_values -= self.queue_leaving
+        self.buffer_values -= self.buffer_leaving
+        self.queue_leaving = 0
+        self.buffer_leaving = 0
 
     # -----------------------------------------------------------------------
     # Level-2 input
@@ -374,6 +434,7 @@ class Engine:
             self.level_wait[2] = times[-1] + self.pair_delay + LANE2_WRITE + 2 + 1
             return
 
+        self.queued_row = (row, start)
         job_start = start + QUEUE_START
         if self.main_free_at > job_start:
             raise ScheduleError(
@@ -607,6 +668,8 @@ class Engine:
                         self.rows_done[level] += 1
                 elif kind == "coef":
                     self.coefficient(when, *payload)
+            if self.occupancy:
+                self.track(cycle)
             if pending and pending[0][1][0] == cycle:
                 row, times = pending.pop(0)
                 self.ll1_row(row, times)
@@ -644,11 +707,29 @@ class Engine:
                     raise ScheduleError(f"level {level} {band}: {got} beats, expected {want}")
         return True
 
+    def check_occupancy(self):
+        total, cycle, queue, buffer = self.sum_peak
+        if cycle is None:
+            raise ScheduleError("no queue or row buffer values tracked")
+        if self.queue_values or self.buffer_values:
+            raise ScheduleError(f"{self.queue_values} queue and {self.buffer_values} "
+                                f"row buffer values never read")
+        return {
+            "queue_peak": self.queue_peak,
+            "buffer_peak": self.buffer_peak,
+            "sum_peak": total,
+            "peak_cycle": cycle,
+            "peak_queue": queue,
+            "peak_buffer": buffer,
+            "free": self.free_values,
+            "first_over": self.first_over,
+        }
+
 
 def simulate(beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False, gaps=0.0,
-             seed=1, queue_pause=QUEUE_PAUSE, hold_reload=True):
+             seed=1, queue_pause=QUEUE_PAUSE, hold_reload=True, occupancy=False):
     engine = Engine(beats, height, pair_delay=pair_delay, hold_rule=hold_rule, verbose=verbose,
-                    queue_pause=queue_pause, hold_reload=hold_reload)
+                    queue_pause=queue_pause, hold_reload=hold_reload, occupancy=occupancy)
     if gaps:
         arrivals = ll1_gapped(beats, height, random.Random(seed), gaps)
     else:
@@ -656,7 +737,7 @@ def simulate(beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False
     end = engine.run(arrivals)
     engine.check_counts()
     last_pair = arrivals[-1][-1]
-    return {
+    result = {
         "beats": beats,
         "height": height,
         "slots": engine.g.slots,
@@ -666,6 +747,19 @@ def simulate(beats, height, pair_delay=PAIR_DELAY, hold_rule=True, verbose=False
         "end": end,
         "jobs": engine.jobs,
     }
+    if occupancy:
+        result.update(engine.check_occupancy())
+    return result
+
+
+def occupancy_line(result, gaps):
+    parts = f"{result['peak_queue']}+{result['peak_buffer']}"
+    over = min(result["first_over"].values(), default=None)
+    over = "-" if over is None else f"+{over}"
+    fit = "FITS" if result["sum_peak"] <= result["free"] else "OVER"
+    return (f"{4 * result['beats']:6d} {result['height']:6d} {gaps:4d} {result['queue_peak']:5d} "
+            f"{result['buffer_peak']:6d} {result['sum_peak']:5d} {result['peak_cycle']:8d} "
+            f"{parts:>9s} {result['free']:5d} {over:>5s} {fit}")
 
 
 # ===========================================================================
@@ -682,7 +776,11 @@ def main():
                     "LL1 pair to the last beat pushed into the egress FIFO, and merge and fifo "
                     "are the occupancy peaks of the beat merge queue and the egress FIFO. "
                     "With --gaps every tile runs with LL1 rows stretched by input gaps, and "
-                    "the worst of its runs is printed.")
+                    "the worst of its runs is printed. With --occupancy every tile prints "
+                    "the peaks of the LL1 queue, the LL row buffer and their sum in 16-bit "
+                    "values, the cycle and parts of the peak sum, the space that the column "
+                    "state leaves in lines 0 to 3, and the earliest cycle after pair 0 of a "
+                    "queued LL1 row at which the sum exceeds that space.")
     parser.add_argument("--widths", type=int, nargs="*", default=list(WIDTHS))
     parser.add_argument("--heights", type=int, nargs="*", default=list(HEIGHTS))
     parser.add_argument("--sweep", action="store_true",
@@ -697,6 +795,8 @@ def main():
     parser.add_argument("--no-reload", action="store_true",
                         help="do not renew the reservation at odd LL1 rows")
     parser.add_argument("--jobs", action="store_true", help="print every main-lane job")
+    parser.add_argument("--occupancy", action="store_true",
+                        help="values held in the LL1 queue and the LL row buffer")
     args = parser.parse_args()
 
     trials = check_arithmetic()
@@ -706,7 +806,12 @@ def main():
     settings = [(0, 0)] if not args.gaps else [(g, run) for g in args.gaps for run in range(args.runs)]
     failures = 0
     tiles = 0
-    print(f"{'width':>6} {'height':>6} {'gaps':>4} {'slots':>5} {'drain':>7} {'merge':>5} {'fifo':>4}")
+    if args.occupancy:
+        print(f"{'width':>6} {'height':>6} {'gaps':>4} {'queue':>5} {'buffer':>6} {'sum':>5} "
+              f"{'cycle':>8} {'parts':>9} {'free':>5} {'over':>5} fit")
+    else:
+        print(f"{'width':>6} {'height':>6} {'gaps':>4} {'slots':>5} {'drain':>7} {'merge':>5} {'fifo':>4}")
+    rank = "sum_peak" if args.occupancy else "drain"
     for width in widths:
         worst = None
         for height in args.heights:
@@ -717,17 +822,20 @@ def main():
                     seed = args.seed + 1000 * run + 7 * height + width
                     try:
                         result = simulate(width // 4, height, args.pair_delay, not args.no_hold,
-                                          args.jobs, gaps / 100, seed, args.pause, not args.no_reload)
+                                          args.jobs, gaps / 100, seed, args.pause, not args.no_reload,
+                                          args.occupancy)
                     except ScheduleError as error:
                         failures += 1
                         where = f"run {run}: " if gaps else ""
                         print(f"{width:6d} {height:6d} {gaps:4d} FAIL {where}{error}")
                         continue
-                    if tile_worst is None or result["drain"] > tile_worst["drain"]:
+                    if tile_worst is None or result[rank] > tile_worst[rank]:
                         tile_worst = result
                 if tile_worst is None:
                     continue
-                if not args.sweep:
+                if args.occupancy:
+                    print(occupancy_line(tile_worst, gaps))
+                elif not args.sweep:
                     print(f"{width:6d} {height:6d} {gaps:4d} {tile_worst['slots']:5d} "
                           f"{tile_worst['drain']:7d} {tile_worst['merge_peak']:5d} "
                           f"{tile_worst['fifo_peak']:4d}")

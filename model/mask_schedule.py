@@ -100,7 +100,8 @@ class TappedEngine(lx_schedule.Engine):
 
 def lx_beats(beats, height):
     engine = TappedEngine(beats, height)
-    engine.run(lx_schedule.ll1_arrivals(beats, height))
+    starts = lx_schedule.ll1_arrivals(beats, height)
+    engine.run([[start + pair for pair in range(beats)] for start in starts])
     engine.check_counts()
     return engine.pushed
 
