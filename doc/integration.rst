@@ -271,8 +271,10 @@ Chain  Length      ``scan_in`` x      ``scan_out`` x      Returns
 15     1660        354.444            355.404             Direct
 =====  ==========  =================  ==================  =========
 
-In run R25 the shift mode had +3571.6 ps of setup slack at SS and +2.9 ps of
-hold slack at FF, and the scan shift simulation shifted a pattern through
+In run R25 the shift mode had +532.9 ps of setup slack at SS, on the 680 ps
+maximum delay from ``rst_n`` to the reset synchronizer, which holds in every
+mode. Its register paths (path group ``clk``) had +3571.6 ps. Hold slack was
++2.9 ps at FF, and the scan shift simulation shifted a pattern through
 every chain and got it back with the polarity given in the table. The simulation has no delays and does not
 check capture. No test patterns have been generated, so fault coverage is
 not known.

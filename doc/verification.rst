@@ -198,10 +198,15 @@ The bench does not check the following.
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic,
 of which the testbench must catch 26 and 14. The draw depends on the text of
-the RTL, so its numbers hold while the RTL is unchanged. The numbers below
-are those of the release run, R25. In runs R23 and R24, before the output
-data registers left the port clear, the same four mutants were drawn, with
-the last one numbered 97. Four mutants survive every run, and the sign-off's
+the RTL. The numbers below are those of the release run's report (R25,
+``mutants/mutants.csv``). The reports of runs R23, R24 and R25 and of the CI
+run at commit 2d99745 hold the same 50 changes, compared change by change,
+but not always under the same numbers. The ``rst_local`` survivor of
+``l1_horz`` is number 97 in R23's report and 94 in the other three, where 94
+to 97 are the same four changes in another order. R23 and R24 were built
+from the same RTL, so the numbers move between runs of the same RTL, and a
+survivor is identified by its module, line and change. The cause of the reordering was not examined. Four mutants
+survive every run, and the sign-off's
 proof ends undecided on each of them within its time limit. None of them
 changes an output in any cycle under any input, for the reasons below, so no
 run can catch them and no test is claimed for them. In a scratch copy of the

@@ -101,9 +101,15 @@ Mode        Check  SS          TT          FF
 ==========  =====  ==========  ==========  ==========
 func        setup  +1.1        +109.5      +155.6
 func        hold   +17.3       +9.6        +2.9
-shift       setup  +3571.6     +3684.1     +3741.9
+shift       setup  +532.9      +578.1      +602.1
 shift       hold   +17.3       +9.6        +2.9
 ==========  =====  ==========  ==========  ==========
+
+The shift mode's setup figure is sign-off's ``setup_slack_shift_*_ns``. It is
+set by the 680 ps maximum delay from ``rst_n`` to the two stages of the reset
+synchronizer, which applies in every mode. An earlier version of this record
+gave the worst slack of the register paths alone (path group ``clk``, +3571.6,
++3684.1 and +3741.9 ps), read from the same run's reports.
 
 The static drop at the workload's 189.2 mW is 1.20% on VDD (8.4 mV) and
 1.77% on VSS (12.4 mV, at a clock buffer at (117.882, 142.560) um), against

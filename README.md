@@ -34,7 +34,7 @@ estimate.
 |---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +1.1 ps | met |
 | Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +2.9 ps | met |
-| Scan shift mode, 16 chains | 200 MHz | setup +3.6 ns at SS; 16 chains shift | met |
+| Scan shift mode, 16 chains | 200 MHz | setup +0.533 ns at SS, set by the 680 ps maximum delay of `rst_n` to the reset synchronizer (register paths, group `clk`: +3.57 ns); 16 chains shift | met |
 | SLVT share | at most 25% of cells | 10.8% | met |
 | Static IR drop per rail | at most 3% | VDD 1.20%, VSS 1.77% | met (SRAM power estimated) |
 | Signal layers | M1 to M7 | no signal above M7 | met |
