@@ -276,7 +276,8 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 CI_DIR         ?= build/ci
 
-.PHONY: test test-model test-schedule test-function signoff-layout ci signoff release endpoints
+.PHONY: test test-model test-schedule test-function signoff-layout layout-constraints layout-physical flow-layout \
+        ci signoff release endpoints
 
 # Quick checks: the model, the cycle models and the RTL's own sign-off
 test: test-model test-schedule test-function
@@ -288,31 +289,55 @@ test-model:
 test-schedule:
 	python3 model/l1_schedule.py
 	python3 model/lx_schedule.py
+	python3 model/mask_schedule.py
+	python3 model/lx_memory_bound.py
 
 test-function:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
 # The routed layout, judged against signoff/pending: a listed miss is OPEN,
-# an unlisted one fails.
-signoff-layout:
-	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack -j 4 \
-	  --out $(CI_DIR)/layout
+# an unlisted one fails. The constraint checks and the physical checks run
+# as two sign-off runs side by side, each in its own folder.
+signoff-layout: layout-constraints layout-physical
 
-# Continuous integration, with the time of each part. It stops at the
-# first part that fails.
-CI_PARTS        = test flow signoff-layout equiv
+layout-constraints:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions -j 3 --out $(CI_DIR)/constraints
+
+layout-physical:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j 4 --out $(CI_DIR)/layout
+
+# The flow without its early sign-off run, which CI starts beside the
+# layout checks
+flow-layout: route eco gds check check-route picture
+
+# Continuous integration. The parts of a group run side by side, each into
+# its own log, and a group starts when the one before has passed. The
+# threads add up to at most 12 of the machine's 15 cores in either group.
+CI_GROUPS       = test+flow-layout early+layout-constraints+layout-physical+equiv
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
-	@passed=0; \
-	for part in $(CI_PARTS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$part; status=$$?; \
-	  echo "[ci] $$part: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_DIR)/times.txt; \
-	  if [ $$status -ne 0 ]; then echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
-	  passed=$$((passed + 1)); \
+	@passed=0; begin=$$(date +%s); \
+	for group in $(CI_GROUPS); do \
+	  parts=$$(echo $$group | tr + ' '); \
+	  for part in $$parts; do \
+	    ( start=$$(date +%s); \
+	      $(MAKE) --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1; status=$$?; \
+	      echo "$$(( $$(date +%s) - start )) $$status" > $(CI_DIR)/$$part.status ) & \
+	  done; \
+	  wait; \
+	  failed=0; \
+	  for part in $$parts; do \
+	    echo "=== $$part"; cat $(CI_DIR)/$$part.log; \
+	    read seconds status < $(CI_DIR)/$$part.status || { seconds=0; status=1; }; \
+	    echo "[ci] $$part: $$seconds s, exit $$status" | tee -a $(CI_DIR)/times.txt; \
+	    if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "[ci] group $$group: $$(( $$(date +%s) - begin )) s from the start" | tee -a $(CI_DIR)/times.txt; \
+	  if [ $$failed -ne 0 ]; then echo "ci: $$passed passed, $$failed failed"; exit 1; fi; \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
 
