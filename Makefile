@@ -276,11 +276,13 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 CI_DIR         ?= build/ci
 
-.PHONY: test test-model test-schedule test-function signoff-layout layout-constraints layout-physical flow-layout \
+
+.PHONY: test test-model test-schedule test-function gate-check signoff-layout layout-constraints layout-physical flow-layout \
         ci signoff release endpoints
 
-# Quick checks: the model, the cycle models and the RTL's own sign-off
-test: test-model test-schedule test-function
+# Quick checks: the model, the cycle models, the RTL's own sign-off and the
+# clock gate check
+test: test-model test-schedule test-function gate-check
 
 test-model:
 	python3 model/test_model.py
@@ -295,6 +297,13 @@ test-schedule:
 test-function:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
+
+# Clock gates of idle engines (the specification, section 4): the
+# testbench's runs with a checker bound into the six gated engines. The
+# sign-off command keeps its benches outside the design, so the check is a
+# simulation of its own.
+gate-check:
+	python3 scripts/gate_check.py --out build/gate --threads 4
 
 # The routed layout, judged against signoff/pending: a listed miss is OPEN,
 # an unlisted one fails. The constraint checks and the physical checks run
@@ -351,6 +360,7 @@ signoff: flow handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_DIR) || status=1; \
 	tools/fourstate.sh --out $(FOURSTATE_DIR) || status=1; \
+	python3 scripts/gate_check.py --out build/verif/gate --threads 4 || status=1; \
 	python3 scripts/scan_shift.py --out build/verif/scan || status=1; \
 	python3 scripts/clock_report.py --def $(FLOW_DIR)/9_eco.def || status=1; \
 	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(FLOW_DIR)/9_eco.def || status=1; \

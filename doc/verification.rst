@@ -191,7 +191,8 @@ The bench does not check the following.
 * A reset shorter than the specification's minimum, and two resets closer
   together than one tile.
 * The scan ports and ``scan_en`` high, which the scan shift simulation
-  covers, and clock gating, which is not visible at the ports.
+  covers, and clock gating, which is not visible at the ports and which
+  the gate check of section 9 covers.
 
 6. Surviving mutants
 ====================
@@ -200,20 +201,21 @@ The sign-off draws 30 mutants over all modules and 20 more in control logic,
 of which the testbench must catch 26 and 14. The draw depends on the text of
 the RTL. The numbers below are those of the release run's report (R25,
 ``mutants/mutants.csv``). The reports of runs R23, R24 and R25 and of the CI
-run at commit 2d99745 hold the same 50 changes, compared change by change,
-but not always under the same numbers. The ``rst_local`` survivor of
-``l1_horz`` is number 97 in R23's report and 94 in the other three, where 94
-to 97 are the same four changes in another order. R23 and R24 were built
-from the same RTL, so the numbers move between runs of the same RTL, and a
-survivor is identified by its module, line and change. The cause of the reordering was not examined. Four mutants
-survive every run, and the sign-off's
-proof ends undecided on each of them within its time limit. None of them
-changes an output in any cycle under any input, for the reasons below, so no
-run can catch them and no test is claimed for them. In a scratch copy of the
-sign-off's mutant build of run R23, every output port was printed in every
-cycle of the 12 runs, valid or not, with each of the four mutants and
-without one, and no cycle differed. That comparison is not part of the
-testbench. The four are listed below with the reason for each.
+run at commit 2d99745 hold the same 50 changes, compared change by change, but
+not always under the same numbers. The ``rst_local`` survivor of ``l1_horz``
+is number 97 in R23's report and 94 in the other three, where 94 to 97 are the
+same four changes in another order. R23 and R24 were built from the same RTL,
+so the numbers move between runs of the same RTL, and a survivor is identified
+by its module, line and change. The cause of the reordering was not examined.
+Four mutants survive every run, and the sign-off's proof ends undecided on
+each of them within its time limit. None of them changes an output in any
+cycle under any input, for the reasons below, so no testbench run can catch
+them. The third changes only when a clock gate opens, which the gate check of
+section 9 sees. In a scratch copy of the sign-off's mutant build of run R23,
+every output port was printed in every cycle of the 12 runs, valid or not,
+with each of the four mutants and without one, and no cycle differed. That
+comparison is not part of the testbench. The four are listed below with the
+reason for each.
 
 ======  ===============  ====  ==============================  ==================================================
 Number  Module           Line  Change                          Answer
@@ -238,7 +240,8 @@ Number  Module           Line  Change                          Answer
                                                                (pipeline stages, mirror taps, and the data of
                                                                ``d1``, LL1 and the spill registers) are read only
                                                                under a valid flag and are loaded again whenever
-                                                               it is set.
+                                                               it is set. The gate check of section 9 catches
+                                                               it, outside the sign-off's bench.
 94      ``l1_horz``      479   ``rst_local`` taken as 0 in     ``d1_data`` also loads while ``rst_local`` is
                                the logic of ``d1_data``        high. ``d1_valid`` is cleared at the same edges,
                                                                the level-1 FIFO and the masking unit take
@@ -328,3 +331,78 @@ The simulation has no delays, so hold time on the shift paths and the
 (``scan_en`` low for a cycle between shifts), the order of flip-flops within
 a chain, the flip-flops outside the chains (the reset synchronizer, whose
 flip-flops have an asynchronous clear), or fault coverage.
+
+9. Clock gate check
+===================
+
+The gate check holds the six engine clock gates to the rule of *dwtm
+Specification*, section 4. ``tb/dwtm_gate_check.sv`` binds one check into
+each engine module (``l1_vert``, ``l1_horz``, ``lx_sched``, ``lx_vert``,
+``lx_horz`` and ``mask``) and a report into ``dwtm``. At every rising edge
+of ``clk`` after the first reset, with ``scan_en`` low and the engine's
+reset register clear, the check reads the enable of the engine's
+``u_gate``. It fails the run with ``$error`` when the enable is high at an
+edge without an active tile (``gate check: <gate> enabled between tiles``)
+or after an edge with ``run_next`` low (``gate check: <gate> enabled while
+the block is stalled``). The check keeps its own registers of ``rst`` and
+``run_next``, so it does not rely on the engine's.
+
+The report prints the edges checked per gate, between tiles and stalled,
+once the block has waited 200 edges for input with no beat on any port.
+The testbench leaves the block so only in its last 256 cycles, so the
+report comes just before the verdict line. A gate with no checked edge, or
+without its check, fails the run at that point. A run that never waits that
+long gets its report after the verdict line, with an error. Where the engine
+modules are absent, as in a flattened netlist, only the report is bound, and
+it prints that nothing was checked.
+
+The sign-off's design check does not allow the bench to reach inside the
+design, and reports the ``bind`` statements as such (item ``bench/inside``).
+The gate check is therefore not in the bench's file list of ``design.json``.
+``make gate-check`` (``scripts/gate_check.py``) builds it beside the
+testbench with the simulator, runs every entry of the bench's plusargs, and
+fails unless every run ends with ``BENCH PASS``, prints one report and no
+error. It is part of ``make test``, CI and ``make signoff``.
+
+The 12 runs passed with ``make gate-check`` on the RTL of commit 20ae2f7, as
+they did in a sign-off bench check with the file added to the list (whose
+design check failed on the ``bind`` statements, as above). The edges checked
+are given below. They are equal for the six gates, because all six follow
+the same rule.
+
+============================  ==============  ==============
+Run                           Between tiles   Stalled
+============================  ==============  ==============
+``workload``                  5               0
+``narrow``                    366             0
+``wide``                      421             0
+``wide``, seed 6              505             0
+``b2b``                       258             0
+``heights``                   531             0
+``backpressure``, seed 1      498             18,749
+``backpressure``, seed 2      421             62,470
+``reset``                     595             4,430
+``epsilon``                   366             0
+``signed``                    314             0
+``randstart``                 695             0
+============================  ==============  ==============
+
+The check catches the ``l1_horz`` survivor of section 6 at line 548, with
+``flags_h4.valid`` taken as 1 in ``busy``. The engine's gate then stays
+enabled between tiles once a tile has run, and no output changes. In a
+copy of the repository with that change, every one of the 12 runs failed
+with ``gate check: u_l1_horz.u_gate enabled between tiles``, the workload
+at 12,533 ns. The testbench alone passed all 12 runs with the same change.
+The change is kept as the planted fault ``l1_horz_gate_held_open``
+(``tests/faults/l1_horz_busy_held.patch``), whose command is the gate check.
+``scripts/gate_check.py`` on a copy with the patch reported ``GATE CHECK
+FAIL: 12 of 12 runs``. The sign-off's own mutant check does not see the gate
+check, so it still counts this mutant as a survivor.
+
+The check does not judge ``scan_en`` high, the edges an engine runs within a
+tile, or whether a gate opens when its engine has work, which the output
+checks of the testbench cover. It is not bound into the reset bench or the
+scan shift bench. The reset bench runs the RTL in the four-state simulator
+from its own file list, and its single tile adds nothing to the reset and
+random-start runs above. The scan shift bench runs the routed netlist with
+``scan_en`` high, where the rule exempts every edge.

@@ -67,6 +67,17 @@ command = "tools/fourstate.sh --out build/faults/fourstate"
 says    = "in_tready unknown in"
 
 # ---------------------------------------------------------------------------
+# Clock gate check
+# ---------------------------------------------------------------------------
+
+# The testbench's runs with the gate checker bound in
+[[fault]]
+name    = "l1_horz_gate_held_open"
+patch   = "tests/faults/l1_horz_busy_held.patch"
+command = "python3 scripts/gate_check.py --out build/faults/gate --threads 2"
+says    = "gate check: u_l1_horz.u_gate enabled between tiles"
+
+# ---------------------------------------------------------------------------
 # Floorplan and scan check
 # ---------------------------------------------------------------------------
 
