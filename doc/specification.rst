@@ -60,9 +60,14 @@ Egress                     ``u_egress_l1``, ``u_egress_lx``,      1 beat/cycle  
 
 The block holds 16 single-port SRAM macros, each behind a wrapper. The
 requirements allow 15. The sixteenth holds the LL row buffer of the shared
-engine, because levels 2 to 5 need 139,264 bits of column state and queues at
-2048 wide against 131,072 bits in four 256x128 macros. This deviation is
-open.
+engine. At 2048 wide its column state takes 122,880 of the 131,072 bits of
+the four 256x128 macros, and the LL1 queue takes the other 8,192, while the
+present schedule also holds up to 244 LL2 values at the same time. This
+deviation is open. *dwtm Levels 2 to 5 Engine*, section 8, works through the
+plans for 15 macros. No schedule in which an even row emits both of its
+output rows fits at 2048 wide. A split-step schedule, in which an even row
+emits only its low row, fits on a count of values, but it needs a wider lane
+2 and a two-sample row pipe and has not been built.
 
 ====================================  =======  ==============================================  =========
 Instances                             Macro    Content                                         Bits used
@@ -101,6 +106,36 @@ output data registers take the control reset only. Datapath
 registers and memories have no reset. The minimum reset length is 8 cycles:
 one edge to clear the handshakes, one for the control reset to follow, and
 the reset register stage inside each unit, with margin for the gate latches.
+
+An engine that has no tile or is held by an output must not be clocked. With
+``scan_en`` low, each gate must block every rising edge of ``clk`` between
+tiles, and every held edge, which is one that follows an edge with
+``run_next`` low. The edges between tiles run from the edge after a tile
+retires (*dwtm Level-1 Engines*, section 2.2) up to and including the edge
+that raises ``tile_start`` for the next tile, so the busy term of every
+enable must have cleared by the time the tile retires. The gates are exempt
+from the third rising edge after ``rst_n`` falls to the fourth after it
+rises, while reset holds them open. A gate blocks an edge when its enable is
+low just before that edge, because the ICG latches the enable while ``clk``
+is low. The gates, the busy term of each enable and the edges each gate must
+block are listed below.
+
+========================  =======================  ========================================  ========================
+Engine                    Gate                     Busy term of the enable                   Must block
+========================  =======================  ========================================  ========================
+Level-1 vertical          ``u_l1_vert.u_gate``     ``busy``, its drain, pending, row and     Every edge between tiles
+                                                   slot flags                                and every held edge
+Level-1 horizontal        ``u_l1_horz.u_gate``     ``busy``, its slot, spill and output      Every edge between tiles
+                                                   flags                                     and every held edge
+Shared engine scheduler   ``u_lx_sched.u_gate``    ``lx_busy``, from ``tile_start`` until    Every edge between tiles
+                                                   ``lx_done`` is set                        and every held edge
+Shared engine vertical    ``u_lx_vert.u_gate``     ``lx_busy`` of ``u_lx_sched``             Every edge between tiles
+                                                                                             and every held edge
+Shared engine horizontal  ``u_lx_horz.u_gate``     ``lx_busy`` of ``u_lx_sched``             Every edge between tiles
+                                                                                             and every held edge
+Masking unit              ``u_mask.u_gate``        ``busy_q``, one edge behind its stages,   Every edge between tiles
+                                                   queues and drain                          and every held edge
+========================  =======================  ========================================  ========================
 
 5. Size and outline
 ===================
