@@ -291,6 +291,7 @@ test-model:
 test-schedule:
 	python3 model/l1_schedule.py
 	python3 model/lx_schedule.py
+	python3 model/lx_split_schedule.py
 	python3 model/mask_schedule.py
 	python3 model/lx_memory_bound.py
 

@@ -34,13 +34,24 @@ def columns(width, level):
 
 
 def free_bits(width, column_bits):
-    return MACRO_BITS - sum(columns(width, level) * column_bits[level] for level in range(2, 6))
+    # A level with an odd column count issues one more column, which takes
+    # the whole of its last word
+    used = 0
+    for level in range(2, 6):
+        count = columns(width, level)
+        used += (count + count % 2) * column_bits[level]
+    return MACRO_BITS - used
 
 
 # ===========================================================================
 # Values that must be held at the end of an even LL1 row
 # ===========================================================================
 
+# The bound holds for schedules in which the pass of an even row emits both
+# of its output rows, as the present engine does. Values in pipeline
+# registers count as held, so an excess of a few dozen values decides
+# nothing.
+#
 # An even LL1 row brings 2 x BEATS values in BEATS cycles. A pass with
 # output rows takes one value of its input row, costs 1.5 detail
 # coefficients on the stream (HL, LH and HH of its pair) and leaves 0.5 LL

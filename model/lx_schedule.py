@@ -327,7 +327,8 @@ class Engine:
         self.queue_peak = 0
         self.buffer_peak = 0
         self.sum_peak = (0, None, 0, 0)
-        columns = sum(g.width[level] for level in range(2, 6))
+        # An odd column count issues one more column, which fills its word
+        columns = sum(g.width[level] + g.width[level] % 2 for level in range(2, 6))
         self.free_values = LINE_SRAMS * LINE_WORDS * WORD_VALUES - COLUMN_VALUES * columns
         self.queued_row = None
         self.first_over = {}
