@@ -35,7 +35,9 @@ EXTRACT_RUN        = $(PIN) openroad -no_init -no_splash -exit
 
 # The worst-endpoint report times the final DEF with openroad, the timer of
 # sign-off: on the release layout laypnr's timer read two level-1 endpoints
-# about 4 ps worse than sign-off with the same Liberty and parasitics.
+# 14.9 ps worse than sign-off with the same Liberty and parasitics, because
+# it times gate inputs that carry one signal as switching together
+# (set_joint_inputs, on by default; see README.rst).
 STA_RUN            = $(PIN) openroad -no_init -no_splash -exit
 export PNR_HOOK     = tools/hooks/pnr.tcl
 
