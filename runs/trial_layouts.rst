@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. trial_layouts.rst : trial layouts T1 to T3 after release 1.0
+.. ===========================================================================
+
+===================================================
+Lane-2 Tap and Timer Settings on the Release Layout
+===================================================
+
+1. Purpose
+==========
+
+Two changes were tried on the release 1.0 design, each as a whole layout
+run in a scratch build from the floorplan on (synthesis reused where the RTL
+was unchanged). T1 registers the lane-2 alpha tap of ``u_lx_vert`` from the
+SRAM read data one stage ahead, so that the multiply no longer starts behind
+a select (finding R4-3). T2 turns off the flow's timing of inputs that carry
+one signal as switching together (finding R4-4, run record *Setup at SS:
+Flow's Timer and Sign-Off's*). T3 takes both. None of them was taken into
+the release, and the repository still builds the layout of R25.
+
+2. Lane-2 tap
+=============
+
+The 16 tap bits of each lane-2 column were picked from the two registered
+read words by select registers, and the pick fanned out into the half-step.
+In T1 the tap is picked from the SRAM read data and registered in the cycle
+that the read registers load. It is the value the old select took, so no
+latency moves and the cycle model's figures hold. A cycle without a pair
+loads a zero tap. The change adds 32 registers and removes 4. The engine's
+unit testbench passed 66 tiles one by one, 66 back to back and 7 against the
+cycle model's job starts, and the top-level bench passed 15 of 15 items.
+
+3. Results
+==========
+
+The figures below are from the flow's own report and from sign-off's timer
+on sign-off's parasitics of each trial (``signoff run --only slack,clocks``
+for T2 and T3, the worst-endpoint report for T1).
+
+==================================  ========  ========  ========  ========
+Figure                              R25       T1        T2        T3
+==================================  ========  ========  ========  ========
+Lane-2 tap registered               no        yes       no        yes
+Joint switching in the flow timer   on        on        off       off
+ECO's own setup WNS (ps)            -7.1      -23.2     -4.0      -10.2
+Setup WNS at SS, sign-off (ps)      +1.1      -14.5     +4.2      -5.9
+Hold WNS at FF, sign-off (ps)       +2.9      -2.2      +8.2      +5.2
+Placed cells after the ECO          125,052   123,652   124,173   125,106
+SLVT share                          10.8%     13.1%     13.4%     12.0%
+Smallest SRAM clock lead (ps)       11.2      8.5       9.0       n/a
+Own clock report                    pass      fail      fail      not run
+==================================  ========  ========  ========  ========
+
+In T1 the lane-2 paths left the 20 worst: the best of them, from
+``lane2_tap[1][3]`` into ``lane2_a_p``, had +10.5 ps against +1.1 in R25.
+All 20 worst endpoints were then in the level-1 lanes (-14.5 to -3.5 ps),
+from ``stage1_r1`` into ``stage2_s1``, logic that the change does not
+touch. In T3 the worst path is again in a level-1 lane, from
+``g_lane[3].stage1_r1[6]`` to ``stage2_s1_next[12]``. The level-1 lanes are
+placed by script and their margin moves by several picoseconds from one
+placement of the rest to the next.
+
+T2 passed sign-off's slack and clock checks with more margin than R25 on
+both setup and hold. The project's clock report failed it on one SRAM:
+``u_l1_line0`` was clocked 9.0 ps ahead of its registers against a floor of
+10 ps. The tree step had set that lead to 23.5 ps, and routing took 14.5 ps
+of it. The same report failed T1 on ``u_lx_line1`` (8.5 ps) and
+``u_lx_line3`` (9.9 ps).
+
+4. Engine clock at capture
+==========================
+
+In T1's clock report, the registers of ``u_lx_vert``, ``u_lx_sched`` and
+``u_lx_horz`` are clocked at 278 to 283 ps on average at SS with the early
+derate and 324 to 330 ps with the late one. A path inside one of them thus
+sees its capture clock 46 to 48 ps before its launch clock, of which the
+reconvergence credit returns about 34 ps. Other units show 44 to 48 ps. The
+early capture of R25's worst paths is this 5% derate on about 300 ps of
+insertion, and not a fault of the engine's gated branches.
+
+5. Outcome
+==========
+
+Neither change was taken into release 1.0. T2's setting of the flow's timer
+and a tree whose SRAM leads keep 10 ps after routing go into the next
+layout together, and the split-step lane 2 of *dwtm Levels 2 to 5 Engine*,
+section 8.5, registers every tap a stage ahead of its half-step, as T1 did.
+Coverage, mutants, equivalence and the other sign-off checks were not run
+on any trial.
