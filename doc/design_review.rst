@@ -27,10 +27,13 @@ The findings of the first review are listed below.
 ID      Failing case                        Severity  Fix or reason                       Covered by
 ======  ==================================  ========  ==================================  ==============================
 DR-1    At 2048 wide, levels 2 to 5 need    Serious   A second 256x32 macro holds the     Shared-engine cycle model at
-        139,264 bits of column state and              LL row buffer. Open: 16 macros      2048 wide; bench runs
-        queues against 131,072 in four                against the 15 required             ``wide``, ``b2b`` and
-        256x128 macros                                                                    ``heights`` at 2048 wide;
-                                                                                          README open items
+        the column state, the LL1 queue               LL row buffer. Open: 16 macros      2048 wide; bench runs
+        and the LL row buffer at once,                against the 15 required. After      ``wide``, ``b2b`` and
+        756 values against the 512 that               release 1.0 the plans for 15        ``heights`` at 2048 wide;
+        the column state leaves in four               macros were worked out (section     *dwtm Levels 2 to 5 Engine*,
+        256x128 macros                                4): the split-step plan fits the    section 8; README open items
+                                                      memory but its new logic does not
+                                                      fit the frozen outline
 DR-2    A configuration beat during a       Serious   One tile is in the block at a       Bench run ``b2b`` (2048 then
         2048-wide tile sets 512 for the               time, so every unit finishes a      512 wide, new table, weights
         next; the drain rows and last                 tile with its own register set;     and epsilon written during the
@@ -143,4 +146,150 @@ R3-5    The README shows the placed         Minor     The README shows the route
         layout of R22 and R23, not the                of the signed-off run, with the
         signed-off routed one                         notch, the macros' pin edges and
                                                       the pins by edge
+======  ==================================  ========  ==================================  ==============================
+
+4. Findings on the fifteen-macro memory plan
+============================================
+
+The plans for 15 macros in *dwtm Levels 2 to 5 Engine*, section 8, were
+reviewed before any change to the RTL, against the requirements and the
+plan alone, by working cases through it and running its models. MP-1 to
+MP-6 come from the review of plans A to D, and MP-7 to MP-11 from the
+review of plan E that MP-1 led to. The findings are listed below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+MP-1    The plan said no schedule with      Serious   The claim is withdrawn. The bound   Split-step check in the model
+        64-bit columns fits at 2048 wide.             of section 8.3 is limited to        tests; *dwtm Levels 2 to 5
+        With a split step (an even pass               schedules in which an even row      Engine*, section 8.4, plan E;
+        keeps x, d1, s1 and d2 and emits              emits both rows. Plan E is added    run record *Memory Plans for
+        only its low row, the next pass               and worked out in a cycle model.    Fifteen Macros*
+        completes the column and emits the            It is not built, so DR-1 stays
+        high row), even LL1 rows taken at             open
+        two columns a cycle and odd rows
+        queued, 512 of 512 values are held
+        at 2048 x 1 to 4095
+MP-2    The bound counts values held in     Serious   Section 8.3 says that the held      *dwtm Levels 2 to 5 Engine*,
+        pipeline registers but compares               values include the registers and    section 8.3
+        them with SRAM space, so excesses             that a few dozen decide nothing.
+        of 28 values (540.4 against 512)              Plan C is left undecided by the
+        or 200 to 279 bits are within                 bound
+        what about 23 columns in the main
+        lane and 24 values in lane 2 hold
+MP-3    "The present schedule would fit     Serious   The claim is withdrawn. Section     *dwtm Levels 2 to 5 Engine*,
+        up to 1984 wide" counts values,               8.2 says that ports were not        section 8.2
+        not ports. At 1984 a level-4 job              checked and where they conflict
+        uses line 3 in every cycle while
+        its 248-value input row would have
+        to lie there, since lines 0 to 2
+        have 24 free words
+MP-4    Plan C was given 8,392 bits, the    Minor     Corrected to 8,471 bits for plan    *dwtm Levels 2 to 5 Engine*,
+        any-engine figure, and plan A in              B in 13-bit values, and 9,828 for   section 8.4
+        13-bit values 9,984 bits from the             plan A's measured peak of 756
+        bound instead of the measured peak
+MP-5    At 2044 wide level 3 has 511        Minor     Both models count the extra         Both memory models of *dwtm
+        columns, but the engine issues 512            column of an odd column count.      Levels 2 to 5 Engine*,
+        and fills the whole word, so the              The 13-bit any-engine bound then    section 8
+        free space is 520 values, not 524             fits up to 2040 wide, not 2044
+MP-6    The specification gave 139,264      Minor     The specification gives the         *dwtm Specification*, section
+        bits as the need, which is the                column state, the queue and the     3; *dwtm Levels 2 to 5
+        five macros' capacity, and the                peak LL2 values. The masking        Engine*, section 8.1
+        plan did not say why the masking              macros' spare space is not
+        macros' 4,224 spare bits are not              counted, because requirement 3
+        used                                          gives them their roles and their
+                                                      port load was not worked out
+MP-7    The shared slot has no interlock.   Serious   Not fixed. Before RTL the plan      Model sweep of 1540 to 2048
+        At 1924 x 128 the level-5 job                 must give a time budget for every   wide with latencies +0 to +8
+        ends 5 cycles before the next                 width that uses the shared slot,    cycles (to be run); assertion
+        queued pass, and with the two-                with at least 16 cycles of margin   in the RTL
+        sample pipe 7 cycles slower a                 over the new parts' latencies, and
+        queue write lands on an unread                an assertion on a queue write over
+        LL4 word                                      an unread LL word
+MP-8    Tiles that change width: the        Serious   Not fixed. The next tile waits for  Model run over a list of
+        model runs one tile from an empty             ``lx_done``, as today, and the      tiles that change width (to
+        engine, and the drain before the              drain grows from 6,128 to 6,768     be written)
+        next tile grows from 6,128 to                 cycles at 2048 x 128; the plan
+        6,768 cycles at 2048 x 128                    must state what is cleared at
+                                                      ``tile_start``
+MP-9    The new parts do not fit. One       Serious   Plan E is not built and DR-1 stays  Trial synthesis of one half-
+        registered half-step synthesized              open. A plan for 15 macros must     step (874 cells); *dwtm Levels
+        to 874 cells (97.3 um2), so the               first show new logic of about       2 to 5 Engine*, section 8.6
+        widened lane 2, the two-sample                2,000 cells or fewer by trial
+        pipe and the queues add about                 synthesis
+        9,000 to 20,000 cells, 65% to 68%
+        on the frozen outline, against
+        351 um2 for the macro saved
+MP-10   The levels 2 to 5 stream is busy    Serious   Not fixed. The plan must state the  Workload run at 2048 x 128 with
+        in 495 of 512 cycles at 2048 x                ``lx_tready`` condition under       ``lx_tready`` low 3% of cycles
+        128 (416 today), so nine low                  which requirements 4 and 14 hold,   (to be written)
+        ``lx_tready`` cycles fill the                 or size the egress FIFO or part
+        egress FIFO and stop level 1,                 level 1 from ``lx_space``
+        which then misses the 27-cycle
+        latency and idles the input
+MP-11   The plan gave 8 cycles of pipe      Minor     Corrected in section 8.5, with the  *dwtm Levels 2 to 5 Engine*,
+        latency as the first failure at               smallest margin of 5 cycles. Two    section 8.5
+        1924 wide, where 7 fail, and                  single gapped runs at 4,095 lines
+        showed margins of 21 cycles where             passed (2048 at 20%, 1924 at 5%)
+        1636, 1640 and 1672 wide have 5
+======  ==================================  ========  ==================================  ==============================
+
+5. Findings on release 1.0
+==========================
+
+A review of release 1.0 (commit fcac2af, run R25) against a clean sign-off
+run of the same design found the cases below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+R4-1    Idle clock gating is untested. The  Minor     The specification says when each    ``make gate-check``, in make
+        ``l1_horz`` mutant that holds                 gate must block the clock. A        test, CI and make signoff;
+        ``flags_h4.valid`` at 1 in                    checker bound into the six gated    planted fault
+        ``busy`` keeps that engine's gate             engines fails a run when a gate     ``l1_horz_gate_held_open``;
+        open between tiles, and every run             is enabled on such an edge. The     *dwtm Verification*, section 9
+        passes                                        sign-off's design check keeps
+                                                      benches outside the design, so the
+                                                      check runs as a simulation of its
+                                                      own. It fails all 12 runs with
+                                                      that mutant
+R4-2    CI took about 44 minutes at         Minor     The tests and the flow run side     CI log (``[ci]`` lines with
+        fcac2af against the aim of 30                 by side, then the early run, the    each part's time)
+                                                      constraint checks, the physical
+                                                      checks and the equivalence proof.
+                                                      Each part's time is printed
+R4-3    15 of the 20 worst setup            Serious   The lane-2 tap is registered from   Run record *Lane-2 Tap and
+        endpoints run from                            the SRAM read data one stage        Timer Settings on the Release
+        ``lane2_pick1[1]`` through 22                 ahead, so the multiply starts at    Layout*; *dwtm Levels 2 to 5
+        cells into ``lane2_a_p[1]``                   a register. In a trial layout the   Engine*, section 8.5
+        (+1.1 ps), with the capture clock             lane-2 paths went from +1.1 to
+        44 to 54 ps early on a gated                  +10.5 ps, but that layout missed
+        branch                                        elsewhere, so release 1.0 keeps
+                                                      its layout. The early capture is
+                                                      the 5% derate on about 300 ps of
+                                                      insertion, as in every unit, not
+                                                      a fault of the gated branches.
+                                                      The split-step lane 2 selects
+                                                      every tap a stage ahead of its
+                                                      half-step
+R4-4    The flow's timer reads              Serious   The timers part at one full adder   Run record *Setup at SS:
+        ``stage1_r1[13]`` at -2.8 ps and              whose three inputs are copies of    Flow's Timer and Sign-Off's*;
+        sign-off's at +12.2 ps on the                 one sign bit: the flow's timer      trial layout T2
+        same layout, and the ECO acts on              times inputs that carry one signal
+        the flow's figure                             as switching together. With that
+                                                      off, the two agree within 0.2 ps.
+                                                      A layout rebuilt with the setting
+                                                      off gave +4.2 ps setup and +8.2 ps
+                                                      hold at sign-off, but one SRAM
+                                                      clock lead of 9.0 ps under the
+                                                      10 ps floor, so the setting goes
+                                                      in with the next layout and its
+                                                      tree
+R4-5    The README gave +3.6 ns as the      Minor     The README and the integration      ``runs/release.rst``, section
+        shift mode's setup at SS, where               notes quote +532.9 ps and name the  3; *dwtm Verification*,
+        sign-off's figure is +0.533 ns on             path. The verification document     section 6
+        the ``rst_n`` maximum delay, and              takes the numbers from recorded
+        the ``rst_local`` survivor was                reports, which hold the same 50
+        numbered 94 where another run                 changes under different numbers,
+        numbered it 97                                and names survivors by change
 ======  ==================================  ========  ==================================  ==============================

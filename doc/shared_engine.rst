@@ -494,3 +494,304 @@ once with a reset before every tile and once back to back after a single
 reset, so that each tile follows one of another width and height. A last
 step runs seven cases at the strict timing and compares the start cycle and
 kind of every main-lane job with the cycle model, which must agree exactly.
+
+8. Memory plans for fifteen macros
+==================================
+
+The requirements allow 15 macros, and this engine uses five: the four line
+SRAMs and ``u_lx_llbuf``. This section works out whether the LL1 queue and
+the LL row buffer can share the four line SRAMs with the column state. It
+was written before any change to the RTL. No plan below has been built, so
+the engine keeps ``u_lx_llbuf`` and the block keeps 16 macros.
+
+8.1 Budget
+----------
+
+A column of level L holds four 16-bit fields, and level L has
+ceil(W / 2^(L-1)) columns at tile width W. A level with an odd number of
+columns issues one more, which fills its last word. The four line SRAMs hold
+8,192 values. The space that the column state leaves is given below in
+16-bit values.
+
+========  ======================  ===========  ===========
+Width     Column state (values)   Free         Free words
+========  ======================  ===========  ===========
+64        240                     7,952        994
+512       1,920                   6,272        784
+1024      3,840                   4,352        544
+1984      7,440                   752          94
+2044      7,672                   520          65
+2048      7,680                   512          64
+========  ======================  ===========  ===========
+
+At 2048 wide the free space is the 64 words of ``u_lx_line3`` that hold the
+LL1 queue, and the queue fills them on its own at the end of every even LL1
+row (section 2.1). The masking unit's macros have 4,224 bits to spare (68
+words of ``u_mask_cb`` and 32 words of the contrast rows). They are not
+counted, because requirement 3 gives those macros their roles and their port
+load was not worked out.
+
+8.2 Occupancy of the present schedule
+-------------------------------------
+
+``python3 model/lx_schedule.py --occupancy`` counts, in every cycle, the LL1
+values written to the queue and not yet read and the LL values written to
+the row buffer and not yet read, and reports the peak of their sum against
+the free space. A value counts from its write through its read. Values in
+the engine's pipeline registers are not counted. The figures below are at
+the strict LL1 timing of section 5.
+
+========  ======  ===========  ===============  =========  ==========  =======
+Width     Height  Queue peak   Row buffer peak  Peak sum   Free space  Result
+========  ======  ===========  ===============  =========  ==========  =======
+64        128     16           28               40         7,952       Fits
+512       128     128          244              244        6,272       Fits
+1024      128     256          500              500        4,352       Fits
+1984      128     496          496              732        752         Fits
+1988      128     498          497              734        720         Over
+2044      128     512          511              754        520         Over
+2048      17      512          512              756        512         Over
+2048      128     512          512              756        512         Over
+========  ======  ===========  ===============  =========  ==========  =======
+
+A sweep at height 17 in steps of 4 fits up to 1984 wide and is over at every
+width from 1988 to 2048. At 2048 wide the sum passes 512 354 cycles after
+pair 0 of every even LL1 row from row 4 on, with 352 queue values and 162
+values of the row's own LL2 output. It peaks at 756 (512 + 244) 518 cycles
+after pair 0 and stays over for 642 cycles. Row 2 stays within the space,
+because its pass is at the top edge and writes no LL2. With random gaps in
+LL1 (5, 20 and 40%) the peaks are lower, and 2048 wide is still over. The
+counts are of values only. Whether the row buffer could share ports with the
+column state at 1984 wide was not checked, and it cannot where a level-4 job
+uses line 3 in every cycle while its input row would have to lie there.
+
+8.3 Bound for schedules of the present form
+-------------------------------------------
+
+In the present schedule the pass of an even row emits both of its output
+rows. During the arrival of an even LL1 row, 2 x ``BEATS`` values come in
+within ``BEATS`` cycles. A value leaves storage in one of two ways. A pass
+that only updates column state (load or P) absorbs it at no cost on the
+stream. A pass that produces output rows takes one column, emits 1.5 detail
+coefficients on the levels 2 to 5 stream (HL, LH and HH of its pair) and
+leaves 0.5 LL values for the next level. At level 5 the LL value leaves on
+the stream as well, so a column there costs 2 coefficients and frees one
+value. From LL1 row 12 on, every second level-2 pass produces an even LL2
+row of index 4 or more, whose level-3 pass has output rows.
+
+The stream carries 2 coefficients a cycle, and the registers between the
+engine and the port hold a few dozen more (E, taken as 64). The values
+retired by the end of the row are then at most (2 x ``BEATS`` + E) / k,
+where k is the stream cost of one LL1 value with its share of the deeper
+levels, taken in the best ratio along the chain. When the LL3 row that the
+level-3 pass produces is odd, level 4 absorbs it at no cost, k is 2.25 and
+at least 540.4 values stay held at 2048 wide. When the LL3 and LL4 rows are
+even as well, k is 2.875 and 645.6 values stay held. Both are above the 512
+values of free space, but the held values include those in pipeline
+registers (about 23 columns in the main lane and 24 values in lane 2's
+delay line), so an excess of a few dozen values decides nothing.
+``python3 model/lx_memory_bound.py`` computes the bound at every width for
+three kinds of plan, with the worst of these cases deciding the fit.
+
+======================================  ================  =================  ===============
+Plan                                    Held at 2048      Largest width      Largest width,
+                                        (values)          that fits          13-bit values
+======================================  ================  =================  ===============
+Level-2 pass at one column a cycle,     768               1984               2016
+LL2 row kept whole (present schedule)
+Level-2 pass at one column a cycle,     651.6             2012               2040
+levels 3 to 5 take each LL row at once
+on engines of their own
+Any engines, limited by the stream      645.6             2012               2040
+======================================  ================  =================  ===============
+
+The bound does not hold for a schedule in which an even row emits only part
+of its output, which section 8.4 uses.
+
+8.4 Plans worked through
+------------------------
+
+Five plans were worked through. They are given below.
+
+=====  ==========================================  =========================================================
+Plan   Content                                     Result
+=====  ==========================================  =========================================================
+A      Present schedule, row buffer moved into     Over from 1988 wide: 756 values against 512 at 2048
+       the free words of the four line SRAMs       wide, from 354 cycles after pair 0 of an even LL1 row
+B      Levels 3 to 5 take each LL row while it is  Odd LL rows go to lane 2 as load or P passes at no cost,
+       produced: odd rows on lane 2, even rows on  but even LL2 rows with output need a second main lane,
+       a second main lane with two more row pipes  two more row pipes and stream time. The stream then
+                                                   carries 2.25 coefficients a cycle in the first half of
+                                                   the level-2 pass, and the bound leaves 651.6 values held
+                                                   at 2048 wide, 140 over
+C      Plan B with every queued and buffered       8,471 bits held against 8,192 at 2048 wide, with an
+       value packed to 13 bits (LL1's width)       optimistic 13 bits for LL2 to LL4. The excess is within
+                                                   what the pipeline registers hold, so the bound does not
+                                                   decide this plan. Plan A's measured peak in 13-bit
+                                                   values is 9,828 bits
+D      Column fields of levels 2 and 3 packed to   15,360 bits free at 2048 wide against about 10,100 for
+       their bounds (A, Q, T, U in 15, 14, 15 and  plan A's peak of 512 LL1 and 244 LL2 values in 13 and
+       14 bits at level 2, one bit more each at    14 bits, 96% of the words used. The field bounds of
+       level 3), with 13- and 14-bit queue and     levels 2 and 3 are scaled from level 1 and not proved,
+       row buffer values                           the macros have no write mask, so a 58-bit column
+                                                   crosses word edges, and lane 2 would need 232 of the 256
+                                                   bits a cycle that lines 0 and 1 give
+E      Split-step schedule: an even pass keeps     Fits with every SRAM single-port in the cycle model of
+       {x, d1, s1, d2} in the column's fields and  section 8.5: 512 of 512 values at 2048 wide, at heights
+       emits only its low row, and the next pass   1 to 17, 128, 1,900 and 4,095, and at every width from
+       of the column completes Q, T and U and      64 to 2048. The split is bit-exact against the
+       emits the high row. Even LL1 rows go to a   reference model. Costs: lane 2 grows from four alpha
+       widened lane 2 at two columns a cycle with  units to the whole even pass at two columns a cycle
+       a two-sample low-row pipe and no queue,     (about ten to twelve more half-step units) and a
+       odd LL1 rows to the queue and the main      two-sample row pipe, against a block of 109,553
+       lane, levels 3 to 5 to the main lane        synthesized cells that is at the size that sign-off
+       between them                                fits on this machine
+=====  ==========================================  =========================================================
+
+Plan E moves a third of the level-2 detail coefficients from the even row
+to the odd row, so an even LL1 row costs 0.5 coefficients a column and can
+be taken as it arrives. The odd row is queued instead, while no LL row is
+held, and the queue's peak of 512 values is the same as today's. Its margin
+at 2048 wide is zero, as the present queue's is.
+
+8.5 Split-step schedule
+-----------------------
+
+Plan E is the plan for 15 macros. It changes the engine as listed below and
+keeps the ports, the stream formats and every other unit.
+
+* Split step at every level. An even pass keeps {x, d1, s1, d2} in the
+  column's four fields and emits its low row. The next pass of the column,
+  a P or P+d1 pass or a flush, first forms Q = h(x, d1), T = h(d1, s1) and
+  U = h(s1, d2) (U = s1 at the top edge, and Q = h(h(x, d1), d1) after an
+  even-last pass), emits the high row that the even pass kept, and then
+  does its own kind. F1 also hands its high row to F2, so that no pass
+  emits more than one row to each row pipe.
+* Level 2. Every even LL1 row (load, even, even-last, copy) goes to lane 2,
+  widened to the whole even pass at two columns a cycle, with its low row
+  into a two-sample row pipe. Lane 2 reads each pair through the present
+  12-pair delay. Every odd LL1 row goes to the LL1 queue and the main lane,
+  which completes the split state, forms P and sends the high row to the
+  one-sample high pipe.
+* Levels 3 to 5 and the level-2 flushes run on the main lane between the
+  queued passes, in phase 0, with level 5 first, then 4, 3 and the flushes.
+  Level 3 follows lane 2's LL2 writes from the first written word and
+  pauses for two cycles when it catches up. Levels 4 and 5 may start on a
+  row once half of its words are written.
+* The queue's reservation of the main lane is loaded with 4 x ``BEATS`` at
+  an odd LL1 row and renewed with 2 x ``BEATS`` at an even one, and it
+  stops counting in input gaps. A job whose state is in line 3 must also
+  end before lane 2's first LL2 write of a row in progress or of the next
+  one that can arrive.
+* LL rows are stored eight values a word in slots of one LL2 row, and LL3
+  and LL4 are written in place behind the read pointer. Queue word 0 goes
+  straight from its write register to the pass, which lets a line-3 job run
+  up to the queued pass. A level-4 or level-5 job whose state is in line 3
+  reads two words ahead and idles two cycles before every 16th column, and
+  once more in 32 columns if it also writes LL words there. LL writes wait
+  in a four-word queue for each of lines 2 and 3.
+
+The memory map follows the width. Levels 4 and 5 share line 2 with level 3
+while they fit, and move to line 3 above that. The slots go below the queue
+in line 3. Where fewer than two fit, one slot shares the queue's words,
+which never hold queue and LL values at the same time, with an LL4 area
+where one fits. The map at 2048 wide is given below with each region's peak
+at 2048 x 128.
+
+================  ==========  =====================================  ====================
+SRAM              Words       Content                                Peak
+================  ==========  =====================================  ====================
+``u_lx_line0``    0 to 255    Level-2 columns 4j and 4j+1            256 words of state
+``u_lx_line1``    0 to 255    Level-2 columns 4j+2 and 4j+3          256 words of state
+``u_lx_line2``    0 to 255    Level-3 columns                        256 words of state
+``u_lx_line3``    0 to 127    Level-4 columns                        128 words of state
+``u_lx_line3``    128 to 191  Level-5 columns                        64 words of state
+``u_lx_line3``    192 to 255  LL1 queue                              512 of 512 values
+``u_lx_line3``    192 to 255  Shared slot (LL2, then LL3 and LL4)    496 of 512 values
+================  ==========  =====================================  ====================
+
+The queue and the shared slot together peak at 512 of the 512 free values,
+so the margin at 2048 wide is zero words, as the queue's is today. At 1024
+wide levels 4 and 5 sit in line 2, line 3 holds four slots below the queue,
+and the peak is 256 of 4,352 free values.
+
+``python3 model/lx_split_schedule.py`` runs this schedule at the RTL
+latencies of the present engine and the assumed latencies of the new parts
+(lane 2 writes a word nine cycles after reading it, and the two-sample pipe
+takes 13 cycles). In every cycle it checks that each SRAM is accessed at
+most once, that every read finds the word that it expects, that no region
+overflows, that the stream carries at most one beat and the merge queue and
+egress FIFO never overflow, that every LL1 pair is taken in the cycle it
+arrives, and that every subband gets its coefficients. It checks the split
+passes and both row pipes against the reference model on 4,000 columns and
+300 rows. Its results are given below, for heights 1 to 17 and 128. Margin
+is the fewest cycles between the main lane going free and a queued pass.
+
+========  ============  =============  ===========  ======  ==================
+Width     Map           Drain, max     Merge peak   Margin  Queue and LL peak
+========  ============  =============  ===========  ======  ==================
+64        4 slots       336            2            7       40 of 7,952
+68        4 slots       363            2            9       44 of 7,920
+128       4 slots       538            2            7       80 of 7,712
+512       4 slots       1,676          2            23      160 of 6,272
+1024      4 slots       3,308          2            23      256 of 4,352
+2044      Shared slot   6,763          3            21      512 of 520
+2048      Shared slot   6,768          2            21      512 of 512
+========  ============  =============  ===========  ======  ==================
+
+The 126 tiles above pass, as do 64, 68, 1024, 2044 and 2048 wide at heights
+1,900 and 4,095, a sweep of every width from 64 to 2048 in steps of 4 at
+heights 6, 9, 40 and 128 (1,988 tiles), ``--gaps 5 20 40`` at 64, 68 and 2048
+wide (684 tiles), and a gapped sweep in steps of 20 (642 tiles). The merge
+queue peaks at 5 of 8 beats and the egress FIFO at 1. Each rule is needed.
+At widths 64, 68, 128, 1376, 1600, 1668, 1924 and 2048 and heights 40 and
+128, the options below each turn one rule off.
+
+=====================  ======  =============================================================
+Option                 Failed  First failure
+=====================  ======  =============================================================
+``--no-stream``        8/16    A queue write on an unread LL2 word (1600 x 40)
+``--no-derate``        10/16   The line-3 LL write queue over four words (1376 x 40)
+``--no-guard``         1/16    The LL write queue over four words (1668 x 128)
+``--no-area``          1/16    A queue write on an unread LL4 word (1668 x 128)
+``--no-bypass``        1/16    A queue write on an unread LL4 word (1924 x 128)
+``--no-hold``          2/16    Main lane busy when queued row 5 arrives (128 x 40)
+=====================  ======  =============================================================
+
+With gaps at 5, 20 and 40% on 30 tiles, ``--no-freeze`` fails 10 (no free
+slot for lane 2), and ``--pair-delay 11`` and ``--pause 4`` fail 2 each (two
+accesses to line 0).
+
+The margin column holds only the widths of the table. A sweep from 1540 to
+2048 wide at heights 128 and 256 finds 5 cycles at 1636, 1640 and 1672
+wide. The latencies of the widened lane 2 and the two-sample pipe are
+assumptions, and the shared slot has no interlock: with the pipe 7 cycles
+slower than assumed, a level-5 job at 1924 x 128 no longer fits before the
+next queued pass, and a queue write lands on an unread LL4 word. The model
+leaves out a low ``lx_tready``, which stops the whole engine as today, and
+runs one tile from an empty engine, so the next tile waits for ``lx_done``
+as it does today. The new parts are the
+widened lane 2 (about ten to twelve half-step units more than its four
+alpha units), the two-sample row pipe, the hand-over from F1 to F2, the
+queue word-0 bypass, the LL4 area, two four-word LL write queues, a
+two-word read-ahead buffer and two eight-value word assemblers. The block
+has 109,553 synthesized cells now, about the size that sign-off fits on
+this machine, so a trial synthesis of these parts comes before the RTL.
+
+8.6 Outcome
+-----------
+
+No schedule in which an even row emits both of its rows fits at 2048 wide,
+and plan E, which splits the even row's output, fits with every SRAM
+single-port in its cycle model. Its review (*dwtm Design Review*, section 4,
+MP-7 to MP-10) found it not ready for RTL. The shared slot rests on a margin
+of 5 cycles with no interlock, the drain before the next tile grows by 640
+cycles at 2048 wide, and the levels 2 to 5 stream is busy in 495 of 512
+cycles, so a short low ``lx_tready`` stops level 1. Above all, a trial
+synthesis of one registered half-step gave 874 cells (97.3 um2), so ten to
+twelve of them, the two-sample pipe and the new queues would add about 9,000
+to 20,000 cells. That is more than the frozen outline holds at 64% and more
+than sign-off fits on this machine, against the 351 um2 of the macro that
+plan E saves. Plan E has not been built, the engine keeps ``u_lx_llbuf``,
+and deviation DR-1 stays open. A plan for 15 macros must first show, by
+trial synthesis, new logic of about 2,000 cells or fewer.

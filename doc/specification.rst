@@ -66,8 +66,9 @@ present schedule also holds up to 244 LL2 values at the same time. This
 deviation is open. *dwtm Levels 2 to 5 Engine*, section 8, works through the
 plans for 15 macros. No schedule in which an even row emits both of its
 output rows fits at 2048 wide. A split-step schedule, in which an even row
-emits only its low row, fits on a count of values, but it needs a wider lane
-2 and a two-sample row pipe and has not been built.
+emits only its low row, fits in its cycle model, but its widened lane 2 and
+two-sample row pipe would add about 9,000 to 20,000 cells, more than the
+frozen outline holds, and it has not been built.
 
 ====================================  =======  ==============================================  =========
 Instances                             Macro    Content                                         Bits used
@@ -83,6 +84,28 @@ Instances                             Macro    Content                          
 
 The macro views are typical-only, so every timing and power figure that rests
 on them is an estimate and carries a 10% derate.
+
+The split-step schedule of *dwtm Levels 2 to 5 Engine*, section 8.5, was
+worked out as the plan for 15 macros. It drops ``u_lx_llbuf`` and keeps
+every other macro and its role. Its map at 2048 wide is given below, with
+the peak of each region in its cycle model at 2048 x 128. Its review found
+it not ready for RTL (*dwtm Design Review*, section 4), and it has not been
+built.
+
+====================================  =======  ==========  ================================  ==================
+Instances                             Macro    Words       Content                           Peak at 2048
+====================================  =======  ==========  ================================  ==================
+``u_l1_line0`` to ``u_l1_line3``      256x128  0 to 255    Level-1 columns, one lane each    Full
+``u_lx_line0``, ``u_lx_line1``        256x128  0 to 255    Level-2 columns                   Full
+``u_lx_line2``                        256x128  0 to 255    Level-3 columns                   Full
+``u_lx_line3``                        256x128  0 to 127    Level-4 columns                   Full
+``u_lx_line3``                        256x128  128 to 191  Level-5 columns                   Full
+``u_lx_line3``                        256x128  192 to 255  LL1 queue and one LL row slot,    512 of 512 values
+                                                           never both in one word
+``u_mask_row0`` to ``u_mask_row5``    256x64   0 to 255    Two rows of contrast values per   1,504 of 1,536
+                                                           subband                           words
+``u_mask_cb``                         256x32   0 to 255    Codeblock accumulators            188 of 256 words
+====================================  =======  ==========  ================================  ==================
 
 4. Clocks, resets and modes
 ===========================
