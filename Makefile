@@ -323,33 +323,47 @@ layout-physical:
 # layout checks
 flow-layout: route eco gds check check-route picture
 
-# Continuous integration. The parts of a group run side by side, each into
-# its own log, and a group starts when the one before has passed. The
-# threads add up to at most 12 of the machine's 15 cores in either group.
-CI_GROUPS       = test+flow-layout early+layout-constraints+layout-physical+equiv
+# Continuous integration. The tests and the flow start together, and the
+# layout checks and the equivalence proof start as soon as the flow has
+# passed, beside the tests that are still running. Each part logs to its
+# own file, printed with its time and exit status at the end. The threads
+# add up to about 15, the machine's cores, while the tests and the layout
+# checks overlap.
+CI_FIRST        = test flow-layout
+CI_AFTER_FLOW   = early layout-constraints layout-physical equiv
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
-	@passed=0; begin=$$(date +%s); \
-	for group in $(CI_GROUPS); do \
-	  parts=$$(echo $$group | tr + ' '); \
-	  for part in $$parts; do \
-	    ( start=$$(date +%s); \
-	      $(MAKE) --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1; status=$$?; \
-	      echo "$$(( $$(date +%s) - start )) $$status" > $(CI_DIR)/$$part.status ) & \
-	  done; \
-	  wait; \
-	  failed=0; \
-	  for part in $$parts; do \
-	    echo "=== $$part"; cat $(CI_DIR)/$$part.log; \
-	    read seconds status < $(CI_DIR)/$$part.status || { seconds=0; status=1; }; \
-	    echo "[ci] $$part: $$seconds s, exit $$status" | tee -a $(CI_DIR)/times.txt; \
-	    if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	  done; \
-	  echo "[ci] group $$group: $$(( $$(date +%s) - begin )) s from the start" | tee -a $(CI_DIR)/times.txt; \
-	  if [ $$failed -ne 0 ]; then echo "ci: $$passed passed, $$failed failed"; exit 1; fi; \
+	@begin=$$(date +%s); \
+	run_part() { \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$1 > $(CI_DIR)/$$1.log 2>&1; status=$$?; \
+	  echo "$$(( $$(date +%s) - start )) $$status $$(( $$(date +%s) - begin ))" > $(CI_DIR)/$$1.status; \
+	  return $$status; \
+	}; \
+	for part in $(CI_FIRST); do rm -f $(CI_DIR)/$$part.status; done; \
+	for part in $(CI_AFTER_FLOW); do rm -f $(CI_DIR)/$$part.status; done; \
+	for part in $(CI_FIRST); do \
+	  if [ $$part = flow-layout ]; then run_part $$part & flow_pid=$$!; else run_part $$part & fi; \
 	done; \
-	echo "ci: $$passed passed, 0 failed"
+	if wait $$flow_pid; then \
+	  for part in $(CI_AFTER_FLOW); do run_part $$part & done; \
+	fi; \
+	wait; \
+	passed=0; failed=0; \
+	for part in $(CI_FIRST) $(CI_AFTER_FLOW); do \
+	  echo "=== $$part"; \
+	  if [ ! -f $(CI_DIR)/$$part.status ]; then \
+	    echo "[ci] $$part: not run, the flow failed" | tee -a $(CI_DIR)/times.txt; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  cat $(CI_DIR)/$$part.log; \
+	  read seconds status finished < $(CI_DIR)/$$part.status; \
+	  echo "[ci] $$part: $$seconds s, exit $$status, done $$finished s from the start" | tee -a $(CI_DIR)/times.txt; \
+	  if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "[ci] all parts: $$(( $$(date +%s) - begin )) s" | tee -a $(CI_DIR)/times.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Whole sign-off: the flow to GDS with its ECO, the hand-off views, the
 # sign-off command, and the project's own checks (the floorplan checks run
