@@ -10,7 +10,11 @@ SRAM macros, clocked at 680 ps. It is specified in *dwtm Specification*
 and *dwtm Interface*, in `doc/`, and handed to chip integration as
 described in *dwtm Integration Notes*.
 
-**Release 1.0** is commit fcac2af, signed off by run R25.
+**Release 1.0** is commit fcac2af, signed off by run R25. The work since
+then changed no RTL, constraint or layout setting, so every commit after it
+builds R25's layout again. It added the clock gate check, the plans for 15
+SRAM macros and their review, records of trial layouts and of the flow's
+timer, and faster CI (see Status).
 
 ![Routed layout of run R25](runs/layout.png)
 
@@ -47,7 +51,7 @@ estimate.
 | Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | met |
 | Bit slices at their scripted sites | every sliced register | 5,500 of 5,500 | met |
 | Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones | met |
-| SRAM macros | 15 | 16 | open (DR-1) |
+| SRAM macros | 15 | 16 | open (DR-1): no plan for 15 fits both the memory and the outline yet |
 | Size | about 80,000 cells | 109,553 synthesized, 125,052 placed | corrected in the specification |
 | Power in the workload | none | 189.2 mW | estimate |
 
@@ -70,11 +74,30 @@ could let a receiver take a beat with zeroed fields (R3-4). The output data
 registers now take the control reset only; this is the one RTL change since
 RTL freeze (commit 453726a), and the layout was closed again for it.
 
+After the release, five plans for holding the shared engine's LL storage
+in its four 256x128 macros were worked through (*dwtm Levels 2 to 5
+Engine*, section 8, and *Memory Plans for Fifteen Macros* in `runs/`). No
+schedule in which an even row emits both of its output rows fits at 2048
+wide. A split-step schedule fits in its cycle model, with every SRAM
+single-port, but its review found its new logic (about 9,000 to 20,000
+cells by a trial synthesis of one half-step) too large for the frozen
+outline, a 5-cycle margin without an interlock, and a busier levels 2 to 5
+stream (*dwtm Design Review*, section 4). It was not built, so DR-1 stays
+open. The findings on release 1.0, R4-1 to R4-5, are in section 5 of that
+document. The clock gates of idle engines are now checked (`make
+gate-check`), CI runs its parts side by side, and the shift mode's setup
+figure is sign-off's. The lane-2 selection and the flow timer's setting
+behind R4-3 and R4-4 were tried in trial layouts T1 to T3, which gained on
+their own paths but lost elsewhere or under the project's clock report, so
+they wait for the next layout (*Lane-2 Tap and Timer Settings on the
+Release Layout*).
+
 The deviations that stay open until the requirement owner accepts them are
 listed in *dwtm Specification*, section 6:
 
 - DR-1: 16 SRAM macros against the 15 required. The sixteenth (256x32)
-  holds the shared engine's LL row buffer.
+  holds the shared engine's LL row buffer. No plan for 15 has yet shown
+  that it fits both the line SRAMs and the frozen outline.
 - DR-6: `LANES` = 2, which the requirements accept, is not built; the RTL
   stops at elaboration for any value but 4.
 - DR-8: the 27-cycle latency holds for every line's produced row; the last
@@ -86,8 +109,10 @@ listed in *dwtm Specification*, section 6:
 The known weaknesses are these:
 
 - The timing margins are thin: +1.1 ps of setup at SS and +2.9 ps of hold
-  at FF. Sign-off's figures are the measure; the flow's own extraction
-  reads setup about 8 ps worse.
+  at FF. Sign-off's figures are the measure. The flow's own extraction
+  reads setup about 8 ps worse, and its timer reads up to 14.9 ps more on
+  adders whose inputs are copies of one signal, because it times them as
+  switching together (*Setup at SS: Flow's Timer and Sign-Off's*).
 - A fall of `rst_n` that is not synchronous to `clk` can clear the port
   registers one edge apart, so a running neighbour sees one more transfer,
   or leave a handshake register metastable. The MTBF rests on an assumed
@@ -99,7 +124,13 @@ The known weaknesses are these:
 - The LEF's L shape is read only with a technology LEF that defines an
   `OVERLAP` layer, which the kit's has commented out.
 - Four mutants survive the sign-off's draw; each is shown in *dwtm
-  Verification*, section 6, to change no output.
+  Verification*, section 6, to change no output. One of them holds a clock
+  gate open, which the gate check catches, but the sign-off's design check
+  keeps benches outside the design, so the gate check runs beside the
+  sign-off's bench and not in its mutant runs.
+- A low `lx_tready` for longer than the egress FIFO's 8 beats stops the
+  whole block, level 1 and the input included, so the 27-cycle latency and
+  the within-line throughput hold while the coefficient streams are ready.
 
 ## Hand-off views
 
@@ -144,7 +175,8 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 
 | Command | What it does |
 |---|---|
-| `make test` | Model self-tests, bound analysis, cycle models, testbench, coverage, mutants |
+| `make test` | Model self-tests, bound analysis, cycle models, memory bound, testbench, coverage, mutants, clock gate check |
+| `make gate-check` | The testbench's runs with the clock gate checker bound into the gated engines |
 | `make flow` | Synthesis to routed layout, timing ECO, GDS, floorplan checks, early sign-off, picture |
 | `make equiv` | Equivalence proof of the last netlist of the flow against the RTL |
 | `make ci` | All of the above as continuous integration runs them (`.ci/run`) |
