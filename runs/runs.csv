@@ -24,3 +24,6 @@ R22,2026-12-25,dwtm RTL (108856 cells),every subband masked and FIFO flags from 
 R23,2026-12-25,dwtm RTL (108856 cells),ECO on the R22 route may take SLVT scan flops on failing paths,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.10,4.6,1.6,4.0,23,0,19826,67.4,125885,11.2,final_signoff.rst
 R24,2026-12-26,dwtm RTL (108856 cells),clean rebuild at the frozen outline from a fresh checkout: make signoff,eco,-43.9,-23.1,-47.1,-18.3,4.6,-29.7,-0.10,4.6,1.6,4.0,23,0,19826,67.4,125885,11.2,clean_rebuild.rst
 R25,2026-12-26,dwtm RTL (109553 cells),release 1.0: output data registers off the port clear; ECO may take SLVT buffers and inverters; make release from a fresh checkout,eco,-19.5,-0.15,-38.2,-12.4,3.1,-7.1,-0.04,3.3,1.1,2.9,33,0,19803,67.4,125052,10.8,release.rst
+T1,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: lane-2 tap from the SRAM read data; not taken,eco,,,,,,-23.2,-0.51,0.2,-14.5,-2.2,,0,,,123652,13.1,trial_layouts.rst
+T2,2026-12-26,dwtm RTL (109553 cells),trial: flow's timer with inputs on one signal timed one at a time; not taken (SRAM clock lead 9.0 ps),eco,,,,,,-4.0,,8.4,4.2,8.2,,0,,,124173,13.4,trial_layouts.rst
+T3,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: T1 and T2 together; not taken (setup miss),eco,,,,,,-10.2,-0.02,6.0,-5.9,5.2,,0,,,125106,12.0,trial_layouts.rst
