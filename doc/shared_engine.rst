@@ -787,11 +787,17 @@ single-port in its cycle model. Its review (*dwtm Design Review*, section 4,
 MP-7 to MP-10) found it not ready for RTL. The shared slot rests on a margin
 of 5 cycles with no interlock, the drain before the next tile grows by 640
 cycles at 2048 wide, and the levels 2 to 5 stream is busy in 495 of 512
-cycles, so a short low ``lx_tready`` stops level 1. Above all, a trial
-synthesis of one registered half-step gave 874 cells (97.3 um2), so ten to
-twelve of them, the two-sample pipe and the new queues would add about 9,000
-to 20,000 cells. That is more than the frozen outline holds at 64% and more
-than sign-off fits on this machine, against the 351 um2 of the macro that
-plan E saves. Plan E has not been built, the engine keeps ``u_lx_llbuf``,
+cycles, so a short low ``lx_tready`` stops level 1. Above all, its new logic
+is large. The project's synthesis at SS gives 346 cells (48.5 um2, 48 of
+them registers) for one registered half-step and 5,265 cells (656 um2) for
+the one-sample row pipe ``lx_hpipe``. The widened lane 2 (about ten more
+half-steps and their pipeline registers), a second row pipe's worth for two
+samples a cycle, and the new queues and word assemblers (about 1,500
+registers) then come to about 12,000 cells and 1,900 um2, against the 351
+um2 of the macro saved. The block would have about 121,000 synthesized
+cells, more than the about 110,000 that sign-off fits on this machine, and
+about 67% utilization at the floorplan on the frozen outline instead of
+64%. These are estimates from parts, not a synthesis of plan E. Plan E has not been built, the engine keeps ``u_lx_llbuf``,
 and deviation DR-1 stays open. A plan for 15 macros must first show, by
-trial synthesis, new logic of about 2,000 cells or fewer.
+trial synthesis, new logic small enough for the frozen outline at about 64%
+and for sign-off on this machine.

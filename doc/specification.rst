@@ -67,8 +67,9 @@ deviation is open. *dwtm Levels 2 to 5 Engine*, section 8, works through the
 plans for 15 macros. No schedule in which an even row emits both of its
 output rows fits at 2048 wide. A split-step schedule, in which an even row
 emits only its low row, fits in its cycle model, but its widened lane 2 and
-two-sample row pipe would add about 9,000 to 20,000 cells, more than the
-frozen outline holds, and it has not been built.
+two-sample row pipe would add about 12,000 cells by an estimate from
+synthesized parts, which puts the block above the frozen outline's 64% and
+above the size that sign-off fits on this machine. It has not been built.
 
 ====================================  =======  ==============================================  =========
 Instances                             Macro    Content                                         Bits used

@@ -121,8 +121,10 @@ cycles there.
 Plans A to C cannot hold the LL storage at 2048 wide, plan D was not taken
 further, and plan E fits in its cycle model. The review of plan E (*dwtm
 Design Review*, section 4, MP-7 to MP-11) found it not ready for RTL: the
-shared slot rests on a margin of 5 cycles without an interlock, and a trial
-synthesis of one registered half-step (874 cells, 97.3 um2) puts its new
-logic at about 9,000 to 20,000 cells, more than the frozen outline holds at
-64% and against 351 um2 for the macro saved. It was not built, so the block
+shared slot rests on a margin of 5 cycles without an interlock, and its new
+logic comes to about 12,000 cells and 1,900 um2 by an estimate from the
+project's synthesis of one registered half-step (346 cells, 48.5 um2) and of
+the one-sample row pipe (5,265 cells, 656 um2). That puts the block at about
+121,000 synthesized cells and 67% at the floorplan on the frozen outline,
+against 351 um2 for the macro saved. It was not built, so the block
 keeps 16 macros and deviation DR-1 stays open.

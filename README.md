@@ -79,8 +79,8 @@ in its four 256x128 macros were worked through (*dwtm Levels 2 to 5
 Engine*, section 8, and *Memory Plans for Fifteen Macros* in `runs/`). No
 schedule in which an even row emits both of its output rows fits at 2048
 wide. A split-step schedule fits in its cycle model, with every SRAM
-single-port, but its review found its new logic (about 9,000 to 20,000
-cells by a trial synthesis of one half-step) too large for the frozen
+single-port, but its review found its new logic (about 12,000 cells by an
+estimate from synthesized parts) too large for the frozen
 outline, a 5-cycle margin without an interlock, and a busier levels 2 to 5
 stream (*dwtm Design Review*, section 4). It was not built, so DR-1 stays
 open. The findings on release 1.0, R4-1 to R4-5, are in section 5 of that
