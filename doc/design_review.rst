@@ -275,17 +275,18 @@ R4-3    15 of the 20 worst setup            Serious   The lane-2 tap is register
                                                       half-step
 R4-4    The flow's timer reads              Serious   The timers part at one full adder   Run record *Setup at SS:
         ``stage1_r1[13]`` at -2.8 ps and              whose three inputs are copies of    Flow's Timer and Sign-Off's*;
-        sign-off's at +12.2 ps on the                 one sign bit: the flow's timer      trial layout T2
+        sign-off's at +12.2 ps on the                 one sign bit: the flow's timer      trial layouts T2 and T4
         same layout, and the ECO acts on              times inputs that carry one signal
         the flow's figure                             as switching together. With that
                                                       off, the two agree within 0.2 ps.
-                                                      A layout rebuilt with the setting
-                                                      off gave +4.2 ps setup and +8.2 ps
-                                                      hold at sign-off, but one SRAM
-                                                      clock lead of 9.0 ps under the
-                                                      10 ps floor, so the setting goes
-                                                      in with the next layout and its
-                                                      tree
+                                                      Layouts rebuilt with the setting
+                                                      off gave up to +6.7 ps setup and
+                                                      +8.2 ps hold at sign-off, but
+                                                      each left one SRAM clock lead
+                                                      under the 10 ps floor, so the
+                                                      setting goes in with the next
+                                                      layout and a step that mends the
+                                                      leads after routing
 R4-5    The README gave +3.6 ns as the      Minor     The README and the integration      ``runs/release.rst``, section
         shift mode's setup at SS, where               notes quote +532.9 ps and name the  3; *dwtm Verification*,
         sign-off's figure is +0.533 ns on             path. The verification document     section 6

@@ -27,3 +27,4 @@ R25,2026-12-26,dwtm RTL (109553 cells),release 1.0: output data registers off th
 T1,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: lane-2 tap from the SRAM read data; not taken,eco,,,,,,-23.2,-0.51,0.2,-14.5,-2.2,,0,,,123652,13.1,trial_layouts.rst
 T2,2026-12-26,dwtm RTL (109553 cells),trial: flow's timer with inputs on one signal timed one at a time; not taken (SRAM clock lead 9.0 ps),eco,,,,,,-4.0,,8.4,4.2,8.2,,0,,,124173,13.4,trial_layouts.rst
 T3,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: T1 and T2 together; not taken (setup miss),eco,,,,,,-10.2,-0.02,6.0,-5.9,5.2,,0,,,125106,12.0,trial_layouts.rst
+T4,2026-12-26,dwtm RTL (109553 cells),trial: T2 with the SRAM clock lead target at 30 ps; not taken (SRAM clock lead 8.4 ps),eco,,,,,,-3.5,,8.2,6.7,7.9,,0,,,124218,14.0,trial_layouts.rst

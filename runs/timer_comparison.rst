@@ -68,11 +68,12 @@ worst slack is -7.1 ps with the default and -5.9 ps without it.
 
 The setting belongs to the flow's timer, so its change goes into the
 layout hook in ``tools/``. It changes the input of every layout stage, so
-the layout is rebuilt from the floorplan. Trial layout T2 (run record
-*Lane-2 Tap and Timer Settings on the Release Layout*) did so and gained
-margin at sign-off, but one SRAM clock lead fell under the project's floor,
-so the setting was not taken into release 1.0 and goes into the next layout
-with its tree. Until then the flow's figures on these endpoints are the
+the layout is rebuilt from the floorplan. Trial layouts T2 and T4 (run
+record *Lane-2 Tap and Timer Settings on the Release Layout*) did so and
+gained margin at sign-off, but in each one SRAM clock lead fell under the
+project's floor after routing, so the setting was not taken into release
+1.0. It goes into the next layout with a step that mends the leads after
+routing. Until then the flow's figures on these endpoints are the
 known difference above. Whether three inputs that rise together are slower
 in silicon than the library arc was not examined, and sign-off's reading
 decides. Port paths from ``l1_tready`` still differ by up to 1.9 ps,

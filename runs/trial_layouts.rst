@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. trial_layouts.rst : trial layouts T1 to T3 after release 1.0
+.. trial_layouts.rst : trial layouts T1 to T4 after release 1.0
 .. ===========================================================================
 
 ===================================================
@@ -15,7 +15,8 @@ was unchanged). T1 registers the lane-2 alpha tap of ``u_lx_vert`` from the
 SRAM read data one stage ahead, so that the multiply no longer starts behind
 a select (finding R4-3). T2 turns off the flow's timing of inputs that carry
 one signal as switching together (finding R4-4, run record *Setup at SS:
-Flow's Timer and Sign-Off's*). T3 takes both. None of them was taken into
+Flow's Timer and Sign-Off's*). T3 takes both. T4 repeats T2 with the tree's
+SRAM clock lead target raised from 25 to 30 ps. None of them was taken into
 the release, and the repository still builds the layout of R25.
 
 2. Lane-2 tap
@@ -35,21 +36,22 @@ cycle model's job starts, and the top-level bench passed 15 of 15 items.
 
 The figures below are from the flow's own report and from sign-off's timer
 on sign-off's parasitics of each trial (``signoff run --only slack,clocks``
-for T2 and T3, the worst-endpoint report for T1).
+for T2, T3 and T4, the worst-endpoint report for T1).
 
-==================================  ========  ========  ========  ========
-Figure                              R25       T1        T2        T3
-==================================  ========  ========  ========  ========
-Lane-2 tap registered               no        yes       no        yes
-Joint switching in the flow timer   on        on        off       off
-ECO's own setup WNS (ps)            -7.1      -23.2     -4.0      -10.2
-Setup WNS at SS, sign-off (ps)      +1.1      -14.5     +4.2      -5.9
-Hold WNS at FF, sign-off (ps)       +2.9      -2.2      +8.2      +5.2
-Placed cells after the ECO          125,052   123,652   124,173   125,106
-SLVT share                          10.8%     13.1%     13.4%     12.0%
-Smallest SRAM clock lead (ps)       11.2      8.5       9.0       n/a
-Own clock report                    pass      fail      fail      not run
-==================================  ========  ========  ========  ========
+==================================  ========  ========  ========  ========  ========
+Figure                              R25       T1        T2        T3        T4
+==================================  ========  ========  ========  ========  ========
+Lane-2 tap registered               no        yes       no        yes       no
+Joint switching in the flow timer   on        on        off       off       off
+SRAM clock lead target (ps)         25        25        25        25        30
+ECO's own setup WNS (ps)            -7.1      -23.2     -4.0      -10.2     -3.5
+Setup WNS at SS, sign-off (ps)      +1.1      -14.5     +4.2      -5.9      +6.7
+Hold WNS at FF, sign-off (ps)       +2.9      -2.2      +8.2      +5.2      +7.9
+Placed cells after the ECO          125,052   123,652   124,173   125,106   124,218
+SLVT share                          10.8%     13.1%     13.4%     12.0%     14.0%
+Smallest SRAM clock lead (ps)       11.2      8.5       9.0       n/a       8.4
+Own clock report                    pass      fail      fail      not run   fail
+==================================  ========  ========  ========  ========  ========
 
 In T1 the lane-2 paths left the 20 worst: the best of them, from
 ``lane2_tap[1][3]`` into ``lane2_a_p``, had +10.5 ps against +1.1 in R25.
@@ -65,7 +67,14 @@ both setup and hold. The project's clock report failed it on one SRAM:
 ``u_l1_line0`` was clocked 9.0 ps ahead of its registers against a floor of
 10 ps. The tree step had set that lead to 23.5 ps, and routing took 14.5 ps
 of it. The same report failed T1 on ``u_lx_line1`` (8.5 ps) and
-``u_lx_line3`` (9.9 ps).
+``u_lx_line3`` (9.9 ps). With the target raised to 30 ps, T4 kept
+``u_l1_line0`` at 18.8 ps, passed sign-off's slack and clock checks with
++6.7 ps of setup and +7.9 ps of hold, and failed the report on
+``u_mask_row0`` instead (8.4 ps, and -1.3 ps at FF), while ``u_mask_row2``
+reached 33.8 ps. The leads that the tree step sets move by up to 22 ps in
+routing, so no target alone holds all 16 SRAMs between 10 and 40 ps. A
+step after routing that resizes the stubs of the SRAMs whose lead has left
+that window is needed first.
 
 4. Engine clock at capture
 ==========================
@@ -81,9 +90,9 @@ insertion, and not a fault of the engine's gated branches.
 5. Outcome
 ==========
 
-Neither change was taken into release 1.0. T2's setting of the flow's timer
-and a tree whose SRAM leads keep 10 ps after routing go into the next
-layout together, and the split-step lane 2 of *dwtm Levels 2 to 5 Engine*,
+Neither change was taken into release 1.0. The setting of T2 and T4 and a
+step after routing that brings every SRAM lead back into its window go into
+the next layout together, and the split-step lane 2 of *dwtm Levels 2 to 5 Engine*,
 section 8.5, registers every tap a stage ahead of its half-step, as T1 did.
 Coverage, mutants, equivalence and the other sign-off checks were not run
 on any trial.

@@ -87,10 +87,12 @@ open. The findings on release 1.0, R4-1 to R4-5, are in section 5 of that
 document. The clock gates of idle engines are now checked (`make
 gate-check`), CI runs its parts side by side, and the shift mode's setup
 figure is sign-off's. The lane-2 selection and the flow timer's setting
-behind R4-3 and R4-4 were tried in trial layouts T1 to T3, which gained on
-their own paths but lost elsewhere or under the project's clock report, so
-they wait for the next layout (*Lane-2 Tap and Timer Settings on the
-Release Layout*).
+behind R4-3 and R4-4 were tried in trial layouts T1 to T4. The timer's
+setting gained margin at sign-off (+6.7 ps setup and +7.9 ps hold in T4),
+but in every trial one SRAM's clock lead fell under the clock report's
+10 ps floor after routing, and the lane-2 change lost more elsewhere than it
+gained, so both wait for the next layout (*Lane-2 Tap and Timer Settings on
+the Release Layout*).
 
 The deviations that stay open until the requirement owner accepts them are
 listed in *dwtm Specification*, section 6:
