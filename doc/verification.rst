@@ -396,7 +396,8 @@ at 12,533 ns. The testbench alone passed all 12 runs with the same change.
 The change is kept as the planted fault ``l1_horz_gate_held_open``
 (``tests/faults/l1_horz_busy_held.patch``), whose command is the gate check.
 ``scripts/gate_check.py`` on a copy with the patch reported ``GATE CHECK
-FAIL: 12 of 12 runs``. The sign-off's own mutant check does not see the gate
+FAIL: 12 of 12 runs``, and the sign-off's faults check, run at commit
+229c8d0 on the build of R25, caught all 12 planted faults with this one. The sign-off's own mutant check does not see the gate
 check, so it still counts this mutant as a survivor.
 
 The check does not judge ``scan_en`` high, the edges an engine runs within a
