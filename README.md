@@ -64,7 +64,8 @@ with the frozen outline and the slice sites, the scan shift through all 16
 chains, the clock report, the four-state reset simulation, the LEF check
 and the comparison of both timing models with flat timing. The faults
 check plants one fault for each of these checks and sees all eleven
-caught. The equivalence proof of the last netlist runs in CI. Every run is
+caught, and with the gate check's fault added it caught 12 of 12 at commit
+229c8d0 on R25's build. The equivalence proof of the last netlist runs in CI. Every run is
 in `runs/runs.csv`, and the sign-off figures are in `runs/signoff.csv`.
 
 Run R24 (commit c0c1d68) was the first clean rebuild on the frozen outline
