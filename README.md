@@ -192,3 +192,8 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 | `make release` | `make signoff` with the release bars |
 
 The test command is `make ci`. Build output goes to `build/`.
+
+Release 1.0 is rebuilt from its own commit: check out fcac2af in a fresh
+clone with an empty `build/`, and run `make release` and then `make
+handoff`. Later commits up to this one change no RTL, constraint or layout
+setting, so they build the same layout.
