@@ -200,16 +200,16 @@ MP-6    The specification gave 139,264      Minor     The specification gives th
         used                                          gives them their roles and their
                                                       port load was not worked out
 MP-7    The shared slot has no interlock.   Serious   Not fixed. Before RTL the plan      Model sweep of 1540 to 2048
-        At 1924 x 128 the level-5 job                 must give a time budget for every   wide with latencies +0 to +8
-        ends 5 cycles before the next                 width that uses the shared slot,    cycles (to be run); assertion
-        queued pass, and with the two-                with at least 16 cycles of margin   in the RTL
-        sample pipe 7 cycles slower a                 over the new parts' latencies, and
+        At 1924 x 128 the level-5 job                 must give a time budget for every   wide with 0 to 16 cycles added
+        ends 5 cycles before the next                 width that uses the shared slot,    (first failure at +7 or +8,
+        queued pass, and with the two-                with at least 16 cycles of margin   1924 wide); assertion in the
+        sample pipe 7 cycles slower a                 over the new parts' latencies, and  RTL (to be written)
         queue write lands on an unread                an assertion on a queue write over
         LL4 word                                      an unread LL word
-MP-8    Tiles that change width: the        Serious   Not fixed. The next tile waits for  Model run over a list of
-        model runs one tile from an empty             ``lx_done``, as today, and the      tiles that change width (to
-        engine, and the drain before the              drain grows from 6,128 to 6,768     be written)
-        next tile grows from 6,128 to                 cycles at 2048 x 128; the plan
+MP-8    Tiles that change width: the        Serious   The next tile waits for             Model run of a chain of tiles
+        model runs one tile from an empty             ``lx_done``, as today, and the      of 2048, 64, 512, 2044 and 68
+        engine, and the drain before the              drain grows from 6,128 to 6,768     wide (``--tiles``): every
+        next tile grows from 6,128 to                 cycles at 2048 x 128; the plan      check passes
         6,768 cycles at 2048 x 128                    must state what is cleared at
                                                       ``tile_start``
 MP-9    The new parts do not fit. One       Serious   Plan E is not built and DR-1 stays  Synthesis of one half-step (346

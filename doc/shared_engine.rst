@@ -765,12 +765,32 @@ accesses to line 0).
 The margin column holds only the widths of the table. A sweep from 1540 to
 2048 wide at heights 128 and 256 finds 5 cycles at 1636, 1640 and 1672
 wide. The latencies of the widened lane 2 and the two-sample pipe are
-assumptions, and the shared slot has no interlock: with the pipe 7 cycles
-slower than assumed, a level-5 job at 1924 x 128 no longer fits before the
-next queued pass, and a queue write lands on an unread LL4 word. The model
-leaves out a low ``lx_tready``, which stops the whole engine as today, and
-runs one tile from an empty engine, so the next tile waits for ``lx_done``
-as it does today. The new parts are the
+assumptions, and the shared slot has no interlock. ``--extra-latency N``
+adds N cycles to them, and the scheduler's estimates follow. Over that sweep
+the failures are given below. Each is a queue write on an unread LL4 word
+in the shared slot, at the widths without an LL4 area (1924 and up), whose
+margin is 13 to 15 cycles at N = 0. The widths with 5 cycles never fail up
+to N = 16, so the main lane's margin alone does not predict the failure.
+
+=====  ==============  ================
+N      Failed tiles    Failing widths
+=====  ==============  ================
+0-6    0 of 256
+8      2 of 256        1924
+12     24 of 256       1924 to 1988
+16     54 of 256       1924 to 2036
+=====  ==============  ================
+
+``--tiles`` runs tiles back to back, each with the map of its own width, and
+starts the next tile's LL1 the cycle after ``lx_done``, as the present engine
+requires. A chain 2048, 64, 2048, 512, 2048, 2044, 68 and 2044 wide at
+heights 128 and 17 passes every check across the boundaries. The idle time
+before the next tile equals the outgoing tile's drain: 6,768 cycles after a
+2048 x 128 tile against 6,128 today, and 1,676 after 512 x 128 against
+1,580. The levels 2 to 5 stream pushes a beat in 495 of any 512 cycles at
+2048 x 128 (416 today), with runs of up to 478 cycles (256 today). The model
+leaves out a low ``lx_tready``, which stops the whole engine as today. The
+new parts are the
 widened lane 2 (about ten to twelve half-step units more than its four
 alpha units), the two-sample row pipe, the hand-over from F1 to F2, the
 queue word-0 bypass, the LL4 area, two four-word LL write queues, a

@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 import time
 
@@ -352,6 +353,7 @@ class Engine:
         self.beats = beats
         self.height = height
         self.width = self.layout.width
+        self.pushes = []
         self.rows = {2: (height + 1) // 2}
         for level in (3, 4, 5):
             self.rows[level] = (self.rows[level - 1] + 1) // 2
@@ -903,6 +905,7 @@ class Engine:
             self.merge.pop(0)
             self.fifo_count += 1
             self.last_push = t + 1
+            self.pushes.append(t)
         self.merge_peak = max(self.merge_peak, len(self.merge))
         self.fifo_peak = max(self.fifo_peak, self.fifo_count)
         if len(self.merge) > MERGE_DEPTH:
@@ -914,14 +917,13 @@ class Engine:
     # Run
     # -----------------------------------------------------------------------
 
-    def run(self, arrivals):
+    def run(self, arrivals, t=0):
         pairs = {}
         for row, times in enumerate(arrivals):
             for p, cycle in enumerate(times):
                 pairs[cycle] = (row, p, times)
         last_pair = arrivals[-1][-1]
         limit = last_pair + 400 * self.beats + 20000
-        t = 0
         while t < limit:
             self.cycle = t
             for event in self.events.pop(t, ()):
@@ -990,6 +992,17 @@ class Engine:
             if level >= 3 and used > estimate and (pauses == 0 or line3):
                 raise ScheduleError(f"cycle {start}: level {level} {kind} took {used} cycles, "
                                     f"estimate {estimate}")
+
+
+def stream_duty(pushes, window=512):
+    longest = run = most = first = 0
+    for i, cycle in enumerate(pushes):
+        run = run + 1 if i and pushes[i - 1] == cycle - 1 else 1
+        longest = max(longest, run)
+        while pushes[first] <= cycle - window:
+            first += 1
+        most = max(most, i - first + 1)
+    return longest, most
 
 
 def simulate(beats, height, options, gaps=0.0, seed=1):
@@ -1086,7 +1099,12 @@ def main():
     parser.add_argument("--no-area", action="store_true", help="no LL4 area")
     parser.add_argument("--no-bypass", action="store_true",
                         help="queue word 0 goes through line 3 like the others")
+    parser.add_argument("--extra-latency", type=int, default=0, help="cycles added to lane 2's output")
+    parser.add_argument("--tiles", type=tile_list, help="tiles run back to back, such as 2048x128,64x17")
     args = parser.parse_args()
+    global PAIR_LATENCY, FIRST_LL2
+    PAIR_LATENCY += args.extra_latency
+    FIRST_LL2 += args.extra_latency
 
     started = time.time()
     columns, rows = check_arithmetic()
@@ -1099,6 +1117,8 @@ def main():
                       ll4_area=not args.no_area,
                       bypass=not args.no_bypass,
                       verbose=args.jobs)
+    if args.tiles:
+        return run_tiles(args.tiles, options)
     widths = list(range(64, 2049, 4)) if args.sweep else args.widths
     gap_runs = [(0, 0)] if not args.gaps else [(g, run) for g in args.gaps for run in range(args.runs)]
     print(f"{'width':>6} {'height':>6} {'gaps':>4} {'map':>10} {'drain':>7} {'in':>2} "
@@ -1125,6 +1145,7 @@ def main():
                 if args.occupancy:
                     print(f"{width:6d} {height:6d} {gaps:4d} memory map")
                     print(memory_map(engine))
+                    print("  stream: longest run %d, most %d in 512 cycles" % stream_duty(engine.pushes))
                 if not args.sweep:
                     print(result_line(width, result))
                 elif worst is None or result["drain"] > worst["drain"]:
@@ -1133,6 +1154,40 @@ def main():
             print(result_line(width, worst))
     print(f"{tiles} tiles, {failures} failed, {time.time() - started:.0f} s")
     return 1 if failures else 0
+
+
+def tile_list(text):
+    if re.fullmatch(r"(\d+x\d+,)*\d+x\d+", text):
+        tiles = [tuple(map(int, item.split("x"))) for item in text.split(",")]
+        if all(width % 4 == 0 and 64 <= width <= 2048 and 1 <= height <= 4095 for width, height in tiles):
+            return tiles
+    raise argparse.ArgumentTypeError(f"{text!r} is not a list of tiles such as 2048x128,64x17")
+
+
+def run_tiles(tiles, options):
+    # Each tile's first LL1 pair comes in the cycle after lx_done of the one
+    # before. The SRAM ports, unread words and the main lane carry over.
+    print(f"{'width':>6} {'height':>6} {'idle':>6} {'map':>10} {'drain':>7} {'margin':>6}")
+    previous = None
+    for width, height in tiles:
+        engine = Engine(width // 4, height, options)
+        starts = ll1_arrivals(width // 4, height)
+        first = previous.end + 1 if previous else starts[0]
+        arrivals = [[first + start - starts[0] + p for p in range(width // 4)] for start in starts]
+        idle = first - previous.last_pair - 1 if previous else "-"
+        if previous:
+            engine.ports, engine.live, engine.job = previous.ports, previous.live, previous.job
+        try:
+            engine.end = engine.run(arrivals, first)
+            engine.check_end()
+        except ScheduleError as error:
+            print(f"{width:6d} {height:6d} FAIL {error}")
+            return 1
+        engine.last_pair = arrivals[-1][-1]
+        print(f"{width:6d} {height:6d} {idle:>6} {layout_name(engine.layout):>10} "
+              f"{engine.last_push - engine.last_pair:7d} {min(engine.margins, default='-'):>6}")
+        previous = engine
+    return 0
 
 
 def result_line(width, result):
