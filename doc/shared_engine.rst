@@ -821,3 +821,9 @@ about 67% utilization at the floorplan on the frozen outline instead of
 and deviation DR-1 stays open. A plan for 15 macros must first show, by
 trial synthesis, new logic small enough for the frozen outline at about 64%
 and for sign-off on this machine.
+
+At ``LANES`` = 2, which the requirements accept, LL1 would arrive at one
+value a cycle and the main lane could take it as it comes, so no LL1 queue
+would be needed beside the LL row buffer. That halves the block's input
+rate, which the targets of release 1.0 do not allow, and it was not worked
+through in a model.
