@@ -86,12 +86,12 @@ outline, a 5-cycle margin without an interlock, and a busier levels 2 to 5
 stream (*dwtm Design Review*, section 4). It was not built, so DR-1 stays
 open. The findings on release 1.0, R4-1 to R4-5, are in section 5 of that
 document. The clock gates of idle engines are now checked (`make
-gate-check`), CI runs its parts side by side and took 1,982 s at commit
-4f22be0 (fresh clone, empty `build/` and `HOME`, with a trial layout running
-beside it) against 2,632 s at the last landing, and the shift mode's setup
-figure is sign-off's. CI stays above its aim of 30 minutes, because the
-constraint checks on the routed layout run two audits of about eight
-minutes one after the other (1,698 s of the 1,982). The lane-2 selection and the flow timer's setting
+gate-check`), CI runs its parts side by side and took 2,063 s at commit
+4948c87 (fresh clone, empty `build/` and `HOME`, nothing else running)
+against 2,632 s at the last landing, and the shift mode's setup figure is
+sign-off's. CI stays above its aim of 30 minutes, because the constraint
+checks on the routed layout run two audits of about eight minutes one after
+the other (1,789 s, started when the flow passed at 274 s). The lane-2 selection and the flow timer's setting
 behind R4-3 and R4-4 were tried in trial layouts T1 to T4. The timer's
 setting gained margin at sign-off (+6.7 ps setup and +7.9 ps hold in T4),
 but in every trial one SRAM's clock lead fell under the clock report's
