@@ -256,12 +256,12 @@ R4-1    Idle clock gating is untested. The  Minor     The specification says whe
                                                       that mutant
 R4-2    CI took about 44 minutes at         Minor     The tests and the flow run side     CI log (``[ci]`` lines with
         fcac2af against the aim of 30                 by side, and the early run, the     each part's time); CI at
-                                                      constraint checks, the physical     4f22be0: 1,982 s
+                                                      constraint checks, the physical     4948c87: 2,063 s
                                                       checks and the equivalence proof
                                                       start when the flow has passed.
                                                       Each part's time is printed. The
                                                       constraint checks on the routed
-                                                      layout (1,698 s, two audits one
+                                                      layout (1,789 s, two audits one
                                                       after the other) keep CI above
                                                       30 minutes
 R4-3    15 of the 20 worst setup            Serious   The lane-2 tap is registered from   Run record *Lane-2 Tap and
