@@ -57,16 +57,17 @@ estimate.
 
 ## Status
 
-Release 1.0 is **signed off**: run R25 ends `SIGNOFF PASS dwtm: 31 passed` with the release
-bars, where nothing may be open, and `signoff/pending` is empty. The
-project's own checks pass on the same layout: the floorplan and scan check
-with the frozen outline and the slice sites, the scan shift through all 16
-chains, the clock report, the four-state reset simulation, the LEF check
-and the comparison of both timing models with flat timing. The faults
-check plants one fault for each of these checks and sees all eleven
+Release 1.0 is **signed off**: run R25 ends `SIGNOFF PASS dwtm: 31 passed`
+with the release bars, where nothing may be open, and `signoff/pending` is
+empty. The project's own checks pass on the same layout: the floorplan and
+scan check with the frozen outline and the slice sites, the scan shift
+through all 16 chains, the clock report, the four-state reset simulation,
+the LEF check and the comparison of both timing models with flat timing. The
+faults check plants one fault for each of these checks and sees all eleven
 caught, and with the gate check's fault added it caught 12 of 12 at commit
-229c8d0 on R25's build. The equivalence proof of the last netlist runs in CI. Every run is
-in `runs/runs.csv`, and the sign-off figures are in `runs/signoff.csv`.
+229c8d0 on R25's build. The equivalence proof of the last netlist runs in
+CI. Every run is in `runs/runs.csv`, and the sign-off figures are in
+`runs/signoff.csv`.
 
 Run R24 (commit c0c1d68) was the first clean rebuild on the frozen outline
 and gave the same layout as R23. The review of the implementation (*dwtm
@@ -75,29 +76,30 @@ could let a receiver take a beat with zeroed fields (R3-4). The output data
 registers now take the control reset only; this is the one RTL change since
 RTL freeze (commit 453726a), and the layout was closed again for it.
 
-After the release, five plans for holding the shared engine's LL storage
-in its four 256x128 macros were worked through (*dwtm Levels 2 to 5
-Engine*, section 8, and *Memory Plans for Fifteen Macros* in `runs/`). No
-schedule in which an even row emits both of its output rows fits at 2048
-wide. A split-step schedule fits in its cycle model, with every SRAM
-single-port, but its review found its new logic (about 12,000 cells by an
-estimate from synthesized parts) too large for the frozen
-outline, a 5-cycle margin without an interlock, and a busier levels 2 to 5
-stream (*dwtm Design Review*, section 4). It was not built, so DR-1 stays
-open. The findings on release 1.0, R4-1 to R4-5, are in section 5 of that
+After the release, five plans for holding the shared engine's LL storage in
+its four 256x128 macros were worked through (*dwtm Levels 2 to 5 Engine*,
+section 8, and *Memory Plans for Fifteen Macros* in `runs/`). No schedule in
+which an even row emits both of its output rows fits at 2048 wide. A
+split-step schedule fits in its cycle model, with every SRAM single-port,
+but its review found its new logic (about 12,000 cells by an estimate from
+synthesized parts) too large for the frozen outline, a 5-cycle margin
+without an interlock, and a busier levels 2 to 5 stream (*dwtm Design
+Review*, section 4). It was not built, so DR-1 stays open.
+
+The findings on release 1.0, R4-1 to R4-5, are in section 5 of that
 document. The clock gates of idle engines are now checked (`make
 gate-check`), CI runs its parts side by side and took 2,063 s at commit
 4948c87 (fresh clone, empty `build/` and `HOME`, nothing else running)
 against 2,632 s at the last landing, and the shift mode's setup figure is
 sign-off's. CI stays above its aim of 30 minutes, because the constraint
 checks on the routed layout run two audits of about eight minutes one after
-the other (1,789 s, started when the flow passed at 274 s). The lane-2 selection and the flow timer's setting
-behind R4-3 and R4-4 were tried in trial layouts T1 to T4. The timer's
-setting gained margin at sign-off (+6.7 ps setup and +7.9 ps hold in T4),
-but in every trial one SRAM's clock lead fell under the clock report's
-10 ps floor after routing, and the lane-2 change lost more elsewhere than it
-gained, so both wait for the next layout (*Lane-2 Tap and Timer Settings on
-the Release Layout*).
+the other (1,789 s, started when the flow passed at 274 s). The lane-2
+selection and the flow timer's setting behind R4-3 and R4-4 were tried in
+trial layouts T1 to T4. The timer's setting gained margin at sign-off (+6.7
+ps setup and +7.9 ps hold in T4), but in every trial one SRAM's clock lead
+fell under the clock report's 10 ps floor after routing, and the lane-2
+change lost more elsewhere than it gained, so both wait for the next layout
+(*Lane-2 Tap and Timer Settings on the Release Layout*).
 
 The deviations that stay open until the requirement owner accepts them are
 listed in *dwtm Specification*, section 6:
