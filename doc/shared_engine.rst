@@ -148,8 +148,9 @@ s1 after stage 3 and d2 after stage 4) are held in two registers.
 Lane 2 works in the same way. Its first alpha half-step takes a zero tap in
 a load row, and its second one a zero tap except in the last odd row, so that
 the new ``A`` is always the result of the second half-step. The tap of the
-first one is picked from the two read registers by select registers loaded
-one stage early.
+first one is taken from the SRAM read data into a register of its own, in
+the cycle that loads the read registers, so no selection precedes its
+multiply.
 
 2.3 Memory map
 --------------

@@ -342,17 +342,16 @@ module lx_vert (
   assign lane2_read_address = delay_index[PAIR_DELAY-1][8:1];
 
   // Alpha stage: P = x + R(alpha A) for both columns. A load row takes a
-  // zero tap and keeps x. The tap is picked from the two read registers by
-  // select registers of its own, one pair for each column, which are loaded
-  // one stage early.
+  // zero tap and keeps x. The tap is taken from the SRAM read data into a
+  // register of its own, in the cycle that loads the read registers, so the
+  // multiply starts at a register and not at a selection.
   localparam int LANE2_AT = DELAY_LENGTH - 1;
 
+  logic [127:0]       line_rdata [4];
   logic [127:0]       line0_rdata_q;
   logic [127:0]       line1_rdata_q;
   logic [127:0]       lane2_word;
   state_t             lane2_state [2];
-  logic               lane2_pick0 [2];
-  logic               lane2_pick1 [2];
   logic signed [15:0] lane2_tap [2];
   logic signed [15:0] lane2_x [2];
   logic signed [15:0] lane2_p [2];
@@ -360,10 +359,15 @@ module lx_vert (
 
   assign lane2_word = delay_index[LANE2_AT][0] ? line1_rdata_q : line0_rdata_q;
 
+  // A cycle without a pair takes a zero tap, so that the unknown read data
+  // of an idle SRAM stays out of the lane.
   always_ff @(posedge gclk) begin
     for (int j = 0; j < 2; j++) begin
-      lane2_pick0[j] <= !delay_index[LANE2_AT-1][0] && (delay_route[LANE2_AT-1] != ROUTE_LOAD);
-      lane2_pick1[j] <= delay_index[LANE2_AT-1][0] && (delay_route[LANE2_AT-1] != ROUTE_LOAD);
+      if (delay_valid[LANE2_AT-1] && (delay_route[LANE2_AT-1] != ROUTE_LOAD)) begin
+        lane2_tap[j] <= delay_index[LANE2_AT-1][0] ? line_rdata[1][64*j +: 16] : line_rdata[0][64*j +: 16];
+      end else begin
+        lane2_tap[j] <= '0;
+      end
     end
   end
 
@@ -378,9 +382,6 @@ module lx_vert (
   for (genvar j = 0; j < 2; j++) begin : g_lane2
     assign lane2_state[j] = lane2_word[64*j +: 64];
     assign lane2_x[j] = delay_pair[LANE2_AT][16*j +: 16];
-    assign lane2_tap[j] = ({16{lane2_pick0[j]}} & line0_rdata_q[64*j +: 16]) |
-                          ({16{lane2_pick1[j]}} & line1_rdata_q[64*j +: 16]);
-
     assign lane2_p[j] = half_step(lane2_x[j], lane2_tap[j], ALPHA);
 
     assign lane2_d1[j] = half_step(lane2_a_p[j], lane2_a_tap[j], ALPHA);
@@ -667,7 +668,6 @@ module lx_vert (
   logic         line_we    [4];
   logic [7:0]   line_addr  [4];
   logic [127:0] line_wdata [4];
-  logic [127:0] line_rdata [4];
   logic         line_read_q [4];
   logic         line_ce_q    [4];
   logic         line_we_q    [4];
