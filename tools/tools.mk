@@ -46,3 +46,31 @@ export PNR_HOOK     = tools/hooks/pnr.tcl
 # tree comes out at 8.5 ps of skew, against 20 ps at a bound of 30, for one
 # more level of buffers.
 export CTS_ARGS    ?= -max_skew 15
+
+# ---------------------------------------------------------------------------
+# Trial synthesis
+# ---------------------------------------------------------------------------
+
+# Trial tops of the split-step plan, each synthesized alone by synth.tcl
+# with the block's libraries, barred cells, register policy and effort, and
+# with the trial's own clock and port constraints. trial_synth.tcl adds a
+# report of the register paths alone.
+TRIAL_DIR               ?= build/trial
+TRIAL_SRC               ?= trials/split_step
+TRIAL_SDC                = $(TRIAL_SRC)/trial.sdc
+TRIAL_TOPS              ?= half_step_reg lane2_split lx_hpipe2 lx_hpipe
+
+TRIAL_COMMON             = rtl/dwt_constants_pkg.sv $(TRIAL_SRC)/split_trial_pkg.sv rtl/lift_scale.sv
+TRIAL_RTL_half_step_reg  = $(TRIAL_COMMON) $(TRIAL_SRC)/half_step_reg.sv
+TRIAL_RTL_lane2_split    = $(TRIAL_COMMON) $(TRIAL_SRC)/lane2_split.sv
+TRIAL_RTL_lx_hpipe2      = $(TRIAL_COMMON) $(TRIAL_SRC)/lx_hstep2.sv $(TRIAL_SRC)/lx_hpipe2.sv
+TRIAL_RTL_lx_hpipe       = rtl/dwt_constants_pkg.sv rtl/lift_scale.sv rtl/lx_hstep.sv rtl/lx_hpipe.sv
+
+trial_synth_run = mkdir -p $(TRIAL_DIR)/$(1) && echo "[trial-synth] $(1)" && \
+  DESIGN_TOP=$(1) SYNTH_DIR=$(TRIAL_DIR)/$(1) SYNTH_SDC=$(TRIAL_SDC) RTL_FILES='$(TRIAL_RTL_$(1))' \
+  $(PIN) gatesyn tools/trial_synth.tcl > $(TRIAL_DIR)/$(1)/synth.log 2>&1 || { tail -40 $(TRIAL_DIR)/$(1)/synth.log; exit 1; };
+
+.PHONY: trial-synth
+trial-synth:
+	@$(foreach top,$(TRIAL_TOPS),$(call trial_synth_run,$(top)))
+	@tools/trial_figures.sh $(TRIAL_DIR) $(TRIAL_TOPS) | tee $(TRIAL_DIR)/figures.txt
