@@ -419,8 +419,21 @@ any miss.
 10. Timing ECO
 ==============
 
-The routed layout is timed once more on extracted wires, and the last setup
-misses at the slow corner are closed by changing cells in place. Each round
+The routed layout is timed once more on extracted wires. The SRAM clock
+leads are brought back into their window first, and the last setup misses at
+the slow corner are then closed by changing cells in place.
+
+Routing moves the lead of an SRAM by up to 22 ps from what the tree step set
+(section 7). The ECO measures every lead as the clock report does, on the
+routed wires. A stub whose lead lies outside 13 to 37 ps, the report's
+window less a guard of 3 ps, takes the size and feed nearest 25 ps. Its feed
+may stay, move to the buffer input above it, or move to a buffer output
+below it. The stub is legalized with every other cell locked, its nets are
+routed again and extracted, and the leads are measured again. A new feed has
+no wires until it is routed, so its estimate can be off by more than the
+window, and up to three such passes are made.
+
+Each round
 takes the worst path to every endpoint with less than 5 ps of slack, worst
 first, and moves each cell on it one threshold flavour faster, from RVT to
 LVT or from LVT to SLVT. The flavours of a cell share its footprint and
@@ -434,6 +447,15 @@ A cell is changed only where its outputs have at least 10 ps of hold slack
 (the repair's hold margin). Hold is timed again after every round, and each
 changed cell on a path that has less hold slack than the layout began with
 goes back to its own cell for good.
+
+Scan chains are stitched from QN to SI by location, so a scan input often
+hangs on a net of a functional path. The short scan hop then gives the
+cells that drive that net less hold slack than the margin, and they stay
+slow. Where a cell on a failing path is held back so, every scan input on
+its output nets, other than the path's own pins, gets a BUFx2 RVT buffer of
+its own beside it. The buffer takes the scan input off the path's net and
+adds its delay to the hop, and the cell can be changed in the next round.
+The buffers are legalized and routed with the resized cells.
 
 Where the swaps leave a miss, cells on the failing paths are sized up
 within their function and flavour. A larger cell is kept only where its
@@ -450,18 +472,26 @@ ECO's DEF.
 
 The settings are given below.
 
-========================  =========  ==========================================
-Setting                   Value      Use
-========================  =========  ==========================================
-``ECO_SETUP_MARGIN``      5 ps       Setup slack that ends the rounds
-``ECO_SLVT_MAX_PCT``      24%        Bound on the SLVT share
-``ECO_PATHS``             1000       Failing endpoints taken in each round
-``ECO_ROUNDS``            10         Rounds of swaps, and of sizing
-``HOLD_SLACK_MARGIN``     10 ps      Hold slack that a changed cell must have
-``ECO_ALLOW_CELLS``       SDF*_SL,   Cells that the ECO may take in spite of
-                          BUF*_SL,   the flow's bar
-                          INV*_SL
-========================  =========  ==========================================
+==========================  =========  ==========================================
+Setting                     Value      Use
+==========================  =========  ==========================================
+``ECO_SETUP_MARGIN``        5 ps       Setup slack that ends the rounds
+``ECO_SLVT_MAX_PCT``        24%        Bound on the SLVT share
+``ECO_PATHS``               1000       Failing endpoints taken in each round
+``ECO_ROUNDS``              10         Rounds of swaps, and of sizing
+``HOLD_SLACK_MARGIN``       10 ps      Hold slack that a changed cell must have
+``ECO_ALLOW_CELLS``         SDF*_SL,   Cells that the ECO may take in spite of
+                            BUF*_SL,   the flow's bar
+                            INV*_SL
+``SRAM_CLOCK_LEAD_MIN``     10 ps      SRAM lead window, as the clock report
+``SRAM_CLOCK_LEAD_MAX``     40 ps      checks it
+``SRAM_CLOCK_LEAD_GUARD``   3 ps       Guard inside the window before a stub
+                                       is changed
+``ECO_LEAD_PASSES``         3          Passes of the lead repair, each routed
+                                       and measured
+``ECO_SCAN_BUFFER``         BUFx2 RVT  Buffer that takes a scan input off a
+                                       failing path's net
+==========================  =========  ==========================================
 
 On the first full-size layout the stage took the setup TNS from -5.63 to
 -2.05 ns and the failing endpoints from 699 to 202. The worst miss moved

@@ -108,6 +108,11 @@ export FILL_CELLS             = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_
 
 export HOLD_SLACK_MARGIN      = 10
 export SRAM_CLOCK_LEAD        = 25
+# Window of the SRAM lead on the routed wires, which the clock report holds
+# and the ECO mends: a lead outside it, less the guard, gets a new stub
+export SRAM_CLOCK_LEAD_MIN    = 10
+export SRAM_CLOCK_LEAD_MAX    = 40
+export SRAM_CLOCK_LEAD_GUARD  = 3
 
 # ---------------------------------------------------------------------------
 # Timing ECO on the routed layout
@@ -117,6 +122,10 @@ export ECO_SETUP_MARGIN       = 5
 export ECO_SLVT_MAX_PCT       = 24
 export ECO_PATHS              = 1000
 export ECO_ROUNDS             = 10
+# Passes of the SRAM lead repair, each routed and measured again
+export ECO_LEAD_PASSES        = 3
+# Buffer that takes a scan input off the net of a failing setup path
+export ECO_SCAN_BUFFER        = BUFx2_ASAP7_75t_R
 
 # Cells barred from the flow that the ECO may take on a failing path: the
 # SLVT scan flops, buffers and inverters

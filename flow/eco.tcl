@@ -214,6 +214,307 @@ set changed [dict create]
 set frozen  [dict create]
 
 # ---------------------------------------------------------------------------
+# SRAM clock leads
+# ---------------------------------------------------------------------------
+
+# Routing moves the lead that the tree step gave each SRAM's stub by up to
+# 22 ps. The lead is measured as the clock report measures it: the mean
+# arrival of the registers that drive or capture the SRAM, minus the SRAM's,
+# at the slow corner, midway between early and late.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "eco: no clock arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc sram_registers {sram_name} {
+  set cell [sta::find_instance $sram_name]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$sram_name/clk"} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set found [dict create]
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
+                      [get_fanout -from $outputs -endpoints_only -flat]] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+      dict set found "[$inst getName]/CLK" 1
+    }
+  }
+  dict keys $found
+}
+
+proc sram_lead {sram_name registers} {
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  expr {$total / [llength $registers] - [clock_arrival $sram_name/clk]}
+}
+
+proc buffer_input_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return "NULL"
+}
+
+set lead_target $::env(SRAM_CLOCK_LEAD)
+set lead_low    [expr {$::env(SRAM_CLOCK_LEAD_MIN) + $::env(SRAM_CLOCK_LEAD_GUARD)}]
+set lead_high   [expr {$::env(SRAM_CLOCK_LEAD_MAX) - $::env(SRAM_CLOCK_LEAD_GUARD)}]
+set stub_sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                 BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Each SRAM with its registers and the stub that drives its clock pin
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sram_name [$inst getName]
+  set stub ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sram_clock_stub_* [[$iterm getInst] getName]]} {
+      set stub [$iterm getInst]
+    }
+  }
+  set registers [sram_registers $sram_name]
+  if {[llength $registers] == 0} {
+    error "eco: $sram_name has no registers at its pins"
+  }
+  lappend srams [list $sram_name $registers $stub]
+}
+
+# Moves every stub whose lead is outside the band to the size and feed
+# nearest the target. Returns the nets whose pins changed.
+proc mend_leads {pass} {
+  global srams stub_sizes lead_target lead_low lead_high
+  set nets [dict create]
+  foreach entry $srams {
+    lassign $entry sram_name registers stub
+    set lead [sram_lead $sram_name $registers]
+    if {$stub eq ""} {
+      puts [format "eco: lead pass %d %-28s %6.1f ps, no stub" $pass $sram_name $lead]
+      continue
+    }
+    if {$lead >= $lead_low && $lead <= $lead_high} {
+      puts [format "eco: lead pass %d %-28s %6.1f ps, kept" $pass $sram_name $lead]
+      continue
+    }
+    # The present feed, the buffer input above it and the buffer outputs
+    # below it
+    set input    [$stub findITerm A]
+    set old_feed [$input getNet]
+    set old_size [[$stub getMaster] getName]
+    set feeds    [list $old_feed]
+    set upper    [buffer_input_net $old_feed]
+    if {$upper ne "NULL"} {
+      lappend feeds $upper
+    }
+    foreach iterm [$old_feed getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $stub && [$iterm isInputSignal] && [string match BUF* [[$other getMaster] getName]]} {
+        set lower [[$other findITerm Y] getNet]
+        if {[lsearch -exact $feeds $lower] < 0} {
+          lappend feeds $lower
+        }
+      }
+    }
+    set best [list $old_feed $old_size $lead]
+    foreach feed $feeds {
+      $input disconnect
+      $input connect $feed
+      foreach size $stub_sizes {
+        $stub swapMaster [[ord::get_db] findMaster $size]
+        set trial [sram_lead $sram_name $registers]
+        if {abs($trial - $lead_target) < abs([lindex $best 2] - $lead_target)} {
+          set best [list $feed $size $trial]
+        }
+      }
+    }
+    lassign $best feed size trial
+    $input disconnect
+    $input connect $feed
+    $stub swapMaster [[ord::get_db] findMaster $size]
+    puts [format "eco: lead pass %d %-28s %6.1f ps, stub %s %s from %s, estimated %.1f ps" \
+      $pass $sram_name $lead [$stub getName] $size [$feed getName] $trial]
+    if {$feed ne $old_feed} {
+      dict set nets [$old_feed getName] $old_feed
+      dict set nets [$feed getName] $feed
+    }
+    if {$feed ne $old_feed || $size ne $old_size} {
+      dict set nets [[$stub findITerm Y] getNet] [[$stub findITerm Y] getNet]
+      dict set nets "stub [$stub getName]" $stub
+    }
+  }
+  return $nets
+}
+
+# Legalizes the given cells with every other cell locked, routes the given
+# nets again and reads the new wires.
+proc reroute {cells nets} {
+  global block
+  set moving [dict create]
+  foreach inst $cells {
+    dict set moving $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set rerouted 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(OUTPUT)_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OUTPUT).spef
+  read_spef -corner slow $::env(OUTPUT).spef
+  read_spef -corner fast $::env(OUTPUT).spef
+  return $rerouted
+}
+
+proc start_incremental {} {
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+}
+
+# A feed change moves the stub's estimate by more than the band, since the
+# new pin has no wires yet, so each pass is routed and measured again.
+set rerouted_for_leads 0
+proc leads_outside {} {
+  global srams lead_low lead_high
+  set count 0
+  foreach entry $srams {
+    lassign $entry sram_name registers stub
+    set lead [sram_lead $sram_name $registers]
+    if {$stub ne "" && ($lead < $lead_low || $lead > $lead_high)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+for {set pass 1} {$pass <= $::env(ECO_LEAD_PASSES)} {incr pass} {
+  if {[leads_outside] == 0} {
+    break
+  }
+  start_incremental
+  set changed_nets [mend_leads $pass]
+  set cells {}
+  set nets {}
+  dict for {key object} $changed_nets {
+    if {[string match "stub *" $key]} {
+      lappend cells $object
+    } else {
+      lappend nets $object
+    }
+  }
+  incr rerouted_for_leads [reroute $cells $nets]
+  puts "eco: lead pass $pass routed again"
+}
+foreach entry $srams {
+  lassign $entry sram_name registers stub
+  puts [format "eco: lead %-28s %6.1f ps" $sram_name [sram_lead $sram_name $registers]]
+}
+set after_leads [timing_figures]
+set hold_floor [expr {min([lindex $after_leads 2], $hold_margin)}]
+puts [format "eco: after the SRAM leads  WNS %7.1f ps  TNS %9.1f ps  hold %5.1f ps" {*}$after_leads]
+
+# ---------------------------------------------------------------------------
+# Scan inputs on failing paths
+# ---------------------------------------------------------------------------
+
+# A scan input that hangs on a net of a failing setup path loads that path,
+# and the short scan hop through it bars the path's cells from a faster
+# threshold, since their outputs then have little hold slack. Such a scan
+# input gets a buffer of its own beside it, which takes it off the path's
+# net and adds its delay to the hop.
+set scan_buffers {}
+set scan_nets    {}
+set incremental_open 0
+
+# Buffers every scan input on the nets that a cell's outputs drive, other
+# than the pins of the failing path itself. Returns how many it buffered.
+proc buffer_scan_loads {inst_name on_path} {
+  global block scan_buffers scan_nets incremental_open
+  set count 0
+  foreach pin [output_pins $inst_name] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+      set load_name [get_full_name $load]
+      if {[get_property $load direction] ne "input" || [dict exists $on_path $load_name]
+          || ![string match */SI $load_name]} {
+        continue
+      }
+      set iterm [$block findITerm $load_name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      if {!$incremental_open} {
+        start_incremental
+        set incremental_open 1
+      }
+      set xy [$iterm getAvgXY]
+      set index [llength $scan_buffers]
+      set db_net [$iterm getNet]
+      set dbu [$block getDbUnitsPerMicron]
+      set buffer [insert_buffer -buffer_cell $::env(ECO_SCAN_BUFFER) -load_pins [list $load] \
+                    -buffer_name eco_scan_buffer_$index -net_name eco_scan_net_$index \
+                    -location [list [expr {double([lindex $xy 1]) / $dbu}] [expr {double([lindex $xy 2]) / $dbu}]]]
+      if {[string match *dbInst* $buffer]} {
+        set inst $buffer
+      } else {
+        set inst [$block findInst [get_full_name $buffer]]
+      }
+      lappend scan_buffers $inst
+      lappend scan_nets $db_net [[$inst findITerm Y] getNet]
+      puts "eco: scan input $load_name buffered off [$db_net getName]"
+      incr count
+    }
+  }
+  return $count
+}
+
+proc path_pins {path_end} {
+  set found [dict create]
+  foreach pin [[$path_end path] pins] {
+    dict set found [get_full_name $pin] 1
+  }
+  return $found
+}
+
+# ---------------------------------------------------------------------------
 # Threshold swaps
 # ---------------------------------------------------------------------------
 
@@ -225,6 +526,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Worst paths first, one flavour step a cell in each round
   set touched [dict create]
+  set buffered_before [llength $scan_buffers]
   foreach path_end $path_ends {
     foreach name [path_instances $path_end] {
       if {[dict exists $touched $name] || [dict exists $frozen $name]} {
@@ -243,6 +545,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         continue
       }
       if {[least_slack [output_pins $name] slack_min] < $hold_margin} {
+        # A scan hop off the path's net may be what holds the cell back:
+        # buffered, the cell can be taken in the next round.
+        buffer_scan_loads $name [path_pins $path_end]
         continue
       }
       if {![dict exists $changed $name]} {
@@ -255,7 +560,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
-  if {[dict size $touched] == 0} {
+  if {[dict size $touched] == 0 && [llength $scan_buffers] == $buffered_before} {
     break
   }
 
@@ -277,14 +582,11 @@ set swapped [timing_figures]
 set sized [dict create]
 set sizing_needed [expr {[sta::worst_slack -max] < $setup_margin}]
 
-if {$sizing_needed} {
-  remove_fillers
-
+if {$sizing_needed || $incremental_open} {
   # Reserve and clock layers of the routing stage
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
-  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -start_incremental
+  if {!$incremental_open} {
+    start_incremental
+  }
 
   # Row segments and the cells in each, by the segment's lower edge
   set segments [dict create]
@@ -417,7 +719,7 @@ if {$sizing_needed} {
 
   # Legalize the resized cells alone: every other placed cell is locked
   set moving [dict create]
-  foreach inst [dict values $sized] {
+  foreach inst [concat [dict values $sized] $scan_buffers] {
     dict set moving $inst 1
   }
   set locked {}
@@ -448,6 +750,13 @@ if {$sizing_needed} {
       }
     }
   }
+  foreach net $scan_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
   global_route -end_incremental
   detailed_route \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
@@ -470,6 +779,12 @@ if {$sizing_needed} {
 # ---------------------------------------------------------------------------
 
 set after [timing_figures]
+
+# SRAM leads on the final wires
+foreach entry $srams {
+  lassign $entry sram_name registers stub
+  puts [format "eco: lead %-28s %6.1f ps on the final wires" $sram_name [sram_lead $sram_name $registers]]
+}
 set after_counts [flavour_counts]
 set share_before [slvt_share $before_counts]
 set share_after  [slvt_share $after_counts]
@@ -493,6 +808,7 @@ dict for {name entry} $changed {
   }
 }
 
+puts [format "eco: SRAM lead nets rerouted %d, scan inputs buffered %d" $rerouted_for_leads [llength $scan_buffers]]
 puts "eco: figure                 routed    swapped      final"
 puts [format "eco: setup WNS (ps)     %9.1f  %9.1f  %9.1f" [lindex $before 0] [lindex $swapped 0] [lindex $after 0]]
 puts [format "eco: setup TNS (ns)     %9.3f  %9.3f  %9.3f" \
@@ -505,6 +821,9 @@ puts "eco: flavours RVT [dict get $after_counts R], LVT [dict get $after_counts 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# The worst setup and hold paths, for the log
+report_checks -path_delay max -scene slow -digits 1
+report_checks -path_delay min -scene fast -digits 1
 
 if {$share_after > $slvt_limit} {
   puts "eco: SLVT share [format %.2f $share_after]% is over $slvt_limit%"

@@ -25,6 +25,8 @@ show:
 \t@echo PLATFORM_DIR $(PLATFORM_DIR)
 \t@echo SDC_FILE $(SDC_FILE)
 \t@echo SRAM_CLOCK_LEAD $(SRAM_CLOCK_LEAD)
+\t@echo SRAM_CLOCK_LEAD_MIN $(SRAM_CLOCK_LEAD_MIN)
+\t@echo SRAM_CLOCK_LEAD_MAX $(SRAM_CLOCK_LEAD_MAX)
 """
 
 CORNERS = ("slow", "fast")
@@ -57,7 +59,8 @@ def flow_settings():
     for line in result.stdout.splitlines():
         name, _, value = line.partition(" ")
         settings[name] = value.split()
-    for name in ("TECH_LEF", "SLOW_LIB_FILES", "FAST_LIB_FILES", "PLATFORM_DIR", "SDC_FILE", "SRAM_CLOCK_LEAD"):
+    for name in ("TECH_LEF", "SLOW_LIB_FILES", "FAST_LIB_FILES", "PLATFORM_DIR", "SDC_FILE", "SRAM_CLOCK_LEAD",
+                 "SRAM_CLOCK_LEAD_MIN", "SRAM_CLOCK_LEAD_MAX"):
         if not settings.get(name):
             raise Failure(f"flow/config.mk gives no {name}")
     return settings
@@ -241,8 +244,8 @@ def main():
     parser.add_argument("--out", default="build/clock_report")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
-    parser.add_argument("--lead-min", type=float, default=10.0, help="ps")
-    parser.add_argument("--lead-max", type=float, default=40.0, help="ps")
+    parser.add_argument("--lead-min", type=float, help="ps (default: the flow's SRAM_CLOCK_LEAD_MIN)")
+    parser.add_argument("--lead-max", type=float, help="ps (default: the flow's SRAM_CLOCK_LEAD_MAX)")
     parser.add_argument("--port-window", type=float, default=30.0,
                         help="largest distance of a port register from the register mean, ps")
     args = parser.parse_args()
@@ -253,6 +256,10 @@ def main():
     start = time.time()
     try:
         settings = flow_settings()
+        if args.lead_min is None:
+            args.lead_min = float(settings["SRAM_CLOCK_LEAD_MIN"][0])
+        if args.lead_max is None:
+            args.lead_max = float(settings["SRAM_CLOCK_LEAD_MAX"][0])
         def_file = pathlib.Path(args.def_file).resolve()
         if not def_file.is_file():
             raise Failure(f"no routed DEF at {args.def_file}")
