@@ -212,15 +212,15 @@ MP-8    Tiles that change width: the        Serious   The next tile waits for   
         next tile grows from 6,128 to                 cycles at 2048 x 128; the plan      check passes
         6,768 cycles at 2048 x 128                    must state what is cleared at
                                                       ``tile_start``
-MP-9    The new parts do not fit. One       Serious   Plan E is not built and DR-1 stays  Synthesis of one half-step (346
-        registered half-step takes 346                open. A plan for 15 macros must     cells) and of ``lx_hpipe``
-        cells and the one-sample row pipe             first show by trial synthesis that  (5,265 cells); *dwtm Levels 2
-        5,265, so the widened lane 2, the             its logic fits the frozen outline   to 5 Engine*, section 8.6
-        two-sample pipe and the queues add            at about 64% and sign-off on this
-        about 12,000 cells (1,900 um2):               machine
-        about 121,000 cells and 67% at the
-        floorplan, against 351 um2 for the
-        macro saved
+MP-9    The new parts do not fit. The       Serious   Plan E is not built and DR-1 stays  ``make trial-synth``
+        widened lane 2 takes 5,591 cells              open. A plan for 15 macros must     (*Split-Step Trial
+        and the two-sample pipe 4,177 in              first show that its logic fits the  Datapaths*); *dwtm Levels 2
+        trial synthesis, so with the                  frozen outline at about 64% and     to 5 Engine*, section 8.6
+        queues the block grows by about               sign-off on this machine
+        11,000 cells (1,700 um2): about
+        120,000 cells and 67% at the
+        floorplan, against 351 um2 for
+        the macro saved
 MP-10   The levels 2 to 5 stream is busy    Serious   Not fixed. The plan must state the  Workload run at 2048 x 128 with
         in 495 of 512 cycles at 2048 x                ``lx_tready`` condition under       ``lx_tready`` low 3% of cycles
         128 (416 today), so nine low                  which requirements 4 and 14 hold,   (to be written)

@@ -809,19 +809,30 @@ MP-7 to MP-10) found it not ready for RTL. The shared slot rests on a margin
 of 5 cycles with no interlock, the drain before the next tile grows by 640
 cycles at 2048 wide, and the levels 2 to 5 stream is busy in 495 of 512
 cycles, so a short low ``lx_tready`` stops level 1. Above all, its new logic
-is large. The project's synthesis at SS gives 346 cells (48.5 um2, 48 of
-them registers) for one registered half-step and 5,265 cells (656 um2) for
-the one-sample row pipe ``lx_hpipe``. The widened lane 2 (about ten more
-half-steps and their pipeline registers), a second row pipe's worth for two
-samples a cycle, and the new queues and word assemblers (about 1,500
-registers) then come to about 12,000 cells and 1,900 um2, against the 351
-um2 of the macro saved. The block would have about 121,000 synthesized
-cells, more than the about 110,000 that sign-off fits on this machine, and
-about 67% utilization at the floorplan on the frozen outline instead of
-64%. These are estimates from parts, not a synthesis of plan E. Plan E has not been built, the engine keeps ``u_lx_llbuf``,
-and deviation DR-1 stays open. A plan for 15 macros must first show, by
-trial synthesis, new logic small enough for the frozen outline at about 64%
-and for sign-off on this machine.
+is large.
+
+The two largest new datapaths were built as trial RTL (*Split-Step Trial
+Datapaths*, in ``trials/``), checked bit-exact against the reference model
+and synthesized alone at SS with the block's settings (``make
+trial-synth``). Their figures are given below.
+
+=================================  ======  =========  =========
+Trial top                          Cells   Area um2   Registers
+=================================  ======  =========  =========
+Widened lane 2, two columns        5,591   733.2      924
+Row pipe, two samples a cycle      4,177   545.3      641
+Row pipe of today, one sample      5,392   670.9      535
+One registered alpha half-step     461     60.1       48
+=================================  ======  =========  =========
+
+The widened lane 2 replaces four alpha units (about 1,850 cells), and the
+two-sample pipe comes on top of the two pipes of today, so the datapaths add
+about 8,000 cells. The queues, the LL write queues, the read-ahead buffer
+and the word assemblers hold about 1,500 registers and were not built. With
+them the block would grow by about 11,000 cells and 1,700 um2, to about
+120,000 synthesized cells and about 67% utilization at the floorplan on the
+frozen outline, against the 351 um2 of the macro saved. Plan E has not been
+built, the engine keeps ``u_lx_llbuf``, and deviation DR-1 stays open.
 
 At ``LANES`` = 2, which the requirements accept, LL1 would arrive at one
 value a cycle and the main lane could take it as it comes, so no LL1 queue

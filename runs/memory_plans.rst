@@ -122,9 +122,14 @@ Plans A to C cannot hold the LL storage at 2048 wide, plan D was not taken
 further, and plan E fits in its cycle model. The review of plan E (*dwtm
 Design Review*, section 4, MP-7 to MP-11) found it not ready for RTL: the
 shared slot rests on a margin of 5 cycles without an interlock, and its new
-logic comes to about 12,000 cells and 1,900 um2 by an estimate from the
-project's synthesis of one registered half-step (346 cells, 48.5 um2) and of
-the one-sample row pipe (5,265 cells, 656 um2). That puts the block at about
-121,000 synthesized cells and 67% at the floorplan on the frozen outline,
-against 351 um2 for the macro saved. It was not built, so the block
-keeps 16 macros and deviation DR-1 stays open.
+logic is large. Its two largest datapaths were then built as trial RTL and
+synthesized alone with the block's settings (``make trial-synth``, *Split-Step
+Trial Datapaths*): the widened lane 2 takes 5,591 cells (733.2 um2) and the
+two-sample row pipe 4,177 cells (545.3 um2), against 5,392 cells for the
+row pipe of today and 461 for one registered alpha half-step. Both trials
+pass their benches bit-exact against the reference model. With the queues
+and word assemblers, which were not built, the block would grow by about
+11,000 cells and 1,700 um2, to about 120,000 synthesized cells and about
+67% at the floorplan on the frozen outline, against 351 um2 for the macro
+saved. It was not built, so the block keeps 16 macros and deviation DR-1
+stays open.
