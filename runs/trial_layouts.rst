@@ -96,3 +96,45 @@ the next layout together, and the split-step lane 2 of *dwtm Levels 2 to 5 Engin
 section 8.5, registers every tap a stage ahead of its half-step, as T1 did.
 Coverage, mutants, equivalence and the other sign-off checks were not run
 on any trial.
+
+6. Layout T5
+============
+
+T5 took T1's lane-2 tap and T2's timer setting together, with two changes
+to the ECO (*dwtm Floorplan and Constraints*, section 10). The ECO first
+brings every SRAM lead back into its window on the routed wires, routing
+each changed stub again and measuring once more. It then gives a scan input
+its own buffer where the scan hop on a failing path's net held that path's
+cells back by the hold margin. Both changes answer what T1 to T4 showed.
+In T1 and T3 the last misses ran from one level-1 register whose buffered
+output also fed a scan input with 6.6 ps of hold slack, so the swaps never
+touched that buffer.
+
+The layout ran in a scratch clone at the commits of the three changes,
+with synthesis reused from T1, whose RTL it shares. The ECO mended three
+SRAMs in two passes. ``u_lx_line1``, ``u_lx_line2`` and ``u_lx_line3`` had
+leads of 3.5, 6.7 and 3.4 ps on the routed wires, and the first pass fed
+all three one level higher, which overshot ``u_lx_line3`` to 41.5 ps.
+The second pass resized it to 30.1 ps. Four scan inputs were buffered.
+
+==================================  ========  ========
+Figure                              R25       T5
+==================================  ========  ========
+ECO's own setup WNS (ps)            -7.1      -4.5
+Setup WNS at SS, sign-off (ps)      +1.1      +3.7
+Hold WNS at FF, sign-off (ps)       +2.9      +5.5
+Worst lane-2 endpoint (ps)          +1.1      +10.2
+Placed cells after the ECO          125,052   125,110
+SLVT share                          10.8%     12.0%
+SRAM clock leads (ps)               11.2 to   16.4 to
+                                    24.2      28.5
+Own clock report                    pass      pass
+==================================  ========  ========
+
+The ECO's last miss is a path from ``scan_en`` into a clock gate's test
+enable, which the flow times because it leaves ``scan_en`` free and which
+sign-off holds constant in both modes. ``signoff run --only slack,clocks``
+passed slack (42 of 42) and clocks. In sign-off's timer the 20 worst setup
+endpoints lie in the level-1 lanes, the masking unit, the row pipes and the
+main lane, from +3.7 to +9.8 ps. T5 became the release 1.0.1 layout (run
+R26, *Run R26: Release 1.0.1*).
