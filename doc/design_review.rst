@@ -215,8 +215,9 @@ MP-8    Tiles that change width: the        Serious   The next tile waits for   
 MP-9    The new parts do not fit. The       Serious   Plan E is not built and DR-1 stays  ``make trial-synth``
         widened lane 2 takes 5,591 cells              open. A plan for 15 macros must     (*Split-Step Trial
         and the two-sample pipe 4,177 in              first show that its logic fits the  Datapaths*); *dwtm Levels 2
-        trial synthesis, so with the                  frozen outline at about 64% and     to 5 Engine*, section 8.6
-        queues the block grows by about               sign-off on this machine
+        trial synthesis, so with the                  frozen outline at about 64%.        to 5 Engine*, section 8.6;
+        queues the block grows by about               Sign-off's memory is no bar: run    run R26
+                                                      R26 peaked at 24.1 of 47 GB
         11,000 cells (1,700 um2): about
         120,000 cells and 67% at the
         floorplan, against 351 um2 for
@@ -264,34 +265,28 @@ R4-2    CI took about 44 minutes at         Minor     The tests and the flow run
                                                       layout (1,789 s, two audits one
                                                       after the other) keep CI above
                                                       30 minutes
-R4-3    15 of the 20 worst setup            Serious   The lane-2 tap is registered from   Run record *Lane-2 Tap and
-        endpoints run from                            the SRAM read data one stage        Timer Settings on the Release
-        ``lane2_pick1[1]`` through 22                 ahead, so the multiply starts at    Layout*; *dwtm Levels 2 to 5
-        cells into ``lane2_a_p[1]``                   a register. In a trial layout the   Engine*, section 8.5
-        (+1.1 ps), with the capture clock             lane-2 paths went from +1.1 to
-        44 to 54 ps early on a gated                  +10.5 ps, but that layout missed
-        branch                                        elsewhere, so release 1.0 keeps
-                                                      its layout. The early capture is
-                                                      the 5% derate on about 300 ps of
+R4-3    15 of the 20 worst setup            Serious   The lane-2 tap is registered from   Run R26 (*Run R26: Release
+        endpoints run from                            the SRAM read data one stage        1.0.1*); run record *Lane-2
+        ``lane2_pick1[1]`` through 22                 ahead, so the multiply starts at    Tap and Timer Settings on the
+        cells into ``lane2_a_p[1]``                   a register. In release 1.0.1 the    Release Layout*, section 6
+        (+1.1 ps), with the capture clock             worst lane-2 endpoint has +10.2 ps
+        44 to 54 ps early on a gated                  and none is among the 20 worst.
+        branch                                        The early capture is the 5%
+                                                      derate on about 300 ps of
                                                       insertion, as in every unit, not
-                                                      a fault of the gated branches.
-                                                      The split-step lane 2 selects
-                                                      every tap a stage ahead of its
-                                                      half-step
+                                                      a fault of the gated branches
 R4-4    The flow's timer reads              Serious   The timers part at one full adder   Run record *Setup at SS:
         ``stage1_r1[13]`` at -2.8 ps and              whose three inputs are copies of    Flow's Timer and Sign-Off's*;
-        sign-off's at +12.2 ps on the                 one sign bit: the flow's timer      trial layouts T2 and T4
-        same layout, and the ECO acts on              times inputs that carry one signal
+        sign-off's at +12.2 ps on the                 one sign bit: the flow's timer      trial layouts T2, T4 and T5;
+        same layout, and the ECO acts on              times inputs that carry one signal  run R26
         the flow's figure                             as switching together. With that
                                                       off, the two agree within 0.2 ps.
-                                                      Layouts rebuilt with the setting
-                                                      off gave up to +6.7 ps setup and
-                                                      +8.2 ps hold at sign-off, but
-                                                      each left one SRAM clock lead
-                                                      under the 10 ps floor, so the
-                                                      setting goes in with the next
-                                                      layout and a step that mends the
-                                                      leads after routing
+                                                      The setting is now off in every
+                                                      layout stage, and the ECO brings
+                                                      every SRAM clock lead back into
+                                                      its window after routing, which
+                                                      the setting alone had left under
+                                                      10 ps in T2 and T4
 R4-5    The README gave +3.6 ns as the      Minor     The README and the integration      ``runs/release.rst``, section
         shift mode's setup at SS, where               notes quote +532.9 ps and name the  3; *dwtm Verification*,
         sign-off's figure is +0.533 ns on             path. The verification document     section 6

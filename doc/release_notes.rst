@@ -1,13 +1,56 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of the dwtm block
+.. release_notes.rst : releases of the dwtm block
 .. ===========================================================================
 
 ===========================
-dwtm Release 1.0 Notes
+dwtm Release Notes
 ===========================
 
-1. Release
-==========
+1. Release 1.0.1
+================
+
+Release 1.0.1 is commit 1fe7a6d, signed off by run R26 (*Run R26: Release
+1.0.1*): ``make release`` and then ``make handoff`` in a fresh clone with an
+empty ``build``. The sign-off command ended ``SIGNOFF PASS dwtm: 31
+passed`` with the release bars, ``signoff/pending`` is empty, and the
+project's own checks passed on the same layout.
+
+It is release 1.0 with three changes, made to widen the timing margins.
+The shared engine's lane-2 tap is registered from the SRAM read data, one
+stage ahead of its multiply, with no change of latency or behaviour at any
+port. The router's timer times inputs that carry one signal as sign-off's
+timer does. The timing ECO brings every SRAM clock lead back into its window
+after routing, and gives a scan input that hangs on a failing path's net a
+buffer of its own.
+
+For integration the changes are given below.
+
+======================================  ======================================
+Item                                    Release 1.0.1 against 1.0
+======================================  ======================================
+Ports, pin positions, pin edges         Unchanged
+Outline, notch, LEF, obstructions       Unchanged, the LEF is the same file
+SRAM macros                             Unchanged, 16
+Timing models (``dwtm_ss.lib``,         Renewed; the largest difference from
+``dwtm_ff.lib``)                        flat timing is 3.37 ps (1.32 ps
+                                        before), at the input setup of
+                                        ``scan_in[2]`` at FF
+Setup slack, ``func``, SS               +3.7 ps (+1.1 ps)
+Hold slack, FF                          +5.5 ps (+2.9 ps)
+Static drop, VDD / VSS                  1.32% / 1.33% (1.20% / 1.77%)
+Workload power                          188.5 mW (189.2 mW), 85.0 mW of it
+                                        SRAM estimates
+SRAM clock leads at SS                  16.4 to 28.5 ps (11.2 to 24.2 ps)
+Placed cells                            125,110, 12.0% SLVT (125,052, 10.8%)
+======================================  ======================================
+
+The views, the open deviations and what was not run are as for release 1.0
+below, with the margins of R26. Deviation DR-1 is still open. The plan for
+15 macros that fits the line SRAMs (*dwtm Levels 2 to 5 Engine*, section
+8.5) is not built.
+
+2. Release 1.0
+==============
 
 Release 1.0 is the first hand-off of ``dwtm``, the wavelet transform and
 visual masking block of the 8K camera encoder, as one flat ASAP7 hard block
@@ -35,7 +78,7 @@ Die area                                70,425.0 um2 (375.30 x 187.65 um)
 Placed cells                            125,052, 10.8% SLVT
 ======================================  ======================================
 
-2. Views
+3. Views
 ========
 
 ``make handoff`` builds every view into ``build/handoff/``, running the
@@ -55,7 +98,7 @@ Files                                          Content
 ``dwtm_func.sdc``, ``dwtm_shift.sdc``          Constraints of each mode
 =============================================  ===========================================
 
-3. Open deviations and known weaknesses
+4. Open deviations and known weaknesses
 =======================================
 
 The deviations below stay open until the requirement owner accepts them.
@@ -72,9 +115,9 @@ DR-8   The 27-cycle latency holds for every line's produced row. The last
 
 The known weaknesses are listed below.
 
-* The margins are thin. In run R25 setup was met by 1.1 ps at SS and hold
-  by 2.9 ps at FF, and the flow's own timer reads two level-1 endpoints
-  about 12 ps worse than sign-off's timer does.
+* The margins are thin. In run R26 setup was met by 3.7 ps at SS and hold
+  by 5.5 ps at FF (1.1 and 2.9 ps in run R25, where the flow's own timer
+  read two level-1 endpoints about 12 ps worse than sign-off's timer).
 * A fall of ``rst_n`` outside the assertion window of *dwtm Interface*,
   section 9.1, can clear the ports one edge apart or leave a handshake
   register metastable. The MTBF rests on an assumed settling constant.
@@ -91,7 +134,7 @@ The known weaknesses are listed below.
 * Scan capture was not simulated, and no test patterns or fault coverage
   exist.
 
-4. Not run
+5. Not run
 ==========
 
 The shift mode was timed by the sign-off run, but the clock report measures

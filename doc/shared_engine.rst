@@ -644,9 +644,9 @@ E      Split-step schedule: an even pass keeps     Fits with every SRAM single-p
        emits the high row. Even LL1 rows go to a   reference model. Costs: lane 2 grows from four alpha
        widened lane 2 at two columns a cycle with  units to the whole even pass at two columns a cycle
        a two-sample low-row pipe and no queue,     (about ten to twelve more half-step units) and a
-       odd LL1 rows to the queue and the main      two-sample row pipe, against a block of 109,553
-       lane, levels 3 to 5 to the main lane        synthesized cells that is at the size that sign-off
-       between them                                fits on this machine
+       odd LL1 rows to the queue and the main      two-sample row pipe, whose trial synthesis is in
+       lane, levels 3 to 5 to the main lane        section 8.6
+       between them
 =====  ==========================================  =========================================================
 
 Plan E moves a third of the level-2 detail coefficients from the even row
@@ -796,8 +796,8 @@ widened lane 2 (about ten to twelve half-step units more than its four
 alpha units), the two-sample row pipe, the hand-over from F1 to F2, the
 queue word-0 bypass, the LL4 area, two four-word LL write queues, a
 two-word read-ahead buffer and two eight-value word assemblers. The block
-has 109,553 synthesized cells now, about the size that sign-off fits on
-this machine, so a trial synthesis of these parts comes before the RTL.
+had 109,553 synthesized cells at release 1.0, so a trial synthesis of these
+parts comes before the RTL (section 8.6).
 
 8.6 Outcome
 -----------
@@ -831,8 +831,10 @@ about 8,000 cells. The queues, the LL write queues, the read-ahead buffer
 and the word assemblers hold about 1,500 registers and were not built. With
 them the block would grow by about 11,000 cells and 1,700 um2, to about
 120,000 synthesized cells and about 67% utilization at the floorplan on the
-frozen outline, against the 351 um2 of the macro saved. Plan E has not been
-built, the engine keeps ``u_lx_llbuf``, and deviation DR-1 stays open.
+frozen outline, against the 351 um2 of the macro saved. The sign-off run of
+release 1.0.1 peaked at 24.1 GB of the machine's 47 GB, so sign-off's memory
+does not bar a block of that size. Plan E has not been built, the engine
+keeps ``u_lx_llbuf``, and deviation DR-1 stays open.
 
 At ``LANES`` = 2, which the requirements accept, LL1 would arrive at one
 value a cycle and the main lane could take it as it comes, so no LL1 queue

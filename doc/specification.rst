@@ -66,10 +66,11 @@ present schedule also holds up to 244 LL2 values at the same time. This
 deviation is open. *dwtm Levels 2 to 5 Engine*, section 8, works through the
 plans for 15 macros. No schedule in which an even row emits both of its
 output rows fits at 2048 wide. A split-step schedule, in which an even row
-emits only its low row, fits in its cycle model, but its widened lane 2 and
-two-sample row pipe would add about 12,000 cells by an estimate from
-synthesized parts, which puts the block above the frozen outline's 64% and
-above the size that sign-off fits on this machine. It has not been built.
+emits only its low row, fits in its cycle model. Its widened lane 2 and
+two-sample row pipe, built as trial RTL and synthesized, and its queues
+would add about 11,000 cells, which puts the block at about 67% of the
+frozen outline against 64%. Its review left an interlock and the stream's
+load open, and it has not been built.
 
 ====================================  =======  ==============================================  =========
 Instances                             Macro    Content                                         Bits used
@@ -164,8 +165,8 @@ Masking unit              ``u_mask.u_gate``        ``busy_q``, one edge behind i
 5. Size and outline
 ===================
 
-The block is built at ``LANES`` = 4. Synthesis gives 109,553 cells, 26,561
-of them registers (run R25), against the planned size of about 80,000. The difference
+The block is built at ``LANES`` = 4. Synthesis gives 108,602 cells, 26,594
+of them registers (run R26), against the planned size of about 80,000. The difference
 is the masking of every subband (about 4,800 registers of queues and
 per-subband state) and the shared engine's scheduler and row pipes, which
 the plan's estimate did not hold. Function was neither padded nor cut, so

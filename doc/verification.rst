@@ -199,10 +199,12 @@ The bench does not check the following.
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic,
 of which the testbench must catch 26 and 14. The draw depends on the text of
-the RTL. The numbers below are those of the release run's report (R25,
-``mutants/mutants.csv``). The reports of runs R23, R24 and R25 and of the CI
-run at commit 2d99745 hold the same 50 changes, compared change by change, but
-not always under the same numbers. The ``rst_local`` survivor of ``l1_horz``
+the RTL. The numbers below are those of the release runs' reports (R25 and
+R26, ``mutants/mutants.csv``). The reports of runs R23, R24, R25 and R26 and
+of the CI run at commit 2d99745 hold the same 50 changes, compared change by
+change, but not always under the same numbers. R26, whose RTL differs from
+R25's in ``lx_vert`` only, drew them under the same numbers as R25, with the
+same verdicts. The ``rst_local`` survivor of ``l1_horz``
 is number 97 in R23's report and 94 in the other three, where 94 to 97 are the
 same four changes in another order. R23 and R24 were built from the same RTL,
 so the numbers move between runs of the same RTL, and a survivor is identified

@@ -28,3 +28,5 @@ T1,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: lane
 T2,2026-12-26,dwtm RTL (109553 cells),trial: flow's timer with inputs on one signal timed one at a time; not taken (SRAM clock lead 9.0 ps),eco,,,,,,-4.0,,8.4,4.2,8.2,,0,,,124173,13.4,trial_layouts.rst
 T3,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: T1 and T2 together; not taken (setup miss),eco,,,,,,-10.2,-0.02,6.0,-5.9,5.2,,0,,,125106,12.0,trial_layouts.rst
 T4,2026-12-26,dwtm RTL (109553 cells),trial: T2 with the SRAM clock lead target at 30 ps; not taken (SRAM clock lead 8.4 ps),eco,,,,,,-3.5,,8.2,6.7,7.9,,0,,,124218,14.0,trial_layouts.rst
+T5,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: T3 with the ECO's SRAM lead repair and scan-input buffers; taken as release 1.0.1,eco,-37.9,-3.30,-35.6,-12.15,5.9,-4.5,-0.007,5.6,3.7,5.5,34,0,19809,67.4,125110,12.0,trial_layouts.rst
+R26,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),release 1.0.1: lane-2 tap registered; router's timer as sign-off's; ECO mends SRAM leads and buffers scan inputs; make release from a fresh checkout,eco,-37.9,-3.30,-35.6,-12.15,5.9,-4.5,-0.007,5.6,3.7,5.5,34,0,19809,67.4,125110,12.0,release_1_0_1.rst

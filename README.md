@@ -10,15 +10,16 @@ SRAM macros, clocked at 680 ps. It is specified in *dwtm Specification*
 and *dwtm Interface*, in `doc/`, and handed to chip integration as
 described in *dwtm Integration Notes*.
 
-**Release 1.0** is commit fcac2af, signed off by run R25. The work since
-then changed no RTL, constraint or layout setting, so every commit after it
-builds R25's layout again. It added the clock gate check, the plans for 15
-SRAM macros and their review, records of trial layouts and of the flow's
-timer, and faster CI (see Status).
+**Release 1.0.1** is commit 1fe7a6d, signed off by run R26. It is release
+1.0 (commit fcac2af, run R25) with the lane-2 tap of the shared engine
+registered, the flow's timer set as sign-off's, and an ECO that mends the
+SRAM clock leads after routing. Ports, pins, outline, LEF and the 16 SRAM
+macros are those of release 1.0; the timing models are renewed (*dwtm
+Release Notes*). Later commits change documents only.
 
-![Routed layout of run R25](runs/layout.png)
+![Routed layout of run R26](runs/layout.png)
 
-The picture shows the routed layout of run R25: the wire density of the
+The picture shows the routed layout of run R26: the wire density of the
 signal layers in grey, the block coder's notch in the north-east (purple),
 the SRAMs in green with their pin edge in blue, and the pins as bars out of
 their edges: the input stream on the west edge (cyan), the level-1 stream
@@ -27,86 +28,90 @@ on the notch floor (orange), the levels 2 to 5 stream on the notch wall
 
 ## Targets and results
 
-The figures come from run R25 at commit fcac2af: `make release` from a
+The figures come from run R26 at commit 1fe7a6d: `make release` from a
 fresh clone with an empty `build/`, that is the flow to GDS with its ECO,
 the hand-off views, `signoff run signoff/dwtm.toml --release` and the
-project's own checks (*Run R25: Release 1.0*). The SRAM views are
+project's own checks (*Run R26: Release 1.0.1*). The SRAM views are
 typical-only, so every timing and power figure that involves them is an
 estimate.
 
-| Target | Specification | Measured (R25) | Status |
+| Target | Specification | Measured (R26) | Status |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +1.1 ps | met |
-| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +2.9 ps | met |
-| Scan shift mode, 16 chains | 200 MHz | setup +0.533 ns at SS, set by the 680 ps maximum delay of `rst_n` to the reset synchronizer (register paths, group `clk`: +3.57 ns); 16 chains shift | met |
-| SLVT share | at most 25% of cells | 10.8% | met |
-| Static IR drop per rail | at most 3% | VDD 1.20%, VSS 1.77% | met (SRAM power estimated) |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +3.7 ps | met |
+| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +5.5 ps | met |
+| Scan shift mode, 16 chains | 200 MHz | setup +0.555 ns at SS, set by the 680 ps maximum delay of `rst_n` to the reset synchronizer; 16 chains shift | met |
+| SLVT share | at most 25% of cells | 12.0% | met |
+| Static IR drop per rail | at most 3% | VDD 1.32%, VSS 1.33% | met (SRAM power estimated) |
 | Signal layers | M1 to M7 | no signal above M7 | met |
 | Outline | L, 2:1 box, notch 45% x 50%, frozen at RTL freeze | 375.30 x 187.65 um (70,425.0 um2), notch 168.912 x 93.960 um | met |
 | Utilization | 64% at RTL freeze | 64% at the floorplan, 67.4% routed over the L | met |
-| Port budgets and skew at port registers | limits file | port registers within 14.7 ps of the mean | met |
+| Port budgets and skew at port registers | limits file | port registers within 6.6 ps of the mean | met |
 | Within-line throughput (workload) | 0 idle cycles | 0 | met |
 | Line-end idle cycles | at most 16 | 0 (1 at an odd number of beats) | met |
 | Line latency | at most 27 cycles | 25 (26 at odd widths) | met |
 | Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | met |
 | Bit slices at their scripted sites | every sliced register | 5,500 of 5,500 | met |
 | Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones | met |
-| SRAM macros | 15 | 16 | open (DR-1): no plan for 15 fits both the memory and the outline yet |
-| Size | about 80,000 cells | 109,553 synthesized, 125,052 placed | corrected in the specification |
-| Power in the workload | none | 189.2 mW | estimate |
+| SRAM macros | 15 | 16 | open (DR-1): the plan for 15 that fits the memory is not built |
+| Size | about 80,000 cells | 108,602 synthesized, 125,110 placed | corrected in the specification |
+| Power in the workload | none | 188.5 mW | estimate |
 
 ## Status
 
-Release 1.0 is **signed off**: run R25 ends `SIGNOFF PASS dwtm: 31 passed`
-with the release bars, where nothing may be open, and `signoff/pending` is
-empty. The project's own checks pass on the same layout: the floorplan and
-scan check with the frozen outline and the slice sites, the scan shift
-through all 16 chains, the clock report, the four-state reset simulation,
-the LEF check and the comparison of both timing models with flat timing. The
-faults check plants one fault for each of these checks and sees all eleven
-caught, and with the gate check's fault added it caught 12 of 12 at commit
-229c8d0 on R25's build. The equivalence proof of the last netlist runs in
-CI. Every run is in `runs/runs.csv`, and the sign-off figures are in
-`runs/signoff.csv`.
+Release 1.0.1 is **signed off**: run R26 ends `SIGNOFF PASS dwtm: 31
+passed` with the release bars, where nothing may be open, and
+`signoff/pending` is empty. The faults check saw all 12 planted faults
+caught, and `record` found every figure within its bound of
+`runs/signoff.csv`, which was therefore not renewed. The project's own
+checks pass on the same layout: the floorplan and scan check with the
+frozen outline and the slice sites, the scan shift through all 16 chains,
+the clock report, the four-state reset simulation, the clock gate check,
+the LEF check and the comparison of both timing models with flat timing.
+The equivalence proof of the last netlist runs in CI. Every run is in
+`runs/runs.csv`, and the sign-off figures are in `runs/signoff.csv`.
 
-Run R24 (commit c0c1d68) was the first clean rebuild on the frozen outline
-and gave the same layout as R23. The review of the implementation (*dwtm
-Design Review*, section 3) then found that an asynchronous fall of `rst_n`
-could let a receiver take a beat with zeroed fields (R3-4). The output data
-registers now take the control reset only; this is the one RTL change since
-RTL freeze (commit 453726a), and the layout was closed again for it.
+Release 1.0.1 closes finding R4-3 and completes R4-4 (*dwtm Design Review*,
+section 5). The lane-2 tap is registered from the SRAM read data, so the
+lane-2 endpoints, 15 of the 20 worst in R25 at +1.1 ps, now have +10.2 ps
+or more. The flow's timer now times inputs that carry one signal as
+sign-off's timer does. The ECO brings every SRAM clock lead back into the
+clock report's window after routing, where routing had left three leads at
+3.4 to 6.7 ps, and gives a scan input that hangs on a failing path's net a
+buffer of its own, which freed the last level-1 misses for the threshold
+swaps. Setup at SS rose from +1.1 to +3.7 ps and hold at FF from +2.9 to
++5.5 ps. The layout was first built as trial T5 (*Lane-2 Tap and Timer
+Settings on the Release Layout*), and the fresh clone of R26 gave the same
+routed DEF.
 
-After the release, five plans for holding the shared engine's LL storage in
-its four 256x128 macros were worked through (*dwtm Levels 2 to 5 Engine*,
-section 8, and *Memory Plans for Fifteen Macros* in `runs/`). No schedule in
-which an even row emits both of its output rows fits at 2048 wide. A
-split-step schedule fits in its cycle model, with every SRAM single-port,
-but its review found its new logic (about 12,000 cells by an estimate from
-synthesized parts) too large for the frozen outline, a 5-cycle margin
-without an interlock, and a busier levels 2 to 5 stream (*dwtm Design
-Review*, section 4). It was not built, so DR-1 stays open.
+The other findings on release 1.0 were closed before. The clock gates of
+idle engines are checked (`make gate-check`), CI runs its parts side by side
+(2,063 s at commit 4948c87, against an aim of 30 minutes that the routed
+layout's constraint checks alone exceed), and the shift mode's setup figure
+is sign-off's.
 
-The findings on release 1.0, R4-1 to R4-5, are in section 5 of that
-document. The clock gates of idle engines are now checked (`make
-gate-check`), CI runs its parts side by side and took 2,063 s at commit
-4948c87 (fresh clone, empty `build/` and `HOME`, nothing else running)
-against 2,632 s at the last landing, and the shift mode's setup figure is
-sign-off's. CI stays above its aim of 30 minutes, because the constraint
-checks on the routed layout run two audits of about eight minutes one after
-the other (1,789 s, started when the flow passed at 274 s). The lane-2
-selection and the flow timer's setting behind R4-3 and R4-4 were tried in
-trial layouts T1 to T4. The timer's setting gained margin at sign-off (+6.7
-ps setup and +7.9 ps hold in T4), but in every trial one SRAM's clock lead
-fell under the clock report's 10 ps floor after routing, and the lane-2
-change lost more elsewhere than it gained, so both wait for the next layout
-(*Lane-2 Tap and Timer Settings on the Release Layout*).
+Five plans for holding the shared engine's LL storage in its four 256x128
+macros were worked through (*dwtm Levels 2 to 5 Engine*, section 8, and
+*Memory Plans for Fifteen Macros* in `runs/`). No schedule in which an even
+row emits both of its output rows fits at 2048 wide, and plans A to D do
+not fit or were not taken further. The split-step plan E fits in its cycle
+model, with every SRAM single-port, but its review found it not ready for
+RTL: the shared slot has no interlock and a 5-cycle margin, the drain before
+the next tile grows, and the levels 2 to 5 stream is busy in 495 of 512
+cycles (*dwtm Design Review*, section 4). Its two largest datapaths were
+built as trial RTL, bit-exact against the model, and synthesized: 5,591
+cells for the widened lane 2 and 4,177 for the two-sample row pipe (*Split-Step
+Trial Datapaths*). With its queues the block would grow by about 11,000
+cells to about 120,000 and about 67% utilization at the floorplan. Sign-off
+peaked at 24.1 GB of the machine's 47 GB in run R26, so its memory does not
+bar a block of that size. Plan E has not been built, so DR-1 stays open.
+Release 1.1 needs plan E's interlock, its stream condition and its RTL.
 
 The deviations that stay open until the requirement owner accepts them are
 listed in *dwtm Specification*, section 6:
 
 - DR-1: 16 SRAM macros against the 15 required. The sixteenth (256x32)
-  holds the shared engine's LL row buffer. No plan for 15 has yet shown
-  that it fits both the line SRAMs and the frozen outline.
+  holds the shared engine's LL row buffer. The plan for 15 that fits the
+  line SRAMs (plan E) is not built.
 - DR-6: `LANES` = 2, which the requirements accept, is not built; the RTL
   stops at elaboration for any value but 4.
 - DR-8: the 27-cycle latency holds for every line's produced row; the last
@@ -117,11 +122,9 @@ listed in *dwtm Specification*, section 6:
 
 The known weaknesses are these:
 
-- The timing margins are thin: +1.1 ps of setup at SS and +2.9 ps of hold
+- The timing margins are thin: +3.7 ps of setup at SS and +5.5 ps of hold
   at FF. Sign-off's figures are the measure. The flow's own extraction
-  reads setup about 8 ps worse, and its timer reads up to 14.9 ps more on
-  adders whose inputs are copies of one signal, because it times them as
-  switching together (*Setup at SS: Flow's Timer and Sign-Off's*).
+  reads setup a few picoseconds worse.
 - A fall of `rst_n` that is not synchronous to `clk` can clear the port
   registers one edge apart, so a running neighbour sees one more transfer,
   or leave a handshake register metastable. The MTBF rests on an assumed
@@ -195,7 +198,8 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 
 The test command is `make ci`. Build output goes to `build/`.
 
-Release 1.0 is rebuilt from its own commit: check out fcac2af in a fresh
+Release 1.0.1 is rebuilt from its own commit: check out 1fe7a6d in a fresh
 clone with an empty `build/`, and run `make release` and then `make
-handoff`. Later commits up to this one change no RTL, constraint or layout
-setting, so they build the same layout.
+handoff`. Later commits up to this one change documents only, so they build
+the same layout. Release 1.0 is rebuilt in the same way from commit
+fcac2af.
