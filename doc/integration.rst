@@ -14,9 +14,9 @@ by ``clk`` at 680 ps in the functional mode (``func``) and at 5.0 ns in the
 scan shift mode (``shift``), and is timed at SS (0.63 V, 100 C) for setup
 and at FF for hold. Its function and ports are given in *dwtm Specification*
 and *dwtm Interface*. Unless another run is named, every figure below comes
-from run R25, the release run, whose routed layout after the timing ECO
-passed the whole sign-off run with the release bars (*Run R25: Release
-1.0*).
+from run R26, the run of release 1.0.1, whose routed layout after the
+timing ECO passed the whole sign-off run with the release bars (*Run R26:
+Release 1.0.1*).
 
 The block is an L. Its bounding box is 375.30 x 187.65 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -46,7 +46,7 @@ Notch box                           (206.388, 93.690) to (375.300, 187.650) um
 Core margin                         1.08 um (four rows) on every edge, the
                                     notch's included
 Core of the L                       53,343 um2
-Placed cells                        125,052 (run R25)
+Placed cells                        125,110 (run R26)
 Macros                              16 SRAMs, 16,152 um2
 ==================================  ==============================================
 
@@ -76,7 +76,7 @@ The signal pins lie on M4 and M5 tracks of 0.048 um pitch, the first at
 The pins are grouped by interface on the edges below, in bit order along
 each edge. Every signal pin is a 0.024 x 0.480 um rectangle that reaches
 0.48 um into the block from its edge, or from 0.1 um back on the notch's two
-edges. The positions are pin centres in the routed layout of run R25, and
+edges. The positions are pin centres in the routed layout of run R26, and
 the pitch is the step between neighbouring pins of a bus, which varies by
 one track.
 
@@ -145,26 +145,25 @@ as the block's registers, by the mean insertion delay below after the edge
 at the ``clk`` pin. The chip's clock tree must treat ``clk`` as a sink with
 that delay inside it.
 
-The arrivals measured by the clock report on run R25, midway between the
+The arrivals measured by the clock report on run R26, midway between the
 early and late arrival with the derates included, are given below. The clock
 report extracts the routed wires itself. Sign-off's extraction gives a clock
-latency of 297.2 ps at the slow corner and a skew of 35.9 ps.
+latency of 334.4 ps at the slow corner and a skew of 27.8 ps.
 
 =======================================  ===============  ===============
 Figure                                   SS               FF
 =======================================  ===============  ===============
-Register arrival (insertion delay)       276.6 to 312.3   159.5 to 182.2
+Register arrival (insertion delay)       314.5 to 341.1   186.3 to 201.7
                                          ps               ps
-Mean register arrival                    289.9 ps         166.2 ps
-Register skew                            35.6 ps          22.8 ps
-SRAM clock arrival                       264.6 to 287.3   152.5 to 166.6
+Mean register arrival                    325.3 ps         192.5 ps
+Register skew                            26.6 ps          15.4 ps
+SRAM clock arrival                       300.7 to 319.3   178.3 to 188.4
                                          ps               ps
-SRAM lead on their registers             11.2 to 24.2 ps  3.1 to 14.9 ps
-Port registers from the mean             -9.3 to +14.7    not reported
-                                         ps
+SRAM lead on their registers             16.4 to 28.5 ps  9.4 to 17.7 ps
+Port registers from the mean             -6.1 to +6.6 ps  not reported
 =======================================  ===============  ===============
 
-The port registers lie within 14.7 ps of the mean (the bound is 30 ps), so
+The port registers lie within 6.6 ps of the mean (the bound is 30 ps), so
 one reference serves every port. The block was closed with 20 ps of setup
 and 8 ps of hold uncertainty on ``clk``, which the chip's jitter and its
 skew to the neighbours must not exceed.
@@ -173,11 +172,14 @@ The SRAM clock pins are clocked early on purpose. Each SRAM has a clock
 buffer of its own, fed from its engine's tree and sized so that the SRAM is
 clocked about ``SRAM_CLOCK_LEAD`` = 25 ps ahead of the registers at its
 pins, because the SRAM inputs need more hold at the fast corner than a
-register gives them. The measured leads at the slow corner lie between 11.2
-and 24.2 ps, inside the report's bound of 10 to 40 ps. The lead costs the
-SRAM read paths the same time in setup. It is internal to the block, but
-must be set anew for any SRAM view that replaces the present ones (section
-8).
+register gives them. Routing moves a lead by up to 22 ps from what the tree
+step set. The timing ECO therefore measures every lead on the routed wires
+and gives any stub whose lead lies outside 13 to 37 ps the size and feed
+nearest 25 ps (*dwtm Floorplan and Constraints*, section 10). The measured
+leads of run R26 at the slow corner lie between 16.4 and 28.5 ps, inside the
+report's bound of 10 to 40 ps. The lead costs the SRAM read paths the same
+time in setup. It is internal to the block, but must be set anew for any
+SRAM view that replaces the present ones (section 8).
 
 4. Reset
 ========
@@ -221,7 +223,8 @@ arrival at the registers as the port budgets of section 2 are, between
 118 ps before and 198 ps after the edge. A reset controller clocked as the
 neighbours are must therefore drive the pin within 198 ps of its clock
 edge, and the chip's timing must check this, because the block's
-constraints do not.
+constraints do not. The window was derived on run R23, and neither form of
+it was derived again on the clock tree of run R26.
 
 A fall outside the window is a known weakness. The port registers can then
 take the clear one edge apart, so that a running neighbour sees one more
@@ -238,7 +241,7 @@ sections 9.2 and 9.3).
 The block has 16 scan chains. In ``shift`` mode ``scan_en`` is high, which
 also opens every clock gate, and ``clk`` runs at 5.0 ns (200 MHz). In
 ``func`` ``scan_en`` must be held low. Every flop is a scan flop (SDFH),
-26,559 in all, except the two flops of the reset synchronizer, which have an
+26,592 in all, except the two flops of the reset synchronizer, which have an
 asynchronous clear and no scan twin.
 
 Chain k serves the k-th sixteenth of the flops from the west, and its pins
@@ -247,37 +250,37 @@ so the data is inverted at every flop. A chain of even length returns the
 bits on ``scan_out`` as they were shifted in, and a chain of odd length
 returns their complement, which the test patterns must allow for.
 
-The chains of run R25 are given below.
+The chains of run R26 are given below.
 
 =====  ==========  =================  ==================  =========
 Chain  Length      ``scan_in`` x      ``scan_out`` x      Returns
                    (um)               (um)
 =====  ==========  =================  ==================  =========
-0      1659        11.724             12.684              Inverted
-1      1660        34.764             35.724              Direct
-2      1660        77.004             77.964              Direct
-3      1660        81.804             82.764              Direct
-4      1660        104.844            105.804             Direct
-5      1660        128.844            129.804             Direct
-6      1660        135.564            136.524             Direct
-7      1660        175.884            176.844             Direct
-8      1660        198.924            199.884             Direct
-9      1660        207.564            208.524             Direct
-10     1660        243.084            256.524             Direct
-11     1660        263.244            264.204             Direct
-12     1660        302.604            303.564             Direct
-13     1660        308.364            309.324             Direct
-14     1660        347.724            348.684             Direct
-15     1660        354.444            355.404             Direct
+0      1662        11.724             12.684              Direct
+1      1662        34.764             35.724              Direct
+2      1662        77.004             77.964              Direct
+3      1662        81.804             82.764              Direct
+4      1662        104.844            105.804             Direct
+5      1662        128.844            129.804             Direct
+6      1662        135.564            136.524             Direct
+7      1662        175.884            176.844             Direct
+8      1662        198.924            199.884             Direct
+9      1662        207.564            208.524             Direct
+10     1662        243.084            256.524             Direct
+11     1662        263.244            264.204             Direct
+12     1662        302.604            303.564             Direct
+13     1662        308.364            309.324             Direct
+14     1662        347.724            348.684             Direct
+15     1662        354.444            355.404             Direct
 =====  ==========  =================  ==================  =========
 
-In run R25 the shift mode had +532.9 ps of setup slack at SS, on the 680 ps
+In run R26 the shift mode had +554.6 ps of setup slack at SS, on the 680 ps
 maximum delay from ``rst_n`` to the reset synchronizer, which holds in every
-mode. Its register paths (path group ``clk``) had +3571.6 ps. Hold slack was
-+2.9 ps at FF, and the scan shift simulation shifted a pattern through
-every chain and got it back with the polarity given in the table. The simulation has no delays and does not
-check capture. No test patterns have been generated, so fault coverage is
-not known.
+mode. Its register paths (path group ``clk``) had +3573.9 ps. Hold slack was
++5.5 ps at FF, and the scan shift simulation shifted a pattern through every
+chain and got it back with the polarity given in the table. The simulation
+has no delays and does not check capture. No test patterns have been
+generated, so fault coverage is not known.
 
 6. Power
 ========
@@ -316,19 +319,19 @@ M8       1.600        10.8        H          Power only
 M9       1.600        10.8        V          Power only, supply pins
 =======  ===========  ==========  =========  =========================================
 
-The static drop of run R25 was solved by sign-off with ideal supplies on the
+The static drop of run R26 was solved by sign-off with ideal supplies on the
 34 M9 pin shapes of each rail. The specification gives the block 3%, and the
 block aims at 2%, since the chip's grid adds to it. The figures are given
 below.
 
-=======  ===========  ===========  ================================
+=======  ===========  ===========  ==================================
 Rail     Worst (mV)   Worst (%)    Place (um)
-=======  ===========  ===========  ================================
-VDD      8.4          1.20         Clock buffer at (39.420, 38.610)
-VSS      12.4         1.77         Clock buffer at (117.882, 142.560)
-=======  ===========  ===========  ================================
+=======  ===========  ===========  ==================================
+VDD      9.2          1.32         Clock buffer at (162.810, 136.350)
+VSS      9.3          1.33         Clock buffer at (117.288, 173.340)
+=======  ===========  ===========  ==================================
 
-The power of run R25 in the workload (one 512 x 128 tile on the register
+The power of run R26 in the workload (one 512 x 128 tile on the register
 defaults, ``func`` at 680 ps, typical corner) is given below. It is an
 estimate. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM part rests on their typical-only
@@ -337,15 +340,15 @@ views and the specification's assumptions (section 8).
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-Clock tree                             22.5
-Registers                              57.2
+Clock tree                             21.9
+Registers                              56.9
 Combinational logic                    24.7
-SRAM macros (estimate)                 84.9
-Total                                  189.2
+SRAM macros (estimate)                 85.0
+Total                                  188.5
 =====================================  ==========
 
 The SRAM part is the sum of two estimates. The macros' Liberty views give
-65.9 mW in all. The specification adds 1.5 mW for each of the eight 256x128
+66.0 mW in all. The specification adds 1.5 mW for each of the eight 256x128
 macros, 1.0 mW for each of the six 256x64 and 0.5 mW for each of the two
 256x32, which is 19.0 mW. Of the total, 2.3 mW is leakage.
 
@@ -392,7 +395,7 @@ ones.
 
 Each model covers the setup and hold of every input against ``clk`` and the
 clock-to-output of every output. It holds no internal path, so the block's
-closure (setup +1.1 ps at SS and hold +2.9 ps at FF in run R25) cannot be
+closure (setup +3.7 ps at SS and hold +5.5 ps at FF in run R26) cannot be
 seen in it. The shift mode is not modelled, and is timed only flat, from
 ``dwtm_shift.sdc``.
 
@@ -403,26 +406,27 @@ below.
 =================================  ===============  ===============
 Boundary figure, model minus flat  SS (ps)          FF (ps)
 =================================  ===============  ===============
-Input setup                        -1.32            -1.25
-Input hold                         +1.08            +1.00
-Clock to output, late              -0.90            -0.52
-Clock to output, early             -0.54            -0.28
+Input setup                        -3.27            -3.37
+Input hold                         +2.92            +3.03
+Clock to output, late              -0.76            -0.64
+Clock to output, early             -0.57            -0.34
 =================================  ===============  ===============
 
-The figures are those of run R25. The largest differences are at
-``in_tuser`` (input setup) and ``scan_in[2]`` (input hold), whose wire
-inside the block the model lumps into the pin. The check fails above 4 ps, and fails on a model with 20 ps added
-to the clock-to-output of ``lx_tdata``. The clock-to-output arcs are
-written without the 5% derate of the block's constraints, which the chip's
-constraints must apply, while the setup and hold arcs include it.
+The figures are those of run R26. The largest input setup and hold
+differences at both corners are those of ``scan_in[2]``. The check fails
+above 4 ps, and fails on a model with 20 ps added to the clock-to-output of
+``lx_tdata``. The largest difference (3.37 ps, input setup at FF) lies
+0.63 ps inside that bound. The clock-to-output arcs are written without the
+5% derate of the block's constraints, which the chip's constraints must
+apply, while the setup and hold arcs include it.
 
 7.2 Flat timing
 ---------------
 
 For flat timing, ``dwtm.v`` is read with the SPEF of the corner and the
 constraints of the mode. The kit has one set of extraction rules, so both
-SPEF files carry the same wires (149.32 pF of wire capacitance at every
-corner in run R25), and the corners differ in their cell libraries only.
+SPEF files carry the same wires (150.47 pF of wire capacitance at every
+corner in run R26), and the corners differ in their cell libraries only.
 The SPEF files are extracted from the final DEF with the platform's rules,
 as the sign-off run extracts them, and equal its parasitics.
 
@@ -466,14 +470,15 @@ Setup at SS and hold at FF of the      The SRAM arcs and checks, derated by 10%
 paths to and from every SRAM
 SRAM clock lead (section 3)            Sized against the SRAM input hold of the typical
                                        view (50 ps, 55 ps with the derate)
-Workload power (section 6)             84.9 of the 189.2 mW are SRAM estimates
+Workload power (section 6)             85.0 of the 188.5 mW are SRAM estimates
 Static IR drop (section 6)             Solved from that power
 GDS, DRC and LVS                       SRAMs as LEF abstracts
 =====================================  ===================================================
 
 The port arcs of the Liberty models do not pass through an SRAM, because
 every port is registered. When real SRAM views replace these, the clock tree
-stage (for the lead), the timing, the power and the drop must be run again.
+stage and the ECO's lead repair, the timing, the power and the drop must be
+run again.
 
 9. Open deviations
 ==================
@@ -494,10 +499,10 @@ DR-6   ``LANES`` is 2 or 4, since a four-sample beat does not split into three
 DR-8   The last line of a tile completes four rows, which no design can emit
        in 27 cycles, so latency is read per line's produced row. The 27-cycle
        latency holds for every line's produced row (25 cycles in the
-       workload of run R25). The last two rows of each level-1 subband leave
+       workload of run R26). The last two rows of each level-1 subband leave
        after the last line, as the drain, and the next tile waits for the
        drain. The drain and the inter-tile gap are figures of their own
-       (2,033 and 2,035 cycles in the workload of run R25), for which no
+       (2,033 and 2,035 cycles in the workload of run R26), for which no
        bound is given yet.
 =====  =========================================================================
 
@@ -544,7 +549,7 @@ Option                Setting               Value     Meaning
 The script prints one line for each lane and the horizontal engine, and
 exits with 1 and a ``slice: FAIL`` line when a name pattern matches no
 register, a lane has no data register, or a lane or the middle channel is
-too narrow. In run R25 it placed 5,500 registers: in each lane 256 data and
+too narrow. In run R26 it placed 5,500 registers: in each lane 256 data and
 943 pipeline registers in four columns, 17.7 um from the pin edge, and the
 horizontal engine in 11.7 um of the 28.6 um between lanes 1 and 2. Run alone
 on the dump of run R23, it wrote both files again byte for byte.
@@ -567,7 +572,7 @@ the command below, with the make variables expanded.
      --slvt-max-pct 25
 
 It prints one PASS or FAIL line for each check and exits non-zero on any
-miss. The site check reads as below on run R25, where all 14 checks
+miss. The site check reads as below on run R26, where all 14 checks
 passed.
 
 .. code-block:: text
@@ -602,5 +607,6 @@ Command                              Result
 ===================================  ====================================================
 
 Only ``SIGNOFF PASS`` from ``signoff run signoff/dwtm.toml`` is a sign-off.
-The whole sign-off run of run R25 took 69 minutes, and ``make release`` 105
-minutes from a clean checkout.
+The whole sign-off run of run R26 took 77 minutes, and ``make release`` 107
+minutes from a clean checkout. The machine's memory in use peaked at
+24.1 GB.
