@@ -14,7 +14,7 @@ described in *dwtm Integration Notes*.
 1.0 (commit fcac2af, run R25) with the lane-2 tap of the shared engine
 registered, the flow's timer set as sign-off's, and an ECO that mends the
 SRAM clock leads after routing. Ports, pins, outline, LEF and the 16 SRAM
-macros are those of release 1.0; the timing models are renewed (*dwtm
+macros are those of release 1.0, and the timing models are renewed (*dwtm
 Release Notes*). Later commits change documents only.
 
 ![Routed layout of run R26](runs/layout.png)
@@ -130,7 +130,12 @@ The known weaknesses are these:
   or leave a handshake register metastable. The MTBF rests on an assumed
   settling constant, since the cell library gives none. The hazard cannot
   arise when `rst_n` falls in the window of *dwtm Interface*, section 9.1,
-  for example from a reset controller clocked by `clk`.
+  for example from a reset controller clocked by `clk`. That window was
+  derived on run R23 and not again on R26's clock tree, whose mean arrival
+  at SS is about 35 ps later.
+- The timing models differ from flat timing by up to 3.37 ps (input setup
+  of `scan_in[2]` at FF), inside the 4 ps bound of the comparison but
+  closer to it than in release 1.0 (1.32 ps).
 - The SRAM views are typical-only with a 10% derate, and the GDS holds the
   SRAMs as abstracts, which DRC and LVS take as black boxes.
 - The LEF's L shape is read only with a technology LEF that defines an
