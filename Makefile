@@ -292,6 +292,9 @@ test-schedule:
 	python3 model/l1_schedule.py
 	python3 model/lx_schedule.py
 	python3 model/lx_split_schedule.py
+	python3 model/lx_split_schedule.py --widths 1700 --heights 128 --budget
+	@# Plan E misses the shared slot's time budget from 1924 wide (finding MP-7)
+	{ python3 model/lx_split_schedule.py --widths 2048 --heights 128 --budget || true; } | grep "shared slot budget missed"
 	python3 model/mask_schedule.py
 	python3 model/lx_memory_bound.py
 

@@ -59,6 +59,7 @@ READ_BUBBLE  = 16    # such a job idles two cycles before every 16th column
 WRITE_BUBBLE = 32    # and before column 24 of every 32 if it writes LL to line 3
 WRITE_OFFSET = 24
 MAX_SLOTS    = 4
+BUDGET       = 16    # shared-slot passes end this early before a queued pass
 FIRST_LL2    = PAIR_LATENCY + WORD_VALUES   # first LL2 word write after pair 0
 
 # Memory
@@ -342,6 +343,7 @@ class Options:
         self.lane2_guard = True
         self.ll4_area = True
         self.bypass = True
+        self.budget = None
         self.verbose = False
         self.__dict__.update(settings)
 
@@ -372,6 +374,7 @@ class Engine:
         self.forced = None
         self.jobs = []
         self.margins = []
+        self.slack = None
 
         # LL1 input and holds
         self.row_times = None
@@ -679,10 +682,64 @@ class Engine:
                 return None
             if self.lane2_hold is not None and end > self.lane2_hold + FIRST_LL2:
                 return None
+        self.shared_budget(job, holder, t_s, end)
         job.holder = holder
         job.start = t_s
         job.estimate = cycles
         return job
+
+    # -----------------------------------------------------------------------
+    # Shared-slot budget
+    # -----------------------------------------------------------------------
+
+    def consumer_cycles(self, level, row, holder):
+        # Predicted length of the pass that reads LL row `row` of level - 1
+        # from the shared slot, and the holder of its own LL output
+        low_row, _ = pass_rows(self.passes[level], row)
+        width = self.width[level]
+        n = width + (width & 1)
+        output = "none"
+        if low_row is not None and level < 5:
+            output = (self.free_area() if level == 4 else None) or holder
+        bubbles = set()
+        pending = 0
+        if self.layout.place[level][0] == "line3" and self.options.derate:
+            if holder.sram == "line3":
+                bubbles.update(range(0, n, READ_BUBBLE))
+                # Words still in flight at the start, each a possible pause
+                pending = (VERT_OUT + HORZ_LATENCY) // (2 * WORD_VALUES) + 2
+            if output != "none" and output.sram == "line3":
+                bubbles.update(range(WRITE_OFFSET, n, WRITE_BUBBLE))
+        return n + 2 * len(bubbles) + LL_PAUSE * pending, low_row, output
+
+    def shared_budget(self, job, holder, t_s, end):
+        # The job and the passes that read its output from the shared slot
+        # must leave the main lane BUDGET cycles before the next queued pass,
+        # because a reader held back by the pass finds its row overwritten by
+        # the queue. The job's own input is already in the slot, so holding
+        # the job back cannot help and a miss fails the run.
+        if self.hold_until is None:
+            return
+        reads = job.source is not None and job.source.holder.shared
+        writes = holder != "none" and holder.shared
+        if not (reads or writes):
+            return
+        finish = end
+        chain = [f"L{job.level} {KIND_NAME[job.kind]} row {job.r}"]
+        level, row, output = job.level, job.low_row, holder
+        while output != "none" and output.shared and level < 5:
+            level += 1
+            cycles, row_next, output_next = self.consumer_cycles(level, row, output)
+            finish = max(finish + finish % 2, self.level_wait[level]) + cycles
+            chain.append(f"L{level} row {row}")
+            row, output = row_next, output_next
+        queued = self.hold_until + QUEUE_START
+        slack = queued - finish
+        if self.slack is None or slack < self.slack:
+            self.slack = slack
+        if self.options.budget is not None and slack < self.options.budget:
+            raise ScheduleError(f"cycle {t_s}: shared slot budget missed, {', '.join(chain)} "
+                                f"end at {finish}, {slack} cycles before the queued pass at {queued}")
 
     def start_job(self, job):
         self.next_pass[job.level] += 1
@@ -1021,6 +1078,7 @@ def simulate(beats, height, options, gaps=0.0, seed=1):
         "merge_in": engine.merge_in_peak,
         "fifo_peak": engine.fifo_peak,
         "margin": min(engine.margins, default=None),
+        "slack": engine.slack,
         "end": end,
         "engine": engine,
     }
@@ -1071,7 +1129,9 @@ def main():
                     "last LL1 pair to the last beat pushed into the egress FIFO, in is the most "
                     "beats entering the merge queue in one cycle, merge and fifo are the peaks "
                     "of the merge queue and the egress FIFO, margin is the fewest cycles between "
-                    "the main lane going free and a queued pass, and held is the peak of queue "
+                    "the main lane going free and a queued pass, slack is the fewest cycles "
+                    "that the scheduler predicts between the passes reading a shared-slot row "
+                    "and the next queued pass, and held is the peak of queue "
                     "and LL values in the line SRAMs against the values that the column state "
                     "leaves free. With --gaps every tile runs with LL1 rows stretched by random "
                     "input gaps, at the closest spacing that dwtm Levels 2 to 5 Engine, section "
@@ -1099,6 +1159,9 @@ def main():
     parser.add_argument("--no-area", action="store_true", help="no LL4 area")
     parser.add_argument("--no-bypass", action="store_true",
                         help="queue word 0 goes through line 3 like the others")
+    parser.add_argument("--budget", type=int, nargs="?", const=BUDGET,
+                        help=f"cycles by which shared-slot jobs must end before the next queued pass "
+                             f"(default {BUDGET} when given without a value; no budget when left out)")
     parser.add_argument("--extra-latency", type=int, default=0, help="cycles added to lane 2's output")
     parser.add_argument("--tiles", type=tile_list, help="tiles run back to back, such as 2048x128,64x17")
     args = parser.parse_args()
@@ -1116,13 +1179,14 @@ def main():
                       derate=not args.no_derate, lane2_guard=not args.no_guard,
                       ll4_area=not args.no_area,
                       bypass=not args.no_bypass,
+                      budget=args.budget,
                       verbose=args.jobs)
     if args.tiles:
         return run_tiles(args.tiles, options)
     widths = list(range(64, 2049, 4)) if args.sweep else args.widths
     gap_runs = [(0, 0)] if not args.gaps else [(g, run) for g in args.gaps for run in range(args.runs)]
     print(f"{'width':>6} {'height':>6} {'gaps':>4} {'map':>10} {'drain':>7} {'in':>2} "
-          f"{'merge':>5} {'fifo':>4} {'margin':>6} {'held':>9}")
+          f"{'merge':>5} {'fifo':>4} {'margin':>6} {'held':>9} {'slack':>5}")
     failures = 0
     tiles = 0
     for width in widths:
@@ -1192,10 +1256,11 @@ def run_tiles(tiles, options):
 
 def result_line(width, result):
     margin = "-" if result["margin"] is None else str(result["margin"])
+    slack = "-" if result["slack"] is None else str(result["slack"])
     return (f"{width:6d} {result['height']:6d} {result['gaps']:4d} {result['map']:>10} "
             f"{result['drain']:7d} {result['merge_in']:2d} {result['merge_peak']:5d} "
             f"{result['fifo_peak']:4d} "
-            f"{margin:>6} {result['held']:>9}")
+            f"{margin:>6} {result['held']:>9} {slack:>5}")
 
 
 if __name__ == "__main__":
