@@ -199,13 +199,17 @@ MP-6    The specification gave 139,264      Minor     The specification gives th
         macros' 4,224 spare bits are not              counted, because requirement 3
         used                                          gives them their roles and their
                                                       port load was not worked out
-MP-7    The shared slot has no interlock.   Serious   Not fixed. Before RTL the plan      Model sweep of 1540 to 2048
-        At 1924 x 128 the level-5 job                 must give a time budget for every   wide with 0 to 16 cycles added
-        ends 5 cycles before the next                 width that uses the shared slot,    (first failure at +7 or +8,
-        queued pass, and with the two-                with at least 16 cycles of margin   1924 wide); assertion in the
-        sample pipe 7 cycles slower a                 over the new parts' latencies, and  RTL (to be written)
-        queue write lands on an unread                an assertion on a queue write over
-        LL4 word                                      an unread LL word
+MP-7    The shared slot has no interlock.   Serious   Not fixed. The cycle model now      ``lx_split_schedule.py
+        At 1924 x 128 the level-5 job                 gives every job that uses the       --budget``: passes at 1700
+        ends 5 cycles before the next                 shared slot a budget of 16 cycles   wide (slack 123 cycles) and
+        queued pass, and with the two-                before the next queued pass, and a  fails at 2048 wide (11), in
+        sample pipe 7 cycles slower a                 queue write over an unread LL word  ``make test``; sweep of 1540
+        queue write lands on an unread                fails it. From 1924 wide the        to 2048 wide: 64 of 256 tiles
+        LL4 word                                      predicted margin is 1 to 11         miss the budget at 0, 8, 12
+                                                      cycles, so plan E misses the        and 16 added cycles
+                                                      budget there. It needs an LL4
+                                                      store outside the shared slot or
+                                                      more time before the queued pass
 MP-8    Tiles that change width: the        Serious   The next tile waits for             Model run of a chain of tiles
         model runs one tile from an empty             ``lx_done``, as today, and the      of 2048, 64, 512, 2044 and 68
         engine, and the drain before the              drain grows from 6,128 to 6,768     wide (``--tiles``): every

@@ -777,10 +777,24 @@ to N = 16, so the main lane's margin alone does not predict the failure.
 N      Failed tiles    Failing widths
 =====  ==============  ================
 0-6    0 of 256
-8      2 of 256        1924
+7-8    2 of 256        1924
 12     24 of 256       1924 to 1988
 16     54 of 256       1924 to 2036
 =====  ==============  ================
+
+``--budget`` gives every job that uses the shared slot a time budget. The
+job and the passes that read its output from the slot must be predicted to
+end 16 cycles before the next queued pass, or the run fails. Holding the job
+back instead cannot help, because its input row already lies in the slot.
+In the sweep from 1540 wide the slot is first used at 1636, and up to 1920
+wide, where an LL4 area exists, the predicted margin is 117 to 163 cycles.
+From 1924 wide LL2, LL3 and LL4 of one window all lie in the shared slot,
+and the level-3, level-4 and level-5 passes must follow each other before
+the queued pass. The predicted margin there is 1 to 11 cycles (13 to 21
+measured), so the plan misses the budget at every width from 1924 to 2048,
+at 0, 8, 12 and 16 added cycles alike. These widths need an LL4 store
+outside the shared slot or more time before the queued pass, and neither
+was modelled.
 
 ``--tiles`` runs tiles back to back, each with the map of its own width, and
 starts the next tile's LL1 the cycle after ``lx_done``, as the present engine
@@ -805,8 +819,9 @@ parts comes before the RTL (section 8.6).
 No schedule in which an even row emits both of its rows fits at 2048 wide,
 and plan E, which splits the even row's output, fits with every SRAM
 single-port in its cycle model. Its review (*dwtm Design Review*, section 4,
-MP-7 to MP-10) found it not ready for RTL. The shared slot rests on a margin
-of 5 cycles with no interlock, the drain before the next tile grows by 640
+MP-7 to MP-10) found it not ready for RTL. Its shared slot misses a time
+budget of 16 cycles at every width from 1924 to 2048, the drain before the
+next tile grows by 640
 cycles at 2048 wide, and the levels 2 to 5 stream is busy in 495 of 512
 cycles, so a short low ``lx_tready`` stops level 1. Above all, its new logic
 is large.

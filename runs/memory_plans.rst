@@ -121,8 +121,12 @@ cycles there.
 Plans A to C cannot hold the LL storage at 2048 wide, plan D was not taken
 further, and plan E fits in its cycle model. The review of plan E (*dwtm
 Design Review*, section 4, MP-7 to MP-11) found it not ready for RTL: the
-shared slot rests on a margin of 5 cycles without an interlock, and its new
-logic is large. Its two largest datapaths were then built as trial RTL and
+shared slot had no interlock, and its new logic is large. With a time budget
+of 16 cycles before each queued pass (``--budget``), the model finds that
+every width from 1924 to 2048 misses it, with 1 to 11 cycles of predicted
+margin and less with added latency, because the level-3, level-4 and
+level-5 passes of one window must all read the shared slot before the queue
+reaches it. Its two largest datapaths were then built as trial RTL and
 synthesized alone with the block's settings (``make trial-synth``, *Split-Step
 Trial Datapaths*): the widened lane 2 takes 5,591 cells (733.2 um2) and the
 two-sample row pipe 4,177 cells (545.3 um2), against 5,392 cells for the

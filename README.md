@@ -15,7 +15,8 @@ described in *dwtm Integration Notes*.
 registered, the flow's timer set as sign-off's, and an ECO that mends the
 SRAM clock leads after routing. Ports, pins, outline, LEF and the 16 SRAM
 macros are those of release 1.0, and the timing models are renewed (*dwtm
-Release Notes*). Later commits change documents only.
+Release Notes*). Later commits change no RTL, constraint or layout
+setting.
 
 ![Routed layout of run R26](runs/layout.png)
 
@@ -95,16 +96,19 @@ macros were worked through (*dwtm Levels 2 to 5 Engine*, section 8, and
 row emits both of its output rows fits at 2048 wide, and plans A to D do
 not fit or were not taken further. The split-step plan E fits in its cycle
 model, with every SRAM single-port, but its review found it not ready for
-RTL: the shared slot has no interlock and a 5-cycle margin, the drain before
-the next tile grows, and the levels 2 to 5 stream is busy in 495 of 512
-cycles (*dwtm Design Review*, section 4). Its two largest datapaths were
+RTL: its shared slot misses a time budget of 16 cycles before each queued
+pass at every width from 1924 to 2048, the drain before the next tile
+grows, and the levels 2 to 5 stream is busy in 495 of 512 cycles (*dwtm
+Design Review*, section 4). Its two largest datapaths were
 built as trial RTL, bit-exact against the model, and synthesized: 5,591
 cells for the widened lane 2 and 4,177 for the two-sample row pipe (*Split-Step
 Trial Datapaths*). With its queues the block would grow by about 11,000
 cells to about 120,000 and about 67% utilization at the floorplan. Sign-off
 peaked at 24.1 GB of the machine's 47 GB in run R26, so its memory does not
 bar a block of that size. Plan E has not been built, so DR-1 stays open.
-Release 1.1 needs plan E's interlock, its stream condition and its RTL.
+Release 1.1 needs a plan E that keeps LL4 out of the shared slot at the
+widest tiles, or gives the slot more time, with its stream condition and its
+RTL.
 
 The deviations that stay open until the requirement owner accepts them are
 listed in *dwtm Specification*, section 6:
@@ -182,6 +186,7 @@ described in *dwtm Integration Notes*, section 10.
 | `signoff/` | Sign-off configuration, locked limits, planted faults, open items |
 | `views/` | Committed LEF and timing models of the release |
 | `runs/` | Run table (`runs.csv`), run records, sign-off figures, layout picture |
+| `trials/` | Trial RTL of plans that are not built, with its benches (*Split-Step Trial Datapaths*) |
 
 ## Building and testing
 
@@ -200,11 +205,12 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 | `make handoff` | The hand-off views in `build/handoff/` |
 | `make signoff` | The flow, the views, a whole sign-off run and the project's own checks |
 | `make release` | `make signoff` with the release bars |
+| `make trial-synth` | Synthesis of the trial tops in `trials/`, each alone |
 
 The test command is `make ci`. Build output goes to `build/`.
 
 Release 1.0.1 is rebuilt from its own commit: check out 1fe7a6d in a fresh
 clone with an empty `build/`, and run `make release` and then `make
-handoff`. Later commits up to this one change documents only, so they build
-the same layout. Release 1.0 is rebuilt in the same way from commit
-fcac2af.
+handoff`. Later commits up to this one change no RTL, constraint or layout
+setting, so they build the same layout. Release 1.0 is rebuilt in the same
+way from commit fcac2af.
