@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. trial_layouts.rst : trial layouts T1 to T4 after release 1.0
+.. trial_layouts.rst : trial layouts T1 to T5 after release 1.0
 .. ===========================================================================
 
 ===================================================
@@ -16,8 +16,9 @@ SRAM read data one stage ahead, so that the multiply no longer starts behind
 a select (finding R4-3). T2 turns off the flow's timing of inputs that carry
 one signal as switching together (finding R4-4, run record *Setup at SS:
 Flow's Timer and Sign-Off's*). T3 takes both. T4 repeats T2 with the tree's
-SRAM clock lead target raised from 25 to 30 ps. None of them was taken into
-the release, and the repository still builds the layout of R25.
+SRAM clock lead target raised from 25 to 30 ps. None of T1 to T4 was taken
+into release 1.0. T5 (section 6) takes T3 with two repairs in the ECO and
+became the layout of release 1.0.1.
 
 2. Lane-2 tap
 =============
