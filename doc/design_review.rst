@@ -31,9 +31,12 @@ DR-1    At 2048 wide, levels 2 to 5 need    Serious   A second 256x32 macro hold
         and the LL row buffer at once,                against the 15 required. After      ``wide``, ``b2b`` and
         756 values against the 512 that               release 1.0 the plans for 15        ``heights`` at 2048 wide;
         the column state leaves in four               macros were worked out (section     *dwtm Levels 2 to 5 Engine*,
-        256x128 macros                                4): the split-step plan fits the    section 8; README open items
-                                                      memory but its new logic does not
-                                                      fit the frozen outline
+        256x128 macros                                4). The split-step plan fits the    section 8; README open items
+                                                      memory in its model, but misses
+                                                      the shared slot's time budget
+                                                      from 1924 wide (MP-7), and its
+                                                      logic would take the frozen
+                                                      outline to about 67% (MP-9)
 DR-2    A configuration beat during a       Serious   One tile is in the block at a       Bench run ``b2b`` (2048 then
         2048-wide tile sets 512 for the               time, so every unit finishes a      512 wide, new table, weights
         next; the drain rows and last                 tile with its own register set;     and epsilon written during the
