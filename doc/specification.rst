@@ -69,8 +69,9 @@ output rows fits at 2048 wide. A split-step schedule, in which an even row
 emits only its low row, fits in its cycle model. Its widened lane 2 and
 two-sample row pipe, built as trial RTL and synthesized, and its queues
 would add about 11,000 cells, which puts the block at about 67% of the
-frozen outline against 64%. Its review left an interlock and the stream's
-load open, and it has not been built.
+frozen outline against 64%. Its model misses a time budget of 16 cycles on
+the shared slot at every width from 1924 to 2048, and it has not been
+built.
 
 ====================================  =======  ==============================================  =========
 Instances                             Macro    Content                                         Bits used
