@@ -86,9 +86,10 @@ routed DEF.
 
 The other findings on release 1.0 were closed before. The clock gates of
 idle engines are checked (`make gate-check`), CI runs its parts side by side
-(2,063 s at commit 4948c87, against an aim of 30 minutes that the routed
-layout's constraint checks alone exceed), and the shift mode's setup figure
-is sign-off's.
+(2,260 s at commit 447a4a7 and 2,063 s at 4948c87, fresh clone, empty
+`build/` and `HOME`, against an aim of 30 minutes that the routed layout's
+constraint checks alone exceed, at 1,928 s), and the shift mode's setup
+figure is sign-off's.
 
 Five plans for holding the shared engine's LL storage in its four 256x128
 macros were worked through (*dwtm Levels 2 to 5 Engine*, section 8, and
