@@ -53,7 +53,7 @@ estimate.
 | Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | met |
 | Bit slices at their scripted sites | every sliced register | 5,500 of 5,500 | met |
 | Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones | met |
-| SRAM macros | 15 | 16 | open (DR-1): the plan for 15 that fits the memory is not built |
+| SRAM macros | 15 | 16 | open (DR-1): no plan for 15 meets both memory and timing at 2048 wide |
 | Size | about 80,000 cells | 108,602 synthesized, 125,110 placed | corrected in the specification |
 | Power in the workload | none | 188.5 mW | estimate |
 
@@ -100,10 +100,10 @@ model, with every SRAM single-port, but its review found it not ready for
 RTL: its shared slot misses a time budget of 16 cycles before each queued
 pass at every width from 1924 to 2048, the drain before the next tile
 grows, and the levels 2 to 5 stream is busy in 495 of 512 cycles (*dwtm
-Design Review*, section 4). Its two largest datapaths were
-built as trial RTL, bit-exact against the model, and synthesized: 5,591
-cells for the widened lane 2 and 4,177 for the two-sample row pipe (*Split-Step
-Trial Datapaths*). With its queues the block would grow by about 11,000
+Design Review*, section 4). Its two largest datapaths were built as trial
+RTL, bit-exact against the model, and synthesized: 5,591 cells for the
+widened lane 2 and 4,177 for the two-sample row pipe (*Split-Step Trial
+Datapaths*). With its queues the block would grow by about 11,000
 cells to about 120,000 and about 67% utilization at the floorplan. Sign-off
 peaked at 24.1 GB of the machine's 47 GB in run R26, so its memory does not
 bar a block of that size. Plan E has not been built, so DR-1 stays open.
@@ -115,8 +115,9 @@ The deviations that stay open until the requirement owner accepts them are
 listed in *dwtm Specification*, section 6:
 
 - DR-1: 16 SRAM macros against the 15 required. The sixteenth (256x32)
-  holds the shared engine's LL row buffer. The plan for 15 that fits the
-  line SRAMs (plan E) is not built.
+  holds the shared engine's LL row buffer. The split-step plan E fits the
+  line SRAMs in its model but misses the shared slot's time budget from
+  1924 wide, and it is not built.
 - DR-6: `LANES` = 2, which the requirements accept, is not built; the RTL
   stops at elaboration for any value but 4.
 - DR-8: the 27-cycle latency holds for every line's produced row; the last
