@@ -58,13 +58,13 @@ export CTS_ARGS    ?= -max_skew 15
 TRIAL_DIR               ?= build/trial
 TRIAL_SRC               ?= trials/split_step
 TRIAL_SDC                = $(TRIAL_SRC)/trial.sdc
-TRIAL_TOPS              ?= half_step_reg lane2_split lx_hpipe2 lx_hpipe
+TRIAL_TOPS              ?= half_step_reg lane2_split lx_hpipe2 lx_hpipe_one
 
 TRIAL_COMMON             = rtl/dwt_constants_pkg.sv $(TRIAL_SRC)/split_trial_pkg.sv rtl/lift_scale.sv
 TRIAL_RTL_half_step_reg  = $(TRIAL_COMMON) $(TRIAL_SRC)/half_step_reg.sv
 TRIAL_RTL_lane2_split    = $(TRIAL_COMMON) $(TRIAL_SRC)/lane2_split.sv
 TRIAL_RTL_lx_hpipe2      = $(TRIAL_COMMON) $(TRIAL_SRC)/lx_hstep2.sv $(TRIAL_SRC)/lx_hpipe2.sv
-TRIAL_RTL_lx_hpipe       = rtl/dwt_constants_pkg.sv rtl/lift_scale.sv rtl/lx_hstep.sv rtl/lx_hpipe.sv
+TRIAL_RTL_lx_hpipe_one   = rtl/dwt_constants_pkg.sv rtl/lift_scale.sv $(TRIAL_SRC)/lx_hstep_one.sv $(TRIAL_SRC)/lx_hpipe_one.sv
 
 trial_synth_run = mkdir -p $(TRIAL_DIR)/$(1) && echo "[trial-synth] $(1)" && \
   DESIGN_TOP=$(1) SYNTH_DIR=$(TRIAL_DIR)/$(1) SYNTH_SDC=$(TRIAL_SDC) RTL_FILES='$(TRIAL_RTL_$(1))' \
@@ -74,3 +74,17 @@ trial_synth_run = mkdir -p $(TRIAL_DIR)/$(1) && echo "[trial-synth] $(1)" && \
 trial-synth:
 	@$(foreach top,$(TRIAL_TOPS),$(call trial_synth_run,$(top)))
 	@tools/trial_figures.sh $(TRIAL_DIR) $(TRIAL_TOPS) | tee $(TRIAL_DIR)/figures.txt
+
+# The levels 2 to 5 engine's units, each alone with the block's RTL and the
+# same settings and port environment, for their cells against the block's.
+ENGINE_TOPS             ?= lx_vert lx_horz lx_sched
+ENGINE_RTL               = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+TRIAL_RTL_lx_vert        = $(ENGINE_RTL)
+TRIAL_RTL_lx_horz        = $(ENGINE_RTL)
+TRIAL_RTL_lx_sched       = $(ENGINE_RTL)
+
+.PHONY: engine-synth
+engine-synth: TRIAL_DIR = build/engine
+engine-synth:
+	@$(foreach top,$(ENGINE_TOPS),$(call trial_synth_run,$(top)))
+	@tools/trial_figures.sh $(TRIAL_DIR) $(ENGINE_TOPS) | tee $(TRIAL_DIR)/figures.txt
