@@ -19,7 +19,7 @@ bench() {
   mkdir -p "$(dirname "$obj")"
   case $top in
     tb_lane2_split) design="$sources/lane2_split.sv" ;;
-    tb_lx_hpipe2)   design="$ROOT/rtl/lx_hstep.sv $ROOT/rtl/lx_hpipe.sv $sources/lx_hstep2.sv $sources/lx_hpipe2.sv" ;;
+    tb_lx_hpipe2)   design="$sources/lx_hstep_one.sv $sources/lx_hpipe_one.sv $sources/lx_hstep2.sv $sources/lx_hpipe2.sv" ;;
   esac
   verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
     --top-module "$top" -Mdir "$obj" \

@@ -60,7 +60,7 @@ module tb_lx_hpipe2;
   logic                 one_out_odd;
   logic [0:0]           one_out_tag;
 
-  lx_hpipe u_one (
+  lx_hpipe_one u_one (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (one_valid),
