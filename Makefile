@@ -281,7 +281,7 @@ CI_DIR         ?= build/ci
         ci signoff release endpoints
 
 # Quick checks: the model, the cycle models, the RTL's own sign-off and the
-# clock gate check
+# clock gate and LL1 checks
 test: test-model test-schedule test-function gate-check
 
 test-model:
@@ -290,6 +290,7 @@ test-model:
 
 test-schedule:
 	python3 model/l1_schedule.py
+	python3 model/lx_two_column.py --quick
 	python3 model/lx_schedule.py
 	python3 model/lx_split_schedule.py
 	python3 model/lx_split_schedule.py --widths 1700 --heights 128 --budget
@@ -302,10 +303,11 @@ test-function:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
-# Clock gates of idle engines (the specification, section 4): the
-# testbench's runs with a checker bound into the six gated engines. The
-# sign-off command keeps its benches outside the design, so the check is a
-# simulation of its own.
+# Clock gates of idle engines (the specification, section 4) and the LL1
+# source timing that the levels 2 to 5 engine relies on: the testbench's
+# runs with checkers bound into the six gated engines and the scheduler.
+# The sign-off command keeps its benches outside the design, so the check
+# is a simulation of its own.
 gate-check:
 	python3 scripts/gate_check.py --out build/gate --threads 4
 
