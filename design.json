@@ -16,6 +16,7 @@
     "rtl/lift_half.sv",
     "rtl/lift_scale.sv",
     "rtl/lx_horz.sv",
+    "rtl/lx_lane.sv",
     "rtl/lx_hpipe.sv",
     "rtl/lx_hstep.sv",
     "rtl/lx_sched.sv",

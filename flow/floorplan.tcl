@@ -130,7 +130,6 @@ proc place_macros {} {
   lassign [macro_size *u_l1_line0*] line_w line_h
   lassign [macro_size *u_mask_row0*] row_w row_h_macro
   lassign [macro_size *u_mask_cb*]  cb_w  cb_h
-  lassign [macro_size *u_lx_llbuf*] buf_w buf_h
   set lane_w    $::env(L1_LANE_WIDTH)
   set lx_gap    $::env(LX_CHANNEL_WIDTH)
   set mask_gap  $::env(MASK_CHANNEL_WIDTH)
@@ -149,16 +148,15 @@ proc place_macros {} {
   put_macro *u_l1_line3* [expr {[lindex $box 2] + $apart}] $margin east
 
   # North-west: the shared engine's four SRAMs upright along the north edge,
-  # two back-to-back pairs whose inner pins face one shared channel, and the
-  # LL row buffer facing the last of them. Its logic and egress lie between
-  # the block and the notch wall.
+  # two back-to-back pairs whose inner pins face one shared channel, where
+  # the lane reads every line. Line 3 faces a second channel and, beyond it,
+  # the row pipe and egress strip along the notch wall.
   set top [expr {$height - $margin - $line_h}]
-  set x   [expr {$notch_x - $margin - $lane_w - 4 * $line_w - 2 * $lx_gap - $buf_w}]
+  set x   [expr {$notch_x - $margin - $lane_w - 4 * $line_w - 2 * $lx_gap}]
   set box [put_macro *u_lx_line0* $x $top west floor]
   set box [put_macro *u_lx_line1* [expr {[lindex $box 2] + $apart}] $top east floor]
   set box [put_macro *u_lx_line2* [expr {[lindex $box 2] + $lx_gap}] $top west floor]
-  set box [put_macro *u_lx_line3* [expr {[lindex $box 2] + $apart}] $top east floor]
-  put_macro *u_lx_llbuf* [expr {[lindex $box 2] + $lx_gap}] [expr {$height - $margin - $buf_h}] west floor
+  put_macro *u_lx_line3* [expr {[lindex $box 2] + $apart}] $top east floor
 
   # East arm: contrast rows 0 and 1 stacked on the east edge, rows 2 to 5 in
   # back-to-back pairs along the south edge, and the codeblock accumulators

@@ -249,48 +249,52 @@ module dwtm #(
   // ===========================================================================
 
   logic        lx_busy;
-  logic        lx_phase;
-  logic [1:0]  ll1_route;
+  logic [3:0]  row_kind;
+  logic        row_top2;
+  logic        row_top4;
+  logic        row_out;
+  logic [2:0]  row_row;
+  logic [1:0]  row_buffer;
   logic        job_start;
+  logic        job_periodic;
   logic [1:0]  job_level;
   logic [3:0]  job_kind;
   logic        job_top2;
   logic        job_top4;
-  logic        job_out_low;
-  logic        job_out_high;
+  logic        job_out;
+  logic        job_input;
+  logic        job_release;
   logic [2:0]  job_row;
-  logic [10:0] job_width;
-  logic [1:0]  job_read_slot;
-  logic [1:0]  job_write_slot;
+  logic [8:0]  job_last_pair;
+  logic        job_odd;
+  logic [1:0]  job_read_buffer;
+  logic [1:0]  job_write_buffer;
 
-  logic        ll_written;
-  logic [1:0]  ll_written_level;
-  logic        ll_written_first;
-  logic        ll_written_last;
-  logic        ll_written_pair;
-  logic        lx_pause;
+  logic        ll_done;
+  logic [1:0]  ll_done_level;
+  logic        release_valid;
+  logic [1:0]  release_buffer;
   logic        vert_idle;
   logic        horz_idle;
 
-  logic        v_low_valid;
-  logic        v_high_valid;
-  logic [15:0] v_low;
-  logic [15:0] v_high;
+  logic        v_valid;
+  logic        v_high;
+  logic [15:0] v_even;
+  logic [15:0] v_odd;
+  logic        v_full;
   logic        v_first;
   logic        v_last;
-  logic        v_odd;
-  logic [8:0]  v_index;
-  logic        v_band_last;
+  logic        v_high_last;
   logic [1:0]  v_level;
   logic [2:0]  v_row;
-  logic [1:0]  v_slot;
+  logic [1:0]  v_buffer;
 
   logic        ll_valid;
   logic [15:0] ll_value;
   logic [8:0]  ll_index;
   logic        ll_last;
   logic [1:0]  ll_level;
-  logic [1:0]  ll_slot;
+  logic [1:0]  ll_buffer;
 
   logic        lx_beat_valid;
   logic [31:0] lx_beat_data;
@@ -309,29 +313,34 @@ module dwtm #(
     .cfg_height       (cfg_height),
     .ll1_valid        (ll1_valid),
     .ll1_row_last     (ll1_row_last),
-    .ll_written       (ll_written),
-    .ll_written_level (ll_written_level),
-    .ll_written_first (ll_written_first),
-    .ll_written_last  (ll_written_last),
-    .ll_written_pair  (ll_written_pair),
-    .lx_pause         (lx_pause),
+    .ll_done          (ll_done),
+    .ll_done_level    (ll_done_level),
+    .release_valid    (release_valid),
+    .release_buffer   (release_buffer),
     .vert_idle        (vert_idle),
     .horz_idle        (horz_idle),
     .lx_busy          (lx_busy),
-    .lx_phase         (lx_phase),
     .lx_done          (lx_done),
-    .ll1_route        (ll1_route),
+    .row_kind         (row_kind),
+    .row_top2         (row_top2),
+    .row_top4         (row_top4),
+    .row_out          (row_out),
+    .row_row          (row_row),
+    .row_buffer       (row_buffer),
     .job_start        (job_start),
+    .job_periodic     (job_periodic),
     .job_level        (job_level),
     .job_kind         (job_kind),
     .job_top2         (job_top2),
     .job_top4         (job_top4),
-    .job_out_low      (job_out_low),
-    .job_out_high     (job_out_high),
+    .job_out          (job_out),
+    .job_input        (job_input),
+    .job_release      (job_release),
     .job_row          (job_row),
-    .job_width        (job_width),
-    .job_read_slot    (job_read_slot),
-    .job_write_slot   (job_write_slot)
+    .job_last_pair    (job_last_pair),
+    .job_odd          (job_odd),
+    .job_read_buffer  (job_read_buffer),
+    .job_write_buffer (job_write_buffer)
   );
 
   lx_vert u_lx_vert (
@@ -341,47 +350,51 @@ module dwtm #(
     .run_next         (run_next),
     .tile_active      (tile_active),
     .lx_busy          (lx_busy),
-    .lx_phase         (lx_phase),
     .cfg_beats        (cfg_beats),
     .ll1_valid        (ll1_valid),
     .ll1_data         (ll1_data),
     .ll1_row_last     (ll1_row_last),
-    .ll1_route        (ll1_route),
+    .row_kind         (row_kind),
+    .row_top2         (row_top2),
+    .row_top4         (row_top4),
+    .row_out          (row_out),
+    .row_row          (row_row),
+    .row_buffer       (row_buffer),
     .job_start        (job_start),
+    .job_periodic     (job_periodic),
     .job_level        (job_level),
     .job_kind         (job_kind),
     .job_top2         (job_top2),
     .job_top4         (job_top4),
-    .job_out_low      (job_out_low),
-    .job_out_high     (job_out_high),
+    .job_out          (job_out),
+    .job_input        (job_input),
+    .job_release      (job_release),
     .job_row          (job_row),
-    .job_width        (job_width),
-    .job_read_slot    (job_read_slot),
-    .job_write_slot   (job_write_slot),
+    .job_last_pair    (job_last_pair),
+    .job_odd          (job_odd),
+    .job_read_buffer  (job_read_buffer),
+    .job_write_buffer (job_write_buffer),
     .ll_valid         (ll_valid),
     .ll_value         (ll_value),
     .ll_index         (ll_index),
     .ll_last          (ll_last),
     .ll_level         (ll_level),
-    .ll_slot          (ll_slot),
-    .v_low_valid      (v_low_valid),
-    .v_high_valid     (v_high_valid),
-    .v_low            (v_low),
+    .ll_buffer        (ll_buffer),
+    .v_valid          (v_valid),
     .v_high           (v_high),
+    .v_even           (v_even),
+    .v_odd            (v_odd),
+    .v_full           (v_full),
     .v_first          (v_first),
     .v_last           (v_last),
-    .v_odd            (v_odd),
-    .v_index          (v_index),
-    .v_band_last      (v_band_last),
+    .v_high_last      (v_high_last),
     .v_level          (v_level),
     .v_row            (v_row),
-    .v_slot           (v_slot),
-    .ll_written       (ll_written),
-    .ll_written_level (ll_written_level),
-    .ll_written_first (ll_written_first),
-    .ll_written_last  (ll_written_last),
-    .ll_written_pair  (ll_written_pair),
-    .lx_pause         (lx_pause),
+    .v_buffer         (v_buffer),
+    .ll_done          (ll_done),
+    .ll_done_level    (ll_done_level),
+    .release_valid    (release_valid),
+    .release_buffer   (release_buffer),
     .vert_idle        (vert_idle)
   );
 
@@ -392,24 +405,23 @@ module dwtm #(
     .run_next     (run_next),
     .tile_active  (tile_active),
     .lx_busy      (lx_busy),
-    .v_low_valid  (v_low_valid),
-    .v_high_valid (v_high_valid),
-    .v_low        (v_low),
+    .v_valid      (v_valid),
     .v_high       (v_high),
+    .v_even       (v_even),
+    .v_odd        (v_odd),
+    .v_full       (v_full),
     .v_first      (v_first),
     .v_last       (v_last),
-    .v_odd        (v_odd),
-    .v_index      (v_index),
-    .v_band_last  (v_band_last),
+    .v_high_last  (v_high_last),
     .v_level      (v_level),
     .v_row        (v_row),
-    .v_slot       (v_slot),
+    .v_buffer     (v_buffer),
     .ll_valid     (ll_valid),
     .ll_value     (ll_value),
     .ll_index     (ll_index),
     .ll_last      (ll_last),
     .ll_level     (ll_level),
-    .ll_slot      (ll_slot),
+    .ll_buffer    (ll_buffer),
     .beat_valid   (lx_beat_valid),
     .beat_data    (lx_beat_data),
     .beat_user    (lx_beat_user),

@@ -1,5 +1,5 @@
 // ===========================================================================
-// lx_horz.sv : row pipes, subband packing and beat merge of levels 2-5
+// lx_horz.sv : row pipe, subband packing and beat merge of levels 2-5
 // ===========================================================================
 
 module lx_horz (
@@ -9,24 +9,23 @@ module lx_horz (
   input  logic               run_next,
   input  logic               tile_active,
   input  logic               lx_busy,
-  input  logic               v_low_valid,
-  input  logic               v_high_valid,
-  input  logic signed [15:0] v_low,
-  input  logic signed [15:0] v_high,
+  input  logic               v_valid,
+  input  logic               v_high,
+  input  logic signed [15:0] v_even,
+  input  logic signed [15:0] v_odd,
+  input  logic               v_full,
   input  logic               v_first,
   input  logic               v_last,
-  input  logic               v_odd,
-  input  logic [8:0]         v_index,
-  input  logic               v_band_last,
+  input  logic               v_high_last,
   input  logic [1:0]         v_level,
   input  logic [2:0]         v_row,
-  input  logic [1:0]         v_slot,
+  input  logic [1:0]         v_buffer,
   output logic               ll_valid,
   output logic [15:0]        ll_value,
   output logic [8:0]         ll_index,
   output logic               ll_last,
   output logic [1:0]         ll_level,
-  output logic [1:0]         ll_slot,
+  output logic [1:0]         ll_buffer,
   output logic               beat_valid,
   output logic [31:0]        beat_data,
   output logic [15:0]        beat_user,
@@ -34,15 +33,21 @@ module lx_horz (
   output logic               horz_idle
 );
 
-  localparam int TAG_WIDTH   = 17;
+  localparam int TAG_WIDTH   = 9;
   localparam int MERGE_DEPTH = 8;
 
+  // Band codes: 0 LL5, 1 HL, 2 LH, 3 HH
+  localparam logic [1:0] BAND_LL = 2'd0;
+  localparam logic [1:0] BAND_HL = 2'd1;
+  localparam logic [1:0] BAND_LH = 2'd2;
+  localparam logic [1:0] BAND_HH = 2'd3;
+
   typedef struct packed {
-    logic [1:0] slot;
+    logic       high;
+    logic       high_last;
     logic [1:0] level;
     logic [2:0] row;
-    logic       band_last;
-    logic [8:0] index;
+    logic [1:0] buffer;
   } tag_t;
 
   typedef struct packed {
@@ -75,149 +80,145 @@ module lx_horz (
   );
 
   // =========================================================================
-  // Row pipes
+  // Row pipe
   // =========================================================================
 
+  // The lane's pairs come from another gated branch of the clock tree, so
+  // they are registered here before the pipe's first multiply.
+  logic               in_valid;
+  logic signed [15:0] in_even;
+  logic signed [15:0] in_odd;
+  logic               in_full;
+  logic               in_first;
+  logic               in_last;
   tag_t               in_tag;
-  logic               low_valid;
-  logic signed [15:0] low_value;
-  logic               low_odd;
-  tag_t               low_tag;
-  logic               high_pipe_valid;
-  logic signed [15:0] high_pipe_value;
-  logic               high_pipe_odd;
-  tag_t               high_pipe_tag;
-
-  assign in_tag = '{slot: v_slot, level: v_level, row: v_row, band_last: v_band_last, index: v_index};
-
-  lx_hpipe #(.TAG_WIDTH(TAG_WIDTH)) u_low_pipe (
-    .clk       (gclk),
-    .rst       (rst_local),
-    .in_valid  (v_low_valid),
-    .in_value  (v_low),
-    .in_first  (v_first),
-    .in_last   (v_last),
-    .in_odd    (v_odd),
-    .in_tag    (in_tag),
-    .out_valid (low_valid),
-    .out_value (low_value),
-    .out_odd   (low_odd),
-    .out_tag   (low_tag)
-  );
-
-  lx_hpipe #(.TAG_WIDTH(TAG_WIDTH)) u_high_pipe (
-    .clk       (gclk),
-    .rst       (rst_local),
-    .in_valid  (v_high_valid),
-    .in_value  (v_high),
-    .in_first  (v_first),
-    .in_last   (v_last),
-    .in_odd    (v_odd),
-    .in_tag    (in_tag),
-    .out_valid (high_pipe_valid),
-    .out_value (high_pipe_value),
-    .out_odd   (high_pipe_odd),
-    .out_tag   (high_pipe_tag)
-  );
-
-  // High-row coefficients are held back two cycles, so that at level 5 the
-  // two pipes complete their beats in alternate pairs of cycles.
-  logic               high_delay_valid [2];
-  logic signed [15:0] high_delay_value [2];
-  logic               high_delay_odd   [2];
-  tag_t               high_delay_tag   [2];
+  logic               pipe_valid;
+  logic signed [15:0] pipe_low;
+  logic signed [15:0] pipe_high;
+  logic               pipe_full;
+  logic               pipe_first;
+  logic               pipe_last;
+  tag_t               pipe_tag;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      high_delay_valid[0] <= 1'b0;
-      high_delay_valid[1] <= 1'b0;
+      in_valid <= 1'b0;
     end else begin
-      high_delay_valid[0] <= high_pipe_valid;
-      high_delay_valid[1] <= high_delay_valid[0];
+      in_valid <= v_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    high_delay_value[0] <= high_pipe_value;
-    high_delay_odd[0]   <= high_pipe_odd;
-    high_delay_tag[0]   <= high_pipe_tag;
-    high_delay_value[1] <= high_delay_value[0];
-    high_delay_odd[1]   <= high_delay_odd[0];
-    high_delay_tag[1]   <= high_delay_tag[0];
+    in_even  <= v_even;
+    in_odd   <= v_odd;
+    in_full  <= v_full;
+    in_first <= v_first;
+    in_last  <= v_last;
+    in_tag   <= '{high: v_high, high_last: v_high_last, level: v_level, row: v_row, buffer: v_buffer};
+  end
+
+  lx_hpipe #(.TAG_WIDTH(TAG_WIDTH)) u_pipe (
+    .clk       (gclk),
+    .rst       (rst_local),
+    .in_valid  (in_valid),
+    .in_even   (in_even),
+    .in_odd    (in_odd),
+    .in_full   (in_full),
+    .in_first  (in_first),
+    .in_last   (in_last),
+    .in_tag    (in_tag),
+    .out_valid (pipe_valid),
+    .out_low   (pipe_low),
+    .out_high  (pipe_high),
+    .out_full  (pipe_full),
+    .out_first (pipe_first),
+    .out_last  (pipe_last),
+    .out_tag   (pipe_tag)
+  );
+
+  // Pairs leave in order, so the pair index is counted here rather than
+  // carried through the pipe
+  logic [8:0] index_count;
+  logic [8:0] index;
+
+  assign index = pipe_first ? '0 : index_count;
+
+  always_ff @(posedge gclk) begin
+    if (pipe_valid) begin
+      index_count <= index + 9'd1;
+    end
   end
 
   // =========================================================================
-  // LL rows of levels 2 to 4 to the row buffer
+  // LL rows of levels 2 to 4 to the slot writer
   // =========================================================================
 
   logic low_is_ll5;
 
-  assign low_is_ll5 = (low_tag.level == 2'd3);
-  assign ll_valid = low_valid && !low_odd && !low_is_ll5;
-  assign ll_value = low_value;
-  assign ll_index = low_tag.index;
-  assign ll_last  = low_tag.band_last;
-  assign ll_level = low_tag.level;
-  assign ll_slot  = low_tag.slot;
+  assign low_is_ll5 = (pipe_tag.level == 2'd3);
+  assign ll_valid  = pipe_valid && !pipe_tag.high && !low_is_ll5;
+  assign ll_value  = pipe_low;
+  assign ll_index  = index;
+  assign ll_last   = pipe_last;
+  assign ll_level  = pipe_tag.level;
+  assign ll_buffer = pipe_tag.buffer;
 
   // =========================================================================
   // Subband packing
   // =========================================================================
 
-  logic               low_pack_valid;
-  logic [1:0]         low_pack_band;
-  logic               high_pack_valid;
-  logic [1:0]         high_pack_band;
-  logic signed [15:0] high_value;
-  logic               high_odd;
-  tag_t               high_tag;
-  logic [15:0]        hold_value [4];
-  beat_t              low_beat;
-  beat_t              high_beat;
-  logic               low_beat_valid;
-  logic               high_beat_valid;
+  // Rows leave the pipe one after the other and every row empties both
+  // packers with its last pair, so one packer serves the low coefficients
+  // of every band and one the high coefficients.
+  logic [1:0]  low_band;
+  logic [1:0]  high_band;
+  logic        low_pack;
+  logic        high_pack;
+  logic        low_beat_valid;
+  logic        high_beat_valid;
+  logic [15:0] low_hold;
+  logic [15:0] high_hold;
+  beat_t       low_beat;
+  beat_t       high_beat;
+  logic [2:0]  user_level;
 
-  assign high_value = high_delay_value[1];
-  assign high_odd   = high_delay_odd[1];
-  assign high_tag   = high_delay_tag[1];
-
-  // Band codes: 0 LL5, 1 HL, 2 LH, 3 HH
-  assign low_pack_valid  = low_valid && (low_odd || low_is_ll5);
-  assign low_pack_band   = low_odd ? 2'd1 : 2'd0;
-  assign high_pack_valid = high_delay_valid[1];
-  assign high_pack_band  = high_odd ? 2'd3 : 2'd2;
+  assign low_band   = pipe_tag.high ? BAND_LH : BAND_LL;
+  assign high_band  = pipe_tag.high ? BAND_HH : BAND_HL;
+  assign low_pack   = pipe_valid && (pipe_tag.high || low_is_ll5);
+  assign high_pack  = pipe_valid && pipe_full;
+  assign user_level = 3'(pipe_tag.level) + 3'd2;
 
   // A coefficient at an even index waits for its partner unless it ends the row
-  assign low_beat_valid  = low_pack_valid && (low_tag.index[0] || low_tag.band_last);
-  assign high_beat_valid = high_pack_valid && (high_tag.index[0] || high_tag.band_last);
+  assign low_beat_valid  = low_pack && (index[0] || pipe_last);
+  assign high_beat_valid = high_pack && (index[0] || pipe_tag.high_last);
 
-  assign low_beat.last  = low_tag.band_last;
-  assign low_beat.user  = {3'(low_tag.level) + 3'd2, low_pack_band, low_tag.row, low_tag.index[8:1]};
-  assign low_beat.data  = low_tag.index[0] ? {low_value, hold_value[low_pack_band]} : {16'h0000, low_value};
-  assign high_beat.last = high_tag.band_last;
-  assign high_beat.user = {3'(high_tag.level) + 3'd2, high_pack_band, high_tag.row, high_tag.index[8:1]};
-  assign high_beat.data = high_tag.index[0] ? {high_value, hold_value[high_pack_band]} : {16'h0000, high_value};
-
-  logic [3:0] holding;
+  assign low_beat.last  = pipe_last;
+  assign low_beat.user  = {user_level, low_band, pipe_tag.row, index[8:1]};
+  assign low_beat.data  = index[0] ? {pipe_low, low_hold} : {16'h0000, pipe_low};
+  assign high_beat.last = pipe_tag.high_last;
+  assign high_beat.user = {user_level, high_band, pipe_tag.row, index[8:1]};
+  assign high_beat.data = index[0] ? {pipe_high, high_hold} : {16'h0000, pipe_high};
 
   always_ff @(posedge gclk) begin
-    if (low_pack_valid && !low_tag.index[0]) begin
-      hold_value[low_pack_band] <= low_value;
+    if (low_pack && !index[0]) begin
+      low_hold <= pipe_low;
     end
-    if (high_pack_valid && !high_tag.index[0]) begin
-      hold_value[high_pack_band] <= high_value;
+    if (high_pack && !index[0]) begin
+      high_hold <= pipe_high;
     end
   end
+
+  logic [1:0] holding;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
       holding <= '0;
     end else begin
-      if (low_pack_valid) begin
-        holding[low_pack_band] <= !low_beat_valid;
+      if (low_pack) begin
+        holding[0] <= !low_beat_valid;
       end
-      if (high_pack_valid) begin
-        holding[high_pack_band] <= !high_beat_valid;
+      if (high_pack) begin
+        holding[1] <= !high_beat_valid;
       end
     end
   end
@@ -276,21 +277,22 @@ module lx_horz (
   // Idle
   // =========================================================================
 
-  logic [4:0] low_in_flight;
-  logic [4:0] high_in_flight;
+  logic [4:0] in_flight;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      low_in_flight  <= '0;
-      high_in_flight <= '0;
-      horz_idle      <= 1'b1;
+      in_flight <= '0;
+      horz_idle <= 1'b1;
     end else begin
-      low_in_flight  <= low_in_flight + 5'(v_low_valid) - 5'(low_valid);
-      high_in_flight <= high_in_flight + 5'(v_high_valid) - 5'(high_delay_valid[1]);
-      horz_idle      <= (low_in_flight == '0) && (high_in_flight == '0) && !v_low_valid &&
-                        !v_high_valid && (holding == '0) && (merge_count == '0) && !beat_valid;
+      in_flight <= in_flight + 5'(v_valid) - 5'(pipe_valid);
+      horz_idle <= (in_flight == '0) && !v_valid && (holding == '0) && (merge_count == '0) &&
+                   !beat_valid;
     end
   end
+
+  // =========================================================================
+  // Checks
+  // =========================================================================
 
   always_ff @(posedge gclk) begin
     if (!rst_local) begin

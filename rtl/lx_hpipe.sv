@@ -1,5 +1,5 @@
 // ===========================================================================
-// lx_hpipe.sv : one-sample row pipe, four lifting steps and scaling
+// lx_hpipe.sv : two-sample row pipe, four lifting steps and scaling
 // ===========================================================================
 
 module lx_hpipe #(
@@ -8,33 +8,37 @@ module lx_hpipe #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 in_valid,
-  input  logic signed [15:0]   in_value,
+  input  logic signed [15:0]   in_even,
+  input  logic signed [15:0]   in_odd,
+  input  logic                 in_full,
   input  logic                 in_first,
   input  logic                 in_last,
-  input  logic                 in_odd,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
-  output logic signed [15:0]   out_value,
-  output logic                 out_odd,
+  output logic signed [15:0]   out_low,
+  output logic signed [15:0]   out_high,
+  output logic                 out_full,
+  output logic                 out_first,
+  output logic                 out_last,
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
   import dwt_constants_pkg::*;
 
   logic                 step_valid [5];
-  logic signed [15:0]   step_value [5];
-  logic signed [15:0]   step_tap   [5];
+  logic signed [15:0]   step_even  [5];
+  logic signed [15:0]   step_odd   [5];
+  logic                 step_full  [5];
   logic                 step_first [5];
   logic                 step_last  [5];
-  logic                 step_odd   [5];
   logic [TAG_WIDTH-1:0] step_tag   [5];
 
   assign step_valid[0] = in_valid;
-  assign step_value[0] = in_value;
-  assign step_tap[0]   = in_value;
+  assign step_even[0]  = in_even;
+  assign step_odd[0]   = in_odd;
+  assign step_full[0]  = in_full;
   assign step_first[0] = in_first;
   assign step_last[0]  = in_last;
-  assign step_odd[0]   = in_odd;
   assign step_tag[0]   = in_tag;
 
   // =========================================================================
@@ -53,18 +57,18 @@ module lx_hpipe #(
       .clk       (clk),
       .rst       (rst),
       .in_valid  (step_valid[s]),
-      .in_value  (step_value[s]),
-      .in_tap    (step_tap[s]),
+      .in_even   (step_even[s]),
+      .in_odd    (step_odd[s]),
+      .in_full   (step_full[s]),
       .in_first  (step_first[s]),
       .in_last   (step_last[s]),
-      .in_odd    (step_odd[s]),
       .in_tag    (step_tag[s]),
       .out_valid (step_valid[s+1]),
-      .out_value (step_value[s+1]),
-      .out_tap   (step_tap[s+1]),
+      .out_even  (step_even[s+1]),
+      .out_odd   (step_odd[s+1]),
+      .out_full  (step_full[s+1]),
       .out_first (step_first[s+1]),
       .out_last  (step_last[s+1]),
-      .out_odd   (step_odd[s+1]),
       .out_tag   (step_tag[s+1])
     );
   end
@@ -78,18 +82,17 @@ module lx_hpipe #(
   logic               single;
 
   lift_scale #(.COEF(INV_K)) u_low (
-    .value  (step_value[4]),
+    .value  (step_even[4]),
     .scaled (low_scaled)
   );
 
-  // The high scaling takes the second copy of the step result
   lift_scale #(.COEF(K)) u_high (
-    .value  (step_tap[4]),
+    .value  (step_odd[4]),
     .scaled (high_scaled)
   );
 
   // A one-sample row is copied to the low band without scaling
-  assign single = step_first[4] && step_last[4];
+  assign single = step_first[4] && !step_full[4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,8 +103,11 @@ module lx_hpipe #(
   end
 
   always_ff @(posedge clk) begin
-    out_value <= single ? step_value[4] : (step_odd[4] ? high_scaled : low_scaled);
-    out_odd   <= step_odd[4];
+    out_low   <= single ? step_even[4] : low_scaled;
+    out_high  <= high_scaled;
+    out_full  <= step_full[4];
+    out_first <= step_first[4];
+    out_last  <= step_last[4];
     out_tag   <= step_tag[4];
   end
 

@@ -1,5 +1,5 @@
 // ===========================================================================
-// lx_hstep.sv : one lifting step of a row pipe
+// lx_hstep.sv : one lifting step of the two-sample row pipe
 // ===========================================================================
 
 module lx_hstep #(
@@ -10,27 +10,25 @@ module lx_hstep #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 in_valid,
-  input  logic signed [15:0]   in_value,
-  input  logic signed [15:0]   in_tap,
+  input  logic signed [15:0]   in_even,
+  input  logic signed [15:0]   in_odd,
+  input  logic                 in_full,
   input  logic                 in_first,
   input  logic                 in_last,
-  input  logic                 in_odd,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
-  output logic signed [15:0]   out_value,
-  output logic signed [15:0]   out_tap,
+  output logic signed [15:0]   out_even,
+  output logic signed [15:0]   out_odd,
+  output logic                 out_full,
   output logic                 out_first,
   output logic                 out_last,
-  output logic                 out_odd,
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  // Each of the three stages is a bare half-step. A sample that takes no
-  // half-step in a stage gets a zero tap, since h(a, 0, k) = a exactly.
-  // Every tap is prepared in a register of the stage before, already
-  // selected, so that no select lies between a register and a multiplier
-  // other than the gate of the upper tap. in_tap and out_tap carry the
-  // same value as in_value and out_value, and feed only the multipliers.
+  // A pair holds samples 2j and 2j+1 of a row. The odd sample is missing
+  // (in_full low) only in the last pair of a row of odd length. Each step
+  // takes two bare half-steps, lower neighbour first, and its taps are
+  // selected into registers one stage ahead of their multipliers.
 
   // =========================================================================
   // Half-step
@@ -40,9 +38,9 @@ module lx_hstep #(
   // signs of sums of their own, with the bound folded into the rounding
   // constant, so that they come out of the adder trees together with the
   // sum instead of after it.
-  localparam logic signed [34:0] COEF_Q14  = 35'(COEF);
-  localparam logic signed [34:0] ROUND     = 35'sd8192;
-  localparam logic signed [34:0] LIMIT     = 35'sd536870912;
+  localparam logic signed [34:0] COEF_Q14 = 35'(COEF);
+  localparam logic signed [34:0] ROUND    = 35'sd8192;
+  localparam logic signed [34:0] LIMIT    = 35'sd536870912;
 
   function automatic logic signed [15:0] half_step(input logic signed [15:0] base,
                                                    input logic signed [15:0] tap);
@@ -60,132 +58,188 @@ module lx_hstep #(
     return total[29:14];
   endfunction
 
-  // =========================================================================
-  // Lower half-step, as the sample arrives
-  // =========================================================================
+  logic                 mid_valid;
+  logic signed [15:0]   mid_base;
+  logic signed [15:0]   mid_tap;
+  logic signed [15:0]   mid_other;
+  logic                 mid_full;
+  logic                 mid_first;
+  logic                 mid_last;
+  logic [TAG_WIDTH-1:0] mid_tag;
 
-  logic                 in_target;
-  logic signed [15:0]   lower_tap;
-  logic signed [15:0]   lower_sum;
+  if (PARITY) begin : g_odd
 
-  // A one-sample row passes unchanged
-  assign in_target = (in_odd == PARITY) && !(in_first && in_last);
+    // =======================================================================
+    // Odd samples: lower half-step as the pair arrives
+    // =======================================================================
 
-  assign lower_sum = half_step(in_value, lower_tap);
+    // The upper neighbour is the even sample of the next pair, so the pair
+    // waits in the window until that pair arrives, or leaves at once when
+    // it ends the row and takes its own even sample as the mirror.
+    logic                 wait_valid;
+    logic signed [15:0]   wait_lower;
+    logic signed [15:0]   wait_even;
+    logic                 wait_full;
+    logic                 wait_first;
+    logic                 wait_last;
+    logic [TAG_WIDTH-1:0] wait_tag;
+    logic                 fire;
 
-  // The lower tap of the next sample of the row, zero when that sample is
-  // not a target. It is cleared while the window is empty, which also
-  // covers the first sample after reset.
-  logic center_valid;
+    assign fire = wait_valid && (wait_last || in_valid);
 
-  always_ff @(posedge clk) begin
-    if (in_valid || !center_valid) begin
-      lower_tap <= (in_valid && !in_last && (in_odd != PARITY)) ? in_tap : '0;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wait_valid <= 1'b0;
+      end else if (in_valid) begin
+        wait_valid <= 1'b1;
+      end else if (fire) begin
+        wait_valid <= 1'b0;
+      end
     end
-  end
 
-  // =========================================================================
-  // Window
-  // =========================================================================
-
-  // The window moves on valid samples only, so a row may arrive with gaps.
-  // The centre takes its upper half-step when its right neighbour arrives,
-  // or at once when it ends the row.
-  logic signed [15:0]   center_value;
-  logic                 center_first;
-  logic                 center_last;
-  logic                 center_odd;
-  logic [TAG_WIDTH-1:0] center_tag;
-  logic                 center_upper;
-  logic                 center_edge;
-  logic signed [15:0]   center_mirror;
-  logic                 fire;
-
-  assign fire = center_valid && (center_last || in_valid);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      center_valid <= 1'b0;
-    end else if (in_valid) begin
-      center_valid <= 1'b1;
-    end else if (fire) begin
-      center_valid <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        wait_lower <= half_step(in_odd, in_even);
+        wait_even  <= in_even;
+        wait_full  <= in_full;
+        wait_first <= in_first;
+        wait_last  <= in_last;
+        wait_tag   <= in_tag;
+      end
     end
-  end
 
-  // Mirror at the row ends: the first sample takes its right neighbour
-  // twice, the last one its left neighbour twice, both in the last stage.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      center_value  <= lower_sum;
-      center_first  <= in_first;
-      center_last   <= in_last;
-      center_odd    <= in_odd;
-      center_tag    <= in_tag;
-      center_upper  <= in_target && !in_last;
-      center_edge   <= in_target && in_first;
-      center_mirror <= in_last ? lower_tap : '0;
+    // Upper tap
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mid_valid <= 1'b0;
+      end else begin
+        mid_valid <= fire;
+      end
     end
-  end
 
-  // =========================================================================
-  // Upper half-step
-  // =========================================================================
-
-  logic signed [15:0]   upper_tap;
-  logic signed [15:0]   upper_sum;
-  logic                 half_valid;
-  logic signed [15:0]   half_value;
-  logic signed [15:0]   half_tap;
-  logic                 half_first;
-  logic                 half_last;
-  logic                 half_odd;
-  logic [TAG_WIDTH-1:0] half_tag;
-
-  assign upper_tap = center_upper ? in_tap : '0;
-
-  assign upper_sum = half_step(center_value, upper_tap);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      half_valid <= 1'b0;
-    end else begin
-      half_valid <= fire;
+    always_ff @(posedge clk) begin
+      mid_base  <= wait_lower;
+      mid_tap   <= wait_last ? wait_even : in_even;
+      mid_other <= wait_even;
+      mid_full  <= wait_full;
+      mid_first <= wait_first;
+      mid_last  <= wait_last;
+      mid_tag   <= wait_tag;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    half_value <= upper_sum;
-    half_tap   <= center_edge ? in_value : center_mirror;
-    half_first <= center_first;
-    half_last  <= center_last;
-    half_odd   <= center_odd;
-    half_tag   <= center_tag;
-  end
+    // =======================================================================
+    // Upper half-step
+    // =======================================================================
 
-  // =========================================================================
-  // Edge half-step
-  // =========================================================================
-
-  logic signed [15:0] edge_sum;
-
-  assign edge_sum = half_step(half_value, half_tap);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= half_valid;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= mid_valid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    out_value <= edge_sum;
-    out_tap   <= edge_sum;
-    out_first <= half_first;
-    out_last  <= half_last;
-    out_odd   <= half_odd;
-    out_tag   <= half_tag;
+    always_ff @(posedge clk) begin
+      out_even  <= mid_other;
+      out_odd   <= half_step(mid_base, mid_tap);
+      out_full  <= mid_full;
+      out_first <= mid_first;
+      out_last  <= mid_last;
+      out_tag   <= mid_tag;
+    end
+
+  end else begin : g_even
+
+    // =======================================================================
+    // Even samples: taps
+    // =======================================================================
+
+    // The neighbours are the odd samples of the previous and of the same
+    // pair. The first pair takes its own odd sample twice, a last pair
+    // without one takes the previous pair's twice, and a row of one sample
+    // passes unchanged.
+    logic signed [15:0]   previous_odd;
+    logic                 single;
+    logic                 take_valid;
+    logic signed [15:0]   take_even;
+    logic signed [15:0]   take_lower_tap;
+    logic signed [15:0]   take_upper_tap;
+    logic signed [15:0]   take_odd;
+    logic                 take_full;
+    logic                 take_first;
+    logic                 take_last;
+    logic [TAG_WIDTH-1:0] take_tag;
+
+    assign single = in_first && !in_full;
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        previous_odd <= in_odd;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        take_valid <= 1'b0;
+      end else begin
+        take_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      take_even      <= in_even;
+      take_lower_tap <= single ? '0 : (in_first ? in_odd : previous_odd);
+      take_upper_tap <= single ? '0 : (in_full ? in_odd : previous_odd);
+      take_odd       <= in_odd;
+      take_full      <= in_full;
+      take_first     <= in_first;
+      take_last      <= in_last;
+      take_tag       <= in_tag;
+    end
+
+    // =======================================================================
+    // Lower half-step
+    // =======================================================================
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mid_valid <= 1'b0;
+      end else begin
+        mid_valid <= take_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      mid_base  <= half_step(take_even, take_lower_tap);
+      mid_tap   <= take_upper_tap;
+      mid_other <= take_odd;
+      mid_full  <= take_full;
+      mid_first <= take_first;
+      mid_last  <= take_last;
+      mid_tag   <= take_tag;
+    end
+
+    // =======================================================================
+    // Upper half-step
+    // =======================================================================
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= mid_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      out_even  <= half_step(mid_base, mid_tap);
+      out_odd   <= mid_other;
+      out_full  <= mid_full;
+      out_first <= mid_first;
+      out_last  <= mid_last;
+      out_tag   <= mid_tag;
+    end
+
   end
 
 endmodule

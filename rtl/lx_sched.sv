@@ -1,5 +1,5 @@
 // ===========================================================================
-// lx_sched.sv : job scheduler and row buffer slots of levels 2-5
+// lx_sched.sv : pass sequence, free jobs and slot buffers of levels 2-5
 // ===========================================================================
 
 module lx_sched (
@@ -13,100 +13,115 @@ module lx_sched (
   input  logic [11:0] cfg_height,
   input  logic        ll1_valid,
   input  logic        ll1_row_last,
-  input  logic        ll_written,
-  input  logic [1:0]  ll_written_level,
-  input  logic        ll_written_first,
-  input  logic        ll_written_last,
-  input  logic        ll_written_pair,
-  input  logic        lx_pause,
+  input  logic        ll_done,
+  input  logic [1:0]  ll_done_level,
+  input  logic        release_valid,
+  input  logic [1:0]  release_buffer,
   input  logic        vert_idle,
   input  logic        horz_idle,
   output logic        lx_busy,
-  output logic        lx_phase,
   output logic        lx_done,
-  output logic [1:0]  ll1_route,
+  output logic [3:0]  row_kind,
+  output logic        row_top2,
+  output logic        row_top4,
+  output logic        row_out,
+  output logic [2:0]  row_row,
+  output logic [1:0]  row_buffer,
   output logic        job_start,
+  output logic        job_periodic,
   output logic [1:0]  job_level,
   output logic [3:0]  job_kind,
   output logic        job_top2,
   output logic        job_top4,
-  output logic        job_out_low,
-  output logic        job_out_high,
+  output logic        job_out,
+  output logic        job_input,
+  output logic        job_release,
   output logic [2:0]  job_row,
-  output logic [10:0] job_width,
-  output logic [1:0]  job_read_slot,
-  output logic [1:0]  job_write_slot
+  output logic [8:0]  job_last_pair,
+  output logic        job_odd,
+  output logic [1:0]  job_read_buffer,
+  output logic [1:0]  job_write_buffer
 );
 
-  localparam logic [3:0] KIND_LOAD     = 4'd0;
-  localparam logic [3:0] KIND_P        = 4'd1;
-  localparam logic [3:0] KIND_PD1      = 4'd2;
-  localparam logic [3:0] KIND_EVEN     = 4'd3;
-  localparam logic [3:0] KIND_EVENLAST = 4'd4;
-  localparam logic [3:0] KIND_COPY     = 4'd5;
-  localparam logic [3:0] KIND_FA       = 4'd6;
-  localparam logic [3:0] KIND_FB       = 4'd7;
-  localparam logic [3:0] KIND_F1       = 4'd8;
-  localparam logic [3:0] KIND_F2       = 4'd9;
+  localparam logic [3:0] KIND_LOAD = 4'd0;
+  localparam logic [3:0] KIND_P    = 4'd1;
+  localparam logic [3:0] KIND_PD1  = 4'd2;
+  localparam logic [3:0] KIND_EVEN = 4'd3;
+  localparam logic [3:0] KIND_COPY = 4'd4;
+  localparam logic [3:0] KIND_FQ   = 4'd5;
+  localparam logic [3:0] KIND_FD   = 4'd6;
+  localparam logic [3:0] KIND_FS   = 4'd7;
+  localparam logic [3:0] KIND_FM   = 4'd8;
+  localparam logic [3:0] KIND_FT   = 4'd9;
+  localparam logic [3:0] KIND_FL   = 4'd10;
 
-  localparam logic [1:0] ROUTE_QUEUE = 2'd0;
-  localparam logic [1:0] ROUTE_LOAD  = 2'd1;
-  localparam logic [1:0] ROUTE_P     = 2'd2;
-  localparam logic [1:0] ROUTE_PD1   = 2'd3;
+  // Stages of a level: row passes, four flushes, done
+  localparam logic [2:0] STAGE_ROWS = 3'd0;
+  localparam logic [2:0] STAGE_DONE = 3'd5;
 
-  // Main lane figures
-  localparam int PAIR_DELAY  = 12;
-  localparam int SAME_LEVEL  = 10;
+  // A job is chosen four cycles before its first pair, which issues in a
+  // cycle an even number of cycles after the tile start. Its level waits
+  // 10 cycles from the choice, two more for every period after the first.
+  localparam logic [9:0] LEVEL_WAIT = 10'd10;
 
   typedef struct packed {
-    logic        valid;
-    logic [3:0]  kind;
-    logic [11:0] row;
-    logic        input_row;
-    logic        out_low;
-    logic        out_high;
-    logic [2:0]  out_row;
-    logic        top2;
-    logic        top4;
+    logic [3:0] kind;
+    logic       last_row;
+    logic       low;
+    logic       out;
+    logic       top2;
+    logic       top4;
+    logic [2:0] out_row;
   } pass_t;
 
-  // Pass over a column of `rows` rows: row passes, then two flush passes
-  function automatic pass_t decode(input logic [11:0] rows, input logic [11:0] row,
-                                   input logic [1:0] stage);
+  // Pass of a column of `rows` rows, at row `row` or flush `stage`. A pass
+  // stands for vertical row m = half + step: half of the row index for a
+  // row pass, half the height for a flush, and the step adds up to two.
+  function automatic pass_t decode(input logic [11:0] rows, input logic [11:0] last_row,
+                                   input logic [11:0] row, input logic [2:0] stage);
     pass_t       p;
-    logic [11:0] m;
-    logic        output_pass;
-    p = '0;
-    m = '0;
-    p.valid = (stage != 2'd3);
-    p.row = row;
-    if (stage == 2'd0) begin
+    logic [10:0] half;
+    logic [1:0]  step;
+    p    = '0;
+    half = (stage == STAGE_ROWS) ? row[11:1] : rows[11:1];
+    step = '0;
+    if (stage == STAGE_ROWS) begin
+      p.last_row = (row == last_row);
       if (rows == 12'd1) begin
         p.kind = KIND_COPY;
-        m = 12'd2;
       end else if (row == '0) begin
         p.kind = KIND_LOAD;
       end else if (row[0]) begin
-        p.kind = (row == rows - 12'd1) ? KIND_PD1 : KIND_P;
+        p.kind = p.last_row ? KIND_PD1 : KIND_P;
       end else begin
-        p.kind = (row == rows - 12'd1) ? KIND_EVENLAST : KIND_EVEN;
-        m = {1'b0, row[11:1]};
+        p.kind = KIND_EVEN;
       end
-    end else if (stage == 2'd1) begin
-      p.kind = rows[0] ? KIND_F1 : KIND_FA;
-      m = {1'b0, rows[11:1]} + 12'(rows[0]);
+    end else if (!rows[0]) begin
+      step = (stage >= 3'd3) ? 2'd1 : 2'd0;
+      case (stage)
+        3'd1:    p.kind = KIND_FD;
+        3'd2:    p.kind = KIND_FS;
+        3'd3:    p.kind = KIND_FM;
+        default: p.kind = KIND_FT;
+      endcase
     end else begin
-      p.kind = rows[0] ? KIND_F2 : KIND_FB;
-      m = {1'b0, rows[11:1]} + (rows[0] ? 12'd2 : 12'd1);
+      step = (stage == 3'd4) ? 2'd2 : (stage >= 3'd2) ? 2'd1 : 2'd0;
+      case (stage)
+        3'd1:    p.kind = KIND_FQ;
+        3'd2:    p.kind = KIND_FM;
+        3'd3:    p.kind = KIND_FT;
+        default: p.kind = KIND_FL;
+      endcase
     end
-    output_pass = (p.kind == KIND_EVEN) || (p.kind == KIND_EVENLAST) || (p.kind == KIND_FA);
-    p.input_row = (p.kind <= KIND_COPY);
-    p.out_low  = (output_pass && m >= 12'd2) || (p.kind == KIND_COPY) || (p.kind == KIND_FB) ||
-                 (p.kind == KIND_F1) || (p.kind == KIND_F2);
-    p.out_high = (output_pass && m >= 12'd2) || (p.kind == KIND_FB) || (p.kind == KIND_F1);
-    p.out_row  = (p.kind == KIND_COPY) ? 3'd0 : 3'(m - 12'd2);
-    p.top2     = (m == 12'd1);
-    p.top4     = (m == 12'd2);
+
+    // m >= 2, m == 1 and m == 2 without forming m
+    p.low     = (p.kind == KIND_LOAD) || (p.kind == KIND_EVEN) || (p.kind == KIND_COPY) ||
+                (p.kind == KIND_FD) || (p.kind == KIND_FM) || (p.kind == KIND_FL);
+    p.out     = (step == 2'd2) || (step == 2'd1 && half != '0) || (half[10:1] != '0) || (p.kind == KIND_COPY);
+    p.top2    = (step == 2'd0 && half == 11'd1) || (step == 2'd1 && half == '0);
+    p.top4    = p.low && ((step == 2'd0 && half == 11'd2) || (step == 2'd1 && half == 11'd1) ||
+                          (step == 2'd2 && half == '0));
+    p.out_row = (p.kind == KIND_COPY) ? 3'd0 : half[2:0] + 3'(step) - 3'd2;
     return p;
   endfunction
 
@@ -150,50 +165,74 @@ module lx_sched (
   // Tile geometry
   // =========================================================================
 
-  // Settles within three gated cycles of tile_start, long before LL1 row 0
-  logic [10:0] level_width [4];
-  logic [11:0] level_rows  [4];
-  logic [10:0] level_cycles [4];
-  logic [10:0] level_threshold [4];
-  logic [2:0]  slot_count;
-  logic [11:0] hold_load;
-  logic [11:0] hold_reload;
+  // Settles within six gated cycles of tile_start, long before LL1 row 0.
+  // Level 2 has BEATS pairs; below it a level has half the columns of the
+  // level above, rounded up, and a pair holds two columns.
+  logic [11:0] level_rows [4];
+  logic [11:0] level_last_row [4];
+  logic [9:0]  level_columns [1:3];
+  logic        level_odd [4];
+  logic [8:0]  level_last_pair [4];
+  logic [9:0]  periodic_span [4];
+  logic [9:0]  full_span [4];
+  logic [9:0]  periodic_wait [4];
+  logic [2:0]  buffer_count;
+  logic [6:0]  slot_words;
+  logic        beats_odd;
+  logic [10:0] room_next;
+  logic [10:0] room_end;
+  logic [10:0] room_end_stretched;
 
   always_ff @(posedge gclk) begin
-    level_width[0] <= {cfg_beats, 1'b0};
-    level_width[1] <= 11'(cfg_beats);
-    level_width[2] <= 11'((cfg_beats + 10'd1) >> 1);
-    level_width[3] <= (level_width[2] + 11'd1) >> 1;
-    level_rows[0]  <= 12'((13'(cfg_height) + 13'd1) >> 1);
+    level_rows[0] <= 12'((13'(cfg_height) + 13'd1) >> 1);
     for (int l = 1; l < 4; l++) begin
       level_rows[l] <= 12'((13'(level_rows[l-1]) + 13'd1) >> 1);
     end
-    level_cycles[0] <= level_width[0];
     for (int l = 0; l < 4; l++) begin
-      if (l > 0) begin
-        level_cycles[l] <= level_width[l] + 11'(level_width[l][0]);
-      end
-      level_threshold[l] <= (((level_width[l] + 11'd1) >> 1) + 11'd4 < level_width[l]) ?
-                            ((level_width[l] + 11'd1) >> 1) + 11'd4 : level_width[l];
+      level_last_row[l] <= level_rows[l] - 12'd1;
     end
-    slot_count <= (cfg_beats <= 10'd128) ? 3'd4 :
-                  (cfg_beats <= 10'd170) ? 3'd3 :
-                  (cfg_beats <= 10'd256) ? 3'd2 : 3'd1;
-    hold_load   <= {cfg_beats, 2'b00} - 12'd1;
-    hold_reload <= {1'b0, cfg_beats, 1'b0} - 12'd1;
+    level_columns[1]   <= cfg_beats;
+    level_columns[2]   <= 10'((11'(cfg_beats) + 11'd1) >> 1);
+    level_columns[3]   <= 10'((11'(level_columns[2]) + 11'd1) >> 1);
+    level_odd[0]       <= 1'b0;
+    level_last_pair[0] <= 9'(cfg_beats - 10'd1);
+    for (int l = 1; l < 4; l++) begin
+      level_odd[l]       <= level_columns[l][0];
+      level_last_pair[l] <= 9'(((11'(level_columns[l]) + 11'd1) >> 1) - 11'd1);
+    end
+
+    // A periodic job of n pairs spans n + 2 (ceil(n/8) - 1) cycles, and its
+    // level waits two cycles more for each period after the first
+    for (int l = 0; l < 4; l++) begin
+      full_span[l]     <= 10'(level_last_pair[l]) + 10'd1;
+      periodic_span[l] <= 10'(level_last_pair[l]) + 10'd1 + 10'({level_last_pair[l][8:3], 1'b0});
+      periodic_wait[l] <= LEVEL_WAIT + 10'({level_last_pair[l][8:3], 1'b0});
+    end
+
+    slot_words   <= 7'((cfg_beats + 10'd7) >> 3);
+    buffer_count <= (slot_words <= 7'd16) ? 3'd4 :
+                    (slot_words <= 7'd21) ? 3'd3 :
+                    (slot_words <= 7'd32) ? 3'd2 : 3'd1;
+    beats_odd          <= cfg_beats[0];
+    room_next          <= 11'(cfg_beats) - 11'd3;
+    room_end           <= 11'(cfg_beats) - 11'd2;
+    room_end_stretched <= 11'(cfg_beats) - 11'd1;
   end
 
   // =========================================================================
-  // Phase
+  // Parity
   // =========================================================================
 
-  // Main-lane jobs of levels 3 to 5 start in phase 0, so their row buffer
-  // and column reads access in phase 1 and every row buffer write in phase 0.
+  // Every free job starts an even number of cycles after the tile start,
+  // so that its state reads and write-backs, nine cycles apart, keep to
+  // cycles of opposite parity on each line.
+  logic odd_cycle;
+
   always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      lx_phase <= 1'b0;
+    if (rst_local || start_seen) begin
+      odd_cycle <= 1'b0;
     end else begin
-      lx_phase <= !lx_phase;
+      odd_cycle <= !odd_cycle;
     end
   end
 
@@ -202,304 +241,351 @@ module lx_sched (
   // =========================================================================
 
   logic [11:0] ll1_row;
+  logic [11:0] rows_started;
   logic        in_row;
+  logic        row_gapped;
   logic        row_first;
+  logic        row_end;
+  logic        row_open;
+  logic        row_stretch;
   logic        rows_arrived;
-  logic        forced_pipe [4];
-  logic [11:0] forced_row;
-  logic        hold_active;
-  logic [11:0] hold_count;
+  logic [10:0] window;
+  pass_t       row_pass;
+  logic [1:0]  row_allocated;
 
-  assign row_first = ll1_valid && !in_row;
+  assign row_first    = ll1_valid && !in_row;
+  assign row_end      = ll1_valid && ll1_row_last;
+  assign row_open     = ll1_valid ? !ll1_row_last : in_row;
   assign rows_arrived = (ll1_row == level_rows[0]);
 
-  always_comb begin
-    if (level_rows[0] == 12'd1) begin
-      ll1_route = ROUTE_QUEUE;
-    end else if (ll1_row == '0) begin
-      ll1_route = ROUTE_LOAD;
-    end else if (ll1_row[0]) begin
-      ll1_route = (ll1_row == level_rows[0] - 12'd1) ? ROUTE_PD1 : ROUTE_P;
-    end else begin
-      ll1_route = ROUTE_QUEUE;
-    end
-  end
+  // The next LL1 row issues its first pair no earlier than BEATS + 2 cycles
+  // after the last pair of this one arrived, one more for an odd BEATS
+  // after a row with gaps. The window holds the span that a job chosen now
+  // may have, four cycles short of that pair.
+  assign row_stretch = beats_odd && row_gapped;
 
   always_ff @(posedge gclk) begin
     if (rst_local || start_seen) begin
-      ll1_row     <= '0;
-      in_row      <= 1'b0;
-      hold_active <= 1'b0;
-      hold_count  <= '0;
-      for (int i = 0; i < 4; i++) begin
-        forced_pipe[i] <= 1'b0;
-      end
+      ll1_row      <= '0;
+      rows_started <= '0;
+      in_row       <= 1'b0;
+      row_gapped   <= 1'b0;
+      window       <= '0;
     end else begin
-      if (ll1_valid) begin
-        in_row <= !ll1_row_last;
-        if (ll1_row_last) begin
-          ll1_row <= ll1_row + 12'd1;
-        end
+      in_row <= row_open;
+      if (row_first) begin
+        rows_started <= rows_started + 12'd1;
       end
-      forced_pipe[0] <= row_first && (ll1_route == ROUTE_QUEUE);
-      for (int i = 1; i < 4; i++) begin
-        forced_pipe[i] <= forced_pipe[i-1];
+      if (row_end) begin
+        ll1_row <= ll1_row + 12'd1;
       end
-
-      // The next queued row comes four line times after this even row at the
-      // earliest, and the main lane must be free for it by then. The odd row
-      // between renews the hold, because gaps stretch the even row and its
-      // paused pass but never bring the next queued row closer than two line
-      // times after the odd row.
-      if (row_first && !ll1_row[0]) begin
-        hold_active <= (ll1_row + 12'd2 <= level_rows[0] - 12'd1);
-        hold_count  <= hold_load;
-      end else if (row_first) begin
-        hold_active <= (ll1_row + 12'd1 <= level_rows[0] - 12'd1);
-        hold_count  <= hold_reload;
-      end else if (hold_count != '0) begin
-        hold_count <= hold_count - 12'd1;
+      row_gapped <= row_first ? 1'b0 : (row_gapped || (in_row && !ll1_valid));
+      if (row_end) begin
+        window <= row_stretch ? room_end : room_next;
+      end else begin
+        window <= window - 11'(window != '0);
       end
     end
   end
 
+  // The pass of the row now arriving
   always_ff @(posedge gclk) begin
-    if (row_first) begin
-      forced_row <= ll1_row;
+    row_pass <= decode(level_rows[0], level_last_row[0], ll1_row, STAGE_ROWS);
+  end
+
+  assign row_kind = row_pass.kind;
+  assign row_top2 = row_pass.top2;
+  assign row_top4 = row_pass.top4;
+  assign row_out  = row_pass.out;
+  assign row_row  = row_pass.out_row;
+
+  // =========================================================================
+  // Slot buffers
+  // =========================================================================
+
+  // A buffer holds one LL row. A pass that reads a row and has a low
+  // output writes the next level's row into the same buffer behind its
+  // reads; otherwise the buffer is free once the row's last word is read.
+  // Queue l holds the buffers with LL rows of level l + 2 in order.
+  logic [3:0] buffer_busy;
+  logic [3:0] buffer_released;
+  logic [3:0] buffer_valid;
+  logic       buffer_available;
+  logic [1:0] buffer_free;
+  logic [1:0] buffer_queue [4][4];
+  logic [1:0] queue_head [4];
+  logic [1:0] queue_tail [4];
+
+  assign buffer_valid = (buffer_count == 3'd4) ? 4'b1111 :
+                        (buffer_count == 3'd3) ? 4'b0111 :
+                        (buffer_count == 3'd2) ? 4'b0011 : 4'b0001;
+  // A buffer is free from the cycle that reads its last word
+  assign buffer_released  = release_valid ? (4'b0001 << release_buffer) : '0;
+  assign buffer_available = ((~buffer_busy & buffer_valid) != '0) || release_valid;
+
+  always_comb begin
+    buffer_free = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if ((!buffer_busy[b] || buffer_released[b]) && buffer_valid[b]) begin
+        buffer_free = 2'(b);
+      end
     end
   end
+
+  // A level-2 row takes the free buffer at its first pair and keeps it
+  assign row_buffer = in_row ? row_allocated : buffer_free;
 
   // =========================================================================
   // Pass state of every level
   // =========================================================================
 
   // Index 0 is level 2, whose row passes follow LL1; its stage counts the
-  // flush passes only.
+  // flushes only. The next pass of every level is decoded a cycle ahead
+  // with what its choice and start need.
+  typedef struct packed {
+    pass_t      pass;
+    logic       valid;
+    logic       reader;
+    logic       periodic;
+    logic       needs_buffer;
+    logic       writes_buffer;
+    logic [9:0] span;
+    logic [9:0] level_wait;
+  } candidate_t;
+
   logic [11:0] pass_row   [4];
-  logic [1:0]  pass_stage [4];
-  pass_t       candidate  [4];
-  pass_t       forced_pass;
-
-  always_ff @(posedge gclk) begin
-    candidate[0] <= decode(level_rows[0], '0, pass_stage[0]);
-    candidate[0].valid <= (pass_stage[0] == 2'd1 || pass_stage[0] == 2'd2) && rows_arrived;
-    for (int l = 1; l < 4; l++) begin
-      candidate[l] <= decode(level_rows[l], pass_row[l], pass_stage[l]);
-    end
-  end
-
-  assign forced_pass = decode(level_rows[0], forced_row, 2'd0);
-
-  // =========================================================================
-  // LL rows in the row buffer
-  // =========================================================================
-
-  // Indexed by a two-bit level, so every array has four entries and no
-  // index can fall outside it; the fourth is never written.
-  logic [11:0] rows_done [4];
-  logic        writing   [4];
-  logic [10:0] written   [4];
-
-  always_ff @(posedge gclk) begin
-    if (rst_local || start_seen) begin
-      for (int l = 0; l < 4; l++) begin
-        rows_done[l] <= '0;
-        writing[l]   <= 1'b0;
-        written[l]   <= '0;
-      end
-    end else if (ll_written) begin
-      if (ll_written_first) begin
-        written[ll_written_level] <= 11'd1 + 11'(ll_written_pair);
-      end else begin
-        written[ll_written_level] <= written[ll_written_level] + 11'd1 + 11'(ll_written_pair);
-      end
-      writing[ll_written_level] <= !ll_written_last;
-      if (ll_written_last) begin
-        rows_done[ll_written_level] <= rows_done[ll_written_level] + 12'd1;
-      end
-    end
-  end
-
-  // =========================================================================
-  // Slots and slot queues
-  // =========================================================================
-
-  // A slot holds one LL row. A pass that reads a row and has a low output
-  // writes the next level's row into the same slot behind its read pointer.
-  logic [3:0] slot_busy;
-  logic [3:0] slot_valid;
-  logic       slot_available;
-  logic [1:0] slot_free;
-  logic [1:0] slot_queue [4][4];
-  logic [1:0] queue_head [4];
-  logic [1:0] queue_tail [4];
-
-  assign slot_valid = (slot_count == 3'd4) ? 4'b1111 :
-                      (slot_count == 3'd3) ? 4'b0111 :
-                      (slot_count == 3'd2) ? 4'b0011 : 4'b0001;
-  assign slot_available = ((~slot_busy & slot_valid) != '0);
+  logic [2:0]  pass_stage [4];
+  logic [2:0]  rows_ready [4];
+  pass_t       next_pass  [4];
+  candidate_t  candidate  [4];
 
   always_comb begin
-    slot_free = 2'd0;
-    for (int s = 3; s >= 0; s--) begin
-      if (!slot_busy[s] && slot_valid[s]) begin
-        slot_free = 2'(s);
-      end
+    next_pass[0] = decode(level_rows[0], level_last_row[0], '0, pass_stage[0]);
+    for (int l = 1; l < 4; l++) begin
+      next_pass[l] = decode(level_rows[l], level_last_row[l], pass_row[l], pass_stage[l]);
     end
   end
 
-  // =========================================================================
-  // Job selection
-  // =========================================================================
-
-  logic [10:0] main_count;
-  logic [10:0] level_count [4];
-  logic        forced_now;
-  logic        lane_open;
-  logic [3:0]  ready;
-  logic        hold_ok [4];
-  logic        data_ok [4];
-  logic        schedule;
-  logic [1:0]  pick;
-  pass_t       chosen;
-  logic [1:0]  chosen_level;
-  logic        start_now;
-  logic        reads_slot;
-  logic        writes_slot;
-  logic [1:0]  read_slot;
-  logic [1:0]  write_slot;
-
-  // The hold is armed for the row after next when a queued row arrives, so
-  // no job may start while that row's own pass is on its way.
-  assign forced_now = forced_pipe[3];
-  assign lane_open = (main_count <= 11'd1) && lx_phase && !forced_pipe[0] && !forced_pipe[1] &&
-                     !forced_pipe[2] && !forced_now;
+  // A reader and a pass that writes LL take the period pattern, the others
+  // run at one pair a cycle
+  logic       next_reader   [4];
+  logic       next_low      [4];
+  logic       next_periodic [4];
+  logic [9:0] next_span     [4];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      if (!hold_active) begin
-        hold_ok[l] = 1'b1;
-      end else if (l >= 2) begin
-        // Levels 4 and 5 share line 3 with the LL1 queue
-        hold_ok[l] = (12'(level_cycles[l]) + 12'd5 <= hold_count);
-      end else begin
-        hold_ok[l] = (12'(level_cycles[l]) <= hold_count + 12'd4);
-      end
-
-      // A queued level-2 pass may pause, so level 3 reads whole LL2 rows
-      if (l >= 1 && candidate[l].input_row) begin
-        data_ok[l] = (rows_done[l-1] > candidate[l].row) ||
-                     ((l >= 2) && writing[l-1] && (rows_done[l-1] == candidate[l].row) &&
-                      (written[l-1] >= level_threshold[l]));
-      end else if (candidate[l].out_low && l < 3) begin
-        data_ok[l] = slot_available;
-      end else begin
-        data_ok[l] = 1'b1;
-      end
-
-      ready[l] = candidate[l].valid && (level_count[l] <= 11'd1) && hold_ok[l] && data_ok[l];
+      next_reader[l]   = (l != 0) && (pass_stage[l] == STAGE_ROWS);
+      next_low[l]      = next_pass[l].low && next_pass[l].out && (l != 3);
+      next_periodic[l] = next_reader[l] || (next_low[l] && l != 0);
+      next_span[l]     = next_periodic[l] ? periodic_span[l] : full_span[l];
     end
   end
 
-  assign schedule = lane_open && (ready != '0);
-  assign pick = ready[3] ? 2'd3 : ready[2] ? 2'd2 : ready[1] ? 2'd1 : 2'd0;
-  assign start_now = forced_now || schedule;
-  assign chosen_level = forced_now ? 2'd0 : pick;
-  assign chosen = forced_now ? forced_pass : candidate[pick];
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 4; l++) begin
+      candidate[l].pass          <= next_pass[l];
+      candidate[l].valid         <= (pass_stage[l] != STAGE_DONE) && (l != 0 || pass_stage[l] != STAGE_ROWS);
+      candidate[l].reader        <= next_reader[l];
+      candidate[l].periodic      <= next_periodic[l];
+      candidate[l].needs_buffer  <= next_low[l] && !next_reader[l];
+      candidate[l].writes_buffer <= next_low[l];
+      candidate[l].span          <= next_span[l];
+      candidate[l].level_wait    <= next_periodic[l] ? periodic_wait[l] : LEVEL_WAIT;
+    end
+  end
 
-  assign reads_slot  = chosen.input_row && (chosen_level != 2'd0);
-  assign writes_slot = chosen.out_low && (chosen_level != 2'd3);
-  assign read_slot   = (chosen_level != 2'd0) ? slot_queue[chosen_level - 2'd1][queue_head[chosen_level - 2'd1]] : 2'd0;
-  assign write_slot  = reads_slot ? read_slot : slot_free;
+  // =========================================================================
+  // Free-job choice
+  // =========================================================================
+
+  logic        lane_free;
+  logic [9:0]  lane_wait;
+  logic [1:0]  start_wait;
+  logic [9:0]  level_wait [4];
+  logic        upper_pending;
+  logic [1:0]  upper_wait;
+  logic        interlock;
+  logic [3:0]  ready;
+  logic [3:0]  blocked;
+  logic [3:0]  fits;
+  logic [3:0]  fits_end;
+  logic [2:0]  choice_open;
+  logic [2:0]  choice_end;
+  logic        decide;
+  logic [1:0]  pick;
+  logic [1:0]  read_choice [2];
+  logic [1:0]  write_choice [2];
+  logic [1:0]  read_buffer;
+  logic [1:0]  write_buffer;
+
+  // The waits count down to 1 from the choice. The lane is free once the
+  // last pair has issued and the job has started, a level once every pair
+  // is read at least 10 cycles after its previous pass issued it, and a
+  // reader two cycles after the lane when a job of levels 3 to 5 held it.
+  assign lane_free = (lane_wait[9:1] == '0) && (start_wait == '0);
+  assign interlock = (rows_started != '0) && (rows_started != level_rows[0]);
+
+  // The last pair must issue before the next LL1 row's first pair; at the
+  // last pair of a row the window is taken from the row's own figures. An
+  // LL row is ready from the cycle that writes its last word.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      ready[l] = candidate[l].valid &&
+                 (!candidate[l].reader || rows_ready[l] != '0 || (ll_done && ll_done_level == 2'(l - 1))) &&
+                 (!candidate[l].needs_buffer || buffer_available);
+      blocked[l]  = odd_cycle || (level_wait[l][9:1] != '0) || (candidate[l].reader && upper_wait != '0);
+      fits[l]     = !interlock || (11'(candidate[l].span) <= window);
+      fits_end[l] = !interlock || (11'(candidate[l].span) <= (row_stretch ? room_end_stretched : room_end));
+    end
+  end
+
+  // The levels are tried from 5 to 2. The first ready one that is out of
+  // parity or still waiting stops the choice for this cycle; one that
+  // would run into the next LL1 row gives way to the next level. The
+  // choice is formed both for a cycle without an LL1 pair and for the
+  // cycle of a row's last pair, so that ll1_valid only drives the last
+  // select.
+  function automatic logic [2:0] choose(input logic [3:0] ready_levels, input logic [3:0] blocked_levels,
+                                        input logic [3:0] fit_levels);
+    logic       searching;
+    logic [2:0] choice;
+    searching = 1'b1;
+    choice    = '0;
+    for (int l = 3; l >= 0; l--) begin
+      if (searching && ready_levels[l]) begin
+        if (blocked_levels[l]) begin
+          searching = 1'b0;
+        end else if (fit_levels[l]) begin
+          searching = 1'b0;
+          choice    = {1'b1, 2'(l)};
+        end
+      end
+    end
+    return choice;
+  endfunction
+
+  assign choice_open = choose(ready, blocked, fits);
+  assign choice_end  = choose(ready, blocked, fits_end);
+  assign decide      = lane_free && (ll1_valid ? (ll1_row_last && choice_end[2]) : (!in_row && choice_open[2]));
+  assign pick        = ll1_valid ? choice_end[1:0] : choice_open[1:0];
+
+  // A reader takes the oldest buffer of the level above and writes its LL
+  // row in place; a pass with a low row and no input takes a free buffer
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [1:0] level;
+      level = (c == 0) ? choice_open[1:0] : choice_end[1:0];
+      read_choice[c]  = buffer_queue[level - 2'd1][queue_head[level - 2'd1]];
+      write_choice[c] = candidate[level].reader ? read_choice[c] : buffer_free;
+    end
+  end
+
+  assign read_buffer  = ll1_valid ? read_choice[1] : read_choice[0];
+  assign write_buffer = ll1_valid ? write_choice[1] : write_choice[0];
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
       job_start <= 1'b0;
     end else begin
-      job_start <= start_now;
+      job_start <= decide;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (start_now) begin
-      job_level      <= chosen_level;
-      job_kind       <= chosen.kind;
-      job_top2       <= chosen.top2;
-      job_top4       <= chosen.top4;
-      job_out_low    <= chosen.out_low;
-      job_out_high   <= chosen.out_high;
-      job_row        <= chosen.out_row;
-      job_width      <= level_width[chosen_level];
-      job_read_slot  <= read_slot;
-      job_write_slot <= write_slot;
+    if (decide) begin
+      job_periodic     <= candidate[pick].periodic;
+      job_level        <= pick;
+      job_kind         <= candidate[pick].pass.kind;
+      job_top2         <= candidate[pick].pass.top2;
+      job_top4         <= candidate[pick].pass.top4;
+      job_out          <= candidate[pick].pass.out;
+      job_input        <= candidate[pick].reader;
+      job_release      <= candidate[pick].reader && !candidate[pick].writes_buffer;
+      job_row          <= candidate[pick].pass.out_row;
+      job_last_pair    <= level_last_pair[pick];
+      job_odd          <= level_odd[pick];
+      job_read_buffer  <= read_buffer;
+      job_write_buffer <= write_buffer;
     end
   end
 
-  // Counters, pass state and slots
+  // Waits, pass state and buffers
+  logic row_low;
+
+  assign row_low = row_pass.low && row_pass.out;
+
   always_ff @(posedge gclk) begin
     if (rst_local || start_seen) begin
-      main_count <= '0;
-      slot_busy  <= '0;
+      lane_wait     <= '0;
+      start_wait    <= '0;
+      upper_pending <= 1'b0;
+      upper_wait    <= '0;
+      buffer_busy   <= '0;
       for (int l = 0; l < 4; l++) begin
-        level_count[l] <= '0;
-        pass_row[l]    <= '0;
-        pass_stage[l]  <= '0;
-      end
-      for (int l = 0; l < 4; l++) begin
+        level_wait[l] <= '0;
+        pass_row[l]   <= '0;
+        pass_stage[l] <= STAGE_ROWS;
+        rows_ready[l] <= '0;
         queue_head[l] <= '0;
         queue_tail[l] <= '0;
       end
     end else begin
-      // A paused pass holds the main lane and its level
-      if (main_count != '0 && !lx_pause) begin
-        main_count <= main_count - 11'd1;
-      end
+      lane_wait  <= lane_wait - 10'(lane_wait != '0);
+      start_wait <= start_wait - 2'(start_wait != '0);
       for (int l = 0; l < 4; l++) begin
-        if (level_count[l] != '0 && !(l == 0 && lx_pause)) begin
-          level_count[l] <= level_count[l] - 11'd1;
-        end
+        level_wait[l] <= level_wait[l] - 10'(level_wait[l] != '0);
       end
-
-      // Lane-2 rows keep level 2 busy until their last write-back
-      if (ll1_valid && ll1_row_last && (ll1_route != ROUTE_QUEUE)) begin
-        level_count[0] <= 11'(PAIR_DELAY + 9);
+      if (upper_pending && lane_wait == 10'd2) begin
+        upper_pending <= 1'b0;
+        upper_wait    <= 2'd2;
+      end else begin
+        upper_wait <= upper_wait - 2'(upper_wait != '0);
       end
 
       // Level-2 flushes follow the last LL1 row
-      if (ll1_valid && ll1_row_last && (ll1_row + 12'd1 == level_rows[0])) begin
-        pass_stage[0] <= (level_rows[0] == 12'd1) ? 2'd3 : 2'd1;
+      if (row_first && row_pass.last_row) begin
+        pass_stage[0] <= (level_rows[0] == 12'd1) ? STAGE_DONE : 3'd1;
       end
 
-      if (start_now) begin
-        main_count <= level_cycles[chosen_level];
-        if (chosen_level == 2'd0) begin
-          level_count[0] <= level_cycles[0] + 11'(SAME_LEVEL);
+      // A buffer released in this cycle may be taken again at once
+      if (release_valid) begin
+        buffer_busy[release_buffer] <= 1'b0;
+      end
+
+      if (row_first && row_low) begin
+        buffer_busy[buffer_free] <= 1'b1;
+        queue_tail[0]            <= queue_tail[0] + 2'd1;
+      end
+
+      // A complete LL row of level l + 1 is ready for level l + 2
+      for (int l = 1; l < 4; l++) begin
+        rows_ready[l] <= rows_ready[l] + 3'(ll_done && ll_done_level == 2'(l - 1))
+                         - 3'(decide && pick == 2'(l) && candidate[pick].reader);
+      end
+
+      if (decide) begin
+        lane_wait        <= candidate[pick].span;
+        start_wait       <= 2'd3;
+        level_wait[pick] <= candidate[pick].level_wait;
+        upper_pending    <= (pick != 2'd0);
+
+        if (pick == 2'd0 || pass_stage[pick] != STAGE_ROWS) begin
+          pass_stage[pick] <= pass_stage[pick] + 3'd1;
         end else begin
-          level_count[chosen_level] <= (level_cycles[chosen_level] < 11'(SAME_LEVEL)) ?
-                                       11'(SAME_LEVEL) : level_cycles[chosen_level];
-        end
-
-        if (!forced_now) begin
-          if (chosen_level == 2'd0 || pass_stage[chosen_level] != 2'd0) begin
-            pass_stage[chosen_level] <= pass_stage[chosen_level] + 2'd1;
-          end else begin
-            pass_row[chosen_level] <= pass_row[chosen_level] + 12'd1;
-            if (pass_row[chosen_level] + 12'd1 == level_rows[chosen_level]) begin
-              pass_stage[chosen_level] <= (level_rows[chosen_level] == 12'd1) ? 2'd3 : 2'd1;
-            end
+          pass_row[pick] <= pass_row[pick] + 12'd1;
+          if (candidate[pick].pass.last_row) begin
+            pass_stage[pick] <= (level_rows[pick] == 12'd1) ? STAGE_DONE : 3'd1;
           end
         end
 
-        if (reads_slot) begin
-          queue_head[chosen_level - 2'd1] <= queue_head[chosen_level - 2'd1] + 2'd1;
-          if (!writes_slot) begin
-            slot_busy[read_slot] <= 1'b0;
-          end
+        if (candidate[pick].reader) begin
+          queue_head[pick - 2'd1] <= queue_head[pick - 2'd1] + 2'd1;
         end
-        if (writes_slot) begin
-          queue_tail[chosen_level] <= queue_tail[chosen_level] + 2'd1;
-          if (!reads_slot) begin
-            slot_busy[write_slot] <= 1'b1;
+        if (candidate[pick].writes_buffer) begin
+          queue_tail[pick] <= queue_tail[pick] + 2'd1;
+          if (!candidate[pick].reader) begin
+            buffer_busy[write_buffer] <= 1'b1;
           end
         end
       end
@@ -507,8 +593,12 @@ module lx_sched (
   end
 
   always_ff @(posedge gclk) begin
-    if (start_now && writes_slot) begin
-      slot_queue[chosen_level][queue_tail[chosen_level]] <= write_slot;
+    if (row_first && row_low) begin
+      row_allocated                  <= buffer_free;
+      buffer_queue[0][queue_tail[0]] <= buffer_free;
+    end
+    if (decide && candidate[pick].writes_buffer) begin
+      buffer_queue[pick][queue_tail[pick]] <= write_buffer;
     end
   end
 
@@ -519,9 +609,8 @@ module lx_sched (
   logic       all_issued;
   logic [1:0] settle;
 
-  assign all_issued = rows_arrived && !in_row && (pass_stage[0] == 2'd3) && (pass_stage[1] == 2'd3) &&
-                      (pass_stage[2] == 2'd3) && (pass_stage[3] == 2'd3) && (main_count == '0) &&
-                      !forced_pipe[0] && !forced_pipe[1] && !forced_pipe[2] && !forced_pipe[3] &&
+  assign all_issued = rows_arrived && !in_row && (pass_stage[0] == STAGE_DONE) && (pass_stage[1] == STAGE_DONE) &&
+                      (pass_stage[2] == STAGE_DONE) && (pass_stage[3] == STAGE_DONE) && (lane_wait[9:1] == '0) &&
                       !job_start;
 
   // Done, and idle, after reset
@@ -553,10 +642,8 @@ module lx_sched (
 
   always_ff @(posedge gclk) begin
     if (!rst_local && !start_seen) begin
-      assert (!forced_now || (main_count <= 11'd1))
-        else $error("lx_sched: main lane busy when a queued LL1 row starts");
-      assert (!(forced_now && forced_pass.out_low && !slot_available))
-        else $error("lx_sched: no row buffer slot for a queued LL1 row");
+      assert (!(row_first && row_low && !buffer_available))
+        else $error("lx_sched: no slot buffer for LL1 row %0d", ll1_row);
     end
   end
 

@@ -1,5 +1,5 @@
 // ===========================================================================
-// lx_vert.sv : vertical lanes, queues and memories of levels 2-5
+// lx_vert.sv : pair issue, lane and memories of levels 2-5
 // ===========================================================================
 
 module lx_vert (
@@ -9,140 +9,90 @@ module lx_vert (
   input  logic               run_next,
   input  logic               tile_active,
   input  logic               lx_busy,
-  input  logic               lx_phase,
   input  logic [9:0]         cfg_beats,
   input  logic               ll1_valid,
   input  logic [31:0]        ll1_data,
   input  logic               ll1_row_last,
-  input  logic [1:0]         ll1_route,
+  input  logic [3:0]         row_kind,
+  input  logic               row_top2,
+  input  logic               row_top4,
+  input  logic               row_out,
+  input  logic [2:0]         row_row,
+  input  logic [1:0]         row_buffer,
   input  logic               job_start,
+  input  logic               job_periodic,
   input  logic [1:0]         job_level,
   input  logic [3:0]         job_kind,
   input  logic               job_top2,
   input  logic               job_top4,
-  input  logic               job_out_low,
-  input  logic               job_out_high,
+  input  logic               job_out,
+  input  logic               job_input,
+  input  logic               job_release,
   input  logic [2:0]         job_row,
-  input  logic [10:0]        job_width,
-  input  logic [1:0]         job_read_slot,
-  input  logic [1:0]         job_write_slot,
+  input  logic [8:0]         job_last_pair,
+  input  logic               job_odd,
+  input  logic [1:0]         job_read_buffer,
+  input  logic [1:0]         job_write_buffer,
   input  logic               ll_valid,
   input  logic [15:0]        ll_value,
   input  logic [8:0]         ll_index,
   input  logic               ll_last,
   input  logic [1:0]         ll_level,
-  input  logic [1:0]         ll_slot,
-  output logic               v_low_valid,
-  output logic               v_high_valid,
-  output logic signed [15:0] v_low,
-  output logic signed [15:0] v_high,
+  input  logic [1:0]         ll_buffer,
+  output logic               v_valid,
+  output logic               v_high,
+  output logic signed [15:0] v_even,
+  output logic signed [15:0] v_odd,
+  output logic               v_full,
   output logic               v_first,
   output logic               v_last,
-  output logic               v_odd,
-  output logic [8:0]         v_index,
-  output logic               v_band_last,
+  output logic               v_high_last,
   output logic [1:0]         v_level,
   output logic [2:0]         v_row,
-  output logic [1:0]         v_slot,
-  output logic               ll_written,
-  output logic [1:0]         ll_written_level,
-  output logic               ll_written_first,
-  output logic               ll_written_last,
-  output logic               ll_written_pair,
-  output logic               lx_pause,
+  output logic [1:0]         v_buffer,
+  output logic               ll_done,
+  output logic [1:0]         ll_done_level,
+  output logic               release_valid,
+  output logic [1:0]         release_buffer,
   output logic               vert_idle
 );
 
-  import dwt_constants_pkg::*;
+  // A copy pass has no column state; every other pass reads it, a load
+  // too, which keeps the lines' use the same for every kind
+  localparam logic [3:0] KIND_COPY = 4'd4;
 
-  // Pass kinds, as issued by the scheduler
-  localparam logic [3:0] KIND_LOAD     = 4'd0;
-  localparam logic [3:0] KIND_P        = 4'd1;
-  localparam logic [3:0] KIND_PD1      = 4'd2;
-  localparam logic [3:0] KIND_EVEN     = 4'd3;
-  localparam logic [3:0] KIND_EVENLAST = 4'd4;
-  localparam logic [3:0] KIND_COPY     = 4'd5;
-  localparam logic [3:0] KIND_FA       = 4'd6;
-  localparam logic [3:0] KIND_FB       = 4'd7;
-  localparam logic [3:0] KIND_F1       = 4'd8;
-  localparam logic [3:0] KIND_F2       = 4'd9;
 
-  // LL1 routes
-  localparam logic [1:0] ROUTE_QUEUE = 2'd0;
-  localparam logic [1:0] ROUTE_LOAD  = 2'd1;
-  localparam logic [1:0] ROUTE_P     = 2'd2;
-  localparam logic [1:0] ROUTE_PD1   = 2'd3;
+  // Write-back request after issue, LL words held for each of lines 2 and 3
+  localparam int WRITE_BACK = 9;
+  localparam int LL_DEPTH   = 4;
 
-  // Memory map
-  localparam logic [7:0] LEVEL5_BASE = 8'd128;
-  localparam logic [7:0] QUEUE_BASE  = 8'd192;
-  localparam int         PAIR_DELAY  = 12;
-
-  // Column state, 64 bits: U T Q A
   typedef struct packed {
-    logic signed [15:0] u;
-    logic signed [15:0] t;
-    logic signed [15:0] q;
-    logic signed [15:0] a;
-  } state_t;
-
-  // Control of one column through the main lane
-  typedef struct packed {
-    logic       valid;
-    logic       real_column;
     logic       first;
     logic       last;
-    logic       band_last;
-    logic [8:0] index;
-    logic       odd;
+    logic       high_last;
     logic [1:0] level;
     logic [2:0] row;
-    logic [1:0] slot;
-    logic       out_low;
-    logic       out_high;
-    logic       copy;
-    logic       top4;
-    logic       q_zero;
-    logic [1:0] d1_sel;
-    logic [1:0] s1_sel;
-    logic [1:0] a_sel;
-    logic [2:0] q_sel;
-    logic [1:0] t_sel;
-    logic [1:0] u_sel;
-    logic       write;
-    logic [1:0] sram;
-    logic [7:0] address;
-    logic [1:0] x_source;
-    logic [2:0] x_lane;
-  } ctrl_t;
+    logic [1:0] buffer;
+  } tag_t;
 
-  // =========================================================================
-  // Half-step
-  // =========================================================================
+  localparam int TAG_WIDTH = $bits(tag_t);
 
-  // h(base, tap, k) = sat16(base + R(k tap)). The two overflow flags are
-  // signs of sums of their own, with the bound folded into the rounding
-  // constant, so that they come out of the adder trees together with the
-  // sum instead of after it.
-  localparam logic signed [34:0] ROUND = 35'sd8192;
-  localparam logic signed [34:0] LIMIT = 35'sd536870912;
-
-  function automatic logic signed [15:0] half_step(input logic signed [15:0] base,
-                                                   input logic signed [15:0] tap,
-                                                   input int                 coef);
-    logic signed [34:0] total;
-    logic signed [34:0] above;
-    logic signed [34:0] below;
-    total = (35'(base) <<< 14) + 35'(tap) * 35'(coef) + ROUND;
-    above = (35'(base) <<< 14) + 35'(tap) * 35'(coef) + (ROUND - LIMIT);
-    below = (35'(base) <<< 14) + 35'(tap) * 35'(coef) + (ROUND + LIMIT);
-    if (!above[34]) begin
-      return 16'sh7fff;
-    end else if (below[34]) begin
-      return 16'sh8000;
-    end
-    return total[29:14];
-  endfunction
+  // One pair on its way from issue to the lane
+  typedef struct packed {
+    logic        valid;
+    logic        read;
+    logic [1:0]  line;
+    logic [7:0]  address;
+    logic [3:0]  kind;
+    logic        top2;
+    logic        top4;
+    logic        out;
+    logic        full;
+    logic        from_slot;
+    logic        slot_line;
+    logic [1:0]  slot_pair;
+    tag_t        tag;
+  } issue_t;
 
   // =========================================================================
   // Clock gate and reset
@@ -168,480 +118,300 @@ module lx_vert (
   );
 
   // =========================================================================
-  // Row buffer slots
+  // Slot buffers
   // =========================================================================
 
-  logic [8:0] slot_words;
-  logic [7:0] slot_base [4];
+  // Word k of the LL row in buffer b is slot word b x S + k, in line 2 for
+  // an even slot word and line 3 for an odd one, at word 224 + g/2. S words
+  // hold an LL2 row; with S above 32 only buffer 0 exists.
+  logic [5:0] slot_words;
+  logic [5:0] buffer_base [4];
 
   always_ff @(posedge gclk) begin
-    slot_words   <= 9'((cfg_beats + 10'd1) >> 1);
-    slot_base[0] <= 8'd0;
-    slot_base[1] <= 8'(slot_words);
-    slot_base[2] <= 8'({slot_words, 1'b0});
-    slot_base[3] <= 8'({slot_words, 1'b0} + {1'b0, slot_words});
+    slot_words     <= 6'((cfg_beats + 10'd7) >> 3);
+    buffer_base[0] <= '0;
+    buffer_base[1] <= slot_words;
+    buffer_base[2] <= {slot_words[4:0], 1'b0};
+    buffer_base[3] <= {slot_words[4:0], 1'b0} + slot_words;
   end
 
   // =========================================================================
-  // LL1 input
+  // LL1 pairs, level-2 row passes
   // =========================================================================
 
-  logic        pair_valid_q;
-  logic [31:0] pair_q;
-  logic [8:0]  pair_index_q;
-  logic        pair_last_q;
-  logic [1:0]  pair_route_q;
   logic [8:0]  pair_count;
+  issue_t      row_pair;
+  issue_t      row_new;
+  logic [31:0] row_x [2];
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      pair_valid_q <= 1'b0;
-      pair_count   <= '0;
+      pair_count <= '0;
+    end else if (ll1_valid) begin
+      pair_count <= ll1_row_last ? '0 : pair_count + 9'd1;
+    end
+  end
+
+  // Pair p issues in the cycle after it arrives and keeps its state in line
+  // p%2, word p/2. An LL1 row has an even number of columns, so every pair
+  // is full.
+  always_comb begin
+    row_new               = '0;
+    row_new.valid         = ll1_valid;
+    row_new.read          = (row_kind != KIND_COPY);
+    row_new.line          = {1'b0, pair_count[0]};
+    row_new.address       = pair_count[8:1];
+    row_new.kind          = row_kind;
+    row_new.top2          = row_top2;
+    row_new.top4          = row_top4;
+    row_new.out           = row_out;
+    row_new.full          = 1'b1;
+    row_new.tag.first     = (pair_count == '0);
+    row_new.tag.last      = ll1_row_last;
+    row_new.tag.high_last = ll1_row_last;
+    row_new.tag.row       = row_row;
+    row_new.tag.buffer    = row_buffer;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      row_pair.valid <= 1'b0;
     end else begin
-      pair_valid_q <= ll1_valid;
-      if (ll1_valid) begin
-        pair_count <= ll1_row_last ? '0 : pair_count + 1'b1;
-      end
+      row_pair <= row_new;
     end
   end
 
   always_ff @(posedge gclk) begin
-    pair_q       <= ll1_data;
-    pair_index_q <= pair_count;
-    pair_last_q  <= ll1_row_last;
-    pair_route_q <= ll1_route;
+    row_x[0] <= ll1_data;
+    row_x[1] <= row_x[0];
   end
 
   // =========================================================================
-  // LL1 queue writer (queued rows, line 3 words 192 to 255)
+  // Free jobs
   // =========================================================================
 
-  // Pairs are gathered four to a word, and a word is written in the cycle
-  // after its last pair. It waits in a two-entry queue when the main lane
-  // reads line 3 in that cycle, which happens only when LL1 has gaps or the
-  // row ends in a partial word.
+  // A job is announced three cycles before its first pair. A periodic job
+  // issues pair 8k + j in cycle 10k + j after its start, a full-rate job
+  // one pair a cycle.
   typedef struct packed {
-    logic [7:0]   address;
-    logic [127:0] data;
-  } queue_word_t;
+    logic       periodic;
+    logic [1:0] level;
+    logic [3:0] kind;
+    logic       top2;
+    logic       top4;
+    logic       out;
+    logic       input_row;
+    logic       releases;
+    logic [2:0] row;
+    logic [8:0] last_pair;
+    logic [8:0] high_last_pair;
+    logic       odd;
+    logic [1:0] read_buffer;
+    logic [1:0] write_buffer;
+    logic [5:0] first_word;
+  } job_t;
 
-  logic         queue_pair;
-  logic [1:0]   queue_lane;
-  logic         queue_word_done;
-  logic [31:0]  gather [3];
-  queue_word_t  queue_new;
-  queue_word_t  queue_pending [2];
-  logic [1:0]   queue_pending_count;
-  logic         queue_head_pending;
-  logic         queue_push;
-  logic         queue_pop;
-  logic         queue_write_request;
-  logic [7:0]   queue_write_address;
-  logic [127:0] queue_write_data;
-  logic [7:0]   queue_written;
-  logic         main_queue_read;
+  job_t       next_job;
+  job_t       job;
+  logic       next_valid;
+  logic       next_wait;
+  logic       job_move;
+  logic       job_active;
+  logic [3:0] job_phase;
+  logic [8:0] job_pair;
+  logic       job_issue;
+  logic       job_end;
 
-  assign queue_pair      = pair_valid_q && (pair_route_q == ROUTE_QUEUE);
-  assign queue_lane      = pair_index_q[1:0];
-  assign queue_word_done = queue_pair && ((queue_lane == 2'd3) || pair_last_q);
-
-  always_comb begin
-    queue_new.address = QUEUE_BASE + {2'b00, pair_index_q[7:2]};
-    for (int i = 0; i < 4; i++) begin
-      if (i == 3 || 2'(i) == queue_lane) begin
-        queue_new.data[32*i +: 32] = pair_q;
-      end else begin
-        queue_new.data[32*i +: 32] = gather[i];
-      end
-    end
-  end
-
-  // The oldest word goes out unless the main lane reads line 3
-  assign queue_head_pending  = (queue_pending_count != '0);
-  assign queue_write_request = (queue_head_pending || queue_word_done) && !main_queue_read;
-  assign queue_write_address = queue_head_pending ? queue_pending[0].address : queue_new.address;
-  assign queue_write_data    = queue_head_pending ? queue_pending[0].data : queue_new.data;
-  assign queue_pop  = queue_write_request && queue_head_pending;
-  assign queue_push = queue_word_done && !(queue_write_request && !queue_head_pending);
-
-  always_ff @(posedge gclk) begin
-    if (queue_pair && (queue_lane != 2'd3)) begin
-      gather[queue_lane] <= pair_q;
-    end
-  end
+  assign job_move  = next_valid && !next_wait;
+  assign job_issue = job_active && !(job.periodic && job_phase[3]);
+  assign job_end   = job_issue && (job_pair == job.last_pair);
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      queue_pending_count <= '0;
-      queue_written       <= '0;
+      next_valid <= 1'b0;
+      next_wait  <= 1'b0;
+      job_active <= 1'b0;
+      job_phase  <= '0;
+      job_pair   <= '0;
     end else begin
-      queue_pending_count <= queue_pending_count + 2'(queue_push) - 2'(queue_pop);
-      if (queue_pair && (pair_index_q == '0)) begin
-        queue_written <= 8'(queue_write_request);
-      end else if (queue_write_request) begin
-        queue_written <= queue_written + 8'd1;
+      next_wait <= job_start;
+      if (job_start) begin
+        next_valid <= 1'b1;
+      end else if (job_move) begin
+        next_valid <= 1'b0;
+      end
+
+      if (job_move) begin
+        job_active <= 1'b1;
+        job_phase  <= '0;
+        job_pair   <= '0;
+      end else if (job_active) begin
+        job_active <= !job_end;
+        job_phase  <= (job_phase == 4'd9) ? '0 : job_phase + 4'd1;
+        job_pair   <= job_pair + 9'(job_issue);
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (queue_pop) begin
-      queue_pending[0] <= (queue_pending_count == 2'd2) ? queue_pending[1] : queue_new;
-    end else if (queue_push && (queue_pending_count == '0)) begin
-      queue_pending[0] <= queue_new;
+    if (job_start) begin
+      next_job.periodic       <= job_periodic;
+      next_job.level          <= job_level;
+      next_job.kind           <= job_kind;
+      next_job.top2           <= job_top2;
+      next_job.top4           <= job_top4;
+      next_job.out            <= job_out;
+      next_job.input_row      <= job_input;
+      next_job.releases       <= job_release;
+      next_job.row            <= job_row;
+      next_job.last_pair      <= job_last_pair;
+      next_job.high_last_pair <= job_last_pair - 9'(job_odd);
+      next_job.odd            <= job_odd;
+      next_job.read_buffer    <= job_read_buffer;
+      next_job.write_buffer   <= job_write_buffer;
+      next_job.first_word     <= buffer_base[job_read_buffer];
     end
-    if (queue_push && ((queue_pending_count == 2'd2) || (queue_pending_count == 2'd1 && !queue_pop))) begin
-      queue_pending[1] <= queue_new;
+    if (job_move) begin
+      job <= next_job;
+    end
+  end
+
+  // Pair p of level 2 sits in line p%2 and of levels 3 to 5 in line
+  // 2 + p%2, at word p/2 of the level's area: level 3 from word 0, level 4
+  // from 128, level 5 from 192
+  issue_t     job_pair_issue;
+  logic [7:0] state_address;
+
+  always_comb begin
+    case (job.level)
+      2'd2:    state_address = {2'b10, job_pair[6:1]};
+      2'd3:    state_address = {3'b110, job_pair[5:1]};
+      default: state_address = job_pair[8:1];
+    endcase
+    job_pair_issue               = '0;
+    job_pair_issue.valid         = job_issue;
+    job_pair_issue.read          = (job.kind != KIND_COPY);
+    job_pair_issue.line          = {job.level != 2'd0, job_pair[0]};
+    job_pair_issue.address       = state_address;
+    job_pair_issue.kind          = job.kind;
+    job_pair_issue.top2          = job.top2;
+    job_pair_issue.top4          = job.top4;
+    job_pair_issue.out           = job.out;
+    job_pair_issue.full          = !(job.odd && job_pair == job.last_pair);
+    job_pair_issue.from_slot     = job.input_row;
+    job_pair_issue.slot_line     = job.first_word[0] ^ job_pair[2];
+    job_pair_issue.slot_pair     = job_pair[1:0];
+    job_pair_issue.tag.first     = (job_pair == '0);
+    job_pair_issue.tag.last      = (job_pair == job.last_pair);
+    job_pair_issue.tag.high_last = (job_pair == job.high_last_pair);
+    job_pair_issue.tag.level     = job.level;
+    job_pair_issue.tag.row       = job.row;
+    job_pair_issue.tag.buffer    = job.write_buffer;
+  end
+
+  // =========================================================================
+  // Issue
+  // =========================================================================
+
+  // The scheduler keeps free jobs clear of the level-2 row passes
+  issue_t issue;
+  issue_t lane_pair [2];
+
+  assign issue = row_pair.valid ? row_pair : job_pair_issue;
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      lane_pair[0].valid <= 1'b0;
+      lane_pair[1].valid <= 1'b0;
+    end else begin
+      lane_pair[0] <= issue;
+      lane_pair[1] <= lane_pair[0];
+    end
+  end
+
+  // Write-back address, from issue to the lane's write-back word
+  logic [1:0] wb_line    [WRITE_BACK - 2];
+  logic [7:0] wb_address [WRITE_BACK - 2];
+
+  always_ff @(posedge gclk) begin
+    wb_line[0]    <= lane_pair[1].line;
+    wb_address[0] <= lane_pair[1].address;
+    for (int i = 1; i < WRITE_BACK - 2; i++) begin
+      wb_line[i]    <= wb_line[i-1];
+      wb_address[i] <= wb_address[i-1];
     end
   end
 
   // =========================================================================
-  // Lane 2: P rows of level 2, two columns a cycle
+  // Slot reads
   // =========================================================================
 
-  // The pairs wait PAIR_DELAY cycles so that the read-modify-write of a row
-  // after a queued row starts only once the main lane has written back the
-  // last words of that row. Three more stages align the pair with the read.
-  localparam int DELAY_LENGTH = PAIR_DELAY + 3;
+  // Period k of a reader takes words 2k and 2k+1 of its input row, one from
+  // each line; line 2 reads its word in the cycle before the period and
+  // line 3 in the period's first cycle. Period 0 is read while the job is
+  // announced, the others in cycles 8 and 9 of the period before.
+  logic       fetch        [2];
+  logic       fetch_next;
+  logic       fetch_job;
+  logic [5:0] fetch_period;
+  logic [5:0] fetch_first;
+  logic [6:0] fetch_last;
+  logic [6:0] fetch_word   [2];
+  logic [5:0] fetch_slot   [2];
+  logic [7:0] fetch_address [2];
+  logic [6:0] job_reads;
+  logic [6:0] next_reads;
+  logic       read_job;
+  logic       read_next;
+  logic       release_now;
 
-  logic        delay_valid [DELAY_LENGTH];
-  logic [1:0]  delay_route [DELAY_LENGTH];
-  logic [8:0]  delay_index [DELAY_LENGTH];
-  logic [31:0] delay_pair  [DELAY_LENGTH];
+  assign fetch_next   = next_valid && next_job.input_row;
+  assign fetch_job    = job_active && job.input_row && job.periodic && (job_phase >= 4'd8);
+  assign fetch_period = fetch_next ? '0 : job_pair[8:3];
+  assign fetch_first  = fetch_next ? next_job.first_word : job.first_word;
+  assign fetch_last   = fetch_next ? 7'(next_job.last_pair[8:2]) : 7'(job.last_pair[8:2]);
 
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      for (int i = 0; i < DELAY_LENGTH; i++) begin
-        delay_valid[i] <= 1'b0;
-      end
-    end else begin
-      delay_valid[0] <= pair_valid_q && (pair_route_q != ROUTE_QUEUE);
-      for (int i = 1; i < DELAY_LENGTH; i++) begin
-        delay_valid[i] <= delay_valid[i-1];
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    delay_route[0] <= pair_route_q;
-    delay_index[0] <= pair_index_q;
-    delay_pair[0]  <= pair_q;
-    for (int i = 1; i < DELAY_LENGTH; i++) begin
-      delay_route[i] <= delay_route[i-1];
-      delay_index[i] <= delay_index[i-1];
-      delay_pair[i]  <= delay_pair[i-1];
-    end
-  end
-
-  logic         lane2_read_request;
-  logic         lane2_read_sram;
-  logic [7:0]   lane2_read_address;
-
-  assign lane2_read_request = delay_valid[PAIR_DELAY-1];
-  assign lane2_read_sram    = delay_index[PAIR_DELAY-1][0];
-  assign lane2_read_address = delay_index[PAIR_DELAY-1][8:1];
-
-  // Alpha stage: P = x + R(alpha A) for both columns. A load row takes a
-  // zero tap and keeps x. The tap is taken from the SRAM read data into a
-  // register of its own, in the cycle that loads the read registers, so the
-  // multiply starts at a register and not at a selection.
-  localparam int LANE2_AT = DELAY_LENGTH - 1;
-
-  logic [127:0]       line_rdata [4];
-  logic [127:0]       line0_rdata_q;
-  logic [127:0]       line1_rdata_q;
-  logic [127:0]       lane2_word;
-  state_t             lane2_state [2];
-  logic signed [15:0] lane2_tap [2];
-  logic signed [15:0] lane2_x [2];
-  logic signed [15:0] lane2_p [2];
-  logic signed [15:0] lane2_d1 [2];
-
-  assign lane2_word = delay_index[LANE2_AT][0] ? line1_rdata_q : line0_rdata_q;
-
-  // A cycle without a pair takes a zero tap, so that the unknown read data
-  // of an idle SRAM stays out of the lane.
-  always_ff @(posedge gclk) begin
-    for (int j = 0; j < 2; j++) begin
-      if (delay_valid[LANE2_AT-1] && (delay_route[LANE2_AT-1] != ROUTE_LOAD)) begin
-        lane2_tap[j] <= delay_index[LANE2_AT-1][0] ? line_rdata[1][64*j +: 16] : line_rdata[0][64*j +: 16];
-      end else begin
-        lane2_tap[j] <= '0;
-      end
-    end
-  end
-
-  logic               lane2_a_valid;
-  logic [1:0]         lane2_a_route;
-  logic [8:0]         lane2_a_index;
-  state_t             lane2_a_state [2];
-  logic signed [15:0] lane2_a_x [2];
-  logic signed [15:0] lane2_a_p [2];
-  logic signed [15:0] lane2_a_tap [2];
-
-  for (genvar j = 0; j < 2; j++) begin : g_lane2
-    assign lane2_state[j] = lane2_word[64*j +: 64];
-    assign lane2_x[j] = delay_pair[LANE2_AT][16*j +: 16];
-    assign lane2_p[j] = half_step(lane2_x[j], lane2_tap[j], ALPHA);
-
-    assign lane2_d1[j] = half_step(lane2_a_p[j], lane2_a_tap[j], ALPHA);
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      lane2_a_valid <= 1'b0;
-    end else begin
-      lane2_a_valid <= delay_valid[LANE2_AT];
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    lane2_a_route <= delay_route[LANE2_AT];
-    lane2_a_index <= delay_index[LANE2_AT];
-    for (int j = 0; j < 2; j++) begin
-      lane2_a_state[j] <= lane2_state[j];
-      lane2_a_x[j]     <= lane2_x[j];
-      lane2_a_p[j]     <= lane2_p[j];
-      lane2_a_tap[j]   <= (delay_route[LANE2_AT] == ROUTE_PD1) ? lane2_state[j].a : '0;
-    end
-  end
-
-  // Second alpha stage, with a zero tap except on the last odd row, and the
-  // new column state
-  logic         lane2_w_valid;
-  logic         lane2_w_sram;
-  logic [7:0]   lane2_w_address;
-  logic [127:0] lane2_w_data;
-  state_t       lane2_new [2];
-
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      lane2_new[j] = lane2_a_state[j];
-      lane2_new[j].a = lane2_d1[j];
-      if (lane2_a_route == ROUTE_LOAD) begin
-        lane2_new[j].q = lane2_a_x[j];
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      lane2_w_valid <= 1'b0;
-    end else begin
-      lane2_w_valid <= lane2_a_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    lane2_w_sram    <= lane2_a_index[0];
-    lane2_w_address <= lane2_a_index[8:1];
-    lane2_w_data    <= {lane2_new[1], lane2_new[0]};
-  end
-
-  // A lane-2 write that meets a lane-2 read of its SRAM waits one cycle in
-  // that SRAM's deferral register. Reads of one SRAM are at least two cycles
-  // apart, so the next cycle is free.
-  logic         lane2_defer_valid   [2];
-  logic [7:0]   lane2_defer_address [2];
-  logic [127:0] lane2_defer_data    [2];
-  logic         lane2_write_request [2];
-  logic [7:0]   lane2_write_address [2];
-  logic [127:0] lane2_write_data    [2];
-  logic         lane2_new_write     [2];
-  logic         lane2_read_here     [2];
-
+  // Words of one period sit in lines 2 and 3 in the order of their slot
+  // word's parity
   always_comb begin
     for (int n = 0; n < 2; n++) begin
-      lane2_new_write[n] = lane2_w_valid && (lane2_w_sram == 1'(n));
-      lane2_read_here[n] = lane2_read_request && (lane2_read_sram == 1'(n));
-      lane2_write_request[n] = (lane2_defer_valid[n] || lane2_new_write[n]) && !lane2_read_here[n];
-      lane2_write_address[n] = lane2_defer_valid[n] ? lane2_defer_address[n] : lane2_w_address;
-      lane2_write_data[n]    = lane2_defer_valid[n] ? lane2_defer_data[n] : lane2_w_data;
+      fetch_word[n]    = {fetch_period, 1'b0} + 7'(fetch_first[0] ^ 1'(n));
+      fetch_slot[n]    = fetch_first + fetch_word[n][5:0];
+      fetch_address[n] = {3'b111, fetch_slot[n][5:1]};
     end
+    fetch[0] = ((fetch_next && next_wait) || (fetch_job && !job_phase[0])) && (fetch_word[0] <= fetch_last);
+    fetch[1] = ((fetch_next && !next_wait) || (fetch_job && job_phase[0])) && (fetch_word[1] <= fetch_last);
   end
+
+  // A buffer that takes no LL row of the job is free from the cycle that
+  // reads its last word
+  assign read_next   = (fetch[0] || fetch[1]) && fetch_next;
+  assign read_job    = (fetch[0] || fetch[1]) && !fetch_next;
+  assign release_now = (read_job && job.releases && job_reads == 7'd1) ||
+                       (read_next && next_job.releases && next_reads == 7'd1);
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      lane2_defer_valid[0] <= 1'b0;
-      lane2_defer_valid[1] <= 1'b0;
+      release_valid <= 1'b0;
     end else begin
-      for (int n = 0; n < 2; n++) begin
-        lane2_defer_valid[n] <= (lane2_defer_valid[n] || lane2_new_write[n]) && lane2_read_here[n];
-      end
+      release_valid <= release_now;
     end
   end
 
   always_ff @(posedge gclk) begin
-    for (int n = 0; n < 2; n++) begin
-      if (lane2_new_write[n] && !lane2_defer_valid[n]) begin
-        lane2_defer_address[n] <= lane2_w_address;
-        lane2_defer_data[n]    <= lane2_w_data;
-      end
-    end
+    release_buffer <= read_next ? next_job.read_buffer : job.read_buffer;
   end
-
-  // =========================================================================
-  // Main lane: column issue
-  // =========================================================================
-
-  logic        issue_busy;
-  logic [10:0] issue_count;
-  logic [10:0] issue_column;
-  logic        issue_active;
-  logic        issue_valid;
-  logic [10:0] job_cycles;
-  logic        job_input;
-  logic        queue_wait;
-  logic        pause_hold;
-  ctrl_t       issue_ctrl;
-
-  assign issue_active = job_start || issue_busy;
-  assign issue_column = job_start ? '0 : issue_count;
-  assign job_cycles   = (job_level == 2'd0) ? job_width : job_width + 11'(job_width[0]);
-  assign job_input    = (job_kind <= KIND_COPY);
-
-  // A queued row with gaps may leave the pass ahead of the queue. The pass
-  // then pauses for two cycles at a time. A pause of one cycle would move
-  // its next line 0 read onto a line 0 write still in flight, and a pause of
-  // four would hold the pass up to three cycles longer than the gap that
-  // caused it, which the next lane-2 row does not allow for.
-  assign queue_wait = issue_active && job_input && (job_level == 2'd0) &&
-                      (issue_column[2:0] == 3'd0) && (queue_written <= {1'b0, issue_column[9:3]});
-  assign lx_pause    = pause_hold || queue_wait;
-  assign issue_valid = issue_active && !lx_pause;
 
   always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      issue_busy  <= 1'b0;
-      issue_count <= '0;
-      pause_hold  <= 1'b0;
+    if (job_start) begin
+      next_reads <= 7'(job_last_pair[8:2]) + 7'd1;
     end else begin
-      issue_busy  <= issue_active && !(issue_valid && (issue_column + 11'd1 >= job_cycles));
-      issue_count <= issue_valid ? issue_column + 11'd1 : issue_column;
-      pause_hold  <= queue_wait && !pause_hold;
+      next_reads <= next_reads - 7'(read_next);
     end
-  end
-
-  // Pass decode
-  always_comb begin
-    issue_ctrl = '0;
-    issue_ctrl.valid       = issue_valid;
-    issue_ctrl.real_column = issue_column < job_width;
-    issue_ctrl.first       = issue_column == '0;
-    issue_ctrl.last        = issue_column == job_width - 11'd1;
-    issue_ctrl.band_last   = issue_column + 11'd2 >= job_width;
-    issue_ctrl.index       = issue_column[9:1];
-    issue_ctrl.odd         = issue_column[0];
-    issue_ctrl.level       = job_level;
-    issue_ctrl.row         = job_row;
-    issue_ctrl.slot        = job_write_slot;
-    issue_ctrl.out_low     = job_out_low && issue_ctrl.real_column;
-    issue_ctrl.out_high    = job_out_high && issue_ctrl.real_column;
-    issue_ctrl.top4        = job_top4;
-    case (job_kind)
-      KIND_LOAD: begin
-        issue_ctrl.a_sel = 2'd1;
-        issue_ctrl.q_sel = 3'd1;
-        issue_ctrl.write = 1'b1;
-      end
-      KIND_P: begin
-        issue_ctrl.d1_sel = 2'd1;
-        issue_ctrl.a_sel  = 2'd2;
-        issue_ctrl.write  = 1'b1;
-      end
-      KIND_PD1: begin
-        issue_ctrl.d1_sel = 2'd1;
-        issue_ctrl.a_sel  = 2'd3;
-        issue_ctrl.write  = 1'b1;
-      end
-      KIND_EVEN, KIND_EVENLAST: begin
-        issue_ctrl.s1_sel = job_top2 ? 2'd1 : 2'd0;
-        issue_ctrl.a_sel  = 2'd1;
-        issue_ctrl.q_sel  = (job_kind == KIND_EVENLAST) ? 3'd3 : 3'd2;
-        issue_ctrl.t_sel  = 2'd1;
-        issue_ctrl.u_sel  = job_top2 ? 2'd2 : 2'd1;
-        issue_ctrl.write  = 1'b1;
-      end
-      KIND_COPY: begin
-        issue_ctrl.copy = 1'b1;
-      end
-      KIND_FA: begin
-        issue_ctrl.d1_sel = 2'd2;
-        issue_ctrl.s1_sel = job_top2 ? 2'd1 : 2'd0;
-        issue_ctrl.q_sel  = 3'd4;
-        issue_ctrl.t_sel  = 2'd1;
-        issue_ctrl.u_sel  = job_top2 ? 2'd2 : 2'd1;
-        issue_ctrl.write  = 1'b1;
-      end
-      KIND_FB: begin
-        issue_ctrl.d1_sel = 2'd3;
-        issue_ctrl.s1_sel = 2'd2;
-      end
-      KIND_F1: begin
-        issue_ctrl.d1_sel = 2'd3;
-        issue_ctrl.s1_sel = 2'd2;
-        issue_ctrl.t_sel  = 2'd2;
-        issue_ctrl.u_sel  = 2'd1;
-        issue_ctrl.write  = 1'b1;
-      end
-      KIND_F2: begin
-        issue_ctrl.d1_sel = 2'd3;
-        issue_ctrl.q_zero = 1'b1;
-      end
-      default: begin
-      end
-    endcase
-
-    // Column state word: level 2 alternates line 0 and line 1 every two columns
-    case (job_level)
-      2'd0: begin
-        issue_ctrl.sram    = {1'b0, issue_column[1]};
-        issue_ctrl.address = issue_column[9:2];
-      end
-      2'd1: begin
-        issue_ctrl.sram    = 2'd2;
-        issue_ctrl.address = issue_column[8:1];
-      end
-      2'd2: begin
-        issue_ctrl.sram    = 2'd3;
-        issue_ctrl.address = {1'b0, issue_column[7:1]};
-      end
-      default: begin
-        issue_ctrl.sram    = 2'd3;
-        issue_ctrl.address = LEVEL5_BASE + {2'b00, issue_column[6:1]};
-      end
-    endcase
-
-    // Input samples: the LL1 queue at level 2, the LL row buffer below
-    if (job_input) begin
-      issue_ctrl.x_source = (job_level == 2'd0) ? 2'd1 : 2'd2;
-    end
-    issue_ctrl.x_lane = (job_level == 2'd0) ? issue_column[2:0] : {2'b00, issue_column[0]};
-  end
-
-  logic       main_state_read;
-  logic       main_ll_read;
-  logic [7:0] main_queue_address;
-  logic [7:0] main_ll_address;
-
-  assign main_state_read    = issue_valid && !issue_column[0] && (job_kind != KIND_COPY);
-  assign main_queue_read    = issue_valid && job_input && (job_level == 2'd0) && (issue_column[2:0] == 3'd0);
-  assign main_ll_read       = issue_valid && job_input && (job_level != 2'd0) && !issue_column[0];
-  assign main_queue_address = QUEUE_BASE + {2'b00, issue_column[8:3]};
-  assign main_ll_address    = slot_base[job_read_slot] + issue_column[8:1];
-
-  // Fetch delay: SRAM access, then the data register
-  ctrl_t fetch_ctrl [3];
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      fetch_ctrl[0].valid <= 1'b0;
-      fetch_ctrl[1].valid <= 1'b0;
-      fetch_ctrl[2].valid <= 1'b0;
+    if (job_move) begin
+      job_reads <= next_reads - 7'(read_next);
     end else begin
-      fetch_ctrl[0] <= issue_ctrl;
-      fetch_ctrl[1] <= fetch_ctrl[0];
-      fetch_ctrl[2] <= fetch_ctrl[1];
+      job_reads <= job_reads - 7'(read_job);
     end
   end
 
@@ -649,98 +419,122 @@ module lx_vert (
   // SRAM ports
   // =========================================================================
 
-  logic [127:0] line2_rdata_q;
-  logic [127:0] line3_rdata_q;
-  logic [31:0]  llbuf_rdata_q;
-
-  // Write-back of the main lane (issued from stage 5)
-  logic         wb_request;
-  logic [1:0]   wb_sram;
-  logic [7:0]   wb_address;
-  logic [127:0] wb_data;
-
-  // Row buffer writes (issued in phase 1, accessed in phase 0)
-  logic         ll_write_request;
-  logic [7:0]   ll_write_address;
-  logic [31:0]  ll_write_data;
-
-  logic         line_ce    [4];
-  logic         line_we    [4];
-  logic [7:0]   line_addr  [4];
-  logic [127:0] line_wdata [4];
-  logic         line_read_q [4];
+  logic [127:0] line_rdata   [4];
+  logic         line_ce      [4];
+  logic         line_we      [4];
+  logic [7:0]   line_addr    [4];
+  logic [127:0] line_wdata   [4];
   logic         line_ce_q    [4];
   logic         line_we_q    [4];
   logic [7:0]   line_addr_q  [4];
   logic [127:0] line_wdata_q [4];
   logic [2:0]   line_requests [4];
 
+  logic         wb_valid;
+  logic [127:0] wb_word;
+  logic         wb_request   [4];
+  logic         state_read   [4];
+  logic         slot_read    [4];
+  logic         held_valid   [2];
+  logic [7:0]   held_address [2];
+  logic [127:0] held_word    [2];
+  logic         ll_pop       [2];
+
+  typedef struct packed {
+    logic [1:0]   level;
+    logic [7:0]   address;
+    logic [127:0] data;
+  } ll_word_t;
+
+  ll_word_t   ll_head  [2];
+  logic [2:0] ll_count [2];
+
   always_comb begin
-    // Write data follows the main write-back while a line is not written,
-    // which keeps the hold select off the path from the delta half-step.
     for (int n = 0; n < 4; n++) begin
-      line_ce[n]    = 1'b0;
-      line_we[n]    = 1'b0;
-      line_addr[n]  = line_addr_q[n];
-      line_wdata[n] = wb_data;
+      state_read[n] = issue.valid && issue.read && (issue.line == 2'(n));
+      wb_request[n] = wb_valid && (wb_line[WRITE_BACK-3] == 2'(n));
+      slot_read[n]  = (n >= 2) && fetch[n & 1];
+    end
+
+    // Reads first. A level-2 write that meets a read of its line waits one
+    // cycle in the line's write buffer; reads of one line are never in
+    // consecutive cycles, so the next cycle is free.
+    for (int n = 0; n < 4; n++) begin
+      line_ce[n]       = 1'b0;
+      line_we[n]       = 1'b0;
+      line_addr[n]     = line_addr_q[n];
+      line_wdata[n]    = wb_word;
       line_requests[n] = '0;
-      if (main_state_read && (issue_ctrl.sram == 2'(n))) begin
-        line_ce[n]   = 1'b1;
-        line_addr[n] = issue_ctrl.address;
+      if (state_read[n]) begin
+        line_ce[n]       = 1'b1;
+        line_addr[n]     = issue.address;
         line_requests[n] = line_requests[n] + 3'd1;
       end
-      if (wb_request && (wb_sram == 2'(n))) begin
-        line_ce[n]    = 1'b1;
-        line_we[n]    = 1'b1;
-        line_addr[n]  = wb_address;
-        line_wdata[n] = wb_data;
+      if (slot_read[n]) begin
+        line_ce[n]       = 1'b1;
+        line_addr[n]     = fetch_address[n & 1];
         line_requests[n] = line_requests[n] + 3'd1;
       end
     end
 
-    // Lane 2 on lines 0 and 1
     for (int n = 0; n < 2; n++) begin
-      if (lane2_read_request && (lane2_read_sram == 1'(n))) begin
-        line_ce[n]   = 1'b1;
-        line_we[n]   = 1'b0;
-        line_addr[n] = lane2_read_address;
-        line_requests[n] = line_requests[n] + 3'd1;
-      end
-      if (lane2_write_request[n]) begin
-        line_ce[n]    = 1'b1;
-        line_we[n]    = 1'b1;
-        line_addr[n]  = lane2_write_address[n];
-        line_wdata[n] = lane2_write_data[n];
+      if (!state_read[n] && (held_valid[n] || wb_request[n])) begin
+        line_ce[n]       = 1'b1;
+        line_we[n]       = 1'b1;
+        line_addr[n]     = held_valid[n] ? held_address[n] : wb_address[WRITE_BACK-3];
+        line_wdata[n]    = held_valid[n] ? held_word[n] : wb_word;
         line_requests[n] = line_requests[n] + 3'd1;
       end
     end
 
-    // LL1 queue on line 3
-    if (queue_write_request) begin
-      line_ce[3]    = 1'b1;
-      line_we[3]    = 1'b1;
-      line_addr[3]  = queue_write_address;
-      line_wdata[3] = queue_write_data;
-      line_requests[3] = line_requests[3] + 3'd1;
+    // Lines 2 and 3: write-backs, then LL words in the cycles left
+    for (int n = 2; n < 4; n++) begin
+      if (wb_request[n]) begin
+        line_ce[n]       = 1'b1;
+        line_we[n]       = 1'b1;
+        line_addr[n]     = wb_address[WRITE_BACK-3];
+        line_requests[n] = line_requests[n] + 3'd1;
+      end
+      ll_pop[n-2] = !state_read[n] && !slot_read[n] && !wb_request[n] && (ll_count[n-2] != '0);
+      if (ll_pop[n-2]) begin
+        line_ce[n]       = 1'b1;
+        line_we[n]       = 1'b1;
+        line_addr[n]     = ll_head[n-2].address;
+        line_wdata[n]    = ll_head[n-2].data;
+        line_requests[n] = line_requests[n] + 3'd1;
+      end
     end
-    if (main_queue_read) begin
-      line_ce[3]   = 1'b1;
-      line_we[3]   = 1'b0;
-      line_addr[3] = main_queue_address;
-      line_requests[3] = line_requests[3] + 3'd1;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      for (int n = 0; n < 2; n++) begin
+        held_valid[n] <= 1'b0;
+      end
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        held_valid[n] <= (held_valid[n] || wb_request[n]) && state_read[n];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (wb_request[n] && !held_valid[n]) begin
+        held_address[n] <= wb_address[WRITE_BACK-3];
+        held_word[n]    <= wb_word;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
       for (int n = 0; n < 4; n++) begin
-        line_ce_q[n]   <= 1'b0;
-        line_read_q[n] <= 1'b0;
+        line_ce_q[n] <= 1'b0;
       end
     end else begin
       for (int n = 0; n < 4; n++) begin
-        line_ce_q[n]   <= line_ce[n];
-        line_read_q[n] <= line_ce_q[n] && !line_we_q[n];
+        line_ce_q[n] <= line_ce[n];
       end
     end
   end
@@ -789,547 +583,242 @@ module lx_vert (
     .rdata (line_rdata[3])
   );
 
-  // Read data registers, loaded only in the cycle after a read
-  always_ff @(posedge gclk) begin
-    if (line_read_q[0]) begin
-      line0_rdata_q <= line_rdata[0];
-    end
-    if (line_read_q[1]) begin
-      line1_rdata_q <= line_rdata[1];
-    end
-    if (line_read_q[2]) begin
-      line2_rdata_q <= line_rdata[2];
-    end
-    if (line_read_q[3]) begin
-      line3_rdata_q <= line_rdata[3];
-    end
-  end
+  // =========================================================================
+  // Slot words and x
+  // =========================================================================
 
-  // LL row buffer
-  logic        llbuf_ce;
-  logic        llbuf_we;
-  logic [7:0]  llbuf_addr;
-  logic [31:0] llbuf_wdata;
-  logic        llbuf_ce_q;
-  logic        llbuf_we_q;
-  logic [7:0]  llbuf_addr_q;
-  logic [31:0] llbuf_wdata_q;
-  logic        llbuf_read_q;
-  logic [31:0] llbuf_rdata;
-
-  always_comb begin
-    llbuf_ce    = 1'b0;
-    llbuf_we    = 1'b0;
-    llbuf_addr  = llbuf_addr_q;
-    llbuf_wdata = llbuf_wdata_q;
-    if (main_ll_read) begin
-      llbuf_ce   = 1'b1;
-      llbuf_addr = main_ll_address;
-    end else if (ll_write_request) begin
-      llbuf_ce    = 1'b1;
-      llbuf_we    = 1'b1;
-      llbuf_addr  = ll_write_address;
-      llbuf_wdata = ll_write_data;
-    end
-  end
+  logic         slot_access [2];
+  logic         slot_return [2];
+  logic [127:0] slot_x      [2];
+  logic [127:0] x_word;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      llbuf_ce_q   <= 1'b0;
-      llbuf_read_q <= 1'b0;
+      for (int n = 0; n < 2; n++) begin
+        slot_access[n] <= 1'b0;
+        slot_return[n] <= 1'b0;
+      end
     end else begin
-      llbuf_ce_q   <= llbuf_ce;
-      llbuf_read_q <= llbuf_ce_q && !llbuf_we_q;
+      for (int n = 0; n < 2; n++) begin
+        slot_access[n] <= fetch[n];
+        slot_return[n] <= slot_access[n];
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    llbuf_we_q    <= llbuf_we;
-    llbuf_addr_q  <= llbuf_addr;
-    llbuf_wdata_q <= llbuf_wdata;
-    if (llbuf_read_q) begin
-      llbuf_rdata_q <= llbuf_rdata;
+    for (int n = 0; n < 2; n++) begin
+      if (slot_return[n]) begin
+        slot_x[n] <= line_rdata[n + 2];
+      end
     end
   end
 
-  sram_256x32 u_lx_llbuf (
-    .clk   (gclk),
-    .ce    (llbuf_ce_q),
-    .we    (llbuf_we_q),
-    .addr  (llbuf_addr_q),
-    .wdata (llbuf_wdata_q),
-    .rdata (llbuf_rdata)
+  // A word may be read in the issue cycle of its first pair, whose x is
+  // then taken from the macro's output instead of the word register
+  always_comb begin
+    if (slot_return[lane_pair[0].slot_line]) begin
+      x_word = line_rdata[{1'b1, lane_pair[0].slot_line}];
+    end else begin
+      x_word = slot_x[lane_pair[0].slot_line];
+    end
+  end
+
+  logic [31:0] x_value;
+
+  always_ff @(posedge gclk) begin
+    x_value <= lane_pair[0].from_slot ? x_word[32*lane_pair[0].slot_pair +: 32] : row_x[1];
+  end
+
+  // =========================================================================
+  // Lane
+  // =========================================================================
+
+  logic [127:0] lane_word;
+  logic         out_valid;
+  logic         out_high;
+  logic [15:0]  out_even;
+  logic [15:0]  out_odd;
+  logic         out_full;
+  tag_t         out_tag;
+
+  assign lane_word = line_rdata[lane_pair[1].line];
+
+  lx_lane #(.TAG_WIDTH(TAG_WIDTH)) u_lx_lane (
+    .clk       (gclk),
+    .rst       (rst_local),
+    .in_valid  (lane_pair[1].valid),
+    .in_kind   (lane_pair[1].kind),
+    .in_top2   (lane_pair[1].top2),
+    .in_top4   (lane_pair[1].top4),
+    .in_out    (lane_pair[1].out),
+    .in_full   (lane_pair[1].full),
+    .in_x      (x_value),
+    .in_word   (lane_word),
+    .in_tag    (lane_pair[1].tag),
+    .wb_valid  (wb_valid),
+    .wb_word   (wb_word),
+    .out_valid (out_valid),
+    .out_high  (out_high),
+    .out_even  (out_even),
+    .out_odd   (out_odd),
+    .out_full  (out_full),
+    .out_tag   (out_tag)
   );
 
-  // =========================================================================
-  // Main lane: stage 0, operands
-  // =========================================================================
-
-  // Every half-step of stages 1 to 6 is bare. A kind that bypasses a
-  // half-step gives it a zero tap, since h(a, 0, k) = a exactly, and the
-  // operands of stage 1 are selected here, in a stage of its own.
-  logic [127:0]       fetch_word;
-  state_t             fetch_state;
-  logic signed [15:0] fetch_x;
-
-  always_comb begin
-    case (fetch_ctrl[2].sram)
-      2'd0:    fetch_word = line0_rdata_q;
-      2'd1:    fetch_word = line1_rdata_q;
-      2'd2:    fetch_word = line2_rdata_q;
-      default: fetch_word = line3_rdata_q;
-    endcase
-    fetch_state = fetch_ctrl[2].odd ? fetch_word[127:64] : fetch_word[63:0];
-    if (fetch_ctrl[2].q_zero) begin
-      fetch_state.q = '0;
-    end
-    case (fetch_ctrl[2].x_source)
-      2'd1:    fetch_x = line3_rdata_q[16*fetch_ctrl[2].x_lane +: 16];
-      2'd2:    fetch_x = llbuf_rdata_q[16*fetch_ctrl[2].x_lane[0] +: 16];
-      default: fetch_x = '0;
-    endcase
-  end
-
-  ctrl_t              s0_ctrl;
-  state_t             s0_state;
-  logic signed [15:0] s0_x;
-  logic signed [15:0] s0_base;
-  logic signed [15:0] s0_tap;
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s0_ctrl.valid <= 1'b0;
-    end else begin
-      s0_ctrl <= fetch_ctrl[2];
-    end
-  end
-
-  // Stage 1 operands: d1 = h(A, x), P = h(x, A), d1 = A in Fa, zero in the
-  // flushes that take s1 from Q
-  always_ff @(posedge gclk) begin
-    s0_state <= fetch_state;
-    s0_x     <= fetch_x;
-    case (fetch_ctrl[2].d1_sel)
-      2'd1: begin
-        s0_base <= fetch_x;
-        s0_tap  <= fetch_state.a;
-      end
-      2'd2: begin
-        s0_base <= fetch_state.a;
-        s0_tap  <= '0;
-      end
-      2'd3: begin
-        s0_base <= '0;
-        s0_tap  <= '0;
-      end
-      default: begin
-        s0_base <= fetch_state.a;
-        s0_tap  <= fetch_x;
-      end
-    endcase
-  end
+  assign v_valid     = out_valid;
+  assign v_high      = out_high;
+  assign v_even      = out_even;
+  assign v_odd       = out_odd;
+  assign v_full      = out_full;
+  assign v_first     = out_tag.first;
+  assign v_last      = out_tag.last;
+  assign v_high_last = out_tag.high_last;
+  assign v_level     = out_tag.level;
+  assign v_row       = out_tag.row;
+  assign v_buffer    = out_tag.buffer;
 
   // =========================================================================
-  // Stage 1: d1, or P
+  // LL writer
   // =========================================================================
 
-  logic signed [15:0] stage1_sum;
-
-  assign stage1_sum = half_step(s0_base, s0_tap, ALPHA);
-
-  ctrl_t              s1_ctrl;
-  state_t             s1_state;
-  logic signed [15:0] s1_x;
-  logic signed [15:0] s1_d1;
-  logic signed [15:0] s1_d1_tap;
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s1_ctrl.valid <= 1'b0;
-    end else begin
-      s1_ctrl <= s0_ctrl;
-    end
-  end
-
-  // d1 is held twice, so that each beta half-step has its own register
-  always_ff @(posedge gclk) begin
-    s1_state  <= s0_state;
-    s1_x      <= s0_x;
-    s1_d1     <= stage1_sum;
-    s1_d1_tap <= stage1_sum;
-  end
-
-  // =========================================================================
-  // Stage 2: first beta half-steps, d1 of P+d1
-  // =========================================================================
-
-  logic signed [15:0] stage2_qmid;
-  logic signed [15:0] stage2_qn;
-  logic signed [15:0] stage2_pd1;
-
-  assign stage2_qmid = half_step(s1_state.q, s1_d1, BETA);
-
-  assign stage2_qn = half_step(s1_x, s1_d1_tap, BETA);
-
-  assign stage2_pd1 = half_step(s1_d1, s1_state.a, ALPHA);
-
-  ctrl_t              s2_ctrl;
-  state_t             s2_state;
-  logic signed [15:0] s2_x;
-  logic signed [15:0] s2_d1;
-  logic signed [15:0] s2_d1_top;
-  logic signed [15:0] s2_pd1;
-  logic signed [15:0] s2_qmid;
-  logic signed [15:0] s2_qn;
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s2_ctrl.valid <= 1'b0;
-    end else begin
-      s2_ctrl <= s1_ctrl;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    s2_state  <= s1_state;
-    s2_x      <= s1_x;
-    s2_d1     <= s1_d1;
-    s2_d1_top <= (s1_ctrl.s1_sel == 2'd1) ? s1_d1_tap : '0;
-    s2_pd1    <= stage2_pd1;
-    s2_qmid   <= stage2_qmid;
-    s2_qn     <= stage2_qn;
-  end
-
-  // =========================================================================
-  // Stage 3: s1, with the second beta half-steps of the edges
-  // =========================================================================
-
-  // s1 takes a second half-step with the mirrored d1 at the top edge, and
-  // the bottom of an odd height completes s1 of the last row from Q.
-  logic signed [15:0] stage3_s1;
-  logic signed [15:0] stage3_qx;
-
-  assign stage3_s1 = half_step(s2_qmid, s2_d1_top, BETA);
-
-  assign stage3_qx = half_step(s2_qn, s2_d1, BETA);
-
-  ctrl_t              s3_ctrl;
-  state_t             s3_state;
-  logic signed [15:0] s3_x;
-  logic signed [15:0] s3_d1;
-  logic signed [15:0] s3_pd1;
-  logic signed [15:0] s3_s1;
-  logic signed [15:0] s3_s1_tap;
-  logic signed [15:0] s3_qn;
-  logic signed [15:0] s3_qx;
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s3_ctrl.valid <= 1'b0;
-    end else begin
-      s3_ctrl <= s2_ctrl;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    s3_state  <= s2_state;
-    s3_x      <= s2_x;
-    s3_d1     <= s2_d1;
-    s3_pd1    <= s2_pd1;
-    s3_qn     <= s2_qn;
-    s3_qx     <= stage3_qx;
-    s3_s1     <= stage3_s1;
-    s3_s1_tap <= stage3_s1;
-  end
-
-  // =========================================================================
-  // Stage 4: gamma
-  // =========================================================================
-
-  logic signed [15:0] stage4_d2;
-  logic signed [15:0] stage4_tn;
-
-  assign stage4_d2 = half_step(s3_state.t, s3_s1, GAMMA);
-
-  assign stage4_tn = half_step(s3_d1, s3_s1_tap, GAMMA);
-
-  ctrl_t              s4_ctrl;
-  state_t             s4_state;
-  logic signed [15:0] s4_x;
-  logic signed [15:0] s4_d1;
-  logic signed [15:0] s4_pd1;
-  logic signed [15:0] s4_s1;
-  logic signed [15:0] s4_u_other;
-  logic signed [15:0] s4_qn;
-  logic signed [15:0] s4_qx;
-  logic signed [15:0] s4_d2;
-  logic signed [15:0] s4_d2_tap;
-  logic signed [15:0] s4_tn;
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s4_ctrl.valid <= 1'b0;
-    end else begin
-      s4_ctrl <= s3_ctrl;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    s4_state   <= s3_state;
-    s4_x       <= s3_x;
-    s4_d1      <= s3_d1;
-    s4_pd1     <= s3_pd1;
-    s4_s1      <= s3_s1;
-    s4_u_other <= (s3_ctrl.u_sel == 2'd2) ? s3_s1 : s3_state.u;
-    s4_qn      <= s3_qn;
-    s4_qx      <= s3_qx;
-    s4_d2      <= stage4_d2;
-    s4_d2_tap  <= stage4_d2;
-    s4_tn      <= stage4_tn;
-  end
-
-  // =========================================================================
-  // Stage 5: delta, new column state and write-back
-  // =========================================================================
-
-  logic signed [15:0] stage5_umid;
-  logic signed [15:0] stage5_un;
-  state_t             stage5_new;
-
-  assign stage5_umid = half_step(s4_state.u, s4_d2, DELTA);
-
-  assign stage5_un = half_step(s4_s1, s4_d2_tap, DELTA);
-
-  always_comb begin
-    stage5_new = s4_state;
-    case (s4_ctrl.a_sel)
-      2'd1:    stage5_new.a = s4_x;
-      2'd2:    stage5_new.a = s4_d1;
-      2'd3:    stage5_new.a = s4_pd1;
-      default: stage5_new.a = s4_state.a;
-    endcase
-    case (s4_ctrl.q_sel)
-      3'd1:    stage5_new.q = s4_x;
-      3'd2:    stage5_new.q = s4_qn;
-      3'd3:    stage5_new.q = s4_qx;
-      3'd4:    stage5_new.q = s4_s1;
-      default: stage5_new.q = s4_state.q;
-    endcase
-    case (s4_ctrl.t_sel)
-      2'd1:    stage5_new.t = s4_tn;
-      2'd2:    stage5_new.t = s4_d2;
-      default: stage5_new.t = s4_state.t;
-    endcase
-    stage5_new.u = (s4_ctrl.u_sel == 2'd1) ? stage5_un : s4_u_other;
-  end
-
-  // The even column waits one cycle for its partner, then both go out as
-  // one word. A phantom column completes the last word of an odd width.
-  state_t wb_hold;
-
-  always_ff @(posedge gclk) begin
-    if (s4_ctrl.valid && !s4_ctrl.odd) begin
-      wb_hold <= stage5_new;
-    end
-  end
-
-  assign wb_request = s4_ctrl.valid && s4_ctrl.odd && s4_ctrl.write;
-  assign wb_sram    = s4_ctrl.sram;
-  assign wb_address = s4_ctrl.address;
-  assign wb_data    = {stage5_new, wb_hold};
-
-  ctrl_t              s5_ctrl;
-  logic signed [15:0] s5_x;
-  logic signed [15:0] s5_d2;
-  logic signed [15:0] s5_d2_top;
-  logic signed [15:0] s5_umid;
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s5_ctrl.valid <= 1'b0;
-    end else begin
-      s5_ctrl <= s4_ctrl;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    s5_x      <= s4_x;
-    s5_d2     <= s4_d2;
-    s5_d2_top <= s4_ctrl.top4 ? s4_d2_tap : '0;
-    s5_umid   <= stage5_umid;
-  end
-
-  // =========================================================================
-  // Stage 6: s2, with the second delta half-step of the top edge
-  // =========================================================================
-
-  logic signed [15:0] stage6_s2;
-
-  assign stage6_s2 = half_step(s5_umid, s5_d2_top, DELTA);
-
-  ctrl_t              s6_ctrl;
-  logic signed [15:0] s6_x;
-  logic signed [15:0] s6_d2;
-  logic signed [15:0] s6_s2;
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s6_ctrl.valid <= 1'b0;
-    end else begin
-      s6_ctrl <= s5_ctrl;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    s6_x  <= s5_x;
-    s6_d2 <= s5_d2;
-    s6_s2 <= stage6_s2;
-  end
-
-  // =========================================================================
-  // Stage 7: scaling, samples to the row pipes
-  // =========================================================================
-
-  logic signed [15:0] stage7_low;
-  logic signed [15:0] stage7_high;
-
-  lift_scale #(.COEF(INV_K)) u_scale_low (
-    .value  (s6_s2),
-    .scaled (stage7_low)
-  );
-
-  lift_scale #(.COEF(K)) u_scale_high (
-    .value  (s6_d2),
-    .scaled (stage7_high)
-  );
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      v_low_valid  <= 1'b0;
-      v_high_valid <= 1'b0;
-    end else begin
-      v_low_valid  <= s6_ctrl.valid && s6_ctrl.out_low;
-      v_high_valid <= s6_ctrl.valid && s6_ctrl.out_high;
-    end
-  end
-
-  // A one-row input is copied to the low band unchanged
-  always_ff @(posedge gclk) begin
-    v_low       <= s6_ctrl.copy ? s6_x : stage7_low;
-    v_high      <= stage7_high;
-    v_first     <= s6_ctrl.first;
-    v_last      <= s6_ctrl.last;
-    v_odd       <= s6_ctrl.odd;
-    v_index     <= s6_ctrl.index;
-    v_band_last <= s6_ctrl.band_last;
-    v_level     <= s6_ctrl.level;
-    v_row       <= s6_ctrl.row;
-    v_slot      <= s6_ctrl.slot;
-  end
-
-  // =========================================================================
-  // Row buffer writer
-  // =========================================================================
-
-  typedef struct packed {
-    logic [7:0]  address;
-    logic [31:0] data;
-    logic [1:0]  level;
-    logic        first;
-    logic        last;
-    logic        pair;
-  } ll_word_t;
-
-  logic [15:0] ll_hold_value;
-  logic        ll_hold_valid;
+  // Eight values make a word; the last word of a row may be partial
+  logic [15:0] ll_gather [7];
+  logic        ll_gathering;
   logic        ll_push;
-  ll_word_t    ll_push_word;
-  ll_word_t    ll_fifo [2];
-  logic [1:0]  ll_fifo_count;
-  logic        ll_pop;
+  logic [5:0]  ll_slot_word;
+  ll_word_t    ll_new;
+  logic        ll_new_line;
 
-  // A value at an even index waits for its partner unless it ends the row
-  assign ll_push = ll_valid && (ll_index[0] || ll_last);
-  assign ll_push_word.address = slot_base[ll_slot] + ll_index[8:1];
-  assign ll_push_word.data    = ll_index[0] ? {ll_value, ll_hold_value} : {16'h0000, ll_value};
-  assign ll_push_word.level   = ll_level;
-  assign ll_push_word.first   = (ll_index[8:1] == '0);
-  assign ll_push_word.last    = ll_last;
-  assign ll_push_word.pair    = ll_index[0];
+  assign ll_push      = ll_valid && ((ll_index[2:0] == 3'd7) || ll_last);
+  assign ll_slot_word = buffer_base[ll_buffer] + ll_index[8:3];
+  assign ll_new_line  = ll_slot_word[0];
 
-  assign ll_pop = lx_phase && (ll_fifo_count != '0);
-  assign ll_write_request = ll_pop;
-  assign ll_write_address = ll_fifo[0].address;
-  assign ll_write_data    = ll_fifo[0].data;
-
-  always_ff @(posedge gclk) begin
-    if (ll_valid && !ll_index[0]) begin
-      ll_hold_value <= ll_value;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      ll_fifo_count <= '0;
-      ll_hold_valid <= 1'b0;
-    end else begin
-      ll_fifo_count <= ll_fifo_count + 2'(ll_push) - 2'(ll_pop);
-      if (ll_valid) begin
-        ll_hold_valid <= !ll_push;
+  always_comb begin
+    ll_new.level   = ll_level;
+    ll_new.address = {3'b111, ll_slot_word[5:1]};
+    for (int i = 0; i < 8; i++) begin
+      if (i == 7 || 3'(i) == ll_index[2:0]) begin
+        ll_new.data[16*i +: 16] = ll_value;
+      end else begin
+        ll_new.data[16*i +: 16] = ll_gather[i];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (ll_pop) begin
-      ll_fifo[0] <= (ll_fifo_count == 2'd2) ? ll_fifo[1] : ll_push_word;
-    end else if (ll_push && (ll_fifo_count == '0)) begin
-      ll_fifo[0] <= ll_push_word;
-    end
-    if (ll_push && ((ll_fifo_count == 2'd2) || (ll_fifo_count == 2'd1 && !ll_pop))) begin
-      ll_fifo[1] <= ll_push_word;
+    if (ll_valid && (ll_index[2:0] != 3'd7)) begin
+      ll_gather[ll_index[2:0]] <= ll_value;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      ll_written <= 1'b0;
-    end else begin
-      ll_written <= ll_pop;
+      ll_gathering <= 1'b0;
+    end else if (ll_valid) begin
+      ll_gathering <= !ll_push;
+    end
+  end
+
+  // One FIFO for each of lines 2 and 3
+  ll_word_t   ll_fifo [2][LL_DEPTH];
+  logic [1:0] ll_write_ptr [2];
+  logic [1:0] ll_read_ptr  [2];
+  logic       ll_push_line [2];
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      ll_push_line[n] = ll_push && (ll_new_line == 1'(n));
+      ll_head[n]      = ll_fifo[n][ll_read_ptr[n]];
     end
   end
 
   always_ff @(posedge gclk) begin
-    ll_written_level <= ll_fifo[0].level;
-    ll_written_first <= ll_fifo[0].first;
-    ll_written_last  <= ll_fifo[0].last;
-    ll_written_pair  <= ll_fifo[0].pair;
+    if (rst_local) begin
+      for (int n = 0; n < 2; n++) begin
+        ll_write_ptr[n] <= '0;
+        ll_read_ptr[n]  <= '0;
+        ll_count[n]     <= '0;
+      end
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        ll_write_ptr[n] <= ll_write_ptr[n] + 2'(ll_push_line[n]);
+        ll_read_ptr[n]  <= ll_read_ptr[n] + 2'(ll_pop[n]);
+        ll_count[n]     <= ll_count[n] + 3'(ll_push_line[n]) - 3'(ll_pop[n]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (ll_push_line[n]) begin
+        ll_fifo[n][ll_write_ptr[n]] <= ll_new;
+      end
+    end
+  end
+
+  // A row is done in the cycle that writes its last word left in the
+  // FIFOs. Words of one level wait in both FIFOs, so they are counted.
+  logic [2:0] level_words [3];
+  logic [1:0] level_pops  [3];
+  logic       level_last  [3];
+  logic       done_now;
+  logic [1:0] done_level;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      level_pops[l] = 2'(ll_pop[0] && ll_head[0].level == 2'(l)) + 2'(ll_pop[1] && ll_head[1].level == 2'(l));
+    end
+    done_now   = 1'b0;
+    done_level = '0;
+    for (int l = 2; l >= 0; l--) begin
+      if (level_last[l] && level_words[l] == 3'(level_pops[l])) begin
+        done_now   = 1'b1;
+        done_level = 2'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_local) begin
+      ll_done <= 1'b0;
+      for (int l = 0; l < 3; l++) begin
+        level_words[l] <= '0;
+        level_last[l]  <= 1'b0;
+      end
+    end else begin
+      ll_done <= done_now;
+      for (int l = 0; l < 3; l++) begin
+        level_words[l] <= level_words[l] + 3'(ll_push && ll_level == 2'(l)) - 3'(level_pops[l]);
+        if (ll_push && ll_last && ll_level == 2'(l)) begin
+          level_last[l] <= 1'b1;
+        end else if (done_now && done_level == 2'(l)) begin
+          level_last[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    ll_done_level <= done_level;
   end
 
   // =========================================================================
   // Idle
   // =========================================================================
 
-  logic delay_busy;
-
-  always_comb begin
-    delay_busy = 1'b0;
-    for (int i = 0; i < DELAY_LENGTH; i++) begin
-      delay_busy = delay_busy | delay_valid[i];
-    end
-  end
+  // The lane is drained ten cycles after the last issue
+  logic [3:0] lane_drain;
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
-      vert_idle <= 1'b1;
+      lane_drain <= '0;
+      vert_idle  <= 1'b1;
     end else begin
-      vert_idle <= !issue_valid && !fetch_ctrl[0].valid && !fetch_ctrl[1].valid &&
-                   !fetch_ctrl[2].valid && !s0_ctrl.valid && !s1_ctrl.valid && !s2_ctrl.valid &&
-                   !s3_ctrl.valid && !s4_ctrl.valid && !s5_ctrl.valid && !s6_ctrl.valid &&
-                   !v_low_valid && !v_high_valid && !delay_busy && !lane2_a_valid &&
-                   !lane2_w_valid && !lane2_defer_valid[0] && !lane2_defer_valid[1] &&
-                   (queue_pending_count == '0) && !pair_valid_q && (ll_fifo_count == '0) &&
-                   !ll_hold_valid && !ll_valid;
+      lane_drain <= issue.valid ? 4'd10 : lane_drain - 4'(lane_drain != '0);
+      vert_idle  <= !ll1_valid && !row_pair.valid && !next_valid && !job_active && (lane_drain == '0) &&
+                    !held_valid[0] && !held_valid[1] && !ll_gathering && !ll_valid &&
+                    (ll_count[0] == '0) && (ll_count[1] == '0);
     end
   end
 
@@ -1343,16 +832,18 @@ module lx_vert (
         assert (line_requests[n] <= 3'd1)
           else $error("lx_vert: two accesses to line %0d in one cycle", n);
       end
-      assert (!(queue_push && (queue_pending_count == 2'd2) && !queue_pop))
-        else $error("lx_vert: LL1 queue write overflow");
-      for (int n = 0; n < 2; n++) begin
-        assert (!(lane2_defer_valid[n] && lane2_new_write[n]))
-          else $error("lx_vert: two lane-2 writes wait for line %0d", n);
+      for (int n = 2; n < 4; n++) begin
+        assert (!(wb_request[n] && (state_read[n] || slot_read[n])))
+          else $error("lx_vert: write-back meets a read of line %0d", n);
       end
-      assert (!(main_ll_read && ll_write_request))
-        else $error("lx_vert: row buffer read and write in one cycle");
-      assert (!(ll_push && (ll_fifo_count == 2'd2) && !ll_pop))
-        else $error("lx_vert: row buffer write queue overflow");
+      for (int n = 0; n < 2; n++) begin
+        assert (!(held_valid[n] && wb_request[n]))
+          else $error("lx_vert: two write-backs wait for line %0d", n);
+        assert (!(ll_push_line[n] && ll_count[n] == 3'(LL_DEPTH) && !ll_pop[n]))
+          else $error("lx_vert: LL write FIFO of line %0d overflows", n + 2);
+      end
+      assert (!(row_pair.valid && job_issue))
+        else $error("lx_vert: a free job meets a level-2 row pass");
     end
   end
 
