@@ -24,6 +24,13 @@ PIN_EDGES = [
 FROZEN_OUTLINE = (375.30, 187.65, 168.912, 93.960)
 
 MIN_PIN_CLEARANCE = 2.0   # um of free room in front of a macro's pin edge
+
+# Macros by kind, from the memory requirements of the specification
+MACRO_COUNTS = {
+    "fakeram_256x128": 8,
+    "fakeram_256x64":  6,
+    "fakeram7_256x32": 1,
+}
 NOTCH_PIN_GAP = 0.15      # um that a pin may stand back from the notch
 SNAP = 0.005              # um
 
@@ -234,6 +241,18 @@ def main():
     report("utilization", abs(utilization - args.utilization) <= args.utilization_tolerance,
            f"{utilization:.1f}% of the L's core ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
            f"{core:.0f} um2), target {args.utilization:.0f} +- {args.utilization_tolerance:.0f}")
+
+    # Macro count and kinds
+    counts = {}
+    for c in macros.values():
+        counts[c["master"]] = counts.get(c["master"], 0) + 1
+    wrong_kinds = [f"{counts.get(master, 0)} {master} (want {want})" for master, want in MACRO_COUNTS.items()
+                   if counts.get(master, 0) != want]
+    wrong_kinds += [f"{count} {master} (want 0)" for master, count in sorted(counts.items())
+                    if master not in MACRO_COUNTS]
+    report("macro count", not wrong_kinds,
+           f"{len(macros)} macros: " + ", ".join(f"{want} {master}" for master, want in MACRO_COUNTS.items())
+           if not wrong_kinds else f"{len(macros)} macros: " + ", ".join(wrong_kinds))
 
     # Macros: placed, upright, inside the L, apart, pins facing room
     boxes = {}

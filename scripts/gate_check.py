@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# gate_check.py : testbench runs with the clock gate checker bound in
+# gate_check.py : testbench runs with the gate and LL1 checkers bound in
 # ===========================================================================
 
 import argparse
@@ -26,7 +26,7 @@ def main():
     models = sorted(os.path.join("tb/models", name) for name in os.listdir("tb/models"))
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(options.threads),
              "--top-module", bench["top"], "-Mdir", os.path.join(options.out, "obj"), "-o", bench["top"]]
-    build += design["files"] + models + bench["files"] + ["tb/dwtm_gate_check.sv"]
+    build += design["files"] + models + bench["files"] + ["tb/dwtm_gate_check.sv", "tb/dwtm_ll1_check.sv"]
     log = os.path.join(options.out, "build.log")
     with open(log, "w") as stream:
         status = subprocess.run(build, stdout=stream, stderr=subprocess.STDOUT).returncode
@@ -46,7 +46,11 @@ def main():
         errors = [line for line in lines if "%Error" in line or "$error" in line or "Assertion failed" in line]
         last = lines[-1] if lines else ""
         summary = [line for line in reports if "closed edges checked" in line]
+        source = [line for line in lines if line.startswith("ll1 check:")]
+        source_summary = [line for line in source if "rows checked" in line]
+        reports += source
         ok = result.returncode == 0 and not errors and "BENCH PASS" in lines and len(summary) == 1
+        ok = ok and len(source_summary) == 1
         ok = ok and not any("enabled" in line or "never" in line for line in reports)
         open(os.path.join(options.out, f"run{index}.log"), "w").write(result.stdout + result.stderr)
         print(f"{'pass' if ok else 'FAIL'}  {plusargs}")
@@ -56,6 +60,8 @@ def main():
             failed += 1
             if not summary:
                 print("      no gate report in this run")
+            if len(source_summary) != 1:
+                print("      no LL1 source report in this run")
             print(f"      last line: {last.strip()}")
 
     runs = len(bench["plusargs"])

@@ -77,9 +77,26 @@ patch   = "tests/faults/l1_horz_busy_held.patch"
 command = "python3 scripts/gate_check.py --out build/faults/gate --threads 2"
 says    = "gate check: u_l1_horz.u_gate enabled between tiles"
 
+# LL1 rows cut short at the scheduler, which the LL1 source checker bound
+# into the same runs must report
+[[fault]]
+name    = "ll1_rows_split"
+patch   = "tests/faults/ll1_rows_split.patch"
+command = "python3 scripts/gate_check.py --out build/faults/ll1 --threads 2"
+says    = "ll1 check: row starts"
+
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
 # ---------------------------------------------------------------------------
+
+# A second codeblock macro placed in the south-east, one more than the
+# memory requirements allow
+[[fault]]
+name    = "sixteenth_macro"
+needs   = ["$flow/9_eco.def"]
+build   = "python3 tests/faults/damage_def.py $flow/9_eco.def copy u_mask.u_mask_cb.u_macro u_spare_macro --x 200 --y 20"
+command = "$floorplan_check"
+says    = "16 macros: 2 fakeram7_256x32 (want 1)"
 
 [[fault]]
 name    = "macro_rotated"

@@ -151,6 +151,31 @@ class Threshold(Damage):
         return None
 
 
+class Copy(Damage):
+    """Adds a second, unconnected component of a macro's master."""
+
+    added_components = 1
+
+    def __init__(self, args):
+        super().__init__(args)
+        self.pattern = re.compile(rf"^\s*- {re.escape(def_name(args.instance))} (\S+) ")
+        self.master = None
+
+    def line(self, text, section):
+        match = self.pattern.match(text) if section == "COMPONENTS" else None
+        if match is not None:
+            self.master = match.group(1)
+        return text
+
+    def end_components(self):
+        if self.master is None:
+            return ""
+        self.done += 1
+        x = number(self.args.x, self.units)
+        y = number(self.args.y, self.units)
+        return f"    - {self.args.name} {self.master} + FIXED ( {x} {y} ) N ;\n"
+
+
 def net_driver(path, instance, pin, output):
     """The instance whose output pin drives the net of a given pin."""
     token = (def_name(instance), pin)
@@ -221,7 +246,7 @@ class Delay(Damage):
 
 
 DAMAGES = {"rotate": Rotate, "shift": Shift, "move-pin": MovePin, "notch": Notch, "open": Open,
-           "slvt": Threshold, "delay": Delay}
+           "slvt": Threshold, "delay": Delay, "copy": Copy}
 
 
 # ---------------------------------------------------------------------------
@@ -249,6 +274,11 @@ def main():
     command.add_argument("pin")
     command = commands.add_parser("slvt", help="swap masters to SLVT")
     command.add_argument("masters", help="regular expression for the master's name before _ASAP7_75t_")
+    command = commands.add_parser("copy", help="add a second component of an instance's master")
+    command.add_argument("instance")
+    command.add_argument("name")
+    command.add_argument("--x", type=float, required=True, help="um")
+    command.add_argument("--y", type=float, required=True, help="um")
     command = commands.add_parser("delay", help="put buffers in front of the buffer that drives a pin")
     command.add_argument("instance")
     command.add_argument("pin")
