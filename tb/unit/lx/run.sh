@@ -3,43 +3,136 @@
 # run.sh : build and run the levels 2 to 5 engine testbench
 # ===========================================================================
 
-set -e
-
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/lx}
 SEED=${SEED:-1}
+started=$(date +%s)
+
+# Build the testbench on the sources in folder $1 into folder $2
+build() {
+  mkdir -p "$2"
+  verilator --binary --timing -j 4 --assert \
+    --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-LATCH \
+    --top-module tb_lx -Mdir "$2" \
+    "$ROOT/tb/models/ICGx1_ASAP7_75t_R.v" \
+    "$ROOT/tb/models/fakeram_256x128.sv" \
+    "$1/dwt_constants_pkg.sv" \
+    "$1/lift_scale.sv" \
+    "$1/clock_gate.sv" \
+    "$1/sram_256x128.sv" \
+    "$1/stream_fifo.sv" \
+    "$1/lx_lane.sv" \
+    "$1/lx_hstep.sv" \
+    "$1/lx_hpipe.sv" \
+    "$1/lx_horz.sv" \
+    "$1/lx_vert.sv" \
+    "$1/lx_sched.sv" \
+    "$1/egress_lx.sv" \
+    "$HERE/tb_lx.sv" > "$2.build.log" 2>&1 || { tail -20 "$2.build.log"; return 1; }
+}
+
+# Run the cases of list $2 on the bench in folder $1, log in $3
+bench() {
+  obj=$1
+  list=$2
+  log=$3
+  shift 3
+  "$obj/Vtb_lx" +cases="$list" +trace +verilator+seed+"$SEED" +verilator+rand+reset+2 "$@" \
+    > "$log" 2>&1
+  status=$?
+  grep -q "^BENCH PASS" "$log" || [ $status -ne 0 ] || status=1
+  return $status
+}
+
+compare() {
+  python3 "$HERE/compare_passes.py" "$1" "$2" $COMPARE_OPTIONS
+}
 
 # Cases from the reference model
-python3 "$HERE/gen_cases.py" "$BUILD/cases" --seed "$SEED" $GEN_OPTIONS
+python3 "$HERE/gen_cases.py" "$BUILD/cases" --seed "$SEED" || exit 1
+build "$ROOT/rtl" "$BUILD/obj" || exit 1
 
-# Verilator build
-verilator --binary --timing -j 4 --assert \
-  --x-assign unique --x-initial unique \
-  -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-LATCH \
-  --top-module tb_lx -Mdir "$BUILD/obj" \
-  "$ROOT/tb/models/ICGx1_ASAP7_75t_R.v" \
-  "$ROOT/tb/models/fakeram_256x128.sv" \
-  "$ROOT/tb/models/fakeram7_256x32.sv" \
-  "$ROOT/rtl/dwt_constants_pkg.sv" \
-  "$ROOT/rtl/lift_half.sv" \
-  "$ROOT/rtl/lift_scale.sv" \
-  "$ROOT/rtl/clock_gate.sv" \
-  "$ROOT/rtl/sram_256x128.sv" \
-  "$ROOT/rtl/sram_256x32.sv" \
-  "$ROOT/rtl/stream_fifo.sv" \
-  "$ROOT/rtl/lx_hstep.sv" \
-  "$ROOT/rtl/lx_hpipe.sv" \
-  "$ROOT/rtl/lx_horz.sv" \
-  "$ROOT/rtl/lx_vert.sv" \
-  "$ROOT/rtl/lx_sched.sv" \
-  "$ROOT/rtl/egress_lx.sv" \
-  "$HERE/tb_lx.sv"
+# Each tile after a reset, then all tiles back to back after one reset;
+# the start of every pass against the cycle model in both
+failed=0
+for mode in tiles chain; do
+  echo "== $mode"
+  option=
+  [ $mode = chain ] && option=+chain
+  bench "$BUILD/obj" "$BUILD/cases/cases.lst" "$BUILD/$mode.log" $option || failed=$((failed + 1))
+  grep -E "^(ERROR|FAIL|checked|peaks|[0-9]+ passed)" "$BUILD/$mode.log" | head -16
+  compare "$BUILD/$mode.log" "$BUILD/cases/cases.lst" --need 20 > "$BUILD/$mode.compare" ||
+    failed=$((failed + 1))
+  grep -E "^(FAIL|  pass|[a-z0-9]+ +[0-9]+ tiles|pass compare|only)" "$BUILD/$mode.compare" | head -16
+done
 
-# Run, each tile after a reset, then all tiles back to back
-"$BUILD/obj/Vtb_lx" +cases="$BUILD/cases/cases.lst" +verilator+seed+"$SEED" +verilator+rand+reset+2
-"$BUILD/obj/Vtb_lx" +cases="$BUILD/cases/cases.lst" +chain +verilator+seed+"$SEED" +verilator+rand+reset+2
+# Fault runs. A copy of the sources with one change must make the named
+# check fail (compare: the pass compare) on the cases given.
+fault() {
+  name=$1
+  file=$2
+  expression=$3
+  check=$4
+  shift 4
+  folder="$BUILD/fault/$name"
+  rm -rf "$folder"
+  mkdir -p "$folder/rtl"
+  cp "$ROOT"/rtl/*.sv "$folder/rtl/"
+  sed -i "$expression" "$folder/rtl/$file"
+  if cmp -s "$ROOT/rtl/$file" "$folder/rtl/$file"; then
+    echo "fault $name: the edit changed nothing"
+    return 1
+  fi
+  build "$folder/rtl" "$folder/obj" || { echo "fault $name: the bench did not build"; return 1; }
+  : > "$folder/cases.lst"
+  for case in "$@"; do
+    grep "/$case " "$BUILD/cases/cases.lst" >> "$folder/cases.lst"
+  done
+  caught=0
+  if [ $check = compare ]; then
+    bench "$folder/obj" "$folder/cases.lst" "$folder/run.log" +stress +no_unit_assertions
+    compare "$folder/run.log" "$folder/cases.lst" > "$folder/compare" || caught=1
+    grep -m 2 -E "^  pass" "$folder/compare"
+  else
+    if ! bench "$folder/obj" "$folder/cases.lst" "$folder/run.log" +stress +no_unit_assertions; then
+      grep -q "^ERROR $check:" "$folder/run.log" && caught=1
+    fi
+    grep -m 2 "^ERROR $check:" "$folder/run.log" | cut -c 1-200
+  fi
+  if [ $caught = 0 ]; then
+    echo "fault $name: not caught by $check"
+    return 1
+  fi
+  echo "fault $name: caught by $check, as it must be"
+}
 
-# Schedule against the cycle model, on cases without line-end idle
-python3 "$HERE/gen_cases.py" "$BUILD/strict" --strict --seed "$SEED"
-python3 "$HERE/compare_jobs.py" "$BUILD/obj/Vtb_lx" "$BUILD/strict"
+# The free-job start parity dropped (a job may start a cycle early, on an
+# odd cycle), the level-2 write buffer disabled, the same-level wait cut
+# to 6 cycles, the slot buffer released by readers that write in place,
+# the merge queue popped every other cycle, the egress FIFO stopping the
+# block at 1 free beat, the last pair of every LL1 row left unissued, and
+# the start parity inverted, which only the pass compare sees
+faults=0
+fault start-parity lx_sched.sv 's/\(blocked\[l\] *=\) odd_cycle ||/\1/' \
+  sram_port w2044_h4 || faults=$((faults + 1))
+fault write-buffer lx_vert.sv \
+  "s/\(held_valid\[n\] *<=\) *(held_valid\[n\] || wb_request\[n\]) \&\& state_read\[n\];/\1 1'b0;/" \
+  sram_port w64_h17 || faults=$((faults + 1))
+fault level-wait lx_sched.sv "s/LEVEL_WAIT *= 10'd10/LEVEL_WAIT = 10'd6/" \
+  pending_write w64_h17 || faults=$((faults + 1))
+fault release-in-place lx_sched.sv \
+  "s/<= *candidate\[pick\].reader \&\& !candidate\[pick\].writes_buffer;/<= candidate[pick].reader;/" \
+  slot_overwrite w512_h17 || faults=$((faults + 1))
+fault merge-pop lx_horz.sv "s/\(assign merge_pop *= (merge_count != '0)\);/\1 \&\& !beat_valid;/" \
+  merge_depth w512_h9 || faults=$((faults + 1))
+fault egress-margin egress_lx.sv "s/\.MARGIN *(4)/.MARGIN (1)/" \
+  egress_depth w512_h17 || faults=$((faults + 1))
+fault ll1-last lx_vert.sv "s/\(row_new.valid *= ll1_valid\);/\1 \&\& !ll1_row_last;/" \
+  ll1_taken w64_h9 || faults=$((faults + 1))
+fault parity-inverted lx_sched.sv 's/\(blocked\[l\] *=\) odd_cycle ||/\1 !odd_cycle ||/' \
+  compare w64_h17 w512_h9 w68_h32 || faults=$((faults + 1))
+
+echo "run.sh: $failed bench or compare runs failed, $faults fault runs not caught, $(( $(date +%s) - started )) s"
+[ $failed -eq 0 ] && [ $faults -eq 0 ]
