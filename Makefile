@@ -375,6 +375,7 @@ ci:
 # inside the flow, the reset, scan, clock, abstract and model checks here).
 # Every part runs, and the target fails if any of them failed.
 SIGNOFF_FLAGS  ?=
+LEF_FRAME       = tests/cases/lef_frame/release_1_0.txt
 SIGNOFF_DIR     = build/signoff/$(DESIGN_NAME)
 signoff: flow handoff
 	@status=0; \
@@ -384,6 +385,7 @@ signoff: flow handoff
 	python3 scripts/scan_shift.py --out build/verif/scan || status=1; \
 	python3 scripts/clock_report.py --def $(FLOW_DIR)/9_eco.def || status=1; \
 	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(FLOW_DIR)/9_eco.def || status=1; \
+	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --frame $(LEF_FRAME) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory endpoints || status=1; \
 	exit $$status

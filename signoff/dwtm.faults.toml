@@ -149,6 +149,14 @@ build   = "python3 tests/faults/damage_views.py build/handoff/dwtm.lef lef-pin i
 command = "python3 scripts/check_lef.py --lef build/handoff/dwtm.lef --def $flow/9_eco.def"
 says    = "FAIL  pin edges"
 
+# The same pin moved, against the size, outline and pins of release 1.0
+[[fault]]
+name    = "lef_pin_moved_from_release"
+needs   = ["build/handoff/dwtm.lef"]
+build   = "python3 tests/faults/damage_views.py build/handoff/dwtm.lef lef-pin in_tvalid"
+command = "python3 scripts/compare_lef.py --lef build/handoff/dwtm.lef --frame tests/cases/lef_frame/release_1_0.txt"
+says    = "FAIL  pins"
+
 # Every clock-to-output value of one bus 20 ps late in the slow model
 [[fault]]
 name    = "model_output_late"
