@@ -26,17 +26,15 @@ The findings of the first review are listed below.
 ======  ==================================  ========  ==================================  ==============================
 ID      Failing case                        Severity  Fix or reason                       Covered by
 ======  ==================================  ========  ==================================  ==============================
-DR-1    At 2048 wide, levels 2 to 5 need    Serious   A second 256x32 macro holds the     Shared-engine cycle model at
-        the column state, the LL1 queue               LL row buffer. Open: 16 macros      2048 wide; bench runs
-        and the LL row buffer at once,                against the 15 required. After      ``wide``, ``b2b`` and
-        756 values against the 512 that               release 1.0 the plans for 15        ``heights`` at 2048 wide;
-        the column state leaves in four               macros were worked out (section     *dwtm Levels 2 to 5 Engine*,
-        256x128 macros                                4). The split-step plan fits the    section 8; README open items
-                                                      memory in its model, but misses
-                                                      the shared slot's time budget
-                                                      from 1924 wide (MP-7), and its
-                                                      logic would take the frozen
-                                                      outline to about 67% (MP-9)
+DR-1    At 2048 wide, levels 2 to 5 need    Serious   Releases 1.0 and 1.0.1 had a        Floorplan check (macro count
+        the column state, the LL1 queue               second 256x32 macro for the LL row  by kind, planted fault
+        and the LL row buffer at once,                buffer, 16 macros against 15. The   ``sixteenth_macro``); cycle
+        756 values against the 512 that               plans of section 4 did not fit.     model, slot peak 512 of 512
+        the column state leaves in four               Release 1.1 runs every pass at two  at 2048 wide; bench runs
+        256x128 macros                                columns a cycle (section 6), so no  ``wide``, ``b2b`` and
+                                                      LL1 queue is needed and the LL      ``heights`` at 2048 wide
+                                                      slot fits the 64 free words: 15
+                                                      macros
 DR-2    A configuration beat during a       Serious   One tile is in the block at a       Bench run ``b2b`` (2048 then
         2048-wide tile sets 512 for the               time, so every unit finishes a      512 wide, new table, weights
         next; the drain rows and last                 tile with its own register set;     and epsilon written during the
@@ -301,4 +299,79 @@ R4-5    The README gave +3.6 ns as the      Minor     The README and the integra
         the ``rst_local`` survivor was                reports, which hold the same 50
         numbered 94 where another run                 changes under different numbers,
         numbered it 97                                and names survivors by change
+======  ==================================  ========  ==================================  ==============================
+
+6. Findings on the two-column plan
+==================================
+
+The two-column schedule of release 1.1 (*dwtm Levels 2 to 5 Engine*,
+sections 2 and 9) was reviewed against the requirements and the plan alone,
+by working cases through it at the limits (widths 64, 68, 2044 and 2048,
+heights 1 to 5, 17 and 4095, back-to-back tiles that change width, gaps in
+LL1, both coefficient streams stalled, reset in the middle of a tile) and by
+running its cycle model with LL1 rows at the earliest cycle that the source
+rules allow. No serious fault was found. DR-15 to DR-18 are the cases that a
+reading of the plan against the requirements gave before the review, and
+PF-1 to PF-6 are the review's findings. They are listed below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+DR-15   Two 2048 x 128 tiles back to back.  Serious   The next tile's LL1 starts after    Cycle model: chained tiles
+        Every level owes four flush                   ``lx_done``, as in release 1.0.1,   (``--tiles``, and the chain of
+        passes after its last row, so the             and the drain stays a figure of     ``--quick``) and the drain of
+        next tile's first LL1 row would               its own. The drain is shorter than  every tile against release
+        find the lane busy and no queue               release 1.0.1's at 2048 x 128:      1.0.1 (``--compare``);
+                                                      5,490 cycles against 6,128          testbench run b2b
+DR-16   Short tiles at 2048 wide spend a    Margin    The specification gives the drain   Cycle model at 2048 x 1, 2, 4
+        large share of their time in the              and its share of the tile time at   and 17 (``--compare``)
+        drain                                         2048 wide for heights 1, 2, 4 and
+                                                      17 (*dwtm Specification*, section
+                                                      6)
+DR-17   ``lx_tready`` low in the pass of    Serious   The condition under which level 1   *dwtm Interface*, section 10;
+        an odd LL1 row. The stream is                 is not stopped is stated: at most   cycle model ``--tready``; the
+        full there, so the egress FIFO is             three consecutive low cycles and    stall testbench on the whole
+        the whole allowance, and beyond               at most four low cycles in such a   block at 2048 x 128
+        it level 1 stops                              pass. The eight-beat FIFO is kept
+DR-18   Joins on one SRAM. At 2044 wide a   Serious   Every free job starts an even       Cycle model: ``--no-join-idle``
+        level-2 row has 511 pairs, so a               number of cycles after the tile     fails at 2044 x 4 (line 0
+        pass ends on line 0 and the next              start, which idles the lane one     used twice), and
+        begins there. At 64 wide a                    cycle after an odd pair count, and  ``--no-short-wait 5`` at
+        level-5 flush of two pairs is                 a pass of fewer than ten pairs      64 x 17 (stale state read);
+        shorter than the write-back                   waits for the previous pass of its  assertions of the unit
+        latency                                       level to write back                 testbench
+PF-1    ``lx_tready`` low for three cycles  Margin    As DR-17: the block stops when      As DR-17
+        in an odd-row pass stops the                  fewer than four FIFO entries are
+        block at every width. At 0.5% of              free, so the allowance is three to
+        random low cycles a 2048 x 128                six cycles, not eight. The
+        tile stops for 20 cycles                      condition is stated with these
+                                                      figures and listed as a weakness
+PF-2    Drain at 68 x 17, 72 x 17 and       Margin    The drain is longer than release    Cycle model ``--compare`` over
+        84 x 17 is 10, 6 and 3 cycles                 1.0.1's at a few narrow tiles of    every width
+        longer than release 1.0.1's                   17 lines, and shorter everywhere
+                                                      else. The specification gives the
+                                                      bound as release 1.0.1's drain
+                                                      plus 11 cycles
+PF-3    At 64, 88, 96, 212 to 232 and 292   Margin    The interlock rests on the LL1      Checker ``tb/dwtm_ll1_check.sv``
+        to 304 wide the last free-job                 source rules, which were not        in ``make gate-check`` (every
+        issue comes only two cycles before            asserted after the LL1 queue went.  testbench run); assertion in
+        the next LL1 pair                             A bound checker now tests the       ``u_lx_vert``; the model with
+                                                      rules on the real level-1 output    rows at the earliest cycle
+                                                      in every testbench run, and
+                                                      ``u_lx_vert`` asserts that no free
+                                                      job meets an LL1 pair
+PF-4    The plan gave 1.7 columns a cycle   Minor     The specification gives the         *dwtm Levels 2 to 5 Engine*,
+        and about 330 cycles for a                    schedule as built: 1.6 columns a    section 2.5
+        level-3 pass at 2048 wide, and                cycle, 318 cycles, the interlock
+        said a free job's beats leave the             on the last issue, and up to
+        row pipe before the next odd-row              ``BEATS`` + 1 beats in ``BEATS``
+        pass. The schedule uses 8 pairs in            cycles, which the forced empty
+        10 cycles and bounds only the last            cycle after an odd line absorbs
+        issue
+PF-5    The default sweep of the cycle      Minor     Height 4095 is run explicitly at    Cycle model runs recorded in
+        model leaves out height 4095                  the widths of the record, and the   *dwtm Levels 2 to 5 Engine*,
+                                                      full sweep includes it              section 6
+PF-6    ``LANES`` = 2 is accepted by the    Minor     The schedule is defined for         DR-6, open
+        requirements, and the plan                    ``LANES`` = 4 only. ``LANES`` = 2
+        defines one two-column lane                   stays not built (DR-6)
 ======  ==================================  ========  ==================================  ==============================

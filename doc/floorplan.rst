@@ -51,6 +51,11 @@ Macro area (16 macros)                    16,151 um2
 Utilization at the floorplan              63.9%
 ========================================  ==================
 
+These figures are those of the RTL freeze of release 1.0. Release 1.1 keeps
+the outline. After scan insertion its cells take 17,146 um2 with the tap
+cells and its 15 macros 15,800 um2, which is 61.8% of the L's core, against
+64.2% for release 1.0.1 at the same stage.
+
 2. Macros
 =========
 
@@ -69,11 +74,13 @@ stays within about 50 um of the lanes it joins.
 
 The shared engine's four 256x128 macros stand upright side by side along the
 north edge of the north-west region, as two back-to-back pairs with a 12 um
-channel between them (about 79 x 84 um with the channel). ``u_lx_line1`` and
-``u_lx_line2`` face that channel, ``u_lx_line0`` faces the ingress and
-configuration logic to the west, and ``u_lx_line3`` faces the LL row buffer
-``u_lx_llbuf``, whose pins face back into the same channel. The shared
-engine's logic and its egress lie between the block and the notch wall.
+channel between them (about 79 x 84 um with the channel). The engine's one
+lane reads every line, so it lies in that channel, which ``u_lx_line1`` and
+``u_lx_line2`` face. ``u_lx_line0`` faces the ingress and configuration logic
+to the west, and ``u_lx_line3`` faces a second channel to the east, beyond
+which the row pipe and the levels 2 to 5 egress lie along the notch wall.
+The group is placed from the notch wall inwards, so that this strip keeps
+the width of one lane and one channel.
 
 The masking unit's macros stand along the south and east edges of the east
 arm. Contrast rows 0 and 1 are stacked on the east edge, rows 2 to 5 stand
@@ -81,8 +88,7 @@ in back-to-back pairs, and the codeblock accumulators ``u_mask_cb`` stand at
 the west end of the arm next to the scale egress. Every channel between two
 macros has the pin edges of both.
 
-The macro places of the first full-size netlist are given below (lower-left
-corner in um).
+The macro places of release 1.1 are given below (lower-left corner in um).
 
 ==========================  ================  ======  ========  ========  ==========
 Instance                    Macro             Orient  x         y         Pins face
@@ -91,18 +97,17 @@ Instance                    Macro             Orient  x         y         Pins f
 ``u_l1_line1``              fakeram_256x128   R180    57.888    1.080     east
 ``u_l1_line2``              fakeram_256x128   MX      138.618   1.080     west
 ``u_l1_line3``              fakeram_256x128   R180    155.412   1.080     east
-``u_lx_line0``              fakeram_256x128   MX      70.794    91.800    west
-``u_lx_line1``              fakeram_256x128   R180    87.588    91.800    east
-``u_lx_line2``              fakeram_256x128   MX      116.316   91.800    west
-``u_lx_line3``              fakeram_256x128   R180    133.110   91.800    east
-``u_lx_llbuf``              fakeram7_256x32   R0      161.838   133.920   west
-``u_mask_row0``             fakeram_256x64    MX      336.960   1.080     west
-``u_mask_row1``             fakeram_256x64    R0      336.960   43.200    west
-``u_mask_row2``             fakeram_256x64    MX      245.808   1.080     west
-``u_mask_row3``             fakeram_256x64    R180    262.602   1.080     east
-``u_mask_row4``             fakeram_256x64    MX      291.384   1.080     west
-``u_mask_row5``             fakeram_256x64    R180    308.178   1.080     east
-``u_mask_cb``               fakeram7_256x32   R180    225.396   1.080     east
+``u_lx_line0``              fakeram_256x128   R0      90.450    101.520   west
+``u_lx_line1``              fakeram_256x128   MY      107.244   101.520   east
+``u_lx_line2``              fakeram_256x128   R0      135.972   101.520   west
+``u_lx_line3``              fakeram_256x128   MY      152.766   101.520   east
+``u_mask_row0``             fakeram_256x64    MX      357.480   1.080     west
+``u_mask_row1``             fakeram_256x64    R0      357.480   43.200    west
+``u_mask_row2``             fakeram_256x64    MX      266.328   1.080     west
+``u_mask_row3``             fakeram_256x64    R180    283.122   1.080     east
+``u_mask_row4``             fakeram_256x64    MX      311.904   1.080     west
+``u_mask_row5``             fakeram_256x64    R180    328.698   1.080     east
+``u_mask_cb``               fakeram7_256x32   R180    245.916   1.080     east
 ==========================  ================  ======  ========  ========  ==========
 
 The macros' M4 pins must lie on M4 tracks (48 nm pitch, the first track at

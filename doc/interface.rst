@@ -431,6 +431,18 @@ Line latency                           At most 27 cycles (definition below)
 Inter-tile gap                         Given in the specification
 =====================================  ========================================
 
+The levels 2 to 5 stream carries a beat in every cycle while the block
+works on the pass of an odd LL1 row, ``BEATS`` cycles in every four input
+lines, and less in the other lines. A low ``lx_tready`` fills the FIFO of
+that stream, and the block stops once fewer than four of its eight entries
+are free (section 8). The figures of the table above therefore hold while
+``lx_tready`` is low for at most three consecutive cycles and for at most
+four cycles in the pass of each odd LL1 row. Outside those passes the
+block absorbs 8 to 11 consecutive low cycles during an even row's pass and
+5 or more between rows. With ``lx_tready`` low in 0.5% of the cycles at
+random, a 2048 x 128 tile is stopped for about 20 cycles, and every stop
+holds the input within a line and adds to the line latency.
+
 Line i of a tile, for 4 <= i <= H-1, produces one level-1 row. An even line
 produces HL1 row (i-4)/2, and an odd line produces LH1 and HH1 rows (i-5)/2.
 Its latency is the number of cycles from the edge that accepts its last beat

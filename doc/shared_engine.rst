@@ -11,280 +11,324 @@ dwtm Levels 2 to 5 Engine
 
 One engine runs levels 2 to 5 of the tile at two samples a cycle. It takes LL1
 from the level-1 horizontal engine and returns the HL, LH and HH subbands of
-levels 2 to 5 and LL5 on the levels 2 to 5 stream (dwtm Interface, section 6).
-It consists of four instances.
+levels 2 to 5 and LL5 on the levels 2 to 5 stream (*dwtm Interface*, section
+6). It consists of the instances below.
 
-=================  ==============  =============================================
-Instance           Module          Content
-=================  ==============  =============================================
-``u_lx_sched``     ``lx_sched``    LL1 row routing, pass sequence of every
-                                   level, job selection, row buffer slots,
-                                   ``lx_done``
-``u_lx_vert``      ``lx_vert``     LL1 queue, lane 2, main vertical lane, the
-                                   five SRAMs, row buffer writer
-``u_lx_horz``      ``lx_horz``     Two one-sample row pipes, subband packing,
-                                   beat merge
-``u_egress_lx``    ``egress_lx``   Output FIFO (``stream_fifo``, 8 beats)
-=================  ==============  =============================================
+====================  ==============  ==========================================
+Instance              Module          Content
+====================  ==============  ==========================================
+``u_lx_sched``        ``lx_sched``    Pass sequence of every level, free-job
+                                      choice and interlock, LL slot buffers,
+                                      ``lx_done``
+``u_lx_vert``         ``lx_vert``     The four line SRAMs, pair issue, state
+                                      read and write-back, slot reads, LL word
+                                      writer
+``u_lx_vert.u_lane``  ``lx_lane``     Two-column vertical lane
+``u_lx_horz``         ``lx_horz``     Two-sample row pipe, packers, beat merge
+``u_egress_lx``       ``egress_lx``   Output FIFO (``stream_fifo``, 8 beats)
+====================  ==============  ==========================================
 
 Each level filters its columns first and its rows second. A column is
-processed in passes, one pass for each input row and two flush passes at the
-bottom edge. Between passes a column keeps four 16-bit fields in 64 bits,
-``{U, T, Q, A}``, where ``A`` is the last even sample (after an even row) or
-the partial ``P`` (after an odd row). Two columns share one 128-bit word.
+processed in passes, one pass for each input row and four flush passes at
+the bottom edge, and between passes it keeps four 16-bit fields in 64 bits.
+Two columns, a pair, share one 128-bit word. One lane runs every pass of
+every level, one pair a cycle at most, and every pass emits at most one row.
+An even pass keeps {x, d1, s1, d2} and emits the low row, and the next pass
+of the column completes Q, T and U from them and emits the high row. The
+lane's output pairs go to one row pipe in issue order, so the pipe takes
+rows of every level one after the other.
 
-Two vertical lanes do the passes. Lane 2 has four alpha half-step units and
-takes the level-2 rows that only load or update ``A``, two columns a cycle,
-straight from LL1. The main lane takes all other passes of every level, one
-column a cycle, and feeds the low and the high row of the pass to the two row
-pipes. A pass on the main lane is a job. Jobs run back to back, and a row
-pipe takes the next row in the cycle after the last sample of the previous
-one, so the pipes are shared between levels row by row.
+Every LL1 pair is issued in the cycle after it arrives, so LL1 needs no
+queue. Level 2 uses ``u_lx_line0`` and ``u_lx_line1``. Levels 3 to 5 and the
+LL slot, which holds LL2 to LL4 rows until the next level reads them, share
+``u_lx_line2`` and ``u_lx_line3``. Levels 3 to 5 and all flush passes run
+as free jobs between LL1 rows.
 
 2. Normal operation
 ===================
 
-2.1 LL1 input
--------------
+2.1 LL1 rows
+------------
 
-An LL1 row arrives as ``BEATS`` pairs, normally in consecutive cycles, one row
-every two input lines. Its route is set by its index r among the ceil(H/2) rows.
-
-=========================  ==========  =========================================
-LL1 row                    Route       Handling
-=========================  ==========  =========================================
-r = 0, more than one row   Lane 2      Load pass (``A`` and ``Q`` take x)
-r odd, not the last        Lane 2      P pass, ``A`` takes P = h(x, A, alpha)
-r odd, the last            Lane 2      P+d1 pass, ``A`` takes h(P, A, alpha)
-r even, r >= 2             Queue       Main-lane pass, column 0 issued five
-                                       cycles after pair 0
-The only row (H <= 2)      Queue       Main-lane copy pass
-=========================  ==========  =========================================
-
-A queued row is written four pairs to a word into the LL1 queue in line 3 and
-read by its main-lane pass at one value a cycle, so the pass spans two input
-lines. With pair 0 in cycle T and no gaps, queue word k is written in cycle
-T + 4k + 5 and read in cycle T + 8k + 6. A word is written in the cycle after
-its last pair. It waits in a two-entry queue when the pass reads line 3 in
-that cycle, which happens only for a partial last word or when LL1 has gaps.
-The queue holds at most W/4 values, 64 words at 2048 wide.
-
-LL1 may have gaps inside a row, because the level-1 engine passes gaps in the
-input on to LL1. A queued pass that reaches a queue word not yet written
-pauses for two cycles and tries again, and the scheduler holds its counters
-while the pass pauses. After a pause of two cycles the reads of lines 0 and 1
-fall in the cycles that the write-backs still in flight leave free. A pause
-of one cycle would put a line 0 read on a line 0 write. The pass then ends at
-most one cycle later than the gaps of its row delay the next row (section 5),
-and the lane-2 delay below covers that cycle. Pauses of four cycles can
-overshoot by three cycles, and the next lane-2 row then meets the last
-write-backs of the pass in the cycle model.
-
-Lane 2 reads each pair through a delay of 12 pairs. Pair p is read in cycle
-T + p + 14 and written back in cycle T + p + 19. A write that meets a lane-2
-read of the same SRAM, which only happens with gaps, waits one cycle. Lane 2
-uses lines 0 and 1 in every cycle of its row, so the delay must cover the
-write-back of the last words of the queued row before it. The main-lane write
-of a word comes nine cycles after its read, which puts the last write of a
-queued row 13 cycles after pair 0 of the next row, or 14 after a pause that
-overshoots the gaps by one cycle. A delay of eight or eleven pairs therefore
-fails in the cycle model (section 6), and 12 is the shortest that passes. At
-the other end the row after next starts 4 x ``BEATS`` cycles after the queued
-row, which leaves lane 2 a margin of ``BEATS`` - 12 cycles.
+An LL1 row arrives as ``BEATS`` pairs, normally in consecutive cycles, one
+row every two input lines. Pair p of every LL1 row is issued one cycle after
+it arrives, whatever else happens, and the free jobs are kept out of those
+cycles by the interlock of section 2.5. The row's pass is the next entry of
+the level-2 pass sequence (section 2.2). A pass of an even LL1 row emits a
+low row, HL2 at one coefficient a cycle and LL2 at one value a cycle into
+the slot. A pass of an odd LL1 row emits a high row, LH2 and HH2 at two
+coefficients a cycle, which fills the stream (section 2.8).
 
 2.2 Column passes
 -----------------
 
-Every pass of the main lane goes through the same eight stages and selects
-its operands by kind. Stage 0 only selects the operands of stage 1, and each
-of stages 1 to 6 is a bare half-step. A kind that bypasses a half-step gives
-it a zero tap, because h(a, 0, k) = a exactly, and every tap that depends on
-the kind is prepared in a register of the stage before. The names follow the
-lifting steps of the dwtm specification (d1, s1, d2, s2). A pass at vertical
-row 2m produces low row m - 2 and high row m - 2. At m = 1 (top edge) s1
-takes a second beta half-step with the mirrored d1, and at m = 2 s2 takes a
-second delta half-step with the mirrored d2.
+Every level runs the same pass sequence over each column. N is the level's
+input height (``ceil(H/2)`` at level 2) and m the vertical row 2m that a
+low-row pass stands for. A high-row pass carries the m of the low-row pass
+before it. The sequence is given below.
 
-=============  =====================  ==================================  ===========
-Kind           When                   New state                           Output
-=============  =====================  ==================================  ===========
-load           Row 0                  A = Q = x                           none
-P              Odd row, not last      A = P                               none
-P+d1           Last row, odd          A = d1                              none
-even           Even row, not last     x, h(x, d1), T', U'                 m >= 2
-even-last      Last row, even         x, s1 of the last row, T', U'       m >= 2
-copy           Only row               none                                low = x
-Fa             After P+d1             Q = s1, T', U'                      m >= 2
-Fb             After Fa               none                                low, high
-F1             After even-last        T = d2, U'                          low, high
-F2             After F1               none                                low
-=============  =====================  ==================================  ===========
+==============  ================================================================
+Height N        Passes
+==============  ================================================================
+1               copy
+2 or more       Row 0 load. Odd row r: P, or P+d1 when r = N - 1. Even row
+                r = 2m: even, also when it is the last row
+Even N          Flushes Fd, Fs, Fm and Ft
+Odd N, 3 or     Flushes Fq, Fm, Ft and Fl
+more
+==============  ================================================================
 
-The stages and their half-steps are listed below.
+A column therefore has N + 4 passes (one at N = 1). A low-row pass emits low
+row m - 2 and a high-row pass high row m - 2 when m is 2 or more, and copy
+emits low row 0 unchanged and unscaled. Each pass emits at most one row, low
+and high rows each come out in order, and low row k always comes before high
+row k. The kinds and their codes on ``row_kind`` and ``job_kind`` are listed
+below.
 
-=======  ===============================================  ==========================
-Stage    Half-steps                                       Bypass by zero operands
-=======  ===============================================  ==========================
-0        none, operand selection
-1        d1 = h(A, x), or P = h(x, A) in P and P+d1       d1 = h(A, 0) in Fa,
-                                                          d1 = 0 in Fb, F1 and F2
-2        h(Q, d1), h(x, d1), d1 = h(P, A) in P+d1         h(Q, 0) = Q in Fb and F1
-3        s1 = h(h(Q, d1), d1), h(h(x, d1), d1)            Tap zero below the top
-                                                          edge
-4        d2 = h(T, s1), T' = h(d1, s1)                    Q taken as 0 in F2, so
-                                                          d2 = h(T, 0)
-5        h(U, d2), U' = h(s1, d2)
-6        second delta half-step of the top edge           Tap zero below the top
-                                                          edge
-7        scaling by 1/K and K                             copy keeps x
-=======  ===============================================  ==========================
+======  =======  =========  ===============================================
+Code    Kind     Row        Use
+======  =======  =========  ===============================================
+0       load     none       Row 0, N of 2 or more
+1       P        high       Odd row, not the last
+2       P+d1     high       Last row, odd (N even)
+3       even     low        Even row from 2, last or not
+4       copy     low        N = 1
+5       Fq       high       First flush, N odd
+6       Fd       low        First flush, N even
+7       Fs       high       Second flush, N even
+8       Fm       low        Third flush for N even, second for N odd
+9       Ft       high       Fourth flush for N even, third for N odd
+10      Fl       low        Fourth flush, N odd
+======  =======  =========  ===============================================
 
-Every half-step computes its two overflow flags as the signs of two sums of
-their own, with the bounds folded into the rounding constant, so that the
-clamp to 16 bits is decided in parallel with the final addition. The result
-is the same as sat16. Results that feed two multipliers (d1 after stage 1,
-s1 after stage 3 and d2 after stage 4) are held in two registers.
+2.3 Lane
+--------
 
-Lane 2 works in the same way. Its first alpha half-step takes a zero tap in
-a load row, and its second one a zero tap except in the last odd row, so that
-the new ``A`` is always the result of the second half-step. The tap of the
-first one is taken from the SRAM read data into a register of its own, in
-the cycle that loads the read registers, so no selection precedes its
-multiply.
+The lane has one pipeline of bare half-steps per column, seven half-step
+units (two alpha, two beta, one gamma, two delta) and the two scalers. A
+kind that bypasses a unit gives it a zero tap, because h(a, 0, k) = a
+exactly, and every tap and operand that depends on the kind is selected into
+a register one stage ahead, so no select precedes a multiply. The kind, m
+and the output flag come from registers of ``u_lx_vert``. The stages are
+listed below for the two shapes of pass. R0 to R3 are the four fields read
+and x the new sample.
 
-2.3 Memory map
+=====  ====================================  ====================================
+Stage  Low-row pass (load, even, Fd, Fm,     High-row pass (P, P+d1, Fq, Fs, Ft)
+       Fl)
+=====  ====================================  ====================================
+1      d1 = h(R0, x, alpha) in even          P = h(x, R0, alpha) in P and P+d1
+2      s1 = h(R1, d1, beta)                  d1 = h(P, R0, alpha) in P+d1;
+                                             h(R0, R1, beta) in Fq
+3      second beta half-step at m = 1        Q = h(R0, R1, beta), twice in Fq
+4      d2 = h(R2, s1, gamma)                 T = h(R1, R2, gamma)
+5      s2 = h(R3, d2, delta)                 none
+6      second delta half-step at m = 2       U = h(R2, R3, delta), or R2 at m = 1
+7      low = s2 scaled by 1/K (copy: x)      high = R3 scaled by K
+=====  ====================================  ====================================
+
+The fields after each kind are given below (F0 in bits 15 to 0 of the
+column up to F3 in bits 63 to 48).
+
+======  =====  ======  ======  ======  ==========================================
+Kind    F0     F1      F2      F3      Note
+======  =====  ======  ======  ======  ==========================================
+load    x      0       0       0
+P       P      Q       T       U
+P+d1    d1     Q       T       U       d1 of the last row
+even    x      d1      s1      d2      Split state
+Fd      s1     d1      s1      d2      s1 also in F0 for Fs
+Fs      s1     s1      T       U       Q = s1 for Fm
+Fq      R0     s1      T       U       s1 of the last row
+Fm      s1     d2      s1      d2      d2 also in F1 for Ft
+Ft      R0     R0      d2      U       d2 kept in F2 for Fl
+Fl      any    any     any     any     Never read
+======  =====  ======  ======  ======  ==========================================
+
+The second gamma half-step of the last d2 and the second delta half-step of
+the last s2 at the bottom edge are spread over the flushes, so the lane
+needs no second gamma unit. The second alpha unit serves P+d1, whose d1
+takes two alpha half-steps with the row above, and the second beta and delta
+units the top edge.
+
+2.4 Memory map
 --------------
 
 Every SRAM is single-port and is clocked by the engine's gated clock. Its
-inputs and its read data are registered.
+inputs are registered, and its read data goes straight into the lane's
+stage-0 registers. The map is given below. Pair p holds columns 2p and
+2p + 1.
 
-================  ==========  ==============  ==========================================
-Instance          Macro       Words           Content
-================  ==========  ==============  ==========================================
-``u_lx_line0``    256x128     0 to 255        Level-2 columns 4j and 4j+1 in word j
-``u_lx_line1``    256x128     0 to 255        Level-2 columns 4j+2 and 4j+3 in word j
-``u_lx_line2``    256x128     0 to 255        Level-3 columns 2j and 2j+1 in word j
-``u_lx_line3``    256x128     0 to 127        Level-4 columns 2j and 2j+1 in word j
-``u_lx_line3``    256x128     128 to 191      Level-5 columns 2j and 2j+1 in word 128+j
-``u_lx_line3``    256x128     192 to 255      LL1 queue, eight values a word
-``u_lx_llbuf``    256x32      k x S to        LL row buffer slot k, two values a word
-                              (k+1) x S - 1
-================  ==========  ==============  ==========================================
-
-S is ceil(``BEATS``/2) words, the size of one LL2 row. The number of slots is
-4 up to 128 beats, 3 up to 170, 2 up to 256 and 1 above. A slot holds one LL
-row. A job that reads a row and produces a low row writes its LL output into
-the same slot behind its own read pointer, so an LL2 row becomes an LL3 row
-and then an LL4 row in place. A job that produces a row without reading one
-(a queued level-2 row or a flush pass) takes a free slot.
+================  ==========  ==================================================
+Instance          Words       Content
+================  ==========  ==================================================
+``u_lx_line0``    p/2         Level-2 pair p, p even
+``u_lx_line1``    p/2         Level-2 pair p, p odd
+``u_lx_line2``    0 to 127    Level-3 pair p in word p/2, p even
+``u_lx_line3``    0 to 127    Level-3 pair p in word p/2, p odd
+``u_lx_line2/3``  128 to 191  Level-4 pair p in word 128 + p/2 of line 2 + p%2
+``u_lx_line2/3``  192 to 223  Level-5 pair p in word 192 + p/2 of line 2 + p%2
+``u_lx_line2/3``  224 to 255  LL slot word g (0 to 63) in word 224 + g/2 of line
+                              2 + g%2
+================  ==========  ==================================================
 
 In a word, the even column is in bits 63 to 0 and the odd column in bits 127
-to 64. A column holds ``A`` in bits 15 to 0, ``Q`` in 31 to 16, ``T`` in 47 to
-32 and ``U`` in 63 to 48.
+to 64. A slot word holds eight LL values, value v in bits 16v + 15 to 16v.
+The slot is divided into buffers of S = ceil(``BEATS``/8) words, one LL2
+row each: four buffers up to 512 wide, three from 516 to 672, two from 676
+to 1024 and one from 1028. Word k of an LL row in buffer b is slot word
+b x S + k.
 
-2.4 Phases
-----------
-
-Jobs of levels 3 to 5 and the level-2 flushes start in phase 0 of the
-engine's own phase bit. Their reads of the row buffer and of lines 2 and 3
-then fall in phase 1, and their write-backs, nine cycles after a read, in
-phase 0. The row buffer writer issues only in phase 1, so its writes fall in
-phase 0. Queued level-2 passes may start in either phase. They read and
-write each of lines 0 and 1 once every four cycles at fixed offsets, and use
-the row buffer only through its writer.
-
-2.5 Job selection
------------------
-
-The scheduler keeps one candidate pass per level and starts at most one job a
-cycle. A queued level-2 row always starts its pass five cycles after its pair
-0, and no other job may start from that pair until then. Otherwise a
-candidate starts when the conditions below hold, with level 5 first, then 4,
-3, and the level-2 flushes last.
-
-=================================  =============================================
-Condition                          Rule
-=================================  =============================================
-Main lane                          The previous job has issued its last column
-Phase                              The job starts in phase 0
-Same level                         max(n, 10) cycles after the level's previous
-                                   job (n its columns), n + 10 at level 2 and
-                                   22 after the last pair of a lane-2 row
-Input row, level 3                 The LL2 row is complete
-Input row, levels 4 and 5          The row is complete, or is being written and
-                                   holds at least min(W, ceil(W/2) + 4) values
-Output slot                        A free slot for a producing job without input
-Hold, levels 3 and 2 flushes       n <= hold + 4
-Hold, levels 4 and 5               n + 5 <= hold
-=================================  =============================================
-
-W is the job's row width and n its number of columns, W rounded up to even.
-The hold is loaded with 4 x ``BEATS`` - 1 at pair 0 of every even LL1 row that
-has a queued row two rows later, and counts down to 0. It keeps the main lane
-free for that row's pass, and keeps levels 4 and 5 out of line 3 when the LL1
-queue starts to fill. Pair 0 of the odd row between loads it again with
-2 x ``BEATS`` - 1. Gaps in the even row delay the odd row and stretch the
-queued pass, so without the second load the hold would run out while the
-pass still occupies the main lane. Levels 3 to 5 would then fall behind until
-a queued LL1 row finds no free slot.
-
-A level-4 or level-5 job may start on a row that is still being written. It
-reads one value a cycle against a writer that adds one value every two cycles
-and never pauses, so it never overtakes the writer. Level 3 waits for whole
-LL2 rows, because a queued level-2 pass may pause.
-
-2.6 Latencies
+2.5 Free jobs
 -------------
 
-The figures below are counted from the cycle that issues column c of a job.
-The cycle model uses the same figures.
+Every pass that is not the pass of an LL1 row is a free job: every pass of
+levels 3 to 5 and every flush of every level. A free job issues its pairs in
+one of the two patterns below. s is the job's first issue cycle.
 
-====================================  ========
-Event                                 Cycle
-====================================  ========
-State, queue and row buffer read      c + 1
-State write of the word of column c   c + 9, c odd
-Samples at the row pipes              c + 11
-Low-row coefficient c out             c + 24
-High-row coefficient c at packing     c + 26
-====================================  ========
+============  ===================================  ==================================
+Pattern       Pairs issued in                      Used by
+============  ===================================  ==================================
+Period        s + 10k + i, i = 0 to 7, in period   Passes of levels 3 to 5 that read
+              k = 0, 1, and so on                  an input row, and level-3 and
+                                                   level-4 flushes that write an LL
+                                                   row
+Full rate     s to s + n - 1                       Level-2 flushes, every other
+                                                   flush
+============  ===================================  ==================================
 
-2.7 Output
+A pair's state word is read in the cycle after its issue and written back
+nine cycles after its issue, so a read and a write-back of the same pair
+parity never meet. In a period, line 2 has no state access in period cycles
+8 and 9 and line 3 none in cycles 9 and 0 of the next period. Cycle 9 of
+line 2 and cycle 0 of line 3 carry the slot reads of the next period, and
+the other free cycle of each line carries the LL word writes. A period
+therefore issues 1.6 columns a cycle.
+
+The start of a free job in cycle s is decided in cycle s - 4, on the state
+of that cycle, and is never taken back. In each cycle with no decision
+outstanding, the scheduler looks at the levels in the order 5, 4, 3, 2 and
+takes the first whose next pass is ready. A pass is ready when it is the
+next of its level's sequence, when level 2 has issued every LL1 row of the
+tile (for a level-2 flush), when every word of its input row has been
+written (for a pass that reads one), and when a free slot buffer exists (for
+a flush that writes an LL row without reading one). For that level the
+conditions below must then hold, and if one of them fails the scheduler
+waits. The interlock comes last, and if it fails the next lower level is
+tried.
+
+=======================  ========================================================
+Condition                Rule
+=======================  ========================================================
+Lane                     Every pair of the current LL1 row has arrived by the
+                         decision, and the last pair of the current LL1 row and
+                         of the previous free job issue before s
+Parity                   s is an even number of cycles after the tile start, and
+                         the lane idles one cycle after a job with an odd number
+                         of pairs
+Same level               s is at least 11 - n cycles after the last pair of the
+                         level's previous pass (n its pairs), so that a pass of
+                         fewer than ten pairs reads each pair at least ten cycles
+                         after the previous pass issued it
+Reader gap               A job that reads an input row starts at least 3 cycles
+                         after the last pair of the previous free job of levels 3
+                         to 5, so that its first slot reads find their lines free
+Interlock                The job's last pair issues before the earliest issue of
+                         pair 0 of the next LL1 row, which is one cycle after
+                         max(T0 + 2 x ``BEATS``, E + ``BEATS`` + 1), plus one when
+                         ``BEATS`` is odd and the current row had gaps. T0 and E
+                         are the arrival cycles of pair 0 and of the last pair of
+                         the current row. There is no limit after the tile's last
+                         LL1 row
+=======================  ========================================================
+
+2.6 Write-backs, slot reads and LL words
+----------------------------------------
+
+A level-2 write-back that meets a read of its line, which happens only with
+gaps in LL1 or at the first level-2 flush, waits one cycle in a one-word
+write buffer of that line. Reads of one line are at least two cycles apart,
+so the next cycle is always free.
+
+Period k of a job that reads an input row uses LL words 2k and 2k + 1 of
+that row, four pairs each, one in each of lines 2 and 3. The word in line 2
+is read in cycle s + 10k - 1 and the word in line 3 in cycle s + 10k, and
+one register per line holds it until the last pair that uses it has issued.
+
+A low row of levels 2 to 4 gives one LL value per pair. Values 8k to 8k + 7
+form word k of the LL row. The word enters a four-word FIFO of its line two
+cycles after its last value and is written in the first cycle in which the
+line has no state access and no slot read. A pass of an even LL1 row, and a
+flush that writes an LL row, take a free buffer at pair 0. A job that reads
+a row and emits a low row writes its LL row in place into the buffer that it
+reads, word k over input word k, which it has read by then, so an LL2 row
+becomes an LL3 row and then an LL4 row. A buffer is free again when the last
+word of a row that has no successor in place has been read. Level 5 sends
+LL5 to the stream.
+
+2.7 Latencies
+-------------
+
+The figures below are counted from the cycle I that issues a pair. The cycle
+model uses the same figures.
+
+================================================  ==========
+Event                                             Cycle
+================================================  ==========
+Level-2 pair issued, after its LL1 arrival        + 1
+State read at the SRAM                            I + 1
+Lane inputs (read data, x, kind, flags)           I + 2
+State write at the SRAM                           I + 10
+Pair into the row pipe                            I + 10
+LL value and coefficients out of the row pipe     I + 23
+First beat of a row into the egress FIFO          I + 24
+================================================  ==========
+
+The row pipe holds a pair until the next pair of its row has arrived, so a
+gap inside a row delays the pairs before it by up to the gap.
+
+2.8 Output
 ----------
 
-Each row pipe lifts one sample a cycle with the whole-sample mirror at both
-ends of the row. A lifting step takes three cycles, each a bare half-step.
-The lower half-step is taken as the sample arrives, with the left
-neighbour kept from the sample before, and the upper one when the right
-neighbour arrives. The third one takes the right neighbour a second time for
-the first sample of a row and the left neighbour a second time for the last
-one. Samples that are not lifted by a step get zero taps. The low pipe gives
-LL (to the row buffer, or LL5 to the stream) and HL, the high pipe LH and
-HH. Each subband has its own packer, which joins two coefficients into a
-beat, or ends a row of odd length with one. The high pipe reaches its
-packers two cycles after the low pipe, which spreads the level-5 beats over
-alternate cycles. A merge queue of eight beats takes up to two beats a cycle
-and gives one a cycle to ``u_egress_lx``.
+The row pipe lifts a pair a cycle with the whole-sample mirror at both ends
+of the row, each lifting step in three register stages and two bare
+half-steps. The low output of a low vertical row gives LL (to the slot, or
+LL5 to the stream) and the high output HL. A high vertical row gives LH and
+HH. Rows leave the pipe one at a time, so one packer for the low output and
+one for the high output join two coefficients into a beat each, and end a
+row of odd length with one. A merge queue of eight beats takes up to two
+beats a cycle and gives one a cycle to ``u_egress_lx``.
 
-A low ``lx_tready`` fills the egress FIFO. Its ``lx_space`` then stops
-``run_next`` for the whole block, and the engine, its SRAMs and the LL1
-source all hold until the FIFO drains. ``lx_done`` is set when every job has
-been issued and the vertical lane, the row pipes, the packers and the merge
-queue have been empty for four cycles, which is after the last beat has been
-pushed into the FIFO.
+A pass of an odd LL1 row fills the stream, one beat a cycle for ``BEATS``
+cycles. A low ``lx_tready`` fills the egress FIFO, whose ``lx_space`` then
+stops ``run_next`` for the whole block, and the engine, its SRAMs and the
+LL1 source all hold until the FIFO drains. The condition on ``lx_tready``
+under which level 1 is not stopped is given in *dwtm Interface*, section 6.
+
+``lx_done`` is set when every pass of the tile has been issued and the lane,
+the write buffers, the LL FIFOs, the row pipe, the packers and the merge
+queue have been empty for four cycles. The next tile's LL1 may start in the
+cycle after ``lx_done``.
 
 3. Edge cases
 =============
 
-A level whose input has one row runs a copy pass, which passes the row to the
-low band unchanged and produces no high row. Its rows are still transformed
-horizontally. Heights and widths that are odd at a deeper level use the same
-mirror as at level 1. An odd width issues one more column, which completes
-the last word of the column state and produces no output.
+A level whose input has one row runs a copy pass, which passes the row to
+the low band unchanged and produces no high row. Its rows are still
+transformed horizontally. Heights and widths that are odd at a deeper level
+use the same mirror as at level 1. The last pair of a row of odd width holds
+one real column, and the lane writes the second column's fields too.
 
-At the bottom edge the last row completes up to four output rows. They come
-from the last row pass and two flush passes, which read the column state back
-and run as jobs of their own after the last input row.
+At the bottom edge every level owes four flush passes after its last row.
+They read the column state back, run as free jobs, and lengthen the drain
+at the tile end (section 6).
+
+Passes that follow each other on one SRAM must keep it single-port at the
+join. At 2044 wide a level-2 row has 511 pairs, so a pass ends on line 0 and
+the next can begin there. The parity rule of section 2.5 gives such a join
+an idle cycle. At 64 wide a level-5 flush has two pairs, fewer than the ten
+cycles from a pair's issue to its write-back, and the same-level rule holds
+the next flush of those columns back until the write-backs are done.
 
 4. Interface of the units
 =========================
@@ -293,7 +337,7 @@ The units connect to each other and to the block as listed below. Every
 unit except ``u_egress_lx`` has its own clock gate, enabled by
 (run & (``tile_active`` | ``lx_busy``)) | reset, where run is the unit's own
 register of ``run_next``, so the three gated units advance in exactly the
-same cycles.
+same cycles. The lane runs on the clock of ``u_lx_vert``.
 
 4.1 Block connections
 ---------------------
@@ -330,49 +374,53 @@ Signal                      Width     Connection
 4.2 Internal connections
 ------------------------
 
-The connections between the units are listed below. Every one of them comes
-from a register except ``ll1_route``, ``lx_pause`` and the ``ll_*`` signals,
-which are decoded from registers.
+The connections between the units are listed below. The ``row_*`` signals
+describe the pass of the LL1 row that is arriving, and the ``job_*`` signals
+the free job that has been decided, announced four cycles before its first
+issue.
 
 ==========================  ========  =====================  =====================
 Signal                      Width     From                   To
 ==========================  ========  =====================  =====================
 ``lx_busy``                 1         ``u_lx_sched``         ``u_lx_vert``,
                                                              ``u_lx_horz``
-``lx_phase``                1         ``u_lx_sched``         ``u_lx_vert``
-``ll1_route``               2         ``u_lx_sched``         ``u_lx_vert``
+``row_kind``                4         ``u_lx_sched``         ``u_lx_vert``
+``row_top2``, ``row_top4``  1 each    ``u_lx_sched``         ``u_lx_vert``
+``row_out``                 1         ``u_lx_sched``         ``u_lx_vert``
+``row_row``                 3         ``u_lx_sched``         ``u_lx_vert``
+``row_buffer``              2         ``u_lx_sched``         ``u_lx_vert``
 ``job_start``               1         ``u_lx_sched``         ``u_lx_vert``
+``job_grid``                1         ``u_lx_sched``         ``u_lx_vert``
 ``job_level``               2         ``u_lx_sched``         ``u_lx_vert``
 ``job_kind``                4         ``u_lx_sched``         ``u_lx_vert``
 ``job_top2``, ``job_top4``  1 each    ``u_lx_sched``         ``u_lx_vert``
-``job_out_low``             1         ``u_lx_sched``         ``u_lx_vert``
-``job_out_high``            1         ``u_lx_sched``         ``u_lx_vert``
+``job_out``                 1         ``u_lx_sched``         ``u_lx_vert``
+``job_input``               1         ``u_lx_sched``         ``u_lx_vert``
+``job_release``             1         ``u_lx_sched``         ``u_lx_vert``
 ``job_row``                 3         ``u_lx_sched``         ``u_lx_vert``
-``job_width``               11        ``u_lx_sched``         ``u_lx_vert``
-``job_read_slot``           2         ``u_lx_sched``         ``u_lx_vert``
-``job_write_slot``          2         ``u_lx_sched``         ``u_lx_vert``
-``ll_written``              1         ``u_lx_vert``          ``u_lx_sched``
-``ll_written_level``        2         ``u_lx_vert``          ``u_lx_sched``
-``ll_written_first``        1         ``u_lx_vert``          ``u_lx_sched``
-``ll_written_last``         1         ``u_lx_vert``          ``u_lx_sched``
-``ll_written_pair``         1         ``u_lx_vert``          ``u_lx_sched``
-``lx_pause``                1         ``u_lx_vert``          ``u_lx_sched``
+``job_last_pair``           9         ``u_lx_sched``         ``u_lx_vert``
+``job_odd``                 1         ``u_lx_sched``         ``u_lx_vert``
+``job_read_buffer``         2         ``u_lx_sched``         ``u_lx_vert``
+``job_write_buffer``        2         ``u_lx_sched``         ``u_lx_vert``
+``ll_done``                 1         ``u_lx_vert``          ``u_lx_sched``
+``ll_done_level``           2         ``u_lx_vert``          ``u_lx_sched``
+``release_valid``           1         ``u_lx_vert``          ``u_lx_sched``
+``release_buffer``          2         ``u_lx_vert``          ``u_lx_sched``
 ``vert_idle``               1         ``u_lx_vert``          ``u_lx_sched``
-``v_low_valid``             1         ``u_lx_vert``          ``u_lx_horz``
-``v_high_valid``            1         ``u_lx_vert``          ``u_lx_horz``
-``v_low``, ``v_high``       16 each   ``u_lx_vert``          ``u_lx_horz``
+``v_valid``, ``v_high``     1 each    ``u_lx_vert``          ``u_lx_horz``
+``v_even``, ``v_odd``       16 each   ``u_lx_vert``          ``u_lx_horz``
+``v_full``                  1         ``u_lx_vert``          ``u_lx_horz``
 ``v_first``, ``v_last``     1 each    ``u_lx_vert``          ``u_lx_horz``
-``v_odd``                   1         ``u_lx_vert``          ``u_lx_horz``
-``v_index``                 9         ``u_lx_vert``          ``u_lx_horz``
-``v_band_last``             1         ``u_lx_vert``          ``u_lx_horz``
+``v_high_last``             1         ``u_lx_vert``          ``u_lx_horz``
 ``v_level``                 2         ``u_lx_vert``          ``u_lx_horz``
 ``v_row``                   3         ``u_lx_vert``          ``u_lx_horz``
-``v_slot``                  2         ``u_lx_vert``          ``u_lx_horz``
+``v_buffer``                2         ``u_lx_vert``          ``u_lx_horz``
 ``ll_valid``                1         ``u_lx_horz``          ``u_lx_vert``
 ``ll_value``                16        ``u_lx_horz``          ``u_lx_vert``
 ``ll_index``                9         ``u_lx_horz``          ``u_lx_vert``
 ``ll_last``                 1         ``u_lx_horz``          ``u_lx_vert``
-``ll_level``, ``ll_slot``   2 each    ``u_lx_horz``          ``u_lx_vert``
+``ll_level``                2         ``u_lx_horz``          ``u_lx_vert``
+``ll_buffer``               2         ``u_lx_horz``          ``u_lx_vert``
 ``horz_idle``               1         ``u_lx_horz``          ``u_lx_sched``
 ``beat_valid``              1         ``u_lx_horz``          ``u_egress_lx``
 ``beat_data``               32        ``u_lx_horz``          ``u_egress_lx``
@@ -380,11 +428,10 @@ Signal                      Width     From                   To
 ``beat_last``               1         ``u_lx_horz``          ``u_egress_lx``
 ==========================  ========  =====================  =====================
 
-The codes of ``job_kind`` are 0 load, 1 P, 2 P+d1, 3 even, 4 even-last,
-5 copy, 6 Fa, 7 Fb, 8 F1 and 9 F2. ``job_level`` and ``v_level`` hold the
-level minus 2. The codes of ``ll1_route`` are 0 queue, 1 load, 2 P and
-3 P+d1. ``u_egress_lx`` pushes ``beat_*`` in every cycle in which
-``beat_valid`` and its own run register are high.
+``job_level`` and ``v_level`` hold the level minus 2, and ``job_grid`` is 1
+for the period pattern and 0 for full rate. ``u_egress_lx`` pushes
+``beat_*`` in every cycle in which ``beat_valid`` and its own run register
+are high.
 
 5. Requirements on the LL1 source
 =================================
@@ -406,104 +453,143 @@ Start of the row after a row with gaps     At least ``BEATS`` + 1 cycles after
 The level-1 engine meets all three. An odd input line lies between two LL1
 rows, and so does the forced empty slot after each line when ``BEATS`` is
 odd. Its drain passes alternate low and high rows. Line-end idle cycles only
-delay rows and are always safe. The third rule is needed because the
-queued pass of a row with gaps pauses, and the lane-2 row after it must not
-start before the pass has written back its last words. A queued row that
-comes early meets a busy main lane, and an assertion in ``u_lx_sched``
+delay rows and are always safe. The interlock of section 2.5 rests on the
+second and third rules. An LL1 pair that comes while the lane issues a free
+job's pair is a fault of the source, and an assertion in ``u_lx_sched``
 reports it.
 
 6. Cycle model figures
 ======================
 
-The cycle model ``model/lx_schedule.py`` runs the schedule above with the
-RTL's latencies and memory map. It takes the LL1 rows at the strictest timing
-of section 5, with no line-end idle and drain rows 2 x ``BEATS`` cycles
-apart. In every cycle it checks that each SRAM is accessed at most once, that
-every read finds the word that it expects (column state of the previous pass
-of its level, queue word of its row, LL row value), that every queued row
-finds the main lane free and a free slot, and that every subband gets its
-number of beats. It also checks the arithmetic of the column passes and of
-the row pipe against the reference model on 300 random columns and rows. It
-exits non-zero on any failure.
+The cycle model ``model/lx_two_column.py`` runs the schedule of section 2
+with the RTL's latencies and memory map. It takes the LL1 rows at the
+strictest timing of section 5, with no line-end idle. In every cycle it
+checks that each SRAM is accessed at most once, that every state read finds
+the word that the previous pass of its column wrote, that every slot read
+finds the LL value that it expects and no slot word is written over before
+its last read, that the slot holds no more than its space, that every LL1
+pair finds the lane free in the cycle after it arrives, that the stream
+carries at most one beat a cycle with the merge queue and the egress FIFO
+within their depths, and that every subband gets its number of beats. The
+values of every pass and row go through the schedule bit-exactly against the
+reference model, and the arithmetic of the pass kinds and of the row pipe is
+checked on 4,212 columns and 400 rows. It exits non-zero on any failure.
+With ``--gaps`` it stretches every LL1 row by random gaps, as the release
+1.0.1 model does, and with ``--tiles`` it runs tiles of different widths
+and heights back to back, each starting after the previous ``lx_done``.
 
-With ``--gaps`` the model stretches every LL1 row by random gaps instead. A
-pair comes one cycle later with the given probability, repeated, and one pair
-in a hundred comes up to 40 cycles later. Each row starts at the closest
-spacing of section 5 after the row before, with a random idle of 1 to 16
-cycles in half of the rows. The queued passes pause as in the RTL, and the
-checks are the same.
+The figures below were produced by ``python3 model/lx_two_column.py
+--widths 64 68 128 512 1024 2044 2048 --heights 1 2 4 17 128 --compare``.
+Drain is the number of cycles from the last LL1 pair to the last beat pushed
+into the egress FIFO, and release 1.0.1's drain of the same tile comes from
+``model/lx_schedule.py``. Margin is the fewest cycles from the last free-job
+issue to the issue of the next LL1 pair, over the free lines of the tile.
 
-The figures below were produced by ``python3 model/lx_schedule.py`` for
-heights 1 to 17 and 128. Drain is the number of cycles from the last LL1 pair
-to the last beat pushed into the egress FIFO, as the largest over the heights
-and at height 128. The occupancy peaks are with ``lx_tready`` high.
+========  ===========  ===========  ===========  ============  =========  ========
+Width     Slot peak    Drain, 17    1.0.1, 17    Drain, 128    1.0.1,     Margin
+          (values)                                             128
+========  ===========  ===========  ===========  ============  =========  ========
+64        16 of 512    326          324          302           330        2
+68        22 of 512    354          343          326           353        5
+128       40 of 512    472          526          426           478        6
+512       160 of 512   1,490        1,798        1,364         1,580      22
+1024      352 of 512   2,890        3,526        2,714         3,078      70
+2044      511 of 512   5,749        7,019        5,489         6,125      164
+2048      512 of 512   5,752        7,024        5,490         6,128      166
+========  ===========  ===========  ===========  ============  =========  ========
 
-========  =====  ===========  ===========  ===========  ==========
-Width     Slots  Drain, max   Drain, 128   Merge peak   FIFO peak
-========  =====  ===========  ===========  ===========  ==========
-64        4      330          330          1            1
-68        4      353          353          3            1
-128       4      526          478          1            1
-512       4      1798         1580         1            1
-1024      2      3526         3078         1            1
-2044      1      7019         6125         2            1
-2048      1      7024         6128         1            1
-========  =====  ===========  ===========  ===========  ==========
+At 2048 wide the drain and its share of the tile are given below for the
+short tiles, with the tile's input cycles (512 a line) and the drain.
 
-``python3 model/lx_schedule.py --sweep --heights 6 9 40 65`` runs every width
-from 64 to 2048 in steps of 4. All 1,988 tiles pass, and the merge queue peaks
-at 5 of its 8 beats. The model fails as it should on broken schedules:
-``--pair-delay 8`` reports two accesses to line 1 in one cycle in 80 of the
-126 tiles, and ``--no-hold`` reports a busy main lane for LL1 row 6 at 64 wide
-from height 13.
+========  =============  ==========  ===================  ================
+Height    Input cycles   Drain       Release 1.0.1 drain  Share of drain
+========  =============  ==========  ===================  ================
+1         512            670         1,466                57%
+2         1,024          670         1,466                40%
+4         2,048          2,692       3,028                57%
+17        8,704          5,752       7,024                40%
+========  =============  ==========  ===================  ================
 
-With ``--gaps 5 20 40`` at widths 64, 68, 128, 512 and 2048 and heights 1 to
-17, 128 and 1900, the model runs four random stretchings of every tile at
-each gap percentage, and all 1,140 tiles pass. The gapped runs below, at
-widths 64, 68 and 128 and heights 128 and 1900 with ``--runs 3``, show that
-the rules of section 2 are needed.
+The merge queue peaks at 3 of its 8 beats and the egress FIFO at 1 with
+``lx_tready`` high, and the LL write FIFOs at 2 of 4 words. The stream is
+busy in 50% of the cycles of a pair of LL1 rows at 2048 x 128, all of the
+pass of the odd row. The rules that the schedule needs are each seen to
+fail the model when turned off, as listed below (``--quick`` runs them).
 
-=====================  ============  ===================================
-Option                 Failed tiles  First failure reported
-=====================  ============  ===================================
-None                   0 of 54
-``--pause 4``          28 of 54      Two accesses to line 0 or line 1
-``--pair-delay 11``    26 of 54      Two accesses to line 0 or line 1
-``--no-reload``        46 of 54      No free slot for a queued LL1 row
-=====================  ============  ===================================
+=======================  ===================  ==============================================
+Option                   Tile                 First failure reported
+=======================  ===================  ==============================================
+``--no-join-idle``       2044 x 4             Line 0 used twice: a flush read and the
+                                              level-2 write-back of pair 502
+``--no-short-wait 5``    64 x 17              A level-5 flush reads state that the previous
+                                              pass has not written back
+``--no-write-buffer``    64 x 17, 20% gaps    Line 0 used twice: a read and a level-2
+                                              write-back
+``--no-interlock``       2048 x 40            LL1 row 13 finds the lane issuing a level-4
+                                              pass
+``--no-period``          68 x 1               A slot word not read in time for its pair
+``--slot-buffers 2``     2044 x 9             An LL3 row beyond the slot's 64 words
+=======================  ===================  ==============================================
+
+``--tready`` runs the 2048 x 128 tile with ``lx_tready`` low in bursts and
+at random, and gives the longest burst that does not stop the block: 3 to 6
+cycles when its beats meet the pass of an odd LL1 row, 8 to 11 for an even
+row, and 5 or more in the lines between. Four single low cycles in one
+odd-row pass are absorbed. With ``lx_tready`` low in 0.2% of the cycles at
+random the block never stops, at 0.5% it stops for 21 cycles of the tile,
+and at 2% for 247.
 
 7. Verification
 ===============
 
-The unit testbench ``tb/unit/lx/run.sh`` builds the four units with the
-simulator (Verilator, ``--binary --timing``) and the SRAM and clock gate
-models of ``tb/models``. It takes the LL1 rows and the expected beats of each
-case from the reference model, feeds the rows with the level-1 timing, and
-checks every beat bit-exactly against its subband's expected stream, with
-``tlast`` and ``tuser``. The run stalls at random (standing for the other
-FIFOs), and ``lx_tready`` is random with occasional low periods of 50 to 400
-cycles. A third of the cases add up to 16 idle cycles at random between LL1
-rows, and a quarter put gaps of 1 to 6 cycles before one pair in ten inside
-the rows. Assertions check the single-port use of every SRAM, the LL1 queue
-writer, the lane-2 write deferral, the row buffer writer and the merge queue.
+The unit testbench of the lane and the row pipe, ``tb/unit/lx_lane/run.sh``,
+feeds ``lx_lane`` with every pass kind of columns 1 to 40 rows high, lifted
+through the pass sequence, and with unrelated full-range states that
+saturate often, and ``lx_horz`` with rows of 1 to 300 samples with gaps. It
+checks every write-back word, output pair, LL value and beat bit-exactly
+and at its cycle. Each bench fails on planted faults in a copy of the
+sources (rounding, clamp, top-edge tap, flush operand, row-pipe rounding,
+row-end mirror, last-coefficient flag), and the script fails if a fault run
+passes.
 
-The cases cover widths 64, 68, 128, 512 and 2048 at heights 1 to 9, 17 and 32,
-and 1024 x 9, 2044 x 5, 2044 x 17, 256 x 33 and 68 x 40. Six more cases,
-68 x 1900 and 64 x 600 at 5, 20 and 40 percent, take their LL1 timing from
-the gapped rows of the cycle model (section 6), 66 cases in all. They run
-once with a reset before every tile and once back to back after a single
-reset, so that each tile follows one of another width and height. A last
-step runs seven cases at the strict timing and compares the start cycle and
-kind of every main-lane job with the cycle model, which must agree exactly.
+The unit testbench of the engine, ``tb/unit/lx/run.sh``, builds the four
+units with the SRAM and clock gate models and feeds them the LL1 rows and
+arrival cycles of each case from the reference model and the level-1 timing
+(*dwtm Testbenches*, section 5). It covers widths 64, 68, 128, 512, 2044 and
+2048 at heights 1 to 9, 17 and 32, 2048 x 128 with and without gaps, and
+64 x 600 and 68 x 1900 with the gapped LL1 rows of the cycle model, 74 tiles,
+with random block stalls, random low ``lx_tready`` and idle cycles and gaps
+in LL1 within the rules of section 5. It runs them once with a reset before
+every tile and once back to back after one reset. From the LL1 pairs and the
+announced jobs it predicts every lane pair, SRAM access, write-back, slot
+read and LL word, and checks each in its cycle, together with every beat.
+It then compares the start cycle, level and kind of every pass with the
+cycle model, which must agree exactly on every tile. Eight fault runs on
+copies of the RTL with one change each (start parity, write buffer,
+same-level wait, slot release, merge queue, egress margin, a dropped LL1
+pair, inverted parity) must each fail their own check or the compare.
+
+``tb/unit/lx/stall.sh`` runs a 2048 x 128 tile through the whole block with
+``lx_tready`` low in 0 to 20% of the cycles, as single cycles and as bursts,
+and checks that level 1 stops exactly when a run of full-stream cycles meets
+four low cycles, as section 2.8 and *dwtm Interface*, section 10, give.
+
+``make gate-check`` binds a checker of the LL1 source rules of section 5
+into ``u_lx_sched`` in every run of the top-level testbench, so the rules
+that the interlock rests on are tested on the real level-1 output.
 
 8. Memory plans for fifteen macros
 ==================================
 
-The requirements allow 15 macros, and this engine uses five: the four line
-SRAMs and ``u_lx_llbuf``. This section works out whether the LL1 queue and
-the LL row buffer can share the four line SRAMs with the column state. It
-was written before any change to the RTL. No plan below has been built, so
-the engine keeps ``u_lx_llbuf`` and the block keeps 16 macros.
+The engine of release 1.0.1 used five macros: the four line SRAMs and the
+256x32 LL row buffer ``u_lx_llbuf``. Its two lanes took each even LL1 row at
+one column a cycle over two input lines, so an LL1 queue in line 3 held up
+to ``BEATS`` values beside the column state, and the row buffer held the LL
+rows. This section records the plans worked out for 15 macros before the
+two-column schedule of section 9, with the figures that were found then. In
+it, the present schedule is that of release 1.0.1, which the release 1.0.1
+edition of this document describes, and section references below 8 are to
+that edition. None of these plans was built.
 
 8.1 Budget
 ----------
@@ -848,11 +934,97 @@ them the block would grow by about 11,000 cells and 1,700 um2, to about
 120,000 synthesized cells and about 67% utilization at the floorplan on the
 frozen outline, against the 351 um2 of the macro saved. The sign-off run of
 release 1.0.1 peaked at 24.1 GB of the machine's 47 GB, so sign-off's memory
-does not bar a block of that size. Plan E has not been built, the engine
-keeps ``u_lx_llbuf``, and deviation DR-1 stays open.
+does not bar a block of that size. Plan E was not built, and the
+two-column schedule of section 9 replaced it.
 
 At ``LANES`` = 2, which the requirements accept, LL1 would arrive at one
 value a cycle and the main lane could take it as it comes, so no LL1 queue
 would be needed beside the LL row buffer. That halves the block's input
 rate, which the targets of release 1.0 do not allow, and it was not worked
 through in a model.
+
+9. Two-column schedule
+======================
+
+9.1 Plan
+--------
+
+The plans of section 8 all ran some level-2 pass at one column a cycle, and
+that is what needed an LL1 queue beside the LL rows, because LL1 arrives at
+two values a cycle. The two-column schedule of sections 1 to 3 runs every
+pass at two columns a cycle, the ``LANES``/2 of the requirements, on one
+lane, and splits the step as the level-1 engine does, so each pass emits one
+row. Both LL1 rows of a pair are then taken as they arrive, the pass of an
+odd row fills the stream as a high-row line fills the level-1 stream, and
+the only LL storage left is one LL2 row with its LL3 and LL4 rows in place,
+512 values at 2048 wide. Lines 2 and 3 hold it in the 64 words that the
+column state of levels 3 to 5 leaves free. The engine loses lane 2 and its
+alpha units, the LL1 queue, both one-sample row pipes and ``u_lx_llbuf``,
+and gains the two-column lane and one two-sample row pipe.
+
+9.2 Changes to the plan
+-----------------------
+
+Working the plan out in the cycle model and the RTL changed it as follows.
+
+=====================================  ==========================================================
+Plan                                   As built, and why
+=====================================  ==========================================================
+Deeper passes at about 1.7 columns a   1.6 (8 pairs in 10 cycles, 318 cycles for a level-3 pass
+cycle, about 330 cycles for level 3    at 2048 wide). The period must be even to keep state reads
+at 2048 wide                           and write-backs on opposite line parities, and each line
+                                       needs one slot read and up to one LL write in its two
+                                       free cycles
+One period grid for the whole engine   Periods count from each job's start, and every job starts
+                                       an even number of cycles after the tile start. With one
+                                       grid an 8-pair job fits a 16-cycle free line at 64 wide
+                                       only when a period boundary falls in 7 of its cycles, and
+                                       level 3 fell behind until no slot buffer was free
+Flush passes at the deeper rate        Flushes that read no row and write no LL row run at one
+                                       pair a cycle, which shortens the drain and needs the
+                                       same-level wait of section 2.5
+Level 2 owes the flushes               Every level owes four flushes, because every pass emits at
+                                       most one row
+A deeper pass's beats leave the row    The interlock bounds the pass's last issue. Its beats
+pipe before the next odd-row pass      still leave after the odd-row pass has started, which is
+                                       safe because the pipe takes one pair a cycle, and up to
+                                       ``BEATS`` + 1 beats in ``BEATS`` cycles fit the forced
+                                       empty cycle after an odd line
+Row pipe of 13 cycles                  14. The first layout read -16.7 ps on the path from the
+                                       lane's output register into the pipe's first multiply,
+                                       with 79 ps between the two units' gated clock branches,
+                                       so ``lx_horz`` registers the pairs first
+=====================================  ==========================================================
+
+9.3 Size
+--------
+
+The units of the engine were synthesized alone with the block's settings
+(``make engine-synth``, four threads), for release 1.0.1 at commit 1fe7a6d
+and for release 1.1. The figures below include the SRAM macros, four in
+``lx_vert`` (five in release 1.0.1).
+
+=============  =================  ===============  ==========  ==========
+Unit           Release 1.0.1      Release 1.1      Registers,  Registers,
+               cells              cells            1.0.1       1.1
+=============  =================  ===============  ==========  ==========
+``lx_vert``    18,352             17,686           4,510       4,455
+``lx_horz``    14,179             6,524            2,059       1,293
+``lx_sched``   3,081              3,110            600         721
+Engine         35,612             27,320           7,169       6,469
+=============  =================  ===============  ==========  ==========
+
+The lane has 14 half-step units and four scalers, against 9 half-step
+units and two scalers in the main lane and four alpha units in lane 2 of
+release 1.0.1, and the two-sample row pipe has 8 half-step units against
+12 in each one-sample pipe. The block synthesizes to 100,873 cells against
+108,602, so the plan's estimate of about 11,000 more cells for plan E does
+not apply: plan F needs no queues and one row pipe.
+
+9.4 Review
+----------
+
+The plan was reviewed against the requirements alone (*dwtm Design Review*,
+section 6). No serious fault was found. The margin findings are stated as
+conditions in this document and in *dwtm Interface*, and the LL1 source
+rules are now checked on the block.

@@ -47,8 +47,9 @@ Level-1 vertical engine    ``u_l1_vert``                          4 columns/cycl
                                                                                     lifting, one output row per line
 Level-1 horizontal engine  ``u_l1_horz``                          4 samples/cycle   Cross-lane lifting, LL1 to the shared
                                                                                     engine, details to the level-1 stream
-Shared engine              ``u_lx_sched``, ``u_lx_vert``,         2 samples/cycle   Levels 2 to 5, level scheduler and
-                           ``u_lx_horz``                                            memory map
+Shared engine              ``u_lx_sched``, ``u_lx_vert``,         2 samples/cycle   Levels 2 to 5 on one two-column lane and
+                           ``u_lx_horz``                                            one two-sample row pipe, scheduler and
+                                                                                    memory map
 Masking unit               ``u_mask``                             4 coeffs/cycle    Contrast table, 3x3 sum, codeblock
                                                                                     sums, log2 and scale
 Egress                     ``u_egress_l1``, ``u_egress_lx``,      1 beat/cycle      Stream FIFOs, tags, port registers
@@ -58,57 +59,39 @@ Egress                     ``u_egress_l1``, ``u_egress_lx``,      1 beat/cycle  
 3. Memories
 ===========
 
-The block holds 16 single-port SRAM macros, each behind a wrapper. The
-requirements allow 15. The sixteenth holds the LL row buffer of the shared
-engine. At 2048 wide its column state takes 122,880 of the 131,072 bits of
-the four 256x128 macros, and the LL1 queue takes the other 8,192, while the
-present schedule also holds up to 244 LL2 values at the same time. This
-deviation is open. *dwtm Levels 2 to 5 Engine*, section 8, works through the
-plans for 15 macros. No schedule in which an even row emits both of its
-output rows fits at 2048 wide. A split-step schedule, in which an even row
-emits only its low row, fits in its cycle model. Its widened lane 2 and
-two-sample row pipe, built as trial RTL and synthesized, and its queues
-would add about 11,000 cells, which puts the block at about 67% of the
-frozen outline against 64%. Its model misses a time budget of 16 cycles on
-the shared slot at every width from 1924 to 2048, and it has not been
-built.
-
-====================================  =======  ==============================================  =========
-Instances                             Macro    Content                                         Bits used
-====================================  =======  ==============================================  =========
-``u_l1_line0`` to ``u_l1_line3``      256x128  Level-1 columns, one lane each, two a word      131,072
-``u_lx_line0``, ``u_lx_line1``        256x128  Level-2 columns, even and odd column pairs      65,536
-``u_lx_line2``                        256x128  Level-3 columns                                 32,768
-``u_lx_line3``                        256x128  Level-4 and level-5 columns, LL1 row queue      32,768
-``u_lx_llbuf``                        256x32   LL row buffer                                   8,192
-``u_mask_row0`` to ``u_mask_row5``    256x64   Two rows of 8-bit contrast values per subband   96,256
-``u_mask_cb``                         256x32   Codeblock accumulators, 188 used                6,016
-====================================  =======  ==============================================  =========
-
-The macro views are typical-only, so every timing and power figure that rests
-on them is an estimate and carries a 10% derate.
-
-The split-step schedule of *dwtm Levels 2 to 5 Engine*, section 8.5, was
-worked out as the plan for 15 macros. It drops ``u_lx_llbuf`` and keeps
-every other macro and its role. Its map at 2048 wide is given below, with
-the peak of each region in its cycle model at 2048 x 128. Its review found
-it not ready for RTL (*dwtm Design Review*, section 4), and it has not been
-built.
+The block holds the 15 single-port SRAM macros of the requirements, each
+behind a wrapper. The levels 2 to 5 engine keeps its column state and the LL
+rows that wait for the next level in its four 256x128 macros, because every
+pass of every level emits one row and every LL1 pair is taken in the cycle
+after it arrives (*dwtm Levels 2 to 5 Engine*, section 2). Release 1.0.1 had
+a sixteenth macro, a 256x32 LL row buffer, which this schedule removes. The
+map of every macro at 2048 wide is given below, with the peak of each region
+in the engine's cycle model at 2048 x 1 to 17 and 2048 x 128.
 
 ====================================  =======  ==========  ================================  ==================
 Instances                             Macro    Words       Content                           Peak at 2048
 ====================================  =======  ==========  ================================  ==================
-``u_l1_line0`` to ``u_l1_line3``      256x128  0 to 255    Level-1 columns, one lane each    Full
-``u_lx_line0``, ``u_lx_line1``        256x128  0 to 255    Level-2 columns                   Full
-``u_lx_line2``                        256x128  0 to 255    Level-3 columns                   Full
-``u_lx_line3``                        256x128  0 to 127    Level-4 columns                   Full
-``u_lx_line3``                        256x128  128 to 191  Level-5 columns                   Full
-``u_lx_line3``                        256x128  192 to 255  LL1 queue and one LL row slot,    512 of 512 values
-                                                           never both in one word
-``u_mask_row0`` to ``u_mask_row5``    256x64   0 to 255    Two rows of contrast values per   1,504 of 1,536
-                                                           subband                           words
+``u_l1_line0`` to ``u_l1_line3``      256x128  0 to 255    Level-1 columns, one lane each,   Full
+                                                           two a word
+``u_lx_line0``, ``u_lx_line1``        256x128  0 to 255    Level-2 columns, even and odd     Full
+                                                           pairs
+``u_lx_line2``, ``u_lx_line3``        256x128  0 to 127    Level-3 columns by alternate      Full
+                                                           pair
+``u_lx_line2``, ``u_lx_line3``        256x128  128 to 191  Level-4 columns by alternate      Full
+                                                           pair
+``u_lx_line2``, ``u_lx_line3``        256x128  192 to 223  Level-5 columns by alternate      Full
+                                                           pair
+``u_lx_line2``, ``u_lx_line3``        256x128  224 to 255  LL slot by alternate word, one    512 of 512 values
+                                                           LL2 row, then LL3 and LL4 in
+                                                           place
+``u_mask_row0`` to ``u_mask_row5``    256x64   0 to 255    Two rows of 8-bit contrast        1,504 of 1,536
+                                                           values per subband                words
 ``u_mask_cb``                         256x32   0 to 255    Codeblock accumulators            188 of 256 words
 ====================================  =======  ==========  ================================  ==================
+
+At narrower tiles the LL slot holds up to four LL2 rows, each with its LL3
+and LL4 rows in place. The macro views are typical-only, so every timing and
+power figure that rests on them is an estimate and carries a 10% derate.
 
 4. Clocks, resets and modes
 ===========================
@@ -166,18 +149,21 @@ Masking unit              ``u_mask.u_gate``        ``busy_q``, one edge behind i
 5. Size and outline
 ===================
 
-The block is built at ``LANES`` = 4. Synthesis gives 108,602 cells, 26,594
-of them registers (run R26), against the planned size of about 80,000. The difference
-is the masking of every subband (about 4,800 registers of queues and
-per-subband state) and the shared engine's scheduler and row pipes, which
-the plan's estimate did not hold. Function was neither padded nor cut, so
-the planned size is corrected here to about 110,000 synthesized cells and
-about 126,000 placed cells with scan, clock tree, port buffers and repair.
+The block is built at ``LANES`` = 4. Synthesis gives 100,873 cells, 25,890
+of them registers (run R27), against the planned size of about 80,000. The
+difference is the masking of every subband (about 4,800 registers of queues
+and per-subband state) and the shared engine's scheduler, lane and row pipe,
+which the plan's estimate did not hold. Function was neither padded nor
+cut, so the planned size is corrected here to about 100,000 synthesized
+cells and about 123,000 placed cells with scan, clock tree, port buffers and
+repair. Release 1.0.1 had 108,602 synthesized cells.
 
-The L outline is frozen at the sizes below. It was sized from the
-synthesized cell area, with every flop counted as its scan twin, at 64%
-utilization over the L's core, as derived in *dwtm Floorplan and
-Constraints*, section 1. The floorplan now takes these sizes as settings.
+The L outline is frozen at the sizes below. It was sized at the RTL freeze
+of release 1.0 from the synthesized cell area, with every flop counted as
+its scan twin, at 64% utilization over the L's core, as derived in *dwtm
+Floorplan and Constraints*, section 1. The floorplan takes these sizes as
+settings. Release 1.1 keeps the outline, and its smaller engine and one
+macro fewer bring the utilization at the same stage to 61.8%.
 
 =====================================  ======================================
 Figure                                 Value
@@ -185,9 +171,11 @@ Figure                                 Value
 Bounding box                           375.30 x 187.65 um (2:1)
 Notch (north-east)                     168.912 x 93.960 um (45% x 50.1%)
 Core area of the L                     53,343 um2
-Macro area                             16,152 um2 (16 macros)
-Utilization at the floorplan           64% (synthesized cells and macros)
-Utilization of the routed layout       67.4% (with taps, tree and repair)
+Macro area                             15,800 um2 (15 macros)
+Utilization after scan insertion       61.8% (cells with scan flops, taps
+                                       and macros; 64.2% in release 1.0.1)
+Utilization of the placed layout       63.6%
+Utilization of the routed layout       65.7% (with taps, tree and repair)
 =====================================  ======================================
 
 6. Deviations from the requirements
@@ -199,9 +187,8 @@ design removes them.
 =====  =========================================================================
 Item   Deviation
 =====  =========================================================================
-DR-1   16 SRAM macros against the 15 required (section 3)
 DR-8   The 27-cycle latency holds for every line's produced row. The last two
        rows of each level-1 subband leave after the last line, as the drain,
-       and the next tile waits for the drain
+       and the next tile waits for the drain of every level
 DR-6   ``LANES`` = 2 is accepted by the requirements but is not built
 =====  =========================================================================
