@@ -278,7 +278,7 @@ CI_DIR         ?= build/ci
 
 
 .PHONY: test test-model test-schedule test-function gate-check signoff-layout layout-constraints layout-physical flow-layout \
-        ci signoff release endpoints
+        ci signoff release endpoints reset-window
 
 # Quick checks: the model, the cycle models, the RTL's own sign-off and the
 # clock gate and LL1 checks
@@ -372,7 +372,8 @@ ci:
 
 # Whole sign-off: the flow to GDS with its ECO, the hand-off views, the
 # sign-off command, and the project's own checks (the floorplan checks run
-# inside the flow, the reset, scan, clock, abstract and model checks here).
+# inside the flow, the reset, scan, clock, abstract, model and reset window
+# checks here).
 # Every part runs, and the target fails if any of them failed.
 SIGNOFF_FLAGS  ?=
 LEF_FRAME       = tests/cases/lef_frame/release_1_0.txt
@@ -388,6 +389,7 @@ signoff: flow handoff
 	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --frame $(LEF_FRAME) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory endpoints || status=1; \
+	$(MAKE) --no-print-directory reset-window || status=1; \
 	exit $$status
 
 # Release: the whole sign-off with the release bars, where nothing may be open
@@ -408,3 +410,16 @@ endpoints:
 	  || { tail -20 $(SIGNOFF_DIR)/endpoints_$$corner.log; exit 1; }; \
 	  tail -1 $(SIGNOFF_DIR)/endpoints_$$corner.log; \
 	done
+
+# The assertion window of rst_n (dwtm Interface, section 9.1) on sign-off's
+# parasitics at every corner, against the stated one
+RESET_WINDOW_DIR ?= $(SIGNOFF_DIR)/reset_window
+RESET_WINDOW_PS  ?=
+TYPICAL_LIB_FILES = $(call corner_libs,TT) $(MACRO_LIBS)
+reset-window:
+	@mkdir -p $(RESET_WINDOW_DIR)
+	@python3 scripts/reset_window.py --sta "$(STA_RUN)" --def $(FLOW_DIR)/9_eco.def \
+	  --parasitics $(SIGNOFF_DIR)/parasitics --sdc $(SDC_FILE) --threads $(NUM_CORES) \
+	  --corner SS "$(SLOW_LIB_FILES)" --corner FF "$(FAST_LIB_FILES)" --corner TT "$(TYPICAL_LIB_FILES)" \
+	  $(if $(RESET_WINDOW_PS),--window-ps $(RESET_WINDOW_PS)) --out $(RESET_WINDOW_DIR) \
+	  | tee $(RESET_WINDOW_DIR)/reset_window.txt

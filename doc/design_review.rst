@@ -346,12 +346,11 @@ PF-1    ``lx_tready`` low for three cycles  Margin    As DR-17: the block stops 
         random low cycles a 2048 x 128                six cycles, not eight. The
         tile stops for 20 cycles                      condition is stated with these
                                                       figures and listed as a weakness
-PF-2    Drain at 68 x 17, 72 x 17 and       Margin    The drain is longer than release    Cycle model ``--compare`` over
-        84 x 17 is 10, 6 and 3 cycles                 1.0.1's at a few narrow tiles of    every width
-        longer than release 1.0.1's                   17 lines, and shorter everywhere
-                                                      else. The specification gives the
-                                                      bound as release 1.0.1's drain
-                                                      plus 11 cycles
+PF-2    The drain at 64, 68, 72, 76, 84     Margin    The drain is longer than release    Cycle model ``--sweep
+        and 88 wide is up to 11 cycles                1.0.1's at these narrow widths and  --compare`` over every width
+        longer than release 1.0.1's (68 x             shorter everywhere else. The        from 64 to 2048
+        17)                                           specification gives these figures
+                                                      with the drain of levels 2 to 5
 PF-3    At 64, 88, 96, 212 to 232 and 292   Margin    The interlock rests on the LL1      Checker ``tb/dwtm_ll1_check.sv``
         to 304 wide the last free-job                 source rules, which were not        in ``make gate-check`` (every
         issue comes only two cycles before            asserted after the LL1 queue went.  testbench run); assertion in

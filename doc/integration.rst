@@ -217,7 +217,7 @@ cycles, and two resets closer together than one tile, have not been
 verified.
 
 The fall of ``rst_n`` should be synchronous to ``clk``, inside the
-assertion window of *dwtm Interface*, section 9.1: between 60 ps and 490 ps
+assertion window of *dwtm Interface*, section 9.1: between 40 ps and 200 ps
 after a rising edge at the ``clk`` pin, or, counted from the mean clock
 arrival at the registers as the port budgets of section 2 are, between
 118 ps before and 198 ps after the edge. A reset controller clocked as the

@@ -510,8 +510,12 @@ Height    Input cycles   Drain       Release 1.0.1 drain  Share of drain
 17        8,704          5,752       7,024                40%
 ========  =============  ==========  ===================  ================
 
-The merge queue peaks at 3 of its 8 beats and the egress FIFO at 1 with
-``lx_tready`` high, and the LL write FIFOs at 2 of 4 words. The stream is
+``python3 model/lx_two_column.py --sweep --compare`` runs every width from 64
+to 2048 in steps of 4 at heights 1 to 17 and 128. All 8,946 tiles pass (393
+s on four workers). The drain exceeds release 1.0.1's only at 64, 68, 72,
+76, 84 and 88 wide, by up to 11 cycles (68 x 17), the smallest margin is 2
+cycles (64 x 128), the merge queue peaks at 3 of its 8 beats and the egress
+FIFO at 1 with ``lx_tready`` high, and the LL write FIFOs at 2 of 4 words. The stream is
 busy in 50% of the cycles of a pair of LL1 rows at 2048 x 128, all of the
 pass of the odd row. The rules that the schedule needs are each seen to
 fail the model when turned off, as listed below (``--quick`` runs them).

@@ -192,3 +192,21 @@ DR-8   The 27-cycle latency holds for every line's produced row. The last two
        and the next tile waits for the drain of every level
 DR-6   ``LANES`` = 2 is accepted by the requirements but is not built
 =====  =========================================================================
+
+Levels 2 to 5 owe four flush passes at every level after a tile's last LL1
+row, so their drain is the longer part of the gap before the next tile. In
+the engine's cycle model it is shorter than release 1.0.1's at every width
+from 64 to 2048 and every height from 1 to 17 and 128, except at 64, 68, 72,
+76, 84 and 88 wide, where it is up to 11 cycles longer (68 x 17). At 2048
+wide it takes the share of the tile's time given below (*dwtm Levels 2 to 5
+Engine*, section 6).
+
+========  =============  ===========  ===========================
+Height    Input cycles   Drain        Share of the tile's time
+========  =============  ===========  ===========================
+1         512            670          57%
+2         1,024          670          40%
+4         2,048          2,692        57%
+17        8,704          5,752        40%
+128       65,536         5,490        8%
+========  =============  ===========  ===========================
