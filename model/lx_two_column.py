@@ -22,8 +22,6 @@ LOAD, PASS_P, PASS_PD1, EVEN, COPY, FLUSH_Q, FLUSH_D, FLUSH_S, FLUSH_M, FLUSH_T,
 KIND_NAME = ("load", "P", "P+d1", "even", "copy", "Fq", "Fd", "Fs", "Fm", "Ft", "Fl")
 
 LOW_KINDS = (LOAD, EVEN, FLUSH_D, FLUSH_M, FLUSH_L)
-HIGH_KINDS = (PASS_P, PASS_PD1, FLUSH_Q, FLUSH_S, FLUSH_T)
-FLUSH_KINDS = (FLUSH_Q, FLUSH_D, FLUSH_S, FLUSH_M, FLUSH_T, FLUSH_L)
 
 # Operand selects of every kind. alpha: "E" h(A, x), "O" h(x, A), "Z" h(A, 0).
 # beta1, gamma: "E" or "O" operands, "Z" zero tap. beta2: tap of the second
@@ -236,7 +234,6 @@ MARGIN        = 1     # last free issue before the next LL1 pair issue
 DECIDE        = 4     # start decision, cycles before the start
 READ_GAP      = 3     # reader job after the last issue of a job on lines 2 and 3
 
-LINE_WORDS    = 256
 WORD_VALUES   = 8
 STATE_BASE    = {3: 0, 4: 128, 5: 192}
 SLOT_BASE     = 224
@@ -421,7 +418,6 @@ class Engine:
         self.beat_times = []
         self.band_beats = {}
         self.band_rows = {}
-        self.vertical_rows = {}
         self.last_access = 0
 
     # -----------------------------------------------------------------------
@@ -615,7 +611,6 @@ class Engine:
         for pair in row.samples:
             samples.extend(pair)
         samples = samples[:row.columns]
-        self.vertical_rows.setdefault((row.level, row.band), []).append((row.row, samples))
         if row.columns == 1 and row.band == "low":
             low, high = list(samples), []
         else:
@@ -1276,7 +1271,8 @@ WIDTH_HEADER = (f"{'width':>6} {'drain':>7} {'at':>4} {'1.0.1':>7} {'worse':>6} 
 WIDTHS = (64, 68, 128, 512, 1024, 2044, 2048)
 HEIGHTS = tuple(range(1, 18)) + (128,)
 QUICK_TILES = [(64, h) for h in range(1, 18)] + [(68, h) for h in (1, 2, 4, 5, 17, 40)] \
-    + [(2044, 5), (2044, 17), (2048, 1), (2048, 2), (2048, 4), (2048, 17)]
+    + [(516, 9), (676, 33), (1028, 17), (2044, 5), (2044, 17), (2048, 1), (2048, 2), (2048, 4),
+       (2048, 17), (2048, 40)]
 QUICK_GAPS = [(64, 40), (68, 40), (2048, 9)]
 QUICK_CHAIN = [(2048, 17), (64, 17), (2044, 5), (68, 40), (2048, 4)]
 
