@@ -22,6 +22,7 @@ LOAD, PASS_P, PASS_PD1, EVEN, COPY, FLUSH_Q, FLUSH_D, FLUSH_S, FLUSH_M, FLUSH_T,
 KIND_NAME = ("load", "P", "P+d1", "even", "copy", "Fq", "Fd", "Fs", "Fm", "Ft", "Fl")
 
 LOW_KINDS = (LOAD, EVEN, FLUSH_D, FLUSH_M, FLUSH_L)
+HIGH_KINDS = (PASS_P, PASS_PD1, FLUSH_Q, FLUSH_S, FLUSH_T)
 
 # Operand selects of every kind. alpha: "E" h(A, x), "O" h(x, A), "Z" h(A, 0).
 # beta1, gamma: "E" or "O" operands, "Z" zero tap. beta2: tap of the second
