@@ -498,21 +498,25 @@ Width     Slot peak    Drain, 17    1.0.1, 17    Drain, 128    1.0.1,     Margin
 2048      512 of 512   5,752        7,024        5,490         6,128      166
 ========  ===========  ===========  ===========  ============  =========  ========
 
-At 2048 wide the drain and its share of the tile are given below for the
-short tiles, with the tile's input cycles (512 a line) and the drain.
+At 2048 wide the drain and its share of the tile's time, from the first
+input beat to ``lx_done``, are given below for the short tiles and for 128
+lines.
 
-========  =============  ==========  ===================  ================
-Height    Input cycles   Drain       Release 1.0.1 drain  Share of drain
-========  =============  ==========  ===================  ================
-1         512            670         1,466                57%
-2         1,024          670         1,466                40%
-4         2,048          2,692       3,028                57%
-17        8,704          5,752       7,024                40%
-========  =============  ==========  ===================  ================
+========  ===========  ==========  ==========  ===================  ============
+Height    Tile time    Drain       Share       Release 1.0.1 drain  Its share
+========  ===========  ==========  ==========  ===================  ============
+1         1,718        670         39.0%       1,466                58.3%
+2         2,230        670         30.0%       1,466                48.4%
+4         6,300        2,692       42.7%       3,028                45.6%
+17        16,528       5,752       34.8%       7,024                39.5%
+128       72,586       5,490       7.6%        6,128                8.4%
+========  ===========  ==========  ==========  ===================  ============
 
 ``python3 model/lx_two_column.py --sweep --compare`` runs every width from 64
 to 2048 in steps of 4 at heights 1 to 17 and 128. All 8,946 tiles pass (393
-s on four workers). The drain exceeds release 1.0.1's only at 64, 68, 72,
+s on four workers), and with height 4095 added all 9,443 pass, with the
+drain at 4095 equal to that at 128 at every width. A sweep of every 20th
+width with gaps of 5, 20 and 40% passes its 3,500 tiles. The drain exceeds release 1.0.1's only at 64, 68, 72,
 76, 84 and 88 wide, by up to 11 cycles (68 x 17), the smallest margin is 2
 cycles (64 x 128), the merge queue peaks at 3 of its 8 beats and the egress
 FIFO at 1 with ``lx_tready`` high, and the LL write FIFOs at 2 of 4 words. The stream is

@@ -198,15 +198,16 @@ row, so their drain is the longer part of the gap before the next tile. In
 the engine's cycle model it is shorter than release 1.0.1's at every width
 from 64 to 2048 and every height from 1 to 17 and 128, except at 64, 68, 72,
 76, 84 and 88 wide, where it is up to 11 cycles longer (68 x 17). At 2048
-wide it takes the share of the tile's time given below (*dwtm Levels 2 to 5
-Engine*, section 6).
+wide it takes the share of the tile's time given below, in cycles from the
+tile's first input beat to ``lx_done`` (*dwtm Levels 2 to 5 Engine*,
+section 6).
 
-========  =============  ===========  ===========================
-Height    Input cycles   Drain        Share of the tile's time
-========  =============  ===========  ===========================
-1         512            670          57%
-2         1,024          670          40%
-4         2,048          2,692        57%
-17        8,704          5,752        40%
-128       65,536         5,490        8%
-========  =============  ===========  ===========================
+========  ===========  ==========  ==========  ===================  ============
+Height    Tile time    Drain       Share       Release 1.0.1 drain  Its share
+========  ===========  ==========  ==========  ===================  ============
+1         1,718        670         39.0%       1,466                58.3%
+2         2,230        670         30.0%       1,466                48.4%
+4         6,300        2,692       42.7%       3,028                45.6%
+17        16,528       5,752       34.8%       7,024                39.5%
+128       72,586       5,490       7.6%        6,128                8.4%
+========  ===========  ==========  ==========  ===================  ============
