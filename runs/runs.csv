@@ -30,3 +30,8 @@ T3,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: T1 a
 T4,2026-12-26,dwtm RTL (109553 cells),trial: T2 with the SRAM clock lead target at 30 ps; not taken (SRAM clock lead 8.4 ps),eco,,,,,,-3.5,,8.2,6.7,7.9,,0,,,124218,14.0,trial_layouts.rst
 T5,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),trial: T3 with the ECO's SRAM lead repair and scan-input buffers; taken as release 1.0.1,eco,-37.9,-3.30,-35.6,-12.15,5.9,-4.5,-0.007,5.6,3.7,5.5,34,0,19809,67.4,125110,12.0,trial_layouts.rst
 R26,2026-12-26,dwtm RTL with the lane-2 tap registered (108602 cells),release 1.0.1: lane-2 tap registered; router's timer as sign-off's; ECO mends SRAM leads and buffers scan inputs; make release from a fresh checkout,eco,-37.9,-3.30,-35.6,-12.15,5.9,-4.5,-0.007,5.6,3.7,5.5,34,0,19809,67.4,125110,12.0,release_1_0_1.rst
+T6,2026-12-26,dwtm RTL two-column engine first build (100224 cells),trial: first layout of the two-column engine and 15 macros,route,-43.8,-36.60,-41.7,-14.01,-3.6,,,,,,39,0,,,,,release_1_1.rst
+T7,2026-12-26,dwtm RTL two-column engine (101561 cells),trial: not taken (lane output to row pipe -16.7 ps across gated branches),eco,-30.3,-2.81,-46.3,-11.77,0.7,-16.7,-0.184,1.7,,,24,0,19176,65.6,122242,10.8,release_1_1.rst
+T8,2026-12-26,dwtm RTL two-column engine with the row pipe's input register (102302 cells),trial: lane pairs registered in lx_horz,eco,-43.3,-16.00,-45.9,-13.06,4.2,-13.7,-0.023,4.2,8.5,3.9,35,0,19132,65.5,121264,9.9,release_1_1.rst
+T9,2026-12-26,dwtm RTL two-column engine (100873 cells),trial: final RTL of release 1.1,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
+R27,2026-12-26,dwtm RTL two-column engine (100873 cells),release 1.1 sign-off: make signoff with --record from a fresh checkout; 15 macros,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
