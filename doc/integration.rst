@@ -9,14 +9,16 @@ dwtm Integration Notes
 1. Footprint
 ============
 
-``dwtm`` is one flat hard block on ASAP7 with 16 SRAM macros. It is clocked
+``dwtm`` is one flat hard block on ASAP7 with 15 SRAM macros. It is clocked
 by ``clk`` at 680 ps in the functional mode (``func``) and at 5.0 ns in the
 scan shift mode (``shift``), and is timed at SS (0.63 V, 100 C) for setup
 and at FF for hold. Its function and ports are given in *dwtm Specification*
 and *dwtm Interface*. Unless another run is named, every figure below comes
-from run R26, the run of release 1.0.1, whose routed layout after the
-timing ECO passed the whole sign-off run with the release bars (*Run R26:
-Release 1.0.1*).
+from run R27, the sign-off run of release 1.1 (``make signoff`` at commit
+78b5cac in a fresh clone with an empty ``build``). Its routed layout after
+the timing ECO passed the whole sign-off run, without the release bars, and
+every project check that ``make signoff`` runs after it but the report of
+the worst endpoints, which stopped with a timer error at FF.
 
 The block is an L. Its bounding box is 375.30 x 187.65 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -46,8 +48,8 @@ Notch box                           (206.388, 93.690) to (375.300, 187.650) um
 Core margin                         1.08 um (four rows) on every edge, the
                                     notch's included
 Core of the L                       53,343 um2
-Placed cells                        125,110 (run R26)
-Macros                              16 SRAMs, 16,152 um2
+Placed cells                        122,936 (run R27)
+Macros                              15 SRAMs, 15,800 um2
 ==================================  ==============================================
 
 The block draws nothing in the notch. It has no rows there, a placement
@@ -76,9 +78,11 @@ The signal pins lie on M4 and M5 tracks of 0.048 um pitch, the first at
 The pins are grouped by interface on the edges below, in bit order along
 each edge. Every signal pin is a 0.024 x 0.480 um rectangle that reaches
 0.48 um into the block from its edge, or from 0.1 um back on the notch's two
-edges. The positions are pin centres in the routed layout of run R26, and
+edges. The positions are pin centres in the routed layout of run R27, and
 the pitch is the step between neighbouring pins of a bus, which varies by
-one track.
+one track. Release 1.1 moved no pin. Every one of the 274 pins of the routed
+DEF of run R27 has the layer, shape and position that it had in run R26, and
+the table was checked against that DEF.
 
 =====================  ===  ===========  ======  ===============  =================================  =========
 Port                   Dir  Edge         Layer   Pitch (um)       Centres (um)                       Budget
@@ -128,6 +132,24 @@ six bits of the two upper sample fields (``in_tdata[47:42]`` and
 ``in_tdata[63:58]``) reach no register, because the block counts beats and
 lines itself and those bits carry nothing.
 
+2.1 Levels 2 to 5 stream
+------------------------
+
+The block coder in the notch takes the levels 2 to 5 stream. Its beats come
+in bursts. While the engine works on the pass of an odd LL1 row it pushes a
+beat in every cycle, ``BEATS`` cycles in every four input lines, and fewer
+in the other lines. In the engine's cycle model at 2048 x 128, at most 50% of
+the cycles of an LL1 row pair carry a beat (*dwtm Levels 2 to 5 Engine*,
+section 6). The egress FIFO holds eight beats, and the block stops once
+fewer than four of them are free.
+
+The block coder must therefore hold ``lx_tready`` low for at most three
+consecutive cycles, and for at most four cycles in the pass of each odd LL1
+row, for the stream figures of *dwtm Interface*, section 10, to hold. A
+longer low ``lx_tready`` loses no beat, but it stops the whole block, which
+then holds its input within a line and adds to the line latency. The stall
+bench of *dwtm Verification*, section 10, shows this on a 2048 x 128 tile.
+
 3. Clock
 ========
 
@@ -145,25 +167,26 @@ as the block's registers, by the mean insertion delay below after the edge
 at the ``clk`` pin. The chip's clock tree must treat ``clk`` as a sink with
 that delay inside it.
 
-The arrivals measured by the clock report on run R26, midway between the
+The arrivals measured by the clock report on run R27, midway between the
 early and late arrival with the derates included, are given below. The clock
 report extracts the routed wires itself. Sign-off's extraction gives a clock
-latency of 334.4 ps at the slow corner and a skew of 27.8 ps.
+latency of 300.9 ps at the slow corner and a skew of 36.7 ps.
 
 =======================================  ===============  ===============
 Figure                                   SS               FF
 =======================================  ===============  ===============
-Register arrival (insertion delay)       314.5 to 341.1   186.3 to 201.7
+Register arrival (insertion delay)       275.9 to 309.8   164.0 to 186.1
                                          ps               ps
-Mean register arrival                    325.3 ps         192.5 ps
-Register skew                            26.6 ps          15.4 ps
-SRAM clock arrival                       300.7 to 319.3   178.3 to 188.4
+Mean register arrival                    291.5 ps         173.0 ps
+Register skew                            33.9 ps          22.1 ps
+SRAM clock arrival                       265.2 to 284.4   155.9 to 168.5
                                          ps               ps
-SRAM lead on their registers             16.4 to 28.5 ps  9.4 to 17.7 ps
-Port registers from the mean             -6.1 to +6.6 ps  not reported
+SRAM lead on their registers             15.4 to 28.8 ps  7.6 to 16.7 ps
+Port registers from the mean             -13.2 to +12.2   not reported
+                                         ps
 =======================================  ===============  ===============
 
-The port registers lie within 6.6 ps of the mean (the bound is 30 ps), so
+The port registers lie within 13.2 ps of the mean (the bound is 30 ps), so
 one reference serves every port. The block was closed with 20 ps of setup
 and 8 ps of hold uncertainty on ``clk``, which the chip's jitter and its
 skew to the neighbours must not exceed.
@@ -172,11 +195,13 @@ The SRAM clock pins are clocked early on purpose. Each SRAM has a clock
 buffer of its own, fed from its engine's tree and sized so that the SRAM is
 clocked about ``SRAM_CLOCK_LEAD`` = 25 ps ahead of the registers at its
 pins, because the SRAM inputs need more hold at the fast corner than a
-register gives them. Routing moves a lead by up to 22 ps from what the tree
-step set. The timing ECO therefore measures every lead on the routed wires
-and gives any stub whose lead lies outside 13 to 37 ps the size and feed
-nearest 25 ps (*dwtm Floorplan and Constraints*, section 10). The measured
-leads of run R26 at the slow corner lie between 16.4 and 28.5 ps, inside the
+register gives them. Routing moves a lead away from what the tree step set.
+The timing ECO therefore measures every lead on the routed wires and gives
+any stub whose lead lies outside 13 to 37 ps the size and feed nearest 25 ps
+(*dwtm Floorplan and Constraints*, section 10). In run R27 routing left
+``u_lx_line1`` and ``u_lx_line2`` at 1.3 ps and ``u_lx_line3`` at 5.0 ps,
+and the ECO gave their stubs new sizes and feeds in two passes. The measured
+leads of run R27 at the slow corner lie between 15.4 and 28.8 ps, inside the
 report's bound of 10 to 40 ps. The lead costs the SRAM read paths the same
 time in setup. It is internal to the block, but must be set anew for any
 SRAM view that replaces the present ones (section 8).
@@ -206,8 +231,8 @@ The constraints bound the wire from ``rst_n`` to the two flip-flops of the
 synchronizer to one period (680 ps, without clock latency) and give it no
 hold check. The timer does not follow the synchronizer's asynchronous clear
 on to the port registers, so that part of the path is not checked by the
-block's constraints. The chip's path from its reset source to the pin is
-outside the bound.
+block's constraints. ``make reset-window`` times it instead (below). The
+chip's path from its reset source to the pin is outside the bound.
 
 A transfer may still complete at the first edge after ``rst_n`` falls,
 because the neighbour sampled the handshake of the cycle before. An output
@@ -218,13 +243,33 @@ verified.
 
 The fall of ``rst_n`` should be synchronous to ``clk``, inside the
 assertion window of *dwtm Interface*, section 9.1: between 40 ps and 200 ps
-after a rising edge at the ``clk`` pin, or, counted from the mean clock
-arrival at the registers as the port budgets of section 2 are, between
-118 ps before and 198 ps after the edge. A reset controller clocked as the
-neighbours are must therefore drive the pin within 198 ps of its clock
-edge, and the chip's timing must check this, because the block's
-constraints do not. The window was derived on run R23, and neither form of
-it was derived again on the clock tree of run R26.
+after a rising edge at the ``clk`` pin. ``make reset-window`` derives the
+window from every path from ``rst_n`` to the registers that take the clear,
+on sign-off's parasitics at SS, FF and TT. Run R27 did not run it, so it
+was run on that run's layout and parasitics afterwards. It gave 37.9 ps
+(``rst`` at FF) to 209.2 ps (the scale stream's TVALID register at SS). The
+stated window is that range rounded inwards to 10 ps, and the check passed.
+At each corner alone the window is wider, from -3.7 to 209.2 ps at SS, 37.9
+to 458.9 ps at FF and 23.5 to 367.9 ps at TT.
+
+Counted from the mean clock arrival at the registers, as the port budgets of
+section 2 are, the stated window lies as given below. The clock report gives
+no mean arrival at TT.
+
+======  ======================  ==========================================
+Corner  Mean register arrival   Window from the mean arrival
+======  ======================  ==========================================
+SS      291.5 ps                From 251.5 ps to 91.5 ps before the edge
+FF      173.0 ps                From 133.0 ps before to 27.0 ps after the
+                                edge
+======  ======================  ==========================================
+
+A reset controller clocked as the neighbours are must therefore launch the
+fall from the edge before and bring it to the pin between 133 ps and 92 ps
+ahead of its next edge, if its delay is the same at both corners, or within
+each corner's bounds otherwise. A controller clocked by the edge at the
+block's ``clk`` pin has the window of 40 ps to 200 ps itself. The chip's
+timing must check the fall, because the block's constraints do not.
 
 A fall outside the window is a known weakness. The port registers can then
 take the clear one edge apart, so that a running neighbour sees one more
@@ -241,7 +286,7 @@ sections 9.2 and 9.3).
 The block has 16 scan chains. In ``shift`` mode ``scan_en`` is high, which
 also opens every clock gate, and ``clk`` runs at 5.0 ns (200 MHz). In
 ``func`` ``scan_en`` must be held low. Every flop is a scan flop (SDFH),
-26,592 in all, except the two flops of the reset synchronizer, which have an
+25,888 in all, except the two flops of the reset synchronizer, which have an
 asynchronous clear and no scan twin.
 
 Chain k serves the k-th sixteenth of the flops from the west, and its pins
@@ -250,34 +295,34 @@ so the data is inverted at every flop. A chain of even length returns the
 bits on ``scan_out`` as they were shifted in, and a chain of odd length
 returns their complement, which the test patterns must allow for.
 
-The chains of run R26 are given below.
+The chains of run R27 are given below.
 
 =====  ==========  =================  ==================  =========
 Chain  Length      ``scan_in`` x      ``scan_out`` x      Returns
                    (um)               (um)
 =====  ==========  =================  ==================  =========
-0      1662        11.724             12.684              Direct
-1      1662        34.764             35.724              Direct
-2      1662        77.004             77.964              Direct
-3      1662        81.804             82.764              Direct
-4      1662        104.844            105.804             Direct
-5      1662        128.844            129.804             Direct
-6      1662        135.564            136.524             Direct
-7      1662        175.884            176.844             Direct
-8      1662        198.924            199.884             Direct
-9      1662        207.564            208.524             Direct
-10     1662        243.084            256.524             Direct
-11     1662        263.244            264.204             Direct
-12     1662        302.604            303.564             Direct
-13     1662        308.364            309.324             Direct
-14     1662        347.724            348.684             Direct
-15     1662        354.444            355.404             Direct
+0      1618        11.724             12.684              Direct
+1      1618        34.764             35.724              Direct
+2      1618        77.004             77.964              Direct
+3      1618        81.804             82.764              Direct
+4      1618        104.844            105.804             Direct
+5      1618        128.844            129.804             Direct
+6      1618        135.564            136.524             Direct
+7      1618        175.884            176.844             Direct
+8      1618        198.924            199.884             Direct
+9      1618        207.564            208.524             Direct
+10     1618        243.084            256.524             Direct
+11     1618        263.244            264.204             Direct
+12     1618        302.604            303.564             Direct
+13     1618        308.364            309.324             Direct
+14     1618        347.724            348.684             Direct
+15     1618        354.444            355.404             Direct
 =====  ==========  =================  ==================  =========
 
-In run R26 the shift mode had +554.6 ps of setup slack at SS, on the 680 ps
+In run R27 the shift mode had +498.4 ps of setup slack at SS, on the 680 ps
 maximum delay from ``rst_n`` to the reset synchronizer, which holds in every
-mode. Its register paths (path group ``clk``) had +3573.9 ps. Hold slack was
-+5.5 ps at FF, and the scan shift simulation shifted a pattern through every
+mode. Its register paths (path group ``clk``) had +3582.5 ps. Hold slack was
++6.8 ps at FF, and the scan shift simulation shifted a pattern through every
 chain and got it back with the polarity given in the table. The simulation
 has no delays and does not check capture. No test patterns have been
 generated, so fault coverage is not known.
@@ -319,7 +364,7 @@ M8       1.600        10.8        H          Power only
 M9       1.600        10.8        V          Power only, supply pins
 =======  ===========  ==========  =========  =========================================
 
-The static drop of run R26 was solved by sign-off with ideal supplies on the
+The static drop of run R27 was solved by sign-off with ideal supplies on the
 34 M9 pin shapes of each rail. The specification gives the block 3%, and the
 block aims at 2%, since the chip's grid adds to it. The figures are given
 below.
@@ -327,11 +372,11 @@ below.
 =======  ===========  ===========  ==================================
 Rail     Worst (mV)   Worst (%)    Place (um)
 =======  ===========  ===========  ==================================
-VDD      9.2          1.32         Clock buffer at (162.810, 136.350)
-VSS      9.3          1.33         Clock buffer at (117.288, 173.340)
+VDD      9.5          1.36         Clock buffer at (301.536, 41.850)
+VSS      10.4         1.48         Inverter at (88.992, 185.220)
 =======  ===========  ===========  ==================================
 
-The power of run R26 in the workload (one 512 x 128 tile on the register
+The power of run R27 in the workload (one 512 x 128 tile on the register
 defaults, ``func`` at 680 ps, typical corner) is given below. It is an
 estimate. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM part rests on their typical-only
@@ -340,17 +385,19 @@ views and the specification's assumptions (section 8).
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-Clock tree                             21.9
-Registers                              56.9
-Combinational logic                    24.7
-SRAM macros (estimate)                 85.0
-Total                                  188.5
+Clock tree                             19.6
+Registers                              54.9
+Combinational logic                    22.9
+SRAM macros (estimate)                 80.4
+Total                                  177.8
 =====================================  ==========
 
 The SRAM part is the sum of two estimates. The macros' Liberty views give
-66.0 mW in all. The specification adds 1.5 mW for each of the eight 256x128
-macros, 1.0 mW for each of the six 256x64 and 0.5 mW for each of the two
-256x32, which is 19.0 mW. Of the total, 2.3 mW is leakage.
+61.9 mW in all. The specification adds 1.5 mW for each of the eight 256x128
+macros, 1.0 mW for each of the six 256x64 and 0.5 mW for the one 256x32,
+which is 18.5 mW. Of the total, 2.1 mW is leakage. The block draws 10.7 mW
+less than in run R26, 4.6 mW of it in the SRAM part, which has one macro
+less.
 
 7. Timing views and hand-off files
 ==================================
@@ -395,7 +442,7 @@ ones.
 
 Each model covers the setup and hold of every input against ``clk`` and the
 clock-to-output of every output. It holds no internal path, so the block's
-closure (setup +3.7 ps at SS and hold +5.5 ps at FF in run R26) cannot be
+closure (setup +2.4 ps at SS and hold +6.8 ps at FF in run R27) cannot be
 seen in it. The shift mode is not modelled, and is timed only flat, from
 ``dwtm_shift.sdc``.
 
@@ -406,27 +453,29 @@ below.
 =================================  ===============  ===============
 Boundary figure, model minus flat  SS (ps)          FF (ps)
 =================================  ===============  ===============
-Input setup                        -3.27            -3.37
-Input hold                         +2.92            +3.03
-Clock to output, late              -0.76            -0.64
-Clock to output, early             -0.57            -0.34
+Input setup                        -0.74            -0.86
+Input hold                         +0.83            +0.59
+Clock to output, late              -0.71            -0.62
+Clock to output, early             -0.60            -0.30
 =================================  ===============  ===============
 
-The figures are those of run R26. The largest input setup and hold
-differences at both corners are those of ``scan_in[2]``. The check fails
-above 4 ps, and fails on a model with 20 ps added to the clock-to-output of
-``lx_tdata``. The largest difference (3.37 ps, input setup at FF) lies
-0.63 ps inside that bound. The clock-to-output arcs are written without the
-5% derate of the block's constraints, which the chip's constraints must
-apply, while the setup and hold arcs include it.
+The figures are those of run R27, whose models equal the committed ones.
+The largest differences are those of ``l1_tready`` (input hold at SS, input
+setup at FF) and ``scan_in[7]`` (input setup at SS, input hold at FF). The
+check fails above 4 ps, and fails on a model with 20 ps added to the
+clock-to-output of ``lx_tdata``. The largest difference, 0.86 ps at the input
+setup at FF, lies 3.14 ps inside that bound. In run R26 it was 3.37 ps. The
+clock-to-output arcs are written without the 5% derate of the block's
+constraints, which the chip's constraints must apply, while the setup and
+hold arcs include it.
 
 7.2 Flat timing
 ---------------
 
 For flat timing, ``dwtm.v`` is read with the SPEF of the corner and the
 constraints of the mode. The kit has one set of extraction rules, so both
-SPEF files carry the same wires (150.47 pF of wire capacitance at every
-corner in run R26), and the corners differ in their cell libraries only.
+SPEF files carry the same wires (148.78 pF of wire capacitance at every
+corner in run R27), and the corners differ in their cell libraries only.
 The SPEF files are extracted from the final DEF with the platform's rules,
 as the sign-off run extracts them, and equal its parasitics.
 
@@ -446,6 +495,11 @@ The LEF gives the bounding box as the macro's ``SIZE`` (375.300 by
 M1 to M7 over the whole L, with an opening at each signal pin, and draws
 nothing in the notch. ``VDD`` and ``VSS`` are pins on M8 and M9
 (section 6), and the signal pins lie on M4 and M5 (section 2).
+
+The LEF of release 1.1 is the same file as that of releases 1.0 and 1.0.1.
+``make signoff`` holds the size, the L and every pin of each new LEF to those
+of release 1.0 (*dwtm Verification*, section 12), and in run R27 they were
+equal in all 922 pin lines.
 
 The kit's technology LEF has its ``OVERLAP`` layer commented out. The
 integrator's technology LEF must define an ``OVERLAP`` layer (``TYPE
@@ -470,7 +524,7 @@ Setup at SS and hold at FF of the      The SRAM arcs and checks, derated by 10%
 paths to and from every SRAM
 SRAM clock lead (section 3)            Sized against the SRAM input hold of the typical
                                        view (50 ps, 55 ps with the derate)
-Workload power (section 6)             85.0 of the 188.5 mW are SRAM estimates
+Workload power (section 6)             80.4 of the 177.8 mW are SRAM estimates
 Static IR drop (section 6)             Solved from that power
 GDS, DRC and LVS                       SRAMs as LEF abstracts
 =====================================  ===================================================
@@ -485,24 +539,23 @@ run again.
 
 The deviations below stay open until the requirement owner accepts them
 (*dwtm Specification*, section 6, and *dwtm Design Review*, section 2).
+DR-1, the sixteenth SRAM macro of releases 1.0 and 1.0.1, is closed by
+release 1.1, whose levels 2 to 5 engine keeps its LL rows in the four line
+SRAMs.
 
 =====  =========================================================================
 Item   Deviation
 =====  =========================================================================
-DR-1   16 SRAM macros against the 15 required. The sixteenth (``u_lx_llbuf``,
-       256x32) holds the shared engine's LL row buffer, because at 2048 wide
-       levels 2 to 5 need 139,264 bits of column state and queues against
-       131,072 bits in four 256x128 macros.
 DR-6   ``LANES`` is 2 or 4, since a four-sample beat does not split into three
        lanes. ``LANES`` = 2 is accepted by the requirements but is not built,
        and the RTL stops at elaboration for any value but 4.
 DR-8   The last line of a tile completes four rows, which no design can emit
        in 27 cycles, so latency is read per line's produced row. The 27-cycle
        latency holds for every line's produced row (25 cycles in the
-       workload of run R26). The last two rows of each level-1 subband leave
+       workload of run R27). The last two rows of each level-1 subband leave
        after the last line, as the drain, and the next tile waits for the
        drain. The drain and the inter-tile gap are figures of their own
-       (2,033 and 2,035 cycles in the workload of run R26), for which no
+       (1,809 and 1,811 cycles in the workload of run R27), for which no
        bound is given yet.
 =====  =========================================================================
 
@@ -549,7 +602,7 @@ Option                Setting               Value     Meaning
 The script prints one line for each lane and the horizontal engine, and
 exits with 1 and a ``slice: FAIL`` line when a name pattern matches no
 register, a lane has no data register, or a lane or the middle channel is
-too narrow. In run R26 it placed 5,500 registers: in each lane 256 data and
+too narrow. In run R27 it placed 5,500 registers: in each lane 256 data and
 943 pipeline registers in four columns, 17.7 um from the pin edge, and the
 horizontal engine in 11.7 um of the 28.6 um between lanes 1 and 2. Run alone
 on the dump of run R23, it wrote both files again byte for byte.
@@ -572,7 +625,7 @@ the command below, with the make variables expanded.
      --slvt-max-pct 25
 
 It prints one PASS or FAIL line for each check and exits non-zero on any
-miss. The site check reads as below on run R26, where all 14 checks
+miss. The site check reads as below on run R27, where all 15 checks
 passed.
 
 .. code-block:: text
@@ -600,13 +653,14 @@ Command                              Result
                                      copied into ``views/``
 ``make check-route``                 Floorplan, scan and site checks of the routed layout
 ``make signoff``                     Flow, hand-off files, whole sign-off run, four-state
-                                     reset and scan shift simulations, clock report,
-                                     LEF check, model comparison, worst endpoints
+                                     reset and scan shift simulations, gate and LL1
+                                     checks, clock report, LEF check and comparison,
+                                     model comparison, worst endpoints, reset window
 ``make release``                     ``make signoff`` with the release bars, where nothing
                                      may be open
 ===================================  ====================================================
 
 Only ``SIGNOFF PASS`` from ``signoff run signoff/dwtm.toml`` is a sign-off.
-The whole sign-off run of run R26 took 77 minutes, and ``make release`` 107
-minutes from a clean checkout. The machine's memory in use peaked at
-24.1 GB.
+The whole sign-off run of run R27 took 83 minutes, and ``make signoff`` 118
+minutes from a clean checkout. The memory in use was not sampled in run R27.
+In run R26 it peaked at 24.1 GB, and ``make release`` took 107 minutes.

@@ -442,8 +442,9 @@ are free (section 8). The figures of the table above therefore hold while
 four cycles in the pass of each odd LL1 row. Outside those passes the
 block absorbs 8 to 11 consecutive low cycles during an even row's pass and
 5 or more between rows. With ``lx_tready`` low in 0.5% of the cycles at
-random, a 2048 x 128 tile is stopped for about 20 cycles, and every stop
-holds the input within a line and adds to the line latency.
+random, a 2048 x 128 tile is stopped for 21 cycles in the engine's cycle
+model and for 12 in the stall testbench, and every stop holds the input
+within a line and adds to the line latency.
 
 Line i of a tile, for 4 <= i <= H-1, produces one level-1 row. An even line
 produces HL1 row (i-4)/2, and an odd line produces LH1 and HH1 rows (i-5)/2.

@@ -6,7 +6,79 @@
 dwtm Release Notes
 ===========================
 
-1. Release 1.0.1
+1. Release 1.1
+==============
+
+Release 1.1 is commit RELEASE_COMMIT, signed off by run R28. The figures
+below are those of run R27, the sign-off run of its design at commit
+78b5cac (``make signoff`` in a fresh clone with an empty ``build``). The
+sign-off command ended ``SIGNOFF PASS dwtm: 30 passed``, with its figures
+recorded rather than held to the release bars, and its faults check saw each
+of the 15 planted faults caught. The project's own checks passed on the same
+layout, except the report of the worst endpoints, which stopped with a timer
+error at FF, so that ``make signoff`` ended with an error.
+
+Release 1.1 replaces the levels 2 to 5 engine (*dwtm Levels 2 to 5 Engine*).
+One lane now runs every pass of every level at up to two columns a cycle,
+one row pipe takes two samples a cycle, and every LL1 pair is issued in the
+cycle after it arrives, so the engine needs no LL1 queue. The LL rows that
+wait for the next level fit the four line SRAMs, and the 256x32 LL row
+buffer ``u_lx_llbuf`` is gone. The block therefore has the 15 SRAM macros of
+the requirements (eight 256x128, six 256x64 and one 256x32), and deviation
+DR-1 is closed.
+
+For integration the changes are given below, with the figures of release
+1.0.1 (run R26) in parentheses.
+
+======================================  ======================================
+Item                                    Release 1.1 against 1.0.1
+======================================  ======================================
+Ports, pin positions, pin edges         Unchanged
+Outline, notch, LEF, obstructions       Unchanged, the LEF is the same file
+                                        as release 1.0's
+SRAM macros                             15, 15,800 um2 (16, 16,152 um2). The
+                                        256x32 ``u_lx_llbuf`` is gone
+Levels 2 to 5 stream                    A beat in every cycle of each odd
+                                        LL1 row's pass, 512 of 512 cycles at
+                                        2048 wide (at most 416 of any 512
+                                        cycles), in the engine's cycle models.
+                                        At most 50% of the cycles of an LL1
+                                        row pair at 2048 x 128
+``lx_tready``                           Low for at most 3 consecutive cycles
+                                        and 4 in each odd LL1 row's pass,
+                                        else the block stops (no condition
+                                        stated)
+Reset assertion window                  40 to 200 ps after the edge at the
+                                        ``clk`` pin, on run R27 (60 to
+                                        490 ps, on run R23)
+Timing models (``dwtm_ss.lib``,         Renewed. The largest difference from
+``dwtm_ff.lib``)                        flat timing is 0.86 ps (3.37 ps), at
+                                        the input setup of ``l1_tready`` at
+                                        FF
+Setup slack, ``func``, SS / TT / FF     +2.4 / +96.8 / +144.4 ps (+3.7 /
+                                        +111.1 / +155.7 ps)
+Hold slack, ``func``, SS / TT / FF      +16.7 / +11.9 / +6.8 ps (+15.4 /
+                                        +9.5 / +5.5 ps)
+Setup slack, ``shift``, SS              +498.4 ps (+554.6 ps), on the
+                                        ``rst_n`` maximum delay
+Static drop, VDD / VSS                  1.36% / 1.48% (1.32% / 1.33%)
+Workload power                          177.8 mW (188.5 mW), 80.4 mW of it
+                                        SRAM estimates (85.0 mW)
+Mean register arrival, SS / FF          291.5 / 173.0 ps (325.3 / 192.5
+                                        ps), to which the port budgets refer
+SRAM clock leads at SS                  15.4 to 28.8 ps (16.4 to 28.5 ps)
+Placed cells                            122,936, 10.8% SLVT (125,110, 12.0%)
+======================================  ======================================
+
+The ports and their timing budgets are those of release 1.0.1. The levels 2
+to 5 stream now comes in bursts of one beat a cycle, so the block coder must
+keep to the ``lx_tready`` condition of *dwtm Interface*, section 10, or the
+whole block stops (*dwtm Integration Notes*, section 2.1). The reset
+assertion window was derived again on the routed layout of run R27, by
+``make reset-window`` run on that run's build afterwards, and is narrower
+than the window of run R23 that release 1.0.1 gave.
+
+2. Release 1.0.1
 ================
 
 Release 1.0.1 is commit 1fe7a6d, signed off by run R26 (*Run R26: Release
@@ -44,12 +116,12 @@ SRAM clock leads at SS                  16.4 to 28.5 ps (11.2 to 24.2 ps)
 Placed cells                            125,110, 12.0% SLVT (125,052, 10.8%)
 ======================================  ======================================
 
-The views, the open deviations and what was not run are as for release 1.0
-below, with the margins of R26. Deviation DR-1 is still open. The plan for
+The views, the open deviations and what was not run were as for release
+1.0, with the margins of R26. Deviation DR-1 was still open. The plan for
 15 macros that fits the line SRAMs (*dwtm Levels 2 to 5 Engine*, section
 8.5) is not built.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of ``dwtm``, the wavelet transform and
@@ -78,7 +150,7 @@ Die area                                70,425.0 um2 (375.30 x 187.65 um)
 Placed cells                            125,052, 10.8% SLVT
 ======================================  ======================================
 
-3. Views
+4. Views
 ========
 
 ``make handoff`` builds every view into ``build/handoff/``, running the
@@ -98,15 +170,15 @@ Files                                          Content
 ``dwtm_func.sdc``, ``dwtm_shift.sdc``          Constraints of each mode
 =============================================  ===========================================
 
-4. Open deviations and known weaknesses
+5. Open deviations and known weaknesses
 =======================================
 
 The deviations below stay open until the requirement owner accepts them.
+DR-1, 16 SRAM macros against the 15 required, is closed by release 1.1.
 
 =====  =====================================================================
 Item   Deviation
 =====  =====================================================================
-DR-1   16 SRAM macros against the 15 required
 DR-6   ``LANES`` = 2 is accepted by the requirements but is not built
 DR-8   The 27-cycle latency holds for every line's produced row. The last
        two rows of each level-1 subband leave after the last line, as the
@@ -115,9 +187,17 @@ DR-8   The 27-cycle latency holds for every line's produced row. The last
 
 The known weaknesses are listed below.
 
-* The margins are thin. In run R26 setup was met by 3.7 ps at SS and hold
-  by 5.5 ps at FF (1.1 and 2.9 ps in run R25, where the flow's own timer
-  read two level-1 endpoints about 12 ps worse than sign-off's timer).
+* The margins are thin. In run R27 setup was met by 2.4 ps at SS and
+  hold by 6.8 ps at FF (3.7 and 5.5 ps in run R26).
+* A low ``lx_tready`` for more than three consecutive cycles, or for more
+  than four cycles in the pass of an odd LL1 row, stops the whole block
+  (*dwtm Interface*, section 10). In the stall bench a 2048 x 128 tile with
+  ``lx_tready`` low in 0.5% of the cycles at random was stopped for 12
+  cycles.
+* Counted from the mean register arrival, to which the port budgets refer,
+  the reset assertion window lies before the clock edge at SS (*dwtm
+  Integration Notes*, section 4). A reset controller clocked as the
+  neighbours are must launch the fall from the edge before.
 * A fall of ``rst_n`` outside the assertion window of *dwtm Interface*,
   section 9.1, can clear the ports one edge apart or leave a handshake
   register metastable. The MTBF rests on an assumed settling constant.
@@ -134,13 +214,19 @@ The known weaknesses are listed below.
 * Scan capture was not simulated, and no test patterns or fault coverage
   exist.
 
-5. Not run
+6. Not run
 ==========
 
 The shift mode was timed by the sign-off run, but the clock report measures
 only ``func``. The kit has no antenna rules, so the sign-off run made no
 antenna check. It has no LVS deck either, so LVS traced the metal and vias
-to the cells' pins and extracted no device. DRC ran on 145 of the die's 722
-windows, and its 103,387 markers in 15 rules that stock blocks also break
-were not judged. The assertion window of the reset was derived on run R23,
-before the output data registers left the port clear, and not derived again.
+to the cells' pins and extracted no device. In run R27 DRC ran on 145 of the
+die's 722 windows, and its 107,097 markers in 17 rules that stock blocks also
+break were not judged. Run R27 did not derive the assertion window of the
+reset, since ``make signoff`` at its commit had no such step. ``make
+reset-window`` was run on its build afterwards (*dwtm Integration Notes*,
+section 4). The report of the worst endpoints stopped at FF with a timer
+error, so the worst hold endpoints of run R27 were not listed. The unit
+benches of levels 2 to 5 and the ``lx_tready`` stall bench are not part of
+``make signoff``, and were run by hand on the RTL of run R27 (*dwtm
+Verification*, section 10).

@@ -390,7 +390,7 @@ Signal                      Width     From                   To
 ``row_row``                 3         ``u_lx_sched``         ``u_lx_vert``
 ``row_buffer``              2         ``u_lx_sched``         ``u_lx_vert``
 ``job_start``               1         ``u_lx_sched``         ``u_lx_vert``
-``job_grid``                1         ``u_lx_sched``         ``u_lx_vert``
+``job_periodic``            1         ``u_lx_sched``         ``u_lx_vert``
 ``job_level``               2         ``u_lx_sched``         ``u_lx_vert``
 ``job_kind``                4         ``u_lx_sched``         ``u_lx_vert``
 ``job_top2``, ``job_top4``  1 each    ``u_lx_sched``         ``u_lx_vert``
@@ -428,7 +428,7 @@ Signal                      Width     From                   To
 ``beat_last``               1         ``u_lx_horz``          ``u_egress_lx``
 ==========================  ========  =====================  =====================
 
-``job_level`` and ``v_level`` hold the level minus 2, and ``job_grid`` is 1
+``job_level`` and ``v_level`` hold the level minus 2, and ``job_periodic`` is 1
 for the period pattern and 0 for full rate. ``u_egress_lx`` pushes
 ``beat_*`` in every cycle in which ``beat_valid`` and its own run register
 are high.
@@ -520,8 +520,8 @@ width with gaps of 5, 20 and 40% passes its 3,500 tiles. The drain exceeds relea
 76, 84 and 88 wide, by up to 11 cycles (68 x 17), the smallest margin is 2
 cycles (64 x 128), the merge queue peaks at 3 of its 8 beats and the egress
 FIFO at 1 with ``lx_tready`` high, and the LL write FIFOs at 2 of 4 words. The stream is
-busy in 50% of the cycles of a pair of LL1 rows at 2048 x 128, all of the
-pass of the odd row. The rules that the schedule needs are each seen to
+busy in at most 50% of the cycles of a pair of LL1 rows at 2048 x 128, and
+in every cycle of the odd row's pass. The rules that the schedule needs are each seen to
 fail the model when turned off, as listed below (``--quick`` runs them).
 
 =======================  ===================  ==============================================

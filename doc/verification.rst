@@ -66,8 +66,8 @@ Run                         Drives                                          Chec
                                                                             largest ``HEIGHT`` with 2048 HL1
                                                                             rows and 64 codeblock rows
 ``wide``                    2044 x 20 (511 beats a line), 2048 x 8          Odd ``BEATS``, the widest line, odd       3.3, 10
-                            checkerboard of 0 and 1023, 68 x 37,            widths at deeper levels, one row
-                            1028 x 61 (257 beats a line)                    buffer slot with eight LL3 rows
+                            checkerboard of 0 and 1023, 68 x 37,            widths at deeper levels, one LL
+                            1028 x 61 (257 beats a line)                    slot buffer written over in place
 ``wide``, seed 6            As ``wide``, with no new input beat in 30%      Odd numbers of idle cycles within and     3.3, 8
                             of cycles                                       between lines at odd ``BEATS``
 ``b2b``                     2048 x 34, then 512 x 40. The second tile's     Every beat and scale of both tiles,       3.2, 4, 8
@@ -82,7 +82,7 @@ Run                         Drives                                          Chec
                             samples, random ``in_tlast``; 2048 x 2 with
                             ``BEATS`` = 700
 ``backpressure``, seed 1    256 x 48, 128 x 33, 600 x 24 and 800 x 20,      No beat lost or changed while held,       8
-                            TREADY low in 40% of cycles, no new input       four, three and two row buffer slots
+                            TREADY low in 40% of cycles, no new input       four, three and two LL slot buffers
                             beat in 25%
 ``backpressure``, seed 2    As seed 1, TREADY low in 75% of cycles          As seed 1                                 8
 ``reset``                   A reset in the middle of a tile, with beats     No transfer during reset,                 9, 3.2, 4
@@ -90,7 +90,7 @@ Run                         Drives                                          Chec
                             tile on the register defaults, a reset in       release, both register sets back to
                             the drain of the next tile, a tile, three       their defaults, a complete tile after
                             resets in 64 x 24 tiles while rows of levels    each reset, no state of a cut row
-                            2 to 5 pass the row pipes, a last tile          left in the row pipes
+                            2 to 5 pass the row pipe, a last tile           left in the lane or the row pipe
 ``epsilon``                 ``EPSILON`` 1 with a steep table, a shift of    Scale saturation at both ends of          4, 8
                             0 and ``LOGW_HH1`` = -32768, ``EPSILON``        Q4.11, ``EPSILON`` = 0 taken as 1
                             65535 with ``LOGW_HL1`` = 32767, and
@@ -180,7 +180,9 @@ The bench does not check the following.
   the fill of the output FIFOs, so the bench checks only that no beat is
   lost or changed.
 * The timing of the levels 2 to 5 stream and of the scale stream, beyond
-  their order and the end of each tile.
+  their order and the end of each tile. When a low ``lx_tready`` stops
+  level 1 is checked by the stall bench of section 10 on one 2048 x 128
+  tile.
 * Line latency, line-end idle cycles, drain and gap under stalls or input
   gaps, for which no figure is specified.
 * Tiles higher than 128 lines at widths above 68, and widths other than 64,
@@ -199,43 +201,29 @@ The bench does not check the following.
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic,
 of which the testbench must catch 26 and 14. The draw depends on the text of
-the RTL. The numbers below are those of the release runs' reports (R25 and
-R26, ``mutants/mutants.csv``). The reports of runs R23, R24, R25 and R26 and
-of the CI run at commit 2d99745 hold the same 50 changes, compared change by
-change, but not always under the same numbers. R26, whose RTL differs from
-R25's in ``lx_vert`` only, drew them under the same numbers as R25, with the
-same verdicts. The ``rst_local`` survivor of ``l1_horz``
-is number 97 in R23's report and 94 in the other three, where 94 to 97 are the
-same four changes in another order. R23 and R24 were built from the same RTL,
-so the numbers move between runs of the same RTL, and a survivor is identified
-by its module, line and change. The cause of the reordering was not examined.
-Four mutants survive every run, and the sign-off's proof ends undecided on
-each of them within its time limit. None of them changes an output in any
-cycle under any input, for the reasons below, so no testbench run can catch
-them. The third changes only when a clock gate opens, which the gate check of
-section 9 sees. In a scratch copy of the sign-off's mutant build of run R23,
-every output port was printed in every cycle of the 12 runs, valid or not,
-with each of the four mutants and without one, and no cycle differed. That
-comparison is not part of the testbench. The four are listed below with the
-reason for each.
+the RTL, so the engine of release 1.1 brought a new draw. In run R27
+(``mutants/mutants.csv``) the testbench caught 29 of the 30 and 17 of the 20,
+against 28 and 18 in the release runs R25 and R26. Numbers move between runs
+of the same RTL (the reports of runs R23, R24, R25 and R26 and of the CI run
+at commit 2d99745 hold the same 50 changes, compared change by change, but
+not always under the same numbers), so a survivor is identified by its
+module, line and change. The four survivors of run R27 are listed below with
+the reason for each.
 
 ======  ===============  ====  ==============================  ==================================================
 Number  Module           Line  Change                          Answer
 ======  ===============  ====  ==============================  ==================================================
-14      ``sram_256x32``  14    ``we_in`` of the LL row buffer  A read also writes the last written word to the
-                               macro (``u_lx_llbuf``) stuck    address read, and still returns the old word. Only
-                               at 1                            the main lane reads the row buffer, at levels 3 to
-                                                               5, and a job reads each word of its input row
-                                                               once. The next access to that word is the write
-                                                               of the job's own LL output or of a new row, so the
-                                                               overwritten word is never read. A monitor of the
-                                                               macro in the scratch build found no word read
-                                                               twice without a write between in any run.
-20      ``lift_scale``   23    Bit 14 of ``rounded`` stuck at  ``rounded`` > 32767 holds exactly when its sign
-                               1 in ``rounded > 32767`` of     bit is 0 and one of bits 17 to 15 is 1, so bit 14
-                               ``u_lx_vert.u_scale_high``      never changes the comparison. The result takes
-                                                               ``rounded[15:0]`` without the mutant.
-93      ``l1_horz``      548   ``flags_h4.valid`` stuck at 1   ``busy`` stays high once a tile has started, so
+25      ``sram_256x32``  14    ``we_in`` of the codeblock      A read also writes the word to the address read,
+                               accumulator macro               and still returns the old word, so the event
+                               (``u_mask.u_mask_cb``) stuck    that reads it gets its own sum right. An event
+                               at 1                            that is not the last row of its codeblock row
+                                                               writes the word again three edges later, and the
+                                                               hazard check of ``u_mask`` holds back a read of
+                                                               that word in the slot between. After the last
+                                                               row the next access to the word is the first row
+                                                               of the next codeblock row, which writes without
+                                                               reading. The overwritten word is never read.
+95      ``l1_horz``      548   ``flags_h4.valid`` stuck at 1   ``busy`` stays high once a tile has started, so
                                in the logic of ``busy``        the clock gate of ``u_l1_horz`` also opens between
                                                                tiles while run is high. Every valid flag is low
                                                                then and stays low. The registers that still load
@@ -244,13 +232,44 @@ Number  Module           Line  Change                          Answer
                                                                under a valid flag and are loaded again whenever
                                                                it is set. The gate check of section 9 catches
                                                                it, outside the sign-off's bench.
-94      ``l1_horz``      479   ``rst_local`` taken as 0 in     ``d1_data`` also loads while ``rst_local`` is
+96      ``l1_horz``      479   ``rst_local`` taken as 0 in     ``d1_data`` also loads while ``rst_local`` is
                                the logic of ``d1_data``        high. ``d1_valid`` is cleared at the same edges,
                                                                the level-1 FIFO and the masking unit take
                                                                ``d1_data`` only with ``d1_valid``, and the first
                                                                edge after reset gives ``d1_data`` the same value
                                                                as without the mutant.
+104     ``lx_vert``      523   ``held_valid[n]`` taken as 0    ``held_address`` also loads when a write-back
+                               in the logic of                 request of a line meets a write already held for
+                               ``held_address``                it. That never happens. The state reads of one
+                                                               line are at least two cycles apart (*dwtm Levels
+                                                               2 to 5 Engine*, section 2.6), each write-back
+                                                               follows its read by a fixed number of cycles, and
+                                                               a held write leaves in the next cycle. The engine
+                                                               asserts this (``lx_vert: two write-backs wait for
+                                                               line``).
 ======  ===============  ====  ==============================  ==================================================
+
+The two ``l1_horz`` survivors are those of every earlier run, numbered 93 and
+94 in runs R25 and R26, and keep the reasons found then. In a scratch copy of
+the sign-off's mutant build of run R23, every output port was printed in every
+cycle of the 12 runs, valid or not, with each of them and without one, and no
+cycle differed. That comparison is not part of the testbench. The
+``sram_256x32`` survivor is the change of earlier runs on another macro. The
+LL row buffer it hit before is gone, and the draw now took the codeblock
+macro, which is used in the same read-then-write way. A monitor of that
+macro, bound into a scratch build of the testbench on the RTL of run R27,
+found no word read twice without a write between in the 12 runs (36,873
+reads and 36,912 writes). The ``lift_scale`` survivor of earlier runs was not
+drawn again.
+
+The ``lx_vert`` survivor is the only one in the files of the new engine
+(``lx_sched``, ``lx_vert``, ``lx_lane``, ``lx_horz``, ``lx_hpipe`` and
+``lx_hstep``). It changes no output, so no bench can catch it, and it is no
+gap in the unit benches. To confirm this, the change was applied by hand to
+a copy of the RTL and the engine's unit bench of section 10 was run on it.
+The bench passed all 74 tiles in both modes with the engine's assertions on,
+while 26,707 of its 322,585 write-backs were held back a cycle, and it caught
+its eight planted faults as on the RTL itself.
 
 7. Four-state reset simulation
 ==============================
@@ -366,28 +385,27 @@ testbench with the simulator, runs every entry of the bench's plusargs, and
 fails unless every run ends with ``BENCH PASS``, prints one report and no
 error. It is part of ``make test``, CI and ``make signoff``.
 
-The 12 runs passed with ``make gate-check`` on the RTL of commit 20ae2f7, as
-they did in a sign-off bench check with the file added to the list (whose
-design check failed on the ``bind`` statements, as above). The edges checked
-are given below. They are equal for the six gates, because all six follow
-the same rule.
+The 12 runs passed the gate check of ``make signoff`` in run R27, on the RTL
+of release 1.1. The edges checked are given below, with the LL1 rows that
+the check of section 9.1 tested in the same runs. The edges are equal for the
+six gates, because all six follow the same rule.
 
-============================  ==============  ==============
-Run                           Between tiles   Stalled
-============================  ==============  ==============
-``workload``                  5               0
-``narrow``                    366             0
-``wide``                      421             0
-``wide``, seed 6              505             0
-``b2b``                       258             0
-``heights``                   531             0
-``backpressure``, seed 1      498             18,749
-``backpressure``, seed 2      421             62,470
-``reset``                     595             4,430
-``epsilon``                   366             0
-``signed``                    314             0
-``randstart``                 695             0
-============================  ==============  ==============
+============================  ==============  ==============  ==============
+Run                           Between tiles   Stalled         LL1 rows
+============================  ==============  ==============  ==============
+``workload``                  5               0               63
+``narrow``                    366             0               3,123
+``wide``                      421             0               60
+``wide``, seed 6              505             0               60
+``b2b``                       258             0               35
+``heights``                   531             0               64
+``backpressure``, seed 1      479             20,374          59
+``backpressure``, seed 2      421             64,200          59
+``reset``                     595             4,820           69
+``epsilon``                   366             0               45
+``signed``                    314             0               36
+``randstart``                 695             0               83
+============================  ==============  ==============  ==============
 
 The check catches the ``l1_horz`` survivor of section 6 at line 548, with
 ``flags_h4.valid`` taken as 1 in ``busy``. The engine's gate then stays
@@ -398,9 +416,10 @@ at 12,533 ns. The testbench alone passed all 12 runs with the same change.
 The change is kept as the planted fault ``l1_horz_gate_held_open``
 (``tests/faults/l1_horz_busy_held.patch``), whose command is the gate check.
 ``scripts/gate_check.py`` on a copy with the patch reported ``GATE CHECK
-FAIL: 12 of 12 runs``, and the sign-off's faults check, run at commit
-229c8d0 on the build of R25, caught all 12 planted faults with this one. The sign-off's own mutant check does not see the gate
-check, so it still counts this mutant as a survivor.
+FAIL: 12 of 12 runs``, and the sign-off's faults check of run R27 caught it
+with the other 14 planted faults (section 11).
+The sign-off's own mutant check does not see the gate check, so it still
+counts this mutant as a survivor.
 
 The check does not judge ``scan_en`` high, the edges an engine runs within a
 tile, or whether a gate opens when its engine has work, which the output
@@ -409,3 +428,165 @@ scan shift bench. The reset bench runs the RTL in the four-state simulator
 from its own file list, and its single tile adds nothing to the reset and
 random-start runs above. The scan shift bench runs the routed netlist with
 ``scan_en`` high, where the rule exempts every edge.
+
+9.1 LL1 source check
+--------------------
+
+The levels 2 to 5 engine of release 1.1 has no LL1 queue, so its interlock
+rests on the LL1 source rules of *dwtm Levels 2 to 5 Engine*, section 5.
+``tb/dwtm_ll1_check.sv`` binds a checker of those rules into ``lx_sched``,
+and ``make gate-check`` builds it into the same runs as the gate check.
+Counting the engine's gated cycles, the checker fails the run with
+``$error`` when an LL1 row starts less than 2 x ``BEATS`` cycles after the
+row before, or less than ``BEATS`` + 1 cycles after that row's last pair
+(``BEATS`` + 2 for an odd ``BEATS`` after a row with gaps). Both messages
+begin with ``ll1 check: row starts``. A reset or a tile start clears its
+history. At the end of each run it prints the number of rows checked, and
+``scripts/gate_check.py`` fails a run without that line.
+
+The 12 runs of run R27 checked the rows given in the table above, with no
+error. The planted fault ``ll1_rows_split`` takes every LL1 pair whose first
+value is odd as the last pair of its row, so that rows start one cycle
+apart, and the check must report it (section 11). The rules are checked on
+the level-1 output of these 12 runs only, and the engine's own assertion in
+``lx_vert`` covers a free job that meets an LL1 pair.
+
+10. Levels 2 to 5 unit benches
+==============================
+
+The engine of levels 2 to 5 has the three benches below besides the
+top-level testbench. Their cases and checks are described in *dwtm
+Testbenches*, sections 5 and 6. They run by hand from the
+repository root, and are not part of ``make test``, CI or ``make signoff``.
+
+=======================  ==========================  ===============================================
+Bench                    Command                     Design and checks
+=======================  ==========================  ===============================================
+Lane and row pipe        ``tb/unit/lx_lane/run.sh``  ``lx_lane`` alone, and ``lx_horz`` with its row
+                                                     pipe. Every write-back word, output pair, LL
+                                                     value and beat is checked bit-exactly in its
+                                                     cycle against the reference model
+Engine                   ``tb/unit/lx/run.sh``       ``lx_sched``, ``lx_vert``, ``lx_horz`` and
+                                                     ``egress_lx`` with the SRAM and clock gate
+                                                     models, 74 tiles. Every lane pair, SRAM access,
+                                                     write-back, slot read, LL word and beat is
+                                                     checked in its cycle, and the start of every
+                                                     pass against the cycle model
+``lx_tready`` stalls     ``tb/unit/lx/stall.sh``     The whole block with a 2048 x 128 tile and
+                                                     ``lx_tready`` low in 0 to 20% of the cycles.
+                                                     Every beat is checked, and level 1 must stop
+                                                     exactly when the rule of *dwtm Interface*,
+                                                     section 10, says so
+=======================  ==========================  ===============================================
+
+Each script also builds copies of the RTL with one planted change each, seven
+for the lane and row pipe, eight for the engine and one for the stall bench,
+and fails unless every copy fails its bench. The stall bench's copy stops the
+block below six free beats instead of four. The engine bench names the check
+that each of its changes must fail.
+
+The three scripts were run on a copy of the repository at commit 5a317fb,
+whose RTL and testbenches are those of run R27. The results are given below.
+
+=======================  ============================================================  ========
+Bench                    Result                                                        Time (s)
+=======================  ============================================================  ========
+Lane and row pipe        Both benches pass. ``lx_lane`` took 11,856 pairs and          56
+                         checked 11,267 write-backs and 8,789 output pairs, and
+                         ``lx_horz`` took 17,576 pairs and checked 7,669 LL values
+                         and 13,773 beats. All 7 planted changes fail
+Engine                   74 of 74 tiles pass with a reset before each tile and back    132
+                         to back, 331,270 lane pairs, 304,045 state reads, 322,585
+                         write-backs, 18,775 slot reads and LL words checked in each.
+                         The passes of all 74 tiles equal the cycle model's. All 8
+                         planted changes are caught by their own check
+``lx_tready`` stalls     15 of 15 runs pass, and the planted change fails              29
+=======================  ============================================================  ========
+
+The stall bench's runs with single low cycles are given below. A stop is a
+cycle in which the egress FIFO held the block, and the last column gives the
+most low cycles seen in one full-stream window.
+
+=======  ===============  =================  ===========  ============  ===============
+Share    Level 1 stopped  Stopped cycles     In-line      Largest line  Low cycles in
+                                             idle         latency       one window
+=======  ===============  =================  ===========  ============  ===============
+0.1%     No               0                  0            25            2
+0.2%     No               0                  0            25            3
+0.5%     Yes              12                 12           25            5
+1%       Yes              78                 66           26            10
+2%       Yes              250                225          27            20
+5%       Yes              777                666          28            36
+10%      Yes              1,879              1,590        32            77
+20%      Yes              4,329              3,665        34            149
+=======  ===============  =================  ===========  ============  ===============
+
+From 5% the largest line latency exceeds the specification's 27 cycles. The
+stream figures of *dwtm Interface*, section 10, hold only while ``lx_tready``
+keeps to its condition there, so this is no failure of the bench. The runs
+with bursts of up to 16 low cycles stop level 1 at every share from 0.5%,
+which the rule allows.
+
+11. Planted faults
+==================
+
+The sign-off's faults check plants each fault of ``signoff/dwtm.faults.toml``
+in a copy of the project, runs the project's own check on it, and passes only
+when that check fails with the expected message. Release 1.1 adds
+``ll1_rows_split``, ``sixteenth_macro`` and ``lef_pin_moved_from_release``.
+The faults are listed below.
+
+================================  ===============================================  ==========================
+Fault                             Damage                                           Check
+================================  ===============================================  ==========================
+``scan_chain_open``               Scan input of one level-1 register cut           Scan shift simulation
+``sram_clock_late``               Four buffers before the clock of one mask SRAM   Clock report
+``port_registers_late``           The same before one input port register          Clock report
+``tile_fed_without_reset``        ``tile_fed`` of the ingress without its reset    Four-state reset
+                                  (patch)                                          simulation
+``l1_horz_gate_held_open``        ``flags_h4.valid`` taken as 1 in ``busy`` of     Gate check
+                                  ``l1_horz`` (patch)
+``ll1_rows_split``                Every LL1 pair with an odd first value taken     LL1 source check
+                                  as the last of its row (patch)
+``sixteenth_macro``               A second 256x32 macro placed in the south-east   Floorplan check, macro
+                                                                                   count
+``macro_rotated``                 One line SRAM turned by 90 degrees               Floorplan check
+``pin_on_north_edge``             ``in_tvalid`` moved to the north edge            Floorplan check
+``sliced_register_moved``         One sliced register moved by one site            Floorplan check
+``notch_wider``                   Notch widened by 0.54 um                         Floorplan check
+``slvt_over_share``               Every scan flip-flop swapped to SLVT             SLVT share
+``lef_pin_on_south_edge``         ``in_tvalid`` moved in the hand-off LEF          LEF check
+``lef_pin_moved_from_release``    The same pin moved, against release 1.0's LEF    LEF comparison
+``model_output_late``             ``lx_tdata`` 20 ps late in the slow model        Model comparison
+================================  ===============================================  ==========================
+
+In run R27 the faults check saw all 15 caught. The LL1 check reported
+``row starts 3 cycles after the row before, under 2 x BEATS = 256`` in the
+workload, the floorplan check ``16 macros: 2 fakeram7_256x32 (want 1)``, and
+the LEF comparison one pin line missing and one new, both of ``in_tvalid``.
+
+12. LEF comparison
+==================
+
+``scripts/compare_lef.py`` holds the hand-off LEF to the frame of release
+1.0's LEF, so that a new layout cannot move the block's outline or pins
+without notice. The frame holds the ``SIZE``, the L on the ``OVERLAP`` layer,
+and every pin's direction, use, layers and shapes, the supply pins included.
+It was written from release 1.0's LEF by the same script (``--write``) into
+``tests/cases/lef_frame/release_1_0.txt``. Shapes are compared within
+0.0005 um. The obstructions are not part of the frame. The LEF check
+requires them to cover the L on M1 to M7. ``make signoff`` runs the
+comparison as below.
+
+.. code-block:: sh
+
+   python3 scripts/compare_lef.py --lef build/handoff/dwtm.lef \
+     --frame tests/cases/lef_frame/release_1_0.txt
+
+It prints one PASS or FAIL line each for the size, the outline and the pins,
+and ends with ``LEF COMPARE PASS`` or ``LEF COMPARE FAIL``. A LEF it cannot
+read, or one without a size, an outline or pins, fails.
+
+In run R27 the hand-off LEF matched the frame in its size, its outline and
+all 922 pin lines (``LEF COMPARE PASS``), and it is the same file as release
+1.0's.
