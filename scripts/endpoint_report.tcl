@@ -38,6 +38,13 @@ sta::redirect_string_begin
 report_checks -path_delay $check -group_path_count $count -endpoint_path_count 1 -format end -digits 4
 set listing [sta::redirect_string_end]
 
+# Instance names carry escaped brackets, and a macro's bus pins do not
+proc pin_object {name} {
+  set cut [string last / $name]
+  set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+  return [get_pins "$instance/[string range $name [expr {$cut + 1}] end]"]
+}
+
 set rows {}
 set ends {}
 foreach line [split $listing \n] {
@@ -52,8 +59,7 @@ foreach end $ends {
   lassign $end stop slack
 
   sta::redirect_string_begin
-  set name [string map {[ \\[ ] \\]} $stop]
-  set object [expr {[string first / $stop] >= 0 ? [get_pins $name] : [get_ports $name]}]
+  set object [expr {[string first / $stop] >= 0 ? [pin_object $stop] : [get_ports [string map {[ \\[ ] \\]} $stop]]}]
   report_checks -path_delay $check -to $object \
     -format full -fields {input_pins} -digits 4
   set text [sta::redirect_string_end]
@@ -95,7 +101,7 @@ foreach end $ends {
           set kind sram
         }
       }
-      if {[get_property [get_pins [string map {[ \\[ ] \\]} $pin]] direction] eq "input"} {
+      if {[get_property [pin_object $pin] direction] eq "input"} {
         set wire [expr {$wire + $delay}]
       } else {
         incr cells
