@@ -16,9 +16,9 @@ and at FF for hold. Its function and ports are given in *dwtm Specification*
 and *dwtm Interface*. Unless another run is named, every figure below comes
 from run R27, the sign-off run of release 1.1 (``make signoff`` at commit
 78b5cac in a fresh clone with an empty ``build``). Its routed layout after
-the timing ECO passed the whole sign-off run, without the release bars, and
-every project check that ``make signoff`` runs after it but the report of
-the worst endpoints, which stopped with a timer error at FF.
+the timing ECO passed the whole sign-off run and every project check, and
+the release run R28 built the same layout and passed the sign-off run with
+the release bars (*Runs R27 and R28: Release 1.1*).
 
 The block is an L. Its bounding box is 375.30 x 187.65 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -245,8 +245,10 @@ The fall of ``rst_n`` should be synchronous to ``clk``, inside the
 assertion window of *dwtm Interface*, section 9.1: between 40 ps and 200 ps
 after a rising edge at the ``clk`` pin. ``make reset-window`` derives the
 window from every path from ``rst_n`` to the registers that take the clear,
-on sign-off's parasitics at SS, FF and TT. Run R27 did not run it, so it
-was run on that run's layout and parasitics afterwards. It gave 37.9 ps
+on sign-off's parasitics at SS, FF and TT, inside ``make signoff``. Run R27
+did not have that step yet, so it was run on R27's build afterwards, and
+run R28 ran it as part of ``make release`` with the same result. It gave
+37.9 ps
 (``rst`` at FF) to 209.2 ps (the scale stream's TVALID register at SS). The
 stated window is that range rounded inwards to 10 ps, and the check passed.
 At each corner alone the window is wider, from -3.7 to 209.2 ps at SS, 37.9

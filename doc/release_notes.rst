@@ -9,14 +9,18 @@ dwtm Release Notes
 1. Release 1.1
 ==============
 
-Release 1.1 is commit RELEASE_COMMIT, signed off by run R28. The figures
-below are those of run R27, the sign-off run of its design at commit
-78b5cac (``make signoff`` in a fresh clone with an empty ``build``). The
-sign-off command ended ``SIGNOFF PASS dwtm: 30 passed``, with its figures
-recorded rather than held to the release bars, and its faults check saw each
-of the 15 planted faults caught. The project's own checks passed on the same
-layout, except the report of the worst endpoints, which stopped with a timer
-error at FF, so that ``make signoff`` ended with an error.
+Release 1.1 is commit eb178fd, signed off by run R28 (*Runs R27 and R28:
+Release 1.1*): ``make release`` and then ``make handoff`` in a fresh clone
+with an empty ``build`` at commit a202586. The sign-off command ended
+``SIGNOFF PASS dwtm: 31 passed`` with the release bars, ``signoff/pending``
+is empty, the faults check saw each of the 15 planted faults caught, and
+``record`` found every figure within its bound of ``runs/signoff.csv``,
+which run R27 (``make signoff`` at commit 78b5cac) had renewed from the
+same routed layout. The project's own checks passed on the same layout.
+The report of the worst endpoints stopped at FF in R27 and R28 on the name
+of an SRAM's bus pin. Commit eb178fd mends that script and changes nothing
+else but documents, and the report was run again there on R28's build. The
+figures below are those of R27, which R28 repeated.
 
 Release 1.1 replaces the levels 2 to 5 engine (*dwtm Levels 2 to 5 Engine*).
 One lane now runs every pass of every level at up to two columns a cycle,
@@ -74,9 +78,9 @@ The ports and their timing budgets are those of release 1.0.1. The levels 2
 to 5 stream now comes in bursts of one beat a cycle, so the block coder must
 keep to the ``lx_tready`` condition of *dwtm Interface*, section 10, or the
 whole block stops (*dwtm Integration Notes*, section 2.1). The reset
-assertion window was derived again on the routed layout of run R27, by
-``make reset-window`` run on that run's build afterwards, and is narrower
-than the window of run R23 that release 1.0.1 gave.
+assertion window was derived again on the routed layout of release 1.1 by
+``make reset-window``, on R27's build and in run R28, and is narrower than
+the window of run R23 that release 1.0.1 gave.
 
 2. Release 1.0.1
 ================
@@ -222,11 +226,8 @@ only ``func``. The kit has no antenna rules, so the sign-off run made no
 antenna check. It has no LVS deck either, so LVS traced the metal and vias
 to the cells' pins and extracted no device. In run R27 DRC ran on 145 of the
 die's 722 windows, and its 107,097 markers in 17 rules that stock blocks also
-break were not judged. Run R27 did not derive the assertion window of the
-reset, since ``make signoff`` at its commit had no such step. ``make
-reset-window`` was run on its build afterwards (*dwtm Integration Notes*,
-section 4). The report of the worst endpoints stopped at FF with a timer
-error, so the worst hold endpoints of run R27 were not listed. The unit
-benches of levels 2 to 5 and the ``lx_tready`` stall bench are not part of
-``make signoff``, and were run by hand on the RTL of run R27 (*dwtm
+break were not judged. The report of the worst endpoints stopped at FF in
+runs R27 and R28 and was run again with the mended script on R28's build.
+The unit benches of levels 2 to 5 and the ``lx_tready`` stall bench are not
+part of ``make signoff``, and were run by hand on the RTL of run R27 (*dwtm
 Verification*, section 10).

@@ -35,3 +35,4 @@ T7,2026-12-26,dwtm RTL two-column engine (101561 cells),trial: not taken (lane o
 T8,2026-12-26,dwtm RTL two-column engine with the row pipe's input register (102302 cells),trial: lane pairs registered in lx_horz,eco,-43.3,-16.00,-45.9,-13.06,4.2,-13.7,-0.023,4.2,8.5,3.9,35,0,19132,65.5,121264,9.9,release_1_1.rst
 T9,2026-12-26,dwtm RTL two-column engine (100873 cells),trial: final RTL of release 1.1,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
 R27,2026-12-26,dwtm RTL two-column engine (100873 cells),release 1.1 sign-off: make signoff with --record from a fresh checkout; 15 macros,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
+R28,2026-12-26,dwtm RTL two-column engine (100873 cells),release 1.1: make release and make handoff from a fresh checkout at a202586; same routed DEF as R27,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
