@@ -75,8 +75,8 @@ the clock report, the four-state reset simulation, the clock gate and LL1
 source check, the LEF check and its comparison with release 1.0's LEF, the
 comparison of both timing models with flat timing, and the reset
 assertion window. The report of the worst endpoints stopped on an SRAM pin
-name and was run again at eb178fd on R28's build. The equivalence proof of the last netlist runs in CI and
-passed on the same layout. Every run is in `runs/runs.csv`, and the
+name and was run again at eb178fd on R28's build. The equivalence proof of
+the last netlist runs in CI and passed on the same layout. Every run is in `runs/runs.csv`, and the
 sign-off figures are in `runs/signoff.csv`.
 
 Release 1.1 closes deviation DR-1 (*dwtm Design Review*, section 6). The
@@ -119,8 +119,9 @@ The known weaknesses are these:
   cycles of `lx_tready` there, and four in all, before it stops (*dwtm
   Interface*, section 10). Release 1.0.1 left about 96 free cycles in
   every 512. With `lx_tready` low in 0.5% of the cycles at random, a
-  2048 x 128 tile stops for about 20 cycles, and each stop holds the input
-  within a line and lengthens the line latency.
+  2048 x 128 tile stops for 21 cycles in the cycle model and 12 in the
+  stall testbench, and each stop holds the input within a line and
+  lengthens the line latency.
 - The timing margins are thin: +2.4 ps of setup at SS (in the level-1
   lanes, which did not change) and +6.8 ps of hold at FF. Sign-off's
   figures are the measure.
