@@ -37,3 +37,19 @@ equiv: equiv-netlist
 
 equiv-fault: equiv-netlist
 	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST)_proof.v --out $(EQUIV_DIR)/fault --fault
+
+# ---------------------------------------------------------------------------
+# Present RTL at four lanes against the RTL of release 1.1
+# ---------------------------------------------------------------------------
+
+EQUIV_RELEASE  ?= eb178fd
+
+.PHONY: equiv-release equiv-release-fault
+
+equiv-release:
+	taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --lanes 4 \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release
+
+equiv-release-fault:
+	taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --lanes 4 \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_fault --fault

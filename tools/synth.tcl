@@ -59,7 +59,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Unit trials may set parameters of their top, such as LANES=2
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach assignment $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $assignment
+  }
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -68,6 +68,7 @@ TRIAL_RTL_lx_hpipe_one   = rtl/dwt_constants_pkg.sv rtl/lift_scale.sv $(TRIAL_SR
 
 trial_synth_run = mkdir -p $(TRIAL_DIR)/$(1) && echo "[trial-synth] $(1)" && \
   DESIGN_TOP=$(1) SYNTH_DIR=$(TRIAL_DIR)/$(1) SYNTH_SDC=$(TRIAL_SDC) RTL_FILES='$(TRIAL_RTL_$(1))' \
+  SYNTH_PARAMETERS='$(TRIAL_PARAMETERS_$(1))' \
   $(PIN) gatesyn tools/trial_synth.tcl > $(TRIAL_DIR)/$(1)/synth.log 2>&1 || { tail -40 $(TRIAL_DIR)/$(1)/synth.log; exit 1; };
 
 .PHONY: trial-synth
@@ -88,3 +89,19 @@ engine-synth: TRIAL_DIR = build/engine
 engine-synth:
 	@$(foreach top,$(ENGINE_TOPS),$(call trial_synth_run,$(top)))
 	@tools/trial_figures.sh $(TRIAL_DIR) $(ENGINE_TOPS) | tee $(TRIAL_DIR)/figures.txt
+
+# Every unit of the block alone, at the lane count UNIT_LANES, for the cells
+# of each unit at both lane counts. Units without a LANES parameter are the
+# same at both.
+UNIT_LANES              ?= 2
+UNIT_TOPS                = ingress config_regs l1_vert l1_horz egress_l1 mask lx_vert lx_horz lx_sched egress_lx egress_cbs
+UNIT_LANE_TOPS           = ingress l1_vert l1_horz lx_vert lx_horz lx_sched
+
+.PHONY: unit-synth
+unit-synth: TRIAL_DIR = build/unit$(UNIT_LANES)
+unit-synth:
+	@$(foreach top,$(UNIT_TOPS),$(call trial_synth_run,$(top)))
+	@tools/trial_figures.sh $(TRIAL_DIR) $(UNIT_TOPS) | tee $(TRIAL_DIR)/figures.txt
+
+$(foreach top,$(UNIT_TOPS),$(eval TRIAL_RTL_$(top) = $$(ENGINE_RTL)))
+$(foreach top,$(UNIT_LANE_TOPS),$(eval unit-synth: TRIAL_PARAMETERS_$(top) = LANES=$$(UNIT_LANES)))
