@@ -53,3 +53,15 @@ equiv-release:
 equiv-release-fault:
 	taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --lanes 4 \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_fault --fault
+
+# The same proof unit by unit, for the units that take LANES, each with the
+# trial constraints of a lone unit
+EQUIV_UNITS    ?= ingress l1_vert l1_horz mask lx_sched lx_vert lx_horz
+
+.PHONY: equiv-release-units
+equiv-release-units:
+	@status=0; for unit in $(EQUIV_UNITS); do \
+	  taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --top $$unit --lanes 4 \
+	    --sdc $(TRIAL_SDC) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_$$unit \
+	    | tail -1 || status=1; \
+	done; exit $$status

@@ -11,6 +11,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 release=""
+top=dwtm
+sdc=""
 lanes=4
 out_dir=build/equiv_release
 threads=4
@@ -21,11 +23,13 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --release) release=$2; shift 2 ;;
     --lanes)   lanes=$2; shift 2 ;;
+    --top)     top=$2; shift 2 ;;
+    --sdc)     sdc=$2; shift 2 ;;
     --out)     out_dir=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --wall)    wall=$2; shift 2 ;;
     --fault)   fault=1; shift ;;
-    *)         echo "usage: tools/equiv_release.sh --release COMMIT [--lanes N] [--out DIR] [--threads N] [--wall S] [--fault]"
+    *)         echo "usage: tools/equiv_release.sh --release COMMIT [--top MODULE] [--sdc FILE] [--lanes N] [--out DIR] [--threads N] [--wall S] [--fault]"
                exit 2 ;;
   esac
 done
@@ -45,7 +49,6 @@ for name in RTL_FILES SDC_FILE; do
   [ -n "${!name:-}" ] || fail "$name is not set (run through make equiv-release)"
 done
 
-top=dwtm
 root=$(pwd)
 
 # ---------------------------------------------------------------------------
@@ -69,8 +72,14 @@ for file in $RTL_FILES; do
   mkdir -p "$present_dir/$(dirname "$file")"
   cp "$file" "$present_dir/$file" || fail "cannot copy $file"
 done
-sed -i -E "s/^( *parameter int LANES *= *)[0-9]+/\1$lanes/" "$present_dir/rtl/dwtm.sv"
-grep -qE "^ *parameter int LANES *= *$lanes\b" "$present_dir/rtl/dwtm.sv" || fail "cannot set LANES = $lanes in the top"
+top_file=$(grep -l -E "^module $top\b" "$present_dir"/rtl/*.sv | head -1)
+[ -n "$top_file" ] || fail "no module $top in the present RTL"
+if grep -qE "^ *parameter int LANES *=" "$top_file"; then
+  sed -i -E "s/^( *parameter int LANES *= *)[0-9]+/\1$lanes/" "$top_file"
+  grep -qE "^ *parameter int LANES *= *$lanes\b" "$top_file" || fail "cannot set LANES = $lanes in $top"
+else
+  echo "[equiv-release] $top has no LANES parameter"
+fi
 
 if [ "$fault" = 1 ]; then
   # One operator of the present RTL changed, which the proof must find
@@ -91,8 +100,15 @@ fi
 # proved equal to both references, which makes the two RTLs equal.
 mkdir -p "$present_dir/synth" || fail "cannot create $present_dir/synth"
 cp -r constraints "$present_dir/" || fail "cannot copy constraints/"
+if [ -n "$sdc" ]; then
+  mkdir -p "$present_dir/$(dirname "$sdc")" && cp "$sdc" "$present_dir/$sdc" || fail "cannot copy $sdc"
+fi
+
+# Units without scan_en take no constant
+constants=""
+grep -qE "input +logic +scan_en" "$top_file" && constants="constants: {scan_en: 0}"
 echo "[equiv-release] synthesis of the present RTL at LANES = $lanes"
-(cd "$present_dir" && DESIGN_TOP=$top SYNTH_DIR=$present_dir/synth SYNTH_SDC=$SDC_FILE SYNTH_THREADS=$threads \
+(cd "$present_dir" && DESIGN_TOP=$top SYNTH_DIR=$present_dir/synth SYNTH_SDC=${sdc:-$SDC_FILE} SYNTH_THREADS=$threads \
   EQUIV_STAGES=$job_dir/in/stages SYNTH_SCRIPT=$root/tools/synth.tcl RTL_FILES="$RTL_FILES" \
   gatesyn "$root/tools/equiv_stages.tcl") > "$job_dir/synth.log" 2>&1 \
   || { tail -20 "$job_dir/synth.log"; fail "synthesis, see $job_dir/synth.log"; }
@@ -146,7 +162,7 @@ mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0}
+$constants
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $wall

@@ -95,7 +95,7 @@ engine-synth:
 # same at both.
 UNIT_LANES              ?= 2
 UNIT_TOPS                = ingress config_regs l1_vert l1_horz egress_l1 mask lx_vert lx_horz lx_sched egress_lx egress_cbs
-UNIT_LANE_TOPS           = ingress l1_vert l1_horz lx_vert lx_horz lx_sched
+UNIT_LANE_TOPS           = ingress l1_vert l1_horz mask lx_vert lx_horz lx_sched
 
 .PHONY: unit-synth
 unit-synth: TRIAL_DIR = build/unit$(UNIT_LANES)
