@@ -202,9 +202,151 @@ proc macros_fit {} {
   return 1
 }
 
-place_macros
-if {![macros_fit]} {
-  error "the macros do not fit the frozen outline"
+# ---------------------------------------------------------------------------
+# Two-lane macros
+# ---------------------------------------------------------------------------
+
+# The side that each macro's pins face, for the clearance check
+proc put_facing {pattern x y side {rounding ceil}} {
+  global facing
+  set facing($pattern) $side
+  put_macro $pattern $x $y $side $rounding
+}
+
+# Each lane reads alternate words from two line SRAMs, so it lies between
+# them, with both pin edges facing it. The horizontal engine lies between
+# the two lanes, where the backs of lines 1 and 2 face each other.
+proc place_level1_two_lanes {} {
+  global margin
+  set lane_w $::env(L1_LANE_WIDTH)
+  set box [put_facing *u_l1_line0* [expr {$margin + $::env(INGRESS_WIDTH)}] $margin east]
+  set box [put_facing *u_l1_line1* [expr {[lindex $box 2] + $lane_w}] $margin west]
+  set box [put_facing *u_l1_line2* [expr {[lindex $box 2] + $::env(L1_HORZ_WIDTH)}] $margin east]
+  put_facing *u_l1_line3* [expr {[lindex $box 2] + $lane_w}] $margin west
+}
+
+# Shared engine on the north edge, from the notch wall inwards, as at four
+# lanes
+proc place_shared_north {} {
+  global margin height notch_x
+  lassign [macro_size *u_lx_line0*] line_w line_h
+  set gap $::env(LX_CHANNEL_WIDTH)
+  set top [expr {$height - $margin - $line_h}]
+  set x   [expr {$notch_x - $margin - $::env(LX_LANE_WIDTH) - 4 * $line_w - 2 * $gap}]
+  set box [put_facing *u_lx_line0* $x $top west floor]
+  set box [put_facing *u_lx_line1* [expr {[lindex $box 2] + 0.03}] $top east floor]
+  set box [put_facing *u_lx_line2* [expr {[lindex $box 2] + $gap}] $top west floor]
+  put_facing *u_lx_line3* [expr {[lindex $box 2] + 0.03}] $top east floor
+}
+
+# Shared engine on the south edge, east of the level-1 SRAMs
+proc place_shared_south {level1} {
+  global margin
+  set gap $::env(LX_CHANNEL_WIDTH)
+  set box [put_facing *u_lx_line0* [expr {[lindex $level1 2] + $gap}] $margin west]
+  set box [put_facing *u_lx_line1* [expr {[lindex $box 2] + 0.03}] $margin east]
+  set box [put_facing *u_lx_line2* [expr {[lindex $box 2] + $gap}] $margin west]
+  put_facing *u_lx_line3* [expr {[lindex $box 2] + 0.03}] $margin east
+}
+
+# Mask SRAMs as at four lanes, contrast rows 0 and 1 stacked on the east
+# edge
+proc place_mask_stacked {} {
+  global margin site_w width
+  lassign [macro_size *u_mask_row0*] row_w row_h
+  lassign [macro_size *u_mask_cb*] cb_w cb_h
+  set gap $::env(MASK_CHANNEL_WIDTH)
+  set east [put_facing *u_mask_row0* [expr {$width - $margin - $row_w - $site_w}] $margin west]
+  put_facing *u_mask_row1* [lindex $east 0] [lindex $east 3] west
+  set x   [expr {[lindex $east 0] - $gap - 2 * $row_w - 0.03 - 2 * $site_w}]
+  set box [put_facing *u_mask_row4* $x $margin west]
+  put_facing *u_mask_row5* [expr {[lindex $box 2] + 0.03}] $margin east
+  set x   [expr {[lindex $box 0] - $gap - 2 * $row_w - 0.03 - 2 * $site_w}]
+  set box [put_facing *u_mask_row2* $x $margin west]
+  put_facing *u_mask_row3* [expr {[lindex $box 2] + 0.03}] $margin east
+  put_facing *u_mask_cb* [expr {[lindex $box 0] - $gap - $cb_w - $site_w}] $margin east
+}
+
+# Mask SRAMs in one row on the south edge, where the arm is too low for
+# rows 0 and 1 stacked: three back-to-back pairs from the east edge, each
+# with a channel on both pin edges, and the codeblock SRAM at the west end
+proc place_mask_row {} {
+  global margin site_w width
+  lassign [macro_size *u_mask_row0*] row_w row_h
+  lassign [macro_size *u_mask_cb*] cb_w cb_h
+  set gap $::env(MASK_CHANNEL_WIDTH)
+  set x [expr {$width - $margin - $gap - 2 * $row_w - 0.03 - 2 * $site_w}]
+  foreach {first second} {*u_mask_row0* *u_mask_row1* *u_mask_row4* *u_mask_row5* *u_mask_row2* *u_mask_row3*} {
+    set box [put_facing $first $x $margin west]
+    put_facing $second [expr {[lindex $box 2] + 0.03}] $margin east
+    set x [expr {[lindex $box 0] - $gap - 2 * $row_w - 0.03 - 2 * $site_w}]
+  }
+  put_facing *u_mask_cb* [expr {[lindex $box 0] - $gap - $cb_w - $site_w}] $margin east
+}
+
+# Every pin edge has 2 um of the L free before it
+proc pins_face_room {} {
+  global facing dbu width notch_x notch_y
+  foreach pattern [array names facing] {
+    set box [[find_macro $pattern] getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {$facing($pattern) eq "east"} {
+      set front [list $x1 $y0 [expr {$x1 + 2.0}] $y1]
+    } else {
+      set front [list [expr {$x0 - 2.0}] $y0 $x0 $y1]
+    }
+    lassign $front a0 b0 a1 b1
+    if {$a0 < -1e-3 || $a1 > $width + 1e-3 || ($a1 > $notch_x + 1e-3 && $b1 > $notch_y + 1e-3)} {
+      return 0
+    }
+    foreach other [array names facing] {
+      if {$other eq $pattern} {
+        continue
+      }
+      set obox [[find_macro $other] getBBox]
+      if {$a0 < double([$obox xMax]) / $dbu - 1e-3 && double([$obox xMin]) / $dbu < $a1 - 1e-3 &&
+          $b0 < double([$obox yMax]) / $dbu - 1e-3 && double([$obox yMin]) / $dbu < $b1 - 1e-3} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The arrangements in the order of scripts/derive_outline.py, which sizes
+# the outline: the first one that fits the outline is kept.
+proc place_two_lane_macros {} {
+  foreach {name shared mask} {
+    stacked     north stacked
+    stacked-row north row
+    row         south row
+  } {
+    set level1 [place_level1_two_lanes]
+    if {$shared eq "north"} {
+      place_shared_north
+    } else {
+      place_shared_south $level1
+    }
+    place_mask_$mask
+    if {[macros_fit] && [pins_face_room]} {
+      puts "macros: arrangement $name"
+      return $name
+    }
+    puts "macros: arrangement $name does not fit"
+  }
+  error "no macro arrangement fits the outline"
+}
+
+if {$::env(LANES) == 4} {
+  place_macros
+  if {![macros_fit]} {
+    error "the macros do not fit the frozen outline"
+  }
+} else {
+  place_two_lane_macros
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -312,11 +454,18 @@ for {set x [expr {$margin + 2}]} {$x < $width - $margin - 2} {set x [expr {$x + 
   }
 }
 
-proc take_south_pins {names centre} {
+proc take_south_pins {names centre {low -1} {high 1e9} {reserve 0}} {
   global south_slots pin_long pin_thin
+  set allowed {}
+  foreach x $south_slots {
+    if {$x > $low && $x < $high} {
+      lappend allowed $x
+    }
+  }
+  set allowed [lrange [lsort -real $allowed] 0 end-$reserve]
   set ranked [lsort -real -command [list apply {{c a b} {
     expr {abs($a - $c) < abs($b - $c) ? -1 : (abs($a - $c) > abs($b - $c) ? 1 : 0)}
-  }} $centre] $south_slots]
+  }} $centre] $allowed]
   set chosen [lsort -real [lrange $ranked 0 [expr {[llength $names] - 1}]]]
   if {[llength $chosen] < [llength $names]} {
     error "south edge has no room for [llength $names] pins"
@@ -329,18 +478,36 @@ proc take_south_pins {names centre} {
 }
 
 # The clock pin is the tree's root, near the middle of the L's registers.
-take_south_pins {clk} $::env(CLOCK_PIN_X)
-take_south_pins {rst_n scan_en} $::env(CLOCK_PIN_X)
+set clock_pins [concat [take_south_pins {clk} $::env(CLOCK_PIN_X)] [take_south_pins {rst_n scan_en} $::env(CLOCK_PIN_X)]]
 
 set cb_box [[find_macro *u_mask_cb*] getBBox]
-take_south_pins [port_names {cbs_tdata[*] cbs_tlast cbs_tvalid cbs_tready}] \
-  [expr {double([$cb_box xMin]) / $dbu - 20}]
+set scale_pins [take_south_pins [port_names {cbs_tdata[*] cbs_tlast cbs_tvalid cbs_tready}] \
+  [expr {double([$cb_box xMin]) / $dbu - 20}]]
 
 # Chain k serves the k-th sixteenth of the flops from the west, so its pins
-# sit under that stripe.
+# sit under that stripe. The south edge keeps the order of release 1.0:
+# chains 0 to 4, the clock and reset pins, chains 5 to 9, the scale stream
+# and chains 10 to 15. A pair that its stripe would put across one of these
+# groups stays on its own side of it, and leaves the slots nearest the
+# group to the pairs still to come on that side.
 set chains $::env(SCAN_CHAINS)
+set low -1
 for {set k 0} {$k < $chains} {incr k} {
-  take_south_pins [list "scan_in\[$k\]" "scan_out\[$k\]"] [expr {($k + 0.5) * $width / $chains}]
+  set high 1e9
+  if {$k < $chains * 5 / 16} {
+    set high [tcl::mathfunc::min {*}$clock_pins]
+    set last [expr {$chains * 5 / 16 - 1}]
+  } elseif {$k < $chains * 10 / 16} {
+    set low  [tcl::mathfunc::max $low {*}$clock_pins]
+    set high [tcl::mathfunc::min {*}$scale_pins]
+    set last [expr {$chains * 10 / 16 - 1}]
+  } else {
+    set low  [tcl::mathfunc::max $low {*}$scale_pins]
+    set last [expr {$chains - 1}]
+  }
+  set pair [take_south_pins [list "scan_in\[$k\]" "scan_out\[$k\]"] [expr {($k + 0.5) * $width / $chains}] \
+    $low $high [expr {2 * ($last - $k)}]]
+  set low  [tcl::mathfunc::max {*}$pair]
 }
 
 # ---------------------------------------------------------------------------

@@ -42,7 +42,9 @@ proc driver_register {net depth} {
 }
 
 # A read register with an enable sits behind one gate (its hold multiplexer),
-# which is followed once.
+# which is followed once. At two lanes the lane's read multiplexer, which
+# picks one of its two SRAMs, stands in front of it as a second gate.
+set read_gates [expr {$::env(LANES) == 2 ? 2 : 1}]
 proc load_registers {net depth {gates 1}} {
   set found {}
   if {$net eq "NULL" || $depth > 3} {
@@ -105,7 +107,7 @@ foreach inst [$block getInsts] {
     if {$kind eq "wd_in"} {
       set registers [lsearch -all -inline -not -exact [list [driver_register [$iterm getNet] 0]] ""]
     } else {
-      set registers [load_registers [$iterm getNet] 0]
+      set registers [load_registers [$iterm getNet] 0 $read_gates]
     }
     foreach name $registers {
       puts $dump "PIN $lane $kind $bit $y $name"

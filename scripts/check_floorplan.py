@@ -20,7 +20,8 @@ PIN_EDGES = [
     (r"^(cbs_|clk$|rst_n$|scan_)", "south"),
 ]
 
-# Outline frozen at RTL freeze: box width and height, notch width and height
+# Outline frozen at RTL freeze of the four-lane block: box width and
+# height, notch width and height. The two-lane block gives its own.
 FROZEN_OUTLINE = (375.30, 187.65, 168.912, 93.960)
 
 MIN_PIN_CLEARANCE = 2.0   # um of free room in front of a macro's pin edge
@@ -187,6 +188,9 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
     parser.add_argument("--utilization-tolerance", type=float, default=4.0)
     parser.add_argument("--notch", type=float, nargs=2, required=True, metavar=("WIDTH_PCT", "HEIGHT_PCT"))
+    parser.add_argument("--outline", type=float, nargs=4, default=FROZEN_OUTLINE,
+                        metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
+                        help="frozen outline in um, that of the four-lane block by default")
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--chains", type=int, required=True)
@@ -227,9 +231,9 @@ def main():
 
     # The frozen outline
     outline = (width, height, width - notch_x, height - notch_y)
-    good = is_l and all(abs(a - b) <= SNAP for a, b in zip(outline, FROZEN_OUTLINE))
+    good = is_l and all(abs(a - b) <= SNAP for a, b in zip(outline, args.outline))
     report("frozen outline", good, "box {:.3f} x {:.3f} um, notch {:.3f} x {:.3f} um".format(*outline)
-           + ("" if good else ", frozen at {:.3f} x {:.3f} um, notch {:.3f} x {:.3f} um".format(*FROZEN_OUTLINE)))
+           + ("" if good else ", frozen at {:.3f} x {:.3f} um, notch {:.3f} x {:.3f} um".format(*args.outline)))
 
     # Utilization over the L's core
     margin = args.core_margin

@@ -204,6 +204,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", default="build/flow/9_eco.def")
+    parser.add_argument("--outline", type=float, nargs=4, default=FROZEN_OUTLINE,
+                        metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
+                        help="frozen outline in um, that of the four-lane block by default")
     args = parser.parse_args()
 
     results = []
@@ -233,7 +236,7 @@ def main():
            f"MACRO {macro['name']} CLASS {macro['class']}, {len(pins)} pins, {len(macro['obs'])} obstruction shapes")
 
     # Size
-    width, height, notch_w, notch_h = FROZEN_OUTLINE
+    width, height, notch_w, notch_h = args.outline
     notch_x, notch_y = width - notch_w, height - notch_h
     good = all(abs(a - b) <= SNAP for a, b in zip(macro["size"] + macro["origin"], (width, height, 0, 0)))
     report("size", good, "SIZE {:.3f} BY {:.3f}, ORIGIN {:.3f} {:.3f}".format(*macro["size"], *macro["origin"])
