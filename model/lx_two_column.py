@@ -224,6 +224,15 @@ MERGE_OUT     = 1     # merge queue head to the egress FIFO
 LL_WORD_READY = 2     # LL word at the macro after its last value
 SLOT_LEAD     = 0     # x word read at the macro by the issue of its first pair
 STREAM_DELAY  = LANE_OUT + PIPE_LATENCY + MERGE_OUT   # issue to egress FIFO
+LEVEL_GAP     = 11    # same-level rule: first issue 11 - n after the last pair
+
+# At two lanes every figure above counts steps of two cycles. The one-column
+# lane takes the even column of a pair in the second cycle of step I + 1 and
+# the odd column in the first cycle of step I + 2, and the macros are
+# accessed in the first cycle of a step only. Step k holds cycles 2k and
+# 2k + 1, and a beat is pushed in the first cycle of its step.
+TWO_LANE = dict(write_request=5, write_access=6, lane_out=6)
+FOUR_LANE = dict(write_request=WRITE_REQUEST, write_access=WRITE_ACCESS, lane_out=LANE_OUT)
 
 # ===========================================================================
 # Schedule parameters
@@ -333,7 +342,20 @@ class Options:
         self.margin = MARGIN
         self.values = True
         self.verbose = False
+        self.lanes = 4
+        self.write_back = None
+        self.level_gap = LEVEL_GAP
+        self.word_hold = True
+        self.beat_phase = True
+        self.source_slack = 0
         self.__dict__.update(settings)
+
+    def latencies(self):
+        figures = dict(TWO_LANE if self.lanes == 2 else FOUR_LANE)
+        if self.write_back is not None:
+            figures["write_request"] = self.write_back
+            figures["write_access"] = self.write_back + 1
+        return figures
 
 
 class LLRow:
@@ -374,6 +396,11 @@ class Engine:
     def __init__(self, beats, height, options, tile=0, memory=None, origin=0):
         self.g = Geometry(beats, height)
         self.options = options
+        figures = options.latencies()
+        self.request_latency = figures["write_request"]
+        self.write_latency = figures["write_access"]
+        self.lane_out = figures["lane_out"]
+        self.stream_delay = self.lane_out + PIPE_LATENCY + MERGE_OUT
         self.tile = tile
         self.origin = origin
         self.beats = beats
@@ -524,7 +551,7 @@ class Engine:
         job.issues.append(t)
 
         if job.kind == COPY:
-            self.at(t + LANE_OUT, "vertical", job, q, x, None)
+            self.at(t + self.lane_out, "vertical", job, q, x, None)
             return
         line, address = self.g.state_location(level, q)
         self.reserve(line, t + READ_ACCESS, ("read", level, job.index, q))
@@ -547,12 +574,17 @@ class Engine:
             new = even + odd
             samples = (low_even, low_odd)
         issue = t - READ_ACCESS
-        self.at(issue + WRITE_REQUEST, "write request", job, q, line, address, new)
+        if self.options.lanes == 2 and not self.options.word_hold:
+            # The macro's read data lasts the cycle after the access (cycle
+            # 2t + 1); the odd column enters the lane in cycle 2t + 2
+            raise ScheduleError(f"cycle {2 * t + 2}: the odd column of L{job.level} pair {q} reads line "
+                                f"{line} a cycle after its read data has gone")
+        self.at(issue + self.request_latency, "write request", job, q, line, address, new)
         if job.vrow is not None:
-            self.at(issue + LANE_OUT, "vertical", job, q, None, samples)
+            self.at(issue + self.lane_out, "vertical", job, q, None, samples)
 
     def write_request(self, t, job, q, line, address, new):
-        cycle = t + WRITE_ACCESS - WRITE_REQUEST
+        cycle = t + self.write_latency - self.request_latency
         if not self.port_free(line, cycle):
             if job.pattern == "row" and self.options.write_buffer:
                 cycle += 1
@@ -794,7 +826,7 @@ class Engine:
         level = job.level
         last, count = self.level_last[level]
         if self.options.short_wait and level in self.options.short_levels:
-            if cycle < last + WRITE_ACCESS + 1 - count:
+            if cycle < last + self.options.level_gap - count:
                 return False
         if job.reader and cycle < self.last_upper + READ_GAP:
             return False
@@ -1011,8 +1043,107 @@ def arrivals_of(beats, height, gaps, rng):
     return [[start + p for p in range(beats)] for start in ll1_arrivals(beats, height)]
 
 
+# ===========================================================================
+# Two lanes: LL1 values and pairs
+# ===========================================================================
+
+def two_lane_values(beats, height, gaps, rng, slack=0):
+    # Cycle of every LL1 value at two lanes, one value a cycle. Pair p of the
+    # four-lane timing in cycle A becomes values in cycles 2A and 2A + 1.
+    # With gaps, the odd value of a pair inside a row may come one cycle
+    # later when the next pair leaves room, and the even value any cycle
+    # after the pair before. slack moves every row that many cycles closer
+    # to the row before, against the source rules.
+    rows = []
+    previous = -NEVER
+    for r, times in enumerate(arrivals_of(beats, height, gaps, rng)):
+        values = []
+        for p, cycle in enumerate(times):
+            odd = 2 * cycle + 1 - slack * r
+            if gaps and 0 < p < beats - 1 and times[p + 1] > cycle + 1 and rng.random() < 0.5:
+                odd += 1
+            even = odd - 1
+            if gaps and rng.random() < gaps:
+                even = rng.randint(max(previous + 1, odd - 8), odd - 1)
+            values += [even, odd]
+            previous = odd
+        rows.append(values)
+    return rows
+
+
+def pair_steps(value_rows):
+    # Step in which the engine sees each LL1 pair: the pairing register is
+    # set in the cycle after the odd value and read at the end of a step,
+    # so an odd value in cycle c gives step (c + 1) // 2
+    previous = -NEVER
+    rows = []
+    for r, values in enumerate(value_rows):
+        if len(values) % 2:
+            raise ScheduleError(f"LL1 row {r} has an odd number of values")
+        for cycle in values:
+            if cycle <= previous:
+                raise ScheduleError(f"cycle {cycle}: two LL1 values in one cycle or out of order")
+            previous = cycle
+        rows.append([(values[2 * p + 1] + 1) // 2 for p in range(len(values) // 2)])
+    return rows
+
+
+def two_lane_stream(engine):
+    # Beats pushed into the egress FIFO, in cycles: a beat leaves the merge
+    # queue into the port register in step P and is offered in the first
+    # cycle of that step only
+    pushes = []
+    for step in engine.pushes:
+        pushes.append(2 * step)
+        if not engine.options.beat_phase:
+            pushes.append(2 * step + 1)
+    if len(pushes) != len(engine.pushes):
+        raise ScheduleError(f"{len(pushes)} pushes into the egress FIFO for {len(engine.pushes)} beats")
+    return pushes
+
+
+def finish_two_lane(engine, value_rows):
+    engine.value_rows = value_rows
+    engine.last_value = value_rows[-1][-1]
+    engine.cycle_pushes = two_lane_stream(engine)
+    engine.cycle_last_push = engine.cycle_pushes[-1] if engine.cycle_pushes else 2 * engine.last_access
+    engine.cycle_done = 2 * engine.done
+
+
+def run_two_lane(beats, height, value_rows, ll1=None, options=None, tile=0, memory=None, origin=0):
+    """Levels 2 to 5 engine at two lanes on given LL1 value cycles.
+
+    value_rows: one list per LL1 row of the cycle of each of its 4 x beats
+    values (two per pair), in the engine's gated cycles, with step k the
+    cycles 2k and 2k + 1. ll1: the LL1 values themselves (rows of 2 x beats
+    ints) for the bit-exact check, or None. Returns the Engine after every
+    per-cycle check; its figures in cycles are cycle_pushes (egress pushes),
+    cycle_last_push, cycle_done (lx_done) and last_value; jobs holds
+    (start step, level, kind, row, pairs, pattern) of every pass. Raises
+    ScheduleError on the first failed check.
+    """
+    options = options or Options(lanes=2, values=ll1 is not None)
+    if options.lanes != 2:
+        raise ScheduleError("run_two_lane needs options with lanes=2")
+    if len(value_rows) != (height + 1) // 2 or any(len(row) != 2 * beats for row in value_rows):
+        raise ScheduleError(f"LL1 of {4 * beats} x {height} needs {(height + 1) // 2} rows of {2 * beats} values")
+    arrivals = pair_steps(value_rows)
+    engine = Engine(beats, height, options, tile=tile, memory=memory, origin=origin)
+    engine.end = engine.run(arrivals, ll1, min(arrivals[0][0], origin))
+    engine.check_end()
+    if ll1 is not None:
+        check_values(engine, ll1)
+    engine.arrivals = arrivals
+    finish_two_lane(engine, value_rows)
+    return engine
+
+
 def simulate(beats, height, options, gaps=0.0, seed=1, extreme=False):
     rng = random.Random(seed)
+    if options.lanes == 2:
+        value_rows = two_lane_values(beats, height, gaps, rng, options.source_slack)
+        values = ll1_tile(beats, height, rng, extreme) if options.values else None
+        return run_two_lane(beats, height, value_rows, values, options)
     arrivals = arrivals_of(beats, height, gaps, rng)
     values = ll1_tile(beats, height, rng, extreme) if options.values else None
     engine = Engine(beats, height, options)
@@ -1022,6 +1153,13 @@ def simulate(beats, height, options, gaps=0.0, seed=1, extreme=False):
         check_values(engine, values)
     engine.arrivals = arrivals
     return engine
+
+
+def stream_of(engine):
+    # Egress pushes and the first and last input of every LL1 row, in cycles
+    if engine.options.lanes == 2:
+        return engine.cycle_pushes, [[row[0], row[-1]] for row in engine.value_rows]
+    return engine.pushes, [[row[0], row[-1]] for row in engine.arrivals]
 
 
 # ===========================================================================
@@ -1064,25 +1202,25 @@ def egress_fifo(pushes, low=None, begin=None, end=None, state=(0, False)):
 
 
 def windows(engine, delay=0):
-    # (start, end, kind) of the lines of every LL1 row pair: the even row's
-    # pass, the free line after it, the odd row's pass, the free line after,
-    # shifted by delay
+    # (start, end, kind) of the lines of every LL1 row pair in cycles: the
+    # even row's pass, the free line after it, the odd row's pass, the free
+    # line after, shifted by delay (in steps at two lanes)
     rows = engine.arrivals
+    scale = 2 if engine.options.lanes == 2 else 1
     out = []
     shift = ROW_ISSUE + delay
     for r in range(0, len(rows) - 2, 2):
         even, odd, after = rows[r], rows[r + 1], rows[r + 2]
-        out.append((even[0] + shift, even[-1] + shift, "even"))
-        out.append((even[-1] + shift + 1, odd[0] + shift - 1, "free A"))
-        out.append((odd[0] + shift, odd[-1] + shift, "odd"))
-        out.append((odd[-1] + shift + 1, after[0] + shift - 1, "free B"))
+        out.append((scale * (even[0] + shift), scale * (even[-1] + shift + 1) - 1, "even"))
+        out.append((scale * (even[-1] + shift + 1), scale * (odd[0] + shift) - 1, "free A"))
+        out.append((scale * (odd[0] + shift), scale * (odd[-1] + shift + 1) - 1, "odd"))
+        out.append((scale * (odd[-1] + shift + 1), scale * (after[0] + shift) - 1, "free B"))
     return out
 
 
 def stream_busy(engine):
     # Most and mean share of cycles with a beat pushed, per LL1 row pair
-    pushes = engine.pushes
-    rows = engine.arrivals
+    pushes, rows = stream_of(engine)
     shares = []
     index = 0
     for r in range(0, len(rows) - 2, 2):
@@ -1109,18 +1247,21 @@ def absorbed(pushes, begin, end, lows):
 
 def tready_study(engine, shares=(0.002, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2), seed=3):
     # Longest burst of lx_tready low that the egress FIFO absorbs without
-    # stopping the block, by phase of the line, and the stalls with lx_tready
-    # low in a share of the cycles at random
-    pushes = engine.pushes
-    segments = windows(engine, STREAM_DELAY)
+    # stopping the block, by phase of the line, the single low cycles that
+    # one odd-row pass absorbs, and the stalls with lx_tready low in a share
+    # of the cycles at random
+    pushes, _ = stream_of(engine)
+    lanes = engine.options.lanes
+    segments = windows(engine, engine.stream_delay)
     middle = len(segments) // 2
     middle -= middle % 4
+    span = 16 * engine.beats // lanes
     bursts = {}
     for start, end, kind in segments[middle:middle + 8]:
         for fraction in (0.0, 0.25, 0.5, 0.75, 0.98):
             cycle = start + int(fraction * (end - start))
-            begin, stop = cycle - 64, cycle + 4 * engine.beats + 600
-            low, high = 0, 400
+            begin, stop = cycle - 64, cycle + span + 600
+            low, high = 0, 2000
             while low < high:
                 k = (low + high + 1) // 2
                 if absorbed(pushes, begin, stop, set(range(cycle, cycle + k))):
@@ -1129,7 +1270,8 @@ def tready_study(engine, shares=(0.002, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2), seed
                     high = k - 1
             bursts.setdefault(kind, []).append(low)
 
-    # Single low cycles spread over an odd-row pass, 37 cycles apart
+    # Single low cycles spread over an odd-row pass, 37 cycles apart, and
+    # the closest even spacing at which every cycle of the pass may carry one
     start, end, kind = segments[middle + 2]
     spread = 0
     for count in range(1, (end - start) // 37):
@@ -1137,6 +1279,12 @@ def tready_study(engine, shares=(0.002, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2), seed
         if not absorbed(pushes, start - 64, end + 600, lows):
             break
         spread = count
+    closest = None
+    for gap in range(1, 38):
+        lows = set(range(start, end + 1, gap))
+        if absorbed(pushes, start - 64, end + 600, lows):
+            closest = (gap, len(lows))
+            break
 
     rng = random.Random(seed)
     span = pushes[-1] + 4 * len(pushes) + 1000
@@ -1145,7 +1293,7 @@ def tready_study(engine, shares=(0.002, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2), seed
         lows = {r for r in range(span) if rng.random() < share}
         stalls, peak, _ = egress_fifo(pushes, lambda r: r in lows)
         random_runs.append((share, stalls, peak))
-    return bursts, spread, random_runs
+    return bursts, (spread, closest, end - start + 1), random_runs
 
 
 # ===========================================================================
@@ -1155,7 +1303,7 @@ def tready_study(engine, shares=(0.002, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2), seed
 def run_tiles(tiles, options, seed=1):
     # The next tile's first LL1 pair comes in the cycle after lx_done of the
     # one before, which is as early as the block allows. SRAM contents and
-    # their tags carry over.
+    # their tags carry over. At two lanes the figures are in cycles.
     memory = {"tag": {}, "value": {}, "slot": {}}
     done = None
     results = []
@@ -1167,16 +1315,22 @@ def run_tiles(tiles, options, seed=1):
         arrivals = [[first + start - starts[0] + p for p in range(beats)] for start in starts]
         origin = 0 if done is None else done + 1
         values = ll1_tile(beats, height, rng) if options.values else None
-        engine = Engine(beats, height, options, tile=number, memory=memory, origin=origin)
-        engine.end = engine.run(arrivals, values, first)
-        engine.check_end()
-        if values is not None:
-            check_values(engine, values)
-        engine.arrivals = arrivals
-        idle = "-" if done is None else first - previous_last - 1
-        results.append((width, height, idle, engine.last_push - engine.last_pair, engine.done))
+        if options.lanes == 2:
+            value_rows = [[2 * cycle + v for cycle in times for v in (0, 1)] for times in arrivals]
+            engine = run_two_lane(beats, height, value_rows, values, options, number, memory, origin)
+            last, push, finish = engine.last_value, engine.cycle_last_push, engine.cycle_done
+        else:
+            engine = Engine(beats, height, options, tile=number, memory=memory, origin=origin)
+            engine.end = engine.run(arrivals, values, first)
+            engine.check_end()
+            if values is not None:
+                check_values(engine, values)
+            engine.arrivals = arrivals
+            last, push, finish = engine.last_pair, engine.last_push, engine.done
+        idle = "-" if done is None else (2 if options.lanes == 2 else 1) * first - previous_last - 1
+        results.append((width, height, idle, push - last, finish))
         done = engine.done
-        previous_last = engine.last_pair
+        previous_last = last
     return results
 
 
@@ -1202,16 +1356,21 @@ def tile_run(task):
     seed = 1000 * run + 7 * height + width
     try:
         engine = simulate(width // 4, height, options, gaps / 100, seed, extreme=run % 2 == 1)
-        stalls, fifo_peak, _ = egress_fifo(engine.pushes)
+        pushes, _ = stream_of(engine)
+        stalls, fifo_peak, _ = egress_fifo(pushes)
         if stalls:
             raise ScheduleError(f"egress FIFO stops the block {stalls} times with lx_tready high")
     except ScheduleError as error:
         return {"width": width, "height": height, "gaps": gaps, "run": run, "error": str(error)}
     busy, mean, longest = stream_busy(engine)
+    if options.lanes == 2:
+        drain, done = engine.cycle_last_push - engine.last_value, engine.cycle_done
+    else:
+        drain, done = engine.last_push - engine.last_pair, engine.done
     result = {
         "width": width, "height": height, "gaps": gaps, "run": run,
-        "drain": engine.last_push - engine.last_pair,
-        "done": engine.done,
+        "drain": drain,
+        "done": done,
         "slot": engine.held_peak,
         "margin": min(engine.margins, default=None),
         "busy": busy, "mean": mean, "longest": longest,
@@ -1219,7 +1378,11 @@ def tile_run(task):
         "buffers": engine.buffers, "values": options.values,
     }
     if compare and not gaps:
-        result["release"] = release_drain(width // 4, height)
+        if options.lanes == 2:
+            four = simulate(width // 4, height, Options(**dict(settings, lanes=4, values=False)))
+            result["release"] = four.last_push - four.last_pair
+        else:
+            result["release"] = release_drain(width // 4, height)
     return result
 
 
@@ -1287,6 +1450,21 @@ BROKEN = (
     ("--slot-buffers 2", dict(buffers=2), 2044, 9, 0, "beyond the slot"),
 )
 
+# At two lanes the same rules, with the same-level rule at its two-lane
+# bound, and the rules of the one-column lane and the half-rate stream
+BROKEN_TWO = (
+    ("--no-join-idle", dict(join_idle=False), 2044, 4, 0, "line 0 used twice"),
+    ("--level-gap 5", dict(level_gap=5), 64, 17, 0, "expects"),
+    ("--no-write-buffer", dict(write_buffer=False), 64, 17, 20, "used twice"),
+    ("--no-interlock", dict(interlock=False), 2048, 40, 0, "finds the lane issuing"),
+    ("--no-period", dict(period=False), 68, 1, 0, "not read in time"),
+    ("--slot-buffers 2", dict(buffers=2), 2044, 9, 0, "beyond the slot"),
+    ("--write-back 6", dict(write_back=6), 512, 9, 0, "used twice"),
+    ("--no-word-hold", dict(word_hold=False), 64, 17, 0, "read data has gone"),
+    ("--no-beat-phase", dict(beat_phase=False), 64, 1, 0, "pushes into the egress FIFO"),
+    ("--source-slack 6", dict(source_slack=6), 64, 128, 0, "finds the lane issuing"),
+)
+
 
 def tile_list(text):
     tiles = []
@@ -1309,11 +1487,12 @@ def run_pool(tasks, workers):
         return pool.map(tile_run, tasks, chunksize=1)
 
 
-def broken_rules(workers):
+def broken_rules(workers, lanes=4):
     # Each rule, turned off alone, must fail the model at its tile
-    tasks = [(w, h, g, 0, dict(settings, values=False), False) for _, settings, w, h, g, _ in BROKEN]
+    rules = BROKEN_TWO if lanes == 2 else BROKEN
+    tasks = [(w, h, g, 0, dict(settings, values=False, lanes=lanes), False) for _, settings, w, h, g, _ in rules]
     failures = 0
-    for (option, _, width, height, gaps, expect), result in zip(BROKEN, run_pool(tasks, workers)):
+    for (option, _, width, height, gaps, expect), result in zip(rules, run_pool(tasks, workers)):
         error = result.get("error")
         caught = error is not None and expect in error
         failures += not caught
@@ -1323,14 +1502,17 @@ def broken_rules(workers):
 
 
 def print_tready(engine):
-    bursts, spread, random_runs = tready_study(engine)
-    print(f"lx_tready at {4 * engine.beats} x {engine.g.height}: longest low burst absorbed "
-          f"without stopping the block, by the line whose beats reach the egress FIFO "
+    bursts, (spread, closest, length), random_runs = tready_study(engine)
+    print(f"lx_tready at {4 * engine.beats} x {engine.g.height}, {engine.options.lanes} lanes: longest low "
+          f"burst absorbed without stopping the block, by the line whose beats reach the egress FIFO "
           f"(bursts starting at 0 to 98% of it)")
     for kind in ("even", "free A", "odd", "free B"):
         values = bursts.get(kind, [])
         print(f"  {kind:7s} {min(values)} to {max(values)} cycles")
     print(f"  single low cycles 37 apart in one odd-row pass: {spread} absorbed")
+    if closest:
+        print(f"  low every {closest[0]} cycles of an odd-row pass ({closest[1]} of its {length} cycles): "
+              f"absorbed")
     for share, stalls, peak in random_runs:
         print(f"  low in {100 * share:4.1f}% of cycles at random: block stopped in {stalls} cycles, "
               f"FIFO peak {peak}")
@@ -1374,6 +1556,18 @@ def main():
     parser.add_argument("--pipe-latency", type=int, default=PIPE_LATENCY)
     parser.add_argument("--egress-margin", type=int, default=EGRESS_MARGIN,
                         help="free beats below which the egress FIFO stops the block")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4,
+                        help="2: one column a cycle; the table's figures count cycles, the schedule and "
+                             "the cycle numbers of its error messages count steps of two cycles")
+    parser.add_argument("--write-back", type=int, help="write-back request, steps after issue (two lanes)")
+    parser.add_argument("--level-gap", type=int, default=LEVEL_GAP,
+                        help="same-level rule: first issue at least N - n after the last pair")
+    parser.add_argument("--no-word-hold", action="store_true",
+                        help="two lanes: the odd column reads the macro output a cycle late")
+    parser.add_argument("--no-beat-phase", action="store_true",
+                        help="two lanes: a beat is offered in both cycles of its step")
+    parser.add_argument("--source-slack", type=int, default=0,
+                        help="two lanes: every LL1 row N cycles closer than the source rules")
     args = parser.parse_args()
     PIPE_LATENCY = args.pipe_latency
     STREAM_DELAY = LANE_OUT + PIPE_LATENCY + MERGE_OUT
@@ -1392,7 +1586,9 @@ def main():
     settings = dict(write_buffer=not args.no_write_buffer, join_idle=not args.no_join_idle,
                     short_levels=short_levels, interlock=not args.no_interlock,
                     period=not args.no_period, buffers=args.slot_buffers, margin=args.margin,
-                    verbose=args.jobs)
+                    verbose=args.jobs, lanes=args.lanes, write_back=args.write_back,
+                    level_gap=args.level_gap, word_hold=not args.no_word_hold,
+                    beat_phase=not args.no_beat_phase, source_slack=args.source_slack)
     values = args.values or ("some" if args.sweep else "all")
 
     if args.tiles:
@@ -1436,11 +1632,13 @@ def main():
         print("tiles back to back:")
         failures += chain(QUICK_CHAIN, dict(settings, values=True), None)
         print("rules turned off:")
-        failures += broken_rules(args.workers)
+        failures += broken_rules(args.workers, args.lanes)
 
     if args.tready:
         options = Options(**dict(settings, values=False))
         print_tready(simulate(512, 128, options))
+        if args.lanes == 2:
+            print_tready(simulate(512, 128, Options(**dict(settings, values=False, lanes=4))))
 
     if not results:
         print("no tile was run")

@@ -2,7 +2,9 @@
 // lx_horz.sv : row pipe, subband packing and beat merge of levels 2-5
 // ===========================================================================
 
-module lx_horz (
+module lx_horz #(
+  parameter int LANES = 4
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
@@ -64,13 +66,37 @@ module lx_horz (
   logic rst_local;
   logic gate_enable;
   logic gclk;
+  logic beat_ready;
 
   always_ff @(posedge clk) begin
     run       <= run_next;
     rst_local <= rst;
   end
 
-  assign gate_enable = (run & (tile_active | lx_busy)) | rst_local;
+  if (LANES == 4) begin : g_four
+
+    assign gate_enable = (run & (tile_active | lx_busy)) | rst_local;
+    assign beat_ready  = beat_valid;
+
+  end else begin : g_two
+
+    // The unit advances in the second cycle of every step, and its beat is
+    // offered to the egress in the step's first cycle only. The phase
+    // follows lx_vert's, on the same enable and reset.
+    logic phase;
+
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        phase <= 1'b0;
+      end else if (run & (tile_active | lx_busy)) begin
+        phase <= !phase;
+      end
+    end
+
+    assign gate_enable = (run & (tile_active | lx_busy) & phase) | rst_local;
+    assign beat_valid  = beat_ready && !phase;
+
+  end
 
   clock_gate u_gate (
     .clk         (clk),
@@ -259,12 +285,26 @@ module lx_horz (
   end
 
   // The egress takes the beat in every cycle in which this unit's clock runs
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= merge_pop;
+  if (LANES == 4) begin : g_beat_four
+
+    always_ff @(posedge gclk) begin
+      if (rst_local) begin
+        beat_valid <= 1'b0;
+      end else begin
+        beat_valid <= merge_pop;
+      end
     end
+
+  end else begin : g_beat_two
+
+    always_ff @(posedge gclk) begin
+      if (rst_local) begin
+        beat_ready <= 1'b0;
+      end else begin
+        beat_ready <= merge_pop;
+      end
+    end
+
   end
 
   always_ff @(posedge gclk) begin
@@ -286,7 +326,7 @@ module lx_horz (
     end else begin
       in_flight <= in_flight + 5'(v_valid) - 5'(pipe_valid);
       horz_idle <= (in_flight == '0) && !v_valid && (holding == '0) && (merge_count == '0) &&
-                   !beat_valid;
+                   !beat_ready;
     end
   end
 
@@ -299,6 +339,10 @@ module lx_horz (
       assert (!(merge_count + 4'(merge_pushes) > 4'(MERGE_DEPTH)))
         else $error("lx_horz: beat merge overflow");
     end
+  end
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $error("lx_horz: LANES must be 2 or 4, not %0d", LANES);
   end
 
 endmodule

@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module lx_lane #(
-  parameter int TAG_WIDTH = 1
+  parameter int TAG_WIDTH = 1,
+  parameter int COLUMNS   = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -13,8 +14,9 @@ module lx_lane #(
   input  logic                 in_top4,
   input  logic                 in_out,
   input  logic                 in_full,
-  input  logic [31:0]          in_x,
-  input  logic [127:0]         in_word,
+  input  logic                 in_second,
+  input  logic [16*COLUMNS-1:0] in_x,
+  input  logic [64*COLUMNS-1:0] in_word,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 wb_valid,
   output logic [127:0]         wb_word,
@@ -246,10 +248,11 @@ module lx_lane #(
   // Columns
   // =========================================================================
 
-  state_t             wb_state [2];
-  logic signed [15:0] out_value [2];
+  state_t             wb_state  [COLUMNS];
+  logic signed [15:0] out_next  [COLUMNS];
+  logic signed [15:0] out_value [COLUMNS];
 
-  for (genvar c = 0; c < 2; c++) begin : g_column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
 
     state_t             in_state;
     logic signed [15:0] x;
@@ -482,13 +485,13 @@ module lx_lane #(
     );
 
     // A copy pass leaves x unscaled
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (ctrl[6].copy) begin
-        out_value[c] <= s6_f0;
+        out_next[c] = s6_f0;
       end else if (ctrl[6].high) begin
-        out_value[c] <= s6_high;
+        out_next[c] = s6_high;
       end else begin
-        out_value[c] <= low_scaled;
+        out_next[c] = low_scaled;
       end
     end
 
@@ -498,23 +501,81 @@ module lx_lane #(
   // Outputs
   // =========================================================================
 
-  assign wb_valid = valid[6] && ctrl[6].write;
-  assign wb_word  = {wb_state[1], wb_state[0]};
-  assign out_even = out_value[0];
-  assign out_odd  = out_value[1];
+  if (COLUMNS == 2) begin : g_pair
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= valid[6] && ctrl[6].emit;
+    always_ff @(posedge clk) begin
+      out_value[0] <= out_next[0];
+      out_value[1] <= out_next[1];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    out_high <= ctrl[6].high;
-    out_full <= ctrl[6].full;
-    out_tag  <= ctrl[6].tag;
+    assign wb_valid = valid[6] && ctrl[6].write;
+    assign wb_word  = {wb_state[1], wb_state[0]};
+    assign out_even = out_value[0];
+    assign out_odd  = out_value[1];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= valid[6] && ctrl[6].emit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      out_high <= ctrl[6].high;
+      out_full <= ctrl[6].full;
+      out_tag  <= ctrl[6].tag;
+    end
+
+  end else begin : g_single
+
+    // The even column of a pair enters one cycle ahead of the odd one, and
+    // the columns alternate in every cycle, valid or not. The even column's
+    // write-back and output wait one cycle, so that the word and the pair
+    // leave together in the odd column's cycle and then hold for two.
+    logic               second [7];
+    state_t             wb_first;
+    logic signed [15:0] out_first;
+    logic signed [15:0] pair_even;
+    logic signed [15:0] pair_odd;
+
+    always_ff @(posedge clk) begin
+      second[0] <= in_second;
+      for (int s = 1; s < 7; s++) begin
+        second[s] <= second[s-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!second[6]) begin
+        wb_first  <= wb_state[0];
+        out_first <= out_next[0];
+      end
+    end
+
+    assign wb_valid = valid[6] && ctrl[6].write && second[6];
+    assign wb_word  = {wb_state[0], wb_first};
+    assign out_even = pair_even;
+    assign out_odd  = pair_odd;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_valid <= 1'b0;
+      end else if (second[6]) begin
+        out_valid <= valid[6] && ctrl[6].emit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (second[6]) begin
+        pair_even <= out_first;
+        pair_odd  <= out_next[0];
+        out_high  <= ctrl[6].high;
+        out_full  <= ctrl[6].full;
+        out_tag   <= ctrl[6].tag;
+      end
+    end
+
   end
 
   // =========================================================================
@@ -526,6 +587,10 @@ module lx_lane #(
       assert (!in_valid || in_kind <= KIND_FL)
         else $error("lx_lane: unknown pass kind %0d", in_kind);
     end
+  end
+
+  if (COLUMNS != 1 && COLUMNS != 2) begin : g_columns_check
+    $error("lx_lane: COLUMNS must be 1 or 2, not %0d", COLUMNS);
   end
 
 endmodule

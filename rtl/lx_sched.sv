@@ -2,7 +2,9 @@
 // lx_sched.sv : pass sequence, free jobs and slot buffers of levels 2-5
 // ===========================================================================
 
-module lx_sched (
+module lx_sched #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -135,13 +137,69 @@ module lx_sched (
   logic gclk;
   logic start_hold;
   logic start_seen;
+  logic pair_valid;
+  logic pair_last;
+  logic cycle_clk;
+  logic phase;
 
   always_ff @(posedge clk) begin
     run       <= run_next;
     rst_local <= rst;
   end
 
-  assign gate_enable = (run & (tile_active | lx_busy)) | rst_local;
+  if (LANES == 4) begin : g_four
+
+    assign gate_enable = (run & (tile_active | lx_busy)) | rst_local;
+    assign pair_valid  = ll1_valid;
+    assign pair_last   = ll1_row_last;
+    assign cycle_clk   = gclk;
+    assign phase       = 1'b1;
+
+  end else begin : g_two
+
+    // The unit advances once every two cycles, in the second cycle of each
+    // step. LL1 comes one value a cycle and is paired on the cycle clock; a
+    // pair is seen in the step in which its odd value arrives, or in the
+    // next step when that value comes in the step's second cycle.
+    logic cycle_enable;
+    logic value_odd;
+    logic pending;
+    logic pending_last;
+
+    assign cycle_enable = (run & (tile_active | lx_busy)) | rst_local;
+    assign gate_enable  = (run & (tile_active | lx_busy) & phase) | rst_local;
+
+    clock_gate u_cycle_gate (
+      .clk         (clk),
+      .enable      (cycle_enable),
+      .test_enable (scan_en),
+      .gated_clk   (cycle_clk)
+    );
+
+    always_ff @(posedge cycle_clk) begin
+      if (rst_local) begin
+        phase        <= 1'b0;
+        value_odd    <= 1'b0;
+        pending      <= 1'b0;
+        pending_last <= 1'b0;
+      end else begin
+        phase <= !phase;
+        if (ll1_valid) begin
+          value_odd <= !value_odd && !ll1_row_last;
+        end
+        if (ll1_valid && value_odd) begin
+          pending      <= 1'b1;
+          pending_last <= ll1_row_last;
+        end else if (phase) begin
+          pending <= 1'b0;
+        end
+      end
+    end
+
+    assign pair_valid = pending;
+    assign pair_last  = pending && pending_last;
+
+  end
 
   clock_gate u_gate (
     .clk         (clk),
@@ -253,9 +311,9 @@ module lx_sched (
   pass_t       row_pass;
   logic [1:0]  row_allocated;
 
-  assign row_first    = ll1_valid && !in_row;
-  assign row_end      = ll1_valid && ll1_row_last;
-  assign row_open     = ll1_valid ? !ll1_row_last : in_row;
+  assign row_first    = pair_valid && !in_row;
+  assign row_end      = pair_valid && pair_last;
+  assign row_open     = pair_valid ? !pair_last : in_row;
   assign rows_arrived = (ll1_row == level_rows[0]);
 
   // The next LL1 row issues its first pair no earlier than BEATS + 2 cycles
@@ -279,7 +337,7 @@ module lx_sched (
       if (row_end) begin
         ll1_row <= ll1_row + 12'd1;
       end
-      row_gapped <= row_first ? 1'b0 : (row_gapped || (in_row && !ll1_valid));
+      row_gapped <= row_first ? 1'b0 : (row_gapped || (in_row && !pair_valid));
       if (row_end) begin
         window <= row_stretch ? room_end : room_next;
       end else begin
@@ -444,7 +502,7 @@ module lx_sched (
   // parity or still waiting stops the choice for this cycle; one that
   // would run into the next LL1 row gives way to the next level. The
   // choice is formed both for a cycle without an LL1 pair and for the
-  // cycle of a row's last pair, so that ll1_valid only drives the last
+  // cycle of a row's last pair, so that pair_valid only drives the last
   // select.
   function automatic logic [2:0] choose(input logic [3:0] ready_levels, input logic [3:0] blocked_levels,
                                         input logic [3:0] fit_levels);
@@ -467,8 +525,8 @@ module lx_sched (
 
   assign choice_open = choose(ready, blocked, fits);
   assign choice_end  = choose(ready, blocked, fits_end);
-  assign decide      = lane_free && (ll1_valid ? (ll1_row_last && choice_end[2]) : (!in_row && choice_open[2]));
-  assign pick        = ll1_valid ? choice_end[1:0] : choice_open[1:0];
+  assign decide      = lane_free && (pair_valid ? (pair_last && choice_end[2]) : (!in_row && choice_open[2]));
+  assign pick        = pair_valid ? choice_end[1:0] : choice_open[1:0];
 
   // A reader takes the oldest buffer of the level above and writes its LL
   // row in place; a pass with a low row and no input takes a free buffer
@@ -481,8 +539,8 @@ module lx_sched (
     end
   end
 
-  assign read_buffer  = ll1_valid ? read_choice[1] : read_choice[0];
-  assign write_buffer = ll1_valid ? write_choice[1] : write_choice[0];
+  assign read_buffer  = pair_valid ? read_choice[1] : read_choice[0];
+  assign write_buffer = pair_valid ? write_choice[1] : write_choice[0];
 
   always_ff @(posedge gclk) begin
     if (rst_local) begin
@@ -639,6 +697,10 @@ module lx_sched (
   // =========================================================================
   // Checks
   // =========================================================================
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $error("lx_sched: LANES must be 2 or 4, not %0d", LANES);
+  end
 
   always_ff @(posedge gclk) begin
     if (!rst_local && !start_seen) begin

@@ -2,7 +2,9 @@
 // lx_vert.sv : pair issue, lane and memories of levels 2-5
 // ===========================================================================
 
-module lx_vert (
+module lx_vert #(
+  parameter int LANES = 4
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
@@ -11,7 +13,7 @@ module lx_vert (
   input  logic               lx_busy,
   input  logic [9:0]         cfg_beats,
   input  logic               ll1_valid,
-  input  logic [31:0]        ll1_data,
+  input  logic [8*LANES-1:0] ll1_data,
   input  logic               ll1_row_last,
   input  logic [3:0]         row_kind,
   input  logic               row_top2,
@@ -63,7 +65,7 @@ module lx_vert (
 
 
   // Write-back request after issue, LL words held for each of lines 2 and 3
-  localparam int WRITE_BACK = 9;
+  localparam int WRITE_BACK = (LANES == 4) ? 9 : 5;
   localparam int LL_DEPTH   = 4;
 
   typedef struct packed {
@@ -98,17 +100,84 @@ module lx_vert (
   // Clock gate and reset
   // =========================================================================
 
-  logic run;
-  logic rst_local;
-  logic gate_enable;
-  logic gclk;
+  logic        run;
+  logic        rst_local;
+  logic        gate_enable;
+  logic        gclk;
+  logic        cycle_clk;
+  logic        phase;
+  logic        pair_valid;
+  logic        pair_last;
+  logic [31:0] pair_data;
 
   always_ff @(posedge clk) begin
     run       <= run_next;
     rst_local <= rst;
   end
 
-  assign gate_enable = (run & (tile_active | lx_busy)) | rst_local;
+  if (LANES == 4) begin : g_four
+
+    assign gate_enable = (run & (tile_active | lx_busy)) | rst_local;
+    assign cycle_clk   = gclk;
+    assign phase       = 1'b1;
+    assign pair_valid  = ll1_valid;
+    assign pair_last   = ll1_row_last;
+    assign pair_data   = ll1_data;
+
+  end else begin : g_two
+
+    // The unit advances in the second cycle of every step. The lane, the
+    // macros and their input registers run on the cycle clock, and LL1 is
+    // paired on it as in lx_sched.
+    logic        cycle_enable;
+    logic        value_odd;
+    logic        pending;
+    logic        pending_last;
+    logic [15:0] even_value;
+
+    assign cycle_enable = (run & (tile_active | lx_busy)) | rst_local;
+    assign gate_enable  = (run & (tile_active | lx_busy) & phase) | rst_local;
+
+    clock_gate u_cycle_gate (
+      .clk         (clk),
+      .enable      (cycle_enable),
+      .test_enable (scan_en),
+      .gated_clk   (cycle_clk)
+    );
+
+    always_ff @(posedge cycle_clk) begin
+      if (rst_local) begin
+        phase        <= 1'b0;
+        value_odd    <= 1'b0;
+        pending      <= 1'b0;
+        pending_last <= 1'b0;
+      end else begin
+        phase <= !phase;
+        if (ll1_valid) begin
+          value_odd <= !value_odd && !ll1_row_last;
+        end
+        if (ll1_valid && value_odd) begin
+          pending      <= 1'b1;
+          pending_last <= ll1_row_last;
+        end else if (phase) begin
+          pending <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge cycle_clk) begin
+      if (ll1_valid && !value_odd) begin
+        even_value <= ll1_data;
+      end
+      if (ll1_valid && value_odd) begin
+        pair_data <= {ll1_data, even_value};
+      end
+    end
+
+    assign pair_valid = pending;
+    assign pair_last  = pending && pending_last;
+
+  end
 
   clock_gate u_gate (
     .clk         (clk),
@@ -147,8 +216,8 @@ module lx_vert (
   always_ff @(posedge gclk) begin
     if (rst_local) begin
       pair_count <= '0;
-    end else if (ll1_valid) begin
-      pair_count <= ll1_row_last ? '0 : pair_count + 9'd1;
+    end else if (pair_valid) begin
+      pair_count <= pair_last ? '0 : pair_count + 9'd1;
     end
   end
 
@@ -157,7 +226,7 @@ module lx_vert (
   // is full.
   always_comb begin
     row_new               = '0;
-    row_new.valid         = ll1_valid;
+    row_new.valid         = pair_valid;
     row_new.read          = (row_kind != KIND_COPY);
     row_new.line          = {1'b0, pair_count[0]};
     row_new.address       = pair_count[8:1];
@@ -167,8 +236,8 @@ module lx_vert (
     row_new.out           = row_out;
     row_new.full          = 1'b1;
     row_new.tag.first     = (pair_count == '0);
-    row_new.tag.last      = ll1_row_last;
-    row_new.tag.high_last = ll1_row_last;
+    row_new.tag.last      = pair_last;
+    row_new.tag.high_last = pair_last;
     row_new.tag.row       = row_row;
     row_new.tag.buffer    = row_buffer;
   end
@@ -182,7 +251,7 @@ module lx_vert (
   end
 
   always_ff @(posedge gclk) begin
-    row_x[0] <= ll1_data;
+    row_x[0] <= pair_data;
     row_x[1] <= row_x[0];
   end
 
@@ -527,19 +596,20 @@ module lx_vert (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // Two lanes access a macro only in the first cycle of a step
+  always_ff @(posedge cycle_clk) begin
     if (rst_local) begin
       for (int n = 0; n < 4; n++) begin
         line_ce_q[n] <= 1'b0;
       end
     end else begin
       for (int n = 0; n < 4; n++) begin
-        line_ce_q[n] <= line_ce[n];
+        line_ce_q[n] <= line_ce[n] && phase;
       end
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge cycle_clk) begin
     for (int n = 0; n < 4; n++) begin
       line_we_q[n]    <= line_we[n];
       line_addr_q[n]  <= line_addr[n];
@@ -548,7 +618,7 @@ module lx_vert (
   end
 
   sram_256x128 u_lx_line0 (
-    .clk   (gclk),
+    .clk   (cycle_clk),
     .ce    (line_ce_q[0]),
     .we    (line_we_q[0]),
     .addr  (line_addr_q[0]),
@@ -557,7 +627,7 @@ module lx_vert (
   );
 
   sram_256x128 u_lx_line1 (
-    .clk   (gclk),
+    .clk   (cycle_clk),
     .ce    (line_ce_q[1]),
     .we    (line_we_q[1]),
     .addr  (line_addr_q[1]),
@@ -566,7 +636,7 @@ module lx_vert (
   );
 
   sram_256x128 u_lx_line2 (
-    .clk   (gclk),
+    .clk   (cycle_clk),
     .ce    (line_ce_q[2]),
     .we    (line_we_q[2]),
     .addr  (line_addr_q[2]),
@@ -575,7 +645,7 @@ module lx_vert (
   );
 
   sram_256x128 u_lx_line3 (
-    .clk   (gclk),
+    .clk   (cycle_clk),
     .ce    (line_ce_q[3]),
     .we    (line_we_q[3]),
     .addr  (line_addr_q[3]),
@@ -606,9 +676,11 @@ module lx_vert (
     end
   end
 
+  // Two lanes take the word in the cycle after its access, a step ahead
+  // of the four-lane slot_return, so its first pair needs no bypass.
   always_ff @(posedge gclk) begin
     for (int n = 0; n < 2; n++) begin
-      if (slot_return[n]) begin
+      if ((LANES == 4) ? slot_return[n] : slot_access[n]) begin
         slot_x[n] <= line_rdata[n + 2];
       end
     end
@@ -617,45 +689,98 @@ module lx_vert (
   // A word may be read in the issue cycle of its first pair, whose x is
   // then taken from the macro's output instead of the word register
   always_comb begin
-    if (slot_return[lane_pair[0].slot_line]) begin
+    if ((LANES == 4) && slot_return[lane_pair[0].slot_line]) begin
       x_word = line_rdata[{1'b1, lane_pair[0].slot_line}];
     end else begin
       x_word = slot_x[lane_pair[0].slot_line];
     end
   end
 
+  logic [31:0] x_next;
   logic [31:0] x_value;
 
+  assign x_next = lane_pair[0].from_slot ? x_word[32*lane_pair[0].slot_pair +: 32] : row_x[1];
+
   always_ff @(posedge gclk) begin
-    x_value <= lane_pair[0].from_slot ? x_word[32*lane_pair[0].slot_pair +: 32] : row_x[1];
+    x_value <= x_next;
   end
 
   // =========================================================================
   // Lane
   // =========================================================================
 
-  logic [127:0] lane_word;
-  logic         out_valid;
-  logic         out_high;
-  logic [15:0]  out_even;
-  logic [15:0]  out_odd;
-  logic         out_full;
-  tag_t         out_tag;
+  localparam int COLUMNS = LANES / 2;
 
-  assign lane_word = line_rdata[lane_pair[1].line];
+  logic                  lane_valid;
+  logic [3:0]            lane_kind;
+  logic                  lane_top2;
+  logic                  lane_top4;
+  logic                  lane_out;
+  logic                  lane_full;
+  logic                  lane_second;
+  logic [16*COLUMNS-1:0] lane_x;
+  logic [64*COLUMNS-1:0] lane_word;
+  tag_t                  lane_tag;
+  logic                  out_valid;
+  logic                  out_high;
+  logic [15:0]           out_even;
+  logic [15:0]           out_odd;
+  logic                  out_full;
+  tag_t                  out_tag;
 
-  lx_lane #(.TAG_WIDTH(TAG_WIDTH)) u_lx_lane (
-    .clk       (gclk),
+  if (LANES == 4) begin : g_lane_pair
+
+    assign lane_valid  = lane_pair[1].valid;
+    assign lane_kind   = lane_pair[1].kind;
+    assign lane_top2   = lane_pair[1].top2;
+    assign lane_top4   = lane_pair[1].top4;
+    assign lane_out    = lane_pair[1].out;
+    assign lane_full   = lane_pair[1].full;
+    assign lane_second = 1'b0;
+    assign lane_x      = x_value;
+    assign lane_word   = line_rdata[lane_pair[1].line];
+    assign lane_tag    = lane_pair[1].tag;
+
+  end else begin : g_lane_column
+
+    // The macro's read data lasts one cycle, so the odd column's half of
+    // the word is held for the step's first cycle, in which that column
+    // enters the lane. The even column enters in the second cycle of the
+    // step after the issue, from the read data and x_next.
+    issue_t      column;
+    logic [63:0] word_second;
+
+    always_ff @(posedge gclk) begin
+      word_second <= line_rdata[lane_pair[0].line][127:64];
+    end
+
+    assign column      = phase ? lane_pair[0] : lane_pair[1];
+    assign lane_valid  = column.valid;
+    assign lane_kind   = column.kind;
+    assign lane_top2   = column.top2;
+    assign lane_top4   = column.top4;
+    assign lane_out    = column.out;
+    assign lane_full   = column.full;
+    assign lane_second = !phase;
+    assign lane_x      = phase ? x_next[15:0] : x_value[31:16];
+    assign lane_word   = phase ? line_rdata[lane_pair[0].line][63:0] : word_second;
+    assign lane_tag    = column.tag;
+
+  end
+
+  lx_lane #(.TAG_WIDTH(TAG_WIDTH), .COLUMNS(COLUMNS)) u_lx_lane (
+    .clk       (cycle_clk),
     .rst       (rst_local),
-    .in_valid  (lane_pair[1].valid),
-    .in_kind   (lane_pair[1].kind),
-    .in_top2   (lane_pair[1].top2),
-    .in_top4   (lane_pair[1].top4),
-    .in_out    (lane_pair[1].out),
-    .in_full   (lane_pair[1].full),
-    .in_x      (x_value),
+    .in_valid  (lane_valid),
+    .in_kind   (lane_kind),
+    .in_top2   (lane_top2),
+    .in_top4   (lane_top4),
+    .in_out    (lane_out),
+    .in_full   (lane_full),
+    .in_second (lane_second),
+    .in_x      (lane_x),
     .in_word   (lane_word),
-    .in_tag    (lane_pair[1].tag),
+    .in_tag    (lane_tag),
     .wb_valid  (wb_valid),
     .wb_word   (wb_word),
     .out_valid (out_valid),
@@ -816,7 +941,7 @@ module lx_vert (
       vert_idle  <= 1'b1;
     end else begin
       lane_drain <= issue.valid ? 4'd10 : lane_drain - 4'(lane_drain != '0);
-      vert_idle  <= !ll1_valid && !row_pair.valid && !next_valid && !job_active && (lane_drain == '0) &&
+      vert_idle  <= !pair_valid && !row_pair.valid && !next_valid && !job_active && (lane_drain == '0) &&
                     !held_valid[0] && !held_valid[1] && !ll_gathering && !ll_valid &&
                     (ll_count[0] == '0) && (ll_count[1] == '0);
     end
@@ -845,6 +970,10 @@ module lx_vert (
       assert (!(row_pair.valid && job_issue))
         else $error("lx_vert: a free job meets a level-2 row pass");
     end
+  end
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $error("lx_vert: LANES must be 2 or 4, not %0d", LANES);
   end
 
 endmodule

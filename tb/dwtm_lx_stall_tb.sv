@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module dwtm_lx_stall_tb;
+module dwtm_lx_stall_tb #(
+  parameter int LANES = 4
+);
 
   // =========================================================================
   // Limits
@@ -18,7 +20,7 @@ module dwtm_lx_stall_tb;
   localparam int MAX_LINES    = 4096;
   localparam int MAX_ROWS     = 2048;
   localparam int ERROR_LIMIT  = 20;
-  localparam int IDLE_LIMIT   = 20000;
+  localparam int IDLE_LIMIT   = 20000 * 4 / LANES;
   localparam int RESET_CYCLES = 8;
 
   // Egress FIFO of 8 beats that stops the block below 4 free beats. With a
@@ -26,6 +28,13 @@ module dwtm_lx_stall_tb;
   // low cycle of lx_tready in a full-stream pass brings it to 5 and stops
   // the block.
   localparam int STOP_LOWS    = 4;
+
+  // At two lanes an input beat takes two cycles and a beat enters the FIFO
+  // at most every other cycle, so no window is full. There the block must
+  // stop exactly when the beats pushed and not yet taken reach six, five in
+  // the FIFO and one in the port register.
+  localparam int BEAT_CYCLES  = 4 / LANES;
+  localparam int STOP_BACKLOG = 6;
 
   // =========================================================================
   // Device under test
@@ -56,7 +65,11 @@ module dwtm_lx_stall_tb;
   logic        cbs_tvalid;
   logic        cbs_tready;
 
+`ifdef BENCH_SETS_LANES
+  dwtm #(.LANES(LANES)) dut (
+`else
   dwtm dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -159,6 +172,13 @@ module dwtm_lx_stall_tb;
   int     windows_over;
   int     lows_before_stop;
 
+  // Two lanes: beats held by the egress and the runs of low lx_tready
+  int     backlog;
+  int     backlog_before_stop;
+  int     low_run;
+  bit     low_run_stopped;
+  int     low_run_absorbed_max;
+
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -204,7 +224,7 @@ module dwtm_lx_stall_tb;
     l1_count    = count_mem[2];
     lx_count    = count_mem[3];
     cbs_count   = count_mem[4];
-    cycle_limit = 3 * longint'(count_mem[5]);
+    cycle_limit = 3 * BEAT_CYCLES * longint'(count_mem[5]);
     if (count_mem[1] != 1 || entry_count > INPUT_DEPTH || l1_count > L1_DEPTH ||
         lx_count > LX_DEPTH || cbs_count > CBS_DEPTH) begin
       $fatal(1, "case %s: one tile within the bench's memories expected", folder);
@@ -317,7 +337,7 @@ module dwtm_lx_stall_tb;
       at_line_end    = 1'b0;
     end
     if (beat_in_line == beats - 1) begin
-      in_idle_in_lines += int'(cycle - line_first_edge) + 1 - beats;
+      in_idle_in_lines += int'(cycle - line_first_edge) - BEAT_CYCLES * (beats - 1);
       line_last_edge[line] = cycle;
       at_line_end = (line < height - 1);
     end
@@ -385,6 +405,21 @@ module dwtm_lx_stall_tb;
         lows_before_stop = maximum(lows_before_stop, window_lows);
       end
     end
+
+    if (first_stop < 0 || first_stop == cycle) begin
+      backlog_before_stop = maximum(backlog_before_stop, backlog);
+    end
+    backlog += int'(lx_push) - int'(lx_tvalid && lx_tready);
+    if (!lx_tready) begin
+      low_run++;
+      low_run_stopped |= !lx_space;
+    end else begin
+      if (low_run > 0 && !low_run_stopped) begin
+        low_run_absorbed_max = maximum(low_run_absorbed_max, low_run);
+      end
+      low_run         = 0;
+      low_run_stopped = 1'b0;
+    end
   endtask
 
   // =========================================================================
@@ -405,8 +440,13 @@ module dwtm_lx_stall_tb;
     close_window();
     level1_latency();
     stopped  = (stop_cycles_in_tile > 0);
-    expected = (lows_before_stop >= STOP_LOWS);
-    agrees   = (burst > 1) ? (!expected || stopped) : (stopped == expected);
+    if (LANES == 4) begin
+      expected = (lows_before_stop >= STOP_LOWS);
+      agrees   = (burst > 1) ? (!expected || stopped) : (stopped == expected);
+    end else begin
+      expected = (backlog_before_stop >= STOP_BACKLOG);
+      agrees   = (stopped == expected);
+    end
     $display("run: lx_tready low in %0d.%0d%% of cycles, bursts of 1 to %0d, seed %0d: %0d cycles, %0d low",
              low_permille / 10, low_permille % 10, burst, seed, cycle, low_cycles);
     $display("checked %0d output beats and scales", checked);
@@ -417,6 +457,10 @@ module dwtm_lx_stall_tb;
     $display("FIGURE full_stream_lows_max %0d", window_lows_max);
     $display("full-stream windows %0d, %0d with %0d or more low cycles; most low cycles in one before the first stop %0d",
              window_count, windows_over, STOP_LOWS, lows_before_stop);
+    if (LANES == 2) begin
+      $display("FIGURE backlog_max %0d", backlog_before_stop);
+      $display("FIGURE low_run_absorbed_max %0d", low_run_absorbed_max);
+    end
     stopped_text  = "no";
     expected_text = "no";
     note          = "";
@@ -426,7 +470,7 @@ module dwtm_lx_stall_tb;
     if (expected) begin
       expected_text = "yes";
     end
-    if (burst > 1 && !expected && stopped) begin
+    if (LANES == 4 && burst > 1 && !expected && stopped) begin
       note = " (a burst outside the full-stream windows may stop it too)";
     end
     $display("level 1 stopped: %s, expected: %s%s", stopped_text, expected_text, note);
@@ -580,6 +624,11 @@ module dwtm_lx_stall_tb;
     window_lows_max       = 0;
     windows_over          = 0;
     lows_before_stop      = 0;
+    backlog               = 0;
+    backlog_before_stop   = 0;
+    low_run               = 0;
+    low_run_stopped       = 1'b0;
+    low_run_absorbed_max  = 0;
     for (int b = 0; b < 4; b++) begin
       row_count[b] = 0;
     end

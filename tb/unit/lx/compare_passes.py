@@ -33,6 +33,8 @@ def main():
                         help="fewest equal tiles at the strict LL1 timing")
     parser.add_argument("--pipe-latency", type=int, default=cycle_model.PIPE_LATENCY,
                         help="row pipe latency of the model (default: the model's own)")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4,
+                        help="2: value cycles in the cases, pass starts in steps")
     args = parser.parse_args()
     set_pipe_latency(args.pipe_latency)
 
@@ -43,11 +45,11 @@ def main():
         entries = [line.split() for line in listing if line.strip()]
     for path, _, label in entries:
         case = os.path.basename(path)
-        beats, height, arrivals = read_timing(path + ".in")
+        beats, height, arrivals = read_timing(path + ".in", args.lanes)
         got = sorted(runs.get(case, []))
         try:
             want = [(start, level, kind) for start, level, kind, *_ in
-                    model_passes(beats, height, arrivals)]
+                    model_passes(beats, height, arrivals, args.lanes)]
         except cycle_model.ScheduleError as error:
             print(f"FAIL {case}: the model stops: {error}")
             failed += 1

@@ -75,6 +75,29 @@ def source_timing(beats, height, rng, line_idle, pair_gaps):
     return rows
 
 
+def two_lane_timing(timing, rng, gaps):
+    # Two lanes: pair p of the four-lane timing in cycle A becomes LL1
+    # values in cycles 2A and 2A + 1. With gaps, the odd value of a pair
+    # inside a row may come a cycle later when the next pair leaves room,
+    # and the even value any cycle after the pair before, which keeps the
+    # step of every pair and the two-lane source rules.
+    rows = []
+    previous = -1 << 40
+    for times in timing:
+        values = []
+        for p, cycle in enumerate(times):
+            odd = 2 * cycle + 1
+            if gaps and 0 < p < len(times) - 1 and times[p + 1] > cycle + 1 and rng.integers(0, 2):
+                odd += 1
+            even = odd - 1
+            if gaps and rng.integers(0, 100) < 30:
+                even = int(rng.integers(max(previous + 1, odd - 8), odd))
+            values += [even, odd]
+            previous = odd
+        rows.append(values)
+    return rows
+
+
 # ===========================================================================
 # Case files
 # ===========================================================================
@@ -83,7 +106,7 @@ def band_key(level, band):
     return 4 * (level - 2) + model.BAND_CODE[band]
 
 
-def write_case(folder, name, tile, beats, timing, label):
+def write_case(folder, name, tile, beats, timing, label, lanes=4):
     cfg = model.Config(beats=beats, height=tile.shape[0])
     result = model.transform(tile.tolist(), cfg)
     ll1 = result.subbands[(1, "LL")]
@@ -94,6 +117,10 @@ def write_case(folder, name, tile, beats, timing, label):
         out.write(HEADER + "\n")
         out.write(f"{beats} {tile.shape[0]} {len(ll1)} {label}\n")
         for row, times in zip(ll1, timing):
+            if lanes == 2:
+                for v, cycle in enumerate(times):
+                    out.write(f"{cycle} {int(row[v]) & 0xFFFF:08x}\n")
+                continue
             for p, cycle in enumerate(times):
                 pair = ((int(row[2 * p + 1]) & 0xFFFF) << 16) | (int(row[2 * p]) & 0xFFFF)
                 out.write(f"{cycle} {pair:08x}\n")
@@ -113,6 +140,10 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", nargs="*", help="case names to write (default: all)")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4,
+                        help="2: one LL1 value a cycle, one line a value")
+    parser.add_argument("--source-slack", type=int, default=0,
+                        help="move LL1 row r by r times this many cycles earlier, against the source rules")
     args = parser.parse_args()
 
     os.makedirs(args.folder, exist_ok=True)
@@ -145,7 +176,10 @@ def main():
     for name, tile, beats, timing, label in names:
         if args.only and name not in args.only:
             continue
-        count = write_case(args.folder, name, tile, beats, timing, label)
+        if args.lanes == 2:
+            timing = two_lane_timing(timing, rng, label != "strict")
+        timing = [[cycle - args.source_slack * r for cycle in times] for r, times in enumerate(timing)]
+        count = write_case(args.folder, name, tile, beats, timing, label, args.lanes)
         listed.append((name, count, label))
 
     with open(os.path.join(args.folder, "cases.lst"), "w") as out:

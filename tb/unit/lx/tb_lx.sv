@@ -2,7 +2,9 @@
 // tb_lx.sv : levels 2 to 5 engine and egress testbench
 // ===========================================================================
 
-module tb_lx;
+module tb_lx #(
+  parameter int LANES = 4
+);
 
   // =========================================================================
   // Schedule constants
@@ -20,11 +22,13 @@ module tb_lx;
   localparam int KIND_FT   = 9;
   localparam int KIND_FL   = 10;
 
-  // Cycles from the issue cycle I of a pair
+  // Cycles from the issue cycle I of a pair; at two lanes, steps of two
+  // cycles, with the even column at the lane in the second cycle of step
+  // I + 1 and the odd column in the first cycle of step I + 2
   localparam int ROW_ISSUE     = 1;
   localparam int READ_ACCESS   = 1;
-  localparam int LANE_IN       = 2;
-  localparam int WRITE_REQUEST = 9;
+  localparam int LANE_IN       = (LANES == 4) ? 2 : 1;
+  localparam int WRITE_REQUEST = (LANES == 4) ? 9 : 5;
   localparam int ANNOUNCE      = 3;
   localparam int LL_WORD_READY = 2;
   localparam int PERIOD        = 10;
@@ -61,6 +65,7 @@ module tb_lx;
   logic        ll1_valid;
   logic [31:0] ll1_data;
   logic        ll1_row_last;
+  logic [15:0] ll1_value;
 
   logic        lx_busy;
   logic        lx_done;
@@ -120,7 +125,7 @@ module tb_lx;
   logic        lx_space;
   logic        lx_empty;
 
-  lx_sched u_lx_sched (
+  lx_sched #(.LANES(LANES)) u_lx_sched (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -161,7 +166,7 @@ module tb_lx;
     .job_write_buffer (job_write_buffer)
   );
 
-  lx_vert u_lx_vert (
+  lx_vert #(.LANES(LANES)) u_lx_vert (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -170,7 +175,7 @@ module tb_lx;
     .lx_busy          (lx_busy),
     .cfg_beats        (cfg_beats),
     .ll1_valid        (ll1_valid),
-    .ll1_data         (ll1_data),
+    .ll1_data         ((8 * LANES)'((LANES == 4) ? ll1_data : 32'(ll1_value))),
     .ll1_row_last     (ll1_row_last),
     .row_kind         (row_kind),
     .row_top2         (row_top2),
@@ -216,7 +221,7 @@ module tb_lx;
     .vert_idle        (vert_idle)
   );
 
-  lx_horz u_lx_horz (
+  lx_horz #(.LANES(LANES)) u_lx_horz (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -277,31 +282,37 @@ module tb_lx;
   wire         lane_top4     = u_lx_vert.u_lx_lane.in_top4;
   wire         lane_out      = u_lx_vert.u_lx_lane.in_out;
   wire         lane_full     = u_lx_vert.u_lx_lane.in_full;
-  wire [31:0]  lane_x        = u_lx_vert.u_lx_lane.in_x;
+  wire [31:0]  lane_x        = 32'(u_lx_vert.u_lx_lane.in_x);
   wire         lane_wb_valid = u_lx_vert.u_lx_lane.wb_valid;
   wire [127:0] lane_wb_word  = u_lx_vert.u_lx_lane.wb_word;
 
-  wire         port_ce    [4];
-  wire         port_we    [4];
-  wire [7:0]   port_addr  [4];
-  wire [127:0] port_wdata [4];
+  // The macros' inputs, and the access of the cycle checked: at two lanes
+  // that of the step's first cycle
+  wire          macro_ce    [4];
+  wire          macro_we    [4];
+  wire [7:0]    macro_addr  [4];
+  wire [127:0]  macro_wdata [4];
+  logic         port_ce     [4];
+  logic         port_we     [4];
+  logic [7:0]   port_addr   [4];
+  logic [127:0] port_wdata  [4];
 
-  assign port_ce[0]    = u_lx_vert.u_lx_line0.ce;
-  assign port_we[0]    = u_lx_vert.u_lx_line0.we;
-  assign port_addr[0]  = u_lx_vert.u_lx_line0.addr;
-  assign port_wdata[0] = u_lx_vert.u_lx_line0.wdata;
-  assign port_ce[1]    = u_lx_vert.u_lx_line1.ce;
-  assign port_we[1]    = u_lx_vert.u_lx_line1.we;
-  assign port_addr[1]  = u_lx_vert.u_lx_line1.addr;
-  assign port_wdata[1] = u_lx_vert.u_lx_line1.wdata;
-  assign port_ce[2]    = u_lx_vert.u_lx_line2.ce;
-  assign port_we[2]    = u_lx_vert.u_lx_line2.we;
-  assign port_addr[2]  = u_lx_vert.u_lx_line2.addr;
-  assign port_wdata[2] = u_lx_vert.u_lx_line2.wdata;
-  assign port_ce[3]    = u_lx_vert.u_lx_line3.ce;
-  assign port_we[3]    = u_lx_vert.u_lx_line3.we;
-  assign port_addr[3]  = u_lx_vert.u_lx_line3.addr;
-  assign port_wdata[3] = u_lx_vert.u_lx_line3.wdata;
+  assign macro_ce[0]  = u_lx_vert.u_lx_line0.ce;
+  assign macro_we[0] = u_lx_vert.u_lx_line0.we;
+  assign macro_addr[0] = u_lx_vert.u_lx_line0.addr;
+  assign macro_wdata[0] = u_lx_vert.u_lx_line0.wdata;
+  assign macro_ce[1]  = u_lx_vert.u_lx_line1.ce;
+  assign macro_we[1] = u_lx_vert.u_lx_line1.we;
+  assign macro_addr[1] = u_lx_vert.u_lx_line1.addr;
+  assign macro_wdata[1] = u_lx_vert.u_lx_line1.wdata;
+  assign macro_ce[2]  = u_lx_vert.u_lx_line2.ce;
+  assign macro_we[2] = u_lx_vert.u_lx_line2.we;
+  assign macro_addr[2] = u_lx_vert.u_lx_line2.addr;
+  assign macro_wdata[2] = u_lx_vert.u_lx_line2.wdata;
+  assign macro_ce[3]  = u_lx_vert.u_lx_line3.ce;
+  assign macro_we[3] = u_lx_vert.u_lx_line3.we;
+  assign macro_addr[3] = u_lx_vert.u_lx_line3.addr;
+  assign macro_wdata[3] = u_lx_vert.u_lx_line3.wdata;
 
   // Row pipe output, tag {high, high_last, level, row, buffer}
   wire         pipe_valid = u_lx_horz.u_pipe.out_valid;
@@ -309,6 +320,9 @@ module tb_lx;
   wire         pipe_first = u_lx_horz.u_pipe.out_first;
   wire         pipe_last  = u_lx_horz.u_pipe.out_last;
   wire [8:0]   pipe_tag   = u_lx_horz.u_pipe.out_tag;
+
+  // The beat register, offered to the egress in one cycle of its step
+  wire         beat_taken = u_lx_horz.beat_ready;
 
   // =========================================================================
   // Case data
@@ -321,6 +335,7 @@ module tb_lx;
   } beat_t;
 
   string       case_name;
+  int          inputs;
   int          beats;
   int          height;
   int          ll1_rows;
@@ -340,11 +355,17 @@ module tb_lx;
 
   // Cycle numbering: cycle 0 is the first engine cycle after the edge that
   // takes tile_start; only cycles in which the engine's clock runs count.
+  // At two lanes a cycle of the checks is a step: the step's accesses come
+  // in its first cycle, and the units advance at the end of its second.
+  // tick counts the cycles themselves, phase is 1 in a step's second cycle.
   int         cycle;
+  int         tick;
   bit         counting;
   logic       tb_run;
   logic       tb_rst;
+  logic       phase;
   wire        live = (tb_run && (tile_active || lx_busy)) || tb_rst;
+  wire        step_end = (LANES == 4) || phase;
 
   // =========================================================================
   // Reporting
@@ -773,7 +794,7 @@ module tb_lx;
     want = lane_need[c];
     lane_need.delete(c);
     if (want.row_pair && (!lane_valid || int'(lane_kind) != want.kind ||
-                          (want.check_x && lane_x !== want.x))) begin
+                          (want.check_x && !x_matches(want)))) begin
       fail("ll1_taken", $sformatf("LL1 row %0d pair %0d of cycle %0d (%08x) not issued in cycle %0d: lane valid %0b kind %0d x %08x",
                                   want.index, want.pair, want.arrival, want.x, want.arrival + ROW_ISSUE,
                                   lane_valid, lane_kind, lane_x));
@@ -790,9 +811,53 @@ module tb_lx;
     seen_pairs++;
     seen_ll1 += int'(want.row_pair);
     if (want.check_x && (lane_x[15:0] !== want.x[15:0] ||
-                         (want.check_odd && lane_x[31:16] !== want.x[31:16]))) begin
+                         (LANES == 4 && want.check_odd && lane_x[31:16] !== want.x[31:16]))) begin
       fail("slot_read", $sformatf("L%0d %s pass %0d pair %0d: x %08x, expected %08x from the slot",
                                   want.level, kind_name(want.kind), want.index, want.pair, lane_x, want.x));
+    end
+    column_want  = want;
+    column_valid = (LANES == 2);
+  endtask
+
+  function automatic bit x_matches(input lane_t want);
+    return (LANES == 4) ? (lane_x === want.x) : (lane_x[15:0] === want.x[15:0]);
+  endfunction
+
+  // Two lanes: the odd column of the pair checked at the end of the step
+  // before, in the first cycle of this step
+  lane_t column_want;
+  bit    column_valid;
+
+  task automatic check_column();
+    lane_t want;
+    if (!column_valid) begin
+      if (lane_valid) begin
+        fail("lane", "odd column at the lane with no pair issued");
+      end
+      return;
+    end
+    want = column_want;
+    column_valid = 1'b0;
+    if (!lane_valid || int'(lane_kind) != want.kind || lane_top2 !== want.top2 ||
+        lane_top4 !== want.top4 || lane_out !== want.out || lane_full !== want.full) begin
+      fail("lane", $sformatf("L%0d %s pass %0d pair %0d: odd column valid %0b kind %0d, expected kind %0d",
+                             want.level, kind_name(want.kind), want.index, want.pair, lane_valid,
+                             lane_kind, want.kind));
+      return;
+    end
+    if (want.check_x && want.check_odd && lane_x[15:0] !== want.x[31:16]) begin
+      fail(want.row_pair ? "ll1_taken" : "slot_read",
+           $sformatf("L%0d %s pass %0d pair %0d: odd column x %04x, expected %04x",
+                     want.level, kind_name(want.kind), want.index, want.pair, lane_x[15:0], want.x[31:16]));
+    end
+  endtask
+
+  // Two lanes: a macro is accessed in the first cycle of a step only
+  task automatic check_second_cycle();
+    for (int line = 0; line < 4; line++) begin
+      if (macro_ce[line]) begin
+        fail("sram_port", $sformatf("line %0d accessed in the second cycle of a step", line));
+      end
     end
   endtask
 
@@ -1057,7 +1122,7 @@ module tb_lx;
     bit  high_row;
     bit  level5;
     int  pushes;
-    merge_count += merge_pushes - int'(beat_valid);
+    merge_count += merge_pushes - int'(beat_taken);
     merge_peak = (merge_count > merge_peak) ? merge_count : merge_peak;
     if (merge_count > MERGE_DEPTH || merge_count < 0) begin
       fail("merge_depth", $sformatf("merge queue holds %0d beats", merge_count));
@@ -1086,7 +1151,41 @@ module tb_lx;
   always @(posedge clk) begin
     tb_run <= run_next;
     tb_rst <= rst;
+    if (tb_rst) begin
+      phase <= 1'b0;
+    end else if (live) begin
+      phase <= !phase;
+    end
   end
+
+  // Two lanes: LL1 values into pairs. A pair whose odd value comes in the
+  // first cycle of a step belongs to that step, else to the next.
+  bit          value_odd;
+  bit          pair_pending;
+  int          pair_due;
+  logic [15:0] even_hold;
+  logic [31:0] pair_data;
+
+  task automatic ll1_value_in();
+    if (step_end && pair_pending && pair_due == cycle) begin
+      ll1_pair(cycle, pair_data);
+      pair_pending = 1'b0;
+    end
+    if (ll1_valid) begin
+      if (!value_odd) begin
+        even_hold = ll1_value;
+        value_odd = 1'b1;
+      end else begin
+        if (pair_pending) begin
+          fail("ll1_taken", "an LL1 pair comes before the step of the one before");
+        end
+        pair_data    = {ll1_value, even_hold};
+        pair_due     = phase ? cycle + 1 : cycle;
+        pair_pending = 1'b1;
+        value_odd    = 1'b0;
+      end
+    end
+  endtask
 
   always @(posedge u_lx_vert.gclk) begin
     if (counting && !tb_rst) begin
@@ -1096,21 +1195,40 @@ module tb_lx;
 
   always @(posedge clk) begin
     if (counting && live && !tb_rst) begin
-      live_edges++;
-      if (ll1_valid) begin
-        ll1_pair(cycle, ll1_data);
+      if (LANES == 4 || !phase) begin
+        for (int line = 0; line < 4; line++) begin
+          port_ce[line]    = macro_ce[line];
+          port_we[line]    = macro_we[line];
+          port_addr[line]  = macro_addr[line];
+          port_wdata[line] = macro_wdata[line];
+        end
       end
-      if (job_start) begin
-        free_job(cycle);
+      if (LANES == 2) begin
+        ll1_value_in();
+        if (phase) begin
+          check_second_cycle();
+        end else begin
+          check_column();
+        end
       end
-      check_lane(cycle);
-      check_writeback(cycle);
-      check_ll(cycle);
-      for (int line = 0; line < 4; line++) begin
-        check_line(cycle, line);
+      tick++;
+      if (step_end) begin
+        live_edges++;
+        if (LANES == 4 && ll1_valid) begin
+          ll1_pair(cycle, ll1_data);
+        end
+        if (job_start) begin
+          free_job(cycle);
+        end
+        check_lane(cycle);
+        check_writeback(cycle);
+        check_ll(cycle);
+        for (int line = 0; line < 4; line++) begin
+          check_line(cycle, line);
+        end
+        check_merge();
+        cycle++;
       end
-      check_merge();
-      cycle++;
     end
   end
 
@@ -1165,11 +1283,13 @@ module tb_lx;
       lx_tready = tready_mode ? ($urandom_range(0, 99) < 60) : 1'b1;
     end
 
-    // LL1 pair of the cycle that ends at the next edge, held while stalled
-    if (counting && feed < ll1_rows * beats && arrival[feed] == cycle) begin
+    // LL1 pair (two lanes: value) of the cycle that ends at the next edge,
+    // held while stalled
+    if (counting && feed < ll1_rows * inputs && arrival[feed] == ((LANES == 4) ? cycle : tick)) begin
       ll1_valid    = 1'b1;
       ll1_data     = pairs[feed];
-      ll1_row_last = (feed % beats == beats - 1);
+      ll1_value    = pairs[feed][15:0];
+      ll1_row_last = (feed % inputs == inputs - 1);
     end else begin
       ll1_valid    = 1'b0;
       ll1_row_last = 1'b0;
@@ -1221,9 +1341,10 @@ module tb_lx;
     end
     void'($fgets(line, file));
     void'($fscanf(file, "%d %d %d %s", beats, height, ll1_rows, label));
-    arrival = new[ll1_rows * beats];
-    pairs   = new[ll1_rows * beats];
-    for (int i = 0; i < ll1_rows * beats; i++) begin
+    inputs  = beats * 4 / LANES;
+    arrival = new[ll1_rows * inputs];
+    pairs   = new[ll1_rows * inputs];
+    for (int i = 0; i < ll1_rows * inputs; i++) begin
       void'($fscanf(file, "%d %h", arrival[i], pairs[i]));
     end
     $fclose(file);
@@ -1365,19 +1486,31 @@ module tb_lx;
     tile_number = index;
     clear_tile();
 
-    // Tile start in an engine cycle; the next engine cycle is cycle 0
+    // Tile start in an engine cycle; the next engine cycle is cycle 0. At two
+    // lanes the start comes in a step's second cycle, so that the next
+    // cycle opens step 0.
+    if (LANES == 2) begin
+      tile_active = 1'b1;
+      while (!(tb_run && !tb_rst && phase)) begin
+        @(negedge clk);
+      end
+    end
     while (!(tb_run && !tb_rst)) begin
       @(negedge clk);
     end
     tile_start  = 1'b1;
     tile_active = 1'b1;
     @(negedge clk);
-    tile_start = 1'b0;
-    cycle      = 0;
-    counting   = 1'b1;
+    tile_start   = 1'b0;
+    cycle        = 0;
+    tick         = 0;
+    value_odd    = 1'b0;
+    pair_pending = 1'b0;
+    column_valid = 1'b0;
+    counting     = 1'b1;
 
-    limit = 400000 + 80 * beats * height;
-    while (!(lx_done && lx_empty && !lx_tvalid && feed == ll1_rows * beats) && limit > 0 &&
+    limit = (400000 + 80 * beats * height) * 4 / LANES;
+    while (!(lx_done && lx_empty && !lx_tvalid && feed == ll1_rows * inputs) && limit > 0 &&
            errors < 100) begin
       @(negedge clk);
       limit--;
@@ -1422,7 +1555,13 @@ module tb_lx;
     cfg_height   = 12'd1;
     ll1_valid    = 1'b0;
     ll1_data     = '0;
+    ll1_value    = '0;
     ll1_row_last = 1'b0;
+    phase        = 1'b0;
+    tick         = 0;
+    value_odd    = 1'b0;
+    pair_pending = 1'b0;
+    column_valid = 1'b0;
     stall_left   = 0;
     tready_left  = 0;
     stall_mode   = 1'b0;
@@ -1482,6 +1621,12 @@ module tb_lx;
     $display("peaks: merge queue %0d of %0d beats, egress FIFO %0d of %0d beats", merge_peak, MERGE_DEPTH,
              egress_peak, EGRESS_DEPTH);
     $display("%0d passed, %0d failed", pass_count, fail_count);
+`ifdef LL1_CHECK
+    $display("ll1 check: %0d rows checked against the LL1 source rules", dwtm_ll1_check_pkg::rows_checked);
+    if (dwtm_ll1_check_pkg::rows_checked == 0) begin
+      fail_count++;
+    end
+`endif
     if (fail_count != 0 || pass_count == 0) begin
       $display("BENCH FAIL");
       $fatal(1, "levels 2 to 5 engine testbench failed");

@@ -9,6 +9,7 @@ HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/lx_lane}
 SEED=${SEED:-1}
+LANES=${LANES:-4}
 
 # Build one bench from the sources in folder $2 and run it
 bench() {
@@ -19,15 +20,17 @@ bench() {
   case $top in
     tb_lx_lane)
       design="$sources/lx_lane.sv"
+      parameter="-GCOLUMNS=$((LANES / 2))"
       plusargs="+vectors=$BUILD/vectors/lane.txt" ;;
     tb_lx_horz)
       design="$ROOT/tb/models/ICGx1_ASAP7_75t_R.v $sources/clock_gate.sv $sources/lx_hstep.sv $sources/lx_hpipe.sv $sources/lx_horz.sv"
+      parameter="-GLANES=$LANES"
       plusargs="+rows=$BUILD/vectors/rows.txt +beats=$BUILD/vectors/beats.txt" ;;
   esac
   verilator --binary --timing -j 4 --assert \
     --x-assign unique --x-initial unique \
     -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-LATCH \
-    --top-module "$top" -Mdir "$obj" \
+    --top-module "$top" -Mdir "$obj" $parameter \
     "$sources/dwt_constants_pkg.sv" "$sources/lift_scale.sv" $design "$HERE/$top.sv" \
     > "$obj.build.log" 2>&1 || { tail -20 "$obj.build.log"; return 2; }
   status=0
@@ -84,6 +87,15 @@ fault lane-fq-alpha lx_lane.sv 's/in_ctrl.alpha_base    = ALPHA_BASE_R1;/in_ctrl
 fault row-rounding lx_hstep.sv 's/ROUND    = 35.sd8192/ROUND    = 35'"'"'sd8191/' tb_lx_horz || faults=$((faults + 1))
 fault row-end lx_hstep.sv 's/wait_last ? wait_even : in_even/in_even/' tb_lx_horz || faults=$((faults + 1))
 fault high-last lx_horz.sv 's/high_beat.last = pipe_tag.high_last/high_beat.last = pipe_last/' tb_lx_horz || faults=$((faults + 1))
+planted=7
 
-echo "$((2 - failed)) of 2 benches passed, $((7 - faults)) of 7 fault runs failed as they must"
+# Two lanes: the even column's write-back word taken in the odd column's
+# cycle, and a beat offered in both cycles of its step
+if [ "$LANES" = 2 ]; then
+  fault lane-column-hold lx_lane.sv 's/if (!second\[6\]) begin/if (second[6]) begin/' tb_lx_lane || faults=$((faults + 1))
+  fault beat-phase lx_horz.sv 's/assign beat_valid  = beat_ready \&\& !phase;/assign beat_valid  = beat_ready;/' tb_lx_horz || faults=$((faults + 1))
+  planted=9
+fi
+
+echo "$((2 - failed)) of 2 benches passed, $((planted - faults)) of $planted fault runs failed as they must ($LANES lanes)"
 [ $failed -eq 0 ] && [ $faults -eq 0 ]

@@ -2,7 +2,9 @@
 // tb_lx_horz.sv : self-checking testbench of the row pipe and packing
 // ===========================================================================
 
-module tb_lx_horz;
+module tb_lx_horz #(
+  parameter int LANES = 4
+);
 
   // =========================================================================
   // Clock and design
@@ -12,7 +14,10 @@ module tb_lx_horz;
 
   always #5 clk = !clk;
 
-  localparam int LATENCY = 14;
+  // Two lanes: the unit advances once a step of two cycles, the latency
+  // counts steps, and its inputs are taken in the second cycle of a step
+  localparam int STEP    = 4 / LANES;
+  localparam int LATENCY = 14 * STEP;
 
   logic               rst;
   logic               v_valid;
@@ -38,7 +43,7 @@ module tb_lx_horz;
   logic               beat_last;
   logic               horz_idle;
 
-  lx_horz u_dut (
+  lx_horz #(.LANES(LANES)) u_dut (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (1'b0),
@@ -159,6 +164,15 @@ module tb_lx_horz;
     cycle <= cycle + 1;
   end
 
+  // Second cycle of a step, in which the unit's clock runs
+  logic step_end;
+
+  if (LANES == 2) begin : g_step
+    assign step_end = u_dut.g_two.phase;
+  end else begin : g_cycle
+    assign step_end = 1'b1;
+  end
+
   task automatic error(input string text);
     errors++;
     if (errors <= 12) begin
@@ -168,7 +182,7 @@ module tb_lx_horz;
 
   always @(negedge clk) begin
     int key;
-    if (!rst && ll_valid) begin
+    if (!rst && ll_valid && step_end) begin
       if (ll_expected.size() == 0) begin
         error("LL value with none expected");
       end else begin
@@ -231,6 +245,13 @@ module tb_lx_horz;
     v_buffer    = 2'($urandom);
   endtask
 
+  task automatic next_step();
+    @(negedge clk);
+    while (!step_end) begin
+      @(negedge clk);
+    end
+  endtask
+
   // A pair is due at the pipe output 14 cycles after it enters when the
   // rest of its row follows without a gap
   function automatic bit row_without_gaps(int first);
@@ -271,10 +292,10 @@ module tb_lx_horz;
         timed = row_without_gaps(i);
       end
       repeat (v[0]) begin
-        @(negedge clk);
+        next_step();
         idle_inputs();
       end
-      @(negedge clk);
+      next_step();
       v_valid     = 1'b1;
       v_high      = v[1][0];
       v_level     = 2'(v[2]);
@@ -291,7 +312,7 @@ module tb_lx_horz;
                                 last: v[9][0], level: 2'(v[2]), buffer: 2'(v[4]), line: i + 1});
       end
     end
-    @(negedge clk);
+    next_step();
     idle_inputs();
     stimulus_done = 1'b1;
   end

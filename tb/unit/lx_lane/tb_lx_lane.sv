@@ -2,7 +2,9 @@
 // tb_lx_lane.sv : self-checking testbench of the two-column lane
 // ===========================================================================
 
-module tb_lx_lane;
+module tb_lx_lane #(
+  parameter int COLUMNS = 2
+);
 
   // =========================================================================
   // Clock and design
@@ -12,9 +14,11 @@ module tb_lx_lane;
 
   always #5 clk = !clk;
 
+  // One column a cycle: the pair's even column enters in an even cycle and
+  // the odd column in the next, and the pair leaves a cycle later
   localparam int TAG_WIDTH  = 16;
-  localparam int WB_LATENCY = 7;
-  localparam int LATENCY    = 8;
+  localparam int WB_LATENCY = (COLUMNS == 2) ? 7 : 8;
+  localparam int LATENCY    = (COLUMNS == 2) ? 8 : 9;
 
   logic                 rst;
   logic                 in_valid;
@@ -23,8 +27,9 @@ module tb_lx_lane;
   logic                 in_top4;
   logic                 in_out;
   logic                 in_full;
-  logic [31:0]          in_x;
-  logic [127:0]         in_word;
+  logic                 in_second;
+  logic [16*COLUMNS-1:0] in_x;
+  logic [64*COLUMNS-1:0] in_word;
   logic [TAG_WIDTH-1:0] in_tag;
   logic                 wb_valid;
   logic [127:0]         wb_word;
@@ -35,7 +40,7 @@ module tb_lx_lane;
   logic                 out_full;
   logic [TAG_WIDTH-1:0] out_tag;
 
-  lx_lane #(.TAG_WIDTH(TAG_WIDTH)) u_dut (
+  lx_lane #(.TAG_WIDTH(TAG_WIDTH), .COLUMNS(COLUMNS)) u_dut (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -44,6 +49,7 @@ module tb_lx_lane;
     .in_top4   (in_top4),
     .in_out    (in_out),
     .in_full   (in_full),
+    .in_second (in_second),
     .in_x      (in_x),
     .in_word   (in_word),
     .in_tag    (in_tag),
@@ -163,7 +169,8 @@ module tb_lx_lane;
       void'(wb_expected.pop_front());
     end
 
-    if (!rst && out_valid) begin
+    // One column a cycle: the pair is held for two cycles and read in the first
+    if (!rst && out_valid && (COLUMNS == 2 || cycle % 2 == 1)) begin
       if (pair_expected.size() == 0) begin
         error("output pair with none expected");
       end else begin
@@ -199,10 +206,15 @@ module tb_lx_lane;
     in_top4  = 1'($urandom);
     in_out   = 1'($urandom);
     in_full  = 1'($urandom);
-    in_x     = $urandom;
-    in_word  = {$urandom, $urandom, $urandom, $urandom};
+    in_x     = (16 * COLUMNS)'($urandom);
+    in_word  = (64 * COLUMNS)'({$urandom, $urandom, $urandom, $urandom});
     in_tag   = TAG_WIDTH'($urandom);
   endtask
+
+  // Column of the cycle: the even column enters in even cycles
+  always @(negedge clk) begin
+    in_second = (COLUMNS == 1) && (cycle % 2 == 1);
+  end
 
   initial begin : stimulus
     string   path;
@@ -218,9 +230,14 @@ module tb_lx_lane;
     repeat (4) @(negedge clk);
     rst = 1'b0;
 
+    if (COLUMNS == 1 && cycle % 2 == 0) begin
+      @(negedge clk);
+      idle_inputs();
+    end
+
     foreach (vectors[i]) begin
       v = vectors[i];
-      repeat (v[0]) begin
+      repeat (v[0] * (3 - COLUMNS)) begin
         @(negedge clk);
         idle_inputs();
       end
@@ -231,9 +248,14 @@ module tb_lx_lane;
       in_top4  = v[3][0];
       in_out   = v[4][0];
       in_full  = v[5][0];
-      in_x     = {16'(v[7]), 16'(v[6])};
-      in_word  = word_of(v, 8);
       in_tag   = TAG_WIDTH'(i);
+      if (COLUMNS == 2) begin
+        in_x    = (16 * COLUMNS)'({16'(v[7]), 16'(v[6])});
+        in_word = (64 * COLUMNS)'(word_of(v, 8));
+      end else begin
+        in_x    = (16 * COLUMNS)'(16'(v[6]));
+        in_word = (64 * COLUMNS)'(word_of(v, 8));
+      end
       kind_count[v[1]]++;
       if (v[16] != 0) begin
         wb_expected.push_back('{due: cycle + WB_LATENCY, word: word_of(v, 17), line: i + 1});
@@ -241,6 +263,11 @@ module tb_lx_lane;
       if (v[4] != 0) begin
         pair_expected.push_back('{due: cycle + LATENCY, high: v[25][0], even: 16'(v[26]),
                                   odd: 16'(v[27]), full: v[5][0], tag: TAG_WIDTH'(i), line: i + 1});
+      end
+      if (COLUMNS == 1) begin
+        @(negedge clk);
+        in_x    = (16 * COLUMNS)'(16'(v[7]));
+        in_word = (64 * COLUMNS)'(word_of(v, 8) >> 64);
       end
     end
     @(negedge clk);
