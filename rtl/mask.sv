@@ -2,7 +2,9 @@
 // mask.sv : masking of every output subband, codeblock scales
 // ===========================================================================
 
-module mask (
+module mask #(
+  parameter int LANES = 4
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
@@ -37,6 +39,10 @@ module mask (
 
   localparam int OP_DEPTH    = 16;
   localparam int EVENT_DEPTH = 16;
+
+  if ((LANES != 2) && (LANES != 4)) begin : g_lanes_check
+    $error("mask: LANES = %0d is not built; use 2 or 4", LANES);
+  end
 
   typedef struct packed {
     logic        drain;
@@ -217,31 +223,20 @@ module mask (
     logic        trim;
   } l1_tag_t;
 
-  logic        s1_valid;
-  logic [63:0] s1_data;
-  logic        l1_valid [2:7];
-  l1_tag_t     l1_tag   [1:7];
-  logic [15:0] contrast [4];
+  logic                s1_valid;
+  logic [16*LANES-1:0] s1_data;
+  logic                l1_valid [2:7];
+  l1_tag_t             l1_tag   [1:7];
+  logic [15:0]         contrast [LANES];
+  logic [31:0]         quad;
+  logic [31:0]         l1_held  [4];
+  logic                l1_emit;
+  logic                l1_waiting;
+  logic                l1_op_valid;
+  op_t                 l1_op;
+  logic                l1_op_final;
 
-  always_ff @(posedge gclk) begin
-    if (rst_local) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= d1_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    l1_tag[1].index <= d1_band - 2'd1;
-    l1_tag[1].row   <= {1'b0, d1_row};
-    l1_tag[1].word  <= d1_beat[7:1];
-    l1_tag[1].half  <= d1_beat[0];
-    l1_tag[1].last  <= d1_row_last;
-    l1_tag[1].trim  <= d1_row_last && cfg_beats[0];
-    s1_data         <= d1_data;
-  end
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mask_contrast u_contrast (
       .clk         (gclk),
       .coefficient (s1_data[16 * lane +: 16]),
@@ -272,20 +267,131 @@ module mask (
 
   // Two beats make a word. Lanes past the row end hold zero, also in the
   // stored rows.
-  logic [31:0] quad;
-  logic [31:0] l1_held [4];
-  logic        l1_emit;
-  logic        l1_op_valid;
-  op_t         l1_op;
-  logic        l1_op_final;
+  if (LANES == 4) begin : g_l1_four
+    always_ff @(posedge gclk) begin
+      if (rst_local) begin
+        s1_valid <= 1'b0;
+      end else begin
+        s1_valid <= d1_valid;
+      end
+    end
 
-  assign quad = {l1_tag[7].trim ? 16'd0 : {contrast[3][15:8], contrast[2][15:8]},
-                 contrast[1][15:8], contrast[0][15:8]};
-  assign l1_emit = l1_valid[7] && (l1_tag[7].half || l1_tag[7].last);
+    always_ff @(posedge gclk) begin
+      l1_tag[1].index <= d1_band - 2'd1;
+      l1_tag[1].row   <= {1'b0, d1_row};
+      l1_tag[1].word  <= d1_beat[7:1];
+      l1_tag[1].half  <= d1_beat[0];
+      l1_tag[1].last  <= d1_row_last;
+      l1_tag[1].trim  <= d1_row_last && cfg_beats[0];
+      s1_data         <= d1_data;
+    end
 
-  always_ff @(posedge gclk) begin
-    if (l1_valid[7] && !l1_emit) begin
-      l1_held[l1_tag[7].index] <= quad;
+    assign quad = {l1_tag[7].trim ? 16'd0 : {contrast[3][15:8], contrast[2][15:8]},
+                   contrast[1][15:8], contrast[0][15:8]};
+    assign l1_emit = l1_valid[7] && (l1_tag[7].half || l1_tag[7].last);
+
+    always_ff @(posedge gclk) begin
+      if (l1_valid[7] && !l1_emit) begin
+        l1_held[l1_tag[7].index] <= quad;
+      end
+    end
+
+    assign l1_waiting = 1'b0;
+  end else begin : g_l1_two
+    localparam int BEAT_DEPTH = 4;
+
+    typedef struct packed {
+      logic [1:0]  index;
+      logic [10:0] row;
+      logic [7:0]  beat;
+      logic        last;
+      logic [63:0] data;
+    } beat_t;
+
+    beat_t       beat_store [BEAT_DEPTH];
+    beat_t       beat_head;
+    logic [1:0]  beat_write;
+    logic [1:0]  beat_read;
+    logic [2:0]  beat_count;
+    logic [3:0]  beat_count_next;
+    logic        beat_done;
+    logic        second_half;
+    logic        second [1:7];
+    logic [15:0] first_pair;
+    logic        quad_valid;
+
+    // Beat queue ahead of the lanes
+    assign beat_head       = beat_store[beat_read];
+    assign beat_done       = (beat_count != '0) && second_half;
+    assign beat_count_next = 4'(beat_count) + 4'(d1_valid) - 4'(beat_done);
+
+    always_ff @(posedge gclk) begin
+      if (d1_valid) begin
+        beat_store[beat_write] <= '{index: d1_band - 2'd1, row: d1_row, beat: d1_beat,
+                                    last: d1_row_last, data: d1_data};
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (rst_local) begin
+        beat_write  <= '0;
+        beat_read   <= '0;
+        beat_count  <= '0;
+        second_half <= 1'b0;
+        s1_valid    <= 1'b0;
+      end else begin
+        beat_write  <= beat_write + 2'(d1_valid);
+        beat_read   <= beat_read + 2'(beat_done);
+        beat_count  <= 3'(beat_count_next);
+        second_half <= (beat_count != '0) && !second_half;
+        s1_valid    <= (beat_count != '0);
+      end
+    end
+
+    // The level-1 engine sends no more beats than the lanes map, two cycles
+    // a beat, apart from short bursts. A full queue loses coefficients.
+    always_ff @(posedge gclk) begin
+      if (!rst_local) begin
+        assert (beat_count_next <= 4'(BEAT_DEPTH))
+          else $error("mask: level-1 beat queue overflow");
+      end
+    end
+
+    assign l1_waiting = (beat_count != '0);
+
+    // Coefficients 0 and 1 of the head beat, then 2 and 3
+    always_ff @(posedge gclk) begin
+      l1_tag[1].index <= beat_head.index;
+      l1_tag[1].row   <= {1'b0, beat_head.row};
+      l1_tag[1].word  <= beat_head.beat[7:1];
+      l1_tag[1].half  <= beat_head.beat[0];
+      l1_tag[1].last  <= beat_head.last;
+      l1_tag[1].trim  <= beat_head.last && cfg_beats[0];
+      s1_data         <= second_half ? beat_head.data[63:32] : beat_head.data[31:0];
+    end
+
+    always_ff @(posedge gclk) begin
+      second[1] <= second_half;
+      for (int i = 2; i <= 7; i++) begin
+        second[i] <= second[i - 1];
+      end
+    end
+
+    // The first half waits here for the second
+    always_ff @(posedge gclk) begin
+      if (l1_valid[7] && !second[7]) begin
+        first_pair <= {contrast[1][15:8], contrast[0][15:8]};
+      end
+    end
+
+    assign quad       = {l1_tag[7].trim ? 16'd0 : {contrast[1][15:8], contrast[0][15:8]}, first_pair};
+    assign quad_valid = l1_valid[7] && second[7];
+    assign l1_emit    = quad_valid && (l1_tag[7].half || l1_tag[7].last);
+
+    always_ff @(posedge gclk) begin
+      if (quad_valid && !l1_emit) begin
+        l1_held[l1_tag[7].index] <= quad;
+      end
     end
   end
 
@@ -322,7 +428,9 @@ module mask (
   logic        lx_op_final;
   logic        lx_busy;
 
-  mask_lx_pack u_lx_pack (
+  mask_lx_pack #(
+    .LANES (LANES)
+  ) u_lx_pack (
     .clk        (gclk),
     .rst        (rst_local),
     .start      (start_seen),
@@ -457,7 +565,6 @@ module mask (
   assign candidate_valid = !op_empty || drain_active;
   assign candidate_pair  = candidate.pair;
   assign hazard          = write_recent && (write_pair == candidate_pair);
-  assign issue           = candidate_valid && !hazard;
   assign pop             = issue && !op_empty;
   assign drain_issue     = issue && op_empty;
 
@@ -519,6 +626,14 @@ module mask (
     end
     current[2] <= current[1];
     current[3] <= current[2];
+  end
+
+  // Two lanes leave a cycle free after every word, which the vertical sum
+  // takes for the second half of the word.
+  if (LANES == 4) begin : g_issue_four
+    assign issue = candidate_valid && !hazard;
+  end else begin : g_issue_two
+    assign issue = candidate_valid && !hazard && !stage_valid[1];
   end
 
   // =========================================================================
@@ -627,12 +742,6 @@ module mask (
     .rdata (row_rdata[5])
   );
 
-  always_ff @(posedge gclk) begin
-    for (int i = 0; i < 6; i++) begin
-      row_captured[i] <= row_rdata[i];
-    end
-  end
-
   // =========================================================================
   // Vertical sum
   // =========================================================================
@@ -653,49 +762,140 @@ module mask (
   logic [63:0] term_c;
   logic [9:0]  column [8];
 
-  always_comb begin
-    case (stage[3].pair)
-      2'd0 : begin
-        pair_even = row_captured[0];
-        pair_odd  = row_captured[1];
+  if (LANES == 4) begin : g_vertical_four
+    always_ff @(posedge gclk) begin
+      for (int i = 0; i < 6; i++) begin
+        row_captured[i] <= row_rdata[i];
       end
-      2'd1 : begin
-        pair_even = row_captured[2];
-        pair_odd  = row_captured[3];
-      end
-      default : begin
-        pair_even = row_captured[4];
-        pair_odd  = row_captured[5];
-      end
-    endcase
-    older = stage[3].parity ? pair_odd : pair_even;
-    newer = stage[3].parity ? pair_even : pair_odd;
-    if (stage[3].single) begin
-      operand_a = newer;
-    end else if (stage[3].top) begin
-      operand_a = current[3];
-    end else begin
-      operand_a = older;
     end
-    if (stage[3].single) begin
-      operand_c = newer;
-    end else if (stage[3].bottom) begin
-      operand_c = older;
-    end else begin
-      operand_c = current[3];
+
+    always_comb begin
+      case (stage[3].pair)
+        2'd0 : begin
+          pair_even = row_captured[0];
+          pair_odd  = row_captured[1];
+        end
+        2'd1 : begin
+          pair_even = row_captured[2];
+          pair_odd  = row_captured[3];
+        end
+        default : begin
+          pair_even = row_captured[4];
+          pair_odd  = row_captured[5];
+        end
+      endcase
+      older = stage[3].parity ? pair_odd : pair_even;
+      newer = stage[3].parity ? pair_even : pair_odd;
+      if (stage[3].single) begin
+        operand_a = newer;
+      end else if (stage[3].top) begin
+        operand_a = current[3];
+      end else begin
+        operand_a = older;
+      end
+      if (stage[3].single) begin
+        operand_c = newer;
+      end else if (stage[3].bottom) begin
+        operand_c = older;
+      end else begin
+        operand_c = current[3];
+      end
     end
-  end
 
-  always_ff @(posedge gclk) begin
-    term_a <= operand_a;
-    term_b <= newer;
-    term_c <= operand_c;
-  end
+    always_ff @(posedge gclk) begin
+      term_a <= operand_a;
+      term_b <= newer;
+      term_c <= operand_c;
+    end
 
-  always_ff @(posedge gclk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      column[lane] <= 10'(term_a[8 * lane +: 8]) + 10'(term_b[8 * lane +: 8])
-                    + 10'(term_c[8 * lane +: 8]);
+    always_ff @(posedge gclk) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        column[lane] <= 10'(term_a[8 * lane +: 8]) + 10'(term_b[8 * lane +: 8])
+                      + 10'(term_c[8 * lane +: 8]);
+      end
+    end
+  end else begin : g_vertical_two
+    // A word's stored rows are taken from the SRAM outputs in its stage 2,
+    // columns 0 to 3 are summed in its stage 3 and columns 4 to 7 in the
+    // free cycle after it.
+    logic [63:0] older_q;
+    logic [63:0] newer_q;
+    logic [31:0] current_high;
+    logic        high;
+    logic        single;
+    logic        top;
+    logic        bottom;
+    logic [31:0] older_half;
+    logic [31:0] newer_half;
+    logic [31:0] current_half;
+    logic [31:0] operand_a_half;
+    logic [31:0] operand_c_half;
+    logic [9:0]  half_sum [4];
+
+    always_comb begin
+      case (stage[2].pair)
+        2'd0 : begin
+          pair_even = row_rdata[0];
+          pair_odd  = row_rdata[1];
+        end
+        2'd1 : begin
+          pair_even = row_rdata[2];
+          pair_odd  = row_rdata[3];
+        end
+        default : begin
+          pair_even = row_rdata[4];
+          pair_odd  = row_rdata[5];
+        end
+      endcase
+      older = stage[2].parity ? pair_odd : pair_even;
+      newer = stage[2].parity ? pair_even : pair_odd;
+    end
+
+    always_ff @(posedge gclk) begin
+      if (stage_valid[2]) begin
+        older_q <= older;
+        newer_q <= newer;
+      end
+      current_high <= current[3][63:32];
+    end
+
+    assign high   = stage_valid[4];
+    assign single = high ? stage[4].single : stage[3].single;
+    assign top    = high ? stage[4].top : stage[3].top;
+    assign bottom = high ? stage[4].bottom : stage[3].bottom;
+
+    always_comb begin
+      older_half   = high ? older_q[63:32] : older_q[31:0];
+      newer_half   = high ? newer_q[63:32] : newer_q[31:0];
+      current_half = high ? current_high : current[3][31:0];
+      if (single) begin
+        operand_a_half = newer_half;
+      end else if (top) begin
+        operand_a_half = current_half;
+      end else begin
+        operand_a_half = older_half;
+      end
+      if (single) begin
+        operand_c_half = newer_half;
+      end else if (bottom) begin
+        operand_c_half = older_half;
+      end else begin
+        operand_c_half = current_half;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        half_sum[lane] = 10'(operand_a_half[8 * lane +: 8]) + 10'(newer_half[8 * lane +: 8])
+                       + 10'(operand_c_half[8 * lane +: 8]);
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (high) begin
+          column[lane + 4] <= half_sum[lane];
+        end else begin
+          column[lane] <= half_sum[lane];
+        end
+      end
     end
   end
 
@@ -1153,7 +1353,7 @@ module mask (
   end
 
   always_comb begin
-    busy = s1_valid || l1_op_valid || lx_busy || !op_empty || drain_active
+    busy = s1_valid || l1_waiting || l1_op_valid || lx_busy || !op_empty || drain_active
         || (drain_pending != '0) || close_push_q || end_push_q || !event_empty || mask_valid;
     for (int i = 2; i <= 7; i++) begin
       busy = busy || l1_valid[i];

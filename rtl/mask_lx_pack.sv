@@ -2,7 +2,9 @@
 // mask_lx_pack.sv : levels 2 to 5 contrast, packed eight a word
 // ===========================================================================
 
-module mask_lx_pack (
+module mask_lx_pack #(
+  parameter int LANES = 4
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic          start,
@@ -60,9 +62,21 @@ module mask_lx_pack (
   always_ff @(posedge clk) begin
     user_s1  <= beat_user;
     last_s1  <= beat_last;
-    data_s1  <= beat_data;
     index_s1 <= (beat_user[12:11] == 2'd0) ? 4'd15
               : 4'(3 * (int'(beat_user[15:13]) - 1) + int'(beat_user[12:11]) - 1);
+  end
+
+  // Two lanes map the beat's coefficients in its two cycles
+  if (LANES == 4) begin : g_data_four
+    always_ff @(posedge clk) begin
+      data_s1 <= beat_data;
+    end
+  end else begin : g_data_two
+    always_ff @(posedge clk) begin
+      if (beat_push) begin
+        data_s1 <= beat_data;
+      end
+    end
   end
 
   always_comb begin
@@ -87,12 +101,22 @@ module mask_lx_pack (
   // Contrast
   // =========================================================================
 
-  logic [15:0] contrast [2];
+  localparam int MAPPERS = LANES / 2;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  logic [15:0] coefficient [MAPPERS];
+  logic [15:0] contrast    [MAPPERS];
+
+  if (LANES == 4) begin : g_input_four
+    assign coefficient[0] = data_s1[15:0];
+    assign coefficient[1] = data_s1[31:16];
+  end else begin : g_input_two
+    assign coefficient[0] = valid[2] ? data_s1[31:16] : data_s1[15:0];
+  end
+
+  for (genvar lane = 0; lane < MAPPERS; lane++) begin : g_lane
     mask_contrast u_contrast (
       .clk         (clk),
-      .coefficient (data_s1[16 * lane +: 16]),
+      .coefficient (coefficient[lane]),
       .mag_shift   (mag_shift),
       .pwl         (pwl),
       .contrast    (contrast[lane])
@@ -111,8 +135,20 @@ module mask_lx_pack (
     end
   end
 
+  // At two lanes the tag stays through both cycles of its beat
+  if (LANES == 4) begin : g_tag_four
+    always_ff @(posedge clk) begin
+      tag[2] <= tag_s1;
+    end
+  end else begin : g_tag_two
+    always_ff @(posedge clk) begin
+      if (valid[1]) begin
+        tag[2] <= tag_s1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    tag[2] <= tag_s1;
     for (int i = 3; i <= 7; i++) begin
       tag[i] <= tag[i - 1];
     end
@@ -128,10 +164,38 @@ module mask_lx_pack (
   logic [15:0] held [16][3];
   logic [63:0] word_data;
   logic        emit;
+  logic        pair_valid;
+  logic        pair_late;
 
-  assign pair = {(tag[7].last && odd_width[tag[7].index]) ? 8'd0 : contrast[1][15:8],
-                 contrast[0][15:8]};
-  assign emit = valid[7] && (tag[7].last || (tag[7].position == 2'd3));
+  if (LANES == 4) begin : g_pair_four
+    assign pair = {(tag[7].last && odd_width[tag[7].index]) ? 8'd0 : contrast[1][15:8],
+                   contrast[0][15:8]};
+    assign emit = valid[7] && (tag[7].last || (tag[7].position == 2'd3));
+    assign pair_valid = valid[7];
+    assign pair_late  = 1'b0;
+  end else begin : g_pair_two
+    // The first coefficient's contrast waits a cycle for the second
+    logic [7:0] first_value;
+
+    always_ff @(posedge clk) begin
+      if (valid[7]) begin
+        first_value <= contrast[0][15:8];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pair_late <= 1'b0;
+      end else begin
+        pair_late <= valid[7];
+      end
+    end
+
+    assign pair = {(tag[7].last && odd_width[tag[7].index]) ? 8'd0 : contrast[0][15:8],
+                   first_value};
+    assign emit = pair_late && (tag[7].last || (tag[7].position == 2'd3));
+    assign pair_valid = pair_late;
+  end
 
   always_comb begin
     word_data = '0;
@@ -145,7 +209,7 @@ module mask_lx_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (valid[7] && !emit) begin
+    if (pair_valid && !emit) begin
       held[tag[7].index][tag[7].position] <= pair;
     end
   end
@@ -168,7 +232,7 @@ module mask_lx_pack (
   end
 
   always_comb begin
-    busy = op_valid;
+    busy = op_valid || pair_late;
     for (int i = 1; i <= 7; i++) begin
       busy = busy || valid[i];
     end
@@ -178,6 +242,16 @@ module mask_lx_pack (
     if (!rst && valid[1]) begin
       assert ((user_s1[15:13] >= 3'd2) && (user_s1[15:13] <= 3'd5));
       assert ((user_s1[12:11] != 2'd0) || (user_s1[15:13] == 3'd5));
+    end
+  end
+
+  // One mapper takes two cycles a beat
+  if (LANES == 2) begin : g_pace_check
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(valid[1] && beat_push))
+          else $error("mask_lx_pack: levels 2 to 5 beats in consecutive cycles");
+      end
     end
   end
 

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import dwtm_model as model  # noqa: E402
 import mask_schedule  # noqa: E402
+import two_lane  # noqa: E402
 
 WIDTHS = (64, 68, 512, 2048)
 HEIGHTS = (1, 2, 3, 7, 64, 65, 128)
@@ -108,18 +109,36 @@ def lx_stream(bands):
     return streams
 
 
-def scheduled(beats, height, l1, lx):
-    # Beats at the cycles of the level-1 and levels 2 to 5 cycle models
+def two_lane_l1_beats(beats, height):
+    # d1 beats of the two-lane level-1 model, HH1 one cycle ahead of LH1
+    tile = two_lane.run_tile(4 * beats, height, 0, two_lane.Settings(), two_lane.Source(),
+                             two_lane.Lines())
+    out = sorted((cycle, mask_schedule.L1_INDEX[band], row, beat, last)
+                 for cycle, band, row, beat, last, _ in tile.placed)
+    for (cycle, index, *_), (later, later_index, *_) in zip(out, out[1:]):
+        assert later > cycle and (later > cycle + 1 or later_index != index), (cycle, later)
+    return out
+
+
+def scheduled(beats, height, l1, lx, lanes):
+    # Beats at the cycles of the level-1 and levels 2 to 5 cycle models. The
+    # two-lane levels 2 to 5 engine is the four-lane one at half the rate.
+    if lanes == 2:
+        l1_timing = two_lane_l1_beats(beats, height)
+        lx_timing = [(2 * entry[0],) + entry[1:] for entry in mask_schedule.lx_beats(beats, height)]
+    else:
+        l1_timing = mask_schedule.l1_beats(beats, height)
+        lx_timing = mask_schedule.lx_beats(beats, height)
     l1_out = []
     taken = {}
-    for cycle, index, row, beat, last in mask_schedule.l1_beats(beats, height):
+    for cycle, index, row, beat, last in l1_timing:
         entry = l1[index][taken.get(index, 0)]
         taken[index] = taken.get(index, 0) + 1
         assert entry[1:4] == (row, beat, last)
         l1_out.append((cycle,) + entry)
     lx_out = []
     taken = {}
-    for cycle, index, row, beat, last in mask_schedule.lx_beats(beats, height):
+    for cycle, index, row, beat, last in lx_timing:
         entry = lx[index][taken.get(index, 0)]
         taken[index] = taken.get(index, 0) + 1
         assert (entry[0] & 0xFF, entry[1]) == (beat, last)
@@ -129,14 +148,14 @@ def scheduled(beats, height, l1, lx):
     return l1_out, lx_out
 
 
-def write_case(path, cfg, bands, timing):
+def write_case(path, cfg, bands, timing, lanes):
     effective = cfg.effective()
     scales = {key: model.codeblock_scales(bands[key], key, cfg) for key in model.OUTPUT_BANDS}
     words = model.cbs_beats(model.Result(0, 0, {}, scales))
     l1 = l1_stream(bands, effective.beats)
     lx = lx_stream(bands)
     if timing["realistic"]:
-        l1_entries, lx_entries = scheduled(effective.beats, effective.height, l1, lx)
+        l1_entries, lx_entries = scheduled(effective.beats, effective.height, l1, lx, lanes)
     else:
         l1_entries = [(-1,) + e for index in sorted(l1) for e in l1[index]]
         lx_entries = [(-1,) + e for index in sorted(lx) for e in lx[index]]
@@ -166,6 +185,7 @@ def main():
     parser.add_argument("outdir")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--quick", action="store_true")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4)
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.outdir, exist_ok=True)
@@ -202,7 +222,7 @@ def main():
                 bands = tile_subbands(cfg, tile, width, height)
             timing = dict(timings[(index + index // 4) % len(timings)])
             name = os.path.join(args.outdir, "case%02d_w%d_h%d.txt" % (index, width, height))
-            count = write_case(name, cfg, bands, timing)
+            count = write_case(name, cfg, bands, timing, args.lanes)
             cases.append(name)
             print("%s eps %d shift %d scales %d" % (os.path.basename(name), cfg.epsilon,
                                                      cfg.mag_shift, count))
@@ -219,7 +239,7 @@ def main():
             timing = {"idle": 5, "stall": 5, "ready": 80, "reset_after": 0,
                       "realistic": realistic, "lx_rate": 50}
             name = os.path.join(args.outdir, "case%02d_w%d_h4095.txt" % (index, width))
-            count = write_case(name, cfg, bands, timing)
+            count = write_case(name, cfg, bands, timing, args.lanes)
             cases.append(name)
             print("%s eps %d shift %d scales %d" % (os.path.basename(name), cfg.epsilon,
                                                      cfg.mag_shift, count))
@@ -233,13 +253,13 @@ def main():
               "lx_rate": 40}
     middle = len(cases) // 2
     name = os.path.join(args.outdir, "case%02d_reset.txt" % index)
-    write_case(name, cfg, bands, timing)
+    write_case(name, cfg, bands, timing, args.lanes)
     cases.insert(middle, name)
     index += 1
     timing = {"idle": 10, "stall": 5, "ready": 80, "reset_after": 0, "realistic": 0,
               "lx_rate": 40}
     name = os.path.join(args.outdir, "case%02d_after_reset.txt" % index)
-    write_case(name, cfg, extreme_subbands(rng, 512, 64), timing)
+    write_case(name, cfg, extreme_subbands(rng, 512, 64), timing, args.lanes)
     cases.insert(middle + 1, name)
 
     with open(os.path.join(args.outdir, "cases.lst"), "w") as out:

@@ -2,7 +2,9 @@
 // tb_mask.sv : masking unit and scale egress testbench
 // ===========================================================================
 
-module tb_mask;
+module tb_mask #(
+  parameter int LANES = 4
+);
 
   // =========================================================================
   // Clock and ports
@@ -48,7 +50,9 @@ module tb_mask;
   logic          cbs_space;
   logic          cbs_empty;
 
-  mask u_mask (
+  mask #(
+    .LANES (LANES)
+  ) u_mask (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (1'b0),
@@ -259,6 +263,11 @@ module tb_mask;
   // cycle that the cycle models give it. With random timing, the level-1
   // source never sends two beats of one subband back to back and the levels
   // 2 to 5 source picks a subband in proportion to its beats left.
+  //
+  // At two lanes the random level-1 source spends two credits a beat and
+  // earns one a cycle, up to l1_credit_limit, so it averages at most one
+  // beat every two cycles with short bursts. The levels 2 to 5 source then
+  // leaves lx_spacing cycles free after every beat.
   int   gated_cycle;
   int   l1_next;
   int   lx_next;
@@ -268,6 +277,10 @@ module tb_mask;
   int   lx_band_pos  [3:15];
   int   last_band;
   int   warmup;
+  int   l1_credit;
+  int   l1_credit_limit;
+  int   lx_spacing;
+  int   lx_wait;
   int   l1_sent;
   int   lx_sent;
   int   beats_sent;
@@ -318,15 +331,19 @@ module tb_mask;
     int band;
     int pick;
     int total;
+    int credit;
     if (rst) begin
       d1_valid  <= 1'b0;
       lx_push   <= 1'b0;
       last_band <= 0;
+      l1_credit <= 0;
+      lx_wait   <= 0;
     end else if (source_enable) begin
       gated_cycle <= gated_cycle + 1;
       if (warmup > 0) begin
         warmup <= warmup - 1;
       end
+      credit = (l1_credit < l1_credit_limit) ? l1_credit + 1 : l1_credit;
 
       // Level-1 beats
       pick = -1;
@@ -335,7 +352,8 @@ module tb_mask;
           pick = l1_next;
           l1_next <= l1_next + 1;
         end
-      end else if ((warmup == 0) && ($urandom_range(99) >= idle_pct)) begin
+      end else if ((warmup == 0) && ($urandom_range(99) >= idle_pct)
+                   && ((LANES == 4) || (credit >= 2))) begin
         choices.delete();
         for (int b = 1; b <= 3; b++) begin
           if ((b != last_band) && (l1_band_next[b] < l1_band_end[b])) begin
@@ -357,6 +375,9 @@ module tb_mask;
         d1_data     <= l1_list[pick].data;
         last_band   <= l1_list[pick].band;
         l1_sent     <= l1_sent + 1;
+        if (realistic == 0) begin
+          credit = credit - 2;
+        end
       end else begin
         d1_valid  <= 1'b0;
         d1_data   <= 'x;
@@ -370,7 +391,8 @@ module tb_mask;
           pick = lx_next;
           lx_next <= lx_next + 1;
         end
-      end else if ((warmup == 0) && ($urandom_range(99) < lx_rate)) begin
+      end else if ((warmup == 0) && ($urandom_range(99) < lx_rate)
+                   && ((LANES == 4) || (lx_wait == 0))) begin
         total = 0;
         for (int b = 3; b <= 15; b++) begin
           total += lx_band_left[b];
@@ -397,6 +419,8 @@ module tb_mask;
         lx_push <= 1'b0;
         lx_data <= 'x;
       end
+      lx_wait   <= (pick >= 0) ? lx_spacing : ((lx_wait > 0) ? lx_wait - 1 : 0);
+      l1_credit <= credit;
     end
   end
 
@@ -410,7 +434,17 @@ module tb_mask;
   int   event_peak;
   int   tile_op_peak;
   int   tile_event_peak;
+  int   beat_peak;
   logic reset_seen;
+
+  // Level-1 beats waiting for the two lanes
+  int beat_count;
+
+  if (LANES == 2) begin : g_beat_count
+    assign beat_count = int'(u_mask.g_l1_two.beat_count);
+  end else begin : g_beat_count
+    assign beat_count = 0;
+  end
 
   // Control outputs stay known from the end of the first reset on
   always @(posedge clk) begin
@@ -453,6 +487,9 @@ module tb_mask;
                  expected_total);
         errors++;
       end
+    end
+    if (!rst && tile_active && (beat_count > beat_peak)) begin
+      beat_peak <= beat_count;
     end
     if (!rst && tile_active && (int'(u_mask.u_op_queue.count) > tile_op_peak)) begin
       tile_op_peak <= int'(u_mask.u_op_queue.count);
@@ -541,6 +578,7 @@ module tb_mask;
     tiles       = 0;
     op_peak     = 0;
     event_peak  = 0;
+    beat_peak   = 0;
     realistic   = 0;
     lx_rate     = 0;
     reset_seen  = 1'b0;
@@ -553,6 +591,12 @@ module tb_mask;
     tile_active = 1'b0;
     rst         = 1'b1;
     port_clear  = 1'b1;
+    if (!$value$plusargs("l1_credit=%d", l1_credit_limit)) begin
+      l1_credit_limit = 5;
+    end
+    if (!$value$plusargs("lx_spacing=%d", lx_spacing)) begin
+      lx_spacing = 1;
+    end
     if (!$value$plusargs("cases=%s", list)) begin
       $fatal(1, "no +cases=LIST");
     end
@@ -569,7 +613,8 @@ module tb_mask;
       end
     end
     $fclose(fd);
-    $display("peak occupancy: word queue %0d, event queue %0d", op_peak, event_peak);
+    $display("lanes %0d, peak occupancy: level-1 beat queue %0d, word queue %0d, event queue %0d",
+             LANES, beat_peak, op_peak, event_peak);
     if ((errors == 0) && (checked > 0)) begin
       $display("PASS %0d tiles, %0d scales checked", tiles, checked);
       $finish;
