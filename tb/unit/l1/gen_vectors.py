@@ -19,8 +19,8 @@ BANDS = model.DETAIL_BANDS
 
 # Tile sets, as (width, height) lists
 SETS = {
-    "sweep": [(w, h) for w in (64, 68, 512, 2048) for h in list(range(1, 10)) + [32]],
-    "short": [(w, h) for w in (64, 68) for h in (1, 2, 3, 4, 5, 6, 9)] + [(2044, 7)],
+    "sweep": [(w, h) for w in (64, 68, 512, 2048) for h in list(range(1, 10)) + [17, 32]],
+    "short": [(w, h) for w in (64, 68) for h in (1, 2, 3, 4, 5, 6, 9, 17)] + [(2044, 7), (2048, 2)],
     "workload": [(512, 128)],
     "wide_odd": [(2044, h) for h in (1, 5, 8)],
 }
@@ -67,13 +67,17 @@ def config_writes(cfg, rng):
 # Expected streams
 # ===========================================================================
 
-def ll1_pairs(result):
-    pairs = []
+def ll1_words(result, lanes):
+    # LANES/2 values a word: pairs at four lanes, single values at two
+    per_word = lanes // 2
+    words = []
     for row in result.subbands[(1, "LL")]:
-        for b in range(0, len(row), 2):
-            word = (row[b] & 0xFFFF) | ((row[b + 1] & 0xFFFF) << 16)
-            pairs.append((word, int(b + 2 == len(row))))
-    return pairs
+        for b in range(0, len(row), per_word):
+            word = 0
+            for k in range(per_word):
+                word |= (row[b + k] & 0xFFFF) << (16 * k)
+            words.append((word, int(b + per_word == len(row))))
+    return words
 
 
 def write_hex(path, values, digits):
@@ -82,7 +86,7 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def build(directory, tiles, seed):
+def build(directory, tiles, seed, lanes):
     rng = random.Random(seed)
     directory.mkdir(parents=True, exist_ok=True)
 
@@ -115,7 +119,7 @@ def build(directory, tiles, seed):
         for band, beats in model.l1_beats(result).items():
             for tdata, tuser, tlast in beats:
                 expected[band].append((tuser << 68) | (tlast << 64) | tdata)
-        pairs.extend(ll1_pairs(result))
+        pairs.extend(ll1_words(result, lanes))
 
     write_hex(directory / "input.hex", [(user << 64) | tdata for user, tdata in inputs], 17)
     write_hex(directory / "tiles.hex", [(b << 12) | h for b, h in shapes], 6)
@@ -123,7 +127,8 @@ def build(directory, tiles, seed):
         write_hex(directory / f"{band.lower()}.hex", expected[band], 21)
     write_hex(directory / "ll.hex", [(last << 32) | word for word, last in pairs], 9)
     with open(directory / "counts.txt", "w") as handle:
-        counts = [len(inputs), len(shapes)] + [len(expected[b]) for b in BANDS] + [len(pairs)]
+        counts = [len(inputs), len(shapes)] + [len(expected[b]) for b in BANDS]
+        counts += [len(pairs), lanes]
         handle.write(" ".join(str(c) for c in counts) + "\n")
 
 
@@ -132,8 +137,9 @@ def main():
     parser.add_argument("directory", type=pathlib.Path)
     parser.add_argument("--set", choices=sorted(SETS), default="sweep")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4)
     options = parser.parse_args()
-    build(options.directory, SETS[options.set], options.seed)
+    build(options.directory, SETS[options.set], options.seed, options.lanes)
 
 
 if __name__ == "__main__":

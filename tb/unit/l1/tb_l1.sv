@@ -2,13 +2,16 @@
 // tb_l1.sv : level-1 path testbench, ingress to level-1 egress
 // ===========================================================================
 
-module tb_l1;
+module tb_l1 #(
+  parameter int LANES = 4
+);
 
   localparam int INPUT_DEPTH = 1 << 18;
   localparam int BEAT_DEPTH  = 1 << 17;
   localparam int TILE_DEPTH  = 256;
   localparam int LINE_DEPTH  = 4096;
   localparam int TIMEOUT     = 4000;
+  localparam int SLOT_BITS   = $clog2(2048 / LANES);
 
   // =========================================================================
   // Clock, reset and stimulus controls
@@ -24,6 +27,7 @@ module tb_l1;
   int   ready_percent;
   int   run_percent;
   int   valid_percent;
+  int   latency_limit;
   int   cycle;
   bit   stall_free;
 
@@ -31,6 +35,7 @@ module tb_l1;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 100;
     if (!$value$plusargs("run=%d", run_percent)) run_percent = 100;
     if (!$value$plusargs("valid=%d", valid_percent)) valid_percent = 100;
+    if (!$value$plusargs("latency_max=%d", latency_limit)) latency_limit = 0;
     stall_free = ready_percent == 100 && run_percent == 100 && valid_percent == 100;
   end
 
@@ -62,22 +67,20 @@ module tb_l1;
   logic          cfg_signed;
   logic [15:0]   cfg_epsilon;
   logic [3:0]    cfg_mag_shift;
-  logic [15:0]   cfg_logw_hl;
-  logic [15:0]   cfg_logw_lh;
-  logic [15:0]   cfg_logw_hh;
+  logic [255:0]  cfg_logw;
   logic [1023:0] cfg_pwl;
   logic          beat_valid;
-  logic [39:0]   beat_samples;
-  logic [8:0]    beat_index;
+  logic [10*LANES-1:0]  beat_samples;
+  logic [SLOT_BITS-1:0] beat_index;
   logic [11:0]   beat_line;
   logic          row_valid;
   logic          row_high;
   logic          row_first;
   logic          row_second;
   logic          row_last;
-  logic [63:0]   row_data;
+  logic [16*LANES-1:0] row_data;
   logic          ll1_valid;
-  logic [31:0]   ll1_data;
+  logic [8*LANES-1:0]  ll1_data;
   logic          ll1_row_last;
   logic          d1_valid;
   logic [1:0]    d1_band;
@@ -94,7 +97,7 @@ module tb_l1;
   assign run_next   = l1_space && run_other;
   assign block_idle = l1_done && l1_empty;
 
-  ingress u_ingress (
+  ingress #(.LANES(LANES)) u_ingress (
     .clk          (clk),
     .rst          (rst),
     .port_clear   (port_clear),
@@ -131,13 +134,11 @@ module tb_l1;
     .cfg_signed    (cfg_signed),
     .cfg_epsilon   (cfg_epsilon),
     .cfg_mag_shift (cfg_mag_shift),
-    .cfg_logw_hl   (cfg_logw_hl),
-    .cfg_logw_lh   (cfg_logw_lh),
-    .cfg_logw_hh   (cfg_logw_hh),
+    .cfg_logw      (cfg_logw),
     .cfg_pwl       (cfg_pwl)
   );
 
-  l1_vert u_l1_vert (
+  l1_vert #(.LANES(LANES)) u_l1_vert (
     .clk          (clk),
     .rst          (rst),
     .run_next     (run_next),
@@ -146,6 +147,7 @@ module tb_l1;
     .tile_active  (tile_active),
     .cfg_beats    (cfg_beats),
     .cfg_height   (cfg_height),
+    .cfg_signed   (cfg_signed),
     .beat_valid   (beat_valid),
     .beat_samples (beat_samples),
     .beat_index   (beat_index),
@@ -158,7 +160,7 @@ module tb_l1;
     .row_data     (row_data)
   );
 
-  l1_horz u_l1_horz (
+  l1_horz #(.LANES(LANES)) u_l1_horz (
     .clk          (clk),
     .rst          (rst),
     .run_next     (run_next),
@@ -219,6 +221,7 @@ module tb_l1;
   int          tile_count;
   int          band_count [3];
   int          pair_count;
+  int          vector_lanes;
   string       directory;
 
   initial begin
@@ -231,10 +234,10 @@ module tb_l1;
     if (handle == 0) begin
       $fatal(1, "FAIL cannot open %s/counts.txt", directory);
     end
-    fields = $fscanf(handle, "%d %d %d %d %d %d", input_count, tile_count,
-                     band_count[0], band_count[1], band_count[2], pair_count);
-    if (fields != 6) begin
-      $fatal(1, "FAIL counts.txt has %0d fields", fields);
+    fields = $fscanf(handle, "%d %d %d %d %d %d %d", input_count, tile_count,
+                     band_count[0], band_count[1], band_count[2], pair_count, vector_lanes);
+    if (fields != 7 || vector_lanes != LANES) begin
+      $fatal(1, "FAIL counts.txt has %0d fields, vectors for %0d lanes", fields, vector_lanes);
     end
     $fclose(handle);
     $readmemh({directory, "/input.hex"}, input_memory);
@@ -330,10 +333,10 @@ module tb_l1;
   always @(posedge clk) begin
     if (!rst && u_l1_horz.gate_enable && ll1_valid) begin
       if (pair_index >= pair_count) begin
-        $error("FAIL extra LL1 pair");
+        $error("FAIL extra LL1 word");
         errors <= errors + 1;
-      end else if ({3'b000, ll1_row_last, ll1_data} !== pair_memory[pair_index]) begin
-        $error("FAIL LL1 pair %0d: got %h want %h", pair_index, {ll1_row_last, ll1_data},
+      end else if ({3'b000, ll1_row_last, 32'(ll1_data)} !== pair_memory[pair_index]) begin
+        $error("FAIL LL1 word %0d: got %h want %h", pair_index, {ll1_row_last, 32'(ll1_data)},
                pair_memory[pair_index]);
         errors <= errors + 1;
       end
@@ -391,6 +394,7 @@ module tb_l1;
   int gap_max;
   int gap_count;
   bit in_gap;
+  bit accepted_data;
 
   function automatic int tile_beats(int t);
     return int'(tile_memory[t][21:12]);
@@ -404,8 +408,11 @@ module tb_l1;
     return (band == 0) ? (tile_height(t) + 1) / 2 : tile_height(t) / 2;
   endfunction
 
+  // At two lanes the cycle after each data beat is refused by design and
+  // is not counted as idle
   always @(posedge clk) begin
     if (!rst) begin
+      accepted_data <= in_tvalid && in_tready && !in_tuser;
       if (in_tvalid && in_tready && !in_tuser) begin
         if (at_line_end && idle_count > line_end_idle_max) begin
           line_end_idle_max <= idle_count;
@@ -432,7 +439,7 @@ module tb_l1;
           in_beat     <= in_beat + 1;
           at_line_end <= 1'b0;
         end
-      end else if (in_tvalid && !in_tready && !in_gap) begin
+      end else if (in_tvalid && !in_tready && !in_gap && !(LANES == 2 && accepted_data)) begin
         idle_count <= idle_count + 1;
         if (!at_line_end && in_beat != 0) begin
           in_idle_in_lines <= in_idle_in_lines + 1;
@@ -480,6 +487,11 @@ module tb_l1;
         latency = cycle - line_end_cycle[line];
         if (latency > latency_max) begin
           latency_max <= latency;
+        end
+        if (stall_free && latency_limit > 0 && latency > latency_limit) begin
+          $error("FAIL latency: line %0d of tile %0d: %0d cycles, above %0d", line, tile, latency,
+                 latency_limit);
+          errors <= errors + 1;
         end
       end
       out_tile[band] <= tile;
@@ -542,8 +554,8 @@ module tb_l1;
     if (errors != 0) begin
       $fatal(1, "FAIL %0d errors", errors);
     end
-    $display("PASS %0d tiles, %0d HL1, %0d LH1, %0d HH1 beats, %0d LL1 pairs", tile_count,
-             band_count[0], band_count[1], band_count[2], pair_count);
+    $display("PASS %0d lanes, %0d tiles, %0d HL1, %0d LH1, %0d HH1 beats, %0d LL1 words", LANES,
+             tile_count, band_count[0], band_count[1], band_count[2], pair_count);
     $finish;
   end
 
