@@ -17,9 +17,9 @@ RTL_PACKAGES   := $(wildcard rtl/*_pkg.sv)
 export RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 export NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: help synth floorplan pdn scan slice place cts route eco gds check check-route early picture picture-placed flow clean-flow FORCE
+.PHONY: help synth outline floorplan pdn scan slice place cts route eco gds check check-route early picture picture-placed flow clean-flow FORCE
 help:
-	@echo "layout: make synth | floorplan | pdn | scan | slice | place | cts | route | eco | gds"
+	@echo "layout: make synth | outline | floorplan | pdn | scan | slice | place | cts | route | eco | gds"
 	@echo "checks: make check | check-route | early | picture | flow (all of these)"
 
 # ===========================================================================
@@ -55,14 +55,25 @@ $(NETLIST): $(SYNTH_DIR)/synth.sig
 synth: $(NETLIST)
 
 # Floorplan, pins and taps
-FLOORPLAN_VARS  = DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN PLACE_SITE MACRO_HALO \
-                  INGRESS_WIDTH L1_LANE_WIDTH L1_HORZ_WIDTH LX_CHANNEL_WIDTH MASK_CHANNEL_WIDTH CLOCK_PIN_X PIN_PITCH \
-                  TAP_CELL_NAME TAP_DISTANCE
+FLOORPLAN_VARS  = LANES DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN PLACE_SITE MACRO_HALO \
+                  INGRESS_WIDTH L1_LANE_WIDTH L1_HORZ_WIDTH LX_CHANNEL_WIDTH LX_LANE_WIDTH MASK_CHANNEL_WIDTH \
+                  CLOCK_PIN_X PIN_PITCH TAP_CELL_NAME TAP_DISTANCE
 $(FLOW_DIR)/floorplan.sig: $(NETLIST) FORCE
 	$(call sign,$(NETLIST) $(SETUP_FILES) flow/floorplan.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(SETUP_VARS) $(FLOORPLAN_VARS))
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sig
 	$(call pnr,floorplan,,1_floorplan)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# Outline at the target utilization from the netlist, for the frozen
+# settings of a new lane count
+OUTLINE_ARGS    = --lanes $(LANES) --utilization $(CORE_UTILIZATION) --notch $(NOTCH_WIDTH_PCT) $(NOTCH_HEIGHT_PCT) \
+                  --margin $(CORE_MARGIN) --ingress-width $(INGRESS_WIDTH) --lane-width $(L1_LANE_WIDTH) \
+                  --horz-width $(L1_HORZ_WIDTH) --lx-gap $(LX_CHANNEL_WIDTH) --lx-lane-width $(LX_LANE_WIDTH) \
+                  --mask-gap $(MASK_CHANNEL_WIDTH)
+outline: $(NETLIST)
+	@mkdir -p $(FLOW_DIR)
+	python3 scripts/derive_outline.py --netlist $(NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(OUTLINE_ARGS) \
+	  --flips --make $(FLOW_DIR)/outline.mk | tee $(FLOW_DIR)/outline.txt
 
 # Power grid
 PDN_VARS        = PDN_STRAP_PITCH
@@ -81,12 +92,12 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/scan.sig
 scan: $(FLOW_DIR)/3_scan.odb
 
 # Bit slices of the level-1 engines
-SLICE_VARS      = SLICE_HOLD_STRIP SLICE_FILL L1_LANE_WIDTH
+SLICE_VARS      = LANES SLICE_HOLD_STRIP SLICE_FILL L1_LANE_WIDTH
 $(FLOW_DIR)/slice.sig: $(FLOW_DIR)/3_scan.odb FORCE
 	$(call sign,$(FLOW_DIR)/3_scan.odb $(SETUP_FILES) flow/slice_dump.tcl flow/slice_apply.tcl scripts/slice_place.py,$(SETUP_VARS) $(SLICE_VARS))
 $(FLOW_DIR)/4_slice.odb: $(FLOW_DIR)/slice.sig
 	$(call pnr,slice_dump,$(FLOW_DIR)/3_scan.odb,4_slice_dump)
-	python3 scripts/slice_place.py --dump $(FLOW_DIR)/4_slice_dump.txt --hold-strip $(SLICE_HOLD_STRIP) \
+	python3 scripts/slice_place.py --dump $(FLOW_DIR)/4_slice_dump.txt --lanes $(LANES) --hold-strip $(SLICE_HOLD_STRIP) \
 	  --fill $(SLICE_FILL) --lane-width $(L1_LANE_WIDTH) --tcl $(FLOW_DIR)/4_slice_place.tcl --sites $(FLOW_DIR)/slice_sites.csv \
 	  | tee $(FLOW_DIR)/4_slice_place.log
 	$(call pnr,slice_apply,$(FLOW_DIR)/3_scan.odb,4_slice)
@@ -142,6 +153,7 @@ gds: $(FLOW_DIR)/10_final.gds
 
 CHECK_ARGS      = --lef $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/$(DESIGN_NAME).limits.toml \
                   --utilization $(CORE_UTILIZATION) --notch $(NOTCH_WIDTH_PCT) $(NOTCH_HEIGHT_PCT) \
+                  --outline $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT) \
                   --core-margin $(CORE_MARGIN) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS) \
                   --max-routing-layer $(MAX_ROUTING_LAYER) --slvt-max-pct $(SLVT_MAX_PCT)
 check: $(FLOW_DIR)/6_detail.odb
@@ -277,12 +289,12 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 CI_DIR         ?= build/ci
 
 
-.PHONY: test test-model test-schedule test-function gate-check signoff-layout layout-constraints layout-physical flow-layout \
+.PHONY: test test-model test-schedule test-function test-other-lanes gate-check signoff-layout layout-constraints layout-physical flow-layout \
         ci signoff release endpoints reset-window
 
 # Quick checks: the model, the cycle models, the RTL's own sign-off and the
 # clock gate and LL1 checks
-test: test-model test-schedule test-function gate-check
+test: test-model test-schedule test-function gate-check test-other-lanes
 
 test-model:
 	python3 model/test_model.py
@@ -291,6 +303,10 @@ test-model:
 test-schedule:
 	python3 model/l1_schedule.py
 	python3 model/lx_two_column.py --quick
+	python3 model/two_lane.py --quick
+	python3 model/beat_order.py
+	@# A swapped pair of beats in one subband must fail the order check
+	{ python3 model/beat_order.py --plant lx heights || true; } | grep "FAIL heights tile 0 lx/2/HL"
 	python3 model/lx_schedule.py
 	python3 model/lx_split_schedule.py
 	python3 model/lx_split_schedule.py --widths 1700 --heights 128 --budget
@@ -302,6 +318,12 @@ test-schedule:
 test-function:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
+
+# The top-level testbench at the lane count that the sign-off command does
+# not elaborate, so that both values of LANES stay tested
+OTHER_LANES ?= 4
+test-other-lanes:
+	BUILD=$(CI_DIR)/top_lanes$(OTHER_LANES) tb/run_top.sh $(OTHER_LANES)
 
 # Clock gates of idle engines (the specification, section 4) and the LL1
 # source timing that the levels 2 to 5 engine relies on: the testbench's
@@ -385,7 +407,8 @@ signoff: flow handoff
 	python3 scripts/gate_check.py --out build/verif/gate --threads 4 || status=1; \
 	python3 scripts/scan_shift.py --out build/verif/scan || status=1; \
 	python3 scripts/clock_report.py --def $(FLOW_DIR)/9_eco.def || status=1; \
-	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(FLOW_DIR)/9_eco.def || status=1; \
+	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(FLOW_DIR)/9_eco.def \
+	  --outline $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT) || status=1; \
 	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --frame $(LEF_FRAME) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory endpoints || status=1; \

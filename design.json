@@ -10,6 +10,7 @@
     "rtl/egress_lx.sv",
     "rtl/ingress.sv",
     "rtl/l1_horz.sv",
+    "rtl/l1_horz_two_lane.sv",
     "rtl/l1_lift_mirror.sv",
     "rtl/l1_vert.sv",
     "rtl/l1_vert_lane.sv",

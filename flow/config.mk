@@ -7,6 +7,10 @@
 # ---------------------------------------------------------------------------
 
 export DESIGN_NAME            = dwtm
+# Level-1 lanes of the block, as the sizing rule of the specification
+# (section 5) sets them. The RTL also builds at four lanes, which is
+# release 1.1 and is laid out from that release's commit.
+export LANES                  = 2
 export PLATFORM_DIR           = $(FLOW_HOME)/platforms/asap7
 export TECH_LEF               = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF                 = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -48,11 +52,12 @@ export SLVT_MAX_PCT           = 25
 # ---------------------------------------------------------------------------
 
 # Frozen outline: the box, the notch in its north-east corner and the
-# margin between die and core
-export DIE_WIDTH              = 375.30
-export DIE_HEIGHT             = 187.65
-export NOTCH_WIDTH            = 168.912
-export NOTCH_HEIGHT           = 93.960
+# margin between die and core, as make outline derives them from the
+# netlist at RTL freeze (the specification, section 5)
+export DIE_WIDTH              = 350.46
+export DIE_HEIGHT             = 175.23
+export NOTCH_WIDTH            = 157.734
+export NOTCH_HEIGHT           = 87.750
 export CORE_MARGIN            = 1.08
 
 # Targets held by the floorplan check
@@ -63,11 +68,17 @@ export NOTCH_HEIGHT_PCT       = 50
 export PLACE_SITE             = asap7sc7p5t
 export MACRO_HALO             = 1.08
 export INGRESS_WIDTH          = 16
-export L1_LANE_WIDTH          = 24
 export L1_HORZ_WIDTH          = 16
 export LX_CHANNEL_WIDTH       = 12
+export LX_LANE_WIDTH          = 24
 export MASK_CHANNEL_WIDTH     = 12
-export CLOCK_PIN_X            = 126
+
+# A lane lies between its two line SRAMs and holds the data registers of
+# both. The clock pin stays in the middle of the level-1 lanes, in the
+# horizontal engine's channel.
+export L1_LANE_WIDTH          = 28
+export CLOCK_PIN_X            = 86.6
+
 export PIN_PITCH              = 0.96
 export TAP_CELL_NAME          = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE           = 25
@@ -126,6 +137,7 @@ export ECO_ROUNDS             = 10
 export ECO_LEAD_PASSES        = 3
 # Buffer that takes a scan input off the net of a failing setup path
 export ECO_SCAN_BUFFER        = BUFx2_ASAP7_75t_R
+export ECO_SCAN_HOLD_BUFFERS  = 3
 
 # Cells barred from the flow that the ECO may take on a failing path: the
 # SLVT scan flops, buffers and inverters

@@ -506,6 +506,48 @@ proc buffer_scan_loads {inst_name on_path} {
   return $count
 }
 
+# Mending a lead moves the clock of an SRAM's registers, and a scan hop into
+# one of them from a register on another gated branch can then fall short
+# of hold. Each scan input below the hold floor gets a buffer beside it, up
+# to ECO_SCAN_HOLD_BUFFERS in a row. Returns how many it buffered.
+proc buffer_scan_hold {floor} {
+  global block scan_buffers scan_nets incremental_open
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack \
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $floor] {
+    set load [$path_end pin]
+    set load_name [get_full_name $load]
+    if {![string match */SI $load_name]} {
+      continue
+    }
+    set iterm [$block findITerm $load_name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {!$incremental_open} {
+      start_incremental
+      set incremental_open 1
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set xy [$iterm getAvgXY]
+    set index [llength $scan_buffers]
+    set db_net [$iterm getNet]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_SCAN_BUFFER) -load_pins [list $load] \
+                  -buffer_name eco_scan_buffer_$index -net_name eco_scan_net_$index \
+                  -location [list [expr {double([lindex $xy 1]) / $dbu}] [expr {double([lindex $xy 2]) / $dbu}]]]
+    if {[string match *dbInst* $buffer]} {
+      set inst $buffer
+    } else {
+      set inst [$block findInst [get_full_name $buffer]]
+    }
+    lappend scan_buffers $inst
+    lappend scan_nets $db_net [[$inst findITerm Y] getNet]
+    puts "eco: scan input $load_name short of hold, buffered off [$db_net getName]"
+    incr count
+  }
+  return $count
+}
+
 proc path_pins {path_end} {
   set found [dict create]
   foreach pin [[$path_end path] pins] {
@@ -517,6 +559,16 @@ proc path_pins {path_end} {
 # ---------------------------------------------------------------------------
 # Threshold swaps
 # ---------------------------------------------------------------------------
+
+# Scan hops short of hold after the leads
+for {set depth 1} {$depth <= $::env(ECO_SCAN_HOLD_BUFFERS)} {incr depth} {
+  if {[buffer_scan_hold $hold_margin] == 0} {
+    break
+  }
+  set after_leads [timing_figures]
+  set hold_floor [expr {min([lindex $after_leads 2], $hold_margin)}]
+  puts [format "eco: after scan hold buffers %d  WNS %7.1f ps  TNS %9.1f ps  hold %5.1f ps" $depth {*}$after_leads]
+}
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set path_ends [failing_paths]

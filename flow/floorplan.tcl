@@ -125,53 +125,6 @@ proc macro_size {pattern} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-proc place_macros {} {
-  global margin site_w height width notch_x
-  lassign [macro_size *u_l1_line0*] line_w line_h
-  lassign [macro_size *u_mask_row0*] row_w row_h_macro
-  lassign [macro_size *u_mask_cb*]  cb_w  cb_h
-  set lane_w    $::env(L1_LANE_WIDTH)
-  set lx_gap    $::env(LX_CHANNEL_WIDTH)
-  set mask_gap  $::env(MASK_CHANNEL_WIDTH)
-
-  # Back-to-back macros stand at least 30 nm apart, over the 24 nm M4
-  # spacing between their obstructions.
-  set apart 0.03
-
-  # South-west: level-1 line SRAMs in back-to-back pairs along the south
-  # edge, each facing its own lane. Lanes run west to east, so lanes 1 and 2
-  # share the middle channel, with the horizontal engine between them.
-  set box [put_macro *u_l1_line0* [expr {$margin + $::env(INGRESS_WIDTH) + $lane_w}] $margin west]
-  set box [put_macro *u_l1_line1* [expr {[lindex $box 2] + $apart}] $margin east]
-  set x   [expr {[lindex $box 2] + 2 * $lane_w + $::env(L1_HORZ_WIDTH)}]
-  set box [put_macro *u_l1_line2* $x $margin west]
-  put_macro *u_l1_line3* [expr {[lindex $box 2] + $apart}] $margin east
-
-  # North-west: the shared engine's four SRAMs upright along the north edge,
-  # two back-to-back pairs whose inner pins face one shared channel, where
-  # the lane reads every line. Line 3 faces a second channel and, beyond it,
-  # the row pipe and egress strip along the notch wall.
-  set top [expr {$height - $margin - $line_h}]
-  set x   [expr {$notch_x - $margin - $lane_w - 4 * $line_w - 2 * $lx_gap}]
-  set box [put_macro *u_lx_line0* $x $top west floor]
-  set box [put_macro *u_lx_line1* [expr {[lindex $box 2] + $apart}] $top east floor]
-  set box [put_macro *u_lx_line2* [expr {[lindex $box 2] + $lx_gap}] $top west floor]
-  put_macro *u_lx_line3* [expr {[lindex $box 2] + $apart}] $top east floor
-
-  # East arm: contrast rows 0 and 1 stacked on the east edge, rows 2 to 5 in
-  # back-to-back pairs along the south edge, and the codeblock accumulators
-  # at the west end next to the scale egress. Each channel has two pin edges.
-  set east [put_macro *u_mask_row0* [expr {$width - $margin - $row_w - $site_w}] $margin west]
-  put_macro *u_mask_row1* [lindex $east 0] [lindex $east 3] west
-  set x   [expr {[lindex $east 0] - $mask_gap - 2 * $row_w - $apart - 2 * $site_w}]
-  set box [put_macro *u_mask_row4* $x $margin west]
-  put_macro *u_mask_row5* [expr {[lindex $box 2] + $apart}] $margin east
-  set x   [expr {[lindex $box 0] - $mask_gap - 2 * $row_w - $apart - 2 * $site_w}]
-  set box [put_macro *u_mask_row2* $x $margin west]
-  put_macro *u_mask_row3* [expr {[lindex $box 2] + $apart}] $margin east
-  put_macro *u_mask_cb* [expr {[lindex $box 0] - $mask_gap - $cb_w - $site_w}] $margin east
-}
-
 # Macros fit where each lies in the L's core and none overlaps another
 proc macros_fit {} {
   global block dbu margin width height notch_x notch_y
@@ -202,10 +155,6 @@ proc macros_fit {} {
   return 1
 }
 
-# ---------------------------------------------------------------------------
-# Two-lane macros
-# ---------------------------------------------------------------------------
-
 # The side that each macro's pins face, for the clearance check
 proc put_facing {pattern x y side {rounding ceil}} {
   global facing
@@ -216,7 +165,7 @@ proc put_facing {pattern x y side {rounding ceil}} {
 # Each lane reads alternate words from two line SRAMs, so it lies between
 # them, with both pin edges facing it. The horizontal engine lies between
 # the two lanes, where the backs of lines 1 and 2 face each other.
-proc place_level1_two_lanes {} {
+proc place_level1 {} {
   global margin
   set lane_w $::env(L1_LANE_WIDTH)
   set box [put_facing *u_l1_line0* [expr {$margin + $::env(INGRESS_WIDTH)}] $margin east]
@@ -225,8 +174,7 @@ proc place_level1_two_lanes {} {
   put_facing *u_l1_line3* [expr {[lindex $box 2] + $lane_w}] $margin west
 }
 
-# Shared engine on the north edge, from the notch wall inwards, as at four
-# lanes
+# Shared engine on the north edge, from the notch wall inwards
 proc place_shared_north {} {
   global margin height notch_x
   lassign [macro_size *u_lx_line0*] line_w line_h
@@ -249,8 +197,8 @@ proc place_shared_south {level1} {
   put_facing *u_lx_line3* [expr {[lindex $box 2] + 0.03}] $margin east
 }
 
-# Mask SRAMs as at four lanes, contrast rows 0 and 1 stacked on the east
-# edge
+# Mask SRAMs along the arm's south edge, contrast rows 0 and 1 stacked on
+# the east edge
 proc place_mask_stacked {} {
   global margin site_w width
   lassign [macro_size *u_mask_row0*] row_w row_h
@@ -318,13 +266,13 @@ proc pins_face_room {} {
 
 # The arrangements in the order of scripts/derive_outline.py, which sizes
 # the outline: the first one that fits the outline is kept.
-proc place_two_lane_macros {} {
+proc place_macros {} {
   foreach {name shared mask} {
     stacked     north stacked
     stacked-row north row
     row         south row
   } {
-    set level1 [place_level1_two_lanes]
+    set level1 [place_level1]
     if {$shared eq "north"} {
       place_shared_north
     } else {
@@ -340,14 +288,7 @@ proc place_two_lane_macros {} {
   error "no macro arrangement fits the outline"
 }
 
-if {$::env(LANES) == 4} {
-  place_macros
-  if {![macros_fit]} {
-    error "the macros do not fit the frozen outline"
-  }
-} else {
-  place_two_lane_macros
-}
+place_macros
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 puts [format "outline %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module dwtm #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,10 +40,9 @@ module dwtm #(
   // Sizing check
   // ===========================================================================
 
-  // Only four lanes are built; two lanes are accepted by the requirements
-  // but the lane-pair SRAM mapping is not written yet.
-  if (LANES != 4) begin : g_lanes_check
-    $error("dwtm: LANES = %0d is not built; use 4", LANES);
+  // A four-sample beat splits into two or four lanes, not three
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $error("dwtm: LANES = %0d is not built; use 2 or 4", LANES);
   end
 
   // ===========================================================================
@@ -101,8 +100,8 @@ module dwtm #(
   logic          tile_start;
   logic          tile_active;
   logic          beat_valid;
-  logic [39:0]   beat_samples;
-  logic [8:0]    beat_index;
+  logic [10*LANES-1:0]            beat_samples;
+  logic [$clog2(2048 / LANES)-1:0] beat_index;
   logic [11:0]   beat_line;
 
   logic [9:0]    cfg_beats;
@@ -113,7 +112,9 @@ module dwtm #(
   logic [255:0]  cfg_logw;
   logic [1023:0] cfg_pwl;
 
-  ingress u_ingress (
+  ingress #(
+    .LANES (LANES)
+  ) u_ingress (
     .clk          (clk),
     .rst          (rst),
     .port_clear   (port_clear),
@@ -163,10 +164,10 @@ module dwtm #(
   logic        row_first;
   logic        row_second;
   logic        row_last;
-  logic [63:0] row_data;
+  logic [16*LANES-1:0] row_data;
 
   logic        ll1_valid;
-  logic [31:0] ll1_data;
+  logic [8*LANES-1:0]  ll1_data;
   logic        ll1_row_last;
 
   logic        d1_valid;
@@ -176,7 +177,9 @@ module dwtm #(
   logic [7:0]  d1_beat;
   logic        d1_row_last;
 
-  l1_vert u_l1_vert (
+  l1_vert #(
+    .LANES (LANES)
+  ) u_l1_vert (
     .clk          (clk),
     .rst          (rst),
     .run_next     (run_next),
@@ -185,6 +188,7 @@ module dwtm #(
     .tile_active  (tile_active),
     .cfg_beats    (cfg_beats),
     .cfg_height   (cfg_height),
+    .cfg_signed   (cfg_signed),
     .beat_valid   (beat_valid),
     .beat_samples (beat_samples),
     .beat_index   (beat_index),
@@ -197,7 +201,9 @@ module dwtm #(
     .row_data     (row_data)
   );
 
-  l1_horz u_l1_horz (
+  l1_horz #(
+    .LANES (LANES)
+  ) u_l1_horz (
     .clk          (clk),
     .rst          (rst),
     .run_next     (run_next),
@@ -302,7 +308,9 @@ module dwtm #(
   logic        lx_beat_last;
   logic        lx_beat_push;
 
-  lx_sched u_lx_sched (
+  lx_sched #(
+    .LANES (LANES)
+  ) u_lx_sched (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -343,7 +351,9 @@ module dwtm #(
     .job_write_buffer (job_write_buffer)
   );
 
-  lx_vert u_lx_vert (
+  lx_vert #(
+    .LANES (LANES)
+  ) u_lx_vert (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -398,7 +408,9 @@ module dwtm #(
     .vert_idle        (vert_idle)
   );
 
-  lx_horz u_lx_horz (
+  lx_horz #(
+    .LANES (LANES)
+  ) u_lx_horz (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -462,7 +474,9 @@ module dwtm #(
 
   // The levels 2 to 5 beats are taken where they enter u_egress_lx, with the
   // egress's own push strobe, so that each beat counts exactly once.
-  mask u_mask (
+  mask #(
+    .LANES (LANES)
+  ) u_mask (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),

@@ -20,9 +20,22 @@ PIN_EDGES = [
     (r"^(cbs_|clk$|rst_n$|scan_)", "south"),
 ]
 
-# Outline frozen at RTL freeze of the four-lane block: box width and
-# height, notch width and height. The two-lane block gives its own.
-FROZEN_OUTLINE = (375.30, 187.65, 168.912, 93.960)
+# Outline frozen at RTL freeze, from the layout settings: box width and
+# height, notch width and height
+OUTLINE_SETTINGS = ("DIE_WIDTH", "DIE_HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT")
+
+
+def frozen_outline(config="flow/config.mk"):
+    """The frozen outline as the layout settings give it."""
+    values = {}
+    for line in open(config):
+        found = re.match(r"^export\s+(\w+)\s*=\s*([0-9.]+)\s*$", line)
+        if found and found.group(1) in OUTLINE_SETTINGS:
+            values[found.group(1)] = float(found.group(2))
+    missing = [name for name in OUTLINE_SETTINGS if name not in values]
+    if missing:
+        sys.exit(f"FAIL  frozen outline: {config} does not set {' '.join(missing)}")
+    return tuple(values[name] for name in OUTLINE_SETTINGS)
 
 MIN_PIN_CLEARANCE = 2.0   # um of free room in front of a macro's pin edge
 
@@ -188,15 +201,17 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
     parser.add_argument("--utilization-tolerance", type=float, default=4.0)
     parser.add_argument("--notch", type=float, nargs=2, required=True, metavar=("WIDTH_PCT", "HEIGHT_PCT"))
-    parser.add_argument("--outline", type=float, nargs=4, default=FROZEN_OUTLINE,
+    parser.add_argument("--outline", type=float, nargs=4,
                         metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
-                        help="frozen outline in um, that of the four-lane block by default")
+                        help="frozen outline in um, by default that of the layout settings")
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--max-routing-layer", required=True, help="the flow's signal layer setting")
     parser.add_argument("--slvt-max-pct", type=float, default=25.0)
     args = parser.parse_args()
+    if args.outline is None:
+        args.outline = frozen_outline()
 
     masters = read_lef(args.lef)
     design = read_def(args.def_file)

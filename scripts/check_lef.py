@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from check_floorplan import FROZEN_OUTLINE, PIN_EDGES, SNAP, edge_of, overlap
+from check_floorplan import PIN_EDGES, frozen_outline, SNAP, edge_of, overlap
 
 SIGNAL_LAYERS = [f"M{i}" for i in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
@@ -204,10 +204,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", default="build/flow/9_eco.def")
-    parser.add_argument("--outline", type=float, nargs=4, default=FROZEN_OUTLINE,
+    parser.add_argument("--outline", type=float, nargs=4,
                         metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
-                        help="frozen outline in um, that of the four-lane block by default")
+                        help="frozen outline in um, by default that of the layout settings")
     args = parser.parse_args()
+    if args.outline is None:
+        args.outline = frozen_outline()
 
     results = []
 

@@ -31,7 +31,7 @@ floorplan_check = """python3 scripts/check_floorplan.py --def $flow/9_eco.def --
 [[fault]]
 name    = "scan_chain_open"
 needs   = ["$flow/9_eco.def"]
-build   = "python3 tests/faults/damage_def.py $flow/9_eco.def open 'u_l1_horz.g_lane[0].previous4_q[0]$_DFFE_PP_' SI"
+build   = "python3 tests/faults/damage_def.py $flow/9_eco.def open 'u_l1_horz.g_two_lane.u_engine.partial_s2[0]$_DFFE_PP_' SI"
 command = "MAKEFLAGS=' -- OPT_FAST=-O0 OPT_GLOBAL=-O0' python3 scripts/scan_shift.py --def $flow/9_eco.def --chains $flow/5_global_chains.txt --out build/faults/scan --threads 2"
 says    = "SCAN SHIFT FAIL: 1 of 16 chains do not return their pattern"
 
@@ -115,7 +115,7 @@ says    = "FAIL  pin sides"
 [[fault]]
 name    = "sliced_register_moved"
 needs   = ["$flow/9_eco.def"]
-build   = "python3 tests/faults/damage_def.py $flow/9_eco.def shift 'u_l1_horz.g_lane[0].previous4_q[0]$_DFFE_PP_' --dx 0.054"
+build   = "python3 tests/faults/damage_def.py $flow/9_eco.def shift 'u_l1_horz.g_two_lane.u_engine.partial_s2[0]$_DFFE_PP_' --dx 0.054"
 command = "$floorplan_check"
 says    = "FAIL  sliced registers"
 
@@ -149,13 +149,22 @@ build   = "python3 tests/faults/damage_views.py build/handoff/dwtm.lef lef-pin i
 command = "python3 scripts/check_lef.py --lef build/handoff/dwtm.lef --def $flow/9_eco.def"
 says    = "FAIL  pin edges"
 
-# The same pin moved, against the size, outline and pins of release 1.0
+# The same pin moved, against the pin edges and order of release 1.0
 [[fault]]
 name    = "lef_pin_moved_from_release"
 needs   = ["build/handoff/dwtm.lef"]
 build   = "python3 tests/faults/damage_views.py build/handoff/dwtm.lef lef-pin in_tvalid"
 command = "python3 scripts/compare_lef.py --lef build/handoff/dwtm.lef --frame tests/cases/lef_frame/release_1_0.txt"
 says    = "FAIL  pins"
+
+# The clock pin moved along the south edge, west of scan pair 0, against
+# the pin edges and order of release 1.0
+[[fault]]
+name    = "lef_pin_order_changed"
+needs   = ["build/handoff/dwtm.lef"]
+build   = "python3 tests/faults/damage_views.py build/handoff/dwtm.lef lef-pin clk --x 5"
+command = "python3 scripts/compare_lef.py --lef build/handoff/dwtm.lef --frame tests/cases/lef_frame/release_1_0.txt"
+says    = "FAIL  pin order"
 
 # Every clock-to-output value of one bus 20 ps late in the slow model
 [[fault]]

@@ -6,7 +6,7 @@
 
 package dwtm_gate_check_pkg;
 
-  localparam int ENGINES = 6;
+  localparam int ENGINES = 8;
 
   // Checked edges per gate
   bit     bound        [ENGINES] = '{default: 1'b0};
@@ -20,7 +20,9 @@ package dwtm_gate_check_pkg;
       2:       return "u_lx_sched.u_gate";
       3:       return "u_lx_vert.u_gate";
       4:       return "u_lx_horz.u_gate";
-      default: return "u_mask.u_gate";
+      5:       return "u_mask.u_gate";
+      6:       return "u_lx_sched.g_two.u_cycle_gate";
+      default: return "u_lx_vert.g_two.u_cycle_gate";
     endcase
   endfunction
 
@@ -185,6 +187,13 @@ bind lx_horz  dwtm_gate_check #(.ENGINE(4)) u_gate_check (.clk, .rst, .run_next,
                                                            .enable(u_gate.enable));
 bind mask     dwtm_gate_check #(.ENGINE(5)) u_gate_check (.clk, .rst, .run_next, .scan_en, .tile_active,
                                                            .enable(u_gate.enable));
+
+// The every-cycle gates of the levels 2 to 5 engine, which exist at two
+// lanes only, follow the same rule as the engine's step gate
+bind lx_sched dwtm_gate_check #(.ENGINE(6)) u_cycle_gate_check (.clk, .rst, .run_next, .scan_en, .tile_active,
+                                                                 .enable(g_two.u_cycle_gate.enable));
+bind lx_vert  dwtm_gate_check #(.ENGINE(7)) u_cycle_gate_check (.clk, .rst, .run_next, .scan_en, .tile_active,
+                                                                 .enable(g_two.u_cycle_gate.enable));
 
 bind dwtm dwtm_gate_report u_gate_report (.clk, .in_tvalid, .in_tready, .l1_tvalid, .l1_tready, .lx_tvalid,
                                           .lx_tready, .cbs_tvalid, .cbs_tready);
