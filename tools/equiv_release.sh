@@ -148,9 +148,10 @@ for lib in $SLOW_LIB_FILES; do
   libraries+="${libraries:+, }'$(realpath "$lib")'"
 done
 
-# prove NAME: the netlist against in/NAME.v; prints the exit status
+# prove NAME HINTS: the netlist against in/NAME.v; prints the exit status
 prove() {
   local name=$1
+  local hints=$2
   cat > "$job_dir/$name.yaml" <<EOF
 input_paths:
   - ['in/$name.v', 'in/$name.v.boxes']
@@ -163,7 +164,7 @@ golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 $constants
-hints: ['in/stages']
+$hints
 threads: $threads
 budget_wall_s: $wall
 report_json: '$name.json'
@@ -178,8 +179,11 @@ EOF
 }
 
 echo "[equiv-release] eqcheck, $threads threads, at most $wall s a proof"
-present_status=$(prove present)
-release_status=$(prove release)
+# The inner stages carry the present RTL's names, which lead the search
+# astray where the release's registers have other names, so only the proof
+# against the present RTL takes them.
+present_status=$(prove present "hints: ['in/stages']")
+release_status=$(prove release "")
 
 if [ "$fault" = 1 ]; then
   # The changed operator is in the netlist and in the present reference, so
