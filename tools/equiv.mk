@@ -55,8 +55,10 @@ equiv-release-fault:
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_fault --fault
 
 # The same proof unit by unit, for the units that take LANES, each with the
-# trial constraints of a lone unit
-EQUIV_UNITS    ?= ingress l1_vert l1_horz mask lx_sched lx_vert lx_horz
+# trial constraints of a lone unit. l1_vert has an input more than release
+# 1.1's (cfg_signed, read at two lanes only), which the checker cannot pair,
+# so the block's proof alone covers it.
+EQUIV_UNITS    ?= ingress l1_horz mask lx_sched lx_vert lx_horz
 
 .PHONY: equiv-release-units
 equiv-release-units:
