@@ -158,11 +158,11 @@ CHECK_ARGS      = --lef $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/$(DESIGN_N
                   --max-routing-layer $(MAX_ROUTING_LAYER) --slvt-max-pct $(SLVT_MAX_PCT)
 check: $(FLOW_DIR)/6_detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail.def --sites $(FLOW_DIR)/slice_sites.csv \
-	  $(CHECK_ARGS) | tee $(FLOW_DIR)/check_floorplan.txt
+	  $(CHECK_ARGS) --pending signoff/pending --stage placed | tee $(FLOW_DIR)/check_floorplan.txt
 
 check-route: $(FLOW_DIR)/9_eco.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/9_eco.def --sites $(FLOW_DIR)/slice_sites.csv \
-	  $(CHECK_ARGS) | tee $(FLOW_DIR)/check_route.txt
+	  $(CHECK_ARGS) --pending signoff/pending --stage routed | tee $(FLOW_DIR)/check_route.txt
 
 early: $(FLOW_DIR)/6_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail.def

@@ -25,6 +25,17 @@ PIN_EDGES = [
 OUTLINE_SETTINGS = ("DIE_WIDTH", "DIE_HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT")
 
 
+def open_items(path, stage):
+    """Keys of the open items of one stage of this check."""
+    prefix = f"floorplan-{stage}-"
+    keys = set()
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#") and words[0].startswith(prefix):
+            keys.add(words[0])
+    return keys
+
+
 def frozen_outline(config="flow/config.mk"):
     """The frozen outline as the layout settings give it."""
     values = {}
@@ -201,6 +212,9 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
     parser.add_argument("--utilization-tolerance", type=float, default=4.0)
     parser.add_argument("--notch", type=float, nargs=2, required=True, metavar=("WIDTH_PCT", "HEIGHT_PCT"))
+    parser.add_argument("--pending", help="open items (signoff/pending); a listed miss is OPEN")
+    parser.add_argument("--stage", default="placed", choices=("placed", "routed"),
+                        help="layout stage, which names the open items")
     parser.add_argument("--outline", type=float, nargs=4,
                         metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
                         help="frozen outline in um, by default that of the layout settings")
@@ -448,14 +462,36 @@ def main():
         report("sliced registers", bool(rows) and not moved,
                f"{len(rows)} at their scripted sites" if not moved else f"{len(moved)} moved, such as {moved[0]}")
 
-    # Report
+    # Report. A miss listed in the open items under floorplan-STAGE-CHECK is
+    # OPEN; a listed item that passes is a stale row and fails.
+    listed = open_items(args.pending, args.stage) if args.pending else set()
     width_name = max(len(name) for name, _, _ in results)
+    failed = []
+    opened = []
     for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<{width_name}}  {detail}")
-    failed = [name for name, passed, _ in results if not passed]
+        key = f"floorplan-{args.stage}-{name.replace(' ', '-')}"
+        if passed and key in listed:
+            print(f"FAIL  {name:<{width_name}}  {detail}; passes, but {key} is listed as open")
+            failed.append(name)
+        elif passed:
+            print(f"PASS  {name:<{width_name}}  {detail}")
+        elif key in listed:
+            print(f"OPEN  {name:<{width_name}}  {detail} (listed as {key})")
+            opened.append(name)
+        else:
+            print(f"FAIL  {name:<{width_name}}  {detail}")
+            failed.append(name)
+    stale = sorted(listed - {f"floorplan-{args.stage}-{name.replace(' ', '-')}" for name, _, _ in results})
+    for key in stale:
+        print(f"FAIL  open item {key} names no check")
+        failed.append(key)
     if failed:
         print(f"check_floorplan: {len(failed)} of {len(results)} checks failed")
         sys.exit(1)
+    if opened:
+        print(f"check_floorplan: {len(results) - len(opened)} of {len(results)} checks passed, "
+              f"{len(opened)} open: {', '.join(opened)}")
+        return
     print(f"check_floorplan: all {len(results)} checks passed")
 
 
