@@ -321,12 +321,24 @@ module l1_horz_two_lane
     end
   end
 
+  // Written by position, not by a computed part-select, which one
+  // synthesis front end was seen to read with the product cut to two bits
   always_ff @(posedge clk) begin
-    if (flags4.out_valid && high_position != 2'd3) begin
-      high_held[16*high_position +: 16] <= stage4_high;
+    if (flags4.out_valid) begin
+      case (high_position)
+        2'd0:    high_held[15:0]  <= stage4_high;
+        2'd1:    high_held[31:16] <= stage4_high;
+        2'd2:    high_held[47:32] <= stage4_high;
+        default: ;
+      endcase
     end
-    if (flags5.out_valid && low_position != 2'd3) begin
-      low_held[16*low_position +: 16] <= stage5_low;
+    if (flags5.out_valid) begin
+      case (low_position)
+        2'd0:    low_held[15:0]  <= stage5_low;
+        2'd1:    low_held[31:16] <= stage5_low;
+        2'd2:    low_held[47:32] <= stage5_low;
+        default: ;
+      endcase
     end
   end
 
