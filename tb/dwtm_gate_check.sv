@@ -197,3 +197,44 @@ bind lx_vert  dwtm_gate_check #(.ENGINE(7)) u_cycle_gate_check (.clk, .rst, .run
 
 bind dwtm dwtm_gate_report u_gate_report (.clk, .in_tvalid, .in_tready, .l1_tvalid, .l1_tready, .lx_tvalid,
                                           .lx_tready, .cbs_tvalid, .cbs_tready);
+
+// ===========================================================================
+// Steps of the levels 2 to 5 engine
+// ===========================================================================
+
+// At two lanes the scheduler, the vertical unit and the row pipe each keep
+// a copy of the step phase and must advance in the same cycle of every
+// step. When reset ends no pass may be running in the vertical unit, whose
+// pass fields have no reset, until the scheduler starts one.
+module dwtm_step_check (
+  input logic clk,
+  input logic rst_local,
+  input logic sched_phase,
+  input logic vert_phase,
+  input logic horz_phase,
+  input logic job_active
+);
+
+  logic was_reset = 1'b0;
+  logic armed     = 1'b0;
+
+  // Armed by the first reset, since a random start state precedes it
+  always @(posedge clk) begin
+    if (armed && !rst_local && (sched_phase != vert_phase || horz_phase != vert_phase)) begin
+      $error("step check: step phases differ (scheduler %0d, vertical %0d, row pipe %0d)",
+             sched_phase, vert_phase, horz_phase);
+    end
+    if (was_reset && !rst_local && job_active) begin
+      $error("step check: a pass of u_lx_vert is running when reset ends");
+    end
+    was_reset <= rst_local;
+    if (rst_local) begin
+      armed <= 1'b1;
+    end
+  end
+
+endmodule
+
+bind dwtm dwtm_step_check u_step_check (.clk, .rst_local(u_lx_vert.rst_local), .sched_phase(u_lx_sched.phase),
+                                        .vert_phase(u_lx_vert.phase), .horz_phase(u_lx_horz.g_two.phase),
+                                        .job_active(u_lx_vert.job_active));
