@@ -303,6 +303,7 @@ test-model:
 test-schedule:
 	python3 model/l1_schedule.py
 	python3 model/lx_two_column.py --quick
+	python3 model/lx_two_column.py --quick --lanes 2
 	python3 model/two_lane.py --quick
 	python3 model/beat_order.py
 	@# A swapped pair of beats in one subband must fail the order check

@@ -374,3 +374,56 @@ PF-6    ``LANES`` = 2 is accepted by the    Minor     The schedule is defined fo
         requirements, and the plan                    ``LANES`` = 4 only. ``LANES`` = 2
         defines one two-column lane                   stays not built (DR-6)
 ======  ==================================  ========  ==================================  ==============================
+
+7. Findings on setting LANES
+============================
+
+The sizing rule of the requirements had not been applied to release 1.1,
+because only ``LANES`` = 4 elaborated. Setting ``LANES`` by the rule, and the
+two-lane plan that follows from it, were worked against the requirements
+and release 1.1 by cases at the limits: the line latency at 512 wide, the
+tile boundary at 2048 wide, the stream figures at a line end, and the
+macro arrangement at the cell area that a two-lane block is expected to
+have. The findings are listed below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+DR-19   The latency has no cycle to spare   Serious   The two-lane path has a budget of   Level-1 cycle model, latency
+        at two lanes. At 512 wide with the            its own (*dwtm Specification*,      at every width at two lanes;
+        line's last beat taken in cycle 0,            section 2.4). The lanes take each   ``l1_latency_max`` of bench
+        columns 508 and 509 leave the                 pair straight from the port         run ``workload``
+        ingress in cycle 2 and 510 and 511            register, with the DC shift in the
+        in cycle 3, so 3 + 10 + 12 + 2 =              first lane stage, which wins the
+        27, and the longer tail of the                cycle back. If no design meets 27,
+        horizontal engine or the packing              the block stays at four lanes
+        of the last beat makes it 28
+DR-20   Two signed-off configurations       Serious   The rule is applied once, on the    *dwtm Specification*, section
+        against one design. Release 1.1 is            placed counts of both. The chosen   5, with both counts
+        signed off at four lanes without              configuration is the block and the
+        the rule, and a two-lane block                other is not laid out on main.
+        would be signed off beside it                 Release 1.1 (commit eb178fd, run
+                                                      R28) stays the signed-off release,
+                                                      buildable from its commit, until
+                                                      the two-lane block is signed off
+DR-21   The reason for the tile-boundary    Minor     The reason is restated. Both rows   Deviation list, *dwtm
+        deviation (DR-8) is false at two              in one line would need about four   Specification*, section 6
+        lanes. A 2048-wide line lasts                 samples a cycle through the
+        1,024 cycles, and the even line's             horizontal engine and three
+        3,072 detail coefficients are 768             coefficients a cycle through
+        beats, which the level-1 stream               masking, against the two of the
+        could carry within 1,051 cycles               sizing requirement, so DR-8 stands
+DR-22   ``line_end_idle_max`` counts the    Minor     A beat offered and not taken at a   ``line_end_idle_max`` of bench
+        ingress rhythm as a stall. At two             line end is counted only beyond     run ``workload``, and a run
+        lanes the ingress refuses the                 the two-cycle rhythm, and           with input gaps
+        cycle after every beat, so the                ``in_idle_in_lines`` counts beyond
+        figure would read 1 at every line             W / ``LANES`` per line (*dwtm
+        end                                           Specification*, section 2.5)
+DR-23   The macro arrangement lies near     Margin    The floorplan script takes the      Floorplan run at the new RTL
+        its flip point. About 91,000                  south arm's height from the frozen  freeze; macro legality in the
+        placed cells at 0.15 um2 a cell               cell area and chooses the           floorplan check
+        are 13,700 um2, close to the area             arrangement (*dwtm Floorplan and
+        at which the south arm first                  Constraints*, section 1)
+        holds an upright 256x128 with its
+        keep-outs
+======  ==================================  ========  ==================================  ==============================

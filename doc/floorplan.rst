@@ -56,6 +56,47 @@ the outline. After scan insertion its cells take 17,146 um2 with the tap
 cells and its 15 macros 15,800 um2, which is 61.8% of the L's core, against
 64.2% for release 1.0.1 at the same stage.
 
+At ``LANES`` = 2 the outline is derived again at the new RTL freeze by the
+same rule, as a 2:1 box with the north-east notch of 45% by 50%, sized for
+64% utilization over the L (``make outline``). The floorplan script takes
+the south arm's height from the frozen cell area and places the macros from
+the data flow. In both two-lane arrangements all eight 256x128 macros stand
+in the west part, the level-1 SRAMs in the south-west and the shared
+engine's in the north-west, and the six 256x64 macros and the 256x32 stand
+in the arm. Contrast rows 0 and 1 stand stacked on the arm's east edge, as
+in section 2, only when the arm is as tall as an upright 256x128 with its
+keep-outs, 86.2 um. That is a notch floor at 86.40 um on the row grid and a
+box at least 172.8 um high, which the rule gives from about 13,000 um2 of
+cells. Below that the masking macros stand in one row. The figure of 13,700
+um2 in *dwtm Design Review*, DR-23, takes 64% of the L's die area instead of
+its core. Below about 12,300 um2 the west part cannot hold the level-1 and
+shared engine macros one above the other, and the box grows until they fit.
+The two-lane figures are given below.
+
+========================================  ===========================
+Figure                                    ``LANES`` = 2
+========================================  ===========================
+Synthesized cells                         82,632
+Cell area, flops as scan flops            13,894.6 um2
+Macro area (15 macros)                    15,800.4 um2
+Bounding box                              350.46 x 175.23 um
+Die area of the bounding box              61,411.1 um2
+Notch (width x height)                    157.734 x 87.750 um
+Notch corner                              (192.726, 87.480) um
+L core area                               46,439.1 um2
+Macro arrangement                         Contrast rows 0 and 1
+                                          stacked
+Utilization at the floorplan              63.9%
+========================================  ===========================
+
+The cell area is above the stacking point, so the box needed no growth. The
+level-1 SRAMs stand along the south edge with lane 0 between lines 0 and 1,
+lane 1 between lines 2 and 3 and the horizontal engine between lines 1 and
+2, and ``clk`` moves to 86.6 um from the west corner, in the horizontal
+engine's channel. The shared engine's SRAMs stand at the north of the west
+part and the masking macros as in section 2. The pin edges and their order
+are those of release 1.0.
+
 2. Macros
 =========
 
@@ -200,9 +241,10 @@ M5 straps over the macro join to the core grid's M6 straps. Those run on over
 the macros.
 
 Nearly all of the current is drawn by the logic. The workload takes about
-170 mW, of which the SRAMs' power estimates of the specification are 19 mW
-(eight 256x128 at 1.5 mW, six 256x64 at 1.0 mW and two 256x32 at 0.5 mW),
-so the cells draw about 7 uA per um2 of logic. Every layer hands its current
+170 mW, of which the SRAMs' power estimates of the specification are
+18.5 mW for the 15 macros of release 1.1 (eight 256x128 at 1.5 mW, six
+256x64 at 1.0 mW and one 256x32 at 0.5 mW), so the cells draw about 7 uA
+per um2 of logic. Every layer hands its current
 to the layer above within half that layer's pitch, and each pitch holds one
 VDD and one VSS strap. The layers of the grid are given below.
 

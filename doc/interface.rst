@@ -14,9 +14,11 @@ levels of the irreversible 9/7 wavelet transform on it, and returns the
 level-1 detail subbands on the level-1 stream, the subbands of levels 2 to 5
 on the levels 2 to 5 stream, and one distortion scale per codeblock of every
 output subband on the scale stream. Every stream is AXI4-Stream with TVALID
-and TREADY. A transfer takes place on a rising edge of ``clk`` at which both are high. The
-arithmetic is defined in the specification (section 2) and by the reference
-model, which is bit-exact with the RTL.
+and TREADY. A transfer takes place on a rising edge of ``clk`` at which both
+are high. The arithmetic is defined in *dwtm Arithmetic* and by the
+reference model, which is bit-exact with the RTL. The ports and formats are
+the same at both values of ``LANES`` (*dwtm Specification*, section 1), and
+only the rates of sections 3.3 and 10 differ.
 
 All ports are synchronous to ``clk``, except ``rst_n``. Every input is
 registered at the port and every output comes from a register.
@@ -109,6 +111,13 @@ last beat of every line with an odd number of beats, while any output stream
 holds the engines, and from the last beat of a tile until the block has
 emitted every output of that tile. Configuration beats are accepted whenever
 ``in_tready`` is high, between tiles too.
+
+At ``LANES`` = 2 ``in_tready`` is also low in the cycle after every accepted
+data beat. Within a line it is therefore high in every other cycle while the
+input offers a beat in every cycle, and a line of W samples takes W/2
+cycles. With input offered in every cycle, no line end adds an idle cycle
+beyond that rhythm, with an odd number of beats too, apart from one cycle at
+the end of a tile's first line.
 
 4. Register map
 ===============
@@ -234,7 +243,8 @@ through a registered stall. ``in_tready`` is low in every cycle in which the
 engines will hold, so no input beat waits inside the block and no output
 data is lost. A held engine keeps its state and resumes where it stopped.
 While every TREADY stays high and the input offers a beat in every cycle,
-the block accepts one beat per cycle within each line (section 10).
+the block accepts one beat per cycle within each line at four lanes and one
+beat every two cycles at two lanes (section 10).
 
 Where requests meet on one resource, the outcome is as follows.
 
@@ -422,29 +432,47 @@ because the control reset that follows discards whatever they pass on.
 =========================
 
 The figures below hold while every TREADY is high and the input offers a beat
-in every cycle. W is the tile width and H its height.
+in every cycle. W is the tile width and H its height. At two lanes the
+cycle that ``in_tready`` refuses after every beat (section 3.3) is not an
+idle cycle.
 
-=====================================  ========================================
-Figure                                 Value
-=====================================  ========================================
-Beats accepted within a line           One per cycle, no idle cycle
-Idle cycles at a line end              At most 16 (one for an odd ``BEATS``)
-Line latency                           At most 27 cycles (definition below)
-Inter-tile gap                         Given in the specification
-=====================================  ========================================
+==============================  =================================  =================================
+Figure                          ``LANES`` = 4                      ``LANES`` = 2
+==============================  =================================  =================================
+Beats accepted within a line    One per cycle, no idle cycle       One every two cycles, no idle
+                                                                   cycle
+Idle cycles at a line end       At most 16 (one for an odd         At most 16
+                                ``BEATS``)
+Line latency                    At most 27 cycles (definition      At most 27 cycles
+                                below)
+Inter-tile gap                  Given in the specification         Given in the specification
+==============================  =================================  =================================
 
-The levels 2 to 5 stream carries a beat in every cycle while the block
-works on the pass of an odd LL1 row, ``BEATS`` cycles in every four input
-lines, and less in the other lines. A low ``lx_tready`` fills the FIFO of
-that stream, and the block stops once fewer than four of its eight entries
-are free (section 8). The figures of the table above therefore hold while
-``lx_tready`` is low for at most three consecutive cycles and for at most
-four cycles in the pass of each odd LL1 row. Outside those passes the
+At four lanes the levels 2 to 5 stream carries a beat in every cycle while
+the block works on the pass of an odd LL1 row, ``BEATS`` cycles in every
+four input lines, and less in the other lines. A low ``lx_tready`` fills the
+FIFO of that stream, and the block stops once fewer than four of its eight
+entries are free (section 8). The figures of the table above therefore hold
+while ``lx_tready`` is low for at most three consecutive cycles and for at
+most four cycles in the pass of each odd LL1 row. Outside those passes the
 block absorbs 8 to 11 consecutive low cycles during an even row's pass and
 5 or more between rows. With ``lx_tready`` low in 0.5% of the cycles at
 random, a 2048 x 128 tile is stopped for 21 cycles in the engine's cycle
 model and for 12 in the stall testbench, and every stop holds the input
 within a line and adds to the line latency.
+
+At two lanes the pass of an odd LL1 row emits one coefficient a cycle, so
+the stream carries at most one beat every two cycles, and never in two
+consecutive cycles, over 2 x ``BEATS`` cycles in every four input lines. The
+FIFO and its stop rule are the same. In the engine's cycle model at
+2048 x 128 the block absorbs a burst of low ``lx_tready`` of up to 8 cycles
+in the pass of an odd LL1 row, 19 in an even row's pass and 9 between rows,
+and a ``lx_tready`` low in every second cycle of a whole odd-row pass. Low
+at random in 0.2 to 20% of the cycles, it never stops the block there. A
+stop holds the input within a line and adds to the line latency, as at four
+lanes. In the stall testbench on the whole two-lane block, single low cycles
+in up to 20% of the cycles never stop it, and bursts of 16 low cycles stop
+it from 0.5% of the cycles on.
 
 Line i of a tile, for 4 <= i <= H-1, produces one level-1 row. An even line
 produces HL1 row (i-4)/2, and an odd line produces LH1 and HH1 rows (i-5)/2.

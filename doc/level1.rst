@@ -9,9 +9,11 @@ dwtm Level-1 Engines
 1. Design
 =========
 
-The level-1 path takes the input stream four samples a cycle and returns the
-level-1 detail subbands HL1, LH1 and HH1 on the level-1 stream and LL1 to the
-shared engine. It is built from five units, each in a file of its own.
+The level-1 path takes the input stream ``LANES`` samples a cycle and returns
+the level-1 detail subbands HL1, LH1 and HH1 on the level-1 stream and LL1
+to the shared engine. It is built from five units, each in a file of its
+own. Sections 2 to 9 give the path at four lanes, and section 10 the
+changes at two.
 
 ==================  =================  ==============================================================
 Instance            Module             Function
@@ -334,3 +336,124 @@ and 2048 at heights 1 to 17 and 128 with continuous input. It exits non-zero
 when a line SRAM would be used twice in a cycle, when a pass would read a word
 before the previous pass has written it, or when a band would be on ``d1`` in
 consecutive cycles. With ``--no-odd-idle`` it fails at 68 wide.
+
+10. Two-lane form
+=================
+
+10.1 Ingress
+------------
+
+At ``LANES`` = 2 the path takes one beat every two cycles within a line.
+``in_tready`` is low in the cycle after every accepted data beat, so a line
+of W samples takes W/2 cycles. Each beat leaves the ingress as two pairs of
+columns, 4b and 4b + 1 first and 4b + 2 and 4b + 3 in the next cycle. With
+input flowing, the queue is empty when a beat arrives, and the first pair
+goes from the port register straight into the lanes' first register, with no
+output slot between. The DC level shift is made in front of that register,
+and the first beat of a tile waits for ``tile_start`` so that it meets the
+FORMAT loaded with it. The ingress carries that cycle through line 0 and
+takes it back with one more refused cycle at the end of the line. The output
+slot would delay the second pair of a line's last beat by one cycle, which
+the line latency cannot spare (*dwtm Specification*, section 2.4).
+
+A line always has an even number of pairs, so no lone column is left at its
+end and the ingress forces no empty slot after a line with an odd
+``BEATS``.
+
+10.2 Vertical engine
+--------------------
+
+Lane l owns the columns 2j + l and two line SRAMs, which hold its words
+alternately. Lane 0 keeps its even words in ``u_l1_line0`` and its odd
+words in ``u_l1_line1``, and lane 1 in ``u_l1_line2`` and ``u_l1_line3``. A
+word holds the two columns of its lane from one beat. Each lane takes one
+column a cycle, so it reads a word every two cycles from alternate SRAMs,
+and each SRAM is read once and written once in four cycles. The two lanes
+share the address and enables of each bank, lines 0 and 2 for even words
+and lines 1 and 3 for odd words. A write waits in the write buffer only
+when it meets a read of its own bank, and one buffer serves both banks,
+because a lane writes at most one word every two cycles. The column fields
+and pass kinds of sections 3.1 and 3.2 are unchanged.
+
+The stages of the last beat of a line are given below, counted from the
+edge at which it is accepted.
+
+======  ===================================================================
+Edge    Register
+======  ===================================================================
+0       Port register
+1       First pair in the lanes' first register, DC shift in front of it,
+        bank address and enables
+2       Second pair in the lanes' first register, SRAM access for the
+        first pair's word
+3       ``read_word``, through a bank select on the SRAM outputs
+4 to 8  Unpack and stages 1 to 4 of the first pair, the second pair one
+        edge behind
+9       Row value of the first pair
+10      Row value of the second pair, with ``row_last`` at the row's last
+        pair
+======  ===================================================================
+
+The engine sends the horizontal engine two values a cycle, columns 2p and
+2p + 1, with the row flags of four lanes counted in pairs.
+
+10.3 Horizontal engine
+----------------------
+
+The two-lane horizontal engine (``l1_horz_two_lane``, instance
+``u_l1_horz.g_two_lane.u_engine``) takes two samples a cycle and lifts across
+the two lanes, one half-step a stage, with the K scaling of the high band
+in the delta stage and the 1/K scaling of the low band in a fifth stage.
+Slot p completes output pair p - 2. Two flush slots follow every row and
+complete its last two pairs with the mirrored taps on the units that the
+next row's first two pairs leave free, so the next row can start in the
+first flush slot.
+
+LL1 leaves for the shared engine at one value a cycle in column order. The
+band packing forms beats of four coefficients of one subband row, with the
+beat order and numbering of four lanes within each subband, so ``d1``, the
+level-1 egress and the masking unit are unchanged. Beats of one subband are
+at least two cycles apart, HH1 leaves one cycle ahead of the LH1 beat of the
+same columns, and the stream carries at most one beat every two cycles on
+average.
+No spill register is needed.
+
+10.4 Figures
+------------
+
+The figures of section 7 at two lanes are given below, measured with
+continuous input by the unit testbenches ``tb/unit/l1_vert`` and
+``tb/unit/l1_horz`` at widths 64, 68, 512, 2044 and 2048, with the ingress
+rhythm left out of the idle counts (*dwtm Specification*, section 2.5).
+
+=========================  ==========  ==========  ====================================
+Figure                     Even BEATS  Odd BEATS   Note
+=========================  ==========  ==========  ====================================
+Line latency, low row      20          20
+Line latency, high row     21          21
+Idle cycles at a line end  0           0           1 after line 0 of a tile
+Idle cycles within a line  0           0
+Drain, H >= 4              8B + 21     8B + 21     One cycle less for an odd H
+Drain, H = 3               6B + 20     6B + 20
+Drain, H = 2               6B + 21     6B + 21
+Drain, H = 1               20          20
+Inter-tile gap             Drain + 2   Drain + 2
+=========================  ==========  ==========  ====================================
+
+The drain figures come from the cycle model, whose line latencies equal
+those of the unit testbenches at their widths and are the same at every
+width from 64 to 2048.
+
+The write buffer is not used with continuous input. With input offered in
+55% of the cycles it is.
+
+10.5 Register names
+-------------------
+
+The bit-slice names of section 8 hold for the vertical lanes with L = 0 and
+1. At two lanes ``read_word[B]`` takes a bank select of ``rd_out[B]`` of
+``u_l1_line<2L>`` and ``u_l1_line<2L+1>``, and ``write_word[B]`` drives
+``wd_in[B]`` of both. The address and enables come from
+``u_l1_vert/g_access_pair.bank_addr[K]``, ``bank_ce[K]`` and ``bank_we[K]``,
+with K = 0 for lines 0 and 2 and K = 1 for lines 1 and 3. The horizontal
+engine is one block, ``u_l1_horz.g_two_lane.u_engine``.

@@ -391,3 +391,22 @@ Random timing       Level-1 beats of random subbands with 0 to 30 % gaps,
 The testbench runs with ``tb/unit/mask/run.sh``, which writes the cases and
 the simulator's build under ``build/mask``. It prints the peak occupancy of
 both queues.
+
+10. Two lanes
+=============
+
+At ``LANES`` = 2 the unit keeps the ports, word packing, row SRAMs,
+queues, codeblock sums and scale stage of four lanes, and works at half a
+word a cycle. A level-1 beat, still four coefficients, waits in a
+four-entry beat queue and is mapped on two contrast lanes over two cycles.
+The levels 2 to 5 input has one mapper, which takes a beat in two cycles,
+since that stream is at most half full. A word issues at most every second
+cycle, so the stored rows are picked at the SRAM outputs and the vertical
+sum of a word takes two cycles on half the adders. The unit then takes two
+coefficients a cycle on average. The drain passes after a subband's last
+row also run at one word every two cycles, which makes the time from a
+tile's last beat to ``mask_done`` about twice that of four lanes (302
+cycles against 146 at 2048 x 1 in the unit bench). In the unit bench at the
+two-lane timing of the level-1 cycle model, and with the levels 2 to 5
+beats at the four-lane schedule at half rate, the queues peak at 3 of 4
+beats, 6 of 16 words and 4 of 16 events.

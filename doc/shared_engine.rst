@@ -9,10 +9,11 @@ dwtm Levels 2 to 5 Engine
 1. Design
 =========
 
-One engine runs levels 2 to 5 of the tile at two samples a cycle. It takes LL1
-from the level-1 horizontal engine and returns the HL, LH and HH subbands of
-levels 2 to 5 and LL5 on the levels 2 to 5 stream (*dwtm Interface*, section
-6). It consists of the instances below.
+One engine runs levels 2 to 5 of the tile at ``LANES``/2 samples a cycle,
+two at four lanes and one at two (section 10). It takes LL1 from the
+level-1 horizontal engine and returns the HL, LH and HH subbands of levels 2
+to 5 and LL5 on the levels 2 to 5 stream (*dwtm Interface*, section 6). It
+consists of the instances below.
 
 ====================  ==============  ==========================================
 Instance              Module          Content
@@ -272,17 +273,17 @@ LL5 to the stream.
 The figures below are counted from the cycle I that issues a pair. The cycle
 model uses the same figures.
 
-================================================  ==========
+================================================  ============
 Event                                             Cycle
-================================================  ==========
-Level-2 pair issued, after its LL1 arrival        + 1
+================================================  ============
+Level-2 pair issued, after its LL1 arrival        Arrival + 1
 State read at the SRAM                            I + 1
 Lane inputs (read data, x, kind, flags)           I + 2
 State write at the SRAM                           I + 10
 Pair into the row pipe                            I + 10
-LL value and coefficients out of the row pipe     I + 23
-First beat of a row into the egress FIFO          I + 24
-================================================  ==========
+LL value and coefficients out of the row pipe     I + 24
+First beat of a row into the egress FIFO          I + 25
+================================================  ============
 
 The row pipe holds a pair until the next pair of its row has arrived, so a
 gap inside a row delays the pairs before it by up to the gap.
@@ -303,7 +304,8 @@ A pass of an odd LL1 row fills the stream, one beat a cycle for ``BEATS``
 cycles. A low ``lx_tready`` fills the egress FIFO, whose ``lx_space`` then
 stops ``run_next`` for the whole block, and the engine, its SRAMs and the
 LL1 source all hold until the FIFO drains. The condition on ``lx_tready``
-under which level 1 is not stopped is given in *dwtm Interface*, section 6.
+under which level 1 is not stopped is given in *dwtm Interface*,
+section 10.
 
 ``lx_done`` is set when every pass of the tile has been issued and the lane,
 the write buffers, the LL FIFOs, the row pipe, the packers and the merge
@@ -1036,3 +1038,101 @@ The plan was reviewed against the requirements alone (*dwtm Design Review*,
 section 6). No serious fault was found. The margin findings are stated as
 conditions in this document and in *dwtm Interface*, and the LL1 source
 rules are now checked on the block.
+
+10. One-column form
+===================
+
+10.1 Steps
+----------
+
+At ``LANES`` = 2 LL1 arrives from the level-1 horizontal engine at one value
+a cycle in column order, and the engine runs at one column a cycle. Its
+cycles are grouped in steps of two, and a step stands for one cycle of
+release 1.1. ``lx_sched``, the control of ``lx_vert`` and ``lx_horz`` are
+the logic of release 1.1, clocked by their own gates, which open only in
+the second cycle of each step. The pass sequence, the pass kinds, the
+scheduler's decisions, the memory map, the row pipe and the merge queue are
+therefore those of release 1.1 counted in steps.
+
+A second gate in ``lx_sched`` and in ``lx_vert``, ``g_two.u_cycle_gate``,
+has the enable of release 1.1 and runs in every cycle of a running engine.
+It clocks the LL1 pairing in both units, and in ``lx_vert`` also the lane
+and the four line SRAMs with their input registers. The pairing registers
+join two LL1 values into a pair, which the engine takes as release 1.1 takes
+an LL1 pair. The SRAMs are accessed only in the first cycle of a step, so
+each sees the accesses of release 1.1 at half the rate.
+
+The lane (``lx_lane`` with one column) has one set of the seven half-step
+units (two alpha, two beta, one gamma, two delta) and the two scalers. The
+even column of a pair enters it in the second cycle of the step after the
+issue and the odd column in the first cycle of the next. The row pipe is
+the two-sample ``lx_hpipe`` of release 1.1, taking one pair a step, which
+needs 8 half-step units against the 12 of a one-sample pipe. ``lx_horz``
+offers a beat to the egress only in the first cycle of a step.
+
+A pass of an even LL1 row emits HL2 and LL2 at half a value a cycle each. A
+pass of an odd LL1 row emits LH2 and HH2 at one coefficient a cycle, so the
+levels 2 to 5 stream is at most half full. The condition on ``lx_tready``
+at two lanes is given in *dwtm Interface*, section 10. The beats of each
+subband leave in the order of release 1.1, in the same beat format.
+
+10.2 Latencies and source rules
+-------------------------------
+
+The latencies of section 2.7 are given below in steps from the step I that
+issues a pair, with the four-lane cycles beside them.
+
+================================================  ==============  =============================
+Event                                             ``LANES`` = 4,  ``LANES`` = 2, steps
+                                                  cycles
+================================================  ==============  =============================
+Level-2 pair issued, after its LL1 arrival        1               1, counted from the step in
+                                                                  which its odd value arrives
+State read at the SRAM                            I + 1           I + 1, first cycle
+Lane inputs                                       I + 2           Even column in the second
+                                                                  cycle of I + 1, odd column in
+                                                                  the first cycle of I + 2
+State write at the SRAM                           I + 10          I + 6
+Pair into the row pipe                            I + 10          I + 6
+Row pipe                                          14              14
+First beat of a row into the egress FIFO          I + 25          I + 21, first cycle
+================================================  ==============  =============================
+
+The LL1 source rules of section 5 become the rules below at two lanes, in
+cycles of the engine's running clock. Value 1 is the odd value of a row's
+pair 0. The level-1 engine meets both with continuous input.
+
+=========================================  ======================================
+Item                                       Requirement at ``LANES`` = 2
+=========================================  ======================================
+Start of consecutive LL1 rows              Value 1 at least 4 x ``BEATS`` cycles
+                                           apart
+Start of the row after another             Value 1 at least 2 x ``BEATS`` + 2
+                                           cycles after the last value of the
+                                           row before, 2 more for an odd
+                                           ``BEATS`` when that row had gaps
+=========================================  ======================================
+
+10.3 Figures
+------------
+
+At two lanes the cycle model passes every width from 64 to 2048 in steps of
+4 at heights 1 to 17 and 128 (8,946 tiles), height 4095 at 64, 68, 1024,
+2044 and 2048 wide, and gapped and chained tiles. Its figures of section 6
+are given below, with the bursts and shares at 2048 x 128.
+
+================================================  ===============  ===============
+Figure                                            ``LANES`` = 4    ``LANES`` = 2
+================================================  ===============  ===============
+Drain at 2048 x 128                               5,490            10,954
+Drain at 2048 x 17                                5,752            11,470
+Drain at 64 x 17                                  326              627
+Smallest margin, heights 1 to 17 and 128          2                2 steps
+Longest ``lx_tready`` burst absorbed in the       3 to 6           8 to 12
+pass of an odd LL1 row
+Longest burst absorbed in an even row's pass      8 to 11          19 to 22
+Longest burst absorbed between rows               5 or more        9 or more
+Stream share of a pair of LL1 rows at             50%              25%
+2048 x 128
+Stopped cycles at 0.5% random low ``lx_tready``   21               0
+================================================  ===============  ===============

@@ -147,11 +147,13 @@ Figure                  Definition
 ======================  ======================================================
 ``in_idle_in_lines``    Sum over the lines of the tile of the edges from the
                         one that accepts a line's first beat to the one that
-                        accepts its last beat, both included, less
-                        ``BEATS`` (W / ``LANES``)
+                        accepts its last beat, plus the cycles of one beat
+                        (4 / ``LANES``), less W / ``LANES``
 ``line_end_idle_max``   Largest number, over the line ends within a tile, of
                         edges between a line's last beat and the next line's
-                        first beat at which a beat was offered and not taken
+                        first beat at which a beat was offered and not taken.
+                        At two lanes an edge right after an accepted beat is
+                        the ingress rhythm and is not counted
 ``l1_latency_max``      Largest latency, over lines 4 to H-1, from the edge
                         that accepts the line's last beat to the edge that
                         transfers the last beat of the rows it produces (HL1
@@ -270,6 +272,42 @@ a copy of the RTL and the engine's unit bench of section 10 was run on it.
 The bench passed all 74 tiles in both modes with the engine's assertions on,
 while 26,707 of its 322,585 write-backs were held back a cycle, and it caught
 its eight planted faults as on the RTL itself.
+
+The two-lane RTL brought a new draw. In the run of ``make test-function``
+at commit caf697e the testbench caught 27 of the 30 and 18 of the 20. The
+five survivors are listed below. Two are those of release 1.1 on the same
+lines, and the reasons above hold for them. The other three change no
+output of the twelve runs, and each is caught by a check of the project's
+own that the sign-off's bench does not hold: applied by hand to a copy of
+the RTL, each failed ``make gate-check``, which passes on the RTL itself.
+
+======  ===============  ====  ==============================  ==================================================
+Number  Module           Line  Change                          Answer
+======  ===============  ====  ==============================  ==================================================
+0       ``l1_vert``      147   The first slot of a line not    The drain after a last line of odd ``BEATS`` with
+                               seen, so ``line_gapped`` stays  a gap no longer waits two cycles. The output stays
+                               low                             right, because the LL1 source rules are a
+                                                               sufficient bound, but the LL1 source check fails
+                                                               run ``wide`` with seed 6 (``value 1 of a row 516
+                                                               cycles after the last value of the row before,
+                                                               under 518``)
+16      ``lx_horz``      90    Reset value of the step phase   The row pipe advances in the other cycle of each
+                               set to 1                        step, and no output of the twelve runs changes.
+                                                               The step check fails every run (``step phases
+                                                               differ``)
+26      ``sram_256x32``  14    As survivor 25 of release 1.1   As above
+105     ``lx_vert``      592   As survivor 104 of release 1.1  As above
+107     ``lx_vert``      299   Reset value of ``job_active``   A pass with unreset fields runs after reset, and
+                               set to 1                        no output of the twelve runs changes. Why it
+                                                               leaves no trace was not worked out. The step
+                                                               check fails every run (``a pass of u_lx_vert is
+                                                               running when reset ends``)
+======  ===============  ====  ==============================  ==================================================
+
+The step check was added for the last two. It is bound into ``dwtm`` with
+the gate check, compares the step phases of ``u_lx_sched``, ``u_lx_vert``
+and ``u_lx_horz`` in every cycle after the first reset, and requires that no
+pass of ``u_lx_vert`` runs when a reset ends.
 
 7. Four-state reset simulation
 ==============================
@@ -533,8 +571,9 @@ which the rule allows.
 The sign-off's faults check plants each fault of ``signoff/dwtm.faults.toml``
 in a copy of the project, runs the project's own check on it, and passes only
 when that check fails with the expected message. Release 1.1 adds
-``ll1_rows_split``, ``sixteenth_macro`` and ``lef_pin_moved_from_release``.
-The faults are listed below.
+``ll1_rows_split``, ``sixteenth_macro`` and ``lef_pin_moved_from_release``,
+and the two-lane block ``lef_pin_order_changed``. The faults are listed
+below.
 
 ================================  ===============================================  ==========================
 Fault                             Damage                                           Check
@@ -557,6 +596,8 @@ Fault                             Damage                                        
 ``slvt_over_share``               Every scan flip-flop swapped to SLVT             SLVT share
 ``lef_pin_on_south_edge``         ``in_tvalid`` moved in the hand-off LEF          LEF check
 ``lef_pin_moved_from_release``    The same pin moved, against release 1.0's LEF    LEF comparison
+``lef_pin_order_changed``         ``clk`` moved west of scan pair 0 in the         LEF comparison
+                                  hand-off LEF
 ``model_output_late``             ``lx_tdata`` 20 ps late in the slow model        Model comparison
 ================================  ===============================================  ==========================
 
@@ -569,13 +610,13 @@ the LEF comparison one pin line missing and one new, both of ``in_tvalid``.
 ==================
 
 ``scripts/compare_lef.py`` holds the hand-off LEF to the frame of release
-1.0's LEF, so that a new layout cannot move the block's outline or pins
-without notice. The frame holds the ``SIZE``, the L on the ``OVERLAP`` layer,
-and every pin's direction, use, layers and shapes, the supply pins included.
-It was written from release 1.0's LEF by the same script (``--write``) into
-``tests/cases/lef_frame/release_1_0.txt``. Shapes are compared within
-0.0005 um. The obstructions are not part of the frame. The LEF check
-requires them to cover the L on M1 to M7. ``make signoff`` runs the
+1.0's LEF, so that a new layout cannot move the block's pins to another edge
+or change their order without notice. The two-lane block has an outline of
+its own, so the frame holds what stays: an L-shaped ``OVERLAP`` outline, and
+for every pin its direction, use, layers and edge, the order of the pins
+along each edge, and the supply pins. The frame was written from release
+1.0's LEF by the same script (``--write``) into
+``tests/cases/lef_frame/release_1_0.txt``. ``make signoff`` runs the
 comparison as below.
 
 .. code-block:: sh
@@ -583,10 +624,131 @@ comparison as below.
    python3 scripts/compare_lef.py --lef build/handoff/dwtm.lef \
      --frame tests/cases/lef_frame/release_1_0.txt
 
-It prints one PASS or FAIL line each for the size, the outline and the pins,
-and ends with ``LEF COMPARE PASS`` or ``LEF COMPARE FAIL``. A LEF it cannot
-read, or one without a size, an outline or pins, fails.
+It prints one PASS or FAIL line each for the outline, the pins, the pin order
+on each edge and the supplies, and ends with ``LEF COMPARE PASS`` or ``LEF
+COMPARE FAIL``. A LEF it cannot read, or one without a size, an outline or
+pins, fails. ``tests/cases/lef_order/make_cases.py`` writes two cases from
+release 1.0's LEF: a two-lane outline with the same pins, which passes, and
+one with ``clk`` moved to the west end of the south edge, which fails with
+``FAIL  pin order south: rst_n where scan_in[4] was``.
 
-In run R27 the hand-off LEF matched the frame in its size, its outline and
-all 922 pin lines (``LEF COMPARE PASS``), and it is the same file as release
-1.0's.
+13. Two lanes
+=============
+
+13.1 Testbench
+--------------
+
+The testbench takes ``LANES`` as a parameter with the design's default, 2,
+and its rate accounting follows it. Sign-off builds the bench without
+overriding a parameter of the design, so the bench passes ``LANES`` to
+``dwtm`` only where ``BENCH_SETS_LANES`` is defined, as ``tb/run_top.sh``
+does. ``make test`` runs the twelve runs at four lanes that way, so that both
+values of the parameter stay tested. Every check of release 1.1's bench is
+kept. Its changes against that copy are listed below.
+
+==  =========================================================================
+No  Change and reason
+==  =========================================================================
+1   Parameter ``LANES`` and the cycles of one beat, ``BEAT_CYCLES`` = 4 /
+    ``LANES``. A bench whose ``LANES`` differs from the design's fails: at 2
+    against a four-lane design the rhythm check of item 6 fails in every run,
+    at 4 against a two-lane design the in-line idle check does
+2   The watchdog (20,000 cycles without a transfer), the quiet time at the
+    end of a run (256 cycles) and the case's cycle limit are multiplied by
+    ``BEAT_CYCLES``, since the vectors serve both lane counts
+3   ``in_idle_in_lines`` counts W / ``LANES`` cycles a line (section 4). At
+    four lanes the count is the old one. A line faster than the rate now
+    fails the in-line check as well
+4   ``line_end_idle_max`` leaves out the edge right after an accepted beat at
+    two lanes (section 4)
+5   The delay of a reset in the input is multiplied by ``BEAT_CYCLES``, so
+    that the reset falls at the same point of the input. The reset length of
+    8 cycles is unchanged
+6   New check at two lanes, every run: ``in_tready`` is low in the cycle
+    after every accepted data beat
+7   The run's first line gives the lane count, and a ``LANES`` other than 2
+    or 4 fails the run
+==  =========================================================================
+
+Before the two-lane RTL existed, the two-lane rules were tried against a copy
+of the four-lane RTL that refuses the cycle after every data beat: the twelve
+runs passed, a missed refusal failed the rhythm check, one extra refusal in a
+line failed with ``1 idle cycles within the line``, and three low cycles at
+line ends gave ``line_end_idle_max`` 2.
+
+13.2 Results
+------------
+
+The twelve runs pass at both lane counts on the working tree of the commit
+that made the two-lane block the design. The workload gives the figures
+below.
+
+=======================  ===========  ===========
+Figure                   Four lanes   Two lanes
+=======================  ===========  ===========
+``in_idle_in_lines``     0            0
+``line_end_idle_max``    0            1
+``l1_latency_max``       25           21
+``drain_cycles``         1,809        3,553
+``tile_gap_cycles``      1,811        3,555
+Cycles of the run        18,464       36,848
+=======================  ===========  ===========
+
+At two lanes the tile's first beat waits one cycle for ``tile_start`` and the
+ingress works that beat off at the end of line 0, which gives the one
+line-end cycle. The gate check (section 9) passes the twelve runs at two
+lanes with every gate checked, the two every-cycle gates of the levels 2 to
+5 engine included. With the enable of ``u_lx_vert``'s every-cycle gate held
+at 1, it fails with ``gate check: u_lx_vert.g_two.u_cycle_gate enabled
+between tiles``. Before the ingress held its feed for two cycles after a
+line of odd ``BEATS`` with a gap, the LL1 source check failed the runs
+``wide`` with seed 6 and ``randstart`` with ``value 1 of a row 36 cycles
+after the last value of the row before, under 38``.
+
+13.3 Unit benches and models
+----------------------------
+
+Each unit bench runs at both lane counts (``LANES=2`` or ``LANES=4`` in its
+environment) and plants its faults with ``FAULTS`` or ``faults.sh``. The
+results at two lanes are below.
+
+==========================  ====================================================  ==============
+Bench                       Result at two lanes                                   Faults caught
+==========================  ====================================================  ==============
+``tb/unit/l1_vert``         Rows bit-exact at every width from 64 to 2048, with    8 of 8
+                            stalls and gaps; each line SRAM single-port; reads
+                            and writes of a word alternate; row latency 11
+``tb/unit/l1_horz``         LL1 and d1 beats bit-exact over 994 rows of every      24 of 24
+                            width; d1 beats of one band never in consecutive
+                            cycles; tail latency 7 (low) and 8 (high row)
+``tb/unit/l1``              Level-1 path bit-exact, 44 tiles with stalls, gaps     5 of 5
+                            and random ``l1_tready``; latency 21
+``tb/unit/lx_lane``         One-column lane and row pipe bit-exact                 9 of 9
+``tb/unit/lx``              74 tiles; start step and kind of every pass equal      15 of 15
+                            to the cycle model; single-port and read before
+                            overwrite; LL1 source rules
+``tb/unit/lx/stall.sh``     2048 x 128 with ``lx_tready`` low: single low          1 of 1
+                            cycles up to 20% never stop level 1
+``tb/unit/mask``            33 tiles, 3,295 scales bit-exact; beat queue peak 3    14 of 14
+                            of 4
+==========================  ====================================================  ==============
+
+``model/two_lane.py --quick`` and ``model/lx_two_column.py --quick --lanes
+2`` run in ``make test``, and each of their rules fails the model when it is
+turned off. ``model/beat_order.py`` checks that every subband's beats in
+``tests/cases`` come in the same order from the four-lane and the two-lane
+cycle models, so the vectors serve both lane counts. A swapped pair of beats
+(``--plant lx heights``) fails it.
+
+13.4 Four lanes against release 1.1
+-----------------------------------
+
+``make equiv-release`` synthesizes the present RTL with ``LANES`` set to 4
+in a copy of the top and proves that one netlist equal, with the
+equivalence checker, to the present RTL and to the RTL of commit eb178fd.
+Both proofs pass, so the RTL at four lanes equals release 1.1's. With the
+rounding constant of the half-step changed (``make equiv-release-fault``)
+the proof against the release fails. ``make equiv-release-units`` proves
+``ingress``, ``l1_horz``, ``mask`` and the three levels 2 to 5 units one by
+one; ``l1_vert`` has a new input (``cfg_signed``) and is covered by the
+block's proof alone.
