@@ -56,14 +56,15 @@ equiv-release-fault:
 
 # The same proof unit by unit, for the units that take LANES, each with the
 # trial constraints of a lone unit. l1_vert has an input more than release
-# 1.1's (cfg_signed, read at two lanes only), which the checker cannot pair,
-# so the block's proof alone covers it.
-EQUIV_UNITS    ?= ingress l1_horz mask lx_sched lx_vert lx_horz
+# 1.1's (cfg_signed, read at two lanes only), which is added unread to the
+# release's copy.
+EQUIV_UNITS    ?= ingress l1_vert l1_horz mask lx_sched lx_vert lx_horz
 
 .PHONY: equiv-release-units
 equiv-release-units:
 	@status=0; for unit in $(EQUIV_UNITS); do \
+	  added=""; [ $$unit = l1_vert ] && added="--add-input cfg_signed"; \
 	  taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --top $$unit --lanes 4 \
-	    --sdc $(TRIAL_SDC) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_$$unit \
+	    $$added --sdc $(TRIAL_SDC) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_$$unit \
 	    | tail -1 || status=1; \
 	done; exit $$status

@@ -13,6 +13,7 @@ cd "$(dirname "$0")/.."
 release=""
 top=dwtm
 sdc=""
+added=""
 lanes=4
 out_dir=build/equiv_release
 threads=4
@@ -25,11 +26,12 @@ while [ $# -gt 0 ]; do
     --lanes)   lanes=$2; shift 2 ;;
     --top)     top=$2; shift 2 ;;
     --sdc)     sdc=$2; shift 2 ;;
+    --add-input) added="$added $2"; shift 2 ;;
     --out)     out_dir=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --wall)    wall=$2; shift 2 ;;
     --fault)   fault=1; shift ;;
-    *)         echo "usage: tools/equiv_release.sh --release COMMIT [--top MODULE] [--sdc FILE] [--lanes N] [--out DIR] [--threads N] [--wall S] [--fault]"
+    *)         echo "usage: tools/equiv_release.sh --release COMMIT [--top MODULE] [--sdc FILE] [--add-input PORT] [--lanes N] [--out DIR] [--threads N] [--wall S] [--fault]"
                exit 2 ;;
   esac
 done
@@ -64,6 +66,27 @@ release_dir=$(realpath "$out_dir/release")
 present_dir=$(realpath "$out_dir/present")
 
 git archive "$release" rtl | tar -x -C "$release_dir" || fail "cannot read rtl/ of $release"
+
+# A one-bit input that the present unit has and the release's lacks is
+# added to the release's copy, where nothing reads it. The proofs then hold
+# for every value of it, which shows that the present unit ignores it.
+for port in $added; do
+  release_top=$(grep -l -E "^module $top\b" "$release_dir"/rtl/*.sv | head -1)
+  [ -n "$release_top" ] || fail "no module $top in the RTL of $release"
+  python3 - "$release_top" "$top" "$port" <<'PYTHON' || fail "cannot add input $port to $top of $release"
+import re
+import sys
+
+path, module, port = sys.argv[1:]
+text = open(path).read()
+header = re.search(r"^module " + module + r"\b[^(]*\(\n", text, re.M)
+if header is None:
+    sys.exit(f"no port list of {module}")
+text = text[:header.end()] + f"  input  logic        {port},\n" + text[header.end():]
+open(path, "w").write(text)
+PYTHON
+  echo "[equiv-release] input $port added to $top of $release, unread"
+done
 release_files=$(git show "$release:design.json" | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
   || fail "cannot read the file list of $release"
 
@@ -148,10 +171,12 @@ for lib in $SLOW_LIB_FILES; do
   libraries+="${libraries:+, }'$(realpath "$lib")'"
 done
 
-# prove NAME HINTS: the netlist against in/NAME.v; prints the exit status
+# prove NAME HINTS RESET: the netlist against in/NAME.v; prints the exit
+# status
 prove() {
   local name=$1
   local hints=$2
+  local reset=$3
   cat > "$job_dir/$name.yaml" <<EOF
 input_paths:
   - ['in/$name.v', 'in/$name.v.boxes']
@@ -165,6 +190,7 @@ coarse_cells: true
 clock: ['clk']
 $constants
 $hints
+$reset
 threads: $threads
 budget_wall_s: $wall
 report_json: '$name.json'
@@ -182,8 +208,20 @@ echo "[equiv-release] eqcheck, $threads threads, at most $wall s a proof"
 # The inner stages carry the present RTL's names, which lead the search
 # astray where the release's registers have other names, so only the proof
 # against the present RTL takes them.
-present_status=$(prove present "hints: ['in/stages']")
-release_status=$(prove release "")
+# Against the release no relation between the registers was found from any
+# start state, so that proof starts both from the reset, held for the
+# specification's minimum of 8 cycles: rst_n of the block, or the
+# synchronous rst of a unit.
+release_reset=""
+if grep -qE "input +logic +rst_n" "$top_file"; then
+  release_reset="reset: {rst_n: 0}
+reset_cycles: 8"
+elif grep -qE "input +logic +rst," "$top_file"; then
+  release_reset="reset: {rst: 1}
+reset_cycles: 8"
+fi
+present_status=$(prove present "hints: ['in/stages']" "")
+release_status=$(prove release "" "$release_reset")
 
 if [ "$fault" = 1 ]; then
   # The changed operator is in the netlist and in the present reference, so
