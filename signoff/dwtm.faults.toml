@@ -83,7 +83,7 @@ says    = "gate check: u_l1_horz.u_gate enabled between tiles"
 name    = "ll1_rows_split"
 patch   = "tests/faults/ll1_rows_split.patch"
 command = "python3 scripts/gate_check.py --out build/faults/ll1 --threads 2"
-says    = "ll1 check: row starts"
+says    = "ll1 check: a row of"
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
