@@ -53,8 +53,9 @@ DR-5    A one-row input lifted as a         Serious   A one-row input is copied 
         signal changes 571 of 1,024                   low band with no high row, at       ``heights`` (1 to 17)
         values and emits a spurious                   every level
         high row
-DR-6    ``LANES`` = 3 cannot be built       Serious   ``LANES`` is 2 or 4. Only 4 is      Elaboration check in the top
-                                                      built so far; 2 is open             level
+DR-6    ``LANES`` = 3 cannot be built       Serious   ``LANES`` is 2 or 4, and both       Elaboration check in the top
+                                                      build. Closed: the sizing rule      level; run R29 at two lanes
+                                                      chose 2 (section 7)
 DR-7    Four 256x128 macros on their side   Serious   Replaced by SR-3: four upright      Floorplan check
         need 336 um on a 185 um edge                  macros side by side
 DR-8    The last line of a tile             Serious   Latency is defined per line's       Figures ``l1_latency_max``,
@@ -370,7 +371,7 @@ PF-4    The plan gave 1.7 columns a cycle   Minor     The specification gives th
 PF-5    The default sweep of the cycle      Minor     Height 4095 is run explicitly at    Cycle model runs recorded in
         model leaves out height 4095                  the widths of the record, and the   *dwtm Levels 2 to 5 Engine*,
                                                       full sweep includes it              section 6
-PF-6    ``LANES`` = 2 is accepted by the    Minor     The schedule is defined for         DR-6, open
+PF-6    ``LANES`` = 2 is accepted by the    Minor     The schedule is defined for         DR-6, closed
         requirements, and the plan                    ``LANES`` = 4 only. ``LANES`` = 2
         defines one two-column lane                   stays not built (DR-6)
 ======  ==================================  ========  ==================================  ==============================

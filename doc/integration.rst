@@ -28,8 +28,10 @@ the modes and the supplies, but its outline is smaller: a 350.46 x 175.23 um
 box with a 157.734 x 87.750 um notch, whose corner lies at (192.726, 87.480)
 um, and ``clk`` sits 86.6 um from the west corner of the south edge. Its
 input takes one beat every two cycles, and ``in_tready`` is low in the cycle
-after every data beat (*dwtm Interface*, section 3.3). The committed views
-in ``views/`` are those of its first full pass, run R29.
+after every data beat (*dwtm Interface*, section 3.3), and its reset
+assertion window is 120 to 290 ps after a rising edge at the ``clk`` pin
+(section 9.1 there). The committed views in ``views/`` are those of its
+first full pass, run R29.
 
 The block is an L. Its bounding box is 375.30 x 187.65 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The

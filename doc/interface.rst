@@ -317,22 +317,22 @@ take the control reset ``rst`` and not the port clear, so they are cleared
 one or two edges after their TVALID, while TVALID is low.
 
 ``in_tready`` and every TVALID are cleared at one edge when ``rst_n`` falls
-between 40 ps and 200 ps after a rising edge at the ``clk`` pin. The window
-is derived by ``make reset-window`` on the routed layout of release 1.1
-(run R27), with sign-off's parasitics, derates and clock uncertainty at SS,
-FF and TT. The early end is set by ``rst`` at FF, whose input is the
-synchronizer's output itself (37.9 ps), and the late end by the scale
-stream's TVALID register at SS, whose path from ``rst_n`` takes 702 ps
-(209.2 ps). The window is rounded inwards to 10 ps. A fall in it is a
-synchronous assertion, for example from a reset controller clocked by
-``clk``. Only the cases of section 9.2 that
-have no effect at the ports can then arise. The block's constraints do not
-check the window, so the chip's timing must place the fall in it.
+between 120 ps and 290 ps after a rising edge at the ``clk`` pin. The window
+is derived by ``make reset-window`` on the routed layout of the two-lane
+block (run R29), with sign-off's parasitics, derates and clock uncertainty at
+SS, FF and TT. Both ends are set at SS: the early end by ``in_tready``
+(115.3 ps) and the late end by the scale stream's TVALID register (292.8
+ps). The window is rounded inwards to 10 ps. A fall in it is a synchronous
+assertion, for example from a reset controller clocked by ``clk``. Only the
+cases of section 9.2 that have no effect at the ports can then arise. The
+block's constraints do not check the window, so the chip's timing must place
+the fall in it. Release 1.1 has a window of its own, 40 to 200 ps, derived
+on run R27.
 
 9.2 Assertion outside the window
 --------------------------------
 
-A fall outside the window, between 480 ps before and 40 ps after a rising
+A fall outside the window, between 390 ps before and 120 ps after a rising
 edge at the ``clk`` pin, can reach some of these registers before an edge
 and the rest after it. Each register then takes the clear at one of two
 consecutive edges, called edge 1 and edge 2 below, and a register whose setup

@@ -407,10 +407,6 @@ DR-8   The 27-cycle latency holds for every line's produced row. The last two
        both rows in one line would need about four samples a cycle through
        the horizontal engine and three coefficients a cycle through the
        masking unit, against the two of ``LANES`` = 2
-DR-6   ``LANES`` = 2 is accepted by the requirements. Both values elaborate,
-       only the one that the rule of section 5 chooses is laid out on main,
-       and until the two-lane block is signed off the signed-off block is
-       release 1.1 at ``LANES`` = 4
 =====  =========================================================================
 
 Levels 2 to 5 owe four flush passes at every level after a tile's last LL1

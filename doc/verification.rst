@@ -746,9 +746,32 @@ cycle models, so the vectors serve both lane counts. A swapped pair of beats
 ``make equiv-release`` synthesizes the present RTL with ``LANES`` set to 4
 in a copy of the top and proves that one netlist equal, with the
 equivalence checker, to the present RTL and to the RTL of commit eb178fd.
-Both proofs pass, so the RTL at four lanes equals release 1.1's. With the
-rounding constant of the half-step changed (``make equiv-release-fault``)
-the proof against the release fails. ``make equiv-release-units`` proves
-``ingress``, ``l1_horz``, ``mask`` and the three levels 2 to 5 units one by
-one; ``l1_vert`` has a new input (``cfg_signed``) and is covered by the
-block's proof alone.
+The first proof passes. The second, from ``rst_n`` held low for 8 cycles,
+ran out of its budget of 3,600 s without an answer: many registers were
+renamed by the generate branches of the two-lane code, and the checker
+found no relation between them in that time. On the RTL of release 1.1
+against itself both proofs pass in 3 minutes, and with the half-step's
+rounding constant changed (``make equiv-release-fault``) the proof against
+the release fails (exit 1).
+
+``make equiv-release-units`` runs the same proof on each unit that takes
+``LANES``, with the unit's synchronous reset held for 8 cycles. The results
+are below.
+
+=============  =================================================================
+Unit           Proof against release 1.1
+=============  =================================================================
+``ingress``    Equal
+``l1_vert``    No answer within 1,800 s (its new input ``cfg_signed`` added
+               unread to the release's copy)
+``l1_horz``    Equal
+``mask``       Equal
+``lx_sched``   Equal
+``lx_vert``    No answer within 1,500 s
+``lx_horz``    Equal
+=============  =================================================================
+
+The RTL at four lanes is therefore proven equal to release 1.1's in five of
+its seven changed units, and not in ``l1_vert``, ``lx_vert`` or as a whole.
+The twelve testbench runs at four lanes give every figure of release 1.1's
+bench, and the unit benches pass at four lanes.

@@ -36,3 +36,6 @@ T8,2026-12-26,dwtm RTL two-column engine with the row pipe's input register (102
 T9,2026-12-26,dwtm RTL two-column engine (100873 cells),trial: final RTL of release 1.1,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
 R27,2026-12-26,dwtm RTL two-column engine (100873 cells),release 1.1 sign-off: make signoff with --record from a fresh checkout; 15 macros,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
 R28,2026-12-26,dwtm RTL two-column engine (100873 cells),release 1.1: make release and make handoff from a fresh checkout at a202586; same routed DEF as R27,eco,-42.1,-11.59,-32.7,-5.32,8.6,-3.7,-0.005,7.5,2.4,6.8,36,0,19235,65.7,122936,10.8,release_1_1.rst
+T10,2026-12-27,dwtm RTL two lanes (84387 cells),trial: first two-lane layout; working tree before the masking unit's word pipeline; outline 353.16 x 176.58,eco,-36.7,-9.71,-36.6,-4.78,-7.4,-25.5,-0.111,7.2,,,,0,,,97401,8.3,two_lane.rst
+T11,2026-12-27,dwtm RTL two lanes (82632 cells),trial: commit 3189479 on the frozen outline 350.46 x 175.23,eco,,,-15.0,-0.238,1.8,5.3,0.000,10.0,,,,0,,68.3,101723,7.7,two_lane.rst
+R29,2026-12-27,dwtm RTL two lanes (82705 cells),two-lane block at RTL freeze: make flow handoff and make signoff with --record; outline 350.46 x 175.23,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,two_lane.rst

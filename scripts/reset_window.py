@@ -39,7 +39,7 @@ def parse_args():
                         help="corner name and its Liberty files, separated by spaces")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"))
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--window-ps", nargs=2, type=float, default=[40.0, 200.0], metavar=("LOW", "HIGH"))
+    parser.add_argument("--window-ps", nargs=2, type=float, default=[120.0, 290.0], metavar=("LOW", "HIGH"))
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 

@@ -1,0 +1,184 @@
+.. ===========================================================================
+.. two_lane.rst : runs T10, T11 and R29, the two-lane block
+.. ===========================================================================
+
+========================================
+Runs T10 to R29: The Two-Lane Block
+========================================
+
+1. Runs
+=======
+
+The sizing rule of *dwtm Specification*, section 5, had never been applied,
+because only ``LANES`` = 4 elaborated. The RTL now builds at 2 and 4, and at
+2 the block synthesizes to 82,705 cells and places 95,282, against 100,873
+and 122,936 for release 1.1. Two lanes come nearer the planned 80,000, so
+the two-lane block is the design. Its outline was derived at 64% over the
+L from the two-lane netlist, and its first full pass ran twice as a trial
+and once as the deciding run.
+
+T10 ran the flow to the ECO on a copy of the working tree before the RTL
+was complete, on an outline derived from an earlier netlist of 84,387
+cells. T11 was the first flow of the commit that made the two-lane block
+the design (3189479). R29 is ``make flow``, ``make handoff`` and ``make
+signoff SIGNOFF_FLAGS=--record`` in one clone with its own ``build``,
+started at commit fcd1a5b and moved forward with ``git pull`` to 8f49ce6
+before the sign-off run, so that each stage was redone where its inputs had
+changed. It is the first full pass of the frozen RTL, and its sign-off run
+is not clean (section 4). The figures of every run are in
+``runs/runs.csv``.
+
+2. Trials
+=========
+
+The trials are given below. Setup and hold are the flow's own timer at SS
+and FF on the router's parasitics.
+
+======  ==============================  ==========  ==========  ==========  ==========
+Run     RTL                             Routed      ECO setup   ECO hold    Routed
+                                        setup (ps)  (ps)        (ps)        utilization
+======  ==============================  ==========  ==========  ==========  ==========
+T10     Working tree before the         -36.6       -25.5       -19.9       not checked
+        masking unit's word pipeline
+T11     Commit 3189479                  -15.0       +5.3        +10.0       68.3%
+R29     Frozen RTL (caf697e)            -1.5        +5.9        +10.2       67.4%
+======  ==============================  ==========  ==========  ==========  ==========
+
+In T10 the ECO stopped on hold. Mending the SRAM clock leads added a stub on
+the clock net of the levels 2 to 5 engine's every-cycle gate, and a scan hop
+from ``u_lx_horz`` into ``u_lx_vert.line_wdata_q[3][111]`` fell to -19.9 ps:
+
+.. code-block:: text
+
+   164.2  164.2   clock network delay (propagated)
+          164.2 ^ u_lx_horz.in_odd[10]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+   198.3 v u_lx_vert.line_wdata_q[3][111]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+   209.0  209.0   clock network delay (propagated)
+          -19.9   slack (VIOLATED)
+
+The ECO now buffers every scan input below the hold floor once the leads
+are mended, up to three in a row; on T10's database that brought hold to
++7.2 ps. T10's setup of -25.5 ps was the flow's timing of ``scan_en`` into
+the test enables of the clock gates, which the flow leaves free and the
+sign-off's modes hold by case analysis. Its worst functional path after the
+ECO had +4.6 ps.
+
+T11 met timing but its routed layout took 68.3% of the L's core, 0.3
+points above the floorplan check's band, and its RTL failed the sign-off's
+mutation step before any mutant: that step reads the RTL with another
+front end, which took the computed part-select of the two-lane packers'
+held coefficients wrongly, so that the second and third coefficient of
+every d1 beat came out zero. The packers now write by position, and the
+block as that front end reads it passes the twelve runs. On the corrected
+RTL the routed layout takes 67.4%, within the band.
+
+3. First full pass
+==================
+
+R29 is set beside R28, the release 1.1 run, below. Setup is at SS and hold
+at FF, as the sign-off command times them on its own extraction.
+
+==========================================  ==================  ==================
+Figure                                      R28 (four lanes)    R29 (two lanes)
+==========================================  ==================  ==================
+Synthesized cells                           100,873             82,705
+Placed cells (final layout)                 122,936             95,282
+Registers                                   25,890              21,618
+Cell area at sign-off                       19,031.1 um2        15,271.7 um2
+Die area of the box                         70,425.0 um2        61,411.1 um2
+Utilization over the L: floorplan           61.8%               64.0%
+Placed, routed                              63.6%, 65.7%        65.8%, 67.4%
+Setup at SS, TT, FF (func)                  +2.4 ps at SS       +8.8, +113.9,
+                                                                +159.6 ps
+Hold at FF, TT, SS (func)                   +6.8 ps at FF       +9.9, +15.9,
+                                                                +24.7 ps
+Setup in shift at SS                        +498.4 ps           +580.2 ps
+Clock skew at the registers                 36.7 ps             44.7 ps
+Port skew                                   13.2 ps             16.0 ps
+Power in the workload                       177.8 mW            148.5 mW
+SRAM share of it (estimates)                80.4 mW             80.3 mW
+Static IR drop, VDD and VSS                 1.36%, 1.48%        1.39%, 1.17%
+Wire length                                 864,672 um          641,857 um
+SLVT share                                  10.8%               8.0%
+Global route overflow, router DRC           36 edges, 0         1 edge, 0
+Line latency (workload)                     25                  21
+Mutants caught (all, control)               29 of 30, 17 of 20  27 of 30, 18 of 20
+Lines and branches covered                  over 90%            99.6%, 99.5%
+==========================================  ==================  ==================
+
+
+Sign-off's timer read 2.9 ps more setup slack at SS than the flow's on the
+same layout (+8.8 against +5.9 ps). The worst setup path lies inside the
+one-column lane of the levels 2 to 5 engine, and the worst hold path is a
+scan hop in a level-1 lane:
+
+.. code-block:: text
+
+   setup/func/SS  0.008823 ns, u_lx_vert.u_lx_lane.g_column[0].s1_alpha_tap[3]$_DFF_P_/QN
+                  to u_lx_vert.u_lx_lane.g_column[0].s2_beta[4]$_DFF_P_/D
+   hold/func/FF   0.009855 ns, u_l1_vert.g_lane[0].u_lane.sample_p2[3]$_DFF_P_/QN
+                  to u_l1_vert.slot_p2[35]$_DFF_P_/SI
+
+The whole sign-off run ended ``SIGNOFF FAIL dwtm (not signed off): 29
+passed; failed: faults``, with ``frozen``, ``antenna``, ``levels`` and
+``record`` not applicable. ``record`` wrote the figures to
+``runs/signoff.csv``. Every check of the design passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1575 s
+   PASS  gatesim      24 of 24 items passed, 3209 s
+   PASS  drc          3 of 3 items passed, 4365 s
+   PASS  mutants      2 of 2 items passed, 4430 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  faults       14 of 16 items passed, 800 s
+           error l1_horz_gate_held_open: patch exited with 1: 1 out of 1 hunk FAILED
+           fail ll1_rows_split: the command exited with 1 and did not print 'll1 check: row starts'
+
+The two failed faults were planted for the four-lane RTL: the patch of the
+level-1 gate fault named the four-lane body of ``l1_horz``, and the LL1
+checker words its two-lane rules otherwise. Both were rewritten for the
+two-lane RTL at commit 2ca3313; the faults check alone (``signoff run --only
+faults``) on R29's layout then saw all 16 caught:
+
+.. code-block:: text
+
+   PASS  faults       16 of 16 items passed, 1121 s
+
+A whole sign-off run after that fix has not been made.
+
+The project's own checks ran after the sign-off run. The floorplan check
+(15 of 15 on the placed and the routed layout), the four-state reset
+simulation, the gate check with the step and LL1 checks, the scan shift
+through all 16 chains, the clock report (SRAM leads 14.8 to 27.2 ps, port
+registers within 13.6 ps of the mean), the LEF check, the LEF comparison
+with release 1.0's pin edges and order, the comparison of both timing
+models with flat timing (largest difference 1.25 ps) and the worst-endpoint
+report passed. The reset window failed:
+
+.. code-block:: text
+
+   reset window: 115.3 ps (u_ingress.in_tready, SS) to 292.8 ps (u_egress_cbs.u_fifo.out_valid, SS)
+   reset window: FAIL, 40 to 200 ps is not inside the derived window
+
+The stated window was release 1.1's. *dwtm Interface*, section 9.1, now
+states the two-lane block's, 120 to 290 ps, and ``make reset-window`` on
+R29's build then passed.
+
+4. Open items
+=============
+
+- The sign-off run is not clean (section 3), so the two-lane block is not
+  signed off. Release 1.1 stays the signed-off release.
+- The outline is the two-lane block's own, and the locked limits still
+  hold release 1.1's die area as their bound (61,411.1 against 70,425.1
+  um2). Closure and a release of the two-lane block follow once the new
+  outline is in the locked limits.
+- The proof of the RTL at four lanes against release 1.1 is complete for
+  five of the seven changed units only (*dwtm Verification*, section 13.4).
+- *dwtm Integration Notes* describe release 1.1, with a paragraph on what
+  the two-lane block changes; its figures for the two-lane block are to be
+  renewed with its sign-off.
+- Trial T11's routed utilization of 68.3% and R29's 67.4% lie close to the
+  floorplan check's band of 64 +- 4 points, so layouts of the same outline
+  can fall either side of it.

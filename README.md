@@ -2,164 +2,164 @@
 
 `dwtm` is the wavelet transform and visual masking stage of the JPEG 2000
 encoder of an 8K broadcast camera. It takes one component tile of 10-bit
-samples at four samples a cycle, runs five levels of the irreversible 9/7
-lifting transform line by line, and returns the level-1 subbands, the
-subbands of levels 2 to 5, and one distortion scale per codeblock of every
-subband, on three AXI4-Stream outputs. It is one flat ASAP7 block with 15
-SRAM macros, clocked at 680 ps. It is specified in *dwtm Specification*
-and *dwtm Interface*, in `doc/`, and handed to chip integration as
-described in *dwtm Integration Notes*.
+samples, runs five levels of the irreversible 9/7 lifting transform line by
+line, and returns the level-1 subbands, the subbands of levels 2 to 5, and
+one distortion scale per codeblock of every subband, on three AXI4-Stream
+outputs. It is one flat ASAP7 block with 15 SRAM macros, clocked at 680 ps.
+It is specified in *dwtm Specification* and *dwtm Interface*, in `doc/`,
+and handed to chip integration as described in *dwtm Integration Notes*.
 
-**Release 1.1** is commit eb178fd, signed off by run R28. Its levels
-2 to 5 engine runs every pass on one two-column lane and one two-sample row
-pipe, takes every LL1 pair as it arrives, and keeps its LL rows in the free
-words of its four line SRAMs, so the 256x32 LL row buffer of release 1.0.1
-is gone and the block holds the 15 macros that the requirements give.
-Ports, pin positions, pin edges, outline and the LEF are those of release
-1.0, and the timing models are renewed (*dwtm Release Notes*). Release
-1.0.1 (commit 1fe7a6d, run R26) stays buildable from its commit.
+**Main holds the two-lane block at RTL freeze.** The sizing rule of the
+specification (section 5) sets `LANES`, the samples a cycle through level 1
+and masking, to whichever of 2 and 4 comes nearest the planned 80,000 placed
+cells. Measured, the four-lane block of release 1.1 places 122,936 cells and
+the two-lane block 95,282, so `LANES` = 2 is the design: one four-sample beat
+every two cycles, two level-1 lanes with two line SRAMs each on alternate
+words, the levels 2 to 5 engine at one column a cycle, and the masking unit
+at two coefficients a cycle. Its outline, 350.46 x 175.23 um, was derived at
+64% utilization over the L from the two-lane netlist, and run R29 took it
+through its first full pass and a whole sign-off run, which is not clean
+(below). The RTL still builds at `LANES` = 4, where the testbench gives
+release 1.1's figures and five of the seven changed units are proven equal
+to release 1.1's.
 
-![Routed layout of run R28](runs/layout.png)
+**Release 1.1** (commit eb178fd, run R28, four lanes) stays the signed-off
+release until the two-lane block is signed off, and is rebuilt from its
+commit as described at the end.
 
-The picture shows the routed layout of run R28: the wire density of the
+![Routed layout of run R29](runs/layout.png)
+
+The picture shows the routed layout of run R29: the wire density of the
 signal layers in grey, the block coder's notch in the north-east (purple),
 the SRAMs in green with their pin edge in blue, and the pins as bars out of
 their edges: the input stream on the west edge (cyan), the level-1 stream
 on the notch floor (orange), the levels 2 to 5 stream on the notch wall
 (yellow), and the scales, clock, reset and scan on the south edge (pink).
+The four level-1 line SRAMs stand in the south-west with each lane between
+its two, the shared engine's four in the north-west, and the masking
+unit's seven in the arm.
 
 ## Targets and results
 
-The figures come from run R28: `make release` from a fresh clone with an
-empty `build/` at commit a202586, that is the flow to GDS with its ECO, the
-hand-off views, `signoff run signoff/dwtm.toml --release` and the project's
-own checks, and then `make handoff` (*Runs R27 and R28: Release 1.1*).
-Commit eb178fd differs from a202586 only in documents and in the script of
-the worst-endpoint report, which stopped on an SRAM pin name in R27 and R28
-and was run again at eb178fd on R28's build. Run R27, `make signoff` at
-commit 78b5cac, built the same routed layout and renewed
-`runs/signoff.csv`. The SRAM views are typical-only, so every timing and
-power figure that involves them is an estimate.
+The two-lane figures come from run R29: `make flow`, `make handoff` and
+`make signoff` with `--record` at commit 8f49ce6 (*Runs T10 to R29: The
+Two-Lane Block*). Release 1.1's figures are those of run R28. The SRAM views
+are typical-only, so every timing and power figure that involves them is an
+estimate.
 
-| Target | Specification | Measured (R28) | Status |
-|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +2.4 ps | met |
-| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +6.8 ps | met |
-| Scan shift mode, 16 chains | 200 MHz | setup +498.4 ps at SS, set by the 680 ps maximum delay of `rst_n` to the reset synchronizer; 16 chains shift | met |
-| SLVT share | at most 25% of cells | 10.8% | met |
-| Static IR drop per rail | at most 3% | VDD 1.36%, VSS 1.48% | met (SRAM power estimated) |
-| Signal layers | M1 to M7 | no signal above M7 | met |
-| Outline | L, 2:1 box, notch 45% x 50%, frozen at RTL freeze | 375.30 x 187.65 um (70,425.0 um2), notch 168.912 x 93.960 um | met |
-| Utilization | 64% at RTL freeze | 61.8% after scan insertion, 63.6% placed, 65.7% routed over the L | met |
-| Port budgets and skew at port registers | limits file | port registers within 13.2 ps of the mean | met |
-| Within-line throughput (workload) | 0 idle cycles | 0 | met |
-| Line-end idle cycles | at most 16 | 0 (1 at an odd number of beats) | met |
-| Line latency | at most 27 cycles | 25 (26 at odd widths) | met |
-| Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | met |
-| Bit slices at their scripted sites | every sliced register | 5,500 of 5,500 | met |
-| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones; LEF size, outline and pins equal to release 1.0's | met |
-| SRAM macros | 15 | 15 (8 x 256x128, 6 x 256x64, 1 x 256x32) | met |
-| Size | about 80,000 cells | 100,873 synthesized, 122,936 placed | corrected in the specification |
-| Power in the workload | none | 177.8 mW (80.4 mW of it SRAM estimates) | estimate |
+| Target | Specification | Two lanes (R29) | Release 1.1 (R28) | Status at two lanes |
+|---|---|---|---|---|
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +8.8 ps | +2.4 ps | met |
+| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +9.9 ps | +6.8 ps | met |
+| Scan shift mode, 16 chains | 200 MHz | setup +580.2 ps at SS; 16 chains shift | +498.4 ps | met |
+| SLVT share | at most 25% of cells | 8.0% | 10.8% | met |
+| Static IR drop per rail | at most 3% | VDD 1.39%, VSS 1.17% | 1.36%, 1.48% | met (SRAM power estimated) |
+| Signal layers | M1 to M7 | no signal above M7 | same | met |
+| Outline | L, 2:1 box, notch 45% x 50%, at 64% at RTL freeze | 350.46 x 175.23 um (61,411.1 um2), notch 157.734 x 87.750 um | 375.30 x 187.65 um | met; frozen at this freeze |
+| Utilization | 64% at RTL freeze | 64.0% at the floorplan, 65.8% placed, 67.4% routed over the L | 61.8%, 63.6%, 65.7% | met |
+| Port budgets and skew at port registers | limits file | port skew 16.0 ps; port registers within 13.6 ps of the mean; SRAM leads 14.8 to 27.2 ps | 13.2 ps | met |
+| Within-line throughput (workload) | one sample a lane a cycle: 0 idle cycles | 0 | 0 | met |
+| Line-end idle cycles | at most 16 | 1 (the end of a tile's first line) | 0 | met |
+| Line latency | at most 27 cycles | 21 at every width | 25 (26 at odd widths) | met |
+| Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | same | met |
+| Bit slices at their scripted sites | every sliced register | 2,902 of 2,902 | 5,500 of 5,500 | met |
+| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones; pin edges and order those of release 1.0; timing models within 1.25 ps of flat | signed off | built, not signed off |
+| SRAM macros | 15 | 15 (8 x 256x128, 6 x 256x64, 1 x 256x32) | 15 | met |
+| Size (sizing rule) | about 80,000 placed cells, `LANES` 2 or 4, whichever is nearer | 82,705 synthesized, 95,282 placed at `LANES` = 2 | 100,873 and 122,936 at 4 | rule applied, planned size corrected |
+| Power in the workload | none | 148.5 mW (80.3 mW of it SRAM estimates) | 177.8 mW | estimate |
+| Sign-off | `SIGNOFF PASS` | whole run `SIGNOFF FAIL`: 29 passed, faults 14 of 16; faults again at 2ca3313: 16 of 16 | `SIGNOFF PASS`, release bars | not signed off |
 
 ## Status
 
-Release 1.1 is **signed off**: run R28 ends `SIGNOFF PASS dwtm: 31
-passed` with the release bars, where nothing may be open, and
-`signoff/pending` is empty. The faults check saw all 15 planted faults
-caught, and `record` found every figure within its bound of
-`runs/signoff.csv`, which run R27 renewed. The project's own checks pass
-on the same layout: the floorplan and scan check with the frozen outline,
-the 15 macros and the slice sites, the scan shift through all 16 chains,
-the clock report, the four-state reset simulation, the clock gate and LL1
-source check, the LEF check and its comparison with release 1.0's LEF, the
-comparison of both timing models with flat timing, and the reset
-assertion window. The report of the worst endpoints stopped on an SRAM pin
-name and was run again at eb178fd on R28's build. The equivalence proof of
-the last netlist runs in CI and passed on the same layout. Every run is in `runs/runs.csv`, and the
-sign-off figures are in `runs/signoff.csv`.
+The two-lane block is **not signed off**. Run R29's whole sign-off run
+ended `SIGNOFF FAIL dwtm (not signed off): 29 passed; failed: faults`. Every check of the design passed: timing in both modes at every corner,
+gate-level simulation, equivalence, coverage (99.6% of lines, 99.5% of
+branches), mutants (27 of 30 and 18 of 20 caught), DRC, LVS, IR drop and
+the goals. The faults check failed on two planted faults that still named
+the four-lane RTL; rewritten for the two-lane RTL at commit 2ca3313, the
+faults check alone (`--only faults`) on R29's layout saw all 16 caught. A
+whole run after that fix has not been made. The project's own checks on the same
+layout: the floorplan check with the frozen outline and the 15 macros, the scan
+shift through all 16 chains, the clock report, the four-state reset
+simulation, the clock gate, step and LL1 source check, the LEF check and
+its comparison with release 1.0's pin edges and order, and the comparison
+of both timing models with flat timing pass; the reset window, derived on R29's layout at 120 to 290 ps after a rising
+edge, failed against release 1.1's stated 40 to 200 ps and passed once *dwtm
+Interface*, section 9.1, states the two-lane window.
 
-Release 1.1 closes deviation DR-1 (*dwtm Design Review*, section 6). The
-plans of release 1.0.1 all ran some level-2 pass at one column a cycle,
-which needed an LL1 queue beside the LL rows. The two-column schedule runs
-every pass at two columns a cycle in split-step form, so every pass emits
-one row, each LL1 pair is issued in the cycle after it arrives, and levels
-3 to 5 and the flush passes run as free jobs between LL1 rows, interlocked
-against the next row (*dwtm Levels 2 to 5 Engine*, sections 1 to 3 and 9).
-The LL slot, one LL2 row at 2048 wide with its LL3 and LL4 rows in place,
-takes the 64 words that the column state of levels 3 to 5 leaves in
-`u_lx_line2` and `u_lx_line3`. The schedule was worked out in a cycle model
-with the RTL's latencies (9,443 tiles of every width and heights 1 to 17,
-128 and 4095, gapped LL1 and chained tiles, every rule seen to fail the
-model when turned off) and reviewed (no serious finding; three margin and
-three minor findings, each fixed or stated). The engine's unit testbench
-compares the start cycle and kind of every pass with the model on 74
-tiles and checks every SRAM access in its cycle. The engine's units
-synthesize to 27,320 cells against 35,612, and the block to 100,873
-against 108,602. The tile-end drain of levels 2 to 5 is shorter than
-release 1.0.1's at every width but 64 to 88 (up to 11 cycles longer), and
-the reset's assertion window was derived again on the release layout.
+What this pass closed:
 
-The deviations that stay open until the requirement owner accepts them are
-listed in *dwtm Specification*, section 6:
+- The sizing rule is applied on measured counts (*dwtm Specification*,
+  section 5): 95,282 placed cells at two lanes against 122,936 at four, so
+  `LANES` = 2, and about 95,000 placed cells is the corrected planned size.
+  `dwtm` elaborates at 2 and 4 and stops with a reason at any other value.
+- Every unit runs at the two-lane rate: the ingress takes a beat every two
+  cycles and feeds each pair straight from the port register, the level-1
+  lanes own two line SRAMs each on alternate words, the horizontal engine
+  lifts two samples a cycle, the levels 2 to 5 engine runs release 1.1's
+  schedule on a one-column lane in steps of two cycles, and the masking unit
+  maps two coefficients a cycle. The line latency is 21 cycles at every
+  width in the cycle model and in the workload.
+- The cycle models cover two lanes at every width from 64 to 2048, heights 1
+  to 17, 128 and 4095, with gaps and chained tiles, and each new rule fails
+  them when turned off. The vectors serve both lane counts.
+- The testbench follows `LANES`; its twelve runs pass at both lane counts,
+  the four-lane figures equal release 1.1's, and `make test` runs both. Unit
+  benches at two lanes, the clock gate, step and LL1 source checks, and
+  mutants are described in *dwtm Verification*, section 13.
+- The outline, 350.46 x 175.23 um with a 157.734 x 87.750 um notch, was
+  derived at 64% over the L and frozen; the macro arrangement comes from
+  the cell area. The floorplan check holds it with the 15 macros by kind,
+  and the LEF comparison holds the pin edges and their order of release
+  1.0.
 
-- DR-6: `LANES` = 2, which the requirements accept, is not built; the RTL
-  stops at elaboration for any value but 4, and the two-column schedule is
-  defined for 4 only.
-- DR-8: the 27-cycle latency holds for every line's produced row; the last
-  two rows of each level-1 subband leave after the last line, as the
-  drain, and the next tile waits for the drain of every level.
-- The size is about 100,000 synthesized cells against the planned 80,000
-  (*dwtm Specification*, section 5).
+What stays open, and why:
+
+- The two-lane block is not signed off: the whole sign-off run is to be made
+  again with the mended faults. Closure and a release of it follow once its
+  outline is in the locked limits, which still hold release 1.1's die area
+  as their bound.
+- The RTL at four lanes is shown equal to release 1.1's unit by unit for
+  `ingress`, `l1_horz`, `mask`, `lx_sched` and `lx_horz`, by the equivalence checker; the proofs of `l1_vert`, of `lx_vert` and of the whole block found no answer within their budgets of 1,500 to 3,600 s (*dwtm Verification*, section 13.4). The twelve runs at
+  four lanes give the same figures as release 1.1's bench.
+- DR-8 (latency reading at the tile end) awaits the requirement owner.
+  DR-6 is closed: both lane counts build, and the rule chose two.
+- The two-lane block is 80% above the requirements' estimate of 53,000
+  cells: the configuration registers, the egress units, the masking unit's
+  queues and accumulators and the levels 2 to 5 scheduler and row pipe do
+  not scale with the lanes.
 
 The known weaknesses are these:
 
-- The levels 2 to 5 stream carries a beat in every cycle of an odd LL1
-  row's pass, so the block absorbs at most about three consecutive low
-  cycles of `lx_tready` there, and four in all, before it stops (*dwtm
-  Interface*, section 10). Release 1.0.1 left about 96 free cycles in
-  every 512. With `lx_tready` low in 0.5% of the cycles at random, a
-  2048 x 128 tile stops for 21 cycles in the cycle model and 12 in the
-  stall testbench, and each stop holds the input within a line and
-  lengthens the line latency.
-- The timing margins are thin: +2.4 ps of setup at SS (in the level-1
-  lanes, which did not change) and +6.8 ps of hold at FF. Sign-off's
-  figures are the measure.
-- The reset's assertion window is 40 to 200 ps after a rising edge at the
-  `clk` pin, narrower than the 60 to 490 ps derived on run R23, because the
-  scale stream's TVALID register is reached from `rst_n` through 702 ps at
-  SS. Counted from the mean register arrival, to which the port budgets
-  refer, it lies 252 to 92 ps before the edge at SS and 133 ps before to
-  27 ps after it at FF, so a reset controller clocked as the neighbours are
-  must launch the fall from the edge before (*dwtm Integration Notes*,
-  section 4). A fall outside the window can clear the port registers one
-  edge apart or leave one metastable, with an MTBF that rests on an
-  assumed settling constant.
+- The timing margins are +8.8 ps of setup at SS (inside the one-column lane of the levels 2 to 5 engine) and +9.9 ps of hold at FF. Sign-off's figures are the measure.
+- The reset's assertion window, 120 to 290 ps after a rising edge at the
+  `clk` pin, differs from release 1.1's 40 to 200 ps, and a fall outside it
+  can clear the port registers one edge apart or leave one metastable.
+- The drain at the end of a tile takes about twice the cycles of four lanes
+  (10,954 at 2048 x 128 in the cycle model), and the masking unit's final
+  rows at half a word a cycle lengthen it further.
+- The LL1 source rules that the levels 2 to 5 engine relies on are a
+  sufficient bound, so the ingress holds two cycles after a line of odd
+  `BEATS` with a gap, which shows as line-end idle cycles in gapped input.
 - The SRAM views are typical-only with a 10% derate, and the GDS holds the
   SRAMs as abstracts, which DRC and LVS take as black boxes.
 - The LEF's L shape is read only with a technology LEF that defines an
   `OVERLAP` layer, which the kit's has commented out.
-- Four mutants survive the sign-off's draw; each is shown in *dwtm
-  Verification*, section 6, to change no output. The one in the new engine
-  (the write buffer's address of `u_lx_vert` taken as never held) also
-  passes the engine's unit testbench, whose write buffer holds 26,707
-  write-backs. One of the others holds a clock gate open, which the gate
-  check catches outside the sign-off's bench.
 - No scan capture patterns or ATPG were made; only the shift is simulated.
 - The DRC deck runs on the windows that the sign-off command samples.
-- CI aims at 30 minutes and takes longer: the routed layout's constraint
-  checks alone take about 30 minutes inside one sign-off call.
+- CI aims at 30 minutes and takes longer.
 
 ## Hand-off views
 
 `make handoff` builds every view into `build/handoff/` from the database
 that sign-off judged; `make signoff` and `make release` build them first, so
 that sign-off proves the committed copies in `views/` equal to the rebuilt
-ones.
+ones. The copies in `views/` are those of run R29 and are not signed off;
+release 1.1's are at its commit.
 
 | File | Content | Committed |
 |---|---|---|
-| `dwtm.gds` | The signed-off layout stream | no |
+| `dwtm.gds` | The layout stream | no |
 | `dwtm.lef` | Abstract: the L as an `OVERLAP` polygon, M1 to M7 obstructions over the L, pins on their edges, supply pins on M8 and M9 | `views/dwtm.lef` |
 | `dwtm_ss.lib`, `dwtm_ff.lib` | Timing models of `func` at SS and FF, one corner a session | `views/` |
 | `dwtm.v`, `dwtm_lvs.v` | Final netlist, and with physical-only cells and supplies for LVS | no |
@@ -174,14 +174,14 @@ described in *dwtm Integration Notes*, section 10.
 | Path | Content |
 |---|---|
 | `doc/` | Specification (datasheet sections), interface, design review, integration and release notes |
-| `rtl/` | SystemVerilog RTL, one module per file |
-| `model/` | Bit-exact reference model, bound analysis, cycle models, vector generator |
+| `rtl/` | SystemVerilog RTL, one module per file, at `LANES` = 2 by default and 4 |
+| `model/` | Bit-exact reference model, bound analysis, cycle models at both lane counts, vector generator |
 | `tb/`, `tests/` | Top-level, reset and scan testbenches, unit testbenches, generated vectors, planted faults |
 | `constraints/` | SDC by mode (`func`, `shift`), and for the timing views |
 | `flow/`, `scripts/` | Layout flow and hand-off views (Tcl) and their Python scripts and checks |
 | `tools/` | Tool-specific scripts and settings, described in *dwtm Flow Tools* |
 | `signoff/` | Sign-off configuration, locked limits, planted faults, open items |
-| `views/` | Committed LEF and timing models of the release |
+| `views/` | Committed LEF and timing models of the last layout |
 | `runs/` | Run table (`runs.csv`), run records, sign-off figures, layout picture |
 | `trials/` | Trial RTL of plan E, which is not built, and release 1.0.1's one-sample row pipe, with their benches (*Split-Step Trial Datapaths*) |
 
@@ -194,24 +194,25 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 
 | Command | What it does |
 |---|---|
-| `make test` | Model self-tests, bound analysis, cycle models, memory bound, testbench, coverage, mutants, clock gate check |
-| `make gate-check` | The testbench's runs with the clock gate checker bound into the gated engines and the LL1 source checker into the levels 2 to 5 scheduler |
+| `make test` | Model self-tests, bound analysis, cycle models at both lane counts, beat order of the vectors, testbench, coverage, mutants, clock gate and step check, and the testbench at four lanes |
+| `make gate-check` | The testbench's runs with the clock gate, step and LL1 source checkers bound in |
 | `make flow` | Synthesis to routed layout, timing ECO, GDS, floorplan checks, early sign-off, picture |
+| `make outline` | The outline at 64% over the L from the synthesized netlist, for the frozen settings |
 | `make equiv` | Equivalence proof of the last netlist of the flow against the RTL |
-| `make ci` | All of the above as continuous integration runs them (`.ci/run`) |
+| `make equiv-release` | Proof of the RTL at four lanes against the RTL of release 1.1, whole and (`equiv-release-units`) unit by unit |
+| `make ci` | The tests, the flow, the layout checks and the proof as continuous integration runs them (`.ci/run`) |
 | `make handoff` | The hand-off views in `build/handoff/` |
 | `make signoff` | The flow, the views, a whole sign-off run and the project's own checks |
 | `make release` | `make signoff` with the release bars |
-| `make trial-synth` | Synthesis of the trial tops in `trials/`, each alone |
-| `make engine-synth` | Synthesis of the levels 2 to 5 engine's units, each alone |
+| `make unit-synth` | Synthesis of every unit alone at `UNIT_LANES` |
 | `make endpoints` | The 20 worst setup and hold endpoints on sign-off's parasitics |
 | `make reset-window` | The assertion window of `rst_n` on sign-off's parasitics, against the interface's |
-| `tb/unit/*/run.sh` | Unit testbenches of the level-1 engines, the lane and row pipe, the levels 2 to 5 engine and the masking unit; `tb/unit/lx/stall.sh` the `lx_tready` stall bench |
+| `tb/run_top.sh N` | The twelve testbench runs at `LANES` = N |
+| `tb/unit/*/run.sh` | Unit testbenches (`LANES=2` or `4`) of the level-1 row interface, level-1 path and horizontal engine, the lane and row pipe, the levels 2 to 5 engine and the masking unit; `tb/unit/lx/stall.sh` the `lx_tready` stall bench |
 
 The test command is `make ci`. Build output goes to `build/`.
 
-Release 1.1 is rebuilt from its own commit: check out eb178fd in a
-fresh clone with an empty `build/`, and run `make release` and then `make
-handoff`. Later commits up to this one change no RTL, constraint or layout
-setting, so they build the same layout. Releases 1.0.1 and 1.0 are rebuilt
-in the same way from commits 1fe7a6d and fcac2af.
+Release 1.1 is rebuilt from its own commit: check out eb178fd in a fresh
+clone with an empty `build/`, and run `make release` and then `make
+handoff`. Releases 1.0.1 and 1.0 are rebuilt in the same way from commits
+1fe7a6d and fcac2af.
