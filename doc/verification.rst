@@ -756,7 +756,8 @@ the release fails (exit 1).
 
 ``make equiv-release-units`` runs the same proof on each unit that takes
 ``LANES``, with the unit's synchronous reset held for 8 cycles. The results
-are below.
+of the runs made at commits 3fad981 and before, on a loaded machine, are
+below.
 
 =============  =================================================================
 Unit           Proof against release 1.1
@@ -767,8 +768,8 @@ Unit           Proof against release 1.1
 ``l1_horz``    Equal
 ``mask``       Equal
 ``lx_sched``   Equal
-``lx_vert``    No answer within 1,500 s
-``lx_horz``    Equal
+``lx_vert``    No answer within 1,800 s (64 compare points undecided)
+``lx_horz``    Equal in one run; no answer within 1,800 s in another
 =============  =================================================================
 
 The RTL at four lanes is therefore proven equal to release 1.1's in five of
