@@ -71,7 +71,8 @@ cells. Below that the masking macros stand in one row. The figure of 13,700
 um2 in *dwtm Design Review*, DR-23, takes 64% of the L's die area instead of
 its core. Below about 12,300 um2 the west part cannot hold the level-1 and
 shared engine macros one above the other, and the box grows until they fit.
-The two-lane figures are given below.
+The two-lane figures are given below. They are frozen with the two-lane
+RTL at commit caf697e and stand in ``flow/config.mk``.
 
 ========================================  ===========================
 Figure                                    ``LANES`` = 2

@@ -371,6 +371,11 @@ RTL frozen on it, which differs only in how the horizontal engine's packers
 write their held coefficients, synthesizes to 82,705 cells and takes 64.0%
 at the floorplan of run R29.
 
+The two-lane block's RTL is frozen at commit caf697e, with the outline of
+the table below as the floorplan's settings, and its placed timing at SS
+came within 5% of the period before the freeze (-33.8 ps in run R29). Later
+changes to the RTL go through a re-derivation of the outline or an ECO.
+
 =====================================  ===============================  ==========================
 Figure                                 ``LANES`` = 4 (release 1.1)      ``LANES`` = 2
 =====================================  ===============================  ==========================
