@@ -147,6 +147,10 @@ faults``) on R29's layout then saw all 16 caught:
 
 A whole sign-off run after that fix has not been made.
 
+A fresh clone at commit 3fad981, with an empty ``HOME`` and ``build``, ran
+``.ci/run``: 6 of 6 parts passed in 2,400 s, and its flow built the same
+routed DEF as R29 (SHA-256 cc968a74...).
+
 The project's own checks ran after the sign-off run. The floorplan check
 (15 of 15 on the placed and the routed layout), the four-state reset
 simulation, the gate check with the step and LL1 checks, the scan shift

@@ -147,7 +147,8 @@ The known weaknesses are these:
   `OVERLAP` layer, which the kit's has commented out.
 - No scan capture patterns or ATPG were made; only the shift is simulated.
 - The DRC deck runs on the windows that the sign-off command samples.
-- CI aims at 30 minutes and takes longer.
+- CI aims at 30 minutes and takes 40 (2,400 s at commit 3fad981, 6 of 6
+  parts passed), mostly in the routed layout's constraint checks.
 
 ## Hand-off views
 
