@@ -357,8 +357,11 @@ slot would delay the second pair of a line's last beat by one cycle, which
 the line latency cannot spare (*dwtm Specification*, section 2.4).
 
 A line always has an even number of pairs, so no lone column is left at its
-end and the ingress forces no empty slot after a line with an odd
-``BEATS``.
+end. After a line of odd ``BEATS`` with a gap inside it, the ingress holds
+its feed for two cycles, and after such a last line the drain starts two
+cycles later, because the levels 2 to 5 engine needs its next LL1 row that
+much later (*dwtm Levels 2 to 5 Engine*, section 10). Without a gap the
+lines follow each other with no empty cycle.
 
 10.2 Vertical engine
 --------------------

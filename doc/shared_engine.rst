@@ -1100,7 +1100,12 @@ First beat of a row into the egress FIFO          I + 25          I + 21, first 
 
 The LL1 source rules of section 5 become the rules below at two lanes, in
 cycles of the engine's running clock. Value 1 is the odd value of a row's
-pair 0. The level-1 engine meets both with continuous input.
+pair 0. The level-1 engine meets both with continuous input, and with gaps
+through the two-cycle hold after a line of odd ``BEATS`` with a gap (*dwtm
+Level-1 Engines*, section 10.1). Without that hold the LL1 source check
+fails two of the twelve testbench runs. The rules are sufficient, not
+necessary: the cycle model did not fail without the two extra cycles, but
+no smaller bound was shown safe.
 
 =========================================  ======================================
 Item                                       Requirement at ``LANES`` = 2
