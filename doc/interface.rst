@@ -117,8 +117,8 @@ data beat. Within a line it is therefore high in every other cycle while the
 input offers a beat in every cycle, and a line of W samples takes W/2
 cycles. With input offered in every cycle, no line end adds an idle cycle
 beyond that rhythm, with an odd number of beats too, apart from one cycle at
-the end of a tile's first line. The cycle after the last beat of a line with
-an odd number of beats is not refused at two lanes. After a line of an odd
+the end of a tile's first line. The extra refused cycle of four lanes after
+a line with an odd number of beats does not occur. After a line of an odd
 number of beats with a gap inside it, the engines wait two more cycles, and
 ``in_tready`` falls once the ingress queue holds the beats that arrive in
 them.
