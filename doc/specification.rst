@@ -85,8 +85,9 @@ those of release 1.1 and advance once in every two-cycle step, so the pass
 sequence, pass kinds and memory map of release 1.1 run at half the rate. A
 one-column lane takes the two columns of a pair in consecutive cycles, and
 the row pipe of release 1.1 takes one pair a step. The masking unit keeps
-the SRAMs, queues, codeblock sums and scale stage of release 1.1 and maps
-contrast on two lanes, so it takes two coefficients a cycle on average. The
+the SRAMs, queues, codeblock sums and scale stage of release 1.1, maps
+contrast on two lanes and issues a word at most every second cycle, so it
+takes two coefficients a cycle on average. The
 egress units are unchanged.
 
 2.3 Stream use
