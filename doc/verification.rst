@@ -756,20 +756,24 @@ the release fails (exit 1).
 
 ``make equiv-release-units`` runs the same proof on each unit that takes
 ``LANES``, with the unit's synchronous reset held for 8 cycles. The results
-of the runs made at commits 3fad981 and before, on a loaded machine, are
-below.
+are below. The runs at commits up to 3fad981 shared the machine with other
+runs; those of ``l1_vert``, ``lx_vert`` and ``lx_horz`` were made again at
+commit 216a77a on an otherwise idle machine, with 2,400 s each.
 
 =============  =================================================================
 Unit           Proof against release 1.1
 =============  =================================================================
 ``ingress``    Equal
-``l1_vert``    No answer within 1,800 s (its new input ``cfg_signed`` added
-               unread to the release's copy)
+``l1_vert``    No answer within 1,800 s, nor within 2,400 s on the idle machine
+               (its new input ``cfg_signed`` added unread to the release's
+               copy; no relation between the registers found)
 ``l1_horz``    Equal
 ``mask``       Equal
 ``lx_sched``   Equal
-``lx_vert``    No answer within 1,800 s (64 compare points undecided)
-``lx_horz``    Equal in one run; no answer within 1,800 s in another
+``lx_vert``    No answer within 1,800 s, nor within 2,400 s on the idle machine
+               (64 compare points undecided)
+``lx_horz``    Equal on the idle machine; no answer within 1,800 s in one run
+               on the loaded machine
 =============  =================================================================
 
 The RTL at four lanes is therefore proven equal to release 1.1's in five of

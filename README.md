@@ -120,7 +120,7 @@ What stays open, and why:
   outline is in the locked limits, which still hold release 1.1's die area
   as their bound.
 - The RTL at four lanes is shown equal to release 1.1's unit by unit for
-  `ingress`, `l1_horz`, `mask`, `lx_sched` and `lx_horz`, by the equivalence checker; the proofs of `l1_vert`, of `lx_vert` and of the whole block found no answer within their budgets of 1,800 to 3,600 s (*dwtm Verification*, section 13.4). The twelve runs at
+  `ingress`, `l1_horz`, `mask`, `lx_sched` and `lx_horz`, by the equivalence checker; the proofs of `l1_vert`, of `lx_vert` and of the whole block found no answer within their budgets of 2,400 to 3,600 s (*dwtm Verification*, section 13.4). The twelve runs at
   four lanes give the same figures as release 1.1's bench.
 - DR-8 (latency reading at the tile end) awaits the requirement owner.
   DR-6 is closed: both lane counts build, and the rule chose two.
