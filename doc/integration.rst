@@ -20,9 +20,10 @@ the timing ECO passed the whole sign-off run and every project check, and
 the release run R28 built the same layout and passed the sign-off run with
 the release bars (*Runs R27 and R28: Release 1.1*).
 
-These notes describe release 1.1, the signed-off four-lane block. The
+These notes describe release 1.1, the released four-lane block. The
 two-lane block that the sizing rule now chooses (*dwtm Specification*,
-section 5) is at RTL freeze and not signed off. It keeps the ports, the pin
+section 5) is at RTL freeze; it passed the sign-off run without the release
+bars in run R30 and is not released. It keeps the ports, the pin
 edges and the order of the pins along each edge, the 15 macros, the clock,
 the modes and the supplies, but its outline is smaller: a 350.46 x 175.23 um
 box with a 157.734 x 87.750 um notch, whose corner lies at (192.726, 87.480)
@@ -31,7 +32,8 @@ input takes one beat every two cycles, and ``in_tready`` is low in the cycle
 after every data beat (*dwtm Interface*, section 3.3), and its reset
 assertion window is 120 to 290 ps after a rising edge at the ``clk`` pin
 (section 9.1 there). The committed views in ``views/`` are those of its
-first full pass, run R29.
+first full pass, run R29, which run R30 rebuilt equal and passed through
+the sign-off run.
 
 The block is an L. Its bounding box is 375.30 x 187.65 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. two_lane.rst : runs T10, T11 and R29, the two-lane block
+.. two_lane.rst : runs T10, T11, R29 and R30, the two-lane block
 .. ===========================================================================
 
 ========================================
-Runs T10 to R29: The Two-Lane Block
+Runs T10 to R30: The Two-Lane Block
 ========================================
 
 1. Runs
@@ -25,8 +25,11 @@ signoff SIGNOFF_FLAGS=--record`` in one clone with its own ``build``,
 started at commit fcd1a5b and moved forward with ``git pull`` to 8f49ce6
 before the sign-off run, so that each stage was redone where its inputs had
 changed. It is the first full pass of the frozen RTL, and its sign-off run
-is not clean (section 4). The figures of every run are in
-``runs/runs.csv``.
+was not clean (section 3). R30 is the whole ``make signoff
+SIGNOFF_FLAGS=--record`` again, in a fresh clone at commit c06e60c with an
+empty ``HOME`` and ``build``, after the planted faults were mended; its
+flow built the same routed layout as R29, and its sign-off run passed
+(section 4). The figures of every run are in ``runs/runs.csv``.
 
 2. Trials
 =========
@@ -145,7 +148,7 @@ faults``) on R29's layout then saw all 16 caught:
 
    PASS  faults       16 of 16 items passed, 1121 s
 
-A whole sign-off run after that fix has not been made.
+The whole sign-off run after that fix is R30 (section 4).
 
 A fresh clone at commit 3fad981, with an empty ``HOME`` and ``build``, ran
 ``.ci/run``: 6 of 6 parts passed in 2,400 s, and its flow built the same
@@ -169,15 +172,59 @@ The stated window was release 1.1's. *dwtm Interface*, section 9.1, now
 states the two-lane block's, 120 to 290 ps, and ``make reset-window`` on
 R29's build then passed.
 
-4. Open items
+4. Sign-off run R30
+===================
+
+R30 ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+c06e60c, with an empty ``HOME`` and ``build``, with equivalence proofs running beside it. The flow built a routed DEF equal to
+R29's (SHA-256 cc968a74...), so every layout figure of section 3 stands,
+and ``record`` wrote the same 19 figures to ``runs/signoff.csv``. The whole
+sign-off run passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 942 s
+   PASS  equiv        6 of 6 items passed, 1026 s
+   PASS  rtl          7 of 7 items passed, 1888 s
+   PASS  ir           2 of 2 items passed, 2704 s
+   PASS  gatesim      24 of 24 items passed, 3174 s
+   PASS  drc          3 of 3 items passed, 4272 s
+   PASS  mutants      2 of 2 items passed, 4299 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       16 of 16 items passed, 685 s
+   SIGNOFF PASS dwtm: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its notes are those of R29: the SRAM paths and power are estimates from
+typical-only views; the DRC deck ran on 130 of the die's 648 windows; the
+sign-off's RTL comparison rests 883 of its 66,654 compare points (the
+two-lane horizontal engine's ``partial_d1`` registers) on 20,000 random
+cycles rather than a proof; and the mutants 0, 16, 26, 105 and 107
+survived (*dwtm Verification*, section 6, names the check that catches
+each of 0, 16 and 107).
+
+The project's own checks then passed in the same run: the floorplan check
+(15 of 15, placed and routed), the four-state reset simulation, the gate
+check with the step and LL1 checks, the scan shift through all 16 chains,
+the clock report, the LEF check and its comparison with release 1.0's pin
+edges and order, both timing models against flat timing (largest
+difference 1.25 ps), the endpoint report, and the reset window:
+
+.. code-block:: text
+
+   reset window: 115.3 ps (u_ingress.in_tready, SS) to 292.8 ps (u_egress_cbs.u_fifo.out_valid, SS)
+   reset window: PASS, 120 to 290 ps is inside the derived window
+
+``make signoff`` ended with status 0 after 1 hour 51 minutes.
+
+5. Open items
 =============
 
-- The sign-off run is not clean (section 3), so the two-lane block is not
-  signed off. Release 1.1 stays the signed-off release.
-- The outline is the two-lane block's own, and the locked limits still
-  hold release 1.1's die area as their bound (61,411.1 against 70,425.1
-  um2). Closure and a release of the two-lane block follow once the new
-  outline is in the locked limits.
+- R30 passes the sign-off run without the release bars. The release bars
+  (``make release``) have not been run on the two-lane block, and
+  release 1.1 stays the released block: closure and a release of the
+  two-lane block follow once its outline is in the locked limits, which
+  still hold release 1.1's die area as their bound (61,411.1 against
+  70,425.1 um2).
 - The proof of the RTL at four lanes against release 1.1 is complete for
   five of the seven changed units only (*dwtm Verification*, section 13.4).
 - *dwtm Integration Notes* describe release 1.1, with a paragraph on what
