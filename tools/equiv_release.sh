@@ -171,12 +171,13 @@ for lib in $SLOW_LIB_FILES; do
   libraries+="${libraries:+, }'$(realpath "$lib")'"
 done
 
-# prove NAME HINTS RESET: the netlist against in/NAME.v; prints the exit
-# status
+# prove NAME MODE HINTS RESET: the netlist against in/NAME.v; prints the
+# exit status
 prove() {
   local name=$1
-  local hints=$2
-  local reset=$3
+  local mode=$2
+  local hints=$3
+  local reset=$4
   cat > "$job_dir/$name.yaml" <<EOF
 input_paths:
   - ['in/$name.v', 'in/$name.v.boxes']
@@ -184,7 +185,7 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$libraries]
-mode: replace
+mode: $mode
 golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
@@ -205,13 +206,12 @@ EOF
 }
 
 echo "[equiv-release] eqcheck, $threads threads, at most $wall s a proof"
-# The inner stages carry the present RTL's names, which lead the search
-# astray where the release's registers have other names, so only the proof
-# against the present RTL takes them.
-# Against the release no relation between the registers was found from any
-# start state, so that proof starts both from the reset, held for the
-# specification's minimum of 8 cycles: rst_n of the block, or the
-# synchronous rst of a unit.
+# The proof against the release starts both designs from the reset, held
+# for the specification's minimum of 8 cycles: rst_n of the block, or the
+# synchronous rst of a unit, in mode reset and with the inner stages as
+# hints. In mode replace without the hints, lx_vert's lifting registers
+# stayed undecided after 2,400 s; in mode reset with them it is proven in
+# seconds.
 release_reset=""
 if grep -qE "input +logic +rst_n" "$top_file"; then
   release_reset="reset: {rst_n: 0}
@@ -220,8 +220,9 @@ elif grep -qE "input +logic +rst," "$top_file"; then
   release_reset="reset: {rst: 1}
 reset_cycles: 8"
 fi
-present_status=$(prove present "hints: ['in/stages']" "")
-release_status=$(prove release "" "$release_reset")
+[ -n "$release_reset" ] || fail "$top has neither rst_n nor rst, so the proof against $release has no reset"
+present_status=$(prove present replace "hints: ['in/stages']" "")
+release_status=$(prove release reset "hints: ['in/stages']" "$release_reset")
 
 if [ "$fault" = 1 ]; then
   # The changed operator is in the netlist and in the present reference, so
