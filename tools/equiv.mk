@@ -44,7 +44,7 @@ equiv-fault: equiv-netlist
 
 EQUIV_RELEASE  ?= eb178fd
 
-.PHONY: equiv-release equiv-release-fault
+.PHONY: equiv-release equiv-release-fault equiv-release-unit-fault
 
 equiv-release:
 	taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --lanes 4 \
@@ -53,6 +53,12 @@ equiv-release:
 equiv-release-fault:
 	taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --lanes 4 \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_fault --fault
+
+# The same changed rounding constant in l1_horz alone, whose proofs take
+# minutes: passes only when the proof against the release fails
+equiv-release-unit-fault:
+	taskset -c $(EQUIV_CPUS) tools/equiv_release.sh --release $(EQUIV_RELEASE) --top l1_horz --lanes 4 \
+	  --sdc $(TRIAL_SDC) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)/release_l1_horz_fault --fault
 
 # The same proof unit by unit, for the units that take LANES, each with the
 # trial constraints of a lone unit. l1_vert has an input more than release
