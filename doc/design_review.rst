@@ -404,9 +404,9 @@ DR-20   Two signed-off configurations       Serious   The rule is applied once, 
         signed off at four lanes without              configuration is the block and the
         the rule, and a two-lane block                other is not laid out on main.
         would be signed off beside it                 Release 1.1 (commit eb178fd, run
-                                                      R28) stays the signed-off release,
-                                                      buildable from its commit, until
-                                                      the two-lane block is signed off
+                                                      R28) stays the release, buildable
+                                                      from its commit, until the
+                                                      two-lane block is released
 DR-21   The reason for the tile-boundary    Minor     The reason is restated. Both rows   Deviation list, *dwtm
         deviation (DR-8) is false at two              in one line would need about four   Specification*, section 6
         lanes. A 2048-wide line lasts                 samples a cycle through the

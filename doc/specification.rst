@@ -310,8 +310,9 @@ that size. The requirements estimate 80,000 cells at four lanes and 53,000
 at two. The rule is applied once, on the measured counts of both, and the
 configuration that it chooses is the block. The other is not laid out on
 main. Release 1.1, the four-lane block (commit eb178fd, run R28), stays the
-signed-off release and can be rebuilt from its commit until the two-lane
-block is signed off.
+release and can be rebuilt from its commit until the two-lane block is
+released. The two-lane block passed the sign-off run without the release
+bars in run R30.
 
 The counts are given below. The four-lane counts are those of run R27 and
 the two-lane counts those of run R29. A placed count is that of the final

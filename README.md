@@ -9,7 +9,8 @@ outputs. It is one flat ASAP7 block with 15 SRAM macros, clocked at 680 ps.
 It is specified in *dwtm Specification* and *dwtm Interface*, in `doc/`,
 and handed to chip integration as described in *dwtm Integration Notes*.
 
-**Main holds the two-lane block at RTL freeze.** The sizing rule of the
+**Main holds the two-lane block at RTL freeze, and it passes the sign-off
+run.** The sizing rule of the
 specification (section 5) sets `LANES`, the samples a cycle through level 1
 and masking, to whichever of 2 and 4 comes nearest the planned 80,000 placed
 cells. Measured, the four-lane block of release 1.1 places 122,936 cells and
@@ -17,15 +18,18 @@ the two-lane block 95,282, so `LANES` = 2 is the design: one four-sample beat
 every two cycles, two level-1 lanes with two line SRAMs each on alternate
 words, the levels 2 to 5 engine at one column a cycle, and the masking unit
 at two coefficients a cycle. Its outline, 350.46 x 175.23 um, was derived at
-64% utilization over the L from the two-lane netlist, and run R29 took it
-through its first full pass and a whole sign-off run, which is not clean
-(below). The RTL still builds at `LANES` = 4, where the testbench gives
-release 1.1's figures and five of the seven changed units are proven equal
-to release 1.1's.
+64% utilization over the L from the two-lane netlist. Run R29 took it
+through its first full pass, and run R30, a whole `make signoff` from a
+fresh clone at commit c06e60c, ended `SIGNOFF PASS` on the same layout. The
+RTL still builds at `LANES` = 4, where the testbench gives release 1.1's
+figures and six of the seven changed units are proven equal to release 1.1's
+from the reset on.
 
-**Release 1.1** (commit eb178fd, run R28, four lanes) stays the signed-off
-release until the two-lane block is signed off, and is rebuilt from its
-commit as described at the end.
+**Release 1.1** (commit eb178fd, run R28, four lanes) stays the release,
+signed off with the release bars, until the two-lane block is released:
+closure and a release of the two-lane block need its outline in the locked
+limits, which still bound the die area by release 1.1's. Release 1.1 is
+rebuilt from its commit as described at the end.
 
 ![Routed layout of run R29](runs/layout.png)
 
@@ -42,12 +46,14 @@ unit's seven in the arm.
 ## Targets and results
 
 The two-lane figures come from run R29: `make flow`, `make handoff` and
-`make signoff` with `--record` at commit 8f49ce6 (*Runs T10 to R29: The
-Two-Lane Block*). Release 1.1's figures are those of run R28. The SRAM views
+`make signoff` with `--record` at commit 8f49ce6 (*Runs T10 to R30: The
+Two-Lane Block*). Run R30, the same commands at commit c06e60c in a fresh
+clone, built the same routed layout and recorded the same figures, and its
+sign-off run passed. Release 1.1's figures are those of run R28. The SRAM views
 are typical-only, so every timing and power figure that involves them is an
 estimate.
 
-| Target | Specification | Two lanes (R29) | Release 1.1 (R28) | Status at two lanes |
+| Target | Specification | Two lanes (R29, R30) | Release 1.1 (R28) | Status at two lanes |
 |---|---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +8.8 ps | +2.4 ps | met |
 | Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +9.9 ps | +6.8 ps | met |
@@ -63,29 +69,30 @@ estimate.
 | Line latency | at most 27 cycles | 21 at every width | 25 (26 at odd widths) | met |
 | Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | same | met |
 | Bit slices at their scripted sites | every sliced register | 2,902 of 2,902 | 5,500 of 5,500 | met |
-| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones; pin edges and order those of release 1.0; timing models within 1.25 ps of flat | signed off | built, not signed off |
+| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to the committed ones; pin edges and order those of release 1.0; timing models within 1.25 ps of flat | signed off | met |
 | SRAM macros | 15 | 15 (8 x 256x128, 6 x 256x64, 1 x 256x32) | 15 | met |
 | Size (sizing rule) | about 80,000 placed cells, `LANES` 2 or 4, whichever is nearer | 82,705 synthesized, 95,282 placed at `LANES` = 2 | 100,873 and 122,936 at 4 | rule applied, planned size corrected |
 | Power in the workload | none | 148.5 mW (80.3 mW of it SRAM estimates) | 177.8 mW | estimate |
-| Sign-off | `SIGNOFF PASS` | whole run `SIGNOFF FAIL`: 29 passed, faults 14 of 16; faults again at 2ca3313: 16 of 16 | `SIGNOFF PASS`, release bars | not signed off |
+| Sign-off | `SIGNOFF PASS` | R30: `SIGNOFF PASS`, 30 passed (R29: 29 passed, faults 14 of 16 before two planted faults were mended) | `SIGNOFF PASS`, release bars | signed off without the release bars; not released |
 
 ## Status
 
-The two-lane block is **not signed off**. Run R29's whole sign-off run
-ended `SIGNOFF FAIL dwtm (not signed off): 29 passed; failed: faults`. Every check of the design passed: timing in both modes at every corner,
-gate-level simulation, equivalence, coverage (99.6% of lines, 99.5% of
-branches), mutants (27 of 30 and 18 of 20 caught), DRC, LVS, IR drop and
-the goals. The faults check failed on two planted faults that still named
-the four-lane RTL; rewritten for the two-lane RTL at commit 2ca3313, the
-faults check alone (`--only faults`) on R29's layout saw all 16 caught. A
-whole run after that fix has not been made. The project's own checks on the same
-layout: the floorplan check with the frozen outline and the 15 macros, the scan
-shift through all 16 chains, the clock report, the four-state reset
-simulation, the clock gate, step and LL1 source check, the LEF check and
-its comparison with release 1.0's pin edges and order, and the comparison
-of both timing models with flat timing pass; the reset window, derived on R29's layout at 120 to 290 ps after a rising
-edge, failed against release 1.1's stated 40 to 200 ps and passed once *dwtm
-Interface*, section 9.1, states the two-lane window.
+The two-lane block **passes the sign-off run** without the release bars and
+is not released. Run R30, `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone at commit c06e60c with an empty `HOME` and `build`, built the same
+routed layout as R29 (SHA-256 of the DEF cc968a74...) and ended `SIGNOFF
+PASS dwtm: 30 passed; not applicable: frozen, antenna, levels, record`:
+timing in both modes at every corner, gate-level simulation, equivalence,
+coverage (99.6% of lines, 99.5% of branches), mutants (27 of 30 and 18 of
+20 caught), the 16 planted faults, DRC, LVS, IR drop and the goals. The
+project's own checks passed in the same run: the floorplan check with the
+frozen outline and the 15 macros, the scan shift through all 16 chains, the
+clock report, the four-state reset simulation, the clock gate, step and LL1
+source check, the LEF check and its comparison with release 1.0's pin edges
+and order, the comparison of both timing models with flat timing, and the
+reset window (derived 115.3 to 292.8 ps after a rising edge, holding the
+interface's 120 to 290 ps). R29's whole run had failed only on two planted
+faults that still named the four-lane RTL, mended at commit 2ca3313.
 
 What this pass closed:
 
@@ -112,16 +119,26 @@ What this pass closed:
   the cell area. The floorplan check holds it with the 15 macros by kind,
   and the LEF comparison holds the pin edges and their order of release
   1.0.
+- The two-lane block passes a whole sign-off run (R30) and the project's
+  own checks on its first full pass's layout, with the planted faults
+  rewritten for the two-lane RTL.
+- Six of the seven units that take `LANES` are proven equal to release
+  1.1's at four lanes from the reset on (*dwtm Verification*, section
+  13.4).
 
 What stays open, and why:
 
-- The two-lane block is not signed off: the whole sign-off run is to be made
-  again with the mended faults. Closure and a release of it follow once its
+- The two-lane block is not released. The release bars (`make release`)
+  have not been run on it; closure and a release of it follow once its
   outline is in the locked limits, which still hold release 1.1's die area
-  as their bound.
-- The RTL at four lanes is shown equal to release 1.1's unit by unit for
-  `ingress`, `l1_horz`, `mask`, `lx_sched` and `lx_horz`, by the equivalence checker; the proofs of `l1_vert`, of `lx_vert` and of the whole block found no answer within their budgets of 2,400 to 3,600 s (*dwtm Verification*, section 13.4). The twelve runs at
-  four lanes give the same figures as release 1.1's bench.
+  as their bound (61,411.1 against 70,425.1 um2).
+- The RTL at four lanes is proven equal to release 1.1's from the reset
+  on, by the equivalence checker, for `ingress`, `l1_horz`, `mask`,
+  `lx_sched`, `lx_vert` and `lx_horz`, but not for `l1_vert` or the whole
+  block (*dwtm Verification*, section 13.4). `l1_vert` holds one register
+  that release 1.1 lacks, 0 from the reset on at four lanes, and no proof
+  of it gave an answer within its budget. The twelve runs at four lanes
+  give the same figures as release 1.1's bench.
 - DR-8 (latency reading at the tile end) awaits the requirement owner.
   DR-6 is closed: both lane counts build, and the rule chose two.
 - The two-lane block is 80% above the requirements' estimate of 53,000
@@ -146,6 +163,10 @@ The known weaknesses are these:
 - The LEF's L shape is read only with a technology LEF that defines an
   `OVERLAP` layer, which the kit's has commented out.
 - No scan capture patterns or ATPG were made; only the shift is simulated.
+- The sign-off's RTL comparison rests 883 of its 66,654 compare points (the
+  two-lane horizontal engine's `partial_d1` registers) on 20,000 random
+  cycles, not on a proof; the flow's own proof of the netlist against the
+  RTL (`make equiv`) covers them.
 - The DRC deck runs on the windows that the sign-off command samples.
 - CI aims at 30 minutes and takes 40 (2,400 s at commit 3fad981, 6 of 6
   parts passed), mostly in the routed layout's constraint checks.
@@ -155,8 +176,8 @@ The known weaknesses are these:
 `make handoff` builds every view into `build/handoff/` from the database
 that sign-off judged; `make signoff` and `make release` build them first, so
 that sign-off proves the committed copies in `views/` equal to the rebuilt
-ones. The copies in `views/` are those of run R29 and are not signed off;
-release 1.1's are at its commit.
+ones. The copies in `views/` are those of run R29, which run R30 rebuilt
+equal and passed through sign-off; release 1.1's are at its commit.
 
 | File | Content | Committed |
 |---|---|---|
@@ -200,7 +221,7 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 | `make flow` | Synthesis to routed layout, timing ECO, GDS, floorplan checks, early sign-off, picture |
 | `make outline` | The outline at 64% over the L from the synthesized netlist, for the frozen settings |
 | `make equiv` | Equivalence proof of the last netlist of the flow against the RTL |
-| `make equiv-release` | Proof of the RTL at four lanes against the RTL of release 1.1, whole and (`equiv-release-units`) unit by unit |
+| `make equiv-release` | Proof of the RTL at four lanes against the RTL of release 1.1, whole and (`equiv-release-units`) unit by unit; `equiv-release-fault` and `equiv-release-unit-fault` the same with a changed rounding constant |
 | `make ci` | The tests, the flow, the layout checks and the proof as continuous integration runs them (`.ci/run`) |
 | `make handoff` | The hand-off views in `build/handoff/` |
 | `make signoff` | The flow, the views, a whole sign-off run and the project's own checks |
