@@ -745,38 +745,61 @@ cycle models, so the vectors serve both lane counts. A swapped pair of beats
 
 ``make equiv-release`` synthesizes the present RTL with ``LANES`` set to 4
 in a copy of the top and proves that one netlist equal, with the
-equivalence checker, to the present RTL and to the RTL of commit eb178fd.
-The first proof passes. The second, from ``rst_n`` held low for 8 cycles,
-ran out of its budget of 3,600 s without an answer: many registers were
-renamed by the generate branches of the two-lane code, and the checker
-found no relation between them in that time. On the RTL of release 1.1
-against itself both proofs pass in 3 minutes, and with the half-step's
-rounding constant changed (``make equiv-release-fault``) the proof against
-the release fails (exit 1).
+equivalence checker, to the present RTL and to the RTL of commit eb178fd,
+so that the two RTLs are equal. The proof against the present RTL takes the
+synthesis stages as hints and holds from any start state. The proof against
+the release starts both designs from the reset, held for the
+specification's minimum of 8 cycles (``rst_n`` of the block, or the
+synchronous ``rst`` of a unit), and takes the same stages as hints. The
+claim is therefore equality from the reset on, which is how the block is
+used (*dwtm Interface*, section 9). ``make equiv-release-units`` runs the
+same proofs on each unit that takes ``LANES``; ``l1_vert``'s new input
+``cfg_signed`` is added unread to the release's copy, so that its proof
+holds for every value of it.
 
-``make equiv-release-units`` runs the same proof on each unit that takes
-``LANES``, with the unit's synchronous reset held for 8 cycles. The results
-are below. The runs at commits up to 3fad981 shared the machine with other
-runs; those of ``l1_vert``, ``lx_vert`` and ``lx_horz`` were made again at
-commit 216a77a on an otherwise idle machine, with 2,400 s each.
+Until commit c06e60c the proof against the release ran from any start
+state of the present RTL, without hints. It proved five units and gave no
+answer within 2,400 s for ``l1_vert`` and ``lx_vert``, nor within 3,600 s
+for the whole block. The unit runs below are those of ``make
+equiv-release-units`` at commit d105fba in a fresh clone, three threads
+each, but ``l1_vert``'s, which were run by hand from the job files of an
+earlier run of the same RTL with the settings below.
 
-=============  =================================================================
-Unit           Proof against release 1.1
-=============  =================================================================
-``ingress``    Equal
-``l1_vert``    No answer within 1,800 s, nor within 2,400 s on the idle machine
-               (its new input ``cfg_signed`` added unread to the release's
-               copy; no relation between the registers found)
-``l1_horz``    Equal
-``mask``       Equal
-``lx_sched``   Equal
-``lx_vert``    No answer within 1,800 s, nor within 2,400 s on the idle machine
-               (64 compare points undecided)
-``lx_horz``    Equal on the idle machine; no answer within 1,800 s in one run
-               on the loaded machine
-=============  =================================================================
+=============  ======================================  =====================
+Unit           Proof against release 1.1               Time of that proof
+=============  ======================================  =====================
+``ingress``    Equal                                   2 s
+``l1_vert``    No answer (see below)                   1,800 to 5,400 s
+``l1_horz``    Equal                                   1,542 s
+``mask``       Equal                                   14 s
+``lx_sched``   Equal                                   2 s
+``lx_vert``    Equal                                   21 s
+``lx_horz``    Equal                                   13 s
+=============  ======================================  =====================
 
-The RTL at four lanes is therefore proven equal to release 1.1's in five of
-its seven changed units, and not in ``l1_vert``, ``lx_vert`` or as a whole.
-The twelve testbench runs at four lanes give every figure of release 1.1's
-bench, and the unit benches pass at four lanes.
+``l1_vert`` has one register that release 1.1 lacks, ``drain_wait``, which
+delays the drain after a gapped last line at two lanes. At four lanes
+nothing sets it, so it is 0 from the reset on, but it has no partner in the
+release's copy, and the checker finds no relation between the two designs
+without that fact. Stated to the checker as an invariant, the relation's
+step holds, but the checker does not show that the reset leads into it,
+and no run in either mode, with or without the stages, gave an answer
+within 1,800 to 5,400 s. The proof of the whole block, which holds
+``l1_vert``, was run by hand as ``make equiv-release`` now runs it, from the
+job files of a run at commit caf697e (whose RTL and synthesis script are
+those of the present commit), with a budget of 10,800 s: the search gave
+up after 7,146 s without a relation, with 496 registers unpaired. That the
+RTL at four lanes equals release 1.1's in ``l1_vert`` and as a whole rests
+on the argument that ``drain_wait`` is cleared by the reset and set only
+from a signal that is 0 at four lanes, and on the twelve testbench runs,
+not on a proof.
+
+``make equiv-release-unit-fault`` changes the half-step's rounding constant
+in the copy and proves ``l1_horz`` alone: the proof against the present
+RTL passes and the one against the release ends not equivalent (exit 1) in
+about 90 s, so the target passes; with the constant unchanged the same
+proofs pass (table above). ``make equiv-release-fault`` makes the same
+change for the whole block, and has not been run since the proof against
+the release moved to the reset and the hints. The twelve testbench runs at four lanes give
+every figure of release 1.1's bench, and the unit benches pass at four
+lanes.
