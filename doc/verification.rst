@@ -799,7 +799,8 @@ in the copy and proves ``l1_horz`` alone: the proof against the present
 RTL passes and the one against the release ends not equivalent (exit 1) in
 about 90 s, so the target passes; with the constant unchanged the same
 proofs pass (table above). ``make equiv-release-fault`` makes the same
-change for the whole block, and has not been run since the proof against
-the release moved to the reset and the hints. The twelve testbench runs at four lanes give
+change for the whole block: at commit 311f7d4 the proof against the present
+RTL passed in 125 s and the one against the release ended not equivalent
+(exit 1) after 2,062 s, so that target passes too. The twelve testbench runs at four lanes give
 every figure of release 1.1's bench, and the unit benches pass at four
 lanes.

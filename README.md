@@ -168,8 +168,10 @@ The known weaknesses are these:
   cycles, not on a proof; the flow's own proof of the netlist against the
   RTL (`make equiv`) covers them.
 - The DRC deck runs on the windows that the sign-off command samples.
-- CI aims at 30 minutes and takes 40 (2,400 s at commit 3fad981, 6 of 6
-  parts passed), mostly in the routed layout's constraint checks.
+- CI aims at 30 minutes and takes about that (1,773 s at commit 311f7d4 in
+  a fresh clone with an empty `HOME` and `build`, 6 of 6 parts passed, the
+  flow's routed DEF equal to R30's), mostly in the routed layout's
+  constraint checks.
 
 ## Hand-off views
 
