@@ -198,6 +198,12 @@ LIB_FILES_ff    = $(FAST_LIB_FILES)
 # the other corner by some 200 ps.
 VIEW_TOLERANCE  = 4
 
+# Assertion window of rst_n, in ps after the rising edge of clk (dwtm
+# Interface, section 9.1). The models and the hand-off SDC carry it, and
+# reset-window checks it against the routed block.
+RESET_WINDOW_PS ?= 120 290
+CLOCK_PERIOD_PS  = 680
+
 NETLISTS        = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.v _lvs.v)
 PARASITICS      = $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(c).spef)
 HANDOFF_FILES   = $(NETLISTS) $(PARASITICS)
@@ -205,7 +211,7 @@ MODELS          = $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(c)
 SDC_VIEWS       = $(foreach m,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(m).sdc)
 HANDOFF_LEF     = $(if $(wildcard scripts/write_lef.py),$(HANDOFF_DIR)/$(DESIGN_NAME).lef)
 
-.PHONY: handoff check-views compare-views update-views
+.PHONY: handoff check-views compare-views update-views check-reset-views
 
 # Signatures made by pattern rules stay, or each run would start afresh
 .PRECIOUS: $(HANDOFF_DIR)/model_%.sig $(HANDOFF_DIR)/sdc_%.sig
@@ -233,19 +239,20 @@ $(PARASITICS) &: $(HANDOFF_DIR)/extract.sig
 MODEL_INPUTS    = $(FLOW_DIR)/9_eco.odb flow/timing_model.tcl constraints/views.sdc constraints/$(MODEL_MODE).sdc \
                   constraints/common.sdc /opt/signoff/sdc.tcl
 $(HANDOFF_DIR)/model_%.sig: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef FORCE
-	$(call sign,$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef $(MODEL_INPUTS),LIB_FILES_$* MODEL_MODE)
+	$(call sign,$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef $(MODEL_INPUTS),LIB_FILES_$* MODEL_MODE RESET_WINDOW_PS)
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/model_%.sig
 	$(call view,timing_model,$(FLOW_DIR)/9_eco.odb,$(DESIGN_NAME)_$*, \
 	  CORNER_LIB_FILES='$(LIB_FILES_$*)' SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef \
-	  VIEWS_SDC=constraints/views.sdc VIEWS_MODE=$(MODEL_MODE))
+	  VIEWS_SDC=constraints/views.sdc VIEWS_MODE=$(MODEL_MODE) RESET_WINDOW_PS='$(RESET_WINDOW_PS)')
 	@grep '^views: ' $(HANDOFF_DIR)/$(DESIGN_NAME)_$*.log
 
 # Constraints of each mode, resolved on the routed block
 $(HANDOFF_DIR)/sdc_%.sig: $(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef FORCE
 	$(call sign,$(FLOW_DIR)/9_eco.odb $(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef constraints/$*.sdc constraints/common.sdc \
-	  /opt/signoff/sdc.tcl flow/handoff_sdc.tcl,SLOW_LIB_FILES)
+	  /opt/signoff/sdc.tcl flow/handoff_sdc.tcl,SLOW_LIB_FILES RESET_WINDOW_PS)
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/sdc_%.sig
-	$(call view,handoff_sdc,$(FLOW_DIR)/9_eco.odb,$(DESIGN_NAME)_$*,VIEWS_MODE=$* SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef)
+	$(call view,handoff_sdc,$(FLOW_DIR)/9_eco.odb,$(DESIGN_NAME)_$*,VIEWS_MODE=$* SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef \
+	  RESET_WINDOW_PS='$(RESET_WINDOW_PS)')
 
 # Abstract of the routed block
 $(HANDOFF_DIR)/lef.sig: $(FLOW_DIR)/9_eco.odb FORCE
@@ -275,6 +282,24 @@ compare-views:
 	  --work $(HANDOFF_DIR)/check_views --tolerance $(VIEW_TOLERANCE) || status=1;) \
 	exit $$status ) | tee $(HANDOFF_DIR)/check_views.txt
 
+# The window of rst_n as each model gives it to the chip: a fall inside it
+# passes, and a fall 20 ps before or 10 ps after it fails. RESET_MODELS
+# names the built models in the sign-off and the committed ones in the tests.
+RESET_MODELS  ?= $(MODELS)
+RESET_CASES    = $(word 1,$(RESET_WINDOW_PS)) pass $(word 2,$(RESET_WINDOW_PS)) pass \
+                 $(shell echo $$(( $(word 1,$(RESET_WINDOW_PS)) - 20 ))) fail \
+                 $(shell echo $$(( $(word 2,$(RESET_WINDOW_PS)) + 10 ))) fail
+check-reset-views:
+	@mkdir -p $(HANDOFF_DIR)/reset_views
+	@status=0; \
+	for model in $(RESET_MODELS); do \
+	  MODEL=$$model WORK=$(HANDOFF_DIR)/reset_views DESIGN_NAME=$(DESIGN_NAME) PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  RESET_CASES='$(RESET_CASES) 200 pass' $(PNR_RUN) scripts/reset_views.tcl > $(HANDOFF_DIR)/reset_views/$$(basename $$model).log 2>&1; \
+	  grep '^reset views' $(HANDOFF_DIR)/reset_views/$$(basename $$model).log || tail -5 $(HANDOFF_DIR)/reset_views/$$(basename $$model).log; \
+	  grep -q '^reset views: PASS' $(HANDOFF_DIR)/reset_views/$$(basename $$model).log || status=1; \
+	done; \
+	exit $$status
+
 # Committed copies of the views, renewed by hand from the last hand-off
 update-views: $(MODELS) $(HANDOFF_LEF)
 	@mkdir -p views
@@ -289,12 +314,12 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 CI_DIR         ?= build/ci
 
 
-.PHONY: test test-model test-schedule test-function test-other-lanes gate-check signoff-layout layout-constraints layout-physical flow-layout \
+.PHONY: test test-model test-schedule test-function test-other-lanes test-reset-views gate-check signoff-layout layout-constraints layout-physical flow-layout \
         ci signoff release endpoints reset-window
 
 # Quick checks: the model, the cycle models, the RTL's own sign-off and the
 # clock gate and LL1 checks
-test: test-model test-schedule test-function gate-check test-other-lanes
+test: test-model test-schedule test-function gate-check test-other-lanes test-reset-views
 
 test-model:
 	python3 model/test_model.py
@@ -325,6 +350,11 @@ test-function:
 OTHER_LANES ?= 4
 test-other-lanes:
 	BUILD=$(CI_DIR)/top_lanes$(OTHER_LANES) tb/run_top.sh $(OTHER_LANES)
+
+# The committed models against the window of rst_n
+test-reset-views:
+	$(MAKE) --no-print-directory check-reset-views RESET_MODELS="$(wildcard views/$(DESIGN_NAME)_*.lib)" \
+	  HANDOFF_DIR=$(CI_DIR)/views
 
 # Clock gates of idle engines (the specification, section 4) and the LL1
 # source timing that the levels 2 to 5 engine relies on: the testbench's
@@ -412,6 +442,7 @@ signoff: flow handoff
 	  --outline $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT) || status=1; \
 	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --frame $(LEF_FRAME) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-reset-views || status=1; \
 	$(MAKE) --no-print-directory endpoints || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
 	exit $$status
@@ -438,12 +469,11 @@ endpoints:
 # The assertion window of rst_n (dwtm Interface, section 9.1) on sign-off's
 # parasitics at every corner, against the stated one
 RESET_WINDOW_DIR ?= $(SIGNOFF_DIR)/reset_window
-RESET_WINDOW_PS  ?=
 TYPICAL_LIB_FILES = $(call corner_libs,TT) $(MACRO_LIBS)
 reset-window:
 	@mkdir -p $(RESET_WINDOW_DIR)
 	@python3 scripts/reset_window.py --sta "$(STA_RUN)" --def $(FLOW_DIR)/9_eco.def \
 	  --parasitics $(SIGNOFF_DIR)/parasitics --sdc $(SDC_FILE) --threads $(NUM_CORES) \
 	  --corner SS "$(SLOW_LIB_FILES)" --corner FF "$(FAST_LIB_FILES)" --corner TT "$(TYPICAL_LIB_FILES)" \
-	  $(if $(RESET_WINDOW_PS),--window-ps $(RESET_WINDOW_PS)) --out $(RESET_WINDOW_DIR) \
+	  --window-ps $(RESET_WINDOW_PS) --out $(RESET_WINDOW_DIR) \
 	  | tee $(RESET_WINDOW_DIR)/reset_window.txt

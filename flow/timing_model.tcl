@@ -79,9 +79,32 @@ close $stream
 if {[regexp {^/\*.*\*/$} [lindex $lines 0]]} {
   set lines [lrange $lines 1 end]
 }
+# ---------------------------------------------------------------------------
+# Assertion window of rst_n
+# ---------------------------------------------------------------------------
+
+# The timer does not follow the synchronizer's clear on to the port
+# registers, so the model writer gives rst_n only the setup arc of its rise.
+# The stated window of the fall is added to the pin as a hold and a setup
+# constraint on the rising edge of clk, so that the chip's timing checks it.
+lassign $::env(RESET_WINDOW_PS) fall_early fall_late
+set period [get_property [get_clocks clk] period]
+set fall_setup [expr {$period - $fall_late}]
+set window {}
+foreach {kind value} [list hold_rising $fall_early setup_rising $fall_setup] {
+  lappend window "      timing() \{" "        related_pin : \"clk\";" "        timing_type : $kind;" \
+    "        fall_constraint(scalar) \{" [format {          values("%g");} $value] "        \}" "      \}"
+}
+puts [format "views: rst_n falls %g to %g ps after clk, hold %g ps and setup %g ps" \
+  $fall_early $fall_late $fall_early $fall_setup]
+
+# Writing, with the window before the closing brace of pin rst_n
 set stream [open $::env(OUTPUT).lib w]
 puts $stream $banner
 set in_header 1
+set depth 0
+set reset_depth -1
+set window_added 0
 foreach line $lines {
   if {[regexp {^\s*cell\s*\(} $line]} {
     set in_header 0
@@ -90,7 +113,20 @@ foreach line $lines {
     puts $stream $note
     continue
   }
+  if {[regexp {^\s*pin\s*\(\s*"?rst_n"?\s*\)} $line]} {
+    set reset_depth $depth
+  }
+  set depth [expr {$depth + [regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$reset_depth >= 0 && $depth == $reset_depth} {
+    puts $stream [join $window \n]
+    set reset_depth -1
+    incr window_added
+  }
   puts $stream $line
 }
 close $stream
 file delete $::env(OUTPUT).raw
+if {$window_added != 1} {
+  puts "views: pin rst_n found $window_added times in the model"
+  exit 1
+}

@@ -37,7 +37,9 @@ set_propagated_clock [all_clocks]
 # An input without an input delay (the reset) is bounded by a maximum delay
 # that ignores clock latency, which no arc of a model can hold. It gets an
 # input delay of zero on the clock instead, so that its setup arc is
-# compared as the model gives it.
+# compared as the model gives it. Only its rise is given a delay: the
+# model's checks of the fall are the stated assertion window, which the
+# flat block does not time and check-reset-views tests on its own.
 set clock [lindex [all_clocks] 0]
 foreach port [all_inputs -no_clocks] {
   set ends [find_timing_paths -from $port -path_delay max]
@@ -46,7 +48,7 @@ foreach port [all_inputs -no_clocks] {
   }
   puts "check: [get_full_name $port] has no input delay, so it gets 0 on [get_full_name $clock]"
   unset_path_exceptions -setup -from $port
-  set_input_delay 0 -clock $clock $port
+  set_input_delay 0 -clock $clock -rise $port
 }
 
 # ---------------------------------------------------------------------------
