@@ -17,7 +17,7 @@ RTL_PACKAGES   := $(wildcard rtl/*_pkg.sv)
 export RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 export NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: help synth outline floorplan pdn scan slice place cts route eco gds check check-route early picture picture-placed flow clean-flow FORCE
+.PHONY: help synth outline floorplan pdn scan slice place cts route eco gds check check-route early picture picture-placed route-density flow clean-flow FORCE
 help:
 	@echo "layout: make synth | outline | floorplan | pdn | scan | slice | place | cts | route | eco | gds"
 	@echo "checks: make check | check-route | early | picture | flow (all of these)"
@@ -171,6 +171,12 @@ early: $(FLOW_DIR)/6_detail.odb
 picture: $(FLOW_DIR)/9_eco.odb
 	python3 scripts/layout_map.py --def $(FLOW_DIR)/9_eco.def --lef $(ADDITIONAL_LEFS) --png $(FLOW_DIR)/layout.png
 
+# Routed track usage by 10 um tile and layer, as a heat map and the hottest
+# tiles, for the run records
+route-density: $(FLOW_DIR)/9_eco.odb
+	python3 scripts/route_density.py --def $(FLOW_DIR)/9_eco.def --tech-lef $(TECH_LEF) --lef $(ADDITIONAL_LEFS) \
+	  --png $(FLOW_DIR)/route_density.png | tee $(FLOW_DIR)/route_density.txt
+
 picture-placed: $(FLOW_DIR)/6_detail.odb
 	python3 scripts/picture.py --def $(FLOW_DIR)/6_detail.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --png $(FLOW_DIR)/placed_layout.png
@@ -314,7 +320,7 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 CI_DIR         ?= build/ci
 
 
-.PHONY: test test-model test-schedule test-function test-other-lanes test-reset-views gate-check signoff-layout layout-constraints layout-physical flow-layout \
+.PHONY: test test-model test-schedule test-function test-other-lanes test-reset-views gate-check signoff-layout flow-layout \
         ci signoff release endpoints reset-window
 
 # Quick checks: the model, the cycle models, the RTL's own sign-off and the
@@ -365,17 +371,14 @@ gate-check:
 	python3 scripts/gate_check.py --out build/gate --threads 4
 
 # The routed layout, judged against signoff/pending: a listed miss is OPEN,
-# an unlisted one fails. The constraint checks and the physical checks run
-# as two sign-off runs side by side, each in its own folder.
-signoff-layout: layout-constraints layout-physical
-
-layout-constraints:
+# an unlisted one fails. The constraint and the physical checks share one
+# sign-off run, so that the layout is exported, extracted and timed once.
+# Its eight processes let the two single-threaded constraint audits (about
+# ten minutes each) run side by side with the other checks.
+signoff-layout:
 	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions -j 3 --out $(CI_DIR)/constraints
-
-layout-physical:
-	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j 4 --out $(CI_DIR)/layout
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack -j 8 \
+	  --out $(CI_DIR)/layout
 
 # The flow without its early sign-off run, which CI starts beside the
 # layout checks
@@ -384,11 +387,9 @@ flow-layout: route eco gds check check-route picture
 # Continuous integration. The tests and the flow start together, and the
 # layout checks and the equivalence proof start as soon as the flow has
 # passed, beside the tests that are still running. Each part logs to its
-# own file, printed with its time and exit status at the end. The threads
-# add up to about 15, the machine's cores, while the tests and the layout
-# checks overlap.
+# own file, printed with its time and exit status at the end.
 CI_FIRST        = test flow-layout
-CI_AFTER_FLOW   = early layout-constraints layout-physical equiv
+CI_AFTER_FLOW   = early signoff-layout equiv
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
@@ -445,6 +446,7 @@ signoff: flow handoff
 	$(MAKE) --no-print-directory check-reset-views || status=1; \
 	$(MAKE) --no-print-directory endpoints || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
+	$(MAKE) --no-print-directory route-density || status=1; \
 	exit $$status
 
 # Release: the whole sign-off with the release bars, where nothing may be open
