@@ -31,53 +31,18 @@ macro of section 2 fitted the L without overlap. The notch's sides are
 snapped to the site and row grid (0.054 um and 0.27 um), so its share of the
 height differs from 50% by up to half a row.
 
-For the netlist at RTL freeze this gave the outline below. From then on the
-floorplan takes the box, the notch and the core margin as fixed settings
-(``DIE_WIDTH``, ``DIE_HEIGHT``, ``NOTCH_WIDTH``, ``NOTCH_HEIGHT`` and
-``CORE_MARGIN``), and the floorplan check fails when a layout's outline
+The outline derived from the two-lane netlist, and frozen with the RTL at
+commit caf697e, is given below. From then on the floorplan takes the box,
+the notch and the core margin as fixed settings (``DIE_WIDTH``,
+``DIE_HEIGHT``, ``NOTCH_WIDTH``, ``NOTCH_HEIGHT`` and ``CORE_MARGIN`` in
+``flow/config.mk``), and the floorplan check fails when a layout's outline
 differs from it. The utilization over the L is a result of the layout and is
 reported by the same check.
 
-========================================  ==================
+========================================  ===========================
 Figure                                    Value
-========================================  ==================
-Bounding box                              375.30 x 187.65 um
-Die area of the bounding box              70,425.0 um2
-Notch (width x height)                    168.912 x 93.960 um
-Notch corner                              (206.388, 93.690) um
-L core area                               53,343 um2
-Cell area, flops as scan flops            17,912 um2
-Macro area (16 macros)                    16,151 um2
-Utilization at the floorplan              63.9%
-========================================  ==================
-
-These figures are those of the RTL freeze of release 1.0. Release 1.1 keeps
-the outline. After scan insertion its cells take 17,146 um2 with the tap
-cells and its 15 macros 15,800 um2, which is 61.8% of the L's core, against
-64.2% for release 1.0.1 at the same stage.
-
-At ``LANES`` = 2 the outline is derived again at the new RTL freeze by the
-same rule, as a 2:1 box with the north-east notch of 45% by 50%, sized for
-64% utilization over the L (``make outline``). The floorplan script takes
-the south arm's height from the frozen cell area and places the macros from
-the data flow. In both two-lane arrangements all eight 256x128 macros stand
-in the west part, the level-1 SRAMs in the south-west and the shared
-engine's in the north-west, and the six 256x64 macros and the 256x32 stand
-in the arm. Contrast rows 0 and 1 stand stacked on the arm's east edge, as
-in section 2, only when the arm is as tall as an upright 256x128 with its
-keep-outs, 86.2 um. That is a notch floor at 86.40 um on the row grid and a
-box at least 172.8 um high, which the rule gives from about 13,000 um2 of
-cells. Below that the masking macros stand in one row. The figure of 13,700
-um2 in *dwtm Design Review*, DR-23, takes 64% of the L's die area instead of
-its core. Below about 12,300 um2 the west part cannot hold the level-1 and
-shared engine macros one above the other, and the box grows until they fit.
-The two-lane figures are given below. They are frozen with the two-lane
-RTL at commit caf697e and stand in ``flow/config.mk``.
-
 ========================================  ===========================
-Figure                                    ``LANES`` = 2
-========================================  ===========================
-Synthesized cells                         82,632
+Synthesized cells of the derivation       82,632
 Cell area, flops as scan flops            13,894.6 um2
 Macro area (15 macros)                    15,800.4 um2
 Bounding box                              350.46 x 175.23 um
@@ -87,16 +52,35 @@ Notch corner                              (192.726, 87.480) um
 L core area                               46,439.1 um2
 Macro arrangement                         Contrast rows 0 and 1
                                           stacked
-Utilization at the floorplan              63.9%
+Utilization at the derivation             63.9%
 ========================================  ===========================
 
-The cell area is above the stacking point, so the box needed no growth. The
-level-1 SRAMs stand along the south edge with lane 0 between lines 0 and 1,
-lane 1 between lines 2 and 3 and the horizontal engine between lines 1 and
-2, and ``clk`` moves to 86.6 um from the west corner, in the horizontal
-engine's channel. The shared engine's SRAMs stand at the north of the west
-part and the masking macros as in section 2. The pin edges and their order
-are those of release 1.0.
+The RTL frozen on this outline differs from the derivation's netlist only in
+how the horizontal engine's packers write their held coefficients, and
+synthesizes to 82,705 cells. Its layout takes the L's core as given below
+(run R30).
+
+========================================  ===========================
+Stage                                     Utilization over the L
+========================================  ===========================
+Floorplan, after scan insertion           64.0%
+Placed                                    65.8%
+Routed, with taps, tree and repair        67.4%
+========================================  ===========================
+
+The floorplan script takes the south arm's height from the frozen cell area
+and places the macros from the data flow. All eight 256x128 macros stand in
+the west part, the level-1 SRAMs in the south-west and the shared engine's
+in the north-west, and the six 256x64 macros and the 256x32 stand in the
+arm. Contrast rows 0 and 1 stand stacked on the arm's east edge only when
+the arm is as tall as an upright 256x128 with its keep-outs, 86.2 um. That
+is a notch floor at 86.40 um on the row grid and a box at least 172.8 um
+high, which the rule gives from about 13,000 um2 of cells. Below that the
+masking macros stand in one row. The figure of 13,700 um2 in *dwtm Design
+Review*, DR-23, takes 64% of the L's die area instead of its core. Below
+about 12,300 um2 the west part cannot hold the level-1 and shared engine
+macros one above the other, and the box grows until they fit. The frozen
+cell area is above the stacking point, so the box needed no growth.
 
 2. Macros
 =========
@@ -108,17 +92,24 @@ all its signal pins on one long edge, the west edge in R0 and MX and the east
 edge in MY and R180, so every macro's orientation is chosen by the side that
 its logic lies on.
 
-The level-1 line SRAMs stand along the south edge of the south-west region
-in two back-to-back pairs. Lane 0 lies west of ``u_l1_line0`` and lane 3
-east of ``u_l1_line3``. Lanes 1 and 2 share the middle channel, with the
-horizontal engine between them, so that every cross-lane step of that engine
-stays within about 50 um of the lanes it joins.
+The level-1 line SRAMs stand along the south edge of the south-west region.
+Each lane lies between its two SRAMs, whose pin edges face each other across
+it, lane 0 between ``u_l1_line0`` and ``u_l1_line1`` and lane 1 between
+``u_l1_line2`` and ``u_l1_line3``. The horizontal engine stands in the
+channel between the backs of ``u_l1_line1`` and ``u_l1_line2``, so that the
+middle of each lane lies about 40 um from it. The ingress and
+configuration logic lie west of ``u_l1_line0``.
 
 The shared engine's four 256x128 macros stand upright side by side along the
 north edge of the north-west region, as two back-to-back pairs with a 12 um
 channel between them (about 79 x 84 um with the channel). The engine's one
-lane reads every line, so it lies in that channel, which ``u_lx_line1`` and
-``u_lx_line2`` face. ``u_lx_line0`` faces the ingress and configuration logic
+lane reads every line, and its read registers lie in that channel, which
+``u_lx_line1`` and ``u_lx_line2`` face. The placer put the lane's arithmetic
+west of ``u_lx_line0`` instead (x 34 to 71 um for 80% of its cells, run
+R30), so the read data cross ``u_lx_line0`` and ``u_lx_line1`` on M6. That
+is the busiest routing of the block, up to 82.7% of the M6 tracks of a
+10 um tile (``make route-density``), and none of the 20 worst setup paths
+at SS lies there. ``u_lx_line0`` faces the ingress and configuration logic
 to the west, and ``u_lx_line3`` faces a second channel to the east, beyond
 which the row pipe and the levels 2 to 5 egress lie along the notch wall.
 The group is placed from the notch wall inwards, so that this strip keeps
@@ -130,26 +121,27 @@ in back-to-back pairs, and the codeblock accumulators ``u_mask_cb`` stand at
 the west end of the arm next to the scale egress. Every channel between two
 macros has the pin edges of both.
 
-The macro places of release 1.1 are given below (lower-left corner in um).
+The macro places of the frozen layout are given below (lower-left corner in
+um, run R30).
 
 ==========================  ================  ======  ========  ========  ==========
 Instance                    Macro             Orient  x         y         Pins face
 ==========================  ================  ======  ========  ========  ==========
-``u_l1_line0``              fakeram_256x128   MX      41.094    1.080     west
-``u_l1_line1``              fakeram_256x128   R180    57.888    1.080     east
-``u_l1_line2``              fakeram_256x128   MX      138.618   1.080     west
-``u_l1_line3``              fakeram_256x128   R180    155.412   1.080     east
-``u_lx_line0``              fakeram_256x128   R0      90.450    101.520   west
-``u_lx_line1``              fakeram_256x128   MY      107.244   101.520   east
-``u_lx_line2``              fakeram_256x128   R0      135.972   101.520   west
-``u_lx_line3``              fakeram_256x128   MY      152.766   101.520   east
-``u_mask_row0``             fakeram_256x64    MX      357.480   1.080     west
-``u_mask_row1``             fakeram_256x64    R0      357.480   43.200    west
-``u_mask_row2``             fakeram_256x64    MX      266.328   1.080     west
-``u_mask_row3``             fakeram_256x64    R180    283.122   1.080     east
-``u_mask_row4``             fakeram_256x64    MX      311.904   1.080     west
-``u_mask_row5``             fakeram_256x64    R180    328.698   1.080     east
-``u_mask_cb``               fakeram7_256x32   R180    245.916   1.080     east
+``u_l1_line0``              fakeram_256x128   R180    17.118    1.080     east
+``u_l1_line1``              fakeram_256x128   MX      61.884    1.080     west
+``u_l1_line2``              fakeram_256x128   R180    94.608    1.080     east
+``u_l1_line3``              fakeram_256x128   MX      139.374   1.080     west
+``u_lx_line0``              fakeram_256x128   MX      76.788    89.640    west
+``u_lx_line1``              fakeram_256x128   R180    93.582    89.640    east
+``u_lx_line2``              fakeram_256x128   MX      122.310   89.640    west
+``u_lx_line3``              fakeram_256x128   R180    139.104   89.640    east
+``u_mask_row0``             fakeram_256x64    MX      332.640   1.080     west
+``u_mask_row1``             fakeram_256x64    R0      332.640   43.200    west
+``u_mask_row2``             fakeram_256x64    MX      241.488   1.080     west
+``u_mask_row3``             fakeram_256x64    R180    258.282   1.080     east
+``u_mask_row4``             fakeram_256x64    MX      287.064   1.080     west
+``u_mask_row5``             fakeram_256x64    R180    303.858   1.080     east
+``u_mask_cb``               fakeram7_256x32   R180    221.076   1.080     east
 ==========================  ================  ======  ========  ========  ==========
 
 The macros' M4 pins must lie on M4 tracks (48 nm pitch, the first track at
@@ -172,24 +164,25 @@ edges). The router counts the notch as an obstruction, so the pins on the
 notch floor and wall stand 0.1 um back from it to keep their end-of-line
 spacing.
 
-The pin edges of the frozen outline (run R24) are given below. The pin
-centres of every port are listed in *dwtm Integration Notes*, section 2.
+The pin spans of the frozen layout are given below (pin centres, run R30).
+The centres of every port are listed in *dwtm Integration Notes*, section 2.
 
 ===========================================  ===========  =====  ======================
 Ports                                        Edge         Layer  Span (um)
 ===========================================  ===========  =====  ======================
-``in_*`` (68)                                West         M4     y 4.4 to 183.2
-``l1_*`` (83)                                Notch floor  M5     x 209.4 to 371.2
-``lx_*`` (51)                                Notch wall   M4     y 96.5 to 183.7
-``clk``, ``rst_n``, ``scan_en``              South        M5     x 125.0 to 126.9
-``cbs_*`` (35)                               South        M5     x 209.5 to 242.1
-``scan_in[k]``, ``scan_out[k]``              South        M5     near (k + 0.5) W / 16
+``in_*`` (68)                                West         M4     y 4.3 to 170.9
+``l1_*`` (83)                                Notch floor  M5     x 195.7 to 346.5
+``lx_*`` (51)                                Notch wall   M4     y 90.3 to 171.3
+``rst_n``, ``clk``, ``scan_en``              South        M5     x 85.6 to 87.6
+``cbs_*`` (35)                               South        M5     x 184.5 to 217.2
+``scan_in[k]``, ``scan_out[k]``              South        M5     x 10.8 to 330.4
 ===========================================  ===========  =====  ======================
 
 The south edge takes pins only where no macro stands on it. ``clk`` is the
-root of the clock tree, 126 um from the west corner, which lies in the middle
-channel of the level-1 lanes and near the middle of the L's registers. Scan pair k lies under the stripe of flops that chain k
-serves.
+root of the clock tree, 86.6 um from the west corner (``CLOCK_PIN_X``), in
+the horizontal engine's channel between the level-1 lanes and near the
+middle of the L's registers. Scan pair k lies under the stripe of flops that
+chain k serves, in the gap between macros nearest to it.
 
 4. Bit-sliced registers
 =======================
@@ -198,18 +191,21 @@ The pipeline registers of the level-1 engines and the line-SRAM data
 registers are placed by a script and fixed before global placement. The
 data registers are found through their nets: the register that drives each
 ``wd_in`` pin and those that load each ``rd_out`` pin, through buffers,
-inverters and one hold multiplexer. Each is placed level with its own pin, in
-the first column beside the SRAM. The other registers are found by name and
-placed in further columns, word after word and each word's bits upwards. The
-names are those of *dwtm Level-1 Engines* (section 8), as the synthesized
-netlist writes them.
+inverters and one hold multiplexer. A lane's write register of a bit drives
+the same bit of both its SRAMs, and its read register takes either through
+the lane's bank select, so each data register is placed in the middle of
+the lane, level with its pin. The other registers are found by name and
+placed in columns on both sides of the data registers, half of the words to
+the west and half to the east, word after word and each word's bits
+upwards. The names are those of *dwtm Level-1 Engines* (sections 8 and
+10.5), as the synthesized netlist writes them.
 
-==========================  ========================================================
-Block                       Registers
-==========================  ========================================================
-Lane L, beside its SRAM     ``u_l1_vert.g_lane[L].*``, data registers first
-Middle channel              ``u_l1_horz.g_lane[L].*``, lanes 0 to 3 west to east
-==========================  ========================================================
+==============================  ========================================================
+Block                           Registers
+==============================  ========================================================
+Lane L, between its two SRAMs   ``u_l1_vert.g_lane[L].*``, data registers first
+Horizontal engine's channel     ``u_l1_horz.g_two_lane.u_engine.*``
+==============================  ========================================================
 
 The slice geometry is given below.
 
@@ -220,9 +216,15 @@ Free strip between SRAM pins and slices     3.24 um    Hold buffers of the SRAM
                                                        inputs
 Register share of a slice block's area      50%        Logic of the lifting
                                                        steps between columns
-Lane channel beside each SRAM               24 um      Four columns and the strip
-Middle channel, beyond lanes 1 and 2        16 um      Horizontal engine block
+Lane channel between a lane's two SRAMs     28 um      Four columns and two
+(``L1_LANE_WIDTH``)                                    strips
+Horizontal engine's channel                 16 um      Horizontal engine block
 ==========================================  =========  =========================
+
+In run R30 the script placed 2,902 registers. Each lane took 256 data and
+943 pipeline registers in two columns on each side, 15.9 um of the 21.6 um
+between its hold strips, and the horizontal engine took 504 registers in
+5.8 um of its 16.0 um channel.
 
 The free strip holds a soft placement blockage, so that global placement
 leaves it empty and the repair after the clock tree can use it. The fakeram
@@ -241,13 +243,11 @@ SoC feeds it. The fakeram supply pins are M4 rails across each macro, which
 M5 straps over the macro join to the core grid's M6 straps. Those run on over
 the macros.
 
-Nearly all of the current is drawn by the logic. The workload takes about
-170 mW, of which the SRAMs' power estimates of the specification are
-18.5 mW for the 15 macros of release 1.1 (eight 256x128 at 1.5 mW, six
-256x64 at 1.0 mW and one 256x32 at 0.5 mW), so the cells draw about 7 uA
-per um2 of logic. Every layer hands its current
-to the layer above within half that layer's pitch, and each pitch holds one
-VDD and one VSS strap. The layers of the grid are given below.
+The workload takes 148.5 mW in run R30, of which 80.3 mW are the SRAMs'
+estimates (*dwtm Integration Notes*, section 8). The cells draw the other
+68.3 mW, about 6.4 uA per um2 of cell area at 0.7 V. Every layer hands its
+current to the layer above within half that layer's pitch, and each pitch
+holds one VDD and one VSS strap. The layers of the grid are given below.
 
 =======  ============  ========  =========  ======================================
 Layer    Width (um)    Pitch     Direction  Use
@@ -264,8 +264,9 @@ M9       1.600         10.8      V          Power only, block pins
 The M5 pitch matters most. Below M6 the current passes the M2 rails, one
 stack of vias from M2 to M5 at each crossing, and the M5 to M6 vias, which
 have two cuts on a 0.120 um strap. Halving the M5 pitch halves the current of
-each of them, and on one placed netlist took the worst drop from 12.8 to
-8.5 mV, where straps of 0.216 or 0.312 um at 10.8 um left 11.5 and 11.4 mV.
+each of them. In the grid trials on an earlier placed netlist (*Run R19:
+Power Grid and Port Buffers*) it took the worst drop from 12.8 to 8.5 mV,
+where straps of 0.216 or 0.312 um at 10.8 um left 11.5 and 11.4 mV.
 The M5 straps take about 6% of the M5 tracks.
 
 The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8
@@ -275,21 +276,18 @@ and the stubs that joined them again broke the V6 cut spacing, so the macro
 grids draw M5 alone.
 
 The static drop is judged by sign-off on the routed layout, with ideal
-supplies at the M9 pins, against the specification's 3%. The SoC's own grid
-adds to it, so the block aims at 2%. The drop of the routed layout is given
-below.
+supplies at the 32 M9 pin shapes of each rail, against the specification's
+3%. The SoC's own grid adds to it, so the block aims at 2%. The drop of the
+routed layout is given below (run R30).
 
-=======  ==========  =========  ==========  =========================================
+=======  ==========  =========  ==========  ================================================
 Rail     Worst (mV)  Worst (%)  Mean (mV)   Place (um)
-=======  ==========  =========  ==========  =========================================
-VDD      9.1         1.30       2.0         Clock buffer at (76.3, 74.3)
-VSS      16.5        2.35       2.0         Row below ``u_lx_line3`` at (134.3, 90.7)
-=======  ==========  =========  ==========  =========================================
-
-The VSS figure comes from the rail on the lower edge of the keep-out below the
-shared engine's SRAMs. The macro grids cut the core's M5 straps at the
-keep-out, so that rail has no via to M5 and carries its current sideways to
-the next strap beyond the macro.
+=======  ==========  =========  ==========  ================================================
+VDD      9.75        1.39       1.67        Clock buffer in the shared engine's lane
+                                            channel, at (112.428, 91.530)
+VSS      8.21        1.17       1.69        Register of ``u_mask`` between ``u_mask_cb``
+                                            and ``u_mask_row2``, at (231.309, 27.000)
+=======  ==========  =========  ==========  ================================================
 
 6. Scan
 =======
@@ -308,8 +306,8 @@ pins on the south edge. ``scan_out`` is tied low in the RTL, so each port
 leaves its tie net for the last flop of its chain, and the tie cells that
 drove only scan outputs are removed. Every port, the scan outputs included,
 is then given one buffer, which is kept through every later repair. SDFH has only a QN output, so the data
-is inverted at every flop of a chain. The first full-size netlist has 21,219
-scan flops in chains of 1,326 and 1,327.
+is inverted at every flop of a chain. The frozen layout has 21,616 scan
+flops in 16 chains of 1,351 each (run R30).
 
 7. Clock tree
 =============
@@ -322,16 +320,17 @@ registers of one lane, which the tree splits behind the engine's gate, lose
 little to each other. Clock wires are estimated on M5, where the tree is
 routed (19 ohm/um against the platform's mean of 51 ohm/um).
 
-The tree of the first full-size netlist is given below.
+The tree that the tree step built on the frozen layout is given below (run
+R30).
 
 ==================================  ====================
 Figure                              Value
 ==================================  ====================
-Insertion delay                     306 to 315 ps
-Skew by the tree builder            8.5 ps
-Clock buffers                       967
-Levels from ``clk`` to a register   7 to 8
-Largest slew at a register          37.4 ps
+Insertion delay                     321.0 to 331.9 ps
+Skew by the tree builder            10.9 ps
+Clock buffers                       719
+Levels from ``clk`` to a register   8 to 10
+Largest slew at a register          42.8 ps
 ==================================  ====================
 
 The SRAM clock pins are taken off the clock nets while the tree is built,
@@ -339,8 +338,8 @@ because the tree builder would give the SRAMs a tree of their own. Each then
 hangs from the register tree of its engine through a buffer of its own,
 which is fed from the input of the leaf buffer nearest the SRAM or from one
 level higher, and sized from BUFx2 to BUFx12f so that the SRAM clock leads
-the registers of that leaf by about 25 ps. On the first full-size netlist
-the leads are 18.3 to 28.4 ps at the slow corner.
+the registers of that leaf by about 25 ps. In run R30 the tree step set the
+leads to 23.5 to 28.2 ps at the slow corner.
 
 That lead is the tree's share of the SRAM input hold. At the fast corner a
 register at the pins gives 37 to 54 ps of clock-to-output against the 63 ps
@@ -377,28 +376,30 @@ Clock wires        Clock nets without extracted wires              None
 The port registers are found through the timing graph, forward from each
 input to the first registers and back from each output to the last. ``clk``,
 ``rst_n`` and ``scan_en`` have none, and the inputs that the logic never
-reads (``in_tlast`` and the upper six bits of lanes 2 and 3) are listed
+reads (``in_tlast`` and the upper six bits of the third and fourth sample
+fields) are listed
 apart. Insertion delay and skew are reported without a bound. Clock slew is
 not checked, because the constraints set no slew limit on the clock path.
 The script exits non-zero and ends in ``CLOCK REPORT FAIL`` on a missed
 bound, a missing file, a failed timing run or a line of its output that it
 cannot read.
 
-The figures of the final layout at the slow corner, on wires extracted by
-OpenROAD, are given below. On the router's own SPEF every arrival is about
-6 ps later, and the leads differ by up to 3 ps.
+The figures of the frozen layout on wires extracted by OpenROAD are given
+below (run R30).
 
-==================================  ====================
-Figure                              Value
-==================================  ====================
-Register arrival                    273.6 to 298.1 ps
-Register mean arrival               286.9 ps
-Register skew                       24.5 ps
-SRAM arrival                        264.9 to 278.8 ps
-SRAM lead on their registers        11.8 to 28.3 ps
-Port registers from the mean        -9.7 to +10.3 ps
-Register skew at the fast corner    17.2 ps
-==================================  ====================
+==================================  ====================  ====================
+Figure                              Slow corner           Fast corner
+==================================  ====================  ====================
+Register arrival                    270.6 to 313.9 ps     159.1 to 188.6 ps
+Register mean arrival               285.4 ps              167.9 ps
+Register skew                       43.2 ps               29.5 ps
+SRAM arrival                        258.8 to 278.8 ps     150.5 to 168.7 ps
+SRAM lead on their registers        14.8 to 27.2 ps       2.6 to 16.5 ps
+Port registers from the mean        -13.6 to +14.4 ps     not reported
+==================================  ====================  ====================
+
+The port registers farthest from the mean are those of the scan ports. The
+stream ports' registers lie within -7.3 and +4.5 ps of it.
 
 8. Constraints
 ==============
@@ -451,6 +452,8 @@ from ``rst_n``                                 synchronizer and the port clear l
 The layout flow reads ``func.sdc`` with ``scan_en`` left free, so that one run
 also repairs hold on the shift paths, and reads it again after the clock
 tree, when the port budgets move to the tree's mean arrival.
+The hand-off constraints of ``func`` add the assertion window of ``rst_n``
+as input delays of its fall (*dwtm Integration Notes*, section 4).
 
 9. Checks
 =========
@@ -471,15 +474,20 @@ The routed layout is timed once more on extracted wires. The SRAM clock
 leads are brought back into their window first, and the last setup misses at
 the slow corner are then closed by changing cells in place.
 
-Routing moves the lead of an SRAM by up to 22 ps from what the tree step set
-(section 7). The ECO measures every lead as the clock report does, on the
-routed wires. A stub whose lead lies outside 13 to 37 ps, the report's
-window less a guard of 3 ps, takes the size and feed nearest 25 ps. Its feed
-may stay, move to the buffer input above it, or move to a buffer output
-below it. The stub is legalized with every other cell locked, its nets are
-routed again and extracted, and the leads are measured again. A new feed has
-no wires until it is routed, so its estimate can be off by more than the
-window, and up to three such passes are made.
+Routing moves the lead of an SRAM away from what the tree step set (section
+7), by up to 25 ps in run R30. The ECO measures every lead as the clock
+report does, on the routed wires. A stub whose lead lies outside 13 to 37
+ps, the report's window less a guard of 3 ps, takes the size and feed
+nearest 25 ps. Its feed may stay, move to the buffer input above it, or move
+to a buffer output below it. The stub is legalized with every other cell
+locked, its nets are routed again and extracted, and the leads are measured
+again. A new feed has no wires until it is routed, so its estimate can be
+off by more than the window, and up to three such passes are made.
+
+Mending a lead moves the clock of an SRAM's registers, and a scan hop into
+one of them from a register on another gated branch can then fall short of
+hold. Every scan input below the hold margin then gets a buffer beside it,
+and the step is repeated, up to three times (``ECO_SCAN_HOLD_BUFFERS``).
 
 Each round
 takes the worst path to every endpoint with less than 5 ps of slack, worst
@@ -539,15 +547,25 @@ Setting                     Value      Use
                                        and measured
 ``ECO_SCAN_BUFFER``         BUFx2 RVT  Buffer that takes a scan input off a
                                        failing path's net
+``ECO_SCAN_HOLD_BUFFERS``   3          Rounds of buffers on scan inputs short
+                                       of hold after the lead repair
 ==========================  =========  ==========================================
 
-On the first full-size layout the stage took the setup TNS from -5.63 to
--2.05 ns and the failing endpoints from 699 to 202. The worst miss moved
-only from -28.9 to -28.7 ps, because its path runs through 24 cells that are
-SLVT already, between LVT registers. On the final layout (runs R22 and R23)
-the SLVT registers on the failing paths took sign-off's setup slack from
--19.4 ps on 47 endpoints to +1.6 ps, with the SLVT share at 11.2%. On the
-release layout (run R25) three endpoints still missed by up to 5.8 ps
-through an LVT inverter and a rebuffer on otherwise SLVT paths, and the
-SLVT buffers and inverters allowed as well took the slack to +1.1 ps, with
-the SLVT share at 10.8%.
+On the frozen layout (run R30) routing left the leads of the four shared
+engine SRAMs at 0.4 to 8.2 ps, and one pass gave their stubs new sizes and
+feeds, after which the leads lay between 17.2 and 27.8 ps by the flow's
+timer. Three scan inputs short of hold then got a buffer each, and one
+round of swaps changed 141 cells (24 to LVT and 117 to SLVT) and restored
+3. The ECO's figures are given below. No cell was sized.
+
+==========================  ==========  ==========
+Figure                      Routed      After ECO
+==========================  ==========  ==========
+Setup WNS at SS             -1.5 ps     +5.9 ps
+Setup TNS at SS             -0.003 ns   0.000 ns
+Hold WNS at FF              +7.9 ps     +10.2 ps
+SLVT share                  7.9%        8.0%
+==========================  ==========  ==========
+
+Sign-off's timer, on its own extraction, gave the ECO's layout +8.8 ps of
+setup at SS and +9.9 ps of hold at FF.

@@ -322,16 +322,20 @@ one or two edges after their TVALID, while TVALID is low.
 
 ``in_tready`` and every TVALID are cleared at one edge when ``rst_n`` falls
 between 120 ps and 290 ps after a rising edge at the ``clk`` pin. The window
-is derived by ``make reset-window`` on the routed layout of the two-lane
-block (run R29), with sign-off's parasitics, derates and clock uncertainty at
-SS, FF and TT. Both ends are set at SS: the early end by ``in_tready``
-(115.3 ps) and the late end by the scale stream's TVALID register (292.8
-ps). The window is rounded inwards to 10 ps. A fall in it is a synchronous
-assertion, for example from a reset controller clocked by ``clk``. Only the
-cases of section 9.2 that have no effect at the ports can then arise. The
-block's constraints do not check the window, so the chip's timing must place
-the fall in it. Release 1.1 has a window of its own, 40 to 200 ps, derived
-on run R27.
+is derived by ``make reset-window`` on the routed layout (run R30), with
+sign-off's parasitics, derates and clock uncertainty at SS, FF and TT. Both
+ends are set at SS: the early end by ``in_tready`` (115.3 ps) and the late
+end by the scale stream's TVALID register (292.8 ps). The window is rounded
+inwards to 10 ps. A fall in it is a synchronous assertion, for example from
+a reset controller clocked by ``clk``. Only the cases of section 9.2 that
+have no effect at the ports can then arise.
+
+The block's own constraints do not check the window, because the timer does
+not follow the synchronizer's clear on to these registers. Both hand-off
+timing models carry it instead, as a hold check of 120 ps and a setup check
+of 390 ps (the period less 290 ps) on the fall of ``rst_n`` against the
+rising edge of ``clk``, so the chip's timing fails a fall outside it
+(*dwtm Integration Notes*, section 4.1).
 
 9.2 Assertion outside the window
 --------------------------------
@@ -374,10 +378,9 @@ an output beat transferred at edge 2 is whole and in order, and no transfer
 completes on any port after edge 2 while ``rst_n`` is low. The data
 registers of the outputs took the port clear as well until they were moved
 to the control reset. A TVALID register taken at edge 2 ahead of some of its
-data registers could then complete a transfer with zeroed fields, and in
-the routed layout of run R23 the windows in which a TVALID register and its
-data registers took the clear overlapped by up to 57 ps (scale stream, SS
-corner, nominal delays).
+data registers could then complete a transfer with zeroed fields, because
+the windows in which a TVALID register and its data registers took the clear
+overlapped.
 
 9.3 Resolution time and MTBF
 ----------------------------
@@ -385,22 +388,21 @@ corner, nominal delays).
 A handshake register that goes metastable at edge 1 must settle before the
 neighbour samples its port at edge 2. The time it has for this, beyond its
 normal clock-to-output delay, is the output setup slack of its port in the
-sign-off timing of run R23. That slack allows for the register's
+sign-off timing (run R30). That slack allows for the register's
 clock-to-output delay, the path to the pin, the port's output budget
 (*dwtm Integration Notes*, section 2) and the clock uncertainty.
 
 The resolution time of each port at each corner is given below, with the
-port's output budget and the delay from the register's clock pin to the
-port at TT.
+port's output budget.
 
-==============  ======  ============  ======  ======  ======
-Port            Budget  Clock to pin  TT      SS      FF
-==============  ======  ============  ======  ======  ======
-``in_tready``   340 ps  132 ps        185 ps  128 ps  216 ps
-``l1_tvalid``   240 ps  213 ps        205 ps  117 ps  255 ps
-``lx_tvalid``   240 ps  193 ps        227 ps  139 ps  277 ps
-``cbs_tvalid``  305 ps  145 ps        218 ps  151 ps  253 ps
-==============  ======  ============  ======  ======  ======
+==============  ======  ======  ======  ======
+Port            Budget  TT      SS      FF
+==============  ======  ======  ======  ======
+``in_tready``   340 ps  180 ps  124 ps  210 ps
+``l1_tvalid``   240 ps  210 ps  139 ps  253 ps
+``lx_tvalid``   240 ps  251 ps  165 ps  301 ps
+``cbs_tvalid``  305 ps  201 ps  121 ps  245 ps
+==============  ======  ======  ======  ======
 
 A failure is counted whenever one of these four ports has not settled at
 edge 2. With :math:`t_i` the resolution time of port :math:`i`,
@@ -419,18 +421,20 @@ as one assertion per second.
 The resulting MTBF is given below, and in the last column with
 :math:`\tau` doubled.
 
-======  ============  =====================  ========================
-Corner  :math:`\tau`  MTBF                   MTBF at 2\ :math:`\tau`
-======  ============  =====================  ========================
-TT      5 ps          :math:`10^{10}` years  95 years
-SS      7 ps          15 years               1 day
-======  ============  =====================  ========================
+======  ============  ==============================  ========================
+Corner  :math:`\tau`  MTBF                            MTBF at 2\ :math:`\tau`
+======  ============  ==============================  ========================
+TT      5 ps          :math:`4 \times 10^{9}` years   59 years
+SS      7 ps          20 years                        1 day
+======  ============  ==============================  ========================
 
 The MTBF falls in proportion to :math:`R` and :math:`T_0`, and it depends
-most on :math:`\tau`. At SS ``l1_tvalid``, with the shortest resolution
-time, gives four fifths of the failures. The data registers of the outputs
-are not counted, because they take the control reset and not the clear. ``port_valid`` and ``rst`` are not counted either,
-because the control reset that follows discards whatever they pass on.
+most on :math:`\tau`. At SS ``cbs_tvalid``, with the shortest resolution
+time, gives three fifths of the failures and ``in_tready`` most of the
+rest. The data registers of the outputs are not counted, because they take
+the control reset and not the clear. ``port_valid`` and ``rst`` are not
+counted either, because the control reset that follows discards whatever
+they pass on.
 
 10. Timing of the streams
 =========================

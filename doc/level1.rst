@@ -12,15 +12,15 @@ dwtm Level-1 Engines
 The level-1 path takes the input stream ``LANES`` samples a cycle and returns
 the level-1 detail subbands HL1, LH1 and HH1 on the level-1 stream and LL1
 to the shared engine. It is built from five units, each in a file of its
-own. Sections 2 to 9 give the path at four lanes, and section 10 the
-changes at two.
+own. The block is built at two lanes. Sections 2 to 9 give the path at four
+lanes, which the RTL still builds, and section 10 the changes at two.
 
 ==================  =================  ==============================================================
 Instance            Module             Function
 ==================  =================  ==============================================================
 ``u_ingress``       ``ingress``        Input port, beat queue, line and tile control, DC level shift
 ``u_config``        ``config_regs``    Pending and active register sets
-``u_l1_vert``       ``l1_vert``        Vertical lifting, four lanes, line SRAMs
+``u_l1_vert``       ``l1_vert``        Vertical lifting, ``LANES`` lanes, line SRAMs
 ``u_l1_horz``       ``l1_horz``        Horizontal lifting, band packing, LL1 pairs
 ``u_egress_l1``     ``egress_l1``      Level-1 stream FIFO, tags, ``l1_done``
 ==================  =================  ==============================================================

@@ -26,6 +26,8 @@ values of one subband row, and one datapath processes the words of all
 sixteen subbands. The unit keeps two contrast rows of every subband in six
 SRAMs and the codeblock sums of one codeblock row of every subband in a
 seventh. It runs on its own gated clock and never holds either source.
+Sections 2 to 9 give the unit at four lanes, and section 10 the changes at
+two, at which the block is built.
 
 2. Ports
 ========

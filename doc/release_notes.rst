@@ -6,7 +6,250 @@
 dwtm Release Notes
 ===========================
 
-1. Release 1.1
+1. Release 2.0
+==============
+
+Release 2.0 is the two-lane block. The sizing rule of *dwtm Specification*,
+section 5, sets ``LANES`` to whichever of 2 and 4 comes nearest the planned
+80,000 placed cells, and on the measured counts two lanes place 95,282
+cells against 122,936 at four. The block therefore takes one input beat
+every two cycles, runs two level-1 lanes with two line SRAMs each on
+alternate words, runs the levels 2 to 5 engine at one column a cycle and
+the masking unit at two coefficients a cycle. Its RTL is frozen at commit
+caf697e, and its outline was derived again from the two-lane netlist at 64%
+over the L.
+
+The figures below are those of run R30 (*Runs T10 to R30: The Two-Lane
+Block*): ``make signoff`` with ``--record`` in a fresh clone at commit
+c06e60c, with an empty ``HOME`` and ``build``. Its flow built the routed
+layout of run R29, the first full pass, again, with the DEF's SHA-256
+starting cc968a74. The sign-off command ended ``SIGNOFF PASS dwtm: 30
+passed``, with ``frozen``, ``antenna``, ``levels`` and ``record`` not
+applicable, and the project's own checks passed on the same layout. The
+release run R31, ``make release`` and then ``make handoff`` in a fresh
+clone, is to rebuild the same layout and judge it with the release bars,
+where nothing may be open. Its commit and result are to be confirmed, and
+are added here when it ends.
+
+1.1 Changes for integration
+---------------------------
+
+Every change that chip integration sees against release 1.1 is given below,
+with the figures of run R30 beside those of release 1.1 (run R27, which its
+release run R28 repeated).
+
+======================================  ======================================  ======================================
+Item                                    Release 2.0 (run R30)                   Release 1.1 (run R27)
+======================================  ======================================  ======================================
+Level-1 lanes (``LANES``)               2                                       4
+Ports, stream formats, register map     Unchanged                               The same
+Input acceptance within a line          One data beat every two cycles.         One data beat a cycle, and one
+                                        ``in_tready`` is low in the cycle       refused cycle after a line of odd
+                                        after every accepted data beat          ``BEATS``
+Input rate within a line at 680 ps      735 M beats/s, 2.94 Gsamples/s. A       1.47 G beats/s, 5.88 Gsamples/s. A
+(1.47 GHz)                              2048-sample line takes 1,024 cycles     2048-sample line takes 512 cycles
+                                        (696 ns)                                (348 ns)
+Line-end idle cycles (workload)         1, at the end of a tile's first line    0
+Line latency (workload)                 21 cycles at every width                25 cycles (26 at an odd ``BEATS``)
+Stream use, input offered in every      Input 50%, level-1 50% in an odd line   Input 100%, level-1 100% and 50%,
+cycle and every TREADY high             and 25% in an even line, levels 2 to    levels 2 to 5 100% and at most 50%
+                                        5 50% in the pass of an odd LL1 row
+                                        and at most 25% of a pair of LL1 rows
+                                        at 2048 x 128
+Tile-end drain and inter-tile gap,      3,553 and 3,555 cycles                  1,809 and 1,811 cycles
+workload (512 x 128)
+Levels 2 to 5 drain at 2048 x 128,      10,954 of the tile's 145,123 cycles     5,490 of 72,586 cycles
+cycle model
+``lx_tready`` low, cycle model at       A burst of up to 8 cycles in the pass   At most 3 consecutive cycles, and 4
+2048 x 128                              of an odd LL1 row, 19 in an even        in each odd LL1 row's pass, or the
+                                        row's pass and 9 between rows, with     block stops
+                                        no stop
+Outline                                 350.46 x 175.23 um (61,411.1 um2)       375.30 x 187.65 um (70,425.0 um2)
+Notch                                   157.734 x 87.750 um, corner at          168.912 x 93.960 um, corner at
+                                        (192.726, 87.480) um                    (206.388, 93.690) um
+Pin edges, layers and order along       Unchanged, those of release 1.0, held   Those of release 1.0
+each edge                               by the LEF comparison
+Pin positions                           Moved with the outline (table below)    Those of release 1.0
+``clk`` pin                             x 86.604 um, in the horizontal          x 125.964 um, in the middle channel
+                                        engine's channel                        of the level-1 lanes
+Supply pins                             32 M9 and 16 M8 straps of each rail     34 M9 and 17 M8 straps of each rail
+Reset assertion window                  120 to 290 ps after the rising edge     40 to 200 ps
+                                        at the ``clk`` pin (derived 115.3 to
+                                        292.8 ps)
+Reset window in the views               Checks on the fall of ``rst_n`` in      Not carried, left to the chip
+                                        both models (hold 120 ps, setup 390
+                                        ps) and input delays of the fall in
+                                        ``dwtm_func.sdc``
+SRAM macros                             15 (eight 256x128, six 256x64, one      15, the same
+                                        256x32), 15,800.4 um2
+Synthesized and placed cells            82,705 and 95,282                       100,873 and 122,936
+Scan flops and chains                   21,616 in 16 chains of 1,351            25,888 in 16 chains of 1,618
+SLVT share                              8.0%                                    10.8%
+Utilization of the L at floorplan,      64.0%, 65.8%, 67.4%                     61.8%, 63.6%, 65.7%
+placed and routed
+Setup slack, ``func``, SS / TT / FF     +8.8 / +113.9 / +159.6 ps               +2.4 / +96.8 / +144.4 ps
+Hold slack, ``func``, SS / TT / FF      +24.7 / +15.9 / +9.9 ps                 +16.7 / +11.9 / +6.8 ps
+Setup slack, ``shift``, SS              +580.2 ps, on the ``rst_n`` maximum     +498.4 ps
+                                        delay
+Mean register arrival, SS / FF          285.4 / 167.9 ps                        291.5 / 173.0 ps
+Port registers from the mean, SS        -13.6 to +14.4 ps                       -13.2 to +12.2 ps
+SRAM clock leads at SS                  14.8 to 27.2 ps                         15.4 to 28.8 ps
+Timing models against flat timing       Within 1.25 ps, at the input setup      Within 0.86 ps
+                                        of ``l1_tready`` at FF
+Static drop, VDD / VSS                  1.39% / 1.17%                           1.36% / 1.48%
+Workload power                          148.5 mW, 80.3 mW of it SRAM            177.8 mW, 80.4 mW of it SRAM
+                                        estimates                               estimates
+Workload tile (512 x 128)               36,848 cycles, about 3.7 uJ             18,464 cycles, about 2.2 uJ
+======================================  ======================================  ======================================
+
+The block draws less power but takes twice the cycles for a tile, so a tile
+costs about 1.7 times the energy of release 1.1 (the power times the
+workload's cycles at 680 ps). The input rate within a line is half that of
+release 1.1, and the source must hold a refused beat until it is taken.
+
+Every pin keeps its edge, its layer and its place in the order along its
+edge, and the LEF comparison of ``make signoff`` holds each new LEF to the
+frame of release 1.0 (*dwtm Verification*, section 12). The positions move
+with the smaller outline, as given below for each group (pin centres in um).
+
+===================================  ===========  =================================  =================================
+Ports                                Edge         Release 2.0 (run R30)              Release 1.1 (run R27)
+===================================  ===========  =================================  =================================
+``in_*`` (68)                        West         y 4.332 to 170.892, pitch 2.448    y 4.428 to 183.228, pitch 2.640
+                                                  to 2.496                           to 2.688
+``l1_*`` (83)                        Notch floor  y 87.140, x 195.660 to 346.476,    y 93.350, x 209.388 to 371.244,
+                                                  pitch 1.824 to 1.872               pitch 1.968 to 2.016
+``lx_*`` (51)                        Notch wall   x 192.386, y 90.300 to 171.324,    x 206.048, y 96.540 to 183.708,
+                                                  pitch 1.584 to 1.632               pitch 1.728 to 1.776
+``rst_n``, ``clk``, ``scan_en``      South        x 85.644 to 87.564                 x 125.004 to 126.924
+``cbs_*`` (35)                       South        x 184.524 to 217.164               x 209.484 to 242.124
+``scan_in``, ``scan_out`` (32)       South        x 10.764 to 330.444, one pair      x 11.724 to 355.404, one pair
+                                                  under each chain's stripe          under each chain's stripe
+===================================  ===========  =================================  =================================
+
+The reset assertion window is derived by ``make reset-window`` from the
+routed layout's paths from ``rst_n`` to the port registers, so it moved with
+the new layout. It is stated in *dwtm Interface*, section 9.1. Release 2.0
+also gives it to the chip, which release 1.1 left to check it alone. Both
+timing models carry a ``hold_rising`` constraint of 120 ps and a
+``setup_rising`` constraint of 390 ps (the 680 ps period less 290 ps) on the
+fall of ``rst_n`` against the rising edge of ``clk``, so a fall earlier than
+120 ps or later than 290 ps after the edge fails the chip's timing. The
+hand-off constraints of ``func`` carry
+``set_input_delay -clock clk -fall -min 120`` and ``-fall -max 290`` on
+``rst_n``, with a comment that names the window. ``make check-reset-views``
+times each model in a small wrapper with the fall at 100, 120, 200, 290 and
+300 ps, and requires a failure at 100 and 300 ps and a pass at the others.
+The committed models were written again from the database of run R30 with
+the window added, and are otherwise equal to those that R30 built (*dwtm
+Integration Notes*, section 4.1).
+
+1.2 What was run
+----------------
+
+The runs behind release 2.0 are given below.
+
+==============================  ==================================================================
+Run                             What it did
+==============================  ==================================================================
+R29                             ``make flow``, ``make handoff`` and ``make signoff`` with
+                                ``--record``, the first full pass of the frozen RTL. The sign-off
+                                run failed only on two planted faults still written for the
+                                four-lane RTL. Once they were rewritten, the faults check caught
+                                all 16
+R30                             The whole ``make signoff`` with ``--record`` in a fresh clone, 1 hour
+                                51 minutes. The same routed DEF as R29. ``SIGNOFF PASS``: timing
+                                in both modes at every corner, gate-level simulation,
+                                equivalence, coverage (99.6% of lines, 99.5% of branches),
+                                mutants (27 of 30 and 18 of 20 caught), the 16 planted faults, DRC,
+                                LVS, IR drop and the goals. The project's checks passed: floorplan
+                                (15 of 15, placed and routed), four-state reset simulation, clock
+                                gate, step and LL1 source checks, scan shift through all 16
+                                chains, clock report, LEF check and comparison with release 1.0,
+                                both models against flat timing, worst endpoints and the reset
+                                window (115.3 to 292.8 ps derived, 120 to 290 ps stated)
+CI at commit 311f7d4            ``.ci/run`` in a fresh clone: 6 of 6 parts passed in 1,773 s, and
+                                its flow built the routed DEF of R30
+``make equiv-release-units``    The RTL at four lanes proven equal to release 1.1 from the reset
+                                for ``ingress``, ``l1_horz``, ``mask``, ``lx_sched``, ``lx_vert``
+                                and ``lx_horz``
+R31                             ``make release`` and ``make handoff`` with the release bars on the
+                                same layout. To be confirmed
+==============================  ==================================================================
+
+1.3 Not run and open
+--------------------
+
+The items below were not run or stay open in release 2.0.
+
+* No scan capture patterns or ATPG were made, so fault coverage is not
+  known. Only the shift is simulated, without delays.
+* The SRAM views are typical-only and carry a 10% derate, so the paths
+  through them, the workload power and the static drop are estimates. The
+  GDS holds the SRAMs as LEF abstracts, which DRC and LVS took as black
+  boxes.
+* The DRC deck ran on the windows that the sign-off command samples, 130 of
+  the die's 648, and its 88,413 markers in 15 rules that stock blocks also
+  break were not judged. The kit has no antenna rules and no LVS deck, so
+  no antenna check was made and LVS traced the metal and vias to the cells'
+  pins without extracting a device.
+* The sign-off's RTL comparison rests 883 of its 66,654 compare points (the
+  two-lane horizontal engine's ``partial_d1`` registers) on 20,000 random
+  cycles, not on a proof. The flow's own proof of the netlist against the
+  RTL (``make equiv``) covers them.
+* ``l1_vert`` at four lanes is not proven equal to release 1.1's, nor is
+  the whole block (*dwtm Verification*, section 13.4). It holds one
+  register that release 1.1 lacks, 0 from the reset on at four lanes, and
+  no proof of it gave an answer within its budget. The twelve testbench
+  runs at four lanes give release 1.1's figures.
+* The clock report measures ``func`` only. The shift mode was timed by the
+  sign-off run.
+* Mutants 0, 16, 26, 105 and 107 survived (*dwtm Verification*, section
+  6).
+* The release bars were not yet run on the two-lane block when these notes
+  were written. Run R31 runs them.
+
+1.4 Open deviations and known weaknesses
+----------------------------------------
+
+DR-6 is closed, because both lane counts build and the rule chose two. DR-1 stays
+closed. The deviation below stays open until the requirement owner accepts
+it.
+
+=====  =====================================================================
+Item   Deviation
+=====  =====================================================================
+DR-8   The 27-cycle latency holds for every line's produced row. The last
+       two rows of each level-1 subband leave after the last line, as the
+       drain, and the next tile waits for the drain
+=====  =====================================================================
+
+The known weaknesses are listed below.
+
+* The margins are +8.8 ps of setup at SS, inside the one-column lane of the
+  levels 2 to 5 engine, and +9.9 ps of hold at FF.
+* A fall of ``rst_n`` outside the window of 120 to 290 ps can clear the
+  ports one edge apart or leave a handshake register metastable. The MTBF
+  rests on an assumed settling constant. Counted from the mean register
+  arrival, the window at SS runs from 165.4 ps before to 4.6 ps after the
+  edge (*dwtm Integration Notes*, section 4).
+* The drain at the end of a tile takes about twice the cycles of four
+  lanes, and the masking unit's final rows at half a word a cycle lengthen
+  it further.
+* The LL1 source rules that the levels 2 to 5 engine relies on are a
+  sufficient bound, so the ingress holds two cycles after a line of odd
+  ``BEATS`` with a gap, which shows as line-end idle cycles in gapped
+  input.
+* An input beat taken at the first edge after ``rst_n`` falls is discarded,
+  although the neighbour counts it as sent.
+* The L shape of the LEF is read only with a technology LEF that defines
+  the ``OVERLAP`` layer, which the kit's has commented out.
+* The block is 80% above the requirements' estimate of 53,000 cells at two
+  lanes, because the configuration registers, the egress units, the masking
+  unit's queues and accumulators and the levels 2 to 5 scheduler and row
+  pipe do not scale with the lanes.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit eb178fd, signed off by run R28 (*Runs R27 and R28:
@@ -82,7 +325,7 @@ assertion window was derived again on the routed layout of release 1.1 by
 ``make reset-window``, on R27's build and in run R28, and is narrower than
 the window of run R23 that release 1.0.1 gave.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
 Release 1.0.1 is commit 1fe7a6d, signed off by run R26 (*Run R26: Release
@@ -125,7 +368,7 @@ The views, the open deviations and what was not run were as for release
 15 macros that fits the line SRAMs (*dwtm Levels 2 to 5 Engine*, section
 8.5) is not built.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of ``dwtm``, the wavelet transform and
@@ -154,13 +397,14 @@ Die area                                70,425.0 um2 (375.30 x 187.65 um)
 Placed cells                            125,052, 10.8% SLVT
 ======================================  ======================================
 
-4. Views
+5. Views
 ========
 
 ``make handoff`` builds every view into ``build/handoff/``, running the
 flow stages that they need. The LEF and both Liberty models are also
 committed in ``views/``, and ``make update-views`` renews them from the last
-hand-off. The views are listed below.
+hand-off. From release 2.0 on, both models and ``dwtm_func.sdc`` carry the
+assertion window of ``rst_n``. The views are listed below.
 
 =============================================  ===========================================
 Files                                          Content
@@ -168,14 +412,16 @@ Files                                          Content
 ``dwtm.gds``                                   Routed layout, SRAMs as LEF abstracts
 ``dwtm.lef``                                   Abstract: the L, M1 to M7 obstructions,
                                                supply pins on M8 and M9
-``dwtm_ss.lib``, ``dwtm_ff.lib``               Port timing models of ``func`` at SS and FF
+``dwtm_ss.lib``, ``dwtm_ff.lib``               Port timing models of ``func`` at SS and FF,
+                                               with the window of ``rst_n``
 ``dwtm.v``, ``dwtm_lvs.v``                     Routed netlist, netlist for LVS
 ``dwtm_ss.spef``, ``dwtm_ff.spef``             Parasitics of the routed wires
-``dwtm_func.sdc``, ``dwtm_shift.sdc``          Constraints of each mode
+``dwtm_func.sdc``, ``dwtm_shift.sdc``          Constraints of each mode, in ``func`` with
+                                               the window of ``rst_n``
 =============================================  ===========================================
 
-5. Open deviations and known weaknesses
-=======================================
+6. Release 1.1: open deviations and known weaknesses
+====================================================
 
 The deviations below stay open until the requirement owner accepts them.
 DR-1, 16 SRAM macros against the 15 required, is closed by release 1.1.
@@ -218,8 +464,8 @@ The known weaknesses are listed below.
 * Scan capture was not simulated, and no test patterns or fault coverage
   exist.
 
-6. Not run
-==========
+7. Release 1.1: not run
+=======================
 
 The shift mode was timed by the sign-off run, but the clock report measures
 only ``func``. The kit has no antenna rules, so the sign-off run made no

@@ -10,24 +10,27 @@ dwtm Levels 2 to 5 Engine
 =========
 
 One engine runs levels 2 to 5 of the tile at ``LANES``/2 samples a cycle,
-two at four lanes and one at two (section 10). It takes LL1 from the
+two at four lanes and one at two. The block is built at two lanes, in the
+one-column form of section 10, which runs the engine of sections 2 to 9 in
+steps of two cycles. It takes LL1 from the
 level-1 horizontal engine and returns the HL, LH and HH subbands of levels 2
 to 5 and LL5 on the levels 2 to 5 stream (*dwtm Interface*, section 6). It
 consists of the instances below.
 
-====================  ==============  ==========================================
-Instance              Module          Content
-====================  ==============  ==========================================
-``u_lx_sched``        ``lx_sched``    Pass sequence of every level, free-job
-                                      choice and interlock, LL slot buffers,
-                                      ``lx_done``
-``u_lx_vert``         ``lx_vert``     The four line SRAMs, pair issue, state
-                                      read and write-back, slot reads, LL word
-                                      writer
-``u_lx_vert.u_lane``  ``lx_lane``     Two-column vertical lane
-``u_lx_horz``         ``lx_horz``     Two-sample row pipe, packers, beat merge
-``u_egress_lx``       ``egress_lx``   Output FIFO (``stream_fifo``, 8 beats)
-====================  ==============  ==========================================
+=======================  ==============  ==========================================
+Instance                 Module          Content
+=======================  ==============  ==========================================
+``u_lx_sched``           ``lx_sched``    Pass sequence of every level, free-job
+                                         choice and interlock, LL slot buffers,
+                                         ``lx_done``
+``u_lx_vert``            ``lx_vert``     The four line SRAMs, pair issue, state
+                                         read and write-back, slot reads, LL word
+                                         writer
+``u_lx_vert.u_lx_lane``  ``lx_lane``     Vertical lane, two columns at four lanes
+                                         and one at two
+``u_lx_horz``            ``lx_horz``     Two-sample row pipe, packers, beat merge
+``u_egress_lx``          ``egress_lx``   Output FIFO (``stream_fifo``, 8 beats)
+=======================  ==============  ==========================================
 
 Each level filters its columns first and its rows second. A column is
 processed in passes, one pass for each input row and four flush passes at
@@ -1011,12 +1014,12 @@ Row pipe of 13 cycles                  14. The first layout read -16.7 ps on the
 
 The units of the engine were synthesized alone with the block's settings
 (``make engine-synth``, four threads), for release 1.0.1 at commit 1fe7a6d
-and for release 1.1. The figures below include the SRAM macros, four in
-``lx_vert`` (five in release 1.0.1).
+and for the two-column engine at four lanes. The figures below include the
+SRAM macros, four in ``lx_vert`` (five in release 1.0.1).
 
 =============  =================  ===============  ==========  ==========
-Unit           Release 1.0.1      Release 1.1      Registers,  Registers,
-               cells              cells            1.0.1       1.1
+Unit           Release 1.0.1      Two-column       Registers,  Registers,
+               cells              cells            1.0.1       two-column
 =============  =================  ===============  ==========  ==========
 ``lx_vert``    18,352             17,686           4,510       4,455
 ``lx_horz``    14,179             6,524            2,059       1,293
@@ -1027,8 +1030,8 @@ Engine         35,612             27,320           7,169       6,469
 The lane has 14 half-step units and four scalers, against 9 half-step
 units and two scalers in the main lane and four alpha units in lane 2 of
 release 1.0.1, and the two-sample row pipe has 8 half-step units against
-12 in each one-sample pipe. The block synthesizes to 100,873 cells against
-108,602, so the plan's estimate of about 11,000 more cells for plan E does
+12 in each one-sample pipe. At four lanes the block synthesizes to 100,873
+cells against release 1.0.1's 108,602, so the plan's estimate of about 11,000 more cells for plan E does
 not apply: plan F needs no queues and one row pipe.
 
 9.4 Review
@@ -1047,26 +1050,27 @@ rules are now checked on the block.
 
 At ``LANES`` = 2 LL1 arrives from the level-1 horizontal engine at one value
 a cycle in column order, and the engine runs at one column a cycle. Its
-cycles are grouped in steps of two, and a step stands for one cycle of
-release 1.1. ``lx_sched``, the control of ``lx_vert`` and ``lx_horz`` are
-the logic of release 1.1, clocked by their own gates, which open only in
+cycles are grouped in steps of two, and a step stands for one cycle of the
+four-lane engine. ``lx_sched``, the control of ``lx_vert`` and ``lx_horz``
+are the logic of four lanes, clocked by their own gates, which open only in
 the second cycle of each step. The pass sequence, the pass kinds, the
 scheduler's decisions, the memory map, the row pipe and the merge queue are
-therefore those of release 1.1 counted in steps.
+therefore those of sections 2 and 3 counted in steps.
 
 A second gate in ``lx_sched`` and in ``lx_vert``, ``g_two.u_cycle_gate``,
-has the enable of release 1.1 and runs in every cycle of a running engine.
+has the enable of the four-lane engine and runs in every cycle of a running
+engine.
 It clocks the LL1 pairing in both units, and in ``lx_vert`` also the lane
 and the four line SRAMs with their input registers. The pairing registers
-join two LL1 values into a pair, which the engine takes as release 1.1 takes
-an LL1 pair. The SRAMs are accessed only in the first cycle of a step, so
-each sees the accesses of release 1.1 at half the rate.
+join two LL1 values into a pair, which the engine takes as the four-lane
+engine takes an LL1 pair. The SRAMs are accessed only in the first cycle of
+a step, so each sees the accesses of four lanes at half the rate.
 
 The lane (``lx_lane`` with one column) has one set of the seven half-step
 units (two alpha, two beta, one gamma, two delta) and the two scalers. The
 even column of a pair enters it in the second cycle of the step after the
 issue and the odd column in the first cycle of the next. The row pipe is
-the two-sample ``lx_hpipe`` of release 1.1, taking one pair a step, which
+the two-sample ``lx_hpipe`` of four lanes, taking one pair a step, which
 needs 8 half-step units against the 12 of a one-sample pipe. ``lx_horz``
 offers a beat to the egress only in the first cycle of a step.
 
@@ -1074,7 +1078,7 @@ A pass of an even LL1 row emits HL2 and LL2 at half a value a cycle each. A
 pass of an odd LL1 row emits LH2 and HH2 at one coefficient a cycle, so the
 levels 2 to 5 stream is at most half full. The condition on ``lx_tready``
 at two lanes is given in *dwtm Interface*, section 10. The beats of each
-subband leave in the order of release 1.1, in the same beat format.
+subband leave in the order of four lanes, in the same beat format.
 
 10.2 Latencies and source rules
 -------------------------------

@@ -24,8 +24,8 @@ output subband into one distortion scale per 32 x 32 codeblock.
 The sizing parameter ``LANES`` is the number of samples a cycle through the
 level-1 engines and the masking unit. Only 2 and 4 can be built, because a
 four-sample beat does not split into three lanes, and any other value stops
-elaboration. The sizing rule of section 5 chooses between them. Release 1.1
-is the block at 4. The block is being built at 2, and the four-lane figures
+elaboration. The sizing rule of section 5 chooses between them, and the
+block is built at 2. The RTL still builds at 4, and the four-lane figures
 are given beside the two-lane ones where they differ. At both values the
 block has the same ports, stream formats, SRAM macros and instance names,
 and the beats of each subband leave in the same order, so one set of test
@@ -81,11 +81,11 @@ level-1 stream at most one beat every two cycles on average, still four
 coefficients a beat.
 
 The shared engine runs one column a cycle. Its scheduler and control are
-those of release 1.1 and advance once in every two-cycle step, so the pass
-sequence, pass kinds and memory map of release 1.1 run at half the rate. A
-one-column lane takes the two columns of a pair in consecutive cycles, and
-the row pipe of release 1.1 takes one pair a step. The masking unit keeps
-the SRAMs, queues, codeblock sums and scale stage of release 1.1, maps
+those of the four-lane engine and advance once in every two-cycle step, so
+the pass sequence, pass kinds and memory map of four lanes run at half the
+rate. A one-column lane takes the two columns of a pair in consecutive
+cycles, and the two-sample row pipe takes one pair a step. The masking unit
+keeps the SRAMs, queues, codeblock sums and scale stage of four lanes, maps
 contrast on two lanes and issues a word at most every second cycle, so it
 takes two coefficients a cycle on average. The
 egress units are unchanged.
@@ -120,8 +120,8 @@ The line latency of *dwtm Interface*, section 10, is at most 27 cycles at
 both values of ``LANES``. At four lanes the last beat of a line enters the
 vertical lanes whole, and the path takes at most 26 cycles. At two lanes the
 beat is split into two pairs of columns, and the second pair leaves the
-ingress one cycle after the first. Through the ingress output slot of
-release 1.1 the path would then take 27 cycles with the four-lane stages,
+ingress one cycle after the first. Through the four-lane ingress output
+slot the path would then take 27 cycles with the four-lane stages,
 and a longer tail of the horizontal engine or the packing of the last
 level-1 beat would make it 28. At two lanes the vertical lanes therefore
 take each pair straight from the port register, and the DC level shift, an
@@ -132,8 +132,8 @@ The two-lane path has a budget of its own. It is given below with the
 measured cycles of each part, for the row of an odd line, the later of the
 two, counted as the testbench counts the latency from the edge that accepts
 the line's last beat. The four-lane
-figures are those of release 1.1 and the two-lane figures those of the
-level-1 unit testbenches at widths 64, 68, 512, 2044 and 2048.
+figures are those of the testbench at ``LANES`` = 4 and the two-lane figures
+those of the level-1 unit testbenches at widths 64, 68, 512, 2044 and 2048.
 
 ===================================================  ===============  ===============  ===============
 Part                                                 ``LANES`` = 4,   ``LANES`` = 2,   ``LANES`` = 2,
@@ -185,8 +185,7 @@ behind a wrapper, with the same instances at both values of ``LANES``. The
 levels 2 to 5 engine keeps its column state and the LL rows that wait for
 the next level in its four 256x128 macros, because every pass of every level
 emits one row and every LL1 value is taken as it arrives (*dwtm Levels 2 to
-5 Engine*, section 2). Release 1.0.1 had a sixteenth macro, a 256x32 LL row
-buffer, which this schedule removes. The map of every macro at 2048 wide is
+5 Engine*, section 2). The map of every macro at 2048 wide is
 given below, with the peak of each region in the engine's four-lane cycle
 model at 2048 x 1 to 17 and 2048 x 128. The map is the same at both values
 of ``LANES``, apart from the level-1 lanes.
@@ -298,8 +297,8 @@ gates, two lanes only     of ``u_lx_sched`` and    cycle                        
 
 At two lanes the three ``u_gate`` of the shared engine open only in the
 second cycle of each two-cycle step. The two cycle gates, with the enable of
-release 1.1, clock the LL1 pairing, the lane and the four line SRAMs with
-their input registers in every cycle of a running engine.
+the four-lane engine, clock the LL1 pairing, the lane and the four line SRAMs
+with their input registers in every cycle of a running engine.
 
 5. Size and outline
 ===================
@@ -309,14 +308,13 @@ The plan holds about 80,000 placed cells, and the sizing rule sets
 that size. The requirements estimate 80,000 cells at four lanes and 53,000
 at two. The rule is applied once, on the measured counts of both, and the
 configuration that it chooses is the block. The other is not laid out on
-main. Release 1.1, the four-lane block (commit eb178fd, run R28), stays the
-release and can be rebuilt from its commit until the two-lane block is
-released. The two-lane block passed the sign-off run without the release
-bars in run R30.
+main. The two-lane block is the design of release 2.0 (*dwtm Release
+Notes*, section 1).
 
-The counts are given below. The four-lane counts are those of run R27 and
-the two-lane counts those of run R29. A placed count is that of the final
-layout, with scan, taps, clock tree, port buffers and repair.
+The counts are given below. The four-lane counts are those of the last
+four-lane layout (*dwtm Release Notes*, section 2) and the two-lane counts
+those of run R30. A placed count is that of the final layout, with scan,
+taps, clock tree, port buffers and repair.
 
 ======================  ===============  ===============  ===============  ==================
 Configuration           Estimate         Synthesized      Placed           From 80,000
@@ -331,13 +329,11 @@ its own estimate. Its units that do not scale with the lanes hold 13,616
 cells (configuration registers and the three egress units, table below),
 the masking unit keeps its queues, accumulators and per-subband state at
 both lane counts, and the levels 2 to 5 engine keeps its scheduler and its
-two-sample row pipe at half rate.
-
-At four lanes the block exceeds its plan mainly by the masking of every
-subband (about 4,800 registers of queues and per-subband state) and by the
-shared engine's scheduler, lane and row pipe, which the plan's estimate did
-not hold. Function was neither padded nor cut. Release 1.0.1 had 108,602
-synthesized cells.
+two-sample row pipe at half rate. At four lanes the block exceeds its plan
+mainly by the masking of every subband (about 4,800 registers of queues and
+per-subband state) and by the shared engine's scheduler, lane and row pipe,
+which the plan's estimate did not hold. Function was neither padded nor
+cut.
 
 Each unit synthesized alone with the block's settings (``make unit-synth``)
 gives the cells below, SRAM macros included. The block, synthesized whole,
@@ -361,38 +357,30 @@ Unit                ``LANES`` = 4    ``LANES`` = 2
 Sum                 101,654          83,725
 ==================  ===============  ===============
 
-The L outline of release 1.1 is frozen at the sizes below. It was sized at
-the RTL freeze of release 1.0 from the synthesized cell area, with every
-flop counted as its scan twin, at 64% utilization over the L's core, as
-derived in *dwtm Floorplan and Constraints*, section 1. The floorplan takes
-these sizes as settings. Release 1.1 keeps the outline, and its smaller
-engine and one macro fewer bring the utilization at the same stage to
-61.8%. The two-lane outline is derived again by the same rule from the
-two-lane netlist (82,632 synthesized cells), at 63.9% of the L's core. The
-RTL frozen on it, which differs only in how the horizontal engine's packers
-write their held coefficients, synthesizes to 82,705 cells and takes 64.0%
-at the floorplan of run R29.
+The L outline was sized at RTL freeze from the synthesized cell area of the
+two-lane netlist (82,632 cells), with every flop counted as its scan twin,
+at 64% utilization over the L's core, as derived in *dwtm Floorplan and
+Constraints*, section 1, and came to 63.9% of that core. The RTL is frozen
+on it at commit caf697e. It differs from the derivation's netlist only in
+how the horizontal engine's packers write their held coefficients, and
+synthesizes to 82,705 cells. Its placed timing at SS came within 5% of the
+period before the freeze (-33.8 ps after placement). The floorplan takes
+the sizes below as settings, and later changes to the RTL go through a
+re-derivation of the outline or an ECO. The utilizations are those of run
+R30.
 
-The two-lane block's RTL is frozen at commit caf697e, with the outline of
-the table below as the floorplan's settings, and its placed timing at SS
-came within 5% of the period before the freeze (-33.8 ps in run R29). Later
-changes to the RTL go through a re-derivation of the outline or an ECO.
-
-=====================================  ===============================  ==========================
-Figure                                 ``LANES`` = 4 (release 1.1)      ``LANES`` = 2
-=====================================  ===============================  ==========================
-Bounding box                           375.30 x 187.65 um (2:1)         350.46 x 175.23 um (2:1)
-Notch (north-east)                     168.912 x 93.960 um              157.734 x 87.750 um
-                                       (45% x 50.1%)                    (45% x 50.1%)
-Core area of the L                     53,343 um2                       46,439.1 um2
-Macro area                             15,800 um2 (15 macros)           15,800 um2 (15 macros)
-Utilization after scan insertion       61.8% (cells with scan flops,    64.0% (cells with scan flops
-                                       taps and macros, 64.2% in        and macros, run R29)
-                                       release 1.0.1)
-Utilization of the placed layout       63.6%                            65.8% (run R29)
-Utilization of the routed layout       65.7% (with taps, tree and       67.4% (run R29)
-                                       repair)
-=====================================  ===============================  ==========================
+=====================================  ======================================
+Figure                                 Value
+=====================================  ======================================
+Bounding box                           350.46 x 175.23 um (2:1)
+Notch (north-east)                     157.734 x 87.750 um (45% x 50.1%)
+Core area of the L                     46,439.1 um2
+Macro area                             15,800.4 um2 (15 macros)
+Utilization after scan insertion       64.0% (cells with scan flops and
+                                       macros)
+Utilization of the placed layout       65.8%
+Utilization of the routed layout       67.4% (with taps, tree and repair)
+=====================================  ======================================
 
 6. Deviations from the requirements
 ===================================
@@ -418,13 +406,10 @@ DR-8   The 27-cycle latency holds for every line's produced row. The last two
 
 Levels 2 to 5 owe four flush passes at every level after a tile's last LL1
 row, so their drain is the longer part of the gap before the next tile. At
-four lanes, in the engine's cycle model, it is shorter than release 1.0.1's
-at every width from 64 to 2048 and every height from 1 to 17 and 128, except
-at 64, 68, 72, 76, 84 and 88 wide, where it is up to 11 cycles longer
-(68 x 17). At two lanes it takes about twice the cycles of four lanes. At
-2048 wide it takes the share of the tile's time given below, in cycles from
-the tile's first input beat to ``lx_done`` (*dwtm Levels 2 to 5 Engine*,
-sections 6 and 10).
+two lanes it takes about twice the cycles of four lanes. At 2048 wide it
+takes the share of the tile's time given below, in cycles from the tile's
+first input beat to ``lx_done`` (*dwtm Levels 2 to 5 Engine*, sections 6
+and 10).
 
 ========  ===========  ==========  ==========  ===========  ==========  ==========
 Height    Tile time,   Drain,      Share,      Tile time,   Drain,      Share,
@@ -436,6 +421,3 @@ Height    Tile time,   Drain,      Share,      Tile time,   Drain,      Share,
 17        16,528       5,752       34.8%       32,999       11,470      34.8%
 128       72,586       5,490       7.6%        145,123      10,954      7.5%
 ========  ===========  ==========  ==========  ===========  ==========  ==========
-
-Release 1.0.1 drained the same tiles at four lanes in 1,466 (58.3%), 1,466
-(48.4%), 3,028 (45.6%), 7,024 (39.5%) and 6,128 cycles (8.4%).
