@@ -297,17 +297,42 @@ Number  Module           Line  Change                          Answer
                                                                differ``)
 26      ``sram_256x32``  14    As survivor 25 of release 1.1   As above
 105     ``lx_vert``      592   As survivor 104 of release 1.1  As above
-107     ``lx_vert``      299   Reset value of ``job_active``   A pass with unreset fields runs after reset, and
-                               set to 1                        no output of the twelve runs changes. Why it
-                                                               leaves no trace was not worked out. The step
-                                                               check fails every run (``a pass of u_lx_vert is
-                                                               running when reset ends``)
+107     ``lx_vert``      299   Reset value of ``job_active``   A pass runs after reset with the fields of the
+                               set to 1                        last job that entered ``u_lx_vert`` before it, in
+                                                               the first steps of the next tile. In the twelve
+                                                               runs that job never emits, and every word it
+                                                               writes is read, if at all, first by the new tile's
+                                                               load pass of that level, which ignores the data
+                                                               and rewrites the word. After a reset that follows
+                                                               a complete tile, the job is that tile's last
+                                                               level-5 pass, and its beats leave again. The
+                                                               engine's unit bench catches it in its restart
+                                                               cases (section 10), and the step check fails every
+                                                               run (``a pass of u_lx_vert is running when reset
+                                                               ends``)
 ======  ===============  ====  ==============================  ==================================================
 
 The step check was added for the last two. It is bound into ``dwtm`` with
 the gate check, compares the step phases of ``u_lx_sched``, ``u_lx_vert``
 and ``u_lx_horz`` in every cycle after the first reset, and requires that no
 pass of ``u_lx_vert`` runs when a reset ends.
+
+Survivor 107 was traced through the twelve runs with a monitor bound into a
+scratch build of the mutant. The fields that a pass takes from the scheduler
+have no reset, and the clock gate of ``u_lx_vert`` holds the pass until the
+next tile opens it. From the simulator's zero start the pass is a level-2
+load of one pair with no output. In run ``workload`` it reads word 0 of line
+0 in the tile's engine step 0 and writes it back in step 5. The load pass of
+LL1 row 0 reads that word in step 522, ignores the data as every load does,
+and rewrites it in step 527. The five resets of run ``reset`` come before
+the engine has finished its tile and replay level-3 passes of 8 to 32 pairs,
+and run ``randstart`` replays a level-4 pass of 48 pairs from its random
+start. None of these passes emits, and every word that they write is read,
+if at all, first by the load pass of its level. A case with a reset between
+two complete tiles, written by hand for this trace and not part of the
+vectors, fails on the mutant in the top-level testbench (``tile 1 lx beat:
+tuser b000 tdata ff3f0020 tlast 1, expected tuser b000 tdata fffa0025 tlast
+0``) and passes on the RTL.
 
 7. Four-state reset simulation
 ==============================
@@ -506,10 +531,11 @@ Lane and row pipe        ``tb/unit/lx_lane/run.sh``  ``lx_lane`` alone, and ``lx
                                                      cycle against the reference model
 Engine                   ``tb/unit/lx/run.sh``       ``lx_sched``, ``lx_vert``, ``lx_horz`` and
                                                      ``egress_lx`` with the SRAM and clock gate
-                                                     models, 74 tiles. Every lane pair, SRAM access,
-                                                     write-back, slot read, LL word and beat is
-                                                     checked in its cycle, and the start of every
-                                                     pass against the cycle model
+                                                     models, 74 tiles and a restart of two tiles
+                                                     from the zero start state. Every lane pair,
+                                                     SRAM access, write-back, slot read, LL word and
+                                                     beat is checked in its cycle, and the start of
+                                                     every pass against the cycle model
 ``lx_tready`` stalls     ``tb/unit/lx/stall.sh``     The whole block with a 2048 x 128 tile and
                                                      ``lx_tready`` low in 0 to 20% of the cycles.
                                                      Every beat is checked, and level 1 must stop
@@ -518,7 +544,7 @@ Engine                   ``tb/unit/lx/run.sh``       ``lx_sched``, ``lx_vert``, 
 =======================  ==========================  ===============================================
 
 Each script also builds copies of the RTL with one planted change each, seven
-for the lane and row pipe, eight for the engine and one for the stall bench,
+for the lane and row pipe, nine for the engine and one for the stall bench,
 and fails unless every copy fails its bench. The stall bench's copy stops the
 block below six free beats instead of four. The engine bench names the check
 that each of its changes must fail.
@@ -540,6 +566,18 @@ Engine                   74 of 74 tiles pass with a reset before each tile and b
                          planted changes are caught by their own check
 ``lx_tready`` stalls     15 of 15 runs pass, and the planted change fails              29
 =======================  ============================================================  ========
+
+The restart run and the ninth planted change of the engine bench, the reset
+value of ``job_active`` (survivor 107 of section 6), were added later. On
+the RTL of commit 899cd7e the engine bench passes at both lane counts with
+them, in 387 s at four lanes and 513 s at two. Without them it took 253 s
+and 414 s on the same machine, which was shared with other work. The added
+change costs one build of 31 to 42 s. Both restart tiles pass, and the copy
+with the changed reset value fails ``beat`` in ``w128_h17`` with the two
+level-5 beats of ``w64_h9`` sent again (``level 5 band 0: got ff840006 a000
+1, expected fff7ffea a000 0``). ``w64_h9`` keeps its beats on that copy and
+fails only ``lane`` and ``sram_port``. All 10 fault runs are caught at four
+lanes and all 16 at two.
 
 The stall bench's runs with single low cycles are given below. A stop is a
 cycle in which the egress FIFO held the block, and the last column gives the

@@ -8,6 +8,7 @@ ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/lx}
 SEED=${SEED:-1}
 LANES=${LANES:-4}
+start_state=2
 started=$(date +%s)
 
 # Build the testbench on the sources in folder $1 into folder $2
@@ -35,13 +36,14 @@ build() {
     "$HERE/tb_lx.sv" > "$2.build.log" 2>&1 || { tail -20 "$2.build.log"; return 1; }
 }
 
-# Run the cases of list $2 on the bench in folder $1, log in $3
+# Run the cases of list $2 on the bench in folder $1, log in $3. The
+# registers start random, or at zero with start_state=0.
 bench() {
   obj=$1
   list=$2
   log=$3
   shift 3
-  "$obj/Vtb_lx" +cases="$list" +trace +verilator+seed+"$SEED" +verilator+rand+reset+2 "$@" \
+  "$obj/Vtb_lx" +cases="$list" +trace +verilator+seed+"$SEED" +verilator+rand+reset+"$start_state" "$@" \
     > "$log" 2>&1
   status=$?
   grep -q "^BENCH PASS" "$log" || [ $status -ne 0 ] || status=1
@@ -69,6 +71,16 @@ for mode in tiles chain; do
     failed=$((failed + 1))
   grep -E "^(FAIL|  pass|[a-z0-9]+ +[0-9]+ tiles|pass compare|only)" "$BUILD/$mode.compare" | head -16
 done
+
+# Restart: w64_h9, a reset, then w128_h17, from the all-zero start state of
+# the sign-off's runs. lx_vert keeps the fields of its last pass through the
+# reset, so w128_h17 starts with those of w64_h9's last level-5 pass.
+echo "== restart"
+grep -E "/(w64_h9|w128_h17) " "$BUILD/cases/cases.lst" > "$BUILD/restart.lst"
+start_state=0
+bench "$BUILD/obj" "$BUILD/restart.lst" "$BUILD/restart.log" || failed=$((failed + 1))
+start_state=2
+grep -E "^(ERROR|PASS|FAIL)" "$BUILD/restart.log" | head -16
 
 # Fault runs. A copy of the sources with one change must make the named
 # check fail (compare: the pass compare) on the cases given.
@@ -117,10 +129,10 @@ fault() {
 # every other cycle, the egress FIFO stopping the block at 1 free beat (at
 # two lanes never, because a beat comes at most every other cycle and the
 # stop is then in time even at 1),
-# the last pair of every LL1 row left unissued, and the start parity
-# inverted, which only the pass compare sees
+# the last pair of every LL1 row left unissued, the start parity inverted,
+# which only the pass compare sees, and a pass left running by the reset
 faults=0
-planted=8
+planted=9
 short_wait=6
 margin=1
 [ "$LANES" = 2 ] && short_wait=4 && margin=0
@@ -143,13 +155,22 @@ fault ll1-last lx_vert.sv "s/\(row_new.valid *= pair_valid\);/\1 \&\& !pair_last
 fault parity-inverted lx_sched.sv 's/\(blocked\[l\] *=\) odd_cycle ||/\1 !odd_cycle ||/' \
   compare w64_h17 w512_h9 w68_h32 || faults=$((faults + 1))
 
+# With job_active reset to 1, w128_h17 replays w64_h9's last level-5 pass
+# and sends its two beats again. The run starts from zero, because a random
+# start would replay a random pass in w64_h9 and stop it at the error limit
+# before the reset between the tiles.
+start_state=0
+fault reset-pass lx_vert.sv "s/\(job_active *<=\) 1'b0;/\1 1'b1;/" \
+  beat w64_h9 w128_h17 || faults=$((faults + 1))
+start_state=2
+
 # Two lanes: the odd column's half word taken from the macro a cycle after
 # its read, the even column's x from the register of the odd one, a macro
 # accessed in both cycles of a step, the slot word captured a step late,
 # an LL1 pair cleared in the first cycle of its step, and a beat offered
 # in both cycles of its step
 if [ "$LANES" = 2 ]; then
-  planted=14
+  planted=15
   fault word-hold lx_vert.sv 's/: word_second;/: line_rdata[lane_pair[1].line][127:64];/' \
     beat w64_h9 || faults=$((faults + 1))
   fault even-x lx_vert.sv 's/= phase ? x_next\[15:0\]/= phase ? x_value[15:0]/' \
