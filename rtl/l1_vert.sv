@@ -178,31 +178,63 @@ module l1_vert #(
 
   assign input_last = beat_valid && !drain_run && beat_line == last_line && beat_index == last_beat;
 
-  always_ff @(posedge gclk) begin
-    if (rst_local || tile_start) begin
-      drain_run  <= 1'b0;
-      drain_hold <= 1'b0;
-      drain_wait <= 1'b0;
-      drain_pass <= '0;
-      drain_beat <= '0;
-    end else if (input_last) begin
-      drain_run  <= !height_one;
-      drain_hold <= beats_odd || drain_late;
-      drain_wait <= drain_late;
-      drain_pass <= height_three ? 2'd1 : 2'd0;
-      drain_beat <= '0;
-    end else if (drain_run) begin
-      if (drain_wait) begin
-        drain_wait <= 1'b0;
-      end else if (drain_hold) begin
+  // Only a two-lane drain waits after a gapped line, so the four-lane drain
+  // has no wait register. Both are written out in full, because folding
+  // them into one block changed the mapping of the two-lane netlist.
+  if (LANES == 4) begin : g_drain_beat
+    assign drain_wait = 1'b0;
+
+    always_ff @(posedge gclk) begin
+      if (rst_local || tile_start) begin
+        drain_run  <= 1'b0;
         drain_hold <= 1'b0;
-      end else if (drain_beat == last_beat) begin
+        drain_pass <= '0;
         drain_beat <= '0;
+      end else if (input_last) begin
+        drain_run  <= !height_one;
         drain_hold <= beats_odd;
-        drain_run  <= drain_pass != 2'd3;
-        drain_pass <= (height_two && drain_pass == 2'd0) ? 2'd2 : drain_pass + 2'd1;
-      end else begin
-        drain_beat <= drain_beat + 1'b1;
+        drain_pass <= height_three ? 2'd1 : 2'd0;
+        drain_beat <= '0;
+      end else if (drain_run) begin
+        if (drain_hold) begin
+          drain_hold <= 1'b0;
+        end else if (drain_beat == last_beat) begin
+          drain_beat <= '0;
+          drain_hold <= beats_odd;
+          drain_run  <= drain_pass != 2'd3;
+          drain_pass <= (height_two && drain_pass == 2'd0) ? 2'd2 : drain_pass + 2'd1;
+        end else begin
+          drain_beat <= drain_beat + 1'b1;
+        end
+      end
+    end
+  end else begin : g_drain_pair
+    always_ff @(posedge gclk) begin
+      if (rst_local || tile_start) begin
+        drain_run  <= 1'b0;
+        drain_hold <= 1'b0;
+        drain_wait <= 1'b0;
+        drain_pass <= '0;
+        drain_beat <= '0;
+      end else if (input_last) begin
+        drain_run  <= !height_one;
+        drain_hold <= beats_odd || drain_late;
+        drain_wait <= drain_late;
+        drain_pass <= height_three ? 2'd1 : 2'd0;
+        drain_beat <= '0;
+      end else if (drain_run) begin
+        if (drain_wait) begin
+          drain_wait <= 1'b0;
+        end else if (drain_hold) begin
+          drain_hold <= 1'b0;
+        end else if (drain_beat == last_beat) begin
+          drain_beat <= '0;
+          drain_hold <= beats_odd;
+          drain_run  <= drain_pass != 2'd3;
+          drain_pass <= (height_two && drain_pass == 2'd0) ? 2'd2 : drain_pass + 2'd1;
+        end else begin
+          drain_beat <= drain_beat + 1'b1;
+        end
       end
     end
   end
