@@ -428,3 +428,55 @@ DR-23   The macro arrangement lies near     Margin    The floorplan script takes
         holds an upright 256x128 with its
         keep-outs
 ======  ==================================  ========  ==================================  ==============================
+
+8. Findings on the two-lane first pass
+======================================
+
+A review of the two-lane block's first pass (runs R29 and R30) against its
+documents, its hand-off views and its proofs found the cases below.
+
+======  ==================================  ========  ==================================  ==============================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==============================
+R6-1    The reset assertion window reaches  Serious   Both timing models carry the        ``make check-reset-views``, in
+        the chip in no hand-off view. It              window as a hold (120 ps) and a     make signoff on the built
+        moved from 40 to 200 ps (release              setup (390 ps) constraint on the    models and in make test on
+        1.1) to 120 to 290 ps, and the                fall of ``rst_n`` against the       the committed ones: a fall at
+        models carried only a rise                    rising edge of ``clk``, and the     100 and 300 ps fails, at 120,
+        constraint on ``rst_n``. A chip               ``func`` hand-off SDC carries       200 and 290 ps passes; it
+        that re-times release 1.1's reset             input delays of its fall, 120 and   fails on models without the
+        against the new model is given no             290 ps (*dwtm Integration Notes*,   window. Release run R31
+        check, and a fall 100 ps after the            section 4.1)
+        edge clears the port registers
+        one edge apart
+R6-2    Design documents mix releases.      Serious   Every design document describes     Release run R31's figures
+        *dwtm Floorplan and Constraints*              the two-lane block with the         against each document
+        gave release 1.0's freeze table,              figures of the release layout and
+        run R24's pin spans (``in_*`` up              names the run. Release 1.1's
+        to y = 183.2 um on a 175.23 um                figures stand only in *dwtm
+        box), an older drop table and                 Release Notes* and the run
+        release 1.1's tree figures, and               records
+        the integration notes described
+        release 1.1
+R6-3    Survivor 107 (``job_active`` reset  Minor     The unreset pass fields replay the  The engine's unit bench
+        to 1 in ``lx_vert``) was not                  last job taken before the reset.    (restart run and planted
+        understood. A pass with unreset               In the twelve runs it never emits   change ``reset-pass``, which
+        fields runs after reset and could             and its writes are rewritten by     fails ``beat``); *dwtm
+        write an engine SRAM line that                the next load pass. After a reset   Verification*, section 6
+        the next tile reads                           between complete tiles it sends
+                                                      the last level-5 beats again. The
+                                                      held bench has no such case and
+                                                      stays as it is
+R6-4    ``l1_vert`` at four lanes was       Minor     The four-lane drain has no wait     ``make equiv-release-units``
+        unproven against release 1.1. Its             register and is release 1.1's;      (*dwtm Verification*, section
+        register ``drain_wait``, used only            the two-lane drain is written out   13.4); the synthesized
+        at two lanes and 0 at four, had no            in full beside it. The two-lane     netlist compared with R30's
+        partner in release 1.1                        netlist is byte-equal to R30's, so
+                                                      the layout is unchanged
+R6-5    CI took 2,400 s at 3fad981 and      Minor     The constraint and physical checks  CI run of the release commit
+        1,773 s at 311f7d4, near its                  of the routed layout share one      (*Run R31: Release 2.0*)
+        30-minute aim                                 sign-off run, which exports,
+                                                      extracts and times the layout once
+                                                      and runs both constraint audits
+                                                      side by side. No check is dropped
+======  ==================================  ========  ==================================  ==============================
