@@ -800,14 +800,15 @@ state of the present RTL, without hints. It proved five units and gave no
 answer within 2,400 s for ``l1_vert`` and ``lx_vert``, nor within 3,600 s
 for the whole block. The unit runs below are those of ``make
 equiv-release-units`` at commit d105fba in a fresh clone, three threads
-each, but ``l1_vert``'s, which were run by hand from the job files of an
-earlier run of the same RTL with the settings below.
+each, but ``l1_vert``'s, which ran on the RTL of commit cf39710 with the
+change to its drain described below (a fresh clone of cf39710 gave the same
+answer in 47 s for the whole target).
 
 =============  ======================================  =====================
 Unit           Proof against release 1.1               Time of that proof
 =============  ======================================  =====================
 ``ingress``    Equal                                   2 s
-``l1_vert``    No answer (see below)                   1,800 to 5,400 s
+``l1_vert``    Equal                                   26 s
 ``l1_horz``    Equal                                   1,542 s
 ``mask``       Equal                                   14 s
 ``lx_sched``   Equal                                   2 s
@@ -815,22 +816,32 @@ Unit           Proof against release 1.1               Time of that proof
 ``lx_horz``    Equal                                   13 s
 =============  ======================================  =====================
 
-``l1_vert`` has one register that release 1.1 lacks, ``drain_wait``, which
-delays the drain after a gapped last line at two lanes. At four lanes
-nothing sets it, so it is 0 from the reset on, but it has no partner in the
-release's copy, and the checker finds no relation between the two designs
-without that fact. Stated to the checker as an invariant, the relation's
-step holds, but the checker does not show that the reset leads into it,
-and no run in either mode, with or without the stages, gave an answer
-within 1,800 to 5,400 s. The proof of the whole block, which holds
-``l1_vert``, was run by hand as ``make equiv-release`` now runs it, from the
-job files of a run at commit caf697e (whose RTL and synthesis script are
-those of the present commit), with a budget of 10,800 s: the search gave
-up after 7,146 s without a relation, with 496 registers unpaired. That the
-RTL at four lanes equals release 1.1's in ``l1_vert`` and as a whole rests
-on the argument that ``drain_wait`` is cleared by the reset and set only
-from a signal that is 0 at four lanes, and on the twelve testbench runs,
-not on a proof.
+``l1_vert`` had one register that release 1.1 lacks, ``drain_wait``,
+which delays the drain after a gapped last line at two lanes. It was 0 from
+the reset on at four lanes but had no partner in the release's copy, and no
+proof of ``l1_vert`` gave an answer within 1,800 to 5,400 s. The drain
+control is now built in one of two generate blocks. At four lanes
+(``g_drain_beat``) ``drain_wait`` is a constant 0 and the drain is that of
+release 1.1, so no register is built for it. At two lanes
+(``g_drain_pair``) the drain is unchanged, and the synthesized two-lane
+netlist is byte-identical to that of commit 899cd7e and of run R30 (SHA-256
+``c9624f1e52e7d5230f2c941bfdf7b22ce0929ca9011545d02511bc1ef043334f``).
+With this change the proof of ``l1_vert`` against the release is equal
+after 26 s, and the whole of ``make equiv-release-units`` for ``l1_vert``
+takes 68 s with three threads.
+
+The proof of the whole block still gives no answer. Before the change it
+gave up after 7,146 s of a 10,800 s budget, with 496 registers unpaired. On
+the same RTL as the ``l1_vert`` run, the netlist was proved equal
+to the present RTL in 168 s, and the proof against the release gave no
+answer after 2,992 s of a 3,000 s budget, again with 496 registers
+unpaired. These are registers of release 1.1 without a partner in the
+netlist, nearly all of them bits that no output depends on (in ``u_mask``,
+the slot stages of ``u_l1_vert``, the flags of ``u_l1_horz`` and
+``u_ingress``), and the points left open are in the lifting stages of
+``u_l1_horz``. The block at four lanes is therefore proven equal to release
+1.1 only unit by unit (table above), and by the twelve testbench runs, not
+by one proof.
 
 ``make equiv-release-unit-fault`` changes the half-step's rounding constant
 in the copy and proves ``l1_horz`` alone: the proof against the present
