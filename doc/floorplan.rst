@@ -58,7 +58,7 @@ Utilization at the derivation             63.9%
 The RTL frozen on this outline differs from the derivation's netlist only in
 how the horizontal engine's packers write their held coefficients, and
 synthesizes to 82,705 cells. Its layout takes the L's core as given below
-(run R30).
+(run R31).
 
 ========================================  ===========================
 Stage                                     Utilization over the L
@@ -106,7 +106,7 @@ channel between them (about 79 x 84 um with the channel). The engine's one
 lane reads every line, and its read registers lie in that channel, which
 ``u_lx_line1`` and ``u_lx_line2`` face. The placer put the lane's arithmetic
 west of ``u_lx_line0`` instead (x 34 to 71 um for 80% of its cells, run
-R30), so the read data cross ``u_lx_line0`` and ``u_lx_line1`` on M6. That
+R31), so the read data cross ``u_lx_line0`` and ``u_lx_line1`` on M6. That
 is the busiest routing of the block, up to 82.7% of the M6 tracks of a
 10 um tile (``make route-density``), and none of the 20 worst setup paths
 at SS lies there. ``u_lx_line0`` faces the ingress and configuration logic
@@ -122,7 +122,7 @@ the west end of the arm next to the scale egress. Every channel between two
 macros has the pin edges of both.
 
 The macro places of the frozen layout are given below (lower-left corner in
-um, run R30).
+um, run R31).
 
 ==========================  ================  ======  ========  ========  ==========
 Instance                    Macro             Orient  x         y         Pins face
@@ -164,7 +164,7 @@ edges). The router counts the notch as an obstruction, so the pins on the
 notch floor and wall stand 0.1 um back from it to keep their end-of-line
 spacing.
 
-The pin spans of the frozen layout are given below (pin centres, run R30).
+The pin spans of the frozen layout are given below (pin centres, run R31).
 The centres of every port are listed in *dwtm Integration Notes*, section 2.
 
 ===========================================  ===========  =====  ======================
@@ -221,7 +221,7 @@ Lane channel between a lane's two SRAMs     28 um      Four columns and two
 Horizontal engine's channel                 16 um      Horizontal engine block
 ==========================================  =========  =========================
 
-In run R30 the script placed 2,902 registers. Each lane took 256 data and
+In run R31 the script placed 2,902 registers. Each lane took 256 data and
 943 pipeline registers in two columns on each side, 15.9 um of the 21.6 um
 between its hold strips, and the horizontal engine took 504 registers in
 5.8 um of its 16.0 um channel.
@@ -243,7 +243,7 @@ SoC feeds it. The fakeram supply pins are M4 rails across each macro, which
 M5 straps over the macro join to the core grid's M6 straps. Those run on over
 the macros.
 
-The workload takes 148.5 mW in run R30, of which 80.3 mW are the SRAMs'
+The workload takes 148.5 mW in run R31, of which 80.3 mW are the SRAMs'
 estimates (*dwtm Integration Notes*, section 8). The cells draw the other
 68.3 mW, about 6.4 uA per um2 of cell area at 0.7 V. Every layer hands its
 current to the layer above within half that layer's pitch, and each pitch
@@ -278,7 +278,7 @@ grids draw M5 alone.
 The static drop is judged by sign-off on the routed layout, with ideal
 supplies at the 32 M9 pin shapes of each rail, against the specification's
 3%. The SoC's own grid adds to it, so the block aims at 2%. The drop of the
-routed layout is given below (run R30).
+routed layout is given below (run R31).
 
 =======  ==========  =========  ==========  ================================================
 Rail     Worst (mV)  Worst (%)  Mean (mV)   Place (um)
@@ -307,7 +307,7 @@ leaves its tie net for the last flop of its chain, and the tie cells that
 drove only scan outputs are removed. Every port, the scan outputs included,
 is then given one buffer, which is kept through every later repair. SDFH has only a QN output, so the data
 is inverted at every flop of a chain. The frozen layout has 21,616 scan
-flops in 16 chains of 1,351 each (run R30).
+flops in 16 chains of 1,351 each (run R31).
 
 7. Clock tree
 =============
@@ -321,7 +321,7 @@ little to each other. Clock wires are estimated on M5, where the tree is
 routed (19 ohm/um against the platform's mean of 51 ohm/um).
 
 The tree that the tree step built on the frozen layout is given below (run
-R30).
+R31).
 
 ==================================  ====================
 Figure                              Value
@@ -338,7 +338,7 @@ because the tree builder would give the SRAMs a tree of their own. Each then
 hangs from the register tree of its engine through a buffer of its own,
 which is fed from the input of the leaf buffer nearest the SRAM or from one
 level higher, and sized from BUFx2 to BUFx12f so that the SRAM clock leads
-the registers of that leaf by about 25 ps. In run R30 the tree step set the
+the registers of that leaf by about 25 ps. In run R31 the tree step set the
 leads to 23.5 to 28.2 ps at the slow corner.
 
 That lead is the tree's share of the SRAM input hold. At the fast corner a
@@ -385,7 +385,7 @@ bound, a missing file, a failed timing run or a line of its output that it
 cannot read.
 
 The figures of the frozen layout on wires extracted by OpenROAD are given
-below (run R30).
+below (run R31).
 
 ==================================  ====================  ====================
 Figure                              Slow corner           Fast corner
@@ -475,7 +475,7 @@ leads are brought back into their window first, and the last setup misses at
 the slow corner are then closed by changing cells in place.
 
 Routing moves the lead of an SRAM away from what the tree step set (section
-7), by up to 25 ps in run R30. The ECO measures every lead as the clock
+7), by up to 25 ps in run R31. The ECO measures every lead as the clock
 report does, on the routed wires. A stub whose lead lies outside 13 to 37
 ps, the report's window less a guard of 3 ps, takes the size and feed
 nearest 25 ps. Its feed may stay, move to the buffer input above it, or move
@@ -551,7 +551,7 @@ Setting                     Value      Use
                                        of hold after the lead repair
 ==========================  =========  ==========================================
 
-On the frozen layout (run R30) routing left the leads of the four shared
+On the frozen layout (run R31) routing left the leads of the four shared
 engine SRAMs at 0.4 to 8.2 ps, and one pass gave their stubs new sizes and
 feeds, after which the leads lay between 17.2 and 27.8 ps by the flow's
 timer. Three scan inputs short of hold then got a buffer each, and one

@@ -17,13 +17,12 @@ setup and at FF for hold. It takes one input beat every two cycles (section
 2.2). Its function and ports are given in *dwtm Specification* and *dwtm
 Interface*.
 
-Unless another run is named, every figure below comes from run R30, the
-whole sign-off run of the two-lane block (``make signoff`` with ``--record``
-at commit c06e60c in a fresh clone with an empty ``HOME`` and ``build``).
-Its flow built the routed layout of the RTL frozen at commit caf697e, with
-the DEF's SHA-256 starting cc968a74, and that layout passed the whole
-sign-off run and every project check (*Runs T10 to R30: The Two-Lane
-Block*).
+Unless another run is named, every figure below comes from run R31, the
+release run of release 2.0 (``make release`` and then ``make handoff`` at
+commit fac92ea in a fresh clone with an empty ``HOME`` and ``build``). Its
+flow built the routed layout of the RTL frozen at commit caf697e, with the
+DEF's SHA-256 starting cc968a74, and that layout passed the sign-off run
+with the release bars and every project check (*Run R31: Release 2.0*).
 
 The block is an L. Its bounding box is 350.46 x 175.23 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -84,7 +83,7 @@ The signal pins lie on M4 and M5 tracks of 0.048 um pitch, the first at
 The pins are grouped by interface on the edges below, in bit order along
 each edge. Every signal pin is a 0.024 x 0.480 um rectangle that reaches
 0.48 um into the block from its edge, or from 0.1 um back on the notch's two
-edges. The positions are pin centres in the routed DEF of run R30, and the
+edges. The positions are pin centres in the routed DEF of run R31, and the
 pitch is the step between neighbouring pins of a bus, which varies by one
 track. Each pin keeps the edge, the layer and the place in the order along
 its edge that it had in release 1.0, and ``make signoff`` holds every new
@@ -225,7 +224,7 @@ pins, because the SRAM inputs need more hold at the fast corner than a
 register gives them. Routing moves a lead away from what the tree step set.
 The timing ECO therefore measures every lead on the routed wires and gives
 any stub whose lead lies outside 13 to 37 ps the size and feed nearest 25 ps
-(*dwtm Floorplan and Constraints*, section 10). In run R30 routing left the
+(*dwtm Floorplan and Constraints*, section 10). In run R31 routing left the
 four shared engine SRAMs, ``u_lx_line0`` to ``u_lx_line3``, at 8.2, 8.2,
 0.4 and 7.6 ps, and the ECO gave their stubs new sizes and feeds in one
 pass. The measured leads at the slow corner lie between 14.8 and 27.2 ps,
@@ -271,7 +270,7 @@ The fall of ``rst_n`` must be synchronous to ``clk``, inside the assertion
 window of *dwtm Interface*, section 9.1: between 120 ps and 290 ps after a
 rising edge at the ``clk`` pin. ``make reset-window`` derives the window
 from every path from ``rst_n`` to the registers that take the clear, on
-sign-off's parasitics at SS, FF and TT, inside ``make signoff``. In run R30
+sign-off's parasitics at SS, FF and TT, inside ``make signoff``. In run R31
 it gave 115.3 ps (``in_tready`` at SS) to 292.8 ps (the scale stream's
 TVALID register at SS). The stated window is that range rounded inwards to
 10 ps, and the check passed. At each corner alone the window is wider, from
@@ -305,7 +304,10 @@ Both timing models carry the stated window as two checks on the fall of
 ``rst_n``, related to the rising edge of ``clk`` at the block's pin. They
 are given below. The models' arcs are referred to the ``clk`` pin (section
 7.1), so the chip's clock latency up to that pin counts in these checks as
-it does in every port arc.
+it does in every port arc. The window is checked on a propagated clock. With
+an ideal clock the timer takes the model's clock tree path off the edge at
+the pin, as for every arc of the model, and the window then appears about
+250 to 320 ps early at SS.
 
 =================  ==================  ==========  =============================================
 Check              Timing type         Value (ps)  Fails when the fall arrives
@@ -326,8 +328,8 @@ the window as input delays of the fall of ``rst_n`` on ``clk``,
 a chip that budgets its ports from the block's constraints gives its reset
 path the same window.
 
-``make check-reset-views`` times each model
-in a small wrapper that connects only ``clk`` and ``rst_n``, with the fall at
+``make check-reset-views`` times each model, on a propagated clock, in a
+small wrapper that connects only ``clk`` and ``rst_n``, with the fall at
 100, 120, 200, 290 and 300 ps after the edge, and requires a failure at 100
 and 300 ps and a pass at the others. It fails on models without the window.
 ``make signoff`` runs it on the models that it builds, and ``make test`` on
@@ -549,7 +551,7 @@ The two SDC files hold each mode's constraints as the routed block resolves
 them, written out by the timing session with the layout and its parasitics
 loaded. The port budgets count from the registers' mean clock arrival, so
 every input and output delay refers to the clock pin of the register whose
-arrival lies nearest that mean (``-reference_pin``), in run R30
+arrival lies nearest that mean (``-reference_pin``), in run R31
 ``u_lx_vert.held_word[1][28]``, which the clock report places at 284.2 ps at
 SS. The files need no procedure of this project and refer to the block's
 ports, registers and library cells, so they serve timing of the block
@@ -568,7 +570,7 @@ nothing in the notch. ``VDD`` and ``VSS`` are pins on M8 and M9
 Verification*, section 12): an L with a north-east notch, every signal pin
 with its name, direction, layer and edge, the order of the pins along each
 edge, and the supplies on their layers. The size of the L is not held. In
-run R30 the comparison passed, with the same order on every edge (68 pins on
+run R31 the comparison passed, with the same order on every edge (68 pins on
 the west edge, 70 on the south edge, 83 on the notch floor and 51 on the
 notch wall).
 
@@ -670,11 +672,11 @@ The script prints one line for each lane and the horizontal engine, and
 exits with 1 and a ``slice: FAIL`` line when a name pattern matches no
 register, a lane has no data register, a lane's SRAMs do not face each
 other, or a lane or the horizontal engine's channel is too narrow. In run
-R30 it placed 2,902 registers, in each lane 256 data and 943 pipeline
+R31 it placed 2,902 registers, in each lane 256 data and 943 pipeline
 registers in two columns on each side, 15.9 um of the 21.6 um between the
 hold strips, and the horizontal engine's 504 registers in 5.8 um of its
-16.0 um channel. Run alone on the dump of run R30, it writes both files
-again byte for byte.
+16.0 um channel. Run alone on the dump of run R30, which equals R31's, it
+writes both files again byte for byte.
 
 The site check on the routed layout (``make check-route``) is repeated by
 the command below, with the make variables expanded.
@@ -695,7 +697,7 @@ the command below, with the make variables expanded.
      --slvt-max-pct 25 --pending signoff/pending --stage routed
 
 It prints one PASS or FAIL line for each check and exits non-zero on any
-miss. The site check reads as below on run R30, where all 15 checks passed.
+miss. The site check reads as below on run R31, where all 15 checks passed.
 
 .. code-block:: text
 
@@ -733,4 +735,4 @@ Command                              Result
 ===================================  ====================================================
 
 Only ``SIGNOFF PASS`` from ``signoff run signoff/dwtm.toml`` is a sign-off.
-In run R30 ``make signoff`` took 1 hour 51 minutes from a fresh clone.
+In run R31 ``make release`` took 103 minutes from a fresh clone.

@@ -322,7 +322,7 @@ one or two edges after their TVALID, while TVALID is low.
 
 ``in_tready`` and every TVALID are cleared at one edge when ``rst_n`` falls
 between 120 ps and 290 ps after a rising edge at the ``clk`` pin. The window
-is derived by ``make reset-window`` on the routed layout (run R30), with
+is derived by ``make reset-window`` on the routed layout (run R31), with
 sign-off's parasitics, derates and clock uncertainty at SS, FF and TT. Both
 ends are set at SS: the early end by ``in_tready`` (115.3 ps) and the late
 end by the scale stream's TVALID register (292.8 ps). The window is rounded
@@ -388,7 +388,7 @@ overlapped.
 A handshake register that goes metastable at edge 1 must settle before the
 neighbour samples its port at edge 2. The time it has for this, beyond its
 normal clock-to-output delay, is the output setup slack of its port in the
-sign-off timing (run R30). That slack allows for the register's
+sign-off timing (run R31). That slack allows for the register's
 clock-to-output delay, the path to the pin, the port's output budget
 (*dwtm Integration Notes*, section 2) and the clock uncertainty.
 

@@ -313,7 +313,7 @@ Notes*, section 1).
 
 The counts are given below. The four-lane counts are those of the last
 four-lane layout (*dwtm Release Notes*, section 2) and the two-lane counts
-those of run R30. A placed count is that of the final layout, with scan,
+those of run R31. A placed count is that of the final layout, with scan,
 taps, clock tree, port buffers and repair.
 
 ======================  ===============  ===============  ===============  ==================
@@ -367,7 +367,7 @@ synthesizes to 82,705 cells. Its placed timing at SS came within 5% of the
 period before the freeze (-33.8 ps after placement). The floorplan takes
 the sizes below as settings, and later changes to the RTL go through a
 re-derivation of the outline or an ECO. The utilizations are those of run
-R30.
+R31.
 
 =====================================  ======================================
 Figure                                 Value
