@@ -40,3 +40,5 @@ T10,2026-12-27,dwtm RTL two lanes (84387 cells),trial: first two-lane layout; wo
 T11,2026-12-27,dwtm RTL two lanes (82632 cells),trial: commit 3189479 on the frozen outline 350.46 x 175.23,eco,,,-15.0,-0.238,1.8,5.3,0.000,10.0,,,,0,,68.3,101723,7.7,two_lane.rst
 R29,2026-12-27,dwtm RTL two lanes (82705 cells),two-lane block at RTL freeze: make flow handoff and make signoff with --record; outline 350.46 x 175.23,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,two_lane.rst
 R30,2026-12-27,dwtm RTL two lanes (82705 cells),whole make signoff with --record in a fresh clone at c06e60c after the planted faults were mended; routed DEF equal to R29's; SIGNOFF PASS,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,two_lane.rst
+T12,2026-12-27,dwtm RTL two lanes (82705 cells),trial: make release in a fresh clone at 899cd7e with the locked two-lane limits; routed DEF equal to R30's; SIGNOFF PASS with the release bars; own checks stopped,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,release_2_0.rst
+R31,2026-12-27,dwtm RTL two lanes (82705 cells),release 2.0: make release and make handoff in a fresh clone at fac92ea; routed DEF equal to R30's; SIGNOFF PASS with the release bars and every own check,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,release_2_0.rst

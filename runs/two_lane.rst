@@ -219,17 +219,16 @@ difference 1.25 ps), the endpoint report, and the reset window:
 5. Open items
 =============
 
-- R30 passes the sign-off run without the release bars. The release bars
-  (``make release``) have not been run on the two-lane block, and
-  release 1.1 stays the released block: closure and a release of the
-  two-lane block follow once its outline is in the locked limits, which
-  still hold release 1.1's die area as their bound (61,411.1 against
-  70,425.1 um2).
-- The proof of the RTL at four lanes against release 1.1 is complete for
-  five of the seven changed units only (*dwtm Verification*, section 13.4).
-- *dwtm Integration Notes* describe release 1.1, with a paragraph on what
-  the two-lane block changes; its figures for the two-lane block are to be
-  renewed with its sign-off.
+The items below were open after R30. The release run R31 (*Run R31:
+Release 2.0*) closed the first three.
+
+- R30 passes the sign-off run without the release bars. Release 1.1 stayed
+  the released block until the locked limits held the two-lane outline's
+  die area as their bound (61,411.2 um2).
+- The proof of the RTL at four lanes against release 1.1 was complete for
+  six of the seven changed units only (*dwtm Verification*, section 13.4).
+- *dwtm Integration Notes* described release 1.1, with a paragraph on what
+  the two-lane block changes.
 - Trial T11's routed utilization of 68.3% and R29's 67.4% lie close to the
   floorplan check's band of 64 +- 4 points, so layouts of the same outline
   can fall either side of it.
