@@ -19,27 +19,26 @@ the masking unit at two coefficients a cycle. Its RTL is frozen at commit
 caf697e, and its outline was derived again from the two-lane netlist at 64%
 over the L.
 
-The figures below are those of run R30 (*Runs T10 to R30: The Two-Lane
-Block*): ``make signoff`` with ``--record`` in a fresh clone at commit
-c06e60c, with an empty ``HOME`` and ``build``. Its flow built the routed
-layout of run R29, the first full pass, again, with the DEF's SHA-256
-starting cc968a74. The sign-off command ended ``SIGNOFF PASS dwtm: 30
-passed``, with ``frozen``, ``antenna``, ``levels`` and ``record`` not
-applicable, and the project's own checks passed on the same layout. The
-release run R31, ``make release`` and then ``make handoff`` in a fresh
-clone, is to rebuild the same layout and judge it with the release bars,
-where nothing may be open. Its commit and result are to be confirmed, and
-are added here when it ends.
+Release 2.0 is commit fac92ea, signed off by run R31 (*Run R31: Release
+2.0*): ``make release`` and then ``make handoff`` in a fresh clone at that
+commit, with an empty ``HOME`` and ``build``. Its flow built the routed
+layout of runs R29 and R30 again, with the DEF's SHA-256 starting cc968a74.
+The sign-off command ended ``SIGNOFF PASS dwtm: 31 passed`` with the
+release bars, with ``frozen``, ``antenna`` and ``levels`` not applicable,
+``signoff/pending`` is empty, the faults check saw each of the 16 planted
+faults caught, and ``record`` found every figure at its value in
+``runs/signoff.csv``. The project's own checks passed on the same layout.
+Later commits add documents only. The figures below are those of R31.
 
 1.1 Changes for integration
 ---------------------------
 
 Every change that chip integration sees against release 1.1 is given below,
-with the figures of run R30 beside those of release 1.1 (run R27, which its
+with the figures of run R31 beside those of release 1.1 (run R27, which its
 release run R28 repeated).
 
 ======================================  ======================================  ======================================
-Item                                    Release 2.0 (run R30)                   Release 1.1 (run R27)
+Item                                    Release 2.0 (run R31)                   Release 1.1 (run R27)
 ======================================  ======================================  ======================================
 Level-1 lanes (``LANES``)               2                                       4
 Ports, stream formats, register map     Unchanged                               The same
@@ -113,7 +112,7 @@ frame of release 1.0 (*dwtm Verification*, section 12). The positions move
 with the smaller outline, as given below for each group (pin centres in um).
 
 ===================================  ===========  =================================  =================================
-Ports                                Edge         Release 2.0 (run R30)              Release 1.1 (run R27)
+Ports                                Edge         Release 2.0 (run R31)              Release 1.1 (run R27)
 ===================================  ===========  =================================  =================================
 ``in_*`` (68)                        West         y 4.332 to 170.892, pitch 2.448    y 4.428 to 183.228, pitch 2.640
                                                   to 2.496                           to 2.688
@@ -141,7 +140,8 @@ hand-off constraints of ``func`` carry
 times each model in a small wrapper with the fall at 100, 120, 200, 290 and
 300 ps, and requires a failure at 100 and 300 ps and a pass at the others.
 The committed models were written again from the database of run R30 with
-the window added, and are otherwise equal to those that R30 built (*dwtm
+the window added, and are otherwise equal to those that R30 built. R31
+built them again, byte-equal to the committed ones (*dwtm
 Integration Notes*, section 4.1).
 
 1.2 What was run
@@ -171,10 +171,18 @@ R30                             The whole ``make signoff`` with ``--record`` in 
 CI at commit 311f7d4            ``.ci/run`` in a fresh clone: 6 of 6 parts passed in 1,773 s, and
                                 its flow built the routed DEF of R30
 ``make equiv-release-units``    The RTL at four lanes proven equal to release 1.1 from the reset
-                                for ``ingress``, ``l1_horz``, ``mask``, ``lx_sched``, ``lx_vert``
-                                and ``lx_horz``
-R31                             ``make release`` and ``make handoff`` with the release bars on the
-                                same layout. To be confirmed
+                                for all seven units that take ``LANES``, ``l1_vert`` since its
+                                four-lane drain has no wait register (commit cf39710)
+T12                             ``make release`` at commit 899cd7e, before the changes of the
+                                review: ``SIGNOFF PASS``, 31 passed, with the release bars; its own
+                                checks were stopped to leave the machine to R31
+R31                             ``make release`` and ``make handoff`` in a fresh clone at fac92ea,
+                                103 minutes. The same routed DEF. ``SIGNOFF PASS dwtm: 31
+                                passed`` with the release bars, ``record`` 21 of 21, faults 16 of
+                                16, views byte-equal to the committed ones. Every project check
+                                passed, both models against the reset window among them
+CI at commit fac92ea            ``.ci/run`` in a fresh clone: 5 of 5 parts passed in 965 s, and
+                                its flow built the routed DEF of R31
 ==============================  ==================================================================
 
 1.3 Not run and open
@@ -197,17 +205,16 @@ The items below were not run or stay open in release 2.0.
   two-lane horizontal engine's ``partial_d1`` registers) on 20,000 random
   cycles, not on a proof. The flow's own proof of the netlist against the
   RTL (``make equiv``) covers them.
-* ``l1_vert`` at four lanes is not proven equal to release 1.1's, nor is
-  the whole block (*dwtm Verification*, section 13.4). It holds one
-  register that release 1.1 lacks, 0 from the reset on at four lanes, and
-  no proof of it gave an answer within its budget. The twelve testbench
-  runs at four lanes give release 1.1's figures.
+* The whole block at four lanes is not proven equal to release 1.1's in
+  one proof, which gives no answer with 496 of release 1.1's registers
+  unpaired (*dwtm Verification*, section 13.4). Its seven units are, and
+  the twelve testbench runs at four lanes give release 1.1's figures.
 * The clock report measures ``func`` only. The shift mode was timed by the
   sign-off run.
-* Mutants 0, 16, 26, 105 and 107 survived (*dwtm Verification*, section
-  6).
-* The release bars were not yet run on the two-lane block when these notes
-  were written. Run R31 runs them.
+* Mutants 0, 16, 26, 105 and 107 survived the sign-off's draw (*dwtm
+  Verification*, section 6). The held bench has no reset between two
+  complete tiles, the one case in which 107 changes an output, and the
+  levels 2 to 5 engine's unit bench catches it there.
 
 1.4 Open deviations and known weaknesses
 ----------------------------------------
