@@ -331,9 +331,9 @@ DR-16   Short tiles at 2048 wide spend a    Margin    The specification gives th
                                                       6)
 DR-17   ``lx_tready`` low in the pass of    Serious   The condition under which level 1   *dwtm Interface*, section 10;
         an odd LL1 row. The stream is                 is not stopped is stated: at most   cycle model ``--tready``; the
-        full there, so the egress FIFO is             three consecutive low cycles and    stall testbench on the whole
-        the whole allowance, and beyond               at most four low cycles in such a   block at 2048 x 128
-        it level 1 stops                              pass. The eight-beat FIFO is kept
+        full there, so the egress FIFO is             three low cycles, consecutive or    stall testbench on the whole
+        the whole allowance, and beyond               not, in such a pass. The            block at 2048 x 128
+        it level 1 stops                              eight-beat FIFO is kept
 DR-18   Joins on one SRAM. At 2044 wide a   Serious   Every free job starts an even       Cycle model: ``--no-join-idle``
         level-2 row has 511 pairs, so a               number of cycles after the tile     fails at 2044 x 4 (line 0
         pass ends on line 0 and the next              start, which idles the lane one     used twice), and

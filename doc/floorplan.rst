@@ -443,9 +443,12 @@ Exception                                      Reason
 ``set_case_analysis 0 scan_en`` (func)         Scan shift is off in the functional mode
 ``set_case_analysis 1 scan_en`` (shift)        Scan shift is on, which also opens every
                                                clock gate
-``set_max_delay 680 -ignore_clock_latency``    ``rst_n`` is asynchronous; its wire to the
-from ``rst_n``                                 synchronizer and the port clear logic is
-                                               bounded to one period
+``set_max_delay 680 -ignore_clock_latency``    ``rst_n`` is asynchronous. The bound holds
+from ``rst_n``                                 its wire to the synchronizer to one period.
+                                               The synchronizer's clear reaches the port
+                                               registers of *dwtm Interface*, section
+                                               9.1, untimed, and only the stated
+                                               assertion window covers that path
 ``set_false_path -hold`` from ``rst_n``        ``rst_n`` may fall at any time
 =============================================  ===============================================
 

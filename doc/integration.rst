@@ -141,8 +141,10 @@ lines itself and those bits carry nothing.
 ------------------------
 
 The block coder in the notch takes the levels 2 to 5 stream. Its beats come
-in bursts. While the engine works on the pass of an odd LL1 row it pushes at
-most one beat every two cycles, and never in two consecutive cycles, over
+in bursts. The engine pushes at most one beat every two cycles, in every
+pass and in the drain, so beats come in consecutive cycles only while the
+FIFO drains after a low ``lx_tready``. It pushes most in the pass of an odd
+LL1 row, in which the stream carries that row's LH2 and HH2 beats, over
 2 x ``BEATS`` cycles in every four input lines, and fewer in the other
 lines. In the engine's cycle model at 2048 x 128, at most 25% of the cycles
 of an LL1 row pair carry a beat (*dwtm Specification*, section 2.3). The

@@ -147,7 +147,8 @@ Address    Name            Bits      Default    Meaning
 =========  ==============  ========  =========  =====================================
 
 The tile width is 4 x ``BEATS`` samples, so every width is a whole number of
-beats, from 64 to 2048. The tile height is ``HEIGHT`` lines, from 1 to
+beats, from 64 to 2048. Only bits 9 to 0 of ``BEATS`` are kept, and the
+clamp applies to them. The tile height is ``HEIGHT`` lines, from 1 to
 4095 at every width, so 4095 is the largest legal height. Only bits 11 to 0
 are kept, so a write of 4096 gives 0, which is taken as 1. The default of
 segment k is base 2048 k and slope
@@ -316,7 +317,8 @@ Register                            Bits  Drives
 ``rst``                             1     Control reset, one edge later
 ==================================  ====  =============================================
 
-The data registers of the output streams (``out_data`` of each egress FIFO)
+The data registers of the output streams (TDATA, TUSER and TLAST, held in
+``out_data`` of each egress FIFO)
 take the control reset ``rst`` and not the port clear, so they are cleared
 one or two edges after their TVALID, while TVALID is low.
 
@@ -457,22 +459,24 @@ Inter-tile gap                  Given in the specification         Given in the 
 ==============================  =================================  =================================
 
 At four lanes the levels 2 to 5 stream carries a beat in every cycle while
-the block works on the pass of an odd LL1 row, ``BEATS`` cycles in every
-four input lines, and less in the other lines. A low ``lx_tready`` fills the
-FIFO of that stream, and the block stops once fewer than four of its eight
-entries are free (section 8). The figures of the table above therefore hold
-while ``lx_tready`` is low for at most three consecutive cycles and for at
-most four cycles in the pass of each odd LL1 row. Outside those passes the
+the block works on the pass of an odd LL1 row, in which the stream carries
+that row's LH2 and HH2 beats, ``BEATS`` cycles in every four input lines,
+and less in the other lines. A low ``lx_tready`` fills the FIFO of that
+stream, and the block stops once fewer than four of its eight entries are
+free (section 8). The FIFO holds one beat in steady flow, so the figures of
+the table above hold while ``lx_tready`` is low for at most three cycles,
+consecutive or not, in the pass of each odd LL1 row. Outside those passes the
 block absorbs 8 to 11 consecutive low cycles during an even row's pass and
 5 or more between rows. With ``lx_tready`` low in 0.5% of the cycles at
 random, a 2048 x 128 tile is stopped for 21 cycles in the engine's cycle
 model and for 12 in the stall testbench, and every stop holds the input
 within a line and adds to the line latency.
 
-At two lanes the pass of an odd LL1 row emits one coefficient a cycle, so
-the stream carries at most one beat every two cycles, and never in two
-consecutive cycles, over 2 x ``BEATS`` cycles in every four input lines. The
-FIFO and its stop rule are the same. In the engine's cycle model at
+At two lanes the engine pushes at most one beat every two cycles, in every
+pass and in the drain, so beats come in consecutive cycles only while the
+FIFO drains after a low ``lx_tready``. The pass of an odd LL1 row, in which
+the stream carries that row's LH2 and HH2 beats, takes 2 x ``BEATS`` cycles
+in every four input lines. The FIFO and its stop rule are the same. In the engine's cycle model at
 2048 x 128 the block absorbs a burst of low ``lx_tready`` of up to 8 cycles
 in the pass of an odd LL1 row, 19 in an even row's pass and 9 between rows,
 and a ``lx_tready`` low in every second cycle of a whole odd-row pass. Low

@@ -253,8 +253,9 @@ high. Datapath registers have no reset.
 
 The figures below were measured by the unit testbench with continuous input
 and ``l1_tready`` high, and agree with the cycle model
-(``model/l1_schedule.py``). B is BEATS and H the height. Latency is counted as in *dwtm Interface*,
-section 10. The drain runs from the edge accepting the tile's last beat to the
+(``model/l1_schedule.py``). They hold at the block's ports while every TREADY
+is high and input is offered in every cycle. B is BEATS and H the height.
+Latency is counted as in *dwtm Interface*, section 10. The drain runs from the edge accepting the tile's last beat to the
 edge transferring its last level-1 beat. The gap runs from the same edge to
 the first edge at which the next tile's first beat can be accepted, counting
 only the level-1 path.
@@ -428,6 +429,8 @@ The figures of section 7 at two lanes are given below, measured with
 continuous input by the unit testbenches ``tb/unit/l1_vert`` and
 ``tb/unit/l1_horz`` at widths 64, 68, 512, 2044 and 2048, with the ingress
 rhythm left out of the idle counts (*dwtm Specification*, section 2.5).
+They hold at the block's ports while every TREADY is high and input is
+offered in every cycle.
 
 =========================  ==========  ==========  ====================================
 Figure                     Even BEATS  Odd BEATS   Note
@@ -439,13 +442,15 @@ Idle cycles within a line  0           0
 Drain, H >= 4              8B + 21     8B + 21     One cycle less for an odd H
 Drain, H = 3               6B + 20     6B + 20
 Drain, H = 2               6B + 21     6B + 21
-Drain, H = 1               20          20
+Drain, H = 1               21          21
 Inter-tile gap             Drain + 2   Drain + 2
 =========================  ==========  ==========  ====================================
 
 The drain figures come from the cycle model, whose line latencies equal
 those of the unit testbenches at their widths and are the same at every
-width from 64 to 2048.
+width from 64 to 2048. At H = 1 the block drains one cycle later than the
+model, because line 0 is also the last line and the ingress still carries
+the cycle of section 10.1 when the drain is counted.
 
 The write buffer is not used with continuous input. With input offered in
 55% of the cycles it is.

@@ -59,9 +59,9 @@ Tile-end drain and inter-tile gap,      3,553 and 3,555 cycles                  
 workload (512 x 128)
 Levels 2 to 5 drain at 2048 x 128,      10,954 of the tile's 145,123 cycles     5,490 of 72,586 cycles
 cycle model
-``lx_tready`` low, cycle model at       A burst of up to 8 cycles in the pass   At most 3 consecutive cycles, and 4
-2048 x 128                              of an odd LL1 row, 19 in an even        in each odd LL1 row's pass, or the
-                                        row's pass and 9 between rows, with     block stops
+``lx_tready`` low, cycle model at       A burst of up to 8 cycles in the pass   At most 3 cycles, consecutive or
+2048 x 128                              of an odd LL1 row, 19 in an even        not, in each odd LL1 row's pass, or
+                                        row's pass and 9 between rows, with     the block stops
                                         no stop
 Outline                                 350.46 x 175.23 um (61,411.1 um2)       375.30 x 187.65 um (70,425.0 um2)
 Notch                                   157.734 x 87.750 um, corner at          168.912 x 93.960 um, corner at
@@ -298,8 +298,8 @@ Levels 2 to 5 stream                    A beat in every cycle of each odd
                                         cycles), in the engine's cycle models.
                                         At most 50% of the cycles of an LL1
                                         row pair at 2048 x 128
-``lx_tready``                           Low for at most 3 consecutive cycles
-                                        and 4 in each odd LL1 row's pass,
+``lx_tready``                           Low for at most 3 cycles, consecutive
+                                        or not, in each odd LL1 row's pass,
                                         else the block stops (no condition
                                         stated)
 Reset assertion window                  40 to 200 ps after the edge at the
@@ -446,8 +446,8 @@ The known weaknesses are listed below.
 
 * The margins are thin. In run R27 setup was met by 2.4 ps at SS and
   hold by 6.8 ps at FF (3.7 and 5.5 ps in run R26).
-* A low ``lx_tready`` for more than three consecutive cycles, or for more
-  than four cycles in the pass of an odd LL1 row, stops the whole block
+* A low ``lx_tready`` for more than three cycles, consecutive or not, in
+  the pass of an odd LL1 row stops the whole block
   (*dwtm Interface*, section 10). In the stall bench a 2048 x 128 tile with
   ``lx_tready`` low in 0.5% of the cycles at random was stopped for 12
   cycles.

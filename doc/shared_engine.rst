@@ -505,13 +505,17 @@ Width     Slot peak    Drain, 17    1.0.1, 17    Drain, 128    1.0.1,     Margin
 
 At 2048 wide the drain and its share of the tile's time, from the first
 input beat to ``lx_done``, are given below for the short tiles and for 128
-lines.
+lines. The rows of heights 1 and 2 come from the block at four lanes, with
+input offered in every cycle and every TREADY high, because there the last
+LL1 pair waits for the level-1 drain, which the model's input timing leaves
+out. Release 1.0.1's share in those rows puts its drain in place of the
+block's.
 
 ========  ===========  ==========  ==========  ===================  ============
 Height    Tile time    Drain       Share       Release 1.0.1 drain  Its share
 ========  ===========  ==========  ==========  ===================  ============
-1         1,718        670         39.0%       1,466                58.3%
-2         2,230        670         30.0%       1,466                48.4%
+1         1,208        672         55.6%       1,466                73.2%
+2         2,744        672         24.5%       1,466                41.4%
 4         6,300        2,692       42.7%       3,028                45.6%
 17        16,528       5,752       34.8%       7,024                39.5%
 128       72,586       5,490       7.6%        6,128                8.4%
@@ -547,8 +551,10 @@ Option                   Tile                 First failure reported
 ``--tready`` runs the 2048 x 128 tile with ``lx_tready`` low in bursts and
 at random, and gives the longest burst that does not stop the block: 3 to 6
 cycles when its beats meet the pass of an odd LL1 row, 8 to 11 for an even
-row, and 5 or more in the lines between. Four single low cycles in one
-odd-row pass are absorbed. With ``lx_tready`` low in 0.2% of the cycles at
+row, and 5 or more in the lines between. The model absorbs four single low
+cycles in one odd-row pass, but the block does not. Its egress FIFO holds
+one beat in steady flow, so the fourth low cycle in the pass stops it for
+two cycles, and the condition of *dwtm Interface*, section 10, is three. With ``lx_tready`` low in 0.2% of the cycles at
 random the block never stops, at 0.5% it stops for 21 cycles of the tile,
 and at 2% for 247.
 

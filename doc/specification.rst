@@ -409,14 +409,17 @@ row, so their drain is the longer part of the gap before the next tile. At
 two lanes it takes about twice the cycles of four lanes. At 2048 wide it
 takes the share of the tile's time given below, in cycles from the tile's
 first input beat to ``lx_done`` (*dwtm Levels 2 to 5 Engine*, sections 6
-and 10).
+and 10). At four lanes the rows of heights 1 and 2 are the block's own,
+because their last LL1 pair waits for the level-1 drain (3B + 25 cycles at
+H = 2, *dwtm Level-1 Engines*, section 7), which the engine's cycle model
+leaves out.
 
 ========  ===========  ==========  ==========  ===========  ==========  ==========
 Height    Tile time,   Drain,      Share,      Tile time,   Drain,      Share,
           4 lanes      4 lanes     4 lanes     2 lanes      2 lanes     2 lanes
 ========  ===========  ==========  ==========  ===========  ==========  ==========
-1         1,718        670         39.0%       2,359        1,310       55.5%
-2         2,230        670         30.0%       5,431        1,310       24.1%
+1         1,208        672         55.6%       2,359        1,310       55.5%
+2         2,744        672         24.5%       5,431        1,310       24.1%
 4         6,300        2,692       42.7%       12,551       5,358       42.7%
 17        16,528       5,752       34.8%       32,999       11,470      34.8%
 128       72,586       5,490       7.6%        145,123      10,954      7.5%

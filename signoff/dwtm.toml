@@ -79,7 +79,7 @@ sdc  = ["constraints/shift.sdc"]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n is asynchronous and reaches only the two-stage reset synchronizer"
+reason = "rst_n is asynchronous and reaches only the two-stage reset synchronizer. The synchronizer's clear reaches the D inputs of the six port registers of dwtm Interface, section 9.1, with no synchronizing stage, and only the stated assertion window covers that path"
 
 [[allow]]
 what   = "unread_input"
