@@ -18,11 +18,13 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 
 global_route -congestion_report_file $::env(OUTPUT)_congestion.rpt
 estimate_parasitics -global_routing
+
+# Nets that repair or legalization changes get new guides at the end
+global_route -start_incremental
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
