@@ -325,7 +325,8 @@ CI_DIR         ?= build/ci
 
 # Quick checks: the model, the cycle models, the RTL's own sign-off and the
 # clock gate and LL1 checks
-test: test-model test-schedule test-function gate-check test-other-lanes test-reset-views
+test: test-model test-schedule test-function gate-check test-other-lanes test-reset-views \
+      test-reset-fall
 
 test-model:
 	python3 model/test_model.py
@@ -361,6 +362,18 @@ test-other-lanes:
 test-reset-views:
 	$(MAKE) --no-print-directory check-reset-views RESET_MODELS="$(wildcard views/$(DESIGN_NAME)_*.lib)" \
 	  HANDOFF_DIR=$(CI_DIR)/views
+
+# ---------------------------------------------------------------------------
+# The fall of rst_n
+# ---------------------------------------------------------------------------
+
+.PHONY: test-reset-fall
+
+# No input transfer at an edge at which rst_n is low, for falls across the
+# assertion window, at both lane counts
+RESET_FALL_BUILD ?= $(CI_DIR)/reset_fall
+test-reset-fall:
+	BUILD=$(RESET_FALL_BUILD) tb/run_reset_fall.sh 2 4
 
 # Clock gates of idle engines (the specification, section 4) and the LL1
 # source timing that the levels 2 to 5 engine relies on: the testbench's

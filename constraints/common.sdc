@@ -30,9 +30,12 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 # Reset rst_n
 # ---------------------------------------------------------------------------
 
-# rst_n is asynchronous: its wire to the synchronizer is bounded to one
-# period without clock latency, and it has no hold check because it may fall
-# at any time. The timer does not follow the synchronizer's clear on to the
-# port registers, so the assertion window of the interface is not checked here.
+# rst_n is asynchronous, so it has no hold check, and its wires to the
+# synchronizer and to the gate of in_tready are bounded to one period
+# without clock latency. The timer does not follow the synchronizer's clear
+# on to the port registers. The assertion window of the interface covers
+# those paths and the gate's path to in_tready, and make reset-window times
+# it on the routed layout. Input delays on rst_n would hold it to the port
+# budget of every input, which its fall cannot meet.
 set_max_delay 680 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

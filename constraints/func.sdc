@@ -68,3 +68,22 @@ set_input_delay  {*}$outside -max 240 $scan_inputs
 set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 240 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
+
+# ---------------------------------------------------------------------------
+# Reset rst_n in the layout flow
+# ---------------------------------------------------------------------------
+
+# The layout flow sets ::reset_window_timed, so that repair keeps the gate's
+# path from rst_n to in_tready inside the output budget of in_tready for
+# every fall in the assertion window of the interface (120 to 290 ps after
+# the edge at the clk pin). The fall then gets the window as input delays,
+# and the bounds of common.sdc stay on the release alone.
+if {[info exists ::reset_window_timed] && $::reset_window_timed} {
+  unset_path_exceptions -setup -from [get_ports rst_n]
+  unset_path_exceptions -hold -from [get_ports rst_n]
+  set_input_delay 0 -clock clk -rise [get_ports rst_n]
+  set_max_delay 680 -ignore_clock_latency -rise_from [get_ports rst_n]
+  set_false_path -hold -rise_from [get_ports rst_n]
+  set_input_delay 120 -clock clk -fall -min -add_delay [get_ports rst_n]
+  set_input_delay 290 -clock clk -fall -max -add_delay [get_ports rst_n]
+}

@@ -444,11 +444,14 @@ Exception                                      Reason
 ``set_case_analysis 1 scan_en`` (shift)        Scan shift is on, which also opens every
                                                clock gate
 ``set_max_delay 680 -ignore_clock_latency``    ``rst_n`` is asynchronous. The bound holds
-from ``rst_n``                                 its wire to the synchronizer to one period.
-                                               The synchronizer's clear reaches the port
+from ``rst_n``                                 its wires to the synchronizer and to the
+                                               gate of ``in_tready`` to one period. The
+                                               synchronizer's clear reaches the port
                                                registers of *dwtm Interface*, section
-                                               9.1, untimed, and only the stated
-                                               assertion window covers that path
+                                               9.1, untimed. Only the stated assertion
+                                               window covers those paths and the gate's
+                                               path to ``in_tready``, and ``make
+                                               reset-window`` times it on the layout
 ``set_false_path -hold`` from ``rst_n``        ``rst_n`` may fall at any time
 =============================================  ===============================================
 
@@ -456,7 +459,11 @@ The layout flow reads ``func.sdc`` with ``scan_en`` left free, so that one run
 also repairs hold on the shift paths, and reads it again after the clock
 tree, when the port budgets move to the tree's mean arrival.
 The hand-off constraints of ``func`` add the assertion window of ``rst_n``
-as input delays of its fall (*dwtm Integration Notes*, section 4).
+as input delays of its fall (*dwtm Integration Notes*, section 4). The
+block's own constraints give ``rst_n`` no input delay. With one, the
+sign-off would hold it to the input budget of every port, an arrival up to
+240 ps after the mean clock arrival, and the window ends earlier than that
+(*dwtm Interface*, section 9.1).
 
 9. Checks
 =========

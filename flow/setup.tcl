@@ -36,8 +36,10 @@ set block [ord::get_db_block]
 # Constraints and wires
 # ---------------------------------------------------------------------------
 
-# scan_en stays free in the layout, so that repair also sees the shift paths.
+# scan_en stays free in the layout, so that repair also sees the shift paths,
+# and the fall of rst_n is timed in its assertion window.
 set ::scan_free 1
+set ::reset_window_timed 1
 read_sdc $::env(SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl

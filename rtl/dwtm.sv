@@ -60,7 +60,7 @@ module dwtm #(
   );
 
   // Handshakes clear at the first edge after rst_n falls, the control
-  // registers one edge later, so that no port changes between clock edges.
+  // registers one edge later.
   assign port_clear = !rst_sync_n;
 
   always_ff @(posedge clk) begin
@@ -112,6 +112,8 @@ module dwtm #(
   logic [255:0]  cfg_logw;
   logic [1023:0] cfg_pwl;
 
+  logic ingress_tready;
+
   ingress #(
     .LANES (LANES)
   ) u_ingress (
@@ -123,7 +125,7 @@ module dwtm #(
     .in_tdata     (in_tdata),
     .in_tuser     (in_tuser),
     .in_tvalid    (in_tvalid),
-    .in_tready    (in_tready),
+    .in_tready    (ingress_tready),
     .cfg_beats    (cfg_beats),
     .cfg_height   (cfg_height),
     .cfg_signed   (cfg_signed),
@@ -138,6 +140,11 @@ module dwtm #(
     .beat_index   (beat_index),
     .beat_line    (beat_line)
   );
+
+  // The ready register clears only at the next edge, so rst_n also gates
+  // the port directly. A source then never completes a transfer at an edge
+  // at which rst_n is low.
+  assign in_tready = ingress_tready && rst_n;
 
   config_regs u_config (
     .clk           (clk),

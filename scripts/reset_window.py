@@ -25,8 +25,15 @@ REGISTERS = [
     "rst",
 ]
 
+# Ports that rst_n reaches through gates, with their output budgets
+PORTS = ["in_tready"]
+
 FIELDS = ["period_ps", "clock_early_ps", "clock_late_ps", "delay_min_ps", "delay_max_ps",
           "setup_ps", "hold_ps", "uncertainty_setup_ps", "uncertainty_hold_ps"]
+# Handshake outputs whose registers take the clear as data
+HANDSHAKES = ["in_tready", "l1_tvalid", "lx_tvalid", "cbs_tvalid"]
+
+PORT_FIELDS = ["period_ps", "delay_min_ps", "delay_max_ps", "low_ps", "high_ps"]
 
 
 def parse_args():
@@ -60,6 +67,8 @@ def run_corner(args, name, libs, threads):
                RESET_WINDOW_SPEF=str(Path(args.parasitics) / f"{name}.spef"),
                RESET_WINDOW_SDC=args.sdc,
                RESET_WINDOW_REGISTERS=" ".join(REGISTERS),
+               RESET_WINDOW_PORTS=" ".join(PORTS),
+               RESET_WINDOW_HANDSHAKES=" ".join(HANDSHAKES),
                RESET_WINDOW_OUT=str(table))
     with open(log, "w") as stream:
         status = subprocess.run(shlex.split(args.sta) + [args.script], env=env, stdout=stream,
@@ -73,7 +82,7 @@ def read_table(path):
     rows = []
     with open(path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            for field in FIELDS:
+            for field in FIELDS + ["low_ps", "high_ps"]:
                 try:
                     row[field] = float(row[field])
                 except (TypeError, ValueError):
@@ -164,6 +173,37 @@ def main():
                       f"{row['clock_early_ps']:8.1f}{row['clock_late_ps']:8.1f}"
                       f"{row['delay_min_ps']:8.1f}{row['delay_max_ps']:8.1f}"
                       f"{row['setup_ps']:8.1f}{row['hold_ps']:8.1f}{low:9.1f}{high:9.1f}")
+        for port in PORTS:
+            mine = [row for row in rows if row["register"] == port]
+            if len(mine) != 1 or mine[0]["pin"] != "port":
+                problems.append(f"{name}: no path from rst_n to {port}")
+                continue
+            row = mine[0]
+            if any(row[field] is None for field in PORT_FIELDS):
+                problems.append(f"{name}: {port} has figures that can't be read")
+                continue
+            lows.append((row["low_ps"], name, port))
+            highs.append((row["high_ps"], name, port))
+            print(f"{name:<7}{port:<32}{'port':<5}{'':>8}{'':>8}"
+                  f"{row['delay_min_ps']:8.1f}{row['delay_max_ps']:8.1f}"
+                  f"{'':>8}{'':>8}{row['low_ps']:9.1f}{row['high_ps']:9.1f}")
+
+    # Resolution time of each handshake port (dwtm Interface, section 9.3)
+    print(f"{'Corner':<7}" + "".join(f"{port:>12}" for port in HANDSHAKES))
+    for name, _ in corners:
+        if name not in tables:
+            continue
+        found = {}
+        with open(Path(args.out) / f"reset_window_{name}.log") as stream:
+            for line in stream:
+                fields = line.split()
+                if line.startswith("reset window: resolution ") and len(fields) == 6:
+                    found[fields[3]] = float(fields[4])
+        missing = [port for port in HANDSHAKES if port not in found]
+        if missing:
+            problems.append(f"{name}: no resolution time for {', '.join(missing)}")
+            continue
+        print(f"{name:<7}" + "".join(f"{found[port]:12.1f}" for port in HANDSHAKES))
 
     if problems:
         for problem in problems:

@@ -83,7 +83,7 @@ proc timed {pin side} {
 set period [format %.2f [get_property [get_clocks clk] period]]
 set report [open $::env(RESET_WINDOW_OUT) w]
 puts $report [join {register instance pin period_ps clock_early_ps clock_late_ps delay_min_ps delay_max_ps \
-  setup_ps hold_ps uncertainty_setup_ps uncertainty_hold_ps} \t]
+  setup_ps hold_ps uncertainty_setup_ps uncertainty_hold_ps low_ps high_ps} \t]
 
 foreach register $::env(RESET_WINDOW_REGISTERS) {
   set cells {}
@@ -95,7 +95,7 @@ foreach register $::env(RESET_WINDOW_REGISTERS) {
   }
   if {[llength $cells] != 1} {
     puts "reset window: $register matches [llength $cells] instances"
-    puts $report [join [list $register - - $period - - - - - - - -] \t]
+    puts $report [join [list $register - - $period - - - - - - - - - -] \t]
     continue
   }
   set cell [lindex $cells 0]
@@ -118,7 +118,7 @@ foreach register $::env(RESET_WINDOW_REGISTERS) {
     }
     puts $report [join [list $register [get_full_name $cell] [get_property $pin lib_pin_name] $period \
       $clock_early $clock_late $delay_min $delay_max \
-      $setup $hold $uncertainty_setup $uncertainty_hold] \t]
+      $setup $hold $uncertainty_setup $uncertainty_hold - -] \t]
     incr found
 
     report_checks -fall_from [get_ports rst_n] -to $pin -path_delay min_max \
@@ -126,8 +126,52 @@ foreach register $::env(RESET_WINDOW_REGISTERS) {
   }
   if {!$found} {
     puts "reset window: no path from rst_n to $register"
-    puts $report [join [list $register [get_full_name $cell] - $period - - - - - - - -] \t]
+    puts $report [join [list $register [get_full_name $cell] - $period - - - - - - - - - -] \t]
   }
 }
+
+# ---------------------------------------------------------------------------
+# Ports that rst_n reaches through gates
+# ---------------------------------------------------------------------------
+
+# With the fall at 0 ps, a fall later by the setup slack or earlier by the
+# hold slack still meets the port's output budget, so the slacks are the
+# bounds themselves.
+# A path end lasts only until the next search, so its figures are read at once.
+foreach port $::env(RESET_WINDOW_PORTS) {
+  set figures {}
+  foreach side {min max} {
+    set end [lindex [find_timing_paths -fall_from [get_ports rst_n] -to [get_ports $port] -path_delay $side] 0]
+    if {$end ne ""} {
+      lappend figures [ps [$end data_arrival_time]] [ps [$end slack]]
+    }
+  }
+  if {[llength $figures] != 4} {
+    puts "reset window: no path from rst_n to $port"
+    puts $report [join [list $port $port - $period - - - - - - - - - -] \t]
+    continue
+  }
+  lassign $figures delay_min hold_slack delay_max setup_slack
+  puts $report [join [list $port $port port $period - - $delay_min $delay_max \
+    - - - - [format %.2f [expr {-$hold_slack}]] $setup_slack] \t]
+  report_checks -fall_from [get_ports rst_n] -to [get_ports $port] -path_delay min_max \
+    -format full_clock_expanded -fields {input_pins slew} -digits 2
+}
+
+# ---------------------------------------------------------------------------
+# Resolution time of the handshake outputs
+# ---------------------------------------------------------------------------
+
+# A handshake register that goes metastable at an edge has the setup slack
+# of its port's register path to settle before the neighbour samples it.
+foreach port $::env(RESET_WINDOW_HANDSHAKES) {
+  set path [lindex [find_timing_paths -from [all_registers -clock_pins] -to [get_ports $port] -path_delay max] 0]
+  if {$path eq ""} {
+    puts "reset window: no register path to $port"
+    continue
+  }
+  puts "reset window: resolution $port [ps [$path slack]] ps"
+}
+
 close $report
-puts "reset window: [llength $::env(RESET_WINDOW_REGISTERS)] registers in $::env(RESET_WINDOW_OUT)"
+puts "reset window: [llength $::env(RESET_WINDOW_REGISTERS)] registers and [llength $::env(RESET_WINDOW_PORTS)] ports in $::env(RESET_WINDOW_OUT)"

@@ -79,7 +79,7 @@ sdc  = ["constraints/shift.sdc"]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n is asynchronous and reaches only the two-stage reset synchronizer. The synchronizer's clear reaches the D inputs of the six port registers of dwtm Interface, section 9.1, with no synchronizing stage, and only the stated assertion window covers that path"
+reason = "rst_n is asynchronous. Of the registers it reaches only the two-stage reset synchronizer, and it also gates in_tready through logic with no register. The synchronizer's clear reaches the D inputs of the six port registers of dwtm Interface, section 9.1, with no synchronizing stage. Only the stated assertion window covers those paths and the gate's path to in_tready, and make reset-window times them on the routed layout"
 
 [[allow]]
 what   = "unread_input"
