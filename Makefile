@@ -326,7 +326,7 @@ CI_DIR         ?= build/ci
 # Quick checks: the model, the cycle models, the RTL's own sign-off and the
 # clock gate and LL1 checks
 test: test-model test-schedule test-function gate-check test-other-lanes test-reset-views \
-      test-reset-fall
+      test-tall test-reset-fall
 
 test-model:
 	python3 model/test_model.py
@@ -364,10 +364,19 @@ test-reset-views:
 	  HANDOFF_DIR=$(CI_DIR)/views
 
 # ---------------------------------------------------------------------------
-# The fall of rst_n
+# Tall tiles and the fall of rst_n
 # ---------------------------------------------------------------------------
 
-.PHONY: test-reset-fall
+.PHONY: test-tall test-reset-fall
+
+# The top-level testbench on the case of 4320 lines, at both lane counts
+TALL_BUILD ?= $(CI_DIR)/tall
+test-tall:
+	@status=0; \
+	for lanes in 2 4; do \
+	  BUILD=$(TALL_BUILD)/lanes$$lanes RUNS='+test=tall' tb/run_top.sh $$lanes || status=1; \
+	done; \
+	exit $$status
 
 # No input transfer at an edge at which rst_n is low, for falls across the
 # assertion window, at both lane counts

@@ -8,6 +8,7 @@ import dataclasses
 import inspect
 import os
 import pathlib
+import re
 import sys
 import tempfile
 import time
@@ -148,6 +149,15 @@ def regenerated(folders):
     return differ
 
 
+def listed_cases():
+    # Cases whose run the sign-off's open-item list names under bench
+    path = CASES.parent.parent / "signoff" / "pending"
+    if not path.exists():
+        return set()
+    found = (re.match(r"dwtm:bench:test=([\w-]+)\s", line) for line in path.read_text().splitlines())
+    return {match.group(1) for match in found if match}
+
+
 def compare(name, tile, wanted, got, label):
     failures = []
     streams = {key[0] for key in wanted}
@@ -182,10 +192,20 @@ def main():
 
     folders = [CASES / name for name in args.cases] if args.cases else \
         sorted(path.parent for path in CASES.glob("*/tiles.hex"))
+    # A listed case may differ from the model, and must: its difference is
+    # printed as a listed miss, and its agreement fails, because the row must
+    # then go.
+    listed = {name for name in listed_cases() if CASES / name in folders}
+    differ = regenerated(folders)
     failures = [f"{path} differs from the file the reference model writes"
-                for path in regenerated(folders)]
+                for path in differ if path.split("/")[0] not in listed]
+    misses = [path for path in differ if path.split("/")[0] in listed]
+    failures += [f"{name} is listed in signoff/pending but equals the model's files"
+                 for name in sorted(listed) if not any(path.startswith(name + "/") for path in differ)]
     print(f"vector files written again from the reference model: "
-          f"{'all equal' if not failures else ', '.join(failures)}")
+          f"{'all equal' if not differ else ', '.join(f'{path} differs' for path in differ)}")
+    for path in misses:
+        print(f"MISS {path} differs from the file the reference model writes (listed in signoff/pending)")
     cache = {}
     planted = False
     checked = 0

@@ -84,7 +84,7 @@ class Config:
     def effective(self):
         # Register fields are truncated to their bits first, then clamped
         beats = min(max(self.beats & 0x3FF, 16), 512)
-        height = (self.height & 0xFFF) or 1
+        height = (self.height & 0xFFFFFFFF) or 1
         epsilon = (self.epsilon & 0xFFFF) or 1
         return replace(
             self,

@@ -41,7 +41,7 @@ def apply_write(cfg, address, data):
     if address == model.REG_BEATS:
         return replace(cfg, beats=data & 0x3FF)
     if address == model.REG_HEIGHT:
-        return replace(cfg, height=data & 0xFFF)
+        return replace(cfg, height=data)
     if address == model.REG_FORMAT:
         return replace(cfg, signed=bool(data & 1))
     if address == model.REG_EPSILON:
@@ -265,7 +265,7 @@ def case_narrow():
     case.configure(random_config(case.rng, 17, 1900))
     case.tile(noise_tile(case.rng, 1900, 68))
 
-    # The largest HEIGHT, 2048 rows of HL1 and 64 codeblock rows
+    # 2048 rows of HL1 and 64 codeblock rows, the row field's full range
     case.configure(random_config(case.rng, 16, 4095))
     case.tile(noise_tile(case.rng, 4095, 64))
     return case
@@ -329,7 +329,7 @@ def case_heights():
         case.tile(samples, junk=height % 2 == 1, random_tlast=height % 4 == 2)
 
     # HEIGHT 0 is taken as 1
-    case.write(model.REG_HEIGHT, 0x7000)
+    case.write(model.REG_HEIGHT, 0)
     case.tile(noise_tile(case.rng, 1, 64))
 
     # BEATS above 512 is taken as 512
@@ -437,8 +437,20 @@ def case_sparse():
     return case
 
 
+def case_tall():
+    # More lines than 12 bits count, so that 68 codeblock rows of HL1 wrap
+    # the scale stream's row field, then a short tile on the same width
+    case = Case("tall", 112)
+    case.write(model.REG_BEATS, 16)
+    case.write(model.REG_HEIGHT, 4320)
+    case.tile(noise_tile(case.rng, 4320, 64))
+    case.write(model.REG_HEIGHT, 8)
+    case.tile(noise_tile(case.rng, 8, 64))
+    return case
+
+
 CASES = [case_workload, case_narrow, case_wide, case_b2b, case_heights, case_backpressure,
-         case_reset, case_epsilon, case_signed, case_randstart, case_sparse]
+         case_reset, case_epsilon, case_signed, case_randstart, case_sparse, case_tall]
 
 
 def main():

@@ -1223,7 +1223,7 @@ def main():
 def tile_list(text):
     if re.fullmatch(r"(\d+x\d+,)*\d+x\d+", text):
         tiles = [tuple(map(int, item.split("x"))) for item in text.split(",")]
-        if all(width % 4 == 0 and 64 <= width <= 2048 and 1 <= height <= 4095 for width, height in tiles):
+        if all(width % 4 == 0 and 64 <= width <= 2048 and 1 <= height <= 0xFFFFFFFF for width, height in tiles):
             return tiles
     raise argparse.ArgumentTypeError(f"{text!r} is not a list of tiles such as 2048x128,64x17")
 

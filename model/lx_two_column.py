@@ -1473,7 +1473,7 @@ def tile_list(text):
         if len(parts) != 2 or not all(part.isdigit() for part in parts):
             raise argparse.ArgumentTypeError(f"{text!r} is not a list such as 2048x128,64x17")
         width, height = map(int, parts)
-        if width % 4 or not 64 <= width <= 2048 or not 1 <= height <= 4095:
+        if width % 4 or not 64 <= width <= 2048 or not 1 <= height <= 0xFFFFFFFF:
             raise argparse.ArgumentTypeError(f"tile {item} out of range")
         tiles.append((width, height))
     return tiles

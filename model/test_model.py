@@ -251,6 +251,9 @@ def test_register_clamps():
     assert (cfg.beats, cfg.height, cfg.epsilon, cfg.logw[0]) == (16, 1, 1, -1)
     assert m.Config(beats=600, height=4095).effective().beats == 512
     assert m.Config(beats=600, height=4095).effective().height == 4095
+    assert m.Config(height=4320).effective().height == 4320
+    assert m.Config(height=0xFFFFFFFF).effective().height == 0xFFFFFFFF
+    assert m.Config(height=1 << 32).effective().height == 1
 
 
 def test_scale_range():

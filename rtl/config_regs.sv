@@ -12,7 +12,7 @@ module config_regs (
   input  logic          load,
 
   output logic [9:0]    cfg_beats,
-  output logic [11:0]   cfg_height,
+  output logic [31:0]   cfg_last_line,
   output logic          cfg_signed,
   output logic [15:0]   cfg_epsilon,
   output logic [3:0]    cfg_mag_shift,
@@ -33,7 +33,8 @@ module config_regs (
   localparam logic [2:0] ADDR_PWL_TOP   = 3'b001;
 
   localparam logic [9:0]  DEFAULT_BEATS     = 10'd128;
-  localparam logic [11:0] DEFAULT_HEIGHT    = 12'd128;
+  localparam logic [31:0] DEFAULT_HEIGHT    = 32'd128;
+  localparam logic [31:0] DEFAULT_LAST_LINE = 32'd127;
   localparam logic [15:0] DEFAULT_EPSILON   = 16'd256;
   localparam logic [3:0]  DEFAULT_MAG_SHIFT = 4'd5;
   localparam logic [15:0] DEFAULT_SLOPE     = 16'd2048;
@@ -41,7 +42,7 @@ module config_regs (
   logic        rst_local;
 
   logic [9:0]  pending_beats;
-  logic [11:0] pending_height;
+  logic [31:0] pending_height;
   logic        pending_signed;
   logic [15:0] pending_epsilon;
   logic [3:0]  pending_mag_shift;
@@ -49,7 +50,7 @@ module config_regs (
   logic [31:0] pending_pwl [32];
 
   logic [9:0]  clamped_beats;
-  logic [11:0] clamped_height;
+  logic [31:0] clamped_last_line;
   logic [15:0] clamped_epsilon;
 
   always_ff @(posedge clk) begin
@@ -70,7 +71,7 @@ module config_regs (
     end else if (write_valid) begin
       case (write_addr)
         ADDR_BEATS:     pending_beats     <= write_data[9:0];
-        ADDR_HEIGHT:    pending_height    <= write_data[11:0];
+        ADDR_HEIGHT:    pending_height    <= write_data;
         ADDR_FORMAT:    pending_signed    <= write_data[0];
         ADDR_EPSILON:   pending_epsilon   <= write_data[15:0];
         ADDR_MAG_SHIFT: pending_mag_shift <= write_data[3:0];
@@ -113,8 +114,10 @@ module config_regs (
     end
   end
 
-  assign clamped_height  = (pending_height == '0)  ? 12'd1 : pending_height;
-  assign clamped_epsilon = (pending_epsilon == '0) ? 16'd1 : pending_epsilon;
+  // A height of 0 is taken as 1. The units read only the last line index,
+  // HEIGHT - 1, so that one register serves them all.
+  assign clamped_last_line = (pending_height == '0) ? '0 : pending_height - 32'd1;
+  assign clamped_epsilon   = (pending_epsilon == '0) ? 16'd1 : pending_epsilon;
 
   // ===========================================================================
   // Active set
@@ -123,13 +126,13 @@ module config_regs (
   always_ff @(posedge clk) begin
     if (rst_local) begin
       cfg_beats     <= DEFAULT_BEATS;
-      cfg_height    <= DEFAULT_HEIGHT;
+      cfg_last_line <= DEFAULT_LAST_LINE;
       cfg_signed    <= 1'b0;
       cfg_epsilon   <= DEFAULT_EPSILON;
       cfg_mag_shift <= DEFAULT_MAG_SHIFT;
     end else if (load) begin
       cfg_beats     <= clamped_beats;
-      cfg_height    <= clamped_height;
+      cfg_last_line <= clamped_last_line;
       cfg_signed    <= pending_signed;
       cfg_epsilon   <= clamped_epsilon;
       cfg_mag_shift <= pending_mag_shift;

@@ -8,12 +8,12 @@ module egress_l1 (
   input  logic        port_clear,
   input  logic        run_next,
   input  logic        tile_start,
-  input  logic [11:0] cfg_height,
+  input  logic [31:0] cfg_last_line,
 
   input  logic        d1_valid,
   input  logic [1:0]  d1_band,
   input  logic [63:0] d1_data,
-  input  logic [10:0] d1_row,
+  input  logic [5:0]  d1_row,
   input  logic [7:0]  d1_beat,
   input  logic        d1_row_last,
 
@@ -33,8 +33,7 @@ module egress_l1 (
   logic        push;
   logic [80:0] push_data;
   logic [80:0] out_data;
-  logic [12:0] rows_expected;
-  logic [12:0] rows_pushed;
+  logic [32:0] rows_left;
 
   always_ff @(posedge clk) begin
     rst_local <= rst;
@@ -47,7 +46,7 @@ module egress_l1 (
 
   // d1 comes from a gated engine and holds while run is low
   assign push      = d1_valid && run;
-  assign push_data = {d1_band, d1_row[5:0], d1_beat, d1_row_last, d1_data};
+  assign push_data = {d1_band, d1_row, d1_beat, d1_row_last, d1_data};
 
   stream_fifo #(
     .WIDTH  (81),
@@ -74,19 +73,19 @@ module egress_l1 (
   // Done
   // ===========================================================================
 
-  // HL1 has ceil(H/2) rows, LH1 and HH1 floor(H/2) each
+  // HL1 has ceil(H/2) rows, LH1 and HH1 floor(H/2) each, H + floor(H/2)
+  // in all. The count runs down to 0 at the last row, so that no add feeds
+  // the compare.
   always_ff @(posedge clk) begin
     if (rst_local) begin
-      rows_expected <= '0;
-      rows_pushed   <= '0;
-      l1_done       <= 1'b1;
+      rows_left <= '0;
+      l1_done   <= 1'b1;
     end else if (tile_start) begin
-      rows_expected <= 13'(cfg_height) + 13'(cfg_height[11:1]);
-      rows_pushed   <= '0;
-      l1_done       <= 1'b0;
+      rows_left <= 33'(cfg_last_line) + 33'(cfg_last_line[31:1]) + 33'(cfg_last_line[0]);
+      l1_done   <= 1'b0;
     end else if (push && d1_row_last) begin
-      rows_pushed <= rows_pushed + 13'd1;
-      l1_done     <= rows_pushed + 13'd1 == rows_expected;
+      rows_left <= rows_left - 33'd1;
+      l1_done   <= rows_left == '0;
     end
   end
 

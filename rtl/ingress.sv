@@ -17,7 +17,7 @@ module ingress #(
   output logic        in_tready,
 
   input  logic [9:0]  cfg_beats,
-  input  logic [11:0] cfg_height,
+  input  logic [31:0] cfg_last_line,
   input  logic        cfg_signed,
   output logic        config_write,
   output logic [7:0]  config_addr,
@@ -30,7 +30,7 @@ module ingress #(
   output logic                               beat_valid,
   output logic [10*LANES-1:0]                beat_samples,
   output logic [$clog2(2048 / LANES) - 1:0]  beat_index,
-  output logic [11:0]                        beat_line
+  output logic [31:0]                        beat_line
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -54,7 +54,7 @@ module ingress #(
 
   logic        feed_open;
   logic [8:0]  feed_beat;
-  logic [11:0] feed_line;
+  logic [31:0] feed_line;
   logic        feed_line_end;
   logic        feed_tile_end;
   logic        tile_fed;
@@ -86,9 +86,9 @@ module ingress #(
   logic        out_lone_last;
   logic [39:0] out_samples;
   logic [8:0]  next_beat;
-  logic [11:0] next_line;
+  logic [31:0] next_line;
   logic [8:0]  load_beat;
-  logic [11:0] load_line;
+  logic [31:0] load_line;
   logic        load_line_end;
 
   logic        consume;
@@ -112,18 +112,16 @@ module ingress #(
   logic [1:0]  feed_wait;
 
   logic [8:0]  last_beat;
-  logic [11:0] last_line;
 
   always_ff @(posedge clk) begin
     rst_local <= rst;
     run       <= run_next;
   end
 
-  // Registered, so they lag cfg_* by one cycle at a tile's start, when the
-  // first beats are compared and no line of 16 or more beats can end
+  // Registered, so it lags cfg_beats by one cycle at a tile's start, when
+  // the first beats are compared and no line of 16 or more beats can end
   always_ff @(posedge clk) begin
     last_beat <= 9'(cfg_beats - 10'd1);
-    last_line <= cfg_height - 12'd1;
   end
 
   // ===========================================================================
@@ -169,7 +167,7 @@ module ingress #(
   // ===========================================================================
 
   assign feed_line_end = feed_beat == last_beat;
-  assign feed_tile_end = feed_line_end && feed_line == last_line;
+  assign feed_tile_end = feed_line_end && feed_line == cfg_last_line;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -183,7 +181,7 @@ module ingress #(
         feed_line <= '0;
       end else if (feed_line_end) begin
         feed_beat <= '0;
-        feed_line <= feed_line + 12'd1;
+        feed_line <= feed_line + 32'd1;
       end else begin
         feed_beat <= feed_beat + 9'd1;
       end
@@ -328,7 +326,7 @@ module ingress #(
         end
         if (load) begin
           next_beat <= load_line_end ? '0 : load_beat + 9'd1;
-          next_line <= load_line_end ? load_line + 12'd1 : load_line;
+          next_line <= load_line_end ? load_line + 32'd1 : load_line;
         end
       end
     end
@@ -404,7 +402,7 @@ module ingress #(
           next_line <= '0;
         end else if (pop) begin
           next_beat <= head_line_end ? '0 : next_beat + 9'd1;
-          next_line <= head_line_end ? next_line + 12'd1 : next_line;
+          next_line <= head_line_end ? next_line + 32'd1 : next_line;
         end
       end
     end

@@ -28,7 +28,7 @@ module l1_horz
   output logic        d1_valid,
   output logic [1:0]  d1_band,
   output logic [63:0] d1_data,
-  output logic [10:0] d1_row,
+  output logic [5:0]  d1_row,
   output logic [7:0]  d1_beat,
   output logic        d1_row_last
 );
@@ -446,8 +446,8 @@ module l1_horz
     // wait in the spill registers, and the empty slot that then follows
     // every row leaves room for them.
     logic [8:0]  out_index;
-    logic [10:0] low_row;
-    logic [10:0] high_row;
+    logic [5:0]  low_row;
+    logic [5:0]  high_row;
     logic [31:0] hold_low;
     logic [31:0] hold_high;
     logic [31:0] pair_low;
@@ -460,7 +460,7 @@ module l1_horz
     logic        spill_valid;
     logic [1:0]  spill_band;
     logic [63:0] spill_data;
-    logic [10:0] spill_row;
+    logic [5:0]  spill_row;
     logic [7:0]  spill_beat;
     logic        spill_last;
     logic        spill2_valid;
@@ -481,10 +481,10 @@ module l1_horz
       end else if (flags_h9.out_valid) begin
         out_index <= flags_h9.out_last ? '0 : out_index + 9'd1;
         if (flags_h9.out_last && !flags_h9.out_high) begin
-          low_row <= low_row + 11'd1;
+          low_row <= low_row + 6'd1;
         end
         if (flags_h9.out_last && flags_h9.out_high) begin
-          high_row <= high_row + 11'd1;
+          high_row <= high_row + 6'd1;
         end
       end
     end

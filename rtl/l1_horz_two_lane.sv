@@ -23,7 +23,7 @@ module l1_horz_two_lane
   output logic        d1_valid,
   output logic [1:0]  d1_band,
   output logic [63:0] d1_data,
-  output logic [10:0] d1_row,
+  output logic [5:0]  d1_row,
   output logic [7:0]  d1_beat,
   output logic        d1_row_last,
 
@@ -299,8 +299,8 @@ module l1_horz_two_lane
   logic [47:0] low_held;
   logic [63:0] high_beat;
   logic [63:0] low_beat;
-  logic [10:0] low_row;
-  logic [10:0] high_row;
+  logic [5:0]  low_row;
+  logic [5:0]  high_row;
 
   assign high_position = high_index[1:0];
   assign low_position  = low_index[1:0];
@@ -362,16 +362,16 @@ module l1_horz_two_lane
     end
   end
 
-  // Row counts, taken when the last low value leaves
+  // Row counts modulo 64, taken when the last low value leaves
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       low_row  <= '0;
       high_row <= '0;
     end else if (flags5.out_valid && flags5.flush2) begin
       if (flags5.out_high) begin
-        high_row <= high_row + 11'd1;
+        high_row <= high_row + 6'd1;
       end else begin
-        low_row <= low_row + 11'd1;
+        low_row <= low_row + 6'd1;
       end
     end
   end

@@ -13,13 +13,13 @@ module l1_vert #(
   input  logic        tile_active,
 
   input  logic [9:0]  cfg_beats,
-  input  logic [11:0] cfg_height,
+  input  logic [31:0] cfg_last_line,
   input  logic        cfg_signed,
 
   input  logic                               beat_valid,
   input  logic [10*LANES-1:0]                beat_samples,
   input  logic [$clog2(2048 / LANES) - 1:0]  beat_index,
-  input  logic [11:0]                        beat_line,
+  input  logic [31:0]                        beat_line,
 
   output logic                               row_valid,
   output logic                               row_high,
@@ -99,7 +99,6 @@ module l1_vert #(
   // ===========================================================================
 
   logic [SLOT_BITS-1:0] last_beat;
-  logic [11:0]          last_line;
   logic                 beats_odd;
   logic                 drain_late;
   logic                 height_odd;
@@ -107,13 +106,6 @@ module l1_vert #(
   logic                 height_two;
   logic                 height_three;
   logic                 height_four;
-
-  // Registered on the free-running clock. They are one cycle late only in
-  // the tile_start cycle, whose slot is the first beat and compares false
-  // either way.
-  always_ff @(posedge clk) begin
-    last_line <= cfg_height - 12'd1;
-  end
 
   // Two lanes take two slots a beat, so a line never ends on a lone column
   if (LANES == 4) begin : g_slots_beat
@@ -155,11 +147,11 @@ module l1_vert #(
     assign drain_late = line_gapped && cfg_beats[0];
   end
 
-  assign height_odd   = cfg_height[0];
-  assign height_one   = cfg_height == 12'd1;
-  assign height_two   = cfg_height == 12'd2;
-  assign height_three = cfg_height == 12'd3;
-  assign height_four  = cfg_height == 12'd4;
+  assign height_odd   = !cfg_last_line[0];
+  assign height_one   = cfg_last_line == 32'd0;
+  assign height_two   = cfg_last_line == 32'd1;
+  assign height_three = cfg_last_line == 32'd2;
+  assign height_four  = cfg_last_line == 32'd3;
 
   // ===========================================================================
   // Drain passes
@@ -176,7 +168,7 @@ module l1_vert #(
   logic [SLOT_BITS-1:0] drain_beat;
   logic                 input_last;
 
-  assign input_last = beat_valid && !drain_run && beat_line == last_line && beat_index == last_beat;
+  assign input_last = beat_valid && !drain_run && beat_line == cfg_last_line && beat_index == last_beat;
 
   // Only a two-lane drain waits after a gapped line, so the four-lane drain
   // has no wait register. Both are written out in full, because folding
@@ -273,12 +265,12 @@ module l1_vert #(
   // The empty slot after a lone last column carries that column's write
   assign phantom = !slot_valid && lone_pending;
 
-  assign line_zero       = beat_line == 12'd0;
+  assign line_zero       = beat_line == 32'd0;
   assign line_odd        = beat_line[0];
-  assign line_two        = beat_line == 12'd2;
-  assign line_four       = beat_line == 12'd4;
-  assign line_last       = beat_line == last_line;
-  assign line_above_four = beat_line > 12'd4;
+  assign line_two        = beat_line == 32'd2;
+  assign line_four       = beat_line == 32'd4;
+  assign line_last       = beat_line == cfg_last_line;
+  assign line_above_four = beat_line > 32'd4;
 
   // Input lines
   assign kind_zero = !drain_run && line_zero;

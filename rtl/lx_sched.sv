@@ -12,7 +12,7 @@ module lx_sched #(
   input  logic        tile_start,
   input  logic        tile_active,
   input  logic [9:0]  cfg_beats,
-  input  logic [11:0] cfg_height,
+  input  logic [31:0] cfg_last_line,
   input  logic        ll1_valid,
   input  logic        ll1_row_last,
   input  logic        ll_done,
@@ -76,20 +76,22 @@ module lx_sched #(
     logic [2:0] out_row;
   } pass_t;
 
-  // Pass of a column of `rows` rows, at row `row` or flush `stage`. A pass
-  // stands for vertical row m = half + step: half of the row index for a
-  // row pass, half the height for a flush, and the step adds up to two.
-  function automatic pass_t decode(input logic [11:0] rows, input logic [11:0] last_row,
-                                   input logic [11:0] row, input logic [2:0] stage);
+  // Pass of a column whose last row is `last_row`, at row `row` or flush
+  // `stage`. A pass stands for vertical row m = half + step: half of the row
+  // index for a row pass, half the last row for a flush, and the step adds
+  // up to two. A flush of an even row count takes one more step, because
+  // half its last row is one less than half its row count.
+  function automatic pass_t decode(input logic [30:0] last_row, input logic [30:0] row,
+                                   input logic [2:0] stage);
     pass_t       p;
-    logic [10:0] half;
+    logic [29:0] half;
     logic [1:0]  step;
     p    = '0;
-    half = (stage == STAGE_ROWS) ? row[11:1] : rows[11:1];
+    half = (stage == STAGE_ROWS) ? row[30:1] : last_row[30:1];
     step = '0;
     if (stage == STAGE_ROWS) begin
       p.last_row = (row == last_row);
-      if (rows == 12'd1) begin
+      if (last_row == '0) begin
         p.kind = KIND_COPY;
       end else if (row == '0) begin
         p.kind = KIND_LOAD;
@@ -98,8 +100,8 @@ module lx_sched #(
       end else begin
         p.kind = KIND_EVEN;
       end
-    end else if (!rows[0]) begin
-      step = (stage >= 3'd3) ? 2'd1 : 2'd0;
+    end else if (last_row[0]) begin
+      step = (stage >= 3'd3) ? 2'd2 : 2'd1;
       case (stage)
         3'd1:    p.kind = KIND_FD;
         3'd2:    p.kind = KIND_FS;
@@ -119,9 +121,9 @@ module lx_sched #(
     // m >= 2, m == 1 and m == 2 without forming m
     p.low     = (p.kind == KIND_LOAD) || (p.kind == KIND_EVEN) || (p.kind == KIND_COPY) ||
                 (p.kind == KIND_FD) || (p.kind == KIND_FM) || (p.kind == KIND_FL);
-    p.out     = (step == 2'd2) || (step == 2'd1 && half != '0) || (half[10:1] != '0) || (p.kind == KIND_COPY);
-    p.top2    = (step == 2'd0 && half == 11'd1) || (step == 2'd1 && half == '0);
-    p.top4    = p.low && ((step == 2'd0 && half == 11'd2) || (step == 2'd1 && half == 11'd1) ||
+    p.out     = (step == 2'd2) || (step == 2'd1 && half != '0) || (half[29:1] != '0) || (p.kind == KIND_COPY);
+    p.top2    = (step == 2'd0 && half == 30'd1) || (step == 2'd1 && half == '0);
+    p.top4    = p.low && ((step == 2'd0 && half == 30'd2) || (step == 2'd1 && half == 30'd1) ||
                           (step == 2'd2 && half == '0));
     p.out_row = (p.kind == KIND_COPY) ? 3'd0 : half[2:0] + 3'(step) - 3'd2;
     return p;
@@ -226,8 +228,8 @@ module lx_sched #(
   // Settles within six gated cycles of tile_start, long before LL1 row 0.
   // Level 2 has BEATS pairs; below it a level has half the columns of the
   // level above, rounded up, and a pair holds two columns.
-  logic [11:0] level_rows [4];
-  logic [11:0] level_last_row [4];
+  logic [30:0] level_last_row [4];
+  logic [3:0]  level_single;
   logic [9:0]  level_columns [1:3];
   logic        level_odd [4];
   logic [8:0]  level_last_pair [4];
@@ -241,14 +243,14 @@ module lx_sched #(
   logic [10:0] room_end;
   logic [10:0] room_end_stretched;
 
+  // Level l + 2 reads ceil(H / 2^(l+1)) LL rows, so its last row is
+  // (H - 1) >> (l + 1). The active set holds still while a tile runs.
+  for (genvar l = 0; l < 4; l++) begin : g_level_rows
+    assign level_last_row[l] = 31'(cfg_last_line >> (l + 1));
+    assign level_single[l]   = level_last_row[l] == '0;
+  end
+
   always_ff @(posedge gclk) begin
-    level_rows[0] <= 12'((13'(cfg_height) + 13'd1) >> 1);
-    for (int l = 1; l < 4; l++) begin
-      level_rows[l] <= 12'((13'(level_rows[l-1]) + 13'd1) >> 1);
-    end
-    for (int l = 0; l < 4; l++) begin
-      level_last_row[l] <= level_rows[l] - 12'd1;
-    end
     level_columns[1]   <= cfg_beats;
     level_columns[2]   <= 10'((11'(cfg_beats) + 11'd1) >> 1);
     level_columns[3]   <= 10'((11'(level_columns[2]) + 11'd1) >> 1);
@@ -298,8 +300,7 @@ module lx_sched #(
   // LL1 rows
   // =========================================================================
 
-  logic [11:0] ll1_row;
-  logic [11:0] rows_started;
+  logic [30:0] ll1_row;
   logic        in_row;
   logic        row_gapped;
   logic        row_first;
@@ -307,6 +308,7 @@ module lx_sched #(
   logic        row_open;
   logic        row_stretch;
   logic        rows_arrived;
+  logic        interlock;
   logic [10:0] window;
   pass_t       row_pass;
   logic [1:0]  row_allocated;
@@ -314,7 +316,6 @@ module lx_sched #(
   assign row_first    = pair_valid && !in_row;
   assign row_end      = pair_valid && pair_last;
   assign row_open     = pair_valid ? !pair_last : in_row;
-  assign rows_arrived = (ll1_row == level_rows[0]);
 
   // The next LL1 row issues its first pair no earlier than BEATS + 2 cycles
   // after the last pair of this one arrived, one more for an odd BEATS
@@ -325,17 +326,22 @@ module lx_sched #(
   always_ff @(posedge gclk) begin
     if (rst_local || start_seen) begin
       ll1_row      <= '0;
-      rows_started <= '0;
+      rows_arrived <= 1'b0;
+      interlock    <= 1'b0;
       in_row       <= 1'b0;
       row_gapped   <= 1'b0;
       window       <= '0;
     end else begin
       in_row <= row_open;
+
+      // The rows interlock from the start of the first LL1 row to the start
+      // of the last
       if (row_first) begin
-        rows_started <= rows_started + 12'd1;
+        interlock <= !row_pass.last_row;
       end
       if (row_end) begin
-        ll1_row <= ll1_row + 12'd1;
+        ll1_row      <= ll1_row + 31'd1;
+        rows_arrived <= ll1_row == level_last_row[0];
       end
       row_gapped <= row_first ? 1'b0 : (row_gapped || (in_row && !pair_valid));
       if (row_end) begin
@@ -348,7 +354,7 @@ module lx_sched #(
 
   // The pass of the row now arriving
   always_ff @(posedge gclk) begin
-    row_pass <= decode(level_rows[0], level_last_row[0], ll1_row, STAGE_ROWS);
+    row_pass <= decode(level_last_row[0], ll1_row, STAGE_ROWS);
   end
 
   assign row_kind = row_pass.kind;
@@ -411,16 +417,16 @@ module lx_sched #(
     logic [9:0] level_wait;
   } candidate_t;
 
-  logic [11:0] pass_row   [4];
+  logic [30:0] pass_row   [1:3];
   logic [2:0]  pass_stage [4];
   logic [2:0]  rows_ready [4];
   pass_t       next_pass  [4];
   candidate_t  candidate  [4];
 
   always_comb begin
-    next_pass[0] = decode(level_rows[0], level_last_row[0], '0, pass_stage[0]);
+    next_pass[0] = decode(level_last_row[0], '0, pass_stage[0]);
     for (int l = 1; l < 4; l++) begin
-      next_pass[l] = decode(level_rows[l], level_last_row[l], pass_row[l], pass_stage[l]);
+      next_pass[l] = decode(level_last_row[l], pass_row[l], pass_stage[l]);
     end
   end
 
@@ -463,7 +469,6 @@ module lx_sched #(
   logic [9:0]  level_wait [4];
   logic        upper_pending;
   logic [1:0]  upper_wait;
-  logic        interlock;
   logic [3:0]  ready;
   logic [3:0]  blocked;
   logic [3:0]  fits;
@@ -482,7 +487,6 @@ module lx_sched #(
   // is read at least 10 cycles after its previous pass issued it, and a
   // reader two cycles after the lane when a job of levels 3 to 5 held it.
   assign lane_free = (lane_wait[9:1] == '0) && (start_wait == '0);
-  assign interlock = (rows_started != '0) && (rows_started != level_rows[0]);
 
   // The last pair must issue before the next LL1 row's first pair; at the
   // last pair of a row the window is taken from the row's own figures. An
@@ -568,6 +572,23 @@ module lx_sched #(
     end
   end
 
+  // Row of the next pass of levels 3 to 5, as wide as the level's last row
+  for (genvar l = 1; l < 4; l++) begin : g_pass_row
+    localparam int LAST_BITS = 31 - l;
+
+    logic [LAST_BITS-1:0] row;
+
+    always_ff @(posedge gclk) begin
+      if (rst_local || start_seen) begin
+        row <= '0;
+      end else if (decide && pick == 2'(l) && pass_stage[l] == STAGE_ROWS) begin
+        row <= row + LAST_BITS'(1);
+      end
+    end
+
+    assign pass_row[l] = 31'(row);
+  end
+
   // Waits, pass state and buffers
   logic row_low;
 
@@ -582,7 +603,6 @@ module lx_sched #(
       buffer_busy   <= '0;
       for (int l = 0; l < 4; l++) begin
         level_wait[l] <= '0;
-        pass_row[l]   <= '0;
         pass_stage[l] <= STAGE_ROWS;
         rows_ready[l] <= '0;
         queue_head[l] <= '0;
@@ -603,7 +623,7 @@ module lx_sched #(
 
       // Level-2 flushes follow the last LL1 row
       if (row_first && row_pass.last_row) begin
-        pass_stage[0] <= (level_rows[0] == 12'd1) ? STAGE_DONE : 3'd1;
+        pass_stage[0] <= level_single[0] ? STAGE_DONE : 3'd1;
       end
 
       // A buffer released in this cycle may be taken again at once
@@ -631,9 +651,8 @@ module lx_sched #(
         if (pick == 2'd0 || pass_stage[pick] != STAGE_ROWS) begin
           pass_stage[pick] <= pass_stage[pick] + 3'd1;
         end else begin
-          pass_row[pick] <= pass_row[pick] + 12'd1;
           if (candidate[pick].pass.last_row) begin
-            pass_stage[pick] <= (level_rows[pick] == 12'd1) ? STAGE_DONE : 3'd1;
+            pass_stage[pick] <= level_single[pick] ? STAGE_DONE : 3'd1;
           end
         end
 

@@ -12,7 +12,7 @@ module mask #(
   input  logic          tile_start,
   input  logic          tile_active,
   input  logic [9:0]    cfg_beats,
-  input  logic [11:0]   cfg_height,
+  input  logic [31:0]   cfg_last_line,
   input  logic [15:0]   cfg_epsilon,
   input  logic [3:0]    cfg_mag_shift,
   input  logic [255:0]  cfg_logw,
@@ -20,7 +20,6 @@ module mask #(
   input  logic          d1_valid,
   input  logic [1:0]    d1_band,
   input  logic [63:0]   d1_data,
-  input  logic [10:0]   d1_row,
   input  logic [7:0]    d1_beat,
   input  logic          d1_row_last,
   input  logic          lx_push,
@@ -44,6 +43,8 @@ module mask #(
     $error("mask: LANES = %0d is not built; use 2 or 4", LANES);
   end
 
+  // A row is kept modulo 2048, with bit 11 set from row 2048 on, which
+  // leaves the tests for rows 0 and 1 and the codeblock row modulo 64 exact
   typedef struct packed {
     logic        drain;
     logic [3:0]  index;
@@ -183,7 +184,7 @@ module mask #(
   // Settles within eight gated cycles of tile_start, long before the first
   // level-1 beat.
   logic [11:0] rows       [16];
-  logic [11:0] last_row   [16];
+  logic [30:0] last_row   [16];
   logic [6:0]  last_word  [16];
   logic [3:0]  last_lanes [16];
   logic [5:0]  last_width [16];
@@ -193,16 +194,16 @@ module mask #(
   logic [15:0] epsilon;
 
   mask_geometry u_geometry (
-    .clk        (gclk),
-    .cfg_beats  (cfg_beats),
-    .cfg_height (cfg_height),
-    .rows       (rows),
-    .last_row   (last_row),
-    .last_word  (last_word),
-    .last_lanes (last_lanes),
-    .last_width (last_width),
-    .odd_width  (odd_width),
-    .empty      (bands_empty)
+    .clk           (gclk),
+    .cfg_beats     (cfg_beats),
+    .cfg_last_line (cfg_last_line),
+    .rows          (rows),
+    .last_row      (last_row),
+    .last_word     (last_word),
+    .last_lanes    (last_lanes),
+    .last_width    (last_width),
+    .odd_width     (odd_width),
+    .empty         (bands_empty)
   );
 
   always_ff @(posedge gclk) begin
@@ -216,7 +217,6 @@ module mask #(
 
   typedef struct packed {
     logic [1:0]  index;
-    logic [11:0] row;
     logic [6:0]  word;
     logic        half;
     logic        last;
@@ -235,6 +235,9 @@ module mask #(
   logic                l1_op_valid;
   op_t                 l1_op;
   logic                l1_op_final;
+  logic                l1_beat_done;
+  logic [30:0]         l1_row [3];
+  logic [30:0]         l1_row_now;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mask_contrast u_contrast (
@@ -278,7 +281,6 @@ module mask #(
 
     always_ff @(posedge gclk) begin
       l1_tag[1].index <= d1_band - 2'd1;
-      l1_tag[1].row   <= {1'b0, d1_row};
       l1_tag[1].word  <= d1_beat[7:1];
       l1_tag[1].half  <= d1_beat[0];
       l1_tag[1].last  <= d1_row_last;
@@ -296,13 +298,13 @@ module mask #(
       end
     end
 
-    assign l1_waiting = 1'b0;
+    assign l1_waiting   = 1'b0;
+    assign l1_beat_done = l1_valid[7];
   end else begin : g_l1_two
     localparam int BEAT_DEPTH = 4;
 
     typedef struct packed {
       logic [1:0]  index;
-      logic [10:0] row;
       logic [7:0]  beat;
       logic        last;
       logic [63:0] data;
@@ -327,7 +329,7 @@ module mask #(
 
     always_ff @(posedge gclk) begin
       if (d1_valid) begin
-        beat_store[beat_write] <= '{index: d1_band - 2'd1, row: d1_row, beat: d1_beat,
+        beat_store[beat_write] <= '{index: d1_band - 2'd1, beat: d1_beat,
                                     last: d1_row_last, data: d1_data};
       end
     end
@@ -362,7 +364,6 @@ module mask #(
     // Coefficients 0 and 1 of the head beat, then 2 and 3
     always_ff @(posedge gclk) begin
       l1_tag[1].index <= beat_head.index;
-      l1_tag[1].row   <= {1'b0, beat_head.row};
       l1_tag[1].word  <= beat_head.beat[7:1];
       l1_tag[1].half  <= beat_head.beat[0];
       l1_tag[1].last  <= beat_head.last;
@@ -385,8 +386,9 @@ module mask #(
     end
 
     assign quad       = {l1_tag[7].trim ? 16'd0 : {contrast[1][15:8], contrast[0][15:8]}, first_pair};
-    assign quad_valid = l1_valid[7] && second[7];
-    assign l1_emit    = quad_valid && (l1_tag[7].half || l1_tag[7].last);
+    assign quad_valid   = l1_valid[7] && second[7];
+    assign l1_emit      = quad_valid && (l1_tag[7].half || l1_tag[7].last);
+    assign l1_beat_done = quad_valid;
 
     always_ff @(posedge gclk) begin
       if (quad_valid && !l1_emit) begin
@@ -403,15 +405,29 @@ module mask #(
     end
   end
 
+  // Level-1 rows of each band, counted as their last beats leave the lanes.
+  // The row goes on modulo 2048, with bit 11 set from row 2048 on.
+  always_ff @(posedge gclk) begin
+    if (rst_local || start_seen) begin
+      for (int b = 0; b < 3; b++) begin
+        l1_row[b] <= '0;
+      end
+    end else if (l1_beat_done && l1_tag[7].last) begin
+      l1_row[l1_tag[7].index] <= l1_row_now + 31'd1;
+    end
+  end
+
+  assign l1_row_now = l1_row[l1_tag[7].index];
+
   always_ff @(posedge gclk) begin
     l1_op.drain <= 1'b0;
     l1_op.index <= {2'b00, l1_tag[7].index};
     l1_op.pair  <= l1_tag[7].index;
-    l1_op.row   <= l1_tag[7].row;
+    l1_op.row   <= {l1_row_now[30:11] != '0, l1_row_now[10:0]};
     l1_op.word  <= l1_tag[7].word;
     l1_op.last  <= l1_tag[7].last;
     l1_op.data  <= l1_tag[7].half ? {quad, l1_held[l1_tag[7].index]} : {32'd0, quad};
-    l1_op_final <= l1_tag[7].last && (l1_tag[7].row == last_row[{2'b00, l1_tag[7].index}]);
+    l1_op_final <= l1_tag[7].last && (l1_row_now == last_row[{2'b00, l1_tag[7].index}]);
   end
 
   // =========================================================================

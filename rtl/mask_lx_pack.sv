@@ -15,7 +15,7 @@ module mask_lx_pack #(
   input  logic [3:0]    mag_shift,
   input  logic [1023:0] pwl,
   input  logic          odd_width [16],
-  input  logic [11:0]   last_row  [16],
+  input  logic [30:0]   last_row  [16],
   output logic          op_valid,
   output logic [3:0]    op_index,
   output logic [11:0]   op_row,
@@ -26,9 +26,11 @@ module mask_lx_pack #(
   output logic          busy
 );
 
+  // The row is kept modulo 2048, with bit 11 set from row 2048 on
   typedef struct packed {
     logic [3:0]  index;
     logic [11:0] row;
+    logic        final_row;
     logic [5:0]  word;
     logic [1:0]  position;
     logic        last;
@@ -48,7 +50,8 @@ module mask_lx_pack #(
   logic        last_s1;
   logic [31:0] data_s1;
   logic [3:0]  index_s1;
-  logic [11:0] row_count [16];
+  logic [29:0] row_count [16];
+  logic [29:0] row_s1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,22 +82,36 @@ module mask_lx_pack #(
     end
   end
 
+  assign row_s1 = row_count[index_s1];
+
   always_comb begin
-    tag_s1.index    = index_s1;
-    tag_s1.row      = row_count[index_s1];
-    tag_s1.word     = user_s1[7:2];
-    tag_s1.position = user_s1[1:0];
-    tag_s1.last     = last_s1;
+    tag_s1.index     = index_s1;
+    tag_s1.row       = {row_s1[29:11] != '0, row_s1[10:0]};
+    tag_s1.final_row = 31'(row_s1) == last_row[index_s1];
+    tag_s1.word      = user_s1[7:2];
+    tag_s1.position  = user_s1[1:0];
+    tag_s1.last      = last_s1;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      for (int i = 0; i < 16; i++) begin
-        row_count[i] <= '0;
+  // Rows of a subband of level k, in the 32 - k bits of a row index
+  assign row_count[0] = '0;
+  assign row_count[1] = '0;
+  assign row_count[2] = '0;
+
+  for (genvar i = 3; i < 16; i++) begin : g_row_count
+    localparam int ROW_BITS = (i == 15) ? 27 : 31 - i / 3;
+
+    logic [ROW_BITS-1:0] count;
+
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        count <= '0;
+      end else if (valid[1] && last_s1 && index_s1 == 4'(i)) begin
+        count <= count + ROW_BITS'(1);
       end
-    end else if (valid[1] && last_s1) begin
-      row_count[index_s1] <= row_count[index_s1] + 12'd1;
     end
+
+    assign row_count[i] = 30'(count);
   end
 
   // =========================================================================
@@ -227,7 +244,7 @@ module mask_lx_pack #(
     op_row   <= tag[7].row;
     op_word  <= {1'b0, tag[7].word};
     op_last  <= tag[7].last;
-    op_final <= tag[7].last && (tag[7].row == last_row[tag[7].index]);
+    op_final <= tag[7].last && tag[7].final_row;
     op_data  <= word_data;
   end
 

@@ -63,7 +63,7 @@ module tb_l1 #(
   logic [31:0]   config_data;
   logic          config_load;
   logic [9:0]    cfg_beats;
-  logic [11:0]   cfg_height;
+  logic [31:0]   cfg_last_line;
   logic          cfg_signed;
   logic [15:0]   cfg_epsilon;
   logic [3:0]    cfg_mag_shift;
@@ -72,7 +72,7 @@ module tb_l1 #(
   logic          beat_valid;
   logic [10*LANES-1:0]  beat_samples;
   logic [SLOT_BITS-1:0] beat_index;
-  logic [11:0]   beat_line;
+  logic [31:0]   beat_line;
   logic          row_valid;
   logic          row_high;
   logic          row_first;
@@ -85,7 +85,7 @@ module tb_l1 #(
   logic          d1_valid;
   logic [1:0]    d1_band;
   logic [63:0]   d1_data;
-  logic [10:0]   d1_row;
+  logic [5:0]    d1_row;
   logic [7:0]    d1_beat;
   logic          d1_row_last;
   logic          l1_space;
@@ -98,28 +98,28 @@ module tb_l1 #(
   assign block_idle = l1_done && l1_empty;
 
   ingress #(.LANES(LANES)) u_ingress (
-    .clk          (clk),
-    .rst          (rst),
-    .port_clear   (port_clear),
-    .run_next     (run_next),
-    .block_idle   (block_idle),
-    .in_tdata     (in_tdata),
-    .in_tuser     (in_tuser),
-    .in_tvalid    (in_tvalid),
-    .in_tready    (in_tready),
-    .cfg_beats    (cfg_beats),
-    .cfg_height   (cfg_height),
-    .cfg_signed   (cfg_signed),
-    .config_write (config_write),
-    .config_addr  (config_addr),
-    .config_data  (config_data),
-    .config_load  (config_load),
-    .tile_start   (tile_start),
-    .tile_active  (tile_active),
-    .beat_valid   (beat_valid),
-    .beat_samples (beat_samples),
-    .beat_index   (beat_index),
-    .beat_line    (beat_line)
+    .clk           (clk),
+    .rst           (rst),
+    .port_clear    (port_clear),
+    .run_next      (run_next),
+    .block_idle    (block_idle),
+    .in_tdata      (in_tdata),
+    .in_tuser      (in_tuser),
+    .in_tvalid     (in_tvalid),
+    .in_tready     (in_tready),
+    .cfg_beats     (cfg_beats),
+    .cfg_last_line (cfg_last_line),
+    .cfg_signed    (cfg_signed),
+    .config_write  (config_write),
+    .config_addr   (config_addr),
+    .config_data   (config_data),
+    .config_load   (config_load),
+    .tile_start    (tile_start),
+    .tile_active   (tile_active),
+    .beat_valid    (beat_valid),
+    .beat_samples  (beat_samples),
+    .beat_index    (beat_index),
+    .beat_line     (beat_line)
   );
 
   config_regs u_config (
@@ -130,7 +130,7 @@ module tb_l1 #(
     .write_data    (config_data),
     .load          (config_load),
     .cfg_beats     (cfg_beats),
-    .cfg_height    (cfg_height),
+    .cfg_last_line (cfg_last_line),
     .cfg_signed    (cfg_signed),
     .cfg_epsilon   (cfg_epsilon),
     .cfg_mag_shift (cfg_mag_shift),
@@ -139,25 +139,25 @@ module tb_l1 #(
   );
 
   l1_vert #(.LANES(LANES)) u_l1_vert (
-    .clk          (clk),
-    .rst          (rst),
-    .run_next     (run_next),
-    .scan_en      (scan_en),
-    .tile_start   (tile_start),
-    .tile_active  (tile_active),
-    .cfg_beats    (cfg_beats),
-    .cfg_height   (cfg_height),
-    .cfg_signed   (cfg_signed),
-    .beat_valid   (beat_valid),
-    .beat_samples (beat_samples),
-    .beat_index   (beat_index),
-    .beat_line    (beat_line),
-    .row_valid    (row_valid),
-    .row_high     (row_high),
-    .row_first    (row_first),
-    .row_second   (row_second),
-    .row_last     (row_last),
-    .row_data     (row_data)
+    .clk           (clk),
+    .rst           (rst),
+    .run_next      (run_next),
+    .scan_en       (scan_en),
+    .tile_start    (tile_start),
+    .tile_active   (tile_active),
+    .cfg_beats     (cfg_beats),
+    .cfg_last_line (cfg_last_line),
+    .cfg_signed    (cfg_signed),
+    .beat_valid    (beat_valid),
+    .beat_samples  (beat_samples),
+    .beat_index    (beat_index),
+    .beat_line     (beat_line),
+    .row_valid     (row_valid),
+    .row_high      (row_high),
+    .row_first     (row_first),
+    .row_second    (row_second),
+    .row_last      (row_last),
+    .row_data      (row_data)
   );
 
   l1_horz #(.LANES(LANES)) u_l1_horz (
@@ -185,26 +185,26 @@ module tb_l1 #(
   );
 
   egress_l1 u_egress_l1 (
-    .clk         (clk),
-    .rst         (rst),
-    .port_clear  (port_clear),
-    .run_next    (run_next),
-    .tile_start  (tile_start),
-    .cfg_height  (cfg_height),
-    .d1_valid    (d1_valid),
-    .d1_band     (d1_band),
-    .d1_data     (d1_data),
-    .d1_row      (d1_row),
-    .d1_beat     (d1_beat),
-    .d1_row_last (d1_row_last),
-    .l1_tdata    (l1_tdata),
-    .l1_tuser    (l1_tuser),
-    .l1_tlast    (l1_tlast),
-    .l1_tvalid   (l1_tvalid),
-    .l1_tready   (l1_tready),
-    .l1_space    (l1_space),
-    .l1_empty    (l1_empty),
-    .l1_done     (l1_done)
+    .clk           (clk),
+    .rst           (rst),
+    .port_clear    (port_clear),
+    .run_next      (run_next),
+    .tile_start    (tile_start),
+    .cfg_last_line (cfg_last_line),
+    .d1_valid      (d1_valid),
+    .d1_band       (d1_band),
+    .d1_data       (d1_data),
+    .d1_row        (d1_row),
+    .d1_beat       (d1_beat),
+    .d1_row_last   (d1_row_last),
+    .l1_tdata      (l1_tdata),
+    .l1_tuser      (l1_tuser),
+    .l1_tlast      (l1_tlast),
+    .l1_tvalid     (l1_tvalid),
+    .l1_tready     (l1_tready),
+    .l1_space      (l1_space),
+    .l1_empty      (l1_empty),
+    .l1_done       (l1_done)
   );
 
   // =========================================================================

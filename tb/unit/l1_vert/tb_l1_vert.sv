@@ -58,7 +58,7 @@ module tb_l1_vert #(
   logic [31:0]                config_data;
   logic                       config_load;
   logic [9:0]                 cfg_beats;
-  logic [11:0]                cfg_height;
+  logic [31:0]                cfg_last_line;
   logic                       cfg_signed;
   logic [15:0]                cfg_epsilon;
   logic [3:0]                 cfg_mag_shift;
@@ -67,7 +67,7 @@ module tb_l1_vert #(
   logic                       beat_valid;
   logic [10*LANES-1:0]        beat_samples;
   logic [SLOT_BITS-1:0]       beat_index;
-  logic [11:0]                beat_line;
+  logic [31:0]                beat_line;
   logic                       row_valid;
   logic                       row_high;
   logic                       row_first;
@@ -76,28 +76,28 @@ module tb_l1_vert #(
   logic [16*LANES-1:0]        row_data;
 
   ingress #(.LANES(LANES)) u_ingress (
-    .clk          (clk),
-    .rst          (rst),
-    .port_clear   (port_clear),
-    .run_next     (run_next),
-    .block_idle   (block_idle),
-    .in_tdata     (in_tdata),
-    .in_tuser     (in_tuser),
-    .in_tvalid    (in_tvalid),
-    .in_tready    (in_tready),
-    .cfg_beats    (cfg_beats),
-    .cfg_height   (cfg_height),
-    .cfg_signed   (cfg_signed),
-    .config_write (config_write),
-    .config_addr  (config_addr),
-    .config_data  (config_data),
-    .config_load  (config_load),
-    .tile_start   (tile_start),
-    .tile_active  (tile_active),
-    .beat_valid   (beat_valid),
-    .beat_samples (beat_samples),
-    .beat_index   (beat_index),
-    .beat_line    (beat_line)
+    .clk           (clk),
+    .rst           (rst),
+    .port_clear    (port_clear),
+    .run_next      (run_next),
+    .block_idle    (block_idle),
+    .in_tdata      (in_tdata),
+    .in_tuser      (in_tuser),
+    .in_tvalid     (in_tvalid),
+    .in_tready     (in_tready),
+    .cfg_beats     (cfg_beats),
+    .cfg_last_line (cfg_last_line),
+    .cfg_signed    (cfg_signed),
+    .config_write  (config_write),
+    .config_addr   (config_addr),
+    .config_data   (config_data),
+    .config_load   (config_load),
+    .tile_start    (tile_start),
+    .tile_active   (tile_active),
+    .beat_valid    (beat_valid),
+    .beat_samples  (beat_samples),
+    .beat_index    (beat_index),
+    .beat_line     (beat_line)
   );
 
   config_regs u_config (
@@ -108,7 +108,7 @@ module tb_l1_vert #(
     .write_data    (config_data),
     .load          (config_load),
     .cfg_beats     (cfg_beats),
-    .cfg_height    (cfg_height),
+    .cfg_last_line (cfg_last_line),
     .cfg_signed    (cfg_signed),
     .cfg_epsilon   (cfg_epsilon),
     .cfg_mag_shift (cfg_mag_shift),
@@ -117,25 +117,25 @@ module tb_l1_vert #(
   );
 
   l1_vert #(.LANES(LANES)) u_l1_vert (
-    .clk          (clk),
-    .rst          (rst),
-    .run_next     (run_next),
-    .scan_en      (scan_en),
-    .tile_start   (tile_start),
-    .tile_active  (tile_active),
-    .cfg_beats    (cfg_beats),
-    .cfg_height   (cfg_height),
-    .cfg_signed   (cfg_signed),
-    .beat_valid   (beat_valid),
-    .beat_samples (beat_samples),
-    .beat_index   (beat_index),
-    .beat_line    (beat_line),
-    .row_valid    (row_valid),
-    .row_high     (row_high),
-    .row_first    (row_first),
-    .row_second   (row_second),
-    .row_last     (row_last),
-    .row_data     (row_data)
+    .clk           (clk),
+    .rst           (rst),
+    .run_next      (run_next),
+    .scan_en       (scan_en),
+    .tile_start    (tile_start),
+    .tile_active   (tile_active),
+    .cfg_beats     (cfg_beats),
+    .cfg_last_line (cfg_last_line),
+    .cfg_signed    (cfg_signed),
+    .beat_valid    (beat_valid),
+    .beat_samples  (beat_samples),
+    .beat_index    (beat_index),
+    .beat_line     (beat_line),
+    .row_valid     (row_valid),
+    .row_high      (row_high),
+    .row_first     (row_first),
+    .row_second    (row_second),
+    .row_last      (row_last),
+    .row_data      (row_data)
   );
 
   // =========================================================================

@@ -61,7 +61,7 @@ module tb_lx #(
   logic        tile_active;
   logic        scan_en;
   logic [9:0]  cfg_beats;
-  logic [11:0] cfg_height;
+  logic [31:0] cfg_last_line;
   logic        ll1_valid;
   logic [31:0] ll1_data;
   logic        ll1_row_last;
@@ -133,7 +133,7 @@ module tb_lx #(
     .tile_start       (tile_start),
     .tile_active      (tile_active),
     .cfg_beats        (cfg_beats),
-    .cfg_height       (cfg_height),
+    .cfg_last_line    (cfg_last_line),
     .ll1_valid        (ll1_valid),
     .ll1_row_last     (ll1_row_last),
     .ll_done          (ll_done),
@@ -1479,7 +1479,7 @@ module tb_lx #(
     repeat (4) @(negedge clk);
 
     cfg_beats   = 10'(beats);
-    cfg_height  = 12'(height);
+    cfg_last_line = 32'(height - 1);
     errors      = 0;
     received    = 0;
     feed        = 0;
@@ -1552,7 +1552,7 @@ module tb_lx #(
     tile_active  = 1'b0;
     scan_en      = 1'b0;
     cfg_beats    = 10'd16;
-    cfg_height   = 12'd1;
+    cfg_last_line = 32'd0;
     ll1_valid    = 1'b0;
     ll1_data     = '0;
     ll1_value    = '0;

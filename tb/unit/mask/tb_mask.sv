@@ -20,7 +20,7 @@ module tb_mask #(
   logic          tile_start;
   logic          tile_active;
   logic [9:0]    cfg_beats;
-  logic [11:0]   cfg_height;
+  logic [31:0]   cfg_last_line;
   logic [15:0]   cfg_epsilon;
   logic [3:0]    cfg_mag_shift;
   logic [255:0]  cfg_logw;
@@ -28,7 +28,6 @@ module tb_mask #(
   logic          d1_valid;
   logic [1:0]    d1_band;
   logic [63:0]   d1_data;
-  logic [10:0]   d1_row;
   logic [7:0]    d1_beat;
   logic          d1_row_last;
   logic          lx_push;
@@ -60,7 +59,7 @@ module tb_mask #(
     .tile_start    (tile_start),
     .tile_active   (tile_active),
     .cfg_beats     (cfg_beats),
-    .cfg_height    (cfg_height),
+    .cfg_last_line (cfg_last_line),
     .cfg_epsilon   (cfg_epsilon),
     .cfg_mag_shift (cfg_mag_shift),
     .cfg_logw      (cfg_logw),
@@ -68,7 +67,6 @@ module tb_mask #(
     .d1_valid      (d1_valid),
     .d1_band       (d1_band),
     .d1_data       (d1_data),
-    .d1_row        (d1_row),
     .d1_beat       (d1_beat),
     .d1_row_last   (d1_row_last),
     .lx_push       (lx_push),
@@ -180,7 +178,7 @@ module tb_mask #(
     realistic   = values[8];
     lx_rate     = values[9];
     cfg_beats     <= 10'(values[0]);
-    cfg_height    <= 12'(values[1]);
+    cfg_last_line <= 32'(values[1] - 1);
     cfg_epsilon   <= 16'(values[2]);
     cfg_mag_shift <= 4'(values[3]);
     for (int k = 0; k < 16; k++) begin
@@ -369,7 +367,6 @@ module tb_mask #(
       if (pick >= 0) begin
         d1_valid    <= 1'b1;
         d1_band     <= 2'(l1_list[pick].band);
-        d1_row      <= 11'(l1_list[pick].row);
         d1_beat     <= 8'(l1_list[pick].beat);
         d1_row_last <= l1_list[pick].last;
         d1_data     <= l1_list[pick].data;
