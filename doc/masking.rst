@@ -48,7 +48,7 @@ Port                   Dir    Width   Function
 ``tile_start``         in     1       First data beat of a tile accepted
 ``tile_active``        in     1       Tile in progress
 ``cfg_beats``          in     10      Beats per input line (16 to 512)
-``cfg_height``         in     12      Lines per tile
+``cfg_last_line``      in     32      Last line of the tile, ``HEIGHT`` - 1
 ``cfg_epsilon``        in     16      EPSILON, 0 taken as 1
 ``cfg_mag_shift``      in     4       MAG_SHIFT
 ``cfg_logw``           in     256     Weights, subband i at [16i+15:16i]
@@ -56,7 +56,6 @@ Port                   Dir    Width   Function
 ``d1_valid``           in     1       Level-1 beat valid
 ``d1_band``            in     2       Subband: 1 HL1, 2 LH1, 3 HH1
 ``d1_data``            in     64      Four coefficients, unused lanes zero
-``d1_row``             in     11      Row within the subband
 ``d1_beat``            in     8       Beat within the row
 ``d1_row_last``        in     1       Last beat of the row
 ``lx_push``            in     1       Levels 2 to 5 beat pushed into the egress
@@ -66,7 +65,7 @@ Port                   Dir    Width   Function
 ``mask_valid``         out    1       Scale valid, held while the clock is held
 ``mask_level``         out    3       Level of the scale, 1 to 5
 ``mask_band``          out    2       Subband: 0 LL5, 1 HL, 2 LH, 3 HH
-``mask_cb_row``        out    6       Codeblock row
+``mask_cb_row``        out    6       Codeblock row, modulo 64
 ``mask_cb_col``        out    5       Codeblock column
 ``mask_scale``         out    16      Scale, signed Q4.11
 ``mask_last``          out    1       Last scale of the tile
@@ -98,7 +97,7 @@ Port                   Dir    Width   Function
 ``mask_valid``         in     1       Scale from ``u_mask``
 ``mask_level``         in     3       Level
 ``mask_band``          in     2       Subband
-``mask_cb_row``        in     6       Codeblock row
+``mask_cb_row``        in     6       Codeblock row, modulo 64
 ``mask_cb_col``        in     5       Codeblock column
 ``mask_scale``         in     16      Scale
 ``mask_last``          in     1       Last scale of the tile
@@ -141,12 +140,17 @@ to 5 row of odd length.
 A word holds eight contrast values of one subband row, at columns 8w to
 8w + 7 for word w, with column 8w + k in bits 8k + 7 to 8k. Two level-1 beats
 or four levels 2 to 5 beats make a word. Each subband has its own packing
-register, so beats of different subbands may interleave freely. A word leaves
+register, so beats of different subbands may interleave. A word leaves
 with the beat that completes it or with the last beat of its row, whose
 upper lanes are zero. A word carries its subband, row, word index and a flag
-for the last word of the row. The level-1 row comes with the beat. The row of
-a subband of levels 2 to 5 comes from the unit's own row counter of that
-subband, which counts ``lx_last`` and is cleared at ``tile_start``.
+for the last word of the row. The row comes from the unit's own row counter
+of the subband's level, one for each of levels 1 to 5, cleared at
+``tile_start``. Each engine sends low row r of a level (HL, with LL5 at level
+5) and then high row r (LH and HH) before any beat of row r + 1, so the
+subbands of a level share the count. It advances when the second of the
+two high subbands ends its row, which a one-bit flag of the level tracks. An
+assertion fails in simulation if a low-row beat arrives before both high
+subbands have ended their row.
 
 The level-1 and the levels 2 to 5 packing can each deliver one word per
 cycle into the word queue, a sixteen-entry queue that takes two words a
@@ -346,8 +350,8 @@ word every other cycle, so words arrive at up to 1.5 a cycle for about ten
 cycles. A wider run over the widths 64, 68, 72, 76, 84, 100, 132, 260 and 516
 at heights up to 4095 gave the same peaks of 9 and 7. Both queues hold
 sixteen entries. With ``--op-depth 8`` the model reports the overflow of the
-word queue at 68 wide and 257 high, and the unit testbench with an
-eight-entry word queue stops on its overflow assertion at 68 x 4095.
+word queue at 68 wide and 257 high. The unit testbench's random timing
+brings the word queue to 10 of its 16 entries at 68 x 4095 at four lanes.
 
 8. Clock, hold and reset
 ========================
@@ -358,7 +362,7 @@ busy is a registered flag that is high while any stage, queue or drain pass
 holds work. A held cycle is invisible to every register and SRAM of the unit.
 A ``tile_start`` pulse in a cycle with run low is kept in a register of the
 free clock until the next gated edge. The subband sizes are formed from
-``cfg_beats`` and ``cfg_height`` within eight gated cycles of ``tile_start``.
+``cfg_beats`` and ``cfg_last_line`` within eight gated cycles of ``tile_start``.
 Reset clears the valid flags, the queues, the drain state and the scale
 count, and sets ``mask_done``. The contrast SRAMs, the accumulators, the
 packing registers and the datapath registers are not cleared.
@@ -385,9 +389,10 @@ MAG_SHIFT           0, 2, 5, 9 and 15
 Weights             Random, signed, one per subband
 Subbands            Transformed tiles, and synthetic extreme coefficients
 Realistic timing    Beats at the cycles of the two engines' cycle models
-Random timing       Level-1 beats of random subbands with 0 to 30 % gaps,
-                    levels 2 to 5 beats in 30 to 60 % of the cycles, each
-                    subband drawn in proportion to its beats left
+Random timing       Level-1 beats in the engine's order with 0 to 30 %
+                    gaps, levels 2 to 5 beats in 30 to 60 % of the cycles,
+                    each level drawn in proportion to its beats left and its
+                    beats in the engine's order
 ==================  ===========================================================
 
 The testbench runs with ``tb/unit/mask/run.sh``, which writes the cases and

@@ -236,8 +236,9 @@ module mask #(
   op_t                 l1_op;
   logic                l1_op_final;
   logic                l1_beat_done;
-  logic [30:0]         l1_row [3];
-  logic [30:0]         l1_row_now;
+  logic [30:0]         l1_row;
+  logic                l1_high_ended;
+  logic [30:0]         l1_last_row;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mask_contrast u_contrast (
@@ -405,29 +406,41 @@ module mask #(
     end
   end
 
-  // Level-1 rows of each band, counted as their last beats leave the lanes.
-  // The row goes on modulo 2048, with bit 11 set from row 2048 on.
+  // Level-1 rows, one count for the three bands. The engine sends HL1 row r,
+  // then LH1 and HH1 row r, before any beat of row r + 1, so the count moves
+  // once both high bands have ended row r. The row goes on modulo 2048, with
+  // bit 11 set from row 2048 on.
   always_ff @(posedge gclk) begin
     if (rst_local || start_seen) begin
-      for (int b = 0; b < 3; b++) begin
-        l1_row[b] <= '0;
+      l1_row        <= '0;
+      l1_high_ended <= 1'b0;
+    end else if (l1_beat_done && l1_tag[7].last && (l1_tag[7].index != 2'd0)) begin
+      l1_high_ended <= !l1_high_ended;
+      if (l1_high_ended) begin
+        l1_row <= l1_row + 31'd1;
       end
-    end else if (l1_beat_done && l1_tag[7].last) begin
-      l1_row[l1_tag[7].index] <= l1_row_now + 31'd1;
     end
   end
 
-  assign l1_row_now = l1_row[l1_tag[7].index];
+  // HL1 lies in the low half, LH1 and HH1 in the high half
+  assign l1_last_row = (l1_tag[7].index == 2'd0) ? last_row[0] : last_row[1];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_local && l1_beat_done) begin
+      assert (!(l1_high_ended && (l1_tag[7].index == 2'd0)))
+        else $error("mask: HL1 beat before both high bands ended their row");
+    end
+  end
 
   always_ff @(posedge gclk) begin
     l1_op.drain <= 1'b0;
     l1_op.index <= {2'b00, l1_tag[7].index};
     l1_op.pair  <= l1_tag[7].index;
-    l1_op.row   <= {l1_row_now[30:11] != '0, l1_row_now[10:0]};
+    l1_op.row   <= {l1_row[30:11] != '0, l1_row[10:0]};
     l1_op.word  <= l1_tag[7].word;
     l1_op.last  <= l1_tag[7].last;
     l1_op.data  <= l1_tag[7].half ? {quad, l1_held[l1_tag[7].index]} : {32'd0, quad};
-    l1_op_final <= l1_tag[7].last && (l1_row_now == last_row[{2'b00, l1_tag[7].index}]);
+    l1_op_final <= l1_tag[7].last && (l1_row == l1_last_row);
   end
 
   // =========================================================================

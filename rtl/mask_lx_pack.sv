@@ -41,7 +41,7 @@ module mask_lx_pack #(
   // =========================================================================
 
   // The beat is registered as it comes, and its row is read from the
-  // subband's counter in the next cycle, so that no port path reaches the
+  // level's counter in the next cycle, so that no port path reaches the
   // counters.
   logic        valid [1:7];
   tag_t        tag_s1;
@@ -50,7 +50,11 @@ module mask_lx_pack #(
   logic        last_s1;
   logic [31:0] data_s1;
   logic [3:0]  index_s1;
-  logic [29:0] row_count [16];
+  logic [1:0]  level_s1;
+  logic        high_s1;
+  logic [29:0] row_count [4];
+  logic        high_ended [4];
+  logic [30:0] level_last [4][2];
   logic [29:0] row_s1;
 
   always_ff @(posedge clk) begin
@@ -82,36 +86,51 @@ module mask_lx_pack #(
     end
   end
 
-  assign row_s1 = row_count[index_s1];
+  // Level less two, and the half of the level's rows that the subband lies in
+  assign level_s1 = (index_s1 == 4'd15) ? 2'd3 : 2'(index_s1 / 4'd3 - 4'd1);
+  assign high_s1  = (index_s1 != 4'd15) && (index_s1 % 4'd3 != 4'd0);
+
+  // HL and LL5 end their rows in the low half, LH and HH in the high half
+  for (genvar level = 0; level < 4; level++) begin : g_level_last
+    assign level_last[level][0] = last_row[3 * level + 3];
+    assign level_last[level][1] = last_row[3 * level + 4];
+  end
+
+  assign row_s1 = row_count[level_s1];
 
   always_comb begin
     tag_s1.index     = index_s1;
     tag_s1.row       = {row_s1[29:11] != '0, row_s1[10:0]};
-    tag_s1.final_row = 31'(row_s1) == last_row[index_s1];
+    tag_s1.final_row = 31'(row_s1) == level_last[level_s1][high_s1];
     tag_s1.word      = user_s1[7:2];
     tag_s1.position  = user_s1[1:0];
     tag_s1.last      = last_s1;
   end
 
-  // Rows of a subband of level k, in the 32 - k bits of a row index
-  assign row_count[0] = '0;
-  assign row_count[1] = '0;
-  assign row_count[2] = '0;
-
-  for (genvar i = 3; i < 16; i++) begin : g_row_count
-    localparam int ROW_BITS = (i == 15) ? 27 : 31 - i / 3;
+  // Rows of levels 2 to 5, one count a level in the 32 - k bits of a row
+  // index of level k. Every level sends low row r (HL, with LL5 at level 5),
+  // then high row r (LH and HH), before any beat of its row r + 1, so the
+  // count moves once both high bands have ended row r.
+  for (genvar level = 0; level < 4; level++) begin : g_row_count
+    localparam int ROW_BITS = 30 - level;
 
     logic [ROW_BITS-1:0] count;
+    logic                ended;
 
     always_ff @(posedge clk) begin
       if (rst || start) begin
         count <= '0;
-      end else if (valid[1] && last_s1 && index_s1 == 4'(i)) begin
-        count <= count + ROW_BITS'(1);
+        ended <= 1'b0;
+      end else if (valid[1] && last_s1 && high_s1 && level_s1 == 2'(level)) begin
+        ended <= !ended;
+        if (ended) begin
+          count <= count + ROW_BITS'(1);
+        end
       end
     end
 
-    assign row_count[i] = 30'(count);
+    assign row_count[level]  = 30'(count);
+    assign high_ended[level] = ended;
   end
 
   // =========================================================================
@@ -259,6 +278,8 @@ module mask_lx_pack #(
     if (!rst && valid[1]) begin
       assert ((user_s1[15:13] >= 3'd2) && (user_s1[15:13] <= 3'd5));
       assert ((user_s1[12:11] != 2'd0) || (user_s1[15:13] == 3'd5));
+      assert (high_s1 || !high_ended[level_s1])
+        else $error("mask_lx_pack: low row beat before both high bands ended their row");
     end
   end
 

@@ -106,6 +106,16 @@ rtl_fault lx_data mask_lx_pack.sv \
   's/      if (beat_push) begin/      if (1'"'"'b1) begin/' \
   "ERROR tile" || failures=$((failures + 1))
 
+# Level-1 row count moved by each high band's row end
+rtl_fault l1_row_count mask.sv \
+  's/      if (l1_high_ended) begin/      if (1'"'"'b1) begin/' \
+  "ERROR tile" || failures=$((failures + 1))
+
+# Levels 2 to 5: row count moved by each high band's row end
+rtl_fault lx_row_count mask_lx_pack.sv \
+  's/        if (ended) begin/        if (1'"'"'b1) begin/' \
+  "ERROR tile" || failures=$((failures + 1))
+
 # Word pipeline: words issued back to back
 rtl_fault word_spacing mask.sv \
   's/assign issue = candidate_valid \&\& !hazard \&\& !stage_valid\[1\];/assign issue = candidate_valid \&\& !hazard;/' \

@@ -154,11 +154,12 @@ def write_case(path, cfg, bands, timing, lanes):
     words = model.cbs_beats(model.Result(0, 0, {}, scales))
     l1 = l1_stream(bands, effective.beats)
     lx = lx_stream(bands)
-    if timing["realistic"]:
-        l1_entries, lx_entries = scheduled(effective.beats, effective.height, l1, lx, lanes)
-    else:
-        l1_entries = [(-1,) + e for index in sorted(l1) for e in l1[index]]
-        lx_entries = [(-1,) + e for index in sorted(lx) for e in lx[index]]
+    # Random timing keeps the engines' order of beats and drops their cycles,
+    # because the unit counts the rows of a level's subbands together
+    l1_entries, lx_entries = scheduled(effective.beats, effective.height, l1, lx, lanes)
+    if not timing["realistic"]:
+        l1_entries = [(-1,) + e[1:] for e in l1_entries]
+        lx_entries = [(-1,) + e[1:] for e in lx_entries]
     with open(path, "w") as out:
         out.write("%d %d %d %d %d %d %d %d %d %d\n" % (
             effective.beats, effective.height, cfg.epsilon, effective.mag_shift,
@@ -191,8 +192,8 @@ def main():
     os.makedirs(args.outdir, exist_ok=True)
 
     # Realistic timing follows the engines' cycle models in gated cycles.
-    # Random timing sends level-1 beats of random subbands and levels 2 to 5
-    # beats at lx_rate percent of the cycles.
+    # Random timing sends the level-1 beats in order with random gaps and
+    # levels 2 to 5 beats of random levels at lx_rate percent of the cycles.
     timings = (
         {"idle": 0, "stall": 0, "ready": 100, "reset_after": 0, "realistic": 1, "lx_rate": 0},
         {"idle": 30, "stall": 5, "ready": 70, "reset_after": 0, "realistic": 0, "lx_rate": 30},

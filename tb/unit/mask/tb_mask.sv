@@ -258,9 +258,11 @@ module tb_mask #(
 
   // Both behave as gated engines: they advance only in cycles with run high
   // and a tile active. With realistic timing, each entry leaves in the gated
-  // cycle that the cycle models give it. With random timing, the level-1
-  // source never sends two beats of one subband back to back and the levels
-  // 2 to 5 source picks a subband in proportion to its beats left.
+  // cycle that the cycle models give it. With random timing, both sources
+  // keep the engines' order within a level, because the unit counts the rows
+  // of a level's subbands together. The level-1 source never sends two beats
+  // of one subband back to back, and the levels 2 to 5 source picks a level
+  // in proportion to its beats left.
   //
   // At two lanes the random level-1 source spends two credits a beat and
   // earns one a cycle, up to l1_credit_limit, so it averages at most one
@@ -269,10 +271,9 @@ module tb_mask #(
   int   gated_cycle;
   int   l1_next;
   int   lx_next;
-  int   l1_band_next [1:3];
-  int   l1_band_end  [1:3];
-  int   lx_band_left [3:15];
-  int   lx_band_pos  [3:15];
+  int   lx_level_left [2:5];
+  int   lx_level_pos  [2:5];
+  int   lx_successor  [];
   int   last_band;
   int   warmup;
   int   l1_credit;
@@ -287,34 +288,26 @@ module tb_mask #(
   assign source_enable = run_tb && tile_active;
   assign beats_sent = l1_sent + lx_sent;
 
-  function automatic int lx_index(input logic [15:0] user);
-    if (user[12:11] == 2'd0) begin
-      return 15;
-    end
-    return 3 * (int'(user[15:13]) - 1) + int'(user[12:11]) - 1;
-  endfunction
-
-  // Random timing takes the lists as one subband after the other
+  // Each levels 2 to 5 entry links to the next entry of its level
   task automatic prepare_sources();
-    for (int b = 1; b <= 3; b++) begin
-      l1_band_next[b] = l1_list.size();
-      l1_band_end[b]  = 0;
-    end
-    foreach (l1_list[i]) begin
-      if (i < l1_band_next[l1_list[i].band]) begin
-        l1_band_next[l1_list[i].band] = i;
-      end
-      l1_band_end[l1_list[i].band] = i + 1;
-    end
-    for (int b = 3; b <= 15; b++) begin
-      lx_band_pos[b]  = lx_list.size();
-      lx_band_left[b] = 0;
+    int level_end [2:5];
+    lx_successor = new[lx_list.size()];
+    for (int level = 2; level <= 5; level++) begin
+      lx_level_pos[level]  = lx_list.size();
+      lx_level_left[level] = 0;
+      level_end[level]     = -1;
     end
     foreach (lx_list[i]) begin
-      if (i < lx_band_pos[lx_index(lx_list[i].user)]) begin
-        lx_band_pos[lx_index(lx_list[i].user)] = i;
+      int level;
+      level = int'(lx_list[i].user[15:13]);
+      lx_successor[i] = lx_list.size();
+      if (level_end[level] < 0) begin
+        lx_level_pos[level] = i;
+      end else begin
+        lx_successor[level_end[level]] = i;
       end
-      lx_band_left[lx_index(lx_list[i].user)]++;
+      level_end[level] = i;
+      lx_level_left[level]++;
     end
     gated_cycle = 0;
     l1_next     = 0;
@@ -325,8 +318,6 @@ module tb_mask #(
   endtask
 
   always @(posedge clk) begin
-    int choices [$];
-    int band;
     int pick;
     int total;
     int credit;
@@ -352,16 +343,9 @@ module tb_mask #(
         end
       end else if ((warmup == 0) && ($urandom_range(99) >= idle_pct)
                    && ((LANES == 4) || (credit >= 2))) begin
-        choices.delete();
-        for (int b = 1; b <= 3; b++) begin
-          if ((b != last_band) && (l1_band_next[b] < l1_band_end[b])) begin
-            choices.push_back(b);
-          end
-        end
-        if (choices.size() > 0) begin
-          band = choices[$urandom_range(choices.size() - 1)];
-          pick = l1_band_next[band];
-          l1_band_next[band] <= pick + 1;
+        if ((l1_next < l1_list.size()) && (l1_list[l1_next].band != last_band)) begin
+          pick = l1_next;
+          l1_next <= l1_next + 1;
         end
       end
       if (pick >= 0) begin
@@ -391,18 +375,18 @@ module tb_mask #(
       end else if ((warmup == 0) && ($urandom_range(99) < lx_rate)
                    && ((LANES == 4) || (lx_wait == 0))) begin
         total = 0;
-        for (int b = 3; b <= 15; b++) begin
-          total += lx_band_left[b];
+        for (int level = 2; level <= 5; level++) begin
+          total += lx_level_left[level];
         end
         if (total > 0) begin
           total = $urandom_range(total - 1);
-          for (int b = 3; b <= 15; b++) begin
-            if ((pick < 0) && (total < lx_band_left[b])) begin
-              pick = lx_band_pos[b];
-              lx_band_pos[b]  <= lx_band_pos[b] + 1;
-              lx_band_left[b] <= lx_band_left[b] - 1;
+          for (int level = 2; level <= 5; level++) begin
+            if ((pick < 0) && (total < lx_level_left[level])) begin
+              pick = lx_level_pos[level];
+              lx_level_pos[level]  <= lx_successor[pick];
+              lx_level_left[level] <= lx_level_left[level] - 1;
             end
-            total -= lx_band_left[b];
+            total -= lx_level_left[level];
           end
         end
       end
