@@ -55,6 +55,9 @@ module ingress #(
   logic        feed_open;
   logic [8:0]  feed_beat;
   logic [31:0] feed_line;
+  logic        feed_line_step;
+  logic        feed_line_clear;
+  logic        feed_last_line;
   logic        feed_line_end;
   logic        feed_tile_end;
   logic        tile_fed;
@@ -167,23 +170,39 @@ module ingress #(
   // ===========================================================================
 
   assign feed_line_end = feed_beat == last_beat;
-  assign feed_tile_end = feed_line_end && feed_line == cfg_last_line;
+  assign feed_tile_end = feed_line_end && feed_last_line;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
       feed_open <= 1'b0;
       feed_beat <= '0;
-      feed_line <= '0;
     end else if (accept_data) begin
       feed_open <= !feed_tile_end;
-      if (feed_tile_end) begin
+      if (feed_line_end) begin
         feed_beat <= '0;
-        feed_line <= '0;
-      end else if (feed_line_end) begin
-        feed_beat <= '0;
-        feed_line <= feed_line + 32'd1;
       end else begin
         feed_beat <= feed_beat + 9'd1;
+      end
+    end
+  end
+
+  // The line count moves one edge after a line's last beat and its compare
+  // one edge later, long before the next line ends, so that the port's
+  // handshake drives no 32-bit enable or compare.
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      feed_line_step  <= 1'b0;
+      feed_line_clear <= 1'b0;
+      feed_line       <= '0;
+      feed_last_line  <= 1'b0;
+    end else begin
+      feed_line_step  <= accept_data && feed_line_end && !feed_tile_end;
+      feed_line_clear <= accept_data && feed_tile_end;
+      feed_last_line  <= feed_line == cfg_last_line;
+      if (feed_line_clear) begin
+        feed_line <= '0;
+      end else if (feed_line_step) begin
+        feed_line <= feed_line + 32'd1;
       end
     end
   end
