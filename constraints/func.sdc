@@ -70,6 +70,17 @@ set_output_delay {*}$outside -max 240 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 
 # ---------------------------------------------------------------------------
+# Scan enable in the layout flow
+# ---------------------------------------------------------------------------
+
+# With scan_en free, the flow would time its paths to the scan muxes and
+# clock gates at the functional period. scan_en switches only in shift mode,
+# whose constraints time it at 5 ns, so the flow takes no setup from it.
+if {[info exists ::scan_free] && $::scan_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------------------
 # Reset rst_n in the layout flow
 # ---------------------------------------------------------------------------
 

@@ -43,3 +43,12 @@ set_input_delay  {*}$outside -max 1000 $stream_inputs
 set_input_delay  {*}$outside -min 0    $stream_inputs
 set_output_delay {*}$outside -max 1000 $stream_outputs
 set_output_delay {*}$outside -min 0    $stream_outputs
+
+# ---------------------------------------------------------------------------
+# Reset rst_n
+# ---------------------------------------------------------------------------
+
+# common.sdc bounds rst_n to the functional period. In this mode in_tready
+# has the 1 ns output budget of the 5 ns period, so the gate's path from
+# rst_n to in_tready is bounded to one shift period instead.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports in_tready]
