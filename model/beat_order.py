@@ -154,7 +154,7 @@ def listed_cases():
     path = CASES.parent.parent / "signoff" / "pending"
     if not path.exists():
         return set()
-    found = (re.match(r"dwtm:bench:test=([\w-]+)\s", line) for line in path.read_text().splitlines())
+    found = (re.match(r"dwtm:bench:run/test=([\w-]+)\s", line) for line in path.read_text().splitlines())
     return {match.group(1) for match in found if match}
 
 

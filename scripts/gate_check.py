@@ -6,8 +6,18 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
+
+
+def listed_runs():
+    # Runs that the sign-off's open-item list names under bench, by their
+    # sign-off names (plusargs joined by commas, without the plus signs)
+    if not os.path.exists("signoff/pending"):
+        return set()
+    found = (re.match(r"dwtm:bench:run/(\S+)\s", line) for line in open("signoff/pending"))
+    return {match.group(1) for match in found if match}
 
 
 def main():
@@ -36,9 +46,14 @@ def main():
         return 1
 
     # Runs
+    # A listed run still runs: its failure is printed as a listed miss, and
+    # its pass fails, because the row must then go.
     binary = os.path.join(options.out, "obj", bench["top"])
+    listed = listed_runs()
     failed = 0
+    missed = 0
     for index, plusargs in enumerate(bench["plusargs"]):
+        name = ",".join(word.lstrip("+") for word in plusargs.split())
         command = [binary] + plusargs.split() + [f"+period_ns={period}"]
         result = subprocess.run(command, capture_output=True, text=True, timeout=600)
         lines = result.stdout.splitlines() + result.stderr.splitlines()
@@ -53,6 +68,12 @@ def main():
         ok = ok and len(source_summary) == 1
         ok = ok and not any("enabled" in line or "never" in line for line in reports)
         open(os.path.join(options.out, f"run{index}.log"), "w").write(result.stdout + result.stderr)
+        if name in listed:
+            print(f"{'FAIL' if ok else 'MISS'}  {plusargs}  (listed in signoff/pending"
+                  f"{', but passes' if ok else ''})")
+            failed += ok
+            missed += not ok
+            continue
         print(f"{'pass' if ok else 'FAIL'}  {plusargs}")
         for line in reports + errors[:3]:
             print(f"      {line.strip()}")
@@ -68,7 +89,7 @@ def main():
     if failed:
         print(f"GATE CHECK FAIL: {failed} of {runs} runs")
         return 1
-    print(f"GATE CHECK PASS: {runs} runs, every gate checked in each")
+    print(f"GATE CHECK PASS: {runs} runs, {missed} of them listed misses, every gate checked in the others")
     return 0
 
 

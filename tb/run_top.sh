@@ -81,10 +81,11 @@ fi
 
 # A run passes on exit 0 with BENCH PASS as its last line of its own and no
 # error of the simulator, as the sign-off judges it. A run that the sign-off's
-# open-item list names under bench (the run's name is its plusargs, joined by
-# commas, without the plus signs) still runs: its failure is printed as a
-# listed miss, and its pass fails, because the row must then go.
-listed=$(sed -n 's/^dwtm:bench:\([^ ]*\) .*/\1/p' signoff/pending 2>/dev/null)
+# open-item list names under bench (item run/NAME, where NAME is the run's
+# plusargs joined by commas without the plus signs) still runs: its failure
+# is printed as a listed miss, and its pass fails, because the row must then
+# go.
+listed=$(sed -n 's|^dwtm:bench:run/\([^ ]*\) .*|\1|p' signoff/pending 2>/dev/null)
 passed=0
 failed=0
 missed=0
