@@ -129,9 +129,9 @@ R3-1    Surviving mutants are said to be    Minor     Each survivor of the sign-
                                                       can catch them, so none is claimed
 R3-2    The review table names bench runs   Minor     The table names the bench's real    Bench run ``narrow``
         that do not exist, and the "not               runs and checks. The largest        (64 x 4095); *dwtm
-        checked" list says tiles above                ``HEIGHT``, 4095, is stated in the  Interface*, section 4;
-        255 lines are not checked while               interface and run at 64 wide        *dwtm Verification*,
-        ``narrow`` runs 68 x 1900                                                         section 5
+        checked" list says tiles above                ``HEIGHT`` then, 4095, was stated   Interface*, section 4;
+        255 lines are not checked while               in the interface and run at 64      *dwtm Verification*,
+        ``narrow`` runs 68 x 1900                     wide                                section 5
 R3-3    The run table gives the R23 routed  Minor     Columns for the ECO's own WNS,      ``runs/runs.csv``; *Run R24:
         WNS as -29.7 ps against +1.6 ps               TNS and hold and for sign-off       Clean Rebuild on the Frozen
         in the README, having no column               setup and hold, filled where a      Outline*

@@ -237,11 +237,15 @@ for any SRAM view that replaces the present ones (section 8).
 4. Reset
 ========
 
-``rst_n`` is asynchronous and active low. It may fall at any time. When it
-falls within the assertion window below, ``in_tready`` and every TVALID are
-cleared at the first rising edge of ``clk`` after it falls, and the control
-logic behind them is reset one cycle later. Clearing the handshakes on a
-clock edge keeps them inside the timing that the neighbours rely on.
+``rst_n`` is asynchronous and active low. It may fall at any time. It gates
+``in_tready`` directly, so ``in_tready`` falls with it and no input transfer
+completes at an edge at which ``rst_n`` is low. When it falls within the
+assertion window below, ``in_tready`` reaches its pin low inside its output
+budget for the next rising edge of ``clk``, every TVALID is cleared at that
+edge, and the control logic behind them is reset one cycle later. Clearing
+the TVALIDs on a clock edge keeps them inside the timing that the receivers
+rely on. ``in_tready`` is the only output that does not come from a
+register, and both timing models carry its arc from ``rst_n``.
 
 While ``rst_n`` is low, every engine's clock gate is open, every control
 register returns to its reset value and both register sets return to their
@@ -254,30 +258,31 @@ running. Its release is synchronized through two stages. ``in_tready``
 rises no later than 6 cycles after ``rst_n`` rises, and the first beat then
 offered starts a new tile.
 
-The block's own constraints bound the wire from ``rst_n`` to the two
-flip-flops of the synchronizer to one period (680 ps, without clock latency)
-and give it no hold check. The timer does not follow the synchronizer's
-asynchronous clear on to the port registers, so that part of the path is not
-checked by the block's constraints. ``make reset-window`` times it instead,
-and the hand-off views give its result to the chip (section 4.1).
+The block's own constraints bound the wires from ``rst_n`` to the two
+flip-flops of the synchronizer and to the gate of ``in_tready`` to one
+period (680 ps, without clock latency) and give them no hold check. The
+timer does not follow the synchronizer's asynchronous clear on to the port
+registers, and the bound does not hold the gate's path to the window, so
+these paths are not checked by the block's constraints. ``make
+reset-window`` times them instead, and the hand-off views give its result
+to the chip (section 4.1). The layout flow times the gate's path against the
+window, so that its repair keeps it short enough.
 
-A transfer may still complete at the first edge after ``rst_n`` falls,
-because the neighbour sampled the handshake of the cycle before. An output
-beat transferred at that edge is valid. An input beat taken at that edge is
-discarded, although the neighbour counts it as sent. A reset shorter than 8
-cycles, and two resets closer together than one tile, have not been
-verified.
+An output transfer may still complete at the first edge after ``rst_n``
+falls, because the receiver sampled the handshake of the cycle before. A
+beat transferred there is whole and valid. A reset shorter than 8 cycles,
+and two resets closer together than one tile, have not been verified.
 
 The fall of ``rst_n`` must be synchronous to ``clk``, inside the assertion
 window of *dwtm Interface*, section 9.1: between 120 ps and 290 ps after a
 rising edge at the ``clk`` pin. ``make reset-window`` derives the window
-from every path from ``rst_n`` to the registers that take the clear, on
-sign-off's parasitics at SS, FF and TT, inside ``make signoff``. In run R31
-it gave 115.3 ps (``in_tready`` at SS) to 292.8 ps (the scale stream's
-TVALID register at SS). The stated window is that range rounded inwards to
-10 ps, and the check passed. At each corner alone the window is wider, from
-115.3 to 292.8 ps at SS, 94.5 to 506.1 ps at FF and 101.8 to 429.2 ps at
-TT.
+from every path from ``rst_n`` to the registers that take the clear and
+from the gate's path to ``in_tready``, on sign-off's parasitics at SS, FF and
+TT, inside ``make signoff``. In run R32 it gave 58.1 ps (``rst`` at FF) to
+304.1 ps (the scale stream's TVALID register at SS), and the check of the
+stated 120 to 290 ps passed. At each corner alone the window is wider, from
+49.0 to 304.1 ps at SS, 58.1 to 367.2 ps at FF and 55.9 to 366.3 ps at TT,
+where the gate's path to ``in_tready`` sets the late end at FF and TT.
 
 Counted from the mean clock arrival at the registers, as the port budgets of
 section 2 are, the stated window lies as given below. The clock report gives
@@ -324,11 +329,13 @@ The same models and values serve both corners. In the chip's timing with
 the ``rst_n`` pin is therefore checked as data against ``clk``, and a fall
 earlier than 120 ps or later than 290 ps after the edge fails the chip's
 timing. The rise of ``rst_n`` keeps its own setup check against the
-synchronizer. The hand-off constraints of ``func`` (``dwtm_func.sdc``) state
-the window as input delays of the fall of ``rst_n`` on ``clk``,
-``-fall -min 120`` and ``-fall -max 290``, with a comment that names it, so
-a chip that budgets its ports from the block's constraints gives its reset
-path the same window.
+synchronizer. The fall also reaches ``in_tready`` through the models'
+combinational arc, so the chip's timing checks the fall of ``in_tready``
+against the source's clock. The hand-off constraints of ``func``
+(``dwtm_func.sdc``) state the window as input delays of the fall of
+``rst_n`` on ``clk``, ``-fall -min 120`` and ``-fall -max 290``, with a
+comment that names it, so a chip that budgets its ports from the block's
+constraints gives its reset path the same window.
 
 ``make check-reset-views`` times each model, on a propagated clock, in a
 small wrapper that connects only ``clk`` and ``rst_n``, with the fall at
@@ -338,13 +345,15 @@ and 300 ps and a pass at the others. It fails on models without the window.
 the committed ones.
 
 A fall outside the window is a known weakness. The port registers can then
-take the clear one edge apart, so that a running neighbour sees one more
-transfer at the second edge, or a handshake register can go metastable. An
-output beat transferred at the second edge is whole, since the output data
-registers take only the control reset. The settling time of a metastable
-handshake register and the MTBF that follows from it rest on an assumed
-settling constant, because the cell library gives none (*dwtm Interface*,
-sections 9.2 and 9.3).
+take the clear one edge apart, so that a running receiver sees one more
+transfer at the second edge, or a TVALID register can go metastable, and
+``in_tready`` can change while the source samples it. An output beat
+transferred at the second edge is whole, since the output data registers
+take only the control reset, and an input beat that either side counts as
+sent there is discarded. The settling time of a metastable TVALID register
+and the MTBF that follows from it rest on an assumed settling constant,
+because the cell library gives none (*dwtm Interface*, sections 9.2 and
+9.3).
 
 5. Scan
 =======

@@ -21,7 +21,8 @@ the same at both values of ``LANES`` (*dwtm Specification*, section 1), and
 only the rates of sections 3.3 and 10 differ.
 
 All ports are synchronous to ``clk``, except ``rst_n``. Every input is
-registered at the port and every output comes from a register.
+registered at the port, and every output comes from a register, except that
+``rst_n`` also gates ``in_tready`` (section 9).
 
 2. Ports
 ========
@@ -134,7 +135,7 @@ Address    Name            Bits      Default    Meaning
 =========  ==============  ========  =========  =====================================
 0x00       ``BEATS``       [9:0]     128        Beats per line; below 16 taken as
                                                 16, above 512 as 512
-0x01       ``HEIGHT``      [11:0]    128        Lines per tile; 0 taken as 1
+0x01       ``HEIGHT``      [31:0]    128        Lines per tile; 0 taken as 1
 0x02       ``FORMAT``      [0]       0          1 = signed samples
 0x03       ``EPSILON``     [15:0]    256        Masking epsilon in contrast units;
                                                 0 taken as 1
@@ -149,8 +150,8 @@ Address    Name            Bits      Default    Meaning
 The tile width is 4 x ``BEATS`` samples, so every width is a whole number of
 beats, from 64 to 2048. Only bits 9 to 0 of ``BEATS`` are kept, and the
 clamp applies to them. The tile height is ``HEIGHT`` lines, from 1 to
-4095 at every width, so 4095 is the largest legal height. Only bits 11 to 0
-are kept, so a write of 4096 gives 0, which is taken as 1. The default of
+2\ :sup:`32` - 1 at every width. All 32 bits are kept, and a write of 0 is
+taken as 1. The default of
 segment k is base 2048 k and slope
 2048, which maps the shifted magnitude linearly.
 
@@ -228,7 +229,7 @@ Bits         Content
 ===========  =================================================================
 ``[15:0]``   Scale, signed Q4.11
 ``[20:16]``  Codeblock column
-``[26:21]``  Codeblock row
+``[26:21]``  Codeblock row, modulo 64
 ``[28:27]``  Subband: 0 LL (level 5 only), 1 HL, 2 LH, 3 HH
 ``[31:29]``  Level, 1 to 5
 ===========  =================================================================
@@ -274,16 +275,20 @@ Reset in the middle of a transfer      See section 9
 9. Reset
 ========
 
-``rst_n`` may fall at any time. When it falls within the window of section
-9.1, ``in_tready`` and every TVALID are cleared at the first rising edge of
-``clk`` after it falls. A transfer may still complete at that edge, because
-the neighbour sampled the handshake of the cycle before. An input beat taken
-at that edge is discarded. An output beat that has not been taken by that
-edge is withdrawn, so its TVALID falls without a transfer, and the receiver
-must treat the beat as never sent. No transfer completes at any later edge
-while ``rst_n`` is low. Clearing the handshakes on a clock edge keeps them
-inside the timing that the neighbours rely on. The control logic behind them
-is reset one cycle later.
+``rst_n`` may fall at any time. ``in_tready`` is the ready register of the
+ingress gated by ``rst_n``, so it falls with ``rst_n``, and no input
+transfer completes at an edge at which ``rst_n`` is low. When ``rst_n``
+falls within the window of section 9.1, ``in_tready`` is low at the first
+rising edge of ``clk`` after the fall, and every TVALID is cleared at that
+edge. An output transfer may still complete there, because the receiver
+sampled the handshake of the cycle before, and the beat that it takes is
+whole and valid. An output beat that has not been taken by that edge is
+withdrawn, so its TVALID falls without a transfer, and the receiver must
+treat the beat as never sent. No transfer completes at any later edge while
+``rst_n`` is low. Clearing the TVALIDs on a clock edge keeps them inside the
+timing that the receivers rely on, and the window keeps the fall of
+``in_tready`` inside the input's. The control logic behind the ports is
+reset one cycle later.
 
 While ``rst_n`` is low, every engine's clock gate is open, every control
 register returns to its reset value and both register sets return to their
@@ -309,7 +314,7 @@ The registers that take the clear as data are listed below.
 ==================================  ====  =============================================
 Register                            Bits  Drives
 ==================================  ====  =============================================
-``u_ingress.in_tready``             1     ``in_tready``
+``u_ingress.in_tready``             1     ``in_tready``, with ``rst_n``
 ``u_ingress.port_valid``            1     Acceptance of the beat taken at the edge
 ``u_egress_l1.u_fifo.out_valid``    1     ``l1_tvalid``
 ``u_egress_lx.u_fifo.out_valid``    1     ``lx_tvalid``
@@ -322,22 +327,27 @@ The data registers of the output streams (TDATA, TUSER and TLAST, held in
 take the control reset ``rst`` and not the port clear, so they are cleared
 one or two edges after their TVALID, while TVALID is low.
 
-``in_tready`` and every TVALID are cleared at one edge when ``rst_n`` falls
-between 120 ps and 290 ps after a rising edge at the ``clk`` pin. The window
-is derived by ``make reset-window`` on the routed layout (run R31), with
-sign-off's parasitics, derates and clock uncertainty at SS, FF and TT. Both
-ends are set at SS: the early end by ``in_tready`` (115.3 ps) and the late
-end by the scale stream's TVALID register (292.8 ps). The window is rounded
-inwards to 10 ps. A fall in it is a synchronous assertion, for example from
-a reset controller clocked by ``clk``. Only the cases of section 9.2 that
-have no effect at the ports can then arise.
+Every register above takes the clear at one edge, and ``in_tready`` falls
+inside its output budget for that edge, when ``rst_n`` falls between 120 ps
+and 290 ps after a rising edge at the ``clk`` pin. The window is derived by
+``make reset-window`` on the routed layout (run R32), with sign-off's
+parasitics, derates and clock uncertainty at SS, FF and TT, from the paths
+to the registers and the gate's path to ``in_tready``. The early end is set
+by ``rst`` at FF (58.1 ps) and the late end by the scale stream's TVALID
+register at SS (304.1 ps). On the gate's path alone any fall from 47.9 to
+366.3 ps would do. The window is rounded inwards to 10 ps and kept at 120 to
+290 ps. A fall in it is a synchronous assertion, for example from a reset
+controller clocked by ``clk``. Only the cases of section 9.2 that have no
+effect at the ports can then arise.
 
-The block's own constraints do not check the window, because the timer does
-not follow the synchronizer's clear on to these registers. Both hand-off
-timing models carry it instead, as a hold check of 120 ps and a setup check
-of 390 ps (the period less 290 ps) on the fall of ``rst_n`` against the
-rising edge of ``clk``, so the chip's timing fails a fall outside it
-(*dwtm Integration Notes*, section 4.1).
+The block's own constraints leave ``rst_n`` asynchronous, so the sign-off
+does not check the window. The timer does not follow the synchronizer's
+clear on to the registers, and an input delay on ``rst_n`` would hold it to
+the input budget of every port. Both hand-off timing models carry the window
+instead, as a hold check of 120 ps and a setup check of 390 ps (the period
+less 290 ps) on the fall of ``rst_n`` against the rising edge of ``clk``,
+beside the arc from ``rst_n`` to ``in_tready``, so the chip's timing fails a
+fall outside it (*dwtm Integration Notes*, section 4.1).
 
 9.2 Assertion outside the window
 --------------------------------
@@ -357,13 +367,11 @@ the rest at edge 1 is given below.
 Taken at edge 2                          Outcome at the ports
 =======================================  ============================================
 None                                     As at the start of this section
-Every register of one port               That port behaves as at the start of this
+Every register of one output port        That port behaves as at the start of this
                                          section, one edge later. One more transfer
-                                         can complete on it at edge 2. An output
-                                         beat transferred there is whole and in
-                                         order, and an input beat is discarded
-``u_ingress.in_tready``                  ``in_tready`` can stay high until edge 2,
-                                         and a beat taken at edge 2 is discarded
+                                         can complete on it at edge 2, with a beat
+                                         that is whole and in order
+``u_ingress.in_tready``                  None. ``rst_n`` holds ``in_tready`` low
 ``u_ingress.port_valid``                 None. The beat taken at edge 1 is
                                          discarded by the control reset instead
 The TVALID register of an output         TVALID stays or goes high for one more
@@ -375,9 +383,13 @@ The TVALID register of an output         TVALID stays or goes high for one more
                                          later, while the ports are held clear
 =======================================  ============================================
 
-Whatever the division, an input beat taken at edge 1 or edge 2 is discarded,
-an output beat transferred at edge 2 is whole and in order, and no transfer
-completes on any port after edge 2 while ``rst_n`` is low. The data
+Whatever the division, an output beat transferred at edge 2 is whole and in
+order, and no transfer completes on any port after edge 2 while ``rst_n`` is
+low. Outside the window the gate's path can also bring the fall of
+``in_tready`` to the source too late for edge 1 or while the source samples
+it, so that the source may count a beat as sent at edge 1 or see
+``in_tready`` change. Such a beat is discarded, as is any beat that the
+ingress took at edge 1 or edge 2. The data
 registers of the outputs took the port clear as well until they were moved
 to the control reset. A TVALID register taken at edge 2 ahead of some of its
 data registers could then complete a transfer with zeroed fields, because
@@ -387,12 +399,15 @@ overlapped.
 9.3 Resolution time and MTBF
 ----------------------------
 
-A handshake register that goes metastable at edge 1 must settle before the
-neighbour samples its port at edge 2. The time it has for this, beyond its
-normal clock-to-output delay, is the output setup slack of its port in the
-sign-off timing (run R31). That slack allows for the register's
-clock-to-output delay, the path to the pin, the port's output budget
-(*dwtm Integration Notes*, section 2) and the clock uncertainty.
+A TVALID register that goes metastable at edge 1 must settle before the
+receiver samples its port at edge 2. The time it has for this, beyond its
+normal clock-to-output delay, is the output setup slack of its port's
+register path, as ``make reset-window`` gives it on sign-off's parasitics
+(run R32). That slack allows for the register's clock-to-output delay, the
+path to the pin, the port's output budget (*dwtm Integration Notes*,
+section 2) and the clock uncertainty. The ready register of the ingress is
+not counted, because ``rst_n`` holds ``in_tready`` low whenever that
+register takes the clear.
 
 The resolution time of each port at each corner is given below, with the
 port's output budget.
@@ -400,13 +415,12 @@ port's output budget.
 ==============  ======  ======  ======  ======
 Port            Budget  TT      SS      FF
 ==============  ======  ======  ======  ======
-``in_tready``   340 ps  180 ps  124 ps  210 ps
-``l1_tvalid``   240 ps  210 ps  139 ps  253 ps
-``lx_tvalid``   240 ps  251 ps  165 ps  301 ps
-``cbs_tvalid``  305 ps  201 ps  121 ps  245 ps
+``l1_tvalid``   240 ps  240 ps  167 ps  284 ps
+``lx_tvalid``   240 ps  278 ps  212 ps  317 ps
+``cbs_tvalid``  305 ps  230 ps  165 ps  266 ps
 ==============  ======  ======  ======  ======
 
-A failure is counted whenever one of these four ports has not settled at
+A failure is counted whenever one of these three ports has not settled at
 edge 2. With :math:`t_i` the resolution time of port :math:`i`,
 :math:`T` = 680 ps and :math:`R` the rate at which ``rst_n`` falls at a
 random time,
@@ -426,14 +440,13 @@ The resulting MTBF is given below, and in the last column with
 ======  ============  ==============================  ========================
 Corner  :math:`\tau`  MTBF                            MTBF at 2\ :math:`\tau`
 ======  ============  ==============================  ========================
-TT      5 ps          :math:`4 \times 10^{9}` years   59 years
-SS      7 ps          20 years                        1 day
+TT      5 ps          :math:`8 \times 10^{13}` years  7,400 years
+SS      7 ps          10,000 years                    27 days
 ======  ============  ==============================  ========================
 
 The MTBF falls in proportion to :math:`R` and :math:`T_0`, and it depends
 most on :math:`\tau`. At SS ``cbs_tvalid``, with the shortest resolution
-time, gives three fifths of the failures and ``in_tready`` most of the
-rest. The data registers of the outputs are not counted, because they take
+time, gives three fifths of the failures and ``l1_tvalid`` the rest. The data registers of the outputs are not counted, because they take
 the control reset and not the clear. ``port_valid`` and ``rst`` are not
 counted either, because the control reset that follows discards whatever
 they pass on.

@@ -360,7 +360,7 @@ Signal                      Width     Connection
 ``tile_start``              1         ``u_lx_sched``
 ``tile_active``             1         ``u_lx_sched``, ``u_lx_vert``, ``u_lx_horz``
 ``cfg_beats``               10        ``u_lx_sched``, ``u_lx_vert``
-``cfg_height``              12        ``u_lx_sched``
+``cfg_last_line``           32        ``u_lx_sched``
 ``ll1_valid``               1         From ``u_l1_horz`` to ``u_lx_sched`` and
                                       ``u_lx_vert``
 ``ll1_row_last``            1         From ``u_l1_horz`` to ``u_lx_sched`` and

@@ -15,7 +15,8 @@ clock, ``clk``, at 680 ps, timed at the SS corner (0.63 V, 100 C) with 5% OCV
 for setup and at the FF corner for hold.
 
 The block takes one component tile at a time, 64 to 2048 samples wide in
-whole input beats of four samples and 1 to 4095 lines high. It runs five
+whole input beats of four samples and of any height up to 2\ :sup:`32` - 1
+lines. It runs five
 levels of the JPEG 2000 irreversible 9/7 transform line by line. The level-1
 engines run at ``LANES`` samples a cycle, and one shared engine at
 ``LANES``/2 samples a cycle runs levels 2 to 5. The masking unit turns every

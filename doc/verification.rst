@@ -62,9 +62,9 @@ Run                         Drives                                          Chec
 ``narrow``                  64 x 255, 68 x 1900, then 64 x 4095             Line ends at the narrowest width, an      4, 5, 7, 10
                                                                             odd height, row fields past 64,
                                                                             four codeblock rows, the masking
-                                                                            queues near their deepest fill, the
-                                                                            largest ``HEIGHT`` with 2048 HL1
-                                                                            rows and 64 codeblock rows
+                                                                            queues near their deepest fill,
+                                                                            2048 HL1 rows and 64 codeblock
+                                                                            rows
 ``wide``                    2044 x 20 (511 beats a line), 2048 x 8          Odd ``BEATS``, the widest line, odd       3.3, 10
                             checkerboard of 0 and 1023, 68 x 37,            widths at deeper levels, one LL
                             1028 x 61 (257 beats a line)                    slot buffer written over in place
@@ -76,11 +76,11 @@ Run                         Drives                                          Chec
                             first, ``EPSILON`` twice, with two unmapped     holds, the inter-tile gap
                             addresses and with ``in_tdata[63:40]`` set
 ``heights``                 18 tiles of heights 1 to 17 and ``HEIGHT`` =    One-row levels, empty subbands, the       3.1, 4, 8
-                            0, widths 64 to 128 with ``BEATS`` = 5 and      clamps of ``BEATS`` and ``HEIGHT``,
-                            ``BEATS`` with bit 10 set; all 0, all 1023      ignored sample bits and ``in_tlast``
-                            and checkerboards; set bits 10 to 15 in
-                            samples, random ``in_tlast``; 2048 x 2 with
-                            ``BEATS`` = 700
+                            0x7000 for a one-line tile, widths 64 to 128    clamps of ``BEATS`` and ``HEIGHT``,
+                            with ``BEATS`` = 5 and ``BEATS`` with bit 10    ignored sample bits and ``in_tlast``;
+                            set; all 0, all 1023 and checkerboards; set     a listed miss (section 14)
+                            bits 10 to 15 in samples, random
+                            ``in_tlast``; 2048 x 2 with ``BEATS`` = 700
 ``backpressure``, seed 1    256 x 48, 128 x 33, 600 x 24 and 800 x 20,      No beat lost or changed while held,       8
                             TREADY low in 40% of cycles, no new input       four, three and two LL slot buffers
                             beat in 25%
@@ -189,7 +189,9 @@ The bench does not check the following.
   gaps, for which no figure is specified.
 * Tiles higher than 128 lines at widths above 68, and widths other than 64,
   68, 80, 96, 128, 256, 512, 600, 800, 1028, 2044 and 2048. The tallest tiles
-  are 64 x 4095, the largest ``HEIGHT``, and 68 x 1900.
+  are 64 x 4320 (``make test-tall``), 64 x 4095 and 68 x 1900. No tile of
+  more than 4,320 lines is run: the vector format holds heights below
+  65,536, and the testbench's input store about 8,190 lines at 64 wide.
 * Input gaps in more than 30% of cycles. The case ``sparse`` holds a 64 x 20
   and a 2048 x 20 tile for such runs by hand.
 * A reset shorter than the specification's minimum, and two resets closer
@@ -767,7 +769,7 @@ Bench                       Result at two lanes                                 
                             overwrite; LL1 source rules
 ``tb/unit/lx/stall.sh``     2048 x 128 with ``lx_tready`` low: single low          1 of 1
                             cycles up to 20% never stop level 1
-``tb/unit/mask``            33 tiles, 3,295 scales bit-exact; beat queue peak 3    14 of 14
+``tb/unit/mask``            33 tiles, 3,295 scales bit-exact; beat queue peak 3    16 of 16
                             of 4
 ==========================  ====================================================  ==============
 
@@ -780,6 +782,13 @@ cycle models, so the vectors serve both lane counts. A swapped pair of beats
 
 13.4 Four lanes against release 1.1
 -----------------------------------
+
+The proofs below were made on the RTL of release 2.0 (commit fac92ea). The
+mends after it take ``HEIGHT`` at 32 bits, which changes the ports and the
+counts of ``ingress``, ``l1_vert``, ``l1_horz``, ``lx_sched``, ``mask`` and
+``egress_l1``, so those units no longer equal release 1.1's, and ``make
+equiv-release`` and ``make equiv-release-units`` were not run on the
+present RTL.
 
 ``make equiv-release`` synthesizes the present RTL with ``LANES`` set to 4
 in a copy of the top and proves that one netlist equal, with the
@@ -853,3 +862,28 @@ RTL passed in 125 s and the one against the release ended not equivalent
 (exit 1) after 2,062 s, so that target passes too. The twelve testbench runs at four lanes give
 every figure of release 1.1's bench, and the unit benches pass at four
 lanes.
+
+14. Tall tiles and the fall of rst_n
+====================================
+
+``make test-tall`` runs the top-level testbench at both lane counts on the
+case ``tall``: a 64 x 4320 tile, whose level-1 detail subbands have 68
+codeblock rows each, so that the scale stream's row field wraps, and then a
+64 x 8 tile. Its vectors come from the reference model. Before ``HEIGHT``
+kept 32 bits it failed at both lane counts on a level-1 beat, and it now
+passes.
+
+The held case ``heights`` writes ``HEIGHT`` = 0x7000 for its one-line tile,
+relying on the former cut to 12 bits. The block now takes 28,672 lines
+there, so the run fails from tile 17, on the RTL and on both netlists. It is
+a listed miss in ``signoff/pending``, and the sign-off's coverage and
+mutant checks, which need every run to pass on the clean design, stop on it
+and are listed too. The case written again from the generator, which now
+writes ``HEIGHT`` = 0 there, differs from the held files in that one line.
+
+``make test-reset-fall`` runs ``tb/dwtm_reset_fall_tb.sv`` at both lane
+counts (*dwtm Testbenches*, section 8). With a beat offered in every cycle,
+it drops ``rst_n`` 120, 200 and 290 ps after an edge after which
+``in_tready`` was high, at four places in a tile, and fails if an input
+transfer completes at an edge at which ``rst_n`` is low. Before ``rst_n``
+gated ``in_tready`` it failed at every fall, and it now passes.
