@@ -46,3 +46,55 @@ the tile's last beat to the edge that transfers its last level-1 beat, was
 21 cycles at ``BEATS`` 16, 17, 18, 19, 112 and 512, against the 20 that the
 cycle model gives. At four lanes it was 24 at even and 25 at odd ``BEATS``,
 as stated.
+
+2. Trials T13 to T18: Three Mends on the Frozen Outline
+=======================================================
+
+The three mends of this round are tiles of any height (``HEIGHT`` at 32
+bits), ``in_tready`` gated by ``rst_n`` so that no input transfer completes
+in reset, and the routing script's incremental global route opened before
+the repair that follows the global route. Each trial is ``make flow`` or
+``make flow-layout`` on the working tree, on the frozen outline, with the
+flow pinned to cores 0 to 7.
+
+T13 held the gate and the routing change. Its constraints gave the fall of
+``rst_n`` the assertion window as input delays, and the sign-off's ``sdc``
+check failed them against the input budget of every port::
+
+    fail input_delay/func: rst_n: [0.12, 0] ns as written at SS (min at most 0, max at least 0.24)
+
+``rst_n`` went back to an asynchronous input with a one-period bound, and
+``make reset-window`` took on the gate's path. T14 added the first form of
+the height mend, with a 32-bit register in each unit: 86,355 synthesized
+cells, 68.7% routed, and -20.6 ps after the ECO. With one shared last line
+(T15) it routed at 68.0% and the ECO ended at -23.2 ps on ``scan_en`` to a
+clock gate's test enable, a path that the flow's free ``scan_en`` timed at
+the functional period. T16 took no setup from ``scan_en`` in the flow and
+ended at +9.4 ps, at 68.1%. Its timing sign-off failed the gate's path in
+shift mode against the one-period bound, which that mode now lifts to one
+shift period. Counting the rows of a level once in the masking unit (T17)
+brought the routed utilization to 67.2%, and its worst routed path ran from
+``in_tvalid`` to the enable of the ingress's 32-bit line count, which now
+moves a cycle after the line end (T18).
+
+The trials' figures are given below, from the flow's reports on its own
+parasitics. Utilization is over the L's core, with the SRAMs.
+
+=====  =========  ========  ========  =========  =========  ==========  ==========
+Trial  Cells,     Routed    ECO WNS   ECO hold   Placed     Routed      Floorplan
+       synth      WNS (ps)  (ps)      WNS (ps)   util. (%)  util. (%)   check
+=====  =========  ========  ========  =========  =========  ==========  ==========
+T13    82,705+    -3.9      +6.4      +8.7       65.9       67.7        pass
+T14    86,255     -69.3     -20.6     +9.8       67.2       68.7        fail
+T15    84,658     -32.5     -23.2     +9.8       66.5       68.0        fail
+T16    84,658     +3.7      +9.4      +7.9       66.4       68.1        fail
+T17    83,083     -17.1     +5.7      +8.2       65.7       67.2        pass
+T18    83,083     +9.0      +6.8      +4.4       65.8       67.2        pass
+=====  =========  ========  ========  =========  =========  ==========  ==========
+
+T13's netlist is release 2.0's with the gate. The sign-off's timing checks
+on T18 (``signoff run --only slack,sdc,constrained,exceptions,clocks,electrical``)
+passed, with setup +8.9 ps at SS and hold +7.3 ps at FF, and ``make
+reset-window`` on its parasitics gave 58.1 to 304.1 ps. The path from
+``rst_n`` through the gate to ``in_tready`` alone allows falls from 43.7 to
+366.4 ps at SS.
