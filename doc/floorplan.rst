@@ -55,17 +55,19 @@ Macro arrangement                         Contrast rows 0 and 1
 Utilization at the derivation             63.9%
 ========================================  ===========================
 
-The RTL frozen on this outline differs from the derivation's netlist only in
-how the horizontal engine's packers write their held coefficients, and
-synthesizes to 82,705 cells. Its layout takes the L's core as given below
-(run R31).
+The RTL frozen on this outline differed from the derivation's netlist only
+in how the horizontal engine's packers write their held coefficients. The
+present RTL adds the mends after release 2.0 (a 32-bit tile height and
+``in_tready`` gated by ``rst_n``) and synthesizes to 83,335 cells, against
+83,143 for the frozen RTL with the gate alone. Its layout takes the L's core
+as given below (run R32).
 
 ========================================  ===========================
 Stage                                     Utilization over the L
 ========================================  ===========================
-Floorplan, after scan insertion           64.0%
+Floorplan, after scan insertion           64.1%
 Placed                                    65.8%
-Routed, with taps, tree and repair        67.4%
+Routed, with taps, tree and repair        67.2%
 ========================================  ===========================
 
 The floorplan script takes the south arm's height from the frozen cell area
@@ -221,9 +223,9 @@ Lane channel between a lane's two SRAMs     28 um      Four columns and two
 Horizontal engine's channel                 16 um      Horizontal engine block
 ==========================================  =========  =========================
 
-In run R31 the script placed 2,902 registers. Each lane took 256 data and
+In run R32 the script placed 2,887 registers. Each lane took 256 data and
 943 pipeline registers in two columns on each side, 15.9 um of the 21.6 um
-between its hold strips, and the horizontal engine took 504 registers in
+between its hold strips, and the horizontal engine took 489 registers in
 5.8 um of its 16.0 um channel.
 
 The free strip holds a soft placement blockage, so that global placement
@@ -243,9 +245,9 @@ SoC feeds it. The fakeram supply pins are M4 rails across each macro, which
 M5 straps over the macro join to the core grid's M6 straps. Those run on over
 the macros.
 
-The workload takes 148.5 mW in run R31, of which 80.3 mW are the SRAMs'
+The workload takes 148.4 mW in run R32, of which 80.3 mW are the SRAMs'
 estimates (*dwtm Integration Notes*, section 8). The cells draw the other
-68.3 mW, about 6.4 uA per um2 of cell area at 0.7 V. Every layer hands its
+68.1 mW, about 6.4 uA per um2 of cell area at 0.7 V. Every layer hands its
 current to the layer above within half that layer's pitch, and each pitch
 holds one VDD and one VSS strap. The layers of the grid are given below.
 
@@ -306,8 +308,8 @@ pins on the south edge. ``scan_out`` is tied low in the RTL, so each port
 leaves its tie net for the last flop of its chain, and the tie cells that
 drove only scan outputs are removed. Every port, the scan outputs included,
 is then given one buffer, which is kept through every later repair. SDFH has only a QN output, so the data
-is inverted at every flop of a chain. The frozen layout has 21,616 scan
-flops in 16 chains of 1,351 each (run R31).
+is inverted at every flop of a chain. The layout has 21,421 scan flops in
+16 chains of 1,338 or 1,339 each (run R32).
 
 7. Clock tree
 =============
@@ -384,22 +386,24 @@ The script exits non-zero and ends in ``CLOCK REPORT FAIL`` on a missed
 bound, a missing file, a failed timing run or a line of its output that it
 cannot read.
 
-The figures of the frozen layout on wires extracted by OpenROAD are given
-below (run R31).
+The figures of the layout on wires extracted by OpenROAD are given below
+(run R32).
 
 ==================================  ====================  ====================
 Figure                              Slow corner           Fast corner
 ==================================  ====================  ====================
-Register arrival                    270.6 to 313.9 ps     159.1 to 188.6 ps
-Register mean arrival               285.4 ps              167.9 ps
-Register skew                       43.2 ps               29.5 ps
-SRAM arrival                        258.8 to 278.8 ps     150.5 to 168.7 ps
-SRAM lead on their registers        14.8 to 27.2 ps       2.6 to 16.5 ps
-Port registers from the mean        -13.6 to +14.4 ps     not reported
+Register arrival                    276.1 to 315.5 ps     159.5 to 188.7 ps
+Register mean arrival               291.1 ps              170.6 ps
+Register skew                       39.4 ps               29.3 ps
+SRAM arrival                        275.2 to 304.1 ps     160.1 to 186.3 ps
+SRAM lead on their registers        -6.1 to 25.0 ps       -12.5 to 17.2 ps
+Port registers from the mean        -14.3 to +20.1 ps     not reported
 ==================================  ====================  ====================
 
 The port registers farthest from the mean are those of the scan ports. The
-stream ports' registers lie within -7.3 and +4.5 ps of it.
+stream ports' registers lie within -14.3 and -2.1 ps of it. The four SRAMs
+of the shared engine lead their registers by -6.1 to 8.0 ps, under the
+report's 10 ps, so the report fails on them (section 10).
 
 8. Constraints
 ==============
@@ -453,11 +457,20 @@ from ``rst_n``                                 its wires to the synchronizer and
                                                path to ``in_tready``, and ``make
                                                reset-window`` times it on the layout
 ``set_false_path -hold`` from ``rst_n``        ``rst_n`` may fall at any time
+``set_max_delay 5000 -ignore_clock_latency``   In shift mode ``in_tready`` has the 1 ns
+from ``rst_n`` to ``in_tready`` (shift)        output budget of the 5 ns period, so the
+                                               gate's path is bounded to one shift period
 =============================================  ===============================================
 
 The layout flow reads ``func.sdc`` with ``scan_en`` left free, so that one run
 also repairs hold on the shift paths, and reads it again after the clock
-tree, when the port budgets move to the tree's mean arrival.
+tree, when the port budgets move to the tree's mean arrival. In the flow
+``scan_en`` gives no setup, because it switches only in shift mode, whose
+constraints time it at 5 ns, and the fall of ``rst_n`` gets the assertion
+window as input delays (120 and 290 ps on ``clk``), so that repair keeps the
+gate's path to ``in_tready`` inside that port's output budget for every
+fall in the window. Neither applies in the sign-off, which reads the files
+without the flow's variables.
 The hand-off constraints of ``func`` add the assertion window of ``rst_n``
 as input delays of its fall (*dwtm Integration Notes*, section 4). The
 block's own constraints give ``rst_n`` no input delay. With one, the
@@ -561,21 +574,23 @@ Setting                     Value      Use
                                        of hold after the lead repair
 ==========================  =========  ==========================================
 
-On the frozen layout (run R31) routing left the leads of the four shared
-engine SRAMs at 0.4 to 8.2 ps, and one pass gave their stubs new sizes and
-feeds, after which the leads lay between 17.2 and 27.8 ps by the flow's
-timer. Three scan inputs short of hold then got a buffer each, and one
-round of swaps changed 141 cells (24 to LVT and 117 to SLVT) and restored
-3. The ECO's figures are given below. No cell was sized.
+On the layout of run R32 routing left the leads of the four shared engine
+SRAMs at -9.2 to -3.2 ps, and two mask SRAMs outside the band. The passes
+fed the four stubs from the output of their engine's clock gate, the
+earliest point of that tree, and left them at -4.5 to 8.6 ps by the flow's
+timer, because the gate stands 50 to 90 um from them. The clock report's
+bound is 10 ps, so these four leads stay an open item. One scan input short
+of hold then got a buffer, and no swap or sizing was needed. The ECO's
+figures are given below.
 
 ==========================  ==========  ==========
 Figure                      Routed      After ECO
 ==========================  ==========  ==========
-Setup WNS at SS             -1.5 ps     +5.9 ps
-Setup TNS at SS             -0.003 ns   0.000 ns
-Hold WNS at FF              +7.9 ps     +10.2 ps
-SLVT share                  7.9%        8.0%
+Setup WNS at SS             +9.0 ps     +6.8 ps
+Setup TNS at SS             0.000 ns    0.000 ns
+Hold WNS at FF              +4.4 ps     +4.4 ps
+SLVT share                  9.4%        9.4%
 ==========================  ==========  ==========
 
-Sign-off's timer, on its own extraction, gave the ECO's layout +8.8 ps of
-setup at SS and +9.9 ps of hold at FF.
+Sign-off's timer, on its own extraction, gave the ECO's layout +8.9 ps of
+setup at SS and +7.3 ps of hold at FF.

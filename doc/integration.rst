@@ -17,12 +17,16 @@ setup and at FF for hold. It takes one input beat every two cycles (section
 2.2). Its function and ports are given in *dwtm Specification* and *dwtm
 Interface*.
 
-Unless another run is named, every figure below comes from run R31, the
-release run of release 2.0 (``make release`` and then ``make handoff`` at
-commit fac92ea in a fresh clone with an empty ``HOME`` and ``build``). Its
-flow built the routed layout of the RTL frozen at commit caf697e, with the
-DEF's SHA-256 starting cc968a74, and that layout passed the sign-off run
-with the release bars and every project check (*Run R31: Release 2.0*).
+Unless another run is named, every figure below comes from run R32
+(``make signoff`` with ``--record`` at commit 0a08a9b in a fresh clone with
+an empty ``HOME`` and ``build``), the sign-off run of the RTL that mends
+three faults of release 2.0: tiles of any height, ``in_tready`` gated by
+``rst_n``, and the incremental global route after repair. Its routed layout,
+with the DEF's SHA-256 starting 6efddfa7, is that of trial T18 on the frozen
+outline. The sign-off run left the held testbench run ``heights`` open and
+failed two planted faults of the clock report, which fails on that layout
+(section 3), so the block is not released (*Runs After Release 2.0*).
+Release 2.0's figures are those of run R31 at commit fac92ea.
 
 The block is an L. Its bounding box is 350.46 x 175.23 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -52,9 +56,9 @@ Notch box                           (192.726, 87.480) to (350.460, 175.230) um
 Core margin                         1.08 um (four rows) on every edge, the
                                     notch's included
 Core of the L                       46,439.1 um2
-Placed cells                        95,282
+Placed cells                        95,840
 Macros                              15 SRAMs, 15,800.4 um2
-Utilization of the L's core         67.4% routed
+Utilization of the L's core         67.2% routed
 ==================================  ==============================================
 
 The block draws nothing in the notch. It has no rows there, a placement
@@ -83,7 +87,7 @@ The signal pins lie on M4 and M5 tracks of 0.048 um pitch, the first at
 The pins are grouped by interface on the edges below, in bit order along
 each edge. Every signal pin is a 0.024 x 0.480 um rectangle that reaches
 0.48 um into the block from its edge, or from 0.1 um back on the notch's two
-edges. The positions are pin centres in the routed DEF of run R31, and the
+edges. The positions are pin centres in the routed DEF of run R32, and the
 pitch is the step between neighbouring pins of a bus, which varies by one
 track. Each pin keeps the edge, the layer and the place in the order along
 its edge that it had in release 1.0, and ``make signoff`` holds every new
@@ -131,7 +135,7 @@ every input with a ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. In
 listed in section 5.
 
 Every input is registered at the port and every output comes from a
-register. Each port that the logic uses has one buffer beside the pin, which
+register, except ``in_tready``, which ``rst_n`` also gates (section 4). Each port that the logic uses has one buffer beside the pin, which
 the repair steps never remove. ``clk`` has none. ``in_tlast`` and the upper
 six bits of the two upper sample fields (``in_tdata[47:42]`` and
 ``in_tdata[63:58]``) reach no register, because the block counts beats and
@@ -197,25 +201,26 @@ that delay inside it.
 The arrivals measured by the clock report, midway between the early and
 late arrival with the derates included, are given below. The clock report
 extracts the routed wires itself. Sign-off's extraction gives a clock
-latency of 293.6 ps at the slow corner and a skew of 44.7 ps.
+latency of 300.2 ps at the slow corner and a skew of 39.1 ps.
 
 =======================================  ===============  ===============
 Figure                                   SS               FF
 =======================================  ===============  ===============
-Register arrival (insertion delay)       270.6 to 313.9   159.1 to 188.6
+Register arrival (insertion delay)       276.1 to 315.5   159.5 to 188.7
                                          ps               ps
-Mean register arrival                    285.4 ps         167.9 ps
-Register skew                            43.2 ps          29.5 ps
-SRAM clock arrival                       258.8 to 278.8   150.5 to 168.7
+Mean register arrival                    291.1 ps         170.6 ps
+Register skew                            39.4 ps          29.3 ps
+SRAM clock arrival                       275.2 to 304.1   160.1 to 186.3
                                          ps               ps
-SRAM lead on their registers             14.8 to 27.2 ps  2.6 to 16.5 ps
-Port registers from the mean             -13.6 to +14.4   not reported
+SRAM lead on their registers             -6.1 to 25.0 ps  -12.5 to 17.2
+                                                          ps
+Port registers from the mean             -14.3 to +20.1   not reported
                                          ps
 =======================================  ===============  ===============
 
-The port registers lie within 14.4 ps of the mean (the bound is 30 ps), so
+The port registers lie within 20.1 ps of the mean (the bound is 30 ps), so
 one reference serves every port. The registers of the stream ports lie
-within 7.3 ps of it, and the farthest are those of the scan ports. The block
+within 14.3 ps of it, and the farthest are those of the scan ports. The block
 was closed with 20 ps of setup and 8 ps of hold uncertainty on ``clk``,
 which the chip's jitter and its skew to the neighbours must not exceed.
 
@@ -226,11 +231,14 @@ pins, because the SRAM inputs need more hold at the fast corner than a
 register gives them. Routing moves a lead away from what the tree step set.
 The timing ECO therefore measures every lead on the routed wires and gives
 any stub whose lead lies outside 13 to 37 ps the size and feed nearest 25 ps
-(*dwtm Floorplan and Constraints*, section 10). In run R31 routing left the
-four shared engine SRAMs, ``u_lx_line0`` to ``u_lx_line3``, at 8.2, 8.2,
-0.4 and 7.6 ps, and the ECO gave their stubs new sizes and feeds in one
-pass. The measured leads at the slow corner lie between 14.8 and 27.2 ps,
-inside the report's bound of 10 to 40 ps. The lead costs the SRAM read paths
+(*dwtm Floorplan and Constraints*, section 10). In run R32 the ECO fed the
+stubs of the four shared engine SRAMs, ``u_lx_line0`` to ``u_lx_line3``,
+from the output of their engine's clock gate, the earliest point it may
+take, and still left them at 8.0, 1.3, -3.7 and -6.1 ps, because the gate
+stands 50 to 90 um from them. The other eleven SRAMs lead by 11.5 to 25.0
+ps. The clock report's bound is 10 to 40 ps, so the report fails on the
+four, which is an open item. The block meets hold at FF with these leads
+(+7.3 ps worst, on an address pin of ``u_mask_row2``). The lead costs the SRAM read paths
 the same time in setup. It is internal to the block, but must be set anew
 for any SRAM view that replaces the present ones (section 8).
 
@@ -291,14 +299,14 @@ no mean arrival at TT.
 ======  ======================  ==========================================
 Corner  Mean register arrival   Window from the mean arrival
 ======  ======================  ==========================================
-SS      285.4 ps                From 165.4 ps before to 4.6 ps after the
+SS      291.1 ps                From 171.1 ps before to 1.1 ps before the
                                 edge
-FF      167.9 ps                From 47.9 ps before to 122.1 ps after the
+FF      170.6 ps                From 50.6 ps before to 119.4 ps after the
                                 edge
 ======  ======================  ==========================================
 
 A reset controller clocked as the neighbours are must therefore bring the
-fall to the pin between 47.9 ps before and 4.6 ps after its own edge if its
+fall to the pin between 50.6 ps and 1.1 ps before its own edge if its
 delay is the same at both corners, or within each corner's bounds
 otherwise, which in practice means launching it from the edge before. A
 controller clocked by the edge at the block's ``clk`` pin has the window of
@@ -361,15 +369,17 @@ because the cell library gives none (*dwtm Interface*, sections 9.2 and
 The block has 16 scan chains. In ``shift`` mode ``scan_en`` is high, which
 also opens every clock gate, and ``clk`` runs at 5.0 ns (200 MHz). In
 ``func`` ``scan_en`` must be held low. Every flop is a scan flop (SDFH),
-21,616 in all, except the two flops of the reset synchronizer, which have an
+21,421 in all, except the two flops of the reset synchronizer, which have an
 asynchronous clear and no scan twin.
 
 Chain k serves the k-th sixteenth of the flops from the west, and its pins
 lie under that stripe on the south edge. SDFH has only an inverted output,
 so the data is inverted at every flop. A chain of even length returns the
 bits on ``scan_out`` as they were shifted in, and a chain of odd length
-returns their complement, which the test patterns must allow for. Every
-chain has 1,351 flops, so each returns its bits as shifted in.
+returns their complement, which the test patterns must allow for. Chains
+0, 5 and 10 have 1,338 flops and return their bits as shifted in, and the
+other thirteen have 1,339 and return the complement, as the scan shift
+simulation of run R32 saw.
 
 The chains are given below.
 
@@ -377,29 +387,31 @@ The chains are given below.
 Chain  Length      ``scan_in`` x      ``scan_out`` x
                    (um)               (um)
 =====  ==========  =================  ==================
-0      1351        10.764             11.724
-1      1351        36.684             37.644
-2      1351        53.964             54.924
-3      1351        80.844             81.804
-4      1351        83.724             84.684
-5      1351        120.204            121.164
-6      1351        135.564            136.524
-7      1351        163.404            164.364
-8      1351        180.684            181.644
-9      1351        182.604            183.564
-10     1351        231.564            232.524
-11     1351        238.284            239.244
-12     1351        277.644            278.604
-13     1351        283.404            284.364
-14     1351        322.764            323.724
-15     1351        329.484            330.444
+0      1338        10.764             11.724
+1      1339        36.684             37.644
+2      1339        53.964             54.924
+3      1339        80.844             81.804
+4      1339        83.724             84.684
+5      1338        120.204            121.164
+6      1339        135.564            136.524
+7      1339        163.404            164.364
+8      1339        180.684            181.644
+9      1339        182.604            183.564
+10     1338        231.564            232.524
+11     1339        238.284            239.244
+12     1339        277.644            278.604
+13     1339        283.404            284.364
+14     1339        322.764            323.724
+15     1339        329.484            330.444
 =====  ==========  =================  ==================
 
-In ``shift`` the block had +580.2 ps of setup slack at SS, on the 680 ps
+In ``shift`` the block had +548.2 ps of setup slack at SS, on the 680 ps
 maximum delay from ``rst_n`` to the reset synchronizer, which holds in every
-mode. Its register paths had +3,617.3 ps. Hold slack was +9.9 ps at FF, and
-the scan shift simulation shifted a pattern through every chain and got it
-back as shifted in. The simulation has no delays and does not check
+mode. Its register paths had +3,592.1 ps, and the gate's path from
+``rst_n`` to ``in_tready``, bounded to one shift period there, +3,722.9 ps.
+Hold slack was +7.3 ps at FF, and the scan shift simulation shifted a
+pattern through every chain and got it back, direct or complemented by the
+chain's length. The simulation has no delays and does not check
 capture. No test patterns have been generated, so fault coverage is not
 known.
 
@@ -448,8 +460,8 @@ aims at 2%, since the chip's grid adds to it. The figures are given below.
 =======  ===========  ===========  ===========  ==============================================
 Rail     Worst (mV)   Worst (%)    Mean (mV)    Place (um)
 =======  ===========  ===========  ===========  ==============================================
-VDD      9.75         1.39         1.67         Clock buffer at (112.428, 91.530)
-VSS      8.21         1.17         1.69         Register of ``u_mask`` at (231.309, 27.000)
+VDD      10.33        1.48         1.68         Clock buffer at (80.298, 46.710)
+VSS      10.72        1.53         1.69         Clock buffer at (92.934, 42.120)
 =======  ===========  ===========  ===========  ==============================================
 
 The power in the workload (one 512 x 128 tile on the register defaults,
@@ -461,18 +473,17 @@ specification's assumptions (section 8).
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-Clock tree                             15.7
-Registers                              38.7
+Clock tree                             15.5
+Registers                              38.6
 Combinational logic                    13.9
 SRAM macros (estimate)                 80.3
-Total                                  148.5
+Total                                  148.4
 =====================================  ==========
 
 The SRAM part is the sum of two estimates. The macros' Liberty views give
 61.8 mW in all. The specification adds 1.5 mW for each of the eight 256x128
 macros, 1.0 mW for each of the six 256x64 and 0.5 mW for the one 256x32,
-which is 18.5 mW. Of the total, 2.0 mW is leakage, 1.9 mW of it in the
-SRAMs. The workload tile takes 36,848 cycles (25.06 us), so it uses about
+which is 18.5 mW. Of the total, 2.1 mW is leakage. The workload tile takes 36,848 cycles (25.06 us), so it uses about
 3.7 uJ.
 
 7. Timing views and hand-off files
@@ -517,11 +528,13 @@ pin and therefore hold the tree's insertion delay of section 3. The arcs
 marked ``sdf_cond`` 1'b1 hold the early (min) times, and the others the late
 ones.
 
-Each model covers the setup and hold of every input against ``clk`` and the
-clock-to-output of every output. It holds no internal path, so the block's
-closure (setup +8.8 ps at SS and hold +9.9 ps at FF) cannot be seen in it.
-The timer gives ``rst_n`` only the setup of its rise, so the fall's window
-is added to the pin after the model is written (section 4.1). The shift mode
+Each model covers the setup and hold of every input against ``clk``, the
+clock-to-output of every output, and the combinational arc from ``rst_n``
+to ``in_tready`` (section 4). It holds no internal path, so the block's
+closure (setup +8.9 ps at SS and hold +7.3 ps at FF) cannot be seen in it.
+The timer gives ``rst_n`` only the setup of its rise toward the
+synchronizer, so the fall's window is added to the pin after the model is
+written (section 4.1). The shift mode
 is not modelled, and is timed only flat, from ``dwtm_shift.sdc``.
 
 ``scripts/compare_liberty.py`` (``make check-views``) compares each model
@@ -531,18 +544,17 @@ below.
 =================================  ===============  ===============
 Boundary figure, model minus flat  SS (ps)          FF (ps)
 =================================  ===============  ===============
-Input setup                        -1.16            -1.25
-Input hold                         +0.96            +0.90
-Clock to output, late              -0.74            -0.58
-Clock to output, early             -0.38            -0.24
+Input setup                        -2.10            -1.67
+Input hold                         +1.87            +1.96
+Clock to output, late              -0.71            -0.59
+Clock to output, early             -0.58            -0.26
 =================================  ===============  ===============
 
-The largest differences are those of ``l1_tready`` (input setup at both
-corners, input hold at SS), ``scan_in[3]`` (input hold at FF) and
-``l1_tuser`` (clock to output, late). The check fails above 4 ps, and fails
-on a model with 20 ps added to the clock-to-output of ``lx_tdata``. The
-largest difference, 1.25 ps at the input setup at FF, lies 2.75 ps inside
-that bound. The checks of the fall of ``rst_n`` are not compared, because
+The largest differences are those of ``in_tdata`` (input setup and hold
+at both corners), ``l1_tuser`` and ``l1_tdata`` (clock to output, late).
+The check fails above 4 ps, and fails on a model with 20 ps added to the
+clock-to-output of ``lx_tdata``. The largest difference, 2.10 ps at the
+input setup at SS, lies 1.90 ps inside that bound. The checks of the fall of ``rst_n`` are not compared, because
 flat timing does not time them, and ``make check-reset-views`` tests them
 instead. The clock-to-output arcs are written without the 5% derate of the
 block's constraints, which the chip's constraints must apply, while the
@@ -553,7 +565,7 @@ setup and hold arcs include it.
 
 For flat timing, ``dwtm.v`` is read with the SPEF of the corner and the
 constraints of the mode. The kit has one set of extraction rules, so both
-SPEF files carry the same wires (102.49 pF of wire capacitance at every
+SPEF files carry the same wires (108.49 pF of wire capacitance at every
 corner), and the corners differ in their cell libraries only. The SPEF
 files are extracted from the final DEF with the platform's rules, as the
 sign-off run extracts them, and equal its parasitics.
@@ -562,9 +574,8 @@ The two SDC files hold each mode's constraints as the routed block resolves
 them, written out by the timing session with the layout and its parasitics
 loaded. The port budgets count from the registers' mean clock arrival, so
 every input and output delay refers to the clock pin of the register whose
-arrival lies nearest that mean (``-reference_pin``), in run R31
-``u_lx_vert.held_word[1][28]``, which the clock report places at 284.2 ps at
-SS. The files need no procedure of this project and refer to the block's
+arrival lies nearest that mean (``-reference_pin``), in run R32
+``u_lx_vert.held_word[0][119]``, against a mean of 291.1 ps at SS. The files need no procedure of this project and refer to the block's
 ports, registers and library cells, so they serve timing of the block
 alone.
 
@@ -581,7 +592,7 @@ nothing in the notch. ``VDD`` and ``VSS`` are pins on M8 and M9
 Verification*, section 12): an L with a north-east notch, every signal pin
 with its name, direction, layer and edge, the order of the pins along each
 edge, and the supplies on their layers. The size of the L is not held. In
-run R31 the comparison passed, with the same order on every edge (68 pins on
+run R32 the comparison passed, with the same order on every edge (68 pins on
 the west edge, 70 on the south edge, 83 on the notch floor and 51 on the
 notch wall).
 
@@ -608,7 +619,7 @@ Setup at SS and hold at FF of the      The SRAM arcs and checks, derated by 10%
 paths to and from every SRAM
 SRAM clock lead (section 3)            Sized against the SRAM input hold of the typical
                                        view (50 ps, 55 ps with the derate)
-Workload power (section 6)             80.3 of the 148.5 mW are SRAM estimates
+Workload power (section 6)             80.3 of the 148.4 mW are SRAM estimates
 Static IR drop (section 6)             Solved from that power
 GDS, DRC and LVS                       SRAMs as LEF abstracts
 =====================================  ===================================================
@@ -683,11 +694,11 @@ The script prints one line for each lane and the horizontal engine, and
 exits with 1 and a ``slice: FAIL`` line when a name pattern matches no
 register, a lane has no data register, a lane's SRAMs do not face each
 other, or a lane or the horizontal engine's channel is too narrow. In run
-R31 it placed 2,902 registers, in each lane 256 data and 943 pipeline
+R32 it placed 2,887 registers, in each lane 256 data and 943 pipeline
 registers in two columns on each side, 15.9 um of the 21.6 um between the
-hold strips, and the horizontal engine's 504 registers in 5.8 um of its
-16.0 um channel. Run alone on the dump of run R30, which equals R31's, it
-writes both files again byte for byte.
+hold strips, and the horizontal engine's 489 registers in 5.8 um of its
+16.0 um channel. Run alone on the dump of run R30 it wrote both files again
+byte for byte, which was not repeated on R32's dump.
 
 The site check on the routed layout (``make check-route``) is repeated by
 the command below, with the make variables expanded.
@@ -708,11 +719,11 @@ the command below, with the make variables expanded.
      --slvt-max-pct 25 --pending signoff/pending --stage routed
 
 It prints one PASS or FAIL line for each check and exits non-zero on any
-miss. The site check reads as below on run R31, where all 15 checks passed.
+miss. The site check reads as below on run R32, where all 15 checks passed.
 
 .. code-block:: text
 
-   PASS  sliced registers       2902 at their scripted sites
+   PASS  sliced registers       2887 at their scripted sites
 
 11. Rebuilding the views
 ========================
@@ -746,4 +757,4 @@ Command                              Result
 ===================================  ====================================================
 
 Only ``SIGNOFF PASS`` from ``signoff run signoff/dwtm.toml`` is a sign-off.
-In run R31 ``make release`` took 103 minutes from a fresh clone.
+In run R32 ``make signoff`` took 87 minutes from a fresh clone.

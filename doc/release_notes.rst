@@ -6,7 +6,73 @@
 dwtm Release Notes
 ===========================
 
-1. Release 2.0
+1. After Release 2.0
+====================
+
+The head mends three faults of release 2.0 and is not released. Tiles may
+have any height, ``rst_n`` gates ``in_tready`` so that no input transfer
+completes in reset, and the routing script opens its incremental global
+route before the repair that follows the global route. The mends were laid
+out once on the frozen outline, and run R32 signed them off without the
+release bars (*Runs After Release 2.0*).
+
+1.1 Changes for integration
+---------------------------
+
+Every change that chip integration sees against release 2.0 is given below,
+with the figures of run R32 beside those of run R31.
+
+======================================  ======================================  ======================================
+Item                                    Head (run R32)                          Release 2.0 (run R31)
+======================================  ======================================  ======================================
+``HEIGHT``                              Bits 31 to 0, any height from 1 to      Bits 11 to 0, 1 to 4,095 lines
+                                        2\ :sup:`32` - 1 lines
+Scale stream codeblock row              Modulo 64, in a subband of more than    Up to 63
+(``cbs_tdata[26:21]``)                  2,048 rows
+``in_tready`` in reset                  Low at every edge at which ``rst_n``    Cleared at the first edge after the
+                                        is low, through a gate from ``rst_n``   fall; a beat taken there was
+                                                                                discarded
+Timing models                           An arc from ``rst_n`` to ``in_tready``  No arc from ``rst_n`` to an output
+                                        in both, beside the window's checks
+Reset assertion window                  120 to 290 ps after the edge at the     The same (115.3 to 292.8 ps derived)
+                                        ``clk`` pin (58.1 to 304.1 ps derived)
+MTBF at SS, assumed settling constant   10,000 years (27 days at twice the      20 years (1 day)
+                                        constant), ``in_tready`` not counted
+Setup and hold WNS                      +8.9 ps at SS, +7.3 ps at FF            +8.8 ps, +9.9 ps
+Scan chains                             16, of 1,338 or 1,339 flops; the 13     16 of 1,351 flops
+                                        of 1,339 return the complement
+Cells, synthesized and placed           83,320 and 95,840                       82,705 and 95,282
+Routed utilization over the L           67.2%                                   67.4%
+Power in the workload                   148.4 mW                                148.5 mW
+Static drop, VDD and VSS                1.48%, 1.53%                            1.39%, 1.17%
+LEF                                     Unchanged                               The same
+======================================  ======================================  ======================================
+
+1.2 What was run
+----------------
+
+Trials T13 to T18 laid out the mends, and R32 is ``make signoff`` with
+``--record`` in a fresh clone at commit 0a08a9b, 87 minutes, on the routed
+layout of T18. It ended ``SIGNOFF FAIL dwtm (not signed off): 25 passed;
+failed: faults; open: bench, coverage, mutants, gatesim``. The project's
+checks passed except the clock report. ``make equiv`` proved the routed
+netlist equal to the RTL.
+
+1.3 Not run and open
+--------------------
+
+* The held testbench case ``heights`` expects ``HEIGHT`` = 0x7000 to give a
+  one-line tile, by the cut to 12 bits that requirement 1 rules out. Its
+  run fails on the RTL and both netlists, and coverage and mutants stop on
+  it. These are listed in ``signoff/pending`` until the held vectors are
+  renewed.
+* The clock report fails on the shared engine's four SRAMs, which lead
+  their registers by -6.1 to 8.0 ps against 10 to 40 ps, and the two
+  planted faults that it catches cannot be judged. Hold at FF is met.
+* ``make release`` was not run, because its bars allow nothing open, and
+  the four-lane RTL is no longer proven equal to release 1.1's.
+
+2. Release 2.0
 ==============
 
 Release 2.0 is the two-lane block. The sizing rule of *dwtm Specification*,
@@ -30,7 +96,7 @@ faults caught, and ``record`` found every figure at its value in
 ``runs/signoff.csv``. The project's own checks passed on the same layout.
 Later commits add documents only. The figures below are those of R31.
 
-1.1 Changes for integration
+2.1 Changes for integration
 ---------------------------
 
 Every change that chip integration sees against release 1.1 is given below,
@@ -144,7 +210,7 @@ the window added, and are otherwise equal to those that R30 built. R31
 built them again, byte-equal to the committed ones (*dwtm
 Integration Notes*, section 4.1).
 
-1.2 What was run
+2.2 What was run
 ----------------
 
 The runs behind release 2.0 are given below.
@@ -185,7 +251,7 @@ CI at commit fac92ea            ``.ci/run`` in a fresh clone: 5 of 5 parts passe
                                 its flow built the routed DEF of R31
 ==============================  ==================================================================
 
-1.3 Not run and open
+2.3 Not run and open
 --------------------
 
 The items below were not run or stay open in release 2.0.
@@ -216,7 +282,7 @@ The items below were not run or stay open in release 2.0.
   complete tiles, the one case in which 107 changes an output, and the
   levels 2 to 5 engine's unit bench catches it there.
 
-1.4 Open deviations and known weaknesses
+2.4 Open deviations and known weaknesses
 ----------------------------------------
 
 DR-6 is closed, because both lane counts build and the rule chose two. DR-1 stays
@@ -256,7 +322,7 @@ The known weaknesses are listed below.
   unit's queues and accumulators and the levels 2 to 5 scheduler and row
   pipe do not scale with the lanes.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit eb178fd, signed off by run R28 (*Runs R27 and R28:
@@ -332,7 +398,7 @@ assertion window was derived again on the routed layout of release 1.1 by
 ``make reset-window``, on R27's build and in run R28, and is narrower than
 the window of run R23 that release 1.0.1 gave.
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
 Release 1.0.1 is commit 1fe7a6d, signed off by run R26 (*Run R26: Release
@@ -375,7 +441,7 @@ The views, the open deviations and what was not run were as for release
 15 macros that fits the line SRAMs (*dwtm Levels 2 to 5 Engine*, section
 8.5) is not built.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of ``dwtm``, the wavelet transform and
@@ -404,7 +470,7 @@ Die area                                70,425.0 um2 (375.30 x 187.65 um)
 Placed cells                            125,052, 10.8% SLVT
 ======================================  ======================================
 
-5. Views
+6. Views
 ========
 
 ``make handoff`` builds every view into ``build/handoff/``, running the
@@ -427,7 +493,7 @@ Files                                          Content
                                                the window of ``rst_n``
 =============================================  ===========================================
 
-6. Release 1.1: open deviations and known weaknesses
+7. Release 1.1: open deviations and known weaknesses
 ====================================================
 
 The deviations below stay open until the requirement owner accepts them.
@@ -471,7 +537,7 @@ The known weaknesses are listed below.
 * Scan capture was not simulated, and no test patterns or fault coverage
   exist.
 
-7. Release 1.1: not run
+8. Release 1.1: not run
 =======================
 
 The shift mode was timed by the sign-off run, but the clock report measures

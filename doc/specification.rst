@@ -310,10 +310,10 @@ that size. The requirements estimate 80,000 cells at four lanes and 53,000
 at two. The rule is applied once, on the measured counts of both, and the
 configuration that it chooses is the block. The other is not laid out on
 main. The two-lane block is the design of release 2.0 (*dwtm Release
-Notes*, section 1).
+Notes*, section 2).
 
 The counts are given below. The four-lane counts are those of the last
-four-lane layout (*dwtm Release Notes*, section 2) and the two-lane counts
+four-lane layout (*dwtm Release Notes*, section 3) and the two-lane counts
 those of run R31. A placed count is that of the final layout, with scan,
 taps, clock tree, port buffers and repair.
 
@@ -366,9 +366,9 @@ on it at commit caf697e. It differs from the derivation's netlist only in
 how the horizontal engine's packers write their held coefficients, and
 synthesizes to 82,705 cells. Its placed timing at SS came within 5% of the
 period before the freeze (-33.8 ps after placement). The floorplan takes
-the sizes below as settings, and later changes to the RTL go through a
-re-derivation of the outline or an ECO. The utilizations are those of run
-R31.
+the sizes below as settings. The mends after release 2.0 (*dwtm Release
+Notes*, section 1) are laid out on the same outline, and the present RTL
+synthesizes to 83,335 cells. The utilizations are those of run R32.
 
 =====================================  ======================================
 Figure                                 Value
@@ -377,10 +377,10 @@ Bounding box                           350.46 x 175.23 um (2:1)
 Notch (north-east)                     157.734 x 87.750 um (45% x 50.1%)
 Core area of the L                     46,439.1 um2
 Macro area                             15,800.4 um2 (15 macros)
-Utilization after scan insertion       64.0% (cells with scan flops and
+Utilization after scan insertion       64.1% (cells with scan flops and
                                        macros)
 Utilization of the placed layout       65.8%
-Utilization of the routed layout       67.4% (with taps, tree and repair)
+Utilization of the routed layout       67.2% (with taps, tree and repair)
 =====================================  ======================================
 
 6. Deviations from the requirements

@@ -78,23 +78,94 @@ brought the routed utilization to 67.2%, and its worst routed path ran from
 moves a cycle after the line end (T18).
 
 The trials' figures are given below, from the flow's reports on its own
-parasitics. Utilization is over the L's core, with the SRAMs.
+parasitics. Cells are those of the synthesis log, and utilization is over
+the L's core, with the SRAMs.
 
 =====  =========  ========  ========  =========  =========  ==========  ==========
 Trial  Cells,     Routed    ECO WNS   ECO hold   Placed     Routed      Floorplan
        synth      WNS (ps)  (ps)      WNS (ps)   util. (%)  util. (%)   check
 =====  =========  ========  ========  =========  =========  ==========  ==========
-T13    82,705+    -3.9      +6.4      +8.7       65.9       67.7        pass
+T13    83,143     -3.9      +6.4      +8.7       65.9       67.7        pass
 T14    86,255     -69.3     -20.6     +9.8       67.2       68.7        fail
 T15    84,658     -32.5     -23.2     +9.8       66.5       68.0        fail
 T16    84,658     +3.7      +9.4      +7.9       66.4       68.1        fail
 T17    83,083     -17.1     +5.7      +8.2       65.7       67.2        pass
-T18    83,083     +9.0      +6.8      +4.4       65.8       67.2        pass
+T18    83,335     +9.0      +6.8      +4.4       65.8       67.2        pass
 =====  =========  ========  ========  =========  =========  ==========  ==========
 
-T13's netlist is release 2.0's with the gate. The sign-off's timing checks
+T13's RTL is release 2.0's with the gate. The sign-off's timing checks
 on T18 (``signoff run --only slack,sdc,constrained,exceptions,clocks,electrical``)
 passed, with setup +8.9 ps at SS and hold +7.3 ps at FF, and ``make
 reset-window`` on its parasitics gave 58.1 to 304.1 ps. The path from
 ``rst_n`` through the gate to ``in_tready`` alone allows falls from 43.7 to
 366.4 ps at SS.
+
+3. Run R32: Sign-off of the Three Mends
+=======================================
+
+R32 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit
+0a08a9b, with ``build`` a link to an empty folder and an empty ``HOME``. It
+took 87 minutes. Its flow built trial T18's routed layout again (SHA-256 of
+the DEF 6efddfa7...), built the hand-off views, equal to those committed,
+and renewed ``runs/signoff.csv``. The verdict was::
+
+    SIGNOFF FAIL dwtm (not signed off): 25 passed; failed: faults; open: bench, coverage, mutants, gatesim;
+    not applicable: frozen, antenna, levels, record
+
+The open items are the held run ``heights`` (*dwtm Verification*, section
+14). ``faults`` failed because two of its planted faults are caught by the
+project's clock report, and the clock report fails on the clean layout::
+
+    u_lx_vert.u_lx_line0.u_macro            294.7   298    302.7     8.0     -3.5   -2.1  FAIL
+    u_lx_vert.u_lx_line1.u_macro            301.8   298    303.0     1.3    -10.6   -8.5  FAIL
+    u_lx_vert.u_lx_line2.u_macro            302.1   426    298.4    -3.7    -11.0  -10.3  FAIL
+    u_lx_vert.u_lx_line3.u_macro            304.1   426    297.9    -6.1    -12.9  -12.5  FAIL
+
+The shared engine's clock gate (``u_lx_vert.g_two.u_cycle_gate.u_icg``)
+stands 50 to 90 um from its four SRAMs. The ECO fed each SRAM's stub from the gate's own output,
+where its estimate was 13.0, 6.3, -0.4 and -3.2 ps of lead, and the routed
+stubs took 75 ps from the gate to the SRAM. Run R31's layout had room for
+the lead. Sign-off hold at FF is met with these leads, at +7.3 ps worst,
+on a masking SRAM's address. Both fault items are listed as open with this
+reason, and the next step is to place the gate beside its SRAMs before the
+clock tree.
+
+The project's own checks passed except the clock report: the floorplan
+check (15 of 15, placed and routed), the four-state reset simulation, the
+clock gate, step and LL1 source checks (heights a listed miss), the scan
+shift through all 16 chains, the LEF check and its comparison with release
+1.0, both models against flat timing, the reset window in both models and
+on the layout (58.1 to 304.1 ps against 120 to 290 ps), the worst
+endpoints and the track usage (peak 77.3% of M6 over ``u_lx_line1``).
+
+The main figures are given below against run R31.
+
+================================  ==================  ==================
+Figure                            R31                 R32
+================================  ==================  ==================
+Setup WNS, SS                     +8.8 ps             +8.9 ps
+Hold WNS, FF                      +9.9 ps             +7.3 ps
+Shift setup, SS (``rst_n``)       +580.2 ps           +548.2 ps
+Synthesized cells                 82,705              83,320
+Placed cells                      95,282              95,840
+Cell area                         15,271.7 um2        15,197.7 um2
+Routed utilization over the L     67.4%               67.2%
+Wire length                       641,857 um          669,508 um
+Power in the workload             148.5 mW            148.4 mW
+Static drop, VDD and VSS          1.39%, 1.17%        1.48%, 1.53%
+Port skew                         16.0 ps             22.4 ps
+Clock latency and skew, SS        293.6 and 44.7 ps   300.2 and 39.1 ps
+================================  ==================  ==================
+
+The worst setup endpoint is ``u_mask.end_count[10]`` (+8.9 ps, from
+``u_mask.width_s9``), then the row pipe of ``u_lx_horz`` and the lane of
+``u_lx_vert`` within 13 ps. The worst hold endpoints are the address pins
+of ``u_mask_row2`` (+7.3 to +8.0 ps) and scan hops from +10.1 ps.
+
+In a scratch copy with ``tests/cases/heights`` written again from the
+generator (``HEIGHT`` = 0 in place of 0x7000, one line), ``signoff run
+--only bench,coverage,mutants`` passed coverage and mutants (2 of 2 items,
+survivors 0, 16, 25 and 105) and every bench run. That copy is not
+committed and changes a held file, so it signs off nothing. Not run in
+this round: ``make release`` (the release bars allow nothing open), and
+the proofs of the four-lane RTL against release 1.1.

@@ -42,3 +42,10 @@ R29,2026-12-27,dwtm RTL two lanes (82705 cells),two-lane block at RTL freeze: ma
 R30,2026-12-27,dwtm RTL two lanes (82705 cells),whole make signoff with --record in a fresh clone at c06e60c after the planted faults were mended; routed DEF equal to R29's; SIGNOFF PASS,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,two_lane.rst
 T12,2026-12-27,dwtm RTL two lanes (82705 cells),trial: make release in a fresh clone at 899cd7e with the locked two-lane limits; routed DEF equal to R30's; SIGNOFF PASS with the release bars; own checks stopped,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,release_2_0.rst
 R31,2026-12-27,dwtm RTL two lanes (82705 cells),release 2.0: make release and make handoff in a fresh clone at fac92ea; routed DEF equal to R30's; SIGNOFF PASS with the release bars and every own check,eco,-33.8,-8.25,-1.5,-0.003,7.9,5.9,0.000,10.2,8.8,9.9,1,0,15271.7,67.4,95282,8.0,release_2_0.rst
+T13,2026-12-28,dwtm RTL two lanes (83143 cells),trial: in_tready gated by rst_n and the incremental global route opened before repair; window as input delays of rst_n failed the sign-off's sdc check,eco,,,-3.9,-0.009,9.5,6.4,0.000,8.7,,,,0,,67.7,96703,8.2,release_2_1.rst
+T14,2026-12-28,dwtm RTL two lanes (86255 cells),trial: HEIGHT at 32 bits with a register in each unit; rst_n asynchronous again,eco,,,-69.3,-25.001,1.8,-20.6,-0.136,9.8,,,,0,,68.7,100235,8.4,release_2_1.rst
+T15,2026-12-28,dwtm RTL two lanes (84658 cells),trial: one shared last line; flow times the window on the gate's path,eco,,,-32.5,-4.529,8.9,-23.2,-0.055,9.8,,,,0,,68.0,97475,7.5,release_2_1.rst
+T16,2026-12-28,dwtm RTL two lanes (84658 cells),trial: no setup from scan_en in the flow,eco,,,3.7,0.000,6.1,9.4,0.000,7.9,,,,0,,68.1,97808,9.7,release_2_1.rst
+T17,2026-12-28,dwtm RTL two lanes (83083 cells),trial: masking unit counts rows once per level,eco,,,-17.1,-0.017,8.2,5.7,0.000,8.2,,,,0,,67.2,95879,9.0,release_2_1.rst
+T18,2026-12-28,dwtm RTL two lanes (83335 cells),trial: ingress line count a cycle after the line end; timing sign-off passed,eco,,,9.0,0.000,4.4,6.8,0.000,4.4,8.9,7.3,,0,,67.2,95840,9.4,release_2_1.rst
+R32,2026-12-28,dwtm RTL two lanes (83320 cells),make signoff with --record in a fresh clone at 0a08a9b; routed DEF equal to T18's; FAIL on faults (clock report fails on the clean layout) with heights listed open,eco,,,9.0,0.000,4.4,6.8,0.000,4.4,8.9,7.3,,0,15197.7,67.2,95840,9.4,release_2_1.rst

@@ -20,19 +20,26 @@ cycle, and the masking unit at two coefficients a cycle. Its outline,
 350.46 x 175.23 um, was derived at 64% utilization over the L from the
 two-lane netlist and frozen with the RTL.
 
-**Release 2.0 is commit fac92ea.** Run R31, `make release` and then `make
-handoff` in a fresh clone at that commit with an empty `HOME` and `build`,
-ended `SIGNOFF PASS` under the release bars, with every project check
-passing, and rebuilt the hand-off views byte-equal to those in `views/`
-(*Run R31: Release 2.0*). Later commits add documents only; the figures
-below come from R31. The RTL still builds at `LANES` = 4, where the
-testbench gives release 1.1's figures and every changed unit is proven equal
-to release 1.1's from the reset on. Release 1.1 (commit eb178fd, four
-lanes) and the earlier releases stay buildable from their commits.
+**Release 2.0 is commit fac92ea**, signed off by run R31 with the release
+bars (*Run R31: Release 2.0*). Release 1.1 (commit eb178fd, four lanes) and
+the earlier releases stay buildable from their commits.
 
-![Routed layout of run R31](runs/layout.png)
+**The head mends three faults of release 2.0 and is not released.** Tiles
+may now have any height (`HEIGHT` keeps its 32 bits), `rst_n` gates
+`in_tready` so that no input transfer completes at an edge at which
+`rst_n` is low, and the routing script opens its incremental global route
+before the repair that follows the global route. The mends were laid out
+once on the frozen outline. Run R32, `make signoff` with `--record` in a
+fresh clone at commit 0a08a9b with an empty `HOME` and `build`, ended
+`SIGNOFF FAIL` on `faults` alone, with the held testbench run `heights`
+open, and one project check, the clock report, failed (see Status). The
+release bars (`make release`) were not run, because they allow nothing
+open. Later commits add R32's figures and open items and documents; the
+figures below come from R32 (*Runs After Release 2.0*). The RTL still builds at `LANES` = 4.
 
-The picture shows the routed layout of run R31: the wire density of the
+![Routed layout of run R32](runs/layout.png)
+
+The picture shows the routed layout of run R32: the wire density of the
 signal layers in grey, the block coder's notch in the north-east (purple),
 the SRAMs in green with their pin edge in blue, and the pins as bars out of
 their edges: the input stream on the west edge (cyan), the level-1 stream
@@ -44,126 +51,139 @@ unit's seven in the arm.
 
 ## Targets and results
 
-The figures come from run R31, the release run (*Run R31: Release 2.0*).
-Its flow built the same routed layout as runs R29 and R30 (SHA-256 of the
-DEF cc968a74...), so every figure equals theirs, and `record` found all 21
-main figures within 2% of `runs/signoff.csv`. Release 1.1's figures are
-those of run R28. The SRAM views are typical-only, so every timing and
-power figure that involves them is an estimate.
+The figures come from run R32 (*Runs After Release 2.0*), whose flow built
+trial T18's routed layout again (SHA-256 of the DEF 6efddfa7...), and
+release 2.0's from run R31. The SRAM views are typical-only, so every
+timing and power figure that involves them is an estimate.
 
-| Target | Specification | Release 2.0 (R31) | Release 1.1 (R28) | Status |
+| Target | Specification | Head (R32) | Release 2.0 (R31) | Status |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +8.8 ps | +2.4 ps | met |
-| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +9.9 ps | +6.8 ps | met |
-| Scan shift mode, 16 chains | 200 MHz | +580.2 ps at SS on the `rst_n` path bounded at 680 ps, +3,617.3 ps on the others; 16 chains of 1,351 shift | +498.4 ps | met |
-| SLVT share | at most 25% of cells | 8.0% | 10.8% | met |
-| Static IR drop per rail | at most 3% | VDD 1.39%, VSS 1.17% | 1.36%, 1.48% | met (SRAM power estimated) |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +8.9 ps | +8.8 ps | met |
+| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +7.3 ps | +9.9 ps | met |
+| Scan shift mode, 16 chains | 200 MHz | +548.2 ps at SS on the `rst_n` path bounded at 680 ps, +3,592.1 ps on the register paths; 16 chains of 1,338 or 1,339 shift | +580.2 ps | met |
+| SLVT share | at most 25% of cells | 9.4% | 8.0% | met |
+| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 1.53% | 1.39%, 1.17% | met (SRAM power estimated) |
 | Signal layers | M1 to M7 | no signal above M7 | same | met |
-| Outline | L, 2:1 box, notch 45% x 50%, at 64% at RTL freeze | 350.46 x 175.23 um (61,411.1 um2, limit 61,411.2), notch 157.734 x 87.750 um | 375.30 x 187.65 um | met; frozen |
-| Utilization | 64% at RTL freeze | 64.0% at the floorplan, 65.8% placed, 67.4% routed over the L | 61.8%, 63.6%, 65.7% | met |
-| Port budgets and skew at port registers | limits file | port skew 16.0 ps; port registers -13.6 to +14.4 ps from the mean; SRAM leads 14.8 to 27.2 ps | 13.2 ps | met |
+| Outline | L, 2:1 box, notch 45% x 50%, at 64% at RTL freeze | 350.46 x 175.23 um (61,411.1 um2, limit 61,411.2), notch 157.734 x 87.750 um | same | met; frozen |
+| Utilization | 64% at RTL freeze | 64.1% at the floorplan, 65.8% placed, 67.2% routed over the L | 64.0%, 65.8%, 67.4% | met |
+| Tile height | any height | 1 to 2^32 - 1 lines; 64 x 4,320 run at both lane counts | 1 to 4,095 | met |
+| No input transfer while the logic behind it is in reset | requirements' reset paragraph | `in_tready` low at every edge at which `rst_n` is low; falls at 120, 200 and 290 ps tested | one beat taken and discarded at the first edge | met |
+| Port budgets and skew at port registers | limits file | port skew 22.4 ps; port registers -14.3 to +20.1 ps from the mean | 16.0 ps | met |
+| SRAM clock lead on their registers | 10 to 40 ps (own clock report) | 11.5 to 25.0 ps, but -6.1 to 8.0 ps at the shared engine's four | 14.8 to 27.2 ps | missed (open) |
 | Within-line throughput (workload) | one sample a lane a cycle: 0 idle cycles | 0 | 0 | met |
-| Line-end idle cycles | at most 16 | 1 (the end of a tile's first line) | 0 | met |
-| Line latency | at most 27 cycles | 21 at every width | 25 (26 at odd widths) | met |
-| Bit-exact against the model | every coefficient and scale | 12 runs, every beat checked, on RTL and netlists | same | met |
-| Bit slices at their scripted sites | every sliced register | 2,902 of 2,902 in the final routed database | 5,500 of 5,500 | met |
-| Reset assertion window | stated in the interface | 120 to 290 ps (derived 115.3 to 292.8 ps), carried by both models and the `func` SDC | 40 to 200 ps, not in the views | met |
-| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to `views/`; pin edges and order those of release 1.0; models within 1.25 ps of flat | signed off | met |
+| Line-end idle cycles | at most 16 | 1 (the end of a tile's first line) | 1 | met |
+| Line latency | at most 27 cycles | 21 at every width | 21 | met |
+| Bit-exact against the model | every coefficient and scale | 11 of the 12 runs on RTL and netlists, and the tall case; the held run `heights` open | 12 runs | open (held vectors) |
+| Bit slices at their scripted sites | every sliced register | 2,887 of 2,887 in the final routed database | 2,902 of 2,902 | met |
+| Reset assertion window | stated in the interface | 120 to 290 ps (derived 58.1 to 304.1 ps, the path to `in_tready` included), carried by both models and the `func` SDC | 120 to 290 ps (115.3 to 292.8 ps) | met |
+| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to `views/`; LEF unchanged; models with the arc from `rst_n` to `in_tready`, within 2.10 ps of flat | within 1.25 ps | met |
 | SRAM macros | 15 | 15 (8 x 256x128, 6 x 256x64, 1 x 256x32) | 15 | met |
-| Size (sizing rule) | about 80,000 placed cells, `LANES` 2 or 4, whichever is nearer | 82,705 synthesized, 95,282 placed at `LANES` = 2 | 100,873 and 122,936 at 4 | rule applied, planned size corrected |
-| Power in the workload | none | 148.5 mW (80.3 mW of it SRAM estimates) | 177.8 mW | estimate |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` with the release bars, 31 passed | the same | signed off |
+| Size (sizing rule) | about 80,000 placed cells, `LANES` 2 or 4, whichever is nearer | 83,320 synthesized, 95,840 placed at `LANES` = 2 | 82,705 and 95,282 | rule applied (release 2.0) |
+| Power in the workload | none | 148.4 mW (80.3 mW of it SRAM estimates) | 148.5 mW | estimate |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on `faults`, `heights` open (R32) | `SIGNOFF PASS` with the release bars | not signed off |
 
 ## Status
 
-Release 2.0 is **signed off with the release bars**. Run R31 ended
-`SIGNOFF PASS dwtm: 31 passed; not applicable: frozen, antenna, levels`
-under `--release`, where nothing may be open: timing in both modes at every
-corner, gate-level simulation, equivalence, coverage, mutants, the 16
-planted faults, DRC, LVS, IR drop, the goals, the committed views against
-the rebuilt ones, and the run's figures against `runs/signoff.csv`. The
-project's own checks passed in the same run: the floorplan check with the
-frozen outline and the 15 macros, the scan shift through all 16 chains, the
-clock report, the four-state reset simulation, the clock gate, step and LL1
-source check, the LEF check and its comparison with release 1.0's pin edges
-and order, both timing models against flat timing, the reset window in both
-models, and the reset window on the routed layout.
+Release 2.0 (commit fac92ea) is **signed off with the release bars** by
+run R31. The head, which mends three of its faults, is **not signed off**.
+Run R32 ended `SIGNOFF FAIL dwtm (not signed off): 25 passed; failed:
+faults; open: bench, coverage, mutants, gatesim; not applicable: frozen,
+antenna, levels, record`. Timing in both modes at every corner, the
+constraint checks, equivalence and the RTL comparison, crossings, DRC, LVS,
+IR drop, power, the goals and the committed views against the rebuilt ones
+passed. The project's own checks passed except the clock report: the
+floorplan check, the four-state reset simulation, the clock gate, step and
+LL1 checks, the scan shift through all 16 chains, the LEF check and its
+comparison with release 1.0, both models against flat timing, the reset
+window in both models and on the layout, the worst endpoints and the track
+usage. `make equiv` proved the routed netlist equal to the RTL.
 
-What release 2.0 closed:
+What this round closed:
 
-- The locked limits bound the die area by the two-lane outline, and the
-  block passes them with the release bars.
-- The reset assertion window reaches the chip: both timing models check
-  the fall of `rst_n` against `clk` (hold 120 ps, setup 390 ps), and the
-  `func` hand-off SDC carries it as input delays of the fall. A check of
-  each model fails a fall at 100 and 300 ps and passes one at 200 ps.
-- Every design document describes the two-lane block with the release
-  run's figures; release 1.1's stand in the release notes and run records.
-- Survivor 107 of the mutant draw is explained, and the levels 2 to 5
-  engine's unit bench catches it with a restart between two tiles.
-- `l1_vert`'s four-lane drain has no wait register, the two-lane netlist is
-  unchanged, and all seven units that take `LANES` are proven equal to
-  release 1.1's at four lanes from the reset on.
-- CI runs the routed layout's checks as one sign-off run, which exports,
-  extracts and times the layout once. At the release commit, in a fresh
-  clone with an empty `HOME` and `build`, CI passed 5 of 5 parts in 965 s
-  (1,773 s at 311f7d4), and its flow built R31's routed DEF.
-- The worst endpoints and the routed track usage of the release layout are
-  recorded, with where they lie and why (*Run R31: Release 2.0*).
+- Tiles of any height. `HEIGHT` keeps its 32 bits (0 still taken as 1),
+  every line and row count holds the height it needs, and the scale
+  stream's codeblock row field wraps modulo 64, as the interface says. The
+  tall case (64 x 4,320, then 64 x 8) runs through the top-level testbench
+  at both lane counts (`make test-tall`); it failed before the mend.
+- No input transfer in reset. `in_tready` is the ingress ready register
+  gated by `rst_n`, so it is low at every edge at which `rst_n` is low. The
+  gate's path to `in_tready` is timed against the assertion window by the
+  flow and by `make reset-window`, both models carry its arc, and the
+  reset fall bench (`make test-reset-fall`) drops `rst_n` 120, 200 and
+  290 ps after an edge in mid-tile at both lane counts; it failed before the
+  mend.
+- The incremental global route after routing repair opens before the
+  repair and closes after legalization, as in the ECO script.
+- The documents' four false statements and five open questions of release
+  2.0: the level-1 drain of a one-line tile, the four-lane tile times at
+  2048 x 1 and 2048 x 2 (measured again on the block), the four-lane
+  `lx_tready` condition (three low cycles), the reasons of the reset
+  exception and crossing, the `BEATS` cut, where a pass lies, the two-lane
+  stream rate, and the output payload in reset.
 
 What stays open, and why:
 
+- The held testbench case `heights` writes `HEIGHT` = 0x7000 for a one-line
+  tile and expects the cut to 12 bits that requirement 1 rules out. The
+  block takes 28,672 lines there, so that run fails on the RTL and both
+  netlists, and coverage and mutants, which need every run to pass, stop on
+  it. All are listed in `signoff/pending`. Written again from the generator
+  (one line differs), the case passes, and in a scratch copy with it bench,
+  coverage and mutants passed. The held vectors need renewing.
+- The shared engine's four SRAMs lead their registers by -6.1 to 8.0 ps
+  against the clock report's 10 to 40 ps, because their clock gate stands 50
+  to 90 um from them and the ECO's stubs cannot be fed earlier than its
+  output. Hold at FF is met (+7.3 ps). The clock report fails, and the two
+  planted faults that it catches cannot be judged (listed in
+  `signoff/pending`). The next step is to place the gate beside its SRAMs
+  before the clock tree.
+- The release bars were not run, and the RTL at four lanes is no longer
+  proven equal to release 1.1's, since the height mend changes six units.
 - DR-8 (latency reading at the tile end) awaits the requirement owner.
-- The whole block at four lanes is not proven equal to release 1.1 in one
-  proof: it gives no answer within 3,000 s, with 496 of release 1.1's
-  registers unpaired, nearly all of them driving no output (*dwtm
-  Verification*, section 13.4). Its seven units are proven.
-- The two-lane block is 80% above the requirements' estimate of 53,000
-  cells: the configuration registers, the egress units, the masking unit's
-  queues and accumulators and the levels 2 to 5 scheduler and row pipe do
-  not scale with the lanes.
 
 The known weaknesses are these:
 
-- The timing margins are +8.8 ps of setup at SS and +9.9 ps of hold at FF.
-  The worst setup paths are a wall of one-stage constant multiplies in the
-  lifting units (214 endpoints within 20 ps), and the worst hold endpoints
-  are scan hops. More setup margin would have to come from the RTL.
-- The routed utilization, 67.4%, lies near the floorplan check's band edge
-  of 68%.
+- The timing margins are +8.9 ps of setup at SS and +7.3 ps of hold at FF.
+  The worst setup paths are one-stage arithmetic in the masking unit and the
+  levels 2 to 5 engine, and the worst hold endpoints are a masking SRAM's
+  address pins and scan hops.
+- The routed utilization, 67.2%, lies near the floorplan check's band edge
+  of 68%; the first form of the height mend routed at 68.7%.
 - The reset's assertion window, 120 to 290 ps after a rising edge at the
-  `clk` pin, differs from release 1.1's 40 to 200 ps.
-- The drain at the end of a tile takes about twice the cycles of four lanes
-  (10,954 at 2048 x 128 in the cycle model).
+  `clk` pin, lies before the mean register arrival at SS, so a reset
+  controller clocked as the neighbours are must launch the fall from the
+  edge before. Outside the window `in_tready` can change while the source
+  samples it.
+- The drain at the end of a tile takes about twice the cycles of four
+  lanes (10,954 at 2048 x 128 in the cycle model).
 - The LL1 source rules that the levels 2 to 5 engine relies on are a
   sufficient bound, so the ingress holds two cycles after a line of odd
   `BEATS` with a gap, which shows as line-end idle cycles in gapped input.
+- The masking unit's shared row count relies on each engine's row order,
+  which assertions check in simulation only.
 - The SRAM views are typical-only with a 10% derate, and the GDS holds the
   SRAMs as abstracts, which DRC and LVS take as black boxes.
 - The LEF's L shape is read only with a technology LEF that defines an
   `OVERLAP` layer, which the kit's has commented out.
 - No scan capture patterns or ATPG were made; only the shift is simulated.
-- The sign-off's RTL comparison rests 883 of its 66,654 compare points (the
-  two-lane horizontal engine's `partial_d1` registers) on 20,000 random
-  cycles, not on a proof; the flow's own proof of the netlist against the
-  RTL (`make equiv`) covers them.
 - The DRC deck runs on the windows that the sign-off command samples.
-- The held testbench has no reset between two complete tiles, the one case
-  in which survivor 107 changes an output; the engine's unit bench has it.
+- No tile taller than 4,320 lines is simulated: the vector format holds
+  heights below 65,536 and the testbench's input store about 8,190 lines at
+  64 wide.
 
 ## Hand-off views
 
 `make handoff` builds every view into `build/handoff/` from the database
 that sign-off judged; `make signoff` and `make release` build them first, so
 that sign-off proves the committed copies in `views/` equal to the rebuilt
-ones. The copies in `views/` are those of run R31; release 1.1's are at its
-commit.
+ones. The copies in `views/` are those of run R32 (trial T18's layout);
+release 2.0's and release 1.1's are at their commits.
 
 | File | Content | Committed |
 |---|---|---|
 | `dwtm.gds` | The layout stream | no |
 | `dwtm.lef` | Abstract: the L as an `OVERLAP` polygon, M1 to M7 obstructions over the L, pins on their edges, supply pins on M8 and M9 | `views/dwtm.lef` |
-| `dwtm_ss.lib`, `dwtm_ff.lib` | Timing models of `func` at SS and FF, one corner a session, with the reset assertion window on `rst_n` | `views/` |
+| `dwtm_ss.lib`, `dwtm_ff.lib` | Timing models of `func` at SS and FF, one corner a session, with the reset assertion window on `rst_n` and its arc to `in_tready` | `views/` |
 | `dwtm.v`, `dwtm_lvs.v` | Final netlist, and with physical-only cells and supplies for LVS | no |
 | `dwtm_ss.spef`, `dwtm_ff.spef` | Parasitics at each corner, as sign-off extracts them | no |
 | `dwtm_func.sdc`, `dwtm_shift.sdc` | Each mode's constraints, resolved on the routed block; `func` with the reset assertion window as input delays of the fall of `rst_n` | no |
@@ -196,7 +216,7 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 
 | Command | What it does |
 |---|---|
-| `make test` | Model self-tests, bound analysis, cycle models at both lane counts, beat order of the vectors, testbench, coverage, mutants, clock gate and step check, and the testbench at four lanes |
+| `make test` | Model self-tests, bound analysis, cycle models at both lane counts, beat order of the vectors, testbench, coverage, mutants, clock gate and step check, the testbench at four lanes, the tall case at both lane counts (`make test-tall`) and the reset fall bench (`make test-reset-fall`) |
 | `make gate-check` | The testbench's runs with the clock gate, step and LL1 source checkers bound in |
 | `make flow` | Synthesis to routed layout, timing ECO, GDS, floorplan checks, early sign-off, picture |
 | `make outline` | The outline at 64% over the L from the synthesized netlist, for the frozen settings |
@@ -208,15 +228,17 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 | `make release` | `make signoff` with the release bars |
 | `make unit-synth` | Synthesis of every unit alone at `UNIT_LANES` |
 | `make endpoints` | The 20 worst setup and hold endpoints on sign-off's parasitics |
-| `make reset-window` | The assertion window of `rst_n` on sign-off's parasitics, against the interface's |
+| `make reset-window` | The assertion window of `rst_n` on sign-off's parasitics, from the register paths and the gate's path to `in_tready`, against the interface's, with the handshake ports' resolution times |
 | `make check-reset-views` | Each timing model with the fall of `rst_n` inside and outside its window |
 | `make route-density` | Routed track usage by tile and layer, as a heat map and the hottest tiles |
-| `tb/run_top.sh N` | The twelve testbench runs at `LANES` = N |
+| `tb/run_top.sh N` | The twelve testbench runs at `LANES` = N, a run that `signoff/pending` lists printed as a listed miss (`RUNS` replaces the runs) |
+| `tb/run_reset_fall.sh` | The reset fall bench at both lane counts |
 | `tb/unit/*/run.sh` | Unit testbenches (`LANES=2` or `4`) of the level-1 row interface, level-1 path and horizontal engine, the lane and row pipe, the levels 2 to 5 engine and the masking unit; `tb/unit/lx/stall.sh` the `lx_tready` stall bench |
 
 The test command is `make ci`. Build output goes to `build/`.
 
-Release 2.0 is rebuilt from its commit in a fresh clone with an empty
-`build/` by `make release` and then `make handoff`. Release 1.1 is rebuilt
+Run R32 is rebuilt in a fresh clone with an empty `build/` by `make signoff`
+at commit 0a08a9b. Release 2.0 is rebuilt from its commit in a fresh clone
+with an empty `build/` by `make release` and then `make handoff`. Release 1.1 is rebuilt
 in the same way from commit eb178fd, and releases 1.0.1 and 1.0 from
 commits 1fe7a6d and fcac2af.
