@@ -169,3 +169,8 @@ survivors 0, 16, 25 and 105) and every bench run. That copy is not
 committed and changes a held file, so it signs off nothing. Not run in
 this round: ``make release`` (the release bars allow nothing open), and
 the proofs of the four-lane RTL against release 1.1.
+
+CI at commit 4c3e113, ``.ci/run`` in a fresh clone with an empty ``HOME``
+and ``build``, passed 5 of 5 parts in 1,006 s, with the held run
+``heights`` printed as a listed miss in the tests, and its flow built R32's
+routed layout. Later commits change documents and records only.

@@ -96,7 +96,9 @@ floorplan check, the four-state reset simulation, the clock gate, step and
 LL1 checks, the scan shift through all 16 chains, the LEF check and its
 comparison with release 1.0, both models against flat timing, the reset
 window in both models and on the layout, the worst endpoints and the track
-usage. `make equiv` proved the routed netlist equal to the RTL.
+usage. `make equiv` proved the routed netlist equal to the RTL. CI at commit
+4c3e113, in a fresh clone with an empty `HOME` and `build`, passed 5 of 5
+parts in 1,006 s, with `heights` a listed miss.
 
 What this round closed:
 
