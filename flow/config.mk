@@ -119,6 +119,14 @@ export FILL_CELLS             = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_
 
 export HOLD_SLACK_MARGIN      = 10
 export SRAM_CLOCK_LEAD        = 25
+# Clock gates placed at the centre of their SRAMs' clock pins and held there
+# while the tree is built. The tree builder moves a gate to the centre of its
+# registers, since the SRAM clock pins leave the net for the build. The
+# shared engine's cycle gate then stood 50 to 100 um from its four SRAMs, and
+# no point of its tree could clock them 10 ps ahead of their registers (run
+# R32: -6.1 to 8.0 ps). The other SRAM gates have deep trees with a buffer
+# near each SRAM, and stay where the builder puts them.
+export SRAM_CLOCK_GATES       = u_lx_vert.g_two.u_cycle_gate.u_icg
 # Window of the SRAM lead on the routed wires, which the clock report holds
 # and the ECO mends: a lead outside it, less the guard, gets a new stub
 export SRAM_CLOCK_LEAD_MIN    = 10

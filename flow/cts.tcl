@@ -12,6 +12,42 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
+# The gates named in SRAM_CLOCK_GATES go to the centre of the SRAM clock
+# pins that they drive, and are held there while the tree is built, so that
+# the SRAMs' stubs can be fed close to the gate.
+set held_gates {}
+foreach gate_name $::env(SRAM_CLOCK_GATES) {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate $gate_name"
+  }
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins [$iterm getAvgXY]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "cts: clock gate $gate_name drives no SRAM"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach xy $pins {
+    incr sum_x [lindex $xy 1]
+    incr sum_y [lindex $xy 2]
+  }
+  $gate setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  lappend held_gates $gate
+}
+detailed_placement
+foreach gate $held_gates {
+  $gate setPlacementStatus FIRM
+  set_dont_touch [sta::find_instance [$gate getName]]
+  set box [$gate getBBox]
+  puts [format "cts: %s held at (%.3f, %.3f) um" [$gate getName] \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+
 # The tree builder would give the SRAMs a tree of their own, far from the
 # registers' timing. Their clock pins leave the net for the build and join
 # the register tree afterwards.
@@ -32,6 +68,10 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$::env(CTS_ARGS)
+foreach gate $held_gates {
+  $gate setPlacementStatus PLACED
+  unset_dont_touch [sta::find_instance [$gate getName]]
+}
 
 # Each SRAM clock pin gets a stub buffer of its own beside it, fed from its
 # engine's tree at the leaf buffer nearest to the SRAM. The stub is fed and

@@ -827,6 +827,27 @@ if {$sizing_needed || $incremental_open} {
 }
 
 # ---------------------------------------------------------------------------
+# Scan hops short of hold on the final wires
+# ---------------------------------------------------------------------------
+
+# The passes above judge the scan hops on the wires before the last routing,
+# which moves them by a few picoseconds and can leave a hop below the hold
+# margin again (trial T19: a hop from the shared engine into a level-1 lane,
+# 4.7 ps here and 1.5 ps at sign-off). Each such scan input gets a buffer
+# beside it, legalized and routed as the SRAM stubs are, up to
+# ECO_SCAN_HOLD_BUFFERS passes.
+for {set pass 1} {$pass <= $::env(ECO_SCAN_HOLD_BUFFERS)} {incr pass} {
+  set first [llength $scan_buffers]
+  set incremental_open 0
+  if {[buffer_scan_hold $hold_margin] == 0} {
+    break
+  }
+  reroute [lrange $scan_buffers $first end] [lrange $scan_nets [expr {2 * $first}] end]
+  puts [format "eco: final scan hold pass %d  %d buffers  WNS %7.1f ps  TNS %9.1f ps  hold %5.1f ps" \
+    $pass [expr {[llength $scan_buffers] - $first}] {*}[timing_figures]]
+}
+
+# ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
 
