@@ -174,3 +174,117 @@ CI at commit 4c3e113, ``.ci/run`` in a fresh clone with an empty ``HOME``
 and ``build``, passed 5 of 5 parts in 1,006 s, with the held run
 ``heights`` printed as a listed miss in the tests, and its flow built R32's
 routed layout. Later commits change documents and records only.
+
+4. Trial T19: the Shared Engine's Clock Gate at its SRAMs
+=========================================================
+
+R32's clock report failed because the tree builder moves each clock gate to
+the centre of its registers: the SRAM clock pins leave the clock nets for
+the build, so they do not pull on it. The shared engine's cycle gate
+(``u_lx_vert.g_two.u_cycle_gate.u_icg``) stood at (58.5, 94.8) um after
+placement and at (52.6, 139.6) um after the tree, 50 to 100 um from its
+four SRAM clock pins, which lie along y = 90.1 um from x = 76.8 to 155.8
+um. Timed on R32's layout, its output net carried 48 to 53 fF with an 80 to
+87 ps slew at SS, the wire to the SRAMs' stubs took 32 to 35 ps and the stub
+45 ps, about as long as the gate's two-level tree to the registers.
+
+Two trials in scratch copies, from R32's placed layout, held gates at the
+centre of their SRAM clock pins (firm placement and ``dont_touch``) while
+the tree was built. Holding all three SRAM gates (level 1, shared engine,
+masking) left the shared engine's leads at 16.2 to 34.7 ps but raised the
+tree's insertion delay from about 325 to 415 ps and left a mask SRAM at
+40.7 ps by the ECO's timer. Holding the shared engine's gate alone left the
+tree at 321.0 to 331.8 ps, and the clock report passed with every lead
+inside 10 to 40 ps. That is the flow's rule now (``SRAM_CLOCK_GATES``).
+
+On that layout sign-off's timing passed, with hold at FF +1.5 ps on a scan
+hop from ``u_lx_vert.line_wdata_q[2][97]`` into a level-1 lane register,
+whose clock arrives 40 ps later there. The ECO's scan-hold buffers had
+judged that hop on the wires before its last routing (the flow's timer gave
+it 4.7 ps on the final wires, under the 10 ps margin). The ECO now repeats
+that pass on the final wires; in T19 one pass buffered three scan inputs,
+among them this hop.
+
+T19 is the committed flow on the frozen outline: placement is R32's, and
+the stages from the tree on are new. Its figures are given below.
+
+==================================  ====================  ====================
+Figure                              T18 (R32)             T19
+==================================  ====================  ====================
+Gate position after the tree        (52.6, 139.6) um      (116.3, 90.2) um
+Tree insertion delay, tree step     320.3 to 329.3 ps     321.0 to 331.8 ps
+Clock buffers                       758                   776
+Shared engine's SRAM leads, SS      -6.1 to 8.0 ps        15.3 to 22.1 ps
+All SRAM leads, SS                  -6.1 to 25.0 ps       14.5 to 27.6 ps
+ECO setup WNS, SS                   +6.8 ps               +5.0 ps
+Scan inputs buffered by the ECO     1                     17
+Sign-off setup WNS, SS              +8.9 ps               +7.7 ps
+Sign-off hold WNS, FF               +7.3 ps               +6.5 ps
+Routed utilization over the L       67.2%                 67.4%
+==================================  ====================  ====================
+
+The held gate keeps its synthesized size, ICGx1, which drives one root
+buffer. The clock report was run by hand on T19's DEF (CLOCK REPORT PASS),
+and so were the two planted faults that it judges, each on a damaged copy:
+``sram_clock_late`` failed it with ``u_mask_row2`` at -92.7 ps, and
+``port_registers_late`` with four input stream registers and one scan
+register outside 30 ps. ``signoff run --only slack,electrical`` passed.
+The models were rebuilt from T19 and committed (largest difference to flat
+timing 2.36 ps at SS and 2.44 ps at FF).
+
+5. Run R33: Sign-off on Trial T19's Layout
+==========================================
+
+R33 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit
+c47ada8, with ``build`` a link to an empty folder and an empty ``HOME``. It
+took 89 minutes. Its flow built trial T19's routed layout again (SHA-256 of
+the DEF 986dc6a2...), built the hand-off views, equal to those committed,
+and renewed ``runs/signoff.csv``. The verdict was::
+
+    SIGNOFF OPEN dwtm (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: frozen, antenna, levels, record
+
+The open items are the held run ``heights`` and the checks that need it
+(*dwtm Verification*, section 14), all listed in ``signoff/pending``.
+``faults`` passed 16 of 16. The project's own checks all passed: the
+floorplan check (15 of 15, placed and routed), the four-state reset
+simulation, the clock gate, step and LL1 source checks (``heights`` a
+listed miss), the scan shift through all 16 chains, the clock report, the
+LEF check and its comparison with release 1.0, both models against flat
+timing, the reset window in both models and on the layout (59.5 to 309.6
+ps against 120 to 290 ps), the worst endpoints and the track usage (peak
+77.7% of M6 over ``u_lx_line1``). The clock report's SRAM leads read::
+
+    u_lx_vert.u_lx_line0.u_macro            286.6   298    301.9    15.3     14.8   20.0  ok
+    u_lx_vert.u_lx_line1.u_macro            280.5   298    302.0    21.5     20.9   26.2  ok
+    u_lx_vert.u_lx_line2.u_macro            278.3   426    300.5    22.1     23.1   27.6  ok
+    u_lx_vert.u_lx_line3.u_macro            280.2   426    300.4    20.2     21.3   25.6  ok
+    CLOCK REPORT PASS: 21423 registers, 15 SRAMs (207 s)
+
+The main figures are given below against runs R31 and R32.
+
+================================  ==================  ==================  ==================
+Figure                            R31                 R32                 R33
+================================  ==================  ==================  ==================
+Setup WNS, SS                     +8.8 ps             +8.9 ps             +7.7 ps
+Hold WNS, FF                      +9.9 ps             +7.3 ps             +6.5 ps
+Shift setup, SS (``rst_n``)       +580.2 ps           +548.2 ps           +565.4 ps
+Synthesized cells                 82,705              83,320              83,320
+Placed cells                      95,282              95,840              95,840
+Cell area                         15,271.7 um2        15,197.7 um2        15,289.4 um2
+Routed utilization over the L     67.4%               67.2%               67.4%
+Wire length                       641,857 um          669,508 um          671,070 um
+Power in the workload             148.5 mW            148.4 mW            148.7 mW
+Static drop, VDD and VSS          1.39%, 1.17%        1.48%, 1.53%        1.45%, 1.66%
+Port skew                         16.0 ps             22.4 ps             23.4 ps
+Clock latency and skew, SS        293.6 and 44.7 ps   300.2 and 39.1 ps   309.8 and 40.0 ps
+================================  ==================  ==================  ==================
+
+The worst setup endpoint is ``u_lx_horz.u_pipe.g_step[2].u_step.g_odd.wait_lower[12]``
+(+7.7 ps, from the step before it), then ``u_mask.total_low_s5[15]`` and
+the row pipe of ``u_lx_horz`` within 10.6 ps. The worst hold endpoint is
+the input port register ``u_ingress.port_data[5]`` (+6.5 ps, from
+``in_tdata[5]``), then scan hops from +8.5 ps.
+
+Not run in this round: ``make release`` (the release bars allow nothing
+open), and the proofs of the four-lane RTL against release 1.1.
