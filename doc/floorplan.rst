@@ -60,14 +60,14 @@ in how the horizontal engine's packers write their held coefficients. The
 present RTL adds the mends after release 2.0 (a 32-bit tile height and
 ``in_tready`` gated by ``rst_n``) and synthesizes to 83,335 cells, against
 83,143 for the frozen RTL with the gate alone. Its layout takes the L's core
-as given below (run R32).
+as given below (run R33).
 
 ========================================  ===========================
 Stage                                     Utilization over the L
 ========================================  ===========================
 Floorplan, after scan insertion           64.1%
 Placed                                    65.8%
-Routed, with taps, tree and repair        67.2%
+Routed, with taps, tree and repair        67.4%
 ========================================  ===========================
 
 The floorplan script takes the south arm's height from the frozen cell area
@@ -223,7 +223,7 @@ Lane channel between a lane's two SRAMs     28 um      Four columns and two
 Horizontal engine's channel                 16 um      Horizontal engine block
 ==========================================  =========  =========================
 
-In run R32 the script placed 2,887 registers. Each lane took 256 data and
+In run R33 the script placed 2,887 registers. Each lane took 256 data and
 943 pipeline registers in two columns on each side, 15.9 um of the 21.6 um
 between its hold strips, and the horizontal engine took 489 registers in
 5.8 um of its 16.0 um channel.
@@ -245,9 +245,9 @@ SoC feeds it. The fakeram supply pins are M4 rails across each macro, which
 M5 straps over the macro join to the core grid's M6 straps. Those run on over
 the macros.
 
-The workload takes 148.4 mW in run R32, of which 80.3 mW are the SRAMs'
+The workload takes 148.7 mW in run R33, of which 80.3 mW are the SRAMs'
 estimates (*dwtm Integration Notes*, section 8). The cells draw the other
-68.1 mW, about 6.4 uA per um2 of cell area at 0.7 V. Every layer hands its
+68.4 mW, about 6.4 uA per um2 of cell area at 0.7 V. Every layer hands its
 current to the layer above within half that layer's pitch, and each pitch
 holds one VDD and one VSS strap. The layers of the grid are given below.
 
@@ -309,7 +309,7 @@ leaves its tie net for the last flop of its chain, and the tie cells that
 drove only scan outputs are removed. Every port, the scan outputs included,
 is then given one buffer, which is kept through every later repair. SDFH has only a QN output, so the data
 is inverted at every flop of a chain. The layout has 21,421 scan flops in
-16 chains of 1,338 or 1,339 each (run R32).
+16 chains of 1,338 or 1,339 each (run R33).
 
 7. Clock tree
 =============
@@ -323,25 +323,36 @@ little to each other. Clock wires are estimated on M5, where the tree is
 routed (19 ohm/um against the platform's mean of 51 ohm/um).
 
 The tree that the tree step built on the frozen layout is given below (run
-R31).
+R33).
 
 ==================================  ====================
 Figure                              Value
 ==================================  ====================
-Insertion delay                     321.0 to 331.9 ps
-Skew by the tree builder            10.9 ps
-Clock buffers                       719
-Levels from ``clk`` to a register   8 to 10
-Largest slew at a register          42.8 ps
+Insertion delay                     321.0 to 331.8 ps
+Skew by the tree builder            10.8 ps
+Clock buffers                       776
+Levels from ``clk`` to a register   8 to 11
+Largest slew at a register          47.0 ps
 ==================================  ====================
 
 The SRAM clock pins are taken off the clock nets while the tree is built,
-because the tree builder would give the SRAMs a tree of their own. Each then
+because the tree builder would give the SRAMs a tree of their own. The tree
+builder then moves each engine's clock gate to the centre of its registers,
+which the SRAM pins no longer pull on. For the shared engine's cycle gate
+(``u_lx_vert.g_two.u_cycle_gate.u_icg``), whose registers spread over the
+engine's whole region, that put it 50 to 100 um from its four SRAM clock
+pins, too far for any point of its tree to clock the SRAMs ahead of their
+registers. That gate (``SRAM_CLOCK_GATES``) is therefore placed at the centre
+of the SRAM clock pins that it drives, legalized, and held there (firm and
+untouchable, so also at its synthesized size) while the tree is built. The
+other SRAM gates have deeper trees with a buffer near each SRAM, and stay
+where the tree builder puts them. Each SRAM then
 hangs from the register tree of its engine through a buffer of its own,
 which is fed from the input of the leaf buffer nearest the SRAM or from one
 level higher, and sized from BUFx2 to BUFx12f so that the SRAM clock leads
-the registers of that leaf by about 25 ps. In run R31 the tree step set the
-leads to 23.5 to 28.2 ps at the slow corner.
+the registers of that leaf by about 25 ps. In run R33 the tree step set the
+leads to 7.1 to 27.9 ps at the slow corner, the lowest at ``u_lx_line3``,
+the shared engine's SRAM farthest from its gate.
 
 That lead is the tree's share of the SRAM input hold. At the fast corner a
 register at the pins gives 37 to 54 ps of clock-to-output against the 63 ps
@@ -387,23 +398,23 @@ bound, a missing file, a failed timing run or a line of its output that it
 cannot read.
 
 The figures of the layout on wires extracted by OpenROAD are given below
-(run R32).
+(run R33).
 
 ==================================  ====================  ====================
 Figure                              Slow corner           Fast corner
 ==================================  ====================  ====================
-Register arrival                    276.1 to 315.5 ps     159.5 to 188.7 ps
-Register mean arrival               291.1 ps              170.6 ps
-Register skew                       39.4 ps               29.3 ps
-SRAM arrival                        275.2 to 304.1 ps     160.1 to 186.3 ps
-SRAM lead on their registers        -6.1 to 25.0 ps       -12.5 to 17.2 ps
-Port registers from the mean        -14.3 to +20.1 ps     not reported
+Register arrival                    284.9 to 324.2 ps     163.3 to 190.2 ps
+Register mean arrival               301.4 ps              176.3 ps
+Register skew                       39.2 ps               26.9 ps
+SRAM arrival                        278.3 to 298.1 ps     150.0 to 178.1 ps
+SRAM lead on their registers        14.5 to 27.6 ps       4.6 to 27.6 ps
+Port registers from the mean        -16.5 to +22.5 ps     not reported
 ==================================  ====================  ====================
 
 The port registers farthest from the mean are those of the scan ports. The
-stream ports' registers lie within -14.3 and -2.1 ps of it. The four SRAMs
-of the shared engine lead their registers by -6.1 to 8.0 ps, under the
-report's 10 ps, so the report fails on them (section 10).
+stream ports' registers lie within -12.3 and +10.8 ps of it. The four SRAMs
+of the shared engine lead their registers by 15.3 to 22.1 ps, and the
+report passes.
 
 8. Constraints
 ==============
@@ -498,7 +509,8 @@ leads are brought back into their window first, and the last setup misses at
 the slow corner are then closed by changing cells in place.
 
 Routing moves the lead of an SRAM away from what the tree step set (section
-7), by up to 25 ps in run R31. The ECO measures every lead as the clock
+7), by up to 35 ps in run R33 (``u_lx_line2``, from 24.7 ps after the tree
+to -10.0 ps). The ECO measures every lead as the clock
 report does, on the routed wires. A stub whose lead lies outside 13 to 37
 ps, the report's window less a guard of 3 ps, takes the size and feed
 nearest 25 ps. Its feed may stay, move to the buffer input above it, or move
@@ -511,6 +523,9 @@ Mending a lead moves the clock of an SRAM's registers, and a scan hop into
 one of them from a register on another gated branch can then fall short of
 hold. Every scan input below the hold margin then gets a buffer beside it,
 and the step is repeated, up to three times (``ECO_SCAN_HOLD_BUFFERS``).
+The last routing of the ECO moves the scan hops again by a few picoseconds,
+so the same step is made once more on the final wires, each pass legalized,
+routed and extracted, up to the same count.
 
 Each round
 takes the worst path to every endpoint with less than 5 ps of slack, worst
@@ -571,26 +586,30 @@ Setting                     Value      Use
 ``ECO_SCAN_BUFFER``         BUFx2 RVT  Buffer that takes a scan input off a
                                        failing path's net
 ``ECO_SCAN_HOLD_BUFFERS``   3          Rounds of buffers on scan inputs short
-                                       of hold after the lead repair
+                                       of hold after the lead repair, and
+                                       again on the final wires
 ==========================  =========  ==========================================
 
-On the layout of run R32 routing left the leads of the four shared engine
-SRAMs at -9.2 to -3.2 ps, and two mask SRAMs outside the band. The passes
-fed the four stubs from the output of their engine's clock gate, the
-earliest point of that tree, and left them at -4.5 to 8.6 ps by the flow's
-timer, because the gate stands 50 to 90 um from them. The clock report's
-bound is 10 ps, so these four leads stay an open item. One scan input short
-of hold then got a buffer, and no swap or sizing was needed. The ECO's
-figures are given below.
+On the layout of run R33 routing left the leads of the four shared engine
+SRAMs at -10.0 to 0.0 ps, and one mask SRAM outside the band. The three
+passes fed the four stubs from the net after the first buffer of their
+engine's gated tree, which now starts beside their clock pins, and brought
+them to 17.5 to 25.1 ps by the flow's timer. They also moved the stubs of
+three mask SRAMs, whose leads changed with each routing. Fourteen scan
+inputs short of hold then got a buffer, one round of swaps changed 163
+cells, and no sizing was needed. On the final wires three more scan inputs
+were short of hold and got a buffer. The ECO's figures are given below.
 
 ==========================  ==========  ==========
 Figure                      Routed      After ECO
 ==========================  ==========  ==========
-Setup WNS at SS             +9.0 ps     +6.8 ps
-Setup TNS at SS             0.000 ns    0.000 ns
-Hold WNS at FF              +4.4 ps     +4.4 ps
-SLVT share                  9.4%        9.4%
+Setup WNS at SS             -2.8 ps     +5.0 ps
+Setup TNS at SS             -0.012 ns   0.000 ns
+Hold WNS at FF              +1.0 ps     +1.1 ps
+SLVT share                  9.3%        9.4%
 ==========================  ==========  ==========
 
-Sign-off's timer, on its own extraction, gave the ECO's layout +8.9 ps of
-setup at SS and +7.3 ps of hold at FF.
+Sign-off's timer, on its own extraction, gave the ECO's layout +7.7 ps of
+setup at SS and +6.5 ps of hold at FF. The flow's timer puts the worst hold
+endpoint, the input port ``in_tdata[5]``, at +1.1 ps, and sign-off's at
++6.5 ps.

@@ -17,16 +17,16 @@ setup and at FF for hold. It takes one input beat every two cycles (section
 2.2). Its function and ports are given in *dwtm Specification* and *dwtm
 Interface*.
 
-Unless another run is named, every figure below comes from run R32
-(``make signoff`` with ``--record`` at commit 0a08a9b in a fresh clone with
+Unless another run is named, every figure below comes from run R33
+(``make signoff`` with ``--record`` at commit c47ada8 in a fresh clone with
 an empty ``HOME`` and ``build``), the sign-off run of the RTL that mends
 three faults of release 2.0: tiles of any height, ``in_tready`` gated by
 ``rst_n``, and the incremental global route after repair. Its routed layout,
-with the DEF's SHA-256 starting 6efddfa7, is that of trial T18 on the frozen
-outline. The sign-off run left the held testbench run ``heights`` open and
-failed two planted faults of the clock report, which fails on that layout
-(section 3), so the block is not released (*Runs After Release 2.0*).
-Release 2.0's figures are those of run R31 at commit fac92ea.
+with the DEF's SHA-256 starting 986dc6a2, is that of trial T19 on the frozen
+outline. The sign-off run ended ``SIGNOFF OPEN``: every check passed but
+the held testbench run ``heights`` and the checks that need it, so the
+block is not released (*Runs After Release 2.0*). Release 2.0's figures are
+those of run R31 at commit fac92ea.
 
 The block is an L. Its bounding box is 350.46 x 175.23 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -58,7 +58,7 @@ Core margin                         1.08 um (four rows) on every edge, the
 Core of the L                       46,439.1 um2
 Placed cells                        95,840
 Macros                              15 SRAMs, 15,800.4 um2
-Utilization of the L's core         67.2% routed
+Utilization of the L's core         67.4% routed
 ==================================  ==============================================
 
 The block draws nothing in the notch. It has no rows there, a placement
@@ -87,7 +87,7 @@ The signal pins lie on M4 and M5 tracks of 0.048 um pitch, the first at
 The pins are grouped by interface on the edges below, in bit order along
 each edge. Every signal pin is a 0.024 x 0.480 um rectangle that reaches
 0.48 um into the block from its edge, or from 0.1 um back on the notch's two
-edges. The positions are pin centres in the routed DEF of run R32, and the
+edges. The positions are pin centres in the routed DEF of run R33, and the
 pitch is the step between neighbouring pins of a bus, which varies by one
 track. Each pin keeps the edge, the layer and the place in the order along
 its edge that it had in release 1.0, and ``make signoff`` holds every new
@@ -201,26 +201,25 @@ that delay inside it.
 The arrivals measured by the clock report, midway between the early and
 late arrival with the derates included, are given below. The clock report
 extracts the routed wires itself. Sign-off's extraction gives a clock
-latency of 300.2 ps at the slow corner and a skew of 39.1 ps.
+latency of 309.8 ps at the slow corner and a skew of 40.0 ps.
 
 =======================================  ===============  ===============
 Figure                                   SS               FF
 =======================================  ===============  ===============
-Register arrival (insertion delay)       276.1 to 315.5   159.5 to 188.7
+Register arrival (insertion delay)       284.9 to 324.2   163.3 to 190.2
                                          ps               ps
-Mean register arrival                    291.1 ps         170.6 ps
-Register skew                            39.4 ps          29.3 ps
-SRAM clock arrival                       275.2 to 304.1   160.1 to 186.3
+Mean register arrival                    301.4 ps         176.3 ps
+Register skew                            39.2 ps          26.9 ps
+SRAM clock arrival                       278.3 to 298.1   150.0 to 178.1
                                          ps               ps
-SRAM lead on their registers             -6.1 to 25.0 ps  -12.5 to 17.2
-                                                          ps
-Port registers from the mean             -14.3 to +20.1   not reported
+SRAM lead on their registers             14.5 to 27.6 ps  4.6 to 27.6 ps
+Port registers from the mean             -16.5 to +22.5   not reported
                                          ps
 =======================================  ===============  ===============
 
-The port registers lie within 20.1 ps of the mean (the bound is 30 ps), so
+The port registers lie within 22.5 ps of the mean (the bound is 30 ps), so
 one reference serves every port. The registers of the stream ports lie
-within 14.3 ps of it, and the farthest are those of the scan ports. The block
+within 12.3 ps of it, and the farthest are those of the scan ports. The block
 was closed with 20 ps of setup and 8 ps of hold uncertainty on ``clk``,
 which the chip's jitter and its skew to the neighbours must not exceed.
 
@@ -231,14 +230,14 @@ pins, because the SRAM inputs need more hold at the fast corner than a
 register gives them. Routing moves a lead away from what the tree step set.
 The timing ECO therefore measures every lead on the routed wires and gives
 any stub whose lead lies outside 13 to 37 ps the size and feed nearest 25 ps
-(*dwtm Floorplan and Constraints*, section 10). In run R32 the ECO fed the
-stubs of the four shared engine SRAMs, ``u_lx_line0`` to ``u_lx_line3``,
-from the output of their engine's clock gate, the earliest point it may
-take, and still left them at 8.0, 1.3, -3.7 and -6.1 ps, because the gate
-stands 50 to 90 um from them. The other eleven SRAMs lead by 11.5 to 25.0
-ps. The clock report's bound is 10 to 40 ps, so the report fails on the
-four, which is an open item. The block meets hold at FF with these leads
-(+7.3 ps worst, on an address pin of ``u_mask_row2``). The lead costs the SRAM read paths
+(*dwtm Floorplan and Constraints*, section 10). The shared engine's cycle
+gate is held at the centre of its four SRAMs' clock pins while the tree is
+built (*dwtm Floorplan and Constraints*, section 7), so that their stubs can
+be fed close to it. In run R33 the fifteen SRAMs lead their registers by
+14.5 to 27.6 ps, the shared engine's four, ``u_lx_line0`` to
+``u_lx_line3``, by 15.3 to 22.1 ps, inside the clock report's 10 to 40 ps.
+The block meets hold at FF with these leads (+6.5 ps worst, on the input
+port ``in_tdata[5]``). The lead costs the SRAM read paths
 the same time in setup. It is internal to the block, but must be set anew
 for any SRAM view that replaces the present ones (section 8).
 
@@ -286,10 +285,10 @@ window of *dwtm Interface*, section 9.1: between 120 ps and 290 ps after a
 rising edge at the ``clk`` pin. ``make reset-window`` derives the window
 from every path from ``rst_n`` to the registers that take the clear and
 from the gate's path to ``in_tready``, on sign-off's parasitics at SS, FF and
-TT, inside ``make signoff``. In run R32 it gave 58.1 ps (``rst`` at FF) to
-304.1 ps (the scale stream's TVALID register at SS), and the check of the
+TT, inside ``make signoff``. In run R33 it gave 59.5 ps (``rst`` at FF) to
+309.6 ps (the scale stream's TVALID register at SS), and the check of the
 stated 120 to 290 ps passed. At each corner alone the window is wider, from
-49.0 to 304.1 ps at SS, 58.1 to 367.2 ps at FF and 55.9 to 366.3 ps at TT,
+43.3 to 309.6 ps at SS, 59.5 to 366.7 ps at FF and 54.9 to 365.2 ps at TT,
 where the gate's path to ``in_tready`` sets the late end at FF and TT.
 
 Counted from the mean clock arrival at the registers, as the port budgets of
@@ -299,14 +298,14 @@ no mean arrival at TT.
 ======  ======================  ==========================================
 Corner  Mean register arrival   Window from the mean arrival
 ======  ======================  ==========================================
-SS      291.1 ps                From 171.1 ps before to 1.1 ps before the
-                                edge
-FF      170.6 ps                From 50.6 ps before to 119.4 ps after the
+SS      301.4 ps                From 181.4 ps before to 11.4 ps before
+                                the edge
+FF      176.3 ps                From 56.3 ps before to 113.7 ps after the
                                 edge
 ======  ======================  ==========================================
 
 A reset controller clocked as the neighbours are must therefore bring the
-fall to the pin between 50.6 ps and 1.1 ps before its own edge if its
+fall to the pin between 56.3 ps and 11.4 ps before its own edge if its
 delay is the same at both corners, or within each corner's bounds
 otherwise, which in practice means launching it from the edge before. A
 controller clocked by the edge at the block's ``clk`` pin has the window of
@@ -379,7 +378,7 @@ bits on ``scan_out`` as they were shifted in, and a chain of odd length
 returns their complement, which the test patterns must allow for. Chains
 0, 5 and 10 have 1,338 flops and return their bits as shifted in, and the
 other thirteen have 1,339 and return the complement, as the scan shift
-simulation of run R32 saw.
+simulation of run R33 saw.
 
 The chains are given below.
 
@@ -405,11 +404,11 @@ Chain  Length      ``scan_in`` x      ``scan_out`` x
 15     1339        329.484            330.444
 =====  ==========  =================  ==================
 
-In ``shift`` the block had +548.2 ps of setup slack at SS, on the 680 ps
+In ``shift`` the block had +565.4 ps of setup slack at SS, on the 680 ps
 maximum delay from ``rst_n`` to the reset synchronizer, which holds in every
-mode. Its register paths had +3,592.1 ps, and the gate's path from
-``rst_n`` to ``in_tready``, bounded to one shift period there, +3,722.9 ps.
-Hold slack was +7.3 ps at FF, and the scan shift simulation shifted a
+mode. Its register paths had +3,600.3 ps, and the gate's path from
+``rst_n`` to ``in_tready``, bounded to one shift period there, +3,710.6 ps.
+Hold slack was +6.5 ps at FF, and the scan shift simulation shifted a
 pattern through every chain and got it back, direct or complemented by the
 chain's length. The simulation has no delays and does not check
 capture. No test patterns have been generated, so fault coverage is not
@@ -460,8 +459,8 @@ aims at 2%, since the chip's grid adds to it. The figures are given below.
 =======  ===========  ===========  ===========  ==============================================
 Rail     Worst (mV)   Worst (%)    Mean (mV)    Place (um)
 =======  ===========  ===========  ===========  ==============================================
-VDD      10.33        1.48         1.68         Clock buffer at (80.298, 46.710)
-VSS      10.72        1.53         1.69         Clock buffer at (92.934, 42.120)
+VDD      10.16        1.45         1.68         Clock buffer at (80.298, 46.710)
+VSS      11.62        1.66         1.70         Clock buffer at (80.298, 46.440)
 =======  ===========  ===========  ===========  ==============================================
 
 The power in the workload (one 512 x 128 tile on the register defaults,
@@ -473,11 +472,11 @@ specification's assumptions (section 8).
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-Clock tree                             15.5
+Clock tree                             15.7
 Registers                              38.6
-Combinational logic                    13.9
+Combinational logic                    14.1
 SRAM macros (estimate)                 80.3
-Total                                  148.4
+Total                                  148.7
 =====================================  ==========
 
 The SRAM part is the sum of two estimates. The macros' Liberty views give
@@ -531,7 +530,7 @@ ones.
 Each model covers the setup and hold of every input against ``clk``, the
 clock-to-output of every output, and the combinational arc from ``rst_n``
 to ``in_tready`` (section 4). It holds no internal path, so the block's
-closure (setup +8.9 ps at SS and hold +7.3 ps at FF) cannot be seen in it.
+closure (setup +7.7 ps at SS and hold +6.5 ps at FF) cannot be seen in it.
 The timer gives ``rst_n`` only the setup of its rise toward the
 synchronizer, so the fall's window is added to the pin after the model is
 written (section 4.1). The shift mode
@@ -544,17 +543,17 @@ below.
 =================================  ===============  ===============
 Boundary figure, model minus flat  SS (ps)          FF (ps)
 =================================  ===============  ===============
-Input setup                        -2.10            -1.67
-Input hold                         +1.87            +1.96
-Clock to output, late              -0.71            -0.59
-Clock to output, early             -0.58            -0.26
+Input setup                        -1.94            -2.00
+Input hold                         +2.36            +2.44
+Clock to output, late              -0.72            -0.63
+Clock to output, early             -0.61            -0.29
 =================================  ===============  ===============
 
 The largest differences are those of ``in_tdata`` (input setup and hold
-at both corners), ``l1_tuser`` and ``l1_tdata`` (clock to output, late).
+at both corners), ``lx_tdata`` and ``l1_tdata`` (clock to output, late).
 The check fails above 4 ps, and fails on a model with 20 ps added to the
-clock-to-output of ``lx_tdata``. The largest difference, 2.10 ps at the
-input setup at SS, lies 1.90 ps inside that bound. The checks of the fall of ``rst_n`` are not compared, because
+clock-to-output of ``lx_tdata``. The largest difference, 2.44 ps at the
+input hold at FF, lies 1.56 ps inside that bound. The checks of the fall of ``rst_n`` are not compared, because
 flat timing does not time them, and ``make check-reset-views`` tests them
 instead. The clock-to-output arcs are written without the 5% derate of the
 block's constraints, which the chip's constraints must apply, while the
@@ -574,8 +573,8 @@ The two SDC files hold each mode's constraints as the routed block resolves
 them, written out by the timing session with the layout and its parasitics
 loaded. The port budgets count from the registers' mean clock arrival, so
 every input and output delay refers to the clock pin of the register whose
-arrival lies nearest that mean (``-reference_pin``), in run R32
-``u_lx_vert.held_word[0][119]``, against a mean of 291.1 ps at SS. The files need no procedure of this project and refer to the block's
+arrival lies nearest that mean (``-reference_pin``), in run R33
+``u_mask.segment_sum[13][12]`` at SS. The files need no procedure of this project and refer to the block's
 ports, registers and library cells, so they serve timing of the block
 alone.
 
@@ -592,7 +591,7 @@ nothing in the notch. ``VDD`` and ``VSS`` are pins on M8 and M9
 Verification*, section 12): an L with a north-east notch, every signal pin
 with its name, direction, layer and edge, the order of the pins along each
 edge, and the supplies on their layers. The size of the L is not held. In
-run R32 the comparison passed, with the same order on every edge (68 pins on
+run R33 the comparison passed, with the same order on every edge (68 pins on
 the west edge, 70 on the south edge, 83 on the notch floor and 51 on the
 notch wall).
 
@@ -619,7 +618,7 @@ Setup at SS and hold at FF of the      The SRAM arcs and checks, derated by 10%
 paths to and from every SRAM
 SRAM clock lead (section 3)            Sized against the SRAM input hold of the typical
                                        view (50 ps, 55 ps with the derate)
-Workload power (section 6)             80.3 of the 148.4 mW are SRAM estimates
+Workload power (section 6)             80.3 of the 148.7 mW are SRAM estimates
 Static IR drop (section 6)             Solved from that power
 GDS, DRC and LVS                       SRAMs as LEF abstracts
 =====================================  ===================================================
@@ -694,11 +693,11 @@ The script prints one line for each lane and the horizontal engine, and
 exits with 1 and a ``slice: FAIL`` line when a name pattern matches no
 register, a lane has no data register, a lane's SRAMs do not face each
 other, or a lane or the horizontal engine's channel is too narrow. In run
-R32 it placed 2,887 registers, in each lane 256 data and 943 pipeline
+R33 it placed 2,887 registers, in each lane 256 data and 943 pipeline
 registers in two columns on each side, 15.9 um of the 21.6 um between the
 hold strips, and the horizontal engine's 489 registers in 5.8 um of its
 16.0 um channel. Run alone on the dump of run R30 it wrote both files again
-byte for byte, which was not repeated on R32's dump.
+byte for byte, which was not repeated on R33's dump.
 
 The site check on the routed layout (``make check-route``) is repeated by
 the command below, with the make variables expanded.
@@ -719,7 +718,7 @@ the command below, with the make variables expanded.
      --slvt-max-pct 25 --pending signoff/pending --stage routed
 
 It prints one PASS or FAIL line for each check and exits non-zero on any
-miss. The site check reads as below on run R32, where all 15 checks passed.
+miss. The site check reads as below on run R33, where all 15 checks passed.
 
 .. code-block:: text
 
@@ -757,4 +756,4 @@ Command                              Result
 ===================================  ====================================================
 
 Only ``SIGNOFF PASS`` from ``signoff run signoff/dwtm.toml`` is a sign-off.
-In run R32 ``make signoff`` took 87 minutes from a fresh clone.
+In run R33 ``make signoff`` took 89 minutes from a fresh clone.

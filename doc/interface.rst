@@ -330,12 +330,12 @@ one or two edges after their TVALID, while TVALID is low.
 Every register above takes the clear at one edge, and ``in_tready`` falls
 inside its output budget for that edge, when ``rst_n`` falls between 120 ps
 and 290 ps after a rising edge at the ``clk`` pin. The window is derived by
-``make reset-window`` on the routed layout (run R32), with sign-off's
+``make reset-window`` on the routed layout (run R33), with sign-off's
 parasitics, derates and clock uncertainty at SS, FF and TT, from the paths
 to the registers and the gate's path to ``in_tready``. The early end is set
-by ``rst`` at FF (58.1 ps) and the late end by the scale stream's TVALID
-register at SS (304.1 ps). On the gate's path alone any fall from 47.9 to
-366.3 ps would do. The window is rounded inwards to 10 ps and kept at 120 to
+by ``rst`` at FF (59.5 ps) and the late end by the scale stream's TVALID
+register at SS (309.6 ps). On the gate's path alone any fall from 48.3 to
+364.6 ps would do. The window is rounded inwards to 10 ps and kept at 120 to
 290 ps. A fall in it is a synchronous assertion, for example from a reset
 controller clocked by ``clk``. Only the cases of section 9.2 that have no
 effect at the ports can then arise.
@@ -403,7 +403,7 @@ A TVALID register that goes metastable at edge 1 must settle before the
 receiver samples its port at edge 2. The time it has for this, beyond its
 normal clock-to-output delay, is the output setup slack of its port's
 register path, as ``make reset-window`` gives it on sign-off's parasitics
-(run R32). That slack allows for the register's clock-to-output delay, the
+(run R33). That slack allows for the register's clock-to-output delay, the
 path to the pin, the port's output budget (*dwtm Integration Notes*,
 section 2) and the clock uncertainty. The ready register of the ingress is
 not counted, because ``rst_n`` holds ``in_tready`` low whenever that
@@ -415,9 +415,9 @@ port's output budget.
 ==============  ======  ======  ======  ======
 Port            Budget  TT      SS      FF
 ==============  ======  ======  ======  ======
-``l1_tvalid``   240 ps  240 ps  167 ps  284 ps
-``lx_tvalid``   240 ps  278 ps  212 ps  317 ps
-``cbs_tvalid``  305 ps  230 ps  165 ps  266 ps
+``l1_tvalid``   240 ps  249 ps  181 ps  289 ps
+``lx_tvalid``   240 ps  275 ps  213 ps  313 ps
+``cbs_tvalid``  305 ps  227 ps  164 ps  263 ps
 ==============  ======  ======  ======  ======
 
 A failure is counted whenever one of these three ports has not settled at
@@ -440,13 +440,13 @@ The resulting MTBF is given below, and in the last column with
 ======  ============  ==============================  ========================
 Corner  :math:`\tau`  MTBF                            MTBF at 2\ :math:`\tau`
 ======  ============  ==============================  ========================
-TT      5 ps          :math:`8 \times 10^{13}` years  7,400 years
-SS      7 ps          10,000 years                    27 days
+TT      5 ps          :math:`5 \times 10^{13}` years  6,700 years
+SS      7 ps          14,000 years                    36 days
 ======  ============  ==============================  ========================
 
 The MTBF falls in proportion to :math:`R` and :math:`T_0`, and it depends
 most on :math:`\tau`. At SS ``cbs_tvalid``, with the shortest resolution
-time, gives three fifths of the failures and ``l1_tvalid`` the rest. The data registers of the outputs are not counted, because they take
+time, gives nine tenths of the failures and ``l1_tvalid`` most of the rest. The data registers of the outputs are not counted, because they take
 the control reset and not the clear. ``port_valid`` and ``rst`` are not
 counted either, because the control reset that follows discards whatever
 they pass on.

@@ -13,17 +13,19 @@ The head mends three faults of release 2.0 and is not released. Tiles may
 have any height, ``rst_n`` gates ``in_tready`` so that no input transfer
 completes in reset, and the routing script opens its incremental global
 route before the repair that follows the global route. The mends were laid
-out once on the frozen outline, and run R32 signed them off without the
-release bars (*Runs After Release 2.0*).
+out on the frozen outline, with the shared engine's clock gate held beside
+its SRAMs while the clock tree is built, and run R33 passed every sign-off
+check but the held testbench run ``heights`` and the checks that need it,
+without the release bars (*Runs After Release 2.0*).
 
 1.1 Changes for integration
 ---------------------------
 
 Every change that chip integration sees against release 2.0 is given below,
-with the figures of run R32 beside those of run R31.
+with the figures of run R33 beside those of run R31.
 
 ======================================  ======================================  ======================================
-Item                                    Head (run R32)                          Release 2.0 (run R31)
+Item                                    Head (run R33)                          Release 2.0 (run R31)
 ======================================  ======================================  ======================================
 ``HEIGHT``                              Bits 31 to 0, any height from 1 to      Bits 11 to 0, 1 to 4,095 lines
                                         2\ :sup:`32` - 1 lines
@@ -35,28 +37,30 @@ Scale stream codeblock row              Modulo 64, in a subband of more than    
 Timing models                           An arc from ``rst_n`` to ``in_tready``  No arc from ``rst_n`` to an output
                                         in both, beside the window's checks
 Reset assertion window                  120 to 290 ps after the edge at the     The same (115.3 to 292.8 ps derived)
-                                        ``clk`` pin (58.1 to 304.1 ps derived)
-MTBF at SS, assumed settling constant   10,000 years (27 days at twice the      20 years (1 day)
+                                        ``clk`` pin (59.5 to 309.6 ps derived)
+MTBF at SS, assumed settling constant   14,000 years (36 days at twice the      20 years (1 day)
                                         constant), ``in_tready`` not counted
-Setup and hold WNS                      +8.9 ps at SS, +7.3 ps at FF            +8.8 ps, +9.9 ps
+Setup and hold WNS                      +7.7 ps at SS, +6.5 ps at FF            +8.8 ps, +9.9 ps
 Scan chains                             16, of 1,338 or 1,339 flops; the 13     16 of 1,351 flops
                                         of 1,339 return the complement
 Cells, synthesized and placed           83,320 and 95,840                       82,705 and 95,282
-Routed utilization over the L           67.2%                                   67.4%
-Power in the workload                   148.4 mW                                148.5 mW
-Static drop, VDD and VSS                1.48%, 1.53%                            1.39%, 1.17%
+Routed utilization over the L           67.4%                                   67.4%
+Power in the workload                   148.7 mW                                148.5 mW
+Static drop, VDD and VSS                1.45%, 1.66%                            1.39%, 1.17%
 LEF                                     Unchanged                               The same
 ======================================  ======================================  ======================================
 
 1.2 What was run
 ----------------
 
-Trials T13 to T18 laid out the mends, and R32 is ``make signoff`` with
-``--record`` in a fresh clone at commit 0a08a9b, 87 minutes, on the routed
-layout of T18. It ended ``SIGNOFF FAIL dwtm (not signed off): 25 passed;
-failed: faults; open: bench, coverage, mutants, gatesim``. The project's
-checks passed except the clock report. ``make equiv`` proved the routed
-netlist equal to the RTL.
+Trials T13 to T19 laid out the mends, and R33 is ``make signoff`` with
+``--record`` in a fresh clone at commit c47ada8, 89 minutes, on the routed
+layout of T19. It ended ``SIGNOFF OPEN dwtm (not signed off): 26 passed;
+open: bench, coverage, mutants, gatesim``, with all 16 planted faults
+caught. Every project check passed. Run R32, on trial T18's layout, had
+failed the project's clock report on the shared engine's four SRAMs; T19
+holds their clock gate at the centre of their clock pins while the tree is
+built.
 
 1.3 Not run and open
 --------------------
@@ -66,9 +70,6 @@ netlist equal to the RTL.
   run fails on the RTL and both netlists, and coverage and mutants stop on
   it. These are listed in ``signoff/pending`` until the held vectors are
   renewed.
-* The clock report fails on the shared engine's four SRAMs, which lead
-  their registers by -6.1 to 8.0 ps against 10 to 40 ps, and the two
-  planted faults that it catches cannot be judged. Hold at FF is met.
 * ``make release`` was not run, because its bars allow nothing open, and
   the four-lane RTL is no longer proven equal to release 1.1's.
 

@@ -368,7 +368,7 @@ synthesizes to 82,705 cells. Its placed timing at SS came within 5% of the
 period before the freeze (-33.8 ps after placement). The floorplan takes
 the sizes below as settings. The mends after release 2.0 (*dwtm Release
 Notes*, section 1) are laid out on the same outline, and the present RTL
-synthesizes to 83,335 cells. The utilizations are those of run R32.
+synthesizes to 83,335 cells. The utilizations are those of run R33.
 
 =====================================  ======================================
 Figure                                 Value
@@ -380,7 +380,7 @@ Macro area                             15,800.4 um2 (15 macros)
 Utilization after scan insertion       64.1% (cells with scan flops and
                                        macros)
 Utilization of the placed layout       65.8%
-Utilization of the routed layout       67.2% (with taps, tree and repair)
+Utilization of the routed layout       67.4% (with taps, tree and repair)
 =====================================  ======================================
 
 6. Deviations from the requirements

@@ -337,7 +337,7 @@ tuser b000 tdata ff3f0020 tlast 1, expected tuser b000 tdata fffa0025 tlast
 0``) and passes on the RTL.
 
 The height mend brought a new draw, which the sign-off could not judge in
-run R32, because the held run ``heights`` fails on the clean design
+runs R32 and R33, because the held run ``heights`` fails on the clean design
 (section 14). In a scratch copy with that case written again from the
 generator, the mutant check passed, with survivors 0, 16, 25 and 105 that
 make the changes of survivors 0, 16, 26 and 105 above (``l1_vert``'s now
