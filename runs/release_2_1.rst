@@ -288,3 +288,9 @@ the input port register ``u_ingress.port_data[5]`` (+6.5 ps, from
 
 Not run in this round: ``make release`` (the release bars allow nothing
 open), and the proofs of the four-lane RTL against release 1.1.
+
+CI at commit c47ada8, ``.ci/run`` in a fresh clone with an empty ``HOME``
+and ``build``, passed 5 of 5 parts in 1,190 s, with the held run
+``heights`` printed as a listed miss in the tests; its flow built R33's
+routed layout, and its equivalence part proved the routed netlist equal to
+the RTL. Later commits change documents and records only.

@@ -29,17 +29,19 @@ may now have any height (`HEIGHT` keeps its 32 bits), `rst_n` gates
 `in_tready` so that no input transfer completes at an edge at which
 `rst_n` is low, and the routing script opens its incremental global route
 before the repair that follows the global route. The mends were laid out
-once on the frozen outline. Run R32, `make signoff` with `--record` in a
-fresh clone at commit 0a08a9b with an empty `HOME` and `build`, ended
-`SIGNOFF FAIL` on `faults` alone, with the held testbench run `heights`
-open, and one project check, the clock report, failed (see Status). The
-release bars (`make release`) were not run, because they allow nothing
-open. Later commits add R32's figures and open items and documents; the
-figures below come from R32 (*Runs After Release 2.0*). The RTL still builds at `LANES` = 4.
+on the frozen outline, with the shared engine's clock gate held beside its
+SRAMs while the clock tree is built. Run R33, `make signoff` with
+`--record` in a fresh clone at commit c47ada8 with an empty `HOME` and
+`build`, ended `SIGNOFF OPEN`: every check passed, the 16 planted faults
+and every project check included, except the held testbench run `heights`
+and the checks that need it (see Status). The release bars (`make
+release`) were not run, because they allow nothing open. Later commits add
+R33's figures, records and documents only; the figures below come from R33
+(*Runs After Release 2.0*). The RTL still builds at `LANES` = 4.
 
-![Routed layout of run R32](runs/layout.png)
+![Routed layout of run R33](runs/layout.png)
 
-The picture shows the routed layout of run R32: the wire density of the
+The picture shows the routed layout of run R33: the wire density of the
 signal layers in grey, the block coder's notch in the north-east (purple),
 the SRAMs in green with their pin edge in blue, and the pins as bars out of
 their edges: the input stream on the west edge (cyan), the level-1 stream
@@ -51,54 +53,54 @@ unit's seven in the arm.
 
 ## Targets and results
 
-The figures come from run R32 (*Runs After Release 2.0*), whose flow built
-trial T18's routed layout again (SHA-256 of the DEF 6efddfa7...), and
+The figures come from run R33 (*Runs After Release 2.0*), whose flow built
+trial T19's routed layout again (SHA-256 of the DEF 986dc6a2...), and
 release 2.0's from run R31. The SRAM views are typical-only, so every
 timing and power figure that involves them is an estimate.
 
-| Target | Specification | Head (R32) | Release 2.0 (R31) | Status |
+| Target | Specification | Head (R33) | Release 2.0 (R31) | Status |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +8.9 ps | +8.8 ps | met |
-| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +7.3 ps | +9.9 ps | met |
-| Scan shift mode, 16 chains | 200 MHz | +548.2 ps at SS on the `rst_n` path bounded at 680 ps, +3,592.1 ps on the register paths; 16 chains of 1,338 or 1,339 shift | +580.2 ps | met |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +7.7 ps | +8.8 ps | met |
+| Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +6.5 ps | +9.9 ps | met |
+| Scan shift mode, 16 chains | 200 MHz | +565.4 ps at SS on the `rst_n` path bounded at 680 ps, +3,600.3 ps on the register paths; 16 chains of 1,338 or 1,339 shift | +580.2 ps | met |
 | SLVT share | at most 25% of cells | 9.4% | 8.0% | met |
-| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 1.53% | 1.39%, 1.17% | met (SRAM power estimated) |
+| Static IR drop per rail | at most 3% | VDD 1.45%, VSS 1.66% | 1.39%, 1.17% | met (SRAM power estimated) |
 | Signal layers | M1 to M7 | no signal above M7 | same | met |
 | Outline | L, 2:1 box, notch 45% x 50%, at 64% at RTL freeze | 350.46 x 175.23 um (61,411.1 um2, limit 61,411.2), notch 157.734 x 87.750 um | same | met; frozen |
-| Utilization | 64% at RTL freeze | 64.1% at the floorplan, 65.8% placed, 67.2% routed over the L | 64.0%, 65.8%, 67.4% | met |
+| Utilization | 64% at RTL freeze | 64.1% at the floorplan, 65.8% placed, 67.4% routed over the L | 64.0%, 65.8%, 67.4% | met |
 | Tile height | any height | 1 to 2^32 - 1 lines; 64 x 4,320 run at both lane counts | 1 to 4,095 | met |
 | No input transfer while the logic behind it is in reset | requirements' reset paragraph | `in_tready` low at every edge at which `rst_n` is low; falls at 120, 200 and 290 ps tested | one beat taken and discarded at the first edge | met |
-| Port budgets and skew at port registers | limits file | port skew 22.4 ps; port registers -14.3 to +20.1 ps from the mean | 16.0 ps | met |
-| SRAM clock lead on their registers | 10 to 40 ps (own clock report) | 11.5 to 25.0 ps, but -6.1 to 8.0 ps at the shared engine's four | 14.8 to 27.2 ps | missed (open) |
+| Port budgets and skew at port registers | limits file | port skew 23.4 ps; port registers -16.5 to +22.5 ps from the mean | 16.0 ps | met |
+| SRAM clock lead on their registers | 10 to 40 ps (own clock report) | 14.5 to 27.6 ps (the shared engine's four 15.3 to 22.1 ps) | 14.8 to 27.2 ps | met |
 | Within-line throughput (workload) | one sample a lane a cycle: 0 idle cycles | 0 | 0 | met |
 | Line-end idle cycles | at most 16 | 1 (the end of a tile's first line) | 1 | met |
 | Line latency | at most 27 cycles | 21 at every width | 21 | met |
 | Bit-exact against the model | every coefficient and scale | 11 of the 12 runs on RTL and netlists, and the tall case; the held run `heights` open | 12 runs | open (held vectors) |
 | Bit slices at their scripted sites | every sliced register | 2,887 of 2,887 in the final routed database | 2,902 of 2,902 | met |
-| Reset assertion window | stated in the interface | 120 to 290 ps (derived 58.1 to 304.1 ps, the path to `in_tready` included), carried by both models and the `func` SDC | 120 to 290 ps (115.3 to 292.8 ps) | met |
-| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to `views/`; LEF unchanged; models with the arc from `rst_n` to `in_tready`, within 2.10 ps of flat | within 1.25 ps | met |
+| Reset assertion window | stated in the interface | 120 to 290 ps (derived 59.5 to 309.6 ps, the path to `in_tready` included), carried by both models and the `func` SDC | 120 to 290 ps (115.3 to 292.8 ps) | met |
+| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to `views/`; LEF unchanged; models with the arc from `rst_n` to `in_tready`, within 2.44 ps of flat | within 1.25 ps | met |
 | SRAM macros | 15 | 15 (8 x 256x128, 6 x 256x64, 1 x 256x32) | 15 | met |
 | Size (sizing rule) | about 80,000 placed cells, `LANES` 2 or 4, whichever is nearer | 83,320 synthesized, 95,840 placed at `LANES` = 2 | 82,705 and 95,282 | rule applied (release 2.0) |
-| Power in the workload | none | 148.4 mW (80.3 mW of it SRAM estimates) | 148.5 mW | estimate |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on `faults`, `heights` open (R32) | `SIGNOFF PASS` with the release bars | not signed off |
+| Power in the workload | none | 148.7 mW (80.3 mW of it SRAM estimates) | 148.5 mW | estimate |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, `heights` and the checks that need it open (R33) | `SIGNOFF PASS` with the release bars | not signed off |
 
 ## Status
 
 Release 2.0 (commit fac92ea) is **signed off with the release bars** by
 run R31. The head, which mends three of its faults, is **not signed off**.
-Run R32 ended `SIGNOFF FAIL dwtm (not signed off): 25 passed; failed:
-faults; open: bench, coverage, mutants, gatesim; not applicable: frozen,
-antenna, levels, record`. Timing in both modes at every corner, the
-constraint checks, equivalence and the RTL comparison, crossings, DRC, LVS,
-IR drop, power, the goals and the committed views against the rebuilt ones
-passed. The project's own checks passed except the clock report: the
-floorplan check, the four-state reset simulation, the clock gate, step and
-LL1 checks, the scan shift through all 16 chains, the LEF check and its
+Run R33 ended `SIGNOFF OPEN dwtm (not signed off): 26 passed; open: bench,
+coverage, mutants, gatesim; not applicable: frozen, antenna, levels,
+record`. Timing in both modes at every corner, the constraint checks,
+equivalence and the RTL comparison, crossings, DRC, LVS, IR drop, power,
+the goals, the committed views against the rebuilt ones and all 16 planted
+faults passed. Every project check passed: the floorplan check, the
+four-state reset simulation, the clock gate, step and LL1 checks, the scan
+shift through all 16 chains, the clock report, the LEF check and its
 comparison with release 1.0, both models against flat timing, the reset
 window in both models and on the layout, the worst endpoints and the track
-usage. `make equiv` proved the routed netlist equal to the RTL. CI at commit
-4c3e113, in a fresh clone with an empty `HOME` and `build`, passed 5 of 5
-parts in 1,006 s, with `heights` a listed miss.
+usage. CI at commit c47ada8, `.ci/run` in a fresh clone with an empty
+`HOME` and `build`, passed 5 of 5 parts in 1,190 s, with `heights` a listed
+miss; its equivalence part proved the routed netlist equal to the RTL.
 
 What this round closed:
 
@@ -116,6 +118,12 @@ What this round closed:
   mend.
 - The incremental global route after routing repair opens before the
   repair and closes after legalization, as in the ECO script.
+- The clock report on the shared engine's four SRAMs. The tree builder had
+  moved their clock gate to the centre of its registers, 50 to 100 um from
+  the SRAMs, and run R32 left their leads at -6.1 to 8.0 ps. The flow now
+  holds that gate at the centre of its SRAM clock pins while the tree is
+  built, and the leads are 15.3 to 22.1 ps. The ECO also buffers scan hops
+  that its last routing leaves short of hold.
 - The documents' four false statements and five open questions of release
   2.0: the level-1 drain of a one-line tile, the four-lane tile times at
   2048 x 1 and 2048 x 2 (measured again on the block), the four-lane
@@ -132,24 +140,18 @@ What stays open, and why:
   it. All are listed in `signoff/pending`. Written again from the generator
   (one line differs), the case passes, and in a scratch copy with it bench,
   coverage and mutants passed. The held vectors need renewing.
-- The shared engine's four SRAMs lead their registers by -6.1 to 8.0 ps
-  against the clock report's 10 to 40 ps, because their clock gate stands 50
-  to 90 um from them and the ECO's stubs cannot be fed earlier than its
-  output. Hold at FF is met (+7.3 ps). The clock report fails, and the two
-  planted faults that it catches cannot be judged (listed in
-  `signoff/pending`). The next step is to place the gate beside its SRAMs
-  before the clock tree.
 - The release bars were not run, and the RTL at four lanes is no longer
   proven equal to release 1.1's, since the height mend changes six units.
 - DR-8 (latency reading at the tile end) awaits the requirement owner.
 
 The known weaknesses are these:
 
-- The timing margins are +8.9 ps of setup at SS and +7.3 ps of hold at FF.
-  The worst setup paths are one-stage arithmetic in the masking unit and the
-  levels 2 to 5 engine, and the worst hold endpoints are a masking SRAM's
-  address pins and scan hops.
-- The routed utilization, 67.2%, lies near the floorplan check's band edge
+- The timing margins are +7.7 ps of setup at SS and +6.5 ps of hold at FF.
+  The worst setup paths are one-stage arithmetic in the levels 2 to 5
+  engine's row pipe and the masking unit, and the worst hold endpoints are
+  an input port register and scan hops. At a top, hold inside a block can
+  read a few picoseconds worse than alone.
+- The routed utilization, 67.4%, lies near the floorplan check's band edge
   of 68%; the first form of the height mend routed at 68.7%.
 - The reset's assertion window, 120 to 290 ps after a rising edge at the
   `clk` pin, lies before the mean register arrival at SS, so a reset
@@ -178,7 +180,7 @@ The known weaknesses are these:
 `make handoff` builds every view into `build/handoff/` from the database
 that sign-off judged; `make signoff` and `make release` build them first, so
 that sign-off proves the committed copies in `views/` equal to the rebuilt
-ones. The copies in `views/` are those of run R32 (trial T18's layout);
+ones. The copies in `views/` are those of run R33 (trial T19's layout);
 release 2.0's and release 1.1's are at their commits.
 
 | File | Content | Committed |
@@ -239,8 +241,8 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 
 The test command is `make ci`. Build output goes to `build/`.
 
-Run R32 is rebuilt in a fresh clone with an empty `build/` by `make signoff`
-at commit 0a08a9b. Release 2.0 is rebuilt from its commit in a fresh clone
+Run R33 is rebuilt in a fresh clone with an empty `build/` by `make signoff`
+at commit c47ada8; run R32 in the same way at commit 0a08a9b. Release 2.0 is rebuilt from its commit in a fresh clone
 with an empty `build/` by `make release` and then `make handoff`. Release 1.1 is rebuilt
 in the same way from commit eb178fd, and releases 1.0.1 and 1.0 from
 commits 1fe7a6d and fcac2af.
