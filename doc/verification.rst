@@ -652,6 +652,8 @@ In run R27 the faults check saw all 15 caught. The LL1 check reported
 ``row starts 3 cycles after the row before, under 2 x BEATS = 256`` in the
 workload, the floorplan check ``16 macros: 2 fakeram7_256x32 (want 1)``, and
 the LEF comparison one pin line missing and one new, both of ``in_tvalid``.
+In run R33 it saw all 16 caught. Run R32 could not judge the two of the
+clock report, because that report failed on the clean layout.
 
 12. LEF comparison
 ==================
