@@ -294,3 +294,113 @@ and ``build``, passed 5 of 5 parts in 1,190 s, with the held run
 ``heights`` printed as a listed miss in the tests; its flow built R33's
 routed layout, and its equivalence part proved the routed netlist equal to
 the RTL. Later commits change documents and records only.
+
+6. Run R34: Release 2.1
+=======================
+
+The held testbench case ``heights`` was renewed in the locked files: its
+one-line tile after the heights 1 to 17 now writes ``HEIGHT`` = 0, as the
+case generator writes it, and its expected coefficients, scales and counts
+are unchanged. Commit d9f2d56 copies it in and empties
+``signoff/pending``; the RTL, constraints and flow are those of commit
+c47ada8 and run R33. Release 2.1 is commit d9f2d56.
+
+R34 is ``make release`` in a fresh clone at commit d9f2d56, with ``build``
+a link to an empty folder and an empty ``HOME``, followed by ``make
+handoff``. It rebuilt the netlist and every layout stage to the GDS, ran the
+timing ECO, built the hand-off views, ran ``signoff run signoff/dwtm.toml
+--release`` and the project's own checks. The routed DEF is the same file as
+trial T19's and R33's (SHA-256 986dc6a2...), so every layout figure equals
+theirs. The verdict of the sign-off command with the release bars is given
+below, in the order of completion::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  placement    4 of 4 items passed, 55 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 79 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  crossings    3 of 3 items passed, 137 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  lvs          7 of 7 items passed, 398 s
+    PASS  electrical   13 of 13 items passed, 1030 s
+    PASS  parasitics   3 of 3 items passed, 1030 s
+    PASS  slack        42 of 42 items passed, 1035 s
+    PASS  corners      11 of 11 items passed, 1035 s
+    PASS  bench        15 of 15 items passed, 1037 s
+    PASS  coverage     3 of 3 items passed, 1166 s
+    PASS  routing      6 of 6 items passed, 1245 s
+    PASS  exceptions   3 of 3 items passed, 1806 s
+    PASS  constrained  19 of 19 items passed, 1813 s
+    PASS  clocks       10 of 10 items passed, 1813 s
+    PASS  sdc          20 of 20 items passed, 1814 s
+    PASS  power        3 of 3 items passed, 1875 s
+    PASS  macros       15 of 15 items passed, 2007 s
+    PASS  rtl          7 of 7 items passed, 2129 s
+    PASS  ir           2 of 2 items passed, 2162 s
+    PASS  gatesim      24 of 24 items passed, 2341 s
+    PASS  drc          3 of 3 items passed, 3387 s
+    PASS  mutants      2 of 2 items passed, 3402 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 595 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dwtm: 31 passed; not applicable: frozen, antenna, levels
+
+``frozen`` freezes nothing in this configuration, the kit has no antenna
+rules, and no macro is a hardened block (``levels``). ``bench`` passed the
+twelve runs with ``heights`` among them, and ``gatesim`` the same runs on
+both netlists (24 of 24). Coverage read 99.6% of lines and 99.5% of
+branches. The mutant check caught 27 of the 30 drawn over all modules and
+19 of the 20 in control logic, with survivors 0, 16, 25 and 105 (*dwtm
+Verification*, section 6). ``rebuilt`` found the committed LEF and both
+timing models equal to the rebuilt ones, and they are byte-equal;
+``record`` found each of the 21 main figures at its value in
+``runs/signoff.csv``; the faults check saw all 16 planted faults caught.
+The RTL comparison rests 878 of its 66,044 compare points on 20,000 random
+cycles, and the DRC deck ran on 130 of the die's 648 windows.
+
+The project's own checks on the same layout are listed below.
+
+==================================  ==============================================
+Check                               Result
+==================================  ==============================================
+Floorplan and scan check, placed    15 of 15, 65.8% of the L, 15 macros
+Floorplan and scan check, ECO       15 of 15, 67.4% of the L, 9.4% SLVT, frozen
+                                    outline, 2,887 sliced registers on their
+                                    scripted sites
+Four-state reset simulation         FOURSTATE PASS
+Clock gate, step and LL1 check      GATE CHECK PASS, 12 runs, no listed miss
+Scan shift simulation               SCAN SHIFT PASS, 16 chains
+Clock report                        CLOCK REPORT PASS, 21,423 registers, 15 SRAMs,
+                                    the shared engine's four leading by 15.3 to
+                                    22.1 ps
+LEF check, LEF against release 1.0  9 of 9; LEF COMPARE PASS, pin edges and order
+Models against flat timing          Largest difference 2.36 ps at SS and 2.44 ps
+                                    at FF (input hold of ``in_tdata[39]``)
+Reset window in the models          Both models fail a fall at 100 and 300 ps
+                                    and pass one at 120, 200 and 290 ps
+Reset window on the layout          59.5 to 309.6 ps derived, 120 to 290 ps
+                                    stated
+Worst endpoints                     Setup +7.7 ps at SS
+                                    (``u_lx_horz`` row pipe), hold +6.5 ps at FF
+                                    (``in_tdata[5]`` to ``u_ingress.port_data[5]``)
+Track usage                         Peak 77.7% of M6 over ``u_lx_line1``
+==================================  ==============================================
+
+``make release`` ended with status 0 after 5,879 s (98 minutes), and
+``make handoff`` then had nothing to rebuild (3 s). The machine's memory in
+use, sampled every 15 s, peaked at about 22 GB of 47 GB. The figures of the
+sign-off command equal R33's: setup +7.7 ps at SS, hold +6.5 ps at FF,
+shift +565.4 ps at SS, cell area 15,289.4 um2, wire length 671,070 um,
+148.7 mW in the workload, port skew 23.4 ps, clock latency 309.8 ps and
+skew 40.0 ps at SS. The layout picture that the flow drew is byte-equal to
+``runs/layout.png``.
+
+CI at commit d9f2d56, ``.ci/run`` in a fresh clone with an empty ``HOME``
+and ``build``, passed 5 of 5 parts in 1,377 s. The testbench ran the
+twelve runs at both lane counts with no listed miss, ``heights`` among
+them, and the tall case and the reset fall bench passed; its flow built
+R34's routed layout (the same DEF), and its equivalence part proved the
+routed netlist equal to the RTL. Later commits change documents and records
+only.

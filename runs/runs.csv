@@ -51,3 +51,4 @@ T18,2026-12-28,dwtm RTL two lanes (83335 cells),trial: ingress line count a cycl
 R32,2026-12-28,dwtm RTL two lanes (83320 cells),make signoff with --record in a fresh clone at 0a08a9b; routed DEF equal to T18's; FAIL on faults (clock report fails on the clean layout) with heights listed open,eco,,,9.0,0.000,4.4,6.8,0.000,4.4,8.9,7.3,,0,15197.7,67.2,95840,9.4,release_2_1.rst
 T19,2026-12-28,dwtm RTL two lanes (83320 cells),trial: the shared engine's cycle gate held at the centre of its SRAM clock pins through the tree build; ECO buffers scan hops short of hold on the final wires; clock report passes,eco,,,-2.8,-0.012,1.0,5.0,0.000,1.1,7.7,6.5,,0,,67.4,95840,9.4,release_2_1.rst
 R33,2026-12-28,dwtm RTL two lanes (83320 cells),make signoff with --record in a fresh clone at c47ada8; routed DEF equal to T19's; OPEN: every check passed but bench coverage mutants and gatesim on the held run heights; faults 16 of 16,eco,,,-2.8,-0.012,1.0,5.0,0.000,1.1,7.7,6.5,,0,15289.4,67.4,95840,9.4,release_2_1.rst
+R34,2026-12-28,dwtm RTL two lanes (83320 cells),release 2.1: make release and make handoff in a fresh clone at d9f2d56 with the renewed held case heights; routed DEF equal to R33's; SIGNOFF PASS with the release bars and every own check; faults 16 of 16,eco,,,-2.8,-0.012,1.0,5.0,0.000,1.1,7.7,6.5,,0,15289.4,67.4,95840,9.4,release_2_1.rst
