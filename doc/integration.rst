@@ -17,16 +17,13 @@ setup and at FF for hold. It takes one input beat every two cycles (section
 2.2). Its function and ports are given in *dwtm Specification* and *dwtm
 Interface*.
 
-Unless another run is named, every figure below comes from run R33
-(``make signoff`` with ``--record`` at commit c47ada8 in a fresh clone with
-an empty ``HOME`` and ``build``), the sign-off run of the RTL that mends
-three faults of release 2.0: tiles of any height, ``in_tready`` gated by
-``rst_n``, and the incremental global route after repair. Its routed layout,
-with the DEF's SHA-256 starting 986dc6a2, is that of trial T19 on the frozen
-outline. The sign-off run ended ``SIGNOFF OPEN``: every check passed but
-the held testbench run ``heights`` and the checks that need it, so the
-block is not released (*Runs After Release 2.0*). Release 2.0's figures are
-those of run R31 at commit fac92ea.
+Unless another run is named, every figure below comes from run R34, the
+sign-off of release 2.1: ``make release`` at commit d9f2d56 in a fresh
+clone with an empty ``HOME`` and ``build``, which ended ``SIGNOFF PASS``
+with the release bars (*Runs After Release 2.0*, section 6). Its routed
+layout, with the DEF's SHA-256 starting 986dc6a2, is that of trial T19 on
+the frozen outline. Release 2.0's figures are those of run R31 at commit
+fac92ea.
 
 The block is an L. Its bounding box is 350.46 x 175.23 um, and the notch in
 its north-east corner belongs to the block coder, which is placed there. The
@@ -87,7 +84,7 @@ The signal pins lie on M4 and M5 tracks of 0.048 um pitch, the first at
 The pins are grouped by interface on the edges below, in bit order along
 each edge. Every signal pin is a 0.024 x 0.480 um rectangle that reaches
 0.48 um into the block from its edge, or from 0.1 um back on the notch's two
-edges. The positions are pin centres in the routed DEF of run R33, and the
+edges. The positions are pin centres in the routed DEF of run R34, and the
 pitch is the step between neighbouring pins of a bus, which varies by one
 track. Each pin keeps the edge, the layer and the place in the order along
 its edge that it had in release 1.0, and ``make signoff`` holds every new
@@ -233,7 +230,7 @@ any stub whose lead lies outside 13 to 37 ps the size and feed nearest 25 ps
 (*dwtm Floorplan and Constraints*, section 10). The shared engine's cycle
 gate is held at the centre of its four SRAMs' clock pins while the tree is
 built (*dwtm Floorplan and Constraints*, section 7), so that their stubs can
-be fed close to it. In run R33 the fifteen SRAMs lead their registers by
+be fed close to it. In run R34 the fifteen SRAMs lead their registers by
 14.5 to 27.6 ps, the shared engine's four, ``u_lx_line0`` to
 ``u_lx_line3``, by 15.3 to 22.1 ps, inside the clock report's 10 to 40 ps.
 The block meets hold at FF with these leads (+6.5 ps worst, on the input
@@ -285,7 +282,7 @@ window of *dwtm Interface*, section 9.1: between 120 ps and 290 ps after a
 rising edge at the ``clk`` pin. ``make reset-window`` derives the window
 from every path from ``rst_n`` to the registers that take the clear and
 from the gate's path to ``in_tready``, on sign-off's parasitics at SS, FF and
-TT, inside ``make signoff``. In run R33 it gave 59.5 ps (``rst`` at FF) to
+TT, inside ``make signoff``. In run R34 it gave 59.5 ps (``rst`` at FF) to
 309.6 ps (the scale stream's TVALID register at SS), and the check of the
 stated 120 to 290 ps passed. At each corner alone the window is wider, from
 43.3 to 309.6 ps at SS, 59.5 to 366.7 ps at FF and 54.9 to 365.2 ps at TT,
@@ -378,7 +375,7 @@ bits on ``scan_out`` as they were shifted in, and a chain of odd length
 returns their complement, which the test patterns must allow for. Chains
 0, 5 and 10 have 1,338 flops and return their bits as shifted in, and the
 other thirteen have 1,339 and return the complement, as the scan shift
-simulation of run R33 saw.
+simulation of run R34 saw.
 
 The chains are given below.
 
@@ -573,7 +570,7 @@ The two SDC files hold each mode's constraints as the routed block resolves
 them, written out by the timing session with the layout and its parasitics
 loaded. The port budgets count from the registers' mean clock arrival, so
 every input and output delay refers to the clock pin of the register whose
-arrival lies nearest that mean (``-reference_pin``), in run R33
+arrival lies nearest that mean (``-reference_pin``), in run R34
 ``u_mask.segment_sum[13][12]`` at SS. The files need no procedure of this project and refer to the block's
 ports, registers and library cells, so they serve timing of the block
 alone.
@@ -591,7 +588,7 @@ nothing in the notch. ``VDD`` and ``VSS`` are pins on M8 and M9
 Verification*, section 12): an L with a north-east notch, every signal pin
 with its name, direction, layer and edge, the order of the pins along each
 edge, and the supplies on their layers. The size of the L is not held. In
-run R33 the comparison passed, with the same order on every edge (68 pins on
+run R34 the comparison passed, with the same order on every edge (68 pins on
 the west edge, 70 on the south edge, 83 on the notch floor and 51 on the
 notch wall).
 
@@ -693,11 +690,11 @@ The script prints one line for each lane and the horizontal engine, and
 exits with 1 and a ``slice: FAIL`` line when a name pattern matches no
 register, a lane has no data register, a lane's SRAMs do not face each
 other, or a lane or the horizontal engine's channel is too narrow. In run
-R33 it placed 2,887 registers, in each lane 256 data and 943 pipeline
+R34 it placed 2,887 registers, in each lane 256 data and 943 pipeline
 registers in two columns on each side, 15.9 um of the 21.6 um between the
 hold strips, and the horizontal engine's 489 registers in 5.8 um of its
 16.0 um channel. Run alone on the dump of run R30 it wrote both files again
-byte for byte, which was not repeated on R33's dump.
+byte for byte, which was not repeated on R34's dump.
 
 The site check on the routed layout (``make check-route``) is repeated by
 the command below, with the make variables expanded.
@@ -718,7 +715,7 @@ the command below, with the make variables expanded.
      --slvt-max-pct 25 --pending signoff/pending --stage routed
 
 It prints one PASS or FAIL line for each check and exits non-zero on any
-miss. The site check reads as below on run R33, where all 15 checks passed.
+miss. The site check reads as below on run R34, where all 15 checks passed.
 
 .. code-block:: text
 
@@ -756,4 +753,4 @@ Command                              Result
 ===================================  ====================================================
 
 Only ``SIGNOFF PASS`` from ``signoff run signoff/dwtm.toml`` is a sign-off.
-In run R33 ``make signoff`` took 89 minutes from a fresh clone.
+In run R34 ``make release`` took 98 minutes from a fresh clone.

@@ -330,7 +330,7 @@ one or two edges after their TVALID, while TVALID is low.
 Every register above takes the clear at one edge, and ``in_tready`` falls
 inside its output budget for that edge, when ``rst_n`` falls between 120 ps
 and 290 ps after a rising edge at the ``clk`` pin. The window is derived by
-``make reset-window`` on the routed layout (run R33), with sign-off's
+``make reset-window`` on the routed layout (run R34), with sign-off's
 parasitics, derates and clock uncertainty at SS, FF and TT, from the paths
 to the registers and the gate's path to ``in_tready``. The early end is set
 by ``rst`` at FF (59.5 ps) and the late end by the scale stream's TVALID
@@ -403,7 +403,7 @@ A TVALID register that goes metastable at edge 1 must settle before the
 receiver samples its port at edge 2. The time it has for this, beyond its
 normal clock-to-output delay, is the output setup slack of its port's
 register path, as ``make reset-window`` gives it on sign-off's parasitics
-(run R33). That slack allows for the register's clock-to-output delay, the
+(run R34). That slack allows for the register's clock-to-output delay, the
 path to the pin, the port's output budget (*dwtm Integration Notes*,
 section 2) and the clock uncertainty. The ready register of the ingress is
 not counted, because ``rst_n`` holds ``in_tready`` low whenever that

@@ -6,26 +6,36 @@
 dwtm Release Notes
 ===========================
 
-1. After Release 2.0
-====================
+1. Release 2.1
+==============
 
-The head mends three faults of release 2.0 and is not released. Tiles may
-have any height, ``rst_n`` gates ``in_tready`` so that no input transfer
-completes in reset, and the routing script opens its incremental global
-route before the repair that follows the global route. The mends were laid
-out on the frozen outline, with the shared engine's clock gate held beside
-its SRAMs while the clock tree is built, and run R33 passed every sign-off
-check but the held testbench run ``heights`` and the checks that need it,
-without the release bars (*Runs After Release 2.0*).
+Release 2.1 mends three faults of release 2.0. Tiles may have any height
+(``HEIGHT`` keeps its 32 bits), ``rst_n`` gates ``in_tready`` so that no
+input transfer completes at an edge at which ``rst_n`` is low, and the
+routing script opens its incremental global route before the repair that
+follows the global route. The shared engine's clock gate is held at the
+centre of its four SRAMs' clock pins while the clock tree is built. The
+outline, the ports, the stream formats other than ``HEIGHT`` and the
+register map are those of release 2.0.
+
+Release 2.1 is commit d9f2d56, signed off by run R34 (*Runs After Release
+2.0*, section 6): ``make release`` in a fresh clone at that commit, with an
+empty ``HOME`` and ``build``. Its flow built the routed layout of trial T19
+and run R33 again, with the DEF's SHA-256 starting 986dc6a2. The sign-off
+command ended ``SIGNOFF PASS dwtm: 31 passed`` with the release bars, ``signoff/pending`` is
+empty, the faults check saw each of the 16 planted faults caught, and
+``record`` found every figure at its value in ``runs/signoff.csv``. The
+project's own checks passed on the same layout. Later commits add documents
+and records only. The figures below are those of R34.
 
 1.1 Changes for integration
 ---------------------------
 
 Every change that chip integration sees against release 2.0 is given below,
-with the figures of run R33 beside those of run R31.
+with the figures of run R34 beside those of run R31.
 
 ======================================  ======================================  ======================================
-Item                                    Head (run R33)                          Release 2.0 (run R31)
+Item                                    Release 2.1 (run R34)                   Release 2.0 (run R31)
 ======================================  ======================================  ======================================
 ``HEIGHT``                              Bits 31 to 0, any height from 1 to      Bits 11 to 0, 1 to 4,095 lines
                                         2\ :sup:`32` - 1 lines
@@ -53,27 +63,71 @@ LEF                                     Unchanged                               
 1.2 What was run
 ----------------
 
-Trials T13 to T19 laid out the mends, and R33 is ``make signoff`` with
-``--record`` in a fresh clone at commit c47ada8, 89 minutes, on the routed
-layout of T19. It ended ``SIGNOFF OPEN dwtm (not signed off): 26 passed;
-open: bench, coverage, mutants, gatesim``, with all 16 planted faults
-caught. Every project check of ``make signoff`` passed, and CI at the
-same commit proved the routed netlist equal to the RTL. Run R32, on trial
-T18's layout, had
-failed the project's clock report on the shared engine's four SRAMs; T19
-holds their clock gate at the centre of their clock pins while the tree is
-built.
+The runs behind release 2.1 are given below.
+
+==============================  ==================================================================
+Run                             What it did
+==============================  ==================================================================
+T13 to T19                      Trials that laid out the mends on the frozen outline; T19 holds
+                                the shared engine's clock gate beside its SRAMs
+R33                             ``make signoff`` with ``--record`` in a fresh clone at c47ada8,
+                                89 minutes, on T19's layout, which wrote ``runs/signoff.csv``
+R34                             ``make release`` in a fresh clone at d9f2d56, 98 minutes. The same
+                                routed DEF as T19 and R33.
+                                ``SIGNOFF PASS dwtm: 31 passed`` with the release bars, ``record`` 21 of 21,
+                                faults 16 of 16, views equal to the committed ones. Every project
+                                check passed
+CI at commit d9f2d56            ``.ci/run`` in a fresh clone: 5 of 5 parts passed in 1,377 s, and
+                                its flow built the routed DEF of R34
+==============================  ==================================================================
 
 1.3 Not run and open
 --------------------
 
-* The held testbench case ``heights`` expects ``HEIGHT`` = 0x7000 to give a
-  one-line tile, by the cut to 12 bits that requirement 1 rules out. Its
-  run fails on the RTL and both netlists, and coverage and mutants stop on
-  it. These are listed in ``signoff/pending`` until the held vectors are
-  renewed.
-* ``make release`` was not run, because its bars allow nothing open, and
-  the four-lane RTL is no longer proven equal to release 1.1's.
+The items below were not run or stay open in release 2.1.
+
+* The RTL at four lanes is not proven equal to release 1.1's: the height
+  and reset mends change six of its units on purpose. The twelve testbench
+  runs and the tall case pass at four lanes.
+* No scan capture patterns or ATPG were made, so fault coverage is not
+  known. Only the shift is simulated, without delays.
+* The SRAM views are typical-only and carry a 10% derate, so the paths
+  through them, the workload power and the static drop are estimates. The
+  GDS holds the SRAMs as LEF abstracts, which DRC and LVS take as black
+  boxes.
+* The DRC deck runs on the windows that the sign-off command samples. The
+  kit has no antenna rules and no LVS deck.
+* No tile of more than 4,320 lines is simulated: the vector format holds
+  heights below 65,536, and the testbench's input store about 8,190 lines
+  at 64 wide.
+* Mutants 0, 16, 25 and 105 survived the sign-off's draw of R34 (27 of 30
+  and 19 of 20 caught). They make the same changes as survivors of earlier
+  draws, answered in *dwtm Verification*, section 6.
+* The sign-off's RTL comparison rests 878 of its 66,044 compare points on
+  random cycles; the flow's own proof of the routed netlist against the RTL
+  covers them.
+
+1.4 Open deviations and known weaknesses
+----------------------------------------
+
+DR-8 stays open until the requirement owner accepts it (section 2.4). The
+known weaknesses are listed below.
+
+* The margins are +7.7 ps of setup at SS, in the levels 2 to 5 engine's row
+  pipe, and +6.5 ps of hold at FF, at an input port register. At a top,
+  hold inside a block can read a few picoseconds worse than alone.
+* The routed utilization, 67.4%, lies near the floorplan check's band edge
+  of 68%.
+* The reset's assertion window, 120 to 290 ps after a rising edge at the
+  ``clk`` pin, lies before the mean register arrival at SS, so a reset
+  controller clocked as the neighbours are must launch the fall from the
+  edge before. Outside the window ``in_tready`` can change while the
+  source samples it.
+* The drain at the end of a tile takes about twice the cycles of four
+  lanes, and the LL1 source rules make the ingress hold two cycles after a
+  gapped line of odd ``BEATS``.
+* The L shape of the LEF is read only with a technology LEF that defines
+  the ``OVERLAP`` layer, which the kit's has commented out.
 
 2. Release 2.0
 ==============

@@ -76,9 +76,9 @@ Run                         Drives                                          Chec
                             first, ``EPSILON`` twice, with two unmapped     holds, the inter-tile gap
                             addresses and with ``in_tdata[63:40]`` set
 ``heights``                 18 tiles of heights 1 to 17 and ``HEIGHT`` =    One-row levels, empty subbands, the       3.1, 4, 8
-                            0x7000 for a one-line tile, widths 64 to 128    clamps of ``BEATS`` and ``HEIGHT``,
-                            with ``BEATS`` = 5 and ``BEATS`` with bit 10    ignored sample bits and ``in_tlast``;
-                            set; all 0, all 1023 and checkerboards; set     a listed miss (section 14)
+                            0 for a one-line tile, widths 64 to 128         clamps of ``BEATS`` and ``HEIGHT``,
+                            with ``BEATS`` = 5 and ``BEATS`` with bit 10    ignored sample bits and ``in_tlast``
+                            set; all 0, all 1023 and checkerboards; set
                             bits 10 to 15 in samples, random
                             ``in_tlast``; 2048 x 2 with ``BEATS`` = 700
 ``backpressure``, seed 1    256 x 48, 128 x 33, 600 x 24 and 800 x 20,      No beat lost or changed while held,       8
@@ -336,12 +336,11 @@ vectors, fails on the mutant in the top-level testbench (``tile 1 lx beat:
 tuser b000 tdata ff3f0020 tlast 1, expected tuser b000 tdata fffa0025 tlast
 0``) and passes on the RTL.
 
-The height mend brought a new draw, which the sign-off could not judge in
-runs R32 and R33, because the held run ``heights`` fails on the clean design
-(section 14). In a scratch copy with that case written again from the
-generator, the mutant check passed, with survivors 0, 16, 25 and 105 that
-make the changes of survivors 0, 16, 26 and 105 above (``l1_vert``'s now
-at line 139). Survivor 107 did not recur in that draw. The scratch copy is not kept.
+The height mend brought a new draw. In run R34 (``mutants/mutants.csv``)
+the testbench caught 27 of the 30 and 19 of the 20. The four survivors are
+0, 16, 25 and 105, which make the changes of survivors 0, 16, 26 and 105
+above (``l1_vert``'s now at line 139), so the answers above hold for them.
+Survivor 107 does not recur in this draw.
 
 7. Four-state reset simulation
 ==============================
@@ -652,8 +651,7 @@ In run R27 the faults check saw all 15 caught. The LL1 check reported
 ``row starts 3 cycles after the row before, under 2 x BEATS = 256`` in the
 workload, the floorplan check ``16 macros: 2 fakeram7_256x32 (want 1)``, and
 the LEF comparison one pin line missing and one new, both of ``in_tvalid``.
-In run R33 it saw all 16 caught. Run R32 could not judge the two of the
-clock report, because that report failed on the clean layout.
+In run R34 it saw all 16 caught.
 
 12. LEF comparison
 ==================
@@ -881,14 +879,6 @@ codeblock rows each, so that the scale stream's row field wraps, and then a
 64 x 8 tile. Its vectors come from the reference model. Before ``HEIGHT``
 kept 32 bits it failed at both lane counts on a level-1 beat, and it now
 passes.
-
-The held case ``heights`` writes ``HEIGHT`` = 0x7000 for its one-line tile,
-relying on the former cut to 12 bits. The block now takes 28,672 lines
-there, so the run fails from tile 17, on the RTL and on both netlists. It is
-a listed miss in ``signoff/pending``, and the sign-off's coverage and
-mutant checks, which need every run to pass on the clean design, stop on it
-and are listed too. The case written again from the generator, which now
-writes ``HEIGHT`` = 0 there, differs from the held files in that one line.
 
 ``make test-reset-fall`` runs ``tb/dwtm_reset_fall_tb.sv`` at both lane
 counts (*dwtm Testbenches*, section 8). With a beat offered in every cycle,

@@ -9,39 +9,31 @@ outputs. It is one flat ASAP7 block with 15 SRAM macros, clocked at 680 ps.
 It is specified in *dwtm Specification* and *dwtm Interface*, in `doc/`,
 and handed to chip integration as described in *dwtm Integration Notes*.
 
-**Release 2.0 is the two-lane block, signed off with the release bars.** The
-sizing rule of the specification (section 5) sets `LANES`, the samples a
-cycle through level 1 and masking, to whichever of 2 and 4 comes nearest the
-planned 80,000 placed cells. Measured, the four-lane block of release 1.1
-places 122,936 cells and the two-lane block 95,282, so `LANES` = 2 is the
-design: one four-sample beat every two cycles, two level-1 lanes with two
-line SRAMs each on alternate words, the levels 2 to 5 engine at one column a
-cycle, and the masking unit at two coefficients a cycle. Its outline,
-350.46 x 175.23 um, was derived at 64% utilization over the L from the
-two-lane netlist and frozen with the RTL.
+**Release 2.1 is the two-lane block, signed off with the release bars.**
+The sizing rule of the specification (section 5) sets `LANES`, the samples
+a cycle through level 1 and masking, to whichever of 2 and 4 comes nearest
+the planned 80,000 placed cells. Measured, the four-lane block of release
+1.1 places 122,936 cells and the two-lane block about 95,000, so `LANES` =
+2 is the design: one four-sample beat every two cycles, two level-1 lanes
+with two line SRAMs each on alternate words, the levels 2 to 5 engine at
+one column a cycle, and the masking unit at two coefficients a cycle. Its
+outline, 350.46 x 175.23 um, was derived at 64% utilization over the L from
+the two-lane netlist and frozen with the RTL. Tiles may have any height
+(`HEIGHT` keeps its 32 bits), and `rst_n` gates `in_tready`, so that no
+input transfer completes at an edge at which `rst_n` is low.
 
-**Release 2.0 is commit fac92ea**, signed off by run R31 with the release
-bars (*Run R31: Release 2.0*). Release 1.1 (commit eb178fd, four lanes) and
-the earlier releases stay buildable from their commits.
+**Release 2.1 is commit d9f2d56**, signed off by run R34: `make release` in
+a fresh clone at that commit with an empty `HOME` and `build`, which ended
+`SIGNOFF PASS dwtm: 31 passed` with every project check passing (*Runs After Release 2.0*,
+section 6). Its flow built the routed layout of trial T19 and run R33 again
+(SHA-256 of the DEF 986dc6a2...). Later commits add documents and records
+only. Release 2.0 (commit fac92ea), release 1.1 (commit eb178fd, four lanes)
+and the earlier releases stay buildable from their commits. The RTL still
+builds at `LANES` = 4.
 
-**The head mends three faults of release 2.0 and is not released.** Tiles
-may now have any height (`HEIGHT` keeps its 32 bits), `rst_n` gates
-`in_tready` so that no input transfer completes at an edge at which
-`rst_n` is low, and the routing script opens its incremental global route
-before the repair that follows the global route. The mends were laid out
-on the frozen outline, with the shared engine's clock gate held beside its
-SRAMs while the clock tree is built. Run R33, `make signoff` with
-`--record` in a fresh clone at commit c47ada8 with an empty `HOME` and
-`build`, ended `SIGNOFF OPEN`: every check passed, the 16 planted faults
-and every project check included, except the held testbench run `heights`
-and the checks that need it (see Status). The release bars (`make
-release`) were not run, because they allow nothing open. Later commits add
-R33's figures, records and documents only; the figures below come from R33
-(*Runs After Release 2.0*). The RTL still builds at `LANES` = 4.
+![Routed layout of run R34](runs/layout.png)
 
-![Routed layout of run R33](runs/layout.png)
-
-The picture shows the routed layout of run R33: the wire density of the
+The picture shows the routed layout of run R34: the wire density of the
 signal layers in grey, the block coder's notch in the north-east (purple),
 the SRAMs in green with their pin edge in blue, and the pins as bars out of
 their edges: the input stream on the west edge (cyan), the level-1 stream
@@ -53,12 +45,13 @@ unit's seven in the arm.
 
 ## Targets and results
 
-The figures come from run R33 (*Runs After Release 2.0*), whose flow built
-trial T19's routed layout again (SHA-256 of the DEF 986dc6a2...), and
-release 2.0's from run R31. The SRAM views are typical-only, so every
-timing and power figure that involves them is an estimate.
+The figures come from run R34 (*Runs After Release 2.0*, section 6), the
+release run of release 2.1, whose flow built trial T19's routed layout
+again (SHA-256 of the DEF 986dc6a2...), and release 2.0's from run R31. The
+SRAM views are typical-only, so every timing and power figure that involves
+them is an estimate.
 
-| Target | Specification | Head (R33) | Release 2.0 (R31) | Status |
+| Target | Specification | Release 2.1 (R34) | Release 2.0 (R31) | Status |
 |---|---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 680 ps | WNS +7.7 ps | +8.8 ps | met |
 | Hold at FF, 8 ps uncertainty | 0 ps or more | WNS +6.5 ps | +9.9 ps | met |
@@ -75,74 +68,43 @@ timing and power figure that involves them is an estimate.
 | Within-line throughput (workload) | one sample a lane a cycle: 0 idle cycles | 0 | 0 | met |
 | Line-end idle cycles | at most 16 | 1 (the end of a tile's first line) | 1 | met |
 | Line latency | at most 27 cycles | 21 at every width | 21 | met |
-| Bit-exact against the model | every coefficient and scale | 11 of the 12 runs on RTL and netlists, and the tall case; the held run `heights` open | 12 runs | open (held vectors) |
+| Bit-exact against the model | every coefficient and scale | the 12 runs on the RTL and both netlists, and the tall case at both lane counts | 12 runs | met |
 | Bit slices at their scripted sites | every sliced register | 2,887 of 2,887 in the final routed database | 2,902 of 2,902 | met |
 | Reset assertion window | stated in the interface | 120 to 290 ps (derived 59.5 to 309.6 ps, the path to `in_tready` included), carried by both models and the `func` SDC | 120 to 290 ps (115.3 to 292.8 ps) | met |
-| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models equal to `views/`; LEF unchanged; models with the arc from `rst_n` to `in_tready`, within 2.44 ps of flat | within 1.25 ps | met |
+| Hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC | all built by `make handoff`; LEF and models byte-equal to `views/`; LEF unchanged; models with the arc from `rst_n` to `in_tready`, within 2.44 ps of flat | within 1.25 ps | met |
 | SRAM macros | 15 | 15 (8 x 256x128, 6 x 256x64, 1 x 256x32) | 15 | met |
 | Size (sizing rule) | about 80,000 placed cells, `LANES` 2 or 4, whichever is nearer | 83,320 synthesized, 95,840 placed at `LANES` = 2 | 82,705 and 95,282 | rule applied (release 2.0) |
 | Power in the workload | none | 148.7 mW (80.3 mW of it SRAM estimates) | 148.5 mW | estimate |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, `heights` and the checks that need it open (R33) | `SIGNOFF PASS` with the release bars | not signed off |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` with the release bars | `SIGNOFF PASS` with the release bars | met |
 
 ## Status
 
-Release 2.0 (commit fac92ea) is **signed off with the release bars** by
-run R31. The head, which mends three of its faults, is **not signed off**.
-Run R33 ended `SIGNOFF OPEN dwtm (not signed off): 26 passed; open: bench,
-coverage, mutants, gatesim; not applicable: frozen, antenna, levels,
-record`. Timing in both modes at every corner, the constraint checks,
+Release 2.1 (commit d9f2d56) is **signed off with the release bars** by run
+R34, which ended `SIGNOFF PASS dwtm: 31 passed; not applicable: frozen,
+antenna, levels`. Timing in both modes at every corner, the constraint
+checks, the testbench on the RTL and both netlists, coverage (99.6% of
+lines, 99.5% of branches), mutants (27 of 30 and 19 of 20 caught),
 equivalence and the RTL comparison, crossings, DRC, LVS, IR drop, power,
-the goals, the committed views against the rebuilt ones and all 16 planted
-faults passed. Every project check passed: the floorplan check, the
-four-state reset simulation, the clock gate, step and LL1 checks, the scan
-shift through all 16 chains, the clock report, the LEF check and its
-comparison with release 1.0, both models against flat timing, the reset
-window in both models and on the layout, the worst endpoints and the track
-usage. CI at commit c47ada8, `.ci/run` in a fresh clone with an empty
-`HOME` and `build`, passed 5 of 5 parts in 1,190 s, with `heights` a listed
-miss; its equivalence part proved the routed netlist equal to the RTL.
-
-What this round closed:
-
-- Tiles of any height. `HEIGHT` keeps its 32 bits (0 still taken as 1),
-  every line and row count holds the height it needs, and the scale
-  stream's codeblock row field wraps modulo 64, as the interface says. The
-  tall case (64 x 4,320, then 64 x 8) runs through the top-level testbench
-  at both lane counts (`make test-tall`); it failed before the mend.
-- No input transfer in reset. `in_tready` is the ingress ready register
-  gated by `rst_n`, so it is low at every edge at which `rst_n` is low. The
-  gate's path to `in_tready` is timed against the assertion window by the
-  flow and by `make reset-window`, both models carry its arc, and the
-  reset fall bench (`make test-reset-fall`) drops `rst_n` 120, 200 and
-  290 ps after an edge in mid-tile at both lane counts; it failed before the
-  mend.
-- The incremental global route after routing repair opens before the
-  repair and closes after legalization, as in the ECO script.
-- The clock report on the shared engine's four SRAMs. The tree builder had
-  moved their clock gate to the centre of its registers, 50 to 100 um from
-  the SRAMs, and run R32 left their leads at -6.1 to 8.0 ps. The flow now
-  holds that gate at the centre of its SRAM clock pins while the tree is
-  built, and the leads are 15.3 to 22.1 ps. The ECO also buffers scan hops
-  that its last routing leaves short of hold.
-- The documents' four false statements and five open questions of release
-  2.0: the level-1 drain of a one-line tile, the four-lane tile times at
-  2048 x 1 and 2048 x 2 (measured again on the block), the four-lane
-  `lx_tready` condition (three low cycles), the reasons of the reset
-  exception and crossing, the `BEATS` cut, where a pass lies, the two-lane
-  stream rate, and the output payload in reset.
+the goals, the committed views against the rebuilt ones, all 16 planted
+faults and the recorded figures passed, and `signoff/pending` is empty.
+Every project check passed: the floorplan check, the four-state reset
+simulation, the clock gate, step and LL1 checks, the scan shift through all
+16 chains, the clock report, the LEF check and its comparison with release
+1.0, both models against flat timing, the reset window in both models and
+on the layout, the worst endpoints and the track usage. CI at commit
+d9f2d56, `.ci/run` in a fresh clone with an empty `HOME` and `build`,
+passed 5 of 5 parts in 1,377 s, with `heights` passing at both lane counts; its equivalence part proved the routed netlist equal to the
+RTL.
 
 What stays open, and why:
 
-- The held testbench case `heights` writes `HEIGHT` = 0x7000 for a one-line
-  tile and expects the cut to 12 bits that requirement 1 rules out. The
-  block takes 28,672 lines there, so that run fails on the RTL and both
-  netlists, and coverage and mutants, which need every run to pass, stop on
-  it. All are listed in `signoff/pending`. Written again from the generator
-  (one line differs), the case passes, and in a scratch copy with it bench,
-  coverage and mutants passed. The held vectors need renewing.
-- The release bars were not run, and the RTL at four lanes is no longer
-  proven equal to release 1.1's, since the height mend changes six units.
+- The RTL at four lanes is not proven equal to release 1.1's: the height
+  and reset mends change six of its units on purpose. The twelve testbench
+  runs and the tall case pass at four lanes.
 - DR-8 (latency reading at the tile end) awaits the requirement owner.
+
+The flow needs no ECO script or metal-change patch outside the build: every
+step that made release 2.1's layout runs in `make flow`.
 
 The known weaknesses are these:
 
@@ -152,7 +114,7 @@ The known weaknesses are these:
   an input port register and scan hops. At a top, hold inside a block can
   read a few picoseconds worse than alone.
 - The routed utilization, 67.4%, lies near the floorplan check's band edge
-  of 68%; the first form of the height mend routed at 68.7%.
+  of 68%.
 - The reset's assertion window, 120 to 290 ps after a rising edge at the
   `clk` pin, lies before the mean register arrival at SS, so a reset
   controller clocked as the neighbours are must launch the fall from the
@@ -170,6 +132,9 @@ The known weaknesses are these:
 - The LEF's L shape is read only with a technology LEF that defines an
   `OVERLAP` layer, which the kit's has commented out.
 - No scan capture patterns or ATPG were made; only the shift is simulated.
+- Mutants 0, 16, 25 and 105 survive the sign-off's draw of run R34; they
+  make the same changes as survivors of earlier draws, whose answers are in
+  *dwtm Verification*, section 6.
 - The DRC deck runs on the windows that the sign-off command samples.
 - No tile taller than 4,320 lines is simulated: the vector format holds
   heights below 65,536 and the testbench's input store about 8,190 lines at
@@ -180,8 +145,8 @@ The known weaknesses are these:
 `make handoff` builds every view into `build/handoff/` from the database
 that sign-off judged; `make signoff` and `make release` build them first, so
 that sign-off proves the committed copies in `views/` equal to the rebuilt
-ones. The copies in `views/` are those of run R33 (trial T19's layout);
-release 2.0's and release 1.1's are at their commits.
+ones. The copies in `views/` are those of release 2.1 (run R34, trial T19's
+layout); release 2.0's and release 1.1's are at their commits.
 
 | File | Content | Committed |
 |---|---|---|
@@ -241,8 +206,9 @@ NumPy, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
 
 The test command is `make ci`. Build output goes to `build/`.
 
-Run R33 is rebuilt in a fresh clone with an empty `build/` by `make signoff`
-at commit c47ada8; run R32 in the same way at commit 0a08a9b. Release 2.0 is rebuilt from its commit in a fresh clone
-with an empty `build/` by `make release` and then `make handoff`. Release 1.1 is rebuilt
-in the same way from commit eb178fd, and releases 1.0.1 and 1.0 from
-commits 1fe7a6d and fcac2af.
+Release 2.1 is rebuilt in a fresh clone with an empty `build/` by `make
+release` at commit d9f2d56, and runs R33 and R32 by `make signoff` at
+commits c47ada8 and 0a08a9b. Release 2.0 is rebuilt from commit fac92ea in
+the same way by `make release` and then `make handoff`, release 1.1 from
+commit eb178fd, and releases 1.0.1 and 1.0 from commits 1fe7a6d and
+fcac2af.
